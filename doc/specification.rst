@@ -1,0 +1,211 @@
+Specification
+=============
+
+SNAKEFLY-BBM is the save-path bad-block and wear remapper of an NVDIMM-N controller. On power loss the
+save DMA streams DRAM contents into the block at one 32-bit word per core cycle (400 MB/s). The block
+stripes the pages over four ONFI NV-DDR channels of four dies each, translates each logical block through
+a mapping table, and replaces a block whose program fails with a spare from the channel's pool, so that
+the failed page and the later pages of its block are written again from DRAM into the spare.
+
+The design has one top level, `bbm_top`, and one hardened partition, `bbm_channel`, placed four times
+(``u_chan0`` to ``u_chan3``, channel 0 at the west). It is built in IHP SG13G2 at 100 MHz. The ports and
+registers are given in the Interface chapter; this chapter gives the function behind them.
+
+Addresses
+---------
+
+A page holds 2,048 data bytes (512 words) and an 8-byte trailer with its CRC-32 and LPN. The LPN is
+20 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LPN bits
+     - Field
+   * - 1:0
+     - Channel
+   * - 3:2
+     - Die within the channel
+   * - 11:4
+     - Page within the block (256 pages)
+   * - 19:12
+     - Stripe
+
+The logical block is ``{stripe, die, channel}``, LPN bits 19:12 and 3:0, 12 bits, which index the 4,096
+map entries. Consecutive pages rotate over the channels and then over the dies, so a channel receives
+one page in four and each die one page in sixteen. Every page of a logical block is on one channel.
+
+A map entry is ``{valid, remapped, die, block}``. A valid entry gives the physical die and block of the
+logical block. An entry with valid clear and remapped clear was never loaded, and its pages are dropped
+and counted in ``UNMAPPED_COUNT``. An entry with valid clear and remapped set belongs to a lost block,
+and its pages are dropped and counted in ``LOST_COUNT``. A remap stays within its channel, because each
+channel owns its pool, and moves to another die only when the failing die has no spare.
+
+Data flow
+---------
+
+The pipeline of a page's first word is fixed and never stalls, because a channel is offered a page only
+when it has room for it. The stages are named below, and each holds the page's descriptor (LPN,
+physical address, sequence number, cancel mark) for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Unit
+     - Work in the cycle
+   * - I0
+     - first-word register
+     - ``dma_intake``
+     - Holds the LPN of the first word on offer and the admission decision for ``dma_ready``.
+   * - I1
+     - accepted-word register
+     - ``dma_intake``
+     - Holds the accepted first word. Its logical block drives the map SRAM address.
+   * - L1
+     - map output register
+     - ``map_lookup``
+     - Registers the SRAM output with no logic in front of it.
+   * - L2
+     - descriptor register
+     - ``map_lookup``
+     - Selects the entry half, forms the physical address, cancels lost and unmapped pages.
+   * - S1
+     - channel output register
+     - ``stripe_issue``
+     - Drives the ``page_`` ports of the channel, with the issue sequence number.
+   * - P1
+     - partition input register
+     - ``bbm_channel``
+     - Samples the ``page_`` ports.
+   * - P2
+     - tracker entry
+     - ``tracker``
+     - The entry allocated at the first word holds the page until its status is known.
+
+The words after the first follow the same registers one cycle apart. ``stage_write`` writes them into
+the free staging half on CLK_CORE and runs the page CRC-32 over them. When the 512th word is written, it
+hands the half and its descriptor to CLK_FL by a toggle and its synchronizer, so the SRAM data needs no
+synchronizer. The sequencer takes the oldest handed-over half whose die can take a page, programs it
+into the die, and frees the half once the 15h cycle is sent. Statuses return to CLK_CORE through a
+Gray-coded FIFO, each carrying its entry index.
+
+Ordering and replay rules
+-------------------------
+
+The rules below were settled before the tracker, engine and intake RTL, and are checked by the two
+Murphi models described under Models.
+
+1. The link is valid/ready. A first word is never taken in the cycle in which it first appears. The
+   intake registers its LPN and decides from registered copies of each channel's free-half and
+   free-entry flags and of the refetch records. A DMA that withdraws a first word leaves ``dma_valid``
+   low for at least one cycle.
+2. A first word is taken when the page's channel has a free staging half and a free tracker entry, and
+   either its logical block has no refetch outstanding or the page is the next one requested for that
+   block. The DMA must withdraw a waiting new page within 16 cycles once it has taken a request
+   (Interface, Save DMA link).
+3. A page is in flight from the acceptance of its first word to its status. Its tracker entry is
+   allocated at the first word. A redirect is compared with every register from I0 to P2 that holds a
+   page, so a page accepted or looked up before the map was written is cancelled wherever it is. A
+   first word accepted as a new page is also checked at the map read (stage I1) against the refetch
+   records, and cancelled if its block has a record that is still taking requested pages. This closes
+   the window in which a page is accepted from a decision made before the record existed and then reads
+   the new map entry.
+4. A fail report is checked against the map. If the map entry of its logical block no longer holds the
+   failed page's physical block, the fail is stale and only answered. Otherwise the engine takes the
+   offered spare (the least-worn on the failing die, another die only when that die has none), writes
+   the new map entry, writes the journal record (logical block, old and new physical block, failed
+   page), creates a refetch record, and broadcasts the redirect. The map entry is written in the cycle
+   in which the redirect is driven, so every later lookup reads the new entry.
+5. A redirect only marks pages cancelled. The sequencer drops a cancelled page that it has not started,
+   and reports it as dropped. A page already sent to the die is programmed whatever the core side does,
+   and its status is reported as usual. A cancelled entry is released and counted only when its status
+   arrives. An entry with an unanswered fail report is released only at ``fail_done``.
+6. The channel that owns a redirected block collects the cancelled pages of the block for 16 cycles,
+   which exceeds the 6 stages from I0 to P2, and offers one range from the failed page to the highest
+   cancelled page. The top turns the range into one request a page, in page order, on ``dma_rf_``. The
+   requested pages return as ordinary pages, which the new map entry sends to the spare at the same
+   page index. Pages below the failed page stay in the old block.
+7. If a requested page fails again, the redirect engine remaps the block again. The requested pages of
+   the first record that have not arrived are taken when they arrive and cancelled, and the new range
+   runs from the newly failed page to the higher of the channel's range and the first record's last
+   page. The new record's pages are taken only after the first record's. Pages of a block are therefore
+   programmed in ascending page order.
+8. Each channel counts its released pages in issue order: a program pass, a cancelled or dropped page,
+   and a failed page once its report is answered (redirected, stale or lost). A journal record is
+   committed when its channel's count reaches the sequence number of the record's last requested page
+   plus one. Counts are compared modulo 256, which exceeds twice the most pages that a channel can hold
+   in flight (16 entries and 6 pipeline stages).
+9. An empty spare pool or a full journal (128 records) sets an error status and an interrupt. The block
+   is then marked lost in the map, its pages in flight are cancelled without a request, and its later
+   pages are taken, dropped and counted. A lost page is counted in issue order once its loss is known,
+   so records of other blocks still commit. A poll time-out marks the die dead, so the pool offers no
+   spare on it, and later pages for the dead die are reported failed at once. The save goes on for
+   other blocks.
+10. Each crossing is reset as a unit: its CLK_CORE side also takes the synchronized ``rst_fl_n``, and
+    its CLK_FL side the synchronized ``rst_core_n``. The sequencer is reset by either reset, and then
+    resets each die and waits for it before the channel reports ready. A channel accepts no page until
+    both of its sides are out of reset and its dies are ready. After a CLK_FL reset the tracker reports
+    its open entries as failed.
+
+Redirect latency
+----------------
+
+The loop from a fail status registered in a partition to the redirect applied in every tracker is at
+most 14 core cycles without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Status FIFO write on CLK_FL
+     - 1
+   * - Synchronizer and pointer compare on CLK_CORE
+     - 3
+   * - Tracker fail register and ``fail_`` output register
+     - 1
+   * - Engine input register
+     - 1
+   * - Map read for the stale check (address and SRAM output registers)
+     - 2
+   * - Spare take, map write and journal write, redirect register
+     - 1
+   * - Partition input register
+     - 1
+   * - Tracker update
+     - 1
+   * - Total
+     - 11, with 3 spare
+
+The map gate is already open while pages flow, so waking it costs no cycle in a save. A lookup that
+wants the map port in the same cycle as the engine delays the engine by one cycle, which counts as
+contention.
+
+Clocks and gating
+-----------------
+
+CLK_CORE enters at the middle of the north edge and runs on a planned trunk to five regional gates: one
+beside each partition's ``clk_core`` pin and one beside the map SRAMs. The partitions and the map region
+(``map_lookup``, ``redirect_engine``, ``commit_order``, ``journal``) are behind them. The intake, the
+striping, the APB crossing, the enable registers and the reset synchronizers stay on the ungated
+branch. Each gate's enable register sits beside it on the ungated branch and is computed a cycle ahead
+from registered signals.
+
+A partition gate is open while its channel has a page at the intake or in the pipeline, while its
+``busy`` is high, while a redirect, a ``fail_done``, a spare take or a configuration access for it is on
+its way, while ``CTRL.GATE_FORCE`` holds it, and during a reset and until the partition's reset
+synchronizer has released. The map gate is open while a page is anywhere from I0 to S1, while any
+channel presents a fail report, while the engine is busy, while a refetch record waits to commit and
+while a map or journal access is in progress. All gates are transparent in scan shift through their
+test enable, which is ``scan_en``.
+
+Each partition gates CLK_FL behind its own enable, computed on the ungated CLK_FL branch from a
+synchronized flag of work on the core side and the sequencer's own busy flag, and held on during reset.
+
+Models
+------
+
+Two Murphi models check the ordering and replay rules. ``make model`` runs them with Debian's rumur.
+They are described, with what they leave out, in the Models chapter.
