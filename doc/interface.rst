@@ -320,13 +320,12 @@ reset. Reserved bits read as zero and ignore writes.
      - ``STATUS``
      - RO
      - bit 0 ``POOL_EMPTY``, bit 1 ``JOURNAL_FULL``, bit 2 ``UNMAPPED``, bit 3 ``LOST``, bit 4 ``BUSY``
-       (a page in flight or a record not committed), bits 11:8 ``DIE_DEAD_CHANNEL`` (a channel has a
-       dead die).
+       (a page in flight or a record not committed). Bits 3:0 stay set until ``rst_core_n``.
    * - 08h
      - ``IRQ_STATUS``
      - RW1C
-     - bit 0 pool empty, bit 1 journal full, bit 2 unmapped page, bit 3 die dead, bit 4 record
-       committed.
+     - bit 0 pool empty, bit 1 journal full, bit 2 unmapped page, bit 3 page lost, bit 4 record
+       committed. A bit is set by its event and cleared by writing 1.
    * - 0Ch
      - ``IRQ_MASK``
      - RW
