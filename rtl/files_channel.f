@@ -1,0 +1,7 @@
+rtl/common/bbm_pkg.sv
+rtl/common/sram_2p_512x32.sv
+rtl/common/sram_1p_512x16.sv
+rtl/common/clock_gate.sv
+rtl/common/sync_bit.sv
+rtl/common/reset_sync.sv
+rtl/channel/bbm_channel.sv
