@@ -5,3 +5,6 @@ rtl/common/clock_gate.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/top/bbm_top.sv
+rtl/top/apb_regs.sv
+rtl/top/top_regs.sv
+rtl/top/clock_ctrl.sv
