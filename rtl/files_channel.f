@@ -5,3 +5,8 @@ rtl/common/clock_gate.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/channel/bbm_channel.sv
+rtl/channel/page_crc.sv
+rtl/channel/tracker.sv
+rtl/channel/stage_write.sv
+rtl/channel/spare_pool.sv
+rtl/channel/chan_cfg.sv
