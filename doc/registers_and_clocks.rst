@@ -1,0 +1,242 @@
+Registers and clocks
+====================
+
+The configuration path of `bbm_top` consists of three units. ``apb_regs`` is the APB3 slave on PCLK
+and carries each access into CLK_CORE through one request and acknowledge crossing. ``top_regs``
+decodes the register map on the ungated CLK_CORE branch, holds the top registers and forwards map,
+journal and channel accesses. ``clock_ctrl`` holds the five regional clock gates of CLK_CORE and their
+enable registers. The registers themselves and the port rules are given in the Interface chapter.
+
+APB slave
+---------
+
+The slave decodes the address regions of the Interface chapter's register map from ``apb_paddr`` in the
+first cycle in which it sees ``apb_psel``, normally the setup phase. An address outside every region
+completes at once. Any other access is launched into CLK_CORE at the end of that cycle, and the slave
+inserts wait states until the answer has returned. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``
+are driven from PCLK registers, and ``apb_pready`` is high for exactly one cycle per access.
+``apb_prdata`` is valid only for a read that completes without ``apb_pslverr``.
+
+The figures below count PCLK cycles from the setup phase to the cycle with ``apb_pready`` high, both
+included, with PCLK at 40 ns and CLK_CORE at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - PCLK cycles
+     - Wait states
+   * - Address outside the register map
+     - 2
+     - 0
+   * - While the CLK_CORE domain is in reset
+     - 3
+     - 1
+   * - Top register, or a refused write
+     - 6
+     - 4
+   * - Channel, with ``cfg_ready`` in the second cycle of ``cfg_valid``
+     - 6
+     - 4
+   * - Map or journal, with ``mem_ready`` in the fifth cycle of ``mem_valid``
+     - 7
+     - 5
+
+A slower answer from an SRAM or a partition adds about one PCLK cycle for each further 4 CLK_CORE
+cycles. Reads of the map and the journal wait while a lookup or the redirect
+engine holds the SRAM.
+
+The slave also starts an access that it first sees in its access phase. This happens to an access whose
+setup phase falls in the two PCLK cycles in which the PCLK reset synchronizer still holds the slave
+after ``presetn`` has risen, and such an access completes normally.
+
+Crossing into CLK_CORE
+----------------------
+
+An access crosses as a toggle each way, each through a two-stage ``sync_bit``. The PCLK side loads the
+address, write data and direction into hold registers and inverts the request toggle. The CLK_CORE
+side sees the toggle differ from its acknowledge toggle, copies the held request into ``reg_addr``,
+``reg_wdata`` and ``reg_write`` and raises ``reg_valid``. When ``top_regs`` answers with a one-cycle
+``reg_ready``, the CLK_CORE side lowers ``reg_valid``, stores ``reg_rdata`` and the inverse of
+``reg_error`` in response registers and inverts the acknowledge toggle. The PCLK side completes the
+access when the synchronized acknowledge equals its request toggle, and reads the response registers.
+The held registers do not change while a toggle is outstanding, so they need no synchronizer.
+``apb_irq`` is ``irq_core`` through a two-stage ``sync_bit`` on PCLK.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - request toggle
+     - PCLK to CLK_CORE
+     - two-stage synchronizer
+   * - address, data and direction held for the request
+     - PCLK to CLK_CORE
+     - qualified by the synchronized request toggle
+   * - acknowledge toggle
+     - CLK_CORE to PCLK
+     - two-stage synchronizer
+   * - read data and response held for the acknowledge
+     - CLK_CORE to PCLK
+     - qualified by the synchronized acknowledge toggle
+   * - ``irq_core``
+     - CLK_CORE to PCLK
+     - two-stage synchronizer
+   * - ``rst_core_n``, ``presetn``
+     - port to PCLK and CLK_CORE
+     - reset synchronizers, bypassed by ``test_mode``
+
+Resets of the crossing
+----------------------
+
+``apb_regs`` synchronizes ``presetn`` and ``rst_core_n`` in each of its two clocks with its own reset
+synchronizers. The CLK_CORE side of the crossing is reset by either synchronized reset, asynchronously.
+The PCLK side is reset by ``presetn`` and learns of a CLK_CORE reset from the synchronized
+``rst_core_n``, which it uses as a condition and not as a reset, because the slave must keep answering
+while CLK_CORE is in reset. While that condition is low, the request toggle is held at its reset
+value, an access that is out completes with ``apb_pslverr``, and every new access is refused after one
+wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the configuration path
+   * - ``rst_core_n``
+     - Clears ``top_regs`` and the CLK_CORE side of the crossing, whose response registers then read as
+       refused. An access that is out completes with ``apb_pslverr``, and later accesses are refused
+       until two PCLK edges after ``rst_core_n`` has risen. An access started in that window is refused
+       even though the core may already be running.
+   * - ``presetn``
+     - Clears the slave, the PCLK side and the CLK_CORE side of the crossing. ``reg_valid`` falls. An
+       access that ``top_regs`` has already taken runs to completion with the address and data that it
+       took, and its ``reg_ready`` is ignored. An access that had not yet been taken is dropped.
+   * - both
+     - Every register of the configuration path is cleared.
+
+The CLK_CORE copies of the request, ``reg_addr``, ``reg_wdata`` and ``reg_write``, are reset only by
+``rst_core_n``, so that an access that ``top_regs`` has taken keeps a stable request through a
+``presetn`` reset. A ``reset_sync`` output asserts asynchronously, so the CLK_CORE side may drop
+``reg_valid`` in the very cycle in which ``top_regs`` samples it. That cycle then decides, with a small
+risk of a metastable sample, whether the abandoned access is carried out. Sign-off does not judge
+reset-domain crossings, so this case rests on the reasoning given here.
+
+The minimum reset length of the Interface chapter covers this path. The PCLK side needs ``rst_core_n``
+low for one PCLK cycle to return its request toggle before the CLK_CORE side leaves reset, and each
+side needs its two synchronizer stages. An access started while ``presetn`` is low is never taken.
+
+Top register decoding
+---------------------
+
+``top_regs`` takes a request when ``reg_valid`` is high and it is idle, and answers with ``reg_ready``
+one cycle later for a top register or a refusal. A map or journal access raises ``mem_valid`` and a
+channel access raises the channel's bit of ``cfg_valid``. Each is held until its one-cycle ready, which
+returns its read data and, for a channel, its ``cfg_error``. ``reg_ready`` follows one cycle after
+that. The address, data and direction toward the SRAMs and the partitions come straight from the held
+request. ``mem_addr`` is the word address within the map (0 to 2,047) or the journal (0 to 255), and
+``cfg_addr`` the word address within the channel window.
+
+An access is refused with ``reg_error`` in these cases:
+
+* Offsets 20h to FFh of the top region, which hold no register.
+* A write to the map, the journal or a spare pool while ``CTRL.SAVE_EN`` or ``STATUS.BUSY`` is set.
+  Both are sampled in the cycle in which the request is taken.
+* A channel access that the partition answers with ``cfg_error``.
+
+A write to a read-only top register completes without an error and changes nothing.
+
+.. list-table:: Top register behaviour
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Behaviour
+   * - ``CTRL``
+     - 0
+     - ``SAVE_EN`` drives ``save_en`` and ``GATE_FORCE`` drives ``gate_force``, from the cycle after
+       the write.
+   * - ``STATUS``
+     - 0
+     - Bits 3:0 are set by their events and cleared only by ``rst_core_n``. ``BUSY`` is
+       ``status_busy`` at the time of the read.
+   * - ``IRQ_STATUS``
+     - 0
+     - An event sets its bit in the following cycle. An event in the same cycle as a write of 1 to its
+       bit leaves the bit set.
+   * - ``IRQ_MASK``
+     - 0
+     - ``irq_core`` is registered from the bits of ``IRQ_STATUS`` that ``IRQ_MASK`` enables, one
+       cycle after either register changes. ``apb_irq`` follows after two or three PCLK edges.
+   * - ``LOST_COUNT``, ``UNMAPPED_COUNT``
+     - 0
+     - Count their events modulo 65,536.
+   * - ``LOST_LPN``
+     - 0
+     - Takes ``lost_lpn`` with each lost event.
+   * - ``JOURNAL_COUNT``
+     - none
+     - Reads ``journal_written`` and ``journal_committed``.
+
+A read of ``IRQ_STATUS`` or a count in the cycle of an event returns the value before the event.
+
+Regional clock gates
+--------------------
+
+``clock_ctrl`` drives ``gclk_chan`` (gates 0 to 3) and ``gclk_map`` (gate 4) from five
+``sg13g2_slgcp_1`` cells through ``clock_gate``. Each gate has one enable register beside it on the
+ungated CLK_CORE branch, loaded every cycle with ``wake`` or ``force_on`` of its region. ``wake`` is
+computed a cycle ahead from registered signals, and the register reaches the gate latch through one
+inverter, so the enable path keeps nearly the whole period for the insertion delay that it loses.
+
+A ``wake`` bit that is high at the CLK_CORE edge k gives the region a clock edge at k + 1. A bit that
+is low at edge k removes the edge at k + 1. The registers store the inverted enable, because the kit's
+flip-flops reset only to 0. Every gate is therefore open while ``rst_n`` is low, and the first edge
+after ``rst_n`` rises always reaches every region. In scan shift every gate is transparent through its test enable, which is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``wake``
+     - in
+     - 5
+     - The region needs its clock in the next cycle. Bit N is channel N, bit 4 the map region.
+   * - ``force_on``
+     - in
+     - 5
+     - Keeps the region's gate open, from ``CTRL.GATE_FORCE``.
+   * - ``gclk_chan``
+     - out
+     - 4
+     - Gated CLK_CORE of each partition's ``clk_core`` pin.
+   * - ``gclk_map``
+     - out
+     - 1
+     - Gated CLK_CORE of the map region.
+
+Size
+----
+
+A Yosys synthesis against the slow Liberty of the kit gives the following cell counts before scan,
+buffering and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - ``apb_regs``
+     - 380
+     - 179
+   * - ``top_regs``
+     - 579
+     - 113
+   * - ``clock_ctrl``
+     - 20
+     - 5
