@@ -164,7 +164,7 @@ states while an access crosses into CLK_CORE.
 
 An access completes with ``apb_pslverr`` high, and without reaching CLK_CORE, when the CLK_CORE domain
 is in reset, or when the address is not in the map below. Every other access crosses into CLK_CORE
-through one request and acknowledge pair and takes about 4 PCLK cycles.
+through one request and acknowledge pair. A top register access takes 6 PCLK cycles (4 wait states), and an SRAM or channel access a few more.
 
 Flash PHY ports
 ---------------
