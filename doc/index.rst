@@ -1,0 +1,16 @@
+SNAKEFLY-BBM
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   top
+   registers_and_clocks
+   partition_core
+   partition_flash
+   floorplan
+   models
+   verification
+   design_review
