@@ -8,3 +8,9 @@ rtl/top/bbm_top.sv
 rtl/top/apb_regs.sv
 rtl/top/top_regs.sv
 rtl/top/clock_ctrl.sv
+rtl/top/dma_intake.sv
+rtl/top/map_lookup.sv
+rtl/top/stripe_issue.sv
+rtl/top/redirect_engine.sv
+rtl/top/commit_order.sv
+rtl/top/journal.sv

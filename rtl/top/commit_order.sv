@@ -1,0 +1,295 @@
+module commit_order
+    import bbm_pkg::*;
+#(
+    parameter int RECORDS = 8,
+    localparam int RECORD_BITS = $clog2(RECORDS)
+) (
+    input  logic                               clk_core,
+    input  logic                               clk_map,
+    input  logic                               rst_n,
+
+    // refetch ranges and commit counts from the partitions
+    input  logic [CHANNELS-1:0]                rf_valid,
+    input  logic [CHANNELS-1:0][19:0]          rf_lpn,
+    input  logic [CHANNELS-1:0][7:0]           rf_last_page,
+    output logic [CHANNELS-1:0]                rf_ready,
+    input  logic [CHANNELS-1:0][SEQ_BITS-1:0]  cmt_count,
+
+    // refetch requests to the DMA
+    output logic                               dma_rf_valid,
+    output logic [19:0]                        dma_rf_lpn,
+    input  logic                               dma_rf_ready,
+
+    // records from the redirect engine
+    input  logic                               record_create,
+    input  logic                               record_stop,
+    input  logic [11:0]                        remap_block,
+    input  logic [7:0]                         remap_page,
+    input  logic [6:0]                         remap_index,
+    input  logic [CHANNELS-1:0][SEQ_BITS-1:0]  next_seq,
+
+    // pages accepted and issued for a record
+    input  logic                               accept_valid,
+    input  logic [RECORD_BITS-1:0]             accept_record,
+    input  logic                               stamp_valid,
+    input  logic [RECORD_BITS-1:0]             stamp_record,
+    input  logic [SEQ_BITS-1:0]                stamp_seq,
+    input  logic [RECORDS-1:0]                 record_in_pipe,
+
+    // journal commit
+    output logic                               commit_request,
+    output logic [6:0]                         commit_index,
+    input  logic                               commit_grant,
+
+    // record state for the intake, the lookup and the engine
+    output logic                               record_free,
+    output logic [RECORDS-1:0][11:0]           record_block,
+    output logic [RECORDS-1:0][7:0]            record_failed_page,
+    output logic [RECORDS-1:0]                 record_range_wait,
+    output logic [RECORDS-1:0]                 record_taking,
+    output logic [RECORDS-1:0]                 record_admitting,
+    output logic [RECORDS-1:0][7:0]            record_next_page,
+    output logic [RECORDS-1:0]                 record_stopped,
+
+    output logic                               records_busy
+);
+
+    typedef enum logic [1:0] {
+        EMPTY,
+        RANGE,
+        REQUEST,
+        DONE
+    } record_state_t;
+
+    // partition port registers
+    logic [CHANNELS-1:0]                range_valid;
+    logic [CHANNELS-1:0][11:0]          range_block;
+    logic [CHANNELS-1:0][7:0]           range_last;
+    logic [CHANNELS-1:0][SEQ_BITS-1:0]  committed;
+    logic [CHANNELS-1:0][1:0]           settle;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            range_valid <= '0;
+            range_block <= '0;
+            range_last <= '0;
+            committed <= '0;
+        end else begin
+            range_valid <= rf_valid;
+            committed <= cmt_count;
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (rf_valid[c]) begin
+                    range_block[c] <= {rf_lpn[c][19:12], rf_lpn[c][3:0]};
+                    range_last[c] <= rf_last_page[c];
+                end
+            end
+        end
+    end
+
+    // a range stays visible for four cycles after rf_ready, as a fail report does
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= '0;
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (rf_ready[c]) begin
+                    settle[c] <= 2'd3;
+                end else if (settle[c] != 2'd0) begin
+                    settle[c] <= settle[c] - 2'd1;
+                end
+            end
+        end
+    end
+
+    // records
+    record_state_t [RECORDS-1:0]          state;
+    logic [RECORDS-1:0][7:0]              last_page;
+    logic [RECORDS-1:0][8:0]              next_request;
+    logic [RECORDS-1:0][8:0]              next_accept;
+    logic [RECORDS-1:0][SEQ_BITS-1:0]     stamp;
+    logic [RECORDS-1:0][6:0]              journal_index;
+
+    // one range a cycle, lowest channel first
+    logic                     range_take;
+    logic [1:0]               range_channel;
+
+    always_comb begin
+        range_take = 1'b0;
+        range_channel = 2'd0;
+        for (int c = CHANNELS - 1; c >= 0; c--) begin
+            if (range_valid[c] && !rf_ready[c] && settle[c] == 2'd0) begin
+                range_take = 1'b1;
+                range_channel = 2'(c);
+            end
+        end
+    end
+
+    // free slot, older record of the remapped block, next request
+    logic                     free_found;
+    logic [RECORD_BITS-1:0]   free_slot;
+    logic                     older_found;
+    logic [7:0]               older_last;
+    logic                     issue_found;
+    logic [RECORD_BITS-1:0]   issue_slot;
+    logic                     commit_found;
+    logic [RECORD_BITS-1:0]   commit_slot;
+    logic [RECORDS-1:0][SEQ_BITS-1:0]  distance;
+    logic [RECORDS-1:0]       reached;
+
+    always_comb begin
+        free_found = 1'b0;
+        free_slot = '0;
+        older_found = 1'b0;
+        older_last = '0;
+        issue_found = 1'b0;
+        issue_slot = '0;
+        commit_found = 1'b0;
+        commit_slot = '0;
+        for (int r = RECORDS - 1; r >= 0; r--) begin
+            // the count has reached the stamp while their difference modulo 256 is below 128
+            distance[r] = committed[record_block[r][1:0]] - stamp[r];
+            reached[r] = !distance[r][SEQ_BITS-1];
+            if (state[r] == EMPTY) begin
+                free_found = 1'b1;
+                free_slot = RECORD_BITS'(r);
+            end
+            if (state[r] != EMPTY && !record_stopped[r] && record_block[r] == remap_block) begin
+                older_found = 1'b1;
+                older_last = last_page[r];
+            end
+            if (state[r] == REQUEST && !record_stopped[r] && next_request[r] <= {1'b0, last_page[r]}) begin
+                issue_found = 1'b1;
+                issue_slot = RECORD_BITS'(r);
+            end
+            if (state[r] == DONE && !record_in_pipe[r] && reached[r]) begin
+                commit_found = 1'b1;
+                commit_slot = RECORD_BITS'(r);
+            end
+        end
+    end
+
+    logic         request_load;
+
+    assign request_load = issue_found && (!dma_rf_valid || dma_rf_ready);
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= {RECORDS{EMPTY}};
+            record_block <= '0;
+            record_failed_page <= '0;
+            record_stopped <= '0;
+            last_page <= '0;
+            next_request <= '0;
+            next_accept <= '0;
+            stamp <= '0;
+            journal_index <= '0;
+        end else begin
+            for (int r = 0; r < RECORDS; r++) begin
+                // second fail or loss of the block
+                if (record_stop && state[r] != EMPTY && record_block[r] == remap_block) begin
+                    record_stopped[r] <= 1'b1;
+                end
+
+                // range from the owning channel
+                if (range_take && state[r] == RANGE && record_block[r] == range_block[range_channel]) begin
+                    state[r] <= REQUEST;
+                    if (range_last[range_channel] > last_page[r]) begin
+                        last_page[r] <= range_last[range_channel];
+                    end
+                end
+
+                if (request_load && issue_slot == RECORD_BITS'(r)) begin
+                    next_request[r] <= next_request[r] + 9'd1;
+                end
+
+                if (accept_valid && accept_record == RECORD_BITS'(r)) begin
+                    next_accept[r] <= next_accept[r] + 9'd1;
+                end
+
+                if (stamp_valid && stamp_record == RECORD_BITS'(r)) begin
+                    stamp[r] <= stamp_seq + 1'b1;
+                end
+
+                // every requested page taken, or the rest given up
+                if (state[r] == REQUEST) begin
+                    if (record_stopped[r] ? next_accept[r] == next_request[r]
+                            : next_accept[r] > {1'b0, last_page[r]}) begin
+                        state[r] <= DONE;
+                    end
+                end
+
+                if (commit_grant && commit_slot == RECORD_BITS'(r)) begin
+                    state[r] <= EMPTY;
+                end
+
+                // new record; its range is at least the failed page and the older record's range
+                if (record_create && free_slot == RECORD_BITS'(r)) begin
+                    state[r] <= RANGE;
+                    record_block[r] <= remap_block;
+                    record_failed_page[r] <= remap_page;
+                    record_stopped[r] <= 1'b0;
+                    if (older_found && older_last > remap_page) begin
+                        last_page[r] <= older_last;
+                    end else begin
+                        last_page[r] <= remap_page;
+                    end
+                    next_request[r] <= {1'b0, remap_page};
+                    next_accept[r] <= {1'b0, remap_page};
+                    stamp[r] <= next_seq[remap_block[1:0]];
+                    journal_index[r] <= remap_index;
+                end
+            end
+        end
+    end
+
+    // refetch request register
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            dma_rf_valid <= 1'b0;
+            dma_rf_lpn <= '0;
+        end else if (!dma_rf_valid || dma_rf_ready) begin
+            dma_rf_valid <= issue_found;
+            if (issue_found) begin
+                dma_rf_lpn <= {record_block[issue_slot][11:4], next_request[issue_slot][7:0],
+                    record_block[issue_slot][3:0]};
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            rf_ready <= '0;
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                rf_ready[c] <= range_take && range_channel == 2'(c);
+            end
+        end
+    end
+
+    assign commit_request = commit_found;
+    assign commit_index = journal_index[commit_slot];
+
+    always_comb begin
+        for (int r = 0; r < RECORDS; r++) begin
+            record_range_wait[r] = state[r] == RANGE;
+            record_taking[r] = state[r] == RANGE || state[r] == REQUEST;
+            record_admitting[r] = state[r] == REQUEST && next_accept[r] != next_request[r];
+            record_next_page[r] = next_accept[r][7:0];
+        end
+    end
+
+    logic         any_record;
+
+    always_comb begin
+        any_record = 1'b0;
+        for (int r = 0; r < RECORDS; r++) begin
+            if (state[r] != EMPTY) begin
+                any_record = 1'b1;
+            end
+        end
+    end
+
+    assign record_free = free_found;
+    assign records_busy = any_record || dma_rf_valid || (|range_valid);
+
+endmodule
