@@ -1,6 +1,3 @@
--- one channel of bbm_channel with the top's intake, map, redirect engine,
--- refetch records, journal and commit order, and the save DMA
-
 const
   DIES: 2;
   SLOTS: 2;

@@ -1,7 +1,3 @@
--- first-word pipeline of one channel, cycle by cycle, from the intake's
--- first-word register to the tracker entry, for the pages of one logical
--- block and other traffic, with one fail and its redirect
-
 const
   PAGES: 4;
   OTHERS: 2;
@@ -171,9 +167,9 @@ begin
   undefine spare_next;
 end;
 
--- one core clock cycle; the parameters are the dma's action, the room
--- flags behind the admission decision, a fail of a page in a tracker
--- entry, and the dma taking a refetch request
+-- one core clock cycle, with the dma's action, the room flags behind the
+-- admission decision, a fail of a page in a tracker entry and the dma
+-- taking a refetch request as its inputs
 
 ruleset action: 0..3; room: boolean; fail: index_t; take: boolean do
 rule "clock"
