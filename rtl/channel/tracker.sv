@@ -87,6 +87,7 @@ module tracker
     logic                              first_hit;
     logic [ENTRIES-1:0]                entry_hit;
     logic                              owned;
+    logic                              report_seen;
     logic                              window_match;
     logic                              first_collect;
 
@@ -155,8 +156,8 @@ module tracker
         end
     end
 
-    // a block's pages live on one channel only, so the block of the report decides ownership
-    assign owned = redir_valid && !redir_lost && fail_valid && {fail_lpn[19:12], fail_lpn[3:0]} == redir_block;
+    // a block's pages live on one channel only, so the block of the last report decides ownership
+    assign owned = redir_valid && !redir_lost && report_seen && {fail_lpn[19:12], fail_lpn[3:0]} == redir_block;
 
     assign window_match = window_state == WINDOW_COLLECT && first_cancel && redirect_hit(first_lpn, window_block, window_page);
     assign first_collect = (owned && first_hit) || window_match;
@@ -327,12 +328,14 @@ module tracker
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fail_valid <= 1'b0;
+            report_seen <= 1'b0;
             fail_entry <= '0;
             fail_lpn <= '0;
             fail_die <= '0;
             fail_block <= '0;
         end else if (report_start) begin
             fail_valid <= 1'b1;
+            report_seen <= 1'b1;
             fail_entry <= report_entry;
             fail_lpn <= report_lpn;
             fail_die <= report_entry_die;
