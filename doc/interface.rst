@@ -107,7 +107,8 @@ requested page, it must withdraw that word within 16 cycles. This is an obligati
 option. A source that holds ``dma_valid`` until ready would wait for a page of a block that the block
 refuses until its requested pages arrive, and both sides would stop.
 
-Refetch requests are offered in the order in which the pages must come back. The DMA sends requested
+Refetch requests are offered in the order in which the pages must come back. The DMA must take
+requests without waiting for the link, because the save can only finish once they are taken. The DMA sends requested
 pages in request order, ahead of every new page that it has not started, and each requested page comes
 back as an ordinary page with its own LPN.
 

@@ -107,7 +107,10 @@ Murphi models described under Models.
    (Interface, Save DMA link).
 3. A page is in flight from the acceptance of its first word to its status. Its tracker entry is
    allocated at the first word. A redirect is compared with every register from I0 to P2 that holds a
-   page, so a page accepted or looked up before the map was written is cancelled wherever it is. A
+   page, so a page accepted or looked up before the map was written is cancelled wherever it is. The
+   ``page_`` ports are driven from the S1 register, so a page in S1 is caught one cycle later in P1 and
+   the top compares I0 to L2. The engine chooses its map write and redirect cycle one cycle ahead, as a
+   cycle in which I1 will be empty. A
    first word accepted as a new page is also checked at the map read (stage I1) against the refetch
    records, and cancelled if its block has a record that is still taking requested pages. This closes
    the window in which a page is accepted from a decision made before the record existed and then reads
@@ -121,7 +124,11 @@ Murphi models described under Models.
 5. A redirect only marks pages cancelled. The sequencer drops a cancelled page that it has not started,
    and reports it as dropped. A page already sent to the die is programmed whatever the core side does,
    and its status is reported as usual. A cancelled entry is released and counted only when its status
-   arrives. An entry with an unanswered fail report is released only at ``fail_done``.
+   arrives. An entry with an unanswered fail report is released only at ``fail_done``. Statuses are
+   taken at any time, but entries are released only in issue order, so a page of a failing block that
+   passes while the fail report waits is still held when the redirect arrives, and is cancelled and
+   requested with the others. The cancel mark reaches the sequencer through its own synchronizer. A
+   page started before the mark arrives is programmed into the retired block and requested again.
 6. The channel that owns a redirected block collects the cancelled pages of the block for 16 cycles,
    which exceeds the 6 stages from I0 to P2, and offers one range from the failed page to the highest
    cancelled page. The top turns the range into one request a page, in page order, on ``dma_rf_``. The
@@ -131,7 +138,10 @@ Murphi models described under Models.
    the first record that have not arrived are taken when they arrive and cancelled, and the new range
    runs from the newly failed page to the higher of the channel's range and the first record's last
    page. The new record's pages are taken only after the first record's. Pages of a block are therefore
-   programmed in ascending page order.
+   programmed in ascending page order. The first record's outstanding requests are still sent to the
+   DMA and its pages dropped on arrival. A record whose block is remapped again before it commits is
+   committed together with the later record, because its count can be reached while its failed page is
+   still on its way to the second spare.
 8. Each channel counts its released pages in issue order: a program pass, a cancelled or dropped page,
    and a failed page once its report is answered (redirected, stale or lost). A journal record is
    committed when its channel's count reaches the sequence number of the record's last requested page
@@ -140,7 +150,9 @@ Murphi models described under Models.
 9. An empty spare pool or a full journal (128 records) sets an error status and an interrupt. The block
    is then marked lost in the map, its pages in flight are cancelled without a request, and its later
    pages are taken, dropped and counted. A lost page is counted in issue order once its loss is known,
-   so records of other blocks still commit. A poll time-out marks the die dead, so the pool offers no
+   so records of other blocks still commit. A lost redirect counts only the pages that it cancels
+   itself, so a page already cancelled by an earlier redirect of the block is not counted twice. A poll
+   time-out marks the die dead, so the pool offers no
    spare on it, and later pages for the dead die are reported failed at once. The save goes on for
    other blocks.
 10. Each crossing is reset as a unit: its CLK_CORE side also takes the synchronized ``rst_fl_n``, and
