@@ -168,7 +168,30 @@ module commit_order
         end
     end
 
-    logic         request_load;
+    // The remapped block is held by the engine from its map read to the record write, two
+    // cycles at least, so the range carried over from the block's older record is formed ahead.
+    logic         older_seen;
+    logic [7:0]   older_seen_last;
+    logic [7:0]   carry_last;
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            older_seen <= 1'b0;
+            older_seen_last <= '0;
+            carry_last <= '0;
+        end else begin
+            older_seen <= older_found;
+            older_seen_last <= older_last;
+            if (older_seen && older_seen_last > remap_page) begin
+                carry_last <= older_seen_last;
+            end else begin
+                carry_last <= remap_page;
+            end
+        end
+    end
+
+    logic                     request_load;
+    logic [RECORD_BITS-1:0]   commit_slot_q;
 
     assign request_load = issue_found && (!dma_rf_valid || dma_rf_ready);
 
@@ -218,7 +241,7 @@ module commit_order
                     end
                 end
 
-                if (commit_grant && commit_slot == RECORD_BITS'(r)) begin
+                if (commit_grant && commit_slot_q == RECORD_BITS'(r)) begin
                     state[r] <= EMPTY;
                 end
 
@@ -228,11 +251,7 @@ module commit_order
                     record_block[r] <= remap_block;
                     record_failed_page[r] <= remap_page;
                     record_stopped[r] <= 1'b0;
-                    if (older_found && older_last > remap_page) begin
-                        last_page[r] <= older_last;
-                    end else begin
-                        last_page[r] <= remap_page;
-                    end
+                    last_page[r] <= carry_last;
                     next_request[r] <= {1'b0, remap_page};
                     next_accept[r] <= {1'b0, remap_page};
                     stamp[r] <= next_seq[remap_block[1:0]];
@@ -266,8 +285,20 @@ module commit_order
         end
     end
 
-    assign commit_request = commit_found;
-    assign commit_index = journal_index[commit_slot];
+    // commit request register, loaded again only after a grant has freed its record
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_request <= 1'b0;
+            commit_slot_q <= '0;
+            commit_index <= '0;
+        end else if (commit_grant) begin
+            commit_request <= 1'b0;
+        end else if (!commit_request && commit_found) begin
+            commit_request <= 1'b1;
+            commit_slot_q <= commit_slot;
+            commit_index <= journal_index[commit_slot];
+        end
+    end
 
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
