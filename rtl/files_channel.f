@@ -10,3 +10,8 @@ rtl/channel/tracker.sv
 rtl/channel/stage_write.sv
 rtl/channel/spare_pool.sv
 rtl/channel/chan_cfg.sv
+rtl/common/sync_gray.sv
+rtl/channel/stage_fifo.sv
+rtl/channel/status_fifo.sv
+rtl/channel/sequencer.sv
+rtl/channel/channel_flash.sv
