@@ -91,7 +91,7 @@ module channel_flash
     logic [DIES-1:0]           sequencer_dead;
 
     // resets
-    // each side of a crossing takes either reset, so both sides always leave reset together
+    // either reset clears both sides of every crossing
     assign either_rst_n = rst_core_n & rst_fl_n;
 
     reset_sync u_core_reset (

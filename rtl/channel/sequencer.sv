@@ -147,7 +147,7 @@ module sequencer
     logic                   data_load;
     logic [DIES-1:0]        cur_die_mask;
 
-    // choice inputs
+    // choice signals
     logic [(1<<ENTRY_BITS)-1:0] cancel_wide;
     logic [DIES-1:0]        can_take;
     logic [DIES-1:0]        awaiting;
@@ -361,7 +361,7 @@ module sequencer
         end
     end
 
-    // released in the cycle of the decision, so the next choice already sees the half empty
+    // released in the decision cycle because the next choice must already see the half empty
     always_comb begin
         half_release = '0;
         if (start_release) begin

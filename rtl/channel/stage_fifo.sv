@@ -73,7 +73,7 @@ module stage_fifo
             end
         end
 
-        // held until the half comes back, so the flash side reads it without a synchronizer
+        // held until the half returns and copied on the flash side only after the toggle has crossed
         always_ff @(posedge clk_core) begin
             if (hand_now[h]) begin
                 core_entry[h] <= hand_entry;
@@ -136,7 +136,7 @@ module stage_fifo
             .rd_data (read_data[h])
         );
 
-        // the macro holds its output between reads, so the register needs no enable
+        // registered every cycle without an enable because the macro holds its output between reads
         always_ff @(posedge clk_fl) begin
             half_word[h] <= read_data[h];
         end
