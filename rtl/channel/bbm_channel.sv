@@ -362,7 +362,7 @@ module bbm_channel
         .phy_phase     (phy_phase)
     );
 
-    // the clock gate stays open while the flash side waits on core-side synchronizers
+    // busy toward the regional gate
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             busy <= 1'b1;

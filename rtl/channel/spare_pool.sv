@@ -82,7 +82,7 @@ module spare_pool
     always_comb begin
         for (int d = 0; d < DIES; d++) begin
             live[d] = found[d] && !die_dead[d];
-            exhausted[d] = scan_pointer[d] >= pool_len || scan_pointer[d][9];
+            exhausted[d] = scan_pointer[d] >= pool_len || scan_pointer[d] >= 10'd512;
             settled[d] = found[d] || die_dead[d] || exhausted[d];
             in_flight[d] = (read_valid && !read_access && read_die == 2'(d)) || (check_valid && !check_access && check_die == 2'(d));
             need[d] = !settled[d] && !in_flight[d];
@@ -105,7 +105,7 @@ module spare_pool
     always_comb begin
         mem_en = access_valid || (scan_issue && !restart);
         mem_write = access_valid && access_write;
-        mem_addr = access_valid ? access_index : scan_pointer[scan_die][8:0];
+        mem_addr = access_valid ? access_index : 9'(scan_pointer[scan_die]);
         mem_wdata = {2'b00, access_wdata};
     end
 

@@ -227,7 +227,7 @@ module tracker
         scan_page = '0;
         for (int i = 0; i < ENTRIES; i++) begin
             if (scan_vec[i]) begin
-                scan_page = scan_page | entry_lpn[i][11:4];
+                scan_page = scan_page | 8'(entry_lpn[i] >> 4);
             end
         end
     end
