@@ -390,6 +390,7 @@ module bbm_top
         .redir_valid        (redir_valid),
         .redir_block        (redir_block),
         .redir_page         (redir_page),
+        .redir_lost         (redir_lost),
         .engine_request     (map_request),
         .engine_write       (map_write),
         .engine_block       (map_block),

@@ -103,6 +103,9 @@ module commit_order
 
     // records
     record_state_t [RECORDS-1:0]          state;
+    logic [RECORDS-1:0]                   has_older;
+    logic [RECORDS-1:0][RECORD_BITS-1:0]  older_slot;
+    logic [RECORDS-1:0]                   chained;
     logic [RECORDS-1:0][7:0]              last_page;
     logic [RECORDS-1:0][8:0]              next_request;
     logic [RECORDS-1:0][8:0]              next_accept;
@@ -124,11 +127,25 @@ module commit_order
         end
     end
 
+    // A remapped block's new record requests its pages only after the record it replaced has
+    // sent all of its own, which are still requested and then dropped on arrival.
+    always_comb begin
+        for (int r = 0; r < RECORDS; r++) begin
+            issuing[r] = state[r] == REQUEST && next_request[r] <= {1'b0, last_page[r]};
+        end
+        for (int r = 0; r < RECORDS; r++) begin
+            older_issuing[r] = has_older[r] && issuing[older_slot[r]];
+        end
+    end
+
     // free slot, older record of the remapped block, next request
     logic                     free_found;
     logic [RECORD_BITS-1:0]   free_slot;
     logic                     older_found;
     logic [7:0]               older_last;
+    logic [RECORD_BITS-1:0]   older_index;
+    logic [RECORDS-1:0]       issuing;
+    logic [RECORDS-1:0]       older_issuing;
     logic                     issue_found;
     logic [RECORD_BITS-1:0]   issue_slot;
     logic                     commit_found;
@@ -141,6 +158,7 @@ module commit_order
         free_slot = '0;
         older_found = 1'b0;
         older_last = '0;
+        older_index = '0;
         issue_found = 1'b0;
         issue_slot = '0;
         commit_found = 1'b0;
@@ -156,12 +174,13 @@ module commit_order
             if (state[r] != EMPTY && !record_stopped[r] && record_block[r] == remap_block) begin
                 older_found = 1'b1;
                 older_last = last_page[r];
+                older_index = RECORD_BITS'(r);
             end
-            if (state[r] == REQUEST && !record_stopped[r] && next_request[r] <= {1'b0, last_page[r]}) begin
+            if (state[r] == REQUEST && !older_issuing[r] && next_request[r] <= {1'b0, last_page[r]}) begin
                 issue_found = 1'b1;
                 issue_slot = RECORD_BITS'(r);
             end
-            if (state[r] == DONE && !record_in_pipe[r] && reached[r]) begin
+            if (state[r] == DONE && !chained[r] && !record_in_pipe[r] && reached[r]) begin
                 commit_found = 1'b1;
                 commit_slot = RECORD_BITS'(r);
             end
@@ -170,18 +189,21 @@ module commit_order
 
     // The remapped block is held by the engine from its map read to the record write, two
     // cycles at least, so the range carried over from the block's older record is formed ahead.
-    logic         older_seen;
-    logic [7:0]   older_seen_last;
-    logic [7:0]   carry_last;
+    logic                     older_seen;
+    logic [7:0]               older_seen_last;
+    logic [RECORD_BITS-1:0]   older_seen_index;
+    logic [7:0]               carry_last;
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
             older_seen <= 1'b0;
             older_seen_last <= '0;
+            older_seen_index <= '0;
             carry_last <= '0;
         end else begin
             older_seen <= older_found;
             older_seen_last <= older_last;
+            older_seen_index <= older_index;
             if (older_seen && older_seen_last > remap_page) begin
                 carry_last <= older_seen_last;
             end else begin
@@ -201,6 +223,9 @@ module commit_order
             record_block <= '0;
             record_failed_page <= '0;
             record_stopped <= '0;
+            has_older <= '0;
+            older_slot <= '0;
+            chained <= '0;
             last_page <= '0;
             next_request <= '0;
             next_accept <= '0;
@@ -233,16 +258,22 @@ module commit_order
                     stamp[r] <= stamp_seq + 1'b1;
                 end
 
-                // every requested page taken, or the rest given up
-                if (state[r] == REQUEST) begin
-                    if (record_stopped[r] ? next_accept[r] == next_request[r]
-                            : next_accept[r] > {1'b0, last_page[r]}) begin
-                        state[r] <= DONE;
-                    end
+                // every requested page taken
+                if (state[r] == REQUEST && next_accept[r] > {1'b0, last_page[r]}) begin
+                    state[r] <= DONE;
+                end
+
+                // a replaced record commits after the record that replaced it
+                if (commit_grant && has_older[commit_slot_q] && older_slot[commit_slot_q] == RECORD_BITS'(r)) begin
+                    chained[r] <= 1'b0;
                 end
 
                 if (commit_grant && commit_slot_q == RECORD_BITS'(r)) begin
                     state[r] <= EMPTY;
+                end
+
+                if (record_create && older_seen && older_seen_index == RECORD_BITS'(r) && state[r] != EMPTY) begin
+                    chained[r] <= 1'b1;
                 end
 
                 // new record; its range is at least the failed page and the older record's range
@@ -251,6 +282,9 @@ module commit_order
                     record_block[r] <= remap_block;
                     record_failed_page[r] <= remap_page;
                     record_stopped[r] <= 1'b0;
+                    has_older[r] <= older_seen && state[older_seen_index] != EMPTY;
+                    older_slot[r] <= older_seen_index;
+                    chained[r] <= 1'b0;
                     last_page[r] <= carry_last;
                     next_request[r] <= {1'b0, remap_page};
                     next_accept[r] <= {1'b0, remap_page};

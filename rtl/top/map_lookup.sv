@@ -26,6 +26,7 @@ module map_lookup
     input  logic                           redir_valid,
     input  logic [11:0]                    redir_block,
     input  logic [7:0]                     redir_page,
+    input  logic                           redir_lost,
 
     // redirect engine
     input  logic                           engine_request,
@@ -311,14 +312,40 @@ module map_lookup
         end
     end
 
+    // pages that a lost redirect cancels here, unless an earlier redirect had cancelled them
+    logic         l2_redirected;
+    logic         stage_lost;
+    logic [19:0]  stage_lost_lpn;
+
+    assign l2_redirected = redir_valid && redir_block == {l2_lpn[19:12], l2_lpn[3:0]}
+        && l2_lpn[11:4] >= redir_page;
+
+    always_comb begin
+        stage_lost = redir_lost;
+        stage_lost_lpn = l2_lpn;
+        if (read_first && read_redirected && !read_cancel) begin
+            stage_lost_lpn = read_lpn;
+        end else if (first && redirected && !l1_cancel) begin
+            stage_lost_lpn = l1_lpn;
+        end else if (l2_valid && l2_sop && l2_redirected && !l2_cancel) begin
+            stage_lost_lpn = l2_lpn;
+        end else begin
+            stage_lost = 1'b0;
+        end
+    end
+
     // lost and unmapped pages
-    // An engine loss that meets a lookup loss is sent one cycle later, which is enough because
-    // engine losses are at least four cycles apart and lookups a page apart.
+    // An engine loss that meets a page lost here is sent one cycle later, which is enough because
+    // engine losses are at least four cycles apart and first words a page apart.
     logic         lookup_lost;
+    logic         page_lost;
+    logic [19:0]  page_lost_lpn;
     logic         lost_waiting;
     logic [19:0]  waiting_lpn;
 
     assign lookup_lost = first && !entry_valid && entry_remapped;
+    assign page_lost = lookup_lost || stage_lost;
+    assign page_lost_lpn = lookup_lost ? l1_lpn : stage_lost_lpn;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -329,13 +356,13 @@ module map_lookup
             waiting_lpn <= '0;
         end else begin
             unmapped_event <= first && !entry_valid && !entry_remapped;
-            lost_event <= lookup_lost || engine_lost || lost_waiting;
-            lost_waiting <= lookup_lost && engine_lost;
+            lost_event <= page_lost || engine_lost || lost_waiting;
+            lost_waiting <= page_lost && engine_lost;
             if (engine_lost) begin
                 waiting_lpn <= engine_lost_lpn;
             end
-            if (lookup_lost) begin
-                lost_lpn <= l1_lpn;
+            if (page_lost) begin
+                lost_lpn <= page_lost_lpn;
             end else if (lost_waiting) begin
                 lost_lpn <= waiting_lpn;
             end else if (engine_lost) begin
