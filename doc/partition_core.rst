@@ -230,8 +230,9 @@ port drives the reset directly.
        pointers and the channel registers (``CH_POLL`` to 256, ``CH_TIMEOUT`` to 00FFFFh, the rest to
        zero). The pool SRAM keeps its contents.
    * - ``rst_fl_n``
-     - Seen as ``fl_side_reset``. The page being written is abandoned and its remaining words are
-       dropped, a first word that arrives meanwhile takes an entry and is failed at once, every Open
+     - Seen as ``fl_side_reset``, which asserts asynchronously and is therefore passed through a
+       two-stage synchronizer before the core side acts on it. The page being written is abandoned
+       and its remaining words are dropped, a first word that arrives meanwhile takes an entry and is failed at once, every Open
        entry becomes Failed, and the staging halves return to ``channel_flash``'s flags.
 
 ``busy`` is high from the assertion of ``rst_core_n`` until the synchronizer has released. After that

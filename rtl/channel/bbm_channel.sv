@@ -143,6 +143,7 @@ module bbm_channel
 
     logic                   chan_ready;
     logic                   fl_side_reset;
+    logic                   fl_reset_seen;
     logic [1:0]             half_free;
     logic                   status_valid;
     logic [ENTRY_BITS-1:0]  status_entry;
@@ -195,8 +196,19 @@ module bbm_channel
         cfg_wdata_q <= cfg_wdata[23:0];
     end
 
+    // fl_side_reset asserts asynchronously with rst_fl_n, so it is synchronized
+    // before it steers entry and staging state
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_fl_reset_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (fl_side_reset),
+        .q     (fl_reset_seen)
+    );
+
     assign first_valid = page_valid_q && page_sop_q;
-    assign accept = enable && chan_ready && !fl_side_reset;
+    assign accept = enable && chan_ready && !fl_reset_seen;
 
     tracker u_tracker (
         .clk             (clk_core),
@@ -215,7 +227,7 @@ module bbm_channel
         .status_valid    (status_valid),
         .status_entry    (status_entry),
         .status_code     (status_code),
-        .fl_side_reset   (fl_side_reset),
+        .fl_side_reset   (fl_reset_seen),
         .cancel_vec      (cancel_vec),
         .accept          (accept),
         .page_entry_free (page_entry_free),
@@ -249,7 +261,7 @@ module bbm_channel
         .word_entry     (first_entry),
         .accept         (accept),
         .half_free      (half_free),
-        .fl_side_reset  (fl_side_reset),
+        .fl_side_reset  (fl_reset_seen),
         .cancel_vec     (cancel_vec),
         .page_half_free (page_half_free),
         .wr_en          (wr_en),
@@ -372,7 +384,7 @@ module bbm_channel
                  || pool_busy
                  || cfg_busy
                  || fl_busy
-                 || fl_side_reset
+                 || fl_reset_seen
                  || (enable && !chan_ready)
                  || page_valid_q
                  || redir_valid_q
