@@ -1,0 +1,37 @@
+BUILD ?= build
+CHANNEL_FILES ?= rtl/files_channel.f
+TOP_FILES ?= rtl/files_top.f
+
+# outline of the partition and of the top, in um
+CHANNEL_HEIGHT ?= 860
+TOP_WIDTH ?= 4200
+
+# target density of global placement
+CHANNEL_DENSITY ?= 0.60
+TOP_DENSITY ?= 0.60
+
+# the partition database that the top's abstract views come from
+ABSTRACT_STAGE ?= floorplan
+
+include flow/flow.mk
+
+.PHONY: channel-synth channel-floorplan channel-place channel-abstract channel-check
+.PHONY: top-synth top-floorplan top-place top-check ci-flow
+
+channel-synth: $(CHANNEL)/synth.odb
+channel-floorplan: $(CHANNEL)/floorplan.odb
+channel-place: $(CHANNEL)/place.odb
+channel-abstract: $(VIEWS)/bbm_channel.lef
+
+top-synth: $(TOP)/synth.odb
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/place.odb
+
+channel-check: $(CHANNEL)/place.layout
+	$(PYTHON) scripts/check_floorplan.py bbm_channel $<
+
+top-check: $(TOP)/place.layout
+	$(PYTHON) scripts/check_floorplan.py bbm_top $<
+
+# the partition through global placement, failing on its own checks
+ci-flow: channel-place channel-check

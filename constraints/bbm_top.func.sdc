@@ -1,0 +1,66 @@
+# clocks
+create_clock -name CLK_CORE -period 10.0 [get_ports clk_core]
+create_clock -name CLK_FL -period 10.0 [get_ports clk_fl]
+create_clock -name PCLK -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# functional mode: scan shift off, and the resets reach the flops only through their synchronizers
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE, save DMA
+set core [at_mean_arrival CLK_CORE]
+set dma_inputs [get_ports -filter "direction == input" dma_*]
+set dma_outputs [get_ports -filter "direction == output" dma_*]
+set_input_delay {*}$core -max 4.0 $dma_inputs
+set_input_delay {*}$core -min 0.0 $dma_inputs
+set_output_delay {*}$core -max 4.0 $dma_outputs
+set_output_delay {*}$core -min 0.0 $dma_outputs
+
+# CLK_FL, flash PHY of every channel
+set flash [at_mean_arrival CLK_FL]
+set phy_inputs [get_ports -filter "direction == input" phy*]
+set phy_outputs [get_ports -filter "direction == output" phy*]
+set_input_delay {*}$flash -max 4.0 $phy_inputs
+set_input_delay {*}$flash -min 0.0 $phy_inputs
+set_output_delay {*}$flash -max 4.5 $phy_outputs
+set_output_delay {*}$flash -min 0.0 $phy_outputs
+
+# PCLK, configuration
+set apb [at_mean_arrival PCLK]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 18.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 18.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# The resets are asynchronous and released through synchronizers at both levels, so only their wire is
+# bounded: one core period from the port to every synchronizer and partition pin, and no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fl_n presetn}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fl_n presetn}]
+
+# PCLK and CLK_CORE are asynchronous. The APB request and acknowledge toggles are each caught by a synchronizer,
+# and the address and data that they carry are held until the toggle has crossed, so each path is held to one
+# core period and has no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks PCLK] -to [get_clocks CLK_CORE]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks PCLK]
+set_false_path -hold -from [get_clocks PCLK] -to [get_clocks CLK_CORE]
+set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks PCLK]
+
+# scan chain outputs, timed in this mode too so that no endpoint is left open
+set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,39 @@
+source flow/common.tcl
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+load_stage $::env(STAGE) $corner
+read_constraints func
+if {$::env(STAGE) ne "floorplan"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# The top's own tree and port cells replace the partition's clock source latency and port drivers, so the
+# model must count neither.
+set_clock_latency -source 0 [all_clocks]
+set_drive 0 [all_inputs]
+
+file mkdir $views
+set view $views/bbm_channel_$corner.lib
+write_timing_model -library_name bbm_channel_$corner -cell_name bbm_channel $view
+
+# The model gives the reset pins a setup check, which leaves their asserting edge an unconstrained endpoint at
+# the top. The flops behind them have a recovery check, so the model's checks on these pins are renamed to it.
+set handle [open $view]
+set text [read $handle]
+close $handle
+foreach pin {rst_core_n rst_fl_n} {
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    if {$start < 0 || $end < 0} {
+        fail "$view has no pin $pin"
+    }
+    set part [string map {setup_rising recovery_rising hold_rising removal_rising} [string range $text $start $end-1]]
+    set text [string replace $text $start $end-1 $part]
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/bbm_channel.lef
+}
