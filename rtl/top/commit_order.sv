@@ -128,13 +128,24 @@ module commit_order
     end
 
     // A remapped block's new record requests its pages only after the record it replaced has
-    // sent all of its own, which are still requested and then dropped on arrival.
+    // sent all of its own, which are still requested and then dropped on arrival. The wait is
+    // registered, which can only hold a request back by a cycle.
+    logic [RECORDS-1:0]       issuing;
+    logic [RECORDS-1:0]       older_issuing;
+
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
             issuing[r] = state[r] == REQUEST && next_request[r] <= {1'b0, last_page[r]};
         end
-        for (int r = 0; r < RECORDS; r++) begin
-            older_issuing[r] = has_older[r] && issuing[older_slot[r]];
+    end
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            older_issuing <= '0;
+        end else begin
+            for (int r = 0; r < RECORDS; r++) begin
+                older_issuing[r] <= has_older[r] && issuing[older_slot[r]];
+            end
         end
     end
 
@@ -144,8 +155,6 @@ module commit_order
     logic                     older_found;
     logic [7:0]               older_last;
     logic [RECORD_BITS-1:0]   older_index;
-    logic [RECORDS-1:0]       issuing;
-    logic [RECORDS-1:0]       older_issuing;
     logic                     issue_found;
     logic [RECORD_BITS-1:0]   issue_slot;
     logic                     commit_found;
