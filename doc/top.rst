@@ -1,0 +1,342 @@
+Top level
+=========
+
+The top level `bbm_top` takes pages from the save DMA, looks up each logical block in the map, sends
+the page to its channel's partition and runs the redirect engine that remaps a failing block. It holds
+six units of its own besides the configuration units of the Registers and clocks chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``dma_intake``
+     - CLK_CORE, ungated
+     - Stages I0 and I1, the admission decision and ``dma_ready``, the room flags of the partitions
+   * - ``map_lookup``
+     - map gate
+     - The two map SRAMs and their port, the read register, stages L1 and L2, lost and unmapped pages
+   * - ``stripe_issue``
+     - CLK_CORE, ungated
+     - Stage S1, the ``page_`` ports and the issue sequence number of each channel
+   * - ``redirect_engine``
+     - map gate, port registers ungated
+     - Fail reports, the stale check, spare take, map write, journal record and redirect broadcast
+   * - ``commit_order``
+     - map gate, port registers ungated
+     - The refetch records, refetch requests on ``dma_rf_``, record commits
+   * - ``journal``
+     - map gate
+     - The journal SRAM, its write pointer and record counts
+
+Every signal between the top and a partition passes a register at the top end, because the wire to
+channel 3 is up to 2.9 mm long. The four partitions ``u_chan0`` to ``u_chan3`` are instantiated
+without parameter overrides, each on its own regional gate. ``scan_out`` bits 15:0, the top's chains,
+are driven low in the RTL, and each partition's chains pass through its bits of ``scan_in`` and
+``scan_out``.
+
+Page pipeline
+-------------
+
+The first word of a page passes the registers below one cycle each, and the other 511 words follow
+one cycle apart through the same registers. The pipeline never stalls, because a page is taken only
+when its channel has room for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Work in the cycle
+   * - I0
+     - ``dma_intake`` first-word register
+     - Holds the LPN on offer. The admission decision for ``dma_ready`` is registered with it.
+   * - I1
+     - ``dma_intake`` accepted-word register
+     - Addresses the map SRAM. The page is checked against the refetch records.
+   * - Read
+     - ``map_lookup`` read register
+     - Holds the descriptor while the SRAM reads. The redirect is compared.
+   * - L1
+     - ``map_lookup`` map output register
+     - The SRAM outputs are registered with no logic in front. The redirect is compared.
+   * - L2
+     - ``map_lookup`` descriptor register
+     - Holds the physical die and block from the entry half, with lost and unmapped pages cancelled.
+       The redirect is compared.
+   * - S1
+     - ``stripe_issue`` channel output register
+     - Drives the ``page_`` ports of the page's channel with its sequence number.
+
+The read register holds the page in the cycle in which the SRAM, having sampled its address at the end
+of I1, drives its output. The Specification's stage table and the pipeline model count that cycle as
+part of L1, so the RTL has one register more between I1 and L1. A page reaches the partition input
+register P1 six cycles after I0. The latest cancelled page of the Models chapter therefore arrives one
+cycle later than the model finds, which leaves eight cycles of the 16-cycle collection window.
+
+Each channel has its own S1 register, loaded only with that channel's words, and its own sequence
+counter, which counts every first word sent to the channel from 0 after ``rst_core_n``. Cancelled, lost
+and unmapped pages are sent with ``page_cancel`` set and take a sequence number like any other page, so
+the partition counts them in issue order.
+
+Admission
+---------
+
+``dma_ready`` is a register. In a cycle in which a first word is on offer and not being taken, the
+intake registers its LPN in I0 and decides from the offered LPN and registered state whether to take it
+in the next cycle. It takes the page when all of the following hold:
+
+* ``CTRL.SAVE_EN`` is set,
+* every channel has shown a free staging half at least once since ``rst_core_n``,
+* the page's channel has a free staging half and a free entry in the group of the page's die, as
+  registered from ``page_half_free`` and ``page_entry_free``,
+* the page's logical block has no refetch record that is still taking pages, or the page is the next
+  page that a record of the block has requested and not yet received.
+
+A refused first word keeps ``dma_ready`` low, and the decision is made again every cycle while it is
+offered. ``dma_ready`` falls in any cycle that follows one with ``dma_valid`` low, so a withdrawn first
+word leaves no state. Once a first word is taken, ``dma_ready`` stays high until the 512th word has
+been taken. A page taken as a requested page carries its record's index down the pipeline. The record
+counts it as taken when it leaves I1.
+
+The decision is formed from the ``dma_lpn`` input, which arrives 4.0 ns after the clock. The path from
+``dma_lpn`` to ``dma_ready`` is about 13 cells deep after mapping, the deepest input path of the top, so
+synthesis must place the late inputs close to the register.
+
+Redirects in the pipeline
+-------------------------
+
+A redirect cancels a page of block ``redir_block`` with a page index of at least ``redir_page``. The
+top compares the broadcast with the read register, L1 and L2 in the cycle in which it drives
+``redir_valid``, and sets the page's cancel mark as it moves on. The other registers need no compare.
+
+* The map is written in the redirect cycle, and the engine chooses that cycle so that I1 is empty in
+  it. It holds back whenever ``dma_ready`` is high for a first word, which covers every first word
+  that can be taken in the cycle before. A page in I1 later reads the new entry.
+* A page taken as a new page in the redirect cycle or after it is caught in I1 by the record check
+  below, since the record is created in the redirect cycle. A page of a lost block reads the lost entry.
+* A page in S1 is caught by the partition in P1 one cycle later.
+
+The record check in I1 cancels a page taken as a new page when a record of its block is still waiting
+for its range or taking requested pages, and the page index is not below the record's failed page. It
+also cancels a page taken for a record that a later remap or loss of the block has replaced, since the
+replacing record requests it again or the block is lost.
+
+Map port
+--------
+
+Logical block bit 11 selects one of the two 1024x32 map SRAMs, bits 10:1 the word and bit 0 the half.
+A configuration address selects the SRAM with bit 10 and the word with bits 9:0. The port serves one
+access a cycle in fixed priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Requester
+     - Access
+   * - 1
+     - Lookup
+     - Read of the page's entry when I1 holds a first word
+   * - 2
+     - Redirect engine
+     - Stale-check read, and the write of the new entry with the half's bit mask
+   * - 3
+     - Configuration
+     - Read or write of a whole word, one at a time, answered on ``mem_ready``
+
+A configuration read is answered three cycles after it wins the port and a write one cycle after.
+Configuration writes are refused by ``top_regs`` while a save is enabled or the block is busy, so they
+never meet an engine write.
+
+Redirect engine
+---------------
+
+The top registers each partition's ``fail_`` and ``spare_`` ports. The engine serves one report at a
+time, round robin from the channel after the one served last, in the sequence below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycle
+     - Work
+   * - Idle
+     - 1
+     - Picks a report and addresses the map SRAM with its logical block from the port registers. A
+       lookup in I1 takes the port first and the pick is made again.
+   * - Wait
+     - 2
+     - The SRAM output is registered in L1.
+   * - Check
+     - 3
+     - The entry is compared with the failed page's die and block. A fail whose entry is not valid or
+       holds another block is stale and is answered with ``fail_done`` only. Otherwise the engine
+       registers ``fail_done``, ``spare_take`` (when a spare is used) and the redirect, and goes on.
+   * - Hold
+     - any
+     - Replaces Check while a lookup may take the port in the next cycle, while the block has a record
+       waiting for its range, or while a remap finds no free record. The checked entry is held.
+   * - Write
+     - 4
+     - ``redir_`` is driven. The map entry is written, the record created, word 2R of the journal
+       record written, and the pool empty, journal full or lost event raised.
+   * - Record
+     - 5
+     - Word 2R+1 of the journal record is written with ``V`` set, and the journal pointer advances.
+
+A remap writes ``{valid, remapped, die, block}`` of the spare that the partition offered. When the
+partition offers no spare or the journal holds 128 records, the block is lost instead. The entry is
+written with valid clear and remapped set and the old die and block, the redirect carries
+``redir_lost``, and neither a journal record nor a refetch record is made. ``POOL_EMPTY`` and
+``JOURNAL_FULL`` are raised by the fail that finds the pool empty or the journal full.
+
+The partition keeps a report on its ports until it sees ``fail_done``, and the registers at both ends
+make it visible to the engine for a few cycles more. The engine skips a channel for four cycles after
+its ``fail_done``, so the partition must present its next report, or lower ``fail_valid``, no later
+than two cycles after its input register has taken ``fail_done``. The same holds for ``rf_valid`` after
+``rf_ready``.
+
+Redirect loop
+-------------
+
+The table counts the loop from the partition's fail status in cycles of CLK_CORE, with no contention
+and the map gate open, which it is throughout a save.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register loaded at the end of the cycle
+     - Cycle
+   * - Partition status FIFO write, synchronizer and compare, fail register and ``fail_`` outputs
+     - 1 to 5
+   * - Top ``fail_`` port register
+     - 6
+   * - Map SRAM address, from the round robin pick
+     - 7
+   * - Map output register
+     - 8
+   * - ``redir_``, ``fail_done`` and ``spare_take`` registers
+     - 9
+   * - Partition input register, while the top writes the map and word 2R
+     - 10
+   * - Tracker update
+     - 11
+
+The loop takes 11 cycles of the 14 allowed. When no save is running the map gate opens one cycle after
+the report is registered, which makes 12. A lookup in the pick cycle or in the check cycle adds one
+cycle each.
+
+Refetch records
+---------------
+
+``commit_order`` holds eight records. A record is created by each remap and holds the logical block,
+the failed page, the last page of its range, the next page to request, the next page to take, the
+commit stamp and its journal record index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - Range
+     - The engine writes the remap. The range starts as the failed page, or the range of the block's
+       older record if that is higher.
+     - The owning channel's ``rf_`` range arrives. The range's last page is the higher of the two.
+   * - Request
+     - The range has arrived.
+     - Every page of the range has been taken.
+   * - Done
+     - Every page has been taken.
+     - The record commits.
+
+While a record is in Range or Request, new pages of its block are refused at the link. A record in
+Request sends one refetch request a page, in page order, through the ``dma_rf_`` output register, and
+admits exactly the pages that it has requested and not yet received. Requests are sent by the lowest
+numbered record that has any left.
+
+A remap of a block that already has a record replaces the older record. The older record still sends
+its remaining requests and takes its pages, which are cancelled in I1 because the new record requests
+them again. The new record sends its first request only after the older one has sent its last.
+
+Commit
+------
+
+Every record holds a stamp, first the next sequence number of its channel when it is created, and then
+one more than the sequence number of each of its pages as the page leaves L2. A record in Done commits
+once none of its pages is between I1 and L2 and its channel's ``cmt_count`` has reached the stamp, that
+is when ``cmt_count`` minus the stamp, modulo 256, is below 128. A replaced record commits only after
+the record that replaced it, because its count can be reached while its failed page is still on the way
+to the second spare.
+
+A commit rewrites journal word 2R+1 with only bit 30 (``C``) enabled in the bit mask, so the rest of
+the word is left as written. It frees the record, raises the record committed event and counts in
+``JOURNAL_COUNT``.
+
+Journal
+-------
+
+The journal is one 256x32 SRAM of 128 two-word records, with its output registered with no logic in
+front. Record writes of the engine go first, then commit writes, then configuration reads and writes.
+The write pointer counts written records from 0 after ``rst_core_n`` and stops the engine from writing
+a 129th record.
+
+Lost and unmapped pages
+-----------------------
+
+L2 cancels a page whose map entry is not valid. It counts the page as unmapped when remapped is clear
+and as lost when remapped is set. A lost redirect counts the failed page and every page that it
+cancels in the read register, L1 or L2 itself, but not a page that an earlier redirect had already
+cancelled. Pages that a lost redirect cancels inside a partition are not counted, because no partition
+port reports them. The lost events are sent to ``top_regs`` one at a time with their LPN.
+
+Clock gates
+-----------
+
+Each wake-up condition below is formed from registers in the cycle before the gated edge that needs
+it, and ``clock_ctrl`` registers it beside the gate. ``CTRL.GATE_FORCE`` holds a gate open as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - Channel N
+     - The partition's registered ``busy`` is high (reset value high). The CLK_FL reset, seen through a
+       synchronizer on CLK_CORE, is asserted. A first word on offer, a page being taken, or a word in
+       I1 to L2 is for channel N. The engine is between its check and its write. A configuration access
+       for channel N is pending.
+   * - Map
+     - ``CTRL.SAVE_EN`` is set. A page is anywhere from I0 to L2. A fail report is registered at the
+       top. The engine is not idle. A record exists, a range is registered or a refetch request is
+       pending. A map or journal configuration access is pending or in progress.
+
+``CTRL.SAVE_EN`` keeps the map region clocked in a save, because a page taken in the cycle after its
+decision updates its record on the map clock in that cycle.
+
+Resets
+------
+
+Every register of the top is cleared by the synchronized ``rst_core_n``, which ``test_mode`` bypasses.
+The SRAM contents are kept. After a reset the intake takes no page until every partition has shown a
+free staging half, which a partition shows only once both of its sides are out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - After reset
+   * - ``dma_ready``, ``dma_rf_valid``
+     - Low
+   * - Room flags of the partitions
+     - No room
+   * - Registered ``busy`` of the partitions
+     - High, until each partition drives it low
+   * - Sequence counters, journal pointer and record counts
+     - 0
+   * - Refetch records
+     - All free
+   * - Redirect engine
+     - Idle, round robin starting at channel 1
