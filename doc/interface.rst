@@ -338,7 +338,9 @@ reset. Reserved bits read as zero and ignore writes.
    * - 14h
      - ``LOST_COUNT``
      - RO
-     - bits 15:0 pages reported lost.
+     - bits 15:0 pages reported lost: the failed page of each lost block and every later page of it
+       that the lookup drops. Pages of the block that were already in a partition when it was lost are
+       cancelled there and not counted.
    * - 18h
      - ``LOST_LPN``
      - RO

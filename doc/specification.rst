@@ -62,7 +62,12 @@ physical address, sequence number, cancel mark) for one cycle.
    * - I1
      - accepted-word register
      - ``dma_intake``
-     - Holds the accepted first word. Its logical block drives the map SRAM address.
+     - Holds the accepted first word. Its logical block drives the map SRAM address. A page taken as
+       new is checked against the refetch records.
+   * - R
+     - read register
+     - ``map_lookup``
+     - Holds the descriptor while the SRAM drives its output.
    * - L1
      - map output register
      - ``map_lookup``
@@ -108,9 +113,9 @@ Murphi models described under Models.
 3. A page is in flight from the acceptance of its first word to its status. Its tracker entry is
    allocated at the first word. A redirect is compared with every register from I0 to P2 that holds a
    page, so a page accepted or looked up before the map was written is cancelled wherever it is. The
-   ``page_`` ports are driven from the S1 register, so a page in S1 is caught one cycle later in P1 and
-   the top compares I0 to L2. The engine chooses its map write and redirect cycle one cycle ahead, as a
-   cycle in which I1 will be empty. A
+   ``page_`` ports are driven from the S1 register, so a page in S1 is caught one cycle later in P1.
+   The engine chooses its map write and redirect cycle one cycle ahead, as a cycle in which I1 will be
+   empty, so the top compares R, L1 and L2, and a page in I0 reaches I1 after the record exists. A
    first word accepted as a new page is also checked at the map read (stage I1) against the refetch
    records, and cancelled if its block has a record that is still taking requested pages. This closes
    the window in which a page is accepted from a decision made before the record existed and then reads
@@ -130,7 +135,7 @@ Murphi models described under Models.
    requested with the others. The cancel mark reaches the sequencer through its own synchronizer. A
    page started before the mark arrives is programmed into the retired block and requested again.
 6. The channel that owns a redirected block collects the cancelled pages of the block for 16 cycles,
-   which exceeds the 6 stages from I0 to P2, and offers one range from the failed page to the highest
+   which exceeds the 7 stages from I0 to P2, and offers one range from the failed page to the highest
    cancelled page. The top turns the range into one request a page, in page order, on ``dma_rf_``. The
    requested pages return as ordinary pages, which the new map entry sends to the spare at the same
    page index. Pages below the failed page stay in the old block.
