@@ -15,17 +15,19 @@ ABSTRACT_STAGE ?= floorplan
 
 include flow/flow.mk
 
-.PHONY: channel-synth channel-floorplan channel-place channel-abstract channel-check
-.PHONY: top-synth top-floorplan top-place top-check ci-flow
+.PHONY: channel-synth channel-floorplan channel-place channel-abstract channel-modes channel-check
+.PHONY: top-synth top-floorplan top-place top-modes top-check ci-flow
 
 channel-synth: $(CHANNEL)/synth.odb
 channel-floorplan: $(CHANNEL)/floorplan.odb
 channel-place: $(CHANNEL)/place.odb
 channel-abstract: $(VIEWS)/bbm_channel.lef
+channel-modes: $(CHANNEL)/place.modes
 
 top-synth: $(TOP)/synth.odb
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-modes: $(TOP)/place.modes
 
 channel-check: $(CHANNEL)/place.layout
 	$(PYTHON) scripts/check_floorplan.py bbm_channel $<
@@ -34,4 +36,4 @@ top-check: $(TOP)/place.layout
 	$(PYTHON) scripts/check_floorplan.py bbm_top $<
 
 # the partition through global placement, failing on its own checks
-ci-flow: channel-place channel-check
+ci-flow: channel-place channel-modes channel-check

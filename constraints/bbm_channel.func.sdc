@@ -29,6 +29,10 @@ set_input_delay {*}$core -min 0.0 $top_inputs
 set_output_delay {*}$core -max 5.0 $top_outputs
 set_output_delay {*}$core -min 0.0 $top_outputs
 
+# CLK_CORE, scan outputs, which are timed in this mode too so that no endpoint is left open
+set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
 # CLK_FL, flash PHY
 set flash [at_mean_arrival CLK_FL]
 set phy_inputs [get_ports -filter "direction == input" phy_*]
@@ -44,13 +48,11 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fl_n}]
 
 # CLK_CORE and CLK_FL are asynchronous. Their crossings (staging half toggles, the Gray-coded descriptor and
-# status FIFOs, the reset of each crossing's far side) are each caught by a synchronizer, so each path is held
-# to one period of the faster clock and has no hold check.
+# status FIFOs, the reset of each crossing's far side) are each caught by a synchronizer, and the configuration
+# that CLK_FL reads is static while the channel is stopped. Each path is held to one period of either clock and
+# has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
 set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
 set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
 
-# scan chain outputs, timed in this mode too so that no endpoint is left open
-set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

@@ -30,6 +30,10 @@ set_input_delay {*}$core -min 0.0 $dma_inputs
 set_output_delay {*}$core -max 4.0 $dma_outputs
 set_output_delay {*}$core -min 0.0 $dma_outputs
 
+# CLK_CORE, scan outputs, which are timed in this mode too so that no endpoint is left open
+set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
 # CLK_FL, flash PHY of every channel
 set flash [at_mean_arrival CLK_FL]
 set phy_inputs [get_ports -filter "direction == input" phy*]
@@ -61,6 +65,3 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_cl
 set_false_path -hold -from [get_clocks PCLK] -to [get_clocks CLK_CORE]
 set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks PCLK]
 
-# scan chain outputs, timed in this mode too so that no endpoint is left open
-set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

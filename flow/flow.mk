@@ -54,6 +54,12 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | $(TOP)/synth.odb
 $(TOP)/place.odb: $(TOP)/place.stamp | $(TOP)/floorplan.odb
 	$(call run,$(TOP)/place.log,$(top_env) PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) -exit flow/place.tcl)
 
+# each mode's constraints read without a warning and leave no endpoint open on the placed design
+$(BUILD)/%/place.modes: $(BUILD)/%/place.odb flow/check_modes.tcl constraints/%.func.sdc constraints/%.shift.sdc
+	$(call run,$(BUILD)/$*/func.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=func $(OPENROAD) -exit flow/check_modes.tcl)
+	$(call run,$(BUILD)/$*/shift.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=shift $(OPENROAD) -exit flow/check_modes.tcl)
+	cat $(BUILD)/$*/place.func.rpt $(BUILD)/$*/place.shift.rpt > $@
+
 # the placed design, as the floorplan check reads it
 $(BUILD)/%/place.layout: $(BUILD)/%/place.odb flow/report_layout.tcl
 	$(call run,$(BUILD)/$*/layout.log,DESIGN=$* OUT=$(BUILD)/$* $(OPENROAD) -exit flow/report_layout.tcl)

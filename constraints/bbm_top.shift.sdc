@@ -1,0 +1,60 @@
+# Every clock comes from one 40 ns tester source in phase, so in this mode the clocks are synchronous and the
+# paths between them are timed as they stand.
+create_clock -name CLK_CORE -period 40.0 [get_ports clk_core]
+create_clock -name CLK_FL -period 40.0 [get_ports clk_fl]
+create_clock -name PCLK -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift: every flop takes its scan input, and the resets reach the flops straight from the ports
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE, save DMA
+set core [at_mean_arrival CLK_CORE]
+set dma_inputs [get_ports -filter "direction == input" dma_*]
+set dma_outputs [get_ports -filter "direction == output" dma_*]
+set_input_delay {*}$core -max 4.0 $dma_inputs
+set_input_delay {*}$core -min 0.0 $dma_inputs
+set_output_delay {*}$core -max 4.0 $dma_outputs
+set_output_delay {*}$core -min 0.0 $dma_outputs
+
+# CLK_CORE, resets, which the tester drives like any other input while test_mode bypasses the synchronizers
+set_input_delay {*}$core -max 10.0 [get_ports {rst_core_n rst_fl_n presetn}]
+set_input_delay {*}$core -min 0.0 [get_ports {rst_core_n rst_fl_n presetn}]
+
+# CLK_CORE, scan chains
+set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# CLK_FL, flash PHY of every channel
+set flash [at_mean_arrival CLK_FL]
+set phy_inputs [get_ports -filter "direction == input" phy*]
+set phy_outputs [get_ports -filter "direction == output" phy*]
+set_input_delay {*}$flash -max 4.0 $phy_inputs
+set_input_delay {*}$flash -min 0.0 $phy_inputs
+set_output_delay {*}$flash -max 4.5 $phy_outputs
+set_output_delay {*}$flash -min 0.0 $phy_outputs
+
+# PCLK, configuration
+set apb [at_mean_arrival PCLK]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 18.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 18.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
