@@ -1,7 +1,7 @@
 package bbm_pkg;
 
     // sizing
-    localparam int PAGES_PER_DIE = 2;
+    localparam int PAGES_PER_DIE = 4;
     localparam int DIES = 4;
     localparam int CHANNELS = 4;
     localparam int ENTRIES = DIES * PAGES_PER_DIE;
