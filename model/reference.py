@@ -1,0 +1,503 @@
+#!/usr/bin/env python3
+
+import argparse
+import difflib
+import pathlib
+import sys
+
+CHANNELS = 4
+DIES = 4
+PAGES_PER_BLOCK = 256
+JOURNAL_RECORDS = 128
+
+DATA_BLOCK_BASE = 0x010
+SPARE_BLOCK_BASE = 0x800
+SPARES_PER_SLICE = 0x40
+
+# top register addresses
+STATUS = 0x0004
+IRQ_STATUS = 0x0008
+JOURNAL_COUNT = 0x0010
+LOST_COUNT = 0x0014
+LOST_LPN = 0x0018
+UNMAPPED_COUNT = 0x001C
+
+
+def channel_register(channel, offset):
+    return 0x4000 + 0x1000 * channel + offset
+
+
+CH_STATUS = 0x10
+CH_FAILS = 0x18
+
+# case file keys
+CFG_POLL = 1
+CFG_TIMEOUT = 2
+CFG_SILENT = 3
+CFG_NOCACHE = 4
+CFG_PROGRAM_TIME = 5
+CFG_BUBBLE_PCT = 6
+CFG_RF_READY_PCT = 7
+CFG_WITHDRAW_MAX = 8
+CFG_WINDOW_FIRST = 9
+CFG_WINDOW_LAST = 10
+CFG_RATE_CHECK = 11
+CFG_FAST_FAIL_TIME = 12
+CFG_GENERIC = 13
+CFG_EPOCHS = 14
+
+RATE_NONE = 0
+RATE_SAVE = 1
+RATE_BELOW = 2
+RATE_REMAP = 3
+
+FAIL_PLAIN = 0
+FAIL_SLOW = 1
+FAIL_TRIGGER = 2
+FAIL_SYNC = 3
+
+PLACED = 0
+LOST = 1
+UNMAPPED = 2
+
+
+def lpn_of(stripe, page, die, channel):
+    return (stripe << 12) | (page << 4) | (die << 2) | channel
+
+
+def split_lpn(lpn):
+    channel = lpn & 3
+    die = (lpn >> 2) & 3
+    page = (lpn >> 4) & 0xFF
+    stripe = (lpn >> 12) & 0xFF
+    block = (stripe << 4) | (die << 2) | channel
+    return channel, die, page, block
+
+
+def map_entry(valid, remapped, die, block):
+    return (valid << 15) | (remapped << 14) | (die << 12) | block
+
+
+class Scenario:
+    def __init__(self, name):
+        self.name = name
+        self.config = {}
+        self.map = {}
+        self.pools = {}
+        self.stream = []
+        self.fail_specs = []
+        self.physical_fails = []
+        self.checks = set()
+
+    def identity_map(self, stripes):
+        for stripe in stripes:
+            for die in range(DIES):
+                for channel in range(CHANNELS):
+                    logical = (stripe << 4) | (die << 2) | channel
+                    self.map[logical] = map_entry(1, 0, die, DATA_BLOCK_BASE + stripe)
+
+    def pool(self, channel, dies, slice_index=0):
+        entries = self.pools.setdefault((slice_index, channel), [])
+        for die in dies:
+            block = SPARE_BLOCK_BASE + SPARES_PER_SLICE * slice_index + len(entries)
+            entries.append((die, block))
+        return entries
+
+    def sequential(self, first, count, stripe=0, epoch=0):
+        for index in range(first, first + count):
+            self.stream.append((epoch, (stripe << 12) | index))
+
+    def fail(self, lpn, attempt=0, mode=FAIL_PLAIN, parameter=0):
+        self.fail_specs.append((lpn, attempt, mode, parameter))
+
+    def fail_physical(self, channel, die, block, page, mode=FAIL_PLAIN, parameter=0):
+        self.physical_fails.append((channel, die, block, page, mode, parameter))
+
+
+# The rules are applied page by page in stream order. Final placement, map and journal do not depend
+# on when a fail is reported, as long as two remaps of one channel are reported in stream order, which
+# every case with expected results keeps.
+class Model:
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.map = dict(scenario.map)
+        self.pools = {channel: list(scenario.pools.get((0, channel), [])) for channel in range(CHANNELS)}
+        self.used = {channel: set() for channel in range(CHANNELS)}
+        self.dead = {channel: set() for channel in range(CHANNELS)}
+        silent = scenario.config.get(CFG_SILENT)
+        self.silent = None if silent is None else (silent >> 2, silent & 3)
+        self.journal = []
+        self.placement = {}
+        self.lost_count = 0
+        self.lost_lpn = 0
+        self.unmapped_count = 0
+        self.fails = [0] * CHANNELS
+        self.status = 0
+        self.irq = 0
+        self.attempts = {}
+        self.fail_at = {}
+        self.resolved = []
+        for lpn, attempt, mode, parameter in scenario.fail_specs:
+            self.fail_at[(lpn, attempt)] = (mode, parameter)
+
+    def take_spare(self, channel, die):
+        pool = self.pools[channel]
+        live = [index for index, entry in enumerate(pool)
+                if index not in self.used[channel] and entry[0] not in self.dead[channel]]
+        same = [index for index in live if pool[index][0] == die]
+        choice = same or live
+        if not choice:
+            return None
+        self.used[channel].add(choice[0])
+        return pool[choice[0]]
+
+    def lose(self, lpn):
+        self.lost_count += 1
+        self.lost_lpn = lpn
+        self.placement[lpn] = (LOST, 0, 0)
+        self.status |= 1 << 3
+        self.irq |= 1 << 3
+
+    def page(self, lpn):
+        channel, _, page, logical = split_lpn(lpn)
+        while True:
+            entry = self.map.get(logical, 0)
+            valid = entry >> 15 & 1
+            remapped = entry >> 14 & 1
+            die = entry >> 12 & 3
+            block = entry & 0xFFF
+            if not valid:
+                if remapped:
+                    self.lose(lpn)
+                else:
+                    self.unmapped_count += 1
+                    self.placement[lpn] = (UNMAPPED, 0, 0)
+                    self.status |= 1 << 2
+                    self.irq |= 1 << 2
+                return
+            attempt = self.attempts.get(lpn, 0)
+            self.attempts[lpn] = attempt + 1
+            failed = False
+            if self.silent == (channel, die) or die in self.dead[channel]:
+                self.dead[channel].add(die)
+                failed = True
+            elif (lpn, attempt) in self.fail_at:
+                mode, parameter = self.fail_at[(lpn, attempt)]
+                self.resolved.append((channel, die, block, page, mode, parameter))
+                failed = True
+            if not failed:
+                self.placement[lpn] = (PLACED, die, block)
+                return
+            self.fails[channel] += 1
+            spare = self.take_spare(channel, die)
+            if spare is None or len(self.journal) == JOURNAL_RECORDS:
+                self.status |= 1 if spare is None else 2
+                self.irq |= 1 if spare is None else 2
+                self.map[logical] = map_entry(0, 1, die, block)
+                self.lose(lpn)
+                return
+            new_die, new_block = spare
+            self.journal.append((logical, die, block, new_die, new_block, page))
+            self.irq |= 1 << 4
+            self.map[logical] = map_entry(1, 1, new_die, new_block)
+
+    def run(self):
+        for epoch, lpn in self.scenario.stream:
+            if epoch == 0:
+                self.page(lpn)
+        return self
+
+
+def journal_words(record):
+    logical, old_die, old_block, new_die, new_block, page = record
+    first = (old_block << 14) | (old_die << 12) | logical
+    second = (1 << 31) | (1 << 30) | (page << 14) | (new_die << 12) | new_block
+    return first, second
+
+
+def render(scenario):
+    model = Model(scenario).run() if CFG_GENERIC not in scenario.config else None
+    lines = ["// generated by model/reference.py from its case definitions, do not edit"]
+
+    def word(value):
+        lines.append(f"{value & 0xFFFFFFFF:08x}")
+
+    for key, value in sorted(scenario.config.items()):
+        word((0x5 << 28) | (key << 20) | value)
+    for logical, entry in sorted(scenario.map.items()):
+        word((0x1 << 28) | (logical << 16) | entry)
+    for (slice_index, channel), entries in sorted(scenario.pools.items()):
+        for die, block in entries:
+            word((0x2 << 28) | (slice_index << 24) | (channel << 16) | (die << 12) | block)
+    for epoch, lpn in scenario.stream:
+        word((0x3 << 28) | (epoch << 24) | lpn)
+    fails = list(scenario.physical_fails)
+    if model is not None:
+        fails += model.resolved
+    for channel, die, block, page, mode, parameter in fails:
+        word((0x4 << 28) | (channel << 26) | (die << 24) | (block << 12) | (page << 4) | mode)
+        word(parameter)
+    if model is not None:
+        for logical in sorted(scenario.map):
+            word((0x6 << 28) | (logical << 16) | model.map[logical])
+        for index, record in enumerate(model.journal):
+            word((0x7 << 28) | index)
+            for value in journal_words(record):
+                word(value)
+        registers = {
+            STATUS: (model.status, 0x1F),
+            IRQ_STATUS: (model.irq, 0x1F),
+            JOURNAL_COUNT: ((len(model.journal) << 8) | len(model.journal), 0xFFFF),
+            LOST_COUNT: (model.lost_count, 0xFFFF),
+            UNMAPPED_COUNT: (model.unmapped_count, 0xFFFF),
+        }
+        if model.lost_count:
+            registers[LOST_LPN] = (model.lost_lpn, 0xFFFFF)
+        for channel in range(CHANNELS):
+            dead = sum(1 << die for die in model.dead[channel])
+            pool = model.pools[channel]
+            spares = [index for index, entry in enumerate(pool)
+                      if index not in model.used[channel] and entry[0] not in model.dead[channel]]
+            empty = 0 if spares else 0x10
+            registers[channel_register(channel, CH_STATUS)] = (dead | empty | 0x100, 0x11F)
+            if "fails" in scenario.checks:
+                registers[channel_register(channel, CH_FAILS)] = (model.fails[channel], 0xFFFF)
+        for address, (value, mask) in sorted(registers.items()):
+            word((0x8 << 28) | address)
+            word(value)
+            word(mask)
+        for _, lpn in scenario.stream:
+            kind, die, block = model.placement[lpn]
+            word((0x9 << 28) | lpn)
+            word((kind << 30) | (die << 12) | block)
+    word(0xF << 28)
+    return "\n".join(lines) + "\n"
+
+
+def standard_pools(scenario, per_die, slices=1):
+    for slice_index in range(slices):
+        for channel in range(CHANNELS):
+            scenario.pool(channel, [die for _ in range(per_die) for die in range(DIES)], slice_index)
+
+
+def base(name, pages, poll=1024, timeout=40000):
+    scenario = Scenario(name)
+    scenario.identity_map([0])
+    scenario.config[CFG_POLL] = poll
+    scenario.config[CFG_TIMEOUT] = timeout
+    scenario.config[CFG_PROGRAM_TIME] = 7000
+    scenario.config[CFG_FAST_FAIL_TIME] = 300
+    scenario.sequential(0, pages)
+    return scenario
+
+
+def case_workload():
+    scenario = base("workload", 224)
+    standard_pools(scenario, 2)
+    scenario.config[CFG_WINDOW_FIRST] = 48
+    scenario.config[CFG_WINDOW_LAST] = 208
+    scenario.config[CFG_RATE_CHECK] = RATE_SAVE
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_nocache():
+    scenario = base("nocache", 112)
+    standard_pools(scenario, 2)
+    scenario.config[CFG_NOCACHE] = 1
+    scenario.config[CFG_WINDOW_FIRST] = 48
+    scenario.config[CFG_WINDOW_LAST] = 104
+    scenario.config[CFG_RATE_CHECK] = RATE_BELOW
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_cache_fail():
+    scenario = base("cache_fail", 176)
+    standard_pools(scenario, 2)
+
+    # page 3 of the block on channel 0 die 1 is held in the array, so page 4 waits in the cache register
+    scenario.fail(lpn_of(0, 3, 1, 0), mode=FAIL_SLOW, parameter=12000)
+
+    # page 6 behind a slow failing page 5 fails too, and its report is stale
+    scenario.fail(lpn_of(0, 5, 3, 2), mode=FAIL_SLOW, parameter=12000)
+    scenario.fail_physical(2, 3, DATA_BLOCK_BASE, 6)
+
+    # first page of a block, and the last page of the stream
+    scenario.fail(lpn_of(0, 0, 2, 1))
+    scenario.fail(lpn_of(0, 10, 3, 3))
+    return scenario
+
+
+def case_refetch():
+    scenario = base("refetch", 208)
+    for channel in (1, 3):
+        scenario.pool(channel, [0, 1, 2, 3, 0, 1, 2, 3])
+
+    # channel 0 lists a spare on die 1 first, so die 0 takes its own two spares before that one
+    scenario.pool(0, [1, 0, 2, 0, 3, 1, 2, 3])
+
+    # channel 2 has no spare on die 2
+    scenario.pool(2, [0, 1, 3, 0, 1, 3])
+
+    scenario.fail(lpn_of(0, 1, 0, 0))
+    scenario.fail(lpn_of(0, 9, 0, 0))
+    scenario.fail(lpn_of(0, 12, 0, 0))
+    scenario.fail(lpn_of(0, 2, 1, 1))
+    scenario.fail(lpn_of(0, 12, 2, 2))
+    scenario.config[CFG_WINDOW_FIRST] = 64
+    scenario.config[CFG_WINDOW_LAST] = 136
+    scenario.config[CFG_RATE_CHECK] = RATE_REMAP
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_stages():
+    # held programs wait for the stream, so the time-out is set far beyond them
+    scenario = base("stages", 208, poll=64, timeout=1000000)
+    standard_pools(scenario, 3)
+
+    # the next page of each failing block is offered 0 to 15 core cycles after the fail status returns
+    for index in range(16):
+        channel = index & 3
+        die = index >> 2
+        trigger = lpn_of(0, 2, die, channel)
+        scenario.fail(lpn_of(0, 1, die, channel), mode=FAIL_TRIGGER, parameter=(index << 20) | trigger)
+
+    # four channels fail in the same cycle
+    for channel in range(CHANNELS):
+        scenario.fail(lpn_of(0, 12, 0, channel), mode=FAIL_SYNC, parameter=1)
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_withdraw():
+    # a program time beyond a die's share of the link keeps new pages waiting at the link
+    scenario = base("withdraw", 176)
+    scenario.config[CFG_PROGRAM_TIME] = 12000
+    standard_pools(scenario, 2)
+    scenario.config[CFG_BUBBLE_PCT] = 10
+    scenario.config[CFG_RF_READY_PCT] = 50
+    scenario.config[CFG_WITHDRAW_MAX] = 15
+    for page, die, channel in [(1, 0, 0), (2, 1, 1), (3, 2, 2), (4, 3, 3), (6, 0, 1), (7, 1, 2), (8, 2, 3),
+                               (9, 3, 0), (10, 0, 2)]:
+        scenario.fail(lpn_of(0, page, die, channel))
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_double_fail():
+    scenario = base("double_fail", 176)
+    scenario.pool(0, [0, 0, 0, 1, 2, 3])
+    scenario.pool(1, [1, 1, 1, 0, 2, 3])
+    scenario.pool(2, [0, 1, 2, 3, 0, 1, 2, 3])
+    scenario.pool(3, [0])
+
+    # the requested page fails again in the spare
+    scenario.fail(lpn_of(0, 2, 0, 0))
+    scenario.fail(lpn_of(0, 2, 0, 0), attempt=1)
+
+    # a later page fails in the spare
+    scenario.fail(lpn_of(0, 2, 1, 1))
+    scenario.fail(lpn_of(0, 3, 1, 1))
+
+    # channel 3 runs out of spares and loses a block, then channel 2 remaps and must commit
+    scenario.fail(lpn_of(0, 1, 0, 3))
+    scenario.fail(lpn_of(0, 4, 2, 3))
+    scenario.fail(lpn_of(0, 9, 1, 2))
+
+    # a block whose entry was never loaded
+    unmapped = (1 << 4) | (0 << 2) | 0
+    scenario.map[unmapped] = 0
+    position = 40
+    for page in range(4):
+        scenario.stream.insert(position + 20 * page, (0, lpn_of(1, page, 0, 0)))
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_silent_die():
+    scenario = Scenario("silent_die")
+    scenario.identity_map([0, 1, 2])
+    scenario.config[CFG_POLL] = 1024
+    scenario.config[CFG_TIMEOUT] = 20000
+    scenario.config[CFG_PROGRAM_TIME] = 7000
+    scenario.config[CFG_FAST_FAIL_TIME] = 300
+    scenario.config[CFG_SILENT] = (1 << 2) | 2
+    for channel in (0, 2, 3):
+        scenario.pool(channel, [0, 1, 2, 3])
+
+    # the silent die's own spares come first and must be skipped
+    scenario.pool(1, [2, 2, 0, 1, 3, 0, 1, 3])
+    scenario.sequential(0, 64, stripe=0)
+    scenario.sequential(0, 32, stripe=1)
+    scenario.sequential(0, 32, stripe=2)
+    return scenario
+
+
+def case_reset(name, epochs, per_die):
+    scenario = Scenario(name)
+    scenario.identity_map(range(epochs))
+    scenario.config[CFG_POLL] = 1024
+    scenario.config[CFG_TIMEOUT] = 40000
+    scenario.config[CFG_PROGRAM_TIME] = 7000
+    scenario.config[CFG_FAST_FAIL_TIME] = 300
+    scenario.config[CFG_GENERIC] = 1
+    scenario.config[CFG_EPOCHS] = epochs
+    standard_pools(scenario, per_die, slices=epochs)
+    for epoch in range(epochs):
+        scenario.sequential(0, 256, stripe=epoch, epoch=epoch)
+    return scenario
+
+
+def case_reset_core():
+    scenario = case_reset("reset_core", 12, 2)
+
+    # a page of epoch 9 is held in the array while rst_core_n is pulsed
+    scenario.fail_physical(1, 2, DATA_BLOCK_BASE + 9, 0, mode=FAIL_SLOW, parameter=40000)
+    return scenario
+
+
+def case_reset_fl():
+    return case_reset("reset_fl", 1, 12)
+
+
+def case_reset_mix():
+    scenario = case_reset("reset_mix", 4, 4)
+    scenario.fail_physical(2, 1, DATA_BLOCK_BASE + 3, 3)
+    return scenario
+
+
+CASES = [case_workload, case_nocache, case_cache_fail, case_refetch, case_stages, case_withdraw,
+         case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write or check the testbench case files")
+    parser.add_argument("action", choices=["write", "check"])
+    parser.add_argument("directory", type=pathlib.Path)
+    arguments = parser.parse_args()
+
+    stale = 0
+    for build in CASES:
+        scenario = build()
+        text = render(scenario)
+        path = arguments.directory / f"{scenario.name}.hex"
+        if arguments.action == "write":
+            arguments.directory.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+            continue
+        old = path.read_text() if path.exists() else ""
+        if old != text:
+            stale += 1
+            diff = difflib.unified_diff(old.splitlines(), text.splitlines(), str(path), "model", lineterm="", n=1)
+            print("\n".join(list(diff)[:20]))
+    if stale:
+        print(f"{stale} case files differ from the model")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
