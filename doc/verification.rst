@@ -1,0 +1,241 @@
+Verification
+============
+
+The design is verified at the top level by one self-checking testbench, ``bbm_tb``, written from the
+Interface and Specification chapters. The partition is tested where it stands, as the four instances
+inside ``bbm_top``. Expected results come from a transaction-level reference model in Python, which
+also writes the input of each run. The testbench runs in Verilator (``--binary --timing``) on the RTL
+with the IHP SRAM models (``-DFUNCTIONAL``) and the kit's clock gate cell.
+
+Testbench
+---------
+
+The bench is made of a save DMA model, four PHY models with four dies each, an APB master and the
+checks. All of them share one package, ``bbm_tb_pkg``, which holds the case read from the case file
+and the logs of pages taken, refetch requests and programs.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Phase
+   * - CLK_CORE
+     - ``+period_ns`` (10 ns)
+     - 0
+   * - CLK_FL
+     - 10 ns, or ``+fl_ps`` in runs that drift it
+     - 3.7 ns
+   * - PCLK
+     - 40 ns
+     - 1.3 ns
+
+Every reset is held for 640 ns, the minimum of the Interface chapter. The first reset of a run is held
+for 800 ns.
+
+Save DMA model
+~~~~~~~~~~~~~~
+
+The DMA sends the pages of the case in order. Word ``i`` of LPN ``n`` is a hash of ``{n, i}``, so that
+every byte programmed into a die can be checked against its LPN. Requests taken on ``dma_rf_`` are
+queued and sent, in request order, ahead of every new page that has not been started. When a request
+arrives while a new first word waits, the DMA withdraws that word within 16 cycles (a random delay of
+0 to 15 cycles) and then leaves ``dma_valid`` low for one to three cycles. Within a page, ``dma_valid``
+may drop for a cycle with the case's bubble rate, and ``dma_rf_ready`` is high with the case's rate.
+
+A DMA that ignores the 16-cycle obligation and holds a new page of a block with a refetch outstanding
+is not tested. The block refuses that page until the block's requested pages have come, and the DMA
+sends no requested page while it holds the refused one, so the link stops for good.
+
+PHY and die model
+~~~~~~~~~~~~~~~~~
+
+Each PHY drives ``phyN_phase``, low in the first CLK_FL cycle of each bus clock, and parses the byte
+stream into operations. A status read is answered 2 to 8 cycles after ``phyN_re`` falls. Each die
+has an array and a cache register with the status bits of the Interface chapter. When a page enters
+the array, FAILC takes the result of the page that was there before, also when that page had
+finished before the 15h.
+
+.. list-table:: Die timing
+   :header-rows: 1
+
+   * - Item
+     - CLK_FL cycles
+   * - Program of a page
+     - 7,000
+   * - Program of a page whose fail is timed against the stream
+     - 300, then held
+   * - Die reset after FFh
+     - 200
+
+The program time is that of a real die at this page rate, so that one page a die is not enough for
+full rate. A die takes a page every 16 pages of the link, which is 8,208 core cycles. Without its
+cache register the die needs the transfer of about 2,070 cycles, the program and a poll for each
+page, about 9,100 cycles, and the link falls to about 90%. The ``nocache`` run shows this with the
+cache register disabled and checks that ``nocache_rate_pct`` is below 95. The die reset time is scaled
+down.
+
+A fail is injected by physical address. The model resolves each fail of the case, given as the n-th
+program of an LPN, to the die, block and page where that program lands. A silent die answers no
+status read from the start of the save, so its first page times out.
+
+APB master
+~~~~~~~~~~
+
+The master waits for ``CH_STATUS`` bit 8 on every channel, checks the reset values of ``CTRL``,
+``IRQ_MASK``, ``JOURNAL_COUNT``, ``CH_CTRL``, ``CH_POLL`` and ``CH_TIMEOUT``, loads the map with an
+identity-like map (logical block ``{s, d, c}`` at die ``d``, block 010h + ``s``), loads each pool with
+its list in ascending erase count, writes ``CH_POLL``, ``CH_TIMEOUT`` and ``CH_CTRL.ENABLE``, sets
+``IRQ_MASK`` to the commit bit and finally ``CTRL.SAVE_EN``. During the save a monitor answers every
+commit interrupt, clears it and reads the journal.
+
+Checks
+------
+
+A check that fails prints ``BENCH FAIL`` with the time and the cause. A run ends with ``BENCH PASS``
+only when no check failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Check
+   * - Link
+     - ``dma_ready`` and ``dma_rf_valid`` are low in reset. A first word is never taken in the cycle in
+       which it appears, nor before ``CTRL.SAVE_EN`` is written, nor before every die has finished the
+       FFh that follows the last reset. ``dma_ready`` stays high from a taken first word to the 512th
+       word. A new page of a block with a request outstanding at the DMA is not taken.
+   * - Requests
+     - Each request is for a page taken before in the same save. Requests of one block follow in page
+       order, one page apart, unless a fail of the block was read or a reset came between them.
+   * - Bus
+     - At most one ``ce_n`` is low, and none during a reset. Command, address and read cycles last one
+       bus clock and start with ``phyN_phase`` low, data pairs start with it low. The operation
+       sequences are those of the Interface chapter, ``ce_n`` of the die stays low through each
+       operation, and a poll carries the address of the die's last program.
+   * - Dies
+     - The first command after a reset is FFh. No program starts while the die is busy. Every page
+       carries the data of its trailer's LPN and the CRC-32 of that data, at the page index of the LPN,
+       into the LPN's loaded block or a spare of its channel. Pages of a block are programmed in
+       ascending order. No program into a block starts more than 600 ns after its fail was read, nor
+       into a silent die after its time-out.
+   * - Commit
+     - A record seen committed has every page that was requested for it programmed with pass status
+       into its spare. Every record written is committed at the end and raised the commit interrupt.
+   * - Journal
+     - Each record's old block is the block that the map gave, and its new block is the first unused
+       live spare of the failing die, or else of another die, in the pool's order.
+   * - Placement
+     - Every page taken is programmed with pass status into the block that the journal gives for its
+       page index, and the map holds the last block of each remapped logical block.
+   * - Model
+     - Map entries, records (in order within each channel), ``STATUS``, ``IRQ_STATUS``,
+       ``JOURNAL_COUNT``, ``LOST_LPN``, ``UNMAPPED_COUNT``, ``CH_STATUS`` and ``CH_FAILS`` equal the
+       model's. ``LOST_COUNT`` lies between the lost pages that passed the lookup after the fail was
+       read and the model's count of every later page. ``CH_PROGRAMS`` equals the passes that the dies
+       reported. An unmapped page is never programmed.
+   * - Interrupt
+     - ``apb_irq`` is high exactly while ``IRQ_STATUS`` has a bit under ``IRQ_MASK``, and falls after
+       the bits are cleared. ``apb_pready`` and ``apb_irq`` are low while ``presetn`` is low.
+
+The bounds on ``LOST_COUNT`` follow from the register's definition, which leaves out the pages that a
+lost redirect cancels inside a partition. The 600 ns allowed after a fail cover the 14-cycle redirect
+loop and the synchronizer of the cancel mark.
+
+Reference model and cases
+-------------------------
+
+``model/reference.py`` applies the ordering and replay rules page by page in stream order: the map
+lookup, the spare chosen for each fail, the journal record, the loss of a block without a spare and
+the dead die. The final map, journal and placement do not depend on when a fail is reported, as long
+as two remaps of one channel are reported in stream order, which every case keeps. The model writes
+one case file per run into ``tests/cases``, which the bench reads with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make -C tb cases``
+     - Writes the case files.
+   * - ``make -C tb check-cases``
+     - Fails when a committed case file differs from what the model writes.
+   * - ``make -C tb run``
+     - Builds the bench into ``build/tb`` and runs every run.
+   * - ``make -C tb stub``
+     - Runs the bench against a top with ports only, which must fail.
+
+The reset runs have no expected results from the model, because the pages open at a reset depend on
+timing. They are judged by the journal, placement and commit checks on the pages of their last save.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Finding or rule
+   * - ``+test=workload +seed=1``
+     - A sustained stream of 224 pages with no fail. Prints ``FIGURE save_rate_pct`` over pages 48 to
+       208 and gives the activity for power.
+     - DR-5
+   * - ``+test=nocache +seed=2 +fl_ps=10080``
+     - The stream with the dies' cache registers disabled. The rate must fall below 95%.
+     - program time of the die model
+   * - ``+test=cache_fail +seed=3``
+     - A fail held long enough that the next page of the block waits in the cache register, a fail of
+       that cached page (a stale fail), a fail of a block's first page, and a fail of the stream's last
+       page, after which the record must commit.
+     - DR-1, DR-9, rules 4 and 5
+   * - ``+test=refetch +seed=4``
+     - Fails whose requested pages must come back and finish the save. A pool that lists another die's
+       spare first, a die that uses up its own spares, and a die with none. Prints
+       ``FIGURE remap_rate_pct`` over pages 64 to 136, after a remap on the failing die, which must be
+       at least 95.
+     - DR-2, DR-4, rule 6
+   * - ``+test=stages +seed=5 +fl_ps=9930``
+     - Sixteen fails. The next page of each failing block is offered 0 to 15 core cycles after the fail
+       status returns, so that the redirect meets it in each stage from I0 to P2. Then four channels
+       fail in the same CLK_FL cycle.
+     - DR-3, rule 3, requests that meet
+   * - ``+test=withdraw +seed=6``
+     - Nine fails against a program time of 12,000 cycles, so that new pages wait at the link and are
+       withdrawn, with bubbles and a ``dma_rf_ready`` rate of 50%. At least three withdrawals.
+     - DR-6, rule 2
+   * - ``+test=double_fail +seed=7``
+     - A requested page that fails again in the spare, a later page that fails in the spare, a pool
+       that runs out and loses a block while another channel's record must commit, an unmapped block,
+       and the register access rules.
+     - DR-8, rules 7 and 9
+   * - ``+test=silent_die +seed=8 +fl_ps=10050``
+     - A die that answers no status read, with its own spares first in the pool.
+     - DR-10
+   * - ``+test=reset_core +seed=9``
+     - ``rst_core_n`` alone in each of the 8 cycles after a page's last word, at a random time, and
+       while a die programs a page that would fail, each followed by a DMA first word and an APB write
+       in the first cycle after it. The last save must make no record.
+     - DR-7, rule 10
+   * - ``+test=reset_fl +seed=10 +fl_ps=9950``
+     - ``rst_fl_n`` alone in mid-traffic, and in each of the 8 CLK_FL cycles after a status byte
+       returns, released with ``phyN_phase`` low and high in turn.
+     - DR-7, rule 10
+   * - ``+test=reset_mix +seed=11 +fl_ps=10070``
+     - ``presetn`` in each of 8 PCLK cycles of an APB write with an access in the first cycle after it,
+       ``rst_core_n`` with ``rst_fl_n``, all three together, and each of ``rst_fl_n`` and
+       ``rst_core_n`` alone, all at their minimum length from a random point of the save.
+     - DR-7, rule 10
+
+After ``rst_core_n`` the bench reloads the registers and pools and starts a new save on the next
+stripe, because a programmed page cannot be programmed again without an erase. Each save has its own
+slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must still reach its block.
+
+Open items
+----------
+
+Runs that fail are listed in ``tb/pending`` with their cause. The steady window of the workload is
+shorter than the time that the staging halves take to fill, since the flash side is slower than the
+link by only about 1%. ``save_rate_pct`` is therefore the link side's rate, and the flash side's limit
+is about 2,048 words in 2,097 CLK_FL cycles (97.7%) with one poll a page. A full journal
+(``JOURNAL_FULL``) is not tested.
