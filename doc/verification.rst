@@ -161,9 +161,7 @@ one case file per run into ``tests/cases``, which the bench reads with ``$readme
    * - ``make -C tb check-cases``
      - Fails when a committed case file differs from what the model writes.
    * - ``make -C tb run``
-     - Builds the bench into ``build/tb`` and runs every run.
-   * - ``make -C tb stub``
-     - Runs the bench against a top with ports only, which must fail.
+     - Builds the bench into ``build/tb`` and runs every run of ``tb/runs.txt``.
 
 The reset runs have no expected results from the model, because the pages open at a reset depend on
 timing. They are judged by the journal, placement and commit checks on the pages of their last save.
