@@ -89,6 +89,15 @@ its list in ascending erase count, writes ``CH_POLL``, ``CH_TIMEOUT`` and ``CH_C
 ``IRQ_MASK`` to the commit bit and finally ``CTRL.SAVE_EN``. During the save a monitor answers every
 commit interrupt, clears it and reads the journal.
 
+Throughput
+~~~~~~~~~~
+
+``save_rate_pct`` is the number of words taken over the core cycles of the workload's steady window.
+The flash side of a channel takes a page in about 2,097 CLK_FL cycles (2,075 for the program and one
+poll), while the link offers one every 2,052 core cycles, so the link is held back by only about 1%.
+The staging halves absorb the difference for about the first 150 pages, and the steady window starts
+after them. Its rate is then the flash side's, about 97.7%.
+
 Checks
 ------
 
@@ -176,8 +185,8 @@ Runs
      - Covers
      - Finding or rule
    * - ``+test=workload +seed=1``
-     - A sustained stream of 224 pages with no fail. Prints ``FIGURE save_rate_pct`` over pages 48 to
-       208 and gives the activity for power.
+     - A sustained stream of 256 pages with no fail. Prints ``FIGURE save_rate_pct`` over pages 160 to
+       248 and gives the activity for power.
      - DR-5
    * - ``+test=nocache +seed=2 +fl_ps=10080``
      - The stream with the dies' cache registers disabled. The rate must fall below 95%.
@@ -232,8 +241,5 @@ slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must 
 Open items
 ----------
 
-Runs that fail are listed in ``tb/pending`` with their cause. The steady window of the workload is
-shorter than the time that the staging halves take to fill, since the flash side is slower than the
-link by only about 1%. ``save_rate_pct`` is therefore the link side's rate, and the flash side's limit
-is about 2,048 words in 2,097 CLK_FL cycles (97.7%) with one poll a page. A full journal
-(``JOURNAL_FULL``) is not tested.
+Runs that fail are listed in ``tb/pending`` with their cause. A full journal (``JOURNAL_FULL``) is not
+tested, because 128 records need about 256 pages on the link.

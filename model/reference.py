@@ -114,7 +114,7 @@ class Scenario:
         self.physical_fails.append((channel, die, block, page, mode, parameter))
 
 
-# The rules are applied page by page in stream order. Final placement, map and journal do not depend
+# the rules are applied page by page in stream order. Final placement, map and journal do not depend
 # on when a fail is reported, as long as two remaps of one channel are reported in stream order, which
 # every case with expected results keeps.
 class Model:
@@ -293,10 +293,11 @@ def base(name, pages, poll=1024, timeout=40000):
 
 
 def case_workload():
-    scenario = base("workload", 224)
+    # the staging halves fill after about 150 pages, since the flash side is only 1% slower than the link
+    scenario = base("workload", 256)
     standard_pools(scenario, 2)
-    scenario.config[CFG_WINDOW_FIRST] = 48
-    scenario.config[CFG_WINDOW_LAST] = 208
+    scenario.config[CFG_WINDOW_FIRST] = 160
+    scenario.config[CFG_WINDOW_LAST] = 248
     scenario.config[CFG_RATE_CHECK] = RATE_SAVE
     scenario.checks.add("fails")
     return scenario

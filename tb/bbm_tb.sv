@@ -680,7 +680,7 @@ module bbm_tb;
         end
     endtask
 
-    // Pages that a lost redirect cancels inside a partition are not counted, so the model's count of
+    // pages that a lost redirect cancels inside a partition are not counted, so the model's count of
     // every later page is a ceiling, and the pages taken well after the fail was read are a floor.
     task automatic check_lost_count(int ceiling);
         int value;
