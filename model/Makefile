@@ -37,15 +37,16 @@ $(BUILD)/$(1).$(4): $(BUILD)/$(1).c
 endef
 
 $(eval $(call failing_variant,message_no_withdraw,message,WITHDRAW,deadlock,deadlock))
-$(eval $(call failing_variant,message_no_hold,message,HOLD_STATUS,counterexample,final place|committed before|map no longer gives))
+$(eval $(call failing_variant,message_no_in_order,message,IN_ORDER,counterexample,final place|committed before|map no longer gives))
+$(eval $(call failing_variant,message_no_oldest_fail,message,OLDEST_FAIL,counterexample,final place))
 $(eval $(call failing_variant,message_no_chain,message,CHAIN_COMMIT,counterexample,committed before its requested pages passed))
 $(eval $(call failing_variant,message_no_lost_once,message,LOST_ONCE,counterexample,a lost page is counted once))
 $(eval $(call failing_variant,pipeline_no_recheck,pipeline,RECHECK,counterexample,sent to the spare out of page order))
-$(eval $(call failing_variant,pipeline_no_gap,pipeline,GAP,counterexample,outside its collection window))
+$(eval $(call failing_variant,pipeline_no_gap,pipeline,GAP,counterexample,under the lpn of the word it replaced))
 
-counterexamples: $(BUILD)/message_no_hold.counterexample $(BUILD)/message_no_chain.counterexample \
-                 $(BUILD)/message_no_lost_once.counterexample $(BUILD)/pipeline_no_recheck.counterexample \
-                 $(BUILD)/pipeline_no_gap.counterexample
+counterexamples: $(BUILD)/message_no_in_order.counterexample $(BUILD)/message_no_oldest_fail.counterexample \
+                 $(BUILD)/message_no_chain.counterexample $(BUILD)/message_no_lost_once.counterexample \
+                 $(BUILD)/pipeline_no_recheck.counterexample $(BUILD)/pipeline_no_gap.counterexample
 
 clean:
 	rm -rf $(BUILD)

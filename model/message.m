@@ -12,7 +12,8 @@ const
   REQUESTS: 4;
   SEQ_LIMIT: 15;
   WITHDRAW: true;
-  HOLD_STATUS: true;
+  IN_ORDER: true;
+  OLDEST_FAIL: true;
   CHAIN_COMMIT: true;
   LOST_ONCE: true;
 
@@ -33,7 +34,7 @@ type
     page: page_t;
   end;
 
-  entry_state_t: enum { FREE, OPEN, REPORTED };
+  entry_state_t: enum { FREE, OPEN, FAILED, REPORTED, DONE };
 
   entry_r: record
     state: entry_state_t;
@@ -42,6 +43,7 @@ type
     seq: seq_t;
     cancelled: boolean;
     cancel_at_fl: boolean;
+    passed: boolean;
   end;
 
   status_kind_t: enum { PASS, FAIL, DROPPED };
@@ -123,6 +125,7 @@ var
   -- observation only
   flash: array [phys_t] of array [page_t] of flash_r;
   lost_count: array [block_t] of array [page_t] of 0..3;
+  lost_dropped: array [block_t] of array [page_t] of boolean;
 
 -- fixed layout
 
@@ -180,7 +183,7 @@ function resolved(lpn: lpn_t): boolean;
 var phys: phys_t;
 begin
   if is_lost(lpn) then
-    return lost_count[lpn.block][lpn.page] > 0;
+    return lost_count[lpn.block][lpn.page] > 0 | lost_dropped[lpn.block][lpn.page];
   end;
   phys := location(lpn);
   return flash[phys][lpn.page].passed & same_lpn(flash[phys][lpn.page].lpn, lpn);
@@ -234,16 +237,36 @@ end;
 
 -- release and count in issue order
 
-procedure release(e: entry_t);
-var moving: boolean;
+procedure free_entry_fields(e: entry_t);
 begin
-  if entries[e].state = FREE then
-    error "release of a free entry";
-  end;
-  released[entries[e].seq] := true;
   undefine entries[e];
   entries[e].state := FREE;
+end;
 
+procedure release(e: entry_t);
+begin
+  if entries[e].passed & !entries[e].cancelled
+     & (is_lost(entries[e].lpn) | entries[e].phys != location(entries[e].lpn)) then
+    error "page passed and released in a block that the map no longer gives";
+  end;
+  free_entry_fields(e);
+end;
+
+-- a done entry waits for its turn in issue order, unless the switch lets it
+-- go at once with only the count kept in order
+procedure finish(e: entry_t);
+var moving: boolean;
+begin
+  if entries[e].state = FREE | entries[e].state = DONE then
+    error "entry finished twice";
+  end;
+  entries[e].state := DONE;
+  if IN_ORDER then
+    return;
+  end;
+
+  released[entries[e].seq] := true;
+  release(e);
   moving := true;
   while moving do
     if commit_count < next_seq then
@@ -259,32 +282,37 @@ begin
   end;
 end;
 
-procedure free_entry_fields(e: entry_t);
-begin
-  undefine entries[e];
-  entries[e].state := FREE;
-end;
-
 -- redirect broadcast, cancels every page of the block from the given page
--- and returns the highest page the owning channel saw
+-- in every entry that is not free and returns the highest page the owning
+-- channel saw
 
 function redirect(block: block_t; page: page_t; lost: boolean): page_t;
 var high: page_t;
+var q: page_t;
 begin
   high := page;
   for e: entry_t do
     if entries[e].state != FREE then
       if entries[e].lpn.block = block & entries[e].lpn.page >= page then
-        if lost & entries[e].state = OPEN then
-          if !LOST_ONCE | !entries[e].cancelled then
-            lost_count[block][entries[e].lpn.page] := lost_count[block][entries[e].lpn.page] + 1;
+        q := entries[e].lpn.page;
+
+        -- lost pages in the partition are not counted
+        if lost & entries[e].state != REPORTED then
+          if !entries[e].cancelled then
+            lost_dropped[block][q] := true;
+          elsif !LOST_ONCE then
+            lost_count[block][q] := lost_count[block][q] + 1;
           end;
         end;
-        if entries[e].state = OPEN then
-          entries[e].cancelled := true;
+
+        cover "page that passed cancelled while it waits for release"
+          entries[e].state = DONE & entries[e].passed & !entries[e].cancelled & !lost;
+        entries[e].cancelled := true;
+        if entries[e].state = FAILED then
+          entries[e].state := DONE;
         end;
-        if entries[e].lpn.page > high then
-          high := entries[e].lpn.page;
+        if q > high then
+          high := q;
         end;
       end;
     end;
@@ -349,6 +377,7 @@ begin
   for b: block_t do
     for q: page_t do
       lost_count[b][q] := 0;
+      lost_dropped[b][q] := false;
     end;
   end;
 end;
@@ -508,6 +537,7 @@ begin
   entries[e].seq := seq;
   entries[e].cancelled := cancel;
   entries[e].cancel_at_fl := cancel;
+  entries[e].passed := false;
 
   halves[half_count] := e;
   half_count := half_count + 1;
@@ -617,8 +647,6 @@ end;
 
 rule "tracker takes a status"
   status_count > 0
-  & (status[0].kind != FAIL | !report_pending)
-  & (!HOLD_STATUS | !report_pending)
 ==>
 var e: entry_t;
 var kind: status_kind_t;
@@ -639,21 +667,67 @@ begin
 
   switch kind
   case PASS:
-    if !entries[e].cancelled
-       & (is_lost(entries[e].lpn) | entries[e].phys != location(entries[e].lpn)) then
-      error "page passed and released in a block that the map no longer gives";
-    end;
-    release(e);
+    cover "page passed while a fail report waits" report_pending;
+    entries[e].passed := true;
+    finish(e);
   case DROPPED:
     if !entries[e].cancel_at_fl then
       error "drop status for a page that was not cancelled";
     end;
-    release(e);
+    finish(e);
   case FAIL:
-    entries[e].state := REPORTED;
-    report_pending := true;
-    report_entry := e;
+    if entries[e].cancelled then
+      finish(e);
+    elsif report_pending | exists i: entry_t do entries[i].state = FAILED end then
+      entries[e].state := FAILED;
+      cover "fail waits for the report before it" true;
+    else
+      entries[e].state := REPORTED;
+      report_pending := true;
+      report_entry := e;
+    end;
   end;
+end;
+
+-- the oldest waiting fail in issue order goes first, or the one in the
+-- lowest entry when the switch is off
+rule "tracker reports a waiting fail"
+  !report_pending
+  & exists e: entry_t do entries[e].state = FAILED end
+==>
+var chosen: entry_t;
+var found: boolean;
+begin
+  found := false;
+  for e: entry_t do
+    if entries[e].state = FAILED then
+      if entries[e].cancelled then
+        error "cancelled fail waits for a report";
+      end;
+      if !found then
+        chosen := e;
+        found := true;
+      elsif OLDEST_FAIL & entries[e].seq < entries[chosen].seq then
+        chosen := e;
+      end;
+    end;
+  end;
+  entries[chosen].state := REPORTED;
+  report_pending := true;
+  report_entry := chosen;
+end;
+
+rule "tracker releases the oldest entry"
+  IN_ORDER
+  & exists e: entry_t do entries[e].state = DONE & entries[e].seq = commit_count end
+==>
+begin
+  for e: entry_t do
+    if entries[e].state = DONE & entries[e].seq = commit_count then
+      release(e);
+    end;
+  end;
+  commit_count := commit_count + 1;
 end;
 
 -- redirect engine
@@ -678,10 +752,9 @@ begin
 
   -- stale fail
   if map[lpn.block].lost | map[lpn.block].phys != old then
-    cover "stale fail answered" true;
     report_pending := false;
     undefine report_entry;
-    release(e);
+    finish(e);
     return;
   end;
 
@@ -748,7 +821,7 @@ begin
 
   report_pending := false;
   undefine report_entry;
-  release(e);
+  finish(e);
 end;
 
 -- commit order
@@ -784,18 +857,22 @@ end;
 
 invariant "an uncancelled page in flight is headed for its final place"
   forall e: entry_t do
-    entries[e].state != OPEN | entries[e].cancelled
+    !(entries[e].state = OPEN | (entries[e].state = DONE & entries[e].passed))
+    | entries[e].cancelled
     | (!is_lost(entries[e].lpn) & entries[e].phys = location(entries[e].lpn))
   end;
 
 invariant "a lost page is counted once"
   forall b: block_t do forall q: page_t do lost_count[b][q] <= 1 end end;
 
+-- a lost page that was in the partition when its block was lost is dropped
+-- there and not counted, as LOST_COUNT is defined
 invariant "every page ends in its final place or is counted lost"
   !save_done()
   | forall b: block_t do forall q: page_t do
-      lost_count[b][q] = (is_lost_page(b, q) ? 1 : 0)
-      & (is_lost_page(b, q) | passed_in_place(b, q))
+      is_lost_page(b, q)
+      ? (lost_count[b][q] = (lost_dropped[b][q] ? 0 : 1))
+      : (lost_count[b][q] = 0 & !lost_dropped[b][q] & passed_in_place(b, q))
     end end;
 
 liveness "the save completes"

@@ -2,6 +2,7 @@ const
   PAGES: 4;
   OTHERS: 2;
   WINDOW: 16;
+  LATEST: 6;
   GAP: true;
   RECHECK: true;
 
@@ -10,7 +11,7 @@ type
   index_t: 0..PAGES;
   phys_t: enum { OLD, SPARE };
   kind_t: enum { NEW, REQUESTED };
-  engine_t: enum { IDLE, READ, CHECK, WRITE, DONE };
+  engine_t: enum { IDLE, PICK, WAIT, CHECK, WRITE, DONE };
 
   stage_r: record
     valid: boolean;
@@ -21,9 +22,11 @@ type
     cancel: boolean;
   end;
 
-  -- intake decision register
+  -- first word on offer and the registered decision
   first_r: record
     valid: boolean;
+    other: boolean;
+    page: page_t;
     ready: boolean;
     requested: boolean;
   end;
@@ -50,12 +53,12 @@ var
   -- top
   i0: first_r;
   i1: stage_r;
+  r: stage_r;
   l1: stage_r;
   l2: stage_r;
   s1: stage_r;
   map_phys: phys_t;
   refetch: refetch_r;
-  refetch_copy: refetch_r;
   engine: engine_t;
   failed: boolean;
   failed_page: page_t;
@@ -123,7 +126,8 @@ function save_done(): boolean;
 begin
   return !dma_valid & new_next = PAGES & others_left = 0
        & request_head = request_issued
-       & !i0.valid & !i1.valid & !l1.valid & !l2.valid & !s1.valid & !p1.valid & !p2.valid
+       & !i0.valid & !i1.valid & !r.valid & !l1.valid & !l2.valid & !s1.valid
+       & !p1.valid & !p2.valid
        & (engine = IDLE | (engine = DONE & range_sent & !refetch.taking));
 end;
 
@@ -141,6 +145,7 @@ begin
   undefine i0;
   i0.valid := false;
   clear_stage(i1);
+  clear_stage(r);
   clear_stage(l1);
   clear_stage(l2);
   clear_stage(s1);
@@ -148,7 +153,6 @@ begin
   undefine refetch;
   refetch.present := false;
   refetch.taking := false;
-  refetch_copy := refetch;
   engine := IDLE;
   failed := false;
   undefine failed_page;
@@ -185,40 +189,52 @@ rule "clock"
   & (!take | (refetch.present && refetch.last_known && request_issued <= refetch.last))
 ==>
 var accepted: boolean;
+var lookup_next: boolean;
+var lookup_access: boolean;
 var top_fire: boolean;
 var part_fire: boolean;
+var offset: 0..WINDOW;
 var next_i0: first_r;
 var next_i1: stage_r;
-var next_l1: stage_r;
-var next_p1: stage_r;
+var next_r: stage_r;
 var next_p2: stage_r;
 var next_refetch: refetch_r;
 begin
-  top_fire := engine = WRITE & !i1.valid;
+  top_fire := engine = WRITE;
   part_fire := redirect_pending;
+  lookup_next := i0.valid & i0.ready;
+  lookup_access := i1.valid;
   next_refetch := refetch;
 
-  -- i0 to i1, taken with the decision registered a cycle earlier
+  -- i0 to i1, taken with the lpn and decision registered a cycle earlier
   accepted := dma_valid & i0.valid & i0.ready;
   clear_stage(next_i1);
   if accepted then
-    next_i1.valid := true;
-    next_i1.other := dma_other;
+    if dma_other != i0.other then
+      error "first word taken under the lpn of the word it replaced";
+    end;
     if !dma_other then
-      next_i1.page := dma_page;
+      if dma_page != i0.page then
+        error "first word taken under the lpn of the word it replaced";
+      end;
+    end;
+    next_i1.valid := true;
+    next_i1.other := i0.other;
+    if !i0.other then
+      next_i1.page := i0.page;
     end;
     next_i1.requested := i0.requested;
     next_i1.cancel := false;
-    if matches(next_i1, top_fire) then
-      next_i1.cancel := true;
-      cover "page taken in the redirect cycle cancelled" true;
-    end;
+    cover "page taken in the redirect cycle" top_fire & !i0.other;
   end;
 
-  -- i1 reads the map and checks the refetch record
-  next_l1 := moved(i1, top_fire);
+  -- i1 addresses the map and is checked against the refetch record
+  if top_fire & i1.valid then
+    error "map written in a cycle with a first word in i1";
+  end;
+  next_r := i1;
   if i1.valid & !i1.other then
-    next_l1.phys := map_phys;
+    next_r.phys := map_phys;
     if i1.requested then
       if !refetch.taking | refetch.next != i1.page then
         error "requested page taken out of order";
@@ -227,20 +243,20 @@ begin
       if refetch.last_known & refetch.next = refetch.last then
         next_refetch.taking := false;
       end;
-    elsif RECHECK & refetch.taking then
-      next_l1.cancel := true;
+    elsif RECHECK & refetch.taking & i1.page >= failed_page then
+      next_r.cancel := true;
       cover "new page cancelled at the map read" true;
     end;
   end;
 
-  -- partition input and tracker entry
+  -- top compare, then partition input and tracker entry
+  cover "page cancelled in r" matches(r, top_fire);
   cover "page cancelled in l1" matches(l1, top_fire);
   cover "page cancelled in l2" matches(l2, top_fire);
   cover "page cancelled in p1" matches(p1, part_fire);
 
   -- the page_ ports are driven from s1, so a page in s1 in the redirect
   -- cycle leaves uncancelled and is caught in p1 a cycle later
-  next_p1 := s1;
   next_p2 := moved(p1, part_fire);
 
   if part_fire then
@@ -257,9 +273,13 @@ begin
 
   -- range collection at the partition input
   if p1.valid & !p1.other & (p1.cancel | matches(p1, part_fire)) then
-    cover "cancelled page reached the channel seven cycles into its window" window = WINDOW - 6;
     if window = 0 & !part_fire then
       error "cancelled page reached the channel outside its collection window";
+    end;
+    offset := part_fire ? 0 : WINDOW - window;
+    cover "cancelled page reached the channel at the latest arrival" offset = LATEST;
+    if offset > LATEST then
+      error "cancelled page reached the channel after the latest arrival";
     end;
     if p1.page > range_high then
       range_high := p1.page;
@@ -299,61 +319,68 @@ begin
     end;
   end;
 
+  p2 := next_p2;
+  p1 := s1;
   s1 := moved(l2, top_fire);
   l2 := moved(l1, top_fire);
+  l1 := moved(r, top_fire);
+  r := next_r;
   i1 := next_i1;
-  l1 := next_l1;
-  p1 := next_p1;
-  p2 := next_p2;
   redirect_pending := top_fire;
 
-  -- redirect engine, which takes the map port only when i1 leaves it free
+  -- redirect engine
   switch engine
-  case READ:
-    cover "engine waits for the map port" i1.valid;
-    if !i1.valid then
-      engine := CHECK;
+  case PICK:
+    cover "engine waits for the map port" lookup_access;
+    if !lookup_access then
+      engine := WAIT;
     end;
+  case WAIT:
+    engine := CHECK;
   case CHECK:
     if map_phys != OLD then
       error "stale check failed on the first fail";
     end;
-    engine := WRITE;
-  case WRITE:
-    if top_fire then
-      map_phys := SPARE;
-      next_refetch.present := true;
-      next_refetch.taking := true;
-      next_refetch.next := failed_page;
-      next_refetch.last_known := false;
-      spare_next := failed_page;
-      range_high := failed_page;
-      engine := DONE;
+    -- hold while dma_ready may let a first word into i1 in the write cycle
+    cover "engine holds for a first word" lookup_next;
+    if !lookup_next then
+      engine := WRITE;
     end;
+  case WRITE:
+    map_phys := SPARE;
+    next_refetch.present := true;
+    next_refetch.taking := true;
+    next_refetch.next := failed_page;
+    next_refetch.last_known := false;
+    spare_next := failed_page;
+    range_high := failed_page;
+    engine := DONE;
   end;
   if fail < PAGES then
     failed := true;
     failed_page := fail;
-    engine := READ;
+    engine := PICK;
   end;
 
-  -- intake decision for the word on offer, from the registered copy of
-  -- the refetch record
+  -- intake decision for the word on offer, from the record as it stands
   undefine next_i0;
   next_i0.valid := dma_valid & !accepted;
   if next_i0.valid then
+    next_i0.other := dma_other;
     next_i0.requested := false;
     if dma_other then
       next_i0.ready := room;
-    elsif refetch_copy.taking then
-      next_i0.ready := room & refetch_copy.next = dma_page;
-      next_i0.requested := true;
     else
-      next_i0.ready := room;
+      next_i0.page := dma_page;
+      if refetch.taking then
+        next_i0.requested := refetch.last_known & refetch.next = dma_page;
+        next_i0.ready := room & next_i0.requested;
+      else
+        next_i0.ready := room;
+      end;
     end;
   end;
   i0 := next_i0;
-  refetch_copy := refetch;
   refetch := next_refetch;
 
   -- refetch requests to the dma
