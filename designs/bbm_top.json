@@ -8,9 +8,28 @@
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",
     "rtl/channel/bbm_channel.sv",
+    "rtl/channel/page_crc.sv",
+    "rtl/channel/tracker.sv",
+    "rtl/channel/stage_write.sv",
+    "rtl/channel/spare_pool.sv",
+    "rtl/channel/chan_cfg.sv",
+    "rtl/common/sync_gray.sv",
+    "rtl/channel/stage_fifo.sv",
+    "rtl/channel/status_fifo.sv",
+    "rtl/channel/sequencer.sv",
+    "rtl/channel/channel_flash.sv",
     "rtl/common/sram_1p_1024x32.sv",
     "rtl/common/sram_1p_256x32.sv",
-    "rtl/top/bbm_top.sv"
+    "rtl/top/bbm_top.sv",
+    "rtl/top/apb_regs.sv",
+    "rtl/top/top_regs.sv",
+    "rtl/top/clock_ctrl.sv",
+    "rtl/top/dma_intake.sv",
+    "rtl/top/map_lookup.sv",
+    "rtl/top/stripe_issue.sv",
+    "rtl/top/redirect_engine.sv",
+    "rtl/top/commit_order.sv",
+    "rtl/top/journal.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,13 +68,30 @@
   ],
   "bench": {
     "top": "bbm_tb",
-    "files": [],
+    "files": [
+      "tb/bbm_tb_pkg.sv",
+      "tb/dma_model.sv",
+      "tb/phy_model.sv",
+      "tb/bbm_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=nocache +seed=2 +fl_ps=10080",
+      "+test=cache_fail +seed=3",
+      "+test=refetch +seed=4",
+      "+test=stages +seed=5 +fl_ps=9930",
+      "+test=withdraw +seed=6",
+      "+test=double_fail +seed=7",
+      "+test=silent_die +seed=8 +fl_ps=10050",
+      "+test=reset_core +seed=9",
+      "+test=reset_fl +seed=10 +fl_ps=9950",
+      "+test=reset_mix +seed=11 +fl_ps=10070"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
@@ -63,11 +99,13 @@
   "macros": [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "bbm_channel"
+    "bbm_channel",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/bbm_top.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/bbm_top.func.sdc"
     ]

@@ -32,7 +32,7 @@ if (root / "tb/runs.txt").exists():
 
 all_rtl = channel_files + [f for f in top_files if f not in channel_files]
 macros_channel = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
-macros_top = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "bbm_channel"]
+macros_top = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "bbm_channel"] + macros_channel
 
 fl_reset = {"port": "rst_fl_n", "active": "low", "sync": False}
 pclk_reset = {"port": "presetn", "active": "low", "sync": False}
@@ -63,7 +63,7 @@ top = {
     "model": "model/reference.py",
     "macros": macros_top,
     "platform": "ihp-sg13g2",
-    "flow": {"config": "flow/bbm_top.mk",
+    "flow": {"config": "Makefile",
              "sdc": ["constraints/bbm_top.func.sdc"]},
     "goal": {"figure": "bench_save_rate_pct", "claimed": None},
     "lineage": lineage,
@@ -93,7 +93,7 @@ channel = {
     "model": "model/reference.py",
     "macros": macros_channel,
     "platform": "ihp-sg13g2",
-    "flow": {"config": "flow/bbm_channel.mk",
+    "flow": {"config": "Makefile",
              "sdc": ["constraints/bbm_channel.func.sdc"]},
     "goal": {"figure": "bench_save_rate_pct", "claimed": None},
     "lineage": lineage,
