@@ -31,6 +31,26 @@ foreach pin {rst_core_n rst_fl_n} {
     set part [string map {setup_rising recovery_rising hold_rising removal_rising} [string range $text $start $end-1]]
     set text [string replace $text $start $end-1 $part]
 }
+
+# Before the partition's tree is built its clock nets are single wires, so the model's clock tree latency is that
+# of an unbuffered net. Those arcs are dropped, and the top times the partition with ideal clocks like its own
+# registers.
+if {$::env(STAGE) in {floorplan place}} {
+    while {[set type [string first "_clock_tree_path;" $text]] >= 0} {
+        set start [string last "timing() \{" $text $type]
+        set depth 0
+        for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
+            set character [string index $text $end]
+            if {$character eq "\{"} {
+                incr depth
+            } elseif {$character eq "\}" && [incr depth -1] == 0} {
+                break
+            }
+        }
+        set text [string replace $text $start $end]
+    }
+}
+
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle

@@ -43,13 +43,25 @@ proc read_constraints {mode} {
     }
 }
 
-# Inputs that only a set_max_delay bounds (resets) or that drive nothing yet (scan) have no input delay, so the
-# check is on endpoints, clocks and loops. A scan output that nothing reaches until the chains are stitched is
-# named, not failed.
+# The timer lists an endpoint as unconstrained when a set_max_delay from an unclocked input is all that bounds
+# it, so an endpoint that such a bound covers on both edges passes. A scan output that nothing reaches until the
+# chains are stitched is named, not failed. Inputs bounded only by a set_max_delay, or driving nothing yet, have
+# no input delay, so that check is left to the endpoints.
+proc bounded {object} {
+    foreach edge {-rise_to -fall_to} {
+        set ends [find_timing_paths $edge $object -path_delay max]
+        if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc check_constrained {report} {
     tee -variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
     set faults {}
     set unstitched {}
+    set bounded {}
     set heading ""
     set lines [split $setup "\n"]
     lappend lines END
@@ -65,22 +77,30 @@ proc check_constrained {report} {
             set items 0
             continue
         }
+        incr items
         set name [string trim $line]
-        if {[string match "*unconstrained endpoints*" $heading] && [string match scan_out* $name]
-            && ![llength [find_timing_paths -to [get_ports $name] -unconstrained -path_delay max]]} {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} {
+            set object [get_ports -quiet $name]
+        }
+        if {![string match "*unconstrained endpoint*" $heading] || ![llength $object]} {
+            lappend faults "$heading $name"
+        } elseif {[bounded $object]} {
+            lappend bounded $name
+        } elseif {[string match scan_out* $name] && ![llength [find_timing_paths -to $object -unconstrained -path_delay max]]} {
             lappend unstitched $name
         } else {
             lappend faults "$heading $name"
         }
-        incr items
     }
     set handle [open $report w]
     puts $handle $setup
+    puts $handle "bounded by a set_max_delay alone: $bounded"
+    puts $handle "not judged, no chain reaches them yet: $unstitched"
+    close $handle
     if {[llength $unstitched]} {
-        puts $handle "not judged, no chain reaches them yet: $unstitched"
         puts "note: [llength $unstitched] scan outputs are reached by no chain yet and were not judged"
     }
-    close $handle
     if {[llength $faults]} {
         fail "unconstrained or unclocked, see $report:\n[join [lrange $faults 0 9] "\n"]"
     }

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $out/place.odb
+read_db $out/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}].odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set report [open $out/place.layout w]

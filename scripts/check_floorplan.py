@@ -181,8 +181,8 @@ def layers(layout, limits, checks):
     checks.judge("routing layers", layout.routing[1] == top, f"signals routed {layout.routing[0]} to {layout.routing[1]}, "
                  f"the limit {top}")
     ceiling = ROUTING_LAYERS.index(top)
-    high = sorted({name for name, shapes in signal_pins(layout).items() for _, layer, _ in shapes
-                   if ROUTING_LAYERS.index(layer) > ceiling})
+    high = sorted({f"{name} on {layer}" for name, shapes in signal_pins(layout).items() for _, layer, _ in shapes
+                   if layer not in ROUTING_LAYERS or ROUTING_LAYERS.index(layer) > ceiling})
     checks.judge("signal pin layers", not high, f"every signal pin at or below {top}" if not high else f"above {top}: {high[:5]}")
     supplies = [(name, layer) for name, shapes in layout.pins.items() for kind, layer, _ in shapes if kind in ("POWER", "GROUND")]
     wrong = sorted({f"{name} on {layer}" for name, layer in supplies if layer != supply})
@@ -233,7 +233,8 @@ def check_channel(layout, checks):
         clearance = {"north": layout.core[3] - box[3], "south": box[1] - layout.core[1],
                      "east": layout.core[2] - box[2], "west": box[0] - layout.core[0]}[facing_side]
         checks.judge("spare pool SRAM", box[0] >= east_edge and clearance > SLACK_UM,
-                     f"{orient} in the east logic column at x = {box[0]:.1f} um, pins {facing_side} toward the logic")
+                     f"{orient} at x = {box[0]:.1f} um (east column from {east_edge:.1f}), pins {facing_side}, "
+                     f"{clearance:.1f} um from the core edge that they face")
 
     pin_sides(layout, ["phy_"] + SOUTH_TEST, "south", checks, "PHY, clk_fl and scan pins")
     pin_order(layout, "phy_", checks, "partition pin order")

@@ -138,7 +138,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.16 -spacing 21.88 -offset 11.4
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 80.0 -spacing 30.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 80.0 -spacing 30.0 -offset 40.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
