@@ -29,7 +29,9 @@ set_input_delay {*}$core -min 0.0 $top_inputs
 set_output_delay {*}$core -max 5.0 $top_outputs
 set_output_delay {*}$core -min 0.0 $top_outputs
 
-# CLK_CORE, scan outputs, which are timed in this mode too so that no endpoint is left open
+# CLK_CORE, scan chains, which are timed in this mode too so that no port is left open
+set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 

@@ -42,6 +42,7 @@ $(CHANNEL)/place.odb: $(CHANNEL)/place.stamp | $(CHANNEL)/floorplan.odb
 # each corner's view is written in a session of its own, so that no corner's delays leak into another's
 $(VIEWS)/bbm_channel.lef: $(VIEWS)/abstract.stamp | $(CHANNEL)/$(ABSTRACT_STAGE).odb
 	$(call run,$(VIEWS)/slow.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=slow $(OPENROAD) -exit flow/abstract.tcl)
+	$(call run,$(VIEWS)/typ.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=typ $(OPENROAD) -exit flow/abstract.tcl)
 	$(call run,$(VIEWS)/fast.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=fast $(OPENROAD) -exit flow/abstract.tcl)
 
 $(TOP)/synth.odb: $(TOP)/synth.stamp | $(VIEWS)/bbm_channel.lef

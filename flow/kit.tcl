@@ -5,10 +5,12 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 
 set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # the SRAM views name their fast corner for -55 C, the cells for -40 C
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 
 set srams {
