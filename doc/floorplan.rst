@@ -1,0 +1,421 @@
+Floorplan
+=========
+
+SNAKEFLY-BBM is laid out as a wide top, `bbm_top`, with the four copies of the partition `bbm_channel`
+side by side along its south edge, channel 0 at the west. Each partition faces its flash PHY pins on the
+south edge. The map region and the process monitor keep-out share the strip above the partitions, and the
+save DMA and APB enter on the west edge. Every size below is a variable of the flow, set in the Makefile or
+at the head of the floorplan script of its level, and the objects are found by master name or by their
+connections, never by a fixed list of instance names.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition is 1,000 um wide and 1,010 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
+must hold four partitions and three 40 um channels in 4,200 um. The height is set from trial synthesis at
+``PAGES_PER_DIE`` = 4 so that the final standard-cell utilization, counted over the core less the macros,
+stays within 52%. The core lies 9.6 um inside the die on the sides and on whole rows of 3.78 um at the
+south and north, which gives 980.64 x 986.58 um.
+
+.. list-table:: Height of the partition
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Standard cells after placement
+     - 15,434 cells, 231,380 um2
+     - ``make ci-flow``, RTL at commit cfce850
+   * - Scan flops replacing the 2,495 flops
+     - 36,215 um2 (14.5 um2 each)
+     - ``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``
+   * - Clock trees and timing repair
+     - 15 to 20% of the cell area
+     - estimate for this kit
+   * - Final cell area
+     - 307,700 to 321,100 um2
+     - estimate
+   * - Core less macros
+     - 967,480 - 346,610 = 620,870 um2
+     - 1,010 um outline
+   * - Final utilization
+     - 49.6 to 51.7%
+     - estimate, target 52%
+
+The placed utilization is 37.3%. The plan's first estimate of 860 um gave 48.9% after placement at
+``PAGES_PER_DIE`` = 4, which would end between 65 and 68%.
+
+Macros
+~~~~~~
+
+The macros are found by their masters. The two staging halves are stacked at the west edge, flush with
+the core, and face each other across a register channel. The first half by instance name goes north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - staging half, north
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 9.60, 778.15
+     - R0
+     - south, into the register channel
+   * - staging half, south
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 9.60, 464.94
+     - MX
+     - north, into the register channel
+   * - spare pool
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 753.12, 464.94
+     - MX
+     - north, toward the core-side logic
+
+The register channel is 93.4 um, the planned 90 um rounded down to the row grid at its south edge. It
+holds the write port registers (CLK_CORE) and the read port registers (CLK_FL) of both halves, which sit
+at the pins of both SRAMs. The spare pool sits at the east edge beside the south half. The placement has
+no fences, and the data flow places the logic in three regions: the CLK_CORE logic (``stage_write``,
+``tracker``, ``spare_pool``, ``chan_cfg``) east of the staging halves under the top-facing pins, the
+register channel, and the CLK_FL logic (``sequencer`` and the PHY registers) in the 450 um strip south of
+the stack, above the PHY pins. Rows are cut 9.6 um beside and 7.56 um above and below every macro.
+
+Pins
+~~~~
+
+The PHY pins are on the south edge in the partition pin order below, on Metal2 at a pitch of 4.8 um. The
+top places its ``phyN_`` ports straight below them, so the order holds at both levels.
+
+.. list-table:: Partition pin order, south edge, west to east
+   :header-rows: 1
+
+   * - Pins
+     - x of the first pin (um)
+   * - ``phy_ce_n[0]`` to ``phy_ce_n[3]``
+     - 96.0
+   * - ``phy_cle``, ``phy_ale``, ``phy_we``, ``phy_re``
+     - 115.2
+   * - ``phy_dq_out[0]`` to ``phy_dq_out[7]``
+     - 134.4
+   * - ``phy_dq_in[0]`` to ``phy_dq_in[7]``
+     - 172.8
+   * - ``phy_dq_valid``, ``phy_phase``
+     - 211.2
+   * - ``clk_fl``
+     - 500.16
+   * - ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs for k = 0 to 15
+     - 600.0 to 758.4
+
+``clk_fl`` enters at the middle of the south edge, under the CLK_FL logic that it clocks. The scan pins
+are on the south edge too, because the top brings each partition's chains from its own ports straight
+below the partition, over the 60 um south strip, instead of across the die. Each chain therefore starts
+and ends at the south edge.
+
+The top-facing pins and ``clk_core`` are on the north edge east of the staging halves, from x = 720.96 um
+to the core's east edge, at a pitch of 0.96 um, alternately on Metal2 and Metal4. Their order, west to
+east, is ``rst_core_n``, ``rst_fl_n``, the ``page_`` inputs (valid, sop, cancel, seq, lpn, die, block,
+data), ``page_half_free``, ``page_entry_free``, ``clk_core`` (at 801.6 um), ``busy``, and the groups
+``redir_``, ``fail_``, ``spare_``, ``rf_``, ``cmt_`` and ``cfg_``. The page words enter nearest the write
+ports of the staging halves, and the configuration port at the east end. The resets come in beside them
+because the top takes both from its west edge along the same channel.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Joined to
+   * - Metal1
+     - rails of 0.44 um on every row
+     - TopMetal1 by via stacks
+   * - TopMetal1
+     - vertical straps of 3.2 um, VDD and VSS each at a pitch of 50.16 um, the partition's supply pins
+     - Metal1 and Metal5
+   * - Metal5
+     - horizontal straps of 2.0 um, each net at a pitch of 24 um, over every SRAM only
+     - the SRAMs' Metal4 columns ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+
+``VDDARRAY!`` joins VDD. The partition has no ring: the top's TopMetal2 straps cross its TopMetal1 pins.
+The floorplan stage fails if a supply pin of any instance is on no net or if ``check_power_grid`` finds a
+shape of VDD or VSS cut off.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port toward the top is registered in the partition, and the top drives or samples it from a
+register too, across up to 2.9 mm of wire (channel 3). The budget of such a path is divided at the
+partition pin. The top's part for channel 3 is the register's clock-to-output (0.3 ns), the buffered wire
+(1.8 ns, 1.9 ns with the 5% derate) and the CLK_CORE skew allowed across the levels (0.8 ns), about 3.0 ns,
+so it is given 5.0 ns. The partition keeps 10 - 0.3 - 5.0 = 4.7 ns for its port buffer, up to 1 mm of wire
+and the register, about 1 ns. A PHY path crosses only the top's 60 um south strip and a port buffer at the
+top, about 0.3 ns, so the partition's PHY budgets are the top's plus 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``page_``, ``fail_``, ``spare_``, ``redir_``, ``rf_``, ``cmt_``, ``cfg_``, ``busy``
+     - CLK_CORE
+     - 5.0
+     - 5.0
+   * - ``phy_``
+     - CLK_FL
+     - 4.5
+     - 5.0
+   * - ``scan_in``, ``scan_out``, functional mode
+     - CLK_CORE
+     - 5.0
+     - 5.0
+   * - ``scan_in``, ``scan_out``, shift mode
+     - CLK_CORE
+     - 12.0
+     - 12.0
+   * - ``rst_core_n``, ``rst_fl_n``, shift mode
+     - CLK_CORE
+     - 10.0
+     - none
+
+Every minimum delay is 0. In functional mode the resets are asynchronous inputs with a bound of 10 ns
+(below).
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,010 + 480 = 1,550 um tall: a south strip of 60 um, the
+partitions, and a north region of 480 um. The height follows ``CHANNEL_HEIGHT``. The core lies 9.6 um
+inside the die on the sides and on whole rows at the south and north.
+
+Partitions
+~~~~~~~~~~
+
+The partitions are placed R0 at y = 60 um, from x = 39.84 um at a step of 1,040 um, so the channels between
+them are 40 um. The first x is the centring offset rounded down to the 0.48 um track pitch, so the
+partitions' pins stay on the top's tracks. A partition's channel number is read from the ``phyN_cle``
+port on its ``phy_cle`` pin. The south strip holds the PHY port buffers and the CLK_FL distribution from
+``clk_fl`` at the middle of the south edge to the four ``clk_fl`` pins.
+
+Until the partition is routed, the top reads an abstract of it: a LEF written by ``write_abstract_lef``
+from the partition's floorplan database (``ABSTRACT_STAGE``), and a Liberty view of each corner written
+by ``write_timing_model``, each in an OpenROAD session of its own. Two edits are made to the views. The
+checks on the reset pins become recovery checks, as on the flops behind them, because a setup check leaves
+the reset's asserting edge an unconstrained endpoint at the top. Before the partition's clock tree is
+built, the clock tree latency arcs, which are those of an unbuffered net of 2,500 clock pins, are removed,
+so the top times the partition with ideal clocks. Top figures that rest on these views are estimates.
+
+Keep-out
+~~~~~~~~
+
+The process monitor keep-out is 4% of the outline, 260,400 um2. Its height is 340 um and its width
+follows, 766.08 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
+region with a 40 um corridor above it for the clock trunk and a 60 um channel below it above the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - keep-out
+     - 1,867.20 to 2,633.28
+     - 1,150.16 to 1,490.16
+   * - halo, 20 um
+     - 1,847.20 to 2,653.28
+     - 1,130.16 to 1,510.16
+
+The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
+itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
+and no power strap crosses it. The power grid generator cuts its straps at the obstruction.
+
+Map region
+~~~~~~~~~~
+
+The two map SRAMs (``RM_IHPSG13_1P_1024x32_c2_bm_bist``, in instance name order from the west) and the
+journal (``RM_IHPSG13_1P_256x32_c2_bm_bist``) stand in a row against the north edge of the core, R0 so
+that their pins face south, 40 um apart. The journal is nearest the keep-out, and an 80 um trunk corridor
+separates it from the keep-out's halo. The map SRAMs span x = 436.32 to 1,309.92 um and the journal
+1,350.24 to 1,766.88 um. The lookup and engine logic sits in the 132 um between the map SRAMs and the
+partitions' north edge, next to the partitions' top-facing pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+   * - west
+     - ``dma_`` (valid, sop, lpn, data, ready, ``dma_rf_``), ``rst_core_n``, ``rst_fl_n``, ``presetn``,
+       ``apb_``, then the top's own chains ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
+     - from y = 1,129.8 um north, 1.26 um apart, alternately on Metal3 and Metal5
+   * - north
+     - ``clk_core``, ``pclk``
+     - at the middle, x = 2,100.0 and 2,109.6 um
+   * - south
+     - ``clk_fl``, ``scan_en``, ``test_mode``
+     - at the middle, x = 2,100.0 um onward, 9.6 um apart
+   * - south
+     - ``phyN_`` and the chains of partition N, ``scan_in[16N+16+k]`` and ``scan_out[16N+16+k]``
+     - straight below the partition pin that each drives or reads
+
+Power grid
+~~~~~~~~~~
+
+The top's standard cells have Metal1 rails joined to vertical TopMetal1 straps (3.2 um, 50.16 um pitch
+for each net), which stop at the partitions. Horizontal TopMetal2 straps of 10 um run over the whole die,
+each net at a pitch of 80 um with 30 um between a VDD and a VSS strap. They are the top's supply pins and
+join the partitions' TopMetal1 pins and the top's TopMetal1 straps where they cross. The map SRAMs have the
+same Metal5 straps as the partition's SRAMs. A TopMetal2 strap of over 5 um width must keep 5 um from any
+TopMetal2 shape that runs beside it for over 50 um (the kit's TM2.bR). The grid generator adds short straps
+near the keep-out and the core's edges, so the floorplan check measures every pair of TopMetal2
+shapes of the placed database against that rule.
+
+Constraints
+-----------
+
+Each level has one constraint file for each mode in constraints/. Every clock and every port has a
+driver of ``sg13g2_buf_2``, a load of 10 fF on outputs, an uncertainty of 0.3 ns for setup and 0.05 ns
+for hold, and 5% derates on cells and nets, early 0.95 and late 1.05. The port budgets are set against
+the mean clock arrival at the registers with ``at_mean_arrival``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - CLK_CORE on ``clk_core`` 10 ns, CLK_FL on ``clk_fl`` 10 ns, PCLK on ``pclk`` 40 ns (top only),
+       asynchronous to one another
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift
+     - every clock 40 ns, from one tester source in phase, so synchronous
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+At the top, the ``dma_`` ports have 4.0 ns each way on CLK_CORE, the ``phyN_`` inputs 4.0 ns and outputs
+4.5 ns on CLK_FL, and the ``apb_`` ports 18 ns each way on PCLK. The scan ports have 4.0 ns in functional
+mode and 10 ns in shift mode, on CLK_CORE. The same budgets stand in shift mode, where the resets are also
+timed as inputs on CLK_CORE with 10 ns, since the tester drives them while ``test_mode`` bypasses the
+synchronizers.
+
+The functional mode has these exceptions, each with its reason beside it in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Exception
+     - Reason
+   * - both
+     - ``set_max_delay`` 10 ns ``-ignore_clock_latency`` and ``set_false_path -hold`` from the resets
+     - asynchronous inputs released through synchronizers, only the wire is bounded
+   * - partition
+     - the same pair between CLK_CORE and CLK_FL, both ways
+     - half toggles, Gray-coded descriptor and status FIFOs and the far-side resets end in synchronizers,
+       and the configuration read on CLK_FL is static while the channel is stopped
+   * - top
+     - the same pair between PCLK and CLK_CORE, both ways
+     - the APB request and acknowledge toggles end in synchronizers and hold the words that they carry
+
+No path between clocks is cut outright, and shift mode has no exception besides its case analysis.
+
+Flow
+----
+
+The flow is one Yosys or OpenROAD script for each stage in flow/, driven by make, with a checkpoint
+database and a short report for each stage in ``build/<level>/``. Every tool runs with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``channel-synth``, ``top-synth``
+     - Yosys: the level's file list (rtl/files_channel.f, rtl/files_top.f) through read_slang, flat
+       synthesis, flops mapped to the slow corner, a delay-oriented ABC script with sizing; the RTL's clock
+       gates kept as instantiated. The top reads the partition's RTL as a black box. Then the netlist is
+       linked into ``synth.odb``.
+   * - ``channel-floorplan``, ``top-floorplan``
+     - outline, rows, tracks of 0.48 um (x) and 0.42 um (y) on Metal1 to Metal5, macros, pins, row cuts,
+       power grid, and the checks of macros and supplies
+   * - ``channel-place``, ``top-place``
+     - port buffers, timing-driven global placement, repair of slew, capacitance and fanout, detailed
+       placement, the endpoint check and a timing report at the slow corner
+   * - ``channel-abstract``
+     - the partition's LEF and its slow, typical and fast views for the top
+   * - ``channel-modes``, ``top-modes``
+     - the placed design read with each mode's constraints, checked and timed at the slow corner
+   * - ``channel-check``, ``top-check``
+     - scripts/check_floorplan.py on a report written from the placed database
+   * - ``ci-flow``
+     - the partition through placement, its modes and its floorplan check
+
+A stage is redone when the content of its inputs changes, never for a date. make computes a SHA-256 stamp
+for each stage from its scripts, constraints, settings, the RTL named in the file list and the stamp of
+the stage before, and rewrites a stamp file only when its hash changes.
+
+The flow stops on any of these:
+
+* a warning of the timer while it reads a constraint file, which is how a name that matches nothing shows
+* an endpoint that no clock or ``set_max_delay`` constrains on both edges, except a scan output that no
+  chain reaches yet, which is named in the report
+* a macro off the core, off the manufacturing grid, not fixed, overlapping another, in the keep-out or in
+  another orientation than planned
+* a supply pin on no net, or a VDD or VSS shape that ``check_power_grid`` finds cut off
+* an illegal placement after detailed placement
+
+The floorplan check holds the placed design to the targets of this chapter: utilization, macro
+positions, orientations and pin sides, the partition pin order at both levels, the edges of every pin
+group, the keep-out and its halo, the partitions' channels, the trunk corridor, the TopMetal2 spacing, the
+routing layers and supply pin layers against the locked limits. Scan chains and wire layers are reported
+as skipped until the design has scan flops and wires, and the check fails once either exists without its
+check.
+
+Results
+-------
+
+.. list-table:: Placement at the slow corner (1.08 V, 125 C), flow at commit b92ca73, RTL at commit cfce850
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Cells placed
+     - Utilization
+     - Setup WNS func (ns)
+     - Setup WNS shift (ns)
+     - Hold WNS (ns)
+   * - ``bbm_channel``
+     - 13,854 with 3 SRAMs
+     - 15,434
+     - 37.3%
+     - +1.66
+     - +24.3
+     - -0.52
+   * - ``bbm_top``
+     - 12,616 with 3 SRAMs and 4 partitions
+     - 15,540
+     - 11.8% (cell density)
+     - +0.15
+     - +18.9
+     - -0.10
+
+Timing is with ideal clocks and placement parasitics, and hold is not repaired before the clock tree. The
+top's figures rest on the partition's views from its floorplan database, so they are estimates. Clock
+tree synthesis, routing, IR drop and scan are not run yet.
