@@ -64,7 +64,7 @@ finished before the 15h.
    * - Program of a page
      - 7,000
    * - Program of a page whose fail is timed against the stream
-     - 300, then held
+     - 300, then held until the next page of its block is offered
    * - Die reset after FFh
      - 200
 
@@ -199,18 +199,24 @@ Runs
    * - ``+test=refetch +seed=4``
      - Fails whose requested pages must come back and finish the save. A pool that lists another die's
        spare first, a die that uses up its own spares, and a die with none. Prints
-       ``FIGURE remap_rate_pct`` over pages 64 to 136, after a remap on the failing die, which must be
-       at least 95.
+       ``FIGURE remap_rate_pct`` over pages 72 to 152, after two remaps on the failing dies, which must
+       be at least 90. A remap to another die brings it to about 58.
      - DR-2, DR-4, rule 6
    * - ``+test=stages +seed=5 +fl_ps=9930``
-     - Sixteen fails. The next page of each failing block is offered 0 to 15 core cycles after the fail
-       status returns, so that the redirect meets it in each stage from I0 to P2. Then four channels
-       fail in the same CLK_FL cycle.
+     - Sixteen fails. Page 2 of each failing block follows its page 1 on the link and is offered 0 to 15
+       core cycles after page 1's fail status returns, so that the redirect meets it in each stage from
+       I0 to P2. Then four channels fail in the same CLK_FL cycle.
      - DR-3, rule 3, requests that meet
    * - ``+test=withdraw +seed=6``
-     - Nine fails against a program time of 12,000 cycles, so that new pages wait at the link and are
-       withdrawn, with bubbles and a ``dma_rf_ready`` rate of 50%. At least three withdrawals.
+     - Eight fails as above, with page 2 offered 16 to 30 cycles after the fail status, after the
+       redirect, so that it is refused and withdrawn when the request comes. Bubbles and a
+       ``dma_rf_ready`` rate of 50%. At least four withdrawals.
      - DR-6, rule 2
+   * - ``+test=fail_burst +seed=12``
+     - Twelve fails while page 1 of every block is held in its die until page 2 is offered, so that the
+       commits wait behind the held pages and more remaps are open than the eight refetch records of
+       the Top chapter.
+     - rule 8
    * - ``+test=double_fail +seed=7``
      - A requested page that fails again in the spare, a later page that fails in the spare, a pool
        that runs out and loses a block while another channel's record must commit, an unmapped block,

@@ -115,7 +115,7 @@ class Scenario:
 
 
 # the rules are applied page by page in stream order. Final placement, map and journal do not depend
-# on when a fail is reported, as long as two remaps of one channel are reported in stream order, which
+# on when a fail is reported, as long as two remaps of one die are reported in stream order, which
 # every case with expected results keeps.
 class Model:
 
@@ -315,7 +315,7 @@ def case_nocache():
 
 
 def case_cache_fail():
-    scenario = base("cache_fail", 176)
+    scenario = base("cache_fail", 160)
     standard_pools(scenario, 2)
 
     # page 3 of the block on channel 0 die 1 is held in the array, so page 4 waits in the cache register
@@ -327,12 +327,12 @@ def case_cache_fail():
 
     # first page of a block, and the last page of the stream
     scenario.fail(lpn_of(0, 0, 2, 1))
-    scenario.fail(lpn_of(0, 10, 3, 3))
+    scenario.fail(lpn_of(0, 9, 3, 3))
     return scenario
 
 
 def case_refetch():
-    scenario = base("refetch", 208)
+    scenario = base("refetch", 176)
     for channel in (1, 3):
         scenario.pool(channel, [0, 1, 2, 3, 0, 1, 2, 3])
 
@@ -342,48 +342,72 @@ def case_refetch():
     # channel 2 has no spare on die 2
     scenario.pool(2, [0, 1, 3, 0, 1, 3])
 
+    # the rate is measured after the first two remaps, once their requested pages have drained
     scenario.fail(lpn_of(0, 1, 0, 0))
-    scenario.fail(lpn_of(0, 9, 0, 0))
-    scenario.fail(lpn_of(0, 12, 0, 0))
     scenario.fail(lpn_of(0, 2, 1, 1))
-    scenario.fail(lpn_of(0, 12, 2, 2))
-    scenario.config[CFG_WINDOW_FIRST] = 64
-    scenario.config[CFG_WINDOW_LAST] = 136
+    scenario.config[CFG_WINDOW_FIRST] = 72
+    scenario.config[CFG_WINDOW_LAST] = 152
     scenario.config[CFG_RATE_CHECK] = RATE_REMAP
+
+    scenario.fail(lpn_of(0, 10, 0, 0))
+    scenario.fail(lpn_of(0, 10, 0, 0), attempt=1)
+    scenario.fail(lpn_of(0, 10, 2, 2))
     scenario.checks.add("fails")
     return scenario
 
 
-def case_stages():
-    # held programs wait for the stream, so the time-out is set far beyond them
-    scenario = base("stages", 208, poll=64, timeout=1000000)
-    standard_pools(scenario, 3)
-
-    # the next page of each failing block is offered 0 to 15 core cycles after the fail status returns
-    for index in range(16):
+def timed_fails(scenario, blocks, offsets, pages):
+    # page 2 of each block follows its page 1 on the link and waits for page 1's fail status, so that
+    # no program is held while other pages go by
+    scenario.stream = [(0, lpn) for lpn in range(16)]
+    for index, offset in zip(blocks, offsets):
         channel = index & 3
         die = index >> 2
+        failing = lpn_of(0, 1, die, channel)
         trigger = lpn_of(0, 2, die, channel)
-        scenario.fail(lpn_of(0, 1, die, channel), mode=FAIL_TRIGGER, parameter=(index << 20) | trigger)
+        scenario.stream += [(0, failing), (0, trigger)]
+        scenario.fail(failing, mode=FAIL_TRIGGER, parameter=(offset << 20) | trigger)
+    taken = {lpn for _, lpn in scenario.stream}
+    scenario.stream += [(0, lpn) for lpn in range(16, pages) if lpn not in taken]
+
+
+def case_stages():
+    scenario = base("stages", 128, poll=64)
+    standard_pools(scenario, 3)
+
+    # the redirect meets page 2 of each failing block in each stage from I0 to P2
+    timed_fails(scenario, range(16), range(16), 128)
 
     # four channels fail in the same cycle
     for channel in range(CHANNELS):
-        scenario.fail(lpn_of(0, 12, 0, channel), mode=FAIL_SYNC, parameter=1)
+        scenario.fail(lpn_of(0, 6, 0, channel), mode=FAIL_SYNC, parameter=1)
     scenario.checks.add("fails")
     return scenario
 
 
 def case_withdraw():
-    # a program time beyond a die's share of the link keeps new pages waiting at the link
-    scenario = base("withdraw", 176)
-    scenario.config[CFG_PROGRAM_TIME] = 12000
+    # page 2 of each failing block is offered after the redirect, so it is refused, and the request
+    # that follows makes the DMA withdraw it
+    scenario = base("withdraw", 160)
     standard_pools(scenario, 2)
     scenario.config[CFG_BUBBLE_PCT] = 10
     scenario.config[CFG_RF_READY_PCT] = 50
     scenario.config[CFG_WITHDRAW_MAX] = 15
-    for page, die, channel in [(1, 0, 0), (2, 1, 1), (3, 2, 2), (4, 3, 3), (6, 0, 1), (7, 1, 2), (8, 2, 3),
-                               (9, 3, 0), (10, 0, 2)]:
-        scenario.fail(lpn_of(0, page, die, channel))
+    timed_fails(scenario, [0, 5, 10, 15, 3, 6, 9, 12], range(16, 32, 2), 160)
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_fail_burst():
+    # twelve blocks fail while page 1 of every block is held in its die until page 2 is offered, so
+    # that commits wait behind the held pages and more remaps are open than the engine has records
+    scenario = base("fail_burst", 160, timeout=1000000)
+    standard_pools(scenario, 2)
+    for index in range(12):
+        channel = index & 3
+        die = index >> 2
+        trigger = lpn_of(0, 2, die, channel)
+        scenario.fail(lpn_of(0, 1, die, channel), mode=FAIL_TRIGGER, parameter=((16 + 2 * index) << 20) | trigger)
     scenario.checks.add("fails")
     return scenario
 
@@ -471,7 +495,7 @@ def case_reset_mix():
 
 
 CASES = [case_workload, case_nocache, case_cache_fail, case_refetch, case_stages, case_withdraw,
-         case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix]
+         case_fail_burst, case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix]
 
 
 def main():

@@ -310,6 +310,7 @@ module bbm_tb;
         int lpn;
         int found;
         r = records[index];
+        note($sformatf("record %0d committed: logical block %03h from page %0d", index, r.logical, r.page));
         next_page = 256;
         for (int i = index + 1; i < records.size(); i++)
             if (records[i].valid && records[i].logical == r.logical && records[i].page < next_page) begin
@@ -710,8 +711,8 @@ module bbm_tb;
     // checks against the reference model's expected results
     task automatic check_expected();
         int value;
-        int expected_by_channel[CHANNELS][$];
-        int read_by_channel[CHANNELS][$];
+        int expected_by_die[CHANNELS * DIES][$];
+        int read_by_die[CHANNELS * DIES][$];
         int done[int];
 
         foreach (expect_map[logical]) begin
@@ -725,26 +726,27 @@ module bbm_tb;
                                 expected));
         end
 
+        // records of different dies may be written in either order
         foreach (expect_journal_index[i])
-            expected_by_channel[expect_journal_word0[i] & 3].push_back(i);
+            expected_by_die[((expect_journal_word0[i] & 3) << 2) | ((expect_journal_word0[i] >> 12) & 3)].push_back(i);
         foreach (records[i])
-            read_by_channel[records[i].logical & 3].push_back(i);
-        for (int c = 0; c < CHANNELS; c++) begin
-            if (expected_by_channel[c].size() != read_by_channel[c].size())
-                error($sformatf("channel %0d has %0d records, the model gives %0d", c, read_by_channel[c].size(),
-                                expected_by_channel[c].size()));
+            read_by_die[((records[i].logical & 3) << 2) | records[i].old_die].push_back(i);
+        for (int c = 0; c < CHANNELS * DIES; c++) begin
+            if (expected_by_die[c].size() != read_by_die[c].size())
+                error($sformatf("channel %0d die %0d has %0d records, the model gives %0d", c >> 2, c & 3,
+                                read_by_die[c].size(), expected_by_die[c].size()));
             else
-                foreach (expected_by_channel[c][k]) begin
+                foreach (expected_by_die[c][k]) begin
                     int e;
                     int first;
                     int second;
                     record_t r;
-                    e = expected_by_channel[c][k];
-                    r = records[read_by_channel[c][k]];
+                    e = expected_by_die[c][k];
+                    r = records[read_by_die[c][k]];
                     first = (r.old_block << 14) | (r.old_die << 12) | r.logical;
                     second = (r.valid << 31) | (r.committed << 30) | (r.page << 14) | (r.new_die << 12) | r.new_block;
                     if (first != expect_journal_word0[e] || second != expect_journal_word1[e])
-                        error($sformatf("record %0d reads %08h %08h, the model gives %08h %08h", read_by_channel[c][k],
+                        error($sformatf("record %0d reads %08h %08h, the model gives %08h %08h", read_by_die[c][k],
                                         first, second, expect_journal_word0[e], expect_journal_word1[e]));
                 end
         end
@@ -854,8 +856,8 @@ module bbm_tb;
             end
             RATE_REMAP: begin
                 $display("FIGURE remap_rate_pct %0.1f", rate_pct);
-                if (!rate_measured || rate_pct < 95.0)
-                    error("the rate after a remap to the failing die is below 95%");
+                if (!rate_measured || rate_pct < 90.0)
+                    error("the rate after a remap to the failing die is below 90%");
             end
             default: ;
         endcase
@@ -1109,7 +1111,7 @@ module bbm_tb;
         endcase
         $display("%0d pages taken, %0d requested, %0d withdrawals, %0d programs, %0d records", dma_pages,
                  requests.size(), dma_withdrawals, programs.size(), records.size());
-        if (test_name == "withdraw" && dma_withdrawals < 3)
+        if (test_name == "withdraw" && dma_withdrawals < 4)
             error($sformatf("only %0d withdrawals in the run", dma_withdrawals));
         if (errors == 0)
             $display("BENCH PASS");

@@ -46,7 +46,8 @@ package bbm_tb_pkg;
     // die reset time in CLK_FL cycles
     localparam int RESET_TIME = 200;
 
-    // a program into a block later than this after its fail was read is an error
+    // a program into a failed block that starts later than this after the first request of its
+    // redirect is an error, since the cancel marks reached the sequencer before the request
     localparam realtime FAIL_GRACE_NS = 600.0;
 
     typedef struct {
@@ -136,6 +137,8 @@ package bbm_tb_pkg;
     request_t requests[$];
     program_t programs[$];
     realtime block_fail_time[int];
+    int failed_block_of[int];
+    realtime retired_at[int];
     int logical_fail_count[int];
     int last_request_page[int];
     int fail_count_at_request[int];

@@ -69,6 +69,8 @@ module dma_model
             request_cycle = cycle;
         dma_requested.push_back(requested);
         last_activity = $realtime;
+        if (failed_block_of.exists(logical) && !retired_at.exists(failed_block_of[logical]))
+            retired_at[failed_block_of[logical]] = $realtime;
         if (!accepted_in_epoch.exists(requested))
             error($sformatf("refetch request for LPN %05h, which was never taken", requested));
 

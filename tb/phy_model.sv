@@ -196,6 +196,7 @@ module phy_model
             key = block_key(CHANNEL, programs[index].die, programs[index].block);
             if (!block_fail_time.exists(key))
                 block_fail_time[key] = $realtime;
+            failed_block_of[logical_of(programs[index].lpn)] = key;
             if (!logical_fail_count.exists(logical_of(programs[index].lpn)))
                 logical_fail_count[logical_of(programs[index].lpn)] = 0;
             logical_fail_count[logical_of(programs[index].lpn)]++;
@@ -288,9 +289,9 @@ module phy_model
             error($sformatf("channel %0d die %0d block %03h: page %0d programmed after page %0d", CHANNEL, die, block,
                             address[2], last_page_in_block[key]));
         last_page_in_block[key] = address[2];
-        if (block_fail_time.exists(key) && operation_start > block_fail_time[key] + FAIL_GRACE_NS)
-            error($sformatf("LPN %05h programmed into channel %0d die %0d block %03h %0.0f ns after the block failed",
-                            p.lpn, CHANNEL, die, block, operation_start - block_fail_time[key]));
+        if (retired_at.exists(key) && operation_start > retired_at[key] + FAIL_GRACE_NS)
+            error($sformatf("LPN %05h programmed into channel %0d die %0d block %03h %0.0f ns after its redirect was requested",
+                            p.lpn, CHANNEL, die, block, operation_start - retired_at[key]));
         if (silent(die)) begin
             if (silent_first_program == 0)
                 silent_first_program = operation_start;
