@@ -126,8 +126,8 @@ only when no check failed.
      - The first command after a reset is FFh. No program starts while the die is busy. Every page
        carries the data of its trailer's LPN and the CRC-32 of that data, at the page index of the LPN,
        into the LPN's loaded block or a spare of its channel. Pages of a block are programmed in
-       ascending order. No program into a block starts more than 600 ns after its fail was read, nor
-       into a silent die after its time-out.
+       ascending order. No program into a failed block starts more than 600 ns after the first
+       request of its redirect, nor into a silent die after its time-out.
    * - Commit
      - A record seen committed has every page that was requested for it programmed with pass status
        into its spare. Every record written is committed at the end and raised the commit interrupt.
@@ -148,8 +148,10 @@ only when no check failed.
        the bits are cleared. ``apb_pready`` and ``apb_irq`` are low while ``presetn`` is low.
 
 The bounds on ``LOST_COUNT`` follow from the register's definition, which leaves out the pages that a
-lost redirect cancels inside a partition. The 600 ns allowed after a fail cover the 14-cycle redirect
-loop and the synchronizer of the cancel mark.
+lost redirect cancels inside a partition. The cancel marks of a redirect reach the sequencer before
+the redirect's first request leaves the top, and the 600 ns cover the synchronizer of the mark and the
+request handshake. The time from a fail to its redirect is not bounded here, because a fail may wait
+for a free refetch record.
 
 Reference model and cases
 -------------------------
