@@ -26,7 +26,7 @@ foreach name $::env(BLACKBOXES) {
     lappend blackboxes --blackboxed-module $name
 }
 
-read_slang --top $design {*}$blackboxes {*}$files
+read_slang --threads 4 --top $design {*}$blackboxes {*}$files
 hierarchy -check -top $design
 
 # generic synthesis
