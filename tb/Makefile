@@ -13,7 +13,7 @@ MODELS := \
 	$(CELLS)/sg13g2_udp.v \
 	$(CELLS)/sg13g2_stdcell.v
 
-VERILATOR := verilator $(EXTRA) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	--top-module bbm_tb
 
 .PHONY: build run cases check-cases

@@ -545,15 +545,12 @@ module bbm_tb;
     // end of a save
     task automatic wait_done();
         int value;
-        int rounds;
-        rounds = 0;
         forever begin
             wait (dma_new.size() == 0 && dma_requested.size() == 0 && !dma_busy);
             #(2000.0);
             apb_read(STATUS, value);
             if (!value[4] && dma_new.size() == 0 && dma_requested.size() == 0 && !dma_busy)
                 break;
-            rounds++;
         end
         #(5000.0);
         stop_monitor();
@@ -893,7 +890,6 @@ module bbm_tb;
     endtask
 
     task automatic run_reset_core();
-        int final_epoch;
         start_save();
         dma_new = stream[0];
 
@@ -924,7 +920,6 @@ module bbm_tb;
         pulse_resets(1, 0, 0);
         recover_core();
 
-        final_epoch = epoch;
         while (dma_new.size() > 48)
             void'(dma_new.pop_back());
         wait_done();

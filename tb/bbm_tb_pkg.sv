@@ -146,7 +146,6 @@ package bbm_tb_pkg;
     int reset_count_at_request[int];
     bit die_ready[CHANNELS][DIES];
     bit die_needs_reset[CHANNELS][DIES];
-    realtime die_ready_at[CHANNELS][DIES];
     bit nocache;
     int program_time;
     int fast_fail_time;
@@ -163,7 +162,6 @@ package bbm_tb_pkg;
     int pass_count[CHANNELS];
     int dma_withdrawals;
     longint dma_words;
-    longint dma_cycles;
     int dma_pages;
     int results_delivered;
     bit slow_in_array;
@@ -198,7 +196,6 @@ package bbm_tb_pkg;
             for (int d = 0; d < DIES; d++) begin
                 die_ready[c][d] = 0;
                 die_needs_reset[c][d] = 1;
-                die_ready_at[c][d] = 0;
             end
         end
         nocache = 0;
@@ -211,7 +208,6 @@ package bbm_tb_pkg;
         last_activity = 0;
         dma_withdrawals = 0;
         dma_words = 0;
-        dma_cycles = 0;
         dma_pages = 0;
         results_delivered = 0;
         slow_in_array = 0;

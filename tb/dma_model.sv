@@ -144,7 +144,6 @@ module dma_model
         int ready_pct;
         bit offer;
         cycle++;
-        dma_cycles = cycle;
         bubble_pct = config_value[CFG_BUBBLE_PCT];
         ready_pct = config_value[CFG_RF_READY_PCT] == 0 ? 100 : config_value[CFG_RF_READY_PCT];
 

@@ -441,10 +441,8 @@ module phy_model
                 resetting[d] = 0;
                 rdy[d] = 1;
                 ardy[d] = 1;
-                if (!die_needs_reset[CHANNEL][d]) begin
+                if (!die_needs_reset[CHANNEL][d])
                     die_ready[CHANNEL][d] = 1;
-                    die_ready_at[CHANNEL][d] = $realtime;
-                end
             end
             if (array_program[d] >= 0 && cycle >= array_done[d] && !held(array_program[d]))
                 complete(d);
