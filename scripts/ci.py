@@ -60,10 +60,21 @@ def signoff(level, only, label):
          3600, report=out)
 
 
+def early(level, database):
+    out = f"build/signoff/ci_{level}_early"
+    step(f"signoff {level} --early",
+         ["signoff", "run", f"signoff/{level}.toml", "--early", database, "--out", out, "-j", threads],
+         3600, report=out)
+
+
 step("lock", ["signoff", "lock"], 120)
 step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"], 60)
 signoff("bbm_channel", "lock,design,bench", "function")
 signoff("bbm_top", "lock,design,bench", "function")
+step("flow of bbm_channel through global placement", ["make", "ci-flow"], 3600)
+early("bbm_channel", "build/bbm_channel/place.odb")
+step("synthesis of bbm_top", ["make", "top-synth"], 1800)
+early("bbm_top", "build/bbm_top/synth.v")
 
 passed = sum(1 for _, ok in results if ok)
 failed = len(results) - passed

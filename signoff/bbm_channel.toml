@@ -2,15 +2,76 @@ include = "signoff/bbm_channel.limits.toml"
 design = "designs/bbm_channel.json"
 
 [files]
-synth = "build/channel/synth.v"
-odb = "build/channel/final.odb"
-gds = "build/channel/final.gds"
+synth = "build/bbm_channel/synth.v"
+odb = "build/bbm_channel/final.odb"
+gds = "build/bbm_channel/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# partition port budgets, derived in the floorplan chapter: the top-facing ports share the period with
+# the top's own register and wire, and the PHY ports pass the top's south strip
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "page_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fail_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "spare_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "redir_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rf_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cmt_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "busy"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "phy_*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "designs/bbm_top.json"
 patience = 3
 
 [files]
-synth = "build/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+synth = "build/bbm_top/synth.v"
+odb = "build/bbm_top/final.odb"
+gds = "build/bbm_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
@@ -21,9 +21,48 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "bbm_channel"
-lef = "build/channel/views/bbm_channel.lef"
-gds = "build/channel/final.gds"
-lib = { slow = "build/channel/views/bbm_channel_slow.lib", typical = "build/channel/views/bbm_channel_typ.lib", fast = "build/channel/views/bbm_channel_fast.lib" }
+lef = "build/bbm_channel/abstract/bbm_channel.lef"
+gds = "build/bbm_channel/final.gds"
+lib = { slow = "build/bbm_channel/abstract/bbm_channel_slow.lib", typical = "build/bbm_channel/abstract/bbm_channel_typ.lib", fast = "build/bbm_channel/abstract/bbm_channel_fast.lib" }
+
+# shift-mode budgets: the same delays as in the functional mode, against the 40 ns shift clock
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "phy*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 [[mode]]
 name = "func"
