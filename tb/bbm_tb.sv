@@ -576,7 +576,7 @@ module bbm_tb;
         if (expected_records >= 0 && (count & 8'hFF) != expected_records)
             error($sformatf("%0d records written, %0d expected", count & 8'hFF, expected_records));
         if (commits_checked != (count & 8'hFF))
-            error($sformatf("%0d records committed, %0d seen through the commit interrupt", count & 8'hFF,
+            error($sformatf("%0d records written, %0d seen committed through the commit interrupt", count & 8'hFF,
                             commits_checked));
         records.delete();
         for (int i = 0; i < (count & 8'hFF); i++) begin
