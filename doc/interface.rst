@@ -551,6 +551,11 @@ driven from a register or sampled into one, because the wire to the top's logic 
      - out
      - 20, 2, 12
      - LPN and physical die and block of the failed page.
+   * - ``fail_blocking``
+     - out
+     - 1
+     - The oldest page not yet released (sequence number ``cmt_count``) has failed and waits for its
+       report to be answered, so ``cmt_count`` cannot advance until the engine answers it.
    * - ``fail_done``
      - in
      - 1
@@ -576,7 +581,8 @@ driven from a register or sampled into one, because the wire to the top's logic 
    * - ``redir_lost``
      - in
      - 1
-     - The block had no spare or no journal space. Its pages are cancelled and not requested.
+     - The block had no spare, no journal space or no refetch record. Its pages are cancelled and not
+       requested.
    * - ``rf_valid``, ``rf_ready``
      - out, in
      - 1, 1

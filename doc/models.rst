@@ -262,9 +262,8 @@ The models forced the rules below. Each has a testbench case.
        sits in the lower-numbered entry. Page 2 is reported first and its block is lost (or remapped)
        from page 2. Page 1's report is then stale and only answered, so page 1 is neither written nor
        counted.
-     - Waiting fails are reported oldest first in issue order, by sequence number. The tracker's
-       choice of the lowest-numbered Failed entry (Partition core side, Fail reports) does not meet
-       this rule.
+     - Waiting fails are reported oldest first in issue order, by sequence number (Partition core
+       side, Fail reports).
      - Two fails of one block under cache program while another block's report waits, with the later
        page in the lower entry. The earlier page must be redirected and requested.
    * - Page 0 fails and the block is remapped to spare A. The requested page 0 fails in A and the block

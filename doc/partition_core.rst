@@ -150,10 +150,17 @@ Fail reports
 ------------
 
 One report is presented at a time. A new report is loaded when no report is on the ports, no range
-collection or range is in progress, and the spare pool is settled. The lowest-numbered Failed entry
-goes first. When none waits, a fail status goes straight into the report register in the cycle after
-``status_valid``, which is the single tracker cycle of the redirect loop budget (Specification,
-Redirect latency). Every report loaded counts in ``CH_FAILS``.
+collection or range is in progress, and the spare pool is settled. Waiting fails go oldest first, by
+issue sequence number. The open entries hold consecutive sequence numbers from ``cmt_count`` on, so an
+entry's age is its sequence number minus ``cmt_count``, modulo 16, and the Failed entry of lowest age
+is loaded. Two failed pages of one block are therefore reported in page order, and the block is
+remapped from the earlier page. When none waits, a fail status goes straight into the report register
+in the cycle after ``status_valid``, which is the single tracker cycle of the redirect loop budget
+(Specification, Redirect latency). Every report loaded counts in ``CH_FAILS``.
+
+``fail_blocking`` is registered high while the entry whose sequence number equals ``cmt_count`` is
+Failed without a cancel mark or Reported. The count then waits for the redirect engine, which uses the
+flag to tell a refetch record that will free from one that waits for the engine itself.
 
 After a CLK_FL reset every Open entry becomes Failed while ``fl_side_reset`` is high, and the entries
 are reported one by one. An entry that a redirect cancels while it waits is released without a

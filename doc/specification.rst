@@ -154,7 +154,11 @@ Murphi models described under Models.
    in flight (16 entries and 6 pipeline stages).
 9. An empty spare pool or a full journal (128 records) sets an error status and an interrupt. The block
    is then marked lost in the map, its pages in flight are cancelled without a request, and its later
-   pages are taken, dropped and counted. A lost page is counted in issue order once its loss is known,
+   pages are taken, dropped and counted. A remap that finds every refetch record in use waits for one
+   to commit. When every record waits on a channel count that only an unanswered fail report can
+   advance, no record can free, so the block is lost in the same way without the pool or journal
+   status. A record of a block that is lost before the record commits is freed without a commit
+   once its requested pages have been taken, and its journal record keeps ``C`` clear. A lost page is counted in issue order once its loss is known,
    so records of other blocks still commit. A lost redirect counts only the pages that it cancels
    itself, so a page already cancelled by an earlier redirect of the block is not counted twice. A poll
    time-out marks the die dead, so the pool offers no

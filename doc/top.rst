@@ -70,10 +70,10 @@ when its channel has room for it.
      - Drives the ``page_`` ports of the page's channel with its sequence number.
 
 The read register holds the page in the cycle in which the SRAM, having sampled its address at the end
-of I1, drives its output. The Specification's stage table and the pipeline model count that cycle as
-part of L1, so the RTL has one register more between I1 and L1. A page reaches the partition input
-register P1 six cycles after I0. The latest cancelled page of the Models chapter therefore arrives one
-cycle later than the model finds, which leaves eight cycles of the 16-cycle collection window.
+of I1, drives its output. A page reaches the partition input register P1 six cycles after I0. The
+pipeline model carries the same registers, and the latest cancelled page that it finds reaches P1 six
+cycles after the partition's redirect cycle, which leaves nine of the 16 cycles of the collection
+window (Models, Pipeline model).
 
 Each channel has its own S1 register, loaded only with that channel's words, and its own sequence
 counter, which counts every first word sent to the channel from 0 after ``rst_core_n``. Cancelled, lost
@@ -187,7 +187,11 @@ time, round robin from the channel after the one served last, in the sequence be
      - Word 2R+1 of the journal record is written with ``V`` set, and the journal pointer advances.
 
 A remap writes ``{valid, remapped, die, block}`` of the spare that the partition offered. When the
-partition offers no spare or the journal holds 128 records, the block is lost instead. The entry is
+partition offers no spare or the journal holds 128 records, the block is lost instead. It is also lost
+when every refetch record is in use and none can free without the engine: each record's channel shows
+``fail_blocking``, and the record is not a Done record whose stamp its count has reached. Holding then
+would never end, because those counts wait for the fail that the engine holds. ``commit_order``
+registers this condition once a cycle. The entry is
 written with valid clear and remapped set and the old die and block, the redirect carries
 ``redir_lost``, and neither a journal record nor a refetch record is made. ``POOL_EMPTY`` and
 ``JOURNAL_FULL`` are raised by the fail that finds the pool empty or the journal full.
@@ -270,6 +274,10 @@ once none of its pages is between I1 and L2 and its channel's ``cmt_count`` has 
 is when ``cmt_count`` minus the stamp, modulo 256, is below 128. A replaced record commits only after
 the record that replaced it, because its count can be reached while its failed page is still on the way
 to the second spare.
+
+A record whose block is lost before it commits is never committed, since its pages do not all reach
+the spare. It still takes its requested pages, which are dropped, and is freed without a journal write
+once it is Done and none of its pages is between I1 and L2. Its journal record keeps ``C`` clear.
 
 A commit rewrites journal word 2R+1 with only bit 30 (``C``) enabled in the bit mask, so the rest of
 the word is left as written. It frees the record, raises the record committed event and counts in

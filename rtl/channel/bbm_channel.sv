@@ -25,6 +25,7 @@ module bbm_channel
     output logic [19:0]                    fail_lpn,
     output logic [1:0]                     fail_die,
     output logic [11:0]                    fail_block,
+    output logic                           fail_blocking,
     input  logic                           fail_done,
 
     // spare offered with the fail report
@@ -239,6 +240,7 @@ module bbm_channel
         .fail_lpn        (fail_lpn),
         .fail_die        (fail_die),
         .fail_block      (fail_block),
+        .fail_blocking   (fail_blocking),
         .fail_done       (fail_done_q),
         .rf_valid        (rf_valid),
         .rf_lpn          (rf_lpn),

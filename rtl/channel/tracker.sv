@@ -39,6 +39,7 @@ module tracker
     output logic [19:0]               fail_lpn,
     output logic [1:0]                fail_die,
     output logic [11:0]               fail_block,
+    output logic                      fail_blocking,
     input  logic                      fail_done,
 
     // refetch range
@@ -95,6 +96,8 @@ module tracker
     logic                              status_fail;
     logic [ENTRIES-1:0]                waiting;
     logic                              wait_any;
+    logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_age;
+    logic [ENTRIES-1:0]                older_waits;
     logic [ENTRIES-1:0]                wait_vec;
     logic [ENTRIES-1:0]                report_vec;
     logic [ENTRY_BITS-1:0]             report_entry;
@@ -162,19 +165,27 @@ module tracker
     assign window_match = window_state == WINDOW_COLLECT && first_cancel && redirect_hit(first_lpn, window_block, window_page);
     assign first_collect = (owned && first_hit) || window_match;
 
-    // fail report selection
+    // fail report selection, oldest waiting fail first
+    // Open entries hold consecutive sequence numbers from cmt_count on, so their age is the
+    // sequence number minus cmt_count, modulo the entry count.
     always_comb begin
-        wait_any = 1'b0;
-        wait_vec = '0;
-        for (int i = ENTRIES - 1; i >= 0; i--) begin
+        for (int i = 0; i < ENTRIES; i++) begin
             status_vec[i] = status_valid && status_entry == ENTRY_BITS'(i) && entry_state[i] == ENTRY_OPEN;
             waiting[i] = entry_state[i] == ENTRY_FAILED && !entry_cancel[i];
-            if (waiting[i]) begin
-                wait_any = 1'b1;
-                wait_vec = '0;
-                wait_vec[i] = 1'b1;
-            end
+            entry_age[i] = entry_seq[i][ENTRY_BITS-1:0] - cmt_count[ENTRY_BITS-1:0];
         end
+
+        for (int i = 0; i < ENTRIES; i++) begin
+            older_waits[i] = 1'b0;
+            for (int j = 0; j < ENTRIES; j++) begin
+                if (j != i && waiting[j] && entry_age[j] < entry_age[i]) begin
+                    older_waits[i] = 1'b1;
+                end
+            end
+            wait_vec[i] = waiting[i] && !older_waits[i];
+        end
+
+        wait_any = |waiting;
     end
 
     assign status_fail = status_code == STATUS_FAIL && |(status_vec & ~entry_cancel);
@@ -212,6 +223,26 @@ module tracker
     end
 
     assign count_any = |count_vec;
+
+    // the oldest page waits for a fail report to be answered
+    logic                              head_failed;
+
+    always_comb begin
+        head_failed = 1'b0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (entry_seq[i] == cmt_count && (waiting[i] || entry_state[i] == ENTRY_REPORTED)) begin
+                head_failed = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail_blocking <= 1'b0;
+        end else begin
+            fail_blocking <= head_failed;
+        end
+    end
 
     // range collection scan
     always_comb begin

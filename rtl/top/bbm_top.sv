@@ -128,6 +128,7 @@ module bbm_top
     logic [CHANNELS-1:0][19:0]          fail_lpn;
     logic [CHANNELS-1:0][1:0]           fail_die;
     logic [CHANNELS-1:0][11:0]          fail_block;
+    logic [CHANNELS-1:0]                fail_blocking;
     logic [CHANNELS-1:0]                fail_done;
     logic [CHANNELS-1:0]                spare_valid;
     logic [CHANNELS-1:0][1:0]           spare_die;
@@ -242,6 +243,7 @@ module bbm_top
     logic [SEQ_BITS-1:0]                    stamp_seq;
     logic [RECORDS-1:0]                     record_in_pipe;
     logic                                   record_free;
+    logic                                   record_live;
     logic [RECORDS-1:0][11:0]               record_block;
     logic [RECORDS-1:0][7:0]                record_failed_page;
     logic [RECORDS-1:0]                     record_range_wait;
@@ -485,6 +487,7 @@ module bbm_top
         .journal_word       (journal_word),
         .journal_data       (journal_data),
         .record_free        (record_free),
+        .record_live        (record_live),
         .record_block       (record_block),
         .record_range_wait  (record_range_wait),
         .record_create      (record_create),
@@ -512,6 +515,7 @@ module bbm_top
         .rf_last_page       (rf_last_page),
         .rf_ready           (rf_ready),
         .cmt_count          (cmt_count),
+        .fail_blocking      (fail_blocking),
         .dma_rf_valid       (dma_rf_valid),
         .dma_rf_lpn         (dma_rf_lpn),
         .dma_rf_ready       (dma_rf_ready),
@@ -531,6 +535,7 @@ module bbm_top
         .commit_index       (commit_index),
         .commit_grant       (commit_grant),
         .record_free        (record_free),
+        .record_live        (record_live),
         .record_block       (record_block),
         .record_failed_page (record_failed_page),
         .record_range_wait  (record_range_wait),
@@ -659,6 +664,7 @@ module bbm_top
         .fail_lpn        (fail_lpn[0]),
         .fail_die        (fail_die[0]),
         .fail_block      (fail_block[0]),
+        .fail_blocking   (fail_blocking[0]),
         .fail_done       (fail_done[0]),
         .spare_valid     (spare_valid[0]),
         .spare_die       (spare_die[0]),
@@ -716,6 +722,7 @@ module bbm_top
         .fail_lpn        (fail_lpn[1]),
         .fail_die        (fail_die[1]),
         .fail_block      (fail_block[1]),
+        .fail_blocking   (fail_blocking[1]),
         .fail_done       (fail_done[1]),
         .spare_valid     (spare_valid[1]),
         .spare_die       (spare_die[1]),
@@ -773,6 +780,7 @@ module bbm_top
         .fail_lpn        (fail_lpn[2]),
         .fail_die        (fail_die[2]),
         .fail_block      (fail_block[2]),
+        .fail_blocking   (fail_blocking[2]),
         .fail_done       (fail_done[2]),
         .spare_valid     (spare_valid[2]),
         .spare_die       (spare_die[2]),
@@ -830,6 +838,7 @@ module bbm_top
         .fail_lpn        (fail_lpn[3]),
         .fail_die        (fail_die[3]),
         .fail_block      (fail_block[3]),
+        .fail_blocking   (fail_blocking[3]),
         .fail_done       (fail_done[3]),
         .spare_valid     (spare_valid[3]),
         .spare_die       (spare_die[3]),

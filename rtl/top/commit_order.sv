@@ -14,6 +14,7 @@ module commit_order
     input  logic [CHANNELS-1:0][7:0]           rf_last_page,
     output logic [CHANNELS-1:0]                rf_ready,
     input  logic [CHANNELS-1:0][SEQ_BITS-1:0]  cmt_count,
+    input  logic [CHANNELS-1:0]                fail_blocking,
 
     // refetch requests to the DMA
     output logic                               dma_rf_valid,
@@ -43,6 +44,7 @@ module commit_order
 
     // record state for the intake, the lookup and the engine
     output logic                               record_free,
+    output logic                               record_live,
     output logic [RECORDS-1:0][11:0]           record_block,
     output logic [RECORDS-1:0][7:0]            record_failed_page,
     output logic [RECORDS-1:0]                 record_range_wait,
@@ -66,6 +68,7 @@ module commit_order
     logic [CHANNELS-1:0][11:0]          range_block;
     logic [CHANNELS-1:0][7:0]           range_last;
     logic [CHANNELS-1:0][SEQ_BITS-1:0]  committed;
+    logic [CHANNELS-1:0]                blocked;
     logic [CHANNELS-1:0][1:0]           settle;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
@@ -74,9 +77,11 @@ module commit_order
             range_block <= '0;
             range_last <= '0;
             committed <= '0;
+            blocked <= '0;
         end else begin
             range_valid <= rf_valid;
             committed <= cmt_count;
+            blocked <= fail_blocking;
             for (int c = 0; c < CHANNELS; c++) begin
                 if (rf_valid[c]) begin
                     range_block[c] <= {rf_lpn[c][19:12], rf_lpn[c][3:0]};
@@ -106,6 +111,7 @@ module commit_order
     logic [RECORDS-1:0]                   has_older;
     logic [RECORDS-1:0][RECORD_BITS-1:0]  older_slot;
     logic [RECORDS-1:0]                   chained;
+    logic [RECORDS-1:0]                   dropped;
     logic [RECORDS-1:0][7:0]              last_page;
     logic [RECORDS-1:0][8:0]              next_request;
     logic [RECORDS-1:0][8:0]              next_accept;
@@ -189,7 +195,7 @@ module commit_order
                 issue_found = 1'b1;
                 issue_slot = RECORD_BITS'(r);
             end
-            if (state[r] == DONE && !chained[r] && !record_in_pipe[r] && reached[r]) begin
+            if (state[r] == DONE && !chained[r] && !dropped[r] && !record_in_pipe[r] && reached[r]) begin
                 commit_found = 1'b1;
                 commit_slot = RECORD_BITS'(r);
             end
@@ -235,6 +241,7 @@ module commit_order
             has_older <= '0;
             older_slot <= '0;
             chained <= '0;
+            dropped <= '0;
             last_page <= '0;
             next_request <= '0;
             next_accept <= '0;
@@ -245,6 +252,16 @@ module commit_order
                 // second fail or loss of the block
                 if (record_stop && state[r] != EMPTY && record_block[r] == remap_block) begin
                     record_stopped[r] <= 1'b1;
+                end
+
+                // A lost block never reaches its spare, so its open records are freed without a
+                // commit once their requested pages have been taken and dropped.
+                if (record_stop && !record_create && state[r] != EMPTY && record_block[r] == remap_block) begin
+                    dropped[r] <= 1'b1;
+                end
+
+                if (state[r] == DONE && dropped[r] && !record_in_pipe[r]) begin
+                    state[r] <= EMPTY;
                 end
 
                 // range from the owning channel
@@ -294,6 +311,7 @@ module commit_order
                     has_older[r] <= older_seen && state[older_seen_index] != EMPTY;
                     older_slot[r] <= older_seen_index;
                     chained[r] <= 1'b0;
+                    dropped[r] <= 1'b0;
                     last_page[r] <= carry_last;
                     next_request[r] <= {1'b0, remap_page};
                     next_accept[r] <= {1'b0, remap_page};
@@ -364,6 +382,27 @@ module commit_order
     end
 
     assign record_free = free_found;
+
+    // A record whose channel count waits for a fail report frees only once the engine answers
+    // that report. When no record is free and every record waits like this, the engine loses
+    // the block instead of holding, which would never end.
+    logic [RECORDS-1:0]       waits_for_engine;
+
+    always_comb begin
+        for (int r = 0; r < RECORDS; r++) begin
+            waits_for_engine[r] = blocked[record_block[r][1:0]]
+                && !(state[r] == DONE && (dropped[r] || (!chained[r] && reached[r])));
+        end
+    end
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            record_live <= 1'b0;
+        end else begin
+            record_live <= |~waits_for_engine;
+        end
+    end
+
     assign records_busy = any_record || dma_rf_valid || (|range_valid);
 
 endmodule

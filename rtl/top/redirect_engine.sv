@@ -42,6 +42,7 @@ module redirect_engine
 
     // refetch records
     input  logic                           record_free,
+    input  logic                           record_live,
     input  logic [RECORDS-1:0][11:0]       record_block,
     input  logic [RECORDS-1:0]             record_range_wait,
     output logic                           record_create,
@@ -166,6 +167,8 @@ module redirect_engine
     // stale check against the map entry
     logic [15:0]  entry;
     logic         stale;
+    logic         no_record;
+    logic [2:0]   answer_age;
     logic         no_space;
     logic         lost;
     logic         range_wait;
@@ -183,12 +186,25 @@ module redirect_engine
 
     assign entry = (state == CHECK) ? map_entry : held_entry;
     assign stale = !(entry[15] && entry[13:12] == old_die && entry[11:0] == old_block);
-    assign no_space = !spare_ok || journal_full;
+    assign no_record = !record_free && !record_live && answer_age == 3'd7;
+    assign no_space = !spare_ok || journal_full || no_record;
     assign lost = !stale && no_space;
 
-    // a redirect waits for a free map port, a free record and the block's open range
+    // a redirect waits for a free map port, a record that will free, and the block's open range
     assign hold = !stale && (lookup_next || range_wait || (!no_space && !record_free));
     assign decide = (state == CHECK || state == HOLD) && !hold;
+
+    // record_live follows an answer through the partition's count and two register stages, so it
+    // is trusted to find no record only seven cycles after the last answer.
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_age <= 3'd7;
+        end else if (decide) begin
+            answer_age <= 3'd0;
+        end else if (answer_age != 3'd7) begin
+            answer_age <= answer_age + 3'd1;
+        end
+    end
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
