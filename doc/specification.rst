@@ -151,10 +151,11 @@ Murphi models described under Models.
    and a failed page once its report is answered (redirected, stale or lost). A journal record is
    committed when its channel's count reaches the sequence number of the record's last requested page
    plus one. Counts are compared modulo 256, which exceeds twice the most pages that a channel can hold
-   in flight (16 entries and 6 pipeline stages).
+   in flight (16 entries and 7 pipeline stages).
 9. An empty spare pool or a full journal (128 records) sets an error status and an interrupt. The block
    is then marked lost in the map, its pages in flight are cancelled without a request, and its later
-   pages are taken, dropped and counted. A remap that finds every refetch record in use waits for one
+   pages are taken, dropped and counted. The top holds twelve refetch records, three remaps for each
+   channel at once. A remap that finds every refetch record in use waits for one
    to commit. When every record waits on a channel count that only an unanswered fail report can
    advance, no record can free, so the block is lost in the same way without the pool or journal
    status. A record of a block that is lost before the record commits is freed without a commit

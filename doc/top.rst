@@ -235,7 +235,8 @@ cycle each.
 Refetch records
 ---------------
 
-``commit_order`` holds eight records. A record is created by each remap and holds the logical block,
+``commit_order`` holds twelve records (``RECORDS`` in the package), enough for three remaps on every
+channel at once, which the burst run of the testbench needs. A record is created by each remap and holds the logical block,
 the failed page, the last page of its range, the next page to request, the next page to take, the
 commit stamp and its journal record index.
 

@@ -84,7 +84,6 @@ module bbm_top
     output logic [ALL_SCAN_CHAINS-1:0]     scan_out
 );
 
-    localparam int RECORDS = 8;
     localparam int RECORD_BITS = $clog2(RECORDS);
 
     // core reset, bypassed in test mode

@@ -399,7 +399,7 @@ module commit_order
         if (!rst_n) begin
             record_live <= 1'b0;
         end else begin
-            record_live <= |~waits_for_engine;
+            record_live <= |(~waits_for_engine);
         end
     end
 
