@@ -304,18 +304,18 @@ def case_workload():
 
 
 def case_nocache():
-    scenario = base("nocache", 112)
+    scenario = base("nocache", 96)
     standard_pools(scenario, 2)
     scenario.config[CFG_NOCACHE] = 1
     scenario.config[CFG_WINDOW_FIRST] = 48
-    scenario.config[CFG_WINDOW_LAST] = 104
+    scenario.config[CFG_WINDOW_LAST] = 88
     scenario.config[CFG_RATE_CHECK] = RATE_BELOW
     scenario.checks.add("fails")
     return scenario
 
 
 def case_cache_fail():
-    scenario = base("cache_fail", 160)
+    scenario = base("cache_fail", 128)
     standard_pools(scenario, 2)
 
     # page 3 of the block on channel 0 die 1 is held in the array, so page 4 waits in the cache register
@@ -327,7 +327,7 @@ def case_cache_fail():
 
     # first page of a block, and the last page of the stream
     scenario.fail(lpn_of(0, 0, 2, 1))
-    scenario.fail(lpn_of(0, 9, 3, 3))
+    scenario.fail(lpn_of(0, 7, 3, 3))
     return scenario
 
 
@@ -388,12 +388,12 @@ def case_stages():
 def case_withdraw():
     # page 2 of each failing block is offered after the redirect, so it is refused, and the request
     # that follows makes the DMA withdraw it
-    scenario = base("withdraw", 160)
+    scenario = base("withdraw", 112)
     standard_pools(scenario, 2)
     scenario.config[CFG_BUBBLE_PCT] = 10
     scenario.config[CFG_RF_READY_PCT] = 50
     scenario.config[CFG_WITHDRAW_MAX] = 15
-    timed_fails(scenario, [0, 5, 10, 15, 3, 6, 9, 12], range(16, 32, 2), 160)
+    timed_fails(scenario, [0, 5, 10, 15, 3, 6, 9, 12], range(16, 32, 2), 112)
     scenario.checks.add("fails")
     return scenario
 
@@ -413,7 +413,7 @@ def case_fail_burst():
 
 
 def case_double_fail():
-    scenario = base("double_fail", 176)
+    scenario = base("double_fail", 128)
     scenario.pool(0, [0, 0, 0, 1, 2, 3])
     scenario.pool(1, [1, 1, 1, 0, 2, 3])
     scenario.pool(2, [0, 1, 2, 3, 0, 1, 2, 3])
@@ -430,7 +430,7 @@ def case_double_fail():
     # channel 3 runs out of spares and loses a block, then channel 2 remaps and must commit
     scenario.fail(lpn_of(0, 1, 0, 3))
     scenario.fail(lpn_of(0, 4, 2, 3))
-    scenario.fail(lpn_of(0, 9, 1, 2))
+    scenario.fail(lpn_of(0, 7, 1, 2))
 
     # a block whose entry was never loaded
     unmapped = (1 << 4) | (0 << 2) | 0

@@ -568,6 +568,7 @@ module bbm_tb;
         bit used[CHANNELS][$];
         bit lost_allowed;
         bit seen[int];
+        int map_words[int];
         record_t r;
 
         apb_read(JOURNAL_COUNT, count);
@@ -650,7 +651,11 @@ module bbm_tb;
             lpn = accepts[i].lpn;
             seen[lpn] = 1;
             logical = logical_of(lpn);
-            apb_read(MAP + 4 * (logical >> 1), value);
+            if (!map_words.exists(logical >> 1)) begin
+                apb_read(MAP + 4 * (logical >> 1), value);
+                map_words[logical >> 1] = value;
+            end
+            value = map_words[logical >> 1];
             entry = logical[0] ? (value >> 16) & 16'hFFFF : value & 16'hFFFF;
             if (!entry[15]) begin
                 if (!(entry[14] && lost_allowed) && deterministic == 0)
