@@ -68,10 +68,9 @@ finished before the 15h.
    * - Die reset after FFh
      - 200
 
-The program time is that of a real die at this page rate, so that one page a die is not enough for
-full rate. A die takes a page every 16 pages of the link, which is 8,208 core cycles. Without its
+The program time is chosen so that one page a die is not enough for full rate. A die takes a page every 16 pages of the link, which is 8,208 core cycles. Without its
 cache register the die needs the transfer of about 2,070 cycles, the program and a poll for each
-page, about 9,100 cycles, and the link falls to about 90%. The ``nocache`` run shows this with the
+page, about 9,100 cycles, and the link falls to about 88%. The ``nocache`` run shows this with the
 cache register disabled and checks that ``nocache_rate_pct`` is below 95. The die reset time is scaled
 down.
 
@@ -216,8 +215,8 @@ Runs
      - DR-6, rule 2
    * - ``+test=fail_burst +seed=12``
      - Twelve fails while page 1 of every block is held in its die until page 2 is offered, so that the
-       commits wait behind the held pages and more remaps are open than the eight refetch records of
-       the Top chapter.
+       commits wait behind the held pages while up to twelve remaps are open. No block may be lost while
+       spares and journal space are left.
      - rule 8
    * - ``+test=double_fail +seed=7``
      - A requested page that fails again in the spare, a later page that fails in the spare, a pool
