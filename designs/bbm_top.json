@@ -86,6 +86,7 @@
       "+test=refetch +seed=4",
       "+test=stages +seed=5 +fl_ps=9930",
       "+test=withdraw +seed=6",
+      "+test=fail_burst +seed=12",
       "+test=double_fail +seed=7",
       "+test=silent_die +seed=8 +fl_ps=10050",
       "+test=reset_core +seed=9",

@@ -69,6 +69,7 @@ def early(level, database):
 
 step("lock", ["signoff", "lock"], 120)
 step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"], 60)
+step("testbench case files", ["make", "-C", "tb", "check-cases"], 300)
 signoff("bbm_channel", "lock,design,bench", "function")
 signoff("bbm_top", "lock,design,bench", "function")
 step("flow of bbm_channel through global placement", ["make", "ci-flow"], 3600)
