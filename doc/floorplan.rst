@@ -14,11 +14,11 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 1,000 um wide and 1,010 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
+The partition is 1,000 um wide and 1,065 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
 must hold four partitions and three 40 um channels in 4,200 um. The height is set from trial synthesis at
 ``PAGES_PER_DIE`` = 4 so that the final standard-cell utilization, counted over the core less the macros,
 stays within 52%. The core lies 9.6 um inside the die on the sides and on whole rows of 3.78 um at the
-south and north, which gives 980.64 x 986.58 um.
+south and north, which gives 980.64 x 1,043.28 um.
 
 .. list-table:: Height of the partition
    :header-rows: 1
@@ -27,26 +27,25 @@ south and north, which gives 980.64 x 986.58 um.
      - Value
      - Source
    * - Standard cells after placement
-     - 15,434 cells, 231,380 um2
-     - ``make ci-flow``, RTL at commit cfce850
-   * - Scan flops replacing the 2,495 flops
-     - 36,215 um2 (14.5 um2 each)
+     - 18,206 cells, 254,535 um2
+     - ``make ci-flow``, RTL at commit 69ad535
+   * - Scan flops replacing the 2,496 flops
+     - 36,229 um2 (14.5 um2 each)
      - ``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``
    * - Clock trees and timing repair
      - 15 to 20% of the cell area
      - estimate for this kit
    * - Final cell area
-     - 307,700 to 321,100 um2
+     - 334,400 to 348,900 um2
      - estimate
    * - Core less macros
-     - 967,480 - 346,610 = 620,870 um2
-     - 1,010 um outline
+     - 1,023,080 - 346,610 = 676,470 um2
+     - 1,065 um outline
    * - Final utilization
-     - 49.6 to 51.7%
+     - 49.4 to 51.6%
      - estimate, target 52%
 
-The placed utilization is 37.3%. The plan's first estimate of 860 um gave 48.9% after placement at
-``PAGES_PER_DIE`` = 4, which would end between 65 and 68%.
+The placed utilization is 37.6%. The plan's first estimate of 860 um would end between 71 and 74%.
 
 Macros
 ~~~~~~
@@ -64,17 +63,17 @@ the core, and face each other across a register channel. The first half by insta
      - Pins face
    * - staging half, north
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 9.60, 778.15
+     - 9.60, 834.85
      - R0
      - south, into the register channel
    * - staging half, south
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 9.60, 464.94
+     - 9.60, 521.64
      - MX
      - north, into the register channel
    * - spare pool
      - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
-     - 753.12, 464.94
+     - 753.12, 521.64
      - MX
      - north, toward the core-side logic
 
@@ -83,7 +82,7 @@ holds the write port registers (CLK_CORE) and the read port registers (CLK_FL) o
 at the pins of both SRAMs. The spare pool sits at the east edge beside the south half. The placement has
 no fences, and the data flow places the logic in three regions: the CLK_CORE logic (``stage_write``,
 ``tracker``, ``spare_pool``, ``chan_cfg``) east of the staging halves under the top-facing pins, the
-register channel, and the CLK_FL logic (``sequencer`` and the PHY registers) in the 450 um strip south of
+register channel, and the CLK_FL logic (``sequencer`` and the PHY registers) in the 510 um strip south of
 the stack, above the PHY pins. Rows are cut 9.6 um beside and 7.56 um above and below every macro.
 
 Pins
@@ -117,10 +116,10 @@ are on the south edge too, because the top brings each partition's chains from i
 below the partition, over the 60 um south strip, instead of across the die. Each chain therefore starts
 and ends at the south edge.
 
-The top-facing pins and ``clk_core`` are on the north edge east of the staging halves, from x = 720.96 um
+The top-facing pins and ``clk_core`` are on the north edge east of the staging halves, from x = 720.0 um
 to the core's east edge, at a pitch of 0.96 um, alternately on Metal2 and Metal4. Their order, west to
 east, is ``rst_core_n``, ``rst_fl_n``, the ``page_`` inputs (valid, sop, cancel, seq, lpn, die, block,
-data), ``page_half_free``, ``page_entry_free``, ``clk_core`` (at 801.6 um), ``busy``, and the groups
+data), ``page_half_free``, ``page_entry_free``, ``clk_core`` (at 800.64 um), ``busy``, and the groups
 ``redir_``, ``fail_``, ``spare_``, ``rf_``, ``cmt_`` and ``cfg_``. The page words enter nearest the write
 ports of the staging halves, and the configuration port at the east end. The resets come in beside them
 because the top takes both from its west edge along the same channel.
@@ -196,7 +195,7 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,010 + 480 = 1,550 um tall: a south strip of 60 um, the
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,065 + 480 = 1,605 um tall: a south strip of 60 um, the
 partitions, and a north region of 480 um. The height follows ``CHANNEL_HEIGHT``. The core lies 9.6 um
 inside the die on the sides and on whole rows at the south and north.
 
@@ -220,8 +219,8 @@ so the top times the partition with ideal clocks. Top figures that rest on these
 Keep-out
 ~~~~~~~~
 
-The process monitor keep-out is 4% of the outline, 260,400 um2. Its height is 340 um and its width
-follows, 766.08 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
+The process monitor keep-out is 4% of the outline, 269,640 um2. Its height is 340 um and its width
+follows, 792.96 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
 region with a 40 um corridor above it for the clock trunk and a 60 um channel below it above the
 partitions.
 
@@ -232,11 +231,11 @@ partitions.
      - x (um)
      - y (um)
    * - keep-out
-     - 1,867.20 to 2,633.28
-     - 1,150.16 to 1,490.16
+     - 1,853.76 to 2,646.72
+     - 1,205.18 to 1,545.18
    * - halo, 20 um
-     - 1,847.20 to 2,653.28
-     - 1,130.16 to 1,510.16
+     - 1,833.76 to 2,666.72
+     - 1,185.18 to 1,565.18
 
 The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
 itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
@@ -248,8 +247,8 @@ Map region
 The two map SRAMs (``RM_IHPSG13_1P_1024x32_c2_bm_bist``, in instance name order from the west) and the
 journal (``RM_IHPSG13_1P_256x32_c2_bm_bist``) stand in a row against the north edge of the core, R0 so
 that their pins face south, 40 um apart. The journal is nearest the keep-out, and an 80 um trunk corridor
-separates it from the keep-out's halo. The map SRAMs span x = 436.32 to 1,309.92 um and the journal
-1,350.24 to 1,766.88 um. The lookup and engine logic sits in the 132 um between the map SRAMs and the
+separates it from the keep-out's halo. The map SRAMs span x = 422.88 to 1,296.48 um and the journal
+1,336.80 to 1,753.44 um. The lookup and engine logic sits in the 133 um between the map SRAMs and the
 partitions' north edge, next to the partitions' top-facing pins.
 
 Pins
@@ -264,7 +263,7 @@ Pins
    * - west
      - ``dma_`` (valid, sop, lpn, data, ready, ``dma_rf_``), ``rst_core_n``, ``rst_fl_n``, ``presetn``,
        ``apb_``, then the top's own chains ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
-     - from y = 1,129.8 um north, 1.26 um apart, alternately on Metal3 and Metal5
+     - from y = 1,184.8 um north, 1.26 um apart, alternately on Metal3 and Metal5
    * - north
      - ``clk_core``, ``pclk``
      - at the middle, x = 2,100.0 and 2,109.6 um
@@ -391,7 +390,7 @@ check.
 Results
 -------
 
-.. list-table:: Placement at the slow corner (1.08 V, 125 C), flow at commit b92ca73, RTL at commit cfce850
+.. list-table:: Placement at the slow corner (1.08 V, 125 C), flow at commit 8864772 with CHANNEL_HEIGHT = 1065, RTL at commit 69ad535
    :header-rows: 1
 
    * - Level
@@ -402,20 +401,23 @@ Results
      - Setup WNS shift (ns)
      - Hold WNS (ns)
    * - ``bbm_channel``
-     - 13,854 with 3 SRAMs
-     - 15,434
-     - 37.3%
-     - +1.66
-     - +24.3
+     - 16,239 with 3 SRAMs
+     - 18,206
+     - 37.6%
+     - +0.005
+     - +24.6
      - -0.52
    * - ``bbm_top``
-     - 12,616 with 3 SRAMs and 4 partitions
-     - 15,540
-     - 11.8% (cell density)
-     - +0.15
+     - 16,086 with 3 SRAMs and 4 partitions
+     - 19,918
+     - 14.4% (cell density)
+     - -1.30
      - +18.9
-     - -0.10
+     - -0.18
 
-Timing is with ideal clocks and placement parasitics, and hold is not repaired before the clock tree. The
-top's figures rest on the partition's views from its floorplan database, so they are estimates. Clock
-tree synthesis, routing, IR drop and scan are not run yet.
+Timing is with ideal clocks and placement parasitics, and placement repairs no timing. Hold is not
+repaired before the clock tree. The top's figures rest on the partition's views from its floorplan
+database, so they are estimates. The top misses setup on the paths from the ``dma_`` inputs, which arrive
+4.0 ns into the cycle, through the intake's admission logic to ``dma_ready`` and the intake's first-word
+registers. The partition's worst path runs from ``cmt_count`` through the fail report selection to
+``fail_block``. Clock tree synthesis, routing, IR drop and scan are not run yet.
