@@ -60,7 +60,12 @@ module dma_intake
         end
     end
 
-    // admission of the first word on offer
+    // stage I0
+    logic [19:0]              first_lpn;
+    logic                     first_requested;
+    logic [RECORD_BITS-1:0]   first_record;
+
+    // admission of the first word held in I0
     logic [11:0]              offer_block;
     logic [7:0]               offer_page;
     logic                     room;
@@ -69,9 +74,9 @@ module dma_intake
     logic [RECORD_BITS-1:0]   requested_record;
     logic                     admit;
 
-    assign offer_block = {dma_lpn[19:12], dma_lpn[3:0]};
-    assign offer_page = dma_lpn[11:4];
-    assign room = half_free_q[dma_lpn[1:0]] && entry_free_q[dma_lpn[1:0]][dma_lpn[3:2]];
+    assign offer_block = {first_lpn[19:12], first_lpn[3:0]};
+    assign offer_page = first_lpn[11:4];
+    assign room = half_free_q[first_lpn[1:0]] && entry_free_q[first_lpn[1:0]][first_lpn[3:2]];
 
     always_comb begin
         block_taken = 1'b0;
@@ -103,7 +108,8 @@ module dma_intake
     assign first_take = take && !in_page;
     assign last_take = take && in_page && word_count == 9'(WORDS_PER_PAGE - 1);
 
-    // dma_ready falls with dma_valid, so a withdrawn first word is decided again when it returns
+    // the decision reads the LPN registered in I0, so no dma_ input path reaches dma_ready, and dma_ready
+    // falls with dma_valid, so a withdrawn first word is decided again when it returns
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dma_ready <= 1'b0;
@@ -115,7 +121,7 @@ module dma_intake
             end else if (first_take) begin
                 dma_ready <= 1'b1;
             end else begin
-                dma_ready <= dma_valid && dma_sop && admit;
+                dma_ready <= dma_valid && dma_sop && offer_valid && admit;
             end
 
             if (first_take) begin
@@ -130,11 +136,6 @@ module dma_intake
         end
     end
 
-    // stage I0
-    logic [19:0]              first_lpn;
-    logic                     first_requested;
-    logic [RECORD_BITS-1:0]   first_record;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             offer_valid <= 1'b0;
@@ -145,6 +146,8 @@ module dma_intake
             offer_valid <= !in_page && !first_take && dma_valid && dma_sop;
             if (!in_page && !first_take && dma_valid && dma_sop) begin
                 first_lpn <= dma_lpn;
+            end
+            if (!in_page && !first_take) begin
                 first_requested <= requested;
                 first_record <= requested_record;
             end
