@@ -91,9 +91,9 @@ with it. The DMA may leave ``dma_valid`` low between words of a page. Once the f
 been taken, ``dma_ready`` stays high until the 512th word has been taken.
 
 A first word is never taken in the cycle in which it first appears. The block registers its LPN and
-decides from registered state whether to take it. ``dma_ready`` can therefore rise no earlier than the
-cycle after the first word appears, and the link carries one idle cycle per page at full rate
-(512 of 513 cycles, 99.8%).
+decides in the next cycle, from the registered LPN and registered state, whether to take it.
+``dma_ready`` therefore rises no earlier than the second cycle after the first word appears, and the link
+carries two idle cycles per page at full rate (512 of 514 cycles, 99.6%).
 
 A first word is taken when all of the following hold: ``CTRL.SAVE_EN`` is set, the page's channel
 (LPN bits 1:0) has a free staging half and a free tracker entry in the group of the page's die (LPN

@@ -84,8 +84,9 @@ Admission
 ---------
 
 ``dma_ready`` is a register. In a cycle in which a first word is on offer and not being taken, the
-intake registers its LPN in I0 and decides from the offered LPN and registered state whether to take it
-in the next cycle. It takes the page when all of the following hold:
+intake registers its LPN in I0. In the next cycle it decides from the LPN in I0 and registered state
+whether to take the word, and registers the decision in ``dma_ready``, so no ``dma_`` input path runs
+through the record compare. The decision counts only while ``dma_valid`` has stayed high. It takes the page when all of the following hold:
 
 * ``CTRL.SAVE_EN`` is set,
 * every channel has shown a free staging half at least once since ``rst_core_n``,
