@@ -37,3 +37,12 @@ top-check: $(TOP)/place.layout
 
 # the partition through global placement, failing on its own checks
 ci-flow: channel-place channel-modes channel-check
+
+# the Murphi models of the ordering rules, outside CI
+.PHONY: model bench
+model:
+	$(MAKE) -C model model
+
+# the testbench's runs in Verilator
+bench:
+	$(MAKE) -C tb run
