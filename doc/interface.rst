@@ -477,7 +477,8 @@ Resets
      - Clears every CLK_FL register. Through synchronizers it also resets the CLK_CORE side of each
        staging crossing and status return, and aborts a page being written to staging; the rest of its
        words are taken and dropped. Every open tracker entry is then reported as failed, so its block is
-       remapped and refetched. Each sequencer resets every die before it programs again.
+       remapped and refetched, and no block is lost while spares and journal space remain. Each
+       sequencer resets every die before it programs again.
    * - ``presetn``
      - Clears the APB slave and the PCLK side of its crossing. The CLK_CORE side of the crossing takes the
        synchronized ``presetn``. An access in progress is abandoned. A write that had already reached

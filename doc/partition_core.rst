@@ -164,7 +164,10 @@ flag to tell a refetch record that will free from one that waits for the engine 
 
 After a CLK_FL reset every Open entry becomes Failed while ``fl_side_reset`` is high, and the entries
 are reported one by one. An entry that a redirect cancels while it waits is released without a
-report.
+report. ``cmt_count`` stays at the oldest of these entries until its report is answered, so the
+channel's refetch records commit only after the redirect engine has remapped every block that the
+reset failed. The top holds a record for every die of every channel for this reason (Top level,
+Refetch records).
 
 Redirects
 ---------

@@ -145,7 +145,7 @@ Murphi models described under Models.
    page. The new record's pages are taken only after the first record's. Pages of a block are therefore
    programmed in ascending page order. The first record's outstanding requests are still sent to the
    DMA and its pages dropped on arrival. A record whose block is remapped again before it commits is
-   committed together with the later record, because its count can be reached while its failed page is
+   committed right after the later record, because its count can be reached while its failed page is
    still on its way to the second spare.
 8. Each channel counts its released pages in issue order: a program pass, a cancelled or dropped page,
    and a failed page once its report is answered (redirected, stale or lost). A journal record is
@@ -154,22 +154,27 @@ Murphi models described under Models.
    in flight (16 entries and 7 pipeline stages).
 9. An empty spare pool or a full journal (128 records) sets an error status and an interrupt. The block
    is then marked lost in the map, its pages in flight are cancelled without a request, and its later
-   pages are taken, dropped and counted. The top holds twelve refetch records, three remaps for each
-   channel at once. A remap that finds every refetch record in use waits for one
-   to commit. When every record waits on a channel count that only an unanswered fail report can
-   advance, no record can free, so the block is lost in the same way without the pool or journal
-   status. A record of a block that is lost before the record commits is freed without a commit
-   once its requested pages have been taken, and its journal record keeps ``C`` clear. A lost page is counted in issue order once its loss is known,
-   so records of other blocks still commit. A lost redirect counts only the pages that it cancels
-   itself, so a page already cancelled by an earlier redirect of the block is not counted twice. A poll
-   time-out marks the die dead, so the pool offers no
-   spare on it, and later pages for the dead die are reported failed at once. The save goes on for
+   pages are taken, dropped and counted. The top holds sixteen refetch records, one remap for every die
+   of every channel at once. A remap takes the slot of its block's older record once that record has
+   taken all of its requested pages, and otherwise a free record. A remap that finds neither waits for
+   a record to commit. When every record waits on a channel count that only an unanswered fail report
+   can advance, no record can free, so the block is lost in the same way without the pool or journal
+   status. A record of a block that is lost before the record commits is freed without a commit once
+   its requested pages have been taken, and its journal record keeps ``C`` clear. A lost page is
+   counted in issue order once its loss is known, so records of other blocks still commit. A lost
+   redirect counts only the pages that it cancels itself, so a page already cancelled by an earlier
+   redirect of the block is not counted twice. A poll time-out marks the die dead, so the pool offers
+   no spare on it, and later pages for the dead die are reported failed at once. The save goes on for
    other blocks.
 10. Each crossing is reset as a unit: its CLK_CORE side also takes the synchronized ``rst_fl_n``, and
     its CLK_FL side the synchronized ``rst_core_n``. The sequencer is reset by either reset, and then
     resets each die and waits for it before the channel reports ready. A channel accepts no page until
     both of its sides are out of reset and its dies are ready. After a CLK_FL reset the tracker reports
-    its open entries as failed.
+    its open entries as failed. The channel's count then waits until every one of these reports is
+    answered, so a reset that finds one block in flight on each die needs a record for each of the
+    sixteen blocks at once. A block whose requested pages are still in flight at the next CLK_FL reset
+    is remapped again, and its new record takes the older record's slot, so repeated resets need no
+    more records. No block is lost while spares and journal space remain.
 
 Redirect latency
 ----------------

@@ -178,7 +178,7 @@ time, round robin from the channel after the one served last, in the sequence be
    * - Hold
      - any
      - Replaces Check while a lookup may take the port in the next cycle, while the block has a record
-       waiting for its range, or while a remap finds no free record. The checked entry is held.
+       waiting for its range, or while a remap finds no record to take. The checked entry is held.
    * - Write
      - 4
      - ``redir_`` is driven. The map entry is written, the record created, word 2R of the journal
@@ -189,11 +189,11 @@ time, round robin from the channel after the one served last, in the sequence be
 
 A remap writes ``{valid, remapped, die, block}`` of the spare that the partition offered. When the
 partition offers no spare or the journal holds 128 records, the block is lost instead. It is also lost
-when every refetch record is in use and none can free without the engine: each record's channel shows
-``fail_blocking``, and the record is not a Done record whose stamp its count has reached. Holding then
-would never end, because those counts wait for the fail that the engine holds. ``commit_order``
-registers this condition once a cycle. The entry is
-written with valid clear and remapped set and the old die and block, the redirect carries
+when no record can be taken and none can free without the engine: each record's channel shows
+``fail_blocking``, and the record is not a Done record that is replaced or whose stamp its count has
+reached. Holding then would never end, because those counts wait for the fail that the engine holds.
+``commit_order`` registers this condition once a cycle. The entry is written with valid clear and
+remapped set and the old die and block, the redirect carries
 ``redir_lost``, and neither a journal record nor a refetch record is made. ``POOL_EMPTY`` and
 ``JOURNAL_FULL`` are raised by the fail that finds the pool empty or the journal full.
 
@@ -236,10 +236,13 @@ cycle each.
 Refetch records
 ---------------
 
-``commit_order`` holds twelve records (``RECORDS`` in the package), enough for three remaps on every
-channel at once, which the burst run of the testbench needs. A record is created by each remap and holds the logical block,
-the failed page, the last page of its range, the next page to request, the next page to take, the
-commit stamp and its journal record index.
+``commit_order`` holds sixteen records (``RECORDS`` in the package). A CLK_FL reset fails every open
+tracker entry, and the channel's count then waits until each of these fails is answered, so a record
+cannot commit before every block that the reset failed on its channel has a record. With a block in
+flight on each of the four dies of every channel, that is sixteen records at once. A record is created
+by each remap and holds the logical block, the failed page, the last page of its range, the next page
+to request, the next page to take, the commit stamp, its journal record index and the journal record
+index of the first record of its chain.
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +266,15 @@ Request sends one refetch request a page, in page order, through the ``dma_rf_``
 admits exactly the pages that it has requested and not yet received. Requests are sent by the lowest
 numbered record that has any left.
 
-A remap of a block that already has a record replaces the older record. The older record still sends
-its remaining requests and takes its pages, which are cancelled in I1 because the new record requests
-them again. The new record sends its first request only after the older one has sent its last.
+A remap of a block that already has an uncommitted record replaces the older record and joins its
+chain, whose first record it keeps. When the older record is Done and none of its pages is between I1
+and L2, the new record is written into the older record's slot. A block that fails again at every
+CLK_FL reset therefore keeps one slot however many times it is remapped. Otherwise the new record takes
+a free slot, and the older record still sends its remaining requests and takes its pages, which are
+cancelled in I1 because the new record requests them again. The new record sends its first request
+only after the older one has sent its last, and the older record is freed without a commit once it is
+Done and none of its pages is between I1 and L2. While the engine serves a fail, the record of its
+block does not start a commit, so that the slot offered for the new record stays as it was checked.
 
 Commit
 ------
@@ -277,9 +286,16 @@ is when ``cmt_count`` minus the stamp, modulo 256, is below 128. A replaced reco
 the record that replaced it, because its count can be reached while its failed page is still on the way
 to the second spare.
 
+A record whose chain starts at an earlier journal record commits its chain after itself. It reads its
+own word 2R back for the logical block, then reads word 2R of every journal record below its own down
+to the first of its chain, and commits each record of the same logical block. Every such record was
+replaced before it committed, so none is committed twice. A walk takes three cycles a record read and
+one more for each commit, and no other record starts a commit until it ends.
+
 A record whose block is lost before it commits is never committed, since its pages do not all reach
 the spare. It still takes its requested pages, which are dropped, and is freed without a journal write
-once it is Done and none of its pages is between I1 and L2. Its journal record keeps ``C`` clear.
+once it is Done and none of its pages is between I1 and L2. Its journal record keeps ``C`` clear, and
+so do the records of its chain.
 
 A commit rewrites journal word 2R+1 with only bit 30 (``C``) enabled in the bit mask, so the rest of
 the word is left as written. It frees the record, raises the record committed event and counts in
@@ -289,7 +305,8 @@ Journal
 -------
 
 The journal is one 256x32 SRAM of 128 two-word records, with its output registered with no logic in
-front. Record writes of the engine go first, then commit writes, then configuration reads and writes.
+front. Record writes of the engine go first, then commit writes, then the chain reads of a commit,
+then configuration reads and writes.
 The write pointer counts written records from 0 after ``rst_core_n`` and stops the engine from writing
 a 129th record.
 
@@ -321,7 +338,8 @@ it, and ``clock_ctrl`` registers it beside the gate. ``CTRL.GATE_FORCE`` holds a
    * - Map
      - ``CTRL.SAVE_EN`` is set. A page is anywhere from I0 to L2. A fail report is registered at the
        top. The engine is not idle. A record exists, a range is registered or a refetch request is
-       pending. A map or journal configuration access is pending or in progress.
+       pending. A commit is pending or a chain is being committed. A map or journal configuration
+       access is pending or in progress.
 
 ``CTRL.SAVE_EN`` keeps the map region clocked in a save, because a page taken in the cycle after its
 decision updates its record on the map clock in that cycle.

@@ -261,6 +261,10 @@ module bbm_top
     logic                       commit_request;
     logic [6:0]                 commit_index;
     logic                       commit_grant;
+    logic                       probe_request;
+    logic [6:0]                 probe_index;
+    logic                       probe_grant;
+    logic [11:0]                probe_block;
     logic                       journal_mem_ready;
     logic [31:0]                journal_mem_rdata;
     logic [7:0]                 journal_written;
@@ -533,6 +537,11 @@ module bbm_top
         .commit_request     (commit_request),
         .commit_index       (commit_index),
         .commit_grant       (commit_grant),
+        .probe_request      (probe_request),
+        .probe_index        (probe_index),
+        .probe_grant        (probe_grant),
+        .probe_block        (probe_block),
+        .engine_busy        (engine_busy),
         .record_free        (record_free),
         .record_live        (record_live),
         .record_block       (record_block),
@@ -556,6 +565,10 @@ module bbm_top
         .commit_request  (commit_request),
         .commit_index    (commit_index),
         .commit_grant    (commit_grant),
+        .probe_request   (probe_request),
+        .probe_index     (probe_index),
+        .probe_grant     (probe_grant),
+        .probe_block     (probe_block),
         .mem_valid       (mem_valid),
         .mem_journal     (mem_journal),
         .mem_write       (mem_write),

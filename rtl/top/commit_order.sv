@@ -37,10 +37,15 @@ module commit_order
     input  logic [SEQ_BITS-1:0]                stamp_seq,
     input  logic [RECORDS-1:0]                 record_in_pipe,
 
-    // journal commit
+    // journal commit and the read of a replaced record's block
     output logic                               commit_request,
     output logic [6:0]                         commit_index,
     input  logic                               commit_grant,
+    output logic                               probe_request,
+    output logic [6:0]                         probe_index,
+    input  logic                               probe_grant,
+    input  logic [11:0]                        probe_block,
+    input  logic                               engine_busy,
 
     // record state for the intake, the lookup and the engine
     output logic                               record_free,
@@ -110,13 +115,13 @@ module commit_order
     record_state_t [RECORDS-1:0]          state;
     logic [RECORDS-1:0]                   has_older;
     logic [RECORDS-1:0][RECORD_BITS-1:0]  older_slot;
-    logic [RECORDS-1:0]                   chained;
-    logic [RECORDS-1:0]                   dropped;
+    logic [RECORDS-1:0]                   retired;
     logic [RECORDS-1:0][7:0]              last_page;
     logic [RECORDS-1:0][8:0]              next_request;
     logic [RECORDS-1:0][8:0]              next_accept;
     logic [RECORDS-1:0][SEQ_BITS-1:0]     stamp;
     logic [RECORDS-1:0][6:0]              journal_index;
+    logic [RECORDS-1:0][6:0]              chain_first;
 
     // one range a cycle, lowest channel first
     logic                     range_take;
@@ -152,6 +157,22 @@ module commit_order
             for (int r = 0; r < RECORDS; r++) begin
                 older_issuing[r] <= has_older[r] && issuing[older_slot[r]];
             end
+        end
+    end
+
+    // The remapped block is held by the engine from its map read to the record write, two
+    // cycles at least, so the range carried over from the block's older record is formed ahead.
+    logic                     older_seen;
+    logic [7:0]               older_seen_last;
+    logic [RECORD_BITS-1:0]   older_seen_index;
+    logic [7:0]               carry_last;
+    logic [RECORDS-1:0]       held;
+
+    // Keep the served block's record from committing while the engine is busy, because the
+    // engine may write its new record into that slot.
+    always_comb begin
+        for (int r = 0; r < RECORDS; r++) begin
+            held[r] = engine_busy && older_seen && older_seen_index == RECORD_BITS'(r);
         end
     end
 
@@ -195,19 +216,12 @@ module commit_order
                 issue_found = 1'b1;
                 issue_slot = RECORD_BITS'(r);
             end
-            if (state[r] == DONE && !chained[r] && !dropped[r] && !record_in_pipe[r] && reached[r]) begin
+            if (state[r] == DONE && !retired[r] && !record_in_pipe[r] && reached[r] && !held[r]) begin
                 commit_found = 1'b1;
                 commit_slot = RECORD_BITS'(r);
             end
         end
     end
-
-    // The remapped block is held by the engine from its map read to the record write, two
-    // cycles at least, so the range carried over from the block's older record is formed ahead.
-    logic                     older_seen;
-    logic [7:0]               older_seen_last;
-    logic [RECORD_BITS-1:0]   older_seen_index;
-    logic [7:0]               carry_last;
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
@@ -227,8 +241,23 @@ module commit_order
         end
     end
 
-    logic                     request_load;
+    // A new record takes the slot of the block's older record once that record has taken all of
+    // its pages and none is left in the pipeline, so a block that fails again at every CLK_FL
+    // reset keeps one slot.
+    logic                     commit_walk;
     logic [RECORD_BITS-1:0]   commit_slot_q;
+    logic                     reuse;
+    logic                     older_committing;
+    logic                     older_live;
+    logic [RECORD_BITS-1:0]   create_slot;
+
+    // an older record whose own commit is already requested leaves the chain
+    assign older_committing = commit_request && !commit_walk && commit_slot_q == older_seen_index;
+    assign older_live = older_seen && state[older_seen_index] != EMPTY && !older_committing;
+    assign reuse = older_live && state[older_seen_index] == DONE && !record_in_pipe[older_seen_index];
+    assign create_slot = reuse ? older_seen_index : free_slot;
+
+    logic                     request_load;
 
     assign request_load = issue_found && (!dma_rf_valid || dma_rf_ready);
 
@@ -240,27 +269,24 @@ module commit_order
             record_stopped <= '0;
             has_older <= '0;
             older_slot <= '0;
-            chained <= '0;
-            dropped <= '0;
+            retired <= '0;
             last_page <= '0;
             next_request <= '0;
             next_accept <= '0;
             stamp <= '0;
             journal_index <= '0;
+            chain_first <= '0;
         end else begin
             for (int r = 0; r < RECORDS; r++) begin
-                // second fail or loss of the block
+                // A remapped or lost block's older records are freed without a commit once their
+                // requested pages have been taken and dropped. A remap commits them later through
+                // its chain, a loss never does.
                 if (record_stop && state[r] != EMPTY && record_block[r] == remap_block) begin
                     record_stopped[r] <= 1'b1;
+                    retired[r] <= 1'b1;
                 end
 
-                // A lost block never reaches its spare, so its open records are freed without a
-                // commit once their requested pages have been taken and dropped.
-                if (record_stop && !record_create && state[r] != EMPTY && record_block[r] == remap_block) begin
-                    dropped[r] <= 1'b1;
-                end
-
-                if (state[r] == DONE && dropped[r] && !record_in_pipe[r]) begin
+                if (state[r] == DONE && retired[r] && !record_in_pipe[r]) begin
                     state[r] <= EMPTY;
                 end
 
@@ -289,34 +315,34 @@ module commit_order
                     state[r] <= DONE;
                 end
 
-                // a replaced record commits after the record that replaced it
-                if (commit_grant && has_older[commit_slot_q] && older_slot[commit_slot_q] == RECORD_BITS'(r)) begin
-                    chained[r] <= 1'b0;
-                end
-
-                if (commit_grant && commit_slot_q == RECORD_BITS'(r)) begin
+                if (commit_grant && !commit_walk && commit_slot_q == RECORD_BITS'(r)) begin
                     state[r] <= EMPTY;
                 end
 
-                if (record_create && older_seen && older_seen_index == RECORD_BITS'(r) && state[r] != EMPTY) begin
-                    chained[r] <= 1'b1;
+                // a record whose older slot is taken by another block no longer waits for it
+                if (record_create && older_slot[r] == create_slot) begin
+                    has_older[r] <= 1'b0;
                 end
 
                 // new record; its range is at least the failed page and the older record's range
-                if (record_create && free_slot == RECORD_BITS'(r)) begin
+                if (record_create && create_slot == RECORD_BITS'(r)) begin
                     state[r] <= RANGE;
                     record_block[r] <= remap_block;
                     record_failed_page[r] <= remap_page;
                     record_stopped[r] <= 1'b0;
-                    has_older[r] <= older_seen && state[older_seen_index] != EMPTY;
+                    has_older[r] <= older_live && !reuse;
                     older_slot[r] <= older_seen_index;
-                    chained[r] <= 1'b0;
-                    dropped[r] <= 1'b0;
+                    retired[r] <= 1'b0;
                     last_page[r] <= carry_last;
                     next_request[r] <= {1'b0, remap_page};
                     next_accept[r] <= {1'b0, remap_page};
                     stamp[r] <= next_seq[remap_block[1:0]];
                     journal_index[r] <= remap_index;
+                    if (older_live) begin
+                        chain_first[r] <= chain_first[older_seen_index];
+                    end else begin
+                        chain_first[r] <= remap_index;
+                    end
                 end
             end
         end
@@ -346,16 +372,87 @@ module commit_order
         end
     end
 
+    // chain commit
+    // After its own commit, a record that replaced older ones reads its logical block back from
+    // the journal, then reads every journal record below it down to the first of its chain and
+    // commits those of its block. Each of them was replaced before it committed, so none is
+    // committed twice.
+    typedef enum logic [1:0] {
+        WALK_IDLE,
+        WALK_READ,
+        WALK_WAIT,
+        WALK_CHECK
+    } walk_state_t;
+
+    walk_state_t              walk_state;
+    logic                     walk_head;
+    logic [11:0]              walk_block;
+    logic [6:0]               walk_first;
+    logic                     walk_match;
+
+    assign probe_request = walk_state == WALK_READ && !commit_request;
+    assign walk_match = walk_state == WALK_CHECK && !walk_head && probe_block == walk_block;
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_state <= WALK_IDLE;
+            walk_head <= 1'b0;
+            walk_block <= '0;
+            walk_first <= '0;
+            probe_index <= '0;
+        end else begin
+            case (walk_state)
+                WALK_IDLE: begin
+                    if (commit_grant && !commit_walk && chain_first[commit_slot_q] != commit_index) begin
+                        walk_state <= WALK_READ;
+                        walk_head <= 1'b1;
+                        walk_first <= chain_first[commit_slot_q];
+                        probe_index <= commit_index;
+                    end
+                end
+                WALK_READ: begin
+                    if (probe_grant) begin
+                        walk_state <= WALK_WAIT;
+                    end
+                end
+                WALK_WAIT: begin
+                    walk_state <= WALK_CHECK;
+                end
+                WALK_CHECK: begin
+                    walk_head <= 1'b0;
+                    if (walk_head) begin
+                        walk_block <= probe_block;
+                    end
+                    if (!walk_head && probe_index == walk_first) begin
+                        walk_state <= WALK_IDLE;
+                    end else begin
+                        walk_state <= WALK_READ;
+                        probe_index <= probe_index - 7'd1;
+                    end
+                end
+                default: begin
+                    walk_state <= WALK_IDLE;
+                end
+            endcase
+        end
+    end
+
     // commit request register, loaded again only after a grant has freed its record
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
             commit_request <= 1'b0;
+            commit_walk <= 1'b0;
             commit_slot_q <= '0;
             commit_index <= '0;
         end else if (commit_grant) begin
             commit_request <= 1'b0;
-        end else if (!commit_request && commit_found) begin
+        end else if (walk_match) begin
             commit_request <= 1'b1;
+            commit_walk <= 1'b1;
+            commit_index <= probe_index;
+        end else if (!commit_request && commit_found && walk_state == WALK_IDLE) begin
+            commit_request <= 1'b1;
+            commit_walk <= 1'b0;
             commit_slot_q <= commit_slot;
             commit_index <= journal_index[commit_slot];
         end
@@ -381,7 +478,7 @@ module commit_order
         end
     end
 
-    assign record_free = free_found;
+    assign record_free = free_found || reuse;
 
     // A record whose channel count waits for a fail report frees only once the engine answers
     // that report. When no record is free and every record waits like this, the engine loses
@@ -391,7 +488,7 @@ module commit_order
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
             waits_for_engine[r] = blocked[record_block[r][1:0]]
-                && !(state[r] == DONE && (dropped[r] || (!chained[r] && reached[r])));
+                && !(state[r] == DONE && (retired[r] || reached[r]));
         end
     end
 
@@ -403,6 +500,6 @@ module commit_order
         end
     end
 
-    assign records_busy = any_record || dma_rf_valid || (|range_valid);
+    assign records_busy = any_record || dma_rf_valid || (|range_valid) || commit_request || walk_state != WALK_IDLE;
 
 endmodule

@@ -14,6 +14,12 @@ module journal (
     input  logic [6:0]   commit_index,
     output logic         commit_grant,
 
+    // logical block of a record, read for a chain commit
+    input  logic         probe_request,
+    input  logic [6:0]   probe_index,
+    output logic         probe_grant,
+    output logic [11:0]  probe_block,
+
     // configuration access
     input  logic         mem_valid,
     input  logic         mem_journal,
@@ -29,7 +35,7 @@ module journal (
     output logic         access_busy
 );
 
-    // port arbitration: record, then commit, then configuration
+    // port arbitration: record, then commit, then chain read, then configuration
     logic         config_access;
     logic         config_idle;
     logic         access;
@@ -39,8 +45,9 @@ module journal (
     logic [31:0]  wmask;
 
     assign commit_grant = commit_request && !record_write;
-    assign config_access = mem_valid && mem_journal && config_idle && !record_write && !commit_request;
-    assign access = record_write || commit_request || config_access;
+    assign probe_grant = probe_request && !record_write && !commit_request;
+    assign config_access = mem_valid && mem_journal && config_idle && !record_write && !commit_request && !probe_request;
+    assign access = record_write || commit_request || probe_request || config_access;
 
     always_comb begin
         if (record_write) begin
@@ -53,6 +60,11 @@ module journal (
             addr = {commit_index, 1'b1};
             wdata = 32'h4000_0000;
             wmask = 32'h4000_0000;
+        end else if (probe_request) begin
+            write = 1'b0;
+            addr = {probe_index, 1'b0};
+            wdata = '0;
+            wmask = '0;
         end else begin
             write = mem_write;
             addr = mem_addr;
@@ -101,6 +113,7 @@ module journal (
         end
     end
 
+    assign probe_block = journal_out[11:0];
     assign full = written[7];
     assign pointer = written[6:0];
 
