@@ -33,3 +33,7 @@ needs, and none was added to reach the estimate.
 
 The placed partition at ``PAGES_PER_DIE`` = 2 held 11,951 cells with 184,035 um2 of standard-cell
 area, 15.4 um2 a cell (placement run of the flow, before the sizing change).
+
+The top's count above was taken with eight refetch records. The testbench later showed that a burst of
+held fails and a CLK_FL reset in mid-traffic need sixteen (runs/bench_records.rst), which brings the top
+to 19,642 cells at commit 24229d0, 23% over its estimate. The partition is unchanged by that.
