@@ -44,7 +44,8 @@ Findings of the first review
        the link rate for the rest of the block.
      - The spare taken is the least-worn one on the failing die. Another die is used only when the
        failing die has none.
-     - runs ``refetch`` (spare on the failing die) and ``double_fail`` (pool exhausted on one die)
+     - run ``refetch`` (a pool that lists another die's spare first, a die that uses up its own
+       spares, and ``FIGURE remap_rate_pct``)
    * - DR-5
      - moderate
      - The throughput estimate left out the 8-byte trailer.
@@ -139,7 +140,8 @@ Findings of the second review
        entry, so the commit count stopped and other blocks' records never committed.
      - A lost page is counted in issue order once its fail is answered. Later pages of the lost block
        are taken, dropped and counted.
-     - message model (every record commits); run ``double_fail`` (pool exhausted)
+     - message model (every record commits); run ``double_fail`` (a pool that runs out while another
+       channel's record must commit)
    * - SR-5
      - serious
      - The sequencer divided CLK_FL by two itself, so a CLK_FL reset released one cycle later put its
