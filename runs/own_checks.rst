@@ -1,0 +1,47 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input and failed. The bad inputs were made in
+a copy of the tree or undone at once, and none is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``make ci-flow``, unconstrained endpoint
+     - the partition's top-facing output delays removed
+     - placement failed with 123 unconstrained endpoints
+   * - ``make ci-flow``, constraint that matches nothing
+     - ``get_ports page_spare_nothing`` added to the partition SDC
+     - the floorplan stage failed on STA-0366
+   * - ``make ci-flow``, illegal macro
+     - the south staging half placed R0 instead of MX
+     - "is R0, planned MX"
+   * - ``make top-floorplan``, macro in the keep-out
+     - the trunk corridor set to -300 um
+     - the journal reported "in the keep-out"
+   * - ``make ci-flow``, unconnected supply
+     - the VDDARRAY! connection dropped, then the SRAM Metal4 to Metal5 connection dropped
+     - "3 supply pins are unconnected", then PSM-0069 from ``check_power_grid``
+   * - ``scripts/check_floorplan.py``
+     - edited layout reports: the pool turned R0 with its pins east, a pin on Metal7, a pin moved off its
+       edge, a TopMetal2 strap too close, a truncated report
+     - a FAIL line for each, and exit 1
+   * - ``scripts/gen_designs.py --check``
+     - a blank line appended to designs/bbm_top.json
+     - "designs/bbm_top.json is out of date", exit 1
+   * - ``scripts/ci.py``, reading a verdict
+     - a report.json with a failed check, and a missing report.json
+     - "failed bench=fail" and "report.json is missing", each a FAIL
+   * - ``make -C tb check-cases``
+     - an edited case file
+     - the differing file named, exit 1
+   * - the testbench
+     - a top with ports only, and an edited expected journal word
+     - a watchdog failure, and the exact journal mismatch
+   * - ``make -C model counterexamples``
+     - each model with one rule switched off (``IN_ORDER``, ``CHAIN_COMMIT``, ``LOST_ONCE``,
+       ``OLDEST_FAIL``, ``RECHECK``, ``GAP``) and the DMA without withdrawal
+     - the expected invariant failure or deadlock for each
