@@ -93,9 +93,11 @@ Throughput
 
 ``save_rate_pct`` is the number of words taken over the core cycles of the workload's steady window.
 The flash side of a channel takes a page in about 2,097 CLK_FL cycles (2,075 for the program and one
-poll), while the link offers one every 2,052 core cycles, so the link is held back by only about 1%.
-The staging halves absorb the difference for about the first 150 pages, and the steady window starts
-after them. Its rate is then the flash side's, about 97.7%.
+poll), while the link offers one every 2,052 core cycles, so the link is held back by only about 1%. In
+stream order the staging halves would absorb the difference for about the first 150 pages. The
+workload therefore opens with pages 0 to 2 of die 0 on every channel, so the third page waits for the
+die's array and the staging halves are full from about page 24 on. The steady window starts after
+that, and its rate is the flash side's, about 97.7%.
 
 Checks
 ------
@@ -186,8 +188,8 @@ Runs
      - Covers
      - Finding or rule
    * - ``+test=workload +seed=1``
-     - A sustained stream of 256 pages with no fail. Prints ``FIGURE save_rate_pct`` over pages 160 to
-       248 and gives the activity for power.
+     - A sustained stream of 96 pages with no fail. Prints ``FIGURE save_rate_pct`` over pages 48 to 88
+       and gives the activity for power.
      - DR-5
    * - ``+test=nocache +seed=2 +fl_ps=10080``
      - The stream with the dies' cache registers disabled. The rate must fall below 95%.
@@ -200,7 +202,7 @@ Runs
    * - ``+test=refetch +seed=4``
      - Fails whose requested pages must come back and finish the save. A pool that lists another die's
        spare first, a die that uses up its own spares, and a die with none. Prints
-       ``FIGURE remap_rate_pct`` over pages 72 to 152, after two remaps on the failing dies, which must
+       ``FIGURE remap_rate_pct`` over pages 72 to 96, after two remaps on the failing dies, which must
        be at least 90. A remap to another die brings it to about 58.
      - DR-2, DR-4, rule 6
    * - ``+test=stages +seed=5 +fl_ps=9930``

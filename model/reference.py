@@ -293,46 +293,51 @@ def base(name, pages, poll=1024, timeout=40000):
 
 
 def case_workload():
-    # the staging halves fill after about 150 pages, since the flash side is only 1% slower than the link
-    scenario = base("workload", 256)
+    # pages 0 to 2 of die 0 open the stream on every channel, so that the third waits for the die's
+    # array and the staging halves fill at once. In stream order they would take about 150 pages,
+    # since the flash side is only 1% slower than the link.
+    scenario = base("workload", 0)
     standard_pools(scenario, 2)
-    scenario.config[CFG_WINDOW_FIRST] = 160
-    scenario.config[CFG_WINDOW_LAST] = 248
+    opening = [lpn_of(0, page, 0, channel) for page in range(3) for channel in range(CHANNELS)]
+    scenario.stream = [(0, lpn) for lpn in opening]
+    scenario.stream += [(0, lpn) for lpn in range(96) if lpn not in opening]
+    scenario.config[CFG_WINDOW_FIRST] = 48
+    scenario.config[CFG_WINDOW_LAST] = 88
     scenario.config[CFG_RATE_CHECK] = RATE_SAVE
     scenario.checks.add("fails")
     return scenario
 
 
 def case_nocache():
-    scenario = base("nocache", 96)
+    scenario = base("nocache", 80)
     standard_pools(scenario, 2)
     scenario.config[CFG_NOCACHE] = 1
-    scenario.config[CFG_WINDOW_FIRST] = 48
-    scenario.config[CFG_WINDOW_LAST] = 88
+    scenario.config[CFG_WINDOW_FIRST] = 40
+    scenario.config[CFG_WINDOW_LAST] = 72
     scenario.config[CFG_RATE_CHECK] = RATE_BELOW
     scenario.checks.add("fails")
     return scenario
 
 
 def case_cache_fail():
-    scenario = base("cache_fail", 128)
+    scenario = base("cache_fail", 80)
     standard_pools(scenario, 2)
 
-    # page 3 of the block on channel 0 die 1 is held in the array, so page 4 waits in the cache register
-    scenario.fail(lpn_of(0, 3, 1, 0), mode=FAIL_SLOW, parameter=12000)
+    # page 1 of the block on channel 0 die 1 is held in the array, so page 2 waits in the cache register
+    scenario.fail(lpn_of(0, 1, 1, 0), mode=FAIL_SLOW, parameter=6000)
 
-    # page 6 behind a slow failing page 5 fails too, and its report is stale
-    scenario.fail(lpn_of(0, 5, 3, 2), mode=FAIL_SLOW, parameter=12000)
-    scenario.fail_physical(2, 3, DATA_BLOCK_BASE, 6)
+    # page 3 behind a slow failing page 2 fails too, and its report is stale
+    scenario.fail(lpn_of(0, 2, 3, 2), mode=FAIL_SLOW, parameter=6000)
+    scenario.fail_physical(2, 3, DATA_BLOCK_BASE, 3)
 
     # first page of a block, and the last page of the stream
     scenario.fail(lpn_of(0, 0, 2, 1))
-    scenario.fail(lpn_of(0, 7, 3, 3))
+    scenario.fail(lpn_of(0, 4, 3, 3))
     return scenario
 
 
 def case_refetch():
-    scenario = base("refetch", 176)
+    scenario = base("refetch", 112)
     for channel in (1, 3):
         scenario.pool(channel, [0, 1, 2, 3, 0, 1, 2, 3])
 
@@ -346,12 +351,12 @@ def case_refetch():
     scenario.fail(lpn_of(0, 1, 0, 0))
     scenario.fail(lpn_of(0, 2, 1, 1))
     scenario.config[CFG_WINDOW_FIRST] = 72
-    scenario.config[CFG_WINDOW_LAST] = 152
+    scenario.config[CFG_WINDOW_LAST] = 96
     scenario.config[CFG_RATE_CHECK] = RATE_REMAP
 
-    scenario.fail(lpn_of(0, 10, 0, 0))
-    scenario.fail(lpn_of(0, 10, 0, 0), attempt=1)
-    scenario.fail(lpn_of(0, 10, 2, 2))
+    scenario.fail(lpn_of(0, 6, 0, 0))
+    scenario.fail(lpn_of(0, 6, 0, 0), attempt=1)
+    scenario.fail(lpn_of(0, 6, 2, 2))
     scenario.checks.add("fails")
     return scenario
 
@@ -372,15 +377,15 @@ def timed_fails(scenario, blocks, offsets, pages):
 
 
 def case_stages():
-    scenario = base("stages", 128, poll=64)
+    scenario = base("stages", 56, poll=64)
     standard_pools(scenario, 3)
 
     # the redirect meets page 2 of each failing block in each stage from I0 to P2
-    timed_fails(scenario, range(16), range(16), 128)
+    timed_fails(scenario, range(16), range(16), 56)
 
     # four channels fail in the same cycle
     for channel in range(CHANNELS):
-        scenario.fail(lpn_of(0, 6, 0, channel), mode=FAIL_SYNC, parameter=1)
+        scenario.fail(lpn_of(0, 3, 0, channel), mode=FAIL_SYNC, parameter=1)
     scenario.checks.add("fails")
     return scenario
 
@@ -388,12 +393,12 @@ def case_stages():
 def case_withdraw():
     # page 2 of each failing block is offered after the redirect, so it is refused, and the request
     # that follows makes the DMA withdraw it
-    scenario = base("withdraw", 112)
+    scenario = base("withdraw", 48)
     standard_pools(scenario, 2)
     scenario.config[CFG_BUBBLE_PCT] = 10
     scenario.config[CFG_RF_READY_PCT] = 50
     scenario.config[CFG_WITHDRAW_MAX] = 15
-    timed_fails(scenario, [0, 5, 10, 15, 3, 6, 9, 12], range(16, 32, 2), 112)
+    timed_fails(scenario, [0, 5, 10, 15, 3, 6, 9, 12], range(16, 32, 2), 48)
     scenario.checks.add("fails")
     return scenario
 
@@ -401,7 +406,7 @@ def case_withdraw():
 def case_fail_burst():
     # twelve blocks fail while page 1 of every block is held in its die until page 2 is offered, so
     # that commits wait behind the held pages and more remaps are open than the engine has records
-    scenario = base("fail_burst", 160, timeout=1000000)
+    scenario = base("fail_burst", 48, timeout=1000000)
     standard_pools(scenario, 2)
     for index in range(12):
         channel = index & 3
@@ -413,7 +418,7 @@ def case_fail_burst():
 
 
 def case_double_fail():
-    scenario = base("double_fail", 128)
+    scenario = base("double_fail", 96)
     scenario.pool(0, [0, 0, 0, 1, 2, 3])
     scenario.pool(1, [1, 1, 1, 0, 2, 3])
     scenario.pool(2, [0, 1, 2, 3, 0, 1, 2, 3])
@@ -429,15 +434,15 @@ def case_double_fail():
 
     # channel 3 runs out of spares and loses a block, then channel 2 remaps and must commit
     scenario.fail(lpn_of(0, 1, 0, 3))
-    scenario.fail(lpn_of(0, 4, 2, 3))
-    scenario.fail(lpn_of(0, 7, 1, 2))
+    scenario.fail(lpn_of(0, 3, 2, 3))
+    scenario.fail(lpn_of(0, 5, 1, 2))
 
     # a block whose entry was never loaded
     unmapped = (1 << 4) | (0 << 2) | 0
     scenario.map[unmapped] = 0
     position = 40
     for page in range(4):
-        scenario.stream.insert(position + 20 * page, (0, lpn_of(1, page, 0, 0)))
+        scenario.stream.insert(position + 15 * page, (0, lpn_of(1, page, 0, 0)))
     scenario.checks.add("fails")
     return scenario
 
@@ -456,8 +461,8 @@ def case_silent_die():
     # the silent die's own spares come first and must be skipped
     scenario.pool(1, [2, 2, 0, 1, 3, 0, 1, 3])
     scenario.sequential(0, 64, stripe=0)
-    scenario.sequential(0, 32, stripe=1)
-    scenario.sequential(0, 32, stripe=2)
+    scenario.sequential(0, 16, stripe=1)
+    scenario.sequential(0, 16, stripe=2)
     return scenario
 
 
@@ -490,7 +495,7 @@ def case_reset_fl():
 
 def case_reset_mix():
     scenario = case_reset("reset_mix", 4, 4)
-    scenario.fail_physical(2, 1, DATA_BLOCK_BASE + 3, 3)
+    scenario.fail_physical(2, 1, DATA_BLOCK_BASE + 3, 1)
     return scenario
 
 

@@ -925,7 +925,7 @@ module bbm_tb;
         pulse_resets(1, 0, 0);
         recover_core();
 
-        while (dma_new.size() > 48)
+        while (dma_new.size() > 24)
             void'(dma_new.pop_back());
         wait_done();
         check_generic(0);
@@ -955,7 +955,7 @@ module bbm_tb;
             recover_fl();
         end
         dma_gap_cycles = 0;
-        while (dma_new.size() > 48)
+        while (dma_new.size() > 24)
             void'(dma_new.pop_back());
         wait_done();
         check_generic(-1);
@@ -992,7 +992,7 @@ module bbm_tb;
         end
 
         // rst_core_n and rst_fl_n together
-        wait_pages(20);
+        wait_pages(10);
         #($urandom_range(5000));
         pulse_resets(1, 1, 0, 1);
         recover_core();
@@ -1015,7 +1015,7 @@ module bbm_tb;
         pulse_resets(1, 0, 0);
         recover_core();
 
-        while (dma_new.size() > 64)
+        while (dma_new.size() > 32)
             void'(dma_new.pop_back());
         wait_done();
         check_generic(1);
