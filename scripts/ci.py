@@ -72,6 +72,7 @@ step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"
 step("testbench case files", ["make", "-C", "tb", "check-cases"], 300)
 signoff("bbm_channel", "lock,design,bench", "function")
 signoff("bbm_top", "lock,design,bench", "function")
+signoff("bbm_top", "mutants", "mutants")
 step("flow of bbm_channel through global placement", ["make", "ci-flow"], 3600)
 early("bbm_channel", "build/bbm_channel/place.odb")
 step("synthesis of bbm_top", ["make", "top-synth"], 1800)
