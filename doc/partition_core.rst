@@ -151,9 +151,10 @@ Fail reports
 
 One report is presented at a time. A new report is loaded when no report is on the ports, no range
 collection or range is in progress, and the spare pool is settled. Waiting fails go oldest first, by
-issue sequence number. The open entries hold consecutive sequence numbers from ``cmt_count`` on, so an
-entry's age is its sequence number minus ``cmt_count``, modulo 16, and the Failed entry of lowest age
-is loaded. Two failed pages of one block are therefore reported in page order, and the block is
+issue sequence number. Entries are allocated in issue order, so the tracker keeps the allocation order
+of every pair of entries in a register, set when either entry of the pair is allocated, and loads the
+Failed entry that no other waiting entry precedes. The selection then reads no sequence number or
+count. Two failed pages of one block are therefore reported in page order, and the block is
 remapped from the earlier page. When none waits, a fail status goes straight into the report register
 in the cycle after ``status_valid``, which is the single tracker cycle of the redirect loop budget
 (Specification, Redirect latency). Every report loaded counts in ``CH_FAILS``.

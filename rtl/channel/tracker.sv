@@ -96,7 +96,7 @@ module tracker
     logic                              status_fail;
     logic [ENTRIES-1:0]                waiting;
     logic                              wait_any;
-    logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_age;
+    logic [ENTRIES-1:0][ENTRIES-1:0]   entry_before;
     logic [ENTRIES-1:0]                older_waits;
     logic [ENTRIES-1:0]                wait_vec;
     logic [ENTRIES-1:0]                report_vec;
@@ -165,20 +165,39 @@ module tracker
     assign window_match = window_state == WINDOW_COLLECT && first_cancel && redirect_hit(first_lpn, window_block, window_page);
     assign first_collect = (owned && first_hit) || window_match;
 
+    // allocation order, bit j of row i set when entry i was allocated before entry j
+    // Entries are allocated in issue order, so the order of two open entries is that of their
+    // sequence numbers. Only the bits above the diagonal are kept.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_before <= '0;
+        end else begin
+            for (int i = 0; i < ENTRIES; i++) begin
+                for (int j = i + 1; j < ENTRIES; j++) begin
+                    if (alloc_vec[j]) begin
+                        entry_before[i][j] <= 1'b1;
+                    end else if (alloc_vec[i]) begin
+                        entry_before[i][j] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
     // fail report selection, oldest waiting fail first
-    // Open entries hold consecutive sequence numbers from cmt_count on, so their age is the
-    // sequence number minus cmt_count, modulo the entry count.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             status_vec[i] = status_valid && status_entry == ENTRY_BITS'(i) && entry_state[i] == ENTRY_OPEN;
             waiting[i] = entry_state[i] == ENTRY_FAILED && !entry_cancel[i];
-            entry_age[i] = entry_seq[i][ENTRY_BITS-1:0] - cmt_count[ENTRY_BITS-1:0];
         end
 
         for (int i = 0; i < ENTRIES; i++) begin
             older_waits[i] = 1'b0;
             for (int j = 0; j < ENTRIES; j++) begin
-                if (j != i && waiting[j] && entry_age[j] < entry_age[i]) begin
+                if (j < i && waiting[j] && entry_before[j][i]) begin
+                    older_waits[i] = 1'b1;
+                end
+                if (j > i && waiting[j] && !entry_before[i][j]) begin
                     older_waits[i] = 1'b1;
                 end
             end
