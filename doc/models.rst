@@ -165,8 +165,10 @@ The latest cancelled page reaches P1 six cycles after the partition's redirect c
 first of the 16 cycles of the window, so the window has nine cycles of margin. It is a new page of the
 block taken in the cycle after the write cycle, from a decision made in the write cycle before the
 record existed, and cancelled by the re-check in I1. The model asserts that no cancelled page arrives
-later and covers the six-cycle arrival. The admission decision reads the record registers directly,
-not a registered copy of them, so the R stage does not delay this arrival.
+later and covers the six-cycle arrival. The admission decision in the RTL compares the LPN with the
+records a cycle before it decides and refuses in the cycle after a record write, so it takes no page
+that the model's decision, which reads the records as they stand, would refuse, and the R stage does
+not delay this arrival.
 
 The pipeline model leaves out a second fail and lost blocks, which the message model covers, and the
 release of tracker entries. It does not model the counting of lost pages in R, L1 and L2. It lets the

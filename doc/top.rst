@@ -84,16 +84,20 @@ Admission
 ---------
 
 ``dma_ready`` is a register. In a cycle in which a first word is on offer and not being taken, the
-intake registers its LPN in I0. In the next cycle it decides from the LPN in I0 and registered state
-whether to take the word, and registers the decision in ``dma_ready``, so no ``dma_`` input path runs
-through the record compare. The decision counts only while ``dma_valid`` has stayed high. It takes the page when all of the following hold:
+intake registers its LPN in I0, and with it the result of comparing the LPN with the logical block and
+the next page of every refetch record. In the next cycle it decides from the LPN in I0, these matches
+and copies of the records' taking and admitting flags registered with them whether to take the word,
+and registers the decision in ``dma_ready``, so no path runs from a ``dma_`` input or from the records'
+blocks to ``dma_ready``. The decision counts only while ``dma_valid`` has stayed high. It takes the
+page when all of the following hold:
 
 * ``CTRL.SAVE_EN`` is set,
 * every channel has shown a free staging half at least once since ``rst_core_n``,
 * the page's channel has a free staging half and a free entry in the group of the page's die, as
   registered from ``page_half_free`` and ``page_entry_free``,
 * the page's logical block has no refetch record that is still taking pages, or the page is the next
-  page that a record of the block has requested and not yet received.
+  page that a record of the block has requested and not yet received,
+* no record was written in the cycle before, since the matches were formed before that write.
 
 A refused first word keeps ``dma_ready`` low, and the decision is made again every cycle while it is
 offered. ``dma_ready`` falls in any cycle that follows one with ``dma_valid`` low, so a withdrawn first
@@ -101,9 +105,13 @@ word leaves no state. Once a first word is taken, ``dma_ready`` stays high until
 been taken. A page taken as a requested page carries its record's index down the pipeline. The record
 counts it as taken when it leaves I1.
 
-The decision is formed from the ``dma_lpn`` input, which arrives 4.0 ns after the clock. The path from
-``dma_lpn`` to ``dma_ready`` is about 13 cells deep after mapping, the deepest input path of the top, so
-synthesis must place the late inputs close to the register.
+The record matches are formed from the ``dma_lpn`` input, which arrives 4.0 ns after the clock, and
+the records sit in the map region, so the compare has the rest of the cycle for the wire to them. A
+record's block and next page change only when the record is written or takes a page, and no page is
+taken while a first word is decided. Its taking flag rises only when it is written, and its admitting
+flag falls only when it is written or takes a page. A copy that lags therefore only refuses a page
+that the current flags would admit, and the refusal after a write covers the rest. A refusal delays
+an admission by one cycle.
 
 Redirects in the pipeline
 -------------------------
@@ -177,8 +185,9 @@ time, round robin from the channel after the one served last, in the sequence be
        registers ``fail_done``, ``spare_take`` (when a spare is used) and the redirect, and goes on.
    * - Hold
      - any
-     - Replaces Check while a lookup may take the port in the next cycle, while the block has a record
-       waiting for its range, or while a remap finds no record to take. The checked entry is held.
+     - Replaces Check while a lookup may take the port in the next cycle, while the block had a record
+       waiting for its range in the cycle before, or while a remap finds no record to take. The checked
+       entry is held.
    * - Write
      - 4
      - ``redir_`` is driven. The map entry is written, the record created, word 2R of the journal
@@ -253,7 +262,8 @@ index of the first record of its chain.
    * - Range
      - The engine writes the remap. The range starts as the failed page, or the range of the block's
        older record if that is higher.
-     - The owning channel's ``rf_`` range arrives. The range's last page is the higher of the two.
+     - The cycle after the owning channel's ``rf_`` range is taken. The range's last page is the higher
+       of the two.
    * - Request
      - The range has arrived.
      - Every page of the range has been taken.
@@ -262,19 +272,22 @@ index of the first record of its chain.
      - The record commits.
 
 While a record is in Range or Request, new pages of its block are refused at the link. A record in
-Request sends one refetch request a page, in page order, through the ``dma_rf_`` output register, and
-admits exactly the pages that it has requested and not yet received. Requests are sent by the lowest
-numbered record that has any left.
+Request sends one refetch request a page, in page order, and admits exactly the pages that it has
+requested and not yet received. Requests are sent by the lowest numbered record that has any left. The
+pick is registered, and the request is loaded into a buffer beside the records and from there into the
+``dma_rf_`` output register at the port. The buffer is loaded only while it is empty, so the records
+send at most one request every two cycles, far more than the DMA can use at one page per 512 cycles.
 
-A remap of a block that already has an uncommitted record replaces the older record and joins its
-chain, whose first record it keeps. When the older record is Done and none of its pages is between I1
-and L2, the new record is written into the older record's slot. A block that fails again at every
-CLK_FL reset therefore keeps one slot however many times it is remapped. Otherwise the new record takes
-a free slot, and the older record still sends its remaining requests and takes its pages, which are
-cancelled in I1 because the new record requests them again. The new record sends its first request
-only after the older one has sent its last, and the older record is freed without a commit once it is
-Done and none of its pages is between I1 and L2. While the engine serves a fail, the record of its
-block does not start a commit, so that the slot offered for the new record stays as it was checked.
+A remap of a block that already has an uncommitted record replaces the older record and joins its chain,
+whose first record it keeps. When the older record is Done and none of its pages is between I1 and L2 in
+the engine's deciding cycle, the new record is written into the older record's slot. A block that fails
+again at every CLK_FL reset therefore keeps one slot however many times it is remapped. Otherwise the
+new record takes a free slot, and the older record still sends its remaining requests and takes its
+pages, which are cancelled in I1 because the new record requests them again. The new record sends its
+first request only after the older one has sent its last, and the older record is freed without a commit
+once it is Done and none of its pages is between I1 and L2. While the engine serves a fail, the record
+of its block does not start a commit, so that the slot offered for the new record stays as it was
+checked.
 
 Commit
 ------

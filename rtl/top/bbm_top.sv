@@ -194,6 +194,8 @@ module bbm_top
     logic [19:0]                i1_lpn;
     logic                       i1_requested;
     logic [RECORD_BITS-1:0]     i1_record;
+    logic                       load_requested;
+    logic [RECORD_BITS-1:0]     load_record;
     logic                       accept_valid;
     logic [RECORD_BITS-1:0]     accept_record;
 
@@ -362,6 +364,7 @@ module bbm_top
         .record_taking    (record_taking),
         .record_admitting (record_admitting),
         .record_next_page (record_next_page),
+        .record_create    (record_create),
         .accept_valid     (accept_valid),
         .accept_record    (accept_record),
         .i1_valid         (i1_valid),
@@ -370,6 +373,8 @@ module bbm_top
         .i1_lpn           (i1_lpn),
         .i1_requested     (i1_requested),
         .i1_record        (i1_record),
+        .load_requested   (load_requested),
+        .load_record      (load_record),
         .offer_valid      (offer_valid),
         .offer_channel    (offer_channel),
         .page_open        (page_open),
@@ -387,6 +392,8 @@ module bbm_top
         .i1_lpn             (i1_lpn),
         .i1_requested       (i1_requested),
         .i1_record          (i1_record),
+        .load_requested     (load_requested),
+        .load_record        (load_record),
         .record_block       (record_block),
         .record_failed_page (record_failed_page),
         .record_taking      (record_taking),

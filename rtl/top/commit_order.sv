@@ -138,6 +138,28 @@ module commit_order
         end
     end
 
+    // The taken range is applied to the records a cycle after its pick, so that the channel
+    // select and the record compare fall in different cycles.
+    logic                     range_taken;
+    logic [11:0]              range_taken_block;
+    logic [7:0]               range_taken_last;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            rf_ready <= '0;
+            range_taken <= 1'b0;
+            range_taken_block <= '0;
+            range_taken_last <= '0;
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                rf_ready[c] <= range_take && range_channel == 2'(c);
+            end
+            range_taken <= range_take;
+            range_taken_block <= range_block[range_channel];
+            range_taken_last <= range_last[range_channel];
+        end
+    end
+
     // A remapped block's new record requests its pages only after the record it replaced has
     // sent all of its own, which are still requested and then dropped on arrival. The wait is
     // registered, which can only hold a request back by a cycle.
@@ -249,17 +271,56 @@ module commit_order
     logic                     reuse;
     logic                     older_committing;
     logic                     older_live;
-    logic [RECORD_BITS-1:0]   create_slot;
 
     // an older record whose own commit is already requested leaves the chain
     assign older_committing = commit_request && !commit_walk && commit_slot_q == older_seen_index;
     assign older_live = older_seen && state[older_seen_index] != EMPTY && !older_committing;
     assign reuse = older_live && state[older_seen_index] == DONE && !record_in_pipe[older_seen_index];
-    assign create_slot = reuse ? older_seen_index : free_slot;
 
+    // The slot is chosen in the engine's decision cycle and registered for the record write in
+    // the next one. A slot free then stays free, and a reused record takes no page meanwhile.
+    logic                     create_live;
+    logic                     create_reuse;
+    logic [RECORD_BITS-1:0]   create_older;
+    logic [RECORD_BITS-1:0]   create_slot;
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            create_live <= 1'b0;
+            create_reuse <= 1'b0;
+            create_older <= '0;
+            create_slot <= '0;
+        end else begin
+            create_live <= older_live;
+            create_reuse <= reuse;
+            create_older <= older_seen_index;
+            create_slot <= reuse ? older_seen_index : free_slot;
+        end
+    end
+
+    // A request passes a register beside the records before the output register at the port, so
+    // neither the record selection nor dma_rf_ready drives the long wire between them. The buffer
+    // is loaded only while empty, one request in two cycles at most.
+    logic                     request_valid;
+    logic [19:0]              request_lpn;
     logic                     request_load;
 
-    assign request_load = issue_found && (!dma_rf_valid || dma_rf_ready);
+    // The pick is registered, and the buffer loads only while empty, so a pick never misses the
+    // count of a request loaded in the cycle before it.
+    logic                     issue_ready;
+    logic [RECORD_BITS-1:0]   issue_record;
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_ready <= 1'b0;
+            issue_record <= '0;
+        end else begin
+            issue_ready <= issue_found;
+            issue_record <= issue_slot;
+        end
+    end
+
+    assign request_load = issue_ready && !request_valid;
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
@@ -291,14 +352,14 @@ module commit_order
                 end
 
                 // range from the owning channel
-                if (range_take && state[r] == RANGE && record_block[r] == range_block[range_channel]) begin
+                if (range_taken && state[r] == RANGE && record_block[r] == range_taken_block) begin
                     state[r] <= REQUEST;
-                    if (range_last[range_channel] > last_page[r]) begin
-                        last_page[r] <= range_last[range_channel];
+                    if (range_taken_last > last_page[r]) begin
+                        last_page[r] <= range_taken_last;
                     end
                 end
 
-                if (request_load && issue_slot == RECORD_BITS'(r)) begin
+                if (request_load && issue_record == RECORD_BITS'(r)) begin
                     next_request[r] <= next_request[r] + 9'd1;
                 end
 
@@ -330,16 +391,16 @@ module commit_order
                     record_block[r] <= remap_block;
                     record_failed_page[r] <= remap_page;
                     record_stopped[r] <= 1'b0;
-                    has_older[r] <= older_live && !reuse;
-                    older_slot[r] <= older_seen_index;
+                    has_older[r] <= create_live && !create_reuse;
+                    older_slot[r] <= create_older;
                     retired[r] <= 1'b0;
                     last_page[r] <= carry_last;
                     next_request[r] <= {1'b0, remap_page};
                     next_accept[r] <= {1'b0, remap_page};
                     stamp[r] <= next_seq[remap_block[1:0]];
                     journal_index[r] <= remap_index;
-                    if (older_live) begin
-                        chain_first[r] <= chain_first[older_seen_index];
+                    if (create_live) begin
+                        chain_first[r] <= chain_first[create_older];
                     end else begin
                         chain_first[r] <= remap_index;
                     end
@@ -348,26 +409,28 @@ module commit_order
         end
     end
 
-    // refetch request register
+    // refetch request buffer and output register
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            request_lpn <= '0;
+        end else if (request_load) begin
+            request_valid <= 1'b1;
+            request_lpn <= {record_block[issue_record][11:4], next_request[issue_record][7:0],
+                record_block[issue_record][3:0]};
+        end else if (!dma_rf_valid || dma_rf_ready) begin
+            request_valid <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
             dma_rf_valid <= 1'b0;
             dma_rf_lpn <= '0;
         end else if (!dma_rf_valid || dma_rf_ready) begin
-            dma_rf_valid <= issue_found;
-            if (issue_found) begin
-                dma_rf_lpn <= {record_block[issue_slot][11:4], next_request[issue_slot][7:0],
-                    record_block[issue_slot][3:0]};
-            end
-        end
-    end
-
-    always_ff @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n) begin
-            rf_ready <= '0;
-        end else begin
-            for (int c = 0; c < CHANNELS; c++) begin
-                rf_ready[c] <= range_take && range_channel == 2'(c);
+            dma_rf_valid <= request_valid;
+            if (request_valid) begin
+                dma_rf_lpn <= request_lpn;
             end
         end
     end
@@ -500,6 +563,7 @@ module commit_order
         end
     end
 
-    assign records_busy = any_record || dma_rf_valid || (|range_valid) || commit_request || walk_state != WALK_IDLE;
+    assign records_busy = any_record || request_valid || dma_rf_valid || (|range_valid) || range_taken
+        || commit_request || walk_state != WALK_IDLE;
 
 endmodule

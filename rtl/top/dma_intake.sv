@@ -25,6 +25,7 @@ module dma_intake
     input  logic [RECORDS-1:0]                 record_taking,
     input  logic [RECORDS-1:0]                 record_admitting,
     input  logic [RECORDS-1:0][7:0]            record_next_page,
+    input  logic                               record_create,
     output logic                               accept_valid,
     output logic [RECORD_BITS-1:0]             accept_record,
 
@@ -35,6 +36,8 @@ module dma_intake
     output logic [19:0]                        i1_lpn,
     output logic                               i1_requested,
     output logic [RECORD_BITS-1:0]             i1_record,
+    output logic                               load_requested,
+    output logic [RECORD_BITS-1:0]             load_record,
 
     // activity
     output logic                               offer_valid,
@@ -66,16 +69,40 @@ module dma_intake
     logic [RECORD_BITS-1:0]   first_record;
 
     // admission of the first word held in I0
-    logic [11:0]              offer_block;
-    logic [7:0]               offer_page;
+    // The offered LPN is compared with the record blocks and next pages in the cycle in which it
+    // is loaded into I0, and the decision reads the matches and record flags registered in that
+    // cycle, because the records sit far from the intake. Until a record is written, a flag that
+    // lags can only refuse a page, so the cycle after a record write admits nothing.
+    logic                     offer_load;
+    logic [RECORDS-1:0]       block_match;
+    logic [RECORDS-1:0]       page_match;
+    logic [RECORDS-1:0]       taking;
+    logic [RECORDS-1:0]       admitting;
+    logic                     record_written;
     logic                     room;
     logic                     block_taken;
     logic                     requested;
     logic [RECORD_BITS-1:0]   requested_record;
     logic                     admit;
 
-    assign offer_block = {first_lpn[19:12], first_lpn[3:0]};
-    assign offer_page = first_lpn[11:4];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_match <= '0;
+            page_match <= '0;
+            taking <= '0;
+            admitting <= '0;
+            record_written <= 1'b0;
+        end else begin
+            taking <= record_taking;
+            admitting <= record_admitting;
+            record_written <= record_create;
+            for (int r = 0; r < RECORDS; r++) begin
+                block_match[r] <= record_block[r] == {dma_lpn[19:12], dma_lpn[3:0]};
+                page_match[r] <= record_next_page[r] == dma_lpn[11:4];
+            end
+        end
+    end
+
     assign room = half_free_q[first_lpn[1:0]] && entry_free_q[first_lpn[1:0]][first_lpn[3:2]];
 
     always_comb begin
@@ -83,11 +110,11 @@ module dma_intake
         requested = 1'b0;
         requested_record = '0;
         for (int r = RECORDS - 1; r >= 0; r--) begin
-            if (record_block[r] == offer_block) begin
-                if (record_taking[r]) begin
+            if (block_match[r]) begin
+                if (taking[r]) begin
                     block_taken = 1'b1;
                 end
-                if (record_admitting[r] && record_next_page[r] == offer_page) begin
+                if (admitting[r] && page_match[r]) begin
                     requested = 1'b1;
                     requested_record = RECORD_BITS'(r);
                 end
@@ -95,7 +122,7 @@ module dma_intake
         end
     end
 
-    assign admit = save_en && (&channel_seen) && room && (requested || !block_taken);
+    assign admit = save_en && (&channel_seen) && room && !record_written && (requested || !block_taken);
 
     // link state
     logic         in_page;
@@ -105,6 +132,7 @@ module dma_intake
     logic         last_take;
 
     assign take = dma_ready && dma_valid;
+    assign offer_load = !in_page && !first_take && dma_valid && dma_sop;
     assign first_take = take && !in_page;
     assign last_take = take && in_page && word_count == 9'(WORDS_PER_PAGE - 1);
 
@@ -143,8 +171,8 @@ module dma_intake
             first_requested <= 1'b0;
             first_record <= '0;
         end else begin
-            offer_valid <= !in_page && !first_take && dma_valid && dma_sop;
-            if (!in_page && !first_take && dma_valid && dma_sop) begin
+            offer_valid <= offer_load;
+            if (offer_load) begin
                 first_lpn <= dma_lpn;
             end
             if (!in_page && !first_take) begin
@@ -178,6 +206,8 @@ module dma_intake
     end
 
     assign accept_valid = i1_valid && i1_sop && i1_requested;
+    assign load_requested = first_take && first_requested;
+    assign load_record = first_record;
     assign accept_record = i1_record;
 
     assign offer_channel = first_lpn[1:0];

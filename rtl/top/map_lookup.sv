@@ -14,6 +14,8 @@ module map_lookup
     input  logic [19:0]                    i1_lpn,
     input  logic                           i1_requested,
     input  logic [RECORD_BITS-1:0]         i1_record,
+    input  logic                           load_requested,
+    input  logic [RECORD_BITS-1:0]         load_record,
 
     // refetch records
     input  logic [RECORDS-1:0][11:0]       record_block,
@@ -394,12 +396,18 @@ module map_lookup
     end
 
     // tagged pages between I1 and L2
-    always_comb begin
-        for (int r = 0; r < RECORDS; r++) begin
-            record_in_pipe[r] = (lookup_access && i1_requested && i1_record == RECORD_BITS'(r))
-                || (read_first && read_requested && read_record == RECORD_BITS'(r))
-                || (first && l1_requested && l1_record == RECORD_BITS'(r))
-                || (l2_valid && l2_sop && l2_requested && l2_record == RECORD_BITS'(r));
+    // Each flag is registered from the inputs of the stages, so that it matches their contents
+    // and the record selection reads no compare behind the long wire from I1.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_in_pipe <= '0;
+        end else begin
+            for (int r = 0; r < RECORDS; r++) begin
+                record_in_pipe[r] <= (load_requested && load_record == RECORD_BITS'(r))
+                    || (lookup_access && i1_requested && i1_record == RECORD_BITS'(r))
+                    || (read_first && read_requested && read_record == RECORD_BITS'(r))
+                    || (first && l1_requested && l1_record == RECORD_BITS'(r));
+            end
         end
     end
 

@@ -175,12 +175,24 @@ module redirect_engine
     logic         hold;
     logic         decide;
 
+    // The served block is loaded a cycle before the check, so its range wait is registered from
+    // the records in that cycle. A range taken meanwhile holds the redirect one cycle longer.
+    logic         range_match;
+
     always_comb begin
-        range_wait = 1'b0;
+        range_match = 1'b0;
         for (int r = 0; r < RECORDS; r++) begin
             if (record_range_wait[r] && record_block[r] == logical_block) begin
-                range_wait = 1'b1;
+                range_match = 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            range_wait <= 1'b0;
+        end else begin
+            range_wait <= range_match;
         end
     end
 
