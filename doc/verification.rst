@@ -226,7 +226,9 @@ Runs
        and the register access rules.
      - DR-8, rules 7 and 9
    * - ``+test=silent_die +seed=8 +fl_ps=10050``
-     - A die that answers no status read, with its own spares first in the pool.
+     - Die 3 of channel 3 answers no status read. Its own spares come first in the pool and must be
+       skipped, and the next spares are on dies 1 and 2 ahead of die 0, so that the spare offered for the
+       dead die is the least-worn of the live dies and not the lowest-numbered one.
      - DR-10
    * - ``+test=reset_core +seed=9``
      - ``rst_core_n`` alone in each of the 8 cycles after a page's last word, at a random time, and

@@ -454,12 +454,12 @@ def case_silent_die():
     scenario.config[CFG_TIMEOUT] = 20000
     scenario.config[CFG_PROGRAM_TIME] = 7000
     scenario.config[CFG_FAST_FAIL_TIME] = 300
-    scenario.config[CFG_SILENT] = (1 << 2) | 2
-    for channel in (0, 2, 3):
+    scenario.config[CFG_SILENT] = (3 << 2) | 3
+    for channel in range(3):
         scenario.pool(channel, [0, 1, 2, 3])
 
-    # the silent die's own spares come first and must be skipped
-    scenario.pool(1, [2, 2, 0, 1, 3, 0, 1, 3])
+    # the silent die's own spares come first and must be skipped, and die 0 is not the least-worn
+    scenario.pool(3, [3, 3, 1, 2, 0, 1, 2, 0])
     scenario.sequential(0, 64, stripe=0)
     scenario.sequential(0, 16, stripe=1)
     scenario.sequential(0, 16, stripe=2)
