@@ -12,6 +12,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# the top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # partition port budgets, derived in the floorplan chapter: the top-facing ports share the period with
 # the top's own register and wire, and the PHY ports pass the top's south strip
 [[timing.port]]
