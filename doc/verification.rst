@@ -249,6 +249,39 @@ After ``rst_core_n`` the bench reloads the registers and pools and starts a new 
 stripe, because a programmed page cannot be programmed again without an erase. Each save has its own
 slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must still reach its block.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The runs of this chapter catch 20
+and 14 of them. The survivors below change no behaviour that the Interface chapter states, so no test
+can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - CLK_FL gate enable of ``u_chan3`` held high
+     - Saves power only.
+   * - Wake of a channel gate for a first word in I0 removed
+     - The page in I1 opens the gate five cycles before the page reaches P1, and the flags that the
+       intake reads are registers that hold while the gate is closed.
+   * - Read enable of map SRAM 0 held high during writes
+     - The written word reaches the map output register two cycles after the engine write. I1 is empty
+       in the write cycle, so no lookup, check or configuration read samples it.
+   * - ``stage_write`` frees a handed half without waiting for ``half_free`` to fall
+     - ``half_free`` falls in the cycle in which the half becomes handed, so the wait never lasts
+       longer than that cycle.
+   * - ``i1_valid`` and the tracker's ``scan_valid`` not reset
+     - Both load a value that is low in reset at the first clock edge of the reset, and nothing that
+       reads them acts in reset.
+   * - First stage of the CLK_FL reset synchronizer of ``u_chan0`` held high
+     - The flash side leaves reset one CLK_FL cycle earlier. No port rule depends on that cycle.
+
+The other survivors need cases that no run makes yet: two waiting fail reports of one block on one
+channel, with the older page in the higher tracker entry (report order), a record taking requested
+pages while thirteen or more are open, and a remap that meets the commit of its block's older record.
+
 Open items
 ----------
 
