@@ -1,10 +1,14 @@
 include = "signoff/bbm_channel.limits.toml"
 design = "designs/bbm_channel.json"
 
+# the database that a run judges: final, or an earlier stage with -D stage=NAME while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/bbm_channel/synth.v"
-odb = "build/bbm_channel/final.odb"
-gds = "build/bbm_channel/final.gds"
+odb = "build/bbm_channel/$stage.odb"
+gds = "build/bbm_channel/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

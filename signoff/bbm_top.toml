@@ -2,10 +2,14 @@ include = "signoff/bbm_top.limits.toml"
 design = "designs/bbm_top.json"
 patience = 3
 
+# the database that a run judges: final, or an earlier stage with -D stage=NAME while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/bbm_top/synth.v"
-odb = "build/bbm_top/final.odb"
-gds = "build/bbm_top/final.gds"
+odb = "build/bbm_top/$stage.odb"
+gds = "build/bbm_top/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
