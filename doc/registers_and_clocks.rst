@@ -219,6 +219,32 @@ after ``rst_n`` rises always reaches every region. In scan shift every gate is t
      - 1
      - Gated CLK_CORE of the map region.
 
+Other crossings of the top
+--------------------------
+
+Besides the APB crossing, the top level has the crossings below. The partitions' own crossings
+between CLK_CORE and CLK_FL are given in the chapter Flash side of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``rst_fl_n`` as a level
+     - port to CLK_CORE
+     - two-stage ``sync_bit``, whose output holds the channel gates open
+   * - ``rst_core_n``, ``rst_fl_n`` at each partition
+     - port to both clocks of the partition
+     - reset synchronizers inside the partition
+   * - ``cfg_rdata`` bits 31:24 and ``scan_out`` of each partition
+     - partition to CLK_CORE
+     - static
+
+The partition ties ``cfg_rdata`` bits 31:24 low, because no channel register is wider than 24 bits,
+and ties ``scan_out`` low until its chains are stitched after placement. Its Liberty therefore gives
+these pins no arc from either clock, and sign-off takes them as static.
+
 Size
 ----
 

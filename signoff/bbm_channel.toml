@@ -97,3 +97,65 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# crossings between CLK_CORE and CLK_FL
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_flash.u_stage_fifo.g_half[*].u_hand_sync.d"]
+reason = "hand flag of each staging half, a CLK_CORE toggle that changes once per hand-over and is caught by a two-stage sync_bit on CLK_FL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_flash.u_stage_fifo.g_half[*].u_return_sync.d"]
+reason = "return flag of each staging half, a CLK_FL toggle that changes once per freed half and is caught by a two-stage sync_bit on CLK_CORE"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_channel_flash.u_stage_fifo.core_entry", "u_channel_flash.u_stage_fifo.core_lpn", "u_channel_flash.u_stage_fifo.core_die", "u_channel_flash.u_stage_fifo.core_block", "u_channel_flash.u_stage_fifo.core_cancel", "u_channel_flash.u_stage_fifo.core_crc"]
+to = ["u_channel_flash.half_entry", "u_channel_flash.half_lpn", "u_channel_flash.half_die", "u_channel_flash.half_block", "u_channel_flash.half_cancel", "u_channel_flash.half_crc"]
+reason = "half descriptor, loaded on CLK_CORE with the hand flag and held until the half returns. CLK_FL copies it only when the synchronized hand flag differs from the one already taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_flash.g_cancel[*].u_cancel_sync.d"]
+reason = "cancel mark of each tracker entry, a level that stays set until the entry is released, caught by a two-stage sync_bit on the gated CLK_FL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_flash.u_work_sync.d"]
+reason = "core work flag, a level that asks for the CLK_FL gate, caught by a two-stage sync_bit on the ungated CLK_FL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_flash.u_status_fifo.u_write_sync.g_bit[*].u_sync.d"]
+reason = "status FIFO write pointer, Gray-coded on CLK_FL so that one bit changes per status, each bit caught by a two-stage sync_bit on CLK_CORE"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_channel_flash.u_status_fifo.slot"]
+to = ["status_entry", "status_code"]
+reason = "status FIFO slots, written on CLK_FL at the edge that advances the Gray write pointer and read on CLK_CORE only after the synchronized pointer shows them filled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_flash.sequencer_ready", "u_channel_flash.sequencer_busy", "u_channel_flash.g_dead[*].u_dead_sync.d"]
+reason = "sequencer ready, busy and dead-die flags, levels from CLK_FL registers, each caught by a two-stage sync_bit on CLK_CORE"
+
+[[crossing]]
+scheme = "static"
+from = ["poll_interval", "timeout"]
+to = ["u_channel_flash.u_sequencer.poll_wait", "u_channel_flash.u_sequencer.expired"]
+reason = "CH_POLL and CH_TIMEOUT, which chan_cfg accepts only while the channel is disabled and idle, so the sequencer never reads them as they change"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fl_n"]
+reason = "each port is released through two-stage reset_sync chains in both clocks, and either port resets both sides of every crossing"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_fl_n"]
+reason = "test_mode bypasses the reset synchronizers, so in scan shift the ports drive every flop directly, the CLK_FL ones included. Every clock then comes from the one 40 ns tester source in phase, and the shift constraints time these paths against CLK_CORE"

@@ -81,3 +81,69 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# crossings between PCLK and CLK_CORE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_toggle"]
+reason = "APB request toggle, inverted once per access on PCLK and caught by a two-stage sync_bit on CLK_CORE"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_addr", "u_apb_regs.request_wdata", "u_apb_regs.request_write"]
+to = ["reg_addr", "cfg_addr", "cfg_wdata", "cfg_write"]
+reason = "APB request, held on PCLK from the request toggle until the acknowledge returns and copied on CLK_CORE only when the synchronized request toggle differs from the acknowledge toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_toggle"]
+reason = "APB acknowledge toggle, inverted once per answered access on CLK_CORE and caught by a two-stage sync_bit on PCLK"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data_core", "u_apb_regs.response_ok_core"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "APB response, loaded on CLK_CORE with the acknowledge toggle and held until the next request. PCLK reads it only when the synchronized acknowledge equals its request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_core"]
+reason = "interrupt level from top_regs, caught by a two-stage sync_bit on PCLK that drives apb_irq"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fl_n"]
+to = ["u_flash_up.stage"]
+reason = "rst_fl_n read as a level on CLK_CORE through a two-stage sync_bit, which holds the channel gates open until the flash side is out of reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fl_n"]
+to = ["u_chan*.rst_core_n", "u_chan*.rst_fl_n"]
+reason = "each partition releases both resets through its own reset_sync chains in CLK_CORE and CLK_FL, which the partition's crossings check verifies"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "presetn"]
+reason = "each port is released through two-stage reset_sync chains in PCLK and CLK_CORE, and either port resets the CLK_CORE side of the APB crossing"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "presetn"]
+reason = "test_mode bypasses the reset synchronizers, so in scan shift the ports drive every flop directly, the PCLK ones included, and rst_core_n is also the slave's core-alive condition. Every clock then comes from the one 40 ns tester source in phase, and the shift constraints time these paths against CLK_CORE"
+
+# partition pins without a timing arc
+[[crossing]]
+scheme = "static"
+from = ["u_chan*.cfg_rdata[24]", "u_chan*.cfg_rdata[25]", "u_chan*.cfg_rdata[26]", "u_chan*.cfg_rdata[27]", "u_chan*.cfg_rdata[28]", "u_chan*.cfg_rdata[29]", "u_chan*.cfg_rdata[30]", "u_chan*.cfg_rdata[31]"]
+to = ["cfg_rdata"]
+reason = "bits 31:24 of a partition's read data are tied low, because no channel register is wider than 24 bits, so the partition's Liberty gives them no arc from either clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_chan*.scan_out"]
+to = ["scan_out"]
+reason = "the partitions' scan outputs are tied low until their chains are stitched after placement, so the partition's Liberty gives them no arc"
