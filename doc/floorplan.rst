@@ -421,3 +421,125 @@ database, so they are estimates. The top misses setup on the paths from the ``dm
 4.0 ns into the cycle, through the intake's admission logic to ``dma_ready`` and the intake's first-word
 registers. The partition's worst path runs from ``cmt_count`` through the fail report selection to
 ``fail_block``. Clock tree synthesis, routing, IR drop and scan are not run yet.
+
+Measurements
+------------
+
+The sign-off command does not measure the partition utilization, the channels between the partitions,
+the TopMetal2 spacing or the share of gated CLK_CORE registers, so two scripts of the project do.
+``make measure-layout`` runs scripts/measure_layout.tcl in OpenROAD on the final databases of both
+levels, or on those of another stage with ``STAGE=place``. ``make measure-tm2`` runs
+scripts/tm2_spacing.py in KLayout on the final GDS of both levels, the top's with the partition merged
+in. Each script prints ``FIGURE`` lines, writes its report to build/measure/ and exits with 1 when a
+figure is over its bar. It also fails when an input cannot be read: a missing or unreadable file, a top
+without the four partitions, a clock that reaches a cell the trace does not know, or a GDS without
+TopMetal2 shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Read from
+     - Definition
+     - Bar
+   * - ``partition_utilization_pct``
+     - ``bbm_channel`` database
+     - Standard-cell area over the core area less the area of the SRAM macros. Fill and decap cells
+       (LEF class CORE SPACER) are left out, and so are taps (CORE WELLTAP), of which the kit has
+       none. Tie cells and antenna diodes count.
+     - 47 to 57% on the final database, reported only on earlier stages
+   * - ``partition_die_area_mm2``, ``top_die_area_mm2``
+     - both databases
+     - die outline
+     - none
+   * - ``partition_gap_max_um``
+     - ``bbm_top`` database
+     - widest gap between the boxes of neighbouring ``u_chanN`` instances, which must also overlap in y
+     - at most 40 um
+   * - ``<cell>_tm2_br_violations``
+     - GDS of both levels
+     - pairs of TopMetal2 shapes that break the kit's TM2.bR as the power grid section states it
+     - none
+   * - ``clk_core_gated_pct``
+     - both databases
+     - CLK_CORE registers behind a regional gate over all CLK_CORE registers, across both levels
+     - at least 75%
+
+The clock trace starts at each level's ``clk_core`` port and follows the net through buffers and
+inverters, as their Liberty functions name them, and through ``sg13g2_slgcp_1`` gates. A register is a
+cell whose pin is a register clock in Liberty, so latches count with the flops. A register behind a gate
+is gated. At the top each ``u_chanN/clk_core`` pin must be reached through a regional gate, and it adds
+the partition's own CLK_CORE registers, counted on the partition's database, so the partitions count four
+times. SRAM clock pins are listed in the report and not counted.
+
+TopMetal2 is read as its drawing layer less the inductor layer, with straps, rings and signal wires
+merged. The layer numbers are taken from the kit's layer properties (sg13g2.lyp) and named in the report,
+TopMetal2 drawing being 134/0. A part is wide when it is more than 5 um wide, found by opening the layer
+by 2.5 um, and a pair runs side by side when the projection of one edge onto the other exceeds 50 um.
+TopMetal2 fill (134/22) is counted but not measured, as in the kit's own deck. The partition routes below
+TopMetal2, so its GDS is accepted without TopMetal2 only if it holds TopMetal1 shapes, and no pair is
+measured in it. The partition's shapes under the top's straps are measured in the merged top GDS.
+
+``make measure-selftest`` writes bad inputs into build/measure/cases/ with the scripts in tests/cases/
+and expects each run to exit with 1 and to name its fault. The layout cases are edited copies of the
+placed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Failure expected
+   * - ``sparse``
+     - every second standard cell of the partition removed, judged as final
+     - utilization 17.9%, outside the band
+   * - ``wide_channel``
+     - ``u_chan2`` moved 20 um east
+     - channel of 60 um between ``u_chan1`` and ``u_chan2``
+   * - ``ungated``
+     - ``u_chan1/clk_core`` joined to the clock ahead of its gate
+     - the partition reached without a gate, and 70.1% gated
+   * - ``missing_partition``
+     - ``u_chan3`` removed
+     - the top holds only three partitions
+   * - ``missing_database``
+     - a database path that does not exist
+     - the database cannot be read
+   * - ``tm2_4um``
+     - two 10 um TopMetal2 straps 4 um apart over 60 um
+     - one TM2.bR pair at 4 um
+   * - ``tm2_none``
+     - a GDS with TopMetal1 shapes only
+     - no TopMetal2 shape
+   * - ``tm2_missing``
+     - a GDS path that does not exist
+     - the GDS cannot be read
+
+The same straps 5 um apart must pass, in a GDS that also holds two legal pairs at 4 um: a 2 um line
+beside a strap over 40 um, and two 4 um lines over 60 um.
+
+.. list-table:: ``make measure-layout STAGE=place`` on the placed databases, before clock trees, scan and fill
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - partition standard cells
+     - 16,161 cells, 242,558 um2
+   * - partition core less macros
+     - 1,023,082 - 346,610 = 676,472 um2
+   * - partition utilization
+     - 35.9%
+   * - die area, partition and top
+     - 1.0650 and 6.7410 mm2
+   * - channels between the partitions
+     - 40.00 um each
+   * - CLK_CORE registers at the top
+     - 3,202, of which 1,315 ungated
+   * - CLK_CORE registers in a partition
+     - 1,841, all behind the top's gate of that channel
+   * - gated CLK_CORE registers
+     - 9,251 of 10,566, 87.6%
+
+The utilization at placement is not held to the band, because the final database adds clock trees, scan
+flops and timing repair. The TopMetal2 check has not run on a real layout, because no final GDS exists
+yet.

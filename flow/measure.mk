@@ -1,0 +1,55 @@
+BUILD ?= build
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHANNEL ?= $(BUILD)/bbm_channel
+TOP ?= $(BUILD)/bbm_top
+MEASURE := $(BUILD)/measure
+CASES := $(MEASURE)/cases
+
+# the stage whose databases and GDS are measured; the utilization band applies to final only
+STAGE ?= final
+
+measure_layout = $(1) $(OPENROAD) -exit -no_init scripts/measure_layout.tcl
+have_klayout = @test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL: no Python with the klayout module, set PYTHON_EXE"; exit 1; }
+
+.PHONY: measure-layout measure-tm2 measure-selftest
+
+measure-layout:
+	@mkdir -p $(MEASURE)
+	$(call measure_layout,STAGE=$(STAGE) CHANNEL_DB=$(CHANNEL)/$(STAGE).odb TOP_DB=$(TOP)/$(STAGE).odb REPORT=$(MEASURE)/layout_$(STAGE).rpt)
+
+# The partition routes below TopMetal2, so its file must hold TopMetal1 instead. The top's straps run over it,
+# and the merged top GDS measures them against the partition's shapes.
+measure-tm2:
+	$(have_klayout)
+	status=0; \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TOP)/$(STAGE).gds --top bbm_top --report $(MEASURE)/tm2_bbm_top.rpt || status=1; \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHANNEL)/$(STAGE).gds --top bbm_channel --without-tm2 --report $(MEASURE)/tm2_bbm_channel.rpt || status=1; \
+	exit $$status
+
+# a run on a bad input must exit 1 and name its fault in the output
+expect_fail = @echo "bad input $(1)"; $(2) > $(CASES)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q -F -- '$(3)' $(CASES)/$(1).log; then \
+	echo "FAIL: $(1) gave exit $$status, expected 1 with '$(3)'"; tail -n 20 $(CASES)/$(1).log; exit 1; fi
+
+layout_case = $(OPENROAD) -exit -no_init tests/cases/layout_faults.tcl > $(CASES)/$(1).make.log 2>&1 || { tail -n 20 $(CASES)/$(1).make.log; exit 1; }
+
+measure-selftest:
+	$(have_klayout)
+	@mkdir -p $(CASES)
+	CASE=sparse IN=$(CHANNEL)/place.odb OUT=$(CASES)/sparse.odb $(call layout_case,sparse)
+	CASE=wide_channel IN=$(TOP)/place.odb OUT=$(CASES)/wide_channel.odb $(call layout_case,wide_channel)
+	CASE=ungated IN=$(TOP)/place.odb OUT=$(CASES)/ungated.odb $(call layout_case,ungated)
+	CASE=missing_partition IN=$(TOP)/place.odb OUT=$(CASES)/missing_partition.odb $(call layout_case,missing_partition)
+	$(KLAYOUT_PYTHON) tests/cases/tm2_pairs.py $(CASES)
+	$(call expect_fail,sparse,$(call measure_layout,STAGE=final CHANNEL_DB=$(CASES)/sparse.odb TOP_DB=$(TOP)/place.odb REPORT=$(CASES)/sparse.rpt),FAIL: partition utilization)
+	$(call expect_fail,wide_channel,$(call measure_layout,STAGE=place CHANNEL_DB=$(CHANNEL)/place.odb TOP_DB=$(CASES)/wide_channel.odb REPORT=$(CASES)/wide_channel.rpt),FAIL: channel between u_chan1 and u_chan2 is 60.00 um)
+	$(call expect_fail,ungated,$(call measure_layout,STAGE=place CHANNEL_DB=$(CHANNEL)/place.odb TOP_DB=$(CASES)/ungated.odb REPORT=$(CASES)/ungated.rpt),of the CLK_CORE registers are behind a regional gate)
+	$(call expect_fail,missing_partition,$(call measure_layout,STAGE=place CHANNEL_DB=$(CHANNEL)/place.odb TOP_DB=$(CASES)/missing_partition.odb REPORT=$(CASES)/missing_partition.rpt),not u_chan0 to u_chan3)
+	$(call expect_fail,missing_database,$(call measure_layout,STAGE=place CHANNEL_DB=$(CASES)/absent.odb TOP_DB=$(TOP)/place.odb REPORT=$(CASES)/missing_database.rpt),FAIL: cannot read $(CASES)/absent.odb)
+	$(call expect_fail,tm2_4um,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_straps_4um.gds --report $(CASES)/tm2_4um.rpt,FAIL: TopMetal2 4.000 um from a wide part over 60.0 um)
+	$(call expect_fail,tm2_none,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_none.gds --report $(CASES)/tm2_none.rpt,has no TopMetal2 shape)
+	$(call expect_fail,tm2_missing,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/absent.gds --report $(CASES)/tm2_missing.rpt,FAIL: cannot read $(CASES)/absent.gds)
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_straps_5um.gds --report $(CASES)/tm2_5um.rpt > $(CASES)/tm2_5um.log
+	@grep -q -F "FIGURE tm2_straps_5um_tm2_br_violations 0" $(CASES)/tm2_5um.log
+	@echo "measure-selftest: every bad input failed on its fault, and the straps 5 um apart passed"
