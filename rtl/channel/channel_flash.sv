@@ -255,7 +255,11 @@ module channel_flash
         .q     (chan_ready)
     );
 
-    sync_bit u_busy_sync (
+    // the core side takes the flash side as busy from reset on, as the sequencer
+    // does, so that no reset release opens a window for a timing register write
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_busy_sync (
         .clk   (clk_core),
         .rst_n (core_rst_n),
         .d     (sequencer_busy),
@@ -273,7 +277,7 @@ module channel_flash
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            fl_busy <= 1'b0;
+            fl_busy <= 1'b1;
         end else begin
             fl_busy <= busy_seen || |half_out || fifo_nonempty;
         end
