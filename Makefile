@@ -15,18 +15,24 @@ ABSTRACT_STAGE ?= floorplan
 
 include flow/flow.mk
 
-.PHONY: channel-synth channel-floorplan channel-place channel-abstract channel-modes channel-check
-.PHONY: top-synth top-floorplan top-place top-modes top-check ci-flow
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final channel-abstract channel-modes channel-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-modes top-check ci-flow
 
 channel-synth: $(CHANNEL)/synth.odb
 channel-floorplan: $(CHANNEL)/floorplan.odb
 channel-place: $(CHANNEL)/place.odb
+channel-cts: $(CHANNEL)/cts.odb
+channel-route: $(CHANNEL)/route.odb
+channel-final: $(CHANNEL)/final.odb
 channel-abstract: $(VIEWS)/bbm_channel.lef
 channel-modes: $(CHANNEL)/place.modes
 
 top-synth: $(TOP)/synth.odb
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
 top-modes: $(TOP)/place.modes
 
 channel-check: $(CHANNEL)/place.layout

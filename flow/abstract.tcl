@@ -2,8 +2,15 @@ source flow/common.tcl
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 load_stage $::env(STAGE) $corner
-read_constraints func
-if {$::env(STAGE) ne "floorplan"} {
+if {$::env(STAGE) eq "final"} {
+    set ::clock_tree_built 1
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    read_spef $out/final.spef
+} else {
+    read_constraints func
+}
+if {$::env(STAGE) in {place cts}} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }

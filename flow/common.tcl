@@ -27,6 +27,22 @@ proc load_stage {stage corner} {
     read_libraries $corner
 }
 
+# both corners in one session, for hold repair at the fast one
+proc load_corners {stage} {
+    global out cell_lib partition_views
+    read_db $out/$stage.odb
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $cell_lib($corner)
+        foreach lib [sram_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        if {$partition_views ne ""} {
+            read_liberty -corner $corner $partition_views/bbm_channel_$corner.lib
+        }
+    }
+}
+
 proc write_stage {stage} {
     global out
     write_db $out/$stage.odb

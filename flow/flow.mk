@@ -2,6 +2,20 @@ PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
+PYTHON_EXE ?= python3
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+	RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(name).lef)
+SRAM_GDS := $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(name).gds)
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# routing threads, fixed so that runs repeat exactly
+THREADS ?= 8
+
 CHANNEL := $(BUILD)/bbm_channel
 TOP := $(BUILD)/bbm_top
 VIEWS := $(CHANNEL)/abstract
@@ -15,11 +29,17 @@ stamp = $(eval stamp_error := $(shell $(PYTHON) flow/stamp.py $(1) $(2)))$(if $(
 common := flow/kit.tcl flow/common.tcl
 $(call stamp,$(CHANNEL)/synth.stamp,$(CHANNEL_FILES) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/floorplan.tcl constraints/bbm_channel.func.sdc $(common) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT))
-$(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
+$(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
+$(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
+$(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/route.stamp flow/final.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT))
-$(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
+$(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
+$(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
+$(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/final.stamp,$(TOP)/route.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
 run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1)))" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
@@ -39,6 +59,18 @@ $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp | $(CHANNEL)/synth.odb
 $(CHANNEL)/place.odb: $(CHANNEL)/place.stamp | $(CHANNEL)/floorplan.odb
 	$(call run,$(CHANNEL)/place.log,$(channel_env) PLACE_DENSITY=$(CHANNEL_DENSITY) $(OPENROAD) -exit flow/place.tcl)
 
+$(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp | $(CHANNEL)/place.odb
+	$(call run,$(CHANNEL)/cts.log,$(channel_env) $(OPENROAD) -exit flow/cts.tcl)
+
+$(CHANNEL)/route.odb: $(CHANNEL)/route.stamp | $(CHANNEL)/cts.odb
+	$(call run,$(CHANNEL)/route.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
+
+$(CHANNEL)/final.odb: $(CHANNEL)/final.stamp | $(CHANNEL)/route.odb
+	$(call run,$(CHANNEL)/final.log,$(channel_env) $(OPENROAD) -exit flow/final.tcl)
+	$(call run,$(CHANNEL)/gds.log,$(PYTHON_EXE) scripts/def_to_gds.py --def $(CHANNEL)/final.def --top bbm_channel \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
+		--prefix bbm_channel_ --out $(CHANNEL)/final.gds)
+
 # each corner's view is written in a session of its own, so that no corner's delays leak into another's
 $(VIEWS)/bbm_channel.lef: $(VIEWS)/abstract.stamp | $(CHANNEL)/$(ABSTRACT_STAGE).odb
 	$(call run,$(VIEWS)/slow.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=slow $(OPENROAD) -exit flow/abstract.tcl)
@@ -54,6 +86,19 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | $(TOP)/synth.odb
 
 $(TOP)/place.odb: $(TOP)/place.stamp | $(TOP)/floorplan.odb
 	$(call run,$(TOP)/place.log,$(top_env) PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) -exit flow/place.tcl)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp | $(TOP)/place.odb
+	$(call run,$(TOP)/cts.log,$(top_env) $(OPENROAD) -exit flow/cts.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/cts.odb
+	$(call run,$(TOP)/route.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
+
+# the partition's own layout replaces its abstract in the top's GDS
+$(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/route.odb $(CHANNEL)/final.odb
+	$(call run,$(TOP)/final.log,$(top_env) $(OPENROAD) -exit flow/final.tcl)
+	$(call run,$(TOP)/gds.log,$(PYTHON_EXE) scripts/def_to_gds.py --def $(TOP)/final.def --top bbm_top \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEWS)/bbm_channel.lef \
+		--gds $(CHANNEL)/final.gds $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) --out $(TOP)/final.gds)
 
 # each mode's constraints read without a warning and leave no endpoint open on the placed design
 $(BUILD)/%/place.modes: $(BUILD)/%/place.odb flow/check_modes.tcl constraints/%.func.sdc constraints/%.shift.sdc

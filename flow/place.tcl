@@ -1,13 +1,19 @@
 source flow/common.tcl
+source flow/scan.tcl
 load_stage floorplan slow
 read_constraints func
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# every switching port gets its own buffer at the pin
-buffer_ports
+free_scan_enable
+
+swap_scan_flops
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
+stitch_chains $out/scan.chains
+
+# every switching port gets its own buffer at the pin
+buffer_ports
 estimate_parasitics -placement
 
 # slew, capacitance and fanout at the slow corner, then legal rows
@@ -18,6 +24,7 @@ estimate_parasitics -placement
 
 check_constrained $out/place.constrained.rpt
 write_stage place
+write_verilog $out/place.v
 
 # timing at the slow corner
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/place.timing.rpt

@@ -1,0 +1,46 @@
+source flow/common.tcl
+source flow/scan.tcl
+load_corners place
+read_constraints func
+free_scan_enable
+source $platform/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets count from the built tree's mean arrival from here on
+set ::clock_tree_built 1
+read_constraints func
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $out/cts.skew.rpt
+
+# setup at the slow corner, then hold at both
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage cts
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow > $out/cts.timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast >> $out/cts.timing.rpt
+set report [open $out/cts.rpt w]
+puts $report "design $design, mode func, propagated clocks, placement parasitics, slow and fast corners"
+puts $report [format "cells %d" [llength [[ord::get_db_block] getInsts]]]
+close $report
+report_worst_slack -max >> $out/cts.rpt
+report_worst_slack -min >> $out/cts.rpt
+report_tns >> $out/cts.rpt
+puts [read [open $out/cts.rpt]]

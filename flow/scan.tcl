@@ -1,0 +1,259 @@
+set scan_flop sg13g2_sdfrbpq_1
+set scan_limit 300
+
+# The flow leaves the scan enable free and times it as a core input, so that repair sees the shift paths' hold as
+# well. The modes of sign-off hold it by case analysis.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock CLK_CORE -max 5.0 [get_ports scan_en]
+    set_input_delay -clock CLK_CORE -min 0.0 [get_ports scan_en]
+}
+
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {}
+}
+
+# the port that clocks a pin, traced back through buffers, inverters and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "pin"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+proc flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_s?dfrbpq?_[12]$} [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $found
+}
+
+# Every flop becomes its scan twin in place, keeping name and nets. The scan enable goes to every flop now and
+# the scan inputs once placement gives the order.
+proc swap_scan_flops {} {
+    global scan_flop
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $scan_flop]
+    set enable [$block findNet scan_en]
+    if {$enable eq "NULL"} {
+        set enable [odb::dbNet_create $block scan_en]
+        [$block findBTerm scan_en] connect $enable
+    }
+    set count 0
+    foreach inst [flops] {
+        set old [[$inst getMaster] getName]
+        if {$old eq $scan_flop} {
+            continue
+        }
+        if {$old ne "sg13g2_dfrbpq_1"} {
+            fail "no scan twin for [$inst getName] ($old)"
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block $master $name]
+        foreach {pin net} $nets {
+            [$twin findITerm $pin] connect $net
+        }
+        [$twin findITerm SCE] connect $enable
+        incr count
+    }
+    puts "scan: $count flops swapped to $scan_flop"
+}
+
+# driven by a tie cell, directly or through synthesis' output buffer
+proc tied_low {net} {
+    lassign [driver_of $net] kind driver
+    if {$kind ne "pin"} {
+        return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master eq "sg13g2_buf_1"} {
+        return [tied_low [[[$driver getInst] findITerm A] getNet]]
+    }
+    expr {$master eq "sg13g2_tielo"}
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+# a synchronizer's first stage can't end a chain, since the scan output would read a metastable flop
+proc first_stage {inst} {
+    regexp {stage\[0\]|sync\.d\$|_sync_n\$} [$inst getName]
+}
+
+# The flops of one clock are cut into equal vertical strips, one a chain. Each chain runs north up the strip's west
+# half and back down its east half, so that it starts and ends near the south edge.
+proc order_domain {insts chains} {
+    set sorted [lsort -real -index 1 [lmap inst $insts { list $inst {*}[location $inst] }]]
+    set size [expr {int(ceil(double([llength $sorted]) / $chains))}]
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set strip [lrange $sorted [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set west [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+        set east [lsort -real -decreasing -index 2 [lrange $strip $half end]]
+        set order [lmap item [concat $west $east] { lindex $item 0 }]
+        for {set end [expr {[llength $order] - 1}]} {$end > 0 && [first_stage [lindex $order $end]]} {incr end -1} {}
+        if {$end != [llength $order] - 1} {
+            set last [lindex $order $end]
+            set order [concat [lreplace $order $end $end] [list $last]]
+        }
+        lappend result $order
+    }
+    return $result
+}
+
+# the net at the core side of a port, past the port buffer if one was inserted
+proc inner_net {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        fail "no port $port"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc stitch_chains {report} {
+    global scan_limit
+    set block [ord::get_db_block]
+    # the design's own chains are the scan outputs still tied low; the others pass through to blocks
+    set indexes {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        if {[$bterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[tied_low [$bterm getNet]]} {
+            lappend indexes $index
+        }
+    }
+    set indexes [lsort -integer $indexes]
+    set own [llength $indexes]
+    if {!$own} {
+        fail "no scan output is free for a chain"
+    }
+    set domains {}
+    foreach inst [flops] {
+        set clock [clock_port [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            fail "no clock port found for [$inst getName]"
+        }
+        dict lappend domains $clock $inst
+    }
+
+    # chains shared out by flop count, at least one a clock
+    set total 0
+    dict for {clock insts} $domains {
+        incr total [llength $insts]
+    }
+    set shares {}
+    set given 0
+    dict for {clock insts} $domains {
+        set share [expr {max(1, int(floor(double($own) * [llength $insts] / $total)))}]
+        dict set shares $clock $share
+        incr given $share
+    }
+    while {$given < $own} {
+        set worst ""
+        dict for {clock insts} $domains {
+            set load [expr {double([llength $insts]) / [dict get $shares $clock]}]
+            if {$worst eq "" || $load > $worst_load} {
+                set worst $clock
+                set worst_load $load
+            }
+        }
+        dict incr shares $worst
+        incr given
+    }
+    if {$given > $own} {
+        fail "[dict size $domains] clocks need more than $own chains"
+    }
+
+    set handle [open $report w]
+    set count 0
+    dict for {clock insts} $domains {
+        foreach order [order_domain $insts [dict get $shares $clock]] {
+            set index [lindex $indexes $count]
+            if {[llength $order] > $scan_limit} {
+                fail "chain $index has [llength $order] flops, over $scan_limit"
+            }
+            set net [inner_net scan_in\[$index\]]
+            foreach inst $order {
+                [$inst findITerm SCD] connect $net
+                set net [[$inst findITerm Q] getNet]
+            }
+
+            # the output port leaves its tie cell for the chain's last flop
+            set bterm [$block findBTerm scan_out\[$index\]]
+            set old [$bterm getNet]
+            lassign [driver_of $old] kind driver
+            $bterm disconnect
+            if {[[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1"} {
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $old
+            }
+            $bterm connect $net
+
+            puts $handle "chain $index clock $clock length [llength $order]"
+            foreach inst $order {
+                puts $handle "  [$inst getName]"
+            }
+            incr count
+        }
+    }
+    close $handle
+
+    # tie cells whose only loads were the scan outputs
+    foreach inst [instances_of sg13g2_tielo] {
+        set net [[$inst findITerm L_LO] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "scan: $count chains over [dict size $domains] clocks, [dict values [dict map {clock share} $shares {list $share}]] a clock"
+}
