@@ -3,7 +3,7 @@ CHANNEL_FILES ?= rtl/files_channel.f
 TOP_FILES ?= rtl/files_top.f
 
 # outline of the partition and of the top, in um
-CHANNEL_HEIGHT ?= 1065
+CHANNEL_HEIGHT ?= 1020
 TOP_WIDTH ?= 4200
 
 # target density of global placement

@@ -21,15 +21,15 @@ set_clock_latency -source 0 [all_clocks]
 set_drive 0 [all_inputs]
 
 file mkdir $views
-set view $views/bbm_channel_$corner.lib
-write_timing_model -library_name bbm_channel_$corner -cell_name bbm_channel $view
+set view $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
 
 # The model gives the reset pins a setup check, which leaves their asserting edge an unconstrained endpoint at
 # the top. The flops behind them have a recovery check, so the model's checks on these pins are renamed to it.
 set handle [open $view]
 set text [read $handle]
 close $handle
-foreach pin {rst_core_n rst_fl_n} {
+foreach pin [lmap port [get_ports -quiet -filter "direction == input" {rst_* presetn}] { get_full_name $port }] {
     set start [string first "pin(\"$pin\")" $text]
     set end [string first "pin(" $text [expr {$start + 4}]]
     if {$start < 0 || $end < 0} {
@@ -62,5 +62,5 @@ set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/bbm_channel.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -9,6 +9,10 @@ free_scan_enable
 
 swap_scan_flops
 
+# tie cells of eight loads each beside their pins, in place of one cell with a net across the block
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 stitch_chains $out/scan.chains
 

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 # repair against the routed estimate, then the antennas
 repair_design
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -1,12 +1,11 @@
 set scan_flop sg13g2_sdfrbpq_1
 set scan_limit 300
 
-# The flow leaves the scan enable free and times it as a core input, so that repair sees the shift paths' hold as
-# well. The modes of sign-off hold it by case analysis.
+# The flow leaves the scan enable free, so that repair sees the shift paths' hold as well. The modes of sign-off
+# hold it by case analysis, and the tester settles it long before a shift edge, so its own delay is not repaired.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock CLK_CORE -max 5.0 [get_ports scan_en]
-    set_input_delay -clock CLK_CORE -min 0.0 [get_ports scan_en]
+    set_input_delay -clock CLK_CORE 0.0 [get_ports scan_en]
 }
 
 proc driver_of {net} {

@@ -159,3 +159,19 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "rst_fl_n"]
 reason = "test_mode bypasses the reset synchronizers, so in scan shift the ports drive every flop directly, the CLK_FL ones included. Every clock then comes from the one 40 ns tester source in phase, and the shift constraints time these paths against CLK_CORE"
+
+# ports that the interface keeps at full width for the top's register map
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no channel register is wider than 24 bits, so the top bits of the 32-bit read data read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no channel register is wider than 24 bits, so the top bits of the 32-bit write data are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["phy_dq_in[2]", "phy_dq_in[3]", "phy_dq_in[4]", "phy_dq_in[7]"]
+reason = "of the status byte the sequencer reads only FAIL, FAILC, ARDY and RDY (bits 0, 1, 5 and 6)"

@@ -147,3 +147,14 @@ scheme = "static"
 from = ["u_chan*.scan_out"]
 to = ["scan_out"]
 reason = "the partitions' scan outputs are tied low until their chains are stitched after placement, so the partition's Liberty gives them no arc"
+
+# APB inputs that the slave needs no bit of
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access on PSEL alone and answers in the access phase, so PENABLE carries nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte lanes of the address are not decoded"
