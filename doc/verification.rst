@@ -249,6 +249,152 @@ After ``rst_core_n`` the bench reloads the registers and pools and starts a new 
 stripe, because a programmed page cannot be programmed again without an erase. Each save has its own
 slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must still reach its block.
 
+Measurements in simulation
+--------------------------
+
+Three measurements are made outside the bench's own runs, from ``sim/Makefile``. Each prints its
+result and fails on a miss, and ``make -C sim selftest`` shows each of them failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Simulates
+     - Result
+   * - ``make -C sim latency``
+     - The bench with a latency monitor, every run of ``tb/runs.txt``, in Verilator
+     - ``FIGURE redirect_latency_cycles``, the longest uncontended fail of all runs
+   * - ``make -C sim reset-x``
+     - ``bbm_top`` RTL from an unknown state through each reset, in Icarus
+     - ``RESET-X PASS`` when no control output is X or Z after the first reset
+   * - ``make -C sim reset-x-gates``
+     - The same on ``build/bbm_top/final.v`` with ``build/bbm_channel/final.v``
+     - as above
+   * - ``make -C sim scan-shift DESIGN=bbm_channel`` or ``DESIGN=bbm_top``
+     - Every chain of the level's ``final.v`` against the flow's ``scan.chains``, in Icarus
+     - ``SCAN-SHIFT PASS`` when each chain shifts with its listed length
+
+The gate-level targets take ``STAGE=place`` to read the placed netlists while no final one exists.
+
+Redirect latency
+~~~~~~~~~~~~~~~~
+
+The monitor ``latency_monitor`` is bound into ``bbm_top`` in a copy of the bench built under
+``build/sim/latency``. It reads signals inside the partitions and the redirect engine, so it is kept out
+of ``tb/files.f``, which the sign-off bench and its netlist runs read. A fail starts at the CLK_FL edge
+at which a sequencer registers the fail status and ends at the CLK_CORE edge at which the last of the
+four trackers takes the matching redirect from its partition input register. The latency is the
+number of CLK_CORE edges after the start up to and including the end, so the phase between the two
+clocks is counted. The limit is the 14 cycles of the Specification chapter, Redirect latency, and
+the Top level chapter, Redirect loop, counts 11.
+
+A fail is uncontended when all of the following hold:
+
+- its status reaches the tracker while the fail register is free, no collection window is open, the
+  spare pool is ready and no older fail waits, so the report starts in that cycle
+- the engine is idle, picks the report and is granted the map port in the first map clock cycle in
+  which the report is ready
+- the engine does not hold the report for the map port, a refetch record or an open range.
+
+The other fails are counted as contended with their cause and printed, but not held to the limit. A
+fail of a cancelled entry, a stale fail and a fail in flight at a reset make no redirect and are not
+measured. A monitor that loses the order of the statuses or finds another block in the engine stops
+the run with an error.
+
+``make -C sim latency`` on the RTL of commit 5847741 gives ``FIGURE redirect_latency_cycles 11``.
+Eight runs have fails with a status (``cache_fail``, ``refetch``, ``stages``, ``withdraw``,
+``fail_burst``, ``double_fail``, ``silent_die`` and ``reset_mix``), and every uncontended fail among
+them takes 11 cycles. The three contended fails take 12 cycles: two in ``stages``, held by the engine
+and waiting for the map port, and one in ``silent_die``, held by the engine. No run reports fails of
+two channels within a few cycles of each other, including the four-channel fail of ``stages``, whose
+statuses return 5 to 22 us apart, so a wait in the engine behind another channel's report is not
+measured.
+
+Reset in four states
+~~~~~~~~~~~~~~~~~~~~
+
+``sim/reset_x_tb.sv`` drives every input of ``bbm_top`` low except the clocks and resets, with
+``test_mode`` and ``scan_en`` low. CLK_CORE runs at 10 ns, CLK_FL at 10.07 ns from 3.7 ns, so that its
+edges move across CLK_CORE, and PCLK at 40 ns. The bench runs two core cycles without reset, in which
+every control output is unknown, then holds all three resets together for 640 ns, the minimum of the
+Interface chapter, and then each reset alone for 640 ns, with 3 us after each release. From the end
+of the first reset on, each control output is sampled every nanosecond, and an X or Z fails the run.
+
+.. list-table:: Control outputs
+   :header-rows: 1
+
+   * - Counted (37 bits)
+     - Left out as data
+   * - ``dma_ready``, ``dma_rf_valid``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``, and for each
+       channel ``phyN_ce_n[3:0]``, ``phyN_cle``, ``phyN_ale``, ``phyN_we``, ``phyN_re``
+     - ``dma_rf_lpn``, ``apb_prdata``, ``phyN_dq_out``, ``scan_out``
+
+Icarus reads neither the RTL's packed arrays of vectors under a variable index nor ``inside``. The
+RTL run therefore simulates the design as Yosys elaborates it (``read_slang``, no optimization),
+written out as Verilog. Its multiplexers give X for an unknown select where an RTL ``if`` takes the
+else branch, so this run finds an X wherever the RTL would and possibly more. The netlist runs use
+the kit's cell models with 100 ps added to every flip-flop output, in a copy under ``build/sim``,
+because Icarus can otherwise let a flip-flop behind more clock buffers take its neighbour's new value
+in the same time step. Both use the kit's SRAM models.
+
+The RTL of commit 5847741 passes, and so do the synthesized and the placed netlists of both levels
+that the flow of commit 8150830 wrote (``STAGE=synth`` and ``STAGE=place``). The final netlists have
+not been simulated yet.
+
+Scan shift
+~~~~~~~~~~
+
+``sim/scan_shift.py`` reads the chain list that the flow writes (``chain I clock PORT length N`` and
+then the flops in shift order), and checks that each listed flop is in the netlist and that every
+``scan_out`` bit belongs to a chain. Its bench holds ``test_mode`` and ``scan_en`` high and the resets
+inactive, runs every clock of a chain at the 40 ns of the shift mode, drives a random pattern into
+every ``scan_in`` bit after each falling edge and samples ``scan_out`` just before each rising edge. A
+chain passes when its output repeats its input delayed by exactly its listed length over the 96 or
+more cycles after it has filled. When it fails, the script names the length at which the output does
+match, if any. At the top, chain ``j`` of partition ``u_chanC`` passes through as
+``scan_in[16 + 16C + j]`` and is checked against the partition's list. Icarus is used because a cut
+or undriven chain then shows as X at its output.
+
+.. list-table:: Scan shift on the placed netlists of the flow of commit 8150830 (``STAGE=place``)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Result
+   * - ``bbm_channel``
+     - 11 on CLK_CORE (161 to 168 flops), 5 on CLK_FL (155 flops)
+     - all pass
+   * - ``bbm_top`` with the partition's netlist
+     - 15 own on CLK_CORE (206 to 214 flops), 1 on PCLK (91 flops), 64 through the partitions
+     - all pass
+
+The final netlists have not been simulated yet.
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Redirect latency
+     - A limit of 10 cycles on ``cache_fail``
+     - The monitor stops the run at the first fail, 11 cycles over 10
+   * - Reset in four states
+     - ``tests/cases/reset_sync_without_reset.sv`` in place of the reset synchronizer
+     - All 37 control outputs X after the first reset
+   * - Scan shift
+     - ``tests/cases/scan_shift_tiny.v``, three chains behind clock buffers and a clock gate, listed
+       one flop short in ``scan_shift_tiny_short.chains``
+     - Chain 0 listed with length 2 shifts as a chain of 3
+   * - Scan shift
+     - ``tests/cases/scan_shift_tiny_broken.v``, chain 0 cut at its second flop
+     - Chain 0 follows no chain length
+
+The same small netlist with its correct list passes.
+
 Mutants
 -------
 
