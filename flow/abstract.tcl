@@ -2,17 +2,19 @@ source flow/common.tcl
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 load_stage $::env(STAGE) $corner
-if {$::env(STAGE) eq "final"} {
+if {$::env(STAGE) in {cts route final}} {
     set ::clock_tree_built 1
-    read_constraints func
-    set_propagated_clock [all_clocks]
-    read_spef $out/final.spef
-} else {
-    read_constraints func
 }
-if {$::env(STAGE) in {place cts}} {
+read_constraints func
+if {$::env(STAGE) in {place cts route}} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
+}
+if {$::env(STAGE) eq "final"} {
+    read_spef $out/final.spef
+}
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
 }
 
 # The top's own tree and port cells replace the partition's clock source latency and port drivers, so the

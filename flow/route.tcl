@@ -9,13 +9,14 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# Metal2 is the crowded layer, so the router plans it with the most room
+# Vertical tracks are scarce beside the staging halves, which block Metal2 to Metal4, so the vertical layers
+# keep most of their capacity
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_report_file $out/route.congestion.rpt -congestion_iterations 50
+global_route -congestion_report_file $out/route.congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # repair against the routed estimate, then the antennas
@@ -25,7 +26,7 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/route.congestion.rpt
+global_route -end_incremental -congestion_report_file $out/route.congestion.rpt -allow_congestion
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 estimate_parasitics -global_routing

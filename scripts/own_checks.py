@@ -14,9 +14,9 @@ CHECKS = [
     ("flat_timing", ["make", "flat-timing"]),
     ("clock_tree", ["make", "clock-tree"]),
     ("redirect_latency", ["make", "-C", "sim", "latency"]),
-    ("reset_x", ["make", "-C", "sim", "reset-x", "NETLIST=final"]),
-    ("scan_shift_bbm_channel", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_channel"]),
-    ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top"]),
+    ("reset_x", ["make", "-C", "sim", "reset-x-gates", "STAGE=final"]),
+    ("scan_shift_bbm_channel", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_channel", "STAGE=final"]),
+    ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top", "STAGE=final"]),
 ]
 
 

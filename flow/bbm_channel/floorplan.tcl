@@ -32,13 +32,14 @@ set south_y [snap_down [expr {$core_y1 - 2 * $half_height - $register_channel}] 
 place_macro -macro_name [[lindex $halves 0] getName] -location [list $core_x0 $north_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $halves 1] getName] -location [list $core_x0 $south_y] -orientation MX -exact
 
-# spare pool: east edge beside the south half, pins facing north to the core-side logic
+# Spare pool: south-east corner, pins facing north to the core-side logic. Beside the south half it left only
+# 58 um of vertical routing between them, which global routing overflowed.
 set pools [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist]
 if {[llength $pools] != 1} {
     fail "expected 1 spare pool SRAM, found [llength $pools]"
 }
 set pool_x [snap_down [expr {$core_x1 - 236.8}] 0.48]
-place_macro -macro_name [[lindex $pools 0] getName] -location [list $pool_x $south_y] -orientation MX -exact
+place_macro -macro_name [[lindex $pools 0] getName] -location [list $pool_x $core_y0] -orientation MX -exact
 foreach inst [concat $halves $pools] {
     $inst setPlacementStatus FIRM
 }
@@ -58,7 +59,7 @@ set scan_order {scan_en test_mode}
 for {set chain 0} {$chain < [llength [ports_matching scan_in*]]} {incr chain} {
     lappend scan_order scan_in\[$chain\] scan_out\[$chain\]
 }
-place_edge_pins [ports_matching $scan_order] south 600.0 4.8 Metal2
+place_edge_pins [ports_matching $scan_order] south 560.0 4.8 Metal2
 
 # top-facing pins on the north edge east of the staging halves, clk_core among them
 set north_order {
