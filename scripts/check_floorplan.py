@@ -28,6 +28,9 @@ TM2_SPACE_UM = 5.0
 
 SLACK_UM = 0.5
 
+# scan
+SCAN_CHAIN_MAX = 300
+
 
 @dataclass
 class Layout:
@@ -200,12 +203,44 @@ def utilization(layout):
     return 100.0 * cell_area / (area(layout.core) - macro_area)
 
 
-def chains(layout, checks):
-    scan = sum(1 for name, _ in layout.cells if ":sg13g2_sdf" in name)
-    if scan:
-        checks.judge("scan chains", False, f"{scan} scan flops are placed, but this script does not trace chains yet")
-    else:
+def chains(layout, checks, path):
+    scan = {name.split(":")[0] for name, _ in layout.cells if ":sg13g2_sdf" in name}
+    if not scan:
         checks.skip("scan chains", "no scan flop is placed yet, so there is no chain to hold to the targets")
+        return
+    if not path.exists():
+        checks.judge("scan chains", False, f"{len(scan)} scan flops are placed, but {path} is missing")
+        return
+    lengths, clocks, members, ends, faults = {}, {}, [], {}, []
+    chain = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "chain" and len(words) == 6 and words[2] == "clock" and words[4] == "length":
+            chain = int(words[1])
+            lengths[chain] = int(words[5])
+            clocks[chain] = words[3]
+            count = 0
+        elif line.startswith("  ") and len(words) == 1 and chain is not None:
+            members.append(words[0])
+            ends[chain] = words[0]
+            count += 1
+        else:
+            faults.append(f"unread line '{line}'")
+    for index, length in lengths.items():
+        if length > SCAN_CHAIN_MAX:
+            faults.append(f"chain {index} has {length} flops, over {SCAN_CHAIN_MAX}")
+        if re.search(r"stage\\?\[0\\?\]|sync\.d\$|_sync_n\$", ends.get(index, "")):
+            faults.append(f"chain {index} ends on the synchronizer stage {ends[index]}")
+    if sum(lengths.values()) != len(members):
+        faults.append(f"chain lengths add up to {sum(lengths.values())}, {len(members)} flops listed")
+    names = {name.replace("\\", "") for name in members}
+    placed = {name.replace("\\", "") for name in scan}
+    if names != placed or len(members) != len(names):
+        faults.append(f"{len(placed - names)} placed scan flops in no chain, {len(names - placed)} listed flops not placed, "
+                      f"{len(members) - len(names)} listed twice")
+    checks.judge("scan chains", not faults,
+                 f"{len(lengths)} chains of {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flops, "
+                 f"clocks {sorted(set(clocks.values()))}" if not faults else "; ".join(faults[:5]))
 
 
 def check_channel(layout, checks):
@@ -321,7 +356,7 @@ def main():
     checks = Checks()
     check_channel(layout, checks) if level == "bbm_channel" else check_top(layout, checks)
     layers(layout, limits, checks)
-    chains(layout, checks)
+    chains(layout, checks, Path(report).parent / "scan.chains")
     print("floorplan: {passed} passed, {failed} failed, {skipped} skipped".format(**checks.counts))
     sys.exit(1 if checks.counts["failed"] else 0)
 
