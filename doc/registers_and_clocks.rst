@@ -245,6 +245,91 @@ The partition ties ``cfg_rdata`` bits 31:24 low, because no channel register is 
 and ties ``scan_out`` low until its chains are stitched after placement. Its Liberty therefore gives
 these pins no arc from either clock, and sign-off takes them as static.
 
+Clock tree measurements
+-----------------------
+
+The clock targets span both levels, so they are measured on the flat design. The final netlists of
+``bbm_top`` and ``bbm_channel`` are linked in OpenSTA with the partition in place as ``u_chan0`` to
+``u_chan3``, and each level's extracted parasitics are read, the partition's once for each instance.
+The top's parasitics must be read first. In the other order the timer keeps only the top's part of each
+net that crosses a partition pin, so the partition's part of that net is lost and the loads inside get
+no wire delay. Each session reads one mode and one corner and propagates the clocks through the built
+tree. The slow corner uses the cells and SRAMs at 1.08 V and 125 C, and the fast corner the cells at
+1.32 V and -40 C with the SRAMs at 1.32 V and -55 C, the nearest view that the SRAMs have.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Sinks
+   * - CLK_CORE insertion
+     - 5.1 ns at any sink
+     - every CLK_CORE register and macro clock pin of the top and the four partitions
+   * - CLK_CORE skew
+     - 0.8 ns
+     - the same sinks, all together
+   * - CLK_FL insertion
+     - 4.5 ns at any sink
+     - every CLK_FL register and macro clock pin
+   * - CLK_FL skew
+     - 0.6 ns
+     - the CLK_FL sinks of one partition
+   * - Trunk arrivals
+     - 150 ps between the earliest and the latest
+     - the CLK inputs of the five regional gates
+
+Insertion is the late arrival of the edge on which a sink launches or captures, counted from that edge
+at the clock port, so it includes the 5% late derate. Skew is the spread of the late arrivals over the
+group, or that of the early arrivals where it is wider. Both come from the arrival times at the sink
+pins and not from ``report_clock_skew``. The trunk spread is taken the same way at the gates' CLK
+inputs.
+
+The regional gates are found by tracing CLK_CORE from ``clk_core`` through buffers and inverters to the
+``sg13g2_slgcp_1`` cells of the top. Each gate is named by the sinks behind it: a partition gate drives
+every CLK_CORE sink of one partition, and the map gate drives both 1024x32 map SRAMs. Any other
+arrangement fails, as does a sink that the trace does not reach. The trunk plan lists each gate with
+its arrivals and the buffers between the port and the gate.
+
+The clock figures mean something only for a built tree. The check therefore fails when parasitics are
+missing, and when any sink is driven straight from its clock port or from a clock gate instead of from
+a buffer or an inverter. A gate that drives a sink directly, without even one buffer, is counted as a
+missing tree.
+
+Clock-path slew is judged only where the constraints limit it with ``set_max_transition -clock_path``,
+searched in both levels' constraints of the mode and in every file that they source. Neither level sets
+such a limit, so the check reports that it does not apply. The transition limits of the Liberty and of
+sign-off still hold on the clock nets.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Reports in ``build/flat/``
+   * - ``make flat-timing``
+     - setup and hold of the flat design in both modes at the slow and the fast corner, failing on any
+       negative slack
+     - ``timing.MODE.CORNER.rpt``, with the worst failing endpoints
+   * - ``make clock-tree``
+     - the clock targets above and the clock-path slew check in both modes at both corners
+     - ``clock.MODE.CORNER.rpt``, and the trunk plan in ``trunk.rpt``
+   * - ``make timing-selftest``
+     - feeds each check a bad input and passes only when the check fails on it for that reason
+     - ``selftest/``
+
+Each command fails when an input is missing, when a netlist, parasitic file or constraint holds a name
+that the timer can't match, when a report comes back empty and when a line of the parasitic annotation
+can't be read. In the flat session the port budgets count from the mean clock arrival over the sinks of
+both levels, not over the top's sinks alone as in the top's sign-off run, so the flat run does not
+replace the port checks of sign-off.
+
+Before the final netlists exist, ``FLAT_STAGE=place`` runs the same commands on the placed netlists,
+which are written from each level's ``place.odb`` into ``build/flat/place/``. They have no parasitics
+and no tree. Flat timing then uses ideal clocks and ends as not judged even without negative slack,
+and the clock checks fail. The self-test feeds the placed netlists to the tree check. Its shortened
+bars fail for that reason alone only on netlists with a built tree, so it is run on the final netlists.
+
 Size
 ----
 
