@@ -14,6 +14,8 @@ TOP_DENSITY ?= 0.60
 ABSTRACT_STAGE ?= floorplan
 
 include flow/flow.mk
+include flow/measure.mk
+include flow/timing.mk
 
 .PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final channel-abstract channel-modes channel-check
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-modes top-check ci-flow
@@ -52,3 +54,10 @@ model:
 # the testbench's runs in Verilator
 bench:
 	$(MAKE) -C tb run
+
+# every level to GDS, the hand-off views, a whole sign-off run of each level, then the project's own measurements
+.PHONY: signoff
+signoff: views
+	signoff run signoff/bbm_channel.toml --out $(BUILD)/signoff/bbm_channel -j $(THREADS)
+	signoff run signoff/bbm_top.toml --out $(BUILD)/signoff/bbm_top -j $(THREADS)
+	$(PYTHON) scripts/own_checks.py

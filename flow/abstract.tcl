@@ -11,7 +11,7 @@ if {$::env(STAGE) in {place cts route}} {
     estimate_parasitics -placement
 }
 if {$::env(STAGE) eq "final"} {
-    read_spef $out/final.spef
+    read_spef $out/final.slow.spef
 }
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]

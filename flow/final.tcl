@@ -14,9 +14,11 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # parasitics from the routed wires, by the flow's extraction rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/final.spef
+# One set of rules, so both corners' files hold the same nominal parasitics; sign-off extracts its own.
+write_spef $out/final.slow.spef
+file copy -force $out/final.slow.spef $out/final.fast.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
+    read_spef -corner $corner $out/final.$corner.spef
 }
 
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $out/final.timing.rpt

@@ -110,9 +110,9 @@ $(HANDOFF)/bbm_top.lef: $(TOP)/final.odb flow/abstract.tcl
 
 views: $(HANDOFF)/bbm_top.lef
 	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/ && mv $(HANDOFF)/final.gds $(HANDOFF)/bbm_top.gds && mv $(HANDOFF)/final.v $(HANDOFF)/bbm_top.v
-	cp $(TOP)/final.spef $(HANDOFF)/bbm_top.spef
+	cp $(TOP)/final.slow.spef $(HANDOFF)/bbm_top.spef
 	cp $(CHANNEL)/final.v $(HANDOFF)/bbm_channel.v
-	cp $(CHANNEL)/final.spef $(HANDOFF)/bbm_channel.spef
+	cp $(CHANNEL)/final.slow.spef $(HANDOFF)/bbm_channel.spef
 	cp $(CHANNEL)/final.gds $(HANDOFF)/bbm_channel.gds
 	cp $(VIEWS)/bbm_channel.lef $(VIEWS)/bbm_channel_*.lib $(HANDOFF)/
 	cp constraints/bbm_top.func.sdc constraints/bbm_top.shift.sdc constraints/bbm_channel.func.sdc \
