@@ -14,38 +14,39 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 1,000 um wide and 1,065 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
-must hold four partitions and three 40 um channels in 4,200 um. The height is set from trial synthesis at
-``PAGES_PER_DIE`` = 4 so that the final standard-cell utilization, counted over the core less the macros,
-stays within 52%. The core lies 9.6 um inside the die on the sides and on whole rows of 3.78 um at the
-south and north, which gives 980.64 x 1,043.28 um.
+The partition is 1,000 um wide and 1,020 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
+must hold four partitions and three 40 um channels in 4,200 um. The height is set so that the standard-cell
+utilization after the clock tree and timing repair, counted over the core less the macros, comes to about
+52%. The core lies 9.6 um inside the die on the east and west and on whole rows of 3.78 um at the south and
+north, which gives 980.64 x 997.92 um.
 
-.. list-table:: Height of the partition
+.. list-table:: Height of the partition, ``PAGES_PER_DIE`` = 4
    :header-rows: 1
 
    * - Item
      - Value
      - Source
-   * - Standard cells after placement
-     - 18,206 cells, 254,535 um2
-     - ``make ci-flow``, RTL at commit 69ad535
-   * - Scan flops replacing the 2,496 flops
-     - 36,229 um2 (14.5 um2 each)
-     - ``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``
-   * - Clock trees and timing repair
-     - 15 to 20% of the cell area
-     - estimate for this kit
-   * - Final cell area
-     - 334,400 to 348,900 um2
-     - estimate
+   * - Core area
+     - 980.64 x 997.92 = 978,600 um2
+     - 1,020 um outline
    * - Core less macros
-     - 1,023,080 - 346,610 = 676,470 um2
-     - 1,065 um outline
-   * - Final utilization
-     - 49.4 to 51.6%
-     - estimate, target 52%
+     - 978,600 - 346,610 = 631,990 um2
+     - two staging halves and the spare pool
+   * - Standard cells after placement
+     - 18,530 cells, 297,941 um2, 47.1%
+     - flow at commit 7a74be2
+   * - Standard cells after the clock tree and repair
+     - 19,393 cells, 330,928 um2, 52.4%
+     - the same run
+   * - The same at a height of 990 um
+     - 332,153 um2 over 602,336 um2, 55.1%
+     - clock tree stage of the 990 um run
 
-The placed utilization is 37.6%. The plan's first estimate of 860 um would end between 71 and 74%.
+The clock tree and timing repair add about 11% to the placed cell area, so the height is taken from the
+figure after the tree. At 990 um the partition ends 3.1 points over the target, and 1,020 um is the lowest
+height tried that comes near it. Routing repair and antenna diodes add a few cells, and the final figure
+is measured on the final database (Measurements). Of the cell area, 13,956 um2 are tie cells with one load
+each, which ``repair_tie_fanout`` places in spite of its fanout limit of eight (runs/layout_pass.rst).
 
 Macros
 ~~~~~~
@@ -63,27 +64,34 @@ the core, and face each other across a register channel. The first half by insta
      - Pins face
    * - staging half, north
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 9.60, 834.85
+     - 9.60, 789.49
      - R0
      - south, into the register channel
    * - staging half, south
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 9.60, 521.64
+     - 9.60, 476.28
      - MX
      - north, into the register channel
    * - spare pool
      - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
-     - 753.12, 521.64
+     - 753.12, 11.34
      - MX
-     - north, toward the core-side logic
+     - north, toward the CLK_CORE logic
 
 The register channel is 93.4 um, the planned 90 um rounded down to the row grid at its south edge. It
 holds the write port registers (CLK_CORE) and the read port registers (CLK_FL) of both halves, which sit
-at the pins of both SRAMs. The spare pool sits at the east edge beside the south half. The placement has
-no fences, and the data flow places the logic in three regions: the CLK_CORE logic (``stage_write``,
-``tracker``, ``spare_pool``, ``chan_cfg``) east of the staging halves under the top-facing pins, the
-register channel, and the CLK_FL logic (``sequencer`` and the PHY registers) in the 510 um strip south of
-the stack, above the PHY pins. Rows are cut 9.6 um beside and 7.56 um above and below every macro.
+at the pins of both SRAMs. The placement has no fences, and the data flow places the logic in three
+regions: the CLK_CORE logic (``stage_write``, ``tracker``, ``spare_pool``, ``chan_cfg``) east of the
+staging halves under the top-facing pins, the register channel, and the CLK_FL logic (``sequencer`` and
+the PHY registers) in the 465 um strip south of the stack, above the PHY pins. Rows are cut 9.6 um beside
+and 7.56 um above and below every macro.
+
+The spare pool stands in the south-east corner of the core, at the east end of that strip, with its pins
+facing north to the CLK_CORE logic above it. At the east edge level with the south half it left only 58 um
+of vertical tracks between the two SRAMs, which global routing overflowed. The staging halves block
+Metal2 and Metal3 over their whole area and leave vertical Metal4 only between their Metal4 columns. The
+register channel's traffic to the south strip must pass the south half, over it or around its east end,
+and global routing still ends with an overflow over the south half (runs/layout_pass.rst).
 
 Pins
 ~~~~
@@ -109,12 +117,12 @@ top places its ``phyN_`` ports straight below them, so the order holds at both l
    * - ``clk_fl``
      - 500.16
    * - ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs for k = 0 to 15
-     - 600.0 to 758.4
+     - 560.0 to 718.4
 
 ``clk_fl`` enters at the middle of the south edge, under the CLK_FL logic that it clocks. The scan pins
 are on the south edge too, because the top brings each partition's chains from its own ports straight
 below the partition, over the 60 um south strip, instead of across the die. Each chain therefore starts
-and ends at the south edge.
+and ends at the south edge. The scan pins end west of the spare pool.
 
 The top-facing pins and ``clk_core`` are on the north edge east of the staging halves, from x = 720.0 um
 to the core's east edge, at a pitch of 0.96 um, alternately on Metal2 and Metal4. Their order, west to
@@ -195,7 +203,7 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,065 + 480 = 1,605 um tall: a south strip of 60 um, the
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,020 + 480 = 1,560 um tall: a south strip of 60 um, the
 partitions, and a north region of 480 um. The height follows ``CHANNEL_HEIGHT``. The core lies 9.6 um
 inside the die on the sides and on whole rows at the south and north.
 
@@ -209,18 +217,25 @@ port on its ``phy_cle`` pin. The south strip holds the PHY port buffers and the 
 ``clk_fl`` at the middle of the south edge to the four ``clk_fl`` pins.
 
 Until the partition is routed, the top reads an abstract of it: a LEF written by ``write_abstract_lef``
-from the partition's floorplan database (``ABSTRACT_STAGE``), and a Liberty view of each corner written
-by ``write_timing_model``, each in an OpenROAD session of its own. Two edits are made to the views. The
-checks on the reset pins become recovery checks, as on the flops behind them, because a setup check leaves
-the reset's asserting edge an unconstrained endpoint at the top. Before the partition's clock tree is
-built, the clock tree latency arcs, which are those of an unbuffered net of 2,500 clock pins, are removed,
-so the top times the partition with ideal clocks. Top figures that rest on these views are estimates.
+from the partition's database of the stage that ``ABSTRACT_STAGE`` names (floorplan by default), and a
+Liberty view of each corner written by ``write_timing_model``, each in an OpenROAD session of its own. Two
+edits are made to the views. The checks on the reset pins become recovery checks, as on the flops behind
+them, because a setup check leaves the reset's asserting edge an unconstrained endpoint at the top. Before
+the partition's clock tree is built, the clock tree latency arcs, which are those of an unbuffered net of
+about 2,600 clock pins, are removed, so the top times the partition with ideal clocks. From the clock tree
+stage on, the views are written with propagated clocks and keep the partition's tree as clock tree path
+arcs (1.73 ns on ``clk_core`` at the slow corner).
+
+The top's clock tree must be built on views of the partition's tree (``ABSTRACT_STAGE = cts`` or later). An
+earlier view gives each clock pin the load of the whole unbuffered net (5.46 pF on ``clk_core``, against
+0.16 pF after the tree), and the top's tree then balances its registers against the late arrival at the
+partitions' pins. Top figures that rest on these views are estimates.
 
 Keep-out
 ~~~~~~~~
 
-The process monitor keep-out is 4% of the outline, 269,640 um2. Its height is 340 um and its width
-follows, 792.96 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
+The process monitor keep-out is 4% of the outline, 262,080 um2. Its height is 340 um and its width
+follows, 770.88 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
 region with a 40 um corridor above it for the clock trunk and a 60 um channel below it above the
 partitions.
 
@@ -231,11 +246,11 @@ partitions.
      - x (um)
      - y (um)
    * - keep-out
-     - 1,853.76 to 2,646.72
-     - 1,205.18 to 1,545.18
+     - 1,864.80 to 2,635.68
+     - 1,159.82 to 1,499.82
    * - halo, 20 um
-     - 1,833.76 to 2,666.72
-     - 1,185.18 to 1,565.18
+     - 1,844.80 to 2,655.68
+     - 1,139.82 to 1,519.82
 
 The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
 itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
@@ -247,8 +262,8 @@ Map region
 The two map SRAMs (``RM_IHPSG13_1P_1024x32_c2_bm_bist``, in instance name order from the west) and the
 journal (``RM_IHPSG13_1P_256x32_c2_bm_bist``) stand in a row against the north edge of the core, R0 so
 that their pins face south, 40 um apart. The journal is nearest the keep-out, and an 80 um trunk corridor
-separates it from the keep-out's halo. The map SRAMs span x = 422.88 to 1,296.48 um and the journal
-1,336.80 to 1,753.44 um. The lookup and engine logic sits in the 133 um between the map SRAMs and the
+separates it from the keep-out's halo. The map SRAMs span x = 433.92 to 1,307.52 um and the journal
+1,347.84 to 1,764.48 um. The lookup and engine logic sits in the 133 um between the map SRAMs and the
 partitions' north edge, next to the partitions' top-facing pins.
 
 Pins
@@ -263,7 +278,7 @@ Pins
    * - west
      - ``dma_`` (valid, sop, lpn, data, ready, ``dma_rf_``), ``rst_core_n``, ``rst_fl_n``, ``presetn``,
        ``apb_``, then the top's own chains ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
-     - from y = 1,184.8 um north, 1.26 um apart, alternately on Metal3 and Metal5
+     - from y = 1,139.88 um north, 1.26 um apart, alternately on Metal3 and Metal5
    * - north
      - ``clk_core``, ``pclk``
      - at the middle, x = 2,100.0 and 2,109.6 um
@@ -339,7 +354,8 @@ Flow
 ----
 
 The flow is one Yosys or OpenROAD script for each stage in flow/, driven by make, with a checkpoint
-database and a short report for each stage in ``build/<level>/``. Every tool runs with 4 threads.
+database and a short report for each stage in ``build/<level>/``. Every tool runs with 4 threads, except
+routing, which runs with ``THREADS`` (8 by default) so that its runs repeat exactly.
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +371,20 @@ database and a short report for each stage in ``build/<level>/``. Every tool run
      - outline, rows, tracks of 0.48 um (x) and 0.42 um (y) on Metal1 to Metal5, macros, pins, row cuts,
        power grid, and the checks of macros and supplies
    * - ``channel-place``, ``top-place``
-     - port buffers, timing-driven global placement, repair of slew, capacitance and fanout, detailed
-       placement, the endpoint check and a timing report at the slow corner
+     - every flop swapped for ``sg13g2_sdfrbpq_1``, tie cells beside their pins, timing-driven global
+       placement, sixteen scan chains stitched by location, port buffers, repair of slew, capacitance and
+       fanout, detailed placement, the endpoint check and a timing report at the slow corner
+   * - ``channel-cts``, ``top-cts``
+     - clock trees of buffers, then repair of slew, of setup at the slow corner and of hold at both
+       corners without giving up setup
+   * - ``channel-route``, ``top-route``
+     - global routing on Metal2 to Metal5 with more capacity kept on the vertical layers, repair against
+       its parasitics, antenna repair, filler and detailed routing
+   * - ``channel-final``, ``top-final``
+     - the routed database, DEF, netlist, parasitics and GDS
    * - ``channel-abstract``
-     - the partition's LEF and its slow, typical and fast views for the top
+     - the partition's LEF and its slow, typical and fast views for the top, from the stage that
+       ``ABSTRACT_STAGE`` names
    * - ``channel-modes``, ``top-modes``
      - the placed design read with each mode's constraints, checked and timed at the slow corner
    * - ``channel-check``, ``top-check``
@@ -383,44 +409,50 @@ The flow stops on any of these:
 The floorplan check holds the placed design to the targets of this chapter: utilization, macro
 positions, orientations and pin sides, the partition pin order at both levels, the edges of every pin
 group, the keep-out and its halo, the partitions' channels, the trunk corridor, the TopMetal2 spacing, the
-routing layers and supply pin layers against the locked limits. Scan chains and wire layers are reported
-as skipped until the design has scan flops and wires, and the check fails once either exists without its
-check.
+routing layers and supply pin layers against the locked limits. It also holds the scan chains of the
+flow's chain list to the placed scan flops: at most 300 flops a chain, every scan flop in one chain, and
+no chain ending on a synchronizer's first stage. Wire layers are reported as skipped until a net has
+wires, and the check fails once one has.
 
 Results
 -------
 
-.. list-table:: Placement at the slow corner (1.08 V, 125 C), flow at commit 8864772 with CHANNEL_HEIGHT = 1065, RTL at commit 69ad535
+.. list-table:: ``bbm_channel`` at the slow corner (1.08 V, 125 C), flow at commit 7a74be2 with CHANNEL_HEIGHT = 1020
    :header-rows: 1
 
-   * - Level
-     - Cells after synthesis
-     - Cells placed
+   * - Stage
+     - Standard cells
      - Utilization
      - Setup WNS func (ns)
      - Setup WNS shift (ns)
      - Hold WNS (ns)
-   * - ``bbm_channel``
-     - 16,239 with 3 SRAMs
-     - 18,206
-     - 37.6%
-     - +0.005
-     - +24.6
-     - -0.52
-   * - ``bbm_top``
-     - 16,086 with 3 SRAMs and 4 partitions
-     - 19,918
-     - 14.4% (cell density)
-     - -1.30
-     - +18.9
-     - -0.18
+   * - placement
+     - 18,530
+     - 47.1%
+     - +0.980
+     - +23.26
+     - -0.478
+   * - clock tree and repair
+     - 19,393
+     - 52.4%
+     - +0.85
+     - not run
+     - +0.05
 
-Timing is with ideal clocks and placement parasitics, and placement repairs no timing. Hold is not
-repaired before the clock tree. The top's figures rest on the partition's views from its floorplan
-database, so they are estimates. The top misses setup on the paths from the ``dma_`` inputs, which arrive
-4.0 ns into the cycle, through the intake's admission logic to ``dma_ready`` and the intake's first-word
-registers. The partition's worst path runs from ``cmt_count`` through the fail report selection to
-``fail_block``. Clock tree synthesis, routing, IR drop and scan are not run yet.
+The partition has 14,419 cells after synthesis, the three SRAMs among them, and 2,616 flops in 16 scan
+chains. Placement is timed with ideal clocks and repairs no timing, and hold is not repaired before the
+clock tree. After the tree, clocks are propagated and hold is the worse of the slow and fast corners. The
+worst setup path after the tree ends at ``spare_block[10]``. Global routing of the tree database ends with
+an overflow of 1,080 over the south staging half.
+
+The top has 19,817 cells after synthesis with its three SRAMs and four partitions. Its placement on views
+of the partition's tree misses setup by 0.98 ns, from ``engine_lost_lpn`` to ``older_seen_last`` in
+``commit_order``, with ideal clocks and before any timing repair. After its clock tree and repair it
+misses setup by 0.53 ns on the PHY outputs of channel 3, and the latest CLK_CORE register clock at the top
+arrives at 5.16 ns. Its figures are estimates.
+
+Detailed routing, IR drop and sign-off have not run on either level. The runs behind these figures are recorded in runs/layout_pass.rst, the
+earlier placements in runs/placement.rst.
 
 Measurements
 ------------

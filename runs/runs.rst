@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each run that decided something, in order. Figures are at the slow corner with ideal clocks before
-scan and clock trees. No run has been routed yet, so overflow and DRC counts are not available.
+Each run that decided something, in order. Placement figures are at the slow corner with ideal
+clocks. From the clock tree on, clocks are propagated and hold is the worse of the slow and fast
+corners. Overflow is the global router's total. No run has been through detailed routing yet, so DRC
+counts are not available.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +90,93 @@ scan and clock trees. No run has been routed yet, so overflow and DRC counts are
      - not routed
      - 343,700
      - placement.rst
+   * - bbm_channel, 1,065 um, scan, 8150830
+     - global placement
+     - +0.840
+     - 0
+     - -0.398
+     - not routed
+     - not routed
+     - 285,400
+     - layout_pass.rst
+   * - bbm_channel, 1,065 um, 8150830
+     - clock tree
+     - -0.10
+     - -1.04
+     - +0.09
+     - not routed
+     - not routed
+     - 319,247
+     - layout_pass.rst
+   * - bbm_channel, 990 um, tie cells beside their pins
+     - clock tree
+     - +0.72
+     - 0
+     - +0.08
+     - not routed
+     - not routed
+     - 332,153
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 5847741
+     - global routing
+     - +0.64 at the tree
+     - 
+     - +0.04 at the tree
+     - 12,510
+     - not routed
+     - 
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 7a74be2
+     - global placement
+     - +0.980
+     - 0
+     - -0.478
+     - not routed
+     - not routed
+     - 297,941
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 7a74be2
+     - clock tree
+     - +0.85
+     - 0
+     - +0.05
+     - not routed
+     - not routed
+     - 330,928
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 7a74be2
+     - global routing
+     - 
+     - 
+     - 
+     - 1,080
+     - not finished
+     - 
+     - layout_pass.rst
+   * - bbm_top, 1,020 um, views from the partition's floorplan, 5847741
+     - clock tree, stopped in setup repair
+     - -23.54 before repair
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - layout_pass.rst
+   * - bbm_top, 1,020 um, views from the partition's tree, 7a74be2
+     - global placement
+     - -0.98
+     - -4.01
+     - -0.05
+     - not routed
+     - not routed
+     - 401,971
+     - layout_pass.rst
+   * - bbm_top, 1,020 um, views from the partition's tree, 7a74be2
+     - clock tree
+     - -0.53
+     - -3.12
+     - +0.03
+     - not routed
+     - not routed
+     - 460,507
+     - layout_pass.rst
