@@ -2,8 +2,9 @@ BUILD ?= build
 CHANNEL_FILES ?= rtl/files_channel.f
 TOP_FILES ?= rtl/files_top.f
 
-# outline of the partition and of the top, in um
+# outline of the partition and of the top, and the routing channel west of the staging halves, in um
 CHANNEL_HEIGHT ?= 1020
+WEST_CHANNEL ?= 19.2
 TOP_WIDTH ?= 4200
 
 # target density of global placement
@@ -11,7 +12,7 @@ CHANNEL_DENSITY ?= 0.60
 TOP_DENSITY ?= 0.60
 
 # the partition database that the top's abstract views come from
-ABSTRACT_STAGE ?= floorplan
+ABSTRACT_STAGE ?= final
 
 include flow/flow.mk
 include flow/measure.mk

@@ -28,7 +28,7 @@ stamp = $(eval stamp_error := $(shell $(PYTHON) flow/stamp.py $(1) $(2)))$(if $(
 
 common := flow/kit.tcl flow/common.tcl
 $(call stamp,$(CHANNEL)/synth.stamp,$(CHANNEL_FILES) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
-$(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/floorplan.tcl constraints/bbm_channel.func.sdc $(common) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT))
+$(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/floorplan.tcl constraints/bbm_channel.func.sdc $(common) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) WEST_CHANNEL=$(WEST_CHANNEL))
 $(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
 $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
@@ -54,7 +54,7 @@ $(CHANNEL)/synth.odb: $(CHANNEL)/synth.stamp
 	$(call run,$(CHANNEL)/link.log,$(channel_env) $(OPENROAD) -exit flow/link.tcl)
 
 $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp | $(CHANNEL)/synth.odb
-	$(call run,$(CHANNEL)/floorplan.log,$(channel_env) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) $(OPENROAD) -exit flow/bbm_channel/floorplan.tcl)
+	$(call run,$(CHANNEL)/floorplan.log,$(channel_env) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) WEST_CHANNEL=$(WEST_CHANNEL) $(OPENROAD) -exit flow/bbm_channel/floorplan.tcl)
 
 $(CHANNEL)/place.odb: $(CHANNEL)/place.stamp | $(CHANNEL)/floorplan.odb
 	$(call run,$(CHANNEL)/place.log,$(channel_env) PLACE_DENSITY=$(CHANNEL_DENSITY) $(OPENROAD) -exit flow/place.tcl)

@@ -7,6 +7,7 @@ from pathlib import Path
 # partition targets
 UTILIZATION_PCT = 52.0
 REGISTER_CHANNEL_UM = (80.0, 100.0)
+WEST_CHANNEL_UM = 19.2
 PHY_ORDER = ["phy_ce_n", "phy_cle", "phy_ale", "phy_we", "phy_re", "phy_dq_out", "phy_dq_in", "phy_dq_valid", "phy_phase"]
 TOP_FACING = ["page_", "fail_", "spare_", "redir_", "rf_", "cmt_", "cfg_", "busy", "rst_", "clk_core"]
 SOUTH_TEST = ["scan_", "test_mode", "clk_fl"]
@@ -253,11 +254,12 @@ def check_channel(layout, checks):
         return
     north, south = halves
     gap = north[4][1] - south[4][3]
-    flush = all(abs(m[4][0] - layout.core[0]) <= SLACK_UM for m in halves) and abs(north[4][3] - layout.core[3]) <= SLACK_UM
+    flush = all(-SLACK_UM <= m[4][0] - layout.core[0] <= WEST_CHANNEL_UM + SLACK_UM for m in halves) \
+        and abs(north[4][3] - layout.core[3]) <= SLACK_UM
     facing = north[2:4] == ("R0", "south") and south[2:4] == ("MX", "north")
     checks.judge("staging halves", flush and facing and REGISTER_CHANNEL_UM[0] <= gap <= REGISTER_CHANNEL_UM[1],
                  f"north {north[2]} pins {north[3]}, south {south[2]} pins {south[3]}, register channel {gap:.1f} um, "
-                 f"{'flush with' if flush else 'away from'} the west and north core edges")
+                 f"{'at' if flush else 'away from'} the west edge, within a {WEST_CHANNEL_UM} um routing channel, and flush with the north core edge")
 
     east_edge = max(m[4][2] for m in halves)
     pools = [m for m in layout.macros if m[1].startswith("RM_IHPSG13_1P_512x16")]

@@ -29,8 +29,9 @@ set half_height 219.77
 set register_channel 90.0
 set north_y [snap [expr {$core_y1 - $half_height}] 0.005]
 set south_y [snap_down [expr {$core_y1 - 2 * $half_height - $register_channel}] $row]
-place_macro -macro_name [[lindex $halves 0] getName] -location [list $core_x0 $north_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $halves 1] getName] -location [list $core_x0 $south_y] -orientation MX -exact
+set halves_x [expr {$core_x0 + $::env(WEST_CHANNEL)}]
+place_macro -macro_name [[lindex $halves 0] getName] -location [list $halves_x $north_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $halves 1] getName] -location [list $halves_x $south_y] -orientation MX -exact
 
 # Spare pool: south-east corner, pins facing north to the core-side logic. Beside the south half it left only
 # 58 um of vertical routing between them, which global routing overflowed.
@@ -69,7 +70,7 @@ set north_order {
 set north_names [ports_matching $north_order]
 set north_pitch 0.96
 set north_start [snap_down [expr {$core_x1 - [llength $north_names] * $north_pitch}] 0.96]
-if {$north_start < $core_x0 + 685.49 + 4.8} {
+if {$north_start < $halves_x + 685.49 + 4.8} {
     fail "[llength $north_names] north pins do not fit east of the staging halves"
 }
 place_edge_pins $north_names north $north_start $north_pitch {Metal2 Metal4}
@@ -77,6 +78,11 @@ check_pins_placed
 
 # rows
 cut_rows -halo_width_x 9.6 -halo_width_y 7.56
+
+# the channel west of the stack carries wires only, so it has no rows to feed
+if {$::env(WEST_CHANNEL) > 0} {
+    cut_rows_around [list $core_x0 [expr {$south_y - 7.56}] $halves_x $core_y1]
+}
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
