@@ -404,11 +404,11 @@ def case_withdraw():
 
 
 def case_fail_burst():
-    # twelve blocks fail while page 1 of every block is held in its die until page 2 is offered, so
-    # that commits wait behind the held pages and more remaps are open than the engine has records
+    # every die of every channel fails while page 1 of its block is held in the die until page 2 is
+    # offered, so that commits wait behind the held pages and all sixteen refetch records are open
     scenario = base("fail_burst", 48, timeout=1000000)
     standard_pools(scenario, 2)
-    for index in range(12):
+    for index in range(16):
         channel = index & 3
         die = index >> 2
         trigger = lpn_of(0, 2, die, channel)
@@ -490,7 +490,13 @@ def case_reset_core():
 
 
 def case_reset_fl():
-    return case_reset("reset_fl", 1, 12)
+    # dies 1 and 2 of every channel open with three pages each, so that the first reset finds the
+    # third page of die 1 and the second of die 2 open in the third and second entries of their groups
+    scenario = case_reset("reset_fl", 1, 12)
+    opening = [lpn_of(0, page, die, channel) for die in (1, 2) for page in range(3) for channel in range(CHANNELS)]
+    scenario.stream = [(0, lpn) for lpn in opening]
+    scenario.stream += [(0, lpn) for lpn in range(256) if lpn not in opening]
+    return scenario
 
 
 def case_reset_mix():

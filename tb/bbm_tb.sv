@@ -18,6 +18,8 @@ module bbm_tb;
     localparam int CH_STATUS = 16'h10;
     localparam int CH_PROGRAMS = 16'h14;
     localparam int COMMIT_IRQ = 32'h10;
+    localparam int SPARE_MAP_WORD = 16'h3FFC;
+    localparam int SPARE_MAP_VALUE = 32'h1234_0567;
     localparam realtime RESET_LENGTH = 640.0;
 
     // clocks and resets
@@ -443,6 +445,9 @@ module bbm_tb;
             high = initial_entry.exists(2 * word + 1) ? initial_entry[2 * word + 1] : 0;
             apb_write(MAP + 4 * word, (high << 16) | low);
         end
+
+        // the last word of the second map SRAM, which no page of a case reads
+        apb_write(SPARE_MAP_WORD, SPARE_MAP_VALUE);
     endtask
 
     task automatic configure(bit mask_written);
@@ -503,6 +508,22 @@ module bbm_tb;
             presetn = 1;
     endtask
 
+    // a channel that still resets its dies is not idle, so a CH_POLL write is refused until it is ready
+    task automatic check_poll_refused();
+        int rdata;
+        int value;
+        bit slverr;
+        bit abandoned;
+        for (int c = 0; c < CHANNELS; c++) begin
+            apb_access(1, channel_address(c, CH_POLL), 256, rdata, slverr, abandoned);
+            if (slverr || abandoned)
+                continue;
+            apb_read(channel_address(c, CH_STATUS), value);
+            if (!value[8])
+                error($sformatf("CH_POLL write of channel %0d taken while the channel resets its dies", c));
+        end
+    endtask
+
     // an access in the first PCLK cycle after rst_core_n ends either takes effect or is refused
     task automatic recover_core(bit first_access = 1);
         int rdata;
@@ -512,6 +533,7 @@ module bbm_tb;
         slverr = 1;
         if (first_access)
             apb_access(1, IRQ_MASK, COMMIT_IRQ, rdata, slverr, abandoned);
+        check_poll_refused();
         wait_ready();
         apb_read(IRQ_MASK, value);
         if (value != (slverr ? 0 : COMMIT_IRQ))
@@ -541,6 +563,67 @@ module bbm_tb;
     task automatic wait_fl_cycles(int count);
         repeat (count) @(posedge clk_fl);
     endtask
+
+    task automatic wait_result(int lpn);
+        forever begin
+            foreach (programs[i])
+                if (programs[i].lpn == lpn && programs[i].epoch == epoch && programs[i].delivered)
+                    return;
+            @(posedge clk_core);
+        end
+    endtask
+
+    // journal records that follow a CLK_FL reset alone
+    int journal_mark[$];
+    realtime fl_release[$];
+
+    task automatic mark_journal();
+        int value;
+        apb_read(JOURNAL_COUNT, value);
+        journal_mark.push_back(value & 8'hFF);
+    endtask
+
+    task automatic pulse_fl_marked(int phase_wanted);
+        pulse_resets(0, 1, 0, phase_wanted);
+        fl_release.push_back($realtime);
+    endtask
+
+    // a reset fails its open pages at once and they are reported oldest first, so within a channel
+    // the records written after a reset's mark follow the order in which the link took their pages
+    function automatic void check_reset_order();
+        for (int n = 0; n < fl_release.size() && n < journal_mark.size(); n++) begin
+            realtime last_taken[CHANNELS];
+            int last_lpn[CHANNELS];
+            int last_record;
+            for (int c = 0; c < CHANNELS; c++) begin
+                last_taken[c] = -1.0;
+                last_lpn[c] = 0;
+            end
+            last_record = n + 1 < journal_mark.size() ? journal_mark[n + 1] : records.size();
+            for (int i = journal_mark[n]; i < last_record && i < records.size(); i++) begin
+                int c;
+                int lpn;
+                realtime taken;
+                c = records[i].logical & 3;
+                lpn = lpn_of(records[i].logical, records[i].page);
+                // the page as taken before the release, since a requested page returns after its record
+                taken = -1.0;
+                foreach (accepts[k])
+                    if (accepts[k].lpn == lpn && accepts[k].epoch == epoch && accepts[k].at < fl_release[n])
+                        taken = accepts[k].at;
+                if (taken < 0.0)
+                    error($sformatf("record %0d after the CLK_FL reset at %0.0f ns is for LPN %05h, which was not taken before it",
+                                    i, fl_release[n], lpn));
+                else if (taken < last_taken[c])
+                    error($sformatf("record %0d for LPN %05h follows the record for LPN %05h of channel %0d, which the link took later",
+                                    i, lpn, last_lpn[c], c));
+                else begin
+                    last_taken[c] = taken;
+                    last_lpn[c] = lpn;
+                end
+            end
+        end
+    endfunction
 
     // end of a save
     task automatic wait_done();
@@ -840,6 +923,31 @@ module bbm_tb;
         if (value != 32'h1F1)
             error($sformatf("CTRL reads %08h after a write of ones", value));
         apb_write(CTRL, 1);
+
+        // reads are served during a save
+        apb_read(SPARE_MAP_WORD, value);
+        if (value != SPARE_MAP_VALUE)
+            error($sformatf("map word %04h reads %08h, %08h was loaded", SPARE_MAP_WORD, value, SPARE_MAP_VALUE));
+        for (int c = 0; c < CHANNELS; c++)
+            foreach (pool_die[pool_slice][c][i]) begin
+                apb_read(channel_address(c, 16'h800 + 4 * i), value);
+                if (value != ((pool_die[pool_slice][c][i] << 12) | pool_block[pool_slice][c][i]))
+                    error($sformatf("spare pool word %0d of channel %0d reads %08h", i, c, value));
+            end
+
+        // unlisted channel offsets read zero and ignore writes, and read-only registers ignore writes
+        apb_write(channel_address(3, 16'h1C), 32'hFFFFFFFF);
+        apb_write(channel_address(3, 16'hFC), 32'hFFFFFFFF);
+        apb_write(channel_address(3, CH_STATUS), 32'hFFFFFFFF);
+        apb_read(channel_address(3, 16'h1C), value);
+        if (value != 0)
+            error($sformatf("unlisted channel offset 1Ch reads %08h", value));
+        apb_read(channel_address(3, 16'hFC), value);
+        if (value != 0)
+            error($sformatf("unlisted channel offset FCh reads %08h", value));
+        apb_read(channel_address(3, CH_CTRL), value);
+        if (value != 1)
+            error($sformatf("CH_CTRL of channel 3 reads %08h after writes to other offsets", value));
     endtask
 
     // rate
@@ -871,6 +979,7 @@ module bbm_tb;
         rst_core_n = 1;
         rst_fl_n = 1;
         presetn = 1;
+        check_poll_refused();
         wait_ready();
         load_map();
         configure(0);
@@ -937,21 +1046,31 @@ module bbm_tb;
         start_save();
         dma_new = stream[0];
 
+        // the case opens with three pages on each of dies 1 and 2, so once page 1 of die 1 has passed
+        // on channel 1, page 2 of die 1 is older than page 1 of die 2 and was taken with more pages open
+        wait_result(lpn_of(12'h005, 1));
+        #(1000.0);
+        mark_journal();
+        pulse_fl_marked(0);
+        recover_fl();
+
         // mid-traffic, released with phy_phase low
         wait_pages(40);
         #($urandom_range(3000));
-        pulse_resets(0, 1, 0, 0);
+        mark_journal();
+        pulse_fl_marked(0);
         recover_fl();
 
         // in each cycle after a status byte, while it crosses to CLK_CORE, released in both phases
         dma_gap_cycles = 2500;
         for (int k = 0; k < 8; k++) begin
             wait_pages(2);
+            mark_journal();
             delivered = results_delivered;
             wait (results_delivered != delivered);
             @(posedge clk_fl);
             wait_fl_cycles(k);
-            pulse_resets(0, 1, 0, k % 2);
+            pulse_fl_marked(k % 2);
             recover_fl();
         end
         dma_gap_cycles = 0;
@@ -959,6 +1078,7 @@ module bbm_tb;
             void'(dma_new.pop_back());
         wait_done();
         check_generic(-1);
+        check_reset_order();
         check_interrupt();
     endtask
 
