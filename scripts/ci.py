@@ -72,6 +72,8 @@ step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"
 step("testbench case files", ["make", "-C", "tb", "check-cases"], 300)
 signoff("bbm_channel", "lock,design,bench", "function")
 signoff("bbm_top", "lock,design,bench", "function")
+signoff("bbm_channel", "coverage", "coverage")
+signoff("bbm_top", "coverage", "coverage")
 signoff("bbm_top", "mutants", "mutants")
 step("flow of bbm_channel through global placement", ["make", "ci-flow"], 3600)
 early("bbm_channel", "build/bbm_channel/place.odb")
