@@ -7,6 +7,33 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# Each partition's regional gate sits at the partition's clk_core pin, so that the gate drives a short net and
+# not the wire from the clock controller
+proc place_partition_gates {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "bbm_channel"} {
+                lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+                set dbu [$block getDbUnitsPerMicron]
+                $inst setLocation [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y1 + 12.0) * $dbu)}]
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    puts "clock: $moved partition gates placed at their partitions' clock pins"
+}
+if {$design eq "bbm_top"} {
+    place_partition_gates
+    detailed_placement
+}
+
 # Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
-load_corners route
+load_corners eco
 set ::clock_tree_built 1
 read_constraints func
 free_scan_enable

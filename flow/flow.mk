@@ -32,14 +32,16 @@ $(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/
 $(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
 $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/route.stamp flow/final.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
+$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/eco.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
-$(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT))
+$(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
 $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/final.stamp,$(TOP)/route.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
+$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/eco.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
 run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1)))" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
@@ -65,7 +67,10 @@ $(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp | $(CHANNEL)/place.odb
 $(CHANNEL)/route.odb: $(CHANNEL)/route.stamp | $(CHANNEL)/cts.odb
 	$(call run,$(CHANNEL)/route.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
 
-$(CHANNEL)/final.odb: $(CHANNEL)/final.stamp | $(CHANNEL)/route.odb
+$(CHANNEL)/eco.odb: $(CHANNEL)/eco.stamp | $(CHANNEL)/route.odb
+	$(call run,$(CHANNEL)/eco.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/eco.tcl)
+
+$(CHANNEL)/final.odb: $(CHANNEL)/final.stamp | $(CHANNEL)/eco.odb
 	$(call run,$(CHANNEL)/final.log,$(channel_env) $(OPENROAD) -exit flow/final.tcl)
 	$(call run,$(CHANNEL)/gds.log,$(PYTHON_EXE) scripts/def_to_gds.py --def $(CHANNEL)/final.def --top bbm_channel \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
@@ -82,7 +87,7 @@ $(TOP)/synth.odb: $(TOP)/synth.stamp | $(VIEWS)/bbm_channel.lef
 	$(call run,$(TOP)/link.log,$(top_env) $(OPENROAD) -exit flow/link.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | $(TOP)/synth.odb
-	$(call run,$(TOP)/floorplan.log,$(top_env) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) $(OPENROAD) -exit flow/bbm_top/floorplan.tcl)
+	$(call run,$(TOP)/floorplan.log,$(top_env) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION) $(OPENROAD) -exit flow/bbm_top/floorplan.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.stamp | $(TOP)/floorplan.odb
 	$(call run,$(TOP)/place.log,$(top_env) PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) -exit flow/place.tcl)
@@ -94,7 +99,10 @@ $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/cts.odb
 	$(call run,$(TOP)/route.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
 
 # the partition's own layout replaces its abstract in the top's GDS
-$(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/route.odb $(CHANNEL)/final.odb
+$(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
+	$(call run,$(TOP)/eco.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/eco.tcl)
+
+$(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 	$(call run,$(TOP)/final.log,$(top_env) $(OPENROAD) -exit flow/final.tcl)
 	$(call run,$(TOP)/gds.log,$(PYTHON_EXE) scripts/def_to_gds.py --def $(TOP)/final.def --top bbm_top \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEWS)/bbm_channel.lef \

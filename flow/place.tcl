@@ -26,6 +26,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+hold_scan_enable
 check_constrained $out/place.constrained.rpt
 write_stage place
 write_verilog $out/place.v

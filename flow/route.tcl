@@ -27,7 +27,9 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/route.congestion.rpt -allow_congestion
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Diodes only: the jumpers that repair would add otherwise lift wires into the upper layers where the staging
+# halves leave little room, and overflowed global routing there
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $out/groute.timing.rpt

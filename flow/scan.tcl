@@ -1,11 +1,16 @@
 set scan_flop sg13g2_sdfrbpq_1
 set scan_limit 300
 
-# The flow leaves the scan enable free, so that repair sees the shift paths' hold as well. The modes of sign-off
-# hold it by case analysis, and the tester settles it long before a shift edge, so its own delay is not repaired.
+# The flow leaves the scan enable free, so that repair sees the shift paths' hold as well. The enable itself is
+# held steady by the tester around every capture edge, so the flow times no path from it. The modes of sign-off
+# hold it by case analysis, and hold_scan_enable puts that back for the flow's own checks.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock CLK_CORE 0.0 [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 proc driver_of {net} {

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set channel_width 1000.0
 set channel_height $::env(CHANNEL_HEIGHT)
 set south_strip 60.0
-set north_region 480.0
+set north_region $::env(NORTH_REGION)
 set width $::env(TOP_WIDTH)
 set height [expr {$south_strip + $channel_height + $north_region}]
 set margin 9.6
