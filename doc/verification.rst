@@ -147,6 +147,21 @@ only when no check failed.
    * - Interrupt
      - ``apb_irq`` is high exactly while ``IRQ_STATUS`` has a bit under ``IRQ_MASK``, and falls after
        the bits are cleared. ``apb_pready`` and ``apb_irq`` are low while ``presetn`` is low.
+   * - Registers
+     - After each release of ``rst_core_n`` a ``CH_POLL`` write to every channel is refused unless the
+       channel already reports ready, because a channel that still resets its dies is not idle. In
+       ``double_fail`` an access outside the map is refused, writes to the map, the journal, a pool
+       and ``CH_POLL`` are refused and change nothing, and a map word of the second map SRAM and every
+       pool word read back as loaded. Unlisted channel offsets read zero after a write of ones, and
+       writes to them and to ``CH_STATUS`` leave ``CH_CTRL`` as it was.
+   * - Report order
+     - In ``reset_fl``, the records that a channel writes after a ``rst_fl_n`` pulse follow the order
+       in which the link took their failed pages, because the reset fails every open page at once and
+       waiting fails are reported oldest first.
+
+Each check of the last two rows was seen to fail once. The ``CH_POLL`` check, the pool read-back and
+the order check failed on mutants of sign-off's draw, and the map word, the unlisted offsets and
+``CH_CTRL`` on copies of the RTL with the fault written in by hand.
 
 The bounds on ``LOST_COUNT`` follow from the register's definition, which leaves out the pages that a
 lost redirect cancels inside a partition. The cancel marks of a redirect reach the sequencer before
@@ -176,7 +191,8 @@ one case file per run into ``tests/cases``, which the bench reads with ``$readme
      - Builds the bench into ``build/tb`` and runs every run of ``tb/runs.txt``.
 
 The reset runs have no expected results from the model, because the pages open at a reset depend on
-timing. They are judged by the journal, placement and commit checks on the pages of their last save.
+timing. They are judged by the journal, placement and commit checks on the pages of their last save,
+and ``reset_fl`` also by the order of its records.
 
 Runs
 ----
@@ -196,8 +212,8 @@ Runs
      - program time of the die model
    * - ``+test=cache_fail +seed=3``
      - A fail held long enough that the next page of the block waits in the cache register, a fail of
-       that cached page (a stale fail), a fail of a block's first page, and a fail of the stream's last
-       page, after which the record must commit.
+       that cached page after the redirect has cancelled it, a fail of a block's first page, and a fail
+       of the stream's last page, after which the record must commit.
      - DR-1, DR-9, rules 4 and 5
    * - ``+test=refetch +seed=4``
      - Fails whose requested pages must come back and finish the save. A pool that lists another die's
@@ -216,14 +232,14 @@ Runs
        ``dma_rf_ready`` rate of 50%. At least four withdrawals.
      - DR-6, rule 2
    * - ``+test=fail_burst +seed=12``
-     - Twelve fails while page 1 of every block is held in its die until page 2 is offered, so that the
-       commits wait behind the held pages while up to twelve remaps are open. No block may be lost while
-       spares and journal space are left.
+     - Sixteen fails, one on every die of every channel, while page 1 of every block is held in its
+       die until page 2 is offered, so that the commits wait behind the held pages while all sixteen
+       refetch records are open. No block may be lost while spares and journal space are left.
      - rule 8
    * - ``+test=double_fail +seed=7``
      - A requested page that fails again in the spare, a later page that fails in the spare, a pool
        that runs out and loses a block while another channel's record must commit, an unmapped block,
-       and the register access rules.
+       and the register access rules with reads of the map, the pools and unlisted offsets.
      - DR-8, rules 7 and 9
    * - ``+test=silent_die +seed=8 +fl_ps=10050``
      - Die 3 of channel 3 answers no status read. Its own spares come first in the pool and must be
@@ -236,8 +252,11 @@ Runs
        in the first cycle after it. The last save must make no record.
      - DR-7, rule 10
    * - ``+test=reset_fl +seed=10 +fl_ps=9950``
-     - ``rst_fl_n`` alone in mid-traffic, and in each of the 8 CLK_FL cycles after a status byte
-       returns, released with ``phyN_phase`` low and high in turn.
+     - The case opens with three pages on each of dies 1 and 2 of every channel. ``rst_fl_n`` alone
+       once page 1 of die 1 of channel 1 has passed, so that page 2 of that die, taken with two pages of
+       its die open, fails together with the younger page 1 of die 2. Then in mid-traffic, and in each
+       of the 8 CLK_FL cycles after a status byte returns, released with ``phyN_phase`` low and high in
+       turn.
      - DR-7, rule 10
    * - ``+test=reset_mix +seed=11 +fl_ps=10070``
      - ``presetn`` in each of 8 PCLK cycles of an APB write with an access in the first cycle after it,
@@ -395,12 +414,51 @@ Bad inputs
 
 The same small netlist with its correct list passes.
 
+Coverage
+--------
+
+``signoff run signoff/bbm_top.toml --only coverage``, and the same for ``bbm_channel``, runs every run
+of the bench with line and branch coverage. The landing checks run both. Nothing is excluded.
+
+.. list-table:: Coverage of commit 81421e2 (bar 90% of each)
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``bbm_top``
+     - 98.9% (1,828 of 1,848)
+     - 96.9% (681 of 703)
+   * - ``bbm_channel``
+     - 98.9% (933 of 943)
+     - 96.5% (359 of 372)
+
+The points not reached fall into these groups:
+
+- The ``test_mode`` arm of every reset select, because every run holds ``test_mode`` low.
+- The default arm of the sequencer's state and ``S_TAIL`` entered in a cycle without a bus slot. No
+  input reaches them, since the state takes only its named codes and the trailer's last byte leaves in
+  the second cycle of a bus clock.
+- Time-outs of a die during its reset and after RDY, and the flush of a dead die's cache page alone,
+  because the silent die falls silent only after its reset and before it holds two pages.
+- The redirect engine's stale branch. The stale fail of ``cache_fail`` is for a page that the
+  redirect has already cancelled, so the partition releases it without a report, and no run shows the
+  engine ignoring a fail whose block has left the map.
+- A first word that reaches a tracker while ``fl_side_reset`` is high, a collection window that waits
+  for its scan to drain, a lost redirect that meets a page in L2, an engine loss in the cycle of a
+  lookup loss, and an APB access under way when ``rst_core_n`` asserts.
+
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The runs of this chapter catch 20
-and 14 of them. The survivors below change no behaviour that the Interface chapter states, so no test
-can catch them.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26
+and 14 of them. ``signoff run signoff/bbm_top.toml --only mutants`` on commit 81421e2 catches 23 of 30
+(76.7%) and 15 of 20 (75%), so the control bar is met and the overall bar is not. ``fail_burst`` catches
+a record slot whose count takes the accepts of another slot, ``reset_fl`` two faults in the allocation
+order of the tracker entries, and the ``CH_POLL`` check after reset a flash side that the core side no
+longer sees as busy.
+
+The survivors below change no output that the Interface chapter states.
 
 .. list-table::
    :header-rows: 1
@@ -416,20 +474,44 @@ can catch them.
      - The written word reaches the map output register two cycles after the engine write. I1 is empty
        in the write cycle, so no lookup, check or configuration read samples it.
    * - ``stage_write`` frees a handed half without waiting for ``half_free`` to fall
-     - ``half_free`` falls in the cycle in which the half becomes handed, so the wait never lasts
-       longer than that cycle.
+     - ``half_free`` is already low when the freed state is first read, so the half stays unusable.
+       Only the busy flag that holds the gates open falls a cycle earlier.
    * - ``i1_valid`` and the tracker's ``scan_valid`` not reset
      - Both load a value that is low in reset at the first clock edge of the reset, and nothing that
        reads them acts in reset.
    * - First stage of the CLK_FL reset synchronizer of ``u_chan0`` held high
      - The flash side leaves reset one CLK_FL cycle earlier. No port rule depends on that cycle.
+   * - A die reset in ``u_chan0`` also starts the flush of a dead die's page
+     - The flush reports a fail for an entry just after a reset, when no entry is Open, so the tracker
+       drops the status.
 
-The other survivors need cases that no run makes yet: two waiting fail reports of one block on one
-channel, with the older page in the higher tracker entry (report order), a record taking requested
-pages while thirteen or more are open, and a remap that meets the commit of its block's older record.
+The other four need cases that no run makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case needed
+   * - The tracker's ``open`` ignores some entries of ``u_chan2``
+     - A ``CH_POLL`` write with ``CH_CTRL.ENABLE`` clear while only a waiting fail holds an entry and
+       the flash side is idle. No run clears ``ENABLE`` during a save.
+   * - A stopped record in slot 7 counts as a block's older record
+     - A third remap of a block while its first record, in slot 7, still takes requested pages.
+   * - ``has_older`` cleared at every record write
+     - A remap of a block while its older record still sends requests, which needs a DMA that holds
+       ``dma_rf_ready`` low for thousands of cycles.
+   * - Own and chain commits swapped in ``older_committing``
+     - A remap decided in the single cycle in which the commit request of its block's older record
+       waits for the journal port.
+
+No module is listed under ``[mutants] keep``. A keep takes a whole module out of the draw, and every
+module that holds one of these survivors also holds mutants that change outputs.
 
 Open items
 ----------
 
-Runs that fail are listed in ``tb/pending`` with their cause. A full journal (``JOURNAL_FULL``) is not
-tested, because 128 records need about 256 pages on the link.
+Runs that fail are listed in ``tb/pending`` with their cause, and so is the mutant score while it is
+under its bar. A full journal (``JOURNAL_FULL``) is not tested, because 128 records need about 256
+pages on the link. Sign-off's bench check measured 39.5 s of simulation for the twelve runs, against
+its 40 s, with about six other jobs on the machine, and ``make -C tb run`` takes 26 s on a lightly
+loaded one, so a further run needs time taken from another.
