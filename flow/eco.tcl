@@ -22,6 +22,44 @@ for {set round 0} {$violations && $round < 3} {incr round} {
     detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
     set violations [check_antennas]
 }
-check_antennas -report_file $out/eco.antenna.rpt
+
+# setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco.spef
+}
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        incr changed
+    }
+}
+global_route -end_incremental -allow_congestion
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: $changed cells added, resized or moved for timing"
+
+set violations [check_antennas -report_file $out/eco.antenna.rpt]
 puts "eco: $violations antenna violations left"
 write_stage eco
