@@ -5,9 +5,10 @@ from pathlib import Path
 
 def digest(items):
     hasher = hashlib.sha256()
+    # settings by their text, files by their content alone, so that the build folder may move
     for item in items:
-        hasher.update(item.encode() + b"\0")
         if "=" in item:
+            hasher.update(item.encode() + b"\0")
             continue
         path = Path(item)
         if not path.is_file():
