@@ -12,6 +12,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # functional mode: scan shift off, and the resets reach the flops only through their synchronizers
 set_case_analysis 0 [get_ports scan_en]
+# test mode off: the resets pass their synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
@@ -29,12 +30,6 @@ set_input_delay {*}$core -min 0.0 $top_inputs
 set_output_delay {*}$core -max 5.0 $top_outputs
 set_output_delay {*}$core -min 0.0 $top_outputs
 
-# CLK_CORE, scan chains, which are timed in this mode too so that no port is left open
-set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-
 # CLK_FL, flash PHY
 set flash [at_mean_arrival CLK_FL]
 set phy_inputs [get_ports -filter "direction == input" phy_*]
@@ -44,9 +39,25 @@ set_input_delay {*}$flash -min 0.0 $phy_inputs
 set_output_delay {*}$flash -max 5.0 $phy_outputs
 set_output_delay {*}$flash -min 0.0 $phy_outputs
 
+# Scan chains, timed in this mode too so that no port is left open. The flow stitches chains 0 to 10 on
+# CLK_CORE and 11 to 15 on CLK_FL, and each port is timed against its chain's clock.
+foreach {clock first last} [list $core 0 10 $flash 11 15] {
+    set chain_inputs {}
+    set chain_outputs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend chain_inputs scan_in\[$chain\]
+        lappend chain_outputs scan_out\[$chain\]
+    }
+    set_input_delay {*}$clock -max 5.0 [get_ports $chain_inputs]
+    set_input_delay {*}$clock -min 0.0 [get_ports $chain_inputs]
+    set_output_delay {*}$clock -max 5.0 [get_ports $chain_outputs]
+    set_output_delay {*}$clock -min 0.0 [get_ports $chain_outputs]
+}
+
 # The resets are asynchronous and released through synchronizers, so only their wire is bounded: one core
 # period from the port to every synchronizer, and no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fl_n}]
+# no hold check from the asynchronous resets
 set_false_path -hold -from [get_ports {rst_core_n rst_fl_n}]
 
 # CLK_CORE and CLK_FL are asynchronous. Their crossings (staging half toggles, the Gray-coded descriptor and
@@ -54,7 +65,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fl_n}]
 # that CLK_FL reads is static while the channel is stopped. Each path is held to one period of either clock and
 # has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
+# one period from CLK_FL to CLK_CORE
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
-set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
-set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
+
+# The flow times these paths' hold too, as the shift mode does with every clock from one source, when it
+# sets ::flow_hold_crossings.
+if {![info exists ::flow_hold_crossings]} {
+    # no hold check from CLK_CORE to CLK_FL
+    set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
+    # no hold check from CLK_FL to CLK_CORE
+    set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
+}
 

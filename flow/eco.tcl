@@ -37,8 +37,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+# the margin covers sign-off's maximum RC at the slow corner against the nominal rules here
+repair_design
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 set changed 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,9 @@
 set scan_flop sg13g2_sdfrbpq_1
 set scan_limit 300
+set chain_plan {
+    bbm_channel {clk_core 11 clk_fl 5}
+    bbm_top {clk_core 15 pclk 1}
+}
 
 # The flow leaves the scan enable free, so that repair sees the shift paths' hold as well. The enable itself is
 # held steady by the tester around every capture edge, so the flow times no path from it. The modes of sign-off
@@ -8,6 +12,9 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 }
+
+# shift mode's hold on the crossings, which the flow repairs in the functional mode
+set ::flow_hold_crossings 1
 
 proc hold_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
@@ -119,7 +126,7 @@ proc location {inst} {
 
 # a synchronizer's first stage can't end a chain, since the scan output would read a metastable flop
 proc first_stage {inst} {
-    regexp {stage\[0\]|sync\.d\$|_sync_n\$} [$inst getName]
+    regexp {stage\\?\[0\\?\]|sync\.d\$|_sync_n\$} [$inst getName]
 }
 
 # The flops of one clock are cut into equal vertical strips, one a chain. Each chain runs north up the strip's west
@@ -189,38 +196,20 @@ proc stitch_chains {report} {
         dict lappend domains $clock $inst
     }
 
-    # chains shared out by flop count, at least one a clock
-    set total 0
-    dict for {clock insts} $domains {
-        incr total [llength $insts]
+    # chains a clock in a fixed plan, since each level's constraints time every scan port against its chain's clock
+    global design chain_plan
+    set shares [dict get $chain_plan $design]
+    if {[lsort [dict keys $shares]] ne [lsort [dict keys $domains]]} {
+        fail "flops on clocks [dict keys $domains], the chain plan has [dict keys $shares]"
     }
-    set shares {}
-    set given 0
-    dict for {clock insts} $domains {
-        set share [expr {max(1, int(floor(double($own) * [llength $insts] / $total)))}]
-        dict set shares $clock $share
-        incr given $share
-    }
-    while {$given < $own} {
-        set worst ""
-        dict for {clock insts} $domains {
-            set load [expr {double([llength $insts]) / [dict get $shares $clock]}]
-            if {$worst eq "" || $load > $worst_load} {
-                set worst $clock
-                set worst_load $load
-            }
-        }
-        dict incr shares $worst
-        incr given
-    }
-    if {$given > $own} {
-        fail "[dict size $domains] clocks need more than $own chains"
+    if {[tcl::mathop::+ {*}[dict values $shares]] != $own} {
+        fail "the chain plan has [tcl::mathop::+ {*}[dict values $shares]] chains, the design $own free scan outputs"
     }
 
     set handle [open $report w]
     set count 0
-    dict for {clock insts} $domains {
-        foreach order [order_domain $insts [dict get $shares $clock]] {
+    dict for {clock share} $shares {
+        foreach order [order_domain [dict get $domains $clock] $share] {
             set index [lindex $indexes $count]
             if {[llength $order] > $scan_limit} {
                 fail "chain $index has [llength $order] flops, over $scan_limit"

@@ -76,6 +76,10 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 5.0]
 
