@@ -8,20 +8,7 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-
-# antennas that detailed routing left, mended by diodes on the routed wires, a few rounds at most
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set violations [check_antennas]
-for {set round 0} {$violations && $round < 3} {incr round} {
-    puts "eco: round $round, $violations antenna violations"
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    detailed_placement
-    filler_placement $fillers
-    global_connect
-    detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
-    set violations [check_antennas]
-}
 
 # setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
 define_process_corner -ext_model_index 0 nominal
@@ -61,6 +48,20 @@ filler_placement $fillers
 global_connect
 detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: $changed cells added, resized or moved for timing"
+
+
+# antennas that routing and the timing repair left, mended by diodes on the routed wires, a few rounds at most
+set violations [check_antennas]
+for {set round 0} {$violations && $round < 3} {incr round} {
+    puts "eco: round $round, $violations antenna violations"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    detailed_placement
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [check_antennas]
+}
 
 set violations [check_antennas -report_file $out/eco.antenna.rpt]
 puts "eco: $violations antenna violations left"
