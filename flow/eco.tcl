@@ -11,11 +11,8 @@ set_dont_use $dont_use
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco.spef
+    read_spef -corner $corner $out/route.spef
 }
 set block [ord::get_db_block]
 set before {}

@@ -32,7 +32,7 @@ $(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/
 $(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
 $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/eco.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
 $(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
@@ -40,7 +40,7 @@ $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tc
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
 $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/eco.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
 $(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
@@ -68,6 +68,7 @@ $(CHANNEL)/route.odb: $(CHANNEL)/route.stamp | $(CHANNEL)/cts.odb
 	$(call run,$(CHANNEL)/route.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
 
 $(CHANNEL)/eco.odb: $(CHANNEL)/eco.stamp | $(CHANNEL)/route.odb
+	$(call run,$(CHANNEL)/extract.log,$(channel_env) STAGE=route $(OPENROAD) -exit flow/extract.tcl)
 	$(call run,$(CHANNEL)/eco.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/eco.tcl)
 
 $(CHANNEL)/final.odb: $(CHANNEL)/final.stamp | $(CHANNEL)/eco.odb
@@ -100,6 +101,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/cts.odb
 
 # the partition's own layout replaces its abstract in the top's GDS
 $(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
+	$(call run,$(TOP)/extract.log,$(top_env) STAGE=route $(OPENROAD) -exit flow/extract.tcl)
 	$(call run,$(TOP)/eco.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/eco.tcl)
 
 $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
