@@ -33,26 +33,31 @@ north, which gives 980.64 x 997.92 um.
      - 978,600 - 346,610 = 631,990 um2
      - two staging halves and the spare pool
    * - Standard cells after placement
-     - 18,530 cells, 297,941 um2, 47.1%
-     - flow at commit 7a74be2
+     - 18,453 cells, 297,422 um2, 47.1%
+     - flow at commit 6621509
    * - Standard cells after the clock tree and repair
-     - 19,393 cells, 330,928 um2, 52.4%
+     - 19,300 cells, 330,152 um2, 52.2%
      - the same run
-   * - The same at a height of 990 um
+   * - Standard cells after the ECO stage
+     - 19,621 cells, 333,175 um2, 52.7%
+     - the ECO stage of a68bc5b on the same routed database
+   * - After the clock tree at a height of 990 um
      - 332,153 um2 over 602,336 um2, 55.1%
      - clock tree stage of the 990 um run
 
 The clock tree and timing repair add about 11% to the placed cell area, so the height is taken from the
 figure after the tree. At 990 um the partition ends 3.1 points over the target, and 1,020 um is the lowest
-height tried that comes near it. Routing repair and antenna diodes add a few cells, and the final figure
-is measured on the final database (Measurements). Of the cell area, 13,956 um2 are tie cells with one load
-each, which ``repair_tie_fanout`` places in spite of its fanout limit of eight (runs/layout_pass.rst).
+height tried that comes near it. Routing repair, antenna diodes and the ECO stage add about 1% more. The
+routing channel west of the staging halves (Macros) has no rows but stays in the core area of the
+measure. Of the cell area, 13,956 um2 are tie cells with one load each, which ``repair_tie_fanout``
+places in spite of its fanout limit of eight (runs/layout_pass.rst).
 
 Macros
 ~~~~~~
 
-The macros are found by their masters. The two staging halves are stacked at the west edge, flush with
-the core, and face each other across a register channel. The first half by instance name goes north.
+The macros are found by their masters. The two staging halves are stacked at the west edge, 19.2 um
+inside the core (``WEST_CHANNEL``), and face each other across a register channel. The first half by
+instance name goes north.
 
 .. list-table::
    :header-rows: 1
@@ -64,12 +69,12 @@ the core, and face each other across a register channel. The first half by insta
      - Pins face
    * - staging half, north
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 9.60, 789.49
+     - 28.80, 789.49
      - R0
      - south, into the register channel
    * - staging half, south
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 9.60, 476.28
+     - 28.80, 476.28
      - MX
      - north, into the register channel
    * - spare pool
@@ -88,10 +93,15 @@ and 7.56 um above and below every macro.
 
 The spare pool stands in the south-east corner of the core, at the east end of that strip, with its pins
 facing north to the CLK_CORE logic above it. At the east edge level with the south half it left only 58 um
-of vertical tracks between the two SRAMs, which global routing overflowed. The staging halves block
-Metal2 and Metal3 over their whole area and leave vertical Metal4 only between their Metal4 columns. The
-register channel's traffic to the south strip must pass the south half, over it or around its east end,
-and global routing still ends with an overflow over the south half (runs/layout_pass.rst).
+of vertical tracks between the two SRAMs, which global routing overflowed.
+
+The staging halves block Metal2 and Metal3 over their whole area and leave vertical Metal4 only between
+their Metal4 columns, so the register channel's traffic to the south strip must pass the south half.
+Without a way round its west end, global routing overflowed over the south half. The 19.2 um between the
+core's west edge and the stack is therefore a routing channel of 40 vertical tracks on each of Metal2 and
+Metal4. It has no rows, from the row cut below the south half to the core's north edge, because rows there
+would need supply straps of their own, and it carries wires only. With it, global routing of the
+partition ends without overflow (runs/layout_pass.rst).
 
 Pins
 ~~~~
@@ -182,7 +192,7 @@ top, about 0.3 ns, so the partition's PHY budgets are the top's plus 0.5 ns.
      - 4.5
      - 5.0
    * - ``scan_in``, ``scan_out``, functional mode
-     - CLK_CORE
+     - the chain's clock
      - 5.0
      - 5.0
    * - ``scan_in``, ``scan_out``, shift mode
@@ -203,9 +213,15 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,020 + 480 = 1,560 um tall: a south strip of 60 um, the
-partitions, and a north region of 480 um. The height follows ``CHANNEL_HEIGHT``. The core lies 9.6 um
-inside the die on the sides and on whole rows at the south and north.
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,020 + 680 = 1,760 um tall. It holds a south strip of
+60 um, the partitions, and a north region of 680 um (``NORTH_REGION``). The height follows
+``CHANNEL_HEIGHT``. The core lies 9.6 um inside the die on the sides and on whole rows at the south and
+north.
+
+The north region holds the keep-out with its halo and the trunk corridor above it, 340 + 2 x 20 + 40 =
+420 um, and the band below the halo through which the map region's traffic reaches the partitions east of
+it. With a north region of 480 um that band was 60 um high, and global routing of the top overflowed
+there. At 680 um it is 260 um high, and global routing ends without overflow (runs/layout_pass.rst).
 
 Partitions
 ~~~~~~~~~~
@@ -216,15 +232,16 @@ partitions' pins stay on the top's tracks. A partition's channel number is read 
 port on its ``phy_cle`` pin. The south strip holds the PHY port buffers and the CLK_FL distribution from
 ``clk_fl`` at the middle of the south edge to the four ``clk_fl`` pins.
 
-Until the partition is routed, the top reads an abstract of it: a LEF written by ``write_abstract_lef``
-from the partition's database of the stage that ``ABSTRACT_STAGE`` names (floorplan by default), and a
-Liberty view of each corner written by ``write_timing_model``, each in an OpenROAD session of its own. Two
-edits are made to the views. The checks on the reset pins become recovery checks, as on the flops behind
-them, because a setup check leaves the reset's asserting edge an unconstrained endpoint at the top. Before
-the partition's clock tree is built, the clock tree latency arcs, which are those of an unbuffered net of
-about 2,600 clock pins, are removed, so the top times the partition with ideal clocks. From the clock tree
+The top reads an abstract of the partition: a LEF written by ``write_abstract_lef`` from the partition's
+database of the stage that ``ABSTRACT_STAGE`` names, and a Liberty view of each corner written by
+``write_timing_model``, each in an OpenROAD session of its own. By default the views come from the
+partition's final database, so the top is built on the partition as it is handed off. Two edits are made
+to the views. The checks on the reset pins become recovery checks, as on the flops behind them, because a
+setup check leaves the reset's asserting edge an unconstrained endpoint at the top. From the clock tree
 stage on, the views are written with propagated clocks and keep the partition's tree as clock tree path
-arcs (1.73 ns on ``clk_core`` at the slow corner).
+arcs (1.73 ns on ``clk_core`` at the slow corner). Views from an earlier stage have the clock tree latency
+arcs of an unbuffered net of about 2,600 clock pins, which are removed, so the top times the partition
+with ideal clocks.
 
 The top's clock tree must be built on views of the partition's tree (``ABSTRACT_STAGE = cts`` or later). An
 earlier view gives each clock pin the load of the whole unbuffered net (5.46 pF on ``clk_core``, against
@@ -234,10 +251,10 @@ partitions' pins. Top figures that rest on these views are estimates.
 Keep-out
 ~~~~~~~~
 
-The process monitor keep-out is 4% of the outline, 262,080 um2. Its height is 340 um and its width
-follows, 770.88 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
-region with a 40 um corridor above it for the clock trunk and a 60 um channel below it above the
-partitions.
+The process monitor keep-out is 4% of the outline, 295,680 um2. Its height is 340 um and its width
+follows, 869.76 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
+region with a 40 um corridor between its halo and the die's north edge for the clock trunk, and a band of
+260 um between its halo and the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -246,11 +263,11 @@ partitions.
      - x (um)
      - y (um)
    * - keep-out
-     - 1,864.80 to 2,635.68
-     - 1,159.82 to 1,499.82
+     - 1,815.36 to 2,685.12
+     - 1,360.16 to 1,700.16
    * - halo, 20 um
-     - 1,844.80 to 2,655.68
-     - 1,139.82 to 1,519.82
+     - 1,795.36 to 2,705.12
+     - 1,340.16 to 1,720.16
 
 The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
 itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
@@ -262,9 +279,26 @@ Map region
 The two map SRAMs (``RM_IHPSG13_1P_1024x32_c2_bm_bist``, in instance name order from the west) and the
 journal (``RM_IHPSG13_1P_256x32_c2_bm_bist``) stand in a row against the north edge of the core, R0 so
 that their pins face south, 40 um apart. The journal is nearest the keep-out, and an 80 um trunk corridor
-separates it from the keep-out's halo. The map SRAMs span x = 433.92 to 1,307.52 um and the journal
-1,347.84 to 1,764.48 um. The lookup and engine logic sits in the 133 um between the map SRAMs and the
-partitions' north edge, next to the partitions' top-facing pins.
+separates it from the keep-out's halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x (um)
+     - y (um)
+   * - ``u_map_lookup.u_map0``
+     - 384.48 to 801.12
+     - 1,413.68 to 1,750.14
+   * - ``u_map_lookup.u_map1``
+     - 841.44 to 1,258.08
+     - 1,413.68 to 1,750.14
+   * - ``u_journal.u_journal``
+     - 1,298.40 to 1,715.04
+     - 1,631.36 to 1,750.14
+
+The lookup and engine logic sits in the 334 um between the map SRAMs and the partitions' north edge at
+y = 1,080 um, next to the partitions' top-facing pins.
 
 Pins
 ~~~~
@@ -301,6 +335,16 @@ TopMetal2 shape that runs beside it for over 50 um (the kit's TM2.bR). The grid 
 near the keep-out and the core's edges, so the floorplan check measures every pair of TopMetal2
 shapes of the placed database against that rule.
 
+Signal layers
+~~~~~~~~~~~~~
+
+Both levels route signals and clocks on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the
+grid. The top's floorplan still records Metal2 to TopMetal2 in its database, and the route stage narrows
+that to Metal5. TopMetal2 is kept free of signals because the technology LEF that the flow reads gives it
+only a minimum spacing of 2 um, without the spacing table for wide wires that the kit's own LEF carries
+for TM2.bR. The router could therefore lay a signal 2 um from a 10 um strap over more than 50 um. At the
+1,760 um outline the top routes globally without overflow on Metal2 to Metal5.
+
 Constraints
 -----------
 
@@ -325,9 +369,9 @@ the mean clock arrival at the registers with ``at_mean_arrival``.
 
 At the top, the ``dma_`` ports have 4.0 ns each way on CLK_CORE, the ``phyN_`` inputs 4.0 ns and outputs
 4.5 ns on CLK_FL, and the ``apb_`` ports 18 ns each way on PCLK. The scan ports have 4.0 ns in functional
-mode and 10 ns in shift mode, on CLK_CORE. The same budgets stand in shift mode, where the resets are also
-timed as inputs on CLK_CORE with 10 ns, since the tester drives them while ``test_mode`` bypasses the
-synchronizers.
+mode, each against the clock of its chain (Registers and clocks, Scan chains), and 10 ns on CLK_CORE in
+shift mode. The same budgets stand in shift mode, where the resets are also timed as inputs on CLK_CORE
+with 10 ns, since the tester drives them while ``test_mode`` bypasses the synchronizers.
 
 The functional mode has these exceptions, each with its reason beside it in the file.
 
@@ -350,12 +394,20 @@ The functional mode has these exceptions, each with its reason beside it in the 
 
 No path between clocks is cut outright, and shift mode has no exception besides its case analysis.
 
+The flow changes the functional constraints in two ways of its own, which sign-off never sees. It sets
+``::flow_hold_crossings`` before it reads them, so the hold false paths between the clocks are left out.
+Shift mode runs every clock from one source and times those crossings' hold, and the flow repairs it in
+the functional mode. It also lifts the case analysis on ``scan_en``, so that repair sees the hold of the
+shift paths, and times no path from ``scan_en``, because the tester holds the enable steady around every
+capture edge. An input delay of 0 ns instead made the enable miss hold at the SCE pins of the top's
+tree by up to 4.08 ns. The checks of the flow after placement put the case analysis back.
+
 Flow
 ----
 
 The flow is one Yosys or OpenROAD script for each stage in flow/, driven by make, with a checkpoint
 database and a short report for each stage in ``build/<level>/``. Every tool runs with 4 threads, except
-routing, which runs with ``THREADS`` (8 by default) so that its runs repeat exactly.
+routing and the ECO stage, which run with ``THREADS`` (8 by default) so that their runs repeat exactly.
 
 .. list-table::
    :header-rows: 1
@@ -375,13 +427,15 @@ routing, which runs with ``THREADS`` (8 by default) so that its runs repeat exac
        placement, sixteen scan chains stitched by location, port buffers, repair of slew, capacitance and
        fanout, detailed placement, the endpoint check and a timing report at the slow corner
    * - ``channel-cts``, ``top-cts``
-     - clock trees of buffers, then repair of slew, of setup at the slow corner and of hold at both
-       corners without giving up setup
+     - at the top, each partition's regional gate moved to 12 um north of its partition's ``clk_core``
+       pin. Then clock trees of buffers, and repair of slew, of setup at the slow corner and of hold at
+       both corners without giving up setup
    * - ``channel-route``, ``top-route``
      - global routing on Metal2 to Metal5 with more capacity kept on the vertical layers, repair against
-       its parasitics, antenna repair, filler and detailed routing
+       its parasitics, antenna repair by diodes alone, filler and detailed routing
    * - ``channel-final``, ``top-final``
-     - the routed database, DEF, netlist, parasitics and GDS
+     - the ECO stage (flow/eco.tcl) on the routed database, then the final database, DEF, netlist,
+       parasitics and GDS
    * - ``channel-abstract``
      - the partition's LEF and its slow, typical and fast views for the top, from the stage that
        ``ABSTRACT_STAGE`` names
@@ -394,7 +448,16 @@ routing, which runs with ``THREADS`` (8 by default) so that its runs repeat exac
 
 A stage is redone when the content of its inputs changes, never for a date. make computes a SHA-256 stamp
 for each stage from its scripts, constraints, settings, the RTL named in the file list and the stamp of
-the stage before, and rewrites a stamp file only when its hash changes.
+the stage before, and rewrites a stamp file only when its hash changes. Settings are hashed by their text
+and files by their content alone, without their paths, so a build folder keeps its stages when it moves.
+
+The ECO stage works on the routed database against the flow's own extraction, with nominal rules read at
+both corners. The extraction runs in an OpenROAD session of its own (flow/extract.tcl), which writes no
+database, because extraction drops the router's patches from the wires in memory. The stage then repairs
+slew, capacitance and fanout, and next setup with a margin of 0.3 ns, which stands for the maximum RC of
+sign-off's slow corner, and hold with a margin of 0.05 ns. Only the nets of cells that the repair adds,
+resizes or moves are routed again. Up to three rounds of diodes on the routed wires then mend the antenna
+violations that detailed routing leaves.
 
 The flow stops on any of these:
 
@@ -417,42 +480,87 @@ wires, and the check fails once one has.
 Results
 -------
 
-.. list-table:: ``bbm_channel`` at the slow corner (1.08 V, 125 C), flow at commit 7a74be2 with CHANNEL_HEIGHT = 1020
+.. list-table:: ``bbm_channel``, flow at commit 6621509 with CHANNEL_HEIGHT = 1020 and WEST_CHANNEL = 19.2
    :header-rows: 1
 
    * - Stage
      - Standard cells
      - Utilization
-     - Setup WNS func (ns)
-     - Setup WNS shift (ns)
+     - Setup WNS (ns)
      - Hold WNS (ns)
+     - Routing
    * - placement
-     - 18,530
+     - 18,453
      - 47.1%
-     - +0.980
-     - +23.26
-     - -0.478
+     - +1.474
+     - -0.395
+     - 
    * - clock tree and repair
-     - 19,393
-     - 52.4%
-     - +0.85
-     - not run
+     - 19,300
+     - 52.2%
+     - +1.38
      - +0.05
+     - 
+   * - global routing and repair
+     - 
+     - 
+     - +0.30
+     - -0.01
+     - no overflow
+   * - detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 0 violations, 6 antenna nets
+   * - ECO stage, a68bc5b
+     - 19,621
+     - 52.7%
+     - +0.45
+     - +0.04
+     - no antenna net
 
 The partition has 14,419 cells after synthesis, the three SRAMs among them, and 2,616 flops in 16 scan
-chains. Placement is timed with ideal clocks and repairs no timing, and hold is not repaired before the
-clock tree. After the tree, clocks are propagated and hold is the worse of the slow and fast corners. The
-worst setup path after the tree ends at ``spare_block[10]``. Global routing of the tree database ends with
-an overflow of 1,080 over the south staging half.
+chains. Placement is timed with ideal clocks at the slow corner (1.08 V, 125 C) and repairs no timing,
+and hold is not repaired before the clock tree. After the tree, clocks are propagated and hold is the
+worse of the slow and fast corners. The ECO stage is timed on the flow's nominal extraction. Its worst
+setup path runs into the page CRC, from ``page_sop_q`` to ``u_stage_write.u_crc.remainder[24]``, and the
+path from ``read_half`` to ``phy_dq_out[7]`` has +0.59 ns.
 
-The top has 19,817 cells after synthesis with its three SRAMs and four partitions. Its placement on views
-of the partition's tree misses setup by 0.98 ns, from ``engine_lost_lpn`` to ``older_seen_last`` in
-``commit_order``, with ideal clocks and before any timing repair. After its clock tree and repair it
-misses setup by 0.53 ns on the PHY outputs of channel 3, and the latest CLK_CORE register clock at the top
-arrives at 5.16 ns. Its figures are estimates.
+The partition's one whole sign-off run judged the routed database of 177f48a. It passed DRC, LVS, routing,
+antenna and static IR drop (0.037% on VDD against 1.5%), among 21 checks, and failed in crossings, slack,
+electrical, clocks, sdc, exceptions, mutants and record. Its setup missed by 0.470 ns on the same path at
+the slow corner. The flow of 6621509 changes the scan constraints, the chain plan and the ECO stage for
+those findings, and no later database has been through sign-off.
 
-Detailed routing, IR drop and sign-off have not run on either level. The runs behind these figures are recorded in runs/layout_pass.rst, the
-earlier placements in runs/placement.rst.
+.. list-table:: ``bbm_top``, flow at commit 6621509 with NORTH_REGION = 680, on the partition's final views
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Routing
+   * - placement
+     - 24,161
+     - +0.647
+     - -0.026
+     - 
+   * - clock tree and repair
+     - 26,164
+     - -0.54
+     - +0.05
+     - 
+   * - global routing and repair
+     - 
+     - -0.79
+     - -0.35
+     - no overflow
+
+The top has 19,817 cells after synthesis with its three SRAMs and four partitions. After its clock tree
+and repair it misses setup by 0.54 ns on ``phy3_ce_n[3]``, the PHY output of channel 3. Its figures are
+estimates, and its detailed routing, ECO stage and sign-off have not finished. The runs behind these
+figures are recorded in runs/layout_pass.rst, the earlier placements in runs/placement.rst.
 
 Measurements
 ------------
@@ -550,7 +658,7 @@ placed databases.
 The same straps 5 um apart must pass, in a GDS that also holds two legal pairs at 4 um: a 2 um line
 beside a strap over 40 um, and two 4 um lines over 60 um.
 
-.. list-table:: ``make measure-layout STAGE=place`` on the placed databases, before clock trees, scan and fill
+.. list-table:: ``make measure-layout STAGE=place`` at c621d1c, placed 1,065 um databases without scan
    :header-rows: 1
 
    * - Figure
@@ -573,5 +681,5 @@ beside a strap over 40 um, and two 4 um lines over 60 um.
      - 9,251 of 10,566, 87.6%
 
 The utilization at placement is not held to the band, because the final database adds clock trees, scan
-flops and timing repair. The TopMetal2 check has not run on a real layout, because no final GDS exists
-yet.
+flops and timing repair. The measurement scripts have not run on a final database yet, and the TopMetal2
+check waits for the top's final GDS.

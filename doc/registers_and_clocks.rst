@@ -245,6 +245,60 @@ The partition ties ``cfg_rdata`` bits 31:24 low, because no channel register is 
 and ties ``scan_out`` low until its chains are stitched after placement. Its Liberty therefore gives
 these pins no arc from either clock, and sign-off takes them as static.
 
+Scan chains
+-----------
+
+Each level has sixteen chains of its own, stitched after global placement. A chain holds the flops of
+one clock and shifts on that clock. The number of chains of each clock is a fixed plan of the level, not
+a share worked out from flop counts at stitching. The functional constraints of both levels time every
+scan port against the clock of its chain, so they must know which index belongs to which clock before
+the chains exist. A port timed on another clock than its chain's would make each chain end a clock
+crossing. The stitching stops when the level's flops are not on exactly the clocks of the plan, or when
+the plan does not account for every free scan output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain indices
+     - Clock
+     - Flops a chain
+   * - ``bbm_channel``
+     - 0 to 10
+     - CLK_CORE
+     - 161 to 168
+   * - ``bbm_channel``
+     - 11 to 15
+     - CLK_FL
+     - 155
+   * - ``bbm_top``
+     - 0 to 14
+     - CLK_CORE
+     - 206 to 214
+   * - ``bbm_top``
+     - 15
+     - PCLK
+     - 91
+   * - ``bbm_top``, through ``u_chanN``
+     - 16N + 16 to 16N + 26
+     - CLK_CORE
+     - the partition's chains 0 to 10
+   * - ``bbm_top``, through ``u_chanN``
+     - 16N + 27 to 16N + 31
+     - CLK_FL
+     - the partition's chains 11 to 15
+
+The flop counts are those of the placement at flow commit 6621509. In functional mode a scan port has
+5.0 ns of budget at the partition and 4.0 ns at the top, each way, against its chain's clock. In shift
+mode every clock comes from one tester source in phase, and every scan port is timed on CLK_CORE, with
+12.0 ns at the partition and 10.0 ns at the top. In the partition's views written after the chains are
+stitched, each ``scan_out`` pin has an arc from the clock of its chain.
+
+No chain ends on the first stage of a synchronizer, because the scan output would then read a flop that
+can be metastable in functional mode. Where the last flop of a chain is such a stage, the nearest earlier
+flop that is not one is moved to the end. First stages are found by name (``stage[0]``, ``sync.d`` and
+``_sync_n``), with or without the escaped brackets of the database.
+
 Clock tree measurements
 -----------------------
 

@@ -3,8 +3,11 @@ Runs
 
 Each run that decided something, in order. Placement figures are at the slow corner with ideal
 clocks. From the clock tree on, clocks are propagated and hold is the worse of the slow and fast
-corners. Overflow is the global router's total. No run has been through detailed routing yet, so DRC
-counts are not available.
+corners. The ECO stage is timed on the flow's own nominal extraction, and a sign-off run on sign-off's
+extraction at its corners. Overflow is the global router's total. DRC is the detailed router's count
+after its last iteration, or for a sign-off run the verdict of the kit's DRC deck. Cell area is that of
+the standard cells without fill. A trial ran one stage by hand on a database of the flow and read no
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +148,12 @@ counts are not available.
      - 330,928
      - layout_pass.rst
    * - bbm_channel, 1,020 um, 7a74be2
-     - global routing
+     - global routing, stopped in antenna repair (GRT-0232)
      - 
      - 
      - 
      - 1,080
-     - not finished
+     - not routed
      - 
      - layout_pass.rst
    * - bbm_top, 1,020 um, views from the partition's floorplan, 5847741
@@ -179,4 +182,139 @@ counts are not available.
      - not routed
      - not routed
      - 460,507
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, west channel 19.2 um, fcdbe47, trial
+     - global routing
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 177f48a
+     - ECO
+     - +0.29
+     - 
+     - 0.00
+     - 
+     - 0
+     - 
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 177f48a
+     - sign-off, FAIL
+     - -0.470
+     - -1.016
+     - -0.290 in shift mode
+     - 
+     - pass
+     - 332,040
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 6621509
+     - global placement
+     - +1.474
+     - 0
+     - -0.395
+     - not routed
+     - not routed
+     - 297,422
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 6621509
+     - clock tree
+     - +1.38
+     - 0
+     - +0.05
+     - not routed
+     - not routed
+     - 330,152
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 6621509
+     - global routing
+     - +0.30
+     - 
+     - -0.01
+     - 0
+     - 
+     - 
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 6621509
+     - detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 0, 6 antenna nets
+     - 
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, 6621509
+     - ECO
+     - +0.52
+     - 0
+     - +0.05
+     - 
+     - 0, 2 antenna nets
+     - 333,225
+     - layout_pass.rst
+   * - bbm_channel, 1,020 um, 19.2 um, a68bc5b on the routed database of 6621509
+     - ECO
+     - +0.45
+     - 0
+     - +0.04
+     - 
+     - 0, no antenna net
+     - 333,175
+     - layout_pass.rst
+   * - bbm_top, 480 um north region, tree of 7a74be2, trial
+     - global routing, no congestion iterations
+     - 
+     - 
+     - 
+     - 107,852
+     - not routed
+     - 
+     - layout_pass.rst
+   * - bbm_top, 680 um north region, trial, Metal2 to Metal5
+     - global routing
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+     - layout_pass.rst
+   * - bbm_top, 480 um, placement of 7a74be2, scan enable at 0 ns, trial
+     - clock tree
+     - -0.53
+     - -3.44
+     - +0.05
+     - not routed
+     - not routed
+     - 
+     - layout_pass.rst
+   * - bbm_top, 680 um, final views, 6621509
+     - global placement
+     - +0.647
+     - 0
+     - -0.026
+     - not routed
+     - not routed
+     - 392,422
+     - layout_pass.rst
+   * - bbm_top, 680 um, final views, 6621509
+     - clock tree
+     - -0.54
+     - -2.23
+     - +0.05
+     - not routed
+     - not routed
+     - 447,981
+     - layout_pass.rst
+   * - bbm_top, 680 um, final views, 6621509
+     - global routing
+     - -0.79
+     - 
+     - -0.35
+     - 0
+     - not finished
+     - 
      - layout_pass.rst
