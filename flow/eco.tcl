@@ -21,9 +21,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# the margin covers sign-off's maximum RC at the slow corner against the nominal rules here
-repair_design
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# the margins cover sign-off's maximum RC at the slow corner against the nominal rules here
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set changed 0
