@@ -34,9 +34,14 @@ def pending_keys():
 
 def main():
     pending = pending_keys()
+    chosen = [(key, command) for key, command in CHECKS if len(sys.argv) == 1 or key in sys.argv[1:]]
+    unknown = set(sys.argv[1:]) - {key for key, _ in CHECKS}
+    if unknown:
+        print(f"own checks: no check named {' '.join(sorted(unknown))}")
+        return 1
     failed = []
     opened = []
-    for key, command in CHECKS:
+    for key, command in chosen:
         start = time.time()
         print(f"== {key}: {' '.join(command)}", flush=True)
         try:
@@ -59,7 +64,7 @@ def main():
             verdict = "FAIL"
             failed.append(key)
         print(f"== {key}: {verdict} ({cause}, {seconds:.0f} s)", flush=True)
-    print(f"own checks: {len(CHECKS) - len(failed) - len(opened)} passed, {len(opened)} open, {len(failed)} failed")
+    print(f"own checks: {len(chosen) - len(failed) - len(opened)} passed, {len(opened)} open, {len(failed)} failed")
     return 1 if failed else 0
 
 
