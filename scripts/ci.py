@@ -77,7 +77,7 @@ signoff("bbm_top", "coverage", "coverage")
 signoff("bbm_top", "mutants", "mutants")
 step("flow of bbm_channel through global placement", ["make", "ci-flow"], 3600)
 early("bbm_channel", "build/bbm_channel/place.odb")
-step("synthesis of bbm_top", ["make", "top-synth"], 1800)
+step("synthesis of bbm_top on partition views from its floorplan", ["make", "top-synth", "ABSTRACT_STAGE=floorplan"], 1800)
 early("bbm_top", "build/bbm_top/synth.v")
 
 passed = sum(1 for _, ok in results if ok)
