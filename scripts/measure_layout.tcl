@@ -101,6 +101,10 @@ proc trace_clock {block port} {
                 dict lappend result macros [list $name $cell $pin $gate]
                 continue
             }
+            # an antenna diode only loads the clock net
+            if {$cell eq "sg13g2_antennanp"} {
+                continue
+            }
             set liberty [liberty_pin $cell $pin]
             if {$liberty eq ""} {
                 dict lappend result stops "$name ($cell/$pin has no Liberty view)"
