@@ -50,6 +50,11 @@ proc trace_clock {name} {
                 continue
             }
             set cell [[$load instance] liberty_cell]
+
+            # an antenna diode only loads the clock net
+            if {$cell ne "NULL" && [$cell name] eq "sg13g2_antennanp"} {
+                continue
+            }
             set outputs {}
             if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter] || [$cell name] in $clock_gates)} {
                 foreach vertex [$load vertices] {
