@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started, and a
 reading of the plan. Each finding below was worked through with a concrete case. The table gives the
 failing case, its severity, the fix or the reason for none, and the testbench run, model property or
 sign-off run that covers it. Testbench runs are named as in the Verification chapter. The state of
-each run is given in the README and in tb/pending.
+each run is given in the README and in signoff/pending.
 
 Findings of the first review
 ----------------------------

@@ -681,5 +681,24 @@ beside a strap over 40 um, and two 4 um lines over 60 um.
      - 9,251 of 10,566, 87.6%
 
 The utilization at placement is not held to the band, because the final database adds clock trees, scan
-flops and timing repair. The measurement scripts have not run on a final database yet, and the TopMetal2
-check waits for the top's final GDS.
+flops and timing repair.
+
+.. list-table:: ``make measure-layout`` and ``make measure-tm2`` at 8a913ae, final databases and GDS of the first full pass
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - partition standard cells
+     - 19,643 cells, 333,347 um2
+   * - partition core less macros
+     - 978,600 - 346,610 = 631,990 um2
+   * - partition utilization
+     - 52.7%
+   * - die area, partition and top
+     - 1.0200 and 7.3920 mm2
+   * - channels between the partitions
+     - 40.00 um each
+   * - gated CLK_CORE registers
+     - 9,251 of 10,566, 87.6%
+   * - TopMetal2 pairs against TM2.bR
+     - none on the top's merged GDS or the partition's

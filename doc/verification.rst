@@ -510,7 +510,7 @@ module that holds one of these survivors also holds mutants that change outputs.
 Open items
 ----------
 
-Runs that fail are listed in ``tb/pending`` with their cause, and so is the mutant score while it is
+Runs that fail are listed in ``signoff/pending`` with their cause, and so is the mutant score while it is
 under its bar. A full journal (``JOURNAL_FULL``) is not tested, because 128 records need about 256
 pages on the link. Sign-off's bench check measured 39.5 s of simulation for the twelve runs, against
 its 40 s, with about six other jobs on the machine, and ``make -C tb run`` takes 26 s on a lightly

@@ -165,7 +165,7 @@ Runs
      - -0.98
      - -0.05
      - 
-   * - ``bbm_top``, 680 um, views from the partition's final database
+   * - ``bbm_top``, 680 um, views from the partition's tree
      - 6621509
      - placement
      - 24,161
@@ -173,7 +173,7 @@ Runs
      - +0.647
      - -0.026
      - 
-   * - ``bbm_top``, 680 um, final views
+   * - ``bbm_top``, 680 um, views from the partition's tree
      - 6621509
      - clock tree
      - 26,164
@@ -181,7 +181,7 @@ Runs
      - -0.54
      - +0.05
      - 
-   * - ``bbm_top``, 680 um, final views
+   * - ``bbm_top``, 680 um, views from the partition's tree
      - 6621509
      - global routing
      - 
@@ -807,7 +807,9 @@ view written from the floorplan database of the 990 um run gives ``clk_core`` a 
 5.46 pF. The tree builder balanced the top's registers to the late arrival at the partitions' pins
 behind that load. A view written after the partition's tree gives ``clk_core`` 0.16 pF and a clock tree
 path of 1.73 ns. Since 7a74be2 the views can be written from any stage with the clocks propagated, and
-since fcdbe47 the top is built on views of the partition's final database (``ABSTRACT_STAGE = final``).
+since fcdbe47 ``make`` builds the top on views of the partition's final database (``ABSTRACT_STAGE = final``).
+The top of this pass was built with ``ABSTRACT_STAGE = cts``, on views of the same partition run's tree
+stage, so that it could start while the partition was routed; its sign-off read the final views.
 The top's tree on views of the partition's tree (7a74be2)::
 
    5.16 source latency u_clock_ctrl.enable_off[4]$_DFF_PN0_/CLK ^
@@ -876,7 +878,7 @@ the same tree::
      - -0.53
      - -3.12
      - +0.03
-   * - final database, gates at the pins
+   * - tree database, gates at the pins
      - 6621509
      - 4.65
      - -0.54

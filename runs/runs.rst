@@ -291,7 +291,7 @@ constraints.
      - not routed
      - 
      - layout_pass.rst
-   * - bbm_top, 680 um, final views, 6621509
+   * - bbm_top, 680 um, views from the partition's tree, 6621509
      - global placement
      - +0.647
      - 0
@@ -300,7 +300,7 @@ constraints.
      - not routed
      - 392,422
      - layout_pass.rst
-   * - bbm_top, 680 um, final views, 6621509
+   * - bbm_top, 680 um, views from the partition's tree, 6621509
      - clock tree
      - -0.54
      - -2.23
@@ -309,7 +309,7 @@ constraints.
      - not routed
      - 447,981
      - layout_pass.rst
-   * - bbm_top, 680 um, final views, 6621509
+   * - bbm_top, 680 um, views from the partition's tree, 6621509
      - global routing
      - -0.79
      - 

@@ -7,61 +7,91 @@ replaces a block whose program fails with the least-worn spare of its die, so th
 the later pages of the block are fetched again from DRAM into the spare. It is built in IHP SG13G2 at
 100 MHz as one top level, `bbm_top`, and one hardened partition, `bbm_channel`, placed four times.
 
-![bbm_top after global placement](runs/bbm_top_place.png)
+![bbm_top after routing](runs/bbm_top_final.png)
 
 The design is described in doc/ (reStructuredText): the specification, the interface with every port
 and register, the units of each level, the floorplan, the Murphi models, the verification plan and the
-design review.
+design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the
+layout are in runs/layout_pass.rst.
+
+The RTL is frozen at commit e4b43dd. Both outlines are fixed from it: the partition at 1,000 x 1,020 um
+(1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um (7.392 mm2).
 
 ## Targets and results
 
-Figures come from commit 59f7886, checked from a clean checkout with `bash .ci/run`, unless a row names
-another commit. Placement figures are at the slow corner (1.08 V, 125 C) with ideal clocks, 5% OCV and 300 ps of uncertainty, before scan, clock
-trees and repair. The top's figures rest on partition views written from the partition's floorplan, so
-they are estimates.
+Layout figures come from the first full pass: the partition with the flow of commit ff0c1e1, and the
+top with the flow of 6621509 through routing and the ECO of a68bc5b. The sign-off runs and own
+measurements that gave them were run at commit 8a913ae and are named in each row; bench, coverage and
+mutant figures come from the same sign-off runs. Figures marked "flow" rest on the flow's own
+extraction with one set of nominal rules at both corners and are estimates; sign-off extracts its own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Save rate, accepted words over core cycles | 95% or more | 97.7% | bench run `workload` |
 | Rate with one page a die in flight | shows that full rate needs two | 86.4% | bench run `nocache` |
-| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,470 | `make channel-synth`; sweep in runs/trial_synthesis.rst |
+| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,416; 19,643 placed after scan, tree and repair | `signoff run signoff/bbm_channel.toml` |
 | Top cells after synthesis | about 16,000 | 19,817, 24% over, all in the 16 refetch records | `make top-synth`; runs/bench_records.rst |
-| Partition setup WNS after placement | -0.5 ns or better | +0.896 ns | `make ci-flow`; runs/placement.rst |
-| Top setup WNS after placement | -0.5 ns or better | +0.488 ns (commit 6e2df84), estimate | `make top-place`; runs/placement.rst |
-| Partition utilization, cells over core less macros | 52% final | 35.9% placed, 1,000 x 1,065 um outline | `make channel-check`; doc/floorplan.rst |
-| Status-to-redirect latency | 14 core cycles | 11 cycles by the RTL's cycle table | doc/top.rst (not yet measured in simulation) |
-| CLK_CORE insertion and skew, CLK_FL insertion and skew | 5.1 / 0.8 ns, 4.5 / 0.6 ns | not built yet | |
-| Trunk arrivals at the regional gates | within 150 ps | not built yet | |
-| CLK_CORE flops behind a regional gate | 75% or more | not measured yet | |
-| Port budgets (DMA 4.0 ns, PHY 4.0 / 4.5 ns, APB 18 ns) | as specified | constrained, `signoff run --early` passes sdc at both levels | `bash .ci/run` |
-| Static IR drop | 3% per rail | not run yet | |
-| Channels between partitions | 40 um or less | 40 um | `make top-check` |
-| Mutants caught, all modules and control logic | 85% and 70% | 66.7% and 70% | `bash .ci/run`, listed in tb/pending |
+| Partition utilization, cells over core less macros | 52% | 52.7% | `make measure-layout` |
+| Channels between partitions | 40 um or less | 40.00 um | `make measure-layout` |
+| CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | `make measure-layout` |
+| Partition setup and hold | not negative | setup +0.234 ns; hold -0.0007 ns at one shift-mode port path (signoff/pending) | `signoff run signoff/bbm_channel.toml` |
+| Top setup and hold | not negative | setup -2.070 ns, output hold in shift -1.701 ns (signoff/pending) | `signoff run signoff/bbm_top.toml` |
+| Flat timing across both levels | not negative | setup -1.805 ns, hold -1.653 ns (signoff/pending) | `make flat-timing`, flow |
+| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.976 ns, 0.994 ns at the slow corner (signoff/pending) | `make clock-tree`, flow |
+| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 3.545 ns, 0.519 ns at the slow corner | `make clock-tree`, flow |
+| Trunk arrivals at the five regional gates | within 150 ps | 591 ps slow, 231 ps fast (signoff/pending) | `make clock-tree`, flow |
+| Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | `make -C sim latency` |
+| Static IR drop | 1.5% inside the partition, 1.5% from the top's feed points | 0.037% partition; top passes its 1.5% limit | `signoff run`, check `ir` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS | `make measure-tm2` |
+| DRC, LVS of the partition | clean | clean | `signoff run signoff/bbm_channel.toml` |
+| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass | `make -C sim scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown on the final netlists | `make -C sim reset-x-gates` |
+| Coverage, lines and branches | 90% | top 98.9% and 96.9%, partition 98.9% and 96.5% | `signoff run`, check `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 75%; partition 60% (signoff/pending) | `signoff run`, check `mutants` |
 
 ## State
+
+`signoff run` of both levels does not pass yet: every miss stands in signoff/pending
+with its figure and cause. The project's own measurements run from `make signoff` through
+scripts/own_checks.py, and their misses stand in signoff/pending under keys without a colon.
 
 Closed:
 
 - Specification, interface, unit chapters and review table (doc/).
-- Murphi models of the ordering and replay rules (`make model`, outside CI): the message model and the
-  pipeline model pass, and each counterexample they found is a testbench case.
-- RTL of both levels at full size, with `PAGES_PER_DIE` = 4 set from trial synthesis.
-- Self-checking testbench with a Python reference model: twelve runs, all passing, about 32 to 40 s
-  together depending on machine load.
-- Constraints of both levels in both modes, and our own Yosys and OpenROAD flow through global placement
-  of both levels.
+- Murphi models of the ordering and replay rules (`make model`, outside CI).
+- RTL of both levels at full size, frozen at e4b43dd.
+- Self-checking testbench with a Python reference model, twelve runs, coverage above 90% at both
+  levels in CI.
+- Scan at both levels: every flop swapped for its scan twin, chains stitched by location, one clock a
+  chain in a fixed plan, at most 168 flops a chain, none ending on a synchronizer's first stage.
+- The partition routed to GDS with no routing, antenna, DRC or LVS violation, its LEF and a Liberty view
+  for each corner written in sessions of their own, and a whole sign-off run (24 checks pass).
+- The top routed to GDS with the partitions merged in, its grid on TopMetal2 feeding the partitions'
+  TopMetal1 pins and fed at both ends of every strap, and a whole sign-off run.
+- Own measurements: utilization and channel width, TopMetal2 spacing, gated share, flat timing, clock
+  insertion and skew, trunk arrivals, redirect latency, scan shift and the four-state reset simulation,
+  each seen failing once on a bad input (runs/own_checks.rst and the self-test targets).
 
 Open:
 
-- Mutants: 20 of 30 caught over all modules, under the bar of 26 (tb/pending). The survivors and the
-  cases still missing are in doc/verification.rst, Mutants.
+- Sign-off misses of the partition: one shift-mode hold path of 0.7 ps, SRAM address slew on the south
+  staging half, and one clock pin at 190.7 ps at the typical corner.
+- Sign-off misses of the top: setup, output hold in shift, slew and capacitance, clock-pin slew, and an
+  abstract that differs from the one the top was laid out on, with four LVS faults and a short at the
+  partition's edge. The top in this pass was placed and routed on partition views from the partition's
+  tree stage, to start it before the partition was routed; `make signoff` builds it on the final views.
+- The planned CLK_CORE trunk is not built: the tree builder's own tree stands in, and it misses the
+  skew over both levels and the trunk spread. The top's CLK_FL port budgets count from the ideal edge,
+  since the top has no CLK_FL register, which is the cause of the flat-timing misses.
+- Mutants under the bar at both levels (signoff/pending); the survivors are in doc/verification.rst, Mutants.
 - The top is 24% over its cell estimate, because a CLK_FL reset in mid-traffic needs sixteen refetch
   records at once (runs/bench_records.rst).
 - The Murphi models do not count refetch records, and do not model slot reuse or the admission's
   extra cycle.
-- Scan, clock trees, routing, GDS, views and a full `signoff run` of either level are not done, so
-  nothing is signed off. The outline is not frozen.
-- Coverage is not yet measured in CI, and no gate-level simulation has been run.
+- The chip's feed points are not given by the requirements, so the top's sign-off feeds its grid at both
+  ends of every TopMetal2 strap (scripts/feed_points.tcl).
+- The flow's extraction uses one set of nominal rules at both corners, so its slack reads better than
+  sign-off's at the slow corner; the ECO keeps a 0.6 ns setup margin for that.
 
 ## Use
 
@@ -71,7 +101,12 @@ project's sign-off and which the checks need.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, design and bench at both levels, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
+| `bash .ci/run` | the landing checks: lock, design, bench and coverage at both levels, the top's mutants, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
+| `make signoff` | both levels to GDS, the hand-off views, a whole `signoff run` of each level, and the own measurements (scripts/own_checks.py), about three hours on 8 threads |
+| `make views` | the hand-off views in build/handoff/: GDS, LEF and Liberty, netlists, parasitics and the constraints of both modes |
+| `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
+| `make measure-layout`, `make measure-tm2`, `make flat-timing`, `make clock-tree` | the own layout and timing measurements on the final databases |
+| `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
 | `make bench` | the testbench's runs in Verilator |
 | `make model` | the Murphi models |
 | `make channel-place`, `make top-place` | synthesis, floorplan and global placement of a level |
