@@ -45,3 +45,20 @@ a copy of the tree or undone at once, and none is committed.
      - each model with one rule switched off (``IN_ORDER``, ``CHAIN_COMMIT``, ``LOST_ONCE``,
        ``OLDEST_FAIL``, ``RECHECK``, ``GAP``) and the DMA without withdrawal
      - the expected invariant failure or deadlock for each
+   * - ``scripts/check_floorplan.py``, scan chains
+     - the chain list of the placed partition edited three ways: every length set to 400, one flop
+       dropped from chain 0, and chain 0's last flop swapped with a synchronizer's first stage
+     - "chain 0 has 400 flops, over 300", "1 placed scan flops in no chain", and "chain 0 ends on the
+       synchronizer stage", each a FAIL
+   * - ``scripts/own_checks.py``
+     - ``measure-tm2`` run before the top's GDS existed, with no row for it in signoff/pending
+     - "tm2_spacing: FAIL", exit 1
+   * - ``make measure-selftest``, ``make timing-selftest``, ``make -C sim selftest``
+     - the bad inputs that each target writes or names (a moved partition, straps 4 um apart, a netlist
+       without a tree, a missing SPEF, a broken chain, a reset synchronizer without reset, a 10-cycle
+       latency bar and others)
+     - each case fails with its own message, and the target passes only then
+
+The gated-share and clock-tree traces were seen to stop, as written, on a cell they do not know: on the
+final databases they named the antenna diodes on the clock nets. Those diodes are now passed over, and
+the traces still stop on any other cell.
