@@ -97,7 +97,9 @@ Findings of the first review
      - Ungated sinks near the trunk arrive about 1.7 ns before partition flops, against a skew limit of
        0.8 ns.
      - The ungated branch is delayed at its root to match the gated branches and the partition trees.
-     - skew script over every CLK_CORE sink (first full pass, not yet run)
+     - skew script over every CLK_CORE sink: 0.994 ns at the slow corner in the first full pass, where the
+       tree builder's balancing delays the ungated branch but the planned trunk is not built; open in
+       signoff/pending
 
 Findings of the second review
 -----------------------------
