@@ -1,7 +1,8 @@
 Sign-off of the first full pass
 ===============================
 
-Both levels were run whole with ``signoff run signoff/NAME.toml --record`` at commit 8a913ae, on the
+Both levels were run whole with ``signoff run signoff/NAME.toml --record``, started at commits f5e1dc5
+and c4e69bf, whose configurations, constraints, RTL and bench are those of 8a913ae, on the
 partition routed with the flow of ff0c1e1 and the top routed with the flow of 6621509 and the ECO of
 a68bc5b. The figures of both runs are in runs/signoff.csv. Every miss stands in signoff/pending.
 

@@ -21,7 +21,8 @@ The RTL is frozen at commit e4b43dd. Both outlines are fixed from it: the partit
 
 Layout figures come from the first full pass: the partition with the flow of commit ff0c1e1, and the
 top with the flow of 6621509 through routing and the ECO of a68bc5b. The sign-off runs and own
-measurements that gave them were run at commit 8a913ae and are named in each row; bench, coverage and
+measurements that gave them were run at commit 8a913ae (the sign-off runs started at f5e1dc5 and
+c4e69bf, whose configurations, constraints, RTL and bench are those of 8a913ae) and are named in each row; bench, coverage and
 mutant figures come from the same sign-off runs. Figures marked "flow" rest on the flow's own
 extraction with one set of nominal rules at both corners and are estimates; sign-off extracts its own.
 
