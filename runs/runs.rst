@@ -7,7 +7,8 @@ corners. The ECO stage is timed on the flow's own nominal extraction, and a sign
 extraction at its corners. Overflow is the global router's total. DRC is the detailed router's count
 after its last iteration, or for a sign-off run the verdict of the kit's DRC deck. Cell area is that of
 the standard cells without fill. A trial ran one stage by hand on a database of the flow and read no
-constraints.
+constraints. The whole sign-off runs of the first full pass and the own measurements after them are in
+signoff_pass.rst.
 
 .. list-table::
    :header-rows: 1
