@@ -237,13 +237,12 @@ between CLK_CORE and CLK_FL are given in the chapter Flash side of the partition
    * - ``rst_core_n``, ``rst_fl_n`` at each partition
      - port to both clocks of the partition
      - reset synchronizers inside the partition
-   * - ``cfg_rdata`` bits 31:24 and ``scan_out`` of each partition
+   * - ``cfg_rdata`` bits 31:24 of each partition
      - partition to CLK_CORE
      - static
 
-The partition ties ``cfg_rdata`` bits 31:24 low, because no channel register is wider than 24 bits,
-and ties ``scan_out`` low until its chains are stitched after placement. Its Liberty therefore gives
-these pins no arc from either clock, and sign-off takes them as static.
+The partition ties ``cfg_rdata`` bits 31:24 low, because no channel register is wider than 24 bits.
+Its Liberty therefore gives these pins no arc from either clock, and sign-off takes them as static.
 
 Scan chains
 -----------

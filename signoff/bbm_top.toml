@@ -142,11 +142,6 @@ from = ["u_chan*.cfg_rdata[24]", "u_chan*.cfg_rdata[25]", "u_chan*.cfg_rdata[26]
 to = ["cfg_rdata"]
 reason = "bits 31:24 of a partition's read data are tied low, because no channel register is wider than 24 bits, so the partition's Liberty gives them no arc from either clock"
 
-[[crossing]]
-scheme = "static"
-from = ["u_chan*.scan_out"]
-to = ["scan_out"]
-reason = "the partitions' scan outputs are tied low until their chains are stitched after placement, so the partition's Liberty gives them no arc"
 
 # APB inputs that the slave needs no bit of
 [[allow]]
