@@ -47,7 +47,11 @@ Top
 ---
 
 The top was placed and routed on the partition's views from its tree stage, written from the same
-partition run, and the sign-off run reads the final views. Its misses are these lines::
+partition run, and the sign-off run reads the final views. Lock, design, size, structure, placement,
+crossings, equiv, rtl, grid, routing, antenna, parasitics, corners, constrained, exceptions, sdc, power,
+ir, bench, coverage and gatesim pass; mutants stays open at 23 of 30. The kit's DRC deck had run for
+over 75 minutes on the merged GDS without a verdict when this pass ended, so drc is not judged and the
+top has no row in runs/signoff.csv yet. Its misses are these lines::
 
    fail setup/func/slow_1p08V_125C: -2.0697 ns (at least 0), l2_lpn[0]$_DFFE_PN0P_/Q to
         u_clock_ctrl.enable_off[2]$_DFF_PN0_/D; 35 of 7458 endpoints miss

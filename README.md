@@ -42,9 +42,10 @@ extraction with one set of nominal rules at both corners and are estimates; sign
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 3.545 ns, 0.519 ns at the slow corner | `make clock-tree`, flow |
 | Trunk arrivals at the five regional gates | within 150 ps | 591 ps slow, 231 ps fast (signoff/pending) | `make clock-tree`, flow |
 | Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | `make -C sim latency` |
-| Static IR drop | 1.5% inside the partition, 1.5% from the top's feed points | 0.037% partition; top passes its 1.5% limit | `signoff run`, check `ir` |
+| Static IR drop | 1.5% inside the partition, 1.5% from the top's feed points | 0.037% partition; the top's check passes its 1.5% limit | `signoff run`, check `ir` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS | `make measure-tm2` |
 | DRC, LVS of the partition | clean | clean | `signoff run signoff/bbm_channel.toml` |
+| DRC, LVS of the top | clean | DRC not finished; LVS 4 faults and 1 short at a partition's edge (signoff/pending) | `signoff run signoff/bbm_top.toml` |
 | Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass | `make -C sim scan-shift` |
 | Control outputs after reset, four-state | none unknown | none unknown on the final netlists | `make -C sim reset-x-gates` |
 | Coverage, lines and branches | 90% | top 98.9% and 96.9%, partition 98.9% and 96.5% | `signoff run`, check `coverage` |
@@ -68,7 +69,8 @@ Closed:
 - The partition routed to GDS with no routing, antenna, DRC or LVS violation, its LEF and a Liberty view
   for each corner written in sessions of their own, and a whole sign-off run (24 checks pass).
 - The top routed to GDS with the partitions merged in, its grid on TopMetal2 feeding the partitions'
-  TopMetal1 pins and fed at both ends of every strap, and a whole sign-off run.
+  TopMetal1 pins and fed at both ends of every strap, and a whole sign-off run (21 checks pass; drc
+  had not finished).
 - Own measurements: utilization and channel width, TopMetal2 spacing, gated share, flat timing, clock
   insertion and skew, trunk arrivals, redirect latency, scan shift and the four-state reset simulation,
   each seen failing once on a bad input (runs/own_checks.rst and the self-test targets).
@@ -79,7 +81,8 @@ Open:
   staging half, and one clock pin at 190.7 ps at the typical corner.
 - Sign-off misses of the top: setup, output hold in shift, slew and capacitance, clock-pin slew, and an
   abstract that differs from the one the top was laid out on, with four LVS faults and a short at the
-  partition's edge. The top in this pass was placed and routed on partition views from the partition's
+  partition's edge. The kit's DRC deck had not finished on the top's merged GDS after 75 minutes, so the
+  top's drc is not judged yet. The top in this pass was placed and routed on partition views from the partition's
   tree stage, to start it before the partition was routed; `make signoff` builds it on the final views.
 - The planned CLK_CORE trunk is not built: the tree builder's own tree stands in, and it misses the
   skew over both levels and the trunk spread. The top's CLK_FL port budgets count from the ideal edge,
