@@ -35,12 +35,6 @@ set_output_delay {*}$core -min 0.0 $top_outputs
 set_input_delay {*}$core -max 10.0 [get_ports {rst_core_n rst_fl_n}]
 set_input_delay {*}$core -min 0.0 [get_ports {rst_core_n rst_fl_n}]
 
-# CLK_CORE, scan chains
-set_input_delay {*}$core -max 12.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 12.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-
 # CLK_FL, flash PHY
 set flash [at_mean_arrival CLK_FL]
 set phy_inputs [get_ports -filter "direction == input" phy_*]
@@ -49,3 +43,18 @@ set_input_delay {*}$flash -max 4.5 $phy_inputs
 set_input_delay {*}$flash -min 0.0 $phy_inputs
 set_output_delay {*}$flash -max 5.0 $phy_outputs
 set_output_delay {*}$flash -min 0.0 $phy_outputs
+
+# Scan chains: the flow stitches chains 0 to 10 on CLK_CORE and 11 to 15 on CLK_FL, and each port is timed
+# against its chain's clock, as in the functional mode
+foreach {clock first last} [list $core 0 10 $flash 11 15] {
+    set chain_inputs {}
+    set chain_outputs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend chain_inputs scan_in\[$chain\]
+        lappend chain_outputs scan_out\[$chain\]
+    }
+    set_input_delay {*}$clock -max 12.0 [get_ports $chain_inputs]
+    set_input_delay {*}$clock -min 0.0 [get_ports $chain_inputs]
+    set_output_delay {*}$clock -max 12.0 [get_ports $chain_outputs]
+    set_output_delay {*}$clock -min 0.0 [get_ports $chain_outputs]
+}

@@ -36,12 +36,6 @@ set_output_delay {*}$core -min 0.0 $dma_outputs
 set_input_delay {*}$core -max 10.0 [get_ports {rst_core_n rst_fl_n presetn}]
 set_input_delay {*}$core -min 0.0 [get_ports {rst_core_n rst_fl_n presetn}]
 
-# CLK_CORE, scan chains
-set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-
 # CLK_FL, flash PHY of every channel
 set flash [at_mean_arrival CLK_FL]
 set phy_inputs [get_ports -filter "direction == input" phy*]
@@ -59,3 +53,20 @@ set_input_delay {*}$apb -max 18.0 $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 18.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# Scan chains, each port against its chain's clock, as in the functional mode. The flow stitches the top's
+# chains 0 to 14 on CLK_CORE and 15 on PCLK, and of each partition's sixteen, from port 16 on, the first eleven
+# on CLK_CORE and the last five on CLK_FL.
+set chain_clocks [dict create CLK_CORE $core CLK_FL $flash PCLK $apb]
+for {set chain 0} {$chain < 80} {incr chain} {
+    if {$chain < 16} {
+        set name [expr {$chain < 15 ? "CLK_CORE" : "PCLK"}]
+    } else {
+        set name [expr {($chain - 16) % 16 < 11 ? "CLK_CORE" : "CLK_FL"}]
+    }
+    set clock [dict get $chain_clocks $name]
+    set_input_delay {*}$clock -max 10.0 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$clock -min 0.0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$clock -max 10.0 [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$clock -min 0.0 [get_ports scan_out\[$chain\]]
+}

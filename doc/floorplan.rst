@@ -335,6 +335,30 @@ TopMetal2 shape that runs beside it for over 50 um (the kit's TM2.bR). The grid 
 near the keep-out and the core's edges, so the floorplan check measures every pair of TopMetal2
 shapes of the placed database against that rule.
 
+Clock trunk
+~~~~~~~~~~~
+
+CLK_CORE reaches the five regional gates on a trunk of ``sg13g2_buf_16`` cells that the tree stage
+places before the tree builder runs (flow/bbm_top/trunk.tcl). From a buffer at the entry on the north
+edge it runs west along the edge, south in the trunk corridor between the journal and the keep-out's
+halo, and east along the row 20 um above the partitions to the root of an H midway between
+``u_chan1`` and ``u_chan2``. The H's arms end at branch points midway between ``u_chan0`` and
+``u_chan1`` and between ``u_chan2`` and ``u_chan3``, and each branch point drives the two partition
+gates on its side. Stages stand at most 400 um apart, so every partition gate lies behind the same
+number of stages: the entry buffer and six to the root, three to a branch point and two to a gate. The
+map gate is moved to 160 um north of the west branch point and fed from it through two stages, as a
+partition gate is.
+
+The ungated branch leaves the H's root through one buffer. The tree builder then makes only the trees
+below the trunk, those of the ungated branch, of the map gate's output, of CLK_FL and of PCLK, and it
+balances none of them against another. The ungated and the map branches are next delayed at their roots
+by ``sg13g2_buf_8`` cells, a few at a time, until the mean arrival of their registers at the slow corner
+comes within 60 ps of that of the partitions' registers. The partitions' figure is the arrival at each
+partition's ``clk_core`` pin plus the mean register latency inside the partition, which the view stage
+writes beside each timing view. A clock net that the tree builder leaves with more than eight loads has
+its loads split between new buffers of eight. Each stage prints the arrivals that it reached in the tree
+stage's log; the figures after routing are those of ``make clock-tree``.
+
 Signal layers
 ~~~~~~~~~~~~~
 
@@ -428,8 +452,9 @@ routing and the ECO stage, which run with ``THREADS`` (8 by default) so that the
        fanout, detailed placement, the endpoint check and a timing report at the slow corner
    * - ``channel-cts``, ``top-cts``
      - at the top, each partition's regional gate moved to 12 um north of its partition's ``clk_core``
-       pin. Then clock trees of buffers, and repair of slew, of setup at the slow corner and of hold at
-       both corners without giving up setup
+       pin and the CLK_CORE trunk placed (Clock trunk, above). Then clock trees of buffers, at the top
+       the branch delays, and repair of slew, of setup at the slow corner and of hold at both corners
+       without giving up setup
    * - ``channel-route``, ``top-route``
      - global routing on Metal2 to Metal5 with more capacity kept on the vertical layers, repair against
        its parasitics, antenna repair by diodes alone, filler and detailed routing
@@ -453,11 +478,17 @@ and files by their content alone, without their paths, so a build folder keeps i
 
 The ECO stage works on the routed database against the flow's own extraction, with nominal rules read at
 both corners. The extraction runs in an OpenROAD session of its own (flow/extract.tcl), which writes no
-database, because extraction drops the router's patches from the wires in memory. The stage then repairs
-slew, capacitance and fanout, and next setup with a margin of 0.3 ns, which stands for the maximum RC of
-sign-off's slow corner, and hold with a margin of 0.05 ns. Only the nets of cells that the repair adds,
-resizes or moves are routed again. Up to three rounds of diodes on the routed wires then mend the antenna
-violations that detailed routing leaves.
+database, because extraction drops the router's patches from the wires in memory. The extracted wires
+are read over placement estimates, so that a net which the repair changes is estimated from its
+placement; without the estimates the repair took such a net by wire load and left long nets on
+``sg13g2_buf_1`` cells, 1.86 ns of slew at the partition's SRAM address pins against 0.595 ns. Each
+driver whose extracted net misses slew or capacitance then gets an ``sg13g2_buf_8`` beside it (an
+``sg13g2_buf_16`` behind a strong buffer). The stage repairs slew, capacitance and fanout, gives a
+register whose clock pin reads over 150 ps at the slow corner a clock buffer of its own, repairs setup
+with a margin of 0.6 ns, which stands for the maximum RC of sign-off's slow corner, and hold with a
+margin of 0.05 ns, and buffers the slew and capacitance misses that are left once more. Only the nets
+of cells that the stage adds, resizes or moves are routed again. Up to three rounds of diodes on the
+routed wires then mend the antenna violations that detailed routing leaves.
 
 The flow stops on any of these:
 

@@ -289,8 +289,10 @@ the plan does not account for every free scan output.
 
 The flop counts are those of the placement at flow commit 6621509. In functional mode a scan port has
 5.0 ns of budget at the partition and 4.0 ns at the top, each way, against its chain's clock. In shift
-mode every clock comes from one tester source in phase, and every scan port is timed on CLK_CORE, with
-12.0 ns at the partition and 10.0 ns at the top. In the partition's views written after the chains are
+mode every clock comes from one tester source in phase, and each scan port is again timed against its
+chain's clock, with 12.0 ns at the partition and 10.0 ns at the top. Timed on CLK_CORE instead, the
+output of the top's PCLK chain missed hold by 1.701 ns in sign-off, since PCLK reaches its registers
+about 3 ns before CLK_CORE does. In the partition's views written after the chains are
 stitched, each ``scan_out`` pin has an arc from the clock of its chain.
 
 No chain ends on the first stage of a synchronizer, because the scan output would then read a flop that

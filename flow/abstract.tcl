@@ -63,6 +63,13 @@ if {$::env(STAGE) in {floorplan place}} {
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
+
+# mean register latency of each clock inside the block, which the top balances its own branches to
+set handle [open $views/${design}_$corner.latency.tcl w]
+foreach clock [all_clocks] {
+    puts $handle [list set block_latency([get_name $clock]) [mean_clock_arrival $clock]]
+}
+close $handle
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

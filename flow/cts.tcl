@@ -29,18 +29,48 @@ proc place_partition_gates {} {
     }
     puts "clock: $moved partition gates placed at their partitions' clock pins"
 }
+
+# The top's CLK_CORE trunk is placed by hand, and the tree builder makes only the trees below it
+set tree_nets {}
 if {$design eq "bbm_top"} {
+    source $partition_views/bbm_channel_slow.latency.tcl
     place_partition_gates
+    source flow/bbm_top/trunk.tcl
+    set map_sinks {}
+    foreach iterm [[$block findNet gclk_map] getITerms] {
+        if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            lappend map_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set ungated_sinks [lmap iterm $ungated { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     detailed_placement
+    set tree_nets [list -clk_nets [list trunk_ungated_clk gclk_map clk_fl pclk]]
 }
 
 # Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load
+    -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# the ungated and map branches delayed to the partitions' registers
+if {$design eq "bbm_top"} {
+    split_clock_fanout
+    detailed_placement
+    set ungated_pins [register_pins $ungated_sinks]
+    set map_pins [register_pins $map_sinks]
+    if {[llength $ungated_pins] != [llength $ungated_sinks] || [llength $map_pins] != [llength $map_sinks]} {
+        fail "clock: branch registers lost across the tree builder"
+    }
+    balance_branch ungated trunk_ungated_clk $ungated_pins
+    balance_branch map gclk_map $map_pins
+    foreach index {0 1 2 3 4} {
+        set pin [get_pins u_clock_ctrl.g_gate\\\[$index\\\].u_gate.u_cell/CLK]
+        puts [format "clock: gate %d CLK at %.3f ns" $index [get_property $pin arrival_max_rise]]
+    }
+}
 
 # port budgets count from the built tree's mean arrival from here on
 set ::clock_tree_built 1

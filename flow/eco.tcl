@@ -10,10 +10,75 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/route.spef
+# A net that the router took round a detour can miss slew or capacitance on its extracted wires where the repair's
+# estimate of it does not. Each such driver gets a buffer beside it that takes over the routed wire, before the
+# repair and again after it, and the new cells' nets are routed again below.
+proc buffer_violators {} {
+    set block [ord::get_db_block]
+    tee -variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+        }
+        if {$net eq ""} {
+            fail "eco: no net at the violating pin $name"
+        }
+        set dbnet [$block findNet [get_full_name $net]]
+        if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set drivers [$dbnet getName] 1
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+        set dbnet [$block findNet $name]
+        set driver ""
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [box_microns [$driver getBBox]] x0 y0 x1 y1
+        set cell sg13g2_buf_8
+        if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+            set cell sg13g2_buf_16
+        }
+        insert_buffer -buffer_cell $cell -net $name -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -buffer_name ecobuf
+        incr count
+    }
+    puts "eco: $count drivers of extracted slew or capacitance misses buffered"
 }
+
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner, and the tree builder can leave
+# a register on a long branch net. A register over 150 ps here at the slow corner gets a buffer of its own beside
+# it; the worst pin of the partition's first pass read 215 ps here and 191 ps in sign-off. The SRAMs' clock pins
+# passed there and are left alone, since a buffer in front of one costs its inputs hold.
+proc buffer_clock_pins {} {
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$slew eq "" || $slew <= 0.150 || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+            -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name ecoclkbuf
+        incr count
+    }
+    puts "eco: $count register clock pins over 150 ps given a buffer of their own"
+}
+
+# setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -21,10 +86,21 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Placement estimates first and the extracted wires over them, so that a net that the repair changes is
+# estimated from its placement and not by wire load.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/route.spef
+}
+buffer_violators
+
 # the margins cover sign-off's maximum RC at the slow corner against the nominal rules here
 repair_design -slew_margin 30 -cap_margin 30
+buffer_clock_pins
 repair_timing -setup -setup_margin 0.6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+buffer_violators
 detailed_placement
 set changed 0
 foreach inst [$block getInsts] {

@@ -38,7 +38,7 @@ $(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abs
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
-$(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
+$(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
 $(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
 $(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))

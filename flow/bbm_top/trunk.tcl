@@ -1,0 +1,249 @@
+# CLK_CORE trunk of placed buffers, ahead of the tree builder. From the entry at the middle of the north edge it
+# runs west along the edge, south in the corridor west of the keep-out and east along the channel above the
+# partitions to the root of an H whose four ends drive the partition gates. The map gate hangs on the H's west
+# branch point by as many stages as a partition gate, and the ungated branch leaves at the H's root.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set trunk_step 400.0
+
+proc trunk_buffer {name position input} {
+    global block dbu trunk_master
+    lassign $position x y
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# evenly spaced stages along a path of straight legs, the path's start left out
+proc along {points count} {
+    set legs {}
+    set total 0.0
+    for {set i 0} {$i < [llength $points] - 1} {incr i} {
+        lassign [lindex $points $i] x0 y0
+        lassign [lindex $points [expr {$i + 1}]] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend legs [list $x0 $y0 $x1 $y1 $length]
+        set total [expr {$total + $length}]
+    }
+    set positions {}
+    for {set k 1} {$k <= $count} {incr k} {
+        set target [expr {$total * $k / $count}]
+        set walked 0.0
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 length
+            if {$walked + $length >= $target - 1e-6} {
+                set part [expr {$length > 0 ? ($target - $walked) / $length : 0.0}]
+                lappend positions [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+                break
+            }
+            set walked [expr {$walked + $length}]
+        }
+    }
+    return $positions
+}
+
+proc path_length {points} {
+    set total 0.0
+    for {set i 0} {$i < [llength $points] - 1} {incr i} {
+        lassign [lindex $points $i] x0 y0
+        lassign [lindex $points [expr {$i + 1}]] x1 y1
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $total
+}
+
+proc trunk_chain {prefix input points count} {
+    set net $input
+    set k 0
+    foreach position [along $points $count] {
+        set net [trunk_buffer ${prefix}_$k $position $net]
+        incr k
+    }
+    return $net
+}
+
+# loads of the entry net: five gates and the ungated registers
+set entry_net [$block findNet clk_core]
+set loads [$entry_net getITerms]
+set ungated {}
+foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        if {![regexp {g_gate\\?\[(\d)\\?\]} [$inst getName] -> index]} {
+            fail "clock gate [$inst getName] is not one of the regional gates"
+        }
+        set gate($index) $inst
+    } else {
+        lappend ungated $iterm
+    }
+    $iterm disconnect
+}
+if {[array size gate] != 5} {
+    fail "expected 5 regional gates on clk_core, found [array size gate]"
+}
+
+# each partition gate's end of the H, at its partition's clk_core pin
+set ends {}
+for {set index 0} {$index < 4} {incr index} {
+    set position ""
+    foreach iterm [[[$gate($index) findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "bbm_channel"} {
+            lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+            set position [list [expr {($x0 + $x1) / 2}] $y1]
+        }
+    }
+    if {$position eq ""} {
+        fail "gate $index drives no partition"
+    }
+    lappend ends [list $index {*}$position]
+}
+set ends [lsort -real -index 1 $ends]
+set channel_y [expr {[lindex $ends 0 2] + 20.0}]
+
+# entry, the corridor west of the keep-out's halo and the H's root
+lassign [box_microns [[lindex [$entry_net getBTerms] 0] getBBox]] px0 py0 px1 py1
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set halo_x0 ""
+foreach blockage [$block getBlockages] {
+    lassign [box_microns [$blockage getBBox]] bx0 by0 bx1 by1
+    if {$halo_x0 eq "" || $bx0 < $halo_x0} {
+        set halo_x0 $bx0
+    }
+}
+if {$halo_x0 eq ""} {
+    fail "no keep-out halo found"
+}
+set corridor_x [expr {$halo_x0 - 40.0}]
+set edge_y [expr {$core_y1 - 10.0}]
+set root_x [expr {([lindex $ends 1 1] + [lindex $ends 2 1]) / 2}]
+set west_x [expr {([lindex $ends 0 1] + [lindex $ends 1 1]) / 2}]
+set east_x [expr {([lindex $ends 2 1] + [lindex $ends 3 1]) / 2}]
+set entry_x [expr {($px0 + $px1) / 2}]
+
+set path [list [list $entry_x $edge_y] [list $corridor_x $edge_y] [list $corridor_x $channel_y] [list $root_x $channel_y]]
+set stages [expr {int(ceil([path_length $path] / $trunk_step))}]
+set first [trunk_buffer trunk_entry [list $entry_x $edge_y] $entry_net]
+set root [trunk_chain trunk $first $path $stages]
+
+# the H: root to branch points, branch points to the partition gates
+set arm [expr {int(ceil(($root_x - $west_x) / $trunk_step))}]
+set leg [expr {int(ceil(([lindex $ends 1 1] - $west_x) / $trunk_step))}]
+set west [trunk_chain trunk_west $root [list [list $root_x $channel_y] [list $west_x $channel_y]] $arm]
+set east [trunk_chain trunk_east $root [list [list $root_x $channel_y] [list $east_x $channel_y]] $arm]
+foreach end $ends {
+    lassign $end index x y
+    set point [expr {$x < $root_x ? $west_x : $east_x}]
+    set from [expr {$x < $root_x ? $west : $east}]
+    set net [trunk_chain trunk_gate$index $from [list [list $point $channel_y] [list $x $channel_y]] $leg]
+    [$gate($index) findITerm CLK] connect $net
+}
+
+# map gate on the west branch point, by as many stages as a partition gate
+set map_position [list $west_x [expr {$channel_y + 160.0}]]
+$gate(4) setLocation [expr {round([lindex $map_position 0] * $dbu)}] [expr {round(([lindex $map_position 1] + 12.0) * $dbu)}]
+$gate(4) setPlacementStatus PLACED
+set net [trunk_chain trunk_gate4 $west [list [list $west_x $channel_y] $map_position] $leg]
+[$gate(4) findITerm CLK] connect $net
+
+# ungated branch from the H's root; its tree and its delay follow the tree builder
+set ungated_net [trunk_buffer trunk_ungated [list $root_x [expr {$channel_y + 12.0}]] $root]
+foreach iterm $ungated {
+    $iterm connect $ungated_net
+}
+global_connect
+puts [format "clock: trunk of %d stages to the H root, %d to each branch point and %d to each gate, %d ungated registers" \
+    [expr {$stages + 1}] $arm $leg [llength $ungated]]
+
+# Delay at a branch's root until its registers' mean arrival at the slow corner comes within 60 ps of the
+# partitions' registers, which is the arrival at the partition's clk_core pin plus the mean latency inside it.
+proc branch_sinks {net} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        lappend sinks $pin
+    }
+    return $sinks
+}
+
+proc register_pins {names} {
+    lmap name $names { get_pins $name }
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc partition_target {} {
+    global block_latency
+    set total 0.0
+    foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
+        set total [expr {$total + [get_property [get_pins $name/clk_core] arrival_max_rise]}]
+    }
+    expr {$total / 4 + $block_latency(CLK_CORE)}
+}
+
+proc balance_branch {label net pins} {
+    set block [ord::get_db_block]
+    set dbnet [$block findNet $net]
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set late [expr {[partition_target] - [mean_arrival $pins]}]
+        if {$late < 0.060} {
+            break
+        }
+        set driver ""
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        lassign [box_microns [[$driver getInst] getBBox]] x0 y0 x1 y1
+        for {set k [expr {max(1, int($late / 0.14))}]} {$k > 0} {incr k -1} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list $x0 $y0] -buffer_name delay_$label
+            incr added
+        }
+        detailed_placement
+    }
+    puts [format "clock: %s branch %d delay buffers, mean arrival %.3f ns against %.3f ns" $label $added \
+        [mean_arrival $pins] [partition_target]]
+}
+
+# A root that the tree builder leaves over Liberty's fanout limit of eight gets its loads split between new
+# buffers, eight loads each from west to east.
+proc split_clock_fanout {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach dbnet [$block getNets] {
+        if {[$dbnet getSigType] ne "CLOCK" || [llength [$dbnet getITerms]] <= 9} {
+            continue
+        }
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets [$dbnet getName]] -filter "direction == input"] {
+            lassign [box_microns [[sta::sta_to_db_pin $pin] getBBox]] x0 y0 x1 y1
+            lappend loads [list $pin [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+        if {[llength $loads] <= 8} {
+            continue
+        }
+        set loads [lsort -real -index 1 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group [lrange $loads $first [expr {$first + 7}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group { lindex $load 0 }] \
+                -location [list $x $y] -buffer_name clksplit
+        }
+        incr split
+    }
+    puts "clock: $split clock nets over a fanout of eight split"
+}
