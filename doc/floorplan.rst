@@ -349,9 +349,15 @@ number of stages: the entry buffer and six to the root, three to a branch point 
 map gate is moved to 160 um north of the west branch point and fed from it through two stages, as a
 partition gate is.
 
+CLK_FL reaches the four partitions' ``clk_fl`` pins on an H of the same cells along the row 20 um below
+the partitions, from a buffer at its entry on the south edge through a root midway between ``u_chan1``
+and ``u_chan2``, three stages to each branch point and two to each pin. The tree builder's own CLK_FL
+tree had brought the edge to the pins at 2.05 ns at the slow corner, after a long last wire of 0.44 ns,
+and the H brings it at 1.16 to 1.17 ns on the same placement.
+
 The ungated branch leaves the H's root through one buffer. The tree builder then makes only the trees
-below the trunk, those of the ungated branch, of the map gate's output, of CLK_FL and of PCLK, and it
-balances none of them against another. The ungated and the map branches are next delayed at their roots
+below the trunk, those of the ungated branch, of the map gate's output and of PCLK, and it balances none
+of them against another. The ungated and the map branches are next delayed at their roots
 by ``sg13g2_buf_8`` cells, a few at a time, until the mean arrival of their registers at the slow corner
 comes within 60 ps of that of the partitions' registers. The partitions' figure is the arrival at each
 partition's ``clk_core`` pin plus the mean register latency inside the partition, which the view stage

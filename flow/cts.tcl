@@ -44,7 +44,7 @@ if {$design eq "bbm_top"} {
     }
     set ungated_sinks [lmap iterm $ungated { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     detailed_placement
-    set tree_nets [list -clk_nets [list trunk_ungated_clk gclk_map clk_fl pclk]]
+    set tree_nets [list -clk_nets [list trunk_ungated_clk gclk_map pclk]]
 }
 
 # Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight

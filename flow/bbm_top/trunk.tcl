@@ -151,6 +151,42 @@ $gate(4) setPlacementStatus PLACED
 set net [trunk_chain trunk_gate4 $west [list [list $west_x $channel_y] $map_position] $leg]
 [$gate(4) findITerm CLK] connect $net
 
+# CLK_FL: an H of the same stages along the strip below the partitions, from the entry at the middle of the
+# south edge to the four partitions' clk_fl pins
+set fl_net [$block findNet clk_fl]
+set fl_ends {}
+foreach iterm [$fl_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "bbm_channel"} {
+        fail "clk_fl reaches [[$iterm getInst] getName] and not only the partitions"
+    }
+    lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+    lappend fl_ends [list $iterm [expr {($x0 + $x1) / 2}] $y0]
+    $iterm disconnect
+}
+if {[llength $fl_ends] != 4} {
+    fail "expected 4 partitions on clk_fl, found [llength $fl_ends]"
+}
+set fl_ends [lsort -real -index 1 $fl_ends]
+lassign [box_microns [[lindex [$fl_net getBTerms] 0] getBBox]] px0 py0 px1 py1
+set strip_y [expr {[lindex $fl_ends 0 2] - 20.0}]
+set fl_root_x [expr {([lindex $fl_ends 1 1] + [lindex $fl_ends 2 1]) / 2}]
+set fl_west_x [expr {([lindex $fl_ends 0 1] + [lindex $fl_ends 1 1]) / 2}]
+set fl_east_x [expr {([lindex $fl_ends 2 1] + [lindex $fl_ends 3 1]) / 2}]
+set fl_entry [trunk_buffer fl_entry [list [expr {($px0 + $px1) / 2}] [expr {$core_y0 + 10.0}]] $fl_net]
+set fl_root [trunk_buffer fl_root [list $fl_root_x $strip_y] $fl_entry]
+set fl_arm [expr {int(ceil(($fl_root_x - $fl_west_x) / $trunk_step))}]
+set fl_leg [expr {int(ceil(([lindex $fl_ends 1 1] - $fl_west_x) / $trunk_step))}]
+set fl_west [trunk_chain fl_west $fl_root [list [list $fl_root_x $strip_y] [list $fl_west_x $strip_y]] $fl_arm]
+set fl_east [trunk_chain fl_east $fl_root [list [list $fl_root_x $strip_y] [list $fl_east_x $strip_y]] $fl_arm]
+set index 0
+foreach end $fl_ends {
+    lassign $end iterm x y
+    set point [expr {$x < $fl_root_x ? $fl_west_x : $fl_east_x}]
+    set from [expr {$x < $fl_root_x ? $fl_west : $fl_east}]
+    $iterm connect [trunk_chain fl_pin$index $from [list [list $point $strip_y] [list $x $strip_y]] $fl_leg]
+    incr index
+}
+
 # ungated branch from the H's root; its tree and its delay follow the tree builder
 set ungated_net [trunk_buffer trunk_ungated [list $root_x [expr {$channel_y + 12.0}]] $root]
 foreach iterm $ungated {
@@ -159,6 +195,7 @@ foreach iterm $ungated {
 global_connect
 puts [format "clock: trunk of %d stages to the H root, %d to each branch point and %d to each gate, %d ungated registers" \
     [expr {$stages + 1}] $arm $leg [llength $ungated]]
+puts [format "clock: CLK_FL H of 2 stages to its root, %d to each branch point and %d to each partition" $fl_arm $fl_leg]
 
 # Delay at a branch's root until its registers' mean arrival at the slow corner comes within 60 ps of the
 # partitions' registers, which is the arrival at the partition's clk_core pin plus the mean latency inside it.
