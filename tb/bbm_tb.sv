@@ -239,6 +239,10 @@ module bbm_tb;
         apb_psel <= 0;
         apb_penable <= 0;
         apb_lock = 0;
+
+        // the interval that the channel's next poll waits
+        if (write && !slverr && !abandoned && address[15:14] == 2'b01 && address[11:0] == CH_POLL)
+            poll_interval[address[13:12]] = value & 16'hFFFF;
     endtask
 
     task automatic apb_write(input int address, input int value);
@@ -450,9 +454,19 @@ module bbm_tb;
         apb_write(SPARE_MAP_WORD, SPARE_MAP_VALUE);
     endtask
 
+    // a word at each power of two above a pool's list, which an address bit stuck in the pool SRAM
+    // makes read as a word of the list
+    function automatic int pool_marker(int channel, int bit_index);
+        return ((bit_index & 3) << 12) | 12'hA00 | (channel << 4) | bit_index;
+    endfunction
+
     task automatic configure(bit mask_written);
         check_reset_values(mask_written);
         for (int c = 0; c < CHANNELS; c++) begin
+            if (test_name == "double_fail")
+                for (int b = 0; b < 9; b++)
+                    if ((1 << b) >= pool_die[pool_slice][c].size())
+                        apb_write(channel_address(c, 16'h800 + 4 * (1 << b)), pool_marker(c, b));
             foreach (pool_die[pool_slice][c][i])
                 apb_write(channel_address(c, 16'h800 + 4 * i), (pool_die[pool_slice][c][i] << 12)
                           | pool_block[pool_slice][c][i]);
@@ -475,6 +489,8 @@ module bbm_tb;
         if (core) begin
             rst_core_n = 0;
             save_enable_written = 0;
+            for (int c = 0; c < CHANNELS; c++)
+                poll_interval[c] = 256;
             epoch++;
             pool_slice = epoch;
             dma_new = stream[epoch];
@@ -934,6 +950,14 @@ module bbm_tb;
                 if (value != ((pool_die[pool_slice][c][i] << 12) | pool_block[pool_slice][c][i]))
                     error($sformatf("spare pool word %0d of channel %0d reads %08h", i, c, value));
             end
+        for (int c = 0; c < CHANNELS; c++)
+            for (int b = 0; b < 9; b++)
+                if ((1 << b) >= pool_die[pool_slice][c].size()) begin
+                    apb_read(channel_address(c, 16'h800 + 4 * (1 << b)), value);
+                    if (value != pool_marker(c, b))
+                        error($sformatf("spare pool word %0d of channel %0d reads %08h, %08h was loaded", 1 << b, c,
+                                        value, pool_marker(c, b)));
+                end
 
         // unlisted channel offsets read zero and ignore writes, and read-only registers ignore writes
         apb_write(channel_address(3, 16'h1C), 32'hFFFFFFFF);
@@ -991,8 +1015,21 @@ module bbm_tb;
         monitor_on = 1;
     endtask
 
+    // a write to a read-only channel register after each fail leaves the pool's order as it was, so the
+    // journal checks see any spare offered twice
+    task automatic status_writes();
+        forever begin
+            while (failed_channels.size() != 0)
+                apb_write(channel_address(failed_channels.pop_front(), CH_STATUS), 32'hFFFFFFFF);
+            @(channel_failed);
+        end
+    endtask
+
     task automatic run_model_case();
         start_save();
+        fork
+            status_writes();
+        join_none
         if (test_name == "double_fail")
             check_register_rules();
         dma_new = stream[0];

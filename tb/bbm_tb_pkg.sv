@@ -160,6 +160,9 @@ package bbm_tb_pkg;
     int sync_size[int];
     realtime last_activity;
     int pass_count[CHANNELS];
+    int poll_interval[CHANNELS];
+    int failed_channels[$];
+    event channel_failed;
     int dma_withdrawals;
     longint dma_words;
     int dma_pages;
@@ -193,6 +196,7 @@ package bbm_tb_pkg;
         reset_count = 0;
         for (int c = 0; c < CHANNELS; c++) begin
             pass_count[c] = 0;
+            poll_interval[c] = 256;
             for (int d = 0; d < DIES; d++) begin
                 die_ready[c][d] = 0;
                 die_needs_reset[c][d] = 1;

@@ -69,6 +69,11 @@ module phy_model
     byte unsigned last_address[DIES][3];
     int last_page_in_block[int];
 
+    // last status poll of each die
+    bit poll_seen[DIES];
+    longint poll_cycle[DIES];
+    int poll_gap[DIES];
+
     // status answer
     bit answer_pending;
     longint answer_at;
@@ -111,6 +116,9 @@ module phy_model
             resetting[d] = 0;
             reset_done[d] = 0;
             has_last[d] = 0;
+            poll_seen[d] = 0;
+            poll_cycle[d] = 0;
+            poll_gap[d] = 0;
         end
     end
 
@@ -202,6 +210,8 @@ module phy_model
             logical_fail_count[logical_of(programs[index].lpn)]++;
             if (programs[index].mode == FAIL_TRIGGER)
                 trigger_seen[programs[index].argument & 20'hFFFFF] = 1;
+            failed_channels.push_back(CHANNEL);
+            -> channel_failed;
         end
     endfunction
 
@@ -344,7 +354,15 @@ module phy_model
                                 error($sformatf("channel %0d die %0d: program while the die is busy", CHANNEL, die));
                             operation = PROGRAM_ADDRESS;
                         end
-                        8'h78: operation = POLL_ADDRESS;
+                        8'h78: begin
+                            if (poll_seen[die] && cycle - poll_cycle[die] < poll_gap[die])
+                                error($sformatf("channel %0d die %0d: status polls %0d CLK_FL cycles apart, CH_POLL was %0d",
+                                                CHANNEL, die, cycle - poll_cycle[die], poll_gap[die]));
+                            poll_seen[die] = 1;
+                            poll_cycle[die] = cycle;
+                            poll_gap[die] = poll_interval[CHANNEL];
+                            operation = POLL_ADDRESS;
+                        end
                         8'hFF: die_reset(die);
                         default: error($sformatf("channel %0d: unexpected command %02h", CHANNEL, first));
                     endcase
@@ -433,6 +451,9 @@ module phy_model
                 die_needs_reset[CHANNEL][d] = 1;
                 die_ready[CHANNEL][d] = 0;
             end
+        if (in_reset)
+            for (int d = 0; d < DIES; d++)
+                poll_seen[d] = 0;
         any_reset_last = in_reset;
 
         // die timers
