@@ -96,11 +96,12 @@ class Scenario:
                     logical = (stripe << 4) | (die << 2) | channel
                     self.map[logical] = map_entry(1, 0, die, DATA_BLOCK_BASE + stripe)
 
-    def pool(self, channel, dies, slice_index=0):
+    def pool(self, channel, dies, slice_index=0, first_block=None):
         entries = self.pools.setdefault((slice_index, channel), [])
+        if first_block is None:
+            first_block = SPARE_BLOCK_BASE + SPARES_PER_SLICE * slice_index
         for die in dies:
-            block = SPARE_BLOCK_BASE + SPARES_PER_SLICE * slice_index + len(entries)
-            entries.append((die, block))
+            entries.append((die, first_block + len(entries)))
         return entries
 
     def sequential(self, first, count, stripe=0, epoch=0):
@@ -419,7 +420,10 @@ def case_fail_burst():
 
 def case_double_fail():
     scenario = base("double_fail", 96)
-    scenario.pool(0, [0, 0, 0, 1, 2, 3])
+
+    # spares of channel 0 set block bits 10:5, which no data block or other spare sets, so that the
+    # fail in the spare carries them through the report and the stale check
+    scenario.pool(0, [0, 0, 0, 1, 2, 3], first_block=0x7E0)
     scenario.pool(1, [1, 1, 1, 0, 2, 3])
     scenario.pool(2, [0, 1, 2, 3, 0, 1, 2, 3])
     scenario.pool(3, [0])
@@ -490,10 +494,15 @@ def case_reset_core():
 
 
 def case_reset_fl():
-    # dies 1 and 2 of every channel open with three pages each, so that the first reset finds the
-    # third page of die 1 and the second of die 2 open in the third and second entries of their groups
+    # dies 1 and 2 of channels 1 to 3 open with three pages each, so that the first reset finds the
+    # third page of die 1 and the second of die 2 open in the third and second entries of their groups.
+    # Channel 0 opens with three pages of die 2 and four of die 3 in the same rounds, so that the fourth
+    # page of die 3 waits for a half and takes the fourth entry of its group, and the first reset finds
+    # it open with the older third entry of die 2.
     scenario = case_reset("reset_fl", 1, 12)
-    opening = [lpn_of(0, page, die, channel) for die in (1, 2) for page in range(3) for channel in range(CHANNELS)]
+    rounds = [[lpn_of(0, page, die, channel) for die in (1, 2) for page in range(3)] for channel in range(CHANNELS)]
+    rounds[0] = [lpn_of(0, page, die, 0) for die, count in ((2, 3), (3, 4)) for page in range(count)]
+    opening = [pages[r] for r in range(7) for pages in rounds if r < len(pages)]
     scenario.stream = [(0, lpn) for lpn in opening]
     scenario.stream += [(0, lpn) for lpn in range(256) if lpn not in opening]
     return scenario
