@@ -21,15 +21,16 @@ proc buffer_violators {} {
         if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
             continue
         }
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-        if {$net eq ""} {
-            set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            set dbnet [[sta::sta_to_db_port $port] getNet]
+        } else {
+            set dbnet [sta::sta_to_db_net [get_nets -quiet -of_objects [get_pins -quiet $name]]]
         }
-        if {$net eq ""} {
+        if {$dbnet eq "NULL" || $dbnet eq ""} {
             fail "eco: no net at the violating pin $name"
         }
-        set dbnet [$block findNet [get_full_name $net]]
-        if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} {
+        if {[$dbnet getSigType] eq "CLOCK"} {
             continue
         }
         dict set drivers [$dbnet getName] 1
