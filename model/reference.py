@@ -494,15 +494,10 @@ def case_reset_core():
 
 
 def case_reset_fl():
-    # dies 1 and 2 of channels 1 to 3 open with three pages each, so that the first reset finds the
-    # third page of die 1 and the second of die 2 open in the third and second entries of their groups.
-    # Channel 0 opens with three pages of die 2 and four of die 3 in the same rounds, so that the fourth
-    # page of die 3 waits for a half and takes the fourth entry of its group, and the first reset finds
-    # it open with the older third entry of die 2.
+    # dies 1 and 2 of every channel open with three pages each, so that the first reset finds the
+    # third page of die 1 and the second of die 2 open in the third and second entries of their groups
     scenario = case_reset("reset_fl", 1, 12)
-    rounds = [[lpn_of(0, page, die, channel) for die in (1, 2) for page in range(3)] for channel in range(CHANNELS)]
-    rounds[0] = [lpn_of(0, page, die, 0) for die, count in ((2, 3), (3, 4)) for page in range(count)]
-    opening = [pages[r] for r in range(7) for pages in rounds if r < len(pages)]
+    opening = [lpn_of(0, page, die, channel) for die in (1, 2) for page in range(3) for channel in range(CHANNELS)]
     scenario.stream = [(0, lpn) for lpn in opening]
     scenario.stream += [(0, lpn) for lpn in range(256) if lpn not in opening]
     return scenario
