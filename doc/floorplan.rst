@@ -489,12 +489,23 @@ are read over placement estimates, so that a net which the repair changes is est
 placement; without the estimates the repair took such a net by wire load and left long nets on
 ``sg13g2_buf_1`` cells, 1.86 ns of slew at the partition's SRAM address pins against 0.595 ns. Each
 driver whose extracted net misses slew or capacitance then gets an ``sg13g2_buf_8`` beside it (an
-``sg13g2_buf_16`` behind a strong buffer). The stage repairs slew, capacitance and fanout, gives a
-register whose clock pin reads over 150 ps at the slow corner a clock buffer of its own, repairs setup
-with a margin of 0.6 ns, which stands for the maximum RC of sign-off's slow corner, and hold with a
-margin of 0.05 ns, and buffers the slew and capacitance misses that are left once more. Only the nets
-of cells that the stage adds, resizes or moves are routed again. Up to three rounds of diodes on the
-routed wires then mend the antenna violations that detailed routing leaves.
+``sg13g2_buf_16`` behind a strong buffer). An SRAM clock pin that arrives more than 0.3 ns before the mean of its clock's registers gets buffers
+in front of it, since the tree builder puts a gate's SRAMs on a tree of their own and balances it
+against nothing; at the top the map SRAMs and the journal were clocked 1.18 ns early, which cost their
+address paths setup and the flat design its CLK_CORE skew. The stage repairs slew, capacitance and
+fanout, with the case analysis on ``test_mode`` lifted for that repair alone, since the timer gives a
+constant net no slew and the top's ``test_mode`` net, which reaches all four partitions, read 6.2 ns
+in sign-off. It then gives a register whose clock pin reads over 150 ps at the slow corner a clock
+buffer of its own, repairs setup with a margin of 0.6 ns, which stands for the maximum RC of
+sign-off's slow corner, and hold with a margin of 0.05 ns, and buffers the slew and capacitance misses
+that are left once more. Only the nets of cells that the stage adds, resizes or moves are routed
+again. Up to three rounds of diodes on the routed wires then mend the antenna violations that detailed
+routing leaves.
+
+The stage runs twice. The first round repairs the routed database against the route stage's
+extraction. flow/final.tcl then writes the first round's result and extracts it, and the second round
+(``ECO_FROM=final``) repairs that result against its own extraction, which catches the nets that the
+first round made or rerouted.
 
 The flow stops on any of these:
 

@@ -1,7 +1,11 @@
 source flow/common.tcl
 source flow/scan.tcl
 set_thread_count $::env(THREADS)
-load_corners route
+
+# the first round repairs the routed database, a second one the first round's result on its own extraction
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set spef [dict get {route route.spef final final.slow.spef} $from]
+load_corners $from
 set ::clock_tree_built 1
 read_constraints func
 free_scan_enable
@@ -79,6 +83,48 @@ proc buffer_clock_pins {} {
     puts "eco: $count register clock pins over 150 ps given a buffer of their own"
 }
 
+# The tree builder puts a gate's SRAMs on a tree of their own, which it does not balance against the gate's
+# registers; at the top the map SRAMs were clocked 1.5 ns before the map registers. An SRAM clock pin that
+# arrives over 0.3 ns before the mean of its clock's registers at the slow corner gets buffers in front of it,
+# each taken as 0.12 ns.
+proc balance_macro_clocks {} {
+    set count 0
+    foreach clock [all_clocks] {
+        set total 0.0
+        set sinks 0
+        set srams {}
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set master [[$iterm getInst] getMaster]
+            if {[string match RM_IHPSG13_* [$master getName]]} {
+                lappend srams $pin
+            } elseif {![$master isBlock]} {
+                set total [expr {$total + [get_property $pin arrival_max_rise]}]
+                incr sinks
+            }
+        }
+        if {!$sinks} {
+            continue
+        }
+        set mean [expr {$total / $sinks}]
+        foreach pin $srams {
+            set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+            if {$early <= 0.3} {
+                continue
+            }
+            lassign [box_microns [[sta::sta_to_db_pin $pin] getBBox]] x0 y0 x1 y1
+            for {set k [expr {round($early / 0.12)}]} {$k > 0} {incr k -1} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list $x0 $y0] \
+                    -buffer_name ecosramclk
+                incr count
+            }
+            puts [format "eco: %s clocked %.3f ns before the mean of the %s registers" [get_full_name $pin] $early \
+                [get_full_name $clock]]
+        }
+    }
+    puts "eco: $count buffers in front of early SRAM clock pins"
+}
+
 # setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
 set block [ord::get_db_block]
 set before {}
@@ -92,12 +138,17 @@ global_route -start_incremental
 # estimated from its placement and not by wire load.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/route.spef
+    read_spef -corner $corner $out/$spef
 }
 buffer_violators
+balance_macro_clocks
 
-# the margins cover sign-off's maximum RC at the slow corner against the nominal rules here
+# The margins cover sign-off's maximum RC at the slow corner against the nominal rules here. test_mode is held
+# by case analysis, and the timer gives a constant net no slew, so its net would stay unrepaired; the case
+# analysis is lifted for the repair of slew and capacitance alone.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 [get_ports test_mode]
 buffer_clock_pins
 repair_timing -setup -setup_margin 0.6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
