@@ -122,7 +122,9 @@ only when no check failed.
      - At most one ``ce_n`` is low, and none during a reset. Command, address and read cycles last one
        bus clock and start with ``phyN_phase`` low, data pairs start with it low. The operation
        sequences are those of the Interface chapter, ``ce_n`` of the die stays low through each
-       operation, and a poll carries the address of the die's last program.
+       operation, and a poll carries the address of the die's last program. Two polls of one die start
+       at least ``CH_POLL`` CLK_FL cycles apart, taking the value that the channel held at the first of
+       them, which is 256 after ``rst_core_n``.
    * - Dies
      - The first command after a reset is FFh. No program starts while the die is busy. Every page
        carries the data of its trailer's LPN and the CRC-32 of that data, at the page index of the LPN,
@@ -153,14 +155,19 @@ only when no check failed.
        ``double_fail`` an access outside the map is refused, writes to the map, the journal, a pool
        and ``CH_POLL`` are refused and change nothing, and a map word of the second map SRAM and every
        pool word read back as loaded. Unlisted channel offsets read zero after a write of ones, and
-       writes to them and to ``CH_STATUS`` leave ``CH_CTRL`` as it was.
+       writes to them and to ``CH_STATUS`` leave ``CH_CTRL`` as it was. In ``double_fail`` the pools also
+       hold a marker word at each power of two from the end of the list up to word 256, written before
+       the list, and every marker reads back as loaded. In the runs without a reset, each fail read
+       from a die is followed by a write of ones to its channel's ``CH_STATUS``, after which the next
+       spare of the channel must still be the first unused one, which the journal check sees.
    * - Report order
      - In ``reset_fl``, the records that a channel writes after a ``rst_fl_n`` pulse follow the order
        in which the link took their failed pages, because the reset fails every open page at once and
        waiting fails are reported oldest first.
 
-Each check of the last two rows was seen to fail once. The ``CH_POLL`` check, the pool read-back and
-the order check failed on mutants of sign-off's draw, and the map word, the unlisted offsets and
+Each check of the last two rows and the poll spacing of the bus row was seen to fail once. The
+``CH_POLL`` check, the pool read-back, the pool markers, the ``CH_STATUS`` writes, the order check and
+the poll spacing failed on mutants of sign-off's draw, and the map word, the unlisted offsets and
 ``CH_CTRL`` on copies of the RTL with the fault written in by hand.
 
 The bounds on ``LOST_COUNT`` follow from the register's definition, which leaves out the pages that a
@@ -239,7 +246,9 @@ Runs
    * - ``+test=double_fail +seed=7``
      - A requested page that fails again in the spare, a later page that fails in the spare, a pool
        that runs out and loses a block while another channel's record must commit, an unmapped block,
-       and the register access rules with reads of the map, the pools and unlisted offsets.
+       and the register access rules with reads of the map, the pools and unlisted offsets. The spares
+       of channel 0 are blocks 7E0h to 7E5h, so that its fail in a spare sets block bits 10:5, which no
+       data block sets.
      - DR-8, rules 7 and 9
    * - ``+test=silent_die +seed=8 +fl_ps=10050``
      - Die 3 of channel 3 answers no status read. Its own spares come first in the pool and must be
@@ -452,60 +461,130 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26
-and 14 of them. ``signoff run signoff/bbm_top.toml --only mutants`` on commit 81421e2 catches 23 of 30
-(76.7%) and 15 of 20 (75%), so the control bar is met and the overall bar is not. ``fail_burst`` catches
-a record slot whose count takes the accepts of another slot, ``reset_fl`` two faults in the allocation
-order of the tracker entries, and the ``CH_POLL`` check after reset a flash side that the core side no
-longer sees as busy.
-
-The survivors below change no output that the Interface chapter states.
+and 14 of them. Each level has its own draw. The partition's mutants are simulated in all four
+instances at once, inside the top's bench. The figures below come from ``signoff run
+signoff/bbm_channel.toml --only mutants`` and the same for ``bbm_top``, on the bench of commit 236724d.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Level
+     - All modules (bar 26)
+     - Control (bar 14)
+   * - ``bbm_channel``
+     - 21 of 30 (70%)
+     - 18 of 20 (90%)
+   * - ``bbm_top``
+     - 23 of 30 (76.7%)
+     - 15 of 20 (75%)
+
+Before these checks the partition's draw stood at 18 of 30 and 17 of 20 on the bench of commit
+3b96672, and the top's at 23 of 30 and 15 of 20 on commit 81421e2. The partition's survivors 102 (a
+poll interval that is always due), 2 (a spare pool restarted by every register write but
+``CH_POOL_LEN``), 11 (a pool address bit stuck at 1) and 28 (a bit of the reported block lost) are now
+caught by the poll spacing, the ``CH_STATUS`` writes and pool markers of the Registers row and the
+spares of ``double_fail``. Among the top's catches, ``fail_burst`` catches a record slot whose count
+takes the accepts of another slot, ``reset_fl`` two faults in the allocation order of the tracker
+entries and an older record's slot taken wrongly at a second remap, and the ``CH_POLL`` check after
+reset a flash side that the core side no longer sees as busy.
+
+The survivors below change no output that the Interface chapter states. For each of them the top's
+outputs were traced in ``workload``, ``reset_core``, ``reset_fl`` and ``reset_mix`` with and without
+the mutant, the partition's own outputs too for the partition's draw, and the top's also in
+``fail_burst``, ``refetch``, ``double_fail`` and ``stages``. The traces came from a port monitor bound
+into a copy of the bench, which is not part of the project. Where they differ, the reason says how.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mutant
      - Reason
-   * - CLK_FL gate enable of ``u_chan3`` held high
-     - Saves power only.
-   * - Wake of a channel gate for a first word in I0 removed
+   * - ``bbm_channel`` 0, 16 and 6: ``fail_blocking``, the tracker's ``scan_page_q`` and the stages
+       of the busy synchronizer not reset
+     - The top's gates are open in reset, so each register is clocked then. ``fail_blocking`` takes
+       the head-fail flag, low with every entry free, at the first edge, and its reader at the top is
+       itself held in reset. ``scan_page_q`` is read only with ``scan_valid``, which is reset. The
+       busy synchronizer takes within two edges the sequencer's busy, which either reset sets at once,
+       while ``fl_busy``, its only reader, is still held in reset. No port differs after the first
+       edge of the first reset.
+   * - ``bbm_channel`` 12: first stage of the core-side crossing reset held high
+     - The core side of the staging and status crossings leaves reset one CLK_CORE cycle earlier. The
+       channel then takes no page until its sequencer has reset its dies, more than 200 CLK_FL cycles
+       later. No port differs in the traced runs.
+   * - ``bbm_channel`` 17: a cancel mark cleared when its entry is done
+     - The mark falls when the entry's status has returned instead of when the entry is released. The
+       flash side reads the mark only for a page that it holds, and it holds none of the entry once
+       the status has returned. No port differs in the traced runs.
+   * - ``bbm_channel`` 21: the time-out count of die 0 runs on after it expires
+     - The count only grows past ``CH_TIMEOUT``, so the expired flag stays set until it wraps after
+       2\ :sup:`24` CLK_FL cycles (168 ms), far beyond any run and any die's program.
+   * - ``bbm_channel`` 4: a die 0 that blocks a waiting half is not polled first
+     - Only the order in which due dies are polled changes, which moves program starts by a poll. No
+       port rule orders the polls, the polls keep their spacing, and ``save_rate_pct`` stays at 97.7.
+   * - ``bbm_channel`` 98: the core copy of half 0's LPN loaded in every cycle
+     - The copy then follows the hand-over register, which changes only at the next hand-over, at
+       least 512 cycles later, while the flash side copies the descriptor within a few cycles of its
+       own hand-over.
+   * - ``bbm_channel`` 99: a configuration access left out of the partition's ``busy``
+     - The top holds the channel's gate open while the access is requested, which covers the access
+       until the partition returns to idle. The partition's ``busy`` port itself is not observed,
+       because the bench sees only the top's ports.
+   * - ``bbm_top`` 9: CLK_FL gate enable of ``u_chan3`` held high
+     - The sequencer's clock then runs while the channel is idle, so its poll timers count on and polls
+       start at other cycles. The polls keep at least ``CH_POLL`` cycles between them, and no other
+       rule depends on the gate.
+   * - ``bbm_top`` 17: wake of a channel gate for a first word in I0 removed
      - The page in I1 opens the gate five cycles before the page reaches P1, and the flags that the
        intake reads are registers that hold while the gate is closed.
-   * - Read enable of map SRAM 0 held high during writes
+   * - ``bbm_top`` 25: read enable of map SRAM 0 held high during writes
      - The written word reaches the map output register two cycles after the engine write. I1 is empty
        in the write cycle, so no lookup, check or configuration read samples it.
-   * - ``stage_write`` frees a handed half without waiting for ``half_free`` to fall
+   * - ``bbm_top`` 31: ``stage_write`` frees a handed half without waiting for ``half_free`` to fall
      - ``half_free`` is already low when the freed state is first read, so the half stays unusable.
        Only the busy flag that holds the gates open falls a cycle earlier.
-   * - ``i1_valid`` and the tracker's ``scan_valid`` not reset
+   * - ``bbm_top`` 13 and 90: ``i1_valid`` and the tracker's ``scan_valid`` not reset
      - Both load a value that is low in reset at the first clock edge of the reset, and nothing that
        reads them acts in reset.
-   * - First stage of the CLK_FL reset synchronizer of ``u_chan0`` held high
-     - The flash side leaves reset one CLK_FL cycle earlier. No port rule depends on that cycle.
-   * - A die reset in ``u_chan0`` also starts the flush of a dead die's page
+   * - ``bbm_top`` 15: first stage of the CLK_FL reset synchronizer of ``u_chan0`` held high
+     - The flash side leaves reset one CLK_FL cycle earlier, so the FFh to each die leaves a bus clock
+       earlier. No port rule depends on that cycle.
+   * - ``bbm_top`` 105: a die reset in ``u_chan0`` also starts the flush of a dead die's page
      - The flush reports a fail for an entry just after a reset, when no entry is Open, so the tracker
        drops the status.
 
-The other four need cases that no run makes:
+The others need cases that no run makes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Level and mutant
      - Case needed
-   * - The tracker's ``open`` ignores some entries of ``u_chan2``
+   * - ``bbm_channel`` 10: the staging crossing's core side reset through its synchronizer in test
+       mode
+     - A run with ``test_mode`` high. Every run holds it low, and scan shift is checked only on the
+       netlists, outside the bench.
+   * - ``bbm_channel`` 15: tracker entry 15 taken as older than entry 10
+     - A ``rst_fl_n`` pulse that fails entry 10, the third of die 2, with a younger entry 15, the
+       fourth of die 3. Opening ``reset_fl`` on channel 0 with three pages of die 2 and four of die 3
+       makes that case, and the mutant then stops the channel's reports, but the same opening loses
+       the top's mutant 29, an older record's slot taken wrongly at a second remap, which only the
+       present opening catches. The opening was therefore left as it was.
+   * - ``bbm_top`` 99: the tracker's ``open`` ignores some entries of ``u_chan2``
      - A ``CH_POLL`` write with ``CH_CTRL.ENABLE`` clear while only a waiting fail holds an entry and
        the flash side is idle. No run clears ``ENABLE`` during a save.
-   * - A stopped record in slot 7 counts as a block's older record
+   * - ``bbm_top`` 95: a stopped record in slot 7 counts as a block's older record
      - A third remap of a block while its first record, in slot 7, still takes requested pages.
-   * - ``has_older`` cleared at every record write
+   * - ``bbm_top`` 108: ``has_older`` cleared at every record write
      - A remap of a block while its older record still sends requests, which needs a DMA that holds
        ``dma_rf_ready`` low for thousands of cycles.
-   * - Own and chain commits swapped in ``older_committing``
+   * - ``bbm_top`` 28: own and chain commits swapped in ``older_committing``
      - A remap decided in the single cycle in which the commit request of its block's older record
        waits for the journal port.
 
 No module is listed under ``[mutants] keep``. A keep takes a whole module out of the draw, and every
-module that holds one of these survivors also holds mutants that change outputs.
+module that holds one of these survivors also holds mutants that change outputs. Neither level meets
+its bar over all modules, and the remaining survivors are not expected to fall to a short test, so
+both stay in ``signoff/pending``.
 
 Open items
 ----------
@@ -514,4 +593,7 @@ Runs that fail are listed in ``signoff/pending`` with their cause, and so is the
 under its bar. A full journal (``JOURNAL_FULL``) is not tested, because 128 records need about 256
 pages on the link. Sign-off's bench check measured 39.5 s of simulation for the twelve runs, against
 its 40 s, with about six other jobs on the machine, and ``make -C tb run`` takes 26 s on a lightly
-loaded one, so a further run needs time taken from another.
+loaded one, so a further run needs time taken from another. The bench has its twelve runs, the most
+that sign-off takes, so every check added for the mutants sits inside an existing run. With a load
+of about eight on fifteen threads, the median of five passes of ``make -C tb run`` was 29.4 s on the
+bench of commit 3b96672 and 28.0 s on that of commit 236724d, within the spread of single passes.
