@@ -130,6 +130,16 @@ quiet [list read_sdc $sdc]
 if {!$ideal} {
     set_propagated_clock [all_clocks]
 }
+
+# The partitions' crossings between CLK_CORE and CLK_FL are asynchronous in the functional mode, and the
+# partition's own constraints hold each to one period with no hold check. The top's constraints name no
+# such path, since the top has no CLK_FL register, so the flat session restates them.
+if {$mode eq "func"} {
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
+    set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
+    set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
+}
 set parasitics [expr {$ideal ? "none, ideal clocks" : "$::env(TOP_SPEF), $::env(CHANNEL_SPEF) at $partitions, propagated clocks"}]
 
 if {[info exists load_only]} {
