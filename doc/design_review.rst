@@ -97,9 +97,9 @@ Findings of the first review
      - Ungated sinks near the trunk arrive about 1.7 ns before partition flops, against a skew limit of
        0.8 ns.
      - The ungated branch is delayed at its root to match the gated branches and the partition trees.
-     - skew script over every CLK_CORE sink: 0.994 ns at the slow corner in the first full pass, where the
-       tree builder's balancing delays the ungated branch but the planned trunk is not built; open in
-       signoff/pending
+     - skew script over every CLK_CORE sink: 0.994 ns at the slow corner in the first full pass, on the
+       tree builder's own tree; 0.554 ns in the second layout pass, with the placed trunk, the ungated
+       branch behind 11 delay buffers at its root and the map SRAMs' clocks delayed by the ECO stage
 
 Findings of the second review
 -----------------------------

@@ -567,48 +567,67 @@ Results
      - +0.45
      - +0.04
      - no antenna net
+   * - ECO stage of 3e9b0c5 on the same routed database
+     - 19,654
+     - 52.8%
+     - +1.14
+     - +0.04
+     - no antenna net
 
 The partition has 14,419 cells after synthesis, the three SRAMs among them, and 2,616 flops in 16 scan
 chains. Placement is timed with ideal clocks at the slow corner (1.08 V, 125 C) and repairs no timing,
 and hold is not repaired before the clock tree. After the tree, clocks are propagated and hold is the
-worse of the slow and fast corners. The ECO stage is timed on the flow's nominal extraction. Its worst
-setup path runs into the page CRC, from ``page_sop_q`` to ``u_stage_write.u_crc.remainder[24]``, and the
-path from ``read_half`` to ``phy_dq_out[7]`` has +0.59 ns.
+worse of the slow and fast corners. The ECO stage is timed on the flow's nominal extraction.
 
-The partition's one whole sign-off run judged the routed database of 177f48a. It passed DRC, LVS, routing,
-antenna and static IR drop (0.037% on VDD against 1.5%), among 21 checks, and failed in crossings, slack,
-electrical, clocks, sdc, exceptions, mutants and record. Its setup missed by 0.470 ns on the same path at
-the slow corner. The flow of 6621509 changes the scan constraints, the chain plan and the ECO stage for
-those findings, and no later database has been through sign-off.
+The recorded sign-off run of the database of 3e9b0c5 passes 26 checks, among them DRC, LVS, routing,
+antenna, slack (setup +0.861 ns, hold +0.057 ns), clocks and static IR drop (0.037% on VDD against
+1.5%). Slew on three nets and the mutant score are open.
 
-.. list-table:: ``bbm_top``, flow at commit 6621509 with NORTH_REGION = 680, on the partition's final views
+.. list-table:: ``bbm_top``, NORTH_REGION = 680, on the partition's final views
    :header-rows: 1
 
    * - Stage
+     - Flow
      - Standard cells
      - Setup WNS (ns)
      - Hold WNS (ns)
      - Routing
    * - placement
-     - 24,161
-     - +0.647
-     - -0.026
+     - 3e9b0c5
+     - 24,174
+     - +0.629
+     - +0.002
      - 
-   * - clock tree and repair
-     - 26,164
-     - -0.54
+   * - clock trunk, CLK_FL H, trees and repair
+     - 9d8b6a5
+     - 25,782
+     - +0.35
      - +0.05
      - 
    * - global routing and repair
+     - 9d8b6a5
      - 
-     - -0.79
-     - -0.35
+     - -0.45
+     - +0.04
      - no overflow
+   * - first ECO round
+     - c13a0bf
+     - 
+     - -0.45
+     - -0.02
+     - 0 violations, no antenna net
+   * - second ECO round
+     - 406056b
+     - 
+     - +0.11
+     - +0.04
+     - 0 violations, no antenna net
 
-The top has 19,817 cells after synthesis with its three SRAMs and four partitions. After its clock tree
-and repair it misses setup by 0.54 ns on ``phy3_ce_n[3]``, the PHY output of channel 3. Its figures are
-estimates, and its detailed routing, ECO stage and sign-off have not finished. The runs behind these
-figures are recorded in runs/layout_pass.rst, the earlier placements in runs/placement.rst.
+The top has 19,817 cells after synthesis with its three SRAMs and four partitions. Its figures rest on
+the partition's views. Sign-off on the second round's database misses setup by 0.582 ns on four
+commit-order paths, which the flow's nominal extraction reads at +0.11 ns. The runs behind these figures
+are recorded in runs/second_pass.rst, the first pass in runs/layout_pass.rst and the earlier placements
+in runs/placement.rst.
 
 Measurements
 ------------

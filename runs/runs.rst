@@ -8,7 +8,7 @@ extraction at its corners. Overflow is the global router's total. DRC is the det
 after its last iteration, or for a sign-off run the verdict of the kit's DRC deck. Cell area is that of
 the standard cells without fill. A trial ran one stage by hand on a database of the flow and read no
 constraints. The whole sign-off runs of the first full pass and the own measurements after them are in
-signoff_pass.rst.
+signoff_pass.rst, and those of the second layout pass in second_pass.rst.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +319,93 @@ signoff_pass.rst.
      - not finished
      - 
      - layout_pass.rst
+   * - bbm_channel, 1,020 um, ECO of 3e9b0c5 on the route of ff0c1e1
+     - ECO and final stage
+     - +1.14
+     - 0
+     - +0.04
+     - 
+     - 0
+     - 333,893
+     - second_pass.rst
+   * - bbm_channel, sign-off run at e4f6387
+     - sign-off
+     - +0.861
+     - 
+     - +0.057
+     - 
+     - clean
+     - 333,893
+     - signoff.csv
+   * - bbm_top, first pass's placement, trunk at 400 um, trial
+     - clock tree
+     - -0.03
+     - -0.05
+     - +0.05
+     - not routed
+     - not routed
+     - 
+     - second_pass.rst
+   * - bbm_top, 680 um, final views, 3e9b0c5
+     - global placement
+     - +0.629
+     - 0
+     - +0.002
+     - not routed
+     - not routed
+     - 392,429
+     - second_pass.rst
+   * - bbm_top, 680 um, final views, 3e9b0c5, tree builder's CLK_FL tree
+     - clock tree
+     - -0.03
+     - -0.05
+     - +0.05
+     - not routed
+     - not routed
+     - 
+     - second_pass.rst
+   * - bbm_top, 680 um, final views, 9d8b6a5, CLK_FL on a placed H
+     - clock tree
+     - +0.35
+     - 0
+     - +0.05
+     - not routed
+     - not routed
+     - 
+     - second_pass.rst
+   * - bbm_top, 680 um, final views, 9d8b6a5
+     - global routing
+     - -0.45
+     - 
+     - +0.04
+     - 0
+     - 
+     - 
+     - second_pass.rst
+   * - bbm_top, 680 um, final views, ECO round 1 of c13a0bf
+     - ECO and final stage
+     - -0.45
+     - -1.23
+     - -0.02
+     - 
+     - 0
+     - 
+     - second_pass.rst
+   * - bbm_top, ECO round 1, sign-off run stopped after timing
+     - sign-off
+     - -0.906
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - second_pass.rst
+   * - bbm_top, 680 um, final views, ECO round 2 of 406056b
+     - ECO and final stage
+     - +0.11
+     - 0
+     - +0.04
+     - 
+     - 0
+     - 
+     - second_pass.rst
