@@ -135,6 +135,65 @@ The second ECO round of 406056b was run on that database by hand: it put 30 buff
 three SRAM clock pins, bringing them to 4.16 to 4.19 ns against a register mean of 4.35 ns, and lifted
 the case analysis on ``test_mode`` for the slew repair.
 
+Final top
+---------
+
+After the second round the flow's final extraction read setup +0.11 ns and hold +0.04 ns. The trunk
+plan from ``make clock-tree`` on that database, functional mode at the slow corner, with the gates'
+arrivals and the stages to the map gate and to the gate of ``u_chan0`` (the other three paths differ
+only in the last two stages)::
+
+    region   gate                                      late_ns early_ns  sinks
+    map      u_clock_ctrl.g_gate[4].u_gate.u_cell        1.842    1.636   1890
+    u_chan0  u_clock_ctrl.g_gate[0].u_gate.u_cell        1.840    1.634   1844
+    u_chan1  u_clock_ctrl.g_gate[1].u_gate.u_cell        1.850    1.643   1844
+    u_chan2  u_clock_ctrl.g_gate[2].u_gate.u_cell        1.785    1.586   1844
+    u_chan3  u_clock_ctrl.g_gate[3].u_gate.u_cell        1.797    1.596   1844
+    spread of the arrivals 0.065 ns late, 0.056 ns early
+    
+    path to the map gate
+      clk_core                                           port                0.000
+      trunk_entry/X                                      sg13g2_buf_16       0.191
+      trunk_0/X                                          sg13g2_buf_16       0.332
+      trunk_1/X                                          sg13g2_buf_16       0.466
+      trunk_2/X                                          sg13g2_buf_16       0.620
+      trunk_3/X                                          sg13g2_buf_16       0.792
+      trunk_4/X                                          sg13g2_buf_16       0.978
+      trunk_west_0/X                                     sg13g2_buf_16       1.178
+      trunk_west_1/X                                     sg13g2_buf_16       1.372
+      trunk_west_2/X                                     sg13g2_buf_16       1.548
+      trunk_gate4_0/X                                    sg13g2_buf_16       1.702
+      trunk_gate4_1/X                                    sg13g2_buf_16       1.822
+      u_clock_ctrl.g_gate[4].u_gate.u_cell/CLK           sg13g2_slgcp_1      1.842
+    
+    path to the u_chan0 gate
+      clk_core                                           port                0.000
+      trunk_entry/X                                      sg13g2_buf_16       0.191
+      trunk_0/X                                          sg13g2_buf_16       0.332
+      trunk_1/X                                          sg13g2_buf_16       0.466
+      trunk_2/X                                          sg13g2_buf_16       0.620
+      trunk_3/X                                          sg13g2_buf_16       0.792
+      trunk_4/X                                          sg13g2_buf_16       0.978
+      trunk_west_0/X                                     sg13g2_buf_16       1.178
+      trunk_west_1/X                                     sg13g2_buf_16       1.372
+      trunk_west_2/X                                     sg13g2_buf_16       1.548
+      trunk_gate0_0/X                                    sg13g2_buf_16       1.722
+      trunk_gate0_1/X                                    sg13g2_buf_16       1.840
+      u_clock_ctrl.g_gate[0].u_gate.u_cell/CLK           sg13g2_slgcp_1      1.840
+
+Over all sinks of both levels CLK_CORE insertion is 4.609 ns and skew 0.554 ns at the slow corner
+(2.239 ns and 0.386 ns at the fast one), against 5.1 ns and 0.8 ns. CLK_FL insertion is 3.140 ns and
+its skew within a partition 0.512 ns, against 4.5 ns and 0.6 ns. The gate inputs spread over 65 ps at
+the slow corner and 50 ps at the fast one. Both modes give the same figures.
+
+``make flat-timing`` on the same database passes the functional mode at both corners (setup +0.112 ns,
+hold +0.039 ns at the fast corner) and misses hold in shift mode at 76 endpoints, by 1.341 ns at the
+slow corner and 0.690 ns at the fast one. Each is the first stage of a partition's synchronizer on a
+crossing from CLK_FL into CLK_CORE, which shift mode times as synchronous. At the tree stage CLK_CORE
+reached the partitions' ``clk_core`` pins at 2.65 ns and CLK_FL their ``clk_fl`` pins at 1.16 ns, so
+inside a partition the CLK_CORE registers are clocked about 1.5 ns after the CLK_FL registers, where the
+partition's own sign-off run has their mean arrivals 0.22 ns apart.
+
 DRC run time
 ------------
 
