@@ -118,8 +118,8 @@ The first ECO run stopped in the new buffer pass on a violating port::
 c13a0bf looks the net up through the database. The first round then buffered 46 drivers of extracted
 misses, added 873 cells and left no antenna violation, and the flow's final extraction read setup
 -0.45 ns and hold -0.02 ns. A sign-off run started on that database (stopped after its timing checks,
-to make room for the second round) read setup -0.906 ns on 17 endpoints, all of them address paths of
-the map SRAMs and a commit-order register, and five pins over slew, the worst 6.22 ns on ``test_mode``,
+to make room for the second round) read setup -0.906 ns on 17 endpoints, the worst of them address paths
+of the map SRAMs and a commit-order register, and five pins over slew, the worst 6.22 ns on ``test_mode``,
 and six over capacitance, the worst 628.1 fF against 600. Shift-mode hold, which the first pass missed
 at ``scan_out[15]``, passed. The map SRAMs and the journal were clocked 1.18 ns before the map
 registers: the tree builder had put them on a tree of their own behind the map gate. ``test_mode``
@@ -132,8 +132,8 @@ inputs within 62 ps at the slow corner and 49 ps at the fast one, against 150 ps
 journal's ``A_CLK`` to a redirect engine register, the same early SRAM clocks.
 
 The second ECO round of 406056b was run on that database by hand: it put 30 buffers in front of the
-three SRAM clock pins, bringing them to 4.16 to 4.19 ns against a register mean of 4.35 ns, and lifted
-the case analysis on ``test_mode`` for the slew repair.
+three SRAM clock pins, 10 each, and lifted the case analysis on ``test_mode`` for the slew repair. On
+the final database the skew over both levels no longer ends at an SRAM (below).
 
 Final top
 ---------
