@@ -194,6 +194,29 @@ reached the partitions' ``clk_core`` pins at 2.65 ns and CLK_FL their ``clk_fl``
 inside a partition the CLK_CORE registers are clocked about 1.5 ns after the CLK_FL registers, where the
 partition's own sign-off run has their mean arrivals 0.22 ns apart.
 
+Sign-off runs
+-------------
+
+``signoff run signoff/bbm_channel.toml --record`` at e4f6387 ends ``SIGNOFF OPEN bbm_channel (not
+signed off): 26 passed; open: mutants, electrical``. Mutants are 21 of 30 over all modules and 18 of 20
+in control logic, on the bench of 236724d.
+
+``signoff run signoff/bbm_top.toml --record`` at ccf3f1a, on the second round's database, passes
+clocks, macros, lvs, routing, antenna, grid, ir, crossings, equiv, sdc, exceptions and gatesim, and
+every slack item but one: setup misses by 0.582 ns at the slow corner on four paths from
+``u_commit_order.range_valid[0]`` into ``range_taken_block``, which the flow's nominal extraction reads
+at +0.11 ns. Electrical misses on four buffers over 600 fF (632.7 fF at worst), and mutants are 23 of 30
+and 15 of 20. The kit's DRC deck passes the top's merged GDS in 3,683 s
+of the run, with the partitions taken as black boxes on the strength of their own run. The run ends
+``SIGNOFF FAIL bbm_top (not signed off): 25 passed; failed: drc; open: mutants, slack, electrical,
+levels``. drc fails only because the commit's open list still held a row for it, which has been
+removed, and levels waits on a passing run of the partition.
+
+An earlier whole run of the top at e4f6387, started while the partition's own run was rewriting its
+report, found no report of the partition to lean on: its lvs check could not take the partition as
+clean, and its drc checked the partitions' contents too. It was stopped after 70 minutes of drc, and a
+run of ``--only lvs`` once the partition's report stood passed every lvs item.
+
 DRC run time
 ------------
 

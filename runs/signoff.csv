@@ -2,16 +2,32 @@ name,figure,value
 bbm_channel,bench_nocache_rate_pct,86.4
 bbm_channel,bench_remap_rate_pct,93.9
 bbm_channel,bench_save_rate_pct,97.7
-bbm_channel,cell_area_um2,333347
+bbm_channel,cell_area_um2,333893
 bbm_channel,core_area_um2,978600
 bbm_channel,die_area_um2,1.02e+06
 bbm_channel,excepted_endpoints,518
 bbm_channel,exceptions,10
-bbm_channel,hold_slack_ns,-0.000692
+bbm_channel,hold_slack_ns,0.0573
 bbm_channel,max_delays_ns,10
 bbm_channel,period_ns,10
-bbm_channel,power_mw,22.8494
-bbm_channel,setup_slack_ns,0.234234
+bbm_channel,power_mw,22.8639
+bbm_channel,setup_slack_ns,0.861133
 bbm_channel,synth_cells,14416
 bbm_channel,timed_endpoints,13605
-bbm_channel,wire_length_um,1.15484e+06
+bbm_channel,wire_length_um,1.15794e+06
+bbm_top,bench_nocache_rate_pct,86.4
+bbm_top,bench_remap_rate_pct,93.9
+bbm_top,bench_save_rate_pct,97.7
+bbm_top,cell_area_um2,453313
+bbm_top,core_area_um2,7.26958e+06
+bbm_top,die_area_um2,7.392e+06
+bbm_top,excepted_endpoints,206
+bbm_top,exceptions,10
+bbm_top,hold_slack_ns,0.045945
+bbm_top,max_delays_ns,10
+bbm_top,period_ns,10
+bbm_top,power_mw,123.727
+bbm_top,setup_slack_ns,-0.58156
+bbm_top,synth_cells,19810
+bbm_top,timed_endpoints,21919
+bbm_top,wire_length_um,3.3166e+06
