@@ -59,3 +59,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_save_rate_pct"
 min = 95
+
+[[goal]]
+figure = "die_area_um2"
+max = 7392000
