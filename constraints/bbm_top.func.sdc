@@ -32,13 +32,35 @@ set_output_delay {*}$core -max 4.0 $dma_outputs
 set_output_delay {*}$core -min 0.0 $dma_outputs
 
 # CLK_FL, flash PHY of every channel
+# Every CLK_FL register sits inside a partition, so at_mean_arrival gives the ideal edge here. The flow reads
+# the partitions' timing views (PARTITION_VIEWS) and counts these ports from the partition's CLK_FL registers
+# instead, as the partition's own budgets count: the clock at the partition's clk_fl pin plus the mean register
+# latency inside it, which the view stage writes for each corner. A session holds both corners, so the late
+# bound takes the slow corner's latency and the early bound the fast one's.
 set flash [at_mean_arrival CLK_FL]
-set phy_inputs [get_ports -filter "direction == input" phy*]
-set phy_outputs [get_ports -filter "direction == output" phy*]
-set_input_delay {*}$flash -max 4.0 $phy_inputs
-set_input_delay {*}$flash -min 0.0 $phy_inputs
-set_output_delay {*}$flash -max 4.5 $phy_outputs
-set_output_delay {*}$flash -min 0.0 $phy_outputs
+set flash_late 0.0
+set flash_early 0.0
+if {[info exists ::env(PARTITION_VIEWS)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    source $::env(PARTITION_VIEWS)/bbm_channel_slow.latency.tcl
+    set flash_late $block_latency(CLK_FL)
+    source $::env(PARTITION_VIEWS)/bbm_channel_fast.latency.tcl
+    set flash_early $block_latency(CLK_FL)
+}
+proc flash_reference {channel} {
+    if {$::flash_late == 0.0} {
+        return $::flash
+    }
+    return [list -clock CLK_FL -reference_pin [get_pins u_chan$channel/clk_fl]]
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+    set reference [flash_reference $channel]
+    set phy_inputs [get_ports -filter "direction == input" phy${channel}_*]
+    set phy_outputs [get_ports -filter "direction == output" phy${channel}_*]
+    set_input_delay {*}$reference -max [expr {4.0 + $flash_late}] $phy_inputs
+    set_input_delay {*}$reference -min [expr {0.0 + $flash_early}] $phy_inputs
+    set_output_delay {*}$reference -max [expr {4.5 - $flash_late}] $phy_outputs
+    set_output_delay {*}$reference -min [expr {0.0 - $flash_early}] $phy_outputs
+}
 
 # PCLK, configuration
 set apb [at_mean_arrival PCLK]
@@ -60,10 +82,17 @@ for {set chain 0} {$chain < 80} {incr chain} {
         set name [expr {($chain - 16) % 16 < 11 ? "CLK_CORE" : "CLK_FL"}]
     }
     set clock [dict get $chain_clocks $name]
-    set_input_delay {*}$clock -max 4.0 [get_ports scan_in\[$chain\]]
-    set_input_delay {*}$clock -min 0.0 [get_ports scan_in\[$chain\]]
-    set_output_delay {*}$clock -max 4.0 [get_ports scan_out\[$chain\]]
-    set_output_delay {*}$clock -min 0.0 [get_ports scan_out\[$chain\]]
+    set late 0.0
+    set early 0.0
+    if {$name eq "CLK_FL"} {
+        set clock [flash_reference [expr {($chain - 16) / 16}]]
+        set late $flash_late
+        set early $flash_early
+    }
+    set_input_delay {*}$clock -max [expr {4.0 + $late}] [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$clock -min [expr {0.0 + $early}] [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$clock -max [expr {4.0 - $late}] [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$clock -min [expr {0.0 - $early}] [get_ports scan_out\[$chain\]]
 }
 
 # The resets are asynchronous and released through synchronizers at both levels, so only their wire is

@@ -5,13 +5,16 @@ load_stage $::env(STAGE) $corner
 if {$::env(STAGE) in {cts route final}} {
     set ::clock_tree_built 1
 }
+if {$::env(STAGE) eq "final"} {
+    read_spef $out/final.$corner.spef
+}
 read_constraints func
 if {$::env(STAGE) in {place cts route}} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }
 if {$::env(STAGE) eq "final"} {
-    read_spef $out/final.slow.spef
+    read_spef $out/final.$corner.spef
 }
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]

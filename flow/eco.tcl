@@ -1,26 +1,26 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/parasitics.tcl
 set_thread_count $::env(THREADS)
 
-# the first round repairs the routed database, a second one the first round's result on its own extraction
-set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set spef [dict get {route route.spef final final.slow.spef} $from]
+# One round of the ECO stage: the stage ECO_IN and its parasitics at each corner in, the stage ECO_OUT out.
+# flow/eco_rounds.py runs the rounds and extracts each result.
+set from $::env(ECO_IN)
 load_corners $from
-set ::clock_tree_built 1
-read_constraints func
-free_scan_enable
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # A net that the router took round a detour can miss slew or capacitance on its extracted wires where the repair's
-# estimate of it does not. Each such driver gets a buffer beside it that takes over the routed wire, before the
-# repair and again after it, and the new cells' nets are routed again below.
+# estimate of it does not. A net that misses at its driver gets a buffer beside the driver that takes over the
+# routed wire; a net whose driver passes but whose far loads miss (a long wire's own resistance) gets a buffer
+# beside those loads that drives them alone. This runs before the repair and again after it, and the new cells'
+# nets are routed again below. Antenna diodes are passed over as loads: they sit beside the pins they guard.
 proc buffer_violators {} {
     set block [ord::get_db_block]
-    tee -variable text {report_check_types -max_slew -max_capacitance -violators}
-    set drivers {}
+    tee -variable text {report_check_types -max_slew -max_capacitance -violators -digits 3}
+    set at_driver {}
+    set far {}
     foreach line [split $text "\n"] {
         if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
             continue
@@ -28,7 +28,9 @@ proc buffer_violators {} {
         set port [get_ports -quiet $name]
         if {[llength $port]} {
             set dbnet [[sta::sta_to_db_port $port] getNet]
+            set iterm ""
         } else {
+            set iterm [sta::sta_to_db_pin [get_pins -quiet $name]]
             set dbnet [sta::sta_to_db_net [get_nets -quiet -of_objects [get_pins -quiet $name]]]
         }
         if {$dbnet eq "NULL" || $dbnet eq ""} {
@@ -37,10 +39,15 @@ proc buffer_violators {} {
         if {[$dbnet getSigType] eq "CLOCK"} {
             continue
         }
-        dict set drivers [$dbnet getName] 1
+        set net [$dbnet getName]
+        if {$iterm eq "" || [$iterm isOutputSignal]} {
+            dict set at_driver $net 1
+        } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            dict lappend far $net $name
+        }
     }
     set count 0
-    foreach name [dict keys $drivers] {
+    foreach name [lsort -unique [concat [dict keys $at_driver] [dict keys $far]]] {
         set dbnet [$block findNet $name]
         set driver ""
         foreach iterm [$dbnet getITerms] {
@@ -52,15 +59,34 @@ proc buffer_violators {} {
             continue
         }
         lassign [box_microns [$driver getBBox]] x0 y0 x1 y1
+        set dx [expr {($x0 + $x1) / 2}]
+        set dy [expr {($y0 + $y1) / 2}]
+        if {![dict exists $at_driver $name]} {
+            set loads [lsort -unique [dict get $far $name]]
+            set sx 0.0
+            set sy 0.0
+            foreach load $loads {
+                lassign [box_microns [[sta::sta_to_db_pin [get_pins $load]] getBBox]] x0 y0 x1 y1
+                set sx [expr {$sx + ($x0 + $x1) / 2}]
+                set sy [expr {$sy + ($y0 + $y1) / 2}]
+            }
+            set lx [expr {$sx / [llength $loads]}]
+            set ly [expr {$sy / [llength $loads]}]
+            if {abs($lx - $dx) + abs($ly - $dy) > 100} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] -location [list $lx $ly] \
+                    -buffer_name ecofarbuf
+                incr count
+                continue
+            }
+        }
         set cell sg13g2_buf_8
         if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
             set cell sg13g2_buf_16
         }
-        insert_buffer -buffer_cell $cell -net $name -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-            -buffer_name ecobuf
+        insert_buffer -buffer_cell $cell -net $name -location [list $dx $dy] -buffer_name ecobuf
         incr count
     }
-    puts "eco: $count drivers of extracted slew or capacitance misses buffered"
+    puts "eco: $count drivers or far loads of extracted slew or capacitance misses buffered"
 }
 
 # Sign-off holds every register's clock pin to 150 ps of slew at the typical corner, and the tree builder can leave
@@ -137,21 +163,22 @@ global_route -start_incremental
 # Placement estimates first and the extracted wires over them, so that a net that the repair changes is
 # estimated from its placement and not by wire load.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/$spef
-}
+read_constraints_on_spefs $out/$from
 buffer_violators
 balance_macro_clocks
 
-# The margins cover sign-off's maximum RC at the slow corner against the nominal rules here. test_mode is held
-# by case analysis, and the timer gives a constant net no slew, so its net would stay unrepaired; the case
-# analysis is lifted for the repair of slew and capacitance alone.
+# The parasitics are sign-off's own at each corner, so the margins cover only what a net that the repair changes
+# gains once it is routed; the stage's next round judges those nets on their extraction (runs/closure.rst,
+# parasitics). test_mode is held by case analysis, and the timer gives a constant net no slew, so its net would
+# stay unrepaired; the case analysis is lifted for the repair of slew and capacitance alone.
+set margins [dict create slew 5 cap 5 setup 0.1 hold 0.03]
+puts "eco: margins $margins"
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins cap]
 set_case_analysis 0 [get_ports test_mode]
 buffer_clock_pins
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
+repair_timing -hold -hold_margin [dict get $margins hold]
 buffer_violators
 detailed_placement
 set changed 0
@@ -171,7 +198,7 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -allow_congestion
 filler_placement $fillers
 global_connect
-detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/$::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: $changed cells added, resized or moved for timing"
 
 
@@ -184,10 +211,10 @@ for {set round 0} {$violations && $round < 3} {incr round} {
     detailed_placement
     filler_placement $fillers
     global_connect
-    detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/$::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
     set violations [check_antennas]
 }
 
-set violations [check_antennas -report_file $out/eco.antenna.rpt]
+set violations [check_antennas -report_file $out/$::env(ECO_OUT).antenna.rpt]
 puts "eco: $violations antenna violations left"
-write_stage eco
+write_stage $::env(ECO_OUT)

@@ -1,7 +1,11 @@
 source flow/common.tcl
-read_db $out/$::env(STAGE).odb
+source flow/scan.tcl
+source flow/parasitics.tcl
 
-# The database is not written again: extraction drops the router's patches from the wires in memory.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/$::env(STAGE).spef
+# The routed stage's parasitics at each corner, as sign-off extracts them, and its misses on them. The database is
+# not written again: extraction drops the router's patches from the wires in memory.
+set stage $::env(STAGE)
+load_corners $stage
+extract_corners $out/$stage
+read_constraints_on_spefs $out/$stage
+report_misses $out/$stage.misses

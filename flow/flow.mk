@@ -32,16 +32,16 @@ $(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/
 $(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
 $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl flow/final.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
-$(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/parasitics.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
+$(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
 $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl flow/final.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
+$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
 run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1)))" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
@@ -67,12 +67,11 @@ $(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp | $(CHANNEL)/place.odb
 $(CHANNEL)/route.odb: $(CHANNEL)/route.stamp | $(CHANNEL)/cts.odb
 	$(call run,$(CHANNEL)/route.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
 
-# A second ECO round repairs the first round's result on that result's own extraction, which final.tcl writes.
+# The ECO stage's rounds, each on the last one's extraction at the sign-off corners, until no miss is left or
+# the misses stop falling (flow/eco_rounds.py).
 $(CHANNEL)/eco.odb: $(CHANNEL)/eco.stamp | $(CHANNEL)/route.odb
 	$(call run,$(CHANNEL)/extract.log,$(channel_env) STAGE=route $(OPENROAD) -exit flow/extract.tcl)
-	$(call run,$(CHANNEL)/eco.log,$(channel_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/eco.tcl)
-	$(call run,$(CHANNEL)/eco_extract.log,$(channel_env) $(OPENROAD) -exit flow/final.tcl)
-	$(call run,$(CHANNEL)/eco2.log,$(channel_env) THREADS=$(THREADS) ECO_FROM=final $(OPENROAD) -exit flow/eco.tcl)
+	$(call run,$(CHANNEL)/eco.log,$(channel_env) THREADS=$(THREADS) OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_rounds.py)
 
 $(CHANNEL)/final.odb: $(CHANNEL)/final.stamp | $(CHANNEL)/eco.odb
 	$(call run,$(CHANNEL)/final.log,$(channel_env) $(OPENROAD) -exit flow/final.tcl)
@@ -105,9 +104,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/cts.odb
 # the partition's own layout replaces its abstract in the top's GDS
 $(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
 	$(call run,$(TOP)/extract.log,$(top_env) STAGE=route $(OPENROAD) -exit flow/extract.tcl)
-	$(call run,$(TOP)/eco.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/eco.tcl)
-	$(call run,$(TOP)/eco_extract.log,$(top_env) $(OPENROAD) -exit flow/final.tcl)
-	$(call run,$(TOP)/eco2.log,$(top_env) THREADS=$(THREADS) ECO_FROM=final $(OPENROAD) -exit flow/eco.tcl)
+	$(call run,$(TOP)/eco.log,$(top_env) THREADS=$(THREADS) OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_rounds.py)
 
 $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 	$(call run,$(TOP)/final.log,$(top_env) $(OPENROAD) -exit flow/final.tcl)

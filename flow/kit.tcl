@@ -4,9 +4,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 
-set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The cells' timing views are the flow platform's copy, which sign-off reads. The kit's own copy is a later
+# revision whose tables differ slightly; on one top path it read 0.134 ns worse than sign-off.
+set cell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # the SRAM views name their fast corner for -55 C, the cells for -40 C
 set sram_corner(slow) slow_1p08V_125C

@@ -107,3 +107,25 @@ timing-selftest: $(placed_netlists)
 	$(call expect_failure,clock_path_slew,$(flat_inputs) $(clock_bars) $(flat_session) SDC=tests/cases/flat_clock_slew.sdc \
 	    $(flat_sta) scripts/clock_tree.tcl,CLK_CORE slew of tree is .* over 0.010 ns)
 	@echo "timing selftest: every case failed as expected"
+
+# the flow's final parasitics and timing against sign-off's, from the sign-off run in SIGNOFF_OUT
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CORRELATE := $(BUILD)/correlate
+.PHONY: correlate
+correlate:
+	@mkdir -p $(CORRELATE)
+	@status=0; for level in bbm_channel bbm_top; do \
+	    views=; [ $$level = bbm_top ] && views="VIEWS=$(VIEWS)"; \
+	    for session in "slow flow $(BUILD)/$$level/final.slow.spef" "fast flow $(BUILD)/$$level/final.fast.spef" \
+	        "slow signoff $(SIGNOFF_OUT)/$$level/parasitics/slow_1p08V_125C.spef"; do \
+	        set -- $$session; \
+	        env DESIGN=$$level OUT=$(BUILD)/$$level $$views CORNER=$$1 SPEF=$$3 REPORT=$(CORRELATE)/$$level.$$2.$$1.tsv \
+	            $(OPENROAD) -exit scripts/correlate.tcl > $(CORRELATE)/$$level.$$2.$$1.log 2>&1 \
+	            || { tail -n 5 $(CORRELATE)/$$level.$$2.$$1.log; status=1; }; \
+	    done; \
+	    $(PYTHON) scripts/correlate.py --level $$level --flow-slow $(CORRELATE)/$$level.flow.slow.tsv \
+	        --flow-fast $(CORRELATE)/$$level.flow.fast.tsv --signoff-slow $(CORRELATE)/$$level.signoff.slow.tsv \
+	        --signoff-facts-slow $(SIGNOFF_OUT)/$$level/timing/func/slow_1p08V_125C/sta.tsv \
+	        --signoff-facts-fast $(SIGNOFF_OUT)/$$level/timing/func/fast_1p32V_m40C/sta.tsv \
+	        --out $(CORRELATE)/$$level.rst || status=1; \
+	done; exit $$status

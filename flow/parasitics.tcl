@@ -1,0 +1,100 @@
+# Parasitics as the sign-off command extracts them ('signoff help timing', corners and parasitics): one
+# extraction by the kit's rules with the cut resistances of the technology LEF, written once for each corner
+# with its capacitance scaled, maximum at the slow corner and minimum at the fast one. The factors are those of
+# the sign-off command's own SPEF headers (C_UNIT 1.12 PF slow, 1 PF typical, 0.88 PF fast); the resistances
+# are the same at every corner there, and so they are here.
+set parasitic_scale {slow 1.12 typ 1 fast 0.88}
+
+# Writes PREFIX.CORNER.spef for each corner. The database must be written first, since extraction drops the
+# router's patches from the wires in memory.
+proc extract_corners {prefix} {
+    global platform parasitic_scale
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $prefix.nom.spef
+    set handle [open $prefix.nom.spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line -indices {^\*C_UNIT 1 PF$} $text where]} {
+        fail "$prefix.nom.spef: no '*C_UNIT 1 PF' line to scale"
+    }
+    dict for {corner scale} $parasitic_scale {
+        set handle [open $prefix.$corner.spef w]
+        puts -nonewline $handle [string replace $text {*}$where "*C_UNIT $scale PF"]
+        close $handle
+    }
+    file delete $prefix.nom.spef
+}
+
+# reads each loaded corner's own file
+proc read_corner_spefs {prefix} {
+    foreach corner {slow fast} {
+        if {![file exists $prefix.$corner.spef]} {
+            fail "no parasitics $prefix.$corner.spef"
+        }
+        read_spef -corner $corner $prefix.$corner.spef
+    }
+}
+
+# The parasitics go in before the constraints as well as after them, as sign-off reads them, because the port
+# budgets' reference register is the one nearest the mean clock arrival when the constraints are read. Read on
+# wires without parasitics it was another register, and an input path of the top read 0.25 ns apart.
+proc read_constraints_on_spefs {prefix} {
+    read_corner_spefs $prefix
+    set ::clock_tree_built 1
+    read_constraints func
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+    read_corner_spefs $prefix
+}
+
+# Every miss at the flow's two corners on the extracted wires, one line each, into FILE: setup endpoints at the
+# slow corner, hold endpoints at the fast one, and pins over a slew, capacitance or fanout limit. Returns their
+# number.
+proc report_misses {file} {
+    set misses {}
+    foreach {side scene kind} {max slow setup min fast hold} {
+        tee -variable text [list report_checks -path_delay $side -scenes $scene -slack_max 0 -group_path_count 100000 \
+            -endpoint_path_count 1 -format end -digits 3]
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+)\s+(?:\([^)]*\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s*(?:\((?:VIOLATED|MET)\))?\s*$} $line -> pin slack]} {
+                if {$slack < 0} {
+                    lappend misses [list $kind $pin $slack]
+                }
+            } elseif {[string match "*(VIOLATED)*" $line]} {
+                fail "report_misses: unparsed line '$line'"
+            }
+        }
+    }
+    tee -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+    set kind ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> word]} {
+            set kind $word
+        } elseif {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend misses [list $kind $pin $slack]
+        } elseif {$kind eq "fanout" && [regexp {^\s*(\S+)\s+([0-9]+)\s+([0-9]+)\s+\(VIOLATED\)} $line -> pin limit]} {
+            # sign-off counts no antenna diode in a fanout
+            set loads 0
+            foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                    incr loads
+                }
+            }
+            if {$loads > $limit} {
+                lappend misses [list fanout $pin [expr {$limit - $loads}]]
+            }
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            fail "report_misses: unparsed line '$line'"
+        }
+    }
+    set handle [open $file w]
+    foreach miss $misses {
+        puts $handle [join $miss " "]
+    }
+    close $handle
+    puts "misses: [llength $misses] ([llength [lsearch -all -index 0 $misses setup]] setup,\
+        [llength [lsearch -all -index 0 $misses hold]] hold, [llength [lsearch -all -index 0 $misses slew]] slew,\
+        [llength [lsearch -all -index 0 $misses capacitance]] capacitance, [llength [lsearch -all -index 0 $misses fanout]] fanout)"
+    return [llength $misses]
+}
