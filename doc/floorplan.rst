@@ -403,6 +403,17 @@ mode, each against the clock of its chain (Registers and clocks, Scan chains), a
 shift mode. The same budgets stand in shift mode, where the resets are also timed as inputs on CLK_CORE
 with 10 ns, since the tester drives them while ``test_mode`` bypasses the synchronizers.
 
+Every budget counts from the mean clock arrival at the registers that the port's paths reach, and the
+chip's clock unit must give the outside register its clock at that time. At the partition, and for the
+top's CLK_CORE and PCLK ports, these are the level's own registers. The top's CLK_FL ports (``phyN_`` and
+the CLK_FL scan chains) reach only registers inside the partitions, which the top's sessions see as timing
+views. In the flow they count from the partition's ``clk_fl`` pin plus the mean CLK_FL register latency
+inside the partition that the view stage writes for each corner. A flow session holds both corners, so the
+late bound takes the slow corner's latency and the early bound the fast corner's. Sign-off's reference
+helper passes over registers inside a timing view, so at the top it counts these ports from the ideal
+CLK_FL edge, which is listed as open. The flat timing sees the partitions' registers and counts these
+ports from them, as the flow does.
+
 The functional mode has these exceptions, each with its reason beside it in the file.
 
 .. list-table::
@@ -465,8 +476,8 @@ routing and the ECO stage, which run with ``THREADS`` (8 by default) so that the
      - global routing on Metal2 to Metal5 with more capacity kept on the vertical layers, repair against
        its parasitics, antenna repair by diodes alone, filler and detailed routing
    * - ``channel-final``, ``top-final``
-     - the ECO stage (flow/eco.tcl) on the routed database, then the final database, DEF, netlist,
-       parasitics and GDS
+     - the ECO stage's rounds (flow/eco_rounds.py) on the routed database, then the final database, DEF,
+       netlist, parasitics at each corner and GDS
    * - ``channel-abstract``
      - the partition's LEF and its slow, typical and fast views for the top, from the stage that
        ``ABSTRACT_STAGE`` names
@@ -482,30 +493,40 @@ for each stage from its scripts, constraints, settings, the RTL named in the fil
 the stage before, and rewrites a stamp file only when its hash changes. Settings are hashed by their text
 and files by their content alone, without their paths, so a build folder keeps its stages when it moves.
 
-The ECO stage works on the routed database against the flow's own extraction, with nominal rules read at
-both corners. The extraction runs in an OpenROAD session of its own (flow/extract.tcl), which writes no
-database, because extraction drops the router's patches from the wires in memory. The extracted wires
-are read over placement estimates, so that a net which the repair changes is estimated from its
-placement; without the estimates the repair took such a net by wire load and left long nets on
-``sg13g2_buf_1`` cells, 1.86 ns of slew at the partition's SRAM address pins against 0.595 ns. Each
-driver whose extracted net misses slew or capacitance then gets an ``sg13g2_buf_8`` beside it (an
-``sg13g2_buf_16`` behind a strong buffer). An SRAM clock pin that arrives more than 0.3 ns before the mean of its clock's registers gets buffers
-in front of it, since the tree builder puts a gate's SRAMs on a tree of their own and balances it
-against nothing; at the top the map SRAMs and the journal were clocked 1.18 ns early, which cost their
-address paths setup and the flat design its CLK_CORE skew. The stage repairs slew, capacitance and
-fanout, with the case analysis on ``test_mode`` lifted for that repair alone, since the timer gives a
-constant net no slew and the top's ``test_mode`` net, which reaches all four partitions, read 6.2 ns
-in sign-off. It then gives a register whose clock pin reads over 150 ps at the slow corner a clock
-buffer of its own, repairs setup with a margin of 0.6 ns, which stands for the maximum RC of
-sign-off's slow corner, and hold with a margin of 0.05 ns, and buffers the slew and capacitance misses
-that are left once more. Only the nets of cells that the stage adds, resizes or moves are routed
-again. Up to three rounds of diodes on the routed wires then mend the antenna violations that detailed
-routing leaves.
+Every stage that reads routed wires extracts them as sign-off does (flow/parasitics.tcl): one
+extraction by the kit's rules, written once for each corner with its capacitance scaled by 1.12 at the
+slow corner, 1 at the typical corner and 0.88 at the fast one. The cells' timing views are the flow
+platform's copy, which sign-off also reads. The parasitics are read before the constraints and again
+after them, because the port budgets' reference register is chosen when the constraints are read. On
+the final layouts the flow's slacks, loads and slews then equal sign-off's (runs/closure.rst,
+Parasitics and timing views). The extraction runs in an OpenROAD session of its own (flow/extract.tcl),
+which writes no database, because extraction drops the router's patches from the wires in memory, and
+lists every miss at the two corners: setup endpoints at the slow corner, hold endpoints at the fast one,
+and pins over a slew, capacitance or fanout limit (antenna diodes left out of a fanout, as sign-off
+counts it).
 
-The stage runs twice. The first round repairs the routed database against the route stage's
-extraction. flow/final.tcl then writes the first round's result and extracts it, and the second round
-(``ECO_FROM=final``) repairs that result against its own extraction, which catches the nets that the
-first round made or rerouted.
+The ECO stage runs in rounds on the routed database (flow/eco_rounds.py). Each round (flow/eco.tcl)
+reads the last stage and its parasitics over placement estimates, so that a net which the repair
+changes is estimated from its placement; without the estimates the repair took such a net by wire load
+and left long nets on ``sg13g2_buf_1`` cells, 1.86 ns of slew at the partition's SRAM address pins
+against 0.595 ns. A net whose extracted wire misses slew or capacitance at its driver gets an
+``sg13g2_buf_8`` beside the driver (an ``sg13g2_buf_16`` behind a strong buffer), and a net whose driver
+passes but whose far loads miss gets a buffer beside those loads. An SRAM clock pin that arrives more
+than 0.3 ns before the mean of its clock's registers gets buffers in front of it, since the tree builder
+puts a gate's SRAMs on a tree of their own and balances it against nothing; at the top the map SRAMs
+and the journal were clocked 1.18 ns early. The round repairs slew, capacitance and fanout with the
+case analysis on ``test_mode`` lifted for that repair alone, since the timer gives a constant net no
+slew and the top's ``test_mode`` net, which reaches all four partitions, read 6.2 ns in sign-off. It
+then gives a register whose clock pin reads over 150 ps at the slow corner a clock buffer of its own,
+repairs setup and hold, and buffers the misses that are left once more. The margins (0.1 ns of setup,
+0.03 ns of hold, 5% of slew and capacitance) are for the nets that the round itself makes or moves,
+which it can judge only by placement estimates. Only the nets of cells that the round adds, resizes or
+moves are routed again, and up to three rounds of diodes on the routed wires then mend the antenna
+violations that detailed routing leaves.
+
+Each round's result is extracted and its misses listed. Rounds go on while the misses fall, up to four.
+The round with the fewest misses becomes the stage's database, and the stage fails with their list
+unless it is empty.
 
 The flow stops on any of these:
 

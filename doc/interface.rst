@@ -171,7 +171,10 @@ Flash PHY ports
 ---------------
 
 Each channel N has a group of ``phyN_`` ports on CLK_FL. Outputs are driven from registers with a
-4.5 ns budget, and inputs have a 4.0 ns budget. The PHY turns the byte stream into NV-DDR pin timing.
+4.5 ns budget, and inputs have a 4.0 ns budget. Both count from the mean arrival of CLK_FL at the
+channel's registers inside its partition, so the PHY's own registers must be clocked with the same
+insertion (Floorplan, Constraints). The PHY turns the byte stream
+into NV-DDR pin timing.
 
 .. list-table::
    :header-rows: 1

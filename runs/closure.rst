@@ -1,0 +1,77 @@
+Closure pass
+============
+
+This pass takes both levels from the second layout pass (recorded in the second pass's run record) towards
+a passing sign-off, one class of miss at a time. Figures are at the slow corner unless a corner is named.
+
+Parasitics and timing views
+---------------------------
+
+The flow extracted each routed stage once with the kit's rules and timed both corners on that one file.
+Sign-off extracts with the same rules and cut resistances, and writes each corner's SPEF with its
+capacitance scaled (``*C_UNIT 1.12 PF`` at the slow corner, ``0.88 PF`` at the fast one). It also reads
+the cells' timing views from the flow platform's copy, while the flow read the kit's own copy, a later
+revision whose tables and pin capacitances differ slightly. On the top's worst path both mattered: with
+sign-off's own SPEF and the kit's views the path read -0.716 ns, and with the platform's views -0.582 ns,
+as sign-off reports it.
+
+The flow now writes ``STAGE.slow.spef``, ``STAGE.typ.spef`` and ``STAGE.fast.spef`` from one extraction in
+every stage that reads routed wires (``flow/parasitics.tcl``): the ECO's rounds, the final stage, the
+partition's views, ``make flat-timing``, ``make clock-tree`` and the hand-off SPEF. Each session reads
+the parasitics before the constraints and again after them, as sign-off does. The port budgets' reference
+register is the one nearest the mean clock arrival at the moment the constraints are read. Read on wires
+without parasitics that was another register, and one input path of the top
+(``u_dma_intake.first_lpn[2]``) read 0.25 ns apart.
+
+``make correlate`` times each level's final layout in one session per corner, once on the flow's
+parasitics and once on sign-off's, and sets the flow's slacks beside sign-off's own (its ``sta.tsv``)
+for the 20 worst setup endpoints at the slow corner and the 20 worst hold endpoints at the fast corner,
+and the flow's loads and slews beside those on sign-off's SPEF for the 20 largest of each. It fails
+unless slack agrees within 2% of the 10 ns period and load within 5%.
+
+The table below compares the second pass's final layouts, unchanged, against the sign-off runs that
+recorded them (partition at e4f6387, top at ccf3f1a). The first row is the flow as it was (nominal
+extraction, kit views), the second the flow of 1f2a4cd on the same databases.
+
+.. list-table:: Flow against sign-off on the second pass's final layouts (``scripts/correlate.py``)
+   :header-rows: 1
+
+   * - Level and flow
+     - Worst slack difference (% of period)
+     - Worst load difference (%)
+     - Worst slew difference (%)
+     - Verdict
+   * - ``bbm_channel``, nominal extraction, kit views
+     - 5.60 (``u_stage_write.page_writing``, +0.560 ns)
+     - 10.51
+     - 10.26
+     - FAIL
+   * - ``bbm_channel``, corner SPEFs, platform views
+     - 0.00
+     - 0.00
+     - 0.00
+     - PASS
+   * - ``bbm_top``, nominal extraction, kit views
+     - 7.43 (``u_commit_order.range_taken_last[4]``, +0.743 ns)
+     - 10.71
+     - 10.72
+     - FAIL
+   * - ``bbm_top``, corner SPEFs, platform views
+     - 0.00
+     - 0.00
+     - 0.00
+     - PASS
+
+The worst rows of the top's table before the change::
+
+    endpoint                                          sign-off   flow    difference
+    u_commit_order.range_taken_block[4]$_DFF_PN0_/D    -0.582    0.112    +0.693
+    u_commit_order.range_taken_last[4]$_DFF_PN0_/D     -0.072    0.671    +0.743
+    u_map_lookup.u_map0.u_macro/A_ADDR[5]              -0.029    0.438    +0.466
+    load wire12450/X                                   0.9819   0.8767 pF  -10.71%
+    slew u_chan3/cfg_wdata[26]                         2.7953   2.5000 ns  -10.56%
+
+With the flow now reading what sign-off reads, the ECO's blanket margins (0.6 ns of setup, 30% of slew
+and capacitance) are gone. What is left is 0.1 ns of setup, 0.03 ns of hold and 5% of slew and
+capacitance, for the nets that a round's own repair makes or moves, which it can judge only by their
+placement estimates. The next round judges them on their extraction.
