@@ -20,6 +20,7 @@ ABSTRACT_STAGE ?= final
 include flow/flow.mk
 include flow/measure.mk
 include flow/timing.mk
+include flow/views.mk
 
 .PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final channel-abstract channel-modes channel-check
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-modes top-check ci-flow

@@ -115,25 +115,6 @@ $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEWS)/bbm_channel.lef \
 		--gds $(CHANNEL)/final.gds $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) --out $(TOP)/final.gds)
 
-# hand-off views: GDS, LEF and Liberty of the top, and the netlist, parasitics and constraints of both levels
-HANDOFF := $(BUILD)/handoff
-$(HANDOFF)/bbm_top.lef: $(TOP)/final.odb flow/abstract.tcl
-	@mkdir -p $(HANDOFF)
-	$(call run,$(HANDOFF)/slow.log,$(top_env) VIEWS=$(HANDOFF) STAGE=final CORNER=slow $(OPENROAD) -exit flow/abstract.tcl)
-	$(call run,$(HANDOFF)/typ.log,$(top_env) VIEWS=$(HANDOFF) STAGE=final CORNER=typ $(OPENROAD) -exit flow/abstract.tcl)
-	$(call run,$(HANDOFF)/fast.log,$(top_env) VIEWS=$(HANDOFF) STAGE=final CORNER=fast $(OPENROAD) -exit flow/abstract.tcl)
-
-views: $(HANDOFF)/bbm_top.lef
-	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/ && mv $(HANDOFF)/final.gds $(HANDOFF)/bbm_top.gds && mv $(HANDOFF)/final.v $(HANDOFF)/bbm_top.v
-	cp $(TOP)/final.slow.spef $(HANDOFF)/bbm_top.spef
-	cp $(CHANNEL)/final.v $(HANDOFF)/bbm_channel.v
-	cp $(CHANNEL)/final.slow.spef $(HANDOFF)/bbm_channel.spef
-	cp $(CHANNEL)/final.gds $(HANDOFF)/bbm_channel.gds
-	cp $(VIEWS)/bbm_channel.lef $(VIEWS)/bbm_channel_*.lib $(HANDOFF)/
-	cp constraints/bbm_top.func.sdc constraints/bbm_top.shift.sdc constraints/bbm_channel.func.sdc \
-		constraints/bbm_channel.shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
-
 # each mode's constraints read without a warning and leave no endpoint open on the placed design
 $(BUILD)/%/place.modes: $(BUILD)/%/place.odb flow/check_modes.tcl constraints/%.func.sdc constraints/%.shift.sdc
 	$(call run,$(BUILD)/$*/func.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=func $(OPENROAD) -exit flow/check_modes.tcl)

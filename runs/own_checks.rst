@@ -53,6 +53,10 @@ a copy of the tree or undone at once, and none is committed.
    * - ``scripts/own_checks.py``
      - ``measure-tm2`` run before the top's GDS existed, with no row for it in signoff/pending
      - "tm2_spacing: FAIL", exit 1
+   * - ``make views``, a missing view
+     - a build folder holding the final files of the second layout pass without ``final.typ.spef`` at
+       either level
+     - "FAIL: missing or empty" with both files named, and no hand-off folder written
    * - ``make measure-selftest``, ``make timing-selftest``, ``make -C sim selftest``
      - the bad inputs that each target writes or names (a moved partition, straps 4 um apart, a netlist
        without a tree, a missing SPEF, a broken chain, a reset synchronizer without reset, a 10-cycle

@@ -117,7 +117,7 @@ project's sign-off and which the checks need.
 |---|---|
 | `bash .ci/run` | the landing checks: lock, design, bench and coverage at both levels, the top's mutants, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
 | `make signoff` | both levels to GDS, the hand-off views, a whole `signoff run` of each level, and the own measurements (scripts/own_checks.py), about three hours on 8 threads |
-| `make views` | the hand-off views in build/handoff/: GDS, LEF and Liberty, netlists, parasitics and the constraints of both modes |
+| `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
 | `make measure-layout`, `make measure-tm2`, `make flat-timing`, `make clock-tree` | the own layout and timing measurements on the final databases |
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
