@@ -333,6 +333,12 @@ tree. The slow corner uses the cells and SRAMs at 1.08 V and 125 C, and the fast
    * - Trunk arrivals
      - 150 ps between the earliest and the latest
      - the CLK inputs of the five regional gates
+   * - Gate enables
+     - setup and hold slack not negative
+     - the ``GATE`` pin of the five regional gates and of the four partitions' CLK_FL gates
+   * - Gated share
+     - at least 75%
+     - CLK_CORE registers of both levels behind a regional gate, SRAM clock pins not counted
 
 Insertion is the late arrival of the edge on which a sink launches or captures, counted from that edge
 at the clock port, so it includes the 5% late derate. Skew is the spread of the late arrivals over the
@@ -344,7 +350,14 @@ The regional gates are found by tracing CLK_CORE from ``clk_core`` through buffe
 ``sg13g2_slgcp_1`` cells of the top. Each gate is named by the sinks behind it: a partition gate drives
 every CLK_CORE sink of one partition, and the map gate drives both 1024x32 map SRAMs. Any other
 arrangement fails, as does a sink that the trace does not reach. The trunk plan lists each gate with
-its arrivals and the buffers between the port and the gate.
+its arrivals and the buffers between the port and the gate. The CLK_FL gates are the clock gates that
+CLK_FL passes inside each partition. Every clock gate is listed with the arrival at its CLK input, the
+sinks behind it, the register that launches its enable and the setup and hold slack at its ``GATE``
+pin. The check fails when an enable has no timed path or a negative slack, or when CLK_CORE does not
+pass exactly five gates and CLK_FL four. The same sessions give the CLK_FL insertion of each partition
+and, for the clock unit that drives each port, the earliest, mean and latest latency of the registers of
+CLK_CORE, CLK_FL and PCLK. The mean takes each register midway between its early and late arrival, as
+``at_mean_arrival`` does, and SRAM clock pins are left out of it.
 
 The clock figures mean something only for a built tree. The check therefore fails when parasitics are
 missing, and when any sink is driven straight from its clock port or from a clock gate instead of from
@@ -368,7 +381,12 @@ sign-off still hold on the clock nets.
      - ``timing.MODE.CORNER.rpt``, with the worst failing endpoints
    * - ``make clock-tree``
      - the clock targets above and the clock-path slew check in both modes at both corners
-     - ``clock.MODE.CORNER.rpt``, and the trunk plan in ``trunk.rpt``
+     - ``clock.MODE.CORNER.rpt``, the gates in ``gates.MODE.CORNER.rpt``, and the trunk plan in
+       ``trunk.MODE.CORNER.rpt`` and ``trunk.rpt``
+   * - ``make clock-plan``
+     - ``make clock-tree``, then the tables of the Clock trunk chapter from its reports, written even
+       when a session fails
+     - doc/clock_plan.inc
    * - ``make timing-selftest``
      - feeds each check a bad input and passes only when the check fails on it for that reason
      - ``selftest/``

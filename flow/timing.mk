@@ -16,8 +16,9 @@ override CORE_SKEW_NS := 0.8
 override FL_INSERTION_NS := 4.5
 override FL_SKEW_NS := 0.6
 override TRUNK_SPREAD_NS := 0.150
+override GATED_SHARE_PCT := 75
 clock_bars := CORE_INSERTION_NS=$(CORE_INSERTION_NS) CORE_SKEW_NS=$(CORE_SKEW_NS) FL_INSERTION_NS=$(FL_INSERTION_NS) \
-    FL_SKEW_NS=$(FL_SKEW_NS) TRUNK_SPREAD_NS=$(TRUNK_SPREAD_NS)
+    FL_SKEW_NS=$(FL_SKEW_NS) TRUNK_SPREAD_NS=$(TRUNK_SPREAD_NS) GATED_SHARE_PCT=$(GATED_SHARE_PCT)
 
 flat_sta := $(STA) -no_splash -threads 2 -exit
 placed_netlists := $(FLAT)/place/bbm_channel.v $(FLAT)/place/bbm_top.v
@@ -33,7 +34,7 @@ flat_inputs := CHANNEL_NETLIST=$(FLAT_CHANNEL_DIR)/$(FLAT_STAGE).v TOP_NETLIST=$
 flat_needs :=
 endif
 
-.PHONY: flat-timing clock-tree timing-selftest
+.PHONY: flat-timing clock-tree clock-plan timing-selftest
 
 # the placed netlists, written from each level's database
 $(FLAT)/place/%.v: $(BUILD)/%/place.odb
@@ -56,12 +57,21 @@ clock-tree: $(flat_needs)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
 	    $(flat_inputs) $(clock_bars) MODE=$$mode CORNER=$$corner REPORT=$(FLAT)/clock.$$mode.$$corner.rpt \
-	        TRUNK_REPORT=$(FLAT)/trunk.$$mode.$$corner.rpt \
+	        TRUNK_REPORT=$(FLAT)/trunk.$$mode.$$corner.rpt GATE_REPORT=$(FLAT)/gates.$$mode.$$corner.rpt \
 	        $(flat_sta) scripts/clock_tree.tcl > $(FLAT)/clock.$$mode.$$corner.log 2>&1 || status=1; \
 	    cat $(FLAT)/clock.$$mode.$$corner.log; echo "($$(($$(date +%s) - start)) s)"; echo; \
 	    if [ -f $(FLAT)/trunk.$$mode.$$corner.rpt ]; then cat $(FLAT)/trunk.$$mode.$$corner.rpt >> $(FLAT)/trunk.rpt; echo >> $(FLAT)/trunk.rpt; \
 	    else echo "no trunk plan from mode $$mode, corner $$corner" >> $(FLAT)/trunk.rpt; status=1; fi; \
 	done; done; exit $$status
+
+# The Clock trunk chapter's tables, written from the reports even when a session fails, so that a miss shows
+# in them. Name the databases' run in PLAN_NOTE when they are not the flow's own.
+CLOCK_PLAN := doc/clock_plan.inc
+clock-plan:
+	@status=0; $(MAKE) --no-print-directory clock-tree || status=1; \
+	$(PYTHON) scripts/clock_plan.py --flat $(FLAT) --def $(FLAT_TOP_DIR)/$(FLAT_STAGE).def --out $(CLOCK_PLAN) \
+	    $(if $(PLAN_NOTE),--note "$(PLAN_NOTE)") || status=1; \
+	exit $$status
 
 # A case passes when its session fails and its log holds the expected line.
 flat_selftest := $(FLAT)/selftest
@@ -78,7 +88,8 @@ endef
 
 # The shortened bars fail for that reason alone only on netlists with a built tree, so run this with the final
 # netlists once they exist. The tree check itself is fed the placed netlists.
-flat_session := MODE=func CORNER=slow REPORT=$(flat_selftest)/session.rpt TRUNK_REPORT=$(flat_selftest)/trunk.rpt
+flat_session := MODE=func CORNER=slow REPORT=$(flat_selftest)/session.rpt TRUNK_REPORT=$(flat_selftest)/trunk.rpt \
+    GATE_REPORT=$(flat_selftest)/gates.rpt
 timing-selftest: $(placed_netlists)
 	@mkdir -p $(flat_selftest)
 	$(call expect_failure,timing_missing_spef,$(flat_inputs) $(flat_session) TOP_SPEF=$(flat_selftest)/absent.spef PARASITICS=spef \
@@ -104,6 +115,12 @@ timing-selftest: $(placed_netlists)
 	    $(flat_sta) scripts/clock_tree.tcl,CLK_FL skew of u_chan0 is .* over 0.001 ns)
 	$(call expect_failure,clock_trunk_spread,$(flat_inputs) $(clock_bars) TRUNK_SPREAD_NS=0.001 $(flat_session) \
 	    $(flat_sta) scripts/clock_tree.tcl,trunk spread of gates is .* over 0.001 ns)
+	$(call expect_failure,clock_gated_share,$(flat_inputs) $(clock_bars) GATED_SHARE_PCT=99 $(flat_session) \
+	    $(flat_sta) scripts/clock_tree.tcl,share of CLK_CORE registers behind a regional gate is .* under 99.0%)
+	$(call expect_failure,clock_enable_setup,$(flat_inputs) $(clock_bars) $(flat_session) SDC=tests/cases/flat_setup_squeeze.sdc \
+	    $(flat_sta) scripts/clock_tree.tcl,enable setup slack of u_clock_ctrl.* is -)
+	$(call expect_failure,clock_enable_hold,$(flat_inputs) $(clock_bars) $(flat_session) SDC=tests/cases/flat_hold_squeeze.sdc \
+	    $(flat_sta) scripts/clock_tree.tcl,enable hold slack of u_chan0/.* is -)
 	$(call expect_failure,clock_path_slew,$(flat_inputs) $(clock_bars) $(flat_session) SDC=tests/cases/flat_clock_slew.sdc \
 	    $(flat_sta) scripts/clock_tree.tcl,CLK_CORE slew of tree is .* over 0.010 ns)
 	@echo "timing selftest: every case failed as expected"

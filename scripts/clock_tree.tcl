@@ -6,8 +6,11 @@ set core_skew $::env(CORE_SKEW_NS)
 set flash_insertion $::env(FL_INSERTION_NS)
 set flash_skew $::env(FL_SKEW_NS)
 set trunk_spread $::env(TRUNK_SPREAD_NS)
+set gated_share $::env(GATED_SHARE_PCT)
 set trunk_report $::env(TRUNK_REPORT)
+set gate_report $::env(GATE_REPORT)
 set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set enable_pin GATE
 
 set faults {}
 if {$ideal} {
@@ -130,8 +133,8 @@ proc region_of {name} {
     return bbm_top
 }
 
-# sinks of both clocks, their latencies and whether a tree drives them
-foreach name {CLK_CORE CLK_FL} {
+# sinks of every clock, their latencies and whether a tree drives them
+foreach name {CLK_CORE CLK_FL PCLK} {
     set clock [sta::find_clock $name]
     if {$clock eq "NULL"} {
         fail "the constraints define no clock $name"
@@ -223,6 +226,8 @@ foreach pin $flash_pins {
     dict lappend groups [region_of [get_full_name $pin]] $pin
 }
 foreach group [lsort [dict keys $groups]] {
+    lassign [insertion CLK_FL [dict get $groups $group]] value pin
+    judge "CLK_FL insertion" $group $value $flash_insertion [get_full_name $pin]
     lassign [skew CLK_FL [dict get $groups $group]] value first last
     judge "CLK_FL skew" $group $value $flash_skew "[get_full_name $first] to [get_full_name $last]"
 }
@@ -287,6 +292,87 @@ if {[llength $trunk]} {
     set widest [expr {max($spread(late), $spread(early))}]
     judge "trunk spread" gates $widest $trunk_spread "the CLK inputs of [llength $trunk] regional gates"
 }
+
+# Registers behind a regional gate, over all CLK_CORE registers of both levels. SRAM clock pins are not
+# counted, as in the layout measurement.
+set registers 0
+set gated 0
+set regional [lmap gate $trunk { lindex $gate 1 }]
+dict for {pin region} [dict get $network(CLK_CORE) sinks] {
+    if {[get_property [[$pin instance] liberty_cell] is_memory]} {
+        continue
+    }
+    incr registers
+    if {$region ne "" && [get_full_name $region] in $regional} {
+        incr gated
+    }
+}
+set share [expr {$registers ? 100.0 * $gated / $registers : 0.0}]
+lappend rows [format "%-20s %-8s %9.1f %9.1f  %d of %d registers" "gated CLK_CORE" "share" $share $gated_share $gated $registers]
+if {$share < $gated_share} {
+    lappend faults [format "share of CLK_CORE registers behind a regional gate is %.1f%%, under %.1f%%" $share $gated_share]
+}
+
+# Every clock gate with the arrival at its clock input and the slack of its enable. A regional gate of
+# CLK_CORE is named by its region, a CLK_FL gate by its partition.
+set gate_rows {}
+foreach name {CLK_CORE CLK_FL} {
+    set clock [sta::find_clock $name]
+    dict for {gate clock_pin} [dict get $network($name) gates] {
+        set gate_name [get_full_name $gate]
+        set role [region_of $gate_name]
+        foreach entry $trunk {
+            if {[lindex $entry 1] eq $gate_name} {
+                set role [lindex $entry 0]
+            }
+        }
+        set behind 0
+        dict for {pin region} [dict get $network($name) sinks] {
+            if {$region eq $gate} {
+                incr behind
+            }
+        }
+        lassign [latency $clock $clock_pin rise [dict get $network($name) inverted $clock_pin]] late early
+        set enable [get_pins -quiet $gate_name/$enable_pin]
+        set slacks {}
+        set launch ""
+        foreach side {max min} label {setup hold} {
+            set paths [expr {[llength $enable] ? [find_timing_paths -to $enable -path_delay $side] : {}}]
+            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                lappend faults "the enable of $gate_name has no timed $label path"
+                lappend slacks none
+                continue
+            }
+            set launch [get_full_name [[get_property [lindex $paths 0] startpoint] instance]]
+            if {$slack < 0} {
+                lappend faults [format "enable %s slack of %s is %.3f ns" $label $gate_name $slack]
+            }
+            lappend slacks [format %.3f $slack]
+        }
+        lappend gate_rows [list $name $role $gate_name $late $early $behind {*}$slacks $launch]
+    }
+}
+set counts [dict create]
+foreach row $gate_rows {
+    dict incr counts [lindex $row 0]
+}
+foreach {name expected} {CLK_CORE 5 CLK_FL 4} {
+    set found [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+    if {$found != $expected} {
+        lappend faults "$name passes $found clock gates, where the plan has $expected"
+    }
+}
+set handle [open $gate_report w]
+puts $handle "clock gates, mode $mode, corner $corner"
+puts $handle "parasitics $parasitics"
+puts $handle ""
+puts $handle [format "%-8s %-8s %-46s %8s %8s %6s %8s %8s  %s" clock region gate late_ns early_ns sinks setup_ns hold_ns enable_from]
+foreach row [lsort -index 0 [lsort -index 1 $gate_rows]] {
+    lassign $row name role gate_name late early behind setup hold launch
+    puts $handle [format "%-8s %-8s %-46s %8.3f %8.3f %6d %8s %8s  %s" $name $role $gate_name $late $early $behind $setup $hold $launch]
+}
+close $handle
 
 # trunk plan with the late arrival at each stage
 set handle [open $trunk_report w]
@@ -387,6 +473,32 @@ puts $handle [format "%-20s %-8s %9s %9s  %s" figure group ns bar_ns where]
 puts $handle [join $rows "\n"]
 if {[info exists slew_note]} {
     puts $handle $slew_note
+}
+
+# Latency of each clock's registers from its port, for the clock unit that drives the port: the earliest early
+# arrival, the mean of each register's midpoint between early and late, and the latest late arrival.
+puts $handle ""
+puts $handle [format "%-20s %-8s %6s %9s %9s %9s" latency group sinks early_ns mean_ns late_ns]
+foreach name {CLK_CORE CLK_FL PCLK} {
+    set groups [dict create all {}]
+    dict for {pin times} $latencies($name) {
+        if {[get_property [[$pin instance] liberty_cell] is_memory]} {
+            continue
+        }
+        dict lappend groups all $times
+        dict lappend groups [region_of [get_full_name $pin]] $times
+    }
+    foreach group [lsort [dict keys $groups]] {
+        set times [dict get $groups $group]
+        if {![llength $times]} {
+            lappend faults "$name reaches no register"
+            continue
+        }
+        set early [tcl::mathfunc::min {*}[lmap time $times { lindex $time 1 }]]
+        set late [tcl::mathfunc::max {*}[lmap time $times { lindex $time 0 }]]
+        set mean [expr {[tcl::mathop::+ {*}[lmap time $times { expr {([lindex $time 0] + [lindex $time 1]) / 2} }]] / [llength $times]}]
+        puts $handle [format "%-20s %-8s %6d %9.3f %9.3f %9.3f" "$name registers" $group [llength $times] $early $mean $late]
+    }
 }
 close $handle
 puts [string trimright [read [open $report]]]
