@@ -242,7 +242,7 @@ for level in range(2):
 commit = git("rev-parse", "--short=12", "HEAD").strip()
 changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
 if changed:
-    reasons.append(f"the working tree had {len(changed)} uncommitted changes")
+    reasons.append(f"the working tree had {len(changed)} changed or untracked {'file' if len(changed) == 1 else 'files'}")
 if args.note:
     reasons.append(args.note)
 

@@ -116,7 +116,8 @@ width = max(len(name) for name, *_ in rows)
 lines = [
     "SNAKEFLY-BBM hand-off views",
     f"commit {commit}, " + ("working tree clean" if not changed else
-                           f"working tree with {len(changed)} uncommitted changes"),
+                           f"working tree with {len(changed)} changed or untracked "
+                           f"{'file' if len(changed) == 1 else 'files'}"),
     f"written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')} by make views",
     "",
     "runs",
