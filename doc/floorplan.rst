@@ -338,32 +338,8 @@ shapes of the placed database against that rule.
 Clock trunk
 ~~~~~~~~~~~
 
-CLK_CORE reaches the five regional gates on a trunk of ``sg13g2_buf_16`` cells that the tree stage
-places before the tree builder runs (flow/bbm_top/trunk.tcl). From a buffer at the entry on the north
-edge it runs west along the edge, south in the trunk corridor between the journal and the keep-out's
-halo, and east along the row 20 um above the partitions to the root of an H midway between
-``u_chan1`` and ``u_chan2``. The H's arms end at branch points midway between ``u_chan0`` and
-``u_chan1`` and between ``u_chan2`` and ``u_chan3``, and each branch point drives the two partition
-gates on its side. Stages stand at most 400 um apart, so every partition gate lies behind the same
-number of stages: the entry buffer and six to the root, three to a branch point and two to a gate. The
-map gate is moved to 160 um north of the west branch point and fed from it through two stages, as a
-partition gate is.
-
-CLK_FL reaches the four partitions' ``clk_fl`` pins on an H of the same cells along the row 20 um below
-the partitions, from a buffer at its entry on the south edge through a root midway between ``u_chan1``
-and ``u_chan2``, three stages to each branch point and two to each pin. The tree builder's own CLK_FL
-tree had brought the edge to the pins at 2.05 ns at the slow corner, after a long last wire of 0.44 ns,
-and the H brings it at 1.16 to 1.17 ns on the same placement.
-
-The ungated branch leaves the H's root through one buffer. The tree builder then makes only the trees
-below the trunk, those of the ungated branch, of the map gate's output and of PCLK, and it balances none
-of them against another. The ungated and the map branches are next delayed at their roots
-by ``sg13g2_buf_8`` cells, a few at a time, until the mean arrival of their registers at the slow corner
-comes within 60 ps of that of the partitions' registers. The partitions' figure is the arrival at each
-partition's ``clk_core`` pin plus the mean register latency inside the partition, which the view stage
-writes beside each timing view. A clock net that the tree builder leaves with more than eight loads has
-its loads split between new buffers of eight. Each stage prints the arrivals that it reached in the tree
-stage's log; the figures after routing are those of ``make clock-tree``.
+The CLK_CORE trunk, the CLK_FL H and the delays of the ungated and map branches are placed by the tree
+stage. Their plan and their measured arrivals are given in the chapter Clock trunk.
 
 Signal layers
 ~~~~~~~~~~~~~
@@ -458,7 +434,7 @@ routing and the ECO stage, which run with ``THREADS`` (8 by default) so that the
        fanout, detailed placement, the endpoint check and a timing report at the slow corner
    * - ``channel-cts``, ``top-cts``
      - at the top, each partition's regional gate moved to 12 um north of its partition's ``clk_core``
-       pin and the CLK_CORE trunk placed (Clock trunk, above). Then clock trees of buffers, at the top
+       pin and the CLK_CORE trunk placed (chapter Clock trunk). Then clock trees of buffers, at the top
        the branch delays, and repair of slew, of setup at the slow corner and of hold at both corners
        without giving up setup
    * - ``channel-route``, ``top-route``

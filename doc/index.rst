@@ -11,6 +11,7 @@ SNAKEFLY-BBM
    partition_core
    partition_flash
    floorplan
+   clock_trunk
    models
    verification
    design_review

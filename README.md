@@ -43,7 +43,7 @@ estimates; sign-off extracts its own and scales capacitance by 1.12 at the slow 
 | Flat timing across both levels | not negative | functional mode passes (setup +0.112 ns); shift-mode hold -1.341 ns at 76 synchronizer inputs (signoff/pending) | `make flat-timing`, flow |
 | CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.609 ns, 0.554 ns at the slow corner | `make clock-tree`, flow |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 3.140 ns, 0.512 ns at the slow corner | `make clock-tree`, flow |
-| Trunk arrivals at the five regional gates | within 150 ps | 65 ps slow, 50 ps fast | `make clock-tree`, flow; trunk plan in runs/second_pass.rst |
+| Trunk arrivals at the five regional gates | within 150 ps | 65 ps slow, 50 ps fast | `make clock-tree`, flow; trunk plan in doc/clock_trunk.rst |
 | Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | `make -C sim latency` |
 | Static IR drop | 1.5% inside the partition, 1.5% from the top's feed points | 0.037% partition; the top's check passes its 1.5% limit | `signoff run`, check `ir` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS | `make measure-tm2` |
