@@ -647,6 +647,11 @@ TopMetal2 shapes.
      - both databases
      - CLK_CORE registers behind a regional gate over all CLK_CORE registers, across both levels
      - at least 75%
+   * - ``top_tm2_margin_<edge>_um``
+     - ``bbm_top`` database
+     - space between the die edge and the nearest TopMetal2 supply wire, for each edge, which the chip's
+       own TopMetal2 outside the block sees
+     - none
 
 The clock trace starts at each level's ``clk_core`` port and follows the net through buffers and
 inverters, as their Liberty functions name them, and through ``sg13g2_slgcp_1`` gates. A register is a

@@ -254,6 +254,35 @@ if {$share < 75.0} {
     miss [format "%.1f%% of the CLK_CORE registers are behind a regional gate, under 75%%" $share]
 }
 
+# room between the top's TopMetal2 and its die edges, which the chip's own TopMetal2 outside the block sees
+set extent {}
+foreach net [$top getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {![llength $extent]} {
+                set extent $corners
+            }
+            lassign $extent x0 y0 x1 y1
+            set extent [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+}
+if {![llength $extent]} {
+    miss "bbm_top has no TopMetal2 supply wire"
+} else {
+    set die [$top getDieArea]
+    lassign $extent x0 y0 x1 y1
+    figure top_tm2_margin_west_um [format %.2f [um $top [expr {$x0 - [$die xMin]}]]]
+    figure top_tm2_margin_east_um [format %.2f [um $top [expr {[$die xMax] - $x1}]]]
+    figure top_tm2_margin_south_um [format %.2f [um $top [expr {$y0 - [$die yMin]}]]]
+    figure top_tm2_margin_north_um [format %.2f [um $top [expr {[$die yMax] - $y1}]]]
+}
+
 say "result [expr {[llength $misses] ? "FAIL, [llength $misses] items" : "PASS"}]"
 close $report
 exit [expr {[llength $misses] ? 1 : 0}]
