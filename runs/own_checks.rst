@@ -57,6 +57,15 @@ a copy of the tree or undone at once, and none is committed.
      - a build folder holding the final files of the second layout pass without ``final.typ.spef`` at
        either level
      - "FAIL: missing or empty" with both files named, and no hand-off folder written
+   * - scripts/measure_layout.tcl, TopMetal2 margins
+     - the top's final database of the second layout pass with every TopMetal2 supply wire removed
+     - "bbm_top has no TopMetal2 supply wire", exit 1
+   * - ``make timing-selftest``, the cases ``clock_gated_share``, ``clock_enable_setup`` and
+       ``clock_enable_hold``
+     - run one by one on the final netlists of the second layout pass, since the target's other cases
+       need the placed netlists
+     - each failed on its own line, such as "enable hold slack of u_chan0/u_channel_flash.u_fl_gate.u_cell
+       is -7.154 ns"
    * - ``make measure-selftest``, ``make timing-selftest``, ``make -C sim selftest``
      - the bad inputs that each target writes or names (a moved partition, straps 4 um apart, a netlist
        without a tree, a missing SPEF, a broken chain, a reset synchronizer without reset, a 10-cycle
