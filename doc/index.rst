@@ -12,6 +12,7 @@ SNAKEFLY-BBM
    partition_flash
    floorplan
    clock_trunk
+   integration
    models
    verification
    design_review

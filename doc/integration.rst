@@ -1,0 +1,467 @@
+Integration
+===========
+
+SNAKEFLY-BBM is handed to chip integration as one hard block, `bbm_top`, with the four copies of the
+partition `bbm_channel` merged into its layout. The chip places it as a rectangle of 4,200 x 1,760 um,
+feeds its TopMetal2 straps, drives its three clocks and three resets, and places the process monitor in
+the keep-out that the block leaves in its north half. Port behaviour is given in the Interface chapter.
+
+Figures that come from a layout are those of the final databases of the second layout pass
+(runs/second_pass.rst). Neither level is signed off yet (Open items).
+
+Hand-off views
+--------------
+
+``make views`` builds both levels to GDS if they are not up to date and copies the views into
+``build/handoff/``. The folder is emptied first, and the target fails when any view is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bbm_top.gds``
+     - the top's layout with the four partitions merged in
+   * - ``bbm_channel.gds``
+     - the partition's layout
+   * - ``bbm_channel.lef``
+     - the partition's abstract, for tools that read the top with the partition as a macro
+   * - ``bbm_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the partition's timing views at the kit's corners of 1.08 V and 125 C, 1.20 V and 25 C, and
+       1.32 V and -40 C (the SRAMs' fast view is at -55 C)
+   * - ``bbm_top.v``, ``bbm_channel.v``
+     - the final netlists, without filler cells; the top instantiates ``bbm_channel`` four times
+   * - ``bbm_top.CORNER.spef``, ``bbm_channel.CORNER.spef``
+     - parasitics of each level at the slow, typical and fast corners; a flat analysis reads the
+       top's first and the partition's once for each instance
+   * - ``bbm_top.MODE.sdc``, ``bbm_channel.MODE.sdc``
+     - the constraints of the functional (``func``) and scan shift (``shift``) modes
+   * - ``MANIFEST``
+     - size and SHA-256 of each file, the commit and whether the working tree was clean, and the stamp
+       of the flow stage that made each view
+
+The constraint files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets every
+port budget against the mean clock arrival at the level's registers (Port budgets). A tool that reads
+them needs that file or the same reference.
+
+The MANIFEST notes a view that is older than its stage's stamp, which means that it was not made from
+the checkout's scripts and inputs, and parasitic files of two corners that have the same content. The
+flow of the second layout pass wrote one nominal extraction as the parasitics of every corner, so views
+from that pass carry the same SPEF at each corner.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Placement
+   * - ``bbm_top``
+     - 4,200 x 1,760
+     - by the chip
+   * - ``bbm_channel``
+     - 1,000 x 1,020
+     - R0 inside the top at y = 60 um, from x = 39.84 um at a step of 1,040 um, channel 0 at the west
+
+Every signal pin of the top is 0.2 um wide and reaches 1.0 um into the die from its edge. The east edge
+has no pins. Positions are the pin centres in the final database of the second layout pass.
+
+.. list-table:: Pin sides of ``bbm_top``
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Placement
+   * - west, south to north
+     - ``dma_valid``, ``dma_sop``, ``dma_lpn``, ``dma_data``, ``dma_ready``, ``dma_rf_lpn``,
+       ``dma_rf_ready``, ``dma_rf_valid``, ``rst_core_n``, ``rst_fl_n``, ``presetn``, the ``apb_``
+       ports, then ``scan_in[k]`` and ``scan_out[k]`` in pairs for k = 0 to 15
+     - y = 1,139.88 to 1,388.10 um, 1.26 um apart, alternately on Metal3 and Metal5, buses bit 0 first
+   * - north
+     - ``clk_core``, ``pclk``
+     - x = 2,100.00 and 2,109.60 um, Metal2
+   * - south
+     - ``clk_fl``, ``scan_en``, ``test_mode``
+     - x = 2,100.00, 2,109.60 and 2,119.20 um, Metal2
+   * - south
+     - ``phyN_`` and the chain ports of partition N, ``scan_in[16N+16+k]`` and ``scan_out[16N+16+k]``
+     - straight below the partition pin that each drives or reads, Metal2
+
+The PHY ports of each channel lie below their partition, west to east, in the partition pin order:
+``phyN_ce_n[0]`` to ``[3]``, ``phyN_cle``, ``phyN_ale``, ``phyN_we``, ``phyN_re``, ``phyN_dq_out[0]`` to
+``[7]``, ``phyN_dq_in[0]`` to ``[7]``, ``phyN_dq_valid`` and ``phyN_phase``, 4.8 um apart. The chain ports
+of channel N follow further east in pairs, ``scan_in[16N+16]`` first, 4.8 um apart.
+
+.. list-table:: First pin of each group on the south edge, x in um
+   :header-rows: 1
+
+   * - Group
+     - Partition pin
+     - Channel 0
+     - Channel 1
+     - Channel 2
+     - Channel 3
+   * - ``ce_n[0]``
+     - 96.00
+     - 135.84
+     - 1,176.00
+     - 2,215.68
+     - 3,255.84
+   * - ``cle``
+     - 115.20
+     - 155.04
+     - 1,195.20
+     - 2,234.88
+     - 3,275.04
+   * - ``dq_out[0]``
+     - 134.40
+     - 174.24
+     - 1,214.40
+     - 2,254.08
+     - 3,294.24
+   * - ``dq_in[0]``
+     - 172.80
+     - 212.64
+     - 1,252.80
+     - 2,292.48
+     - 3,332.64
+   * - ``phase``
+     - 216.00
+     - 255.84
+     - 1,296.00
+     - 2,335.68
+     - 3,375.84
+   * - ``scan_in[16N+16]``
+     - 569.60
+     - 609.60
+     - 1,649.28
+     - 2,689.44
+     - 3,729.60
+
+The top's pins are snapped to its 0.48 um track grid, so a pin of channels 1 to 3 may lie up to 0.24 um
+from the partition pin above it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Enters
+     - Period
+     - Inside the block
+   * - CLK_CORE
+     - ``clk_core``
+     - middle of the north edge
+     - 10 ns
+     - placed trunk round the keep-out to five regional gates, then trees
+   * - PCLK
+     - ``pclk``
+     - middle of the north edge, beside ``clk_core``
+     - 40 ns
+     - tree to the APB slave's registers
+   * - CLK_FL
+     - ``clk_fl``
+     - middle of the south edge
+     - 10 ns
+     - placed H along the south strip to the four partitions' ``clk_fl`` pins, then each partition's
+       CLK_FL gate and trees
+
+The three clocks are asynchronous to one another in the functional mode. The chip clock unit drives
+each port and balances the block against the mean latency of the block's registers of that clock,
+which the chapter Clock trunk gives for both corners in its latency table, measured over both levels
+from the port. The same mean is the reference of the port budgets. The earliest and latest arrivals in
+that table bound the skew that a chip path to or from the block's registers sees.
+
+``phyN_phase`` carries the phase of the PHY's 50 MHz bus clock into channel N on CLK_FL. It is low in
+the first CLK_FL cycle of each bus clock and is timed as a PHY input (Port budgets). The sequencer keeps
+no divider of its own and starts every bus cycle on ``phyN_phase``, so a CLK_FL reset may be released in
+either phase.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Resets
+     - Minimum length
+   * - ``rst_core_n``
+     - the CLK_CORE domain of both levels, and through synchronizers the CLK_FL side of every crossing
+     - 16 cycles of each of CLK_CORE, CLK_FL and PCLK, 640 ns with PCLK at 25 MHz
+   * - ``rst_fl_n``
+     - the CLK_FL domain, and through synchronizers the CLK_CORE side of every staging crossing and
+       status return
+     - the same
+   * - ``presetn``
+     - the APB slave and the PCLK side of its crossing, and through a synchronizer the CLK_CORE side of
+       that crossing
+     - the same
+
+Each reset is active low, asserted asynchronously and released through two-stage synchronizers in
+every clock that it resets. The length counts cycles of the clocks, so they must run while a reset is
+held. No order of release is required. The Interface chapter specifies each reset alone, and the
+testbench releases them alone and together at this length (``reset_mix``). The block takes no transfer
+while the logic behind a port is in reset. ``dma_ready`` and ``dma_rf_valid`` stay low while CLK_CORE is
+in reset and until every channel reports ready, and a channel is ready only once both of its sides are
+out of reset and its sequencer has reset every die. APB accesses complete with ``apb_pslverr`` while
+CLK_CORE is in reset.
+
+In the functional mode only the wire from each reset port to its synchronizers and partition pins is
+timed, within 10 ns. In scan shift ``test_mode`` bypasses the synchronizers, and the resets are then
+timed as inputs on CLK_CORE (Port budgets).
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - shift enable of every scan flop and test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - bypasses every reset synchronizer, so that the reset ports drive the flops directly
+   * - ``scan_in``, ``scan_out``
+     - 80, 80
+     - chains 0 to 15 of the top, and 16N + 16 to 16N + 31 of partition N
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+   * - 0 to 14
+     - CLK_CORE
+     - 206 to 214
+   * - 15
+     - PCLK
+     - 91
+   * - 16N + 16 to 16N + 26
+     - CLK_CORE
+     - 161 to 168
+   * - 16N + 27 to 16N + 31
+     - CLK_FL
+     - 155
+
+Each chain holds the flops of one clock and shifts on that clock. The flop counts are those of the
+placement at flow commit 6621509 (Registers and clocks, Scan chains), and no chain ends on the first
+stage of a synchronizer. In scan shift ``scan_en`` and ``test_mode`` are both high, every regional and
+CLK_FL gate is transparent, and all three clocks come from one tester source at 40 ns (25 MHz) in phase.
+In the functional mode both are low. The shift simulation of ``make -C sim scan-shift`` passed every
+chain of the final netlists of both levels in the own measurements at e4f6387.
+
+Keep-out
+--------
+
+The process monitor goes in a keep-out of 869.76 x 340 um, 4% of the outline, with a halo of 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - keep-out
+     - 1,815.36 to 2,685.12
+     - 1,360.16 to 1,700.16
+   * - halo
+     - 1,795.36 to 2,705.12
+     - 1,340.16 to 1,720.16
+
+The block has no cell in the keep-out or its halo, and no wire or strap of any layer from Metal1 to
+TopMetal2 in the keep-out. Wires of the block may cross the halo. The CLK_CORE trunk runs in the corridor
+west of the halo and along the 40 um between the halo and the north edge, and the block's TopMetal2
+straps stop at the keep-out. The block leaves no channel for the monitor's own supply and signal
+wires (Open items).
+
+Power
+-----
+
+The block has one supply, VDD with VSS, and no ring. The top's supply pins are horizontal TopMetal2
+straps of 10 um over the whole die, each net at a pitch of 80 um with 30 um between a VDD and a VSS
+strap, cut at the keep-out. They join the top's vertical TopMetal1 straps and the partitions' TopMetal1
+supply pins where they cross. The partition carries its grid on TopMetal1 and routes signals only up to
+Metal5. The grid is derived in the Floorplan chapter (Power grid).
+
+The sign-off run of the top feeds its grid at both ends of every TopMetal2 strap, 2 um inside the end:
+56 points on VDD and 52 on VSS, written by scripts/feed_points.tcl from the top's floorplan into the
+top's sign-off configuration. Of these, 44 on each net lie at the west and east ends of the straps, near
+the die edges, and 12 on VDD and 8 on VSS at the ends beside the keep-out. The chip must feed the straps
+where sign-off assumed, or the drop must be measured again for its own feed points. A partition is fed
+over its TopMetal1 pins.
+
+The static IR drop limit of 3% a rail is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Fed at
+     - Measured
+     - Run
+   * - ``bbm_channel``
+     - 1.5%
+     - its TopMetal1 pins
+     - 0.037% (0.445 mV)
+     - ``signoff run signoff/bbm_channel.toml`` at e4f6387, database of 3e9b0c5
+   * - ``bbm_top``
+     - 1.5%
+     - both ends of every TopMetal2 strap
+     - 0.269% (3.228 mV)
+     - ``signoff run signoff/bbm_top.toml`` at ccf3f1a, database of the second ECO round
+
+TopMetal2 must keep 5 um from a TopMetal2 line wider than 5 um that runs beside it for over 50 um (the
+kit's TM2.bR). ``make measure-layout`` at 89f4afa on the top's final database of the second layout pass
+puts the block's TopMetal2 9.60 um inside the west and east edges, 21.00 um inside the south edge and
+23.66 um inside the north edge. The outermost straps run along the north and south edges over the whole
+width, so a chip line along those edges keeps more than the rule from them. At the west and east edges
+only the 10 um ends of the straps face the boundary. ``make measure-tm2`` at 52c053d on the GDS of that
+pass, partitions merged, finds no pair against the rule, and 7.340 um as the closest space beside a wide
+part.
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, with a minimum of 0 ns, and the constraints drive every
+input from an ``sg13g2_buf_2`` and load every output with 10 fF. Each budget counts from the mean
+arrival of the level's own registers of its clock, so the chip's part of a path is its budget, counted
+from the same mean (Clocks). At the top, the CLK_CORE and PCLK budgets count from the top's own
+registers. The top clocks no CLK_FL register of its own, so its CLK_FL ports count from the mean arrival
+of the partitions' CLK_FL registers.
+
+.. list-table:: ``bbm_top``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``dma_``
+     - CLK_CORE
+     - 4.0
+     - 4.0
+   * - ``phyN_``
+     - CLK_FL
+     - 4.0
+     - 4.5
+   * - ``apb_``
+     - PCLK
+     - 18.0
+     - 18.0
+   * - ``scan_in``, ``scan_out``, functional mode
+     - the chain's clock
+     - 4.0
+     - 4.0
+   * - ``scan_in``, ``scan_out``, shift mode
+     - the chain's clock
+     - 10.0
+     - 10.0
+   * - ``rst_core_n``, ``rst_fl_n``, ``presetn``, shift mode
+     - CLK_CORE
+     - 10.0
+     - 
+   * - ``rst_core_n``, ``rst_fl_n``, ``presetn``, functional mode
+     - none
+     - 10 ns to the synchronizers, no hold check
+     - 
+
+The shift mode keeps the functional budgets of the ``dma_``, ``phyN_`` and ``apb_`` ports against the
+40 ns clocks. ``scan_en`` and ``test_mode`` are held constant in each mode by case analysis.
+
+The partition's budgets are the top's share of each path that crosses a partition pin. They are derived
+in the Floorplan chapter (Port budgets) and count from the mean arrival of the partition's own registers
+of the clock.
+
+.. list-table:: ``bbm_channel``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``page_``, ``fail_``, ``spare_``, ``redir_``, ``rf_``, ``cmt_``, ``cfg_``, ``busy``
+     - CLK_CORE
+     - 5.0
+     - 5.0
+   * - ``phy_``
+     - CLK_FL
+     - 4.5
+     - 5.0
+   * - ``scan_in``, ``scan_out``, functional mode
+     - the chain's clock
+     - 5.0
+     - 5.0
+   * - ``scan_in``, ``scan_out``, shift mode
+     - the chain's clock
+     - 12.0
+     - 12.0
+   * - ``rst_core_n``, ``rst_fl_n``, shift mode
+     - CLK_CORE
+     - 10.0
+     - 
+
+Save DMA
+--------
+
+The save DMA must follow the link rules of the Interface chapter (Save DMA link), and one of them is an
+obligation that a plain valid/ready source does not meet. Once the DMA has taken a refetch request and
+holds a first word that has not been taken and is not the requested page, it must withdraw that word
+within 16 cycles, leave ``dma_valid`` low for at least one cycle and send the requested page. Without
+the withdrawal the block refuses the held page until the requested pages arrive, and both sides stop.
+The DMA must also take refetch requests without waiting for the link and send requested pages in
+request order ahead of every new page that it has not started.
+
+Open items
+----------
+
+Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
+They are summarized here with the items that concern integration and stand elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - ``bbm_channel:electrical``
+     - both staging halves' ``B_ADDR[3]`` reach 0.764 ns of slew at the slow corner against the SRAM's
+       0.595 ns, and two gates 2.61 and 2.55 ns against 2.507 ns; the second ECO round has not been run
+       on the partition (sign-off run at e4f6387)
+   * - ``bbm_channel:mutants``, ``bbm_top:mutants``
+     - 21 of 30 and 18 of 20 caught in the partition, 23 of 30 and 15 of 20 in the top, against 85% and
+       70% (sign-off runs on the bench of 236724d)
+   * - ``bbm_top:slack``
+     - setup -0.582 ns at the slow corner on four commit-order paths, +0.11 ns on the flow's nominal
+       extraction (sign-off run at ccf3f1a)
+   * - ``bbm_top:electrical``
+     - four pins over capacitance at the slow corner, 632.7 fF against 600 at worst (same run)
+   * - ``bbm_top:levels``
+     - the top's run waits on a passing run of the partition
+   * - ``flat_timing``
+     - shift-mode hold misses at 76 synchronizer first stages of the partitions, by 1.341 ns at the slow
+       corner and 0.690 ns at the fast one, because CLK_CORE reaches the partitions' registers about
+       1.5 ns after CLK_FL at the top; the functional mode passes (``make flat-timing`` on the final
+       databases of the second layout pass)
+   * - CLK_FL budgets of the top
+     - sign-off of the second layout pass counted the top's CLK_FL port budgets from the ideal edge,
+       since the top has no CLK_FL register; the reference above is the partitions' CLK_FL registers
+   * - parasitics by corner
+     - the flow of the second layout pass extracted once with nominal rules and wrote that file for
+       every corner; the hand-off needs each corner extracted as sign-off does
+   * - feed points
+     - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
+       keep-out lie inside the block, where the chip must still bring its supply
+   * - monitor connections
+     - the keep-out is closed on every layer and lies 59.84 um inside the north edge, and no route for the
+       monitor's supply and signals across the block's north strip has been planned

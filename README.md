@@ -10,8 +10,8 @@ the later pages of the block are fetched again from DRAM into the spare. It is b
 ![bbm_top after routing](runs/bbm_top_final.png)
 
 The design is described in doc/ (reStructuredText): the specification, the interface with every port
-and register, the units of each level, the floorplan, the Murphi models, the verification plan and the
-design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the
+and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
+integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the
 layout are in runs/layout_pass.rst and runs/second_pass.rst.
 
 The RTL is frozen at commit e4b43dd. Both outlines are fixed from it: the partition at 1,000 x 1,020 um
