@@ -1,7 +1,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-levels := bbm_top bbm_channel
+handoff_levels := bbm_top bbm_channel
 
 # name in the hand-off folder, then the file that it is copied from
 handoff_files := \
@@ -11,8 +11,8 @@ handoff_files := \
     $(foreach corner,$(HANDOFF_CORNERS),bbm_channel_$(corner).lib=$(VIEWS)/bbm_channel_$(corner).lib) \
     bbm_top.v=$(TOP)/final.v \
     bbm_channel.v=$(CHANNEL)/final.v \
-    $(foreach level,$(levels),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).spef=$(BUILD)/$(level)/final.$(corner).spef)) \
-    $(foreach level,$(levels),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc=constraints/$(level).$(mode).sdc))
+    $(foreach level,$(handoff_levels),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).spef=$(BUILD)/$(level)/final.$(corner).spef)) \
+    $(foreach level,$(handoff_levels),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc=constraints/$(level).$(mode).sdc))
 
 handoff_stages := \
     bbm_channel=$(CHANNEL)=$(CHANNEL)/final.stamp \
