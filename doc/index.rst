@@ -11,6 +11,8 @@ SNAKEFLY-BBM
    partition_core
    partition_flash
    floorplan
+   clock_trunk
+   integration
    models
    verification
    design_review

@@ -10,8 +10,8 @@ the later pages of the block are fetched again from DRAM into the spare. It is b
 ![bbm_top after routing](runs/bbm_top_final.png)
 
 The design is described in doc/ (reStructuredText): the specification, the interface with every port
-and register, the units of each level, the floorplan, the Murphi models, the verification plan and the
-design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the
+and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
+integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the
 layout are in runs/layout_pass.rst and runs/second_pass.rst.
 
 The RTL is frozen at commit e4b43dd. Both outlines are fixed from it: the partition at 1,000 x 1,020 um
@@ -43,7 +43,7 @@ estimates; sign-off extracts its own and scales capacitance by 1.12 at the slow 
 | Flat timing across both levels | not negative | functional mode passes (setup +0.112 ns); shift-mode hold -1.341 ns at 76 synchronizer inputs (signoff/pending) | `make flat-timing`, flow |
 | CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.609 ns, 0.554 ns at the slow corner | `make clock-tree`, flow |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 3.140 ns, 0.512 ns at the slow corner | `make clock-tree`, flow |
-| Trunk arrivals at the five regional gates | within 150 ps | 65 ps slow, 50 ps fast | `make clock-tree`, flow; trunk plan in runs/second_pass.rst |
+| Trunk arrivals at the five regional gates | within 150 ps | 65 ps slow, 50 ps fast | `make clock-tree`, flow; trunk plan in doc/clock_trunk.rst |
 | Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | `make -C sim latency` |
 | Static IR drop | 1.5% inside the partition, 1.5% from the top's feed points | 0.037% partition; the top's check passes its 1.5% limit | `signoff run`, check `ir` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS | `make measure-tm2` |
@@ -117,7 +117,7 @@ project's sign-off and which the checks need.
 |---|---|
 | `bash .ci/run` | the landing checks: lock, design, bench and coverage at both levels, the top's mutants, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
 | `make signoff` | both levels to GDS, the hand-off views, a whole `signoff run` of each level, and the own measurements (scripts/own_checks.py), about three hours on 8 threads |
-| `make views` | the hand-off views in build/handoff/: GDS, LEF and Liberty, netlists, parasitics and the constraints of both modes |
+| `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
 | `make measure-layout`, `make measure-tm2`, `make flat-timing`, `make clock-tree` | the own layout and timing measurements on the final databases |
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
