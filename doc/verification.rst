@@ -300,7 +300,8 @@ result and fails on a miss, and ``make -C sim selftest`` shows each of them fail
      - as above
    * - ``make -C sim scan-shift DESIGN=bbm_channel`` or ``DESIGN=bbm_top``
      - Every chain of the level's ``final.v`` against the flow's ``scan.chains``, in Icarus
-     - ``SCAN-SHIFT PASS`` when each chain shifts with its listed length
+     - ``SCAN-SHIFT PASS`` when each chain shifts with its listed length while the D inputs of the
+       crossing captures take random values
 
 The gate-level targets take ``STAGE=place`` to read the placed netlists while no final one exists.
 
@@ -383,6 +384,20 @@ match, if any. At the top, chain ``j`` of partition ``u_chanC`` passes through a
 ``scan_in[16 + 16C + j]`` and is checked against the partition's list. Icarus is used because a cut
 or undriven chain then shows as X at its output.
 
+The shift constraints take the D pins of the crossing captures out of the hold check, because no scan
+flop loads D while ``scan_en`` is high (Floorplan, Constraints). The simulation shows this on the
+netlist. The script traces each flop's clock pin back through buffers and clock gates to a port of its
+level, and each D input back through the logic to the flops and SRAMs that drive it. A flop with a driver
+on another clock is a crossing capture, and it must be a scan flop in a listed chain. The bench gives
+such a flop a new random D value after each falling edge, 1 ns before each rising edge and at the rising
+edge itself, and every chain must still shift exactly. The value enters through an XOR that the
+run-time copy of the scan flop models (``cell_models.py --noise``) puts behind the D pin. A force on the
+net would also reach the next flop of the chain, since a launching flop's Q feeds that flop's SCD. On
+the final netlists the search finds exactly the D pins that the shift constraints except, less the first
+stage of ``u_fl_reset_sync``, which their query takes in although no other clock drives it. The list of
+a run is in ``crossings.txt`` of its work folder. The bench has no delays, so it shows that D is not
+loaded in shift, and the timing of the SCD paths is left to the shift constraints.
+
 .. list-table:: Scan shift on the placed netlists of the flow of commit 8150830 (``STAGE=place``)
    :header-rows: 1
 
@@ -396,7 +411,22 @@ or undriven chain then shows as X at its output.
      - 15 own on CLK_CORE (206 to 214 flops), 1 on PCLK (91 flops), 64 through the partitions
      - all pass
 
-The final netlists have not been simulated yet.
+.. list-table:: Scan shift on the final netlists of the second layout pass (``STAGE=final``)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Crossing captures with a random D
+     - Result
+   * - ``bbm_channel``
+     - 16
+     - 248: 19 on CLK_CORE from CLK_FL, 229 on CLK_FL from CLK_CORE
+     - all pass, 264 cycles, 8 s
+   * - ``bbm_top`` with the partition's netlist
+     - 80
+     - 1,075: 76 on CLK_CORE from CLK_FL, 48 on CLK_CORE from PCLK, 916 on CLK_FL from CLK_CORE, 35 on
+       PCLK from CLK_CORE
+     - all pass, 310 cycles, 63 s
 
 Bad inputs
 ~~~~~~~~~~
@@ -420,8 +450,13 @@ Bad inputs
    * - Scan shift
      - ``tests/cases/scan_shift_tiny_broken.v``, chain 0 cut at its second flop
      - Chain 0 follows no chain length
+   * - Scan shift
+     - ``tests/cases/scan_shift_tiny_takes_d.v``, a synchronizer's first stage on ``clk_b`` whose
+       ``SCE`` is tied low, and whose D and SCD are the same ``clk_a`` flop, so that the chain is
+       unchanged unless D moves
+     - Chain 0 follows no chain length (the check before the random D passed it)
 
-The same small netlist with its correct list passes.
+The same small netlist with its correct list passes, with a random D at its three crossing captures.
 
 Coverage
 --------

@@ -79,3 +79,5 @@ selftest: $(BUILD)/latency/Vbbm_tb
 		--chains tests/cases/scan_shift_tiny_short.chains --work $(BUILD)/scan_tiny_short,chain 0 listed with length 2 shifts as a chain of 3,a chain listed one flop short)
 	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/scan_shift.py $(TINY) --netlist tests/cases/scan_shift_tiny_broken.v \
 		--chains tests/cases/scan_shift_tiny.chains --work $(BUILD)/scan_tiny_broken,chain 0 listed with length 3 follows no chain length,a chain cut at its second flop)
+	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/scan_shift.py $(TINY) --netlist tests/cases/scan_shift_tiny_takes_d.v \
+		--chains tests/cases/scan_shift_tiny_takes_d.chains --work $(BUILD)/scan_tiny_takes_d,chain 0 listed with length 4 follows no chain length,a synchronizer first stage that loads D in shift)

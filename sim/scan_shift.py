@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Shifts a pattern through every scan chain of a netlist in Icarus and compares each output and length
-with the chain list that the flow wrote."""
+with the chain list that the flow wrote, while the D input of every flop that captures from another clock
+takes random values."""
 import argparse
 import os
 import pathlib
@@ -83,15 +84,136 @@ def read_module(paths, name):
             for port in names.split(","):
                 ports[port.strip()] = (direction, width)
         instances = set(re.findall(r"^\s*[\w$]+\s+\\?(\S+?)\s*\(", body, re.M))
-        return ports, instances
+        return ports, instances, body
     fail(f"no module {name} in {', '.join(map(str, paths))}")
+
+
+# a net as the chain lists name it, or None for a constant
+def net_name(text):
+    text = text.strip()
+    if not text or re.fullmatch(r"\d*'[bhd][0-9a-fA-FxXzZ]+|\d+", text):
+        return None
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+# each cell of a module body, after its port list: master, name and the nets on each pin
+def read_cells(module, body):
+    cells = []
+    body = re.sub(r"//[^\n]*|/\*.*?\*/", "", body, flags=re.S)
+    for statement in body.split(";")[1:]:
+        if not statement.strip() or re.match(r"\s*(input|output|inout|wire)\b", statement):
+            continue
+        match = re.fullmatch(r"\s*([\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*", statement, re.S)
+        if not match:
+            fail(f"cannot read this statement of {module}: {' '.join(statement.split())[:200]}")
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
+            expression = expression.strip()
+            if expression.startswith("{"):
+                parts = re.findall(r"\\\S+\s|[^,\s{}]+", expression)
+            else:
+                parts = [expression]
+            pins[pin] = [net_name(part) for part in parts]
+        cells.append((match.group(1), net_name(match.group(2)), pins))
+    return cells
+
+
+# pin directions of every module in the models and netlists
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        for name, body in re.findall(r"^\s*module\s+(\w+)\s*(.*?)^\s*endmodule", path.read_text(), re.S | re.M):
+            pins = directions.setdefault(name, {})
+            for direction, names in re.findall(
+                    r"^\s*(input|output|inout)\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?([^;]+);", body, re.M):
+                for pin in names.split(","):
+                    pins[pin.strip()] = direction
+    return directions
+
+
+# The flops of a module whose D input depends on a flop or memory of another clock, with the clock port that
+# reaches each flop and the clocks that it captures from. The search stops at partition instances.
+def crossing_captures(module, directions):
+    ports, _, body = read_module(netlists, module)
+    cells = read_cells(module, body)
+    driver = {}
+    for index, (master, name, pins) in enumerate(cells):
+        if master not in directions:
+            fail(f"no model gives the pins of {master}, the master of {name}")
+        for pin, nets in pins.items():
+            if directions[master].get(pin) == "output":
+                for net in nets:
+                    if net:
+                        driver[net] = (index, pin)
+
+    def is_input(net):
+        return ports.get(re.sub(r"\[\d+\]$", "", net), ("",))[0] == "input"
+
+    def clock_of(net):
+        start = net
+        for _ in range(1000):
+            if is_input(net):
+                return net
+            if net not in driver:
+                fail(f"the clock net {start} of {module} has no driver")
+            master, name, pins = cells[driver[net][0]]
+            inputs = [pin for pin in pins if directions[master].get(pin) == "input"]
+            if driver[net][1] == "GCLK":
+                net = pins["CLK"][0]
+            elif len(inputs) == 1:
+                net = pins[inputs[0]][0]
+            else:
+                fail(f"the clock net {start} of {module} passes {name} ({master}), which is no buffer or gate")
+        fail(f"the clock net {start} of {module} does not end")
+
+    def is_flop(master):
+        return directions[master].get("CLK") == "input" and directions[master].get("Q") == "output"
+
+    # the search recurses once for each gate between a flop and a D input
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+    memory = {}
+
+    def sources(net):
+        if net is None or net not in driver:
+            return frozenset()
+        if net in memory:
+            return memory[net]
+        memory[net] = frozenset()
+        index, pin = driver[net]
+        master, name, pins = cells[index]
+        if is_flop(master):
+            found = {clock_of(pins["CLK"][0])}
+        elif master.startswith("RM_IHPSG13"):
+            found = {clock_of(pins[pin.split("_")[0] + "_CLK"][0])}
+        elif master in modules or pin == "GCLK":
+            found = set()
+        else:
+            found = set()
+            for input_pin, nets in pins.items():
+                if directions[master].get(input_pin) == "input":
+                    for input_net in nets:
+                        found |= sources(input_net)
+        memory[net] = frozenset(found)
+        return memory[net]
+
+    captures = []
+    domains = set()
+    for master, name, pins in cells:
+        if not is_flop(master):
+            continue
+        clock = clock_of(pins["CLK"][0])
+        domains.add(clock)
+        others = sources(pins["D"][0]) - {clock}
+        if others:
+            captures.append((name, master, clock, sorted(others)))
+    return captures, domains
 
 
 netlists = [pathlib.Path(n) for n in args.netlist]
 for netlist in netlists:
     if not netlist.is_file():
         fail(f"{netlist} is missing")
-ports, instances = read_module(netlists[:1], args.top)
+ports, instances, top_body = read_module(netlists[:1], args.top)
 for port in ("scan_en", "test_mode", "scan_in", "scan_out"):
     if port not in ports:
         fail(f"{args.top} has no port {port}")
@@ -135,6 +257,54 @@ for item in args.hold:
         fail(f"--hold {item}: expected an input of {args.top} and 0 or 1")
     held[port] = value
 
+cells = work / "cells"
+if subprocess.run([sys.executable, str(root / "sim/cell_models.py"), "--noise", str(cells)]).returncode != 0:
+    fail("the cell models could not be copied")
+directions = read_directions([cells / "sg13g2_stdcell.v", *sram_models, *netlists])
+modules = {name for netlist in netlists for name in re.findall(r"^\s*module\s+(\w+)", netlist.read_text(), re.M)}
+
+# Flops that capture from another clock, at this level and in each partition. In shift their D input takes a new
+# random value three times a cycle, the last at the rising edge, and no chain may change for it.
+captures, domains = crossing_captures(args.top, directions)
+disturbed = [("", *capture) for capture in captures]
+chained = {("", member) for chain in expected.values() if "through" not in chain for member in chain["members"]}
+analysed = {}
+for instance in sorted({chain["through"] for chain in expected.values() if "through" in chain}):
+    master = re.search(rf"^\s*([\w$]+)\s+{re.escape(instance)}\s*\(", top_body, re.M).group(1)
+    if master not in analysed:
+        analysed[master] = crossing_captures(master, directions)
+    captures, partition_domains = analysed[master]
+    domains |= {f"{instance}/{clock}" for clock in partition_domains}
+    disturbed += [(instance, *capture) for capture in captures]
+    chained |= {(instance, member) for chain in expected.values() if chain.get("through") == instance
+                for member in chain["members"]}
+if len(domains) > 1 and not disturbed:
+    fail("no flop captures from another clock, so no D input is disturbed")
+
+
+def reference(*parts):
+    return ".".join(part if re.fullmatch(r"[A-Za-z_]\w*", part) else f"\\{part} " for part in parts if part)
+
+
+noise = []
+listing = []
+for instance, name, master, clock, others in disturbed:
+    where = f"{instance}/{name}" if instance else name
+    listing.append(f"{where} {clock} from {' '.join(others)}")
+    if directions[master].get("SCE") != "input":
+        problems.append(f"{where} captures from {', '.join(others)} and is no scan flop")
+        continue
+    if (instance, name) not in chained:
+        problems.append(f"{where} captures from {', '.join(others)} and is in no chain, so no output shows its D")
+    noise.append(f"      {reference('dut', instance, name)}.noise = $random(seed);")
+(work / "crossings.txt").write_text("".join(line + "\n" for line in listing))
+groups = {}
+for instance, name, master, clock, others in disturbed:
+    key = f"on {clock} from {', '.join(others)}"
+    groups[key] = groups.get(key, 0) + 1
+for key, count in sorted(groups.items()):
+    print(f"random D at {count:4d} flops {key}")
+
 # stimulus, a random pattern on each chain
 cycles = max(chain["length"] for chain in expected.values()) + 96
 generator = random.Random(1)
@@ -168,18 +338,28 @@ module scan_shift_tb;
   wire [{width - 1}:0] scan_out;
   reg [{width - 1}:0] stimulus [0:{cycles - 1}];
   integer cycle;
+  integer seed = 1;
 
   {args.top} dut (
     {(","  + chr(10) + "    ").join(connections)}
   );
+
+  task disturb;
+    begin
+{chr(10).join(noise)}
+    end
+  endtask
 
   // input after the falling edge, strobe just before the rising one
   initial begin
     $readmemb("{work / 'stimulus.txt'}", stimulus);
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       #({half / 2}) scan_in = stimulus[cycle];
+      disturb;
       #({half / 2 - 1}) $display("S %0d %b", cycle, scan_out);
+      disturb;
       #1 clock = 1'b1;
+      disturb;
       #({half}) clock = 1'b0;
     end
     $display("END");
@@ -189,9 +369,6 @@ endmodule
 """
 (work / "scan_shift_tb.v").write_text(bench)
 
-cells = work / "cells"
-if subprocess.run([sys.executable, str(root / "sim/cell_models.py"), str(cells)]).returncode != 0:
-    fail("the cell models could not be copied")
 binary = work / "scan_shift.vvp"
 command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb", str(work / "scan_shift_tb.v"),
            *map(str, netlists), *map(str, sram_models), str(cells / "sg13g2_udp.v"), str(cells / "sg13g2_stdcell.v")]
@@ -233,5 +410,6 @@ for index in sorted(expected):
 
 for problem in problems:
     print(f"FAIL  {problem}")
-print(f"SCAN-SHIFT {'FAIL' if problems else 'PASS'} {len(expected)} chains, {cycles} shift cycles")
+print(f"SCAN-SHIFT {'FAIL' if problems else 'PASS'} {len(expected)} chains, {cycles} shift cycles, "
+      f"random D at {len(noise)} flops that capture from another clock")
 sys.exit(1 if problems else 0)
