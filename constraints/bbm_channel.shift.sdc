@@ -58,3 +58,28 @@ foreach {clock first last} [list $core 0 10 $flash 11 15] {
     set_output_delay {*}$clock -max 12.0 [get_ports $chain_outputs]
     set_output_delay {*}$clock -min 0.0 [get_ports $chain_outputs]
 }
+
+# Crossings between CLK_CORE and CLK_FL. With scan_en high every scan flop loads SCD, so in this mode no
+# crossing's capture register loads its D input. The paths into those D pins keep their functional form, and
+# the SCD pins of the same flops stay timed, since the chains pass there. The captures are the first stage of
+# each sync_bit, and the registers that a synchronized flag or pointer qualifies, or that read static settings.
+# The exceptions start at registers, so that port paths into the same pins keep their checks.
+set core_registers [all_registers -clock CLK_CORE -cells]
+set flash_registers [all_registers -clock CLK_FL -cells]
+set core_syncs [get_cells -filter {full_name =~ *sync*.stage?0?*} $core_registers]
+set core_captures [concat [get_pins -of_objects $core_syncs -filter {name == D}] \
+    [get_pins {status_entry*/D status_code*/D}]]
+set flash_syncs [get_cells -filter {full_name =~ *sync*.stage?0?*} $flash_registers]
+set flash_captures [concat [get_pins -of_objects $flash_syncs -filter {name == D}] \
+    [get_pins {u_channel_flash.half_entry*/D u_channel_flash.half_lpn*/D u_channel_flash.half_die*/D}] \
+    [get_pins {u_channel_flash.half_block*/D u_channel_flash.half_cancel*/D u_channel_flash.half_crc*/D}] \
+    [get_pins {u_channel_flash.u_sequencer.poll_wait*/D u_channel_flash.u_sequencer.expired*/D}]]
+
+# one core period from the CLK_FL registers into the CLK_CORE captures, as in the functional mode
+set_max_delay 10.0 -ignore_clock_latency -from $flash_registers -to $core_captures
+# no hold check from the CLK_FL registers at the D pins of the CLK_CORE captures, which shift never loads
+set_false_path -hold -from $flash_registers -to $core_captures
+# one core period from the CLK_CORE registers into the CLK_FL captures, as in the functional mode
+set_max_delay 10.0 -ignore_clock_latency -from $core_registers -to $flash_captures
+# no hold check from the CLK_CORE registers at the D pins of the CLK_FL captures, which shift never loads
+set_false_path -hold -from $core_registers -to $flash_captures

@@ -70,3 +70,27 @@ for {set chain 0} {$chain < 80} {incr chain} {
     set_output_delay {*}$clock -max 10.0 [get_ports scan_out\[$chain\]]
     set_output_delay {*}$clock -min 0.0 [get_ports scan_out\[$chain\]]
 }
+
+# Crossings between PCLK and CLK_CORE. With scan_en high every scan flop loads SCD, so in this mode no
+# crossing's capture register loads its D input. The paths into those D pins keep their functional form, and
+# the SCD pins of the same flops stay timed, since the chains pass there. The captures are the first stage of
+# each APB sync_bit, and the registers that the synchronized request or acknowledge qualifies. The partitions'
+# crossings stand in their own constraints. The exceptions start at registers, so that port paths into the
+# same pins keep their checks.
+set core_registers [all_registers -clock CLK_CORE -cells]
+set apb_registers [all_registers -clock PCLK -cells]
+set core_syncs [get_cells -filter {full_name =~ u_apb_regs.*sync*.stage?0?*} $core_registers]
+set core_captures [concat [get_pins -of_objects $core_syncs -filter {name == D}] \
+    [get_pins {reg_addr*/D cfg_addr*/D cfg_wdata*/D cfg_write$*/D}]]
+set apb_syncs [get_cells -filter {full_name =~ u_apb_regs.*sync*.stage?0?*} $apb_registers]
+set apb_captures [concat [get_pins -of_objects $apb_syncs -filter {name == D}] \
+    [get_pins {apb_prdata*/D apb_pslverr$*/D}]]
+
+# one core period from the PCLK registers into the CLK_CORE captures, as in the functional mode
+set_max_delay 10.0 -ignore_clock_latency -from $apb_registers -to $core_captures
+# no hold check from the PCLK registers at the D pins of the CLK_CORE captures, which shift never loads
+set_false_path -hold -from $apb_registers -to $core_captures
+# one core period from the CLK_CORE registers into the PCLK captures, as in the functional mode
+set_max_delay 10.0 -ignore_clock_latency -from $core_registers -to $apb_captures
+# no hold check from the CLK_CORE registers at the D pins of the PCLK captures, which shift never loads
+set_false_path -hold -from $core_registers -to $apb_captures

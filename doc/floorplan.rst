@@ -403,33 +403,47 @@ mode, each against the clock of its chain (Registers and clocks, Scan chains), a
 shift mode. The same budgets stand in shift mode, where the resets are also timed as inputs on CLK_CORE
 with 10 ns, since the tester drives them while ``test_mode`` bypasses the synchronizers.
 
-The functional mode has these exceptions, each with its reason beside it in the file.
+The modes have these exceptions, each with its reason beside it in the file.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Mode and level
      - Exception
      - Reason
-   * - both
+   * - func, both
      - ``set_max_delay`` 10 ns ``-ignore_clock_latency`` and ``set_false_path -hold`` from the resets
      - asynchronous inputs released through synchronizers, only the wire is bounded
-   * - partition
+   * - func, partition
      - the same pair between CLK_CORE and CLK_FL, both ways
      - half toggles, Gray-coded descriptor and status FIFOs and the far-side resets end in synchronizers,
        and the configuration read on CLK_FL is static while the channel is stopped
-   * - top
+   * - func, top
      - the same pair between PCLK and CLK_CORE, both ways
      - the APB request and acknowledge toggles end in synchronizers and hold the words that they carry
+   * - shift, partition
+     - the same pair from the registers of one clock to the D pins of the other clock's crossing
+       captures, both ways
+     - no scan flop loads D while ``scan_en`` is high
+   * - shift, top
+     - the same pair between the PCLK and CLK_CORE registers and the D pins of the APB crossing captures
+     - as for the partition
 
-No path between clocks is cut outright, and shift mode has no exception besides its case analysis.
+The crossing captures are the first stage of each ``sync_bit`` and the registers that a synchronized
+flag or pointer qualifies or that read static settings, the endpoints of the crossings that sign-off
+lists for the level. They are found by query: the wrapper's ``stage[0]`` cells among each clock's
+registers, and the qualified registers by name. Without these exceptions the shift mode times the
+crossings as synchronous, and because CLK_CORE reaches the partitions about 1.5 ns after CLK_FL, flat
+timing of the second layout pass missed hold at 76 CLK_CORE captures by up to 1.341 ns (run record
+Crossings in scan shift). In shift mode the SCD pins of the captures, and paths from ports into their D
+pins, keep their checks. The scan shift simulation puts random values on the D pin of every crossing
+capture while it shifts (Verification, Scan shift). No path between clocks is cut outright.
 
 The flow changes the functional constraints in two ways of its own, which sign-off never sees. It sets
-``::flow_hold_crossings`` before it reads them, so the hold false paths between the clocks are left out.
-Shift mode runs every clock from one source and times those crossings' hold, and the flow repairs it in
-the functional mode. It also lifts the case analysis on ``scan_en``, so that repair sees the hold of the
-shift paths, and times no path from ``scan_en``, because the tester holds the enable steady around every
-capture edge. An input delay of 0 ns instead made the enable miss hold at the SCE pins of the top's
+``::flow_hold_crossings`` before it reads them, so the hold false paths between the clocks are left out
+and the flow repairs the crossings' hold, although no mode of sign-off checks it. It also lifts the case
+analysis on ``scan_en``, so that repair sees the hold of the shift paths, and times no path from
+``scan_en``, because the tester holds the enable steady around every capture edge. An input delay of 0 ns instead made the enable miss hold at the SCE pins of the top's
 tree by up to 4.08 ns. The checks of the flow after placement put the case analysis back.
 
 Flow

@@ -140,6 +140,27 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
     set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
 }
+
+# In shift mode the partition's constraints give the same form only to the D pins of the crossings' capture
+# registers, which no scan flop loads while scan_en is high, and the flat session restates that for each
+# partition. The SCD pins of those flops, and port paths into them, keep their checks.
+if {$mode eq "shift"} {
+    quiet {set channel_core_registers [get_cells -filter {full_name =~ u_chan*} [all_registers -clock CLK_CORE -cells]]}
+    quiet {set channel_flash_registers [get_cells -filter {full_name =~ u_chan*} [all_registers -clock CLK_FL -cells]]}
+    quiet {set channel_core_syncs [get_cells -filter {full_name =~ u_chan*/*sync*.stage?0?*} $channel_core_registers]}
+    quiet {set channel_core_captures [concat [get_pins -of_objects $channel_core_syncs -filter {name == D}] \
+        [get_pins {u_chan*/status_entry*/D u_chan*/status_code*/D}]]}
+    quiet {set channel_flash_syncs [get_cells -filter {full_name =~ u_chan*/*sync*.stage?0?*} $channel_flash_registers]}
+    quiet {set channel_flash_captures [concat [get_pins -of_objects $channel_flash_syncs -filter {name == D}] \
+        [get_pins {u_chan*/u_channel_flash.half_entry*/D u_chan*/u_channel_flash.half_lpn*/D}] \
+        [get_pins {u_chan*/u_channel_flash.half_die*/D u_chan*/u_channel_flash.half_block*/D}] \
+        [get_pins {u_chan*/u_channel_flash.half_cancel*/D u_chan*/u_channel_flash.half_crc*/D}] \
+        [get_pins {u_chan*/u_channel_flash.u_sequencer.poll_wait*/D u_chan*/u_channel_flash.u_sequencer.expired*/D}]]}
+    set_max_delay 10.0 -ignore_clock_latency -from $channel_flash_registers -to $channel_core_captures
+    set_false_path -hold -from $channel_flash_registers -to $channel_core_captures
+    set_max_delay 10.0 -ignore_clock_latency -from $channel_core_registers -to $channel_flash_captures
+    set_false_path -hold -from $channel_core_registers -to $channel_flash_captures
+}
 set parasitics [expr {$ideal ? "none, ideal clocks" : "$::env(TOP_SPEF), $::env(CHANNEL_SPEF) at $partitions, propagated clocks"}]
 
 if {[info exists load_only]} {
