@@ -55,8 +55,8 @@ a copy of the tree or undone at once, and none is committed.
      - "tm2_spacing: FAIL", exit 1
    * - ``make measure-selftest``, ``make timing-selftest``, ``make -C sim selftest``
      - the bad inputs that each target writes or names (a moved partition, straps 4 um apart, a netlist
-       without a tree, a missing SPEF, a broken chain, a reset synchronizer without reset, a 10-cycle
-       latency bar and others)
+       without a tree, a missing SPEF, a broken chain, a synchronizer first stage that loads D in shift, a
+       reset synchronizer without reset, a 10-cycle latency bar and others)
      - each case fails with its own message, and the target passes only then
 
 The gated-share and clock-tree traces were seen to stop, as written, on a cell they do not know: on the

@@ -409,3 +409,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - second_pass.rst
+   * - flat shift timing, second pass's final netlists, crossings timed as synchronous
+     - flat timing
+     - +17.694
+     - 0
+     - -1.341
+     - 
+     - 
+     - 
+     - shift_crossings.rst
+   * - flat shift timing, the same netlists, crossing captures' D pins excepted, d34a3c0
+     - flat timing
+     - +4.182
+     - 0
+     - +0.039
+     - 
+     - 
+     - 
+     - shift_crossings.rst

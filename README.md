@@ -40,7 +40,7 @@ estimates; sign-off extracts its own and scales capacitance by 1.12 at the slow 
 | CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | `make measure-layout` |
 | Partition setup and hold | not negative | setup +0.861 ns, hold +0.057 ns | `signoff run signoff/bbm_channel.toml` |
 | Top setup and hold | not negative | setup -0.582 ns at 4 endpoints (signoff/pending); hold passes | `signoff run signoff/bbm_top.toml` |
-| Flat timing across both levels | not negative | functional mode passes (setup +0.112 ns); shift-mode hold -1.341 ns at 76 synchronizer inputs (signoff/pending) | `make flat-timing`, flow |
+| Flat timing across both levels | not negative | both modes pass: functional setup +0.112 ns, shift setup +4.182 ns, hold +0.039 ns in each; shift mode with the crossing captures' D pins excepted (run record Crossings in scan shift) | `make flat-timing`, flow |
 | CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.609 ns, 0.554 ns at the slow corner | `make clock-tree`, flow |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 3.140 ns, 0.512 ns at the slow corner | `make clock-tree`, flow |
 | Trunk arrivals at the five regional gates | within 150 ps | 65 ps slow, 50 ps fast | `make clock-tree`, flow; trunk plan in runs/second_pass.rst |
@@ -51,7 +51,7 @@ estimates; sign-off extracts its own and scales capacitance by 1.12 at the slow 
 | Clock-pin slew at the typical corner | 150 ps | passes at both levels (partition 69.2 ps) | `signoff run`, check `clocks` |
 | DRC, LVS of the partition | clean | clean | `signoff run signoff/bbm_channel.toml` |
 | DRC, LVS of the top | clean | clean, the partitions checked in their own run | `signoff run signoff/bbm_top.toml` |
-| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass | `make -C sim scan-shift` |
+| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass, with a random D at the 248 and 1,075 crossing captures | `make -C sim scan-shift` |
 | Control outputs after reset, four-state | none unknown | none unknown on the final netlists | `make -C sim reset-x-gates` |
 | Coverage, lines and branches | 90% | top 98.9% and 96.9%, partition 98.9% and 96.5% | `signoff run`, check `coverage` |
 | Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 75%; partition 70% and 90% (signoff/pending) | `signoff run`, check `mutants` |
@@ -82,7 +82,7 @@ Closed:
   partitions' TopMetal1 pins and fed at both ends of every strap, and a whole recorded sign-off run.
 - Own measurements: utilization and channel width, TopMetal2 spacing, gated share, clock insertion and
   skew, trunk arrivals, redirect latency, scan shift and the four-state reset simulation pass; flat
-  timing passes in the functional mode. Each was seen failing once on a bad input (runs/own_checks.rst
+  timing passes in both modes. Each was seen failing once on a bad input (runs/own_checks.rst
   and the self-test targets).
 
 Open:
@@ -91,9 +91,6 @@ Open:
   extraction it read (the second ECO round of 406056b has not been run on the partition), and mutants.
 - Sign-off misses of the top: setup -0.582 ns on four commit-order paths and four buffers over 600 fF,
   both read better on the flow's nominal extraction. The top's levels check waits on a passing run of the partition.
-- Flat timing in shift mode: CLK_CORE reaches the partitions about 1.5 ns after CLK_FL at the top, so the
-  crossings from CLK_FL into CLK_CORE, which shift mode times as synchronous, miss hold inside the
-  partitions.
 - The top's CLK_FL port budgets count from the ideal edge, since the top has no CLK_FL register, so its
   PHY and scan ports carry the partitions' whole CLK_FL insertion.
 - Mutants under the bar at both levels (signoff/pending); the survivors are in doc/verification.rst, Mutants.
