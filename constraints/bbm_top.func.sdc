@@ -32,11 +32,12 @@ set_output_delay {*}$core -max 4.0 $dma_outputs
 set_output_delay {*}$core -min 0.0 $dma_outputs
 
 # CLK_FL, flash PHY of every channel
-# Every CLK_FL register sits inside a partition, so at_mean_arrival gives the ideal edge here. The flow reads
-# the partitions' timing views (PARTITION_VIEWS) and counts these ports from the partition's CLK_FL registers
-# instead, as the partition's own budgets count: the clock at the partition's clk_fl pin plus the mean register
-# latency inside it, which the view stage writes for each corner. A session holds both corners, so the late
-# bound takes the slow corner's latency and the early bound the fast one's.
+# Every CLK_FL register sits inside a partition, so at_mean_arrival gives the ideal edge here. The PHY's
+# registers are clocked through the chip's clock tree, balanced to the partitions' CLK_FL registers, so the flow,
+# which reads the partitions' timing views (PARTITION_VIEWS), counts these ports from those registers: the clock
+# at the partition's clk_fl pin plus the mean register latency inside it, which the view stage writes for each
+# corner. A session holds both corners, so the late bound takes the slow corner's latency and the early bound the
+# fast one's. The scan ports are driven by the tester from the clock at the port and keep the ideal edge.
 set flash [at_mean_arrival CLK_FL]
 set flash_late 0.0
 set flash_early 0.0
@@ -82,17 +83,10 @@ for {set chain 0} {$chain < 80} {incr chain} {
         set name [expr {($chain - 16) % 16 < 11 ? "CLK_CORE" : "CLK_FL"}]
     }
     set clock [dict get $chain_clocks $name]
-    set late 0.0
-    set early 0.0
-    if {$name eq "CLK_FL"} {
-        set clock [flash_reference [expr {($chain - 16) / 16}]]
-        set late $flash_late
-        set early $flash_early
-    }
-    set_input_delay {*}$clock -max [expr {4.0 + $late}] [get_ports scan_in\[$chain\]]
-    set_input_delay {*}$clock -min [expr {0.0 + $early}] [get_ports scan_in\[$chain\]]
-    set_output_delay {*}$clock -max [expr {4.0 - $late}] [get_ports scan_out\[$chain\]]
-    set_output_delay {*}$clock -min [expr {0.0 - $early}] [get_ports scan_out\[$chain\]]
+    set_input_delay {*}$clock -max 4.0 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$clock -min 0.0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$clock -max 4.0 [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$clock -min 0.0 [get_ports scan_out\[$chain\]]
 }
 
 # The resets are asynchronous and released through synchronizers at both levels, so only their wire is

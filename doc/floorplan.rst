@@ -381,14 +381,26 @@ with 10 ns, since the tester drives them while ``test_mode`` bypasses the synchr
 
 Every budget counts from the mean clock arrival at the registers that the port's paths reach, and the
 chip's clock unit must give the outside register its clock at that time. At the partition, and for the
-top's CLK_CORE and PCLK ports, these are the level's own registers. The top's CLK_FL ports (``phyN_`` and
-the CLK_FL scan chains) reach only registers inside the partitions, which the top's sessions see as timing
-views. In the flow they count from the partition's ``clk_fl`` pin plus the mean CLK_FL register latency
-inside the partition that the view stage writes for each corner. A flow session holds both corners, so the
-late bound takes the slow corner's latency and the early bound the fast corner's. Sign-off's reference
-helper passes over registers inside a timing view, so at the top it counts these ports from the ideal
-CLK_FL edge, which is listed as open. The flat timing sees the partitions' registers and counts these
-ports from them, as the flow does.
+top's CLK_CORE and PCLK ports, these are the level's own registers. The top's ``phyN_`` ports reach only
+CLK_FL registers inside the partitions, which the top's sessions see as timing views. In the flow, in both
+modes, they count from the partition's ``clk_fl`` pin plus the mean CLK_FL register latency inside the
+partition that the view stage writes for each corner. A flow session holds both corners, so the late bound
+takes the slow corner's latency and the early bound the fast corner's. This is exact for input setup at
+the slow corner and input hold at the fast one; input hold at the slow corner reads about 1.1 ns
+pessimistic, and output setup at the fast corner and output hold at the slow one read optimistic by as
+much, which the flat timing checks, since it counts each corner from its own registers. Sign-off's reference helper passes over registers
+inside a timing view, so at the top it counts these ports from the ideal CLK_FL edge, which is listed as
+open. The flat timing sees the partitions' registers and counts these ports from them, as the flow does.
+The scan ports are driven by the tester from the clock at the port, so they count from the ideal edge
+of their chain's clock at both levels, and their hold delay is kept.
+
+A capture cycle in test mode must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask
+the crossing captures. Pulsed together from one tester source, CLK_CORE reaches the partitions' registers
+about 1.4 ns after CLK_FL at the slow corner, so a crossing capture could take the value launched by the
+same pulse. No mode times capture; the shift mode's crossing exceptions below rest on no scan flop
+loading D while ``scan_en`` is high. The flow still repairs hold on the top's PCLK and CLK_CORE crossing
+(``::flow_hold_crossings``), which keeps the APB crossing captures safe in a capture cycle that pulses
+both.
 
 The modes have these exceptions, each with its reason beside it in the file.
 

@@ -261,6 +261,14 @@ CLK_FL gate is transparent, and all three clocks come from one tester source at 
 In the functional mode both are low. The shift simulation of ``make -C sim scan-shift`` passed every
 chain of the final netlists of both levels in the own measurements at e4f6387.
 
+A capture cycle must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask the
+registers that capture a crossing (the first stages of the synchronizers and the status FIFO's output
+registers). Pulsed together, CLK_CORE reaches the partitions' registers about 1.4 ns after CLK_FL at the
+slow corner, so such a register could take the value launched by the same pulse. The shift constraints
+time these captures' D pins as crossings, without a hold check, because no scan flop loads D while
+``scan_en`` is high (Floorplan, Constraints). The scan ports count from the ideal edge of their chain's
+clock, as the tester drives them.
+
 Keep-out
 --------
 
@@ -338,8 +346,11 @@ Every budget is the delay outside the block, with a minimum of 0 ns, and the con
 input from an ``sg13g2_buf_2`` and load every output with 10 fF. Each budget counts from the mean
 arrival of the level's own registers of its clock, so the chip's part of a path is its budget, counted
 from the same mean (Clocks). At the top, the CLK_CORE and PCLK budgets count from the top's own
-registers. The top clocks no CLK_FL register of its own, so its CLK_FL ports count from the mean arrival
-of the partitions' CLK_FL registers.
+registers. The top clocks no CLK_FL register of its own, so its ``phyN_`` ports count from the mean
+arrival of the partitions' CLK_FL registers, and the PHY's registers must be clocked with the same
+insertion. The scan ports are driven by the tester from the clock at the port, so the top's CLK_FL scan
+ports count from the ideal CLK_FL edge. Sign-off cannot see registers inside a partition's timing view and
+counts the ``phyN_`` ports from the ideal edge too, which is listed as open.
 
 .. list-table:: ``bbm_top``
    :header-rows: 1
