@@ -152,3 +152,60 @@ Findings of the second review
        aligned to it.
      - runs ``reset_fl`` and ``reset_mix`` (release in both phases); PHY model's alignment check in every
        run
+
+Findings of the review of the closure changes
+---------------------------------------------
+
+Two changes of the closure pass touch the plan: the top's PHY ports count their budgets from the
+partitions' CLK_FL registers, and the shift mode times the crossing captures' D pins without a hold
+check. A reader of the requirements and the plan who had no part in either reviewed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - serious
+     - Sign-off at the top cannot see the partitions' registers and counts the CLK_FL ports from the
+       ideal edge, so without the hold delay that the old reference needed it reports hold misses of
+       about 1 to 2 ns at every CLK_FL input port, in both modes. A scan port is driven by the tester
+       from the clock at the port, where those misses are real.
+     - The register reference is kept for the ``phyN_`` ports alone, whose registers are clocked through
+       the chip's balanced tree; the Interface chapter states that the PHY's registers must be clocked
+       with the partitions' insertion. The scan ports keep the ideal edge and their hold delay. The
+       sign-off view of the ``phyN_`` ports stays open with a reason that starts with 'tool:'.
+     - flat timing, which counts the ``phyN_`` ports from the partitions' registers; sign-off hold of
+       the top (open row)
+   * - CR-2
+     - moderate
+     - The shift constraints of the top kept the ideal edge for the ``phyN_`` ports while the
+       functional ones counted from the registers, so the hand-off gave two contracts for one port.
+     - Both modes use the same reference.
+     - constraint files; flat timing in both modes
+   * - CR-3
+     - minor
+     - One flow session holds both corners, so one latency stands for both: input hold reads about
+       1.1 ns pessimistic at the slow corner, and output setup at the fast corner and output hold at
+       the slow one read optimistic by as much.
+     - Listed in the Floorplan chapter, Constraints. The flat timing counts each corner from its own
+       registers and checks the optimistic cases exactly.
+     - flat timing at both corners
+   * - CR-4
+     - moderate
+     - In a capture cycle with CLK_CORE and CLK_FL pulsed together, CLK_CORE reaches the partitions'
+       registers about 1.4 ns after CLK_FL, so a crossing capture can take the value launched by the
+       same pulse. The shift-mode exceptions remove the only check that stood near this case.
+     - The integration notes require a capture cycle to pulse the two clocks in separate cycles or the
+       patterns to mask the crossing captures. No mode times capture.
+     - none in the project; the chip's test patterns
+   * - CR-5
+     - minor
+     - At the top, PCLK reaches its registers about 3 ns before CLK_CORE, so the APB crossing captures
+       hold in a capture cycle only through the flow's own crossing hold repair.
+     - The flow keeps ``::flow_hold_crossings``, for this reason.
+     - flow hold repair; none in sign-off
