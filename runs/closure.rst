@@ -75,3 +75,50 @@ With the flow now reading what sign-off reads, the ECO's blanket margins (0.6 ns
 and capacitance) are gone. What is left is 0.1 ns of setup, 0.03 ns of hold and 5% of slew and
 capacitance, for the nets that a round's own repair makes or moves, which it can judge only by their
 placement estimates. The next round judges them on their extraction.
+
+ECO stage as rounds
+-------------------
+
+The second pass ran the ECO twice, the second time by hand on the top, and each round's repair judged
+the nets that it made by placement estimates alone. Their routed wires were first judged by sign-off,
+which found the partition's staging ``B_ADDR[3]`` pins at 0.764 ns of slew against the SRAM's 0.595 ns
+and the top's buffers at up to 632.7 fF against 600 fF. Each of those nets had been made or rerouted by
+the ECO after the extraction that it read.
+
+The stage is now a loop from make (flow/eco_rounds.py): a round repairs the last result on its own
+extraction, routes the changed nets, and its result is extracted at the sign-off corners and its misses
+listed (setup at the slow corner, hold at the fast one, slew, capacitance and fanout, antenna diodes
+left out of a fanout). Rounds go on while the misses fall, up to four; the round with the fewest misses
+becomes ``eco.odb``, and the stage fails with their list unless it is empty. A net whose driver passes
+but whose far loads miss now gets its buffer beside the loads: the ``B_ADDR[3]`` net is driven from
+about 300 um away, and a stronger driver at the near end left its far end over the limit.
+
+The partition of 1f2a4cd (rebuilt from synthesis with the platform's timing views, routed at 8 threads)
+went through the stage as follows.
+
+.. list-table:: Partition ECO rounds (``make channel-final``, 1f2a4cd)
+   :header-rows: 1
+
+   * - Stage
+     - Misses
+     - Cells added, resized or moved
+     - Minutes
+   * - route
+     - 52 (35 slew, 8 fanout, 4 capacitance, 4 hold, 1 setup at -1.026 ns)
+     -
+     -
+   * - round 1
+     - 11 (7 slew, 2 fanout, 2 capacitance), ``B_ADDR[3]`` at -0.233 ns
+     - 188
+     - 8
+   * - round 2
+     - 2 (one ``fanout`` buffer of the repair with 23 loads)
+     - 31
+     - 8
+   * - round 3
+     - 0
+     - 9
+     - 8
+
+The final stage then read setup +0.27 ns and hold +0.04 ns with ``scan_en`` free, on its own
+extraction at the sign-off corners.
