@@ -122,3 +122,30 @@ went through the stage as follows.
 
 The final stage then read setup +0.27 ns and hold +0.04 ns with ``scan_en`` free, on its own
 extraction at the sign-off corners.
+
+Setup at the top
+----------------
+
+Sign-off of the second pass missed setup by 0.582 ns on four endpoints, the worst from
+``u_commit_order.range_valid[0]`` to ``range_taken_block[4]``. Its own report of the path::
+
+    264.5128    1.6634    1.4561    5.9161 ^ u_commit_order.range_valid[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     87.1135    1.7472    2.1250    8.0410 v _18404_/Y (sg13g2_nand4_1)
+    120.4305    1.0679    1.4645    9.5055 ^ _18407_/Y (sg13g2_nand2_1)
+    ...
+    221.0435    0.7068    0.8511   13.6790 ^ place8897/X (sg13g2_buf_2)
+                                   -0.5816   slack (VIOLATED)
+
+The path has eleven cells and 9.6 ns of data delay, almost all of it in wire: size-1 gates drive 90 to
+265 fF each, with slews of 1 to 1.7 ns. Its cells sit along the partitions' north edge between x = 1,680
+and 3,172 um and the path runs back and forth over about 2.5 mm, because each gate also serves a
+channel's interface further along the strip. The logic depth was not the cause. The ECO's repair had
+stopped on the flow's own reading of +0.11 ns (0.628 ns on the estimates of the nets that it changed),
+which was 0.69 ns better than sign-off's on the same wires: nominal capacitance, and the kit's later
+timing views. The cause was therefore the flow's model and not the placement or the RTL, and the fix is
+the one in Parasitics and timing views above. No RTL changed.
+
+On the rebuilt top the same logic came out of routing at -1.794 ns (``commit_index[1]``), with a
+placement buffer ``sg13g2_buf_1`` driving 497 fF at 3.13 ns of slew on the path. The first ECO round's
+buffer pass took that driver, and its repair sized 14 cells up on the commit paths; the round's
+extraction read the worst at -0.139 ns, which the next rounds took on.
