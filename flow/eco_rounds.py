@@ -1,12 +1,17 @@
-# Rounds go on while the misses fall. The round with the fewest becomes eco.odb, and the stage fails with its
-# list unless ECO_ALLOW_MISSES=1 is given, which is for diagnosis and is said in the log.
+# Rounds go on until no miss is left, and stop after two rounds in a row without a new fewest. The round with
+# the fewest becomes eco.odb, and the stage fails with its list unless ECO_ALLOW_MISSES=1 is given, which is for
+# diagnosis and is said in the log. A round whose inputs' content is unchanged is taken from its earlier run.
+import hashlib
 import os
 import shutil
 import subprocess
 import sys
 
-ROUNDS = 4
+ROUNDS = 5
+PATIENCE = 2
 CORNERS = ("slow", "typ", "fast")
+SCRIPTS = ("flow/eco.tcl", "flow/extract.tcl", "flow/parasitics.tcl", "flow/common.tcl", "flow/kit.tcl",
+           "flow/scan.tcl")
 
 
 def run(out, log, script, **extra):
@@ -19,6 +24,41 @@ def run(out, log, script, **extra):
         with open(path) as handle:
             sys.stdout.write("".join(handle.readlines()[-30:]))
         sys.exit(f"eco: {script} failed, see {path}")
+
+
+def digest(paths, settings):
+    hasher = hashlib.sha256()
+    for path in paths:
+        with open(path, "rb") as handle:
+            content = handle.read()
+        if path.endswith(".spef"):
+            # the extraction's time of day is no input
+            content = b"".join(line for line in content.splitlines(keepends=True) if not line.startswith(b"*DATE "))
+        hasher.update(hashlib.sha256(content).digest())
+    for setting in settings:
+        hasher.update(setting.encode() + b"\0")
+    return hasher.hexdigest()
+
+
+def round_stamp(out, previous):
+    """The content of everything that a round reads: its scripts, constraints, the stage before it with its
+    parasitics, the partitions' views and the thread count."""
+    design = os.environ["DESIGN"]
+    paths = list(SCRIPTS) + [f"constraints/{design}.func.sdc", os.path.join(out, f"{previous}.odb")]
+    paths += [os.path.join(out, f"{previous}.{corner}.spef") for corner in CORNERS]
+    views = os.environ.get("PARTITION_VIEWS", "")
+    if views:
+        paths += sorted(os.path.join(views, name) for name in os.listdir(views)
+                        if name.endswith((".lib", ".lef", ".latency.tcl")))
+    return digest(paths, [f"THREADS={os.environ.get('THREADS', '')}"])
+
+
+def reusable(out, stage, stamp):
+    files = [f"{stage}.odb", f"{stage}.misses", f"{stage}.stamp"] + [f"{stage}.{corner}.spef" for corner in CORNERS]
+    if not all(os.path.exists(os.path.join(out, name)) for name in files):
+        return False
+    with open(os.path.join(out, f"{stage}.stamp")) as handle:
+        return handle.read().strip() == stamp
 
 
 def misses(out, stage):
@@ -45,15 +85,28 @@ def main():
     print(f"eco: route, {summary(found['route'])}", flush=True)
     previous = "route"
     best = None
+    stale = 0
     for k in range(1, ROUNDS + 1):
         stage = f"eco{k}"
-        run(out, f"{stage}.log", "flow/eco.tcl", ECO_IN=previous, ECO_OUT=stage)
-        run(out, f"{stage}_extract.log", "flow/extract.tcl", STAGE=stage)
+        stamp = round_stamp(out, previous)
+        if reusable(out, stage, stamp):
+            taken = "taken from its earlier run"
+        else:
+            if os.path.exists(os.path.join(out, f"{stage}.stamp")):
+                os.remove(os.path.join(out, f"{stage}.stamp"))
+            run(out, f"{stage}.log", "flow/eco.tcl", ECO_IN=previous, ECO_OUT=stage)
+            run(out, f"{stage}_extract.log", "flow/extract.tcl", STAGE=stage)
+            with open(os.path.join(out, f"{stage}.stamp"), "w") as handle:
+                handle.write(stamp + "\n")
+            taken = "run"
         found[stage] = misses(out, stage)
-        print(f"eco: round {k}, {summary(found[stage])}", flush=True)
-        if best is None or len(found[stage]) <= len(found[best]):
+        print(f"eco: round {k} ({taken}), {summary(found[stage])}", flush=True)
+        if best is None or len(found[stage]) < len(found[best]):
             best = stage
-        if not found[stage] or len(found[stage]) >= len(found[previous]):
+            stale = 0
+        else:
+            stale += 1
+        if not found[stage] or stale >= PATIENCE:
             break
         previous = stage
     shutil.copyfile(os.path.join(out, f"{best}.odb"), os.path.join(out, "eco.odb.part"))
