@@ -149,3 +149,70 @@ On the rebuilt top the same logic came out of routing at -1.794 ns (``commit_ind
 placement buffer ``sg13g2_buf_1`` driving 497 fF at 3.13 ns of slew on the path. The first ECO round's
 buffer pass took that driver, and its repair sized 14 cells up on the commit paths; the round's
 extraction read the worst at -0.139 ns, which the next rounds took on.
+
+The top of 1f2a4cd went through the stage as below. The second round's repair of fanout and capacitance
+put ``sg13g2_buf_1`` fanout buffers on the enable tree of ``record_create`` (``fanout13284``, 1.15 ns on
+the path), and the routed result missed setup at 22 endpoints by up to 0.535 ns, which the repair had
+judged on placement estimates. The stage at first stopped there, since the misses had not fallen, and
+failed with the first round's 13. It now goes on past one round without a new fewest (two in a row stop
+it), and takes a round whose inputs' content is unchanged from its earlier run, so rounds 1 and 2 were
+taken as run and the third repaired the second's result on its own extraction.
+
+.. list-table:: Top ECO rounds (``make top-final``, 1f2a4cd with the round rule of the commit after)
+   :header-rows: 1
+
+   * - Stage
+     - Misses
+     - Cells added, resized or moved
+     - Minutes
+   * - route
+     - 228 (65 capacitance, 63 setup at -1.794 ns, 46 hold, 38 slew, 16 fanout)
+     -
+     -
+   * - round 1
+     - 13 (6 capacitance, 4 fanout, 3 setup at -0.139 ns)
+     - 608
+     - 25
+   * - round 2
+     - 22 setup, at -0.535 ns
+     - 47
+     - 13
+   * - round 3
+     - 0
+     - 5
+     - 21
+
+The final stage then read setup +0.02 ns and hold +0.03 ns with ``scan_en`` free, on its own extraction
+at the sign-off corners.
+
+Hold delay on the top's ports
+-----------------------------
+
+The top clocks no CLK_FL register, so sign-off's reference helper counts its CLK_FL ports from the ideal
+edge, and each PHY and CLK_FL scan input carried the partitions' whole CLK_FL insertion as hold delay.
+The second pass's tree stage repaired hold at 419 endpoints (worst ``u_chan3/scan_in[14]`` at
+-2.484 ns) and its final database held 963 ``hold`` cells.
+
+The budgets now count from what the chip provides (Floorplan, Constraints). The PHY's registers are
+clocked through the chip's balanced tree, so the ``phyN_`` ports count from the partitions' CLK_FL
+registers: the partition's ``clk_fl`` pin plus the mean register latency inside it that the view stage
+writes (2.022 ns slow and 0.863 ns fast on the partition of 1f2a4cd). The tester drives the scan ports
+from the clock at the port, so they keep the ideal edge and their hold delay. Sign-off cannot count a
+top port from a register inside a partition's timing view; that is the ``tool:`` row of the top's hold,
+and the flat timing, which sees those registers, stands in for it.
+
+.. list-table:: Hold delay at the top
+   :header-rows: 1
+
+   * - Layout
+     - Tree stage
+     - ``hold`` cells in the final database
+     - Their area (um2)
+   * - second pass
+     - 419 endpoints, 828 cells
+     - 963
+     - 15,725
+   * - this pass
+     - 224 endpoints, 509 cells (worst ``u_chan3/scan_in[15]``)
+     - 620
+     - 10,124
