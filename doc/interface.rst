@@ -615,6 +615,15 @@ driven from a register or sampled into one, because the wire to the top's logic 
      - The channel needs CLK_CORE. High while its reset synchronizer has not released, while an entry is
        open, and while a report, range or access is in progress.
 
+``busy`` is a register on the partition's ``clk_core``, and its rules count the partition's own edges.
+It is high after edge k + 1 when an input word or pulse (``page_valid``, ``redir_valid``,
+``fail_done``, ``spare_take``, ``rf_ready`` or ``cfg_valid``) is sampled at edge k, and after edge
+k + 2 as well for ``cfg_valid``. It is high after edge k + 1 when ``fail_valid`` or ``rf_valid`` is high
+after edge k, and after edge k + 2 when a first word sampled at edge k or earlier is not yet counted in
+``cmt_count`` after edge k + 1. It is high from the assertion of ``rst_core_n`` to the second edge after
+its release, or to its release with ``test_mode`` high, and after each edge at which ``rst_fl_n`` is
+sampled low for the third time in a row or later.
+
 A redirect cancels every page of block ``redir_block`` with a page index of at least ``redir_page``
 that is held in any register from the intake's first-word register to a tracker entry. The top applies
 it in the cycle in which it drives ``redir_valid``, and each partition one cycle later to its input

@@ -231,6 +231,34 @@ test enable, which is ``scan_en``.
 Each partition gates CLK_FL behind its own enable, computed on the ungated CLK_FL branch from a
 synchronized flag of work on the core side and the sequencer's own busy flag, and held on during reset.
 
+The rules below give, as seen from the ports, the edges that each gate must pass and when it must
+stop. A gate passes an edge when its enable was high in the clock's low phase before it. Edge k + 2
+counts from an edge k at which the ports are sampled, and the CLK_FL rules count CLK_FL edges.
+
+.. list-table:: Gate rules
+   :header-rows: 1
+
+   * - Gate
+     - Passes every edge
+   * - Channel N (CLK_CORE)
+     - k + 2 for each edge k at which the link holds a first word with LPN bits 1:0 equal to N that
+       has not been taken, or a page of channel N whose last word has not been taken before k.
+       While ``rst_core_n`` is low and at the first two edges after it rises. From the fourth edge of
+       a low ``rst_fl_n`` until it rises. While ``CTRL.GATE_FORCE`` bit N is set.
+   * - Map (CLK_CORE)
+     - While ``CTRL.SAVE_EN`` or ``CTRL.GATE_FORCE`` bit 4 is set. While ``rst_core_n`` is low and at
+       the first two edges after it rises.
+   * - Channel N (CLK_FL)
+     - While ``rst_core_n`` or ``rst_fl_n`` is low and at the first two edges after both are high.
+       While a die of the channel holds a page whose result the sequencer has not read, that is from
+       the 15h of its program to the status read that returns its FAIL or FAILC bit.
+
+A gate stops at the second edge after its last reason to pass ends. The block is idle while no first
+word is on the link, every channel reports ready and ``STATUS.BUSY`` is clear. In an idle block with
+``GATE_FORCE`` clear, every CLK_FL gate and every channel gate is stopped, except a channel's gate
+during a configuration access to that channel, and the map gate is stopped unless ``SAVE_EN`` is set
+or a map or journal access is in progress.
+
 Models
 ------
 

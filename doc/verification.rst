@@ -280,7 +280,7 @@ slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must 
 Measurements in simulation
 --------------------------
 
-Three measurements are made outside the bench's own runs, from ``sim/Makefile``. Each prints its
+Four measurements are made outside the bench's own runs, from ``sim/Makefile``. Each prints its
 result and fails on a miss, and ``make -C sim selftest`` shows each of them failing on a bad input.
 
 .. list-table::
@@ -292,6 +292,9 @@ result and fails on a miss, and ``make -C sim selftest`` shows each of them fail
    * - ``make -C sim latency``
      - The bench with a latency monitor, every run of ``tb/runs.txt``, in Verilator
      - ``FIGURE redirect_latency_cycles``, the longest uncontended fail of all runs
+   * - ``make -C sim gates``
+     - The bench with the clock gate and partition ``busy`` checks, every run of ``tb/runs.txt``
+     - the edges that each gate had to pass and to stop at, and that each ``busy`` had to be high
    * - ``make -C sim reset-x``
      - ``bbm_top`` RTL from an unknown state through each reset, in Icarus
      - ``RESET-X PASS`` when no control output is X or Z after the first reset
@@ -337,6 +340,31 @@ and waiting for the map port, and one in ``silent_die``, held by the engine. No 
 two channels within a few cycles of each other, including the four-channel fail of ``stages``, whose
 statuses return 5 to 22 us apart, so a wait in the engine behind another channel's report is not
 measured.
+
+Clock gates and partition busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate rules of the Specification chapter, Clocks and gating, and the ``busy`` rules of the
+Interface chapter, Partition ports, are checked in a copy of the bench built under ``build/sim/gates``.
+A probe bound into every ``sg13g2_slgcp_1`` reports the enable at the cell's GATE pin, a checker bound
+at each partition's ports follows ``busy``, and a checker bound into the bench judges each gate at
+every edge of its clock from the link, the resets, ``CTRL`` and the PHY models. Sign-off's design
+check refuses a bench that binds into the design, so these files stay out of ``tb/files.f`` as the
+latency monitor does, and sign-off's bench, gate-level and mutant runs do not include them.
+
+The bench knows two idle windows. One opens at the ``STATUS`` read with ``BUSY`` clear that ends each
+save, the other when every channel reports ready after a reset, and it closes at the first pool write.
+A new first word or any reset closes both. The stop rules apply from 200 ns after a window opens, a
+channel's or the map's gate may stay open until 300 ns after an access to its region completes, and a
+``CTRL`` write is given 300 ns to take effect. ``gate_runs.py`` fails a run that does not pass, and it
+fails when some gate over all runs had no edge that it had to pass or none that it had to stop at, or
+some ``busy`` had none that had to be high, because the check would then not have run.
+
+``make -C sim gates`` on the RTL of this chapter's Mutants figures passes. Over the twelve runs each
+channel gate had to pass at least 158,004 edges and to stop at 41,448, each CLK_FL gate to pass at
+least 755,484 and to stop at 45,027, and the map gate to pass 1,040,644 and to stop at 5,256.
+``make -C sim selftest`` builds the bench with ``tests/cases/clock_gate_always_open.sv`` in place of
+the gate wrapper, and ``workload`` then fails with every channel gate open while the block is idle.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~

@@ -18,9 +18,9 @@ SRAM_MODELS := \
 
 RTL_SOURCES := $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/rtl/files_top.f $(ROOT)/rtl/files_channel.f
 
-.PHONY: all latency reset-x reset-x-gates scan-shift selftest
+.PHONY: all latency gates reset-x reset-x-gates scan-shift selftest
 
-all: latency reset-x
+all: latency gates reset-x
 
 # redirect latency
 # The monitor reaches inside the design, so it is built into a copy of the bench here and kept out of
@@ -38,6 +38,31 @@ $(BUILD)/latency/Vbbm_tb: $(RTL_SOURCES) $(wildcard $(ROOT)/tb/*.sv) $(ROOT)/tb/
 latency: $(BUILD)/latency/Vbbm_tb
 	cd $(ROOT) && $(PYTHON) sim/latency_runs.py --binary $< --runs tb/runs.txt --logs $(BUILD)/latency \
 		--jobs $(JOBS) +latency_bar=$(LATENCY_BAR)
+
+# clock gate rules and partition busy
+# The probes are bound into the gate cells and the partitions, so they too stay out of tb/files.f.
+GATE_CHECKS := tb/gate_probe.sv tb/busy_check.sv tb/gate_check.sv
+
+$(BUILD)/gates/Vbbm_tb: $(RTL_SOURCES) $(wildcard $(ROOT)/tb/*.sv) $(ROOT)/tb/files.f
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--timescale 1ns/1ps --top-module bbm_tb -Mdir $(BUILD)/gates \
+		-f rtl/files_top.f -f rtl/files_channel.f $(SRAM_MODELS) $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
+		-f tb/files.f $(GATE_CHECKS) > $(BUILD)/gates.build.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/gates.build.log; exit 1; }
+
+gates: $(BUILD)/gates/Vbbm_tb
+	cd $(ROOT) && $(PYTHON) sim/gate_runs.py --binary $< --runs tb/runs.txt --logs $(BUILD)/gates_logs --jobs $(JOBS)
+
+# the same bench with every gate held open, for the self-test
+$(BUILD)/gates_open/Vbbm_tb: $(RTL_SOURCES) $(wildcard $(ROOT)/tb/*.sv) $(ROOT)/tb/files.f $(ROOT)/tests/cases/clock_gate_always_open.sv
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--timescale 1ns/1ps --top-module bbm_tb -Mdir $(BUILD)/gates_open \
+		$$(cat rtl/files_top.f rtl/files_channel.f | sed 's|rtl/common/clock_gate.sv|tests/cases/clock_gate_always_open.sv|') \
+		$(SRAM_MODELS) $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
+		-f tb/files.f $(GATE_CHECKS) > $(BUILD)/gates_open.build.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/gates_open.build.log; exit 1; }
 
 # four-state reset simulation of bbm_top
 reset-x:
@@ -68,9 +93,11 @@ expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -n 4; \
 
 TINY := --top scan_tiny --hold rst_n=1
 
-selftest: $(BUILD)/latency/Vbbm_tb
+selftest: $(BUILD)/latency/Vbbm_tb $(BUILD)/gates_open/Vbbm_tb
 	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/latency_runs.py --binary $< --runs tb/runs.txt \
 		--logs $(BUILD)/latency_bad --only "+test=cache_fail +seed=3" +latency_bar=10,11 cycles from status to redirect. over 10,a latency bar of 10 cycles)
+	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/gate_runs.py --binary $(BUILD)/gates_open/Vbbm_tb --runs tb/runs.txt \
+		--logs $(BUILD)/gates_open_logs --only "+test=workload +seed=1",open while the block is idle,every clock gate held open)
 	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/reset_x.py --rtl \
 		--replace rtl/common/reset_sync.sv=tests/cases/reset_sync_without_reset.sv --work $(BUILD)/reset_x_bad,RESET-X ERROR dma_ready,a reset synchronizer without its clear)
 	@cd $(ROOT) && $(PYTHON) sim/scan_shift.py $(TINY) --netlist tests/cases/scan_shift_tiny.v \

@@ -206,6 +206,10 @@ module bbm_tb;
         while (apb_lock)
             @(posedge pclk);
         apb_lock = 1;
+        apb_target = apb_region(address);
+        apb_busy = 1;
+        if (write && address == CTRL)
+            ctrl_writing = 1;
         @(posedge pclk);
         apb_psel <= 1;
         apb_penable <= 0;
@@ -239,6 +243,15 @@ module bbm_tb;
         apb_psel <= 0;
         apb_penable <= 0;
         apb_lock = 0;
+        apb_busy = 0;
+        if (apb_target >= 0)
+            apb_done_at[apb_target] = $realtime;
+        if (write && address == CTRL) begin
+            if (!slverr && !abandoned)
+                ctrl_value = value & 32'h1F1;
+            ctrl_writing = 0;
+            ctrl_done_at = $realtime;
+        end
 
         // the interval that the channel's next poll waits
         if (write && !slverr && !abandoned && address[15:14] == 2'b01 && address[11:0] == CH_POLL)
@@ -407,6 +420,13 @@ module bbm_tb;
                 #(500.0);
             end
         end
+        begin_quiet();
+    endtask
+
+    // the block has no work until the next page, reset or pool load, so every gate must close
+    task automatic begin_quiet();
+        quiet = 1;
+        quiet_from = $realtime + 200.0;
     endtask
 
     task automatic check_reset_values(bit mask_written);
@@ -462,6 +482,7 @@ module bbm_tb;
 
     task automatic configure(bit mask_written);
         check_reset_values(mask_written);
+        quiet = 0;
         for (int c = 0; c < CHANNELS; c++) begin
             if (test_name == "double_fail")
                 for (int b = 0; b < 9; b++)
@@ -489,6 +510,7 @@ module bbm_tb;
         if (core) begin
             rst_core_n = 0;
             save_enable_written = 0;
+            ctrl_value = 0;
             for (int c = 0; c < CHANNELS; c++)
                 poll_interval[c] = 256;
             epoch++;
@@ -651,6 +673,7 @@ module bbm_tb;
             if (!value[4] && dma_new.size() == 0 && dma_requested.size() == 0 && !dma_busy)
                 break;
         end
+        begin_quiet();
         #(5000.0);
         stop_monitor();
         check_commits();

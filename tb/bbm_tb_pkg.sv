@@ -179,6 +179,26 @@ package bbm_tb_pkg;
     real rate_pct;
     bit rate_measured;
 
+    // clock gates, as the probes in the kit's gate cells see them: 0 to 3 the channels' CLK_CORE
+    // gates, 4 the map gate, 5 to 8 the channels' CLK_FL gates
+    localparam int GATES = 9;
+    localparam int MAP_GATE = 4;
+    localparam int FLASH_GATE = 5;
+    bit gate_on[GATES];
+    int gate_probes[GATES];
+    int gate_strays;
+
+    // what the gate rules read from the bench
+    bit die_holds_page[CHANNELS][DIES];
+    bit quiet;
+    realtime quiet_from;
+    int apb_target;
+    bit apb_busy;
+    realtime apb_done_at[GATES];
+    int ctrl_value;
+    bit ctrl_writing;
+    realtime ctrl_done_at;
+
     // data and checks
     int unsigned crc_table[256];
 
@@ -222,6 +242,54 @@ package bbm_tb_pkg;
         dma_pages_done = 0;
         rate_pct = 0.0;
         rate_measured = 0;
+        for (int g = 0; g < GATES; g++) begin
+            gate_on[g] = 0;
+            gate_probes[g] = 0;
+        end
+        gate_strays = 0;
+        for (int c = 0; c < CHANNELS; c++)
+            for (int d = 0; d < DIES; d++)
+                die_holds_page[c][d] = 0;
+        quiet = 0;
+        quiet_from = 0;
+        apb_target = -1;
+        apb_busy = 0;
+        for (int g = 0; g < GATES; g++)
+            apb_done_at[g] = -1000.0;
+        ctrl_value = 0;
+        ctrl_writing = 0;
+        ctrl_done_at = 0;
+    endfunction
+
+    function automatic int find_text(string text, string key);
+        for (int i = 0; i + key.len() <= text.len(); i++)
+            if (text.substr(i, i + key.len() - 1) == key)
+                return i;
+        return -1;
+    endfunction
+
+    // gate of a probe from its instance path, in the RTL or in a flattened netlist
+    function automatic int gate_index(string path);
+        int at;
+        at = find_text(path, "g_gate[");
+        if (at >= 0 && find_text(path, "u_clock_ctrl") >= 0 && at + 7 < path.len()
+            && path[at + 7] >= "0" && path[at + 7] <= "4")
+            return path[at + 7] - "0";
+        at = find_text(path, "u_chan");
+        if (at >= 0 && find_text(path, "u_fl_gate") >= 0 && at + 6 < path.len()
+            && path[at + 6] >= "0" && path[at + 6] <= "3")
+            return FLASH_GATE + path[at + 6] - "0";
+        return -1;
+    endfunction
+
+    // the gate that an APB access opens: 0 to 3 for a channel, 4 for the map or the journal, none (-1)
+    // for a top register
+    function automatic int apb_region(int address);
+        if (address[15:14] == 2'b01)
+            return address[13:12];
+        if ((address >= 16'h0800 && address < 16'h0C00) || (address >= 16'h2000 && address < 16'h4000))
+            return MAP_GATE;
+        return -1;
     endfunction
 
     function automatic void error(string message);

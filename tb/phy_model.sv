@@ -548,6 +548,12 @@ module phy_model
         dq_valid <= answer;
         dq_in <= answer ? answer_byte : 8'h00;
         phase <= !phase;
+
+        // pages whose result the sequencer has still to read
+        for (int d = 0; d < DIES; d++)
+            die_holds_page[CHANNEL][d] = !silent(d) && (array_program[d] >= 0 || cache_program[d] >= 0
+                || (fail_program[d] >= 0 && !programs[fail_program[d]].delivered)
+                || (failc_program[d] >= 0 && !programs[failc_program[d]].delivered));
     end
 
 endmodule
