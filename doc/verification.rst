@@ -265,7 +265,10 @@ Runs
        once page 1 of die 1 of channel 1 has passed, so that page 2 of that die, taken with two pages of
        its die open, fails together with the younger page 1 of die 2. Then in mid-traffic, and in each
        of the 8 CLK_FL cycles after a status byte returns, released with ``phyN_phase`` low and high in
-       turn.
+       turn. After ``rst_core_n`` a second save on stripe 1 opens channel 0 with three pages of die 2
+       and four of die 3, and ``rst_fl_n`` comes once page 1 of die 2 has passed, so that page 2 of die
+       2 in the third entry of its group fails together with the younger page 3 of die 3 in the fourth
+       entry of its group. The stripe's map entries are loaded only for the second save.
      - DR-7, rule 10
    * - ``+test=reset_mix +seed=11 +fl_ps=10070``
      - ``presetn`` in each of 8 PCLK cycles of an APB write with an access in the first cycle after it,

@@ -500,6 +500,14 @@ def case_reset_fl():
     opening = [lpn_of(0, page, die, channel) for die in (1, 2) for page in range(3) for channel in range(CHANNELS)]
     scenario.stream = [(0, lpn) for lpn in opening]
     scenario.stream += [(0, lpn) for lpn in range(256) if lpn not in opening]
+
+    # a second save after rst_core_n, on stripe 1 with spares of its own, opens channel 0 with three pages
+    # of die 2 and four of die 3, so that the fourth of die 3 takes the fourth entry of its group while
+    # the third of die 2 is open in the third entry of its own
+    scenario.config[CFG_EPOCHS] = 2
+    scenario.identity_map([1])
+    scenario.pool(0, [die for _ in range(3) for die in range(DIES)], slice_index=1)
+    scenario.stream += [(1, lpn_of(1, page, die, 0)) for die, count in ((2, 3), (3, 4)) for page in range(count)]
     return scenario
 
 

@@ -455,14 +455,15 @@ module bbm_tb;
         end
     endtask
 
-    task automatic load_map();
+    // the entries of one stripe, or of every stripe
+    task automatic load_map(int stripe = -1);
         int done[int];
         foreach (map_logical[i]) begin
             int word;
             int low;
             int high;
             word = map_logical[i] >> 1;
-            if (done.exists(word))
+            if (done.exists(word) || (stripe >= 0 && map_logical[i] >> 4 != stripe))
                 continue;
             done[word] = 1;
             low = initial_entry.exists(2 * word) ? initial_entry[2 * word] : 0;
@@ -520,6 +521,7 @@ module bbm_tb;
             accepted_in_epoch.delete();
             records.delete();
             record_checked.delete();
+            commits_checked = 0;
         end
         if (fl)
             rst_fl_n = 0;
@@ -563,7 +565,7 @@ module bbm_tb;
     endtask
 
     // an access in the first PCLK cycle after rst_core_n ends either takes effect or is refused
-    task automatic recover_core(bit first_access = 1);
+    task automatic recover_core(bit first_access = 1, int map_stripe = -1);
         int rdata;
         int value;
         bit slverr;
@@ -578,6 +580,8 @@ module bbm_tb;
             error($sformatf("IRQ_MASK reads %08h after a first write with pslverr %0d", value, slverr));
         if (value != 0)
             apb_write(IRQ_MASK, 0);
+        if (map_stripe >= 0)
+            load_map(map_stripe);
         configure(0);
         monitor_on = 1;
     endtask
@@ -1021,14 +1025,14 @@ module bbm_tb;
     endtask
 
     // tests
-    task automatic start_save();
+    task automatic start_save(int map_stripe = -1);
         #(RESET_LENGTH + 160.0);
         rst_core_n = 1;
         rst_fl_n = 1;
         presetn = 1;
         check_poll_refused();
         wait_ready();
-        load_map();
+        load_map(map_stripe);
         configure(0);
         if (config_value[CFG_SILENT] != 0 || test_name == "silent_die") begin
             silent_channel = config_value[CFG_SILENT] >> 2;
@@ -1103,7 +1107,7 @@ module bbm_tb;
 
     task automatic run_reset_fl();
         int delivered;
-        start_save();
+        start_save(0);
         dma_new = stream[0];
 
         // the case opens with three pages on each of dies 1 and 2, so once page 1 of die 1 has passed
@@ -1140,6 +1144,23 @@ module bbm_tb;
         check_generic(-1);
         check_reset_order();
         check_interrupt();
+
+        // A second save on stripe 1 opens channel 0 with three pages of die 2 and four of die 3, so that
+        // the fourth of die 3 takes the last entry of its group. Once the second page of die 2 has passed
+        // and its entry is released, rst_fl_n fails the third of die 2 together with the younger fourth
+        // of die 3.
+        pulse_resets(1, 0, 0);
+        recover_core(1, 1);
+        journal_mark.delete();
+        fl_release.delete();
+        wait_result(lpn_of(12'h018, 1));
+        #(1000.0);
+        mark_journal();
+        pulse_fl_marked(0);
+        recover_fl();
+        wait_done();
+        check_generic(-1);
+        check_reset_order();
     endtask
 
     task automatic run_reset_mix();
