@@ -157,7 +157,9 @@ only when no check failed.
        pool word read back as loaded. Unlisted channel offsets read zero after a write of ones, and
        writes to them and to ``CH_STATUS`` leave ``CH_CTRL`` as it was. In ``double_fail`` the pools also
        hold a marker word at each power of two from the end of the list up to word 256, written before
-       the list, and every marker reads back as loaded. In the runs without a reset, each fail read
+       the list, and every marker reads back as loaded. In the last save of ``reset_core`` a ``CH_POLL``
+       write with ``CH_CTRL.ENABLE`` clear is refused while a fail waits for its report, although the
+       channel's flash side is idle. In the runs without a reset, each fail read
        from a die is followed by a write of ones to its channel's ``CH_STATUS``, after which the next
        spare of the channel must still be the first unused one, which the journal check sees.
    * - Report order
@@ -258,7 +260,10 @@ Runs
    * - ``+test=reset_core +seed=9``
      - ``rst_core_n`` alone in each of the 8 cycles after a page's last word, at a random time, and
        while a die programs a page that would fail, each followed by a DMA first word and an APB write
-       in the first cycle after it. The last save must make no record.
+       in the first cycle after it. That save must make no record. A last save sends page 0 of dies 0
+       and 1 of channel 2, which fail within a poll of each other. Their spares lead a pool of 160
+       words, so that after the first spare is taken the pool scans for about 5 us while the second
+       fail waits for its report, and ``CH_CTRL.ENABLE`` of the channel is cleared meanwhile.
      - DR-7, rule 10
    * - ``+test=reset_fl +seed=10 +fl_ps=9950``
      - The case opens with three pages on each of dies 1 and 2 of every channel. ``rst_fl_n`` alone

@@ -490,6 +490,17 @@ def case_reset_core():
 
     # a page of epoch 9 is held in the array while rst_core_n is pulsed
     scenario.fail_physical(1, 2, DATA_BLOCK_BASE + 9, 0, mode=FAIL_SLOW, parameter=40000)
+
+    # The last save sends page 0 of dies 0 and 1 of channel 2, and die 0 takes longer by the transfer of
+    # one page, so that both fail together. Their spares come first in a long pool, so that after the
+    # first spare is taken the pool scans the list while the second fail waits. Every die has a spare
+    # near the start, so that the scan after the pool is loaded ends at once.
+    scenario.stream = [(epoch, lpn) for epoch, lpn in scenario.stream if epoch != 11]
+    scenario.stream += [(11, lpn_of(11, 0, die, 2)) for die in (0, 1)]
+    scenario.pools[(11, 2)] = []
+    scenario.pool(2, [0, 1, 2, 3] + [3] * 156, slice_index=11)
+    scenario.fail_physical(2, 0, DATA_BLOCK_BASE + 11, 0, mode=FAIL_SLOW, parameter=2100)
+    scenario.fail_physical(2, 1, DATA_BLOCK_BASE + 11, 0)
     return scenario
 
 

@@ -1103,6 +1103,43 @@ module bbm_tb;
         wait_done();
         check_generic(0);
         check_interrupt();
+
+        // A last save sends one page to each of dies 0 and 1 of channel 2, and both fail at about the
+        // same time. The first spare taken leaves the pool scanning a long list, so the second fail waits
+        // for its report while the flash side is idle, and with ENABLE clear a CH_POLL write must still be
+        // refused.
+        pulse_resets(1, 0, 0);
+        recover_core();
+        wait (dma_new.size() == 0);
+        apb_write(channel_address(2, CH_CTRL), 0);
+        while (channel_fails(2) < 2)
+            @(channel_failed);
+        check_poll_held(2);
+        apb_write(channel_address(2, CH_CTRL), 1);
+        wait_done();
+        check_generic(2);
+    endtask
+
+    function automatic int channel_fails(int channel);
+        int count;
+        count = 0;
+        foreach (programs[i])
+            if (programs[i].channel == channel && programs[i].epoch == epoch && programs[i].delivered
+                && programs[i].result == RESULT_FAIL)
+                count++;
+        return count;
+    endfunction
+
+    // a channel with a fail that still waits for its report is not idle
+    task automatic check_poll_held(int channel);
+        int rdata;
+        int value;
+        bit slverr;
+        bit abandoned;
+        apb_access(1, channel_address(channel, CH_POLL), 512, rdata, slverr, abandoned);
+        apb_read(channel_address(channel, CH_POLL), value);
+        if (!slverr || value != config_value[CFG_POLL])
+            error($sformatf("CH_POLL write of channel %0d taken while a fail waits for its report", channel));
     endtask
 
     task automatic run_reset_fl();
