@@ -157,20 +157,21 @@ only when no check failed.
        pool word read back as loaded. Unlisted channel offsets read zero after a write of ones, and
        writes to them and to ``CH_STATUS`` leave ``CH_CTRL`` as it was. In ``double_fail`` the pools also
        hold a marker word at each power of two from the end of the list up to word 256, written before
-       the list, and every marker reads back as loaded. In the last save of ``reset_core`` a ``CH_POLL``
-       write with ``CH_CTRL.ENABLE`` clear is refused while a fail waits for its report, although the
-       channel's flash side is idle. In the runs without a reset, each fail read
+       the list, and every marker reads back as loaded. In the runs without a reset, each fail read
        from a die is followed by a write of ones to its channel's ``CH_STATUS``, after which the next
-       spare of the channel must still be the first unused one, which the journal check sees.
+       spare of the channel must still be the first unused one, which the journal check sees. In the
+       last save of ``reset_core`` a ``CH_POLL`` write with ``CH_CTRL.ENABLE`` clear is refused while a
+       fail waits for its report, although the channel's flash side is idle.
    * - Report order
      - In ``reset_fl``, the records that a channel writes after a ``rst_fl_n`` pulse follow the order
        in which the link took their failed pages, because the reset fails every open page at once and
        waiting fails are reported oldest first.
 
 Each check of the last two rows and the poll spacing of the bus row was seen to fail once. The
-``CH_POLL`` check, the pool read-back, the pool markers, the ``CH_STATUS`` writes, the order check and
-the poll spacing failed on mutants of sign-off's draw, and the map word, the unlisted offsets and
-``CH_CTRL`` on copies of the RTL with the fault written in by hand.
+``CH_POLL`` checks, the pool read-back, the pool markers, the ``CH_STATUS`` writes, the order check and
+the poll spacing failed on mutants of sign-off's draw, the ``CH_POLL`` write with a fail waiting on the
+top's mutant 99, and the map word, the unlisted offsets and ``CH_CTRL`` on copies of the RTL with the
+fault written in by hand.
 
 The bounds on ``LOST_COUNT`` follow from the register's definition, which leaves out the pages that a
 lost redirect cancels inside a partition. The cancel marks of a redirect reach the sequencer before
@@ -368,11 +369,18 @@ channel's or the map's gate may stay open until 300 ns after an access to its re
 fails when some gate over all runs had no edge that it had to pass or none that it had to stop at, or
 some ``busy`` had none that had to be high, because the check would then not have run.
 
-``make -C sim gates`` on the RTL of this chapter's Mutants figures passes. Over the twelve runs each
-channel gate had to pass at least 158,004 edges and to stop at 41,448, each CLK_FL gate to pass at
-least 755,484 and to stop at 45,027, and the map gate to pass 1,040,644 and to stop at 5,256.
-``make -C sim selftest`` builds the bench with ``tests/cases/clock_gate_always_open.sv`` in place of
-the gate wrapper, and ``workload`` then fails with every channel gate open while the block is idle.
+``make -C sim gates`` on the RTL of commit d79442a passes. Over the twelve runs each channel gate had
+to pass at least 167,766 edges and to stop at 43,084, each CLK_FL gate to pass at least 755,684 and to
+stop at 46,791, the map gate to pass 1,111,812 and to stop at 5,256, and each partition's ``busy`` to
+be high at 874,186 edges or more. ``make -C sim selftest`` builds the bench with
+``tests/cases/clock_gate_always_open.sv`` in place of the gate wrapper, and ``workload`` then fails
+with every channel gate open while the block is idle. Built on the mutated designs of the Mutants
+figures, ``workload`` and ``reset_mix`` fail the stop rule of a CLK_FL gate on the top's mutant 9, of a
+channel gate on its mutants 20 and 106 and of the map gate on its mutants 12 and 92, and the link rule
+on its mutant 17. On the partition's draw they fail the reset rule of the CLK_FL gate on mutant 14, its
+held-page rule on mutant 103 and the ``busy`` rule of a configuration access on mutants 90 and 99. The
+reset, ``GATE_FORCE`` and ``SAVE_EN`` rules of the CLK_CORE gates and the other ``busy`` rules have
+not been seen to fail.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +507,8 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26
 and 14 of them. Each level has its own draw. The partition's mutants are simulated in all four
 instances at once, inside the top's bench. The figures below come from ``signoff run
-signoff/bbm_channel.toml --only mutants`` and the same for ``bbm_top``, on the bench of commit 236724d.
+signoff/bbm_top.toml --only mutants --out build/mut_top -j 4`` and ``signoff run
+signoff/bbm_channel.toml --only mutants --out build/mut_chan -j 4`` on the bench of commit d79442a.
 
 .. list-table::
    :header-rows: 1
@@ -508,21 +517,21 @@ signoff/bbm_channel.toml --only mutants`` and the same for ``bbm_top``, on the b
      - All modules (bar 26)
      - Control (bar 14)
    * - ``bbm_channel``
-     - 21 of 30 (70%)
+     - 22 of 30 (73.3%)
      - 18 of 20 (90%)
    * - ``bbm_top``
      - 23 of 30 (76.7%)
-     - 15 of 20 (75%)
+     - 16 of 20 (80%)
 
-Before these checks the partition's draw stood at 18 of 30 and 17 of 20 on the bench of commit
-3b96672, and the top's at 23 of 30 and 15 of 20 on commit 81421e2. The partition's survivors 102 (a
-poll interval that is always due), 2 (a spare pool restarted by every register write but
-``CH_POOL_LEN``), 11 (a pool address bit stuck at 1) and 28 (a bit of the reported block lost) are now
-caught by the poll spacing, the ``CH_STATUS`` writes and pool markers of the Registers row and the
-spares of ``double_fail``. Among the top's catches, ``fail_burst`` catches a record slot whose count
-takes the accepts of another slot, ``reset_fl`` two faults in the allocation order of the tracker
-entries and an older record's slot taken wrongly at a second remap, and the ``CH_POLL`` check after
-reset a flash side that the core side no longer sees as busy.
+The same commands on the bench of commit ddd321b, whose bench is that of commit 236724d, gave 21 of 30
+and 18 of 20 for the partition and 23 of 30 and 15 of 20 for the top (``build/mut_chan_base`` and
+``build/mut_top_base``). The second save of ``reset_fl`` catches the partition's mutant 15, tracker
+entry 15 taken as older than entry 10, which then stops the channel's reports until the watchdog ends
+the run. The first save of that run is made as before, so it still catches the top's mutant 29, an
+older record's slot taken wrongly at a second remap. The ``CH_POLL`` write in the last save of
+``reset_core`` catches the top's mutant 99, a tracker whose ``open`` ignores some entries of
+``u_chan2``. Before that, the partition's draw stood at 18 of 30 and 17 of 20 on the bench of commit
+3b96672, and the top's at 23 of 30 and 15 of 20 on commit 81421e2.
 
 The survivors below change no output that the Interface chapter states. For each of them the top's
 outputs were traced in ``workload``, ``reset_core``, ``reset_fl`` and ``reset_mix`` with and without
@@ -535,6 +544,27 @@ into a copy of the bench, which is not part of the project. Where they differ, t
 
    * - Level and mutant
      - Reason
+   * - ``bbm_top`` 9: CLK_FL gate enable of ``u_chan3`` held high
+     - The sequencer's clock then also runs while the channel is idle, which no port shows. It breaks
+       the stop rule of the gate rules in the Specification chapter, and ``make -C sim gates`` fails on
+       it in ``workload`` (CLK_FL gate of channel 3 open while the block is idle).
+   * - ``bbm_top`` 17: wake of a channel gate for a first word in I0 removed
+     - The page in I1 opens the gate five cycles before the page reaches P1, and the flags that the
+       intake reads are registers that hold while the gate is closed. It breaks the link rule of the
+       gate rules, and ``make -C sim gates`` fails on it in ``workload``.
+   * - ``bbm_channel`` 99: a configuration access left out of the partition's ``busy``
+     - ``busy`` falls one edge early after an access, and the top's gate, which also follows the
+       access, stays open long enough. No port of ``bbm_top`` differs. It breaks the ``busy`` rules of
+       the Interface chapter, Partition ports, and ``make -C sim gates`` fails on it in ``workload``.
+   * - ``bbm_channel`` 10: the staging crossing's core side reset through its synchronizer in test
+       mode
+     - The core side of the staging FIFO then leaves reset two CLK_CORE edges after the rest of the
+       partition, so ``half_free`` rises two edges later. Every reset that reaches it also resets the
+       sequencer, and ``page_half_free`` waits for ``CH_CTRL.ENABLE`` and for the channel to be ready,
+       which needs an FFh and a poll of every die. With ``test_mode`` held high through ``workload``,
+       ``reset_core``, ``reset_mix`` and ``reset_fl``, built on the partition's mutated design of
+       ``build/mut_chan_base``, every run passed with and without the mutant, so no run with
+       ``test_mode`` high was added.
    * - ``bbm_channel`` 0, 16 and 6: ``fail_blocking``, the tracker's ``scan_page_q`` and the stages
        of the busy synchronizer not reset
      - The top's gates are open in reset, so each register is clocked then. ``fail_blocking`` takes
@@ -561,23 +591,13 @@ into a copy of the bench, which is not part of the project. Where they differ, t
      - The copy then follows the hand-over register, which changes only at the next hand-over, at
        least 512 cycles later, while the flash side copies the descriptor within a few cycles of its
        own hand-over.
-   * - ``bbm_channel`` 99: a configuration access left out of the partition's ``busy``
-     - The top holds the channel's gate open while the access is requested, which covers the access
-       until the partition returns to idle. The partition's ``busy`` port itself is not observed,
-       because the bench sees only the top's ports.
-   * - ``bbm_top`` 9: CLK_FL gate enable of ``u_chan3`` held high
-     - The sequencer's clock then runs while the channel is idle, so its poll timers count on and polls
-       start at other cycles. The polls keep at least ``CH_POLL`` cycles between them, and no other
-       rule depends on the gate.
-   * - ``bbm_top`` 17: wake of a channel gate for a first word in I0 removed
-     - The page in I1 opens the gate five cycles before the page reaches P1, and the flags that the
-       intake reads are registers that hold while the gate is closed.
    * - ``bbm_top`` 25: read enable of map SRAM 0 held high during writes
      - The written word reaches the map output register two cycles after the engine write. I1 is empty
        in the write cycle, so no lookup, check or configuration read samples it.
    * - ``bbm_top`` 31: ``stage_write`` frees a handed half without waiting for ``half_free`` to fall
      - ``half_free`` is already low when the freed state is first read, so the half stays unusable.
-       Only the busy flag that holds the gates open falls a cycle earlier.
+       Only the busy flag that holds the gates open falls a cycle earlier, and the gate rules still
+       hold in ``make -C sim gates``.
    * - ``bbm_top`` 13 and 90: ``i1_valid`` and the tracker's ``scan_valid`` not reset
      - Both load a value that is low in reset at the first clock edge of the reset, and nothing that
        reads them acts in reset.
@@ -588,6 +608,11 @@ into a copy of the bench, which is not part of the project. Where they differ, t
      - The flush reports a fail for an entry just after a reset, when no entry is Open, so the tracker
        drops the status.
 
+The gate and ``busy`` checks of ``make -C sim gates`` read the gate enables and the partitions'
+ports. Sign-off's mutant runs use only the bench, which its design check keeps from reaching inside
+the design, so these three catches are not counted. Sign-off's proof, which replaces a power-saving
+enable whose extra clock edges change no output, did not decide mutants 9 and 17 on the top.
+
 The others need cases that no run makes:
 
 .. list-table::
@@ -595,24 +620,17 @@ The others need cases that no run makes:
 
    * - Level and mutant
      - Case needed
-   * - ``bbm_channel`` 10: the staging crossing's core side reset through its synchronizer in test
-       mode
-     - A run with ``test_mode`` high. Every run holds it low, and scan shift is checked only on the
-       netlists, outside the bench.
-   * - ``bbm_channel`` 15: tracker entry 15 taken as older than entry 10
-     - A ``rst_fl_n`` pulse that fails entry 10, the third of die 2, with a younger entry 15, the
-       fourth of die 3. Opening ``reset_fl`` on channel 0 with three pages of die 2 and four of die 3
-       makes that case, and the mutant then stops the channel's reports, but the same opening loses
-       the top's mutant 29, an older record's slot taken wrongly at a second remap, which only the
-       present opening catches. The opening was therefore left as it was.
-   * - ``bbm_top`` 99: the tracker's ``open`` ignores some entries of ``u_chan2``
-     - A ``CH_POLL`` write with ``CH_CTRL.ENABLE`` clear while only a waiting fail holds an entry and
-       the flash side is idle. No run clears ``ENABLE`` during a save.
    * - ``bbm_top`` 95: a stopped record in slot 7 counts as a block's older record
-     - A third remap of a block while its first record, in slot 7, still takes requested pages.
+     - A third remap of a block while its first record, in slot 7, is not yet empty. The second
+       record requests its pages only after the first has requested all of its own, and the DMA sends
+       requested pages in request order, so the first record has taken its last page before any page
+       of the second reaches its spare. The third remap must then come from a page that no request
+       brought, which only a CLK_FL reset in that window gives.
    * - ``bbm_top`` 108: ``has_older`` cleared at every record write
      - A remap of a block while its older record still sends requests, which needs a DMA that holds
-       ``dma_rf_ready`` low for thousands of cycles.
+       ``dma_rf_ready`` low for thousands of cycles, and a record write of another block meanwhile.
+       Requests are picked from the lowest slot, so the order of requests changes only when the new
+       record took a lower slot than the older one, freed by a third record's commit in between.
    * - ``bbm_top`` 28: own and chain commits swapped in ``older_committing``
      - A remap decided in the single cycle in which the commit request of its block's older record
        waits for the journal port.
@@ -627,9 +645,12 @@ Open items
 
 Runs that fail are listed in ``signoff/pending`` with their cause, and so is the mutant score while it is
 under its bar. A full journal (``JOURNAL_FULL``) is not tested, because 128 records need about 256
-pages on the link. Sign-off's bench check measured 39.5 s of simulation for the twelve runs, against
-its 40 s, with about six other jobs on the machine, and ``make -C tb run`` takes 26 s on a lightly
-loaded one, so a further run needs time taken from another. The bench has its twelve runs, the most
-that sign-off takes, so every check added for the mutants sits inside an existing run. With a load
-of about eight on fifteen threads, the median of five passes of ``make -C tb run`` was 29.4 s on the
-bench of commit 3b96672 and 28.0 s on that of commit 236724d, within the spread of single passes.
+pages on the link. The bench has its twelve runs, the most that sign-off takes, so every check added
+for the mutants sits inside an existing run: the second save of ``reset_fl`` and the last save of
+``reset_core`` add about 0.55 ms and 0.2 ms of simulated time to the 11 ms of the twelve runs. On the
+bench of commit d79442a sign-off's bench check (``signoff run signoff/bbm_top.toml --only bench``)
+measured 50 s for the twelve runs at a load of about two and noted that this is over its 40 s. Three
+alternating passes of every run, one at a time, took 32.5 to 38.7 s (median 34.1 s) on the bench of
+commit ddd321b and 39.8 to 44.2 s (median 42.8 s) on that of commit d79442a, at a load of two to
+seven. The mutant runs took 885 s for the top and 512 s for the partition, against 838 s and 519 s
+before.
