@@ -350,6 +350,10 @@ two channels within a few cycles of each other, including the four-channel fail 
 statuses return 5 to 22 us apart, so a wait in the engine behind another channel's report is not
 measured.
 
+On the bench of commit d79442a the figure is still 11 cycles. The last save of ``reset_core`` adds one
+uncontended fail, and one contended fail that waits 465 cycles for the spare pool's scan, as that save
+intends.
+
 Clock gates and partition busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
