@@ -206,6 +206,10 @@ module bbm_tb;
         while (apb_lock)
             @(posedge pclk);
         apb_lock = 1;
+        apb_target = apb_region(address);
+        apb_busy = 1;
+        if (write && address == CTRL)
+            ctrl_writing = 1;
         @(posedge pclk);
         apb_psel <= 1;
         apb_penable <= 0;
@@ -239,6 +243,15 @@ module bbm_tb;
         apb_psel <= 0;
         apb_penable <= 0;
         apb_lock = 0;
+        apb_busy = 0;
+        if (apb_target >= 0)
+            apb_done_at[apb_target] = $realtime;
+        if (write && address == CTRL) begin
+            if (!slverr && !abandoned)
+                ctrl_value = value & 32'h1F1;
+            ctrl_writing = 0;
+            ctrl_done_at = $realtime;
+        end
 
         // the interval that the channel's next poll waits
         if (write && !slverr && !abandoned && address[15:14] == 2'b01 && address[11:0] == CH_POLL)
@@ -407,6 +420,13 @@ module bbm_tb;
                 #(500.0);
             end
         end
+        begin_quiet();
+    endtask
+
+    // the block has no work until the next page, reset or pool load, so every gate must close
+    task automatic begin_quiet();
+        quiet = 1;
+        quiet_from = $realtime + 200.0;
     endtask
 
     task automatic check_reset_values(bit mask_written);
@@ -435,14 +455,15 @@ module bbm_tb;
         end
     endtask
 
-    task automatic load_map();
+    // the entries of one stripe, or of every stripe
+    task automatic load_map(int stripe = -1);
         int done[int];
         foreach (map_logical[i]) begin
             int word;
             int low;
             int high;
             word = map_logical[i] >> 1;
-            if (done.exists(word))
+            if (done.exists(word) || (stripe >= 0 && map_logical[i] >> 4 != stripe))
                 continue;
             done[word] = 1;
             low = initial_entry.exists(2 * word) ? initial_entry[2 * word] : 0;
@@ -462,6 +483,7 @@ module bbm_tb;
 
     task automatic configure(bit mask_written);
         check_reset_values(mask_written);
+        quiet = 0;
         for (int c = 0; c < CHANNELS; c++) begin
             if (test_name == "double_fail")
                 for (int b = 0; b < 9; b++)
@@ -489,6 +511,7 @@ module bbm_tb;
         if (core) begin
             rst_core_n = 0;
             save_enable_written = 0;
+            ctrl_value = 0;
             for (int c = 0; c < CHANNELS; c++)
                 poll_interval[c] = 256;
             epoch++;
@@ -498,6 +521,7 @@ module bbm_tb;
             accepted_in_epoch.delete();
             records.delete();
             record_checked.delete();
+            commits_checked = 0;
         end
         if (fl)
             rst_fl_n = 0;
@@ -541,7 +565,7 @@ module bbm_tb;
     endtask
 
     // an access in the first PCLK cycle after rst_core_n ends either takes effect or is refused
-    task automatic recover_core(bit first_access = 1);
+    task automatic recover_core(bit first_access = 1, int map_stripe = -1);
         int rdata;
         int value;
         bit slverr;
@@ -556,6 +580,8 @@ module bbm_tb;
             error($sformatf("IRQ_MASK reads %08h after a first write with pslverr %0d", value, slverr));
         if (value != 0)
             apb_write(IRQ_MASK, 0);
+        if (map_stripe >= 0)
+            load_map(map_stripe);
         configure(0);
         monitor_on = 1;
     endtask
@@ -651,6 +677,7 @@ module bbm_tb;
             if (!value[4] && dma_new.size() == 0 && dma_requested.size() == 0 && !dma_busy)
                 break;
         end
+        begin_quiet();
         #(5000.0);
         stop_monitor();
         check_commits();
@@ -998,14 +1025,14 @@ module bbm_tb;
     endtask
 
     // tests
-    task automatic start_save();
+    task automatic start_save(int map_stripe = -1);
         #(RESET_LENGTH + 160.0);
         rst_core_n = 1;
         rst_fl_n = 1;
         presetn = 1;
         check_poll_refused();
         wait_ready();
-        load_map();
+        load_map(map_stripe);
         configure(0);
         if (config_value[CFG_SILENT] != 0 || test_name == "silent_die") begin
             silent_channel = config_value[CFG_SILENT] >> 2;
@@ -1076,11 +1103,48 @@ module bbm_tb;
         wait_done();
         check_generic(0);
         check_interrupt();
+
+        // A last save sends one page to each of dies 0 and 1 of channel 2, and both fail at about the
+        // same time. The first spare taken leaves the pool scanning a long list, so the second fail waits
+        // for its report while the flash side is idle, and with ENABLE clear a CH_POLL write must still be
+        // refused.
+        pulse_resets(1, 0, 0);
+        recover_core();
+        wait (dma_new.size() == 0);
+        apb_write(channel_address(2, CH_CTRL), 0);
+        while (channel_fails(2) < 2)
+            @(channel_failed);
+        check_poll_held(2);
+        apb_write(channel_address(2, CH_CTRL), 1);
+        wait_done();
+        check_generic(2);
+    endtask
+
+    function automatic int channel_fails(int channel);
+        int count;
+        count = 0;
+        foreach (programs[i])
+            if (programs[i].channel == channel && programs[i].epoch == epoch && programs[i].delivered
+                && programs[i].result == RESULT_FAIL)
+                count++;
+        return count;
+    endfunction
+
+    // a channel with a fail that still waits for its report is not idle
+    task automatic check_poll_held(int channel);
+        int rdata;
+        int value;
+        bit slverr;
+        bit abandoned;
+        apb_access(1, channel_address(channel, CH_POLL), 512, rdata, slverr, abandoned);
+        apb_read(channel_address(channel, CH_POLL), value);
+        if (!slverr || value != config_value[CFG_POLL])
+            error($sformatf("CH_POLL write of channel %0d taken while a fail waits for its report", channel));
     endtask
 
     task automatic run_reset_fl();
         int delivered;
-        start_save();
+        start_save(0);
         dma_new = stream[0];
 
         // the case opens with three pages on each of dies 1 and 2, so once page 1 of die 1 has passed
@@ -1117,6 +1181,23 @@ module bbm_tb;
         check_generic(-1);
         check_reset_order();
         check_interrupt();
+
+        // A second save on stripe 1 opens channel 0 with three pages of die 2 and four of die 3, so that
+        // the fourth of die 3 takes the last entry of its group. Once the second page of die 2 has passed
+        // and its entry is released, rst_fl_n fails the third of die 2 together with the younger fourth
+        // of die 3.
+        pulse_resets(1, 0, 0);
+        recover_core(1, 1);
+        journal_mark.delete();
+        fl_release.delete();
+        wait_result(lpn_of(12'h018, 1));
+        #(1000.0);
+        mark_journal();
+        pulse_fl_marked(0);
+        recover_fl();
+        wait_done();
+        check_generic(-1);
+        check_reset_order();
     endtask
 
     task automatic run_reset_mix();
