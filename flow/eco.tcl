@@ -46,6 +46,10 @@ proc buffer_violators {} {
             dict lappend far $net $name
         }
     }
+    foreach miss [sram_bus_misses] {
+        set dbnet [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $miss 0]]]]
+        dict set at_driver [$dbnet getName] 1
+    }
     set count 0
     foreach name [lsort -unique [concat [dict keys $at_driver] [dict keys $far]]] {
         set dbnet [$block findNet $name]

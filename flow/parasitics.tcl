@@ -48,6 +48,42 @@ proc read_constraints_on_spefs {prefix} {
     read_corner_spefs $prefix
 }
 
+# The SRAM views give the load limit of an output bus on the bus itself (A_DOUT, 64 fF), which the timer does
+# not pass to the bus's pins, so neither the repair nor the timer's own check saw it; sign-off does. Returns
+# {pin slack} for each placed SRAM output pin over its bus's limit, with the load at the slow corner.
+proc sram_bus_misses {} {
+    global srams
+    set found {}
+    foreach name $srams lib [sram_libs slow] {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        foreach {match bus limit} [regexp -all -inline {bus\((\w+)\)\s*\{[^\}]*?max_capacitance\s*:\s*([0-9.]+)} $text] {
+            foreach inst [instances_of $name] {
+                set pins [get_pins -quiet "[$inst getName]/$bus\[*\]"]
+                if {![llength $pins]} {
+                    fail "sram_bus_misses: no pins $bus on [$inst getName]"
+                }
+                foreach pin $pins {
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {![llength $net]} {
+                        continue
+                    }
+                    tee -variable text [list report_net -digits 4 [get_full_name $net]]
+                    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+                        fail "sram_bus_misses: no total capacitance for [get_full_name $net]"
+                    }
+                    set load [expr {$high eq "" ? $low : $high}]
+                    if {$load > $limit} {
+                        lappend found [list [get_full_name $pin] [format %.4f [expr {$limit - $load}]]]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Every miss at the flow's two corners on the extracted wires, one line each, into FILE: setup endpoints at the
 # slow corner, hold endpoints at the fast one, and pins over a slew, capacitance or fanout limit. Returns their
 # number.
@@ -87,6 +123,9 @@ proc report_misses {file} {
         } elseif {[string match "*(VIOLATED)*" $line]} {
             fail "report_misses: unparsed line '$line'"
         }
+    }
+    foreach miss [sram_bus_misses] {
+        lappend misses [list capacitance {*}$miss]
     }
     set handle [open $file w]
     foreach miss $misses {
