@@ -216,3 +216,61 @@ and the flat timing, which sees those registers, stands in for it.
      - 224 endpoints, 509 cells (worst ``u_chan3/scan_in[15]``)
      - 620
      - 10,124
+
+Flat timing in shift mode
+-------------------------
+
+The shift constraints timed the crossings between CLK_CORE and CLK_FL as synchronous, since every clock
+comes from one tester source, and at the top CLK_CORE reaches the partitions about 1.5 ns after CLK_FL:
+hold missed by 1.341 ns (slow) and 0.690 ns (fast) at 76 captures, the first stages of the
+synchronizers and the status FIFO's output registers. With ``scan_en`` high every scan flop loads its
+scan input, so no capture loads D in shift. Their D pins now keep the functional form in shift at both
+levels (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, from the other clock's
+registers), and their scan inputs keep their hold check. The scan shift simulation of the final
+netlists forces a random value into the D of every such capture each cycle and every chain must still
+shift exactly; it fails on a chain whose first stage takes D. The run, its two failed tries and the
+counts are in the shift crossings record. A capture cycle that pulses both clocks is not covered by any
+mode; the integration notes require the two clocks to be pulsed in separate capture cycles or the
+crossing captures to be masked (design review, CR-4).
+
+On the layouts of this pass the flat timing passes at the slow corner in both modes (setup +0.018 ns
+functional and +4.770 ns shift, hold +0.107 ns) and misses hold at the fast corner by 0.029 ns at 11
+(functional) and 13 (shift) endpoints of the top. These are ``dma_data`` inputs and one scan input, which
+the flat run counts from the mean of every CLK_CORE register of both levels and the top from its own;
+sign-off of the top reads the same paths at +0.054 and +0.078 ns. They stand in signoff/pending.
+
+Mutants
+-------
+
+The bench gained a second save in ``reset_fl`` (partition mutant 15 caught, top mutant 29 still caught in
+the first save) and a last save in ``reset_core`` (top mutant 99 caught). The specification now states when
+each regional CLK_CORE gate and each CLK_FL gate must pass and stop, and the edge rules of a partition's
+``busy``. A checker of those rules, bound into the gate cells and the partitions' ports, catches top 9
+and 17 and partition 99, but sign-off's bench may not reach inside the design, so it runs outside it
+(``make -C sim gates``) and its catches are not counted. A run with ``test_mode`` high did not show
+partition 10 at any port. Cases for top 95 and 108 were not built; the verification chapter says why
+they are hard to reach.
+
+.. list-table:: Mutants caught (``signoff run ... --only mutants``)
+   :header-rows: 1
+
+   * - Level
+     - Second pass
+     - This pass (bench of d79442a)
+     - Bar
+   * - ``bbm_top``, all modules
+     - 23 of 30
+     - 23 of 30
+     - 26
+   * - ``bbm_top``, control
+     - 15 of 20
+     - 16 of 20
+     - 14
+   * - ``bbm_channel``, all modules
+     - 21 of 30
+     - 22 of 30
+     - 26
+   * - ``bbm_channel``, control
+     - 18 of 20
+     - 18 of 20
+     - 14
