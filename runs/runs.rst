@@ -427,3 +427,39 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - shift_crossings.rst
+   * - bbm_channel, 1f2a4cd, corner extraction and platform views, rebuilt from synthesis
+     - ECO rounds and final stage
+     - +0.27
+     - 0
+     - +0.04
+     - 
+     - 0
+     - 332,748
+     - closure.rst
+   * - bbm_channel, the same database, sign-off at 97f4112
+     - sign-off
+     - +0.268
+     - 0
+     - +0.043
+     - 
+     - 0
+     - 332,748
+     - closure.rst
+   * - bbm_top, fb122a2, PHY ports on the partitions' registers, ECO round rule of 543fcc1
+     - ECO rounds and final stage
+     - +0.02
+     - 0
+     - +0.03
+     - 
+     - 0
+     - 
+     - closure.rst
+   * - flat timing, this pass's final netlists
+     - flat timing
+     - +0.018
+     - 0
+     - -0.029
+     - 
+     - 
+     - 
+     - closure.rst
