@@ -217,6 +217,12 @@ and the flat timing, which sees those registers, stands in for it.
      - 620
      - 10,124
 
+The two layouts differ in more than the reference, so the difference is not the reference's alone. In
+sign-off's power run the top's own cells draw 32.09 mW against 32.27 mW before, and the ``hold`` cells
+0.026 mW against 0.121 mW. Sign-off of the top now misses hold at 24 PHY inputs, by 1.492 ns at the slow
+corner and 0.672 ns at the fast one, because it counts them from the ideal edge (the ``tool:`` row); the
+scan inputs, which kept the ideal edge, pass.
+
 Flat timing in shift mode
 -------------------------
 
@@ -274,3 +280,71 @@ they are hard to reach.
      - 18 of 20
      - 18 of 20
      - 14
+
+Sign-off of this pass
+---------------------
+
+Both runs were made in clean worktrees of their commits on this pass's databases and recorded with
+``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and commit
+     - Verdict
+     - Passed
+     - Open or failed
+     - Setup / hold (ns)
+   * - ``bbm_channel``, 97f4112
+     - OPEN
+     - 28 checks, among them DRC (1,332 s), LVS, slack, electrical, clocks (42.3 ps), ir (0.076%)
+     - mutants
+     - +0.268 / +0.043
+   * - ``bbm_top``, 50208ae
+     - FAIL
+     - 26 checks, among them DRC (3,700 s, partitions as black boxes), LVS, clocks (62.5 ps), ir
+       (0.271%), routing, antenna, crossings, equiv, gatesim, coverage
+     - failed: electrical (u_journal ``A_DOUT[18]`` at 64.75 fF against 64 fF, listed after the run
+       started), record (a stale row, removed); open: slack (the PHY inputs' hold, tool row), mutants,
+       levels
+     - +0.018 / -1.492 at the PHY inputs, every other endpoint passes
+
+``make correlate`` on these layouts against these runs passes at both levels with no difference on any
+of the 20 worst setup and hold endpoints, loads and slews.
+
+The top's SRAM output miss was not seen by the flow: the SRAM views give ``A_DOUT``'s 64 fF limit on the
+bus, and the timer does not pass a bus's limit to its pins. The list of misses now reads such pins
+(it finds ``A_DOUT[18]`` at -0.0008 pF on the final database) and the ECO's buffer pass takes them;
+this has not yet been run through a recorded layout.
+
+What is left
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - State
+     - Best figure and run
+   * - Parasitics
+     - closed
+     - flow equals sign-off at both levels (``make correlate`` on this pass)
+   * - Setup at the top
+     - closed
+     - +0.018 ns, top sign-off at 50208ae; the flow's model was the cause, no RTL changed
+   * - Slew and capacitance
+     - partition closed; top open on one SRAM output pin
+     - 64.75 fF against 64 fF; the flow's fix is not yet run through a recorded layout
+   * - Flat timing in shift mode
+     - closed for shift; hold at the fast corner open by 0.029 ns at 11 and 13 top inputs
+     - ``make flat-timing`` on this pass
+   * - Hold on the top's CLK_FL ports
+     - the PHY ports count from the partitions' registers; sign-off's view is a tool row
+     - 620 ``hold`` cells against 963
+   * - Mutants
+     - open at both levels
+     - top 23 of 30 and 16 of 20, partition 22 of 30 and 18 of 20
+   * - Levels and the final run
+     - open
+     - the top's levels check waits on the partition's mutants; no ``make signoff`` from a clean checkout
+       of one commit has been made
