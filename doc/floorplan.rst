@@ -652,6 +652,13 @@ commit-order paths, which the flow's nominal extraction reads at +0.11 ns. The r
 are recorded in runs/second_pass.rst, the first pass in runs/layout_pass.rst and the earlier placements
 in runs/placement.rst.
 
+The closure pass rebuilt both levels with the corner extraction, the platform's timing views and the ECO
+rounds. The partition's ECO stage ended with no miss in three rounds and its sign-off run passes every
+check but mutants (setup +0.268 ns, hold +0.043 ns). The top's ended with no miss in three rounds; its
+sign-off passes setup (+0.018 ns), DRC and LVS, and misses hold at the PHY inputs, which it counts from
+the ideal edge, and the load of one SRAM output pin whose limit the flow's timer did not read. These runs
+are recorded in runs/closure.rst.
+
 Measurements
 ------------
 
