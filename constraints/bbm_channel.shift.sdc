@@ -13,7 +13,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan shift: every flop takes its scan input, and the resets reach the flops straight from the ports
 set_case_analysis 1 [get_ports scan_en]
-# test mode on: the clock gates open and the resets bypass their synchronizers
+# test mode on: the resets bypass their synchronizers (scan_en, held high above, opens the clock gates)
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

@@ -196,7 +196,7 @@ top, about 0.3 ns, so the partition's PHY budgets are the top's plus 0.5 ns.
      - 5.0
      - 5.0
    * - ``scan_in``, ``scan_out``, shift mode
-     - CLK_CORE
+     - the chain's clock
      - 12.0
      - 12.0
    * - ``rst_core_n``, ``rst_fl_n``, shift mode
@@ -375,8 +375,7 @@ the mean clock arrival at the registers with ``at_mean_arrival``.
 
 At the top, the ``dma_`` ports have 4.0 ns each way on CLK_CORE, the ``phyN_`` inputs 4.0 ns and outputs
 4.5 ns on CLK_FL, and the ``apb_`` ports 18 ns each way on PCLK. The scan ports have 4.0 ns in functional
-mode, each against the clock of its chain (Registers and clocks, Scan chains), and 10 ns on CLK_CORE in
-shift mode. The same budgets stand in shift mode, where the resets are also timed as inputs on CLK_CORE
+mode and 10 ns in shift mode, each against the clock of its chain (Registers and clocks, Scan chains). The same budgets stand in shift mode, where the resets are also timed as inputs on CLK_CORE
 with 10 ns, since the tester drives them while ``test_mode`` bypasses the synchronizers.
 
 Every budget counts from the mean clock arrival at the registers that the port's paths reach, and the
