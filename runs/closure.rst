@@ -314,8 +314,10 @@ of the 20 worst setup and hold endpoints, loads and slews.
 
 The top's SRAM output miss was not seen by the flow: the SRAM views give ``A_DOUT``'s 64 fF limit on the
 bus, and the timer does not pass a bus's limit to its pins. The list of misses now reads such pins
-(it finds ``A_DOUT[18]`` at -0.0008 pF on the final database) and the ECO's buffer pass takes them;
-this has not yet been run through a recorded layout.
+(it finds ``A_DOUT[18]`` at -0.0008 pF on the final database) and the ECO's buffer pass takes them.
+A trial of the rounds with this change (e9d90ea) on the same routed database, not a recorded layout,
+listed 237 misses after routing, nine more than before, and still had the pin 0.8 fF over after its
+first round with no buffer on its net; the cause was not found in this pass.
 
 What is left
 ------------
