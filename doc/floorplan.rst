@@ -387,7 +387,7 @@ partition that the view stage writes for each corner. A flow session holds both 
 takes the slow corner's latency and the early bound the fast corner's. This is exact for input setup at
 the slow corner and input hold at the fast one; input hold at the slow corner reads about 1.1 ns
 pessimistic, and output setup at the fast corner and output hold at the slow one read optimistic by as
-much, which the flat timing checks, since it counts each corner from its own registers. Sign-off's reference helper passes over registers
+much, which the flat timing checks, since it counts each corner from its own registers. Sign-off's mean-arrival procedure passes over registers
 inside a timing view, so at the top it counts these ports from the ideal CLK_FL edge, which is listed as
 open. The flat timing sees the partitions' registers and counts these ports from them, as the flow does.
 The scan ports are driven by the tester from the clock at the port, so they count from the ideal edge

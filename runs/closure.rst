@@ -188,7 +188,7 @@ at the sign-off corners.
 Hold delay on the top's ports
 -----------------------------
 
-The top clocks no CLK_FL register, so sign-off's reference helper counts its CLK_FL ports from the ideal
+The top clocks no CLK_FL register, so sign-off's mean-arrival procedure counts its CLK_FL ports from the ideal
 edge, and each PHY and CLK_FL scan input carried the partitions' whole CLK_FL insertion as hold delay.
 The second pass's tree stage repaired hold at 419 endpoints (worst ``u_chan3/scan_in[14]`` at
 -2.484 ns) and its final database held 963 ``hold`` cells.
