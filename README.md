@@ -97,8 +97,9 @@ Open:
 - Mutants under the all-modules bar at both levels; the survivors are in doc/verification.rst, Mutants.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
   partitions' registers, and reports hold misses that the flat timing does not (tool row).
-- One SRAM output of the top at 64.75 fF against its bus's 64 fF, which the flow's timer did not see;
-  the ECO stage now lists and buffers such pins, not yet run through a layout.
+- One SRAM output of the top at 64.75 fF against its bus's 64 fF, which the flow's timer did not see.
+  The ECO stage now lists such pins and its buffer pass takes them, but in a trial on the same routed
+  database the pin was still over after the first round (runs/closure.rst).
 - Flat hold at the fast corner misses by 0.029 ns at 11 and 13 top inputs, counted from another mean
   clock arrival than the top's own.
 - The top's levels check waits on the partition's mutants.
