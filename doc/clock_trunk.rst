@@ -76,6 +76,26 @@ partition, which the view stage writes beside each timing view. A clock net that
 with more than eight loads has its loads split between new buffers of eight. Each step prints the
 arrivals that it reached in the tree stage's log.
 
+Trim on the routed wires
+------------------------
+
+Equal stages and lengths balance the arms only as far as their wires are alike, and the router chooses
+each trunk net's layers. In the closure pass the tree stage estimated the five gate inputs within 37 ps
+of each other, and on the extracted wires of the routed database the west arm's three gates arrived up
+to 149 ps after the east arm's two at the slow corner: the west arm's nets had gone partly on Metal2 and
+Metal3. In the second pass the same trunk had 65 ps. Each round of the ECO stage (flow/eco.tcl) therefore
+reads the five gate inputs' late arrivals at the slow corner on the extracted wires of the database it
+starts from. A gate more than 50 ps before the latest of the five gets a buffer beside it in front of
+its CLK input; of the sizes ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the one whose own delay comes nearest
+to the gap without passing it by more than 20 ps is kept, and a second is added where 50 ps or more is
+still left. The buffers are named ``ecotrunktrim``, and the round prints each gap with the size chosen.
+The next round measures the result on its own extraction, and the stage table below lists the buffers
+as stages of their gates' paths.
+
+On the final database of the closure pass, read in the same way, gates 2 and 3 were 149 and 143 ps
+early; one ``sg13g2_buf_4`` in front of each brought the estimate of the five within 28 ps. That was a
+trial on that database, not a built layout; the figures of a layout are those of the tables below.
+
 Measurements
 ------------
 

@@ -11,10 +11,18 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# The parasitics are sign-off's own at each corner, so the margins cover only what a net that the repair changes
+# gains once it is routed; the stage's next round judges those nets on their extraction (runs/closure.rst,
+# parasitics). The same capacitance margin holds for the SRAM output buses below.
+set margins [dict create slew 5 cap 5 setup 0.1 hold 0.03]
+
 # A net that the router took round a detour can miss slew or capacitance on its extracted wires where the repair's
 # estimate of it does not. A net that misses at its driver gets a buffer beside the driver that takes over the
 # routed wire; a net whose driver passes but whose far loads miss (a long wire's own resistance) gets a buffer
-# beside those loads that drives them alone. This runs before the repair and again after it, and the new cells'
+# beside those loads that drives them alone. An SRAM output within the capacitance margin of its bus's limit is
+# buffered at its driver too, since the timer's repair does not see that limit, and an untouched net can gain
+# coupling once its neighbours are routed again (u_journal A_DOUT[18]: 63.7 fF before a round, 64.8 fF after,
+# against 64 fF; runs/closure.rst). This runs before the repair and again after it, and the new cells'
 # nets are routed again below. Antenna diodes are passed over as loads: they sit beside the pins they guard.
 proc buffer_violators {} {
     set block [ord::get_db_block]
@@ -46,7 +54,7 @@ proc buffer_violators {} {
             dict lappend far $net $name
         }
     }
-    foreach miss [sram_bus_misses] {
+    foreach miss [sram_bus_misses [dict get $::margins cap]] {
         set dbnet [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $miss 0]]]]
         dict set at_driver [$dbnet getName] 1
     }
@@ -155,6 +163,64 @@ proc balance_macro_clocks {} {
     puts "eco: $count buffers in front of early SRAM clock pins"
 }
 
+# The trunk target holds the five regional CLK_CORE gates' clock inputs within 150 ps of each other at the slow
+# corner. The trunk's arms are equal in stages and length, but each arm's wire delay follows the layers that the
+# router gives its nets: the CTS stage of the closure pass estimated the gates within 37 ps, and its routed wires
+# put the west arm's gates 149 ps after the east arm's, the second pass's 65 ps (runs/closure.rst). At the top, a
+# gate whose CLK input arrives over 50 ps before the latest of the five, on the extracted wires at the slow corner,
+# gets a buffer beside it in front of that input; of the buffer sizes, the one whose own delay comes nearest to the
+# gap without passing it by over 20 ps is kept, and a second is added if the gap left is still over 50 ps. The
+# buffer's delay is read between its pins; its two nets are estimated from placement until the next round
+# extracts them.
+proc balance_regional_gates {} {
+    global design
+    if {$design ne "bbm_top"} {
+        return
+    }
+    set pins {}
+    foreach index {0 1 2 3 4} {
+        set pin [get_pins -quiet u_clock_ctrl.g_gate\\\[$index\\\].u_gate.u_cell/CLK]
+        if {![llength $pin]} {
+            fail "eco: regional gate $index not found"
+        }
+        lappend pins $pin
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    set count 0
+    foreach pin $pins {
+        for {set k 0} {$k < 2} {incr k} {
+            set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+            if {$gap <= 0.050} {
+                break
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [box_microns [[$iterm getInst] getBBox]] x0 y0 x1 y1
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -location [list $x0 $y0] \
+                -buffer_name ecotrunktrim]
+            set name [get_full_name $buffer]
+            set chosen ""
+            set best ""
+            foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+                replace_cell $buffer $cell
+                set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - \
+                    [get_property [get_pins $name/A] arrival_max_rise]}]
+                if {$delay <= $gap + 0.020 && ($best eq "" || abs($gap - $delay) < $best)} {
+                    set best [expr {abs($gap - $delay)}]
+                    set chosen $cell
+                }
+            }
+            if {$chosen eq ""} {
+                fail "eco: no buffer size fits the gap of [format %.3f $gap] ns at [get_full_name $pin]"
+            }
+            replace_cell $buffer $chosen
+            incr count
+            puts [format "eco: %s %.3f ns before the latest regional gate, %s %s put in front" [get_full_name $pin] \
+                $gap $chosen $name]
+        }
+    }
+    puts "eco: $count buffers in front of early regional gates"
+}
+
 # setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
 set block [ord::get_db_block]
 set before {}
@@ -170,13 +236,11 @@ estimate_parasitics -placement
 read_constraints_on_spefs $out/$from
 buffer_violators
 balance_macro_clocks
+balance_regional_gates
 
-# The parasitics are sign-off's own at each corner, so the margins cover only what a net that the repair changes
-# gains once it is routed; the stage's next round judges those nets on their extraction (runs/closure.rst,
-# parasitics). test_mode is held by case analysis, and the timer gives a constant net no slew, so its net would
-# stay unrepaired; the case analysis is lifted for the repair of slew and capacitance alone.
-set margins [dict create slew 5 cap 5 setup 0.1 hold 0.03]
 puts "eco: margins $margins"
+# test_mode is held by case analysis, and the timer gives a constant net no slew, so its net would stay
+# unrepaired; the case analysis is lifted for the repair of slew and capacitance alone.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins cap]
 set_case_analysis 0 [get_ports test_mode]

@@ -50,8 +50,9 @@ proc read_constraints_on_spefs {prefix} {
 
 # The SRAM views give the load limit of an output bus on the bus itself (A_DOUT, 64 fF), which the timer does
 # not pass to the bus's pins, so neither the repair nor the timer's own check saw it; sign-off does. Returns
-# {pin slack} for each placed SRAM output pin over its bus's limit, with the load at the slow corner.
-proc sram_bus_misses {} {
+# {pin slack} for each placed SRAM output pin over its bus's limit less MARGIN percent, with the load at the slow
+# corner.
+proc sram_bus_misses {{margin 0}} {
     global srams
     set found {}
     foreach name $srams lib [sram_libs slow] {
@@ -74,7 +75,7 @@ proc sram_bus_misses {} {
                         fail "sram_bus_misses: no total capacitance for [get_full_name $net]"
                     }
                     set load [expr {$high eq "" ? $low : $high}]
-                    if {$load > $limit} {
+                    if {$load > $limit * (1.0 - $margin / 100.0)} {
                         lappend found [list [get_full_name $pin] [format %.4f [expr {$limit - $load}]]]
                     }
                 }
