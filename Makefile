@@ -60,17 +60,19 @@ model:
 bench:
 	$(MAKE) -C tb run
 
-# every level to GDS, the hand-off views, a whole sign-off run of each level, then the project's own measurements,
-# which run whatever the top's verdict and fail the target with it. The partition's run starts once its views
-# exist, beside the top's layout under make -j2. SIGNOFF_JOBS is the cores of each sign-off run, and SIGNOFF_FLAGS
-# adds flags such as --record.
+# every level to GDS, the hand-off views, a whole sign-off run of each level, and the project's own measurements
+# beside the top's run (their log is printed at the end), which fail the target with it. The partition's run
+# starts once its views exist, beside the top's layout under make -j2. SIGNOFF_JOBS is the cores of each sign-off
+# run, and SIGNOFF_FLAGS adds flags such as --record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel
 signoff: views signoff-channel
 	status=0; \
+	$(PYTHON) scripts/own_checks.py > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/bbm_top.toml --out $(BUILD)/signoff/bbm_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(PYTHON) scripts/own_checks.py || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 signoff-channel: $(CHANNEL)/final.odb $(VIEWS)/bbm_channel.lef
