@@ -317,7 +317,10 @@ bus, and the timer does not pass a bus's limit to its pins. The list of misses n
 (it finds ``A_DOUT[18]`` at -0.0008 pF on the final database) and the ECO's buffer pass takes them.
 A trial of the rounds with this change (e9d90ea) on the same routed database, not a recorded layout,
 listed 237 misses after routing, nine more than before, and still had the pin 0.8 fF over after its
-first round with no buffer on its net; the cause was not found in this pass.
+first round with no buffer on its net. The trial's log gives the cause: before the round the net read
+63.7 fF, under the limit, so the buffer pass left it alone, and the round's routing of its neighbours
+added 1.1 fF of coupling to its unchanged wire. The buffer pass now takes every SRAM output within 5%
+of its bus's limit, the capacitance margin that the repair gives other pins (0736cfb).
 
 What is left
 ------------
