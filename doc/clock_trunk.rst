@@ -87,8 +87,8 @@ Metal3. In the second pass the same trunk had 65 ps. Each round of the ECO stage
 reads the five gate inputs' late arrivals at the slow corner on the extracted wires of the database it
 starts from. A gate more than 50 ps before the latest of the five gets a buffer beside it in front of
 its CLK input; of the sizes ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the one whose own delay comes nearest
-to the gap without passing it by more than 20 ps is kept, and a second is added where 50 ps or more is
-still left. The buffers are named ``ecotrunktrim``, and the round prints each gap with the size chosen.
+to the gap is kept, and a second is added where 50 ps or more is still left. A buffer that would leave
+its gate within 10 ps of where it stood is taken out again. The buffers are named ``ecotrunktrim``, and the round prints each gap with the size chosen.
 The next round measures the result on its own extraction, and the stage table below lists the buffers
 as stages of their gates' paths.
 

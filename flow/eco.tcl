@@ -169,9 +169,9 @@ proc balance_macro_clocks {} {
 # put the west arm's gates 149 ps after the east arm's, the second pass's 65 ps (runs/closure.rst). At the top, a
 # gate whose CLK input arrives over 50 ps before the latest of the five, on the extracted wires at the slow corner,
 # gets a buffer beside it in front of that input; of the buffer sizes, the one whose own delay comes nearest to the
-# gap without passing it by over 20 ps is kept, and a second is added if the gap left is still over 50 ps. The
-# buffer's delay is read between its pins; its two nets are estimated from placement until the next round
-# extracts them.
+# gap is kept, unless it leaves the gate within 10 ps of where it was, and a second is added if the gap left is
+# still over 50 ps. The buffer's delay is read between its pins; its two nets are estimated from placement until
+# the next round extracts them.
 proc balance_regional_gates {} {
     global design
     if {$design ne "bbm_top"} {
@@ -204,13 +204,23 @@ proc balance_regional_gates {} {
                 replace_cell $buffer $cell
                 set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - \
                     [get_property [get_pins $name/A] arrival_max_rise]}]
-                if {$delay <= $gap + 0.020 && ($best eq "" || abs($gap - $delay) < $best)} {
+                if {$best eq "" || abs($gap - $delay) < $best} {
                     set best [expr {abs($gap - $delay)}]
                     set chosen $cell
                 }
             }
-            if {$chosen eq ""} {
-                fail "eco: no buffer size fits the gap of [format %.3f $gap] ns at [get_full_name $pin]"
+            if {$best >= $gap - 0.010} {
+                # no size brings the gate nearer the latest by 10 ps: the buffer is taken out again
+                set inst [[ord::get_db_block] findInst $name]
+                set input [[$inst findITerm A] getNet]
+                set output [[$inst findITerm X] getNet]
+                odb::dbInst_destroy $inst
+                $iterm disconnect
+                $iterm connect $input
+                odb::dbNet_destroy $output
+                puts [format "eco: %s %.3f ns before the latest regional gate, no buffer size brings it nearer" \
+                    [get_full_name $pin] $gap]
+                break
             }
             replace_cell $buffer $chosen
             incr count
