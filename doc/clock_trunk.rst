@@ -82,19 +82,22 @@ Trim on the routed wires
 Equal stages and lengths balance the arms only as far as their wires are alike, and the router chooses
 each trunk net's layers. In the closure pass the tree stage estimated the five gate inputs within 37 ps
 of each other, and on the extracted wires of the routed database the west arm's three gates arrived up
-to 149 ps after the east arm's two at the slow corner: the west arm's nets had gone partly on Metal2 and
-Metal3. In the second pass the same trunk had 65 ps. Each round of the ECO stage (flow/eco.tcl) therefore
+to 149 ps after the east arm's two at the slow corner. In the second pass the same trunk had 65 ps.
+The difference comes with the routes, which the tree stage does not see. Each round of the ECO stage (flow/eco.tcl) therefore
 reads the five gate inputs' late arrivals at the slow corner on the extracted wires of the database it
 starts from. A gate more than 50 ps before the latest of the five gets a buffer beside it in front of
 its CLK input; of the sizes ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the one whose own delay comes nearest
 to the gap is kept, and a second is added where 50 ps or more is still left. A buffer that would leave
-its gate within 10 ps of where it stood is taken out again. The buffers are named ``ecotrunktrim``, and the round prints each gap with the size chosen.
-The next round measures the result on its own extraction, and the stage table below lists the buffers
-as stages of their gates' paths.
+its gate within 10 ps of where it stood is taken out again. The buffers are named ``ecotrunktrim``,
+and the round prints each gap with the size chosen. The next round measures the result on its own
+extraction, and the stage table below lists the buffers as stages of their gates' paths.
 
 On the final database of the closure pass, read in the same way, gates 2 and 3 were 149 and 143 ps
 early; one ``sg13g2_buf_4`` in front of each brought the estimate of the five within 28 ps. That was a
-trial on that database, not a built layout; the figures of a layout are those of the tables below.
+trial on that database, not a built layout. In the release build's first ECO round the two were 76 and
+71 ps early and got an ``sg13g2_buf_16`` each; the same step tried on that routed database put the
+estimate of the five within 34 ps, and the second round found every gate within 50 ps of the latest
+on the first round's extraction. The figures of a layout are those of the tables below.
 
 Measurements
 ------------

@@ -322,6 +322,54 @@ first round with no buffer on its net. The trial's log gives the cause: before t
 added 1.1 fF of coupling to its unchanged wire. The buffer pass now takes every SRAM output within 5%
 of its bus's limit, the capacitance margin that the repair gives other pins (0736cfb).
 
+Release build
+-------------
+
+Three changes went into the flow after the runs above, and the release commit 1ab195e builds both
+levels with them (runs/release.rst).
+
+* SRAM outputs. The ECO's buffer pass takes every SRAM output within 5% of its bus's limit (0736cfb),
+  as above.
+* Trunk trim. On the closure pass's layout the tree stage had estimated the five regional gates'
+  clock inputs within 37 ps, and the extracted wires of the routed database put the west arm's gates
+  149 ps after the east arm's at the slow corner; the second pass's trunk, the same in stages and
+  lengths, had 65 ps. The difference comes with the routed wires. The layers of the west arm's first
+  two nets were read (the first runs on Metal2 to Metal5, the second mostly on Metal3 and Metal4), those
+  of the east arm were not, since the listing stopped before them, so which property of the routes
+  makes the difference is not shown.
+  Each ECO round at the top now reads the five inputs on its extraction and puts a buffer of the
+  nearest size in front of a gate more than 50 ps early (Clock trunk, Trim on the routed wires). The
+  first rule kept only a size whose delay passed the gap by at most 20 ps, and stopped the round when
+  none did: the release build's first start at 9daaec5 stopped so on gate 3, 71 ps early with the
+  fastest buffer 97 ps. 1ab195e keeps the nearest size unless it leaves the gate within 10 ps of where
+  it stood, and takes the buffer out then; both ways were tried on that build's routed database.
+* ``make signoff`` runs the partition's sign-off beside the top's layout under ``make -j2`` and the
+  own measurements beside the top's sign-off run.
+
+On the release build's routed top, the first ECO round found gates 2 and 3 76 and 71 ps early and put
+an ``sg13g2_buf_16`` in front of each; the same step tried on that routed database put the estimate
+of the five within 34 ps, and the second round found every gate within 50 ps of the latest on the first
+round's extraction.
+
+Sign-off's reference for the PHY ports, tried again
+---------------------------------------------------
+
+signoff 1.6d was asked once more to take the ``phyN_`` ports from the partitions' registers. In a
+scratch checkout of 1ab195e, the top's constraints were made to read the partitions' latency files in
+sign-off's own session too, and ``signoff run signoff/bbm_top.toml --only slack,sdc,constrained`` ran
+on the closure pass's top database. Every hold item then passed (+0.033 ns at the fast corner, +0.154
+ns at the slow one), and ``slack`` noted that nothing fails under the pending row. ``sdc`` failed::
+
+   fail input_delay/func: phy0_dq_in[0], phy0_dq_in[1], phy0_dq_in[2] and 37 more: [0.8634, 6.022] ns
+        against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4)
+   fail output_delay/func: phy0_ale, phy0_ce_n[0], phy0_ce_n[1] and 61 more: [-0.8634, 2.478] ns
+        against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4.5)
+
+The check reads the delays against its own mean arrival, which at the top is the ideal CLK_FL edge, so
+it can't take a budget counted from registers inside a partition. Sign-off can therefore take the PHY
+ports from neither reference, and the row stays a 'tool:' row with this trial in its reason. The
+constraints were not changed.
+
 What is left
 ------------
 
@@ -339,17 +387,20 @@ What is left
      - +0.018 ns, top sign-off at 50208ae; the flow's model was the cause, no RTL changed
    * - Slew and capacitance
      - partition closed; top open on one SRAM output pin
-     - 64.75 fF against 64 fF; the flow's fix is not yet run through a recorded layout
+     - 64.75 fF against 64 fF on this pass's top; the release build's ECO rounds buffer such pins, and
+       its top is not yet signed off
    * - Flat timing in shift mode
      - closed for shift; hold at the fast corner open by 0.029 ns at 11 and 13 top inputs
      - ``make flat-timing`` on this pass
    * - Hold on the top's CLK_FL ports
-     - the PHY ports count from the partitions' registers; sign-off's view is a tool row
+     - the PHY ports count from the partitions' registers; sign-off's view is a tool row, tried again
+       above
      - 620 ``hold`` cells against 963
    * - Mutants
      - open at both levels
      - top 23 of 30 and 16 of 20, partition 22 of 30 and 18 of 20
    * - Levels and the final run
      - open
-     - the top's levels check waits on the partition's mutants; no ``make signoff`` from a clean checkout
-       of one commit has been made
+     - the top's levels check waits on the partition's mutants; ``make -j2 signoff`` from a clean clone of
+       1ab195e completed the partition (OPEN, mutants) and had not finished the top's layout when this
+       record was written (runs/release.rst)

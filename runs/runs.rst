@@ -463,3 +463,12 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - closure.rst
+   * - sign-off of the partition, release build of 1ab195e
+     - sign-off
+     - +0.301
+     - 0
+     - +0.040
+     - 
+     - clean
+     - 332,690
+     - release.rst

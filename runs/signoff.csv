@@ -2,19 +2,19 @@ name,figure,value
 bbm_channel,bench_nocache_rate_pct,86.4
 bbm_channel,bench_remap_rate_pct,93.9
 bbm_channel,bench_save_rate_pct,97.7
-bbm_channel,cell_area_um2,332748
+bbm_channel,cell_area_um2,332690
 bbm_channel,core_area_um2,978600
 bbm_channel,die_area_um2,1.02e+06
 bbm_channel,excepted_endpoints,1014
 bbm_channel,exceptions,14
-bbm_channel,hold_slack_ns,0.043282
+bbm_channel,hold_slack_ns,0.039935
 bbm_channel,max_delays_ns,10
 bbm_channel,period_ns,10
-bbm_channel,power_mw,23.0329
-bbm_channel,setup_slack_ns,0.268376
+bbm_channel,power_mw,23.0345
+bbm_channel,setup_slack_ns,0.301243
 bbm_channel,synth_cells,14416
 bbm_channel,timed_endpoints,13605
-bbm_channel,wire_length_um,1.16244e+06
+bbm_channel,wire_length_um,1.16231e+06
 bbm_top,bench_nocache_rate_pct,86.4
 bbm_top,bench_remap_rate_pct,93.9
 bbm_top,bench_save_rate_pct,97.7

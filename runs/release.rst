@@ -1,0 +1,81 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 1ab195e. Its run is one ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` in a clean clone of that commit, with ``build/`` a link to a folder that held
+only the partition's stages up to routing from the closure pass. Every stage whose inputs' content had
+changed was made again by that command: the partition from its ECO stage on (its ECO, final stage, GDS
+and views), and the top from synthesis to GDS on those views. The run then wrote the hand-off views
+(``make views``), ran ``signoff run`` on each level with ``--record``, and ran the own measurements
+(scripts/own_checks.py) beside the top's sign-off run. ``signoff run --release`` is run on each level
+of the same checkout and databases, each into a folder of its own.
+
+The run has not ended. The partition's part is complete, both its runs are below, and its recorded
+figures are in runs/signoff.csv. The top was still in its ECO rounds when this record was written, so
+the top's sign-off runs, the hand-off views and the own measurements of release 1.0 have not been made,
+and release 1.0 is not complete.
+
+An earlier start of the same command at 9daaec5 rebuilt the partition and recorded its sign-off run
+(the same figures as below), and then stopped in the top's first ECO round on the trunk trim's rule;
+1ab195e changes that rule alone.
+
+The pending list of 1ab195e leaves out the row of the top's SRAM output load, since its ECO rounds now
+fail their stage on such a pin; until the top's run shows the check passing, the row stands again at the
+head of main.
+
+Partition
+---------
+
+``signoff run signoff/bbm_channel.toml --record`` ends::
+
+   SIGNOFF OPEN bbm_channel (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/bbm_channel.toml --release`` ends::
+
+   SIGNOFF FAIL bbm_channel (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The release bars fail an open item, and the mutants are open: 22 of 30 caught over all modules (73.3%,
+bar 85%) and 18 of 20 in control logic (90%, bar 70%). Every other check passes under both.
+
+.. list-table:: Partition figures of the recorded run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed cells, cell area, utilization of the core
+     - 19,591, 332,690 um2, 69.4% with macros
+   * - setup and hold slack, both modes, three corners
+     - +0.301 ns (functional, slow), +0.040 ns (shift, fast)
+   * - CLK_CORE and CLK_FL register arrival at the slow corner, skew, clock-pin slew at typical
+     - 1.827 ns and 2.022 ns, 0.401 ns, 42.3 ps
+   * - power on the workload, static IR drop
+     - 23.03 mW, 0.075% (0.90 mV)
+   * - DRC, LVS, routing, antenna
+     - clean (DRC 1,180 s)
+   * - lines and branches covered
+     - 98.9%, 96.5%
+
+Top
+---
+
+The top was rebuilt from synthesis on the partition's new views, with results equal to those of the
+closure pass up to routing: the extraction after routing listed the same 319 misses (101 capacitance,
+84 slew, 72 setup, 47 hold, 15 fanout). Its ECO rounds (build/bbm_top/eco.log):
+
+TOP_ROUNDS
+
+In the first round the trunk trim put an ``sg13g2_buf_16`` in front of gates 2 and 3, which were 76 and
+71 ps early; the second round found all five within 50 ps of the latest (Clock trunk, Trim on the
+routed wires). No sign-off run of the top was made on this build.
+
+Own measurements
+----------------
+
+Not run on release 1.0: ``make signoff`` runs them beside the top's sign-off run, which was not reached.
+The last figures of each are those of the closure pass (runs/closure.rst, README).
+
+What release 1.0 signs off and what it does not
+-----------------------------------------------
+
+Neither level is signed off: only ``SIGNOFF PASS`` is, and neither run gives it. What stands open is
+listed in signoff/pending with its figure and cause, and in the README's open list.
