@@ -59,11 +59,37 @@ Top
 ---
 
 The top was rebuilt from synthesis on the partition's new views, with results equal to those of the
-closure pass up to routing: the extraction after routing listed the same 319 misses (101 capacitance,
-84 slew, 72 setup, 47 hold, 15 fanout). Its ECO rounds (build/bbm_top/eco.log):
+first start at 9daaec5 up to routing: the extraction after routing listed the same 319 misses (101
+capacitance, 84 slew, 72 setup, 47 hold, 15 fanout; the closure pass's routed top had 228). Its ECO
+rounds (build/bbm_top/eco.log):
 
-TOP_ROUNDS
+.. list-table:: Top ECO rounds of the release build
+   :header-rows: 1
 
+   * - Stage
+     - Misses
+   * - route
+     - 319 (101 capacitance, 84 slew, 72 setup, 47 hold, 15 fanout)
+   * - round 1
+     - 25 (14 capacitance, 8 setup, 3 fanout), worst setup -1.035 ns at
+       ``u_commit_order.journal_index[93]``
+   * - round 2
+     - 16 (11 setup, 3 capacitance, 1 fanout, 1 hold), worst setup -2.464 ns at the same endpoint
+   * - round 3
+     - 8 (6 setup, 1 capacitance, 1 fanout), worst setup -0.642 ns at the same endpoint
+   * - round 4
+     - running when this record was written
+
+The setup misses grew in the second round and fell in the third, all on one path. Read on round 2's
+database with its extraction at the slow corner, the path runs from ``record_create`` (an
+``sg13g2_sdfrbpq_1`` driving 233 fF at 1.465 ns of slew) through six ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` cells of the placement repair and the ECO's fanout repair, four of them driving 0.23
+to 0.39 pF at 1.2 to 2.0 ns of slew, into the ``journal_index`` and ``older_slot`` registers of
+``u_commit_order``. The round's list of misses names none of those slews, and of those loads only
+``fanout13347``'s (25 fF over its limit), so the repair of slew and capacitance passes the rest, and the
+rounds' setup repair had not resized them by round 2. The closure pass's top closed its rounds at +0.018 ns
+from its own routed stage. No fix is made here: the path calls for the drivers of that net to be sized
+to their loads before the setup repair.
 In the first round the trunk trim put an ``sg13g2_buf_16`` in front of gates 2 and 3, which were 76 and
 71 ps early; the second round found all five within 50 ps of the latest (Clock trunk, Trim on the
 routed wires). No sign-off run of the top was made on this build.

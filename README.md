@@ -71,7 +71,9 @@ in a clean clone rebuilt the partition and ran its sign-off: `SIGNOFF OPEN bbm_c
 open on mutants alone, recorded in runs/signoff.csv; under `signoff run --release` the same partition
 gives `SIGNOFF FAIL`, failed on mutants alone, since the release bars allow nothing open. The top was
 rebuilt on the new partition views and was still in its ECO rounds (319 misses after routing, 25 after
-the first round) when this state was written; the top's sign-off runs, the hand-off views and the own
+the first round, 16 after the second and 8 after the third, on one path from `record_create` through
+weak buffers at 0.23 to 0.39 pF, -2.464 ns after the second round and -0.642 ns after the third) when
+this state was written; the top's sign-off runs, the hand-off views and the own
 measurements of the release have not been made. Nothing is signed off: neither level has given
 `SIGNOFF PASS`.
 
@@ -104,7 +106,10 @@ Closed:
 Open:
 
 - Release 1.0: the top's layout, its sign-off runs (recorded and `--release`), the hand-off views and
-  the own measurements at 1ab195e.
+  the own measurements at 1ab195e. The top's ECO rounds of that build worsened setup on one path from
+  `record_create` (-1.035, -2.464 and -0.642 ns after the first three rounds), driven by
+  `sg13g2_buf_1` and `sg13g2_buf_2` repair buffers at 0.23 to 0.39 pF that no repair resized
+  (runs/release.rst).
 - Mutants under the all-modules bar at both levels; the survivors are in doc/verification.rst, Mutants.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
   partitions' registers, and reports hold misses that the flat timing does not (tool row). Given the
