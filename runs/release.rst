@@ -10,10 +10,11 @@ and views), and the top from synthesis to GDS on those views. The run then wrote
 (scripts/own_checks.py) beside the top's sign-off run. ``signoff run --release`` is run on each level
 of the same checkout and databases, each into a folder of its own.
 
-The run has not ended. The partition's part is complete, both its runs are below, and its recorded
-figures are in runs/signoff.csv. The top was still in its ECO rounds when this record was written, so
-the top's sign-off runs, the hand-off views and the own measurements of release 1.0 have not been made,
-and release 1.0 is not complete.
+The run did not finish. The partition's part is complete, both its runs are below, and its recorded
+figures are in runs/signoff.csv. The top's ECO stage ended after its five rounds with 8 misses and
+failed, as it must with misses left, so ``make signoff`` stopped there: the top's sign-off runs, the
+hand-off views and the own measurements of release 1.0 have not been made, and release 1.0 is not
+complete.
 
 An earlier start of the same command at 9daaec5 rebuilt the partition and recorded its sign-off run
 (the same figures as below), and then stopped in the top's first ECO round on the trunk trim's rule;
@@ -78,9 +79,16 @@ rounds (build/bbm_top/eco.log):
    * - round 3
      - 8 (6 setup, 1 capacitance, 1 fanout), worst setup -0.642 ns at the same endpoint
    * - round 4
-     - running when this record was written
+     - 19 (16 setup, 2 capacitance, 1 fanout)
+   * - round 5
+     - 12 (11 setup, 1 capacitance)
+   * - stage
+     - round 3 kept, with 8 misses (six setup endpoints of ``journal_index`` from -0.642 to -0.008 ns,
+       ``fanout13358`` 13 fF over its load limit, ``ecobuf13355`` 2 loads over its fanout); the stage
+       failed with that list, and ``make signoff`` stopped there
 
-The setup misses grew in the second round and fell in the third, all on one path. Read on round 2's
+The setup misses grew in the second round, fell in the third and grew again in the fourth, all on one
+path. Read on round 2's
 database with its extraction at the slow corner, the path runs from ``record_create`` (an
 ``sg13g2_sdfrbpq_1`` driving 233 fF at 1.465 ns of slew) through six ``sg13g2_buf_1`` and
 ``sg13g2_buf_2`` cells of the placement repair and the ECO's fanout repair, four of them driving 0.23
@@ -92,7 +100,7 @@ from its own routed stage. No fix is made here: the path calls for the drivers o
 to their loads before the setup repair.
 In the first round the trunk trim put an ``sg13g2_buf_16`` in front of gates 2 and 3, which were 76 and
 71 ps early; the second round found all five within 50 ps of the latest (Clock trunk, Trim on the
-routed wires). No sign-off run of the top was made on this build.
+routed wires). No sign-off run of the top was made on this build, which stops at its ECO stage.
 
 Own measurements
 ----------------

@@ -66,16 +66,16 @@ tree and trunk buffers (3,271) and hold delay (1,492). Antenna diodes, fillers a
 
 ## State
 
-Release 1.0 is commit 1ab195e, and its run is not complete (runs/release.rst). Its `make -j2 signoff`
+Release 1.0 is commit 1ab195e, and its run stopped at the top's ECO stage (runs/release.rst). Its `make -j2 signoff`
 in a clean clone rebuilt the partition and ran its sign-off: `SIGNOFF OPEN bbm_channel`, 28 passed,
 open on mutants alone, recorded in runs/signoff.csv; under `signoff run --release` the same partition
 gives `SIGNOFF FAIL`, failed on mutants alone, since the release bars allow nothing open. The top was
-rebuilt on the new partition views and was still in its ECO rounds (319 misses after routing, 25 after
-the first round, 16 after the second and 8 after the third, on one path from `record_create` through
-weak buffers at 0.23 to 0.39 pF, -2.464 ns after the second round and -0.642 ns after the third) when
-this state was written; the top's sign-off runs, the hand-off views and the own
-measurements of the release have not been made. Nothing is signed off: neither level has given
-`SIGNOFF PASS`.
+rebuilt on the new partition views, and its ECO stage ended after five rounds with 8 misses and failed,
+as it must with misses left (319 misses after routing; 25, 16, 8, 19 and 12 after the rounds, round 3
+kept). Six are setup misses on one path from `record_create` through weak repair buffers at 0.23 to
+0.39 pF (-0.642 ns at worst in round 3, -2.464 ns in round 2). So `make signoff` stopped there, and the
+top's sign-off runs, the hand-off views and the own measurements of the release have not been made.
+Nothing is signed off: neither level has given `SIGNOFF PASS`.
 
 The top's last whole sign-off run is that of the closure pass (50208ae), which ended FAIL on two rows
 of signoff/pending that were wrong when it started; both are corrected. Every miss stands in
@@ -106,10 +106,9 @@ Closed:
 Open:
 
 - Release 1.0: the top's layout, its sign-off runs (recorded and `--release`), the hand-off views and
-  the own measurements at 1ab195e. The top's ECO rounds of that build worsened setup on one path from
-  `record_create` (-1.035, -2.464 and -0.642 ns after the first three rounds), driven by
-  `sg13g2_buf_1` and `sg13g2_buf_2` repair buffers at 0.23 to 0.39 pF that no repair resized
-  (runs/release.rst).
+  the own measurements at 1ab195e. The top's ECO stage of that build failed with 8 misses: setup on one
+  path from `record_create` (-0.642 ns in the kept round), driven by `sg13g2_buf_1` and `sg13g2_buf_2`
+  repair buffers at 0.23 to 0.39 pF that no repair resized (runs/release.rst).
 - Mutants under the all-modules bar at both levels; the survivors are in doc/verification.rst, Mutants.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
   partitions' registers, and reports hold misses that the flat timing does not (tool row). Given the
@@ -132,8 +131,8 @@ Open:
 
 ## Release 1.0
 
-Commit 1ab195e. What it signs off: nothing, since neither level gives `SIGNOFF PASS`. What its run
-gives so far: the partition at `SIGNOFF OPEN` (28 passed, mutants open) and, under the release bars,
+Commit 1ab195e. What it signs off: nothing, since neither level gives `SIGNOFF PASS`. Its run stopped
+at the top's ECO stage, which failed with 8 misses. What it gives: the partition at `SIGNOFF OPEN` (28 passed, mutants open) and, under the release bars,
 `SIGNOFF FAIL` on mutants alone. What it does not give yet: any verdict of the top at this commit, the
 hand-off views of this commit, and the own measurements on its layouts. runs/release.rst holds the
 verdict lines and what stays open.
