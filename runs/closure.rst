@@ -402,5 +402,5 @@ What is left
    * - Levels and the final run
      - open
      - the top's levels check waits on the partition's mutants; ``make -j2 signoff`` from a clean clone of
-       1ab195e completed the partition (OPEN, mutants) and had not finished the top's layout when this
-       record was written (runs/release.rst)
+       1ab195e completed the partition (OPEN, mutants) and stopped at the top's ECO stage, which failed
+       with 8 misses (runs/release.rst)

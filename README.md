@@ -23,8 +23,8 @@ Partition figures come from the release build of commit 1ab195e (runs/release.rs
 signoff` in a clean clone of that commit rebuilt the partition from its ECO stage on and ran its whole
 sign-off run with `--record`. The top's figures, and the own measurements, still come from the closure
 pass (runs/closure.rst): the top built with the flow of fb122a2 and the ECO round rule of 543fcc1 on the
-partition of 1f2a4cd, signed off at 50208ae, measured at fb7dbcc. The release build's top had not left
-its ECO rounds when these figures were written. Every routed stage of the flow extracts and times as
+partition of 1f2a4cd, signed off at 50208ae, measured at fb7dbcc. The release build's top stopped at
+its ECO stage, which failed with 8 misses. Every routed stage of the flow extracts and times as
 sign-off does, and `make correlate` found the flow's 20 worst slacks, loads and slews of each level
 equal to sign-off's on the closure pass. Mutant figures come from `signoff run ... --only mutants` on
 the bench of d79442a, which the release run repeats for the partition.
@@ -66,8 +66,8 @@ tree and trunk buffers (3,271) and hold delay (1,492). Antenna diodes, fillers a
 
 ## State
 
-Release 1.0 is commit 1ab195e, and its run stopped at the top's ECO stage (runs/release.rst). Its `make -j2 signoff`
-in a clean clone rebuilt the partition and ran its sign-off: `SIGNOFF OPEN bbm_channel`, 28 passed,
+Release 1.0 is commit 1ab195e, and its run stopped at the top's ECO stage (runs/release.rst). Its
+`make -j2 signoff` in a clean clone rebuilt the partition and ran its sign-off: `SIGNOFF OPEN bbm_channel`, 28 passed,
 open on mutants alone, recorded in runs/signoff.csv; under `signoff run --release` the same partition
 gives `SIGNOFF FAIL`, failed on mutants alone, since the release bars allow nothing open. The top was
 rebuilt on the new partition views, and its ECO stage ended after five rounds with 8 misses and failed,
@@ -132,7 +132,8 @@ Open:
 ## Release 1.0
 
 Commit 1ab195e. What it signs off: nothing, since neither level gives `SIGNOFF PASS`. Its run stopped
-at the top's ECO stage, which failed with 8 misses. What it gives: the partition at `SIGNOFF OPEN` (28 passed, mutants open) and, under the release bars,
+at the top's ECO stage, which failed with 8 misses. What it gives: the partition at `SIGNOFF OPEN`
+(28 passed, mutants open) and, under the release bars,
 `SIGNOFF FAIL` on mutants alone. What it does not give yet: any verdict of the top at this commit, the
 hand-off views of this commit, and the own measurements on its layouts. runs/release.rst holds the
 verdict lines and what stays open.
