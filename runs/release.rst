@@ -3,12 +3,12 @@ Release 1.0
 
 Release 1.0 is commit 1ab195e. Its run is one ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
 SIGNOFF_FLAGS=--record`` in a clean clone of that commit, with ``build/`` a link to a folder that held
-only the partition's stages up to routing from the closure pass. Every stage whose inputs' content had
-changed was made again by that command: the partition from its ECO stage on (its ECO, final stage, GDS
-and views), and the top from synthesis to GDS on those views. The run then wrote the hand-off views
-(``make views``), ran ``signoff run`` on each level with ``--record``, and ran the own measurements
-(scripts/own_checks.py) beside the top's sign-off run. ``signoff run --release`` is run on each level
-of the same checkout and databases, each into a folder of its own.
+only the partition's stages up to routing from the closure pass. The command remakes every stage whose
+inputs' content changed (here the partition from its ECO stage on, and the top from synthesis on the
+partition's new views), then writes the hand-off views (``make views``), runs ``signoff run`` on each
+level with ``--record``, and runs the own measurements (scripts/own_checks.py) beside the top's sign-off
+run. ``signoff run --release`` was run on the partition of the same checkout and databases, into a
+folder of its own.
 
 The run did not finish. The partition's part is complete, both its runs are below, and its recorded
 figures are in runs/signoff.csv. The top's ECO stage ended after its five rounds with 8 misses and
@@ -88,16 +88,16 @@ rounds (build/bbm_top/eco.log):
        failed with that list, and ``make signoff`` stopped there
 
 The setup misses grew in the second round, fell in the third and grew again in the fourth, all on one
-path. Read on round 2's
-database with its extraction at the slow corner, the path runs from ``record_create`` (an
+path. Read on round 2's database with its extraction at the slow corner, the path runs from ``record_create`` (an
 ``sg13g2_sdfrbpq_1`` driving 233 fF at 1.465 ns of slew) through six ``sg13g2_buf_1`` and
 ``sg13g2_buf_2`` cells of the placement repair and the ECO's fanout repair, four of them driving 0.23
 to 0.39 pF at 1.2 to 2.0 ns of slew, into the ``journal_index`` and ``older_slot`` registers of
 ``u_commit_order``. The round's list of misses names none of those slews, and of those loads only
 ``fanout13347``'s (25 fF over its limit), so the repair of slew and capacitance passes the rest, and the
-rounds' setup repair had not resized them by round 2. The closure pass's top closed its rounds at +0.018 ns
-from its own routed stage. No fix is made here: the path calls for the drivers of that net to be sized
-to their loads before the setup repair.
+rounds' setup repair had not resized them by round 2. The closure pass's top closed its rounds at
++0.018 ns from its own routed stage. No fix is made here: the path calls for the drivers of that net to
+be sized to their loads before the setup repair.
+
 In the first round the trunk trim put an ``sg13g2_buf_16`` in front of gates 2 and 3, which were 76 and
 71 ps early; the second round found all five within 50 ps of the latest (Clock trunk, Trim on the
 routed wires). No sign-off run of the top was made on this build, which stops at its ECO stage.
