@@ -163,72 +163,13 @@ proc balance_macro_clocks {} {
     puts "eco: $count buffers in front of early SRAM clock pins"
 }
 
-# The trunk target holds the five regional CLK_CORE gates' clock inputs within 150 ps of each other at the slow
-# corner. The trunk's arms are equal in stages and length, but each arm's wire delay follows the layers that the
-# router gives its nets: the CTS stage of the closure pass estimated the gates within 37 ps, and its routed wires
-# put the west arm's gates 149 ps after the east arm's, the second pass's 65 ps (runs/closure.rst). At the top, a
-# gate whose CLK input arrives over 50 ps before the latest of the five, on the extracted wires at the slow corner,
-# gets a buffer beside it in front of that input; of the buffer sizes, the one whose own delay comes nearest to the
-# gap is kept, unless it leaves the gate within 10 ps of where it was, and a second is added if the gap left is
-# still over 50 ps. The buffer's delay is read between its pins; its two nets are estimated from placement until
-# the next round extracts them.
-proc balance_regional_gates {} {
-    global design
-    if {$design ne "bbm_top"} {
-        return
-    }
-    set pins {}
-    foreach index {0 1 2 3 4} {
-        set pin [get_pins -quiet u_clock_ctrl.g_gate\\\[$index\\\].u_gate.u_cell/CLK]
-        if {![llength $pin]} {
-            fail "eco: regional gate $index not found"
-        }
-        lappend pins $pin
-    }
-    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-    set count 0
-    foreach pin $pins {
-        for {set k 0} {$k < 2} {incr k} {
-            set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
-            if {$gap <= 0.050} {
-                break
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            lassign [box_microns [[$iterm getInst] getBBox]] x0 y0 x1 y1
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -location [list $x0 $y0] \
-                -buffer_name ecotrunktrim]
-            set name [get_full_name $buffer]
-            set chosen ""
-            set best ""
-            foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
-                replace_cell $buffer $cell
-                set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - \
-                    [get_property [get_pins $name/A] arrival_max_rise]}]
-                if {$best eq "" || abs($gap - $delay) < $best} {
-                    set best [expr {abs($gap - $delay)}]
-                    set chosen $cell
-                }
-            }
-            if {$best >= $gap - 0.010} {
-                # no size brings the gate nearer the latest by 10 ps: the buffer is taken out again
-                set inst [[ord::get_db_block] findInst $name]
-                set input [[$inst findITerm A] getNet]
-                set output [[$inst findITerm X] getNet]
-                odb::dbInst_destroy $inst
-                $iterm disconnect
-                $iterm connect $input
-                odb::dbNet_destroy $output
-                puts [format "eco: %s %.3f ns before the latest regional gate, no buffer size brings it nearer" \
-                    [get_full_name $pin] $gap]
-                break
-            }
-            replace_cell $buffer $chosen
-            incr count
-            puts [format "eco: %s %.3f ns before the latest regional gate, %s %s put in front" [get_full_name $pin] \
-                $gap $chosen $name]
-        }
-    }
-    puts "eco: $count buffers in front of early regional gates"
+# A level's own steps stand in flow/<level>/eco.tcl, read here where one exists: it defines level_before_repair,
+# run before the repair of slew and capacitance, and level_before_setup, run before the setup repair. At the top
+# they are the regional gates' trim and the buffering of weak drivers on near-critical paths.
+proc level_before_repair {} {}
+proc level_before_setup {} {}
+if {[file exists flow/$design/eco.tcl]} {
+    source flow/$design/eco.tcl
 }
 
 # setup and hold against the extracted wires, with the nets of every new, resized or moved cell routed again
@@ -246,7 +187,7 @@ estimate_parasitics -placement
 read_constraints_on_spefs $out/$from
 buffer_violators
 balance_macro_clocks
-balance_regional_gates
+level_before_repair
 
 puts "eco: margins $margins"
 # test_mode is held by case analysis, and the timer gives a constant net no slew, so its net would stay
@@ -255,6 +196,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins cap]
 set_case_analysis 0 [get_ports test_mode]
 buffer_clock_pins
+level_before_setup
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margins hold]
 buffer_violators

@@ -41,10 +41,13 @@ def digest(paths, settings):
 
 
 def round_stamp(out, previous):
-    """The content of everything that a round reads: its scripts, constraints, the stage before it with its
+    """The content of everything that a round reads: its scripts and the level's own, constraints, the stage before it with its
     parasitics, the partitions' views and the thread count."""
     design = os.environ["DESIGN"]
     paths = list(SCRIPTS) + [f"constraints/{design}.func.sdc", os.path.join(out, f"{previous}.odb")]
+    # the level's own steps, where it has them
+    if os.path.exists(f"flow/{design}/eco.tcl"):
+        paths.append(f"flow/{design}/eco.tcl")
     paths += [os.path.join(out, f"{previous}.{corner}.spef") for corner in CORNERS]
     views = os.environ.get("PARTITION_VIEWS", "")
     if views:

@@ -32,7 +32,7 @@ $(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/
 $(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
 $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_channel/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
 $(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/parasitics.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
@@ -40,7 +40,7 @@ $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tc
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
 $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_top/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
 $(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
