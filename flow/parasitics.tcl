@@ -108,10 +108,10 @@ proc report_misses {file} {
     foreach line [split $text "\n"] {
         if {[regexp {^max (slew|capacitance|fanout)} $line -> word]} {
             set kind $word
-        } elseif {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
-            lappend misses [list $kind $pin $slack]
-        } elseif {$kind eq "fanout" && [regexp {^\s*(\S+)\s+([0-9]+)\s+([0-9]+)\s+\(VIOLATED\)} $line -> pin limit]} {
-            # sign-off counts no antenna diode in a fanout
+        } elseif {$kind eq "fanout" && [regexp {^\s*(\S+)\s+([0-9]+)\s+[0-9]+\s+(?:-[0-9]+\s+)?\(VIOLATED\)} $line -> pin limit]} {
+            # Sign-off counts no antenna diode in a fanout. The timer prints a fanout miss with or without its slack;
+            # this branch comes before the one for slew and capacitance, which a line with its slack matches too: until
+            # 513849e such a line counted the diodes (a release build round listed 10 loads, 2 of them diodes).
             set loads 0
             foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
                 if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
@@ -121,6 +121,8 @@ proc report_misses {file} {
             if {$loads > $limit} {
                 lappend misses [list fanout $pin [expr {$limit - $loads}]]
             }
+        } elseif {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend misses [list $kind $pin $slack]
         } elseif {[string match "*(VIOLATED)*" $line]} {
             fail "report_misses: unparsed line '$line'"
         }
