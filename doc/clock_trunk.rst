@@ -97,7 +97,9 @@ early; one ``sg13g2_buf_4`` in front of each brought the estimate of the five wi
 trial on that database, not a built layout. In the release build's first ECO round the two were 76 and
 71 ps early and got an ``sg13g2_buf_16`` each; the same step tried on that routed database put the
 estimate of the five within 34 ps, and the second round found every gate within 50 ps of the latest
-on the first round's extraction. The figures of a layout are those of the tables below.
+on the first round's extraction. On the final database of the release build of 513849e, which
+took the same trim in its first round, ``make clock-plan`` reads the five within 49 ps at the slow
+corner and 13 ps at the fast one. The figures of a layout are those of the tables below.
 
 Measurements
 ------------

@@ -6,8 +6,8 @@ partition `bbm_channel` merged into its layout. The chip places it as a rectangl
 feeds its TopMetal2 straps, drives its three clocks and three resets, and places the process monitor in
 the keep-out that the block leaves in its north half. Port behaviour is given in the Interface chapter.
 
-Figures that come from a layout are those of the final databases of the second layout pass
-(runs/second_pass.rst). Neither level is signed off yet (Open items).
+Figures that come from a layout are those of the release build of 513849e (runs/release.rst) unless a
+figure names another run. Neither level is signed off (Open items).
 
 Hand-off views
 --------------
@@ -46,8 +46,8 @@ them needs that file or the same reference.
 
 The MANIFEST notes a view that is older than its stage's stamp, which means that it was not made from
 the checkout's scripts and inputs, and parasitic files of two corners that have the same content. The
-flow of the second layout pass wrote one nominal extraction as the parasitics of every corner, so views
-from that pass carry the same SPEF at each corner.
+MANIFEST of the release build names commit 513849e with a clean working tree and no such note; each
+corner's SPEF is that corner's own extraction.
 
 Outline and pins
 ----------------
@@ -259,7 +259,7 @@ placement at flow commit 6621509 (Registers and clocks, Scan chains), and no cha
 stage of a synchronizer. In scan shift ``scan_en`` and ``test_mode`` are both high, every regional and
 CLK_FL gate is transparent, and all three clocks come from one tester source at 40 ns (25 MHz) in phase.
 In the functional mode both are low. The shift simulation of ``make -C sim scan-shift`` passed every
-chain of the final netlists of both levels in the own measurements at e4f6387.
+chain of the final netlists of both levels in the own measurements of the release build of 513849e.
 
 A capture cycle must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask the
 registers that capture a crossing (the first stages of the synchronizers and the status FIFO's output
@@ -322,21 +322,21 @@ The static IR drop limit of 3% a rail is shared between the levels, because thei
    * - ``bbm_channel``
      - 1.5%
      - its TopMetal1 pins
-     - 0.037% (0.445 mV)
-     - ``signoff run signoff/bbm_channel.toml`` at e4f6387, database of 3e9b0c5
+     - 0.075% (0.90 mV)
+     - ``signoff run signoff/bbm_channel.toml --record``, release build of 513849e
    * - ``bbm_top``
      - 1.5%
      - both ends of every TopMetal2 strap
-     - 0.269% (3.228 mV)
-     - ``signoff run signoff/bbm_top.toml`` at ccf3f1a, database of the second ECO round
+     - 0.270% (3.24 mV)
+     - ``signoff run signoff/bbm_top.toml --record``, release build of 513849e
 
 TopMetal2 must keep 5 um from a TopMetal2 line wider than 5 um that runs beside it for over 50 um (the
-kit's TM2.bR). ``make measure-layout`` at 89f4afa on the top's final database of the second layout pass
+kit's TM2.bR). ``make measure-layout`` on the top's final database of the release build of 513849e
 puts the block's TopMetal2 9.60 um inside the west and east edges, 21.00 um inside the south edge and
 23.66 um inside the north edge. The outermost straps run along the north and south edges over the whole
 width, so a chip line along those edges keeps more than the rule from them. At the west and east edges
-only the 10 um ends of the straps face the boundary. ``make measure-tm2`` at 52c053d on the GDS of that
-pass, partitions merged, finds no pair against the rule, and 7.340 um as the closest space beside a wide
+only the 10 um ends of the straps face the boundary. ``make measure-tm2`` on the GDS of that build,
+partitions merged, finds no pair against the rule, and 7.340 um as the closest space beside a wide
 part.
 
 Port budgets
@@ -445,31 +445,21 @@ They are summarized here with the items that concern integration and stand elsew
 
    * - Item
      - State
-   * - ``bbm_channel:electrical``
-     - both staging halves' ``B_ADDR[3]`` reach 0.764 ns of slew at the slow corner against the SRAM's
-       0.595 ns, and two gates 2.61 and 2.55 ns against 2.507 ns; the second ECO round has not been run
-       on the partition (sign-off run at e4f6387)
    * - ``bbm_channel:mutants``, ``bbm_top:mutants``
-     - 21 of 30 and 18 of 20 caught in the partition, 23 of 30 and 15 of 20 in the top, against 85% and
-       70% (sign-off runs on the bench of 236724d)
-   * - ``bbm_top:slack``
-     - setup -0.582 ns at the slow corner on four commit-order paths, +0.11 ns on the flow's nominal
-       extraction (sign-off run at ccf3f1a)
-   * - ``bbm_top:electrical``
-     - four pins over capacitance at the slow corner, 632.7 fF against 600 at worst (same run)
+     - 22 of 30 and 18 of 20 caught in the partition, 23 of 30 and 16 of 20 in the top, against 85% and
+       70% (sign-off runs on the bench of d79442a, repeated in the release runs)
    * - ``bbm_top:levels``
-     - the top's run waits on a passing run of the partition
+     - the top's run waits on a passing run of the partition, which is open on its mutants
+   * - ``bbm_top:slack:hold/*``
+     - sign-off counts the ``phyN_`` inputs from the ideal CLK_FL edge, since it cannot see the
+       partitions' registers, and reads their hold at -1.492 ns slow and -0.672 ns fast; the reference
+       that this chapter states is the partitions' CLK_FL registers (Port budgets), and the flat timing
+       on that reference passes them
    * - ``flat_timing``
-     - shift-mode hold misses at 76 synchronizer first stages of the partitions, by 1.341 ns at the slow
-       corner and 0.690 ns at the fast one, because CLK_CORE reaches the partitions' registers about
-       1.5 ns after CLK_FL at the top; the functional mode passes (``make flat-timing`` on the final
-       databases of the second layout pass)
-   * - CLK_FL budgets of the top
-     - sign-off of the second layout pass counted the top's CLK_FL port budgets from the ideal edge,
-       since the top has no CLK_FL register; the reference above is the partitions' CLK_FL registers
-   * - parasitics by corner
-     - the flow of the second layout pass extracted once with nominal rules and wrote that file for
-       every corner; the hand-off needs each corner extracted as sign-off does
+     - hold at the fast corner misses by 0.038 ns (functional) and 0.041 ns (shift) at 14 and 16 top
+       inputs, ``i1_data`` from ``dma_data`` and in shift two reset synchronizer flops from ``presetn``, counted
+       from the mean of both levels' CLK_CORE registers; sign-off of the top, counting from the top's
+       own registers, reads +0.036 and +0.034 ns on the same paths (release build of 513849e)
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply

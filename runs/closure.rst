@@ -325,8 +325,9 @@ of its bus's limit, the capacitance margin that the repair gives other pins (073
 Release build
 -------------
 
-Three changes went into the flow after the runs above, and the release commit 1ab195e builds both
-levels with them (runs/release.rst).
+Three changes went into the flow after the runs above, and the first release build, of 1ab195e, built
+both levels with them; its top's ECO stage failed on one setup path through weak drivers, and the release
+commit 513849e adds a step for those (runs/release.rst).
 
 * SRAM outputs. The ECO's buffer pass takes every SRAM output within 5% of its bus's limit (0736cfb),
   as above.
@@ -349,7 +350,9 @@ levels with them (runs/release.rst).
 On the release build's routed top, the first ECO round found gates 2 and 3 76 and 71 ps early and put
 an ``sg13g2_buf_16`` in front of each; the same step tried on that routed database put the estimate
 of the five within 34 ps, and the second round found every gate within 50 ps of the latest on the first
-round's extraction.
+round's extraction. The release build of 513849e took the same trim in its first round, and
+``make clock-plan`` on its final database reads the five within 49 ps at the slow corner and 13 ps at
+the fast one.
 
 Sign-off's reference for the PHY ports, tried again
 ---------------------------------------------------
@@ -373,6 +376,8 @@ constraints were not changed.
 What is left
 ------------
 
+Figures of the release build of 513849e (runs/release.rst) unless a row names another run.
+
 .. list-table::
    :header-rows: 1
 
@@ -384,23 +389,23 @@ What is left
      - flow equals sign-off at both levels (``make correlate`` on this pass)
    * - Setup at the top
      - closed
-     - +0.018 ns, top sign-off at 50208ae; the flow's model was the cause, no RTL changed
+     - +0.278 ns, top sign-off of the release build (+0.018 ns at 50208ae); the flow's model was the
+       cause on this pass, weak drivers on one path in the first release build; no RTL changed
    * - Slew and capacitance
-     - partition closed; top open on one SRAM output pin
-     - 64.75 fF against 64 fF on this pass's top; the release build's ECO rounds buffer such pins, and
-       its top is not yet signed off
+     - closed at both levels
+     - ``electrical`` passes in both recorded runs of the release build, SRAM buses included
    * - Flat timing in shift mode
-     - closed for shift; hold at the fast corner open by 0.029 ns at 11 and 13 top inputs
-     - ``make flat-timing`` on this pass
+     - closed for shift; hold at the fast corner open by 0.038 ns (functional) and 0.041 ns (shift) at
+       14 and 16 top inputs
+     - ``make flat-timing`` in the release build
    * - Hold on the top's CLK_FL ports
      - the PHY ports count from the partitions' registers; sign-off's view is a tool row, tried again
        above
-     - 620 ``hold`` cells against 963
+     - 620 ``hold`` cells against 963 on this pass
    * - Mutants
      - open at both levels
      - top 23 of 30 and 16 of 20, partition 22 of 30 and 18 of 20
    * - Levels and the final run
-     - open
-     - the top's levels check waits on the partition's mutants; ``make -j2 signoff`` from a clean clone of
-       1ab195e completed the partition (OPEN, mutants) and stopped at the top's ECO stage, which failed
-       with 8 misses (runs/release.rst)
+     - the final run is made; levels open
+     - ``make -j2 signoff`` from a clean clone of 513849e completed and recorded both levels; the
+       top's levels check waits on the partition's mutants

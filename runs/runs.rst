@@ -472,3 +472,39 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - clean
      - 332,690
      - release.rst
+   * - bbm_top, first release build of 1ab195e, ECO rounds
+     - ECO stage failed (8 misses, round 3 kept)
+     - -0.642
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst
+   * - bbm_top, release build of 513849e, ECO rounds with weak drivers buffered
+     - ECO rounds and final stage
+     - +0.28
+     - 0
+     - +0.03
+     - 
+     - 0
+     - 
+     - release.rst
+   * - sign-off of both levels, release build of 513849e
+     - sign-off
+     - +0.278
+     - 0
+     - +0.040 (partition); top as the PHY tool row
+     - 
+     - clean
+     - 332,690 and 450,338
+     - release.rst
+   * - flat timing, release build of 513849e
+     - flat timing
+     - +0.278
+     - 0
+     - -0.041
+     - 
+     - 
+     - 
+     - release.rst
