@@ -386,7 +386,7 @@ Figures of the release build of 513849e (runs/release.rst) unless a row names an
      - Best figure and run
    * - Parasitics
      - closed
-     - flow equals sign-off at both levels (``make correlate`` on this pass)
+     - flow equals sign-off at both levels (``make correlate`` on this pass and on the release build)
    * - Setup at the top
      - closed
      - +0.278 ns, top sign-off of the release build (+0.018 ns at 50208ae); the flow's model was the
