@@ -25,7 +25,7 @@ commit rebuilt the partition from its ECO stage and the top from synthesis, wrot
 and recorded the whole sign-off run of each level, and ran the own measurements; `signoff run --release`
 ran on the same databases, and `make clock-plan` after it. Every routed stage of the flow extracts and
 times as sign-off does (`make correlate` found the flow's 20 worst slacks, loads and slews of each level
-equal to sign-off's on the closure pass, runs/closure.rst). Mutant figures come from `signoff run ...
+equal to sign-off's on the closure pass and on the release build). Mutant figures come from `signoff run ...
 --only mutants` on the bench of d79442a, which the release runs repeat.
 
 | Target | Limit | Measured | Run |
@@ -79,7 +79,7 @@ hold, which stands in signoff/pending under a key without a colon.
 
 After the release, 1b31522 corrects how the flow's ECO rounds count a fanout (antenna diodes aside, as
 sign-off counts it). It changes no release figure, but the flow's stamps, so a build at that commit or
-later remakes both levels from their ECO stages.
+later remakes the partition from its ECO stage and the top from synthesis.
 
 Closed:
 
@@ -128,11 +128,11 @@ Open:
 
 ## Release 1.0
 
-Commit 513849e, built and signed off by one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
+Commit 513849e, built and put through sign-off by one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
 SIGNOFF_FLAGS=--record` in a clean clone (runs/release.rst, rows in runs/signoff.csv). What it signs off:
 nothing, since neither level gives `SIGNOFF PASS`. What it gives: the partition at `SIGNOFF OPEN`
-(mutants) and the top at `SIGNOFF OPEN` (mutants, the PHY inputs' hold, levels); under the release bars both `SIGNOFF FAIL`. Every other check of
-both levels passes, the own measurements pass but the flat timing's fast hold, and the hand-off views of
+(mutants) and the top at `SIGNOFF OPEN` (mutants, the PHY inputs' hold, levels); under the release
+bars both `SIGNOFF FAIL`. Every other check of both levels passes, the own measurements pass but the flat timing's fast hold, and the hand-off views of
 the release commit come from `make views` in the same run.
 
 ## Use
