@@ -8,7 +8,24 @@ if {$::env(STAGE) in {cts route final}} {
 if {$::env(STAGE) eq "final"} {
     read_spef $out/final.$corner.spef
 }
-read_constraints func
+# The timer keeps a port's driving cell through set_drive, and the buf_2 on clk_core put 0.09 ns of the top's
+# net into every clock arc and into the latency below, to which the top balances its own registers. The view
+# is therefore read from the constraints without their port drivers.
+set handle [open constraints/$design.func.sdc]
+set text [read $handle]
+close $handle
+if {![regsub -all -line {^set_driving_cell .*$} $text {} text]} {
+    fail "constraints/$design.func.sdc sets no driving cell to leave out"
+}
+file mkdir $views
+set undriven $views/${design}_$corner.sdc
+set handle [open $undriven w]
+puts -nonewline $handle $text
+close $handle
+tee -variable text [list read_sdc $undriven]
+if {[regexp -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $text line]} {
+    fail "$undriven: $line"
+}
 if {$::env(STAGE) in {place cts route}} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -23,7 +40,6 @@ if {[info exists ::clock_tree_built]} {
 # The top's own tree and port cells replace the partition's clock source latency and port drivers, so the
 # model must count neither.
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [all_inputs]
 
 file mkdir $views
 set view $views/${design}_$corner.lib
@@ -67,10 +83,12 @@ set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
 
-# mean register latency of each clock inside the block, which the top balances its own branches to
+# mean register latency of each clock inside the block, which the top balances its own branches to, and the
+# number of registers that it is taken over
 set handle [open $views/${design}_$corner.latency.tcl w]
 foreach clock [all_clocks] {
     puts $handle [list set block_latency([get_name $clock]) [mean_clock_arrival $clock]]
+    puts $handle [list set block_registers([get_name $clock]) [dict size [lindex [::clock_arrival::measure $clock] 1]]]
 }
 close $handle
 if {$corner eq "slow"} {

@@ -151,6 +151,20 @@ $gate(4) setPlacementStatus PLACED
 set net [trunk_chain trunk_gate4 $west [list [list $west_x $channel_y] $map_position] $leg]
 [$gate(4) findITerm CLK] connect $net
 
+# The clock gate comes in one size, which drives the partition's clk_core pin (0.15 pF) with about 1 ns of slew
+# at the slow corner, and the partition's tree latency then differs by 0.2 ns from its view's figure at a sharp
+# edge, to which the ungated and map branches are balanced. A buf_16 at the pin drives it instead.
+for {set index 0} {$index < 4} {incr index} {
+    set gated [[$gate($index) findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "bbm_channel"} {
+            lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+            $iterm disconnect
+            $iterm connect [trunk_buffer gate_drive$index [list [expr {($x0 + $x1) / 2}] [expr {$y1 + 6.0}]] $gated]
+        }
+    }
+}
+
 # CLK_FL: an H of the same stages along the strip below the partitions, from the entry at the middle of the
 # south edge to the four partitions' clk_fl pins
 set fl_net [$block findNet clk_fl]
