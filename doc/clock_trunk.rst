@@ -45,6 +45,14 @@ their places and spacing. The map gate stands 490 um from the last stage of its 
 north of it. It stood there already in that run's tree stage database, so a step of the tree stage after
 the trunk script moved it. Its arrival still lies within those of the partition gates.
 
+The gate comes in one size, ``sg13g2_slgcp_1``, and the partition's ``clk_core`` pin loads it with
+0.15 pF, so a gate that drove the pin itself gave it about 0.96 ns of slew at the slow corner. The
+partition's tree latency then lay about 0.2 ns from the figure of its timing view, which is measured at a
+sharp edge and is the target of the ungated and map branches (Branches). The trunk script therefore puts
+an ``sg13g2_buf_16`` 6 um north of each partition's pin, between the gate and the pin. On the release
+build's tree stage this took the slew at the pins from 0.96 to 0.08 ns and their arrival at the slow
+corner from 2.68 to 2.26 ns.
+
 The script finds every object by query. The regional gates are the ``sg13g2_slgcp_1`` cells on the
 ``clk_core`` net, and each gate's index is read from its instance name (``g_gate[N]``), gate 4 being the
 map gate. The end of a partition gate's leg is the ``bbm_channel`` pin that the gate's output net

@@ -380,7 +380,13 @@ with 10 ns, since the tester drives them while ``test_mode`` bypasses the synchr
 
 Every budget counts from the mean clock arrival at the registers that the port's paths reach, and the
 chip's clock unit must give the outside register its clock at that time. At the partition, and for the
-top's CLK_CORE and PCLK ports, these are the level's own registers. The top's ``phyN_`` ports reach only
+top's PCLK ports, these are the level's own registers. The top's CLK_CORE ports count from the mean of
+the CLK_CORE registers of both levels. Sign-off and the top's sessions see the partitions as timing
+views and take the mean of the top's own registers, so where the flow reads the views it times each
+CLK_CORE budget against both, the later for setup and the earlier for hold. The partitions' figure is
+the arrival at each ``clk_core`` pin plus the mean register latency and the register count that the view
+stage writes. The resets, which the shift mode times on CLK_CORE, get the same early bound in the flow,
+which repairs only the functional mode. The top's ``phyN_`` ports reach only
 CLK_FL registers inside the partitions, which the top's sessions see as timing views. In the flow, in both
 modes, they count from the partition's ``clk_fl`` pin plus the mean CLK_FL register latency inside the
 partition that the view stage writes for each corner. A flow session holds both corners, so the late bound
@@ -390,8 +396,8 @@ pessimistic, and output setup at the fast corner and output hold at the slow one
 much, which the flat timing checks, since it counts each corner from its own registers. Sign-off's mean-arrival procedure passes over registers
 inside a timing view, so at the top it counts these ports from the ideal CLK_FL edge, which is listed as
 open. The flat timing sees the partitions' registers and counts these ports from them, as the flow does.
-The scan ports are driven by the tester from the clock at the port, so they count from the ideal edge
-of their chain's clock at both levels, and their hold delay is kept.
+The scan ports count from the mean arrival of their chain's clock like the other ports of that clock,
+which at the top is the ideal edge for the CLK_FL chains, and their hold delay is kept.
 
 A capture cycle in test mode must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask
 the crossing captures. Pulsed together from one tester source, CLK_CORE reaches the partitions' registers
