@@ -165,6 +165,20 @@ for {set index 0} {$index < 4} {incr index} {
     }
 }
 
+# The map gate's tree splits at once into a register tree beside the gate and an SRAM tree 650 um away, and
+# the gate drove both roots through 0.9 ns at the slow corner. A buf_16 beside it drives the net, which keeps
+# its name and sinks for the tree builder.
+set map_net [[$gate(4) findITerm GCLK] getNet]
+set map_gated [odb::dbNet_create $block gclk_map_gate]
+$map_gated setSigType CLOCK
+[$gate(4) findITerm GCLK] disconnect
+[$gate(4) findITerm GCLK] connect $map_gated
+set map_drive [odb::dbInst_create $block $trunk_master gate_drive4]
+$map_drive setLocation [expr {round([lindex $map_position 0] * $dbu)}] [expr {round(([lindex $map_position 1] + 6.0) * $dbu)}]
+$map_drive setPlacementStatus PLACED
+[$map_drive findITerm A] connect $map_gated
+[$map_drive findITerm X] connect $map_net
+
 # CLK_FL: an H of the same stages along the strip below the partitions, from the entry at the middle of the
 # south edge to the four partitions' clk_fl pins
 set fl_net [$block findNet clk_fl]
@@ -242,7 +256,51 @@ proc partition_target {} {
     expr {$total / 4 + $block_latency(CLK_CORE)}
 }
 
+# The map branch's tree is the deepest, 12 levels below its roots, and its registers arrive about 0.6 ns after
+# the partitions' at the slow corner. Ahead of the other branches the partitions are therefore delayed to it,
+# by equal chains of buf_8 in front of each partition's pin driver, so that the pin keeps its sharp edge.
+proc delay_partitions {map_pins} {
+    global gate
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set late [expr {[mean_arrival $map_pins] - [partition_target]}]
+        if {$late < 0.060} {
+            break
+        }
+        set count [expr {max(1, int($late / 0.14))}]
+        for {set index 0} {$index < 4} {incr index} {
+            set drive [$block findInst gate_drive$index]
+            lassign [$drive getLocation] x y
+            set input [$drive findITerm A]
+            set net [$input getNet]
+            $input disconnect
+            for {set k 0} {$k < $count} {incr k} {
+                set inst [odb::dbInst_create $block $master delay_partition${index}_[expr {$added / 4 + $k}]]
+                $inst setLocation $x [expr {$y + round(6.0 * $dbu)}]
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect $net
+                set net [odb::dbNet_create $block [$inst getName]_clk]
+                $net setSigType CLOCK
+                [$inst findITerm X] connect $net
+            }
+            $input connect $net
+        }
+        incr added [expr {4 * $count}]
+        detailed_placement
+    }
+    puts [format "clock: partitions %d delay buffers each, mean arrival %.3f ns against the map branch's %.3f ns" \
+        [expr {$added / 4}] [partition_target] [mean_arrival $map_pins]]
+}
+
 proc balance_branch {label net pins} {
+    global map_pins
+    if {$label eq "ungated"} {
+        delay_partitions $map_pins
+    }
     set block [ord::get_db_block]
     set dbnet [$block findNet $net]
     set added 0
