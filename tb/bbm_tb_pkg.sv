@@ -46,6 +46,10 @@ package bbm_tb_pkg;
     // die reset time in CLK_FL cycles
     localparam int RESET_TIME = 200;
 
+    // a page's half is full on CLK_FL within this time after its last word is taken, since the pipeline
+    // never stalls (about nine CLK_CORE cycles to the hand-over and three CLK_FL cycles for its flag)
+    localparam realtime HAND_OVER_NS = 400.0;
+
     // a program into a failed block that starts later than this after the first request of its
     // redirect is an error, since the cancel marks reached the sequencer before the request
     localparam realtime FAIL_GRACE_NS = 600.0;
@@ -176,6 +180,7 @@ package bbm_tb_pkg;
     int dma_gap_cycles;
     int dma_pages_done;
     bit accepted_in_epoch[int];
+    realtime page_taken_at[int];
     real rate_pct;
     bit rate_measured;
 

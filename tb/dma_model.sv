@@ -179,6 +179,7 @@ module dma_model
                     word++;
                     dma_words++;
                     if (word == WORDS) begin
+                        page_taken_at[current] = $realtime;
                         state = IDLE;
                         dma_pages_done++;
                         idle_cycles = 0;

@@ -74,6 +74,20 @@ module phy_model
     longint poll_cycle[DIES];
     int poll_gap[DIES];
 
+    // each die as the sequencer sees it, for the order of polls
+    typedef struct {
+        int blocked;
+        int polled;
+        longint late;
+        realtime at;
+    } skipped_poll_t;
+
+    bit reset_awaited[DIES];
+    bit rdy_awaited[DIES];
+    longint interval_start[DIES];
+    skipped_poll_t skipped_polls[$];
+    int answer_die;
+
     // status answer
     bit answer_pending;
     longint answer_at;
@@ -119,7 +133,11 @@ module phy_model
             poll_seen[d] = 0;
             poll_cycle[d] = 0;
             poll_gap[d] = 0;
+            reset_awaited[d] = 0;
+            rdy_awaited[d] = 0;
+            interval_start[d] = 0;
         end
+        answer_die = 0;
     end
 
     function automatic int selected_die();
@@ -310,6 +328,10 @@ module phy_model
                 error($sformatf("LPN %05h programmed into the silent die after its time-out", p.lpn));
         end
 
+        judge_polls(die, p.lpn);
+        rdy_awaited[die] = 1;
+        interval_start[die] = cycle;
+
         programs.push_back(p);
         index = programs.size() - 1;
         last_activity = $realtime;
@@ -328,6 +350,53 @@ module phy_model
             cache_program[die] = index;
             rdy[die] = 0;
         end
+    endfunction
+
+    // A die whose half waits is polled first once due. The bench cannot see the halves, so a poll of
+    // another die is only noted here, and judged at the blocked die's next program: that page waited in
+    // a full half if its last word was taken well before the poll. A polled die that itself waits for
+    // FFh or RDY may be blocking a half too, so it is never judged.
+    function automatic void poll_order(int polled);
+        if (reset_awaited[polled] || rdy_awaited[polled])
+            return;
+        for (int d = 0; d < DIES; d++)
+            if (d != polled && !silent(d) && (reset_awaited[d] || rdy_awaited[d])
+                && cycle - interval_start[d] >= poll_interval[CHANNEL] + 12)
+                skipped_polls.push_back('{blocked: d, polled: polled, late: cycle - interval_start[d] - poll_interval[CHANNEL],
+                                          at: $realtime});
+    endfunction
+
+    function automatic void judge_polls(int die, int lpn);
+        for (int i = skipped_polls.size() - 1; i >= 0; i--)
+            if (skipped_polls[i].blocked == die) begin
+                if (page_taken_at.exists(lpn) && page_taken_at[lpn] < skipped_polls[i].at - HAND_OVER_NS)
+                    error($sformatf("channel %0d: die %0d polled while die %0d, due for %0d cycles, blocked LPN %05h taken %0.0f ns before",
+                                    CHANNEL, skipped_polls[i].polled, die, skipped_polls[i].late, lpn,
+                                    skipped_polls[i].at - page_taken_at[lpn]));
+                else
+                    note($sformatf("channel %0d: die %0d polled before die %0d, whose next LPN %05h was taken %0.0f ns after",
+                                   CHANNEL, skipped_polls[i].polled, die, lpn,
+                                   page_taken_at.exists(lpn) ? page_taken_at[lpn] - skipped_polls[i].at : 0.0));
+                skipped_polls.delete(i);
+            end
+    endfunction
+
+    // the awaited bit restarts the die's poll interval
+    function automatic void answer_read(int die, byte unsigned value);
+        bit progress;
+        if (reset_awaited[die]) begin
+            progress = value[6] && value[5];
+            reset_awaited[die] = !progress;
+        end
+        else if (rdy_awaited[die]) begin
+            progress = value[6];
+            rdy_awaited[die] = !progress;
+        end
+        else begin
+            progress = value[5];
+        end
+        if (progress)
+            interval_start[die] = cycle;
     endfunction
 
     function automatic void bus_cycle(int kind, byte unsigned first, byte unsigned second, int die);
@@ -355,6 +424,8 @@ module phy_model
                             operation = PROGRAM_ADDRESS;
                         end
                         8'h78: begin
+                            poll_order(die);
+                            interval_start[die] = cycle;
                             if (poll_seen[die] && cycle - poll_cycle[die] < poll_gap[die])
                                 error($sformatf("channel %0d die %0d: status polls %0d CLK_FL cycles apart, CH_POLL was %0d",
                                                 CHANNEL, die, cycle - poll_cycle[die], poll_gap[die]));
@@ -363,7 +434,11 @@ module phy_model
                             poll_gap[die] = poll_interval[CHANNEL];
                             operation = POLL_ADDRESS;
                         end
-                        8'hFF: die_reset(die);
+                        8'hFF: begin
+                            die_reset(die);
+                            reset_awaited[die] = 1;
+                            interval_start[die] = cycle;
+                        end
                         default: error($sformatf("channel %0d: unexpected command %02h", CHANNEL, first));
                     endcase
                 end
@@ -424,6 +499,7 @@ module phy_model
                                    fail_bit[operation_die]};
                     answer_fail = ardy[operation_die] ? fail_program[operation_die] : -1;
                     answer_failc = rdy[operation_die] ? failc_program[operation_die] : -1;
+                    answer_die = operation_die;
                 end
                 operation = NONE;
             end
@@ -451,9 +527,15 @@ module phy_model
                 die_needs_reset[CHANNEL][d] = 1;
                 die_ready[CHANNEL][d] = 0;
             end
-        if (in_reset)
-            for (int d = 0; d < DIES; d++)
+        if (in_reset) begin
+            for (int d = 0; d < DIES; d++) begin
                 poll_seen[d] = 0;
+                reset_awaited[d] = 0;
+                rdy_awaited[d] = 0;
+                interval_start[d] = cycle;
+            end
+            skipped_polls.delete();
+        end
         any_reset_last = in_reset;
 
         // die timers
@@ -541,6 +623,7 @@ module phy_model
             answer_pending = 0;
             deliver(answer_fail);
             deliver(answer_failc);
+            answer_read(answer_die, answer_byte);
         end
         if (fl_reset_cycles > 0)
             answer_pending = 0;
