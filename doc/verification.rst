@@ -125,6 +125,12 @@ only when no check failed.
        operation, and a poll carries the address of the die's last program. Two polls of one die start
        at least ``CH_POLL`` CLK_FL cycles apart, taking the value that the channel held at the first of
        them, which is 256 after ``rst_core_n``.
+   * - Polls
+     - A die that waits for RDY or for its FFh, is due by more than 12 CLK_FL cycles and blocks a full
+       half is polled before a die that waits only for ARDY. The bench sees no half, so such a poll of
+       another die is judged at the waiting die's next program, whose last word must have been taken
+       at least 400 ns before the poll for its half to have been full. A polled die that itself waits
+       for RDY or FFh is never judged, since it may block the other half.
    * - Dies
      - The first command after a reset is FFh. No program starts while the die is busy. Every page
        carries the data of its trailer's LPN and the CRC-32 of that data, at the page index of the LPN,
@@ -167,11 +173,12 @@ only when no check failed.
        in which the link took their failed pages, because the reset fails every open page at once and
        waiting fails are reported oldest first.
 
-Each check of the last two rows and the poll spacing of the bus row was seen to fail once. The
-``CH_POLL`` checks, the pool read-back, the pool markers, the ``CH_STATUS`` writes, the order check and
-the poll spacing failed on mutants of sign-off's draw, the ``CH_POLL`` write with a fail waiting on the
-top's mutant 99, and the map word, the unlisted offsets and ``CH_CTRL`` on copies of the RTL with the
-fault written in by hand.
+Each check of the last two rows, the poll spacing of the bus row and the poll order was seen to fail
+once. The ``CH_POLL`` checks, the pool read-back, the pool markers, the ``CH_STATUS`` writes, the order
+check, the poll spacing and the poll order failed on mutants of sign-off's draw (the ``CH_POLL`` write
+with a fail waiting on the top's mutant 99, the poll order on the partition's mutant 4). The map
+word, the unlisted offsets and ``CH_CTRL`` failed on copies of the RTL with the fault written in by
+hand.
 
 The bounds on ``LOST_COUNT`` follow from the register's definition, which leaves out the pages that a
 lost redirect cancels inside a partition. The cancel marks of a redirect reach the sequencer before
@@ -546,8 +553,8 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26
 and 14 of them. Each level has its own draw. The partition's mutants are simulated in all four
 instances at once, inside the top's bench. The figures below come from ``signoff run
-signoff/bbm_top.toml --only mutants --out build/mut_top -j 4`` and ``signoff run
-signoff/bbm_channel.toml --only mutants --out build/mut_chan -j 4`` on the bench of commit d79442a.
+signoff/bbm_top.toml --only mutants -j 4`` and ``signoff run signoff/bbm_channel.toml --only mutants
+-j 4`` on the bench of commit a4002cc, each with its own output folder.
 
 .. list-table::
    :header-rows: 1
@@ -556,14 +563,25 @@ signoff/bbm_channel.toml --only mutants --out build/mut_chan -j 4`` on the bench
      - All modules (bar 26)
      - Control (bar 14)
    * - ``bbm_channel``
-     - 22 of 30 (73.3%)
+     - 23 of 30 (76.7%)
      - 18 of 20 (90%)
    * - ``bbm_top``
      - 23 of 30 (76.7%)
      - 16 of 20 (80%)
 
-The same commands on the bench of commit ddd321b, whose bench is that of commit 236724d, gave 21 of 30
-and 18 of 20 for the partition and 23 of 30 and 15 of 20 for the top (``build/mut_chan_base`` and
+On the bench of commit d79442a, which e714452 still carries, the same commands gave 22 of 30 for the
+partition and the same figures otherwise. The poll order check of the PHY model catches the
+partition's mutant 4, a due die 0 that blocks a waiting half and is not polled first. It fails ``refetch``, ``double_fail`` and
+``reset_fl``, in each of which die 2 is polled for its array page while die 0 of the same channel has
+been due for more than 1,500 cycles with its next page staged for about 42 us::
+
+    BENCH FAIL 331738.7 ns: channel 0: die 2 polled while die 0, due for 1582 cycles, blocked LPN 00020 taken 41843 ns before
+
+With no mutant on, the check judged 77 polls over the twelve runs, and the closest of them had the
+waiting die's next page taken 10 us after the poll, against the 400 ns that the check allows.
+
+Before that, the same commands on the bench of commit ddd321b, whose bench is that of commit
+236724d, gave 21 of 30 and 18 of 20 for the partition and 23 of 30 and 15 of 20 for the top (``build/mut_chan_base`` and
 ``build/mut_top_base``). The second save of ``reset_fl`` catches the partition's mutant 15, tracker
 entry 15 taken as older than entry 10, which then stops the channel's reports until the watchdog ends
 the run. The first save of that run is made as before, so it still catches the top's mutant 29, an
@@ -623,9 +641,6 @@ into a copy of the bench, which is not part of the project. Where they differ, t
    * - ``bbm_channel`` 21: the time-out count of die 0 runs on after it expires
      - The count only grows past ``CH_TIMEOUT``, so the expired flag stays set until it wraps after
        2\ :sup:`24` CLK_FL cycles (168 ms), far beyond any run and any die's program.
-   * - ``bbm_channel`` 4: a die 0 that blocks a waiting half is not polled first
-     - Only the order in which due dies are polled changes, which moves program starts by a poll. No
-       port rule orders the polls, the polls keep their spacing, and ``save_rate_pct`` stays at 97.7.
    * - ``bbm_channel`` 98: the core copy of half 0's LPN loaded in every cycle
      - The copy then follows the hand-over register, which changes only at the next hand-over, at
        least 512 cycles later, while the flash side copies the descriptor within a few cycles of its
@@ -672,7 +687,14 @@ The others need cases that no run makes:
        record took a lower slot than the older one, freed by a third record's commit in between.
    * - ``bbm_top`` 28: own and chain commits swapped in ``older_committing``
      - A remap decided in the single cycle in which the commit request of its block's older record
-       waits for the journal port.
+       waits for the journal port. By the RTL, ``held`` keeps that record from raising a request once
+       the engine has left ``WAIT``, so the record must become ready to commit in the ``WAIT`` cycle
+       itself. Its commit waits for the channel's ``cmt_count``, which a failed older page of another
+       block holds back until that page's report is answered. A ``rst_fl_n`` pulse that fails such a
+       page together with the block's later page, with the pages between them timed to the engine's
+       service of the first report, would give the case. Seeds 1 to 24 of ``double_fail``, 1 to 12
+       of ``reset_fl`` and 1 to 16 of ``refetch``, ``cache_fail``, ``fail_burst``, ``stages``,
+       ``withdraw``, ``reset_mix`` and ``reset_core`` did not reach it.
 
 No module is listed under ``[mutants] keep``. A keep takes a whole module out of the draw, and every
 module that holds one of these survivors also holds mutants that change outputs. Neither level meets
