@@ -714,4 +714,8 @@ measured 50 s for the twelve runs at a load of about two and noted that this is 
 alternating passes of every run, one at a time, took 32.5 to 38.7 s (median 34.1 s) on the bench of
 commit ddd321b and 39.8 to 44.2 s (median 42.8 s) on that of commit d79442a, at a load of two to
 seven. The mutant runs took 885 s for the top and 512 s for the partition, against 838 s and 519 s
-before.
+before. The poll order check of commit a4002cc adds no simulated time. Its three passes of ``make
+bench`` took 31.1 to 34.7 s at a load of three to four, and the mutant builds of the partition with no
+mutant on took 35.0 to 41.6 s for the twelve runs on that bench and 31.9 to 40.4 s on that of commit
+d79442a, alternating at a load of five to eight. Its mutant runs took 1,076 s for the top and 666 s for
+the partition, on a machine that was running other sign-off jobs.
