@@ -51,7 +51,9 @@ partition's tree latency then lay about 0.2 ns from the figure of its timing vie
 sharp edge and is the target of the ungated and map branches (Branches). The trunk script therefore puts
 an ``sg13g2_buf_16`` 6 um north of each partition's pin, between the gate and the pin. On the release
 build's tree stage this took the slew at the pins from 0.96 to 0.08 ns and their arrival at the slow
-corner from 2.68 to 2.26 ns.
+corner from 2.68 to 2.26 ns. The map gate drives an ``sg13g2_buf_16`` 6 um from it in the same way, and
+the buffer drives the gate's net ``gclk_map``, whose two roots the tree builder places about 450 um away
+on either side.
 
 The script finds every object by query. The regional gates are the ``sg13g2_slgcp_1`` cells on the
 ``clk_core`` net, and each gate's index is read from its instance name (``g_gate[N]``), gate 4 being the
@@ -76,11 +78,17 @@ Branches
 --------
 
 The tree builder makes only the trees below the trunk, those of the ungated branch, of the map gate's
-output and of PCLK, and it balances none of them against another. The ungated and the map branches are
-then delayed at their roots by ``sg13g2_buf_8`` cells, a few at a time, until the mean arrival of their
-registers at the slow corner comes within 60 ps of that of the partitions' registers. The partitions'
-figure is the arrival at each partition's ``clk_core`` pin plus the mean register latency inside the
-partition, which the view stage writes beside each timing view. A clock net that the tree builder leaves
+output and of PCLK, and it balances none of them against another. The map branch's tree, over 1,890
+sinks from x = 384 to 2,848 um, is the deepest, with twelve levels below its roots, and no delay at its
+root can make it earlier. The partitions are therefore delayed to it first: equal chains of
+``sg13g2_buf_8`` go in front of each partition's pin driver, a few at a time, until the partitions' mean
+arrival at the slow corner comes within 60 ps of the map branch's registers. The ungated and the map
+branches are then delayed at their roots by ``sg13g2_buf_8`` cells in the same way until their registers
+come within 60 ps of the partitions'. The partitions' figure is the arrival at each partition's
+``clk_core`` pin plus the mean register latency inside the partition, which the view stage writes beside
+each timing view, measured at a sharp edge and without the constraints' port drivers. On the placed top
+of this build's tree stage (a trial run of flow/cts.tcl) the partitions took seven buffers each and came
+to 4.288 ns, the map branch stood at 4.286 ns and the ungated branch took twelve and came to 4.321 ns. A clock net that the tree builder leaves
 with more than eight loads has its loads split between new buffers of eight. Each step prints the
 arrivals that it reached in the tree stage's log.
 
