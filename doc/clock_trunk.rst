@@ -86,9 +86,9 @@ arrival at the slow corner comes within 60 ps of the map branch's registers. The
 branches are then delayed at their roots by ``sg13g2_buf_8`` cells in the same way until their registers
 come within 60 ps of the partitions'. The partitions' figure is the arrival at each partition's
 ``clk_core`` pin plus the mean register latency inside the partition, which the view stage writes beside
-each timing view, measured at a sharp edge and without the constraints' port drivers. On the placed top
-of this build's tree stage (a trial run of flow/cts.tcl) the partitions took seven buffers each and came
-to 4.288 ns, the map branch stood at 4.286 ns and the ungated branch took twelve and came to 4.321 ns. A clock net that the tree builder leaves
+each timing view, measured at a sharp edge and without the constraints' port drivers. In the tree stage
+of the build of bbbaff1 the partitions took seven buffers each and came to 4.288 ns, the map branch stood
+at 4.286 ns and the ungated branch took twelve and came to 4.321 ns. A clock net that the tree builder leaves
 with more than eight loads has its loads split between new buffers of eight. Each step prints the
 arrivals that it reached in the tree stage's log.
 
@@ -115,7 +115,9 @@ trial on that database, not a built layout. In the release build's first ECO rou
 estimate of the five within 34 ps, and the second round found every gate within 50 ps of the latest
 on the first round's extraction. On the final database of the release build of 513849e, which
 took the same trim in its first round, ``make clock-plan`` reads the five within 49 ps at the slow
-corner and 13 ps at the fast one. The figures of a layout are those of the tables below.
+corner and 13 ps at the fast one. In the build of bbbaff1 the trim put eight buffers over its first
+three rounds, and ``make clock-plan`` reads the five within 39 ps at the slow corner and 25 ps at the
+fast one. The figures of a layout are those of the tables below, which come from that build.
 
 Measurements
 ------------

@@ -441,7 +441,9 @@ Open items
 ----------
 
 Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
-They are summarized here with the items that concern integration and stand elsewhere.
+They are summarized here, with the figures of the build of bbbaff1 (runs/closure.rst), and with the
+items that concern integration and stand elsewhere. That build no longer misses the flat timing, which
+the release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_reference.rst).
 
 .. list-table::
    :header-rows: 1
@@ -449,20 +451,15 @@ They are summarized here with the items that concern integration and stand elsew
    * - Item
      - State
    * - ``bbm_channel:mutants``, ``bbm_top:mutants``
-     - 22 of 30 and 18 of 20 caught in the partition, 23 of 30 and 16 of 20 in the top, against 85% and
-       70% (sign-off runs on the bench of d79442a, repeated in the release runs)
+     - 23 of 30 and 18 of 20 caught in the partition, 23 of 30 and 16 of 20 in the top, against 85% and
+       70% (sign-off runs on the bench of a4002cc, repeated in the recorded runs of bbbaff1)
    * - ``bbm_top:levels``
      - the top's run waits on a passing run of the partition, which is open on its mutants
    * - ``bbm_top:slack:hold/*``
      - sign-off counts the ``phyN_`` inputs from the ideal CLK_FL edge, since it cannot see the
-       partitions' registers, and reads their hold at -1.492 ns slow and -0.672 ns fast; the reference
-       that this chapter states is the partitions' CLK_FL registers (Port budgets), and the flat timing
-       on that reference passes them
-   * - ``flat_timing``
-     - hold at the fast corner misses by 0.038 ns (functional) and 0.041 ns (shift) at 14 and 16 top
-       inputs, ``i1_data`` from ``dma_data`` and in shift two reset synchronizer flops from ``presetn``, counted
-       from the mean of both levels' CLK_CORE registers; sign-off of the top, counting from the top's
-       own registers, reads +0.036 and +0.034 ns on the same paths (release build of 513849e)
+       partitions' registers, and reads their hold at -1.135 ns slow and -0.553 ns fast (recorded run of
+       bbbaff1); the reference that this chapter states is the partitions' CLK_FL registers (Port
+       budgets), and the flat timing on that reference passes them
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply

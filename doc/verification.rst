@@ -685,6 +685,10 @@ The others need cases that no run makes:
        ``dma_rf_ready`` low for thousands of cycles, and a record write of another block meanwhile.
        Requests are picked from the lowest slot, so the order of requests changes only when the new
        record took a lower slot than the older one, freed by a third record's commit in between.
+       A trial case in ``cache_fail`` (a second fail of page 5 in its spare while ``dma_rf_ready`` was
+       held low for 25,000 cycles, and a fail on another channel between) reached a second remap while
+       the older record still held three requests, but the mutant gave the same request order, and
+       the full mutant run on that bench still listed 108; the case was not kept.
    * - ``bbm_top`` 28: own and chain commits swapped in ``older_committing``
      - A remap decided in the single cycle in which the commit request of its block's older record
        waits for the journal port. By the RTL, ``held`` keeps that record from raising a request once

@@ -373,10 +373,75 @@ it can't take a budget counted from registers inside a partition. Sign-off can t
 ports from neither reference, and the row stays a 'tool:' row with this trial in its reason. The
 constraints were not changed.
 
+Build of bbbaff1
+----------------
+
+The release build still missed the flat timing's hold at the fast corner by 0.038 ns, and the cause
+was the top's clock plan: the partitions' views carried the constraints' port driver in their clock
+latency, and a weak gate drove each partition's clock pin (runs/clock_reference.rst). The changes of
+cedf604 and ab89413 went into one build, at commit bbbaff1, whose only later changes are documents and
+the bench's poll order check of a4002cc (merged before it). In a clean clone with its build folder
+under /var/cache, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` rebuilt the
+partition from its ECO stage (47, 3, 1 and 0 misses; the fanout count of 1b31522 takes the antenna
+diodes out of the release build's 55) and the top from synthesis, and ran both sign-off runs and the
+own measurements. A first start at cedf604 was stopped in the top's routing when the tree stage's log
+showed the map branch 0.8 ns after the partitions, and a second at ab89413 in the top's second ECO
+round to take in the bench.
+
+.. list-table:: Top ECO rounds (build/bbm_top/eco.log)
+   :header-rows: 1
+
+   * - Stage
+     - Misses
+   * - route
+     - 330 (103 capacitance, 21 hold, 99 setup, 107 slew)
+   * - round 1
+     - 21 (8 capacitance, 2 hold, 1 setup, 10 slew)
+   * - round 2
+     - 2 (capacitance)
+   * - round 3
+     - 1 (capacitance, ``fanout13407/X`` by 22 fF)
+   * - round 4, kept
+     - 0
+
+The two hold misses of round 1 are reset synchronizer removals (``core_sync_n``, -0.007 ns), which the
+flow now times as the shift mode does.
+
+.. list-table:: Sign-off of the build of bbbaff1, recorded in runs/signoff.csv
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Open
+     - Setup / hold (ns)
+   * - ``bbm_channel``
+     - OPEN
+     - 28 checks, DRC clean (1,384 s), LVS, clocks (42.3 ps), ir (0.075%), power 23.03 mW
+     - mutants (23 of 30, bar 26)
+     - +0.301 / +0.040
+   * - ``bbm_top``
+     - OPEN
+     - 27 checks, DRC clean (4,275 s, partitions as black boxes), LVS, electrical, clocks (99.9 ps), ir
+       (0.270%), power 124.54 mW, placed cells 26,884
+     - mutants (23 of 30), slack (the PHY inputs' hold, tool row), levels
+     - +0.218 / -1.135 at the PHY inputs, every other endpoint passes
+
+The own measurements of the run, scripts/own_checks.py beside the top's sign-off, passed seven of eight
+and failed ``flat_timing`` only because signoff/pending still listed it: every flat session passed
+(hold +0.020 ns slow and +0.002 ns fast in both modes). With the row taken out (f7ee57d) the same
+script on the same databases passed all eight. ``make clock-plan`` on the build, at f7ee57d, gives
+CLK_CORE insertion 4.908 ns and skew 0.737 ns at the slow corner (4.774 and 0.530 ns in the release
+build), CLK_FL 3.141 and 0.414 ns, a trunk spread of 39 ps slow and 25 ps fast, and every gate enable
+positive. Balancing every branch to the map branch took the insertion up by 0.13 ns and the skew by
+0.21 ns, both still within their targets. ``make correlate`` on the build, at f7ee57d, finds the flow's
+20 worst slacks, loads and slews equal to sign-off's at both levels (0.00%). The hand-off views of the
+run's ``make views`` name bbbaff1 with a clean tree.
+
 What is left
 ------------
 
-Figures of the release build of 513849e (runs/release.rst) unless a row names another run.
+Figures of the build of bbbaff1 (above) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -386,26 +451,28 @@ Figures of the release build of 513849e (runs/release.rst) unless a row names an
      - Best figure and run
    * - Parasitics
      - closed
-     - flow equals sign-off at both levels (``make correlate`` on this pass and on the release build)
+     - flow equals sign-off at both levels (``make correlate`` on this pass, the release build and the
+       build of bbbaff1)
    * - Setup at the top
      - closed
-     - +0.278 ns, top sign-off of the release build (+0.018 ns at 50208ae); the flow's model was the
-       cause on this pass, weak drivers on one path in the first release build; no RTL changed
+     - +0.218 ns, top sign-off of the build of bbbaff1 (+0.278 ns in the release build); the flow's model
+       was the cause on this pass, weak drivers on one path in the first release build; no RTL changed
    * - Slew and capacitance
      - closed at both levels
-     - ``electrical`` passes in both recorded runs of the release build, SRAM buses included
-   * - Flat timing in shift mode
-     - closed for shift; hold at the fast corner open by 0.038 ns (functional) and 0.041 ns (shift) at
-       14 and 16 top inputs
-     - ``make flat-timing`` in the release build
+     - ``electrical`` passes in both recorded runs, SRAM buses included
+   * - Flat timing
+     - closed, both modes and both corners
+     - hold +0.020 ns slow and +0.002 ns fast (``make flat-timing``); the fast-corner miss of the
+       release build (0.038 ns) was the top's clock reference, fixed in three attempts
+       (runs/clock_reference.rst)
    * - Hold on the top's CLK_FL ports
      - the PHY ports count from the partitions' registers; sign-off's view is a tool row, tried again
        above
-     - 620 ``hold`` cells against 963 on this pass
+     - -1.135 ns slow as sign-off counts it; 620 ``hold`` cells against 963 on this pass
    * - Mutants
-     - open at both levels
-     - top 23 of 30 and 16 of 20, partition 22 of 30 and 18 of 20
+     - open at both levels, four attempts
+     - top 23 of 30 and 16 of 20, partition 23 of 30 and 18 of 20 (bench of a4002cc)
    * - Levels and the final run
      - the final run is made; levels open
-     - ``make -j2 signoff`` from a clean clone of 513849e completed and recorded both levels; the
-       top's levels check waits on the partition's mutants
+     - ``make -j2 signoff`` at bbbaff1 completed and recorded both levels; the top's levels check
+       waits on the partition's mutants

@@ -508,3 +508,48 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - release.rst
+   * - bbm_top, first start of the build at cedf604
+     - routing (stopped there)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_reference.rst
+   * - bbm_top, tree stage trial of ab89413, map gate buffered and partitions delayed
+     - tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_reference.rst
+   * - bbm_top, build of bbbaff1, ECO rounds (330, 21, 2, 1, 0 misses)
+     - ECO rounds and final stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - sign-off of both levels, build of bbbaff1
+     - sign-off
+     - +0.218
+     - 0
+     - +0.040 (partition); top as the PHY tool row
+     - 
+     - clean
+     - 332,690 and 451,214
+     - closure.rst
+   * - flat timing, build of bbbaff1
+     - flat timing
+     - +0.218
+     - 0
+     - +0.002
+     - 
+     - 
+     - 
+     - clock_reference.rst

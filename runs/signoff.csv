@@ -18,16 +18,16 @@ bbm_channel,wire_length_um,1.16231e+06
 bbm_top,bench_nocache_rate_pct,86.4
 bbm_top,bench_remap_rate_pct,93.9
 bbm_top,bench_save_rate_pct,97.7
-bbm_top,cell_area_um2,450338
+bbm_top,cell_area_um2,451214
 bbm_top,core_area_um2,7.26958e+06
 bbm_top,die_area_um2,7.392e+06
-bbm_top,excepted_endpoints,378
+bbm_top,excepted_endpoints,370
 bbm_top,exceptions,14
-bbm_top,hold_slack_ns,-1.49165
+bbm_top,hold_slack_ns,-1.13518
 bbm_top,max_delays_ns,10
 bbm_top,period_ns,10
-bbm_top,power_mw,124.409
-bbm_top,setup_slack_ns,0.277539
+bbm_top,power_mw,124.54
+bbm_top,setup_slack_ns,0.218071
 bbm_top,synth_cells,19810
-bbm_top,timed_endpoints,21922
-bbm_top,wire_length_um,3.30244e+06
+bbm_top,timed_endpoints,21918
+bbm_top,wire_length_um,3.33907e+06

@@ -11,75 +11,73 @@ the later pages of the block are fetched again from DRAM into the spare. It is b
 
 The design is described in doc/ (reStructuredText): the specification, the interface with every port
 and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
-integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition of the release build is in runs/bbm_channel_final.png, and the runs that decided
-the layout are in runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst and runs/release.rst.
+integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the layout are in
+runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst and
+runs/clock_reference.rst.
 
 The RTL is frozen at commit e4b43dd. Both outlines are fixed from it: the partition at 1,000 x 1,020 um
 (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um (7.392 mm2).
 
 ## Targets and results
 
-Figures come from the release build of commit 513849e (runs/release.rst) unless a row names another
-run: one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clean clone of that
-commit rebuilt the partition from its ECO stage and the top from synthesis, wrote the hand-off views, ran
-and recorded the whole sign-off run of each level, and ran the own measurements; `signoff run --release`
-ran on the same databases, and `make clock-plan` after it. Every routed stage of the flow extracts and
-times as sign-off does (`make correlate` found the flow's 20 worst slacks, loads and slews of each level
-equal to sign-off's on the closure pass and on the release build). Mutant figures come from `signoff run ...
---only mutants` on the bench of d79442a, which the release runs repeat.
+Figures come from the build of commit bbbaff1 (runs/closure.rst, Build of bbbaff1) unless a row names
+another run: one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of that
+commit with a clean tree, whose build folder held the release build's stages and those of two earlier
+starts, remade every stage whose inputs had changed (the partition from its ECO stage, the top from
+synthesis), wrote the hand-off views, ran and recorded the whole sign-off run of each level, and ran
+the own measurements. The own
+measurements were run again at f7ee57d, which takes the passing flat timing out of signoff/pending, and
+`make clock-plan` at the same commit, both on the same databases. Every routed stage of the flow
+extracts and times as sign-off does (`make correlate` at f7ee57d found the flow's 20 worst slacks, loads and slews of each level equal to sign-off's on this build, 0.00% at both levels). Mutant figures come from the
+recorded runs, on the bench of a4002cc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Save rate, accepted words over core cycles | 95% or more | 97.7% | bench run `workload` |
 | Rate with one page a die in flight | shows that full rate needs two | 86.4% | bench run `nocache` |
-| Placed cells of both levels | about 72,000 | 105,121: 4 x 19,591 partition and 26,757 top, antenna diodes included (below) | `signoff run`, check `placement` |
+| Placed cells of both levels | about 72,000 | 105,248: 4 x 19,591 partition and 26,884 top, antenna diodes included (below) | `signoff run`, check `placement` |
 | Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,416 | `signoff run signoff/bbm_channel.toml` |
 | Top cells after synthesis | about 16,000 | 19,810, 24% over, all in the 16 refetch records | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
 | Partition utilization, cells over core less macros | 52% | 52.6% | `make measure-layout` |
 | Channels between partitions | 40 um or less | 40.00 um | `make measure-layout` |
 | CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | `make clock-plan` |
 | Partition setup and hold, both modes, three corners | not negative | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | setup +0.278 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.492 ns slow, -0.672 ns fast; signoff/pending, tool row: with the partitions' registers as reference in sign-off's session too, hold passed on the closure pass at +0.033 ns but its `sdc` check failed the same delays) | `signoff run signoff/bbm_top.toml` |
-| Flat timing across both levels | not negative | setup +0.278 ns, shift +4.842 ns; hold +0.094 ns slow, -0.038 ns (functional) and -0.041 ns (shift) fast at 14 and 16 top inputs (signoff/pending) | `make flat-timing` |
-| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.774 ns, 0.530 ns at the slow corner | `make clock-plan` |
+| Top setup and hold, both modes, three corners | not negative | setup +0.218 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.135 ns slow, -0.553 ns fast; signoff/pending, tool row: with the partitions' registers as reference in sign-off's session too, hold passed on the closure pass at +0.033 ns but its `sdc` check failed the same delays) | `signoff run signoff/bbm_top.toml` |
+| Flat timing across both levels | not negative | setup +0.218 ns, shift +4.887 ns; hold +0.020 ns slow and +0.002 ns fast in both modes | `make flat-timing` |
+| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.908 ns, 0.737 ns at the slow corner (every branch balanced to the map branch's tree, runs/clock_reference.rst) | `make clock-plan` |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 3.141 ns, 0.414 ns at the slow corner | `make clock-plan` |
-| Trunk arrivals at the five regional gates | within 150 ps | 49 ps slow, 13 ps fast (the first ECO round put a buffer in front of gates 2 and 3, 76 and 71 ps early after routing) | `make clock-plan`; doc/clock_trunk.rst |
-| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | every enable passes at both corners, the least setup 5.427 ns and hold 0.962 ns (functional) | `make clock-plan`; doc/clock_plan.inc |
+| Trunk arrivals at the five regional gates | within 150 ps | 39 ps slow, 25 ps fast | `make clock-plan`; doc/clock_trunk.rst |
+| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | every enable passes at both corners, the least setup 5.380 ns and hold 0.963 ns (functional) | `make clock-plan`; doc/clock_plan.inc |
 | Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | `make -C sim latency` |
-| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.075% (0.90 mV); top 0.270% (3.24 mV) | `signoff run`, check `ir` |
+| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.075% (0.90 mV); top 0.270% (3.25 mV) | `signoff run`, check `ir` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS | `make measure-tm2` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | both levels pass | `signoff run`, check `electrical` |
-| Clock-pin slew at the typical corner | 150 ps | partition 42.3 ps, top 56.0 ps | `signoff run`, check `clocks` |
+| Clock-pin slew at the typical corner | 150 ps | partition 42.3 ps, top 99.9 ps | `signoff run`, check `clocks` |
 | DRC, LVS of the partition | clean | clean | `signoff run signoff/bbm_channel.toml` |
 | DRC, LVS of the top | clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | `signoff run signoff/bbm_top.toml` |
 | Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass, with a random D at every crossing capture | `make -C sim scan-shift` |
 | Control outputs after reset, four-state | none unknown | none unknown on the final netlists | `make -C sim reset-x-gates` |
 | Coverage, lines and branches | 90% | partition and top pass (`coverage` check) | `signoff run`, check `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 80%; partition 73.3% and 90% (signoff/pending) | `signoff run --only mutants` |
+| Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 80%; partition 76.7% and 90% (signoff/pending) | `signoff run --only mutants` |
 
-Sign-off's placed cells count antenna diodes (199 in the partition, 776 at the top). Without them
-both levels hold 103,549 cells, about 31,500 over the estimate of 72,000. Synthesis gives 57,664
-partition cells and 19,810 top cells, 3,800 more than the estimate at the top (the refetch records) and
-1,700 in the partitions. The rest are cells that synthesis does not count, read by instance name and
-cell on the final databases of the release build: tie cells for the flops without a reset, since every
-scan flop has a reset pin (7,934), buffers of the placement, routing and ECO repairs (13,250), clock
-tree and trunk buffers (3,254) and hold delay (1,557). Fillers and decaps are not counted.
+Sign-off's placed cells count antenna diodes. The breakdown below is that of the release build of 513849e (105,121 placed cells, 199 diodes in the partition and 776 at the top): without diodes both levels held 103,549 cells, about 31,500 over the estimate of 72,000. Synthesis gives 57,664 partition cells and 19,810 top cells, 3,800 more than the estimate at the top (the refetch records) and 1,700 in the partitions. The rest are cells that synthesis does not count, read by instance name and cell on the final databases: tie cells for the flops without a reset, since every scan flop has a reset pin (7,934), buffers of the placement, routing and ECO repairs (13,250), clock tree and trunk buffers (3,254) and hold delay (1,557). Fillers and decaps are not counted. The build of bbbaff1 places 127 more cells at the top: it adds 33 clock buffers after the regional gates and in front of the partitions' pins and 6 more trunk trim buffers (8 over three ECO rounds, against 2), has 9 fewer branch delay buffers, and the rest are differences of the repairs, not counted one by one.
 
 ## State
 
-Release 1.0 is commit 513849e (runs/release.rst). Its `make -j2 signoff` in a clean clone completed:
-the partition's recorded run gives `SIGNOFF OPEN bbm_channel`, 28 passed, open on mutants alone, and the
-top's gives `SIGNOFF OPEN bbm_top`, 27 passed, open on mutants, the PHY inputs' hold (a tool row) and
-levels. Under `signoff run --release` the partition gives `SIGNOFF FAIL` on mutants alone,
-and the top `SIGNOFF FAIL` on mutants, the PHY inputs' hold, levels and record (its `record` check ran
-beside the recorded run and compared with the closure pass's row). Nothing is signed off: neither level
-gives `SIGNOFF PASS`. Every miss stands in signoff/pending with its figure and cause. The project's own
-measurements run from `make signoff` through scripts/own_checks.py; all pass but the flat timing's fast
-hold, which stands in signoff/pending under a key without a colon.
+The latest build is that of commit bbbaff1 (runs/closure.rst). Its recorded runs give `SIGNOFF OPEN
+bbm_channel`, 28 passed, open on mutants alone, and `SIGNOFF OPEN bbm_top`, 27 passed, open on mutants,
+the PHY inputs' hold (a tool row) and levels. Nothing is signed off: neither level gives `SIGNOFF PASS`.
+Every miss stands in signoff/pending with its figure and cause. The flat timing, which the release
+build missed by 0.038 ns, passes in both modes at both corners: the partitions' views no longer carry
+the constraints' port driver in their clock latency, a buffer drives each partition's clock pin, every
+CLK_CORE branch is balanced to the map branch, and the flow times the top's CLK_CORE budgets against the
+mean of both levels' registers as well (runs/clock_reference.rst). The own measurements of the run failed
+only on the flat timing's stale row in signoff/pending; with the row taken out (f7ee57d) all eight pass
+on the same databases. The flat hold margin that is left is thin: +0.002 ns at the fast corner, at the
+partitions' input registers and the map SRAMs' data inputs.
 
-After the release, 1b31522 corrects how the flow's ECO rounds count a fanout (antenna diodes aside, as
-sign-off counts it). It changes no release figure, but the flow's stamps, so a build at that commit or
-later remakes the partition from its ECO stage and the top from synthesis.
+The partition's poll order check of a4002cc catches one more of its mutants (23 of 30). The bench is
+that of the recorded runs.
 
 Closed:
 
@@ -92,28 +90,28 @@ Closed:
 - Scan at both levels, one clock a chain, at most 168 flops a chain, none ending on a synchronizer's
   first stage; the shift mode times the crossing captures' D pins as crossings, proved by a scan shift
   simulation with a random D at each of them.
-- The planned CLK_CORE trunk and the CLK_FL H; insertion, skew, trunk spread (49 ps) and every gate
-  enable meet their targets over both levels on the release build.
+- The planned CLK_CORE trunk and the CLK_FL H; insertion (4.908 ns), skew (0.737 ns), trunk spread
+  (39 ps) and every gate enable meet their targets over both levels on the build of bbbaff1.
+- Flat timing of both levels linked together, both modes and both corners, on the build of bbbaff1.
 - The flow extracts and times every routed stage as sign-off does, and its ECO stage runs from make in
   rounds until no miss is left, failing with the list otherwise.
-- Both levels routed to GDS at the release commit, the partition's views for each corner, and a whole
-  recorded sign-off run of each level in which every check passes but those listed below: setup,
+- Both levels routed to GDS at bbbaff1, the partition's views for each corner, and a whole recorded
+  sign-off run of each level in which every check passes but those listed below: setup,
   slew, capacitance, fanout, IR drop, DRC, LVS, routing, antenna, equivalence, crossings, gate-level
   simulation and coverage among them.
-- Hand-off views from `make views` at the release commit, with a MANIFEST.
+- Hand-off views from `make views` at the release commit and at bbbaff1, each with a MANIFEST.
 
 Open:
 
-- Mutants under the all-modules bar at both levels (partition 22 of 30, top 23 of 30, bar 85%); the
+- Mutants under the all-modules bar at both levels (partition 23 of 30, top 23 of 30, bar 85%); the
   survivors are in doc/verification.rst, Mutants. So the top's levels check, which waits on a passing
   partition, is open too.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
-  partitions' registers, and reports hold misses (-1.492 ns slow) that the flat timing does not (tool
+  partitions' registers, and reports hold misses (-1.135 ns slow) that the flat timing does not (tool
   row). Given the partitions' registers as reference, its `sdc` check fails the same delays
   (runs/closure.rst).
-- Flat hold at the fast corner misses by 0.038 ns (functional) and 0.041 ns (shift) at 14 and 16 top
-  inputs, counted from another mean clock arrival than the top's own; sign-off reads the same paths at
-  +0.036 ns and +0.034 ns.
+- CLK_CORE skew over both levels is 0.737 ns against 0.8 ns at the slow corner, since every branch now
+  waits for the map branch's twelve-level tree; the ECO's trunk trim put eight buffers in three rounds.
 - The ECO rounds' rerouting can take a net round the keep-out (one net 715 um before a round and
   2,323 um after it); the next round buffers it, but the cause in the router is not found
   (runs/release.rst).
