@@ -9,7 +9,7 @@ while sign-off of the top read the same paths as met::
     i1_data[10]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    2.00    1.97   -0.04 (VIOLATED)
 
     flat timing of bbm_top with u_chan0 to u_chan3 linked in, mode shift, corner fast
-    hold       -0.041     ...            16
+    hold       -0.041     -0.424         16
     u_apb_regs.u_reset_pclk_in_core.stage[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)    2.00    1.95   -0.04 (VIOLATED)
 
 The DMA inputs count from the mean CLK_CORE arrival at the registers. The flat session sees every
@@ -51,7 +51,7 @@ latency was 1.827 ns (slow) and 0.787 ns (fast). Without the driver it is 1.374 
 on the other hand, the regional gate (``sg13g2_slgcp_1``, the only size) drove the 0.15 pF pin with
 0.96 ns of slew at the slow corner and 0.34 ns at the fast one, so the real latency in the flat run was
 1.59 ns (slow) and 0.69 ns (fast), between the two figures. Neither view figure was the partitions'
-real arrival, and the top's registers were balanced 0.09 to 0.13 ns late against them.
+real arrival, and the top's registers were balanced 0.11 to 0.13 ns late against them.
 
 Fixes
 -----
@@ -78,7 +78,8 @@ for each partition its ``clk_core`` arrival plus the view's latency, weighted by
 time every CLK_CORE port against the later of the two means for setup and the earlier for hold. The
 flow repairs only the functional mode, in which the resets have no hold check, so in the flow they get
 the shift mode's early bound as well. Sign-off's and the flat run's sessions read neither branch. On
-this build's tree stage the offsets were 0.000 ns early and +0.037 ns late.
+this build's tree stage the offsets were 0.000 ns early and +0.037 ns late, and on its final stage's
+extraction 0.000 and +0.101 ns.
 
 Result
 ------
@@ -91,7 +92,7 @@ bbbaff1): the partition from its ECO stage, the top from synthesis. Its tree sta
     clock: map branch 0 delay buffers, mean arrival 4.286 ns against 4.288 ns
 
 and its ECO stage went from 330 misses after routing to 21, 2, 1 and 0 in four rounds. The flat
-figures below are from ``make flat-timing`` in that run's own measurements, the means from an sta
+figures below are from ``make flat-timing`` in that run's own measurements, the means from a scratch sta
 session on the same netlists and extraction.
 
 .. list-table::
@@ -125,7 +126,7 @@ session on the same netlists and extraction.
      - 0.96
      - 0.08 (tree stage estimate)
 
-After routing the partitions' registers arrive 50 to 110 ps after the top's, the other way from before,
+After routing the partitions' registers arrive 70 to 110 ps after the top's, the other way from before,
 so the DMA inputs gain hold at the fast corner and the flow's late offset covers their setup. The
 worst flat hold is now at the partitions' input registers (``u_chan0/page_sop_q``, +0.002 ns at the fast
 corner) and at the map SRAMs' ``A_DIN[23]``, both timed by the top's own repair through the views and
