@@ -82,7 +82,7 @@ that of the recorded runs.
 Closed:
 
 - Specification, interface, unit chapters and review table (doc/), the integration notes
-  (doc/integration.rst) and the clock trunk chapter with its generated tables from the release build
+  (doc/integration.rst) and the clock trunk chapter with its generated tables from the build of bbbaff1
   (doc/clock_trunk.rst).
 - Murphi models of the ordering and replay rules (`make model`, outside CI).
 - RTL of both levels at full size, frozen at e4b43dd.
@@ -127,7 +127,8 @@ Open:
 ## Release 1.0
 
 Commit 513849e, built and put through sign-off by one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record` in a clean clone (runs/release.rst, rows in runs/signoff.csv). What it signs off:
+SIGNOFF_FLAGS=--record` in a clean clone (runs/release.rst; its rows in runs/signoff.csv have since been
+replaced by those of the build of bbbaff1, and runs/release.rst keeps its figures). What it signs off:
 nothing, since neither level gives `SIGNOFF PASS`. What it gives: the partition at `SIGNOFF OPEN`
 (mutants) and the top at `SIGNOFF OPEN` (mutants, the PHY inputs' hold, levels); under the release
 bars both `SIGNOFF FAIL`. Every other check of both levels passes, the own measurements pass but the flat timing's fast hold, and the hand-off views of
