@@ -209,3 +209,77 @@ check. A reader of the requirements and the plan who had no part in either revie
        hold in a capture cycle only through the flow's own crossing hold repair.
      - The flow keeps ``::flow_hold_crossings``, for this reason.
      - flow hold repair; none in sign-off
+
+Findings of the review of the clock reference change
+----------------------------------------------------
+
+The build of bbbaff1 counts the top's CLK_CORE budgets from the mean of both levels' registers, writes
+the partition's views without port drivers, and balances every CLK_CORE branch to the map branch
+(runs/clock_reference.rst). A reader of the requirements and the plan who had no part in the change
+reviewed it against the constraints, the documents and that build's outputs. No fixed name, interface
+or requirement changed, and no path fails in a mode or corner that the project times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-6
+     - moderate
+     - The documents said in places that the tester drives every scan port from the clock at the port,
+       while the constraints count the CLK_CORE chains from the mean register arrival, which in shift at
+       the fast corner lies 1.7 to 2.2 ns after the port edge. A tester set up from the port edge would
+       change ``scan_in`` inside the first flop's hold window.
+     - The Integration chapter now states the one reference and what the tester must do (change a scan
+       input no earlier than the chain clock's mean arrival from the latency table). The CLK_FL comment
+       in the top's constraints still gives the old reason; it is left until the constraints change
+       next, since any edit remakes the top.
+     - sign-off and flat hold in shift against that reference; nothing covers the tester's own timing
+   * - CR-7
+     - moderate
+     - Without port drivers the views give the partitions' CLK_CORE latency at a sharp edge, below what
+       the buffered pin (about 0.08 ns of slew) delivers, so at the partitions' inputs they are now
+       optimistic for hold. Sign-off of the top reads those endpoints at +0.030 ns or more at the fast
+       corner and the flat run at +0.002 ns (``u_chan0/page_sop_q``).
+     - Open. Characterize the views at the pin's slew for each corner, or repair hold at partition pins
+       with a margin that covers the measured difference, in the next layout build.
+     - flat timing at the fast corner only
+   * - CR-8
+     - minor
+     - The tree stage adds the view's mean latency, midway between early and late, to the late arrival
+       at each ``clk_core`` pin and compares it with late register arrivals elsewhere, which leaves the
+       partitions about 5% of their inner latency late (71 ps on the build of bbbaff1). The balance also
+       stops after six rounds without failing.
+     - Open. Compare like with like and fail a balance that does not converge, in the next layout build.
+     - the tree stage's printed arrivals against ``make clock-plan``'s per-level means
+   * - CR-9
+     - minor
+     - The documents said "the later mean for setup, the earlier for hold" for every CLK_CORE budget,
+       while for outputs the constraints rightly do the opposite, and the Integration chapter still
+       opened with "the level's own registers".
+     - Both chapters now say that the flow closes each check against the worse mean and that a session
+       over the views counts from the top's own registers.
+     - reading the constraint files; flat timing
+   * - CR-10
+     - minor
+     - The views without drivers also took 0.38 ns (slow) and 0.13 ns (fast) out of the CLK_FL latency,
+       which changed the Floorplan chapter's 1.1 ns (now 0.9 ns) and, with the partitions' delay, the
+       1.4 ns by which CLK_CORE follows CLK_FL at the partitions (now about 1.8 ns). The comment in
+       flow/abstract.tcl gives 0.09 ns for the driver's share, where the record gives 0.45 and 0.13 ns.
+     - The figures in the Floorplan and Integration chapters and in the record are brought to the build
+       of bbbaff1. The comment is left until the view stage changes next, since an edit remakes the
+       views and the top.
+     - none; documents
+   * - CR-11
+     - minor
+     - The flow's reset hold check runs with ``test_mode`` low, so it reaches only the top's reset
+       synchronizers. The shift mode's reset paths through the bypass to every flop are repaired by no
+       stage.
+     - The Floorplan chapter now says which endpoints the flow covers. Freeing ``test_mode`` in the
+       flow's repair, as is done for ``scan_en``, is open.
+     - sign-off and flat hold in shift at both levels
+

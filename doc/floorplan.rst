@@ -383,15 +383,18 @@ chip's clock unit must give the outside register its clock at that time. At the 
 top's PCLK ports, these are the level's own registers. The top's CLK_CORE ports count from the mean of
 the CLK_CORE registers of both levels. Sign-off and the top's sessions see the partitions as timing
 views and take the mean of the top's own registers, so where the flow reads the views it times each
-CLK_CORE budget against both, the later for setup and the earlier for hold. The partitions' figure is
-the arrival at each ``clk_core`` pin plus the mean register latency and the register count that the view
-stage writes. The resets, which the shift mode times on CLK_CORE, get the same early bound in the flow,
-which repairs only the functional mode. The top's ``phyN_`` ports reach only
+CLK_CORE check against whichever mean is worse for it: the later for input setup and output hold, the
+earlier for input hold and output setup. The partitions' figure is the arrival at each ``clk_core`` pin
+plus the mean register latency and the register count that the view stage writes. The flow repairs only
+the functional mode, so it also gives the resets the shift mode's early bound. With ``test_mode`` low
+that reaches only the top's reset synchronizers, and the views have no removal arcs on the reset pins,
+so the shift mode's reset paths through the bypass to every flop of both levels are checked by sign-off
+and the flat timing in shift mode alone, and repaired by no stage. The top's ``phyN_`` ports reach only
 CLK_FL registers inside the partitions, which the top's sessions see as timing views. In the flow, in both
 modes, they count from the partition's ``clk_fl`` pin plus the mean CLK_FL register latency inside the
 partition that the view stage writes for each corner. A flow session holds both corners, so the late bound
 takes the slow corner's latency and the early bound the fast corner's. This is exact for input setup at
-the slow corner and input hold at the fast one; input hold at the slow corner reads about 1.1 ns
+the slow corner and input hold at the fast one; input hold at the slow corner reads about 0.9 ns
 pessimistic, and output setup at the fast corner and output hold at the slow one read optimistic by as
 much, which the flat timing checks, since it counts each corner from its own registers. Sign-off's mean-arrival procedure passes over registers
 inside a timing view, so at the top it counts these ports from the ideal CLK_FL edge, which is listed as
@@ -401,7 +404,8 @@ which at the top is the ideal edge for the CLK_FL chains, and their hold delay i
 
 A capture cycle in test mode must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask
 the crossing captures. Pulsed together from one tester source, CLK_CORE reaches the partitions' registers
-about 1.4 ns after CLK_FL at the slow corner, so a crossing capture could take the value launched by the
+about 1.8 ns after CLK_FL at the slow corner (1.4 ns before the partitions' CLK_CORE was delayed to the
+map branch), so a crossing capture could take the value launched by the
 same pulse. No mode times capture; the shift mode's crossing exceptions below rest on no scan flop
 loading D while ``scan_en`` is high. The flow still repairs hold on the top's PCLK and CLK_CORE crossing
 (``::flow_hold_crossings``), which keeps the APB crossing captures safe in a capture cycle that pulses

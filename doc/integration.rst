@@ -263,7 +263,7 @@ chain of the final netlists of both levels in the own measurements of the releas
 
 A capture cycle must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask the
 registers that capture a crossing (the first stages of the synchronizers and the status FIFO's output
-registers). Pulsed together, CLK_CORE reaches the partitions' registers about 1.4 ns after CLK_FL at the
+registers). Pulsed together, CLK_CORE reaches the partitions' registers about 1.8 ns after CLK_FL at the
 slow corner, so such a register could take the value launched by the same pulse. The shift constraints
 time these captures' D pins as crossings, without a hold check, because no scan flop loads D while
 ``scan_en`` is high (Floorplan, Constraints). The scan ports count from the mean arrival of their
@@ -344,16 +344,22 @@ Port budgets
 
 Every budget is the delay outside the block, with a minimum of 0 ns, and the constraints drive every
 input from an ``sg13g2_buf_2`` and load every output with 10 fF. Each budget counts from the mean
-arrival of the level's own registers of its clock, so the chip's part of a path is its budget, counted
-from the same mean (Clocks). At the top, the PCLK budgets count from the top's own registers. The
-CLK_CORE budgets count from the mean of every CLK_CORE register of both levels, to which the chip's
-tree is balanced. Sign-off sees only the top's own registers, about a third of them, so the flow times
-each CLK_CORE budget against both means, the later for setup and the earlier for hold, and the flat
-timing checks the budgets against the mean of both levels. The top clocks no CLK_FL register of its own, so its ``phyN_`` ports count from the mean
-arrival of the partitions' CLK_FL registers, and the PHY's registers must be clocked with the same
-insertion. The scan ports are driven by the tester from the clock at the port, so the top's CLK_FL scan
-ports count from the ideal CLK_FL edge. Sign-off cannot see registers inside a partition's timing view and
-counts the ``phyN_`` ports from the ideal edge too, which is listed as open.
+arrival of the clock at the registers of the block, so the chip's part of a path is its budget, counted
+from the same mean (Clocks). At the partition these are its own registers, and at the top the PCLK
+registers are all the top's. The top's CLK_CORE budgets count from the mean of every CLK_CORE register
+of both levels, which the latency table of the Clock trunk chapter gives (4.388 ns slow and 1.954 ns
+fast on the build of bbbaff1). A session that reads the partitions as timing views, sign-off's among
+them and the hand-off constraints with the hand-off Liberty, sees only the top's own registers, about a
+third of them, and counts from their mean. The flow therefore closes every CLK_CORE check against
+whichever of the two means is worse for it: the later for input setup and output hold, the earlier for
+input hold and output setup. The flat timing checks the budgets against the mean of both levels. The
+top clocks no CLK_FL register of its own, so its ``phyN_`` ports count from the mean arrival of the
+partitions' CLK_FL registers, and the PHY's registers must be clocked with the same insertion. Sign-off
+cannot see registers inside a partition's timing view and counts the ``phyN_`` ports from the ideal
+edge, which is listed as open. The scan ports count from the mean arrival of their chain's clock, like
+the other ports of that clock, and at the top the CLK_FL chains from the ideal edge, since the top has
+no CLK_FL register. The tester must therefore change a scan input no earlier than that arrival, which
+the latency table gives for each corner, and no later than the budget after it.
 
 .. list-table:: ``bbm_top``
    :header-rows: 1

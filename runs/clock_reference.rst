@@ -139,6 +139,10 @@ against -1.492 and -0.672 ns; the tool row of signoff/pending). The clock plan p
 4.774 and 0.530 ns, both within the specification's 5.1 and 0.8 ns, and the top's clock-pin slew at the
 typical corner rose from 56.0 to 99.9 ps (limit 150 ps).
 
+The views without the port driver also carry less CLK_FL latency (2.022 to 1.641 ns slow, 0.863 to
+0.737 ns fast), which moves the flow's ``phyN_`` offsets by as much; sign-off's reading of those ports
+(ideal edge) does not depend on it.
+
 Not done: the map branch's tree was not made shallower, which would let every branch arrive earlier,
 and the partitions' view latency is taken at a sharp edge, while the buffer gives the pin about 0.08 ns
 of slew.

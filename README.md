@@ -112,6 +112,11 @@ Open:
   (runs/closure.rst).
 - CLK_CORE skew over both levels is 0.737 ns against 0.8 ns at the slow corner, since every branch now
   waits for the map branch's twelve-level tree; the ECO's trunk trim put eight buffers in three rounds.
+- Findings of the review of this change (doc/design_review.rst, CR-6 to CR-11) left open: the views,
+  taken at a sharp edge, read hold at the partitions' inputs about 30 ps better than the flat run
+  (+0.002 ns there at the fast corner); the tree stage compares a midpoint latency with late arrivals
+  and leaves the partitions about 70 ps late; the shift mode's reset paths through the bypass are
+  repaired by no stage; two comments in the flow and constraints give old figures or reasons.
 - The ECO rounds' rerouting can take a net round the keep-out (one net 715 um before a round and
   2,323 um after it); the next round buffers it, but the cause in the router is not found
   (runs/release.rst).
