@@ -9,12 +9,90 @@ free_scan_enable
 
 swap_scan_flops
 
+# Liberty gives the tie outputs no limits of their own, so the library's defaults bind: fanout 8 and 0.3 pF.
+# Pins are taken west to east in bands 50 um high, and a tie serves up to eight of them within 100 um, so its
+# net spans at most 100 x 50 um. Eight RESET_B pins (4.8 fF each) and a spine with a branch to every pin, about
+# 500 um at 0.17 fF/um, make 0.13 pF at most. The net's metal stays under the kit's gate-only antenna ratio of
+# 200 (eight pins of 0.33 um2) without the tie's own diffusion, and a constant net is timed by no path.
+proc share_tie_cells {master port} {
+    set block [ord::get_db_block]
+    set band 50.0
+    set reach 100.0
+    set loads {}
+    set old {}
+    foreach inst [instances_of $master] {
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2}]
+                set y [expr {($y0 + $y1) / 2}]
+                lappend loads [list [expr {int(floor($y / $band))}] $x $y $iterm]
+            }
+        }
+        lappend old $inst $net
+    }
+    foreach {inst net} $old {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+
+    set groups {}
+    set group {}
+    foreach load [lsort -integer -index 0 [lsort -real -index 1 $loads]] {
+        lassign $load row x
+        if {[llength $group] && ([llength $group] == 8 || $row != [lindex $group 0 0] \
+                || $x - [lindex $group 0 1] > $reach)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $load
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+
+    set cell [[ord::get_db] findMaster $master]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach group $groups {
+        set name [expr {$master eq "sg13g2_tiehi" ? "tie_high" : "tie_low"}]_$index
+        set net [odb::dbNet_create $block $name]
+        set tie [odb::dbInst_create $block $cell $name]
+        [$tie findITerm $port] connect $net
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            lassign $load row x y iterm
+            $iterm connect $net
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [llength $group]
+        $tie setLocation [expr {round($sx / $count * $dbu)}] [expr {round($sy / $count * $dbu)}]
+        $tie setPlacementStatus PLACED
+        incr index
+    }
+    puts "place: [expr {[llength $old] / 2}] $master cells shared as $index, for [llength $loads] pins"
+}
+
 # tie cells of eight loads each beside their pins, in place of one cell with a net across the block
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 stitch_chains $out/scan.chains
+
+# repair_tie_fanout leaves one tie cell on every pin whatever its fanout limit, so once the pins are placed
+# their ties are shared (share_tie_cells)
+share_tie_cells sg13g2_tiehi L_HI
+share_tie_cells sg13g2_tielo L_LO
 
 # every switching port gets its own buffer at the pin
 buffer_ports
