@@ -47,10 +47,13 @@ if {$design eq "bbm_top"} {
     set tree_nets [list -clk_nets [list trunk_ungated_clk gclk_map pclk]]
 }
 
-# Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight
+# Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight. At the partition's
+# density eight flops take about 60 um across, and a 60 um limit left 6.4 sinks a cluster; at 100 um the
+# clusters fill and the partition's CLK_CORE tree needs 349 buffers instead of 415. A buf_16 drives 200 um of
+# wire with a few ps of wire delay, so wire buffers every 200 um make the tree three levels shallower.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 200 -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
