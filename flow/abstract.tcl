@@ -8,9 +8,10 @@ if {$::env(STAGE) in {cts route final}} {
 if {$::env(STAGE) eq "final"} {
     read_spef $out/final.$corner.spef
 }
-# The timer keeps a port's driving cell through set_drive, and the buf_2 on clk_core put 0.09 ns of the top's
-# net into every clock arc and into the latency below, to which the top balances its own registers. The view
-# is therefore read from the constraints without their port drivers.
+# The timer keeps a port's driving cell through set_drive, and the buf_2 on clk_core put the top's net into
+# every clock arc and into the latency below, to which the top balances its own registers (0.45 ns of CLK_CORE
+# latency at the slow corner, 0.13 ns at the fast one, runs/clock_reference.rst). The view is therefore read
+# from the constraints without their port drivers.
 set handle [open constraints/$design.func.sdc]
 set text [read $handle]
 close $handle
@@ -36,6 +37,14 @@ if {$::env(STAGE) eq "final"} {
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
+
+# The clock pins are characterized at the slew that the top's pin drivers give them, the mean of the four
+# partitions on the build of bbbaff1, since a sharp edge read hold at the partitions' inputs about 30 ps better
+# than the flat run (doc/design_review.rst, CR-7).
+set pin_slew [dict create slow {0.080 0.060} typ {0.050 0.037} fast {0.033 0.025}]
+lassign [dict get $pin_slew $corner] core_slew flash_slew
+set_input_transition $core_slew [get_ports clk_core]
+set_input_transition $flash_slew [get_ports clk_fl]
 
 # The top's own tree and port cells replace the partition's clock source latency and port drivers, so the
 # model must count neither.
@@ -83,12 +92,26 @@ set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
 
-# mean register latency of each clock inside the block, which the top balances its own branches to, and the
-# number of registers that it is taken over
+# Mean register latency of each clock inside the block and the number of registers that it is taken over, for
+# the top's constraints, and the mean of the late arrivals alone, to which the top's tree stage balances its own
+# branches' late arrivals.
 set handle [open $views/${design}_$corner.latency.tcl w]
 foreach clock [all_clocks] {
-    puts $handle [list set block_latency([get_name $clock]) [mean_clock_arrival $clock]]
-    puts $handle [list set block_registers([get_name $clock]) [dict size [lindex [::clock_arrival::measure $clock] 1]]]
+    set name [get_name $clock]
+    puts $handle [list set block_latency($name) [mean_clock_arrival $clock]]
+    puts $handle [list set block_registers($name) [dict size [lindex [::clock_arrival::measure $clock] 1]]]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        fail "no register of $name to take the late latency over"
+    }
+    puts $handle [list set block_late_latency($name) [expr {$total / $count}]]
 }
 close $handle
 if {$corner eq "slow"} {

@@ -225,8 +225,9 @@ puts [format "clock: trunk of %d stages to the H root, %d to each branch point a
     [expr {$stages + 1}] $arm $leg [llength $ungated]]
 puts [format "clock: CLK_FL H of 2 stages to its root, %d to each branch point and %d to each partition" $fl_arm $fl_leg]
 
-# Delay at a branch's root until its registers' mean arrival at the slow corner comes within 60 ps of the
-# partitions' registers, which is the arrival at the partition's clk_core pin plus the mean latency inside it.
+# Delay at a branch's root until its registers' mean late arrival at the slow corner comes within 60 ps of the
+# partitions' registers, which is the late arrival at the partition's clk_core pin plus the mean late latency
+# inside it. A branch that is still outside that window after six rounds fails the stage.
 proc branch_sinks {net} {
     set sinks {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -248,12 +249,12 @@ proc mean_arrival {pins} {
 }
 
 proc partition_target {} {
-    global block_latency
+    global block_late_latency
     set total 0.0
     foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
         set total [expr {$total + [get_property [get_pins $name/clk_core] arrival_max_rise]}]
     }
-    expr {$total / 4 + $block_latency(CLK_CORE)}
+    expr {$total / 4 + $block_late_latency(CLK_CORE)}
 }
 
 # The map branch's tree is the deepest, 12 levels below its roots, and its registers arrive about 0.6 ns after
@@ -292,8 +293,13 @@ proc delay_partitions {map_pins} {
         incr added [expr {4 * $count}]
         detailed_placement
     }
+    estimate_parasitics -placement
+    set late [expr {[mean_arrival $map_pins] - [partition_target]}]
     puts [format "clock: partitions %d delay buffers each, mean arrival %.3f ns against the map branch's %.3f ns" \
         [expr {$added / 4}] [partition_target] [mean_arrival $map_pins]]
+    if {$late >= 0.060} {
+        fail [format "clock: the partitions are still %.3f ns before the map branch after six rounds" $late]
+    }
 }
 
 proc balance_branch {label net pins} {
@@ -323,8 +329,13 @@ proc balance_branch {label net pins} {
         }
         detailed_placement
     }
+    estimate_parasitics -placement
+    set late [expr {[partition_target] - [mean_arrival $pins]}]
     puts [format "clock: %s branch %d delay buffers, mean arrival %.3f ns against %.3f ns" $label $added \
         [mean_arrival $pins] [partition_target]]
+    if {$late >= 0.060} {
+        fail [format "clock: the %s branch is still %.3f ns before the partitions after six rounds" $label $late]
+    }
 }
 
 # A root that the tree builder leaves over Liberty's fanout limit of eight gets its loads split between new
