@@ -67,13 +67,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fl_n}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
 # one period from CLK_FL to CLK_CORE
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
-
-# The flow times these paths' hold too, as the shift mode does with every clock from one source, when it
-# sets ::flow_hold_crossings.
-if {![info exists ::flow_hold_crossings]} {
-    # no hold check from CLK_CORE to CLK_FL
-    set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
-    # no hold check from CLK_FL to CLK_CORE
-    set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]
-}
-
+# no hold check from CLK_CORE to CLK_FL
+set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]
+# no hold check from CLK_FL to CLK_CORE
+set_false_path -hold -from [get_clocks CLK_FL] -to [get_clocks CLK_CORE]

@@ -37,29 +37,14 @@ set_input_delay {*}$core -max 10.0 [get_ports {rst_core_n rst_fl_n presetn}]
 set_input_delay {*}$core -min 0.0 [get_ports {rst_core_n rst_fl_n presetn}]
 
 # CLK_FL, flash PHY of every channel
-# The PHY ports count from the partitions' CLK_FL registers wherever the partitions' views are read, as in the
-# functional mode.
+# Every CLK_FL register sits inside a partition, so at_mean_arrival gives the ideal edge here.
 set flash [at_mean_arrival CLK_FL]
-set flash_late 0.0
-set flash_early 0.0
-if {[info exists ::env(PARTITION_VIEWS)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    source $::env(PARTITION_VIEWS)/bbm_channel_slow.latency.tcl
-    set flash_late $block_latency(CLK_FL)
-    source $::env(PARTITION_VIEWS)/bbm_channel_fast.latency.tcl
-    set flash_early $block_latency(CLK_FL)
-}
-for {set channel 0} {$channel < 4} {incr channel} {
-    set reference $flash
-    if {$flash_late != 0.0} {
-        set reference [list -clock CLK_FL -reference_pin [get_pins u_chan$channel/clk_fl]]
-    }
-    set phy_inputs [get_ports -filter "direction == input" phy${channel}_*]
-    set phy_outputs [get_ports -filter "direction == output" phy${channel}_*]
-    set_input_delay {*}$reference -max [expr {4.0 + $flash_late}] $phy_inputs
-    set_input_delay {*}$reference -min [expr {0.0 + $flash_early}] $phy_inputs
-    set_output_delay {*}$reference -max [expr {4.5 - $flash_late}] $phy_outputs
-    set_output_delay {*}$reference -min [expr {0.0 - $flash_early}] $phy_outputs
-}
+set phy_inputs [get_ports -filter "direction == input" phy?_*]
+set phy_outputs [get_ports -filter "direction == output" phy?_*]
+set_input_delay {*}$flash -max 4.0 $phy_inputs
+set_input_delay {*}$flash -min 0.0 $phy_inputs
+set_output_delay {*}$flash -max 4.5 $phy_outputs
+set_output_delay {*}$flash -min 0.0 $phy_outputs
 
 # PCLK, configuration
 set apb [at_mean_arrival PCLK]

@@ -447,9 +447,12 @@ Crossings in scan shift). In shift mode the SCD pins of the captures, and paths 
 pins, keep their checks. The scan shift simulation puts random values on the D pin of every crossing
 capture while it shifts (Verification, Scan shift). No path between clocks is cut outright.
 
-The flow changes the functional constraints in two ways of its own, which sign-off never sees. It sets
-``::flow_hold_crossings`` before it reads them, so the hold false paths between the clocks are left out
-and the flow repairs the crossings' hold, although no mode of sign-off checks it. It also lifts the case
+The constraint files hold what sign-off reads and nothing else. The flow reads its own file for the level
+and mode after them (flow/bbm_top/func.sdc.tcl, flow/bbm_top/shift.sdc.tcl, flow/bbm_channel/func.sdc.tcl),
+which sets the port delays again with the offsets above wherever the partitions' views are read with a built
+tree. The flow changes the functional constraints in two more ways of its own, which sign-off never sees. It
+sets ``::flow_hold_crossings``, under which its own file takes back the hold false paths between the clocks
+and from the top's resets, so the flow repairs the crossings' hold, although no mode of sign-off checks it. It also lifts the case
 analysis on ``scan_en``, so that repair sees the hold of the shift paths, and times no path from
 ``scan_en``, because the tester holds the enable steady around every capture edge. An input delay of 0 ns instead made the enable miss hold at the SCE pins of the top's
 tree by up to 4.08 ns. The checks of the flow after placement put the case analysis back.

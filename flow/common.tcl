@@ -49,13 +49,20 @@ proc write_stage {stage} {
 }
 
 # a name that matches nothing only warns in the timer, so any warning fails the read
-proc read_constraints {mode} {
-    global design
-    set file constraints/$design.$mode.sdc
+proc read_constraint_file {file} {
     tee -variable text [list read_sdc $file]
     set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $text]
     if {[llength $warnings]} {
         fail "$file: [join $warnings "\n"]"
+    }
+}
+
+# the constraints as sign-off reads them, then the flow's own file for the mode where the level has one
+proc read_constraints {mode} {
+    global design
+    read_constraint_file constraints/$design.$mode.sdc
+    if {[file exists flow/$design/$mode.sdc.tcl]} {
+        read_constraint_file flow/$design/$mode.sdc.tcl
     }
 }
 

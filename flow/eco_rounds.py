@@ -45,9 +45,10 @@ def round_stamp(out, previous):
     parasitics, the partitions' views and the thread count."""
     design = os.environ["DESIGN"]
     paths = list(SCRIPTS) + [f"constraints/{design}.func.sdc", os.path.join(out, f"{previous}.odb")]
-    # the level's own steps, where it has them
-    if os.path.exists(f"flow/{design}/eco.tcl"):
-        paths.append(f"flow/{design}/eco.tcl")
+    # the level's own steps and constraint file, where it has them
+    for path in (f"flow/{design}/eco.tcl", f"flow/{design}/func.sdc.tcl"):
+        if os.path.exists(path):
+            paths.append(path)
     paths += [os.path.join(out, f"{previous}.{corner}.spef") for corner in CORNERS]
     views = os.environ.get("PARTITION_VIEWS", "")
     if views:

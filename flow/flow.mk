@@ -28,20 +28,20 @@ stamp = $(eval stamp_error := $(shell $(PYTHON) flow/stamp.py $(1) $(2)))$(if $(
 
 common := flow/kit.tcl flow/common.tcl
 $(call stamp,$(CHANNEL)/synth.stamp,$(CHANNEL_FILES) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
-$(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/floorplan.tcl constraints/bbm_channel.func.sdc $(common) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) WEST_CHANNEL=$(WEST_CHANNEL))
-$(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
-$(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common))
-$(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_channel/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/parasitics.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc $(common))
+$(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/floorplan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) WEST_CHANNEL=$(WEST_CHANNEL))
+$(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
+$(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common))
+$(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_channel/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) THREADS=$(THREADS))
+$(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/parasitics.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
-$(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
-$(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) PLACE_DENSITY=$(TOP_DENSITY))
-$(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common))
-$(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_top/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc $(common))
+$(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
+$(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) PLACE_DENSITY=$(TOP_DENSITY))
+$(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
+$(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_top/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
 run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1)))" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
@@ -113,7 +113,8 @@ $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 		--gds $(CHANNEL)/final.gds $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) --out $(TOP)/final.gds)
 
 # each mode's constraints read without a warning and leave no endpoint open on the placed design
-$(BUILD)/%/place.modes: $(BUILD)/%/place.odb flow/check_modes.tcl constraints/%.func.sdc constraints/%.shift.sdc
+$(BUILD)/%/place.modes: $(BUILD)/%/place.odb flow/check_modes.tcl constraints/%.func.sdc constraints/%.shift.sdc \
+    $(wildcard flow/*/*.sdc.tcl)
 	$(call run,$(BUILD)/$*/func.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=func $(OPENROAD) -exit flow/check_modes.tcl)
 	$(call run,$(BUILD)/$*/shift.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=shift $(OPENROAD) -exit flow/check_modes.tcl)
 	cat $(BUILD)/$*/place.func.rpt $(BUILD)/$*/place.shift.rpt > $@

@@ -418,11 +418,6 @@ for {set index 0} {$index < [llength $sdc_files]} {incr index} {
     foreach line [split [read $handle] "\n"] {
         incr number
         if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && $sourced ni $sdc_files} {
-            # a file named by an environment variable that this session doesn't set was not read here either
-            if {[regexp {^\$::env\((\w+)\)} $sourced -> variable] && ![info exists ::env($variable)]} {
-                puts "note: $file line $number sources a file under $variable, which this session does not set"
-                continue
-            }
             set sourced [subst -nocommands -nobackslashes $sourced]
             if {![file isfile $sourced]} {
                 fail "$file line $number sources $sourced, which can't be read"

@@ -1,7 +1,7 @@
 # One corner of a level's final layout, timed as sign-off times it (the functional constraints, propagated
 # clocks, one corner in the session) on the parasitics in SPEF, with every endpoint's slack, load and slew in
-# REPORT. The partition's views come from VIEWS and not PARTITION_VIEWS, so that the top's CLK_FL ports count
-# from the ideal edge as in sign-off.
+# REPORT. The flow's own constraint file is not read, so that the top's CLK_CORE ports count from the top's own
+# registers and its CLK_FL ports from the ideal edge, as in sign-off.
 source flow/common.tcl
 set corner $::env(CORNER)
 load_stage final $corner
@@ -10,7 +10,7 @@ if {[info exists ::env(VIEWS)]} {
 }
 set ::clock_tree_built 1
 read_spef $::env(SPEF)
-read_constraints func
+read_constraint_file constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
