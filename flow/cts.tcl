@@ -50,10 +50,13 @@ if {$design eq "bbm_top"} {
 # Liberty's fanout limit of 8 binds the tree as well, so leaves are clustered by eight. At the partition's
 # density eight flops take about 60 um across, and a 60 um limit left 6.4 sinks a cluster; at 100 um the
 # clusters fill and the partition's CLK_CORE tree needs 349 buffers instead of 415. A buf_16 drives 200 um of
-# wire with a few ps of wire delay, so wire buffers every 200 um make the tree three levels shallower.
+# wire with a few ps of wire delay, so wire buffers every 200 um make the tree three levels shallower. The
+# top's map and ungated trees span 3 mm, and buffers every 400 um, as on the trunk, take 0.3 ns out of the
+# map branch, to which every other branch is delayed.
+set wire_step [expr {$design eq "bbm_top" ? 400 : 200}]
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -distance_between_buffers 200 -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
+    -distance_between_buffers $wire_step -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
