@@ -50,6 +50,12 @@ measure-selftest:
 	$(call expect_fail,tm2_4um,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_straps_4um.gds --report $(CASES)/tm2_4um.rpt,FAIL: TopMetal2 4.000 um from a wide part over 60.0 um)
 	$(call expect_fail,tm2_none,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_none.gds --report $(CASES)/tm2_none.rpt,has no TopMetal2 shape)
 	$(call expect_fail,tm2_missing,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/absent.gds --report $(CASES)/tm2_missing.rpt,FAIL: cannot read $(CASES)/absent.gds)
+	@mkdir -p $(CASES)/census/bbm_channel $(CASES)/census/bbm_top
+	@printf 'route 3\neco1 0\n' > $(CASES)/census/bbm_channel/eco.rounds
+	$(call expect_fail,census_no_round_chosen,$(PYTHON) scripts/cell_census.py $(CASES)/census,names no chosen round)
+	@mkdir -p $(CASES)/census_databases/bbm_channel
+	@printf 'route 3\neco1 0 chosen\n' > $(CASES)/census_databases/bbm_channel/eco.rounds
+	$(call expect_fail,census_missing_database,$(PYTHON) scripts/cell_census.py $(CASES)/census_databases,synth.odb is missing)
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_straps_5um.gds --report $(CASES)/tm2_5um.rpt > $(CASES)/tm2_5um.log
 	@grep -q -F "FIGURE tm2_straps_5um_tm2_br_violations 0" $(CASES)/tm2_5um.log
 	@echo "measure-selftest: every bad input failed on its fault, and the straps 5 um apart passed"

@@ -22,8 +22,9 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.15
-tee -file $trial/groute.log {global_route -congestion_report_file $trial/congestion.rpt -congestion_iterations 30 \
-    -allow_congestion -verbose}
+set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 30}]
+tee -file $trial/groute.log [list global_route -congestion_report_file $trial/congestion.rpt \
+    -congestion_iterations $iterations -allow_congestion -verbose]
 estimate_parasitics -global_routing
 gui::dump_heatmap Routing $trial/routing_heatmap.csv
 
