@@ -48,7 +48,7 @@ CATEGORIES = [
 ]
 
 CLOCK_NAMES = re.compile(
-    r"^(clkbuf_|clkload|trunk_|gate_drive|delay_|clksplit|ecoclkbuf|ecosramclk|ecotrunktrim)")
+    r"^(clkbuf_|clkload|delaybuf_|trunk_|gate_drive|delay_|clksplit|ecoclkbuf|ecosramclk|ecotrunktrim)")
 PORT_NAMES = re.compile(r"^(input|output)\d+$")
 REGISTER = re.compile(r"^sg13g2_(sdf|df|dl[hl])")
 
