@@ -3,12 +3,12 @@ CHANNEL_FILES ?= rtl/files_channel.f
 TOP_FILES ?= rtl/files_top.f
 
 # outline of the partition and of the top, and the routing channel west of the staging halves, in um
-CHANNEL_HEIGHT ?= 1020
+CHANNEL_HEIGHT ?= 980
 WEST_CHANNEL ?= 19.2
 TOP_WIDTH ?= 4200
 
 # height of the top's region north of the partitions, in um
-NORTH_REGION ?= 680
+NORTH_REGION ?= 660
 
 # target density of global placement
 CHANNEL_DENSITY ?= 0.60

@@ -13,7 +13,9 @@ TOP_FACING = ["page_", "fail_", "spare_", "redir_", "rf_", "cmt_", "cfg_", "busy
 SOUTH_TEST = ["scan_", "test_mode", "clk_fl"]
 
 # top targets
-KEEPOUT_PCT = (3.9, 4.1)
+# the process monitor's site given to the chip, about 4% of the outline (4.0% of release 1.0's, 4.4% of 6.65 mm2)
+KEEPOUT_SITE_UM = (869.76, 340.0)
+KEEPOUT_PCT = (3.9, 4.6)
 KEEPOUT_EAST_OF_CENTRE_UM = (140.0, 160.0)
 KEEPOUT_HALO_UM = 20.0
 PARTITION_Y_UM = 60.0
@@ -291,10 +293,12 @@ def check_top(layout, checks):
     percent = 100.0 * area(keepout) / area(layout.die)
     centre_x = (keepout[0] + keepout[2]) / 2 - (layout.die[0] + layout.die[2]) / 2
     north = (keepout[1] + keepout[3]) / 2 > (layout.die[1] + layout.die[3]) / 2
-    checks.judge("keep-out", KEEPOUT_PCT[0] <= percent <= KEEPOUT_PCT[1] and KEEPOUT_EAST_OF_CENTRE_UM[0] <= centre_x
-                 <= KEEPOUT_EAST_OF_CENTRE_UM[1] and north,
-                 f"{percent:.2f}% of the outline, centre {centre_x:.1f} um east of the die centre, in the "
-                 f"{'north' if north else 'south'} half")
+    size = (keepout[2] - keepout[0], keepout[3] - keepout[1])
+    site = all(abs(a - b) <= SLACK_UM for a, b in zip(size, KEEPOUT_SITE_UM))
+    checks.judge("keep-out", site and KEEPOUT_PCT[0] <= percent <= KEEPOUT_PCT[1] and KEEPOUT_EAST_OF_CENTRE_UM[0]
+                 <= centre_x <= KEEPOUT_EAST_OF_CENTRE_UM[1] and north,
+                 f"{size[0]:.2f} x {size[1]:.2f} um, {percent:.2f}% of the outline, centre {centre_x:.1f} um east of "
+                 f"the die centre, in the {'north' if north else 'south'} half")
     halo = grown(keepout, KEEPOUT_HALO_UM)
     halo_ok = any(all(abs(a - b) <= SLACK_UM for a, b in zip(blockage, halo)) for blockage in layout.blockages)
     checks.judge("keep-out halo", halo_ok, f"placement blockage {KEEPOUT_HALO_UM} um around it" if halo_ok else "no placement blockage matches it")

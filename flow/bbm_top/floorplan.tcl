@@ -46,9 +46,10 @@ foreach inst $partitions {
     dict set expected [$inst getName] R0
 }
 
-# process monitor keep-out, 4% of the outline, off centre in the north half with a corridor above it
+# The process monitor's keep-out is the 869.76 x 340 um site given to the chip, 4% of release 1.0's outline, and
+# does not shrink with the block. It lies off centre in the north half with a corridor above it.
 set keepout_height 340.0
-set keepout_width [snap [expr {0.04 * $width * $height / $keepout_height}] 0.48]
+set keepout_width 869.76
 set halo 20.0
 set corridor 40.0
 set keepout_x0 [snap [expr {$width / 2 + 150.0 - $keepout_width / 2}] 0.48]
