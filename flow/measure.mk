@@ -12,7 +12,16 @@ STAGE ?= final
 measure_layout = $(1) $(OPENROAD) -exit -no_init scripts/measure_layout.tcl
 have_klayout = @test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL: no Python with the klayout module, set PYTHON_EXE"; exit 1; }
 
-.PHONY: measure-layout measure-tm2 measure-selftest
+.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells
+
+# release 1.1's goals: the top's die area and the placed cells of both levels without antenna diodes
+MAX_DIE_UM2 ?= 6650000
+MAX_CELLS ?= 92000
+measure-die:
+	TOP_DB=$(TOP)/$(STAGE).odb MAX_DIE_UM2=$(MAX_DIE_UM2) $(OPENROAD) -exit -no_init scripts/die_area.tcl
+
+measure-cells:
+	$(PYTHON) scripts/cell_census.py $(BUILD) --details --max $(MAX_CELLS)
 
 measure-layout:
 	@mkdir -p $(MEASURE)
@@ -56,6 +65,8 @@ measure-selftest:
 	@mkdir -p $(CASES)/census_databases/bbm_channel
 	@printf 'route 3\neco1 0 chosen\n' > $(CASES)/census_databases/bbm_channel/eco.rounds
 	$(call expect_fail,census_missing_database,$(PYTHON) scripts/cell_census.py $(CASES)/census_databases,synth.odb is missing)
+	$(call expect_fail,die_over,TOP_DB=$(TOP)/place.odb MAX_DIE_UM2=1000000 $(OPENROAD) -exit -no_init scripts/die_area.tcl,is over 1000000 um2)
+	$(call expect_fail,die_missing,TOP_DB=$(CASES)/absent.odb $(OPENROAD) -exit -no_init scripts/die_area.tcl,FAIL: cannot read)
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CASES)/tm2_straps_5um.gds --report $(CASES)/tm2_5um.rpt > $(CASES)/tm2_5um.log
 	@grep -q -F "FIGURE tm2_straps_5um_tm2_br_violations 0" $(CASES)/tm2_5um.log
 	@echo "measure-selftest: every bad input failed on its fault, and the straps 5 um apart passed"

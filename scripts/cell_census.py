@@ -164,6 +164,7 @@ def main():
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--details", action="store_true", help="list each category's parts too")
+    parser.add_argument("--max", type=int, help="fail when both levels place more cells than this without diodes")
     args = parser.parse_args()
 
     totals = collections.Counter()
@@ -187,7 +188,10 @@ def main():
     for category in CATEGORIES:
         print(f"  {category:24s} {totals[category]:7d}")
     print(f"  {'placed cells':24s} {sum(totals.values()):7d}")
-    print(f"FIGURE placed_cells_without_antenna {sum(totals.values()) - totals['antenna']}")
+    cells = sum(totals.values()) - totals["antenna"]
+    print(f"FIGURE placed_cells_without_antenna {cells}")
+    if args.max is not None and cells > args.max:
+        fail(f"{cells} placed cells without antenna diodes, over {args.max}")
 
 
 if __name__ == "__main__":

@@ -17,6 +17,8 @@ CHECKS = [
     ("reset_x", ["make", "-C", "sim", "reset-x-gates", "STAGE=final"]),
     ("scan_shift_bbm_channel", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_channel", "STAGE=final"]),
     ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top", "STAGE=final"]),
+    ("die_area", ["make", "measure-die"]),
+    ("placed_cells", ["make", "measure-cells"]),
 ]
 
 
