@@ -85,8 +85,21 @@ if {$design eq "bbm_top"} {
         puts $report [format "gate %d CLK arrival_ns %.3f" $index [get_property $pin arrival_max_rise]]
     }
 }
-close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $trial/setup.rpt
+
+# with REPAIR=1, the routing stage's repair against the routed estimate, then setup and hold again
+if {[info exists ::env(REPAIR)] && $::env(REPAIR)} {
+    set_dont_use $dont_use
+    repair_design
+    repair_timing -setup -setup_margin 0.03 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    puts $report [format "repaired setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $report [format "repaired setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $report [format "repaired hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $report [format "repaired cells %d" [llength [$block getInsts]]]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $trial/setup_repaired.rpt
+}
+close $report
 write_guides $trial/route.guide
 puts [read [open $trial/trial.rpt]]
 exit
