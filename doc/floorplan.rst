@@ -14,11 +14,11 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 1,000 um wide and 1,020 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
+The partition is 1,000 um wide and 980 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
 must hold four partitions and three 40 um channels in 4,200 um. The height is set so that the standard-cell
 utilization after the clock tree and timing repair, counted over the core less the macros, comes to about
 52%. The core lies 9.6 um inside the die on the east and west and on whole rows of 3.78 um at the south and
-north, which gives 980.64 x 997.92 um.
+north, which gives 980.64 x 956.34 um.
 
 .. list-table:: Height of the partition, ``PAGES_PER_DIE`` = 4
    :header-rows: 1
@@ -27,30 +27,27 @@ north, which gives 980.64 x 997.92 um.
      - Value
      - Source
    * - Core area
-     - 980.64 x 997.92 = 978,600 um2
-     - 1,020 um outline
+     - 937,825 um2
+     - 980 um outline
    * - Core less macros
-     - 978,600 - 346,610 = 631,990 um2
+     - 937,825 - 346,610 = 591,215 um2
      - two staging halves and the spare pool
-   * - Standard cells after placement
-     - 18,453 cells, 297,422 um2, 47.1%
-     - flow at commit 6621509
+   * - Standard cells after synthesis
+     - 13,644 cells
+     - area-oriented mapping (Area recovery record)
    * - Standard cells after the clock tree and repair
-     - 19,300 cells, 330,152 um2, 52.2%
-     - the same run
-   * - Standard cells after the ECO stage
-     - 19,621 cells, 333,175 um2, 52.7%
-     - the ECO stage of a68bc5b on the same routed database
+     - 16,752 cells, 306,866 um2, 51.9%
+     - tree stage at 980 um (Area recovery record)
    * - After the clock tree at a height of 990 um
-     - 332,153 um2 over 602,336 um2, 55.1%
-     - clock tree stage of the 990 um run
+     - 306,839 um2 over 602,336 um2, 50.9%
+     - tree stage at 990 um, the same flow
 
-The clock tree and timing repair add about 11% to the placed cell area, so the height is taken from the
-figure after the tree. At 990 um the partition ends 3.1 points over the target, and 1,020 um is the lowest
-height tried that comes near it. Routing repair, antenna diodes and the ECO stage add about 1% more. The
-routing channel west of the staging halves (Macros) has no rows but stays in the core area of the
-measure. Of the cell area, 13,956 um2 are tie cells with one load each, which ``repair_tie_fanout``
-places in spite of its fanout limit of eight (runs/layout_pass.rst).
+The clock tree and timing repair add about 7% to the placed cell area, so the height is taken from the
+figure after the tree. 980 um comes nearest the target; 970 um would end about one point over it. Routing
+repair, antenna diodes and the ECO stage add under 1% more. The routing channel west of the staging halves
+(Macros) has no rows but stays in the core area of the measure. Release 1.0 was 1,020 um tall: its tie
+cells, one on every pin (13,956 um2), its delay-oriented mapping and its clock trees' 60 um clusters took
+the difference (Area recovery record).
 
 Macros
 ~~~~~~
@@ -69,12 +66,12 @@ instance name goes north.
      - Pins face
    * - staging half, north
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 28.80, 789.49
+     - 28.80, 747.91
      - R0
      - south, into the register channel
    * - staging half, south
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 28.80, 476.28
+     - 28.80, 434.70
      - MX
      - north, into the register channel
    * - spare pool

@@ -1,0 +1,295 @@
+Area recovery
+=============
+
+Release 1.1 is to be a derivative of release 1.0 (513849e) with the same RTL and a smaller outline: a top
+of at most 6,650,000 um2 and at most 92,000 placed cells on both levels without antenna diodes, with
+every target of the requirements held as in release 1.0. This record holds the trials that decided the
+partition's cells and outline and the top's outline. The runs were made in a build folder of their own,
+with four threads a session, on the flow of the commit that each paragraph names; the trials of the top
+read the partition's views from its tree stage, so their timing figures are estimates.
+
+Cells by what made them
+-----------------------
+
+scripts/cell_census.py reads every stage database of a build folder and puts each placed cell of the
+final database in one category: a tie cell or an antenna diode by its master, a register or a cell of the
+synthesized netlist as synthesis, a clock buffer by its name or its net, a hold cell or a weak-driver
+buffer by its name, and every other cell by the first stage whose database holds it. Macros and the
+partitions at the top are left out, as in sign-off's placement figure. On the release build of 513849e
+it gives sign-off's counts, 105,121 placed cells and 103,549 without diodes.
+
+.. list-table:: Release 1.0 (build of 513849e), ``scripts/cell_census.py``
+   :header-rows: 1
+
+   * - Category
+     - Partition
+     - Top
+     - Both levels
+   * - synthesis
+     - 14,401
+     - 19,780
+     - 77,384
+   * - tie
+     - 1,923
+     - 242
+     - 7,934
+   * - placement repair
+     - 2,143
+     - 4,100
+     - 12,672
+   * - tree stage repair
+     - 0
+     - 2
+     - 2
+   * - routing repair
+     - 1
+     - 18
+     - 22
+   * - ECO rounds' repair
+     - 56
+     - 203
+     - 427
+   * - weak-driver buffering
+     - 0
+     - 130
+     - 130
+   * - clock tree and trunk
+     - 653
+     - 809
+     - 3,421
+   * - hold
+     - 218
+     - 685
+     - 1,557
+   * - antenna
+     - 199
+     - 776
+     - 1,572
+   * - placed cells
+     - 19,591
+     - 26,757
+     - 105,121
+
+Tie cells
+---------
+
+The partition's flops without a reset take a tie cell on their reset pin, since every scan flop has one.
+``repair_tie_fanout -max_fanout 8`` placed one tie cell on every pin (``Inserted 1423 tie sg13g2_tiehi
+instances`` for 1,423 pins). The tie outputs have no limits of their own in Liberty, so the library's
+defaults bind them: a fanout of 8 and 0.3 pF. A constant net is timed by no path. The placement stage now
+shares the ties once the pins are placed: pins are taken west to east in bands 50 um high, and a tie
+serves up to eight of them within 100 um. Eight reset pins of 4.8 fF and a spine with a branch to each
+come to 0.13 pF at most, and the net's metal stays under the kit's gate-only antenna ratio of 200 without
+the tie's own diffusion.
+
+::
+
+   place: 1423 sg13g2_tiehi cells shared as 191, for 1423 pins
+   place: 500 sg13g2_tielo cells shared as 63, for 500 pins
+
+The partition loses 1,669 cells and 12,100 um2 of cell area.
+
+Repair buffers
+--------------
+
+The placement repair is the largest category after synthesis. Timing-driven global placement keeps the
+resizer's changes (``Found 378 fanout violations``, ``Inserted 2033 buffers in 389 nets`` in the
+partition), and Liberty's fanout limit of 8 is what they repair. Over the partition's 379 nets of more
+than eight loads of the synthesized netlist, with the scan enable that the scan insertion adds, at least
+1,509 buffers are needed; the flow places 1,823. The scan enable (2,616 pins, 401 buffers) and the two
+resets (755 and 471 pins, 198 buffers) take a third of them. The top's reset reaches 3,161 pins. These
+buffers are what the kit's fanout limit needs and stay. Two settings were tried on the partition's
+placement at 990 um (tree stage cell counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells after the tree
+     - Setup, hold (ns)
+     - Kept
+   * - flow as above
+     - 17,482
+     - +1.73, +0.04
+     - 
+   * - ``-keep_resize_below_overflow 0``, repair after placement only
+     - 17,726
+     - 
+     - no, 244 more
+   * - no output port buffers (``buffer_ports -inputs``)
+     - 17,325
+     - +1.73, +0.04
+     - not taken, see below
+
+The partition's 156 output buffers (``sg13g2_buf_1``) drive the top's nets from the partition's pins.
+At the top, 128 of the 761 partition output nets of release 1.0 go to a buffer and the rest straight to
+logic (``sg13g2_mux2_1``, ``sg13g2_nand2_1`` and flops), so without the port buffer a flop inside the
+partition would drive the top's wire; the top was not built that way, and the buffers stay. The input
+buffers keep the partition's input registers out of hold repair, since an input's minimum delay is 0.
+
+The clock tree builder clustered leaves within 60 um. At the partition's density eight flops take about
+60 um across, so clusters held 6.4 sinks on average (``Total number of sinks after clustering: 289`` of
+1,841). At 100 um they fill, and with wire buffers every 200 um in the partition and every 400 um at the
+top the trees are three levels shallower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition tree, 1,020 um outline
+     - CLK_CORE buffers
+     - CLK_FL buffers
+     - Cells after the tree
+     - Cell area (um2)
+   * - 60 um clusters, buffers every 100 um
+     - 415
+     - 187
+     - 17,651
+     - 318,287
+   * - 100 um, every 100 um
+     - 371
+     - 132
+     - 17,545
+     - 313,595
+   * - 100 um, every 200 um
+     - 349
+     - 126
+     - 17,531
+     - 312,380
+
+At the top, on the outline of 533 um below, buffers every 400 um instead of 200 um brought the map
+branch from 4.223 to 3.900 ns, the partitions' delay from eight buffers each to five and the tree stage
+from 25,923 to 25,710 cells, with setup +0.22 ns against +0.08 ns.
+
+Partition outline
+-----------------
+
+The floorplan chapter's rule takes the partition's height from its cell area after the tree at 52%
+utilization of the core less the macros, at the fixed width of 1,000 um. With the shared ties and the
+new tree the partition's tree stage holds 311,705 um2 of cells at 990 um, 51.75% of 602,336 um2; 980 um
+would give about 52.6%. The partition is 1,000 x 990 um, with the same macros, pins and pin order.
+
+Top outline
+-----------
+
+At a partition height of 990 um, 6.65 mm2 and 4,200 um leave a top of 1,583 um: the south strip of 60 um,
+the partitions and a north region of 533 um. The keep-out stays the 869.76 x 340 um site given to the
+chip, 150 um east of the die centre, with its 20 um halo and the 40 um trunk corridor above it, so the
+band between the halo and the partitions is 113 um. The map SRAMs (336.46 um tall) stand against the north
+edge and leave 187 um below them.
+
+Why 480 um overflowed
+~~~~~~~~~~~~~~~~~~~~~
+
+The 480 um trial of the first layout pass (runs/layout_pass.rst) had a 60 um band and overflowed in it,
+with ``chan_cfg_rdata``, ``page_data`` and ``cfg_rdata`` among its nets. Everything that runs between the
+map region and the partitions east of it crosses the keep-out's width, in the band, in the corridor above
+the keep-out, or over the partitions on TopMetal2. Partition 1's top-facing pins (x = 1,800 to 2,070 um)
+lie under the keep-out's west end too, so its own traffic enters the same band.
+
+Demand and capacity
+~~~~~~~~~~~~~~~~~~~
+
+On the placed and tree databases, the nets whose pins lie on both sides of x = 2,250 um (the keep-out's
+middle) were counted and traced back through buffers to their source. On the band's horizontal layers,
+Metal3 and Metal5 give about 3.7 tracks a micron after the routing stage's adjustments, TopMetal2 about
+0.2, so a band of 113 um holds about 420 tracks. The corridor above the keep-out adds about 150 and
+TopMetal2 over the partitions about 180.
+
+.. list-table:: Nets across x = 2,250 um
+   :header-rows: 1
+
+   * - Database
+     - Nets
+     - Top logic (unnamed nets)
+     - Largest named groups
+   * - build of bbbaff1, final, 680 um
+     - 774
+     - 
+     - 
+   * - 533 um, placement as the flow stands
+     - 984
+     - 532
+     - ``chan_cfg_rdata`` 48, ``record_block`` 43, ``chan_cfg_wdata`` 32, ``fail_lpn`` 22
+   * - 533 um, placement density 0.75
+     - 842
+     - 383
+     - ``record_block`` 55, ``chan_cfg_rdata`` 48
+   * - 533 um, map SRAMs east of the keep-out
+     - 679
+     - 330
+     - ``chan_cfg_wdata`` 32, ``cfg_wdata`` 30
+
+At 533 um the top's cells (398,000 um2 at placement) no longer fit west of the keep-out at the
+placement's density of 0.6, since the map SRAMs take 336 of the 523 um there. The placer spreads them
+over both sides, and half the nets across the keep-out are the top's own logic split by it:
+``u_commit_order`` has 35,000 um2 of named cells east of the keep-out and 25,000 um2 west of it.
+
+Trials
+~~~~~~
+
+Each trial ran floorplan, placement and the tree stage of the flow, then flow/route_trial.tcl: global
+routing with the routing stage's layers and adjustments, and a routing heatmap drawn by
+scripts/heatmap_picture.py (usage of the most used layer in each routing cell: yellow from 50%, orange
+from 70% and 85%, red from 100%, dark red over it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Top (um)
+     - Die (mm2)
+     - Congestion iterations
+     - Overflow
+     - Setup after global routing (ns)
+     - Map
+   * - 1: north region 533 um
+     - 4,200 x 1,583
+     - 6.649
+     - 1 (30 did not converge in 40 min)
+     - 58,207
+     - -0.133
+     - area_trial_533.png
+   * - 2: 533 um, placement density 0.75, to hold the top's logic west of the keep-out
+     - 4,200 x 1,583
+     - 6.649
+     - 5
+     - 59,849
+     - 
+     - area_trial_533_dense.png
+   * - 3: 533 um, map SRAMs and journal east of the keep-out
+     - 4,200 x 1,583
+     - 6.649
+     - 5
+     - 11,288
+     - -1.444
+     - area_trial_533_east.png
+   * - north region 600 um
+     - 4,200 x 1,650
+     - 6.930
+     - 30
+     - 25
+     - -13.310
+     - area_trial_600.png
+
+Trial 1 overflowed over the whole band under the keep-out and the map SRAMs::
+
+   Metal3          438338        194263           44.32%            11 /  1 / 31985
+   Metal5          594330        198611           33.42%            12 /  2 / 19940
+   Total          2088742        535787           25.65%            30 / 21 / 58207
+
+After 30 congestion iterations the router began to drop the clock nets' non-default rules one by one
+(``Disabled NDR (to reduce congestion) for net: clknet_2_2_0_gclk_map_regs``) and started its iterations
+again; the run was stopped after 40 minutes. Trial 2 let the placer pack the top's logic more densely
+west of the keep-out. It cut the nets across the keep-out to 842, but the denser region under the map
+SRAMs overflowed instead (Metal3 29,590, Metal2 15,172). Trial 3 moved the map SRAMs and the journal east
+of the keep-out, so the top's logic kept the room west of it: 679 nets across, but the SRAMs' own buses
+now cross, the map branch's tree spans the die (4.50 ns, eleven delay buffers in front of each
+partition), and setup after global routing was -1.444 ns with 11,288 overflows after five iterations.
+Each of the three stops at the same cause: at 533 um the band holds about 420 tracks and 680 to 980 nets
+cross it, so the outline of 6.65 mm2 cannot be routed with the traffic that the top's logic makes across
+the keep-out.
+
+At 600 um (band 180 um) global routing ended with 25 overflows after 30 iterations, but only by taking
+nets down the channels between the partitions and along the south strip (the orange columns of
+area_trial_600.png), which lengthened the wire from 4.50 to 5.28 m and left setup at -13.3 ns before
+repair.
