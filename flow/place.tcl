@@ -62,8 +62,10 @@ proc share_tie_cells {master port} {
     set dbu [$block getDbUnitsPerMicron]
     set index 0
     foreach group $groups {
+        # the net is named apart from its cell, since a parasitics file writes a net's nodes as net:N, which
+        # a reader takes for a pin of a cell of the same name
         set name [expr {$master eq "sg13g2_tiehi" ? "tie_high" : "tie_low"}]_$index
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         set tie [odb::dbInst_create $block $cell $name]
         [$tie findITerm $port] connect $net
         set sx 0.0
