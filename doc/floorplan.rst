@@ -210,15 +210,21 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,020 + 680 = 1,760 um tall. It holds a south strip of
-60 um, the partitions, and a north region of 680 um (``NORTH_REGION``). The height follows
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 980 + 660 = 1,700 um tall, 7.14 mm2. It holds a south
+strip of 60 um, the partitions, and a north region of 660 um (``NORTH_REGION``). The height follows
 ``CHANNEL_HEIGHT``. The core lies 9.6 um inside the die on the sides and on whole rows at the south and
 north.
 
 The north region holds the keep-out with its halo and the trunk corridor above it, 340 + 2 x 20 + 40 =
 420 um, and the band below the halo through which the map region's traffic reaches the partitions east of
-it. With a north region of 480 um that band was 60 um high, and global routing of the top overflowed
-there. At 680 um it is 260 um high, and global routing ends without overflow (runs/layout_pass.rst).
+it. About 800 to 1,000 nets cross the keep-out's width, in the band, in the corridor above the keep-out
+or on TopMetal2 over the partitions, and partition 1's top-facing pins lie under the keep-out's west end.
+The band's horizontal layers give about 3.7 tracks a micron. The north region is the smallest of the
+outlines tried at global routing that routes without overflow and without detours through the
+partitions' channels: at 660 um the band is 240 um high, and global routing ended without overflow
+after 12 congestion iterations with setup at +0.039 ns after the routing stage's repair. At 533 um (the
+6.65 mm2 outline) and 600 um it overflowed or detoured, at 640 um it needed all 30 iterations and took
+nets down the partitions' channels (Area recovery, Trials).
 
 Partitions
 ~~~~~~~~~~
@@ -248,10 +254,10 @@ partitions' pins. Top figures that rest on these views are estimates.
 Keep-out
 ~~~~~~~~
 
-The process monitor keep-out is 4% of the outline, 295,680 um2. Its height is 340 um and its width
-follows, 869.76 um on the track grid. Its centre is 150 um east of the die centre. It lies in the north
-region with a 40 um corridor between its halo and the die's north edge for the clock trunk, and a band of
-260 um between its halo and the partitions.
+The process monitor keep-out is the 869.76 x 340 um site given to the chip (295,718 um2), 4% of release
+1.0's outline and 4.1% of this one; it does not shrink with the block. Its centre is 150 um east of the
+die centre. It lies in the north region with a 40 um corridor between its halo and the die's north edge
+for the clock trunk, and a band of 240 um between its halo and the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +267,10 @@ region with a 40 um corridor between its halo and the die's north edge for the c
      - y (um)
    * - keep-out
      - 1,815.36 to 2,685.12
-     - 1,360.16 to 1,700.16
+     - 1,300.10 to 1,640.10
    * - halo, 20 um
      - 1,795.36 to 2,705.12
-     - 1,340.16 to 1,720.16
+     - 1,280.10 to 1,660.10
 
 The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
 itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
@@ -286,16 +292,16 @@ separates it from the keep-out's halo.
      - y (um)
    * - ``u_map_lookup.u_map0``
      - 384.48 to 801.12
-     - 1,413.68 to 1,750.14
+     - 1,353.20 to 1,689.66
    * - ``u_map_lookup.u_map1``
      - 841.44 to 1,258.08
-     - 1,413.68 to 1,750.14
+     - 1,353.20 to 1,689.66
    * - ``u_journal.u_journal``
      - 1,298.40 to 1,715.04
-     - 1,631.36 to 1,750.14
+     - 1,570.88 to 1,689.66
 
-The lookup and engine logic sits in the 334 um between the map SRAMs and the partitions' north edge at
-y = 1,080 um, next to the partitions' top-facing pins.
+The lookup and engine logic sits in the 313 um between the map SRAMs and the partitions' north edge at
+y = 1,040 um, next to the partitions' top-facing pins.
 
 Pins
 ~~~~
@@ -309,7 +315,7 @@ Pins
    * - west
      - ``dma_`` (valid, sop, lpn, data, ready, ``dma_rf_``), ``rst_core_n``, ``rst_fl_n``, ``presetn``,
        ``apb_``, then the top's own chains ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
-     - from y = 1,139.88 um north, 1.26 um apart, alternately on Metal3 and Metal5
+     - from y = 1,099.98 um north, 1.26 um apart, alternately on Metal3 and Metal5
    * - north
      - ``clk_core``, ``pclk``
      - at the middle, x = 2,100.0 and 2,109.6 um
