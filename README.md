@@ -15,8 +15,11 @@ integration notes for the chip, the Murphi models, the verification plan and the
 runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst and
 runs/clock_reference.rst.
 
-The RTL is frozen at commit e4b43dd. Both outlines are fixed from it: the partition at 1,000 x 1,020 um
-(1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um (7.392 mm2).
+The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
+1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
+(7.392 mm2). Release 1.1, in progress, is a derivative of the same RTL with a smaller outline: the flow at
+the head builds the partition at 1,000 x 980 um and the top at 4,200 x 1,700 um (7.140 mm2), with shared tie
+cells, shallower clock trees and an area-oriented mapping of the partition (Release 1.1 below).
 
 ## Targets and results
 
@@ -103,6 +106,9 @@ Closed:
 
 Open:
 
+- Release 1.1: the flow at the head is not yet built through sign-off. The top's 6.65 mm2 outline does not
+  route (three trials), and the head's 7.14 mm2 is the smallest that did; the cell goal of 92,000 is
+  estimated at about 93,000 (runs/area_recovery.rst).
 - Mutants under the all-modules bar at both levels (partition 23 of 30, top 23 of 30, bar 85%); the
   survivors are in doc/verification.rst, Mutants. So the top's levels check, which waits on a passing
   partition, is open too.
@@ -129,10 +135,34 @@ Open:
 - A capture cycle that pulses CLK_CORE and CLK_FL together is timed by no mode; the integration notes
   require separate capture cycles or masked crossing captures.
 
+## Release 1.1
+
+Release 1.1 asks for a top of at most 6,650,000 um2 and at most 92,000 placed cells on both levels without
+antenna diodes, with every target above held as in release 1.0. Its trials are recorded in
+runs/area_recovery.rst, and the release build has not been run yet, so no figure in the tables above comes
+from the flow at the head. What the trials give:
+
+| Item | Release 1.0 (build of 513849e) | Flow at the head | Run |
+|---|---|---|---|
+| Partition outline | 1,000 x 1,020 um | 1,000 x 980 um, 51.9% after the tree | tree stage, runs/area_recovery.rst |
+| Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,700 um, 7.140 mm2 | global routing trials, runs/area_recovery.rst |
+| Partition cells after the tree | 19,317 (release 1.0's flow at 1,020 um) | 16,752 | tree stage |
+| Placed cells without antenna diodes | 103,549 | not yet built through the ECO stage | `scripts/cell_census.py` |
+
+The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
+about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
+A north region of 660 um is the smallest tried that routes without overflow and without detours through
+the partitions' channels. The cell goal is not yet measured on a routed build: four partitions at their
+tree stage (16,752 cells each) and the top after the routing repair of the 660 um trial (25,282) come to
+92,290, before the partitions' routing and ECO repair, so the count is an estimate of about 93,000.
+Synthesis alone places about 74,000 of them, and Liberty's fanout limit of 8 needs most of the placement
+repair. Both goals stand in signoff/pending as own measurements (`die_area`, `placed_cells`) with their
+trial figures.
+
 ## Release 1.0
 
 Commit 513849e, built and put through sign-off by one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record` in a clean clone (runs/release.rst; its rows in runs/signoff.csv have since been
+SIGNOFF_FLAGS=--record` in a clean clone of that commit, which still builds it (runs/release.rst; its rows in runs/signoff.csv have since been
 replaced by those of the build of bbbaff1, and runs/release.rst keeps its figures). What it signs off:
 nothing, since neither level gives `SIGNOFF PASS`. What it gives: the partition at `SIGNOFF OPEN`
 (mutants) and the top at `SIGNOFF OPEN` (mutants, the PHY inputs' hold, levels); under the release
