@@ -127,6 +127,40 @@ logic (``sg13g2_mux2_1``, ``sg13g2_nand2_1`` and flops), so without the port buf
 partition would drive the top's wire; the top was not built that way, and the buffers stay. The input
 buffers keep the partition's input registers out of hold repair, since an input's minimum delay is 0.
 
+What each step repaired in release 1.0, from its logs (the partition's, then the top's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition
+     - Top
+     - Cause
+   * - placement (timing-driven global placement keeps the resizer's changes)
+     - 378 fanout and 52 slew violations, 2,033 buffers, 1,718 after the rebuffering pass
+     - 491 fanout, 360 slew, 56 capacitance, 247 long wires; 3,712 buffers, 143 cells resized
+     - Liberty's fanout limit of 8 on the synthesized nets; at the top also nets across 2 to 3 mm
+   * - port buffers
+     - 162 input and 156 output (``sg13g2_buf_1``)
+     - 407
+     - every switching port, by the flow
+   * - tree stage
+     - 200 hold buffers for 237 endpoints
+     - 518 hold buffers for 234 endpoints, 2 slew buffers
+     - hold at the fast corner with a 0.05 ns margin after the tree
+   * - routing
+     - 1 slew buffer, no hold
+     - 18 slew and capacitance buffers, 99 hold buffers for 101 endpoints
+     - the routed estimate
+   * - ECO rounds
+     - 18 at drivers and 7 at far loads (extracted slew and capacitance), 25 fanout, 18 hold
+     - 127 at drivers and 6 at far loads, 62 fanout, 68 hold, 130 weak drivers, 30 SRAM clock, 2 trunk trim
+     - the extracted wires, which the estimates before them miss
+   * - antenna repair
+     - 149 diodes after routing, 50 in the rounds
+     - 638 after routing, 138 in the rounds
+     - the kit's antenna ratios on long wires
+
 The clock tree builder clustered leaves within 60 um. At the partition's density eight flops take about
 60 um across, so clusters held 6.4 sinks on average (``Total number of sinks after clustering: 289`` of
 1,841). At 100 um they fill, and with wire buffers every 200 um in the partition and every 400 um at the
@@ -270,6 +304,34 @@ from 70% and 85%, red from 100%, dark red over it).
      - 25
      - -13.310
      - area_trial_600.png
+   * - north region 620 um
+     - 4,200 x 1,670
+     - 7.014
+     - 30, then the router's non-default-rule pass
+     - not ended
+     - 
+     - 
+   * - north region 640 um
+     - 4,200 x 1,690
+     - 7.098
+     - 30
+     - 0
+     - -19.034
+     - area_trial_640.png
+   * - north region 660 um
+     - 4,200 x 1,710
+     - 7.182
+     - 12
+     - 0
+     - -4.306, +0.039 after repair
+     - area_trial_660.png
+   * - north region 680 um
+     - 4,200 x 1,730
+     - 7.266
+     - 11
+     - 0
+     - -1.252, +0.048 after repair
+     - area_trial_680.png
 
 Trial 1 overflowed over the whole band under the keep-out and the map SRAMs::
 
@@ -293,3 +355,18 @@ At 600 um (band 180 um) global routing ended with 25 overflows after 30 iteratio
 nets down the channels between the partitions and along the south strip (the orange columns of
 area_trial_600.png), which lengthened the wire from 4.50 to 5.28 m and left setup at -13.3 ns before
 repair.
+
+At 620 um the 30 iterations did not remove the overflow and the router began its pass over the
+non-default rules; the run was stopped. At 640 um global routing ended without overflow only after all 30
+iterations, with the wire at 5.17 m and the same detours through the partitions' channels; setup read
+-19.0 ns on a ``sg13g2_nor4_1`` driving a detoured net (12.97 ns), and the routing stage's repair on it had
+not ended after 50 minutes. At 660 um it ended without overflow after 12 iterations, with 4.01 m of wire
+and the traffic in the band (area_trial_660.png), and the routing stage's repair brought setup to +0.039
+ns and hold to +0.052 ns with 25,282 cells; the five regional gates' clock inputs lay within 57 ps. At
+680 um it needed 11 iterations and 3.78 m, and the repair left +0.048 ns. These trials ran with a
+partition of 990 um, so their die heights are 10 um over those of the 980 um partition; the band is the
+same.
+
+The outline is therefore 4,200 x 1,700 um with a north region of 660 um, 7.14 mm2, the smallest north
+region of the trials that routes without overflow and without detours. The goal of 6.65 mm2 is missed by
+0.49 mm2, and the miss stands in signoff/pending.
