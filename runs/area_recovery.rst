@@ -153,8 +153,8 @@ What each step repaired in release 1.0, from its logs (the partition's, then the
      - 18 slew and capacitance buffers, 99 hold buffers for 101 endpoints
      - the routed estimate
    * - ECO rounds
-     - 18 at drivers and 7 at far loads (extracted slew and capacitance), 25 fanout, 18 hold
-     - 127 at drivers and 6 at far loads, 62 fanout, 68 hold, 130 weak drivers, 30 SRAM clock, 2 trunk trim
+     - 21 at drivers and 7 at far loads (extracted slew and capacitance), 25 fanout, 18 hold
+     - 127 at drivers and 6 at far loads, 63 fanout, 68 hold, 130 weak drivers, 30 SRAM clock, 2 trunk trim
      - the extracted wires, which the estimates before them miss
    * - antenna repair
      - 149 diodes after routing, 50 in the rounds
