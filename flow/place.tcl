@@ -84,7 +84,7 @@ proc share_tie_cells {master port} {
     puts "place: [expr {[llength $old] / 2}] $master cells shared as $index, for [llength $loads] pins"
 }
 
-# tie cells of eight loads each beside their pins, in place of one cell with a net across the block
+# a tie cell beside every tied pin for placement, in place of one cell with a net across the block
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 
