@@ -283,3 +283,160 @@ or requirement changed, and no path fails in a mode or corner that the project t
        flow's repair, as is done for ``scan_en``, is open.
      - sign-off and flat hold in shift at both levels
 
+Findings of the review of the area-recovery floorplan
+-----------------------------------------------------
+
+Release 1.1 keeps the RTL of release 1.0 and takes the partition from 1,000 x 1,020 um to 1,000 x 980 um
+and the top from 4,200 x 1,760 um to 4,200 x 1,700 um, with a north region of 660 um and the keep-out
+kept at the 869.76 x 340 um site. Tie cells are shared after placement, the clock trees cluster leaves
+within 100 um and buffer their wires every 200 um (400 um at the top), the partition is mapped for area,
+and its views carry the mean late latency that the top's tree stage balances against (Area recovery
+record). The change from 50091cf to cf23aa6 was reviewed against the requirements, the plan, the
+Floorplan, Integration and Clock trunk chapters and the databases of the record's trials. For the review
+the tree database of the 660 um trial was timed at both corners and routed globally on Metal2 to Metal5,
+and the tree and routed databases of the 980 um partition built for bf6fafd were timed and counted. No
+layout was built, and TopMetal2 spacing, IR drop, LVS and equivalence were not run on the new outline.
+Figures of the top rest on the partition's views and on placement or global routing parasitics, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FR-1
+     - serious
+     - Release 1.1 is to have a top of at most 6,650,000 um2 and at most 92,000 placed cells without
+       antenna diodes. The top of 4,200 x 1,700 um is 7,140,000 um2, which is 490,000 um2 (7.4%) over, and
+       ``make measure-die``, which the own checks now run, fails on it. No release 1.1 build has been
+       counted. The partition's 16,752 cells and the 660 um trial's 25,186 top cells after the tree, with
+       what the build of bbbaff1 added after its tree stage (75 and 546), come to about 4 x 16,827 +
+       25,732 = 93,000, also over. The record states neither result.
+     - Open. Give both results in the record with a before-and-after table against release 1.0 (7.392 mm2,
+       103,549 cells), the three 533 um attempts and their cause. Run the cell census on the first full
+       build of release 1.1 and carry each miss as a row of the own measurements with its figure and
+       cause.
+     - ``make measure-die`` and ``make measure-cells`` on a full build
+   * - FR-2
+     - serious
+     - The comment in flow/synth.tcl says that the delay-mapped cells served paths that the partition's
+       port budgets limit, but its worst setup paths are internal. Area mapping takes ``page_sop_q`` to
+       ``u_stage_write.u_crc.remainder`` from +1.53 ns on the tree stage of the build of bbbaff1 to +1.00
+       ns at 980 um, and from +0.43 to +0.04 ns after global routing and its repair. The partition of
+       bbbaff1 signed off at +0.30 ns. The routed 980 um database misses setup on its extraction at four
+       endpoints (``fail_block[10]`` -0.948 ns, ``fail_block[11]`` -0.744 ns, ``phy_dq_out[1]`` -0.481 ns,
+       ``phy_dq_out[7]`` -0.353 ns) where bbbaff1's missed at one (-1.026 ns), and its ECO stage and
+       sign-off have not run to the end. The height does not need the mapping, because the delay-mapped
+       cells (311,705 um2 at 990 um) fill 980 um to 52.7%.
+     - Open. Keep area mapping only if the 980 um partition's ECO stage ends without a miss and its
+       sign-off setup is at least release 1.0's +0.30 ns. Otherwise map for delay again (about 730 more
+       cells a partition) and find the cells elsewhere. Correct the comment either way.
+     - the partition's ECO misses and sign-off setup on a full build; none yet
+   * - FR-3
+     - moderate
+     - flow/route_trial.tcl routes the top's signals on Metal2 to TopMetal2, while the routing stage keeps
+       TopMetal1 and TopMetal2 free of signals because of TM2.bR (Floorplan, Signal layers). The 660 um
+       trial that chose the outline put 9,300 units of demand on TopMetal2 and 2,610 on TopMetal1. It also
+       ran the delay-mapped 990 um partition and its views in a 1,710 um top, so the committed 980 um
+       partition in a 1,700 um top has never been placed. The same tree database routed globally on Metal2
+       to Metal5 with the routing stage's adjustments ends without overflow after 20 congestion
+       iterations, with 4.16 m of wire against 4.01 m, setup -1.759 ns and hold -0.115 ns before repair.
+       The +0.039 ns after repair was read on the top layers only.
+     - Open. Give the trial the routing stage's layers, and repeat the 660 um trial with ``REPAIR=1`` on
+       the 980 um partition's views before the outline is frozen.
+     - global routing and repair in the routing stage of a full build
+   * - FR-4
+     - moderate
+     - The feed points in signoff/bbm_top.toml were written from the 1,760 um floorplan. VSS at y =
+       1,731.34 um and VDD at 1,714.00 um lie above the new die edge, and VDD at 1,691.34 um above its
+       core (1,689.66 um). The keep-out now spans y = 1,300.10 to 1,640.10 um, so the straps that it cuts
+       are those from 1,331.34 to 1,611.34 um, while the file feeds the keep-out ends of the straps from
+       1,371.34 to 1,691.34 um and none at 1,331.34 um. Sign-off's IR drop of the new top would be fed at
+       points off its grid, and the Integration chapter's 56 and 52 points are those of 1,760 um (the
+       1,710 um trial gives 52 and 54).
+     - Open. Write the table again with scripts/feed_points.tcl from the new top floorplan, in the same
+       change as the outline, and restate the points in the Integration chapter.
+     - sign-off IR drop of the top on a full build
+   * - FR-5
+     - moderate
+     - The Integration chapter, the top part of the Floorplan chapter and the Clock trunk chapter give the
+       chip release 1.0's layout. At 1,700 um the keep-out lies at y = 1,300.10 to 1,640.10 um (halo
+       1,280.10 to 1,660.10 um), 60 um lower than stated, and 4.1% of the outline. A monitor placed at the
+       stated y = 1,360.16 to 1,700.16 um would cover the trunk's first leg, about 25 um below the new
+       north edge. The west pins start at y = 1,099.98 um instead of 1,139.88 um, the map SRAMs stand at y
+       = 1,353.20 to 1,689.66 um, and the last full TopMetal2 strap ends about 43.66 um inside the north
+       edge instead of 23.66 um (from the grid's 40 um step, not measured). The latency table's means
+       (4.388 and 1.954 ns), which the tester's scan reference uses, change with the shallower trees. The
+       partition's mean late CLK_CORE latency is 1.314 ns at the slow corner against 1.607 ns on the tree
+       stage of bbbaff1.
+     - Open. Bring the three chapters to the outline from the first full build of release 1.1, with the
+       moved keep-out, west pins, TopMetal2 margins, feed points, latencies and the partition's 980 um
+       LEF.
+     - none; documents
+   * - FR-6
+     - moderate
+     - The Area recovery record ends at the 600 um trial. The 620 um trial (stopped), 640 um (no overflow
+       but 5.17 m of wire, setup -2.769 ns after repair), 660 um (chosen, 4.01 m, setup -4.306 ns before
+       and +0.039 ns after repair) and 680 um (3.78 m, +0.048 ns after repair) have no text, though three
+       of their maps are committed. Its Partition outline section still takes 990 um at 311,705 um2, while
+       the change takes 980 um on area mapping, which the record does not describe, and the Floorplan
+       chapter cites the record for 980 and 990 um figures (306,866 and 306,839 um2) that it does not
+       hold. The 600 um trial was judged before repair and the 660 um trial after it. Nothing is said of
+       what was not run.
+     - Open. Complete the record with the trials from 600 to 680 um, judged alike, with their lines and
+       figures, the area-mapping trial, the partition at 980 um, the goals' before-and-after table and the
+       runs not made (the 980 um partition's ECO stage and sign-off, the top's routing).
+     - none; record
+   * - FR-7
+     - minor
+     - The record weighs 420 tracks in the band against 680 to 980 crossing nets, while its own capacity
+       includes about 150 tracks in the corridor and 180 of TopMetal2 over the partitions, which the
+       routing stage does not use. Trials 1 to 3 also stopped after 1, 5 and 5 congestion iterations. On
+       Metal2 to Metal5 the cut at x = 2,250 um north of the partitions holds about 418 + 148 = 566
+       tracks, fewer than the 679 nets of the best 533 um placement, so the conclusion holds for routes
+       that stay north of the partitions. It does not exclude a detour through the channels and the south
+       strip (about 180 tracks more), which is how the 600 and 640 um trials routed.
+     - Open. Restate the count on the routing stage's layers with the corridor, and give the detour as the
+       reason for rejecting an outline.
+     - none; record
+   * - FR-8
+     - minor
+     - The view stage characterizes the pins at fixed slews from the build of bbbaff1 (0.080 and 0.033 ns
+       on ``clk_core``, 0.060 and 0.025 ns on ``clk_fl``, slow and fast). On the 660 um trial's tree
+       database the pins read 0.080 to 0.082 and 0.037 to 0.039 ns on ``clk_core`` and 0.066 and 0.032 ns
+       on ``clk_fl``. At the fast corner every pin is slower than its view, so the hold at the partitions'
+       inputs again reads a few ps optimistic, where the flat margin was +0.002 ns (CR-7). A mean of four
+       pins is also optimistic for the slowest.
+     - Open. Take each corner's slowest pin from the top's tree stage with a margin, and let the tree
+       stage fail when a pin's slew is more than 5 ps from its view's.
+     - flat timing at the fast corner
+   * - FR-9
+     - minor
+     - The tree stage now fails a branch that stays over 60 ps before its target after six rounds, but a
+       branch or the partitions that end after the target pass at any gap, although the comment in
+       flow/bbm_top/trunk.tcl speaks of a window. A round adds max(1, int(gap / 0.14)) buffers, so the
+       overshoot is up to about one buffer's delay. On the 660 um trial the partitions ended 28 ps after
+       the map branch.
+     - Open. Check both sides of the window, or state in the comment that only a late branch fails.
+     - skew in ``make clock-tree``
+   * - FR-10
+     - minor
+     - The partition part of the Floorplan chapter still places the CLK_FL logic in a 465 um strip south
+       of the stack, which is now 423.36 um (434.70 - 11.34), and its Flow table still gives a
+       delay-oriented ABC script and one tie cell beside each pin. The comment on the keep-out share in
+       scripts/check_floorplan.py gives 4.4% of 6.65 mm2, against 4.1% of the new outline.
+     - Open. Correct the figures with the rest of FR-5.
+     - none; documents
+
+Checked with no fault: the keep-out's size, share (4.14%), centre (150.24 um east of the die centre) and
+place in the north half across the entry's straight path, the trunk's legs and the five gate inputs
+within 59 ps on the 660 um trial's tree database, CLK_CORE insertion of about 4.0 ns and late skew of
+about 0.39 ns slow and 0.32 ns fast, CLK_FL insertion of about 3.0 ns and skew of about 0.27 ns, the port
+budgets (the wire from the map region to the partitions 20 um shorter), the partition's stack at 980 um
+(register channel 93.44 um, detailed routing without a violation), the pin order and sides, and the
+shared ties (at most eight loads within 97 x 53 um, the Liberty defaults of 8 and 0.3 pF, about 0.13 pF
+a net, and eight RESET_B gates of 0.3276 um2 that allow 524 um2 of metal at the kit's ratio of 200).
