@@ -85,7 +85,7 @@ holds the write port registers (CLK_CORE) and the read port registers (CLK_FL) o
 at the pins of both SRAMs. The placement has no fences, and the data flow places the logic in three
 regions: the CLK_CORE logic (``stage_write``, ``tracker``, ``spare_pool``, ``chan_cfg``) east of the
 staging halves under the top-facing pins, the register channel, and the CLK_FL logic (``sequencer`` and
-the PHY registers) in the 465 um strip south of the stack, above the PHY pins. Rows are cut 9.6 um beside
+the PHY registers) in the 423 um strip south of the stack, above the PHY pins. Rows are cut 9.6 um beside
 and 7.56 um above and below every macro.
 
 The spare pool stands in the south-east corner of the core, at the east end of that strip, with its pins
@@ -474,7 +474,8 @@ routing and the ECO stage, which run with ``THREADS`` (8 by default) so that the
      - Work
    * - ``channel-synth``, ``top-synth``
      - Yosys: the level's file list (rtl/files_channel.f, rtl/files_top.f) through read_slang, flat
-       synthesis, flops mapped to the slow corner, a delay-oriented ABC script with sizing; the RTL's clock
+       synthesis, flops mapped to the slow corner, an ABC script with sizing, area-oriented for the partition and
+       delay-oriented for the top; the RTL's clock
        gates kept as instantiated. The top reads the partition's RTL as a black box. Then the netlist is
        linked into ``synth.odb``.
    * - ``channel-floorplan``, ``top-floorplan``
@@ -482,7 +483,8 @@ routing and the ECO stage, which run with ``THREADS`` (8 by default) so that the
        power grid, and the checks of macros and supplies
    * - ``channel-place``, ``top-place``
      - every flop swapped for ``sg13g2_sdfrbpq_1``, tie cells beside their pins, timing-driven global
-       placement, sixteen scan chains stitched by location, port buffers, repair of slew, capacitance and
+       placement, sixteen scan chains stitched by location, tie cells shared by up to eight pins within
+       100 x 50 um, port buffers, repair of slew, capacitance and
        fanout, detailed placement, the endpoint check and a timing report at the slow corner
    * - ``channel-cts``, ``top-cts``
      - at the top, each partition's regional gate moved to 12 um north of its partition's ``clk_core``

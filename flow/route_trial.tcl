@@ -15,9 +15,6 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-if {$design eq "bbm_top"} {
-    set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
-}
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.0

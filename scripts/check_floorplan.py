@@ -13,7 +13,7 @@ TOP_FACING = ["page_", "fail_", "spare_", "redir_", "rf_", "cmt_", "cfg_", "busy
 SOUTH_TEST = ["scan_", "test_mode", "clk_fl"]
 
 # top targets
-# the process monitor's site given to the chip, about 4% of the outline (4.0% of release 1.0's, 4.4% of 6.65 mm2)
+# the process monitor's site given to the chip, about 4% of the outline (4.0% of release 1.0's, 4.1% of 7.14 mm2)
 KEEPOUT_SITE_UM = (869.76, 340.0)
 KEEPOUT_PCT = (3.9, 4.6)
 KEEPOUT_EAST_OF_CENTRE_UM = (140.0, 160.0)

@@ -227,7 +227,7 @@ puts [format "clock: CLK_FL H of 2 stages to its root, %d to each branch point a
 
 # Delay at a branch's root until its registers' mean late arrival at the slow corner comes within 60 ps of the
 # partitions' registers, which is the late arrival at the partition's clk_core pin plus the mean late latency
-# inside it. A branch that is still outside that window after six rounds fails the stage.
+# inside it. A branch that is still more than 60 ps early or late after six rounds fails the stage.
 proc branch_sinks {net} {
     set sinks {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -297,8 +297,8 @@ proc delay_partitions {map_pins} {
     set late [expr {[mean_arrival $map_pins] - [partition_target]}]
     puts [format "clock: partitions %d delay buffers each, mean arrival %.3f ns against the map branch's %.3f ns" \
         [expr {$added / 4}] [partition_target] [mean_arrival $map_pins]]
-    if {$late >= 0.060} {
-        fail [format "clock: the partitions are still %.3f ns before the map branch after six rounds" $late]
+    if {abs($late) >= 0.060} {
+        fail [format "clock: the partitions end %.3f ns before the map branch, outside 60 ps" $late]
     }
 }
 
@@ -333,8 +333,8 @@ proc balance_branch {label net pins} {
     set late [expr {[partition_target] - [mean_arrival $pins]}]
     puts [format "clock: %s branch %d delay buffers, mean arrival %.3f ns against %.3f ns" $label $added \
         [mean_arrival $pins] [partition_target]]
-    if {$late >= 0.060} {
-        fail [format "clock: the %s branch is still %.3f ns before the partitions after six rounds" $label $late]
+    if {abs($late) >= 0.060} {
+        fail [format "clock: the %s branch ends %.3f ns before the partitions' registers, outside 60 ps" $label $late]
     }
 }
 
