@@ -225,9 +225,9 @@ Demand and capacity
 
 On the placed and tree databases, the nets whose pins lie on both sides of x = 2,250 um (the keep-out's
 middle) were counted and traced back through buffers to their source. On the band's horizontal layers,
-Metal3 and Metal5 give about 3.7 tracks a micron after the routing stage's adjustments, TopMetal2 about
-0.2, so a band of 113 um holds about 420 tracks. The corridor above the keep-out adds about 150 and
-TopMetal2 over the partitions about 180.
+Metal3 and Metal5 give about 3.7 tracks a micron after the routing stage's adjustments, so a band of 113
+um holds about 420 tracks and the corridor above the keep-out about 150. The routing stage routes signals
+on Metal2 to Metal5 only, so nothing crosses over the partitions.
 
 .. list-table:: Nets across x = 2,250 um
    :header-rows: 1
@@ -366,6 +366,22 @@ ns and hold to +0.052 ns with 25,282 cells; the five regional gates' clock input
 680 um it needed 11 iterations and 3.78 m, and the repair left +0.048 ns. These trials ran with a
 partition of 990 um, so their die heights are 10 um over those of the 980 um partition; the band is the
 same.
+
+These trials let the top's signals onto TopMetal1 and TopMetal2, while the routing stage routes them on
+Metal2 to Metal5 only (review finding FR-3), so they read more capacity than the flow has: about 566
+tracks in the band and the corridor at 533 um, against the 679 to 984 nets across. The misses above
+stand a fortiori. The 660 um tree database was then taken through the routing stage itself
+(flow/route.tcl, Metal2 to Metal5)::
+
+   [INFO GRT-0102] Start extra iteration 20/30
+   Total          2350780        486744           20.71%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 4162478 um
+   worst slack max -0.20
+   worst slack min 0.02
+
+Global routing ended without overflow after 20 iterations with 4.16 m of wire, and the stage's repair left
+setup at -0.20 ns and hold at +0.02 ns, for the ECO rounds to close (the build of bbbaff1 read +0.06 ns
+there, release 1.0 -2.86 ns).
 
 The outline is therefore 4,200 x 1,700 um with a north region of 660 um, 7.14 mm2, the smallest north
 region of the trials that routes without overflow and without detours. The goal of 6.65 mm2 is missed by
