@@ -316,10 +316,9 @@ are estimates.
        counted. The partition's 16,752 cells and the 660 um trial's 25,186 top cells after the tree, with
        what the build of bbbaff1 added after its tree stage (75 and 546), come to about 4 x 16,827 +
        25,732 = 93,000, also over. The record states neither result.
-     - Open. Give both results in the record with a before-and-after table against release 1.0 (7.392 mm2,
-       103,549 cells), the three 533 um attempts and their cause. Run the cell census on the first full
-       build of release 1.1 and carry each miss as a row of the own measurements with its figure and
-       cause.
+     - Done in part. The record (Top outline, Trials), the README and signoff/pending give both misses
+       with their trial figures and causes (own measurements ``die_area`` and ``placed_cells``). The
+       census of a full build of release 1.1 is not run yet.
      - ``make measure-die`` and ``make measure-cells`` on a full build
    * - FR-2
      - serious
@@ -346,8 +345,10 @@ are estimates.
        to Metal5 with the routing stage's adjustments ends without overflow after 20 congestion
        iterations, with 4.16 m of wire against 4.01 m, setup -1.759 ns and hold -0.115 ns before repair.
        The +0.039 ns after repair was read on the top layers only.
-     - Open. Give the trial the routing stage's layers, and repeat the 660 um trial with ``REPAIR=1`` on
-       the 980 um partition's views before the outline is frozen.
+     - Fixed in part. The trial routes on Metal2 to Metal5. The 660 um tree database went through the
+       routing stage itself: no overflow after 20 iterations, 4.16 m, setup -0.20 ns and hold +0.02 ns
+       after its repair (Area recovery, Trials). The 980 um partition in the 1,700 um top is not yet
+       placed.
      - global routing and repair in the routing stage of a full build
    * - FR-4
      - moderate
@@ -358,8 +359,8 @@ are estimates.
        1,371.34 to 1,691.34 um and none at 1,331.34 um. Sign-off's IR drop of the new top would be fed at
        points off its grid, and the Integration chapter's 56 and 52 points are those of 1,760 um (the
        1,710 um trial gives 52 and 54).
-     - Open. Write the table again with scripts/feed_points.tcl from the new top floorplan, in the same
-       change as the outline, and restate the points in the Integration chapter.
+     - Fixed. The table is written from the 1,700 um floorplan (52 points on VDD, 50 on VSS), and the
+       Integration chapter gives them.
      - sign-off IR drop of the top on a full build
    * - FR-5
      - moderate
@@ -373,9 +374,9 @@ are estimates.
        (4.388 and 1.954 ns), which the tester's scan reference uses, change with the shallower trees. The
        partition's mean late CLK_CORE latency is 1.314 ns at the slow corner against 1.607 ns on the tree
        stage of bbbaff1.
-     - Open. Bring the three chapters to the outline from the first full build of release 1.1, with the
-       moved keep-out, west pins, TopMetal2 margins, feed points, latencies and the partition's 980 um
-       LEF.
+     - Fixed in part. The Integration and Floorplan chapters give the keep-out, the west pins, the map
+       SRAMs and the feed points of the 1,700 um outline. The Clock trunk chapter, the TopMetal2 margins
+       and the latency table wait for the first full build of release 1.1.
      - none; documents
    * - FR-6
      - moderate
@@ -387,9 +388,9 @@ are estimates.
        chapter cites the record for 980 and 990 um figures (306,866 and 306,839 um2) that it does not
        hold. The 600 um trial was judged before repair and the 660 um trial after it. Nothing is said of
        what was not run.
-     - Open. Complete the record with the trials from 600 to 680 um, judged alike, with their lines and
-       figures, the area-mapping trial, the partition at 980 um, the goals' before-and-after table and the
-       runs not made (the 980 um partition's ECO stage and sign-off, the top's routing).
+     - Fixed in part. The record holds the trials from 600 to 680 um, the routing stage at 660 um, the
+       partition at 980 um and the mapping. The 640 um repair that did not end is stated; the partition's
+       ECO stage and sign-off and the top's detailed routing at 980/1,700 um are not run yet.
      - none; record
    * - FR-7
      - minor
@@ -400,8 +401,8 @@ are estimates.
        tracks, fewer than the 679 nets of the best 533 um placement, so the conclusion holds for routes
        that stay north of the partitions. It does not exclude a detour through the channels and the south
        strip (about 180 tracks more), which is how the 600 and 640 um trials routed.
-     - Open. Restate the count on the routing stage's layers with the corridor, and give the detour as the
-       reason for rejecting an outline.
+     - Fixed. The record counts the band and corridor on Metal2 to Metal5 and rejects 600 and 640 um for
+       their detours through the channels.
      - none; record
    * - FR-8
      - minor
@@ -421,7 +422,7 @@ are estimates.
        flow/bbm_top/trunk.tcl speaks of a window. A round adds max(1, int(gap / 0.14)) buffers, so the
        overshoot is up to about one buffer's delay. On the 660 um trial the partitions ended 28 ps after
        the map branch.
-     - Open. Check both sides of the window, or state in the comment that only a late branch fails.
+     - Fixed. A branch more than 60 ps early or late after six rounds fails the stage.
      - skew in ``make clock-tree``
    * - FR-10
      - minor
@@ -429,7 +430,7 @@ are estimates.
        of the stack, which is now 423.36 um (434.70 - 11.34), and its Flow table still gives a
        delay-oriented ABC script and one tie cell beside each pin. The comment on the keep-out share in
        scripts/check_floorplan.py gives 4.4% of 6.65 mm2, against 4.1% of the new outline.
-     - Open. Correct the figures with the rest of FR-5.
+     - Fixed.
      - none; documents
 
 Checked with no fault: the keep-out's size, share (4.14%), centre (150.24 um east of the die centre) and
