@@ -3,7 +3,7 @@ CHANNEL_FILES ?= rtl/files_channel.f
 TOP_FILES ?= rtl/files_top.f
 
 # outline of the partition and of the top, and the routing channel west of the staging halves, in um
-CHANNEL_HEIGHT ?= 980
+CHANNEL_HEIGHT ?= 990
 WEST_CHANNEL ?= 19.2
 TOP_WIDTH ?= 4200
 

@@ -14,11 +14,11 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 1,000 um wide and 980 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
+The partition is 1,000 um wide and 990 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
 must hold four partitions and three 40 um channels in 4,200 um. The height is set so that the standard-cell
 utilization after the clock tree and timing repair, counted over the core less the macros, comes to about
 52%. The core lies 9.6 um inside the die on the east and west and on whole rows of 3.78 um at the south and
-north, which gives 980.64 x 956.34 um.
+north, which gives 980.64 x 967.68 um.
 
 .. list-table:: Height of the partition, ``PAGES_PER_DIE`` = 4
    :header-rows: 1
@@ -27,27 +27,26 @@ north, which gives 980.64 x 956.34 um.
      - Value
      - Source
    * - Core area
-     - 937,825 um2
-     - 980 um outline
+     - 948,946 um2
+     - 990 um outline
    * - Core less macros
-     - 937,825 - 346,610 = 591,215 um2
+     - 948,946 - 346,610 = 602,336 um2
      - two staging halves and the spare pool
    * - Standard cells after synthesis
-     - 13,644 cells
-     - area-oriented mapping (Area recovery record)
+     - 14,419 cells, the three SRAMs among them
+     - delay-oriented mapping
    * - Standard cells after the clock tree and repair
-     - 16,752 cells, 306,866 um2, 51.9%
-     - tree stage at 980 um (Area recovery record)
-   * - After the clock tree at a height of 990 um
-     - 306,839 um2 over 602,336 um2, 50.9%
-     - tree stage at 990 um, the same flow
+     - 17,479 cells, 311,705 um2, 51.7%
+     - tree stage at 990 um (Area recovery, Partition outline)
+   * - The same cells at a height of 980 um
+     - 311,705 um2 over 591,215 um2, 52.7%
+     - 
 
-The clock tree and timing repair add about 7% to the placed cell area, so the height is taken from the
-figure after the tree. 980 um comes nearest the target; 970 um would end about one point over it. Routing
-repair, antenna diodes and the ECO stage add under 1% more. The routing channel west of the staging halves
-(Macros) has no rows but stays in the core area of the measure. Release 1.0 was 1,020 um tall: its tie
-cells, one on every pin (13,956 um2), its delay-oriented mapping and its clock trees' 60 um clusters took
-the difference (Area recovery record).
+The clock tree and timing repair add about 8% to the placed cell area, so the height is taken from the
+figure after the tree. 990 um comes nearest the target. Routing repair, antenna diodes and the ECO stage
+add under 1% more. The routing channel west of the staging halves (Macros) has no rows but stays in the
+core area of the measure. Release 1.0 was 1,020 um tall: its tie cells, one on every pin (13,956 um2), and
+its clock trees' 60 um clusters took the difference (Area recovery, Tie cells and Repair buffers).
 
 Macros
 ~~~~~~
@@ -66,12 +65,12 @@ instance name goes north.
      - Pins face
    * - staging half, north
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 28.80, 747.91
+     - 28.80, 759.25
      - R0
      - south, into the register channel
    * - staging half, south
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 28.80, 434.70
+     - 28.80, 446.04
      - MX
      - north, into the register channel
    * - spare pool
@@ -85,7 +84,7 @@ holds the write port registers (CLK_CORE) and the read port registers (CLK_FL) o
 at the pins of both SRAMs. The placement has no fences, and the data flow places the logic in three
 regions: the CLK_CORE logic (``stage_write``, ``tracker``, ``spare_pool``, ``chan_cfg``) east of the
 staging halves under the top-facing pins, the register channel, and the CLK_FL logic (``sequencer`` and
-the PHY registers) in the 423 um strip south of the stack, above the PHY pins. Rows are cut 9.6 um beside
+the PHY registers) in the 435 um strip south of the stack, above the PHY pins. Rows are cut 9.6 um beside
 and 7.56 um above and below every macro.
 
 The spare pool stands in the south-east corner of the core, at the east end of that strip, with its pins
@@ -210,21 +209,22 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 980 + 660 = 1,700 um tall, 7.14 mm2. It holds a south
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 990 + 660 = 1,710 um tall, 7.182 mm2. It holds a south
 strip of 60 um, the partitions, and a north region of 660 um (``NORTH_REGION``). The height follows
 ``CHANNEL_HEIGHT``. The core lies 9.6 um inside the die on the sides and on whole rows at the south and
 north.
 
 The north region holds the keep-out with its halo and the trunk corridor above it, 340 + 2 x 20 + 40 =
 420 um, and the band below the halo through which the map region's traffic reaches the partitions east of
-it. About 800 to 1,000 nets cross the keep-out's width, in the band, in the corridor above the keep-out
-or on TopMetal2 over the partitions, and partition 1's top-facing pins lie under the keep-out's west end.
+it. About 700 to 1,000 nets cross the keep-out's width, in the band or in the corridor above the keep-out,
+since the routing stage routes signals on Metal2 to Metal5 only, and partition 1's top-facing pins lie
+under the keep-out's west end.
 The band's horizontal layers give about 3.7 tracks a micron. The north region is the smallest of the
 outlines tried at global routing that routes without overflow and without detours through the
-partitions' channels: at 660 um the band is 240 um high, and global routing ended without overflow
-after 12 congestion iterations with setup at +0.039 ns after the routing stage's repair. At 533 um (the
-6.65 mm2 outline) and 600 um it overflowed or detoured, at 640 um it needed all 30 iterations and took
-nets down the partitions' channels (Area recovery, Trials).
+partitions' channels: at 660 um the band is 240 um high, and the routing stage's global routing (Metal2
+to Metal5) ended without overflow after 20 congestion iterations with setup at -0.20 ns after its repair,
+which the ECO rounds then take. At 533 um (the 6.65 mm2 outline) and 600 um it overflowed or detoured, at
+640 um it needed all 30 iterations and took nets down the partitions' channels (Area recovery, Trials).
 
 Partitions
 ~~~~~~~~~~
@@ -267,10 +267,10 @@ for the clock trunk, and a band of 240 um between its halo and the partitions.
      - y (um)
    * - keep-out
      - 1,815.36 to 2,685.12
-     - 1,300.10 to 1,640.10
+     - 1,310.18 to 1,650.18
    * - halo, 20 um
      - 1,795.36 to 2,705.12
-     - 1,280.10 to 1,660.10
+     - 1,290.18 to 1,670.18
 
 The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
 itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
@@ -292,16 +292,16 @@ separates it from the keep-out's halo.
      - y (um)
    * - ``u_map_lookup.u_map0``
      - 384.48 to 801.12
-     - 1,353.20 to 1,689.66
+     - 1,360.76 to 1,697.22
    * - ``u_map_lookup.u_map1``
      - 841.44 to 1,258.08
-     - 1,353.20 to 1,689.66
+     - 1,360.76 to 1,697.22
    * - ``u_journal.u_journal``
      - 1,298.40 to 1,715.04
-     - 1,570.88 to 1,689.66
+     - 1,578.44 to 1,697.22
 
-The lookup and engine logic sits in the 313 um between the map SRAMs and the partitions' north edge at
-y = 1,040 um, next to the partitions' top-facing pins.
+The lookup and engine logic sits in the 311 um between the map SRAMs and the partitions' north edge at
+y = 1,050 um, next to the partitions' top-facing pins.
 
 Pins
 ~~~~
@@ -315,7 +315,7 @@ Pins
    * - west
      - ``dma_`` (valid, sop, lpn, data, ready, ``dma_rf_``), ``rst_core_n``, ``rst_fl_n``, ``presetn``,
        ``apb_``, then the top's own chains ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
-     - from y = 1,099.98 um north, 1.26 um apart, alternately on Metal3 and Metal5
+     - from y = 1,110.06 um north, 1.26 um apart, alternately on Metal3 and Metal5
    * - north
      - ``clk_core``, ``pclk``
      - at the middle, x = 2,100.0 and 2,109.6 um
@@ -474,8 +474,7 @@ routing and the ECO stage, which run with ``THREADS`` (8 by default) so that the
      - Work
    * - ``channel-synth``, ``top-synth``
      - Yosys: the level's file list (rtl/files_channel.f, rtl/files_top.f) through read_slang, flat
-       synthesis, flops mapped to the slow corner, an ABC script with sizing, area-oriented for the partition and
-       delay-oriented for the top; the RTL's clock
+       synthesis, flops mapped to the slow corner, a delay-oriented ABC script with sizing; the RTL's clock
        gates kept as instantiated. The top reads the partition's RTL as a black box. Then the netlist is
        linked into ``synth.odb``.
    * - ``channel-floorplan``, ``top-floorplan``

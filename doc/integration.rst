@@ -2,16 +2,16 @@ Integration
 ===========
 
 SNAKEFLY-BBM is handed to chip integration as one hard block, `bbm_top`, with the four copies of the
-partition `bbm_channel` merged into its layout. The chip places it as a rectangle of 4,200 x 1,700 um,
+partition `bbm_channel` merged into its layout. The chip places it as a rectangle of 4,200 x 1,710 um,
 feeds its TopMetal2 straps, drives its three clocks and three resets, and places the process monitor in
 the keep-out that the block leaves in its north half. Port behaviour is given in the Interface chapter.
 
 Figures that come from a layout are those of the release build of 513849e (runs/release.rst) unless a
 figure names another run. Neither level is signed off (Open items).
 
-Release 1.1 changes for the chip: the block is 60 um lower (4,200 x 1,700 um against 4,200 x 1,760 um),
-the keep-out keeps its size and x position and moves down by 60 um with the north edge, the west edge's
-pins move down by 40 um, the partitions are 40 um lower, and the north and south pins keep their x
+Release 1.1 changes for the chip: the block is 50 um lower (4,200 x 1,710 um against 4,200 x 1,760 um),
+the keep-out keeps its size and x position and moves down by 50 um with the north edge, the west edge's
+pins move down by 29.82 um, the partitions are 30 um shorter, and the north and south pins keep their x
 positions. The figures below that come from a layout are those of release 1.0 where no run of 1.1 is
 named; release 1.1 is not yet built through sign-off.
 
@@ -65,10 +65,10 @@ Outline and pins
      - Outline (um)
      - Placement
    * - ``bbm_top``
-     - 4,200 x 1,700
+     - 4,200 x 1,710
      - by the chip
    * - ``bbm_channel``
-     - 1,000 x 980
+     - 1,000 x 990
      - R0 inside the top at y = 60 um, from x = 39.84 um at a step of 1,040 um, channel 0 at the west
 
 Every signal pin of the top is 0.2 um wide and reaches 1.0 um into the die from its edge. The east edge
@@ -84,7 +84,7 @@ has no pins. Positions are the pin centres in the final database of the second l
      - ``dma_valid``, ``dma_sop``, ``dma_lpn``, ``dma_data``, ``dma_ready``, ``dma_rf_lpn``,
        ``dma_rf_ready``, ``dma_rf_valid``, ``rst_core_n``, ``rst_fl_n``, ``presetn``, the ``apb_``
        ports, then ``scan_in[k]`` and ``scan_out[k]`` in pairs for k = 0 to 15
-     - y = 1,099.98 to 1,348.20 um, 1.26 um apart, alternately on Metal3 and Metal5, buses bit 0 first
+     - y = 1,110.06 to 1,358.28 um, 1.26 um apart, alternately on Metal3 and Metal5, buses bit 0 first
    * - north
      - ``clk_core``, ``pclk``
      - x = 2,100.00 and 2,109.60 um, Metal2
@@ -288,10 +288,10 @@ The process monitor goes in a keep-out of 869.76 x 340 um, 4.1% of the outline, 
      - y (um)
    * - keep-out
      - 1,815.36 to 2,685.12
-     - 1,300.10 to 1,640.10
+     - 1,310.18 to 1,650.18
    * - halo
      - 1,795.36 to 2,705.12
-     - 1,280.10 to 1,660.10
+     - 1,290.18 to 1,670.18
 
 The block has no cell in the keep-out or its halo, and no wire or strap of any layer from Metal1 to
 TopMetal2 in the keep-out. Wires of the block may cross the halo. The CLK_CORE trunk runs in the corridor
@@ -309,9 +309,9 @@ supply pins where they cross. The partition carries its grid on TopMetal1 and ro
 Metal5. The grid is derived in the Floorplan chapter (Power grid).
 
 The sign-off run of the top feeds its grid at both ends of every TopMetal2 strap, 2 um inside the end:
-52 points on VDD and 50 on VSS on the 1,700 um outline, written by scripts/feed_points.tcl from the top's
-floorplan into the top's sign-off configuration. Of these, 42 on each net lie at the west and east ends of
-the straps, near the die edges, and 10 on VDD and 8 on VSS at the ends beside the keep-out. The chip must feed the straps
+52 points on VDD and 54 on VSS on the 1,710 um outline, written by scripts/feed_points.tcl from the top's
+floorplan into the top's sign-off configuration. Of these, 44 on VDD and 42 on VSS lie at the west and
+east ends of the straps, near the die edges, and 8 on VDD and 12 on VSS at the ends beside the keep-out. The chip must feed the straps
 where sign-off assumed, or the drop must be measured again for its own feed points. A partition is fed
 over its TopMetal1 pins.
 
@@ -476,5 +476,5 @@ the release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_r
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply
    * - monitor connections
-     - the keep-out is closed on every layer and lies 59.90 um inside the north edge, and no route for the
+     - the keep-out is closed on every layer and lies 59.82 um inside the north edge, and no route for the
        monitor's supply and signals across the block's north strip has been planned

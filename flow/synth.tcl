@@ -39,17 +39,13 @@ dfflibmap -liberty $cell_lib(slow) {*}[concat {*}[lmap cell $dont_use { list -do
 opt
 setundef -zero
 
-# Mapping with sizing by the slow corner. The partition is mapped for area: its delay-oriented mapping took 775
-# more cells (5.4%) for paths that its port budgets, not its logic, limit, and after the tree it kept 733 of
-# them with setup at +1.23 ns. At the top area mapping saves 183 cells against a setup margin of 0.2 ns, so
-# the top keeps the delay-oriented mapping.
+# delay-oriented mapping, with sizing by the slow corner
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
-set mapping [expr {$design eq "bbm_channel" ? "map -a -B 0.9" : "map -B 0.9"}]
 abc -D 10000 -constr $out/abc.constr \
-    -script "+strash;dch;$mapping;topo;stime -c;upsize -c;dnsize -c" \
+    -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c" \
     -liberty $cell_lib(slow) {*}[concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
 
 # netlist clean-up for OpenROAD
