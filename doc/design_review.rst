@@ -331,9 +331,9 @@ are estimates.
        ``phy_dq_out[7]`` -0.353 ns) where bbbaff1's missed at one (-1.026 ns), and its ECO stage and
        sign-off have not run to the end. The height does not need the mapping, because the delay-mapped
        cells (311,705 um2 at 990 um) fill 980 um to 52.7%.
-     - Open. Keep area mapping only if the 980 um partition's ECO stage ends without a miss and its
-       sign-off setup is at least release 1.0's +0.30 ns. Otherwise map for delay again (about 730 more
-       cells a partition) and find the cells elsewhere. Correct the comment either way.
+     - Fixed. The partition is mapped for delay again, at 990 um (51.7% after the tree). Area mapping
+       left its routed setup at +0.04 ns against +0.62 ns and its ECO rounds at 45, 28 and 15 misses,
+       where delay mapping closed in two rounds (66, 12, 0) (Area recovery, Area-oriented mapping).
      - the partition's ECO misses and sign-off setup on a full build; none yet
    * - FR-3
      - moderate

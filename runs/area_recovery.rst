@@ -4,9 +4,10 @@ Area recovery
 Release 1.1 is to be a derivative of release 1.0 (513849e) with the same RTL and a smaller outline: a top
 of at most 6,650,000 um2 and at most 92,000 placed cells on both levels without antenna diodes, with
 every target of the requirements held as in release 1.0. This record holds the trials that decided the
-partition's cells and outline and the top's outline. The runs were made in a build folder of their own,
-with four threads a session, on the flow of the commit that each paragraph names; the trials of the top
-read the partition's views from its tree stage, so their timing figures are estimates.
+partition's cells and outline and the top's outline. They ran in build folders of their own, four threads
+a session (eight for the top's routing stage at 660 um), on the flow of this change's commits. The top's
+trials read the partition's views from its tree stage (delay-mapped, 990 um), so their timing figures are
+estimates. No release build of 1.1 has been run.
 
 Cells by what made them
 -----------------------
@@ -194,13 +195,48 @@ At the top, on the outline of 533 um below, buffers every 400 um instead of 200 
 branch from 4.223 to 3.900 ns, the partitions' delay from eight buffers each to five and the tree stage
 from 25,923 to 25,710 cells, with setup +0.22 ns against +0.08 ns.
 
+Area-oriented mapping
+---------------------
+
+Synthesis maps for delay (``map -B 0.9`` with sizing), and an area-oriented mapping (``map -a``) was tried
+on the partition: 13,644 cells after synthesis against 14,419, and 16,752 after the tree at 980 um against
+17,479 at 990 um, with setup at +1.00 ns there against +1.73 ns. The worst paths are internal, from
+``page_sop_q`` into the staging writer and its CRC. The two partitions were then taken through routing and
+the ECO rounds with four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Setup after global routing and repair (ns)
+     - Misses after routing, then after each ECO round
+   * - area-mapped, 980 um
+     - +0.04
+     - 45, 28, 15 (all setup, worst -0.858 ns at ``u_stage_write.word_addr[8]``), third round not ended
+   * - delay-mapped, 990 um
+     - +0.62
+     - 66, 12, 0
+
+After the first round the area-mapped partition missed setup at 21 endpoints, worst -1.742 ns, on paths
+through ``page_sop_q`` (``sg13g2_sdfrbpq_1`` at 0.211 pF and 1.32 ns of slew) and ``sg13g2_buf_1`` repair
+buffers at 0.3 pF. The partition keeps the delay-oriented mapping, since the closure margins stay until a
+sign-off run shows them unneeded (review finding FR-2), and the 730 cells a partition stay with it.
+
 Partition outline
 -----------------
 
 The floorplan chapter's rule takes the partition's height from its cell area after the tree at 52%
-utilization of the core less the macros, at the fixed width of 1,000 um. With the shared ties and the
-new tree the partition's tree stage holds 311,705 um2 of cells at 990 um, 51.75% of 602,336 um2; 980 um
-would give about 52.6%. The partition is 1,000 x 990 um, with the same macros, pins and pin order.
+utilization of the core less the macros, at the fixed width of 1,000 um. With the shared ties and the new
+tree the partition's tree stage holds 311,705 um2 of cells at 990 um, 51.7% of 602,336 um2; at 980 um the
+same cells would fill 52.7%. The partition is 1,000 x 990 um, with the same macros, pins and pin order.
+Its routing and ECO stages closed (66, 12 and 0 misses), and it places 17,634 cells without its 186
+diodes (19,392 in release 1.0). Sign-off takes the shared ties (``signoff run signoff/bbm_channel.toml
+--only electrical,antenna,lvs,equiv`` on that build)::
+
+   PASS  antenna      1 of 1 items passed, 26 s
+   PASS  equiv        6 of 6 items passed, 32 s
+   PASS  electrical   19 of 19 items passed, 93 s
+   PASS  lvs          11 of 11 items passed, 224 s
 
 Top outline
 -----------
@@ -347,9 +383,9 @@ SRAMs overflowed instead (Metal3 29,590, Metal2 15,172). Trial 3 moved the map S
 of the keep-out, so the top's logic kept the room west of it: 679 nets across, but the SRAMs' own buses
 now cross, the map branch's tree spans the die (4.50 ns, eleven delay buffers in front of each
 partition), and setup after global routing was -1.444 ns with 11,288 overflows after five iterations.
-Each of the three stops at the same cause: at 533 um the band holds about 420 tracks and 680 to 980 nets
-cross it, so the outline of 6.65 mm2 cannot be routed with the traffic that the top's logic makes across
-the keep-out.
+Each of the three stops at the same cause: at 533 um the band and the corridor hold about 566 tracks on
+the routing stage's layers and 680 to 980 nets cross them, so the outline of 6.65 mm2 cannot be routed
+with the traffic that the top's logic makes across the keep-out.
 
 At 600 um (band 180 um) global routing ended with 25 overflows after 30 iterations, but only by taking
 nets down the channels between the partitions and along the south strip (the orange columns of
@@ -363,9 +399,7 @@ iterations, with the wire at 5.17 m and the same detours through the partitions'
 not ended after 50 minutes. At 660 um it ended without overflow after 12 iterations, with 4.01 m of wire
 and the traffic in the band (area_trial_660.png), and the routing stage's repair brought setup to +0.039
 ns and hold to +0.052 ns with 25,282 cells; the five regional gates' clock inputs lay within 57 ps. At
-680 um it needed 11 iterations and 3.78 m, and the repair left +0.048 ns. These trials ran with a
-partition of 990 um, so their die heights are 10 um over those of the 980 um partition; the band is the
-same.
+680 um it needed 11 iterations and 3.78 m, and the repair left +0.048 ns. These trials ran with the partition of 990 um.
 
 These trials let the top's signals onto TopMetal1 and TopMetal2, while the routing stage routes them on
 Metal2 to Metal5 only (review finding FR-3), so they read more capacity than the flow has: about 566
@@ -383,6 +417,12 @@ Global routing ended without overflow after 20 iterations with 4.16 m of wire, a
 setup at -0.20 ns and hold at +0.02 ns, for the ECO rounds to close (the build of bbbaff1 read +0.06 ns
 there, release 1.0 -2.86 ns).
 
-The outline is therefore 4,200 x 1,700 um with a north region of 660 um, 7.14 mm2, the smallest north
+Its ECO rounds then ran on the extracted wires: 966 misses after detailed routing (647 setup, worst
+-3.093 ns at ``u_commit_order.next_request[96]``, where the build of bbbaff1 had 330, worst -1.939 ns),
+then 61, 12 and 2 after the first three rounds. The smaller north region lengthens the routes across
+the keep-out, and the rounds take them. After the third round the top places 25,838 cells without its
+789 diodes, so both levels come to about 96,400 (an estimate on the partition's tree-stage views).
+
+The outline is therefore 4,200 x 1,710 um with a north region of 660 um, 7.182 mm2, the smallest north
 region of the trials that routes without overflow and without detours. The goal of 6.65 mm2 is missed by
-0.49 mm2, and the miss stands in signoff/pending.
+0.53 mm2, and the miss stands in signoff/pending.

@@ -18,8 +18,8 @@ runs/clock_reference.rst.
 The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
 1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
 (7.392 mm2). Release 1.1, in progress, is a derivative of the same RTL with a smaller outline: the flow at
-the head builds the partition at 1,000 x 980 um and the top at 4,200 x 1,700 um (7.140 mm2), with shared tie
-cells, shallower clock trees and an area-oriented mapping of the partition (Release 1.1 below).
+the head builds the partition at 1,000 x 990 um and the top at 4,200 x 1,710 um (7.182 mm2), with shared tie
+cells and shallower clock trees (Release 1.1 below).
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ recorded runs, on the bench of a4002cc.
 | Coverage, lines and branches | 90% | partition and top pass (`coverage` check) | `signoff run`, check `coverage` |
 | Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 80%; partition 76.7% and 90% (signoff/pending) | `signoff run --only mutants` |
 
-Sign-off's placed cells count antenna diodes. The breakdown below is that of the release build of 513849e (105,121 placed cells, 199 diodes in the partition and 776 at the top): without diodes both levels held 103,549 cells, about 31,500 over the estimate of 72,000. Synthesis gives 57,664 partition cells and 19,810 top cells, 3,800 more than the estimate at the top (the refetch records) and 1,700 in the partitions. The rest are cells that synthesis does not count, read by instance name and cell on the final databases: tie cells for the flops without a reset, since every scan flop has a reset pin (7,934), buffers of the placement, routing and ECO repairs (13,250), clock tree and trunk buffers (3,254) and hold delay (1,557). Fillers and decaps are not counted. The build of bbbaff1 places 127 more cells at the top: it adds 33 clock buffers after the regional gates and in front of the partitions' pins and 6 more trunk trim buffers (8 over three ECO rounds, against 2), has 9 fewer branch delay buffers, and the rest are differences of the repairs, not counted one by one.
+Sign-off's placed cells count antenna diodes. scripts/cell_census.py puts every placed cell of the release build of 513849e in one category by its master, its name or the first stage database that holds it (105,121 placed cells, 103,549 without diodes, about 31,500 over the estimate of 72,000): synthesis 77,384, tie cells for the flops without a reset, since every scan flop has a reset pin, 7,934, placement repair 12,672, tree stage repair 2, routing repair 22, the ECO rounds' repair 427, weak-driver buffering 130, clock tree and trunk 3,421, hold 1,557 and antenna diodes 1,572. Macros, the partitions at the top, fillers and decaps are not counted (runs/area_recovery.rst, Cells by what made them).
 
 ## State
 
@@ -107,8 +107,8 @@ Closed:
 Open:
 
 - Release 1.1: the flow at the head is not yet built through sign-off. The top's 6.65 mm2 outline does not
-  route (three trials), and the head's 7.14 mm2 is the smallest that did; the cell goal of 92,000 is
-  estimated at about 93,000 (runs/area_recovery.rst).
+  route (three trials), and the head's 7.182 mm2 is the smallest that did; the cell goal of 92,000 is
+  estimated at about 96,400 (runs/area_recovery.rst).
 - Mutants under the all-modules bar at both levels (partition 23 of 30, top 23 of 30, bar 85%); the
   survivors are in doc/verification.rst, Mutants. So the top's levels check, which waits on a passing
   partition, is open too.
@@ -144,19 +144,22 @@ from the flow at the head. What the trials give:
 
 | Item | Release 1.0 (build of 513849e) | Flow at the head | Run |
 |---|---|---|---|
-| Partition outline | 1,000 x 1,020 um | 1,000 x 980 um, 51.9% after the tree | tree stage, runs/area_recovery.rst |
-| Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,700 um, 7.140 mm2 | global routing trials, runs/area_recovery.rst |
-| Partition cells after the tree | 19,317 (release 1.0's flow at 1,020 um) | 16,752 | tree stage |
-| Placed cells without antenna diodes | 103,549 | not yet built through the ECO stage | `scripts/cell_census.py` |
+| Partition outline | 1,000 x 1,020 um | 1,000 x 990 um, 51.7% after the tree | tree stage, runs/area_recovery.rst |
+| Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,710 um, 7.182 mm2 | global routing trials and the routing stage, runs/area_recovery.rst |
+| Partition cells after the tree | 19,317 (release 1.0's flow at 1,020 um) | 17,479 | tree stage |
+| Partition through its ECO stage | 47, 3, 1, 0 misses (build of bbbaff1) | 66, 12, 0 misses; electrical, antenna, LVS and equivalence PASS with the shared ties | partition build at the head, `signoff run --only electrical,antenna,lvs,equiv` |
+| Placed cells without antenna diodes | 103,549 | about 96,400: partition 17,634 after its ECO stage, top 25,838 in the 660 um trial (estimate) | `scripts/cell_census.py`; partition build and trial at the head |
 
 The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
 about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
 A north region of 660 um is the smallest tried that routes without overflow and without detours through
-the partitions' channels. The cell goal is not yet measured on a routed build: four partitions at their
-tree stage (16,752 cells each) and the top after the routing repair of the 660 um trial (25,282) come to
-92,290, before the partitions' routing and ECO repair, so the count is an estimate of about 93,000.
-Synthesis alone places about 74,000 of them, and Liberty's fanout limit of 8 needs most of the placement
-repair. Both goals stand in signoff/pending as own measurements (`die_area`, `placed_cells`) with their
+the partitions' channels. The cell goal is not yet measured on a release build: the partition built
+through its ECO stage at the head places 17,634 cells without diodes (19,392 in release 1.0), and the top
+of the 660 um trial 25,838 after its third ECO round on the partition's tree-stage views, about 96,400 on
+both levels (an estimate). Synthesis alone places about 77,000 of them, and Liberty's fanout limit of 8
+needs most of the placement repair. An area-oriented mapping of the partition would save about 730 cells
+a partition, but it left the partition's routed setup at +0.04 ns and its ECO rounds unconverged, so it was
+set aside. Both goals stand in signoff/pending as own measurements (`die_area`, `placed_cells`) with their
 trial figures.
 
 ## Release 1.0
