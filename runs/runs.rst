@@ -553,3 +553,57 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - clock_reference.rst
+   * - bbm_channel, 1,020 um, shared ties and 100 um tree clusters (area trials)
+     - tree stage
+     - +1.53
+     - 0
+     - +0.05
+     - 
+     - 
+     - 312,380
+     - area_recovery.rst
+   * - bbm_channel, 980 um, area-oriented mapping
+     - ECO round 2 of 4 (45, 28, 15 misses), set aside
+     - -0.858
+     - 
+     - 
+     - 
+     - 
+     - 306,866 (tree stage)
+     - area_recovery.rst
+   * - bbm_channel, 990 um, flow of the area recovery (66, 12, 0 misses)
+     - final stage
+     - +0.62 (routing stage)
+     - 0
+     - +0.03 (routing stage)
+     - 0
+     - 0
+     - 311,705 (tree stage)
+     - area_recovery.rst
+   * - bbm_top, north region 533 um, three trials (plain, density 0.75, map SRAMs east)
+     - global routing trial
+     - -0.133, -, -1.444
+     - 
+     - 
+     - 58,207, 59,849, 11,288
+     - 
+     - 
+     - area_recovery.rst
+   * - bbm_top, north region 600, 620, 640, 680 um
+     - global routing trial
+     - -13.31, -, -19.03, +0.048 (680 after repair)
+     - 
+     - 
+     - 25, not ended, 0, 0
+     - 
+     - 
+     - area_recovery.rst
+   * - bbm_top, north region 660 um, routing stage and ECO rounds (966, 61, 12, 2 misses)
+     - ECO round 3
+     - -0.20 (routing stage)
+     - 
+     - +0.02 (routing stage)
+     - 0
+     - 
+     - 
+     - area_recovery.rst
