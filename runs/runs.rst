@@ -555,7 +555,7 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - clock_reference.rst
    * - bbm_channel, 1,020 um, shared ties and 100 um tree clusters (area trials)
      - tree stage
-     - +1.53
+     - +1.55
      - 0
      - +0.05
      - 
