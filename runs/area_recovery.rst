@@ -419,9 +419,10 @@ there, release 1.0 -2.86 ns).
 
 Its ECO rounds then ran on the extracted wires: 966 misses after detailed routing (647 setup, worst
 -3.093 ns at ``u_commit_order.next_request[96]``, where the build of bbbaff1 had 330, worst -1.939 ns),
-then 61, 12 and 2 after the first three rounds. The smaller north region lengthens the routes across
-the keep-out, and the rounds take them. After the third round the top places 25,838 cells without its
-789 diodes, so both levels come to about 96,400 (an estimate on the partition's tree-stage views).
+then 61, 12, 2, 1 and 0 after five rounds (the fifth chosen). The smaller north region lengthens the
+routes across the keep-out, and the rounds take them. After the fifth round the top places 25,856 cells
+without its 790 diodes, so both levels come to about 96,400 (an estimate on the partition's tree-stage
+views).
 
 The outline is therefore 4,200 x 1,710 um with a north region of 660 um, 7.182 mm2, the smallest north
 region of the trials that routes without overflow and without detours. The goal of 6.65 mm2 is missed by

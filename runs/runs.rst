@@ -598,8 +598,8 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - area_recovery.rst
-   * - bbm_top, north region 660 um, routing stage and ECO rounds (966, 61, 12, 2 misses)
-     - ECO round 3
+   * - bbm_top, north region 660 um, routing stage and ECO rounds (966, 61, 12, 2, 1, 0 misses)
+     - ECO round 5
      - -0.20 (routing stage)
      - 
      - +0.02 (routing stage)

@@ -148,15 +148,15 @@ from the flow at the head. What the trials give:
 | Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,710 um, 7.182 mm2 | global routing trials and the routing stage, runs/area_recovery.rst |
 | Partition cells after the tree | 19,317 (release 1.0's flow at 1,020 um) | 17,479 | tree stage |
 | Partition through its ECO stage | 47, 3, 1, 0 misses (build of bbbaff1) | 66, 12, 0 misses; electrical, antenna, LVS and equivalence PASS with the shared ties | partition build at the head, `signoff run --only electrical,antenna,lvs,equiv` |
-| Placed cells without antenna diodes | 103,549 | about 96,400: partition 17,634 after its ECO stage, top 25,838 in the 660 um trial (estimate) | `scripts/cell_census.py`; partition build and trial at the head |
+| Placed cells without antenna diodes | 103,549 | about 96,400: partition 17,634 after its ECO stage, top 25,856 in the 660 um trial (estimate) | `scripts/cell_census.py`; partition build and trial at the head |
 
 The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
 about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
 A north region of 660 um is the smallest tried that routes without overflow and without detours through
 the partitions' channels. The cell goal is not yet measured on a release build: the partition built
 through its ECO stage at the head places 17,634 cells without diodes (19,392 in release 1.0), and the top
-of the 660 um trial 25,838 after its third ECO round on the partition's tree-stage views, about 96,400 on
-both levels (an estimate). Synthesis alone places about 77,000 of them, and Liberty's fanout limit of 8
+of the 660 um trial 25,856 after its ECO rounds (966, 61, 12, 2, 1, 0 misses) on the partition's tree-stage
+views, about 96,400 on both levels (an estimate). Synthesis alone places about 77,000 of them, and Liberty's fanout limit of 8
 needs most of the placement repair. An area-oriented mapping of the partition would save about 730 cells
 a partition, but it left the partition's routed setup at +0.04 ns and its ECO rounds unconverged, so it was
 set aside. Both goals stand in signoff/pending as own measurements (`die_area`, `placed_cells`) with their
