@@ -345,10 +345,11 @@ are estimates.
        to Metal5 with the routing stage's adjustments ends without overflow after 20 congestion
        iterations, with 4.16 m of wire against 4.01 m, setup -1.759 ns and hold -0.115 ns before repair.
        The +0.039 ns after repair was read on the top layers only.
-     - Fixed in part. The trial routes on Metal2 to Metal5. The 660 um tree database went through the
-       routing stage itself: no overflow after 20 iterations, 4.16 m, setup -0.20 ns and hold +0.02 ns
-       after its repair (Area recovery, Trials). The 980 um partition in the 1,700 um top is not yet
-       placed.
+     - Fixed. The trial routes on Metal2 to Metal5. The partition stays at 990 um (FR-2), so the 660 um
+       trial is the committed outline, 4,200 x 1,710 um, and its tree database went through the routing
+       stage itself: no overflow after 20 iterations, 4.16 m, setup -0.20 ns and hold +0.02 ns after its
+       repair, then ECO rounds of 966, 61, 12, 2, 1 and 0 misses (Area recovery, Trials). It read the
+       partition's tree-stage views; the release build reads its final views.
      - global routing and repair in the routing stage of a full build
    * - FR-4
      - moderate
@@ -388,9 +389,9 @@ are estimates.
        chapter cites the record for 980 and 990 um figures (306,866 and 306,839 um2) that it does not
        hold. The 600 um trial was judged before repair and the 660 um trial after it. Nothing is said of
        what was not run.
-     - Fixed in part. The record holds the trials from 600 to 680 um, the routing stage at 660 um, the
-       partition at 980 um and the mapping. The 640 um repair that did not end is stated; the partition's
-       ECO stage and sign-off and the top's detailed routing at 980/1,700 um are not run yet.
+     - Fixed in part. The record holds the trials from 600 to 680 um, the routing stage and ECO rounds at
+       660 um, the partition at 990 um and the set-aside mapping. The 640 um repair that did not end is
+       stated. The release build and its sign-off runs are not run yet.
      - none; record
    * - FR-7
      - minor
