@@ -12,8 +12,8 @@ the later pages of the block are fetched again from DRAM into the spare. It is b
 The design is described in doc/ (reStructuredText): the specification, the interface with every port
 and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
 integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the layout are in
-runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst and
-runs/clock_reference.rst.
+runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst,
+runs/clock_reference.rst and runs/area_recovery.rst.
 
 The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
 1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
