@@ -403,7 +403,8 @@ are estimates.
        that stay north of the partitions. It does not exclude a detour through the channels and the south
        strip (about 180 tracks more), which is how the 600 and 640 um trials routed.
      - Fixed. The record counts the band and corridor on Metal2 to Metal5 and rejects 600 and 640 um for
-       their detours through the channels.
+       their detours through the channels. The 660 um outline that was kept takes 13 nets through them in
+       its routing stage (Area recovery, Detours).
      - none; record
    * - FR-8
      - minor

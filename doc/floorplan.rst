@@ -220,10 +220,11 @@ it. About 700 to 1,000 nets cross the keep-out's width, in the band or in the co
 since the routing stage routes signals on Metal2 to Metal5 only, and partition 1's top-facing pins lie
 under the keep-out's west end.
 The band's horizontal layers give about 3.7 tracks a micron. The north region is the smallest of the
-outlines tried at global routing that routes without overflow and without detours through the
-partitions' channels: at 660 um the band is 240 um high, and the routing stage's global routing (Metal2
+outlines tried at global routing that routes without overflow: at 660 um the band is 240 um high, and the routing stage's global routing (Metal2
 to Metal5) ended without overflow after 20 congestion iterations with setup at -0.20 ns after its repair,
-which the ECO rounds then take. At 533 um (the 6.65 mm2 outline) and 600 um it overflowed or detoured, at
+which the ECO rounds then take. It is not free of detours: its routing stage takes 13 nets down the
+channels between the partitions, where the outlines of release 1.0 took none (Area recovery, Detours).
+At 533 um (the 6.65 mm2 outline) and 600 um it overflowed or detoured, at
 640 um it needed all 30 iterations and took nets down the partitions' channels (Area recovery, Trials).
 
 Partitions

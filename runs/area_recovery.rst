@@ -425,5 +425,79 @@ without its 790 diodes, so both levels come to about 96,400 (an estimate on the 
 views).
 
 The outline is therefore 4,200 x 1,710 um with a north region of 660 um, 7.182 mm2, the smallest north
-region of the trials that routes without overflow and without detours. The goal of 6.65 mm2 is missed by
+region of the trials that routes without overflow. It still takes 13 nets down the channels between the
+partitions (Detours, below), where the 600 and 640 um trials filled whole columns of the channels. The goal of 6.65 mm2 is missed by
 0.53 mm2, and the miss stands in signoff/pending.
+
+Detours
+~~~~~~~
+
+In release 1.0, an ECO round rerouted net ``_06159_`` from 715 um to 2,323 um round the keep-out
+(runs/release.rst) while its global routing read no overflow. scripts/net_detours.py (``openroad -python
+scripts/net_detours.py DB``) counts such nets in a routed database: the signal nets whose guides reach the
+south strip (within 100 um of the die's south edge) from pins more than 500 um above it, which at the top
+means a route down a channel between the partitions, and the nets whose wire is longer than twice their
+half perimeter plus 300 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - North region
+     - To the south strip
+     - Wire over twice the half perimeter plus 300 um
+   * - release 1.0 (513849e), routing stage
+     - 680 um
+     - 0
+     - 28 nets
+   * - release 1.0 (513849e), final
+     - 680 um
+     - 0
+     - 23 nets
+   * - build of bbbaff1, routing stage
+     - 680 um
+     - 0
+     - 44 nets
+   * - build of bbbaff1, final
+     - 680 um
+     - 0
+     - 34 nets
+   * - 660 um trial, routing stage
+     - 660 um
+     - 13
+     - 71 nets, 132,077 um over their half perimeters
+   * - 660 um trial, after its first ECO round
+     - 660 um
+     - 31
+     - 81 nets
+   * - 660 um trial, after its fifth ECO round
+     - 660 um
+     - 21
+     - 66 nets, 132,407 um
+
+So the 660 um outline routes without overflow, but not without detours: its routing stage already takes
+13 nets down the channels, such as ``net10343`` (three pins in the band west of the keep-out, 1,073 um of
+half perimeter, 4,022 um of wire). The first ECO round, which changed the most cells, takes 18 more there.
+``_15540_`` has six pins 50 to 80 um above partition 1, at x = 1,501 to 2,019 um. In that round only its
+driver changed (``ecodrive``, a ``sg13g2_buf_8`` beside ``_18412_``), and its half perimeter stayed at
+549 um. Its wire went from 586 to 4,146 um: the new guides run down the channel west of partition 1, along
+the south strip and up the channel east of it.
+
+The router's side was tried on the routing stage's database with global routing alone, in replays outside
+the flow that start an incremental global route, change cells in the band and end it:
+
+- With nothing changed, the incremental route starts with 1,848,972 routing resources on Metal2 to Metal5.
+  The routing stage had 2,350,780, and its own demand of 486,744 left 1,864,036. So the incremental route
+  reads the routed wires as blockages, and they hold somewhat more tracks than their global routes did.
+- With one cell in four of those in the band (x = 1,200 to 2,600 um, y = 1,050 to 1,290 um) moved by
+  one site, the router rerouted 600 nets and changed the guides of 62. No new net went down a channel, with
+  the routing stage's layers and adjustments set before the start or without them, and with the moved
+  cells' wires destroyed before or after the start.
+
+The replays do not reproduce the first round's new detours, so the router's part in them is not settled.
+The cause as read is the band's capacity: the routing stage at 660 um needed 20 congestion iterations and
+13 detours to fit the traffic into it, and the ECO round adds drivers and nets there with the other wires
+in place. The later rounds repair the slow paths that result, and the trial's rounds converged (61, 12, 2,
+1, 0). This is not fixed in release 1.1. Two fixes are left open: a region adjustment over the band in the
+routing stage, which would leave free tracks for the ECO rounds, and a check after the ECO's global route
+that routes again any rerouted net whose guides go round a partition.

@@ -152,8 +152,8 @@ from the flow at the head. What the trials give:
 
 The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
 about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
-A north region of 660 um is the smallest tried that routes without overflow and without detours through
-the partitions' channels. The cell goal is not yet measured on a release build: the partition built
+A north region of 660 um is the smallest tried that routes without overflow; its routing stage still
+takes 13 nets down the partitions' channels (runs/area_recovery.rst, Detours). The cell goal is not yet measured on a release build: the partition built
 through its ECO stage at the head places 17,634 cells without diodes (19,392 in release 1.0), and the top
 of the 660 um trial 25,856 after its ECO rounds (966, 61, 12, 2, 1, 0 misses) on the partition's tree-stage
 views, about 96,400 on both levels (an estimate). Synthesis alone places about 77,000 of them, and Liberty's fanout limit of 8
