@@ -88,6 +88,12 @@ proc buffer_weak_drivers {} {
             if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
                 continue
             }
+            # A partition's output is left to the setup repair, since a buffer put at its pin stands on the
+            # partition's edge: the first release build of 1.1 buffered u_chan0/fail_valid so, and the setup
+            # repair after it stopped with GRT-0703 (no routing segment connects to the pin position).
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
             set slew [get_property $pin slew_max]
             if {$slew ne "" && $slew > $slew_limit} {
                 dict set drivers [get_full_name $pin] $slew
