@@ -88,12 +88,6 @@ proc buffer_weak_drivers {} {
             if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
                 continue
             }
-            # A partition's output is left to the setup repair, since a buffer put at its pin stands on the
-            # partition's edge: the first release build of 1.1 buffered u_chan0/fail_valid so, and the setup
-            # repair after it stopped with GRT-0703 (no routing segment connects to the pin position).
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                continue
-            }
             set slew [get_property $pin slew_max]
             if {$slew ne "" && $slew > $slew_limit} {
                 dict set drivers [get_full_name $pin] $slew
@@ -124,4 +118,15 @@ proc level_before_repair {} {
 
 proc level_before_setup {} {
     buffer_weak_drivers
+}
+
+# The top's setup repair in the ECO rounds removes no buffer. On the routed database of the first release build
+# of 1.1 the first round's setup repair stopped at its first move with GRT-0703, twice (the second time without
+# the weak-driver buffer at a partition pin that the first had). Its first move is buffer removal, and GRT-0703
+# comes from the router's merge of the routes of the two nets that a removal joins (no segment connects to the
+# pin position). Sizing, buffering, cloning and pin swaps stay. The partition's rounds did not meet it and are
+# unchanged.
+rename repair_timing stock_repair_timing
+proc repair_timing {args} {
+    stock_repair_timing -skip_buffer_removal {*}$args
 }
