@@ -130,3 +130,13 @@ rename repair_timing stock_repair_timing
 proc repair_timing {args} {
     stock_repair_timing -skip_buffer_removal {*}$args
 }
+
+# The top's ECO rounds mend antennas with the same allowance for global routing congestion as the routing
+# stage (flow/route.tcl). In the first release build of 1.1 the first round's global route ended with
+# congestion, which that route allows (GRT-0115), and detailed routing took it to 0 violations; the antenna
+# repair after it routed its diodes' nets again without the allowance, so their guides were marked congested
+# and detailed routing refused them (DRT-0352).
+rename repair_antennas stock_repair_antennas
+proc repair_antennas {args} {
+    stock_repair_antennas {*}$args -allow_congestion
+}
