@@ -501,3 +501,69 @@ in place. The later rounds repair the slow paths that result, and the trial's ro
 1, 0). This is not fixed in release 1.1. Two fixes are left open: a region adjustment over the band in the
 routing stage, which would leave free tracks for the ECO rounds, and a check after the ECO's global route
 that routes again any rerouted net whose guides go round a partition.
+
+Release build
+-------------
+
+The release build is one ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clean
+clone, with the build folder empty at the start (19:00, commit d03a0d4). The top's first ECO round stopped
+three times, and each stop was mended in the top's own ECO file (flow/bbm_top/eco.tcl), which only the
+top's ECO stage reads. ``make`` was then started again in the same clone and folder from the new commit, and
+it remade the top from its ECO stage, since no other stage's inputs had changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Commit
+     - Where it stopped
+     - Cause, as read
+     - Change
+   * - 19:00
+     - d03a0d4
+     - top, first ECO round, the setup repair's first move: ``[ERROR GRT-0703] No segment was found in the
+       routing that connects to the pin position``
+     - taken at first for the weak-driver buffer at a partition output (``u_chan0/fail_valid``), the first
+       that any build put at a partition pin
+     - 599baad: partition outputs left out of the weak-driver buffering
+   * - 21:37
+     - 599baad
+     - the same line at the same move, without that buffer
+     - the setup repair's first move is buffer removal, and GRT-0703 comes from the global router's merge of
+       the routes of the two nets that a removal joins
+     - fd250e4: the top's ECO setup repair removes no buffer (``-skip_buffer_removal``); the partition pin is
+       buffered again
+   * - 21:54
+     - fd250e4
+     - after the first round's detailed routing (0 violations after 7 iterations), at the detailed routing
+       that follows the antenna repair: ``[ERROR DRT-0352] Input route guides are congested``
+     - the round's global route ended with congestion, which it allows (``GRT-0115``, the first ECO round of
+       any build to do so); the antenna repair (54 violations, 92 diodes) routed its nets again without that
+       allowance, so their guides were marked congested
+     - 2d19c22: the top's ECO antenna repair passes ``-allow_congestion``, as the routing stage's does
+   * - 22:30
+     - 2d19c22
+     - 
+     - 
+     - 
+
+The partition's stages were made once, by the first start, and its sign-off run was made again by each
+start beside the top's layout (the first start's clone had no locked limits beside it, so that run's
+``lock`` check read n/a; the later runs passed it). Its figures:
+
+- ECO rounds 66, 12 and 0 misses (the second chosen), as in the partition build of the trials.
+- ``signoff run signoff/bbm_channel.toml --record``: ``SIGNOFF OPEN bbm_channel (not signed off): 28
+  passed; open: mutants``. Mutants 23 of 30 over all modules (76.7%, bar 85%) and 18 of 20 in control logic
+  (90%).
+- Die 1,000 x 990 um (990,000 um2, release 1.0 1,020,000), 17,820 placed cells (19,591) of which 186 are
+  antenna diodes, cell area 315,450 um2 (332,690), wire 1.135 m (1.162 m).
+- Setup +0.338 ns (release 1.0 +0.301) and hold +0.001 ns (+0.040) in both modes, the hold at the fast
+  corner; +0.149 and +0.076 ns at the slow and typical corners.
+- Power 20.85 mW (23.03) and workload energy 14,026 nJ (15,498): internal 16.91 mW, switching 3.94, clock
+  10.54 (12.75), sequential 9.71, combinational 0.38, macros 0.22, leakage 0.0049.
+- IR drop 0.055% (0.654 mV; 0.075%), clock-pin slew at the typical corner 72.8 ps (42.3), DRC, LVS,
+  antenna, electrical and equivalence pass.
+
+The partition's cells by category (scripts/cell_census.py on the release build, release 1.0 in brackets):
+synthesis 14,398 (14,398), tie 257 (1,923), placement repair 2,129 (2,143), tree stage 0 (0), routing 3 (1),
+ECO rounds 67 (56), clock tree 526 (653), hold 254 (218), antenna 186 (199); 17,634 without diodes (19,392).

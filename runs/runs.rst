@@ -607,3 +607,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - area_recovery.rst
+   * - bbm_channel, release build of 1.1 (d03a0d4), ECO rounds 66, 12, 0 misses
+     - sign-off, recorded (OPEN, mutants)
+     - +0.338
+     - 0
+     - +0.001
+     - 0
+     - 0
+     - 315,450
+     - area_recovery.rst
+   * - bbm_top, release build of 1.1, starts at d03a0d4, 599baad and fd250e4 (1,138 misses after routing)
+     - first ECO round (GRT-0703 twice, DRT-0352)
+     - -5.229 (routing stage, extracted)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - area_recovery.rst

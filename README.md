@@ -19,7 +19,8 @@ The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines f
 1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
 (7.392 mm2). Release 1.1, in progress, is a derivative of the same RTL with a smaller outline: the flow at
 the head builds the partition at 1,000 x 990 um and the top at 4,200 x 1,710 um (7.182 mm2), with shared tie
-cells and shallower clock trees (Release 1.1 below).
+cells and shallower clock trees. Its release build has taken the partition through sign-off, and the top
+through routing (Release 1.1 below).
 
 ## Targets and results
 
@@ -106,9 +107,11 @@ Closed:
 
 Open:
 
-- Release 1.1: the flow at the head is not yet built through sign-off. The top's 6.65 mm2 outline does not
-  route (three trials), and the head's 7.182 mm2 is the smallest that did; the cell goal of 92,000 is
-  estimated at about 96,400 (runs/area_recovery.rst).
+- Release 1.1: the release build has taken the partition through sign-off (open on mutants alone, as in
+  release 1.0) and the top through routing; the top's ECO rounds, which stopped three times on tool errors
+  that the top's ECO file now avoids, were running when this commit landed. The top's 6.65 mm2 outline does
+  not route (three trials), and 7.182 mm2 is the smallest that did; the cell goal of 92,000 is estimated at
+  about 96,400 (runs/area_recovery.rst).
 - Mutants under the all-modules bar at both levels (partition 23 of 30, top 23 of 30, bar 85%); the
   survivors are in doc/verification.rst, Mutants. So the top's levels check, which waits on a passing
   partition, is open too.
@@ -138,29 +141,40 @@ Open:
 ## Release 1.1
 
 Release 1.1 asks for a top of at most 6,650,000 um2 and at most 92,000 placed cells on both levels without
-antenna diodes, with every target above held as in release 1.0. Its trials are recorded in
-runs/area_recovery.rst, and the release build has not been run yet, so no figure in the tables above comes
-from the flow at the head. What the trials give:
+antenna diodes, with every target above held as in release 1.0. Its trials and its release build are
+recorded in runs/area_recovery.rst. The release build is one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder. It built the partition through
+sign-off. The top's first ECO round then stopped three times: twice with GRT-0703 at the setup repair's
+first move, a buffer removal, and once with DRT-0352 after the antenna repair's reroute. Each stop was
+mended in the top's own ECO file, which only the top's ECO stage reads (599baad, fd250e4, 2d19c22). The
+same `make` was started again from each new commit, and it remade the top from its ECO stage. The top's
+ECO rounds were still running when this commit landed, so the top has no release figure yet and the
+table above still gives the build of bbbaff1.
 
-| Item | Release 1.0 (build of 513849e) | Flow at the head | Run |
+| Item | Release 1.0 (build of 513849e) | Release 1.1 (release build) | Run |
 |---|---|---|---|
-| Partition outline | 1,000 x 1,020 um | 1,000 x 990 um, 51.7% after the tree | tree stage, runs/area_recovery.rst |
-| Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,710 um, 7.182 mm2 | global routing trials and the routing stage, runs/area_recovery.rst |
-| Partition cells after the tree | 19,317 (release 1.0's flow at 1,020 um) | 17,479 | tree stage |
-| Partition through its ECO stage | 47, 3, 1, 0 misses (build of bbbaff1) | 66, 12, 0 misses; electrical, antenna, LVS and equivalence PASS with the shared ties | partition build at the head, `signoff run --only electrical,antenna,lvs,equiv` |
-| Placed cells without antenna diodes | 103,549 | about 96,400: partition 17,634 after its ECO stage, top 25,856 in the 660 um trial (estimate) | `scripts/cell_census.py`; partition build and trial at the head |
+| Partition outline, utilization of the core less macros | 1,000 x 1,020 um, 52.6% final | 1,000 x 990 um (990,000 um2), 51.7% after the tree and 52.4% final | `make measure-layout` (1.0); the databases' cell area (1.1) |
+| Partition ECO rounds | 55, 5, 2, 0 misses | 66, 12, 0 misses | flow, build/bbm_channel/eco.rounds |
+| Partition sign-off | `SIGNOFF OPEN`, 28 passed, open on mutants | `SIGNOFF OPEN`, 28 passed, open on mutants | `signoff run signoff/bbm_channel.toml --record` |
+| Partition setup, hold (both modes, three corners) | +0.301 ns, +0.040 ns | +0.338 ns, +0.001 ns (fast corner) | same |
+| Partition power, workload energy | 23.03 mW, 15,498 nJ | 20.85 mW, 14,026 nJ | same |
+| Partition IR drop, clock-pin slew (typical) | 0.075%, 42.3 ps | 0.055%, 72.8 ps | same |
+| Partition mutants, all modules and control | 22 of 30 (73.3%), 18 of 20 (90%) | 23 of 30 (76.7%), 18 of 20 (90%) | same, the run's own figure |
+| Partition cells without antenna diodes | 19,392 | 17,634 (tie 257 against 1,923, clock 526 against 653) | `scripts/cell_census.py` |
+| Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,710 um, 7.182 mm2 | floorplan |
+| Top after routing | 319 misses | 1,138 misses (838 setup, worst -5.229 ns); 30 nets go down the partitions' channels | flow, build/bbm_top/route.misses; `scripts/net_detours.py` |
+| Top ECO rounds | 38, 7, 1, 0 | running at landing | flow |
+| Placed cells of both levels without diodes | 103,549 | 4 x 17,634 = 70,536 in the partitions; the top's count waits for its ECO rounds (25,856 in the 660 um trial, which gives about 96,400) | `scripts/cell_census.py` |
 
 The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
 about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
-A north region of 660 um is the smallest tried that routes without overflow; its routing stage still
-takes 13 nets down the partitions' channels (runs/area_recovery.rst, Detours). The cell goal is not yet measured on a release build: the partition built
-through its ECO stage at the head places 17,634 cells without diodes (19,392 in release 1.0), and the top
-of the 660 um trial 25,856 after its ECO rounds (966, 61, 12, 2, 1, 0 misses) on the partition's tree-stage
-views, about 96,400 on both levels (an estimate). Synthesis alone places about 77,000 of them, and Liberty's fanout limit of 8
-needs most of the placement repair. An area-oriented mapping of the partition would save about 730 cells
-a partition, but it left the partition's routed setup at +0.04 ns and its ECO rounds unconverged, so it was
-set aside. Both goals stand in signoff/pending as own measurements (`die_area`, `placed_cells`) with their
-trial figures.
+A north region of 660 um is the smallest tried that routes without overflow. Its routing stage still
+takes nets down the partitions' channels: 13 in the trial and 30 in the release build, where the outlines
+of release 1.0 took none (runs/area_recovery.rst, Detours). Synthesis alone places about 77,000 cells, and
+Liberty's fanout limit of 8 needs most of the placement repair. An area-oriented mapping of the partition
+would save about 730 cells a partition, but it left the partition's routed setup at +0.04 ns and its ECO
+rounds unconverged, so it was set aside. Both goals stand in signoff/pending as own measurements
+(`die_area`, `placed_cells`).
 
 ## Release 1.0
 
