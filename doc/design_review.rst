@@ -415,7 +415,11 @@ are estimates.
        inputs again reads a few ps optimistic, where the flat margin was +0.002 ns (CR-7). A mean of four
        pins is also optimistic for the slowest.
      - Open. Take each corner's slowest pin from the top's tree stage with a margin, and let the tree
-       stage fail when a pin's slew is more than 5 ps from its view's.
+       stage fail when a pin's slew is more than 5 ps from its view's. Not done. On the routing stage of
+       release 1.1's build, which reads the partition's final views, the pins read 0.077 ns on
+       ``clk_core`` and 0.062 ns on ``clk_fl`` at the slow corner, and 0.0305 to 0.0306 and 0.0253 to
+       0.0255 ns at the fast one (rising edge, the slower), so they lie within 3 ps of the views' slews
+       and ``clk_core`` is faster than its view at the fast corner.
      - flat timing at the fast corner
    * - FR-9
      - minor
