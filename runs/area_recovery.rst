@@ -543,9 +543,53 @@ it remade the top from its ECO stage, since no other stage's inputs had changed:
      - 2d19c22: the top's ECO antenna repair passes ``-allow_congestion``, as the routing stage's does
    * - 22:30
      - 2d19c22
+     - not stopped: rounds of 1,907, 36 and 11 misses, the fourth running at 00:40 (see below)
      - 
      - 
-     - 
+
+The fourth start's ECO rounds ran. After routing the top had 1,138 misses (838 setup, worst -5.229 ns at
+``u_commit_order.next_accept[134]``), where the 660 um trial on the partition's tree-stage views had 966
+(worst -3.093 ns). The first round changed 1,453 cells, and its global route ended with congestion
+(``GRT-0115``), which no ECO round of an earlier build had done. Its extraction read 1,907 misses (1,725
+setup, worst -12.927 ns at ``u_commit_order.last_page[72]``, median -3.34 ns). scripts/net_detours.py counts
+30 nets down the partitions' channels after the routing stage and 69 after the round, with 98 nets of wire
+over twice their half perimeter plus 300 um and 397,040 um over their half perimeters (the routing stage: 72
+and 147,958 um). Among them ``_14285_`` has a half perimeter of 687 um and 9,070 um of wire. The first
+round's repair buffers filled the band below the keep-out further, and the nets routed again there went
+round the partitions. The second round brought the misses to 36 (17 setup) and the third to 11 (3 setup).
+The fourth round was running when the record was last written, at 00:40, and the top's sign-off run had not
+started.
+
+The 660 um north region holds the top's traffic at the routing stage only barely (22 congestion
+iterations, 30 detours). To see what 20 um more would give on the same partition, the release build's
+synthesized top was taken through floorplan, placement, the tree and the routing stage (flow/route.tcl,
+six threads, outside make) at a north region of 680 um (4,200 x 1,730 um, 7.266 mm2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - North region, same partition views
+     - Tree stage setup (ns)
+     - Congestion iterations
+     - Nets down the channels
+     - Wire over twice the half perimeter plus 300 um
+     - Misses after routing, extracted
+   * - 660 um (release build)
+     - +0.16
+     - 22
+     - 30
+     - 72 nets, 147,958 um
+     - 1,138: 838 setup, worst -5.229 ns
+   * - 680 um (trial)
+     - +0.70
+     - 12
+     - 0
+     - 31 nets, 49,798 um
+     - 430: 147 setup, worst -1.951 ns
+
+At 680 um the routing stage leaves a third of the misses and no detour, as release 1.0's 680 um region
+did. The 660 um top is kept for release 1.1 only if its ECO rounds close and its sign-off run holds every
+target; otherwise the north region goes to 680 um, 84,000 um2 more.
 
 The partition's stages were made once, by the first start, and its sign-off run was made again by each
 start beside the top's layout (the first start's clone had no locked limits beside it, so that run's

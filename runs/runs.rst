@@ -625,3 +625,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - area_recovery.rst
+   * - bbm_top, release build of 1.1, fourth start (2d19c22), ECO rounds 1,907, 36, 11 misses, the fourth running at landing
+     - ECO round 3
+     - 
+     - 
+     - 
+     - 0 (routing stage)
+     - 
+     - 
+     - area_recovery.rst
+   * - bbm_top, north region 680 um on the release build's partition views, routing stage (430 misses after routing)
+     - routing stage, extracted
+     - -1.951
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - area_recovery.rst

@@ -163,14 +163,16 @@ table above still gives the build of bbbaff1.
 | Partition cells without antenna diodes | 19,392 | 17,634 (tie 257 against 1,923, clock 526 against 653) | `scripts/cell_census.py` |
 | Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,710 um, 7.182 mm2 | floorplan |
 | Top after routing | 319 misses | 1,138 misses (838 setup, worst -5.229 ns); 30 nets go down the partitions' channels | flow, build/bbm_top/route.misses; `scripts/net_detours.py` |
-| Top ECO rounds | 38, 7, 1, 0 | running at landing | flow |
+| Top ECO rounds | 38, 7, 1, 0 | 1,907, 36, 11 misses; the fourth round was running at landing | flow, build/bbm_top/eco.log |
 | Placed cells of both levels without diodes | 103,549 | 4 x 17,634 = 70,536 in the partitions; the top's count waits for its ECO rounds (25,856 in the 660 um trial, which gives about 96,400) | `scripts/cell_census.py` |
 
 The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
 about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
 A north region of 660 um is the smallest tried that routes without overflow. Its routing stage still
 takes nets down the partitions' channels: 13 in the trial and 30 in the release build, where the outlines
-of release 1.0 took none (runs/area_recovery.rst, Detours). Synthesis alone places about 77,000 cells, and
+of release 1.0 took none (runs/area_recovery.rst, Detours). On the same partition views a north region of 680 um (7.266 mm2)
+routes with 12 congestion iterations, no detour and 430 misses after routing against 1,138, so the top
+goes to 680 um unless the 660 um ECO rounds close and its sign-off run holds every target. Synthesis alone places about 77,000 cells, and
 Liberty's fanout limit of 8 needs most of the placement repair. An area-oriented mapping of the partition
 would save about 730 cells a partition, but it left the partition's routed setup at +0.04 ns and its ECO
 rounds unconverged, so it was set aside. Both goals stand in signoff/pending as own measurements
