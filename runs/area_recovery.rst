@@ -543,7 +543,7 @@ it remade the top from its ECO stage, since no other stage's inputs had changed:
      - 2d19c22: the top's ECO antenna repair passes ``-allow_congestion``, as the routing stage's does
    * - 22:30
      - 2d19c22
-     - not stopped: rounds of 1,907, 36 and 11 misses, the fourth running at 00:40 (see below)
+     - top, ECO stage: rounds of 1,907, 36, 11, 2 and 2 misses, two left (setup -0.086 ns, hold -0.001 ns)
      - 
      - 
 
@@ -556,9 +556,19 @@ setup, worst -12.927 ns at ``u_commit_order.last_page[72]``, median -3.34 ns). s
 over twice their half perimeter plus 300 um and 397,040 um over their half perimeters (the routing stage: 72
 and 147,958 um). Among them ``_14285_`` has a half perimeter of 687 um and 9,070 um of wire. The first
 round's repair buffers filled the band below the keep-out further, and the nets routed again there went
-round the partitions. The second round brought the misses to 36 (17 setup) and the third to 11 (3 setup).
-The fourth round was running when the record was last written, at 00:40, and the top's sign-off run had not
-started.
+round the partitions. The second round brought the misses to 36 (17 setup), the third to 11 (3 setup) and the fourth to 2,
+and the fifth left 2 again, so the ECO stage ended as it is written to, after a round without a new fewest,
+and failed with its list (round 4 kept)::
+
+   eco: eco4 chosen, 2 misses (1 hold, 1 setup)
+   setup u_commit_order.older_seen_last[0]$_DFF_PN0_/D -0.086
+   hold u_map_lookup.u_map1.u_macro/A_DIN[3] -0.001
+
+The fifth round read -0.016 ns and -0.004 ns at the same two endpoints. So the top of the release build has
+no final database and no sign-off run. Its fourth round places 27,460 cells without its 973 diodes (counted
+on that database as the census counts, which gives 25,856 on the 660 um trial's fifth round), so both
+levels would come to 4 x 17,634 + 27,460 = 97,996 without diodes, against 103,549 in release 1.0 and the
+goal of 92,000.
 
 The 660 um north region holds the top's traffic at the routing stage only barely (22 congestion
 iterations, 30 detours). To see what 20 um more would give on the same partition, the release build's

@@ -625,11 +625,11 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - area_recovery.rst
-   * - bbm_top, release build of 1.1, fourth start (2d19c22), ECO rounds 1,907, 36, 11 misses, the fourth running at landing
-     - ECO round 3
+   * - bbm_top, release build of 1.1, fourth start (2d19c22), ECO rounds 1,907, 36, 11, 2, 2 misses, stage failed with two left
+     - ECO round 4 (kept), no final
+     - -0.086
      - 
-     - 
-     - 
+     - -0.001
      - 0 (routing stage)
      - 
      - 

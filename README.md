@@ -108,10 +108,10 @@ Closed:
 Open:
 
 - Release 1.1: the release build has taken the partition through sign-off (open on mutants alone, as in
-  release 1.0) and the top through routing; the top's ECO rounds, which stopped three times on tool errors
-  that the top's ECO file now avoids, were running when this commit landed. The top's 6.65 mm2 outline does
-  not route (three trials), and 7.182 mm2 is the smallest that did; the cell goal of 92,000 is estimated at
-  about 96,400 (runs/area_recovery.rst).
+  release 1.0) and the top through routing; the top's ECO stage, after three stops on tool errors that the
+  top's ECO file now avoids, ended with two misses (setup -0.086 ns, hold -0.001 ns) and no final database. The top's 6.65 mm2 outline does
+  not route (three trials), and 7.182 mm2 is the smallest that did; the cell goal of 92,000 comes to about
+  98,000 on the release build's partition and the top's last ECO round (runs/area_recovery.rst).
 - Mutants under the all-modules bar at both levels (partition 23 of 30, top 23 of 30, bar 85%); the
   survivors are in doc/verification.rst, Mutants. So the top's levels check, which waits on a passing
   partition, is open too.
@@ -147,9 +147,9 @@ SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder. It built th
 sign-off. The top's first ECO round then stopped three times: twice with GRT-0703 at the setup repair's
 first move, a buffer removal, and once with DRT-0352 after the antenna repair's reroute. Each stop was
 mended in the top's own ECO file, which only the top's ECO stage reads (599baad, fd250e4, 2d19c22). The
-same `make` was started again from each new commit, and it remade the top from its ECO stage. The top's
-ECO rounds were still running when this commit landed, so the top has no release figure yet and the
-table above still gives the build of bbbaff1.
+same `make` was started again from each new commit, and it remade the top from its ECO stage. Its ECO
+stage then ran five rounds and failed with two misses left, so the top has no final database and no
+sign-off run, and the table above still gives the build of bbbaff1.
 
 | Item | Release 1.0 (build of 513849e) | Release 1.1 (release build) | Run |
 |---|---|---|---|
@@ -163,16 +163,17 @@ table above still gives the build of bbbaff1.
 | Partition cells without antenna diodes | 19,392 | 17,634 (tie 257 against 1,923, clock 526 against 653) | `scripts/cell_census.py` |
 | Top outline | 4,200 x 1,760 um, 7.392 mm2 | 4,200 x 1,710 um, 7.182 mm2 | floorplan |
 | Top after routing | 319 misses | 1,138 misses (838 setup, worst -5.229 ns); 30 nets go down the partitions' channels | flow, build/bbm_top/route.misses; `scripts/net_detours.py` |
-| Top ECO rounds | 38, 7, 1, 0 | 1,907, 36, 11 misses; the fourth round was running at landing | flow, build/bbm_top/eco.log |
-| Placed cells of both levels without diodes | 103,549 | 4 x 17,634 = 70,536 in the partitions; the top's count waits for its ECO rounds (25,856 in the 660 um trial, which gives about 96,400) | `scripts/cell_census.py` |
+| Top ECO rounds | 38, 7, 1, 0 | 1,907, 36, 11, 2, 2 misses; the stage failed with two left (setup -0.086 ns, hold -0.001 ns, round 4 kept), so no final database and no sign-off run | flow, build/bbm_top/eco.log |
+| Placed cells of both levels without diodes | 103,549 | 97,996: 4 x 17,634 and 27,460 in the top's fourth ECO round (counted on that database; no final) | `scripts/cell_census.py` (partition) |
 
 The 6.65 mm2 outline (north region 533 um) was tried three ways and overflowed global routing each time:
 about 700 to 1,000 nets cross the keep-out's width, and the 113 um band below it holds about 420 tracks.
 A north region of 660 um is the smallest tried that routes without overflow. Its routing stage still
 takes nets down the partitions' channels: 13 in the trial and 30 in the release build, where the outlines
 of release 1.0 took none (runs/area_recovery.rst, Detours). On the same partition views a north region of 680 um (7.266 mm2)
-routes with 12 congestion iterations, no detour and 430 misses after routing against 1,138, so the top
-goes to 680 um unless the 660 um ECO rounds close and its sign-off run holds every target. Synthesis alone places about 77,000 cells, and
+routes with 12 congestion iterations, no detour and 430 misses after routing against 1,138, The 660 um ECO
+stage left two misses, so the next release build either closes them at 660 um with a sign-off run that
+holds every target or takes the north region to 680 um. Synthesis alone places about 77,000 cells, and
 Liberty's fanout limit of 8 needs most of the placement repair. An area-oriented mapping of the partition
 would save about 730 cells a partition, but it left the partition's routed setup at +0.04 ns and its ECO
 rounds unconverged, so it was set aside. Both goals stand in signoff/pending as own measurements
