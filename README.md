@@ -151,7 +151,7 @@ same `make` was started again from each new commit, and it remade the top from i
 stage then ran five rounds and failed with two misses left, so the top has no final database and no
 sign-off run, and the table above still gives the build of bbbaff1.
 
-| Item | Release 1.0 (build of 513849e) | Release 1.1 (release build) | Run |
+| Item | Release 1.0 (build of 513849e) | Release 1.1 (release build: partition and top through routing from d03a0d4, the top's ECO rounds from 2d19c22) | Run |
 |---|---|---|---|
 | Partition outline, utilization of the core less macros | 1,000 x 1,020 um, 52.6% final | 1,000 x 990 um (990,000 um2), 51.7% after the tree and 52.4% final | `make measure-layout` (1.0); the databases' cell area (1.1) |
 | Partition ECO rounds | 55, 5, 2, 0 misses | 66, 12, 0 misses | flow, build/bbm_channel/eco.rounds |
