@@ -112,11 +112,70 @@ proc buffer_weak_drivers {} {
     puts "eco: $count weak drivers on paths within $slack_limit ns of their required time buffered"
 }
 
+# Sign-off counts fanout with the antenna diodes aside, but the timer and repair_design count a diode's pin as a
+# load like any other (the kit's Liberty gives every input a fanout load of 1). Each ECO round's antenna repair
+# puts diodes on routed nets, and the next round's repair_design then split a net of eight loads or fewer with a
+# fanout buffer: on the fourth round of the build of 633092b the two fanout violations were buffers of the rounds
+# before, driving 7 loads and 3 diodes and 6 loads and 4 diodes, and the split left a sg13g2_buf_1 in the middle
+# of seven loads spread over 1,086 um, which missed its capacitance limit on the next extraction (fanout13324/X,
+# -0.024 pF, and with a 20% margin fanout13326/X, -0.028 pF; runs/area_recovery.rst). A net whose loads other
+# than diodes are within the Liberty's default_max_fanout, but whose pins with the diodes exceed it, is marked
+# do-not-touch for repair_design alone and freed again before the setup repair; its slew and capacitance on the
+# extracted wires are still mended by buffer_violators before and after the repair.
+proc diode_fanout_limit {} {
+    global cell_lib
+    set handle [open $cell_lib(slow)]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\s*default_max_fanout\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+        fail "eco: $cell_lib(slow) gives no default_max_fanout"
+    }
+    return $limit
+}
+
+set ::diode_held_nets {}
+proc hold_diode_fanout_nets {} {
+    set limit [diode_fanout_limit]
+    set ::diode_held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$diodes && $loads <= $limit && $loads + $diodes > $limit} {
+            $net setDoNotTouch 1
+            lappend ::diode_held_nets $net
+            puts "eco: [$net getName] has $loads loads and $diodes antenna diodes, held from repair_design"
+        }
+    }
+    puts "eco: [llength $::diode_held_nets] nets over the fanout limit of $limit only by antenna diodes held"
+}
+
+proc free_diode_fanout_nets {} {
+    foreach net $::diode_held_nets {
+        $net setDoNotTouch 0
+    }
+    set ::diode_held_nets {}
+}
+
 proc level_before_repair {} {
     balance_regional_gates
+    hold_diode_fanout_nets
 }
 
 proc level_before_setup {} {
+    free_diode_fanout_nets
     buffer_weak_drivers
 }
 
