@@ -747,6 +747,40 @@ violations in each round, and this net's eight pins count the diode that the rou
 sign-off leaves out of a fanout. That the diode starts the split is not settled, and the top's ECO rounds are
 not shown to close.
 
+Antenna diodes and the fanout repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session on the same fourth round (outside make, four threads) counted each signal net's pins. The timer's
+fanout check, with the round's parasitics and constraints read, lists two drivers::
+
+   ecobuf13293/X                             8     10     -2 (VIOLATED)
+   ecodrive13303/X                           8     10     -2 (VIOLATED)
+
+Both are buffers of earlier rounds that took over a routed wire: ``ecobuf13293`` drives 7 loads and 3
+antenna diodes, ``ecodrive13303`` 6 loads and 4 diodes. The kit's Liberty gives ``sg13g2_antennanp`` pin A
+the library's default fanout load of 1, so the timer and ``repair_design`` count a diode like any load, while
+sign-off counts none (``signoff help timing``, electrical) and the flow's list of misses leaves them out too.
+These are the two fanout violations of each round, and the split of one of them is the buffer that missed. Four
+more nets (``redir_block[7]``, ``redir_block[9]``, ``redir_page[0]``, ``redir_valid``) have 8 loads and 1 or 2
+diodes; among their loads are one or two partition pins, and the timer does not list these nets, so it gives
+the partitions' pins no fanout load.
+
+16004c1 marks a net do-not-touch for ``repair_design`` alone when its loads without diodes are within the
+Liberty's ``default_max_fanout`` (read from the slow Liberty; the step fails without it, as it does on a copy
+with that line taken out) but its pins with the diodes exceed it, and frees it before the setup repair. Its slew
+and capacitance on the extracted wires are still buffered before and after the repair. The change is the
+top's own (flow/bbm_top/eco.tcl); the partition's rounds never met it and are unchanged. The same trial round
+with it (four threads, on the same fourth round) held six nets and read::
+
+   eco: 6 nets over the fanout limit of 8 only by antenna diodes held
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0036] Found 15 capacitance violations.
+   eco: 13 cells added, resized or moved for timing
+   eco: 0 antenna violations left
+   misses: 0 (0 setup, 0 hold, 0 slew, 0 capacitance, 0 fanout)
+
+``repair_design`` found no fanout violation and inserted no buffer, and the round's extraction left no miss.
+
 A build of 7e967cd (the TopMetal2 offset of 44 um, without the clearance of 5323307) was stopped in its top
 ECO stage to take these changes. Its routing stage, on the new grid, read 653 misses (375 setup, worst
 -1.801 ns at ``u_commit_order.next_request[93]``) and took no net down a channel (44 nets with wire over

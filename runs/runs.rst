@@ -697,3 +697,12 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - area_recovery.rst
+   * - bbm_top, the same round with 16004c1's flow (nets over the fanout limit only by antenna diodes held from repair_design): 0 misses
+     - ECO round 5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - area_recovery.rst
