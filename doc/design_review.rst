@@ -245,8 +245,9 @@ or requirement changed, and no path fails in a mode or corner that the project t
        the buffered pin (about 0.08 ns of slew) delivers, so at the partitions' inputs they are now
        optimistic for hold. Sign-off of the top reads those endpoints at +0.030 ns or more at the fast
        corner and the flat run at +0.002 ns (``u_chan0/page_sop_q``).
-     - Open. Characterize the views at the pin's slew for each corner, or repair hold at partition pins
-       with a margin that covers the measured difference, in the next layout build.
+     - Fixed in 2487367. The view stage characterizes the clock pins at the slew of the top's pin drivers
+       for each corner (the mean of the four partitions on the build of bbbaff1). The gap that is left
+       between those slews and each build's pins is FR-8.
      - flat timing at the fast corner only
    * - CR-8
      - minor
@@ -254,7 +255,9 @@ or requirement changed, and no path fails in a mode or corner that the project t
        at each ``clk_core`` pin and compares it with late register arrivals elsewhere, which leaves the
        partitions about 5% of their inner latency late (71 ps on the build of bbbaff1). The balance also
        stops after six rounds without failing.
-     - Open. Compare like with like and fail a balance that does not converge, in the next layout build.
+     - Fixed in 2487367. The views give the mean late latency beside the mean, and the tree stage adds it
+       to the late arrival at each ``clk_core`` pin; a branch balance that does not converge in six rounds
+       fails the stage, and since FR-9 a branch left early or late by over 60 ps does too.
      - the tree stage's printed arrivals against ``make clock-plan``'s per-level means
    * - CR-9
      - minor
