@@ -78,17 +78,21 @@ Branches
 --------
 
 The tree builder makes only the trees below the trunk, those of the ungated branch, of the map gate's
-output and of PCLK, and it balances none of them against another. The map branch's tree, over 1,890
-sinks from x = 384 to 2,848 um, is the deepest, with twelve levels below its roots, and no delay at its
-root can make it earlier. The partitions are therefore delayed to it first: equal chains of
+output and of PCLK, and it balances none of them against another. The map branch's tree, over 1,887
+registers and the map region's three SRAMs, is the deepest, and no delay at its root can make it
+earlier. In release 1.0 it had twelve levels below its roots. Release 1.1 clusters its leaves over 100 um
+and puts wire buffers every 400 um (runs/area_recovery.rst), and the tree builder reports six levels with
+five buffers on every path (``Max level of the clock tree: 6``, ``Path depth 5 - 5``). The partitions are therefore delayed to it first: equal chains of
 ``sg13g2_buf_8`` go in front of each partition's pin driver, a few at a time, until the partitions' mean
 arrival at the slow corner comes within 60 ps of the map branch's registers. The ungated and the map
 branches are then delayed at their roots by ``sg13g2_buf_8`` cells in the same way until their registers
 come within 60 ps of the partitions'. The partitions' figure is the arrival at each partition's
-``clk_core`` pin plus the mean register latency inside the partition, which the view stage writes beside
-each timing view, measured at a sharp edge and without the constraints' port drivers. In the tree stage
-of the build of bbbaff1 the partitions took seven buffers each and came to 4.288 ns, the map branch stood
-at 4.286 ns and the ungated branch took twelve and came to 4.321 ns. A clock net that the tree builder leaves
+``clk_core`` pin plus the mean late register latency inside the partition, which the view stage writes
+beside each timing view, characterized at the slew of the top's pin drivers and without the
+constraints' port drivers. In the tree stage of release 1.1's build (16004c1) the partitions took three
+buffers each and came to 3.713 ns, the map branch took none at 3.725 ns, and the ungated branch took
+fourteen and came to 3.743 ns (the build of bbbaff1: seven buffers each and 4.288 ns, 4.286 ns, twelve
+and 4.321 ns). A clock net that the tree builder leaves
 with more than eight loads has its loads split between new buffers of eight. Each step prints the
 arrivals that it reached in the tree stage's log.
 
@@ -117,6 +121,8 @@ on the first round's extraction. On the final database of the release build of 5
 took the same trim in its first round, ``make clock-plan`` reads the five within 49 ps at the slow
 corner and 13 ps at the fast one. In the build of bbbaff1 the trim put eight buffers over its first
 three rounds, and ``make clock-plan`` reads the five within 39 ps at the slow corner and 25 ps at the
+fast one. In release 1.1's build of 16004c1 both ECO rounds found every gate within 50 ps of the latest
+and put no buffer, and ``make clock-plan`` reads the five within 47 ps at the slow corner and 33 ps at the
 fast one. The figures of a layout are those of the tables below, which come from that build.
 
 Measurements
