@@ -515,8 +515,9 @@ stubbed reports. No layout stage, sign-off run or GDS measurement was run for th
      - The record said every strap moved 4 um with the new offset. The repair strap above the keep-out moved
        from 1,706 to 1,678 um. The Integration chapter's list of changes for the chip left out the straps'
        move, and its TopMetal2 margins are release 1.0's.
-     - Fixed in part. The record's sentence is corrected and the Integration chapter gives the offset and the
-       clearance. The margins wait for the release build's floorplan.
+     - Fixed. The record's sentence is corrected and the Integration chapter gives the offset and the
+       clearance, and its TopMetal2 margins and closest space are those of release 1.1's build of 16004c1
+       (``make measure-layout``, ``make measure-tm2``).
      - none; documents
    * - NR-5
      - minor

@@ -339,13 +339,14 @@ The static IR drop limit of 3% a rail is shared between the levels, because thei
      - ``signoff run signoff/bbm_top.toml --record``, release build of 513849e
 
 TopMetal2 must keep 5 um from a TopMetal2 line wider than 5 um that runs beside it for over 50 um (the
-kit's TM2.bR). ``make measure-layout`` on the top's final database of the release build of 513849e
-puts the block's TopMetal2 9.60 um inside the west and east edges, 21.00 um inside the south edge and
-23.66 um inside the north edge. The outermost straps run along the north and south edges over the whole
+kit's TM2.bR). ``make measure-layout`` on the top's final database of release 1.1's build of 16004c1
+puts the block's TopMetal2 9.60 um inside the west and east edges, 25.00 um inside the south edge and
+29.66 um inside the north edge (release 1.0: 9.60, 21.00 and 23.66 um; the straps now start 44 um above
+the core's south edge). The outermost straps run along the north and south edges over the whole
 width, so a chip line along those edges keeps more than the rule from them. At the west and east edges
 only the 10 um ends of the straps face the boundary. ``make measure-tm2`` on the GDS of that build,
-partitions merged, finds no pair against the rule, and 7.340 um as the closest space beside a wide
-part.
+partitions merged, finds no pair against the rule, and 5.840 um as the closest space beside a wide
+part (release 1.0: 7.340 um).
 
 Port budgets
 ------------
