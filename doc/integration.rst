@@ -6,15 +6,14 @@ partition `bbm_channel` merged into its layout. The chip places it as a rectangl
 feeds its TopMetal2 straps, drives its three clocks and three resets, and places the process monitor in
 the keep-out that the block leaves in its north half. Port behaviour is given in the Interface chapter.
 
-Figures that come from a layout are those of the release build of 513849e (runs/release.rst) unless a
-figure names another run. Neither level is signed off (Open items).
+Figures that come from a layout are those of release 1.1's build of 16004c1 (runs/area_recovery.rst,
+Release build of 16004c1) unless a figure names another run. Neither level is signed off (Open items).
 
 Release 1.1 changes for the chip: the block is 30 um lower (4,200 x 1,730 um against 4,200 x 1,760 um),
 the keep-out keeps its size and x position and moves down by 30.24 um with the north edge, the west edge's
 pins move down by 29.82 um, the partitions are 30 um shorter, and the north and south pins keep their x
 positions. The TopMetal2 straps start 44 um above the core's south edge instead of 40 um, and keep 5 um
-from the keep-out. The figures below that come from a layout are those of release 1.0 where no run of 1.1 is
-named; release 1.1 is not yet built through sign-off.
+from the keep-out. Release 1.0 (513849e) is still built by its own commit (runs/release.rst).
 
 Hand-off views
 --------------
@@ -53,7 +52,7 @@ them needs that file or the same reference.
 
 The MANIFEST notes a view that is older than its stage's stamp, which means that it was not made from
 the checkout's scripts and inputs, and parasitic files of two corners that have the same content. The
-MANIFEST of the release build names commit 513849e with a clean working tree and no such note; each
+MANIFEST of release 1.1's build names commit 16004c1 with a clean working tree and no such note; each
 corner's SPEF is that corner's own extraction.
 
 Outline and pins
@@ -266,11 +265,11 @@ placement at flow commit 6621509 (Registers and clocks, Scan chains), and no cha
 stage of a synchronizer. In scan shift ``scan_en`` and ``test_mode`` are both high, every regional and
 CLK_FL gate is transparent, and all three clocks come from one tester source at 40 ns (25 MHz) in phase.
 In the functional mode both are low. The shift simulation of ``make -C sim scan-shift`` passed every
-chain of the final netlists of both levels in the own measurements of the release build of 513849e.
+chain of the final netlists of both levels in the own measurements of release 1.1's build of 16004c1.
 
 A capture cycle must pulse CLK_CORE and CLK_FL in separate cycles, or the patterns must mask the
 registers that capture a crossing (the first stages of the synchronizers and the status FIFO's output
-registers). Pulsed together, CLK_CORE reaches the partitions' registers about 1.8 ns after CLK_FL at the
+registers). Pulsed together, CLK_CORE reaches the partitions' registers about 1.2 ns after CLK_FL at the
 slow corner, so such a register could take the value launched by the same pulse. The shift constraints
 time these captures' D pins as crossings, without a hold check, because no scan flop loads D while
 ``scan_en`` is high (Floorplan, Constraints). The scan ports count from the mean arrival of their
@@ -330,13 +329,13 @@ The static IR drop limit of 3% a rail is shared between the levels, because thei
    * - ``bbm_channel``
      - 1.5%
      - its TopMetal1 pins
-     - 0.075% (0.90 mV)
-     - ``signoff run signoff/bbm_channel.toml --record``, release build of 513849e
+     - 0.054% (0.65 mV)
+     - ``signoff run signoff/bbm_channel.toml --record``, release 1.1's build of 16004c1
    * - ``bbm_top``
      - 1.5%
      - both ends of every TopMetal2 strap
-     - 0.270% (3.24 mV)
-     - ``signoff run signoff/bbm_top.toml --record``, release build of 513849e
+     - 0.258% (3.09 mV)
+     - ``signoff run signoff/bbm_top.toml --record``, release 1.1's build of 16004c1
 
 TopMetal2 must keep 5 um from a TopMetal2 line wider than 5 um that runs beside it for over 50 um (the
 kit's TM2.bR). ``make measure-layout`` on the top's final database of release 1.1's build of 16004c1
@@ -356,8 +355,8 @@ input from an ``sg13g2_buf_2`` and load every output with 10 fF. Each budget cou
 arrival of the clock at the registers of the block, so the chip's part of a path is its budget, counted
 from the same mean (Clocks). At the partition these are its own registers, and at the top the PCLK
 registers are all the top's. The top's CLK_CORE budgets count from the mean of every CLK_CORE register
-of both levels, which the latency table of the Clock trunk chapter gives (4.388 ns slow and 1.954 ns
-fast on the build of bbbaff1). A session that reads the partitions as timing views, sign-off's among
+of both levels, which the latency table of the Clock trunk chapter gives (3.565 ns slow and 1.592 ns
+fast on release 1.1's build of 16004c1). A session that reads the partitions as timing views, sign-off's among
 them and the hand-off constraints with the hand-off Liberty, sees only the top's own registers, about a
 third of them, and counts from their mean. The flow therefore closes every CLK_CORE check against
 whichever of the two means is worse for it: the later for input setup and output hold, the earlier for
@@ -456,9 +455,10 @@ Open items
 ----------
 
 Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
-They are summarized here, with the figures of the build of bbbaff1 (runs/closure.rst), and with the
-items that concern integration and stand elsewhere. That build no longer misses the flat timing, which
-the release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_reference.rst).
+They are summarized here, with the figures of release 1.1's build of 16004c1, and with the items that
+concern integration and stand elsewhere. Since the build of bbbaff1 the flat timing passes, which the
+release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_reference.rst); on the build
+of 16004c1 its hold is +0.019 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -467,13 +467,13 @@ the release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_r
      - State
    * - ``bbm_channel:mutants``, ``bbm_top:mutants``
      - 23 of 30 and 18 of 20 caught in the partition, 23 of 30 and 16 of 20 in the top, against 85% and
-       70% (sign-off runs on the bench of a4002cc, repeated in the recorded runs of bbbaff1)
+       70% (the recorded runs of the build of 16004c1, on the bench of a4002cc; each run's own figure)
    * - ``bbm_top:levels``
      - the top's run waits on a passing run of the partition, which is open on its mutants
    * - ``bbm_top:slack:hold/*``
      - sign-off counts the ``phyN_`` inputs from the ideal CLK_FL edge, since it cannot see the
        partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (recorded run of
-       the build of 1cfaecc); the reference that this chapter states is the partitions' CLK_FL registers (Port
+       the build of 16004c1); the reference that this chapter states is the partitions' CLK_FL registers (Port
        budgets), and the flat timing on that reference passes them
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the

@@ -569,6 +569,10 @@ signoff/bbm_top.toml --only mutants -j 4`` and ``signoff run signoff/bbm_channel
      - 23 of 30 (76.7%)
      - 16 of 20 (80%)
 
+The recorded sign-off runs of release 1.1's build of 16004c1, on the same bench, gave the same figures
+and the same survivors at both levels; there the top's mutants 5 and 19 were proved equivalent and the
+partition's mutant 13 was set aside (each run's ``mutants/mutants.csv``).
+
 On the bench of commit d79442a, which e714452 still carries, the same commands gave 22 of 30 for the
 partition and the same figures otherwise. The poll order check of the PHY model catches the
 partition's mutant 4, a due die 0 that blocks a waiting half and is not polled first. It fails ``refetch``, ``double_fail`` and

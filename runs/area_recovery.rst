@@ -781,6 +781,66 @@ with it (four threads, on the same fourth round) held six nets and read::
 
 ``repair_design`` found no fanout violation and inserted no buffer, and the round's extraction left no miss.
 
+Release build of 16004c1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone of 16004c1 with a clean tree ran ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``
+(06:55 to 09:00 UTC) on a copy of the build folder of a build of 085079b that had been stopped after the
+top's routing stage. The stamps are content digests of each stage's inputs and the thread count, and the
+flow reproduces a stage byte for byte at a fixed thread count (the partition's round 2 database, netlist and
+views equalled those of 1cfaecc in the builds of 633092b and 085079b), so make took the partition through
+its views and the top through its routing stage by their stamps. It ran the top's extraction of the routed
+stage again, its ECO rounds, final stage and GDS, the hand-off views and the recorded sign-off run of each
+level. The floorplan is that of 5323307 (TopMetal2 offset 44 um, 5 um of clearance from the keep-out).
+The views' MANIFEST named a working tree with one changed file, the partition's rows of runs/signoff.csv
+that its recorded run had written while the views were copied, so ``make views`` was run again in the clone
+with that file set aside; it remade nothing and wrote a MANIFEST of commit 16004c1 with a clean tree.
+
+The top's rounds read::
+
+   eco: route, 655 misses (117 capacitance, 63 hold, 377 setup, 98 slew)
+   eco: round 1 (run), 11 misses (9 capacitance, 2 hold)
+   eco: round 2 (run), 0 misses
+   eco: eco2 chosen, 0 misses
+
+Round 1 held 27 nets from ``repair_design`` (up to 8 loads and 16 diodes), and its repair found no fanout
+violation. Two of its nine capacitance misses were on held nets (``_22825_/Y``, ``place8983/X``, neither a
+miss on the routed stage); round 2 buffered them at their drivers. The partition's rounds read 66, 12
+and 0 as in the builds before. The final database has 25 nets with wire over twice their half perimeter
+plus 300 um (``scripts/net_detours.py``; the longest, ``net10573``, 3,379 um over a half perimeter of
+1,019 um) and none guided to the south strip from over 500 um above it.
+
+Sign-off::
+
+   SIGNOFF OPEN bbm_channel (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN bbm_top (not signed off): 27 passed; open: mutants, slack, levels; not applicable: frozen, rebuilt, faults, record
+
+- ``bbm_channel``: setup +0.338 ns, hold +0.001 ns (fast corner), 20.85 mW, 14,026 nJ, IR drop 0.054%,
+  mutants 23 of 30 (76.7%) and 18 of 20 in control logic; every other check passes.
+- ``bbm_top``: electrical passes (19 of 19), as do DRC (3,739 s), LVS, IR drop (0.258%, 3.09 mV), clocks,
+  routing, antenna, equivalence, crossings, gate-level simulation and coverage. Slack is open on the
+  PHY inputs' tool row alone (hold -1.507 ns slow, -1.007 ns typical, -0.714 ns fast, 24 endpoints);
+  setup +0.350 ns. Mutants 23 of 30 (76.7%, two more proved equivalent) and 16 of 20 (80%) in control
+  logic. Power 112.65 mW and workload energy 75,792 nJ (release 1.0: 124.41 mW and 83,704 nJ).
+- Own measurements: ``own checks: 8 passed, 2 open, 0 failed``. Open: ``die_area`` (7,266,000 um2) and
+  ``placed_cells`` (96,087), as signoff/pending lists them. Flat timing passes in both modes: setup
+  +0.338 ns, hold +0.096 ns slow and +0.019 ns fast. ``make clock-tree``: CLK_CORE insertion 4.149 ns and
+  skew 0.614 ns over both levels at the slow corner, CLK_FL 2.843 ns and 0.474 ns, trunk spread 47 ps
+  slow and 33 ps fast, gated share 87.6%. The TopMetal2 measurement finds 5.840 um as the closest space
+  beside a wide part, and no pair against TM2.bR.
+- ``make clock-plan`` at 16004c1 on the same databases wrote the Clock trunk chapter's tables; every gate
+  enable passes in both modes, the least setup 6.196 ns and hold 0.862 ns (fast corner).
+
+The top's cells by category (``scripts/cell_census.py``, final databases): synthesis 19,792, tie 35,
+placement repair 4,060, tree stage 2, routing 42, ECO rounds 134, weak-driver buffering 133, clock tree
+and trunk 640, hold 713 and antenna 740; 25,551 without diodes. Both levels: 96,087 without diodes.
+runs/bbm_top_final.png and runs/bbm_channel_final.png are this build's routed levels.
+
+Release 1.0 beside release 1.1, written by ``scripts/release_compare.py --before <release 1.0 build>
+--after <build of 16004c1>`` with the census of each:
+
+.. include:: area_recovery_16004c1.inc
+
 A build of 7e967cd (the TopMetal2 offset of 44 um, without the clearance of 5323307) was stopped in its top
 ECO stage to take these changes. Its routing stage, on the new grid, read 653 misses (375 setup, worst
 -1.801 ns at ``u_commit_order.next_request[93]``) and took no net down a channel (44 nets with wire over

@@ -706,3 +706,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - area_recovery.rst
+   * - bbm_channel, release 1.1's build of 16004c1 (ECO rounds 66, 12, 0; SIGNOFF OPEN on mutants)
+     - final, recorded sign-off
+     - +0.338
+     - 0
+     - +0.001
+     - 
+     - clean
+     - 315,450
+     - area_recovery.rst
+   * - bbm_top, release 1.1's build of 16004c1 (routing 655 misses; ECO rounds 11, 0; SIGNOFF OPEN on mutants, PHY tool row, levels)
+     - final, recorded sign-off
+     - +0.350
+     - 0
+     - -1.507 (PHY inputs, tool row)
+     - 
+     - clean
+     - 440,945
+     - area_recovery.rst
