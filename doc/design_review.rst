@@ -321,8 +321,9 @@ are estimates.
        25,732 = 93,000, also over. The record states neither result.
      - Done in part. The record (Top outline, Trials), the README and signoff/pending give both misses
        with their trial figures and causes (own measurements ``die_area`` and ``placed_cells``). On the
-       final databases of the build of 1cfaecc (680 um) the census counts 96,026 cells without diodes and
-       the die is 7,266,000 um2, and both own measurements fail on them.
+       final databases of release 1.1's build of 16004c1 (680 um) the census counts 96,087 cells without
+       diodes and the die is 7,266,000 um2; both own measurements fail on them and stand open as pending
+       rows with these figures.
      - ``make measure-die`` and ``make measure-cells`` on a full build
    * - FR-2
      - serious
@@ -487,8 +488,10 @@ stubbed reports. No layout stage, sign-off run or GDS measurement was run for th
      - Fixed in 3692759: the round also buffers what the five-digit reading finds. On the fourth round of
        633092b's build one round with it buffered ``place10418/X`` and left a new fanout buffer 24 fF over
        its limit, and a capacitance margin of 20% (085079b, taken back in 0bccf5d) left it 28 fF over (Area
-       recovery). The README, the row and the record give 633092b's rounds and say that the top's rounds
-       are not shown to close.
+       recovery). That buffer was the split of a net that antenna diodes alone took over the fanout limit,
+       and 16004c1 holds such nets from the round's ``repair_design``. The release build of 16004c1 read
+       655, 11 and 0 misses on the strict list, and its sign-off's electrical check passes (Area recovery,
+       Antenna diodes and the fanout repair; Release build of 16004c1).
      - the ECO stage of the build of 3692759
    * - NR-2
      - moderate
