@@ -80,9 +80,9 @@ Branches
 The tree builder makes only the trees below the trunk, those of the ungated branch, of the map gate's
 output and of PCLK, and it balances none of them against another. The map branch's tree, over 1,887
 registers and the map region's three SRAMs, is the deepest, and no delay at its root can make it
-earlier. In release 1.0 it had twelve levels below its roots. Release 1.1 clusters its leaves over 100 um
-and puts wire buffers every 400 um (runs/area_recovery.rst), and the tree builder reports six levels with
-five buffers on every path (``Max level of the clock tree: 6``, ``Path depth 5 - 5``). The partitions are therefore delayed to it first: equal chains of
+earlier. In release 1.0 its paths ran through 11 to 12 buffers (the tree builder's ``Path depth 11 - 12``).
+Release 1.1 clusters its leaves over 100 um and puts wire buffers every 400 um (runs/area_recovery.rst),
+and the tree builder reports five buffers on every path (``Path depth 5 - 5``). The partitions are therefore delayed to it first: equal chains of
 ``sg13g2_buf_8`` go in front of each partition's pin driver, a few at a time, until the partitions' mean
 arrival at the slow corner comes within 60 ps of the map branch's registers. The ungated and the map
 branches are then delayed at their roots by ``sg13g2_buf_8`` cells in the same way until their registers
