@@ -475,6 +475,14 @@ half perimeter plus 300 um.
      - 660 um
      - 21
      - 66 nets, 132,407 um
+   * - release 1.1's build of 16004c1, routing stage
+     - 680 um
+     - 0
+     - 44 nets, 74,405 um over their half perimeters
+   * - release 1.1's build of 16004c1, final
+     - 680 um
+     - 0
+     - 25 nets, 38,427 um
 
 So the 660 um outline routes without overflow, but not without detours: its routing stage already takes
 13 nets down the channels, such as ``net10343`` (three pins in the band west of the keep-out, 1,073 um of
