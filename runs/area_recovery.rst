@@ -838,6 +838,8 @@ Sign-off::
   beside a wide part, and no pair against TM2.bR.
 - ``make clock-plan`` at 16004c1 on the same databases wrote the Clock trunk chapter's tables; every gate
   enable passes in both modes, the least setup 6.196 ns and hold 0.862 ns (fast corner).
+- ``make correlate`` at 16004c1 on the same databases: ``bbm_channel: slack within 0.00% of the period
+  (aim 2.0%), loads within 0.00% (aim 5.0%), slews within 0.00%: PASS``, and the same line for ``bbm_top``.
 
 The top's cells by category (``scripts/cell_census.py``, final databases): synthesis 19,792, tie 35,
 placement repair 4,060, tree stage 2, routing 42, ECO rounds 134, weak-driver buffering 133, clock tree

@@ -31,7 +31,9 @@ of that commit with a clean tree. Its build folder was a copy of a stopped build
 content stamps the stages whose inputs equal 16004c1's (the partition through its views, the top through its
 routing stage; the flow reproduces a stage byte for byte at a fixed thread count). It ran the top's ECO
 rounds, final stage and GDS, wrote the hand-off views, ran and recorded the whole sign-off run of each
-level, and ran the own measurements; `make clock-plan` ran at the same commit on the same databases.
+level, and ran the own measurements; `make clock-plan` ran at the same commit on the same databases, and
+`make correlate` there found the flow's worst slacks, loads and slews of each level equal to sign-off's
+(within 0.00% at both levels).
 Release 1.0's figures are those of its release build (runs/release.rst). Mutant figures come from the
 recorded runs, on the bench of a4002cc.
 
