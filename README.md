@@ -29,7 +29,8 @@ Figures come from release 1.1's build of 16004c1 (runs/area_recovery.rst, Releas
 a row names another run: one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone
 of that commit with a clean tree. Its build folder was a copy of a stopped build's, and make took by their
 content stamps the stages whose inputs equal 16004c1's (the partition through its views, the top through its
-routing stage; the flow reproduces a stage byte for byte at a fixed thread count). It ran the top's ECO
+routing stage; at a fixed thread count the partition's ECO rounds, netlist and views came out byte for
+byte the same in three builds). It ran the top's ECO
 rounds, final stage and GDS, wrote the hand-off views, ran and recorded the whole sign-off run of each
 level, and ran the own measurements; `make clock-plan` ran at the same commit on the same databases, and
 `make correlate` there found the flow's worst slacks, loads and slews of each level equal to sign-off's
