@@ -214,7 +214,7 @@ project's sign-off and which the checks need.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, design, bench and coverage at both levels, the top's mutants, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
+| `bash .ci/run` | the landing checks: lock, design, bench and coverage at both levels, the mutants of both levels, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
 | `make -j2 signoff` | both levels to GDS, the hand-off views, a whole `signoff run` of each level (the partition's beside the top's layout) and the own measurements (scripts/own_checks.py) beside the top's run; `SIGNOFF_FLAGS=--record` records both runs; about four hours on 8 threads |
 | `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
