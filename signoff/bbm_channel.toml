@@ -179,3 +179,10 @@ reason = "no channel register is wider than 24 bits, so the top bits of the 32-b
 what = "unread_input"
 names = ["phy_dq_in[2]", "phy_dq_in[3]", "phy_dq_in[4]", "phy_dq_in[7]"]
 reason = "of the status byte the sequencer reads only FAIL, FAILC, ARDY and RDY (bits 0, 1, 5 and 6)"
+
+# the partition's own bench, which drives bbm_channel at its ports as the top would
+[[extra_bench]]
+top = "chan_tb"
+files = ["tb/bbm_tb_pkg.sv", "tb/channel/chan_bench_pkg.sv", "tb/phy_model.sv", "tb/busy_check.sv", "tb/channel/chan_check.sv", "tb/channel/chan_tb.sv"]
+plusargs = ["+test=workload +seed=1", "+test=workload +seed=2 +fl_ps=10070", "+test=reset_core +seed=3 +fl_ps=9950", "+test=reset_fl +seed=4 +fl_ps=10040", "+test=reset_min +seed=5 +fl_ps=10030", "+test=sweep_hand +seed=6 +fl_ps=9970", "+test=sweep_status +seed=7 +fl_ps=10060", "+test=reset_blocking +seed=8", "+test=test_mode +seed=9 +fl_ps=9960", "+test=silent_die +seed=10 +fl_ps=10020"]
+timescale = "1ns/1ps"

@@ -41,7 +41,7 @@ latency: $(BUILD)/latency/Vbbm_tb
 
 # clock gate rules and partition busy
 # The probes are bound into the gate cells and the partitions, so they too stay out of tb/files.f.
-GATE_CHECKS := tb/gate_probe.sv tb/busy_check.sv tb/gate_check.sv
+GATE_CHECKS := tb/gate_probe.sv tb/busy_check.sv tb/busy_bind.sv tb/gate_check.sv
 
 $(BUILD)/gates/Vbbm_tb: $(RTL_SOURCES) $(wildcard $(ROOT)/tb/*.sv) $(ROOT)/tb/files.f
 	mkdir -p $(BUILD)

@@ -16,7 +16,7 @@ MODELS := \
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	--top-module bbm_tb
 
-.PHONY: build run cases check-cases
+.PHONY: build run channel cases check-cases
 
 build: $(BUILD)/rtl/Vbbm_tb
 
@@ -42,3 +42,29 @@ cases:
 
 check-cases:
 	python3 $(ROOT)/model/reference.py check $(ROOT)/tests/cases
+
+# the partition's own bench, with bbm_channel as its dut
+CHANNEL_BUILD ?= $(ROOT)/build/tb/channel
+CHANNEL_MODELS := \
+	$(SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(CELLS)/sg13g2_udp.v \
+	$(CELLS)/sg13g2_stdcell.v
+
+$(CHANNEL_BUILD)/Vchan_tb: $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/rtl/files_channel.f $(wildcard *.sv) $(wildcard channel/*.sv) channel/files.f
+	cd $(ROOT) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+		--top-module chan_tb -Mdir $(CHANNEL_BUILD) -f rtl/files_channel.f $(CHANNEL_MODELS) -f tb/channel/files.f
+
+channel: $(CHANNEL_BUILD)/Vchan_tb
+	@cd $(ROOT) && fails=0; start=$$(date +%s.%N); \
+	while read -r args; do \
+		name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+		$(CHANNEL_BUILD)/Vchan_tb $$args +period_ns=10 > $(CHANNEL_BUILD)/$$name.log 2>&1 < /dev/null; \
+		last=$$(grep -v '^- ' $(CHANNEL_BUILD)/$$name.log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(CHANNEL_BUILD)/$$name.log; then echo "pass  $$name"; \
+		else echo "FAIL  $$name: $$(grep -m 1 'BENCH FAIL\|Error' $(CHANNEL_BUILD)/$$name.log)"; fails=$$((fails + 1)); fi; \
+	done < tb/channel/runs.txt; \
+	echo "$$fails failing runs, $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	test $$fails -eq 0
