@@ -90,6 +90,8 @@ package chan_bench_pkg;
     int pool_list_block[$];
     bit pool_list_used[$];
     int pool_length;
+    int pool_length_written;
+    realtime pool_changed_at;
 
     // what the channel holds and shows
     bit enable;
@@ -108,6 +110,12 @@ package chan_bench_pkg;
     int passes_at_core_reset;
     int passes_lost_max;
     int last_report_block;
+
+    // The sequencer learns one page of a die from each answer, oldest first, so a page whose result the
+    // die model gave early is learned at a later answer.
+    int unlearned [4][$];
+    int programs_listed;
+    realtime learned_at [int];
 
     // redirects and ranges
     redirect_t redirects[$];
@@ -213,6 +221,8 @@ package chan_bench_pkg;
         pool_list_block.delete();
         pool_list_used.delete();
         pool_length = 0;
+        pool_length_written = 0;
+        pool_changed_at = 0;
         enable = 0;
         enable_changed_at = 0;
         poll_value = 256;
@@ -256,6 +266,7 @@ package chan_bench_pkg;
         windows_opened = 0;
         ranges_taken = 0;
         reports_seen_total = 0;
+        programs_listed = 0;
     endfunction
 
 endpackage

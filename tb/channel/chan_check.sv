@@ -115,6 +115,16 @@ module chan_check
     redirect_t window;
     int window_range;
 
+    // counts as they stood a little earlier, for reads that cross from the status return
+    realtime pass_times [$];
+    int pass_counts [$];
+    int passes_lagged;
+    int reports_history [4];
+    realtime last_release_at;
+    realtime last_first_word_at;
+    realtime dies_busy_at;
+    int pass_count_last;
+
     // expectations of the previous two cycles
     int blocking_expected;
     int entry_expected [2][4];
@@ -150,6 +160,13 @@ module chan_check
             for (int g = 0; g < 4; g++)
                 entry_expected[i][g] = X;
         end
+        passes_lagged = 0;
+        for (int i = 0; i < 4; i++)
+            reports_history[i] = 0;
+        last_release_at = 0;
+        last_first_word_at = 0;
+        dies_busy_at = 0;
+        pass_count_last = 0;
     end
 
     function automatic bit cancelled(int index, longint until_edge);
@@ -187,6 +204,29 @@ module chan_check
             || $realtime - fl_release_at < 100.0 || $realtime - core_release_at < 100.0)
             return X;
         return 1;
+    endfunction
+
+    // the channel is idle for a CH_POLL or CH_TIMEOUT write: 1, 0 or X near a change
+    function automatic int idle_view();
+        if (!rst_fl_n || $realtime - fl_release_at < 300.0 || $realtime - core_release_at < 300.0)
+            return X;
+        if (released < pages.size() || fail_valid || rf_valid || words_left != 0 || !all_ready_last)
+            return 0;
+        for (int d = 0; d < 4; d++)
+            if (die_holds_page[0][d])
+                return 0;
+        if ($realtime - last_release_at > 300.0 && $realtime - ready_since > 300.0
+            && $realtime - dies_busy_at > 300.0 && $realtime - last_first_word_at > 300.0)
+            return 1;
+        return X;
+    endfunction
+
+    function automatic int ready_view();
+        if (!rst_fl_n || !rst_core_n)
+            return 0;
+        if (all_ready_last)
+            return $realtime - ready_since > 100.0 ? 1 : X;
+        return dies_awaiting_reset != 0 && $realtime - fl_release_at > 100.0 && $realtime - core_release_at > 100.0 ? 0 : X;
     endfunction
 
     function automatic int half_expectation();
@@ -244,6 +284,10 @@ module chan_check
         return X;
     endfunction
 
+    function automatic realtime status_seen_at(int index);
+        return learned_at.exists(index) ? learned_at[index] : 1.0e16;
+    endfunction
+
     function automatic bit allowed(int value, int now, int earlier);
         if (now == X || earlier == X)
             return 1;
@@ -272,6 +316,8 @@ module chan_check
         timeout_value = 24'h00FFFF;
         poll_interval[0] = 256;
         pool_length = 0;
+        pool_length_written = 0;
+        pool_changed_at = $realtime;
         for (int i = 0; i < pool_list_used.size(); i++)
             pool_list_used[i] = 0;
         passes_at_core_reset = pass_count[0];
@@ -314,16 +360,16 @@ module chan_check
             page_t p;
             p = pages[i];
             if (p.program_index >= 0 && programs[p.program_index].delivered
-                && programs[p.program_index].delivered_at < $realtime - STATUS_SEEN_NS)
+                && status_seen_at(p.program_index) < $realtime - STATUS_SEEN_NS)
                 continue;
             pages[i].fl_reset_open = 1;
+            if (p.program_index >= 0 && programs[p.program_index].delivered
+                && programs[p.program_index].result == RESULT_PASS)
+                passes_lost_max++;
             if (p.fail == SURE_FAIL)
                 continue;
-            if (p.program_index >= 0 && programs[p.program_index].delivered) begin
+            if (p.program_index >= 0 && learned_at.exists(p.program_index))
                 pages[i].fail = MAYBE_FAIL;
-                if (programs[p.program_index].result == RESULT_PASS)
-                    passes_lost_max++;
-            end
             else begin
                 pages[i].fail = SURE_FAIL;
                 pages[i].fail_at = $realtime;
@@ -359,6 +405,27 @@ module chan_check
             if (page_valid || fail_done || spare_take || redir_valid || rf_ready || cfg_valid)
                 error("driver: input word or pulse while the partition's core reset has not released");
         end
+        if (checks_on && !core_active && (page_half_free || page_entry_free != 0 || fail_valid || fail_blocking
+            || spare_valid || rf_valid || cmt_count != 0 || cfg_ready || !busy))
+            error($sformatf("core outputs not cleared while the partition's core reset holds (%0d edges after release)",
+                            since_release));
+
+        // a pass that the die model gives while the flash side is reset never reaches the channel
+        if (!rst_fl_n || $realtime - fl_reset_at < STATUS_SEEN_NS)
+            passes_lost_max += pass_count[0] - pass_count_last;
+        pass_count_last = pass_count[0];
+
+        // earlier counts
+        pass_times.push_back($realtime);
+        pass_counts.push_back(pass_count[0]);
+        while (pass_times.size() > 1 && pass_times[0] < $realtime - STATUS_SEEN_NS) begin
+            passes_lagged = pass_counts[0];
+            void'(pass_times.pop_front());
+            void'(pass_counts.pop_front());
+        end
+        for (int d = 0; d < 4; d++)
+            if (die_holds_page[0][d])
+                dies_busy_at = $realtime;
 
         fail_valid_last = core_active && fail_valid;
         fail_done_last = core_active && fail_done;
@@ -400,12 +467,12 @@ module chan_check
 
         // fail status of each page that the channel holds
         for (int i = released; i < pages.size(); i++) begin
-            if (pages[i].fail == SURE_FAIL)
+            if (pages[i].fail == SURE_FAIL && pages[i].fail_at < 1.0e15)
                 continue;
             if (pages[i].program_index >= 0 && programs[pages[i].program_index].delivered
                 && programs[pages[i].program_index].result == RESULT_FAIL) begin
                 pages[i].fail = SURE_FAIL;
-                pages[i].fail_at = programs[pages[i].program_index].delivered_at;
+                pages[i].fail_at = status_seen_at(pages[i].program_index);
             end
             else if (dead_die == pages[i].die && silent_from >= 0
                      && !(pages[i].program_index >= 0 && programs[pages[i].program_index].delivered))
@@ -425,6 +492,7 @@ module chan_check
                                 pages[released].fail == SURE_FAIL ? "failed and was not reported" :
                                 pages[released].program_index >= 0 ? "no status from its die" : "not been programmed"));
             released++;
+            last_release_at = $realtime;
         end
 
         // the first word of the previous edge takes the lowest free entry of its group
@@ -488,8 +556,16 @@ module chan_check
         // expectations formed from the last cycle's state
         takes = takes_pages();
         if (!allowed(fail_blocking, blocking_expected, blocking_expected))
-            error($sformatf("fail_blocking %b, expected %b (head sequence %0d)", fail_blocking, blocking_expected,
+        begin
+            error($sformatf("fail_blocking %b, expected %0d (head sequence %0d)", fail_blocking, blocking_expected,
                             released & 8'hFF));
+            if (released < pages.size())
+                note($sformatf("  head LPN %05h fail %0d at %0.1f reported %b answered %b cancel %b/%b fl %b program %0d",
+                               pages[released].lpn, pages[released].fail, pages[released].fail_at,
+                               pages[released].reported, pages[released].answered, pages[released].cancel,
+                               pages[released].redirected, pages[released].fl_reset_open,
+                               pages[released].program_index));
+        end
         for (int g = 0; g < 4; g++)
             if (!allowed(page_entry_free[g], entry_expected[0][g], entry_expected[1][g]))
                 error($sformatf("page_entry_free[%0d] %b, expected %0d from %0d entries of the group in use (enabled %0.1f ns, dies ready %0.1f ns, CLK_FL up %0.1f ns)",
@@ -508,6 +584,9 @@ module chan_check
         check_range();
         check_inputs();
         check_cfg();
+        for (int i = 3; i > 0; i--)
+            reports_history[i] = reports_history[i - 1];
+        reports_history[0] = reports;
 
         // expectations for the next cycle
         blocking_expected = blocking_expectation();
@@ -567,6 +646,7 @@ module chan_check
                         ranges[window_range].high = page_index(page_lpn);
                 end
                 pages.push_back(p);
+                last_first_word_at = $realtime;
                 first_word_waiting = 1;
                 words_left = WORDS - 1;
             end
@@ -609,6 +689,7 @@ module chan_check
                     pool_list_used[index] = 1;
                 report_taken = 1;
                 report_take_edge = edge_count;
+                pool_changed_at = $realtime;
                 spares_taken++;
             end
         end
@@ -757,8 +838,87 @@ module chan_check
         if (cfg_ready) begin
             if (!cfg_pending)
                 error("cfg_ready without an access");
+            else
+                check_answer();
             cfg_pending = 0;
         end
+    endtask
+
+    // each answer against the registers as the bench wrote them and the pages it saw
+    task automatic check_answer();
+        int expected;
+        int mask;
+        int refuse;
+        string what;
+        what = $sformatf("%s of %03h", cfg_write_held ? "write" : "read", cfg_addr_held);
+        if (cfg_write_held) begin
+            refuse = 0;
+            if (cfg_addr_held == CH_POLL || cfg_addr_held == CH_TIMEOUT) begin
+                int idle;
+                idle = idle_view();
+                refuse = enable ? 1 : idle == X ? X : !idle;
+                if ($realtime - enable_changed_at < 30.0)
+                    refuse = X;
+            end
+            if (refuse != X && cfg_error != refuse)
+                error($sformatf("%s answered with cfg_error %b, expected %0d (enabled %b, %0d of %0d pages released)",
+                                what, cfg_error, refuse, enable, released, pages.size()));
+            return;
+        end
+        if (cfg_error)
+            error($sformatf("%s refused", what));
+        mask = 32'hFFFFFFFF;
+        expected = 0;
+        if (cfg_addr_held >= POOL) begin
+            if (cfg_addr_held - POOL >= pool_list_die.size())
+                return;
+            expected = (pool_list_die[cfg_addr_held - POOL] << 12) | pool_list_block[cfg_addr_held - POOL];
+        end
+        else
+            case (cfg_addr_held)
+                CH_CTRL: expected = enable;
+                CH_POLL: expected = poll_value;
+                CH_TIMEOUT: expected = timeout_value;
+                CH_POOL_LEN: expected = pool_length_written;
+                CH_STATUS: begin
+                    int ready;
+                    bit dead_view [4];
+                    ready = ready_view();
+                    for (int d = 0; d < 4; d++) begin
+                        dead_view[d] = dead[d];
+                        if (dead[d])
+                            expected |= 1 << d;
+                        if (dead_die == d && silent_from >= 0 && !dead[d])
+                            mask &= ~(1 << d);
+                    end
+                    if (ready == X)
+                        mask &= ~32'h100;
+                    else if (ready)
+                        expected |= 32'h100;
+                    if (dead_die >= 0 && !dead[dead_die] && silent_from >= 0 || $realtime - pool_changed_at < 300.0)
+                        mask &= ~32'h10;
+                    else if (pool_empty_view(dead_view))
+                        expected |= 32'h10;
+                end
+                CH_PROGRAMS: begin
+                    int passes;
+                    passes = pass_count[0] - passes_at_core_reset;
+                    if (cfg_rdata > passes || released == pages.size() && $realtime - last_release_at > 300.0
+                        && cfg_rdata < passes_lagged - passes_at_core_reset - passes_lost_max)
+                        error($sformatf("CH_PROGRAMS reads %0d, the dies passed %0d pages since rst_core_n (%0d of them %0.0f ns before)",
+                                        cfg_rdata, passes, passes_lagged - passes_at_core_reset, STATUS_SEEN_NS));
+                    return;
+                end
+                CH_FAILS: begin
+                    if (cfg_rdata < (reports_history[3] & 16'hFFFF) || cfg_rdata > (reports & 16'hFFFF))
+                        error($sformatf("CH_FAILS reads %0d, %0d reports were presented since rst_core_n", cfg_rdata,
+                                        reports));
+                    return;
+                end
+                default: expected = 0;
+            endcase
+        if ((cfg_rdata & mask) != (expected & mask))
+            error($sformatf("%s reads %08h, expected %08h (mask %08h)", what, cfg_rdata, expected, mask));
     endtask
 
 endmodule

@@ -12,6 +12,8 @@ module chan_tb;
     logic clk_fl;
     logic rst_core_n;
     logic rst_fl_n;
+    logic rst_core_drive;
+    logic rst_fl_drive;
     logic scan_en;
     logic test_mode;
 
@@ -162,6 +164,26 @@ module chan_tb;
 
     chan_check u_check (.*);
 
+    assign rst_core_n = rst_core_drive;
+    assign rst_fl_n = rst_fl_drive;
+
+    // status answers, by the die selected while phy_dq_valid is high
+    always @(posedge clk_fl) begin
+        while (programs_listed < programs.size()) begin
+            unlearned[programs[programs_listed].die].push_back(programs_listed);
+            programs_listed++;
+        end
+        if (!rst_fl_n || !rst_core_n)
+            for (int d = 0; d < 4; d++)
+                unlearned[d].delete();
+        else if (phy_dq_valid)
+            for (int d = 0; d < 4; d++)
+                if (phy_ce_n == ~(4'b1 << d) && unlearned[d].size() > 0 && programs[unlearned[d][0]].delivered) begin
+                    learned_at[unlearned[d][0]] = $realtime;
+                    void'(unlearned[d].pop_front());
+                end
+    end
+
     // clocks
     initial begin
         clk_core = 0;
@@ -206,16 +228,21 @@ module chan_tb;
         clear_of_edges();
         start = $realtime;
         if (core)
-            rst_core_n = 0;
+            rst_core_drive = 0;
         if (fl)
-            rst_fl_n = 0;
+            rst_fl_drive = 0;
+
+        // The simulator (Verilator 5.046) recomputes the partition's AND of the two reset ports only when a
+        // delay resumes or a clock edge comes, so a delay of 1 ps follows to let the reset assert at once.
+        #0.001;
         note($sformatf("reset core %b fl %b for %0.1f ns", core, fl, length));
         #(length);
         clear_of_edges();
         if (core)
-            rst_core_n = 1;
+            rst_core_drive = 1;
         if (fl)
-            rst_fl_n = 1;
+            rst_fl_drive = 1;
+        #0.001;
     endtask
 
     // driver state
@@ -242,6 +269,7 @@ module chan_tb;
     int redirect_edge_of [int];
     int blocks_made;
     bit stop_issue;
+    bit redirect_last;
 
     function automatic bit core_up_next();
         return rst_core_n && since_release + 1 >= (test_mode ? 1 : 3);
@@ -485,7 +513,7 @@ module chan_tb;
 
     // redirects of the other channels' blocks, which every channel sees
     task automatic drive_foreign();
-        if (redir_valid || foreign_pct == 0 || $urandom_range(0, 999) >= foreign_pct)
+        if (redir_valid || redirect_last || foreign_pct == 0 || $urandom_range(0, 999) >= foreign_pct)
             return;
         redir_valid = 1;
         redir_block = ($urandom_range(0, 255) << 4) | ($urandom_range(0, 3) << 2) | $urandom_range(1, 3);
@@ -496,6 +524,7 @@ module chan_tb;
     always @(posedge clk_core) begin
         since_release = rst_core_n ? since_release + 1 : 0;
         #1;
+        redirect_last = redir_valid;
         fail_done = 0;
         spare_take = 0;
         redir_valid = 0;
@@ -592,6 +621,8 @@ module chan_tb;
                 timeout_value = value & 24'hFFFFFF;
             if (address == CH_POOL_LEN) begin
                 pool_length = value & 10'h3FF;
+                pool_length_written = pool_length;
+                pool_changed_at = $realtime;
                 if (pool_length > 512)
                     pool_length = 512;
                 foreach (pool_list_used[i])
@@ -605,6 +636,7 @@ module chan_tb;
                 end
                 pool_list_die[address - POOL] = (value >> 12) & 3;
                 pool_list_block[address - POOL] = value & 12'hFFF;
+                pool_changed_at = $realtime;
                 foreach (pool_list_used[i])
                     pool_list_used[i] = 0;
             end
@@ -1032,9 +1064,10 @@ module chan_tb;
         cfg_lock = 0;
         blocks_made = 0;
         stop_issue = 0;
+        redirect_last = 0;
         scan_en = 0;
-        rst_core_n = 0;
-        rst_fl_n = 0;
+        rst_core_drive = 0;
+        rst_fl_drive = 0;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         trace = $test$plusargs("trace");
@@ -1051,8 +1084,8 @@ module chan_tb;
         checks_on = 1;
         #(reset_length() + 50.0);
         clear_of_edges();
-        rst_fl_n = 1;
-        rst_core_n = 1;
+        rst_fl_drive = 1;
+        rst_core_drive = 1;
         main();
         $display("%0d pages issued, %0d requested again, %0d reports, %0d spares taken, %0d lost blocks, %0d ranges, %0d windows, %0d configuration accesses (%0d refused), %0d core and %0d CLK_FL resets, %0d programs",
                  pages_issued, pages_refetched, reports_seen_total, spares_taken, lost_blocks, ranges_taken,
