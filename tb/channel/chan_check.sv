@@ -640,6 +640,7 @@ module chan_check
                 if (window_open && logical_of(page_lpn) == window.block && page_index(page_lpn) >= window.page
                     && page_cancel) begin
                     p.collected = 1;
+                    window_arrivals++;
                     if (edge_count < window.sampled + WINDOW_CYCLES - 1 && page_index(page_lpn) > ranges[window_range].low)
                         ranges[window_range].low = page_index(page_lpn);
                     if (page_index(page_lpn) > ranges[window_range].high)

@@ -270,6 +270,9 @@ module chan_tb;
     int blocks_made;
     bit stop_issue;
     bit redirect_last;
+    bit hold_for_window;
+    bit half_free_last;
+    bit markers;
 
     function automatic bit core_up_next();
         return rst_core_n && since_release + 1 >= (test_mode ? 1 : 3);
@@ -344,6 +347,8 @@ module chan_tb;
         cancel_it = 0;
         if (todo_refetch.size() > 0)
             return 0;
+        if (hold_for_window && fail_valid)
+            return -1;
         for (int i = 0; i < todo.size() && i < 8; i++) begin
             int logical;
             logical = logical_of(todo[i]);
@@ -401,6 +406,8 @@ module chan_tb;
             in_page = 1;
             word = 0;
             pages_issued++;
+            if (!half_free_last)
+                first_cycle_pages++;
             if (pick == 0)
                 pages_refetched++;
         end
@@ -435,6 +442,14 @@ module chan_tb;
             report_seen = 1;
             report_delay = $urandom_range(1, answer_delay_max);
             early_take = 0;
+
+            // now and then the next page of the failing block waits for the redirect, so that it meets the
+            // collection window
+            hold_for_window = 0;
+            if ($urandom_range(0, 1) == 0)
+                foreach (todo[i])
+                    if (logical_of(todo[i]) == logical_of(fail_lpn) && !cancel_lpn.exists(todo[i]))
+                        hold_for_window = 1;
         end
         if (answer_hold || !answer_on)
             return;
@@ -535,6 +550,7 @@ module chan_tb;
         if (!fail_valid)
             report_answered = 0;
         if (!rst_core_n || !core_up_next()) begin
+            half_free_last = 0;
             in_page = 0;
             report_seen = 0;
             report_answered = 0;
@@ -542,6 +558,7 @@ module chan_tb;
         end
         else begin
             drive_pages();
+            half_free_last = page_half_free && !in_page;
             drive_answer();
             drive_range();
             drive_foreign();
@@ -724,7 +741,9 @@ module chan_tb;
         if (order == 2) begin
             list_die.sort() with (3 - item);
         end
-        start = 0;
+        for (int word = 16; word <= 256; word *= 2)
+            if (word >= list_die.size() && markers)
+                cfg_write_ok(POOL + word, 16'h3A5A ^ word);
         for (int i = 0; i < list_die.size(); i++) begin
             if (order != 0)
                 list_block[i] = 12'h800 | (next_block[list_die[i]]++ & 12'h7FF);
@@ -737,7 +756,11 @@ module chan_tb;
 
     task automatic check_pool_readback();
         for (int i = 0; i < pool_list_die.size(); i++)
-            expect_read(POOL + i, (pool_list_die[i] << 12) | pool_list_block[i], $sformatf("pool word %0d", i));
+            if (i < pool_length || !markers)
+                expect_read(POOL + i, (pool_list_die[i] << 12) | pool_list_block[i], $sformatf("pool word %0d", i));
+        for (int word = 16; word <= 256; word *= 2)
+            if (word >= pool_length && markers)
+                expect_read(POOL + word, 16'h3A5A ^ word, $sformatf("pool marker at word %0d", word));
     endtask
 
     task automatic setup(input int poll, input int timeout, input int per_die [4], input int order);
@@ -820,17 +843,32 @@ module chan_tb;
 
     // tests
     task automatic test_workload(input int blocks, input int pages_per_block, input int per_die [4], input int order);
+        int seen;
         fail_pct = 12;
         cancel_pct = 5;
         bubble_pct = 3;
         foreign_pct = 3;
+        markers = 1;
         setup(48, 20000, per_die, order);
+        check_pool_readback();
         make_stream(blocks, pages_per_block, 20);
         repeat (20000) @(posedge clk_core);
         cfg_write_refused(CH_POLL, 100);
         expect_read(CH_POLL, 48, "CH_POLL after a refused write");
-        expect_read(16'h03F & 10'h3F | 10'h020, 0, "an unlisted offset");
+        cfg_write_ok(10'h020, 32'hFFFFFFFF);
+        expect_read(10'h020, 0, "an unlisted offset");
+
+        // writes of ones to CH_STATUS and an unlisted offset after each answer leave the next spare as it was
+        seen = reports_answered;
+        while (!settled()) begin
+            @(posedge clk_core);
+            if (reports_answered != seen) begin
+                seen = reports_answered;
+                cfg_write_ok($urandom_range(0, 1) ? CH_STATUS : 10'h011, 32'hFFFFFFFF);
+            end
+        end
         finish_save();
+        check_pool_readback();
     endtask
 
     task automatic test_reset_core();
@@ -964,10 +1002,16 @@ module chan_tb;
         for (int round = 0; round < 6; round++) begin
             int kind;
             kind = round % 3;
-            make_stream(4, 4, 10);
+            if (kind == 1)
+                make_stream(8, 2, 10);
+            else
+                make_stream(4, 3, 10);
             answer_hold = 1;
             while (!(fail_blocking === 1))
                 @(posedge clk_core);
+            if (kind == 1)
+                for (int wait_cycles = 0; wait_cycles < 30000 && pages.size() - released < 12; wait_cycles++)
+                    @(posedge clk_core);
             repeat ($urandom_range(0, 30)) @(posedge clk_core);
             pulse_reset(kind != 1, kind != 0, reset_length() + $urandom_range(0, 200));
             answer_hold = 0;
@@ -1065,6 +1109,9 @@ module chan_tb;
         blocks_made = 0;
         stop_issue = 0;
         redirect_last = 0;
+        hold_for_window = 0;
+        half_free_last = 0;
+        markers = 0;
         scan_en = 0;
         rst_core_drive = 0;
         rst_fl_drive = 0;
@@ -1090,6 +1137,8 @@ module chan_tb;
         $display("%0d pages issued, %0d requested again, %0d reports, %0d spares taken, %0d lost blocks, %0d ranges, %0d windows, %0d configuration accesses (%0d refused), %0d core and %0d CLK_FL resets, %0d programs",
                  pages_issued, pages_refetched, reports_seen_total, spares_taken, lost_blocks, ranges_taken,
                  windows_opened, cfg_accesses, cfg_refused, resets_core, resets_fl, programs.size());
+        $display("%0d first words in the collection window, %0d first words in the first cycle of a free half",
+                 window_arrivals, first_cycle_pages);
         if (errors == 0)
             $display("BENCH PASS");
         $finish;
