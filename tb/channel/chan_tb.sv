@@ -273,6 +273,7 @@ module chan_tb;
     bit hold_for_window;
     bit half_free_last;
     bit markers;
+    int one_group;
 
     function automatic bit core_up_next();
         return rst_core_n && since_release + 1 >= (test_mode ? 1 : 3);
@@ -321,7 +322,8 @@ module chan_tb;
         int next_page [$];
         int left;
         for (int b = 0; b < blocks; b++) begin
-            logical.push_back(new_block(b < 4 ? b : $urandom_range(0, 3), $urandom_range(0, 99) < other_pct));
+            logical.push_back(new_block(one_group >= 0 ? one_group : b < 4 ? b : $urandom_range(0, 3),
+                                        $urandom_range(0, 99) < other_pct));
             next_page.push_back(0);
         end
         left = blocks * pages_per_block;
@@ -1002,8 +1004,13 @@ module chan_tb;
         for (int round = 0; round < 6; round++) begin
             int kind;
             kind = round % 3;
-            if (kind == 1)
-                make_stream(8, 2, 10);
+            // the CLK_FL rounds fill the entries of one die group
+            if (kind == 1) begin
+                one_group = round % 4;
+                make_stream(4, 2, 10);
+                one_group = -1;
+                make_stream(4, 2, 10);
+            end
             else
                 make_stream(4, 3, 10);
             answer_hold = 1;
@@ -1112,6 +1119,7 @@ module chan_tb;
         hold_for_window = 0;
         half_free_last = 0;
         markers = 0;
+        one_group = -1;
         scan_en = 0;
         rst_core_drive = 0;
         rst_fl_drive = 0;
