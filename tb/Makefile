@@ -16,7 +16,7 @@ MODELS := \
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	--top-module bbm_tb
 
-.PHONY: build run channel cases check-cases
+.PHONY: build run channel channel-long cases check-cases
 
 build: $(BUILD)/rtl/Vbbm_tb
 
@@ -57,14 +57,21 @@ $(CHANNEL_BUILD)/Vchan_tb: $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/rtl/files_chan
 	cd $(ROOT) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 		--top-module chan_tb -Mdir $(CHANNEL_BUILD) -f rtl/files_channel.f $(CHANNEL_MODELS) -f tb/channel/files.f
 
+CHANNEL_RUNS := tb/channel/runs.txt
+CHANNEL_EXTRA :=
+
 channel: $(CHANNEL_BUILD)/Vchan_tb
 	@cd $(ROOT) && fails=0; start=$$(date +%s.%N); \
 	while read -r args; do \
 		name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
-		$(CHANNEL_BUILD)/Vchan_tb $$args +period_ns=10 > $(CHANNEL_BUILD)/$$name.log 2>&1 < /dev/null; \
+		$(CHANNEL_BUILD)/Vchan_tb $$args +period_ns=10 $(CHANNEL_EXTRA) > $(CHANNEL_BUILD)/$$name.log 2>&1 < /dev/null; \
 		last=$$(grep -v '^- ' $(CHANNEL_BUILD)/$$name.log | tail -n 1); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(CHANNEL_BUILD)/$$name.log; then echo "pass  $$name"; \
 		else echo "FAIL  $$name: $$(grep -m 1 'BENCH FAIL\|Error' $(CHANNEL_BUILD)/$$name.log)"; fails=$$((fails + 1)); fi; \
-	done < tb/channel/runs.txt; \
+	done < $(CHANNEL_RUNS); \
 	echo "$$fails failing runs, $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	test $$fails -eq 0
+
+# long runs outside sign-off, with a watchdog for 180 ms of simulated time
+channel-long:
+	$(MAKE) channel CHANNEL_RUNS=tb/channel/long_runs.txt CHANNEL_EXTRA=+watchdog_us=200000

@@ -1069,6 +1069,39 @@ module chan_tb;
         finish_save();
     endtask
 
+    // die 0 silent with a time-out near the top of its 24 bits
+    task automatic test_silent_wrap();
+        int per_die [4] = '{3, 3, 3, 3};
+        int value;
+        int poll;
+        int timeout;
+        realtime start;
+        if (!$value$plusargs("wrap_poll=%d", poll))
+            poll = 4096;
+        if (!$value$plusargs("wrap_timeout=%h", timeout))
+            timeout = 24'hFFFFFE;
+        fail_pct = 0;
+        setup(poll, timeout, per_die, 2);
+        silent_channel = 0;
+        silent_die = 0;
+        silent_active = 1;
+        dead_die = 0;
+        silent_from = $realtime;
+        make_stream(1, 1, 0);
+        start = $realtime;
+        while (!dead[0] && $realtime - start < 16800000.0 * fl_period / 10.0 * 10.5) begin
+            #(100000.0);
+            cfg_read(CH_STATUS, value);
+            if (value[0]) begin
+                dead[0] = 1;
+                $display("die 0 marked dead %0.1f us after its page was queued", ($realtime - start) / 1000.0);
+            end
+        end
+        if (!dead[0])
+            error($sformatf("die 0 is not marked dead with CH_TIMEOUT %06h", timeout));
+        finish_save();
+    endtask
+
     task automatic main();
         int per_die_full [4] = '{4, 4, 4, 4};
         int per_die_small [4] = '{1, 0, 2, 1};
@@ -1087,6 +1120,7 @@ module chan_tb;
             "reset_blocking": test_reset_blocking();
             "test_mode": test_test_mode();
             "silent_die": test_silent_die();
+            "silent_wrap": test_silent_wrap();
             default: error($sformatf("unknown test %s", test_name));
         endcase
     endtask
