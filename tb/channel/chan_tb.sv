@@ -225,6 +225,15 @@ module chan_tb;
 
     task automatic pulse_reset(input bit core, input bit fl, input realtime length);
         realtime start;
+
+        // a first word after the release needs the driver between pages and a page to send
+        if (first_word_wanted) begin
+            stop_issue = 1;
+            while (in_page)
+                @(posedge clk_core);
+            if (todo.size() == 0)
+                make_stream(1, 2, 0);
+        end
         clear_of_edges();
         start = $realtime;
         if (core)
@@ -243,6 +252,20 @@ module chan_tb;
         if (fl)
             rst_fl_drive = 1;
         #0.001;
+        if (first_word_wanted) begin
+            stop_issue = 0;
+            first_word_pending = 1;
+            first_words_wanted++;
+        end
+
+        // with the core side up, a register read in the first cycle after the release
+        if (fl && !core && first_access_wanted)
+            fork
+                begin
+                    cfg_at_once = 1;
+                    expect_read(CH_POLL, poll_value, "CH_POLL in the first cycle after rst_fl_n");
+                end
+            join_none
     endtask
 
     // driver state
@@ -264,8 +287,13 @@ module chan_tb;
     int range_delay;
     bit range_seen;
     bit cfg_lock;
-    bit first_access_pending;
-    int first_access_value;
+    bit cfg_at_once;
+    bit first_access_wanted;
+    bit first_word_wanted;
+    bit first_word_pending;
+    int first_words_wanted;
+    int first_words_sent;
+    int first_accesses;
     int redirect_edge_of [int];
     int blocks_made;
     bit stop_issue;
@@ -410,6 +438,9 @@ module chan_tb;
             pages_issued++;
             if (!half_free_last)
                 first_cycle_pages++;
+            if (first_word_pending && !half_free_last)
+                first_words_sent++;
+            first_word_pending = 0;
             if (pick == 0)
                 pages_refetched++;
         end
@@ -584,18 +615,29 @@ module chan_tb;
     task automatic cfg_access(input bit write, input int address, input int value, output int rdata,
                               output bit refused, output bit abandoned);
         int waited;
+        bit at_once;
+        at_once = cfg_at_once;
+        cfg_at_once = 0;
+        if (at_once && cfg_lock)
+            error($sformatf("the first access after a release, to %03h, waits for another access", address));
         while (cfg_lock)
             @(posedge clk_core);
         cfg_lock = 1;
         abandoned = 0;
         refused = 0;
         rdata = 0;
-        @(posedge clk_core);
-        #1;
+
+        // the first access after a release is sampled at the first edge at which the core side is up
+        if (!at_once) begin
+            @(posedge clk_core);
+            #1;
+        end
         while (!core_up_next()) begin
             @(posedge clk_core);
             #1;
         end
+        if (at_once)
+            first_accesses++;
         cfg_valid = 1;
         cfg_write = write;
         cfg_addr = address;
@@ -836,10 +878,7 @@ module chan_tb;
     task automatic enable_after_core_reset();
         while (rst_core_n !== 1)
             #1;
-        while (!core_up_next()) begin
-            @(posedge clk_core);
-            #1;
-        end
+        cfg_at_once = 1;
         cfg_write_ok(CH_CTRL, 1);
     endtask
 
@@ -907,10 +946,14 @@ module chan_tb;
         bubble_pct = 2;
         setup(40, 20000, per_die, 1);
         make_stream(10, 10, 10);
+        first_access_wanted = 1;
+        first_word_wanted = 1;
         for (int round = 0; round < 4; round++) begin
             repeat ($urandom_range(6000, 30000)) @(posedge clk_core);
             pulse_reset(0, 1, reset_length() + $urandom_range(0, 300));
         end
+        first_access_wanted = 0;
+        first_word_wanted = 0;
         finish_save();
     endtask
 
@@ -918,19 +961,30 @@ module chan_tb;
         int per_die [4] = '{8, 8, 8, 8};
         fail_pct = 8;
         setup(40, 20000, per_die, 1);
+        first_access_wanted = 1;
+        first_word_wanted = 1;
         for (int round = 0; round < 12; round++) begin
             int kind;
             make_stream(2, 3, 10);
             repeat ($urandom_range(10, 12000)) @(posedge clk_core);
             kind = round % 3;
             pulse_reset(kind != 1, kind != 0, reset_length());
+
+            // after rst_core_n, CH_CTRL is read first, and pages wait for the enable
             if (kind != 1) begin
                 issue_on = 0;
-                enable_after_core_reset();
+                while (rst_core_n !== 1)
+                    #1;
+                cfg_at_once = 1;
+                expect_read(CH_CTRL, 0, "CH_CTRL in the first cycle after rst_core_n");
                 load_pool(per_die, 1);
+                make_stream(2, 3, 10);
                 issue_on = 1;
+                cfg_write_ok(CH_CTRL, 1);
             end
         end
+        first_access_wanted = 0;
+        first_word_wanted = 0;
         make_stream(2, 3, 10);
         finish_save();
     endtask
@@ -1181,6 +1235,11 @@ module chan_tb;
                  windows_opened, cfg_accesses, cfg_refused, resets_core, resets_fl, programs.size());
         $display("%0d first words in the collection window, %0d first words in the first cycle of a free half",
                  window_arrivals, first_cycle_pages);
+        $display("%0d first accesses and %0d of %0d first words at the first edge after a release", first_accesses,
+                 first_words_sent, first_words_wanted);
+        if (first_words_sent != first_words_wanted)
+            error($sformatf("%0d releases without a first word at the first edge that the flags allow",
+                            first_words_wanted - first_words_sent));
         if (errors == 0)
             $display("BENCH PASS");
         $finish;
