@@ -439,6 +439,7 @@ module chan_check
 
     task automatic check_edge();
         int diff;
+        int key;
         int e;
         int takes;
 
@@ -457,6 +458,16 @@ module chan_check
                 pages[found].confirmed_at = programs[programs_seen].confirmed;
                 if (pages[found].cancel)
                     error($sformatf("LPN %05h programmed although it was issued with page_cancel", pages[found].lpn));
+
+                // The allowance covers one CLK_CORE cycle to apply the redirect to the entries, one CLK_FL cycle
+                // to the first capture of the cancel marks, their two synchronizer stages, the sequencer's next
+                // decision and the command cycle that the die model samples.
+                key = block_key(0, pages[found].die, pages[found].block);
+                if (cancel_sampled_at.exists(key) && page_index(pages[found].lpn) >= cancel_first_page[key]
+                    && programs[programs_seen].started > cancel_sampled_at[key] + core_period + 5.0 * fl_period)
+                    error($sformatf("LPN %05h programmed into die %0d block %03h %0.1f ns after a redirect from page %0d was sampled",
+                                    pages[found].lpn, pages[found].die, pages[found].block,
+                                    programs[programs_seen].started - cancel_sampled_at[key], cancel_first_page[key]));
             end
             else if ($realtime - core_reset_at > 200.0)
                 error($sformatf("program of LPN %05h into die %0d block %03h, which was not issued since rst_core_n",

@@ -298,6 +298,11 @@ module chan_tb;
     int blocks_made;
     bit stop_issue;
     bit redirect_last;
+    bit redirect_own;
+    int redirect_key;
+    bit mid_write;
+    bit mid_write_next;
+    int mid_wait;
     bit hold_for_window;
     bit half_free_last;
     bit markers;
@@ -479,10 +484,20 @@ module chan_tb;
             // now and then the next page of the failing block waits for the redirect, so that it meets the
             // collection window
             hold_for_window = 0;
-            if ($urandom_range(0, 1) == 0)
+            if ($urandom_range(0, 1) == 0 && !mid_write_next)
                 foreach (todo[i])
                     if (logical_of(todo[i]) == logical_of(fail_lpn) && !cancel_lpn.exists(todo[i]))
                         hold_for_window = 1;
+
+            // otherwise, now and then the redirect waits until a later page of the block is half written
+            mid_write = 0;
+            mid_wait = 0;
+            if (!hold_for_window && ($urandom_range(0, 1) == 0 || mid_write_next))
+                foreach (todo[i])
+                    if (logical_of(todo[i]) == logical_of(fail_lpn) && !cancel_lpn.exists(todo[i]))
+                        mid_write = 1;
+            if (mid_write)
+                mid_write_next = 0;
         end
         if (answer_hold || !answer_on)
             return;
@@ -497,15 +512,28 @@ module chan_tb;
             report_delay--;
             return;
         end
-        report_answered = 1;
         logical = logical_of(fail_lpn);
         page = page_index(fail_lpn);
+        if (mid_write) begin
+            if (in_page && word > 0 && !current_cancel && current_die == fail_die && current_block == fail_block
+                && page_index(current_lpn) >= page) begin
+                mid_write = 0;
+                mid_write_redirects++;
+            end
+            else if (mid_wait < 5000) begin
+                mid_wait++;
+                return;
+            end
+        end
+        report_answered = 1;
         fail_done = 1;
         if (!map_die.exists(logical) || block_state[logical] == LOST_BLOCK || map_die[logical] != fail_die
             || map_block[logical] != fail_block)
             return;
         retired_at[block_key(0, fail_die, fail_block)] = $realtime;
         redir_valid = 1;
+        redirect_own = 1;
+        redirect_key = block_key(0, fail_die, fail_block);
         redir_block = logical;
         redir_page = page;
         if (early_take || spare_valid) begin
@@ -571,8 +599,13 @@ module chan_tb;
 
     always @(posedge clk_core) begin
         since_release = rst_core_n ? since_release + 1 : 0;
+        if (rst_core_n && redir_valid && redirect_own) begin
+            cancel_sampled_at[redirect_key] = $realtime;
+            cancel_first_page[redirect_key] = redir_page;
+        end
         #1;
         redirect_last = redir_valid;
+        redirect_own = 0;
         fail_done = 0;
         spare_take = 0;
         redir_valid = 0;
@@ -885,6 +918,7 @@ module chan_tb;
     // tests
     task automatic test_workload(input int blocks, input int pages_per_block, input int per_die [4], input int order);
         int seen;
+        int logical;
         fail_pct = 12;
         cancel_pct = 5;
         bubble_pct = 3;
@@ -908,8 +942,18 @@ module chan_tb;
                 cfg_write_ok($urandom_range(0, 1) ? CH_STATUS : 10'h011, 32'hFFFFFFFF);
             end
         end
+
+        // page 0 of a long block fails, and its redirect waits for a later page being written
+        fail_pct = 0;
+        mid_write_next = 1;
+        logical = new_block(0, 0);
+        fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
+        for (int page = 0; page < 12; page++)
+            todo.push_back(lpn_of(logical, page));
         finish_save();
         check_pool_readback();
+        if (mid_write_redirects == 0)
+            error("no redirect was sampled while a later page of its block was being written");
     endtask
 
     task automatic test_reset_core();
@@ -1237,6 +1281,7 @@ module chan_tb;
                  window_arrivals, first_cycle_pages);
         $display("%0d first accesses and %0d of %0d first words at the first edge after a release", first_accesses,
                  first_words_sent, first_words_wanted);
+        $display("%0d redirects sampled while a later page of the block was being written", mid_write_redirects);
         if (first_words_sent != first_words_wanted)
             error($sformatf("%0d releases without a first word at the first edge that the flags allow",
                             first_words_wanted - first_words_sent));
