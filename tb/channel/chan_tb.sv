@@ -302,6 +302,8 @@ module chan_tb;
     int redirect_key;
     bit mid_write;
     bit mid_write_next;
+    bit window_next;
+    int hold_wait;
     int mid_wait;
     bit hold_for_window;
     bit half_free_last;
@@ -382,7 +384,7 @@ module chan_tb;
         cancel_it = 0;
         if (todo_refetch.size() > 0)
             return 0;
-        if (hold_for_window && fail_valid)
+        if (hold_for_window && fail_valid && !first_word_pending)
             return -1;
         for (int i = 0; i < todo.size() && i < 8; i++) begin
             int logical;
@@ -395,8 +397,7 @@ module chan_tb;
             end
             if (block_state[logical] == WAITING) begin
                 // a page that meets its block's collection window is sent cancelled, as the top would
-                if (redirect_edge_of.exists(logical) && edge_count - redirect_edge_of[logical] < WINDOW_CYCLES - 4
-                    && page_index(todo[i]) >= 0) begin
+                if (redirect_edge_of.exists(logical) && edge_count - redirect_edge_of[logical] < WINDOW_CYCLES - 4) begin
                     cancel_it = 1;
                     return i + 1;
                 end
@@ -484,7 +485,8 @@ module chan_tb;
             // now and then the next page of the failing block waits for the redirect, so that it meets the
             // collection window
             hold_for_window = 0;
-            if ($urandom_range(0, 1) == 0 && !mid_write_next)
+            hold_wait = 0;
+            if (($urandom_range(0, 1) == 0 || window_next) && !mid_write_next)
                 foreach (todo[i])
                     if (logical_of(todo[i]) == logical_of(fail_lpn) && !cancel_lpn.exists(todo[i]))
                         hold_for_window = 1;
@@ -498,6 +500,8 @@ module chan_tb;
                         mid_write = 1;
             if (mid_write)
                 mid_write_next = 0;
+            if (hold_for_window)
+                window_next = 0;
         end
         if (answer_hold || !answer_on)
             return;
@@ -515,7 +519,9 @@ module chan_tb;
         logical = logical_of(fail_lpn);
         page = page_index(fail_lpn);
         if (mid_write) begin
-            if (in_page && word > 0 && !current_cancel && current_die == fail_die && current_block == fail_block
+            // the page's first word was sampled well before the redirect, and many words are still to come
+            if (in_page && word >= 16 && word < WORDS - 16 && !current_cancel && current_die == fail_die
+                && current_block == fail_block
                 && page_index(current_lpn) >= page) begin
                 mid_write = 0;
                 mid_write_redirects++;
@@ -524,6 +530,13 @@ module chan_tb;
                 mid_wait++;
                 return;
             end
+        end
+
+        // a held page meets the window only if a half and an entry of its group are free at the redirect
+        if (hold_for_window && !(page_half_free && page_entry_free[group_of(fail_lpn)] && !in_page)
+            && hold_wait < 5000) begin
+            hold_wait++;
+            return;
         end
         report_answered = 1;
         fail_done = 1;
@@ -592,9 +605,19 @@ module chan_tb;
         if (redir_valid || redirect_last || foreign_pct == 0 || $urandom_range(0, 999) >= foreign_pct)
             return;
         redir_valid = 1;
-        redir_block = ($urandom_range(0, 255) << 4) | ($urandom_range(0, 3) << 2) | $urandom_range(1, 3);
-        redir_page = $urandom_range(0, 255);
         redir_lost = $urandom_range(0, 1);
+
+        // mostly a block in flight here with bits 1:0 changed, from page 0 or a page at or below the one in flight
+        if (pages.size() > released && $urandom_range(0, 3) != 0) begin
+            int lpn;
+            lpn = pages[$urandom_range(released, pages.size() - 1)].lpn;
+            redir_block = logical_of(lpn) ^ $urandom_range(1, 3);
+            redir_page = $urandom_range(0, 1) ? 0 : $urandom_range(0, page_index(lpn));
+        end
+        else begin
+            redir_block = ($urandom_range(0, 255) << 4) | ($urandom_range(0, 3) << 2) | $urandom_range(1, 3);
+            redir_page = $urandom_range(0, 255);
+        end
     endtask
 
     always @(posedge clk_core) begin
@@ -950,10 +973,20 @@ module chan_tb;
         fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
         for (int page = 0; page < 12; page++)
             todo.push_back(lpn_of(logical, page));
+        drain(3000);
+
+        // and again, with the later pages held until the window opens
+        window_next = 1;
+        logical = new_block(1, 0);
+        fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
+        for (int page = 0; page < 12; page++)
+            todo.push_back(lpn_of(logical, page));
         finish_save();
         check_pool_readback();
         if (mid_write_redirects == 0)
             error("no redirect was sampled while a later page of its block was being written");
+        if (window_arrivals == 0)
+            error("no cancelled page reached the partition in its block's collection window");
     endtask
 
     task automatic test_reset_core();
