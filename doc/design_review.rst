@@ -568,3 +568,133 @@ corridors of 40.08 um above the halo and 80.32 um beside the map SRAMs; the 40 u
 of the 3,476 TopMetal1 and TopMetal2 crossings of that floorplan; the spacing check's result at 4.66 um on
 the 40 um floorplan and at 4.99 and 5.00 um on an added box; and ``report_misses`` on OpenSTA's real output,
 without duplicates.
+
+Findings of the review of the partition's testbench
+---------------------------------------------------
+
+Release 1.2 adds a bench whose design under test is ``bbm_channel`` (Verification, Partition testbench). A
+reader of the Interface chapter who had no part in the bench reviewed tb/channel/ at commit e659baf against
+that chapter and sign-off's bench rules. The reader built the bench, ran its ten runs and built eleven faults
+into copies of the bench's view of the design, each switched on at run time, to show which checks cannot
+fail. Ten of them passed every run. The rows were then worked until commit ca03739.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - BR-1
+     - high
+     - A redirect's range must reach the highest cancelled page that arrives in the 16 collection cycles.
+       Every run printed no first word inside the window, so the range was tested only with pages already
+       inside, and a tracker that ignores arrivals passed.
+     - Fixed in ca03739: a held report is answered only once a half and an entry of its group are free,
+       and the workload runs fail without an arrival in the window. Arrivals now come in both workload
+       runs, ``reset_core``, ``reset_fl`` and ``reset_min``.
+     - ``workload`` runs
+   * - BR-2
+     - moderate
+     - ``busy`` is checked only where the rules require it high. A ``busy`` tied high passed, so a regional
+       gate that never closes goes unnoticed.
+     - Open. The Interface chapter states only when ``busy`` is high; a check needs it to state when
+       ``busy`` falls.
+     - none
+   * - BR-3
+     - moderate
+     - Every status answer comes 2 to 8 cycles after ``phy_re`` falls. A sequencer that gives up after
+       11 cycles instead of 16 passed.
+     - Open: answers at 9 to 16 cycles, and past 16, are not drawn.
+     - none
+   * - BR-4
+     - moderate
+     - A silent die must be marked dead within 600 us, against a 30 us time-out, and nothing checks that it
+       is not marked too early. A die marked dead at four times ``CH_TIMEOUT`` passed.
+     - Open: the dead bit is not bounded by ``CH_TIMEOUT`` and ``CH_POLL``.
+     - none
+   * - BR-5
+     - moderate
+     - Other channels' redirects had random block numbers, so none came near a block in flight here. A
+       tracker that ignores bits 1:0 of ``redir_block`` passed.
+     - Fixed in ca03739: most of them name a block in flight here with bits 1:0 changed, from page 0 or a
+       page at or below the one in flight.
+     - ``workload`` runs
+   * - BR-6
+     - moderate
+     - A redirected page could be programmed up to 600 ns after the redirect, and only into the failed
+       block. A cancel mark delayed by 30 cycles passed, and no run redirected a page while it was being
+       written.
+     - Fixed in 58085de: a program of a redirected page at or above the redirect's page is an error from
+       one CLK_CORE and five CLK_FL cycles after the redirect, and the workload runs force a redirect while
+       a later page of the block is half written. The check was not seen to fail, and the partition's
+       mutant 17, which the trace shows in that case, survives these runs.
+     - ``workload`` runs
+   * - BR-7
+     - moderate
+     - The windows across the partition's crossings (300 ns for a status, 25 to 80 ns for a freed half)
+       come from its synchronizers, and the partition's share of the 14-cycle status-to-redirect loop is
+       not measured by this bench.
+     - Open. The Interface chapter gives no latency across the partition's crossings; ``make -C sim
+       latency`` measures the loop at the top.
+     - ``make -C sim latency``
+   * - BR-8
+     - moderate
+     - The requirements ask for an access in the first cycle after each reset ends. Nothing was sent then
+       after ``rst_fl_n`` alone, and no first word after any reset.
+     - Fixed in f655419: the first access after ``rst_core_n`` comes at the first edge at which the core side
+       is up, a ``CH_POLL`` read in the first cycle after ``rst_fl_n`` alone, and a first word at the first
+       edge that the flags allow after every release; the runs fail otherwise.
+     - ``reset_core``, ``reset_fl``, ``reset_min``
+   * - BR-9
+     - low
+     - The release edge is checked one way only. Two extra stages on the core reset synchronizer passed.
+     - Open. The chapter states no edge at which ``page_half_free`` or ``cfg_ready`` must come after a
+       release.
+     - none
+   * - BR-10
+     - low
+     - A ``CH_POLL`` or ``CH_TIMEOUT`` write with ``ENABLE`` clear while the channel is busy is never made.
+     - Open.
+     - none
+   * - BR-11
+     - low
+     - Reserved bits of the writable registers are never written with ones.
+     - Open.
+     - none
+   * - BR-12
+     - low
+     - ``CH_POOL_LEN`` is rewritten before it is read after a reset, so a lost reset on it passed.
+     - Open in part: ``reset_min`` reads ``CH_CTRL`` first after each release.
+     - ``reset_min``
+   * - BR-13
+     - low
+     - ``fail_entry`` is checked against the lowest free entry of the group, which the chapter does not
+       state.
+     - Open. The chapter would have to state the allocation order, or the check allow any free entry of
+       the group.
+     - none
+   * - BR-14
+     - low
+     - ``phy_ce_n`` is checked 1 ns after each reset falls and later by the die model, but not in every
+       cycle until the synchronizer releases, and combined resets always rise together.
+     - Open.
+     - none
+   * - BR-15
+     - low
+     - No assertion guards the driver's inputs while ``rst_core_n`` is low, and back-to-back redirects are
+       never driven.
+     - Open.
+     - none
+   * - BR-16
+     - low
+     - The chapter says that a page sent with ``page_cancel`` is tracked and reported. The bench reads
+       reported as released through ``cmt_count`` without a fail report.
+     - Open. The chapter's wording is to be made exact.
+     - none
+
+Checked with no fault: no driver behaviour breaks a rule of the chapter, resets change at least 1.05 ns from
+both clocks' edges, ``test_mode`` is fixed for a run, and the bench keeps sign-off's rules (ten runs, a
+watchdog of 4,000 us in each, no reference into the design, no DPI or file writes).

@@ -455,8 +455,8 @@ Open items
 ----------
 
 Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
-They are summarized here, with the figures of release 1.1's build of 16004c1, and with the items that
-concern integration and stand elsewhere. Since the build of bbbaff1 the flat timing passes, which the
+They are summarized here, with the figures of release 1.2's build of ca03739, whose layout is that of
+release 1.1's build of 16004c1, and with the items that concern integration and stand elsewhere. Since the build of bbbaff1 the flat timing passes, which the
 release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_reference.rst); on the build
 of 16004c1 its hold is +0.019 ns at the fast corner.
 
@@ -466,15 +466,20 @@ of 16004c1 its hold is +0.019 ns at the fast corner.
    * - Item
      - State
    * - ``bbm_channel:mutants``, ``bbm_top:mutants``
-     - 23 of 30 and 18 of 20 caught in the partition, 23 of 30 and 16 of 20 in the top, against 85% and
-       70% (the recorded runs of the build of 16004c1, on the bench of a4002cc; each run's own figure)
+     - 24 of 30 and 19 of 20 caught in the partition with its own bench (23 and 18 by the top's bench
+       alone), 23 of 30 and 16 of 20 in the top, against 85% and 70% (the recorded runs of the build of
+       ca03739; each run's own figure)
    * - ``bbm_top:levels``
      - the top's run waits on a passing run of the partition, which is open on its mutants
    * - ``bbm_top:slack:hold/*``
      - sign-off counts the ``phyN_`` inputs from the ideal CLK_FL edge, since it cannot see the
        partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (recorded run of
-       the build of 16004c1); the reference that this chapter states is the partitions' CLK_FL registers (Port
+       the build of ca03739); the reference that this chapter states is the partitions' CLK_FL registers (Port
        budgets), and the flat timing on that reference passes them
+   * - ``CH_TIMEOUT`` at FFFFFFh
+     - the frozen RTL never marks a silent die dead at the register's maximum, because its count stops one
+       above ``CH_TIMEOUT`` and wraps there (tb/pending, ``make -C tb channel-long``); firmware must write
+       FFFFFEh or less, and the reset value, 00FFFFh, is not affected
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply

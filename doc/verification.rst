@@ -3,8 +3,9 @@ Verification
 
 The design is verified at the top level by one self-checking testbench, ``bbm_tb``, written from the
 Interface and Specification chapters. The partition is tested where it stands, as the four instances
-inside ``bbm_top``. Expected results come from a transaction-level reference model in Python, which
-also writes the input of each run. The testbench runs in Verilator (``--binary --timing``) on the RTL
+inside ``bbm_top``, and also by a bench of its own at its ports (Partition testbench). Expected results
+of the top's bench come from a transaction-level reference model in Python, which also writes the input
+of each run. The testbench runs in Verilator (``--binary --timing``) on the RTL
 with the IHP SRAM models (``-DFUNCTIONAL``) and the kit's clock gate cell.
 
 Testbench
@@ -293,6 +294,164 @@ After ``rst_core_n`` the bench reloads the registers and pools and starts a new 
 stripe, because a programmed page cannot be programmed again without an erase. Each save has its own
 slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must still reach its block.
 
+Partition testbench
+-------------------
+
+The partition also has a bench of its own, ``chan_tb`` (tb/channel/), whose design under test is
+``bbm_channel`` itself. It checks the partition at its ports as the Interface chapter, Partition ports,
+states them, including the rules that the top's logic hides: what a reset clears at its assertion, a
+redirect against a page that is still being written, and the ``busy`` rules. It is sign-off's
+``[[extra_bench]]`` of ``bbm_channel``, so its runs count for the partition's coverage and mutants beside
+the top's bench, which stays the partition's design bench and gives its power. At a release sign-off counts
+the design bench alone. ``make -C tb channel`` builds it and runs the list in tb/channel/runs.txt.
+
+The bench drives ``clk_core`` and ``clk_fl`` directly, CLK_CORE at 10 ns and CLK_FL at 10 ns or drifted by
+up to 0.7%. Resets change at least 1 ns away from both clocks' edges, so that the RTL and zero-delay
+netlists see the same order. ``test_mode`` is fixed for a run.
+
+Driver
+~~~~~~
+
+The top's side is a driver written from the rules of the Partition ports section. It enables the
+channel, loads the pool in ascending erase count, sets ``CH_POLL`` and ``CH_TIMEOUT``, issues pages to all
+four dies, answers each fail report by taking the offered spare and sending the redirect that the top
+would send, takes ranges and reads back the registers. Other channels' redirects are sent too, most of
+them naming a block in flight on this channel with bits 1:0 changed. Each rule that the driver keeps has
+an assertion in the checker, so that a failure points at the partition and not at the driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule the driver keeps
+     - Assertion
+   * - A page word only with ``page_half_free`` and the die group's ``page_entry_free`` set
+     - no first word without both flags; 512 words a page
+   * - ``page_seq`` counts from 0 after ``rst_core_n``
+     - each first word carries the next number
+   * - ``fail_done`` and ``spare_take`` are one-cycle pulses, ``spare_take`` at most once a report and no
+       later than its ``fail_done``
+     - checked at each edge against ``fail_valid``
+   * - ``redir_valid`` and ``rf_ready`` are one-cycle pulses
+     - checked at each edge
+   * - ``cfg_*`` held until ``cfg_ready``, then dropped for a cycle
+     - checked at each edge
+
+The PHY side is the design bench's die model (``phy_model``) with its timing, protocol, poll-order and
+page-content checks. The bench tells it which programs fail and which die is silent.
+
+Checks
+~~~~~~
+
+Outputs are checked in every cycle in which the Interface chapter gives their value. Checks are exact
+to the cycle within one clock. Where a value crosses between the clocks, the check allows a window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+   * - ``fail_*``
+     - Held while ``fail_valid`` is high. Entry, LPN, die and block are those of an issued page of the entry's
+       group that failed, the oldest waiting first, and never of a page sent with ``page_cancel``.
+       ``fail_valid`` falls two edges after ``fail_done``.
+   * - ``fail_blocking``
+     - High while the page with sequence number ``cmt_count`` has failed and its report is not answered,
+       low otherwise. Not judged until 300 ns after a status answer (below).
+   * - ``spare_*``
+     - The least-worn unused spare of the failing die in the pool's order, else of another live die, and
+       ``spare_valid`` low when no live die has one.
+   * - ``rf_*``
+     - Held while ``rf_valid`` is high, not offered inside the 16-cycle collection window, and covering the
+       redirect's page to the highest cancelled page index seen, including pages that arrive cancelled in
+       the window. ``rf_valid`` falls two edges after ``rf_ready``.
+   * - ``cmt_count``
+     - Moves by one and passes only pages whose status has been seen (or that were cancelled).
+   * - ``page_half_free``, ``page_entry_free``
+     - Against the pages issued and released. A half must show free 25 to 80 ns after the 15h that ends its
+       page.
+   * - ``cfg_*``
+     - Every read and every ``cfg_error`` against the bench's register model: ``CH_STATUS``,
+       ``CH_PROGRAMS``, ``CH_FAILS``, refused ``CH_POLL`` writes, unlisted offsets and pool words, with marker
+       words at each power of two beyond the list.
+   * - ``busy``
+     - The rules of the Partition ports section at every edge (the design bench's ``busy_check``, here on
+       the dut's ports).
+   * - ``phy_*``
+     - Bus protocol, poll order and spacing, page content with CRC-32 and LPN trailer (``phy_model``). A
+       program of a page sent with ``page_cancel`` is an error, and so is a program of a page of a
+       redirected block, at or above the redirect's page, that starts more than one CLK_CORE and five
+       CLK_FL cycles after the redirect was sampled.
+   * - resets
+     - 1 ns after ``rst_core_n`` falls every CLK_CORE output is at its cleared value and ``busy`` is high.
+       1 ns after ``rst_fl_n`` falls ``phy_ce_n`` is high and ``phy_cle``, ``phy_ale``, ``phy_we`` and
+       ``phy_re`` are low. The CLK_CORE outputs stay cleared until the partition's reset synchronizer
+       releases (the third edge after the release, the first with ``test_mode`` high).
+
+The 300 ns window for a status to reach the tracker covers about five CLK_FL and five CLK_CORE cycles
+(status register, FIFO write, pointer synchronizer, compare and entry). The 25 to 80 ns window of a freed
+half covers the two CLK_FL cycles from the 15h to the return flag and its 3 to 4 CLK_CORE cycles. The
+allowance for a redirected page covers one CLK_CORE cycle to apply the redirect to the entries, one CLK_FL
+cycle to the cancel mark's first capture, its two synchronizer stages, the sequencer's next decision and
+the command cycle. These windows come from the partition's stated synchronizers, not from the Interface
+chapter, which gives no latency across the partition's crossings (doc/design_review.rst, BR-7).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload +seed=1``
+     - Sustained traffic on all dies with fails, spares, redirects, ranges and refetched pages, pages sent
+       with ``page_cancel`` and other channels' redirects. Two forced fails: a redirect sampled while a later
+       page of the block is half written, and a held report that lets a cancelled page reach the partition
+       inside the collection window. The run fails if either case did not happen.
+   * - ``+test=workload +seed=2 +fl_ps=10070``
+     - As above, with spares on other dies and lost blocks.
+   * - ``+test=reset_core +seed=3 +fl_ps=9950``
+     - ``rst_core_n`` alone in mid-traffic, three times, with the flash side up. The channel is enabled by
+       the first access after the synchronizer releases, and the pool is read back after each reset.
+   * - ``+test=reset_fl +seed=4 +fl_ps=10040``
+     - ``rst_fl_n`` alone in mid-traffic, four times. Every open page must be reported. A ``CH_POLL`` read
+       in the first cycle after the release, and a first word at the first edge that the flags allow.
+   * - ``+test=reset_min +seed=5 +fl_ps=10030``
+     - Each reset alone and both together at their minimum length of 16 cycles, from random states, with a
+       ``CH_CTRL`` read at the first edge after the release that must return 0 and a first word at the
+       first edge that the flags allow.
+   * - ``+test=sweep_hand +seed=6 +fl_ps=9970``
+     - The assertion of ``rst_fl_n``, ``rst_core_n`` and both swept over 0 to 12 CLK_CORE cycles after a
+       page's last word, through the hand-over of its half.
+   * - ``+test=sweep_status +seed=7 +fl_ps=10060``
+     - The same over 0 to 13 CLK_FL cycles after a die's status answer, through the status return.
+   * - ``+test=reset_blocking +seed=8``
+     - Each reset while ``fail_blocking`` is high, once with a die group's entries all open.
+   * - ``+test=test_mode +seed=9 +fl_ps=9960``
+     - ``test_mode`` high and ``scan_en`` low, with releases of both resets in test mode.
+   * - ``+test=silent_die +seed=10 +fl_ps=10020``
+     - Die 3 never answers. ``CH_TIMEOUT`` is 3,000, and the die's own spares come first in the pool.
+
+The ten runs took 13.1 s on the RTL (``make -C tb channel`` at commit ca03739). Each run has a watchdog
+of 4,000 us.
+
+``make -C tb channel-long`` runs tb/channel/long_runs.txt with the same build: ``+test=silent_wrap``, a
+silent die 0 with ``CH_TIMEOUT`` at FFFFFEh, which must be marked dead after 168 ms, and the same with
+FFFFFFh. They take about 100 s each on the RTL, too long for sign-off's bench. The second fails on the RTL
+(tb/pending, and Mutants below).
+
+Each kind of check above was seen to fail once, most of them on mutants of sign-off's draw of release
+1.1 built into the bench, the others on faults written by hand into copies of the RTL or the driver:
+``page_entry_free`` and the entry allocation, the fall of ``rf_valid``, a changing ``rf_`` field, a range
+inside the window, the PHY controls after each reset and a register read. Each driver assertion failed
+on a copy of the driver with that rule broken. The checks of the report order, of a report of a
+cancelled page, of the ``CH_FAILS`` read and of a program of a redirected page were not seen to fail,
+and nor were the checks that the workload runs made their two forced cases.
+
+The Verilator release on the machine (5.046) recomputes the partition's AND of its two reset ports only
+at the next clock edge or delay when a bench changes a port from a delayed process, so the bench waits
+1 ps after each reset change. The design bench and sign-off's runs drive the ports the same way.
+
 Measurements in simulation
 --------------------------
 
@@ -552,9 +711,9 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26
 and 14 of them. Each level has its own draw. The partition's mutants are simulated in all four
-instances at once, inside the top's bench. The figures below come from ``signoff run
-signoff/bbm_top.toml --only mutants -j 4`` and ``signoff run signoff/bbm_channel.toml --only mutants
--j 4`` on the bench of commit a4002cc, each with its own output folder.
+instances at once inside the top's bench, and in the partition's own bench, and a mutant counts as caught
+when a run of either bench fails. At a release sign-off counts the design bench alone. The figures below
+come from the recorded sign-off runs of release 1.2's build of ca03739.
 
 .. list-table::
    :header-rows: 1
@@ -562,43 +721,127 @@ signoff/bbm_top.toml --only mutants -j 4`` and ``signoff run signoff/bbm_channel
    * - Level
      - All modules (bar 26)
      - Control (bar 14)
+     - Design bench alone
    * - ``bbm_channel``
-     - 23 of 30 (76.7%)
-     - 18 of 20 (90%)
+     - 24 of 30 (80.0%)
+     - 19 of 20 (95%)
+     - 23 of 30 (76.7%) and 18 of 20 (90%)
    * - ``bbm_top``
-     - 23 of 30 (76.7%)
+     - 23 of 30 (76.7%), two more proved equivalent
      - 16 of 20 (80%)
+     - the same
 
-The recorded sign-off runs of release 1.1's build of 16004c1, on the same bench, gave the same figures
-and the same survivors at both levels; there the top's mutants 5 and 19 were proved equivalent and the
-partition's mutant 13 was set aside (each run's ``mutants/mutants.csv``).
+The partition's bench catches the partition's mutants 0, a ``fail_blocking`` that keeps its value from
+the assertion of ``rst_core_n`` to the next edge, and 99, a configuration access left out of ``busy``,
+which the top's bench cannot see. Release 1.1's recorded runs, on the top's bench of commit a4002cc alone,
+gave 23 of 30 and 18 of 20 for the partition and 23 of 30 and 16 of 20 for the top; there the top's
+mutants 5 and 19 were proved equivalent and the partition's mutant 13 was set aside (each run's
+``mutants/mutants.csv``).
 
-On the bench of commit d79442a, which e714452 still carries, the same commands gave 22 of 30 for the
-partition and the same figures otherwise. The poll order check of the PHY model catches the
-partition's mutant 4, a due die 0 that blocks a waiting half and is not polled first. It fails ``refetch``, ``double_fail`` and
-``reset_fl``, in each of which die 2 is polled for its array page while die 0 of the same channel has
-been due for more than 1,500 cycles with its next page staged for about 42 us::
+Earlier benches caught fewer. On the bench of commit d79442a the partition's draw gave 22 of 30. The poll
+order check of the PHY model catches the partition's mutant 4, a due die 0 that blocks a waiting half and
+is not polled first. It fails ``refetch``, ``double_fail`` and ``reset_fl``, in each of which die 2 is
+polled for its array page while die 0 of the same channel has been due for more than 1,500 cycles with
+its next page staged for about 42 us::
 
     BENCH FAIL 331738.7 ns: channel 0: die 2 polled while die 0, due for 1582 cycles, blocked LPN 00020 taken 41843 ns before
 
 With no mutant on, the check judged 77 polls over the twelve runs, and the closest of them had the
-waiting die's next page taken 10 us after the poll, against the 400 ns that the check allows.
+waiting die's next page taken 10 us after the poll, against the 400 ns that the check allows. The second
+save of ``reset_fl`` catches the partition's mutant 15, tracker entry 15 taken as older than entry 10,
+which then stops the channel's reports until the watchdog ends the run; the partition's bench does not
+catch it. The ``CH_POLL`` write in the last save of ``reset_core`` catches the top's mutant 99, a tracker
+whose ``open`` ignores some entries of ``u_chan2``.
 
-Before that, the same commands on the bench of commit ddd321b, whose bench is that of commit
-236724d, gave 21 of 30 and 18 of 20 for the partition and 23 of 30 and 15 of 20 for the top (``build/mut_chan_base`` and
-``build/mut_top_base``). The second save of ``reset_fl`` catches the partition's mutant 15, tracker
-entry 15 taken as older than entry 10, which then stops the channel's reports until the watchdog ends
-the run. The first save of that run is made as before, so it still catches the top's mutant 29, an
-older record's slot taken wrongly at a second remap. The ``CH_POLL`` write in the last save of
-``reset_core`` catches the top's mutant 99, a tracker whose ``open`` ignores some entries of
-``u_chan2``. Before that, the partition's draw stood at 18 of 30 and 17 of 20 on the bench of commit
-3b96672, and the top's at 23 of 30 and 15 of 20 on commit 81421e2.
+Survivors at the ports
+~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors below change no output that the Interface chapter states. For each of them the top's
-outputs were traced in ``workload``, ``reset_core``, ``reset_fl`` and ``reset_mix`` with and without
-the mutant, the partition's own outputs too for the partition's draw, and the top's also in
-``fail_burst``, ``refetch``, ``double_fail`` and ``stages``. The traces came from a port monitor bound
-into a copy of the bench, which is not part of the project. Where they differ, the reason says how.
+Before the partition's own bench was written, every survivor of the recorded runs of release 1.1 was traced
+at the ports of its own level. The traces ran sign-off's mutated netlists of those runs, in which a run-time
+argument selects one mutant, in a copy of each bench with a port monitor bound in. The monitor printed every
+port at each change and sampled the outputs at both clock edges and 1 ns after each edge. Each mutant's trace
+was compared with the trace of the same run with no mutant, from the same random start. The top's five
+survivors were traced in its twelve runs, in the same runs with ``test_mode`` high, and in the three reset
+runs with every assertion and release moved at least 1 ns from both clocks' edges (39 runs a mutant). The
+partition's seven were traced in the ten runs of the partition's bench at commit 854324b, with and without
+``test_mode`` forced high (20 runs a mutant), and mutant 21 also in one long run described below. The
+harness is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mutant
+     - Shown at a port
+     - Stated by the Interface chapter
+     - Reason
+   * - ``bbm_channel`` 0: ``fail_blocking`` not reset
+     - Yes. ``fail_blocking`` stays high from the assertion of ``rst_core_n`` to the next edge of the
+       partition's ``clk_core``, when the reset is asserted while a fail blocks.
+     - Yes. ``rst_core_n`` is asserted asynchronously and clears every CLK_CORE register, and the port is
+       driven from a register.
+     - At the top the reader of the flag is itself in reset in that window, so the top's bench cannot see
+       it.
+   * - ``bbm_channel`` 17: a redirect's cancel mark lost
+     - Yes. A page that a redirect cancels while its words are still being written is handed to the flash
+       side uncancelled and programmed into the failed block. In ``workload +seed=1`` of the partition's
+       bench its program starts 21 us after the redirect.
+     - Yes. A cancelled page is never programmed.
+     - The mutant sits in the mark that a redirect sets, not in the clearing that the former survivors table
+       gave. Pages sent with ``page_cancel`` are still dropped. The top's runs never redirect a page while it
+       is written to staging.
+   * - ``bbm_channel`` 21: die 0's time-out count runs on after it expires
+     - Yes, but only with ``CH_TIMEOUT`` within one poll interval of its maximum. With FFFFFEh and a silent
+       die 0, the design marks the die dead after 167.87 ms and the mutant never does.
+     - Yes. A die that has not finished within ``CH_TIMEOUT`` cycles is dead.
+     - With a small ``CH_TIMEOUT`` the next poll still finds the count expired and marks the die dead, which
+       stops the count long before it wraps. The run needs 2\ :sup:`24` CLK_FL cycles, below.
+   * - ``bbm_channel`` 6, 10, 12 and 16
+     - No. Every trace equals the one without the mutant, also with ``test_mode`` high and with each reset
+       at its minimum length.
+     - n/a
+     - 6: both stages hold 1 at every release, their reset value, because either reset sets the sequencer's
+       busy at once and a reset lasts 16 cycles. 10 and 12: the staging crossing's core side leaves reset
+       two edges later or one edge earlier, but ``page_half_free`` also waits for the channel to be ready,
+       which needs an FFh and a poll of every die after the same reset. 16: ``scan_page_q`` is read only
+       where ``scan_valid`` is high, and both load at the same edge.
+   * - ``bbm_top`` 15: first stage of channel 0's CLK_FL reset synchronizer held high
+     - Yes. The first FFh on ``phy0_`` comes one bus clock (20 ns) early after a release in one half of the
+       bus clock, in 10 of the 12 runs. Never with ``test_mode`` high.
+     - No. The chapter gives no latency from a release to the first command, so no bench written from it can
+       check that cycle.
+     - The sequencer starts commands only with ``phyN_phase`` low, so one edge early moves the FFh by a bus
+       clock or not at all.
+   * - ``bbm_top`` 13, 25 and 31
+     - No.
+     - n/a
+     - 13: ``i1_valid`` loads 0 at the first edge of the reset, and every reader is held in reset until
+       then. 25: the written word reaches the map output register one cycle after the write and is replaced
+       before any reader samples it. 31: in the one cycle in which the half is freed early ``half_free`` is
+       already low, and the partition's ``busy`` also holds for the open tracker entry.
+   * - ``bbm_top`` 28
+     - Not reached.
+     - A reached case would show in the journal's ``C`` bits, ``JOURNAL_COUNT`` and ``apb_irq``.
+     - A probe in the RTL logged 1,340 engine decisions with a live older record over the twelve runs and
+       124 more seeds. In none of them was the older record ready to commit. No directed case was built.
+
+So three of the partition's seven survivors can be shown at its ports. Mutant 0 is caught by the
+partition's bench. Mutant 17 failed ``workload +seed=1`` of commit 854324b, but later changes of the
+stimulus moved that case, and the redirect that the final workload runs force against a half-written page
+does not show it. Mutant 21 needs 168 ms of simulated time, which took 97.4 s on the RTL, about 2.4 times
+the 40 s that all runs of a bench share, and the count is 24 bits wide in the RTL. It is therefore run outside
+sign-off, by ``make -C tb channel-long``. Of the top's survivors only 15 shows at a port, in a cycle that the
+Interface chapter does not state, so no case was added to the top's bench.
+
+The long run also showed a fault of the design. With ``CH_TIMEOUT`` at FFFFFFh a silent die is never marked
+dead: the count stops one above ``CH_TIMEOUT``, so at the register's maximum it wraps to 0, and the expired
+flag is high for one cycle in 2\ :sup:`24`, which a poll almost never meets. ``make -C tb channel-long``
+keeps that case, and it fails on the RTL (tb/pending).
+
+Remaining survivors
+~~~~~~~~~~~~~~~~~~~
+
+The survivors below change no output that the Interface chapter states, or change one only in a case
+that no run of sign-off's benches can make.
 
 .. list-table::
    :header-rows: 1
@@ -613,63 +856,33 @@ into a copy of the bench, which is not part of the project. Where they differ, t
      - The page in I1 opens the gate five cycles before the page reaches P1, and the flags that the
        intake reads are registers that hold while the gate is closed. It breaks the link rule of the
        gate rules, and ``make -C sim gates`` fails on it in ``workload``.
-   * - ``bbm_channel`` 99: a configuration access left out of the partition's ``busy``
-     - ``busy`` falls one edge early after an access, and the top's gate, which also follows the
-       access, stays open long enough. No port of ``bbm_top`` differs. It breaks the ``busy`` rules of
-       the Interface chapter, Partition ports, and ``make -C sim gates`` fails on it in ``workload``.
-   * - ``bbm_channel`` 10: the staging crossing's core side reset through its synchronizer in test
-       mode
-     - The core side of the staging FIFO then leaves reset two CLK_CORE edges after the rest of the
-       partition, so ``half_free`` rises two edges later. Every reset that reaches it also resets the
-       sequencer, and ``page_half_free`` waits for ``CH_CTRL.ENABLE`` and for the channel to be ready,
-       which needs an FFh and a poll of every die. With ``test_mode`` held high through ``workload``,
-       ``reset_core``, ``reset_mix`` and ``reset_fl``, built on the partition's mutated design of
-       ``build/mut_chan_base``, every run passed with and without the mutant, so no run with
-       ``test_mode`` high was added.
-   * - ``bbm_channel`` 0, 16 and 6: ``fail_blocking``, the tracker's ``scan_page_q`` and the stages
-       of the busy synchronizer not reset
-     - The top's gates are open in reset, so each register is clocked then. ``fail_blocking`` takes
-       the head-fail flag, low with every entry free, at the first edge, and its reader at the top is
-       itself held in reset. ``scan_page_q`` is read only with ``scan_valid``, which is reset. The
-       busy synchronizer takes within two edges the sequencer's busy, which either reset sets at once,
-       while ``fl_busy``, its only reader, is still held in reset. No port differs after the first
-       edge of the first reset.
-   * - ``bbm_channel`` 12: first stage of the core-side crossing reset held high
-     - The core side of the staging and status crossings leaves reset one CLK_CORE cycle earlier. The
-       channel then takes no page until its sequencer has reset its dies, more than 200 CLK_FL cycles
-       later. No port differs in the traced runs.
-   * - ``bbm_channel`` 17: a cancel mark cleared when its entry is done
-     - The mark falls when the entry's status has returned instead of when the entry is released. The
-       flash side reads the mark only for a page that it holds, and it holds none of the entry once
-       the status has returned. No port differs in the traced runs.
+   * - ``bbm_channel`` 17: a redirect's cancel mark lost
+     - Shown at the ports by the trace, in a page that a redirect cancels while it is written. The
+       partition's workload runs force a redirect while a later page of the block is half written, and
+       the mutant still passes them. Why that case does not show it was not traced.
    * - ``bbm_channel`` 21: the time-out count of die 0 runs on after it expires
-     - The count only grows past ``CH_TIMEOUT``, so the expired flag stays set until it wraps after
-       2\ :sup:`24` CLK_FL cycles (168 ms), far beyond any run and any die's program.
+     - Shown only by a run of 168 ms (above), which is kept in ``make -C tb channel-long`` outside the
+       budget of sign-off's bench.
+   * - ``bbm_channel`` 6, 10, 12 and 16
+     - No port differs for any input sequence that the Interface chapter allows (above).
    * - ``bbm_channel`` 98: the core copy of half 0's LPN loaded in every cycle
      - The copy then follows the hand-over register, which changes only at the next hand-over, at
        least 512 cycles later, while the flash side copies the descriptor within a few cycles of its
-       own hand-over.
-   * - ``bbm_top`` 25: read enable of map SRAM 0 held high during writes
-     - The written word reaches the map output register two cycles after the engine write. I1 is empty
-       in the write cycle, so no lookup, check or configuration read samples it.
-   * - ``bbm_top`` 31: ``stage_write`` frees a handed half without waiting for ``half_free`` to fall
-     - ``half_free`` is already low when the freed state is first read, so the half stays unusable.
-       Only the busy flag that holds the gates open falls a cycle earlier, and the gate rules still
-       hold in ``make -C sim gates``.
-   * - ``bbm_top`` 13 and 90: ``i1_valid`` and the tracker's ``scan_valid`` not reset
-     - Both load a value that is low in reset at the first clock edge of the reset, and nothing that
-       reads them acts in reset.
-   * - ``bbm_top`` 15: first stage of the CLK_FL reset synchronizer of ``u_chan0`` held high
-     - The flash side leaves reset one CLK_FL cycle earlier, so the FFh to each die leaves a bus clock
-       earlier. No port rule depends on that cycle.
+       own hand-over. It was not traced.
+   * - ``bbm_top`` 13, 15, 25 and 31
+     - 15 shows in a cycle that the Interface chapter does not state, and 13, 25 and 31 at no port
+       (above).
+   * - ``bbm_top`` 90: the tracker's ``scan_valid`` not reset
+     - It loads a value that is low in reset at the first clock edge of the reset, and nothing that reads
+       it acts in reset.
    * - ``bbm_top`` 105: a die reset in ``u_chan0`` also starts the flush of a dead die's page
      - The flush reports a fail for an entry just after a reset, when no entry is Open, so the tracker
        drops the status.
 
-The gate and ``busy`` checks of ``make -C sim gates`` read the gate enables and the partitions'
-ports. Sign-off's mutant runs use only the bench, which its design check keeps from reaching inside
-the design, so these three catches are not counted. Sign-off's proof, which replaces a power-saving
-enable whose extra clock edges change no output, did not decide mutants 9 and 17 on the top.
+The gate rules of ``make -C sim gates`` read the gate enables inside the design. Sign-off's mutant runs use
+only the benches, which its design check keeps from reaching inside the design, so the catches of 9 and
+17 there are not counted. Sign-off's proof, which replaces a power-saving enable whose extra clock edges
+change no output, did not decide mutants 9 and 17 on the top.
 
 The others need cases that no run makes:
 
@@ -727,3 +940,10 @@ bench`` took 31.1 to 34.7 s at a load of three to four, and the mutant builds of
 mutant on took 35.0 to 41.6 s for the twelve runs on that bench and 31.9 to 40.4 s on that of commit
 d79442a, alternating at a load of five to eight. Its mutant runs took 1,076 s for the top and 666 s for
 the partition, on a machine that was running other sign-off jobs.
+
+Release 1.2 leaves the top's bench as it was at commit a4002cc. Sign-off's bench check measured its twelve
+runs at 40 s in the partition's recorded run of release 1.2's build and at 45 s in the top's, at a load of
+about 13 to 17, and noted that this is over its 40 s. ``make -C tb run`` took 35.2 s and 29.5 s on the same
+bench at lower loads. Three passes of ``make -C tb run`` at commit ca03739 took 34.7 to 36.8 s at a load of eight to ten. The partition's ten runs took 13.1 s on the RTL, and sign-off's
+mutant run of the partition, which runs both benches for every mutant, took 1,399 s at six jobs in the
+recorded run and 703 s at four in the landing checks.

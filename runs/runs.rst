@@ -724,3 +724,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - clean
      - 440,945
      - area_recovery.rst
+   * - bbm_channel, release 1.2's build of ca03739 from an empty build folder (ECO rounds 66, 12, 0; SIGNOFF OPEN on mutants, 24 of 30 with the partition's own bench)
+     - final, recorded sign-off
+     - +0.338
+     - 0
+     - +0.001
+     - 
+     - clean
+     - 315,450
+     - partition_bench.rst
+   * - bbm_top, release 1.2's build of ca03739 (routing 655 misses; ECO rounds 11, 0; layout byte for byte release 1.1's; SIGNOFF OPEN on mutants, PHY tool row, levels)
+     - final, recorded sign-off
+     - +0.350
+     - 0
+     - -1.507 (PHY inputs, tool row)
+     - 
+     - clean
+     - 440,945
+     - partition_bench.rst

@@ -13,7 +13,7 @@ The design is described in doc/ (reStructuredText): the specification, the inter
 and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
 integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the layout are in
 runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst,
-runs/clock_reference.rst and runs/area_recovery.rst.
+runs/clock_reference.rst and runs/area_recovery.rst, and release 1.2's bench and build in runs/partition_bench.rst.
 
 The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
 1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
@@ -21,66 +21,70 @@ The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines f
 at 1,000 x 990 um and the top at 4,200 x 1,730 um (7.266 mm2), with shared tie cells, shallower clock trees
 and the ECO rounds' fixes of this release. Its release build went through recorded sign-off at both levels
 and held every target of the requirements outside signoff/pending; its two area goals are not met and
-stand there as own measurements (Release 1.1 below).
+stand there as own measurements (Release 1.1 below). Release 1.2 (ca03739) keeps release 1.1's RTL,
+constraints, flow and outlines, and adds a testbench that checks the partition at its own ports (Release 1.2
+below).
 
 ## Targets and results
 
-Figures come from release 1.1's build of 16004c1 (runs/area_recovery.rst, Release build of 16004c1) unless
-a row names another run: one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone
-of that commit with a clean tree. Its build folder was a copy of a stopped build's, and make took by their
-content stamps the stages whose inputs equal 16004c1's (the partition through its views, the top through its
-routing stage; at a fixed thread count the partition's ECO rounds, netlist and views came out byte for
-byte the same in three builds). It ran the top's ECO
-rounds, final stage and GDS, wrote the hand-off views, ran and recorded the whole sign-off run of each
-level, and ran the own measurements; `make clock-plan` ran at the same commit on the same databases, and
-`make correlate` there found the flow's worst slacks, loads and slews of each level equal to sign-off's
-(within 0.00% at both levels).
-Release 1.0's figures are those of its release build (runs/release.rst). Mutant figures come from the
-recorded runs, on the bench of a4002cc.
+Release 1.2's figures come from its release build of ca03739 (runs/partition_bench.rst): a clean clone
+with an empty build folder, built to GDS and views by `make -j2 views THREADS=8` at 89adf31, then moved to
+ca03739, whose changes touch no stage's input, where one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record` took every stage by its stamp, wrote the views with a MANIFEST of ca03739 and a clean
+tree, ran and recorded the whole sign-off run of each level, and ran the own measurements; `make clock-plan`
+ran on the same databases. Its layout is byte for byte release 1.1's (netlists, DEF, ECO rounds; GDS and
+SPEF differ only in time stamps), so every layout figure equals release 1.1's. Release 1.1's figures come
+from its build of 16004c1 (runs/area_recovery.rst, Release build of 16004c1), one `make -j2 signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of that commit whose build folder was a copy of a stopped
+build's; `make correlate` there found the flow's worst slacks, loads and slews of each level equal to
+sign-off's. Release 1.0's figures are those of its release build (runs/release.rst). Mutant figures come
+from the recorded runs: release 1.2's on the benches of ca03739, the others on the bench of a4002cc.
 
-| Target | Limit | Release 1.1 (16004c1) | Release 1.0 (513849e) | Run |
-|---|---|---|---|---|
-| Save rate, accepted words over core cycles | 95% or more | 97.7% | 97.7% | bench run `workload` |
-| Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | bench run `nocache` |
-| Placed cells of both levels | about 72,000 | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
-| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
-| Top cells after synthesis | about 16,000 | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
-| Partition utilization, cells over core less macros | 52% | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
-| Channels between partitions | 40 um or less | 40.00 um | 40.00 um | `make measure-layout` |
-| CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
-| Partition setup and hold, both modes, three corners | not negative | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
-| Flat timing across both levels | not negative | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
-| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
-| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
-| Trunk arrivals at the five regional gates | within 150 ps | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
-| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
-| Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | 11 cycles | `make -C sim latency` |
-| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | 0.075% (0.90 mV); 0.270% (3.24 mV) | `signoff run`, check `ir` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation; 7.340 um | `make measure-tm2` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | both levels pass | both levels pass | `signoff run`, check `electrical` |
-| Clock-pin slew at the typical corner | 150 ps | partition 72.8 ps, top 88.7 ps | 42.3 ps, 56.0 ps | `signoff run`, check `clocks` |
-| DRC, LVS of the partition | clean | clean | clean | `signoff run signoff/bbm_channel.toml` |
-| DRC, LVS of the top | clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
-| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
-| Coverage, lines and branches | 90% | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 80%; partition 76.7% and 90% (signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
-| Die area of the top (release 1.1 goal) | 6,650,000 um2 | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
-| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
-| Power, workload energy: partition | stated, before and after | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
-| Power, workload energy: top with the four partitions | stated, before and after | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
+| Target | Limit | Release 1.2 (ca03739) | Release 1.1 (16004c1) | Release 1.0 (513849e) | Run |
+|---|---|---|---|---|---|
+| Save rate, accepted words over core cycles | 95% or more | 97.7% | 97.7% | 97.7% | bench run `workload` |
+| Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | 86.4% | bench run `nocache` |
+| Placed cells of both levels | about 72,000 | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
+| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,416 | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
+| Top cells after synthesis | about 16,000 | 19,810, 24% over, all in the 16 refetch records | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
+| Partition utilization, cells over core less macros | 52% | 52.4% (51.7% after the tree) | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
+| Channels between partitions | 40 um or less | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
+| CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
+| Partition setup and hold, both modes, three corners | not negative | setup +0.338 ns, hold +0.001 ns | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
+| Top setup and hold, both modes, three corners | not negative | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
+| Flat timing across both levels | not negative | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
+| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.149 ns, 0.614 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
+| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
+| Trunk arrivals at the five regional gates | within 150 ps | 47 ps slow, 33 ps fast | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
+| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
+| Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | 11 cycles on every uncontended fail | 11 cycles | `make -C sim latency` |
+| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | 0.075% (0.90 mV); 0.270% (3.24 mV) | `signoff run`, check `ir` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation; 7.340 um | `make measure-tm2` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | both levels pass | both levels pass | both levels pass | `signoff run`, check `electrical` |
+| Clock-pin slew at the typical corner | 150 ps | partition 72.8 ps, top 88.7 ps | partition 72.8 ps, top 88.7 ps | 42.3 ps, 56.0 ps | `signoff run`, check `clocks` |
+| DRC, LVS of the partition | clean | clean | clean | clean | `signoff run signoff/bbm_channel.toml` |
+| DRC, LVS of the top | clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
+| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass, with a random D at every crossing capture | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
+| Coverage, lines and branches | 90% | partition and top pass (`coverage` check) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 76.7% and 90% (signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
+| Die area of the top (release 1.1 goal) | 6,650,000 um2 | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
+| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | 96,087 (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
+| Power, workload energy: partition | stated, before and after | 20.85 mW, 14,026 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
+| Power, workload energy: top with the four partitions | stated, before and after | 112.65 mW, 75,792 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
 
 Sign-off's placed cells count antenna diodes. scripts/cell_census.py puts every placed cell of the final databases in one category by its master, its name or the first stage database that holds it. On release 1.1's build: synthesis 77,384, tie cells 1,063 (shared, one for up to eight pins), placement repair 12,576, tree stage repair 2, routing repair 54, the ECO rounds' repair 402, weak-driver buffering 133, clock tree and trunk 2,744, hold 1,729 and antenna diodes 1,484; 96,087 without diodes. Release 1.0 had 7,934 tie cells, 12,672 placement repair buffers and 3,421 clock cells, 103,549 without diodes. Macros, the partitions at the top, fillers and decaps are not counted (runs/area_recovery.rst, Cells by what made them).
 
 ## State
 
-Both levels of release 1.1 went through recorded sign-off on the build of 16004c1: `SIGNOFF OPEN
-bbm_channel`, 28 passed, open on mutants alone, and `SIGNOFF OPEN bbm_top`, 27 passed, open on mutants,
-the PHY inputs' hold (a tool row) and levels. Nothing is signed off: neither level gives `SIGNOFF PASS`.
-The own measurements give `own checks: 8 passed, 2 open, 0 failed`; the open two are release 1.1's area
-goals (`die_area`, `placed_cells`). Every miss stands in signoff/pending with its figure and cause. The
-flat hold margin is thin: +0.019 ns at the fast corner.
+Both levels of release 1.2 went through recorded sign-off on its release build of ca03739: `SIGNOFF OPEN
+bbm_channel`, 28 passed, open on mutants alone, and `SIGNOFF OPEN bbm_top`, 27 passed, open on mutants (23 of 30 and 16 of 20), the PHY inputs' hold (a tool row, tried again in this run with the same figures) and levels. Under the release bars (`signoff run
+--release`, which counts the design bench alone) the partition gives `SIGNOFF FAIL bbm_channel`, 29 passed,
+failed on mutants (23 of 30), and the top `SIGNOFF FAIL bbm_top`, 28 passed, failed on mutants, slack (the PHY inputs' tool row) and levels. Nothing is signed off: neither level gives `SIGNOFF
+PASS`. The own measurements give `own checks: 8 passed, 2 open, 0 failed`; the open two are release 1.1's area goals (`die_area`,
+`placed_cells`). Every miss stands in signoff/pending or tb/pending with its figure and cause. The flat hold
+margin is thin: +0.019 ns at the fast corner. The landing checks (`bash .ci/run`) passed at ca03739 in a clean
+clone, 13 passed and 0 failed, in 2,440 s at four threads beside the release build.
 
 Closed:
 
@@ -90,6 +94,8 @@ Closed:
 - Murphi models of the ordering and replay rules (`make model`, outside CI).
 - RTL of both levels at full size, frozen at e4b43dd.
 - Self-checking testbench with a Python reference model, twelve runs, coverage above 90% at both levels.
+- The partition's own bench at its ports (tb/channel/), ten runs in 13.1 s, which sign-off counts for the
+  partition's coverage and mutants; every survivor of release 1.1 traced at its level's ports first.
 - Scan at both levels, one clock a chain, at most 168 flops a chain, none ending on a synchronizer's
   first stage; the shift mode times the crossing captures' D pins as crossings, proved by a scan shift
   simulation with a random D at each of them.
@@ -99,8 +105,8 @@ Closed:
 - Flat timing of both levels linked together, both modes and both corners.
 - The flow extracts and times every routed stage as sign-off does, reads its misses at five digits, and
   its ECO stage runs from make in rounds until no miss is left, failing with the list otherwise.
-- Both levels routed to GDS at 16004c1, the partition's views for each corner, and a whole recorded
-  sign-off run of each level in which every check passes but those listed below: setup,
+- Both levels routed to GDS from an empty build folder (release 1.2's build; the layout of 16004c1), the
+  partition's views for each corner, and a whole recorded sign-off run of each level in which every check passes but those listed below: setup,
   slew, capacitance, fanout, IR drop, DRC, LVS, routing, antenna, equivalence, crossings, gate-level
   simulation and coverage among them.
 - Hand-off views from `make views` at the release commit, with a MANIFEST of a clean tree.
@@ -113,9 +119,17 @@ Open:
 - Release 1.1's area goals: the top is 7,266,000 um2 against 6,650,000 (the 6.65 mm2 outline does not
   route, and 660 um's ECO rounds do not close), and the cells come to 96,087 without diodes against
   92,000 (signoff/pending, runs/area_recovery.rst).
-- Mutants under the all-modules bar at both levels (partition 23 of 30, top 23 of 30, bar 85%); the
-  survivors are in doc/verification.rst, Mutants. So the top's levels check, which waits on a passing
-  partition, is open too.
+- Mutants under the all-modules bar at both levels (partition 24 of 30 with its own bench, top
+  23 of 30, bar 26); the survivors and the trace at the ports are in doc/verification.rst, Mutants. On
+  this RTL at most 25 of the partition's 30 can be caught within sign-off's bench budget. So the top's
+  levels check, which waits on a passing partition, is open too.
+- With `CH_TIMEOUT` at FFFFFFh the frozen RTL never marks a silent die dead (tb/pending, `make -C tb
+  channel-long`); the integration notes keep it at FFFFFEh or below.
+- The partition bench's review rows BR-2 to BR-4, BR-7 and BR-9 to BR-16 (doc/design_review.rst), among them
+  status answers late in their 16-cycle limit, the dead bit's timing, and rules that the Interface chapter
+  would have to state first (when `busy` falls, the partition's crossing latencies). Mutant 17, which the
+  trace shows at the partition's ports, survives the bench's forced case.
+- Sign-off's bench check measured the top's twelve runs at 40 to 45 s at a load of 13 to 17, over its 40 s (three passes of `make -C tb run` took 34.7 to 36.8 s at a load of eight to ten).
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
   partitions' registers, and reports hold misses (-1.507 ns slow) that the flat timing does not (tool
   row). Given the partitions' registers as reference, its `sdc` check fails the same delays
@@ -139,6 +153,37 @@ Open:
   points of scripts/feed_points.tcl.
 - A capture cycle that pulses CLK_CORE and CLK_FL together is timed by no mode; the integration notes
   require separate capture cycles or masked crossing captures.
+
+## Release 1.2
+
+Release 1.2 keeps release 1.1's RTL, constraints, flow and outlines, and adds the partition's own bench,
+which checks `bbm_channel` at its ports (doc/verification.rst, Partition testbench). Its release commit is
+ca03739. Its release build started from an empty build folder in a clean clone: `make -j2 views THREADS=8`
+at 89adf31 built both levels, and after the clone was moved to ca03739, whose changes touch only the
+benches, the partition's sign-off configuration and the landing checks, one `make -j2 signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` took every stage by its stamp and ran the recorded sign-off runs and
+the own measurements (runs/partition_bench.rst).
+
+- The layout repeats release 1.1's byte for byte: netlists, DEF and each ECO round's misses; the GDS and
+  SPEF files differ only in their time stamps.
+- Every survivor of release 1.1 was first traced at its level's ports. Of the partition's seven, three show
+  at its ports: 0 at a reset's assertion, 17 in a page that a redirect cancels while it is written, and 21
+  only after a 168 ms run, which is too long for sign-off's bench and runs in `make -C tb channel-long`. Of
+  the top's five, only 15 shows, in a cycle that the Interface chapter does not state, so the top's bench
+  is unchanged.
+- The partition's bench catches mutants 0 and 99, so the partition's recorded run caught 24 of 30 and 19 of
+  20 (the top's bench alone 23 and 18). Its row stays in signoff/pending, since at most 25 of 30 can be caught
+  within the budget on this RTL.
+- The long run found a fault of the frozen RTL: with `CH_TIMEOUT` at FFFFFFh a silent die is never marked
+  dead (tb/pending). The integration notes keep the register at FFFFFEh or below.
+- A fresh review of the bench gave sixteen rows (doc/design_review.rst, BR-1 to BR-16), of which BR-1, BR-5,
+  BR-6 and BR-8 are closed.
+
+| Level | Recorded run (`--record`, both benches) | Release bars (`--release`, design bench alone) |
+|---|---|---|
+| `bbm_channel` | `SIGNOFF OPEN`, 28 passed, open on mutants: 24 of 30 and 19 of 20 | `SIGNOFF FAIL`, 29 passed, failed on mutants: 23 of 30 |
+| `bbm_top` | `SIGNOFF OPEN`, 27 passed, open on mutants (23 of 30 with two proved equivalent, 16 of 20), slack (the PHY inputs' tool row) and levels | `SIGNOFF FAIL`, 28 passed, failed on mutants (23 of 30), slack (the PHY inputs' tool row) and levels |
+
 
 ## Release 1.1
 
@@ -222,6 +267,8 @@ project's sign-off and which the checks need.
 | `make correlate` | the flow's slacks, loads and slews of each level against sign-off's, after a sign-off run |
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
 | `make bench` | the testbench's runs in Verilator |
+| `make -C tb channel` | the partition's own bench, the runs that sign-off adds to the partition's coverage and mutants |
+| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget: the time-out near the top of `CH_TIMEOUT`, and at FFFFFFh, where the RTL fails (tb/pending) |
 | `make model` | the Murphi models |
 | `make channel-place`, `make top-place` | synthesis, floorplan and global placement of a level |
 | `make channel-check`, `make top-check` | the placed design against the floorplan targets |
