@@ -478,7 +478,7 @@ of 16004c1 its hold is +0.019 ns at the fast corner.
        budgets), and the flat timing on that reference passes them
    * - ``CH_TIMEOUT`` at FFFFFFh
      - the frozen RTL never marks a silent die dead at the register's maximum, because its count stops one
-       above ``CH_TIMEOUT`` and wraps there (tb/pending, ``make -C tb channel-long``); firmware must write
+       above ``CH_TIMEOUT`` and wraps there (signoff/pending, ``timeout_max``, ``make -C tb channel-long``); firmware must write
        FFFFFEh or less, and the reset value, 00FFFFh, is not affected
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the

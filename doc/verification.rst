@@ -438,7 +438,7 @@ of 4,000 us.
 ``make -C tb channel-long`` runs tb/channel/long_runs.txt with the same build: ``+test=silent_wrap``, a
 silent die 0 with ``CH_TIMEOUT`` at FFFFFEh, which must be marked dead after 168 ms, and the same with
 FFFFFFh. They take about 100 s each on the RTL, too long for sign-off's bench. The second fails on the RTL
-(tb/pending, and Mutants below).
+(signoff/pending, ``timeout_max``, and Mutants below).
 
 Each kind of check above was seen to fail once, most of them on mutants of sign-off's draw of release
 1.1 built into the bench, the others on faults written by hand into copies of the RTL or the driver:
@@ -835,7 +835,7 @@ Interface chapter does not state, so no case was added to the top's bench.
 The long run also showed a fault of the design. With ``CH_TIMEOUT`` at FFFFFFh a silent die is never marked
 dead: the count stops one above ``CH_TIMEOUT``, so at the register's maximum it wraps to 0, and the expired
 flag is high for one cycle in 2\ :sup:`24`, which a poll almost never meets. ``make -C tb channel-long``
-keeps that case, and it fails on the RTL (tb/pending).
+keeps that case, and it fails on the RTL (signoff/pending, ``timeout_max``).
 
 Remaining survivors
 ~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ every run of a bench shares, so it is run outside sign-off (``make -C tb channel
     FAIL  test=silent_wrap,seed=12,wrap_timeout=FFFFFF: BENCH FAIL 176475546.0 ns: die 0 is not marked dead with CH_TIMEOUT ffffff
 
 The sequencer's time-out count stops one above ``CH_TIMEOUT``, so at the register's maximum it wraps, and
-the expired flag is high for one cycle in 2\ :sup:`24`. The RTL is frozen, so the fault stands in tb/pending
+the expired flag is high for one cycle in 2\ :sup:`24`. The RTL is frozen, so the fault stands in signoff/pending (``timeout_max``)
 and in the integration notes, which keep ``CH_TIMEOUT`` at FFFFFEh or below.
 
 The partition's bench

@@ -82,7 +82,7 @@ bbm_channel`, 28 passed, open on mutants alone, and `SIGNOFF OPEN bbm_top`, 27 p
 --release`, which counts the design bench alone) the partition gives `SIGNOFF FAIL bbm_channel`, 29 passed,
 failed on mutants (23 of 30), and the top `SIGNOFF FAIL bbm_top`, 28 passed, failed on mutants, slack (the PHY inputs' tool row) and levels. Nothing is signed off: neither level gives `SIGNOFF
 PASS`. The own measurements give `own checks: 8 passed, 2 open, 0 failed`; the open two are release 1.1's area goals (`die_area`,
-`placed_cells`). Every miss stands in signoff/pending or tb/pending with its figure and cause. The flat hold
+`placed_cells`). Every miss stands in signoff/pending with its figure and cause. The flat hold
 margin is thin: +0.019 ns at the fast corner. The landing checks (`bash .ci/run`) passed at ca03739 in a clean
 clone, 13 passed and 0 failed, in 2,440 s at four threads beside the release build.
 
@@ -123,7 +123,7 @@ Open:
   23 of 30, bar 26); the survivors and the trace at the ports are in doc/verification.rst, Mutants. On
   this RTL at most 25 of the partition's 30 can be caught within sign-off's bench budget. So the top's
   levels check, which waits on a passing partition, is open too.
-- With `CH_TIMEOUT` at FFFFFFh the frozen RTL never marks a silent die dead (tb/pending, `make -C tb
+- With `CH_TIMEOUT` at FFFFFFh the frozen RTL never marks a silent die dead (signoff/pending, `timeout_max`, `make -C tb
   channel-long`); the integration notes keep it at FFFFFEh or below.
 - The partition bench's review rows BR-2 to BR-4, BR-7 and BR-9 to BR-16 (doc/design_review.rst), among them
   status answers late in their 16-cycle limit, the dead bit's timing, and rules that the Interface chapter
@@ -175,7 +175,7 @@ the own measurements (runs/partition_bench.rst).
   20 (the top's bench alone 23 and 18). Its row stays in signoff/pending, since at most 25 of 30 can be caught
   within the budget on this RTL.
 - The long run found a fault of the frozen RTL: with `CH_TIMEOUT` at FFFFFFh a silent die is never marked
-  dead (tb/pending). The integration notes keep the register at FFFFFEh or below.
+  dead (signoff/pending, `timeout_max`). The integration notes keep the register at FFFFFEh or below.
 - A fresh review of the bench gave sixteen rows (doc/design_review.rst, BR-1 to BR-16), of which BR-1, BR-5,
   BR-6 and BR-8 are closed.
 
@@ -268,7 +268,7 @@ project's sign-off and which the checks need.
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
 | `make bench` | the testbench's runs in Verilator |
 | `make -C tb channel` | the partition's own bench, the runs that sign-off adds to the partition's coverage and mutants |
-| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget: the time-out near the top of `CH_TIMEOUT`, and at FFFFFFh, where the RTL fails (tb/pending) |
+| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget: the time-out near the top of `CH_TIMEOUT`, and at FFFFFFh, where the RTL fails (signoff/pending, `timeout_max`) |
 | `make model` | the Murphi models |
 | `make channel-place`, `make top-place` | synthesis, floorplan and global placement of a level |
 | `make channel-check`, `make top-check` | the placed design against the floorplan targets |
