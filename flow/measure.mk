@@ -9,6 +9,10 @@ CASES := $(MEASURE)/cases
 # the stage whose databases and GDS are measured; the utilization band applies to final only
 STAGE ?= final
 
+# the partition's level folder and the top's GDS that are measured: release 1.3 gives the ECO's
+MEASURE_CHANNEL ?= $(CHANNEL)
+MEASURE_TOP_GDS ?= $(TOP)/$(STAGE).gds
+
 measure_layout = $(1) $(OPENROAD) -exit -no_init scripts/measure_layout.tcl
 have_klayout = @test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL: no Python with the klayout module, set PYTHON_EXE"; exit 1; }
 
@@ -25,15 +29,15 @@ measure-cells:
 
 measure-layout:
 	@mkdir -p $(MEASURE)
-	$(call measure_layout,STAGE=$(STAGE) CHANNEL_DB=$(CHANNEL)/$(STAGE).odb TOP_DB=$(TOP)/$(STAGE).odb REPORT=$(MEASURE)/layout_$(STAGE).rpt)
+	$(call measure_layout,STAGE=$(STAGE) CHANNEL_DB=$(MEASURE_CHANNEL)/$(STAGE).odb TOP_DB=$(TOP)/$(STAGE).odb REPORT=$(MEASURE)/layout_$(STAGE).rpt)
 
 # The partition routes below TopMetal2, so its file must hold TopMetal1 instead. The top's straps run over it,
 # and the merged top GDS measures them against the partition's shapes.
 measure-tm2:
 	$(have_klayout)
 	status=0; \
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TOP)/$(STAGE).gds --top bbm_top --report $(MEASURE)/tm2_bbm_top.rpt || status=1; \
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHANNEL)/$(STAGE).gds --top bbm_channel --without-tm2 --report $(MEASURE)/tm2_bbm_channel.rpt || status=1; \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(MEASURE_TOP_GDS) --top bbm_top --report $(MEASURE)/tm2_bbm_top.rpt || status=1; \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(MEASURE_CHANNEL)/$(STAGE).gds --top bbm_channel --without-tm2 --report $(MEASURE)/tm2_bbm_channel.rpt || status=1; \
 	exit $$status
 
 # a run on a bad input must exit 1 and name its fault in the output

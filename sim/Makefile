@@ -5,8 +5,10 @@ JOBS ?= 3
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# the netlists that the gate-level targets read: final, or an earlier stage while the flow is under way
+# the netlists that the gate-level targets read: final, or an earlier stage while the flow is under way, and the
+# partition's level folder, build/bbm_channel_timeout for release 1.3's ECO
 STAGE ?= final
+CHANNEL_DIR ?= build/bbm_channel
 
 SRAM_MODELS := \
 	$(SRAM)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
@@ -69,17 +71,17 @@ reset-x:
 	cd $(ROOT) && $(PYTHON) sim/reset_x.py --rtl --work $(BUILD)/reset_x_rtl
 
 reset-x-gates:
-	cd $(ROOT) && $(PYTHON) sim/reset_x.py --netlist build/bbm_top/$(STAGE).v --netlist build/bbm_channel/$(STAGE).v \
+	cd $(ROOT) && $(PYTHON) sim/reset_x.py --netlist build/bbm_top/$(STAGE).v --netlist $(CHANNEL_DIR)/$(STAGE).v \
 		--work $(BUILD)/reset_x_$(STAGE)
 
 # scan shift through every chain of one level
 # The partitions' chains pass through the top as scan_in[16 + 16c] to scan_in[31 + 16c].
-SCAN_bbm_channel := --netlist build/bbm_channel/$(STAGE).v --chains build/bbm_channel/scan.chains \
+SCAN_bbm_channel := --netlist $(CHANNEL_DIR)/$(STAGE).v --chains $(CHANNEL_DIR)/scan.chains \
 	--hold rst_core_n=1 --hold rst_fl_n=1
-SCAN_bbm_top := --netlist build/bbm_top/$(STAGE).v --netlist build/bbm_channel/$(STAGE).v \
+SCAN_bbm_top := --netlist build/bbm_top/$(STAGE).v --netlist $(CHANNEL_DIR)/$(STAGE).v \
 	--chains build/bbm_top/scan.chains \
-	--partition u_chan0=16:build/bbm_channel/scan.chains --partition u_chan1=32:build/bbm_channel/scan.chains \
-	--partition u_chan2=48:build/bbm_channel/scan.chains --partition u_chan3=64:build/bbm_channel/scan.chains \
+	--partition u_chan0=16:$(CHANNEL_DIR)/scan.chains --partition u_chan1=32:$(CHANNEL_DIR)/scan.chains \
+	--partition u_chan2=48:$(CHANNEL_DIR)/scan.chains --partition u_chan3=64:$(CHANNEL_DIR)/scan.chains \
 	--hold rst_core_n=1 --hold rst_fl_n=1 --hold presetn=1
 
 scan-shift:
