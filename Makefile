@@ -61,6 +61,12 @@ model:
 bench:
 	$(MAKE) -C tb run
 
+# the sequencer's time-out rule, proved on the ECO's copy and shown failing on rtl/
+.PHONY: proof
+proof:
+	$(PYTHON) scripts/eco_copy.py --eco timeout --out build/eco/timeout
+	$(PYTHON) formal/timeout/run_proof.py --out build/formal/timeout
+
 # Release 1.3 from an empty build folder: every level of release 1.2 to GDS, the time-out ECO on its partition
 # (flow/patch.mk), the hand-off views, a whole sign-off run of each ECO configuration, and the project's own
 # measurements on the ECO's databases beside the top's run (their log is printed at the end), which fail the
