@@ -142,6 +142,13 @@ class Model:
         for lpn, attempt, mode, parameter in scenario.fail_specs:
             self.fail_at[(lpn, attempt)] = (mode, parameter)
 
+        # No answering die may reach CH_TIMEOUT, since the model marks only the silent die dead. Pages that
+        # are held until a later page arrives have no fixed length and are left to the runs.
+        slow = [spec[-1] for spec in scenario.fail_specs + scenario.physical_fails if spec[-2] == FAIL_SLOW]
+        longest = scenario.config.get(CFG_PROGRAM_TIME, 0) + max(slow, default=0) + scenario.config.get(CFG_POLL, 0)
+        if longest >= scenario.config.get(CFG_TIMEOUT, 0):
+            sys.exit(f"reference: {scenario.name}: a die busy for {longest} cycles reaches CH_TIMEOUT")
+
     def take_spare(self, channel, die):
         pool = self.pools[channel]
         live = [index for index, entry in enumerate(pool)
@@ -180,6 +187,8 @@ class Model:
             attempt = self.attempts.get(lpn, 0)
             self.attempts[lpn] = attempt + 1
             failed = False
+
+            # a silent die is dead at its first page whatever CH_TIMEOUT holds, up to FFFFFFh
             if self.silent == (channel, die) or die in self.dead[channel]:
                 self.dead[channel].add(die)
                 failed = True
@@ -225,6 +234,9 @@ def render(scenario):
         lines.append(f"{value & 0xFFFFFFFF:08x}")
 
     for key, value in sorted(scenario.config.items()):
+        # a setting word holds 20 bits, so CH_TIMEOUT above FFFFFh cannot be written to a case
+        if not 0 <= value < 1 << 20:
+            sys.exit(f"reference: {scenario.name}: setting {key} is {value:X}h, wider than a case file's 20 bits")
         word((0x5 << 28) | (key << 20) | value)
     for logical, entry in sorted(scenario.map.items()):
         word((0x1 << 28) | (logical << 16) | entry)

@@ -68,14 +68,18 @@ def early(level, database):
 
 
 step("lock", ["signoff", "lock"], 120)
+# Release 1.3's partition is the time-out ECO, whose RTL is a patched copy under the build folder. Its function
+# checks stand in for release 1.2's, which read the same bench on the frozen RTL.
+step("patched RTL copy", [sys.executable, "scripts/eco_copy.py", "--eco", "timeout", "--out", "build/eco/timeout"], 60)
 step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"], 60)
 step("testbench case files", ["make", "-C", "tb", "check-cases"], 300)
-signoff("bbm_channel", "lock,design,bench", "function")
-signoff("bbm_top", "lock,design,bench", "function")
-signoff("bbm_channel", "coverage", "coverage")
-signoff("bbm_top", "coverage", "coverage")
-signoff("bbm_channel", "mutants", "mutants")
-signoff("bbm_top", "mutants", "mutants")
+step("time-out proof on the patched and the frozen RTL", ["make", "proof"], 600)
+signoff("bbm_channel_timeout", "lock,design,bench", "function")
+signoff("bbm_top_timeout", "lock,design,bench", "function")
+signoff("bbm_channel_timeout", "coverage", "coverage")
+signoff("bbm_top_timeout", "coverage", "coverage")
+signoff("bbm_channel_timeout", "mutants", "mutants")
+signoff("bbm_top_timeout", "mutants", "mutants")
 step("flow of bbm_channel through global placement", ["make", "ci-flow"], 3600)
 early("bbm_channel", "build/bbm_channel/place.odb")
 step("synthesis of bbm_top on partition views from its floorplan", ["make", "top-synth", "ABSTRACT_STAGE=floorplan"], 1800)

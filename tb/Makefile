@@ -1,5 +1,4 @@
 ROOT := $(abspath ..)
-BUILD := $(ROOT)/build/tb
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -13,15 +12,33 @@ MODELS := \
 	$(CELLS)/sg13g2_udp.v \
 	$(CELLS)/sg13g2_stdcell.v
 
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+# an ECO's benches read its patched copy of rtl/, which is brought up to date before anything is built,
+# and build in a folder of their own
+ECO ?=
+ifeq ($(ECO),)
+RTL := rtl
+BUILD := $(ROOT)/build/tb
+else
+RTL := build/eco/$(ECO)/rtl
+BUILD := $(ROOT)/build/tb/eco_$(ECO)
+ECO_COPY := $(shell cd $(ROOT) && python3 scripts/eco_copy.py --eco $(ECO) --out build/eco/$(ECO) >&2 && echo made)
+ifneq ($(ECO_COPY),made)
+$(error ECO=$(ECO): scripts/eco_copy.py made no copy in build/eco/$(ECO)/rtl)
+endif
+endif
+RTL_SOURCES := $(wildcard $(ROOT)/$(RTL)/*/*.sv) $(ROOT)/$(RTL)/files_channel.f
+
+JOBS ?= 4
+VERILATOR := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	--top-module bbm_tb
 
 .PHONY: build run channel channel-long cases check-cases
 
 build: $(BUILD)/rtl/Vbbm_tb
 
-$(BUILD)/rtl/Vbbm_tb: $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/rtl/files_top.f $(ROOT)/rtl/files_channel.f $(wildcard *.sv) files.f
-	cd $(ROOT) && $(VERILATOR) -Mdir $(BUILD)/rtl -f rtl/files_top.f -f rtl/files_channel.f $(MODELS) -f tb/files.f
+$(BUILD)/rtl/Vbbm_tb: $(RTL_SOURCES) $(ROOT)/$(RTL)/files_top.f $(wildcard *.sv) files.f
+	mkdir -p $(BUILD)
+	cd $(ROOT) && $(VERILATOR) -Mdir $(BUILD)/rtl -f $(RTL)/files_top.f -f $(RTL)/files_channel.f $(MODELS) -f tb/files.f
 
 # runs from the project root, so that the bench finds tests/cases, and skips the simulator's report lines
 run: build
@@ -43,8 +60,8 @@ cases:
 check-cases:
 	python3 $(ROOT)/model/reference.py check $(ROOT)/tests/cases
 
-# the partition's own bench, with bbm_channel as its dut
-CHANNEL_BUILD ?= $(ROOT)/build/tb/channel
+# the partition's own bench, with bbm_channel as its dut, from RTL or from a netlist with the kit's cell
+# models (NETLIST=build/bbm_channel/final.v, from the project root)
 CHANNEL_MODELS := \
 	$(SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
 	$(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -53,9 +70,35 @@ CHANNEL_MODELS := \
 	$(CELLS)/sg13g2_udp.v \
 	$(CELLS)/sg13g2_stdcell.v
 
-$(CHANNEL_BUILD)/Vchan_tb: $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/rtl/files_channel.f $(wildcard *.sv) $(wildcard channel/*.sv) channel/files.f
-	cd $(ROOT) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-		--top-module chan_tb -Mdir $(CHANNEL_BUILD) -f rtl/files_channel.f $(CHANNEL_MODELS) -f tb/channel/files.f
+NETLIST ?=
+ifeq ($(NETLIST),)
+CHANNEL_BUILD ?= $(BUILD)/channel
+CHANNEL_DESIGN := $(RTL_SOURCES)
+CHANNEL_SOURCES := -f $(RTL)/files_channel.f
+else
+CHANNEL_BUILD ?= $(BUILD)/channel_$(subst /,_,$(basename $(NETLIST)))
+CHANNEL_DESIGN := $(ROOT)/$(NETLIST) $(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
+CHANNEL_SOURCES := $(NETLIST)
+CHANNEL_MODELS := $(filter-out $(CELLS)/%,$(CHANNEL_MODELS)) $(CHANNEL_BUILD)/cells/sg13g2_udp.v \
+	$(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
+
+# The cell models are sim/cell_models.py's copy, whose flop outputs change 100 ps after the edge, so that no
+# flop behind the clock tree and no bench process sees a new value at its own edge. Verilator drives the
+# delayed pins of the kit's setuphold checks but not those of recrem, so every flop with a reset would stay
+# in reset. The copy therefore drives delayed_RESET_B from its pin, except in the flop with a set, where a
+# setuphold between the two already drives it.
+$(CHANNEL_BUILD)/cells/sg13g2_stdcell.v: $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v $(ROOT)/sim/cell_models.py
+	python3 $(ROOT)/sim/cell_models.py $(dir $@)
+	sed -E -i '/delayed_SET_B/!s/^([[:space:]]*)wire .*\bdelayed_RESET_B\b.*;/&\n\1assign delayed_RESET_B = RESET_B;/' $@
+	grep -q 'assign delayed_RESET_B' $@
+
+$(CHANNEL_BUILD)/cells/sg13g2_udp.v: $(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
+endif
+
+$(CHANNEL_BUILD)/Vchan_tb: $(CHANNEL_DESIGN) $(wildcard *.sv) $(wildcard channel/*.sv) channel/files.f
+	mkdir -p $(CHANNEL_BUILD)
+	cd $(ROOT) && verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+		--top-module chan_tb -Mdir $(CHANNEL_BUILD) $(CHANNEL_SOURCES) $(CHANNEL_MODELS) -f tb/channel/files.f
 
 CHANNEL_RUNS := tb/channel/runs.txt
 CHANNEL_EXTRA :=
