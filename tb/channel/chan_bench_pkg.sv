@@ -148,6 +148,7 @@ package chan_bench_pkg;
     int windows_opened;
     int window_arrivals;
     int mid_write_redirects;
+    int full_group_redirects [4];
     realtime cancel_sampled_at [int];
     int cancel_first_page [int];
     int first_cycle_pages;
@@ -271,6 +272,8 @@ package chan_bench_pkg;
         windows_opened = 0;
         window_arrivals = 0;
         mid_write_redirects = 0;
+        for (int g = 0; g < 4; g++)
+            full_group_redirects[g] = 0;
         first_cycle_pages = 0;
         ranges_taken = 0;
         reports_seen_total = 0;

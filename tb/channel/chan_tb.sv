@@ -302,6 +302,8 @@ module chan_tb;
     int redirect_key;
     bit mid_write;
     bit mid_write_next;
+    bit mid_write_full;
+    int stall_wait;
     bit window_next;
     int hold_wait;
     int mid_wait;
@@ -450,6 +452,12 @@ module chan_tb;
             if (pick == 0)
                 pages_refetched++;
         end
+        else if (mid_write_full && word == WORDS / 2 && group_in_use(group_of(current_lpn)) == GROUP_ENTRIES
+                 && stall_wait < 5000) begin
+            // the page that took the last free entry of its group waits halfway for its block's redirect
+            stall_wait++;
+            return;
+        end
         else if ($urandom_range(0, 99) < bubble_pct)
             return;
         page_valid = 1;
@@ -522,9 +530,13 @@ module chan_tb;
             // the page's first word was sampled well before the redirect, and many words are still to come
             if (in_page && word >= 16 && word < WORDS - 16 && !current_cancel && current_die == fail_die
                 && current_block == fail_block
-                && page_index(current_lpn) >= page) begin
+                && page_index(current_lpn) >= page
+                && (!mid_write_full || group_in_use(group_of(current_lpn)) == GROUP_ENTRIES)) begin
                 mid_write = 0;
                 mid_write_redirects++;
+                if (mid_write_full)
+                    full_group_redirects[group_of(current_lpn)]++;
+                mid_write_full = 0;
             end
             else if (mid_wait < 5000) begin
                 mid_wait++;
@@ -981,12 +993,32 @@ module chan_tb;
         fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
         for (int page = 0; page < 12; page++)
             todo.push_back(lpn_of(logical, page));
+        drain(3000);
+
+        // In each die group, page 0 fails and its redirect is sampled while page 3, which holds the last free
+        // entry of the group, is half written. Random traffic seldom fills a group, so without these cases the
+        // highest entry of a group is rarely hit by a redirect while it is open.
+        for (int group = 0; group < 4; group++) begin
+            mid_write_next = 1;
+            mid_write_full = 1;
+            stall_wait = 0;
+            logical = new_block(group, 0);
+            fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
+            for (int page = 0; page < 5; page++)
+                todo.push_back(lpn_of(logical, page));
+            drain(3000);
+            mid_write_full = 0;
+        end
         finish_save();
         check_pool_readback();
         if (mid_write_redirects == 0)
             error("no redirect was sampled while a later page of its block was being written");
         if (window_arrivals == 0)
             error("no cancelled page reached the partition in its block's collection window");
+        for (int group = 0; group < 4; group++)
+            if (full_group_redirects[group] == 0)
+                error($sformatf("no redirect was sampled while a later page of its block took the last free entry of group %0d",
+                                group));
     endtask
 
     task automatic test_reset_core();
@@ -1282,6 +1314,8 @@ module chan_tb;
         stop_issue = 0;
         redirect_last = 0;
         hold_for_window = 0;
+        mid_write_full = 0;
+        stall_wait = 0;
         half_free_last = 0;
         markers = 0;
         one_group = -1;
@@ -1314,7 +1348,8 @@ module chan_tb;
                  window_arrivals, first_cycle_pages);
         $display("%0d first accesses and %0d of %0d first words at the first edge after a release", first_accesses,
                  first_words_sent, first_words_wanted);
-        $display("%0d redirects sampled while a later page of the block was being written", mid_write_redirects);
+        $display("%0d redirects sampled while a later page of the block was being written, %0d of them with the page in the last free entry of its group",
+                 mid_write_redirects, full_group_redirects.sum());
         if (first_words_sent != first_words_wanted)
             error($sformatf("%0d releases without a first word at the first edge that the flags allow",
                             first_words_wanted - first_words_sent));
