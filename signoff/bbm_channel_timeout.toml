@@ -11,3 +11,18 @@ stage = "final"
 synth = "build/bbm_channel_timeout/synth.v"
 odb = "build/bbm_channel_timeout/$stage.odb"
 gds = "build/bbm_channel_timeout/$stage.gds"
+
+# The ECO's own bounds: the cones' 427 gates and at most about a hundred cells of repair, no start cell removed
+# but the 348 gates of the old cones, and no start cell moved unless the repair resized it.
+[[goal]]
+figure = "cells_added"
+max = 530
+
+[[goal]]
+figure = "cells_removed"
+max = 348
+
+[[goal]]
+figure = "start_cells_moved_unresized"
+value = "cells_moved - cells_resized"
+max = 0
