@@ -629,8 +629,10 @@ fail. Ten of them passed every run. The rows were then worked until commit ca037
        written.
      - Fixed in 58085de: a program of a redirected page at or above the redirect's page is an error from
        one CLK_CORE and five CLK_FL cycles after the redirect, and the workload runs force a redirect while
-       a later page of the block is half written. The check was not seen to fail, and the partition's
-       mutant 17, which the trace shows in that case, survives these runs.
+       a later page of the block is half written. Since release 1.3 each workload run also redirects, in
+       every die group, a page that holds the group's last free entry while it is half written. The check
+       then fails on the partition's mutant 17, which keeps the highest entry's cancel mark for one cycle
+       only.
      - ``workload`` runs
    * - BR-7
      - moderate
@@ -698,3 +700,91 @@ fail. Ten of them passed every run. The rows were then worked until commit ca037
 Checked with no fault: no driver behaviour breaks a rule of the chapter, resets change at least 1.05 ns from
 both clocks' edges, ``test_mode`` is fixed for a run, and the bench keeps sign-off's rules (ten runs, a
 watchdog of 4,000 us in each, no reference into the design, no DPI or file writes).
+
+The time-out fault of release 1.2
+---------------------------------
+
+Release 1.2 was handed off with the fault below, which a long run of the partition's bench found after
+the RTL freeze. Release 1.3 fixes it by an ECO on release 1.2's routed partition (runs/eco_timeout.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TO-1
+     - serious
+     - With ``CH_TIMEOUT`` at FFFFFFh a die that never answers is never marked dead (run
+       ``silent_wrap``, seed 12, ``+wrap_timeout=FFFFFF``, 168 ms). Each die's count stops one above
+       ``CH_TIMEOUT``, which at the register's maximum is 0 after the wrap, so the expired flag is high
+       for one cycle in 2^24 and a poll almost never meets it.
+     - The expired flag holds until the count restarts (eco/timeout/sequencer.patch), which release 1.3
+       applies to release 1.2's partition as a functional ECO. The noticing bound is stated in the
+       Interface chapter (Flash PHY ports).
+     - ``make proof``: passes on the patched RTL and fails on rtl/ with a counterexample through the
+       wrap; ``make -C tb channel-long ECO=timeout``; the ECO's sign-off runs
+
+Findings of the review of the time-out ECO
+------------------------------------------
+
+The statement of work for the ECO was read against the requirements, the flow, the sign-off rules and
+the project before the ECO was written. The reading stopped at the five findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-1
+     - serious
+     - A patch that writes a new stage while sign-off still judges ``final`` leaves sign-off, the views,
+       the top's merge, the flat timing and the netlist simulations on the unpatched partition, and
+       ``equiv`` fails against the new synthesis. A patch that overwrites ``final`` loses the start of
+       the ``[frozen]`` table.
+     - Release 1.2's final partition keeps its name and is the ``[frozen]`` start. The ECO writes a
+       level folder of its own (build/bbm_channel_timeout/), which the ECO's configuration, the views,
+       the hand-off, the top's merge, ``make flat-timing``, the scan-shift and reset simulations and
+       ``make clock-plan`` read.
+     - the ECO's sign-off run (``frozen``, ``equiv``); the own checks
+   * - EC-2
+     - serious
+     - New partition views or a changed partition RTL stamp the top's synthesis again, so one make
+       rebuilds the whole top with shifted budgets and the top's ``[frozen]`` fails.
+     - The top's stages keep release 1.2's views in build/bbm_channel/abstract/. The ECO's views are in
+       build/bbm_channel_timeout/abstract/, and only the top's GDS merge (build/bbm_top_timeout/), the
+       top's ECO sign-off run and the flat timing read them. The top's ``[frozen]`` table starts from
+       release 1.2's top DEF.
+     - the top's ECO sign-off run (``frozen``); build times in runs/eco_timeout.rst
+   * - EC-3
+     - serious
+     - Editing rtl/ synthesizes the base again, which then cannot repeat release 1.2, and a shallow
+       checkout cannot recover the old sequencer for the proof's failing run.
+     - rtl/ stays as frozen at e4b43dd. scripts/eco_copy.py applies eco/timeout/sequencer.patch to a copy
+       under the build folder whenever make reads its files, and ``.ci/run`` makes the copy first.
+     - ``scripts/compare_builds.py`` on the base; ``.ci/run``
+   * - EC-4
+     - serious
+     - With the partition's hold at +0.001 ns, rerouted neighbours can go negative while the patch has
+       no repair step. Antenna rounds that place unlocked move start cells, and an added flop fails
+       ``clock_tree``.
+     - The stage extracts and repairs in rounds until no miss is left (flow/patch_rounds.py). Every start
+       cell of unchanged size is LOCKED through every detailed placement, the antenna rounds included,
+       and a held cell that moves fails the stage (flow/patch_lock.tcl). The patch adds no flop, and
+       the removed gates stand under ``except``.
+     - the ECO's sign-off run (``frozen``, ``slack``, ``goals``)
+   * - EC-5
+     - serious
+     - A property on the internal expired flag passes a fix that lets a poll restart the count, so a
+       silent die is still never marked dead, and a bounded proof from reset cannot reach 2^24 cycles.
+     - The property is the Interface chapter's rule at the sequencer's ports, with only the die's
+       answers as progress and the dead flag as the result. It is proved by k-induction from any state
+       that meets its stated invariants, and it fails on rtl/ with a counterexample through the wrap.
+     - ``make proof``, in CI, on both RTLs

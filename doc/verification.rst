@@ -407,7 +407,8 @@ Runs
      - Sustained traffic on all dies with fails, spares, redirects, ranges and refetched pages, pages sent
        with ``page_cancel`` and other channels' redirects. Two forced fails: a redirect sampled while a later
        page of the block is half written, and a held report that lets a cancelled page reach the partition
-       inside the collection window. The run fails if either case did not happen.
+       inside the collection window. Then, in each die group, a redirect sampled while a page that holds the
+       group's last free entry is half written. The run fails if any of these cases did not happen.
    * - ``+test=workload +seed=2 +fl_ps=10070``
      - As above, with spares on other dies and lost blocks.
    * - ``+test=reset_core +seed=3 +fl_ps=9950``
@@ -432,13 +433,62 @@ Runs
    * - ``+test=silent_die +seed=10 +fl_ps=10020``
      - Die 3 never answers. ``CH_TIMEOUT`` is 3,000, and the die's own spares come first in the pool.
 
-The ten runs took 13.1 s on the RTL (``make -C tb channel`` at commit ca03739). Each run has a watchdog
-of 4,000 us.
+The ten runs took 13.1 s on the RTL (``make -C tb channel`` at commit ca03739), and 10.7 s with release
+1.3's redirects into each group's last free entry (commit 458eada, at a load of 10 to 12, against 9.6 s for
+the bench of ca03739 at the same load). Each run has a watchdog of 4,000 us.
 
 ``make -C tb channel-long`` runs tb/channel/long_runs.txt with the same build: ``+test=silent_wrap``, a
 silent die 0 with ``CH_TIMEOUT`` at FFFFFEh, which must be marked dead after 168 ms, and the same with
-FFFFFFh. They take about 100 s each on the RTL, too long for sign-off's bench. The second fails on the RTL
-(signoff/pending, ``timeout_max``, and Mutants below).
+FFFFFFh. They take about 100 s each on the RTL, too long for sign-off's bench. The second fails on the
+frozen RTL (release 1.2, fault TO-1 of the Design review chapter) and passes on release 1.3's patched copy.
+With ``ECO=timeout`` every target of tb/Makefile builds from that copy (build/eco/timeout/rtl/). On the
+copy both long runs passed, and each marked die 0 dead 167,867.1 us after its page was queued (189 s for
+the two runs); on rtl/ the FFFFFEh run passed and the FFFFFFh run failed as listed (``BENCH FAIL
+176475546.0 ns: die 0 is not marked dead with CH_TIMEOUT ffffff``). The ten runs took 10.5 s and the top's
+twelve 29.8 s on the copy.
+
+Time-out proof
+~~~~~~~~~~~~~~
+
+``make proof`` proves the Interface chapter's time-out rule (Flash PHY ports) at the ports of the
+``sequencer`` with SymbiYosys, for every ``CH_TIMEOUT`` and every die. formal/timeout/timeout_proof.sv
+wraps the sequencer with a monitor that sees only its ports. A command to the watched die is FFh or 15h on
+``phy_dq_out`` with ``phy_cle``, ``phy_we`` and the die's ``phy_ce_n`` low, progress is an answer of the
+die (``phy_dq_valid`` while it is selected) with RDY or ARDY set, and a poll starts with 78h. A saturating
+25-bit count gives the cycles since the last command or progress. The rule is asserted in two parts:
+
+- A poll that starts ``CH_TIMEOUT`` or more cycles after the last command or progress, while a command is
+  outstanding, and gets no progress, leaves ``die_dead`` of the die set in the first cycle in which the die
+  is deselected again.
+- Once ``die_dead`` is set it stays set while the reset is not asserted.
+
+The proof is unbounded. It starts from any state that meets eight invariants, each assumed in the first
+step and asserted in every cycle, so that k-induction (smtbmc with Yices, closed at k = 4) proves them
+together with the rule: the bus outputs follow the state machine, a restart shows on the bus as FFh or
+15h, an outstanding command keeps the die waiting, the die's count equals the monitor's count plus one
+until the time-out and holds after it, progress closes the command, and an armed poll keeps its margin.
+Removing any one of them leaves the induction failing or undecided. The assumptions are that
+``phy_phase`` alternates, that ``CH_TIMEOUT`` and ``CH_POLL`` stay fixed (Register map), and that the
+reset stays released. Every other input, the die's answers among them, is free in every cycle. A bounded
+run of 24 cycles from reset checks that the reset state meets the invariants, and a cover from reset
+reaches the rule's check.
+
+On the patched copy every assertion is proved (about 20 s). On rtl/ the rule fails (about 15 s), with a
+counterexample through the wrap: die 2 with ``CH_TIMEOUT`` at FFFFFFh, its count at FFFFFFh in the first
+78h cycle and 0 in the second, the expired flag clear again from the next cycle, the answer taken at step
+10 without progress, and ``die_dead`` low when the die is deselected at step 12. formal/timeout/run_proof.py
+passes only on that pair of outcomes. It reads the failing assertion and the trace, allows besides the rule
+only the invariant of the held flag, which the frozen RTL breaks in the same trace, and fails on an
+undecided result, a missing report or trace, or either RTL given in place of the other (seen once each).
+Both runs and the checks from reset take about a minute together, and CI runs them.
+
+The proof also passes when the poll starts 9 cycles before ``CH_TIMEOUT``, and fails on the copy at 10.
+It does not cover every case of the rule. Progress at the ports is RDY or ARDY, wider than the bit the
+sequencer waits for, so an answer with ARDY alone after 15h, RDY alone after FFh and the wait for ARDY
+after RDY are not proved, though the RTL times them out. The reset is checked only over 24 cycles, and the
+time between two polls of a die is not proved: with staged pages, urgent polls and one poll between
+programs it needs assumptions on the staging halves that the proof does not make. The bench's
+``silent_die`` and ``silent_wrap`` runs measure it.
 
 Each kind of check above was seen to fail once, most of them on mutants of sign-off's draw of release
 1.1 built into the bench, the others on faults written by hand into copies of the RTL or the driver:
@@ -786,9 +836,17 @@ harness is not part of the project.
        side uncancelled and programmed into the failed block. In ``workload +seed=1`` of the partition's
        bench its program starts 21 us after the redirect.
      - Yes. A cancelled page is never programmed.
-     - The mutant sits in the mark that a redirect sets, not in the clearing that the former survivors table
-       gave. Pages sent with ``page_cancel`` are still dropped. The top's runs never redirect a page while it
-       is written to staging.
+     - The mutant holds the cancel mark of entry 15 for one cycle after it is set, so a cancelled page in
+       that entry, the highest of die group 3, is handed over uncancelled. Entry 15 is taken only when all four
+       entries of the group are in use, and in the bench of ca03739 no page in it was ever cancelled while
+       open: the forced redirects used groups 0 and 1, and entry 15's pages were hit only after their
+       reports. The bench of 854324b met the case by chance (LPN 0a03c in entry 15, hit 25 cycles into the
+       page). Since release 1.3 each workload run redirects, in every group, a page that holds the group's last
+       free entry while it is half written, holding that page at word 256 until the redirect is sampled (at
+       most 5,000 cycles), and fails when a group misses its case. Both workload runs then catch the mutant
+       (``BENCH FAIL 2910538.7 ns: LPN 1203c programmed into channel 0 die 3 block 01b 25413 ns after its
+       redirect was requested`` with seed 1), on the mutated netlist and on a copy of the RTL mutated by hand.
+       A page sent with ``page_cancel`` into entry 15 would show it as well, and no run sends one.
    * - ``bbm_channel`` 21: die 0's time-out count runs on after it expires
      - Yes, but only with ``CH_TIMEOUT`` within one poll interval of its maximum. With FFFFFEh and a silent
        die 0, the design marks the die dead after 167.87 ms and the mutant never does.
@@ -825,9 +883,7 @@ harness is not part of the project.
        124 more seeds. In none of them was the older record ready to commit. No directed case was built.
 
 So three of the partition's seven survivors can be shown at its ports. Mutant 0 is caught by the
-partition's bench. Mutant 17 failed ``workload +seed=1`` of commit 854324b, but later changes of the
-stimulus moved that case, and the redirect that the final workload runs force against a half-written page
-does not show it. Mutant 21 needs 168 ms of simulated time, which took 97.4 s on the RTL, about 2.4 times
+partition's bench, and mutant 17 by its workload runs since release 1.3 (above). Mutant 21 needs 168 ms of simulated time, which took 97.4 s on the RTL, about 2.4 times
 the 40 s that all runs of a bench share, and the count is 24 bits wide in the RTL. It is therefore run outside
 sign-off, by ``make -C tb channel-long``. Of the top's survivors only 15 shows at a port, in a cycle that the
 Interface chapter does not state, so no case was added to the top's bench.
