@@ -9,6 +9,11 @@ the keep-out that the block leaves in its north half. Port behaviour is given in
 Figures that come from a layout are those of release 1.1's build of 16004c1 (runs/area_recovery.rst,
 Release build of 16004c1) unless a figure names another run. Neither level is signed off (Open items).
 
+Release 1.3 changes nothing of the block's outline, pins or top layout. Its partition is release 1.2's with
+the time-out ECO (runs/eco_timeout.rst), so the partition's netlist, GDS, parasitics and timing views are
+the ECO's, and its abstract has release 1.2's pins and obstructions (``make eco-lef-compare``). Firmware may
+write ``CH_TIMEOUT`` up to FFFFFFh, which release 1.2 did not allow (Design review, TO-1).
+
 Release 1.1 changes for the chip: the block is 30 um lower (4,200 x 1,730 um against 4,200 x 1,760 um),
 the keep-out keeps its size and x position and moves down by 30.24 um with the north edge, the west edge's
 pins move down by 29.82 um, the partitions are 30 um shorter, and the north and south pins keep their x
@@ -27,9 +32,10 @@ Hand-off views
    * - File
      - Contents
    * - ``bbm_top.gds``
-     - the top's layout with the four partitions merged in
+     - the top's layout with the four partitions merged in (release 1.3: release 1.2's top with the ECO's
+       partition, build/bbm_top_timeout/)
    * - ``bbm_channel.gds``
-     - the partition's layout
+     - the partition's layout (release 1.3: the ECO's, build/bbm_channel_timeout/)
    * - ``bbm_channel.lef``
      - the partition's abstract, for tools that read the top with the partition as a macro
    * - ``bbm_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -476,10 +482,6 @@ of 16004c1 its hold is +0.019 ns at the fast corner.
        partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (recorded run of
        the build of ca03739); the reference that this chapter states is the partitions' CLK_FL registers (Port
        budgets), and the flat timing on that reference passes them
-   * - ``CH_TIMEOUT`` at FFFFFFh
-     - the frozen RTL never marks a silent die dead at the register's maximum, because its count stops one
-       above ``CH_TIMEOUT`` and wraps there (signoff/pending, ``timeout_max``, ``make -C tb channel-long``); firmware must write
-       FFFFFEh or less, and the reset value, 00FFFFh, is not affected
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply
