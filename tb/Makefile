@@ -76,12 +76,15 @@ CHANNEL_BUILD ?= $(BUILD)/channel
 CHANNEL_DESIGN := $(RTL_SOURCES)
 CHANNEL_SOURCES := -f $(RTL)/files_channel.f
 else
-CHANNEL_BUILD ?= $(BUILD)/channel_$(subst /,_,$(basename $(NETLIST)))
-CHANNEL_DESIGN := $(ROOT)/$(NETLIST) $(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
+CELL_MODELS ?= delayed
+CHANNEL_BUILD ?= $(BUILD)/channel_$(subst /,_,$(basename $(NETLIST)))$(if $(filter verilator,$(CELL_MODELS)),_verilator)
+# the netlist may also be given by an absolute path, such as a release build's
+CHANNEL_DESIGN := $(if $(filter /%,$(NETLIST)),,$(ROOT)/)$(NETLIST) $(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
 CHANNEL_SOURCES := $(NETLIST)
 CHANNEL_MODELS := $(filter-out $(CELLS)/%,$(CHANNEL_MODELS)) $(CHANNEL_BUILD)/cells/sg13g2_udp.v \
 	$(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
 
+ifeq ($(CELL_MODELS),delayed)
 # The cell models are sim/cell_models.py's copy, whose flop outputs change 100 ps after the edge, so that no
 # flop behind the clock tree and no bench process sees a new value at its own edge. Verilator drives the
 # delayed pins of the kit's setuphold checks but not those of recrem, so every flop with a reset would stay
@@ -91,6 +94,14 @@ $(CHANNEL_BUILD)/cells/sg13g2_stdcell.v: $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13
 	python3 $(ROOT)/sim/cell_models.py $(dir $@)
 	sed -E -i '/delayed_SET_B/!s/^([[:space:]]*)wire .*\bdelayed_RESET_B\b.*;/&\n\1assign delayed_RESET_B = RESET_B;/' $@
 	grep -q 'assign delayed_RESET_B' $@
+else ifeq ($(CELL_MODELS),verilator)
+# CELL_MODELS=verilator reads the copy whose flops are nonblocking always blocks, which Verilator runs far
+# faster, and which drives every delayed pin itself. It has no flop with both set and reset.
+$(CHANNEL_BUILD)/cells/sg13g2_stdcell.v: $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v $(ROOT)/sim/cell_models.py
+	python3 $(ROOT)/sim/cell_models.py --verilator $(dir $@)
+else
+$(error CELL_MODELS=$(CELL_MODELS): the cell models are delayed or verilator)
+endif
 
 $(CHANNEL_BUILD)/cells/sg13g2_udp.v: $(CHANNEL_BUILD)/cells/sg13g2_stdcell.v
 endif
