@@ -726,7 +726,8 @@ the RTL freeze. Release 1.3 fixes it by an ECO on release 1.2's routed partition
        applies to release 1.2's partition as a functional ECO. The noticing bound is stated in the
        Interface chapter (Flash PHY ports).
      - ``make proof``: passes on the patched RTL and fails on rtl/ with a counterexample through the
-       wrap; ``make -C tb channel-long ECO=timeout``; the ECO's sign-off runs
+       wrap; ``make -C tb channel-long ECO=timeout``, and the FFFFFFh run on the ECO's partition netlist;
+       the ECO's sign-off runs
 
 Findings of the review of the time-out ECO
 ------------------------------------------

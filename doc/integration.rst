@@ -7,7 +7,9 @@ feeds its TopMetal2 straps, drives its three clocks and three resets, and places
 the keep-out that the block leaves in its north half. Port behaviour is given in the Interface chapter.
 
 Figures that come from a layout are those of release 1.1's build of 16004c1 (runs/area_recovery.rst,
-Release build of 16004c1) unless a figure names another run. Neither level is signed off (Open items).
+Release build of 16004c1), whose top layout releases 1.2 and 1.3 repeat, unless a figure names another
+run. The partition's figures of release 1.3 are the ECO's (runs/eco_timeout.rst). The partition is signed
+off in release 1.3, and the top is not (Open items).
 
 Release 1.3 changes nothing of the block's outline, pins or top layout. Its partition is release 1.2's with
 the time-out ECO (runs/eco_timeout.rst), so the partition's netlist, GDS, parasitics and timing views are
@@ -58,7 +60,8 @@ them needs that file or the same reference.
 
 The MANIFEST notes a view that is older than its stage's stamp, which means that it was not made from
 the checkout's scripts and inputs, and parasitic files of two corners that have the same content. The
-MANIFEST of release 1.1's build names commit 16004c1 with a clean working tree and no such note; each
+MANIFEST of release 1.3's build names commit 290daab with a clean working tree and no such note, and so
+did release 1.1's for 16004c1; each
 corner's SPEF is that corner's own extraction.
 
 Outline and pins
@@ -461,26 +464,26 @@ Open items
 ----------
 
 Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
-They are summarized here, with the figures of release 1.2's build of ca03739, whose layout is that of
-release 1.1's build of 16004c1, and with the items that concern integration and stand elsewhere. Since the build of bbbaff1 the flat timing passes, which the
-release build of 513849e missed by 0.038 ns at the fast corner (runs/clock_reference.rst); on the build
-of 16004c1 its hold is +0.019 ns at the fast corner.
+They are summarized here, with the figures of release 1.3's build of 290daab, whose top layout is that of
+release 1.2's build of ca03739 and release 1.1's build of 16004c1, and with the items that concern
+integration and stand elsewhere. The partition is signed off (``SIGNOFF PASS`` of its ECO configuration).
+Since the build of bbbaff1 the flat timing passes, which the release build of 513849e missed by 0.038 ns
+at the fast corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``bbm_channel:mutants``, ``bbm_top:mutants``
-     - 24 of 30 and 19 of 20 caught in the partition with its own bench (23 and 18 by the top's bench
-       alone), 23 of 30 and 16 of 20 in the top, against 85% and 70% (the recorded runs of the build of
-       ca03739; each run's own figure)
-   * - ``bbm_top:levels``
-     - the top's run waits on a passing run of the partition, which is open on its mutants
-   * - ``bbm_top:slack:hold/*``
+   * - ``bbm_top_timeout:mutants``
+     - 23 of 30 and 16 of 20 caught in the top, against 85% and 70%, the same draw and survivors as release
+       1.2's top; the partition's ECO run caught 26 of 30 and 19 of 20 (the recorded runs of the build of
+       290daab)
+   * - ``bbm_top_timeout:slack:hold/*``
      - sign-off counts the ``phyN_`` inputs from the ideal CLK_FL edge, since it cannot see the
-       partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (recorded run of
-       the build of ca03739); the reference that this chapter states is the partitions' CLK_FL registers (Port
+       partitions' registers, and reads their hold at -1.509 ns slow and -0.716 ns fast (recorded run of
+       the build of 290daab); the reference that this chapter states is the partitions' CLK_FL registers (Port
        budgets), and the flat timing on that reference passes them
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
