@@ -208,6 +208,13 @@ one case file per run into ``tests/cases``, which the bench reads with ``$readme
    * - ``make -C tb run``
      - Builds the bench into ``build/tb`` and runs every run of ``tb/runs.txt``.
 
+The model marks the scenario's silent die dead at its first page, whatever ``CH_TIMEOUT`` holds, which
+is the behaviour of release 1.3's patched RTL up to FFFFFFh, and of the frozen RTL only up to FFFFFEh. It
+fails a scenario in which an answering die could be busy for ``CH_TIMEOUT`` cycles, since it marks no
+such die dead. A case file carries each setting in 20 bits, so no case can hold ``CH_TIMEOUT`` at
+FFFFFEh or FFFFFFh, and the case writer fails on a wider setting; those values are run by the partition's
+long runs alone.
+
 The reset runs have no expected results from the model, because the pages open at a reset depend on
 timing. They are judged by the journal, placement and commit checks on the pages of their last save,
 and ``reset_fl`` also by the order of its records.
@@ -446,6 +453,17 @@ copy both long runs passed, and each marked die 0 dead 167,867.1 us after its pa
 the two runs); on rtl/ the FFFFFEh run passed and the FFFFFFh run failed as listed (``BENCH FAIL
 176475546.0 ns: die 0 is not marked dead with CH_TIMEOUT ffffff``). The ten runs took 10.5 s and the top's
 twelve 29.8 s on the copy.
+
+The FFFFFFh run also passed once on release 1.3's final partition netlist (``make -C tb channel
+NETLIST=build/bbm_channel_timeout/final.v CELL_MODELS=verilator`` with that run alone, outside CI): 1,655.5
+s of simulation for the 168 ms, with the same figures as on the RTL. The kit's cell models with 100 ps flop
+outputs (sim/cell_models.py, the default) run this netlist at about 4.8 us of simulated time a second,
+which would take about ten hours. ``--verilator`` writes a copy whose flops are nonblocking processes with
+no specify blocks, which Verilator needs no delay for, and runs about 20 times faster. On five shorter runs
+both copies gave the same bench output line for line, and the converted cells matched the kit's models over
+200,000 random steps in Icarus after the first reset. The fast copy is two-state with no clock-to-output
+delay, so a capture across the clocks within 100 ps of both edges could differ from the delayed copy; at
+the run's clock offset the edges stay 1.3 ns apart.
 
 Time-out proof
 ~~~~~~~~~~~~~~
@@ -763,7 +781,8 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and the
 and 14 of them. Each level has its own draw. The partition's mutants are simulated in all four
 instances at once inside the top's bench, and in the partition's own bench, and a mutant counts as caught
 when a run of either bench fails. At a release sign-off counts the design bench alone. The figures below
-come from the recorded sign-off runs of release 1.2's build of ca03739.
+come from the recorded sign-off runs of release 1.3's build of 290daab, whose partition draw is made on
+the ECO's patched copy, and of release 1.2's build of ca03739.
 
 .. list-table::
    :header-rows: 1
@@ -772,14 +791,29 @@ come from the recorded sign-off runs of release 1.2's build of ca03739.
      - All modules (bar 26)
      - Control (bar 14)
      - Design bench alone
-   * - ``bbm_channel``
+   * - ``bbm_channel``, release 1.3 (ECO)
+     - 26 of 30 (86.7%), one more proved equivalent; survivors 6, 10, 12, 16
+     - 19 of 20 (95%); survivor 98
+     - 23 of 30 (76.7%) and 18 of 20 (90%)
+   * - ``bbm_channel``, release 1.2
      - 24 of 30 (80.0%)
      - 19 of 20 (95%)
      - 23 of 30 (76.7%) and 18 of 20 (90%)
-   * - ``bbm_top``
+   * - ``bbm_top``, release 1.3
+     - @@TOP_MUTANTS_ALL@@
+     - @@TOP_MUTANTS_CONTROL@@
+     - the same
+   * - ``bbm_top``, release 1.2
      - 23 of 30 (76.7%), two more proved equivalent
      - 16 of 20 (80%)
      - the same
+
+In release 1.3 the partition's draw follows the patched copy's text, so most of release 1.2's draw stays.
+Mutant 17 is caught by the workload runs' new redirects into each group's last free entry (Survivors at
+the ports). Release 1.2's mutant 21, the count's enable with ``!expired[0]`` taken as 1, is proved equivalent
+on the patched copy: the patched flag holds once set, so a count that runs on and wraps no longer changes
+it (each run's ``mutants/mutants.csv``). The partition's four
+survivors of the all-modules draw and mutant 98 are release 1.2's, with the reasons below.
 
 The partition's bench catches the partition's mutants 0, a ``fail_blocking`` that keeps its value from
 the assertion of ``rst_core_n`` to the next edge, and 99, a configuration access left out of ``busy``,
