@@ -123,7 +123,9 @@ corner and 13 ps at the fast one. In the build of bbbaff1 the trim put eight buf
 three rounds, and ``make clock-plan`` reads the five within 39 ps at the slow corner and 25 ps at the
 fast one. In release 1.1's build of 16004c1 both ECO rounds found every gate within 50 ps of the latest
 and put no buffer, and ``make clock-plan`` reads the five within 47 ps at the slow corner and 33 ps at the
-fast one. The figures of a layout are those of the tables below, which come from that build.
+fast one. Releases 1.2 and 1.3 keep that top layout. The tables below come from release 1.3's build, whose
+partition is the time-out ECO's (runs/eco_timeout.rst): the trunk reads the same, and the insertion over
+both levels 4.156 ns against 4.149 ns.
 
 Measurements
 ------------

@@ -781,8 +781,11 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and the
 and 14 of them. Each level has its own draw. The partition's mutants are simulated in all four
 instances at once inside the top's bench, and in the partition's own bench, and a mutant counts as caught
 when a run of either bench fails. At a release sign-off counts the design bench alone. The figures below
-come from the recorded sign-off runs of release 1.3's build of 290daab, whose partition draw is made on
-the ECO's patched copy, and of release 1.2's build of ca03739.
+come from the recorded sign-off runs of release 1.3's build (runs/eco_timeout.rst), whose partition draw is
+made on the ECO's patched copy, and of release 1.2's build of ca03739. The top's survivors of release 1.3
+are among release 1.2's. Mutant 25, a write of the map SRAM's wrapper, was set aside by rule in the
+recorded run and redrawn, while a run of CI kept it and caught 23 of 30, since which mutants sign-off sets
+aside or redraws differs from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +803,8 @@ the ECO's patched copy, and of release 1.2's build of ca03739.
      - 19 of 20 (95%)
      - 23 of 30 (76.7%) and 18 of 20 (90%)
    * - ``bbm_top``, release 1.3
-     - @@TOP_MUTANTS_ALL@@
-     - @@TOP_MUTANTS_CONTROL@@
+     - 24 of 30 (80.0%), two more proved equivalent; survivors 9, 13, 15, 17, 28, 31
+     - 16 of 20 (80%); survivors 90, 95, 105, 108
      - the same
    * - ``bbm_top``, release 1.2
      - 23 of 30 (76.7%), two more proved equivalent
