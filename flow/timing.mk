@@ -3,9 +3,10 @@ STA ?= sta
 OPENROAD ?= openroad
 FLAT := $(BUILD)/flat
 
-# netlists and parasitics of the flat runs, from the final stage, or with place the placed netlists alone
+# netlists and parasitics of the flat runs, from the final stage, or with place the placed netlists alone;
+# release 1.3's partition is the time-out ECO's level folder
 FLAT_STAGE ?= final
-FLAT_CHANNEL_DIR ?= $(BUILD)/bbm_channel
+FLAT_CHANNEL_DIR ?= $(BUILD)/bbm_channel_timeout
 FLAT_TOP_DIR ?= $(BUILD)/bbm_top
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast

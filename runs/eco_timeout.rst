@@ -242,7 +242,7 @@ and the partition's run of 290daab, with the same inputs, stand for it.
      - ``SIGNOFF FAIL``, 30 passed, failed on mutants: 23 of 30 by the design bench alone
    * - ``bbm_top``
      - @@TOP_RECORDED@@
-     - @@TOP_RELEASE@@
+     - ``SIGNOFF FAIL``, 29 passed, failed on mutants (23 of 30), slack (the PHY inputs' tool row) and record, since the top's recorded figures were not yet in runs/signoff.csv when it ended (run at 4ac507a, 20:36 to 21:10)
 
 Runs
 ----
@@ -268,6 +268,12 @@ Runs
      - all pass; mutants 26 of 30 and 19 of 20
    * - recorded and ``--release`` sign-off of both ECO configurations
      - above
+   * - ``env -i PATH=... HOME=<empty> CI_THREADS=4 bash .ci/run`` in a clean clone of 290daab, beside the
+       release build
+     - 14 passed, 1 failed: the top's mutants, whose pending row was keyed for another name
+   * - the same at 4ac507a
+     - 15 passed, 0 failed, in 2,393 s (20:25 to 21:05 UTC); the proof took 78 s and the two
+       mutant checks 698 s and 965 s
    * - the FFFFFFh long run on the ECO's final partition netlist (MD5 753ab4ad85ab), outside CI:
        ``make -C tb channel NETLIST=... CELL_MODELS=verilator`` with that run alone
      - ``BENCH PASS``, die 0 dead 167,867.1 us after its page was queued; 1,655.5 s of simulation

@@ -6,9 +6,9 @@ SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # the netlists that the gate-level targets read: final, or an earlier stage while the flow is under way, and the
-# partition's level folder, build/bbm_channel_timeout for release 1.3's ECO
+# partition's level folder, which for release 1.3 is the time-out ECO's (build/bbm_channel for release 1.2's)
 STAGE ?= final
-CHANNEL_DIR ?= build/bbm_channel
+CHANNEL_DIR ?= build/bbm_channel_timeout
 
 SRAM_MODELS := \
 	$(SRAM)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
