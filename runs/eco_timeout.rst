@@ -210,7 +210,7 @@ The release build started in a clean clone with an empty build folder, at eight 
        (20:02 to 20:23); it failed, since the top's run ended ``SIGNOFF FAIL`` (below)
    * - ``make views``, then the recipe's ``signoff run signoff/bbm_top_timeout.toml --out
        build/signoff/bbm_top_timeout -j 6 --record``, at d767188
-     - 21:14 to @@TOPEND@@
+     - 21:14 to 22:27
      - the MANIFEST of d767188 with a clean tree (nothing rebuilt), and the top's recorded run again
 
 The commits between touch no stage's input. The base repeats release 1.2's build of ca03739 byte for byte
@@ -241,7 +241,7 @@ and the partition's run of 290daab, with the same inputs, stand for it.
      - ``SIGNOFF PASS``, 30 passed
      - ``SIGNOFF FAIL``, 30 passed, failed on mutants: 23 of 30 by the design bench alone
    * - ``bbm_top``
-     - @@TOP_RECORDED@@
+     - ``SIGNOFF OPEN``, 29 passed, open on mutants (24 of 30, 16 of 20) and slack (the PHY inputs' tool row), at d767188; at 290daab ``SIGNOFF FAIL`` on the same two
      - ``SIGNOFF FAIL``, 29 passed, failed on mutants (23 of 30), slack (the PHY inputs' tool row) and record, since the top's recorded figures were not yet in runs/signoff.csv when it ended (run at 4ac507a, 20:36 to 21:10)
 
 Runs

@@ -742,3 +742,39 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - clean
      - 440,945
      - partition_bench.rst
+   * - bbm_channel, ECO trial of bf06f79 on a copy of release 1.2's build (six threads; patch 13 misses, rounds 1 and 0; sign-off of the layout and logic checks passed)
+     - ECO final, sign-off without bench, coverage, mutants, gatesim, power and IR drop
+     - +0.106
+     - 0
+     - +0.032
+     - 
+     - clean
+     - 316,127
+     - eco_timeout.rst
+   * - bbm_channel, release 1.3's ECO in the build of 290daab (patch 13 misses, rounds 1 and 0; 447 cells added, 348 removed; SIGNOFF PASS)
+     - ECO final, recorded sign-off
+     - +0.106
+     - 0
+     - +0.032
+     - 
+     - clean
+     - 316,127
+     - eco_timeout.rst
+   * - bbm_top, release 1.3's build of 290daab (release 1.2's layout with the ECO's partition; frozen against release 1.2's DEF, nothing changed; SIGNOFF FAIL on mutants and the PHY tool row, whose pending rows were keyed for another name)
+     - final, recorded sign-off
+     - +0.350
+     - 0
+     - -1.509 (PHY inputs, tool row)
+     - 
+     - clean
+     - 440,945
+     - eco_timeout.rst
+   * - bbm_top, release 1.3's recorded run again at d767188 (the pending rows keyed for its file; SIGNOFF OPEN on mutants, 24 of 30, and the PHY tool row; levels passes)
+     - final, recorded sign-off
+     - +0.350
+     - 0
+     - -1.509 (PHY inputs, tool row)
+     - 
+     - clean
+     - 440,945
+     - eco_timeout.rst

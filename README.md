@@ -13,7 +13,9 @@ The design is described in doc/ (reStructuredText): the specification, the inter
 and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
 integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the layout are in
 runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst,
-runs/clock_reference.rst and runs/area_recovery.rst, and release 1.2's bench and build in runs/partition_bench.rst.
+runs/clock_reference.rst and runs/area_recovery.rst, release 1.2's bench and build in runs/partition_bench.rst,
+and release 1.3's ECO in runs/eco_timeout.rst, with its routed partition and the new cells marked in
+runs/bbm_channel_eco.png.
 
 The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
 1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
@@ -23,9 +25,20 @@ and the ECO rounds' fixes of this release. Its release build went through record
 and held every target of the requirements outside signoff/pending; its two area goals are not met and
 stand there as own measurements (Release 1.1 below). Release 1.2 (ca03739) keeps release 1.1's RTL,
 constraints, flow and outlines, and adds a testbench that checks the partition at its own ports (Release 1.2
-below).
+below). Release 1.2 has a fault: with `CH_TIMEOUT` at FFFFFFh a die that never answers is never marked dead.
+Release 1.3 (d767188) fixes it by a functional ECO on release 1.2's routed partition. rtl/ and the flow that
+builds release 1.2 stay as they were, the fix is a patch in eco/timeout/ that make applies to a copy of
+rtl/, and the top's layout is release 1.2's (Release 1.3 below).
 
 ## Targets and results
+
+Release 1.3's figures come from its release build (runs/eco_timeout.rst): the recorded sign-off
+runs of both ECO configurations (signoff/bbm_channel_timeout.toml and signoff/bbm_top_timeout.toml), the own
+measurements on the ECO's databases and `make clock-plan` on the same databases, all in one `make -j2
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` after the clone had built release 1.2's layout and
+the ECO stage (Release 1.3). The top's layout figures are release 1.2's, since its layout is release 1.2's;
+where a cell gives one figure for the top, it is that build's. Release 1.1's layout is release 1.2's, so
+its column is left out (Release 1.1 below).
 
 Release 1.2's figures come from its release build of ca03739 (runs/partition_bench.rst): a clean clone
 with an empty build folder, built to GDS and views by `make -j2 views THREADS=8` at 89adf31, then moved to
@@ -40,20 +53,20 @@ build's; `make correlate` there found the flow's worst slacks, loads and slews o
 sign-off's. Release 1.0's figures are those of its release build (runs/release.rst). Mutant figures come
 from the recorded runs: release 1.2's on the benches of ca03739, the others on the bench of a4002cc.
 
-| Target | Limit | Release 1.2 (ca03739) | Release 1.1 (16004c1) | Release 1.0 (513849e) | Run |
+| Target | Limit | Release 1.3 (d767188) | Release 1.2 (ca03739) | Release 1.0 (513849e) | Run |
 |---|---|---|---|---|---|
 | Save rate, accepted words over core cycles | 95% or more | 97.7% | 97.7% | 97.7% | bench run `workload` |
 | Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | 86.4% | bench run `nocache` |
-| Placed cells of both levels | about 72,000 | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
-| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,416 | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
-| Top cells after synthesis | about 16,000 | 19,810, 24% over, all in the 16 refetch records | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
-| Partition utilization, cells over core less macros | 52% | 52.4% (51.7% after the tree) | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
+| Placed cells of both levels | about 72,000 | 97,959: 4 x 17,917 partition and 26,291 top, antenna diodes included; 96,483 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
+| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,357 (synthesis of the patched copy) | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
+| Top cells after synthesis | about 16,000 | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
+| Partition utilization, cells over core less macros | 52% | 52.5% | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
 | Channels between partitions | 40 um or less | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
 | CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
-| Partition setup and hold, both modes, three corners | not negative | setup +0.338 ns, hold +0.001 ns | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
-| Flat timing across both levels | not negative | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
-| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.149 ns, 0.614 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
+| Partition setup and hold, both modes, three corners | not negative | setup +0.106 ns, hold +0.032 ns (runs/eco_timeout.rst) | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
+| Top setup and hold, both modes, three corners | not negative | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
+| Flat timing across both levels | not negative | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
+| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
 | Trunk arrivals at the five regional gates | within 150 ps | 47 ps slow, 33 ps fast | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
 | Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
@@ -64,51 +77,59 @@ from the recorded runs: release 1.2's on the benches of ca03739, the others on t
 | Clock-pin slew at the typical corner | 150 ps | partition 72.8 ps, top 88.7 ps | partition 72.8 ps, top 88.7 ps | 42.3 ps, 56.0 ps | `signoff run`, check `clocks` |
 | DRC, LVS of the partition | clean | clean | clean | clean | `signoff run signoff/bbm_channel.toml` |
 | DRC, LVS of the top | clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
-| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass, with a random D at every crossing capture | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
+| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
 | Control outputs after reset, four-state | none unknown | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
-| Coverage, lines and branches | 90% | partition and top pass (`coverage` check) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 76.7% and 90% (signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
+| Coverage, lines and branches | 90% | partition and top pass (`coverage` check; partition 98.9% of lines and 96.5% of branches by the top's bench alone) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 86.7% and 95% (26 of 30, one more proved equivalent, and 19 of 20; 76.7% and 90% by the top's bench alone); top 80.0% and 80% (24 of 30, two more proved equivalent, and 16 of 20; signoff/pending) | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
 | Die area of the top (release 1.1 goal) | 6,650,000 um2 | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
-| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | 96,087 (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
-| Power, workload energy: partition | stated, before and after | 20.85 mW, 14,026 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
-| Power, workload energy: top with the four partitions | stated, before and after | 112.65 mW, 75,792 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
+| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | 96,483: release 1.2's 96,087 and 99 more in each partition (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
+| Power, workload energy: partition | stated, before and after | 20.86 mW, 14,034 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
+| Power, workload energy: top with the four partitions | stated, before and after | 112.70 mW, 75,826 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
 
 Sign-off's placed cells count antenna diodes. scripts/cell_census.py puts every placed cell of the final databases in one category by its master, its name or the first stage database that holds it. On release 1.1's build: synthesis 77,384, tie cells 1,063 (shared, one for up to eight pins), placement repair 12,576, tree stage repair 2, routing repair 54, the ECO rounds' repair 402, weak-driver buffering 133, clock tree and trunk 2,744, hold 1,729 and antenna diodes 1,484; 96,087 without diodes. Release 1.0 had 7,934 tie cells, 12,672 placement repair buffers and 3,421 clock cells, 103,549 without diodes. Macros, the partitions at the top, fillers and decaps are not counted (runs/area_recovery.rst, Cells by what made them).
 
 ## State
 
-Both levels of release 1.2 went through recorded sign-off on its release build of ca03739: `SIGNOFF OPEN
-bbm_channel`, 28 passed, open on mutants alone, and `SIGNOFF OPEN bbm_top`, 27 passed, open on mutants (23 of 30 and 16 of 20), the PHY inputs' hold (a tool row, tried again in this run with the same figures) and levels. Under the release bars (`signoff run
---release`, which counts the design bench alone) the partition gives `SIGNOFF FAIL bbm_channel`, 29 passed,
-failed on mutants (23 of 30), and the top `SIGNOFF FAIL bbm_top`, 28 passed, failed on mutants, slack (the PHY inputs' tool row) and levels. Nothing is signed off: neither level gives `SIGNOFF
-PASS`. The own measurements give `own checks: 8 passed, 2 open, 0 failed`; the open two are release 1.1's area goals (`die_area`,
-`placed_cells`). Every miss stands in signoff/pending with its figure and cause. The flat hold
-margin is thin: +0.019 ns at the fast corner. The landing checks (`bash .ci/run`) passed at ca03739 in a clean
-clone, 13 passed and 0 failed, in 2,440 s at four threads beside the release build.
+Release 1.3 went through recorded sign-off on its release build. The partition gives `SIGNOFF
+PASS bbm_channel-timeout`, 30 passed, and is signed off: its ECO configuration passes every check, the
+mutants among them (26 of 30 and 19 of 20), and its own targets on the ECO's cells. Under the release bars
+(`signoff run --release`, which counts the design bench alone for coverage and mutants) it gives
+`SIGNOFF FAIL bbm_channel-timeout`, 30 passed, failed on mutants (23 of 30 by the top's bench alone). The top gives `SIGNOFF OPEN bbm_top-timeout`, 29 passed, open on mutants (24 of 30 with two proved equivalent, 16 of 20) and slack (the PHY inputs' tool row); levels passes on the partition's `SIGNOFF PASS`, and under the release bars `SIGNOFF FAIL bbm_top-timeout`, 29 passed, failed on mutants (23 of 30), slack (the PHY inputs' tool row) and record (the top's recorded figures were not yet in runs/signoff.csv when it ended). The top is
+not signed off. The own measurements give `own checks: 9 passed, 2 open, 0 failed`; the open two are release
+1.1's area goals (`die_area`, `placed_cells`). Every miss stands in signoff/pending with its figure and
+cause. The landing checks (`bash .ci/run`) passed at 4ac507a in a clean clone, 15 passed and 0 failed, in 2,393 s at four threads beside the release build.
 
 Closed:
 
 - Specification, interface, unit chapters and review table (doc/), the integration notes
-  (doc/integration.rst) and the clock trunk chapter with its generated tables from release 1.1's build
+  (doc/integration.rst) and the clock trunk chapter with its generated tables from release 1.3's build
   (doc/clock_trunk.rst).
 - Murphi models of the ordering and replay rules (`make model`, outside CI).
-- RTL of both levels at full size, frozen at e4b43dd.
+- RTL of both levels at full size, frozen at e4b43dd, and release 1.3's time-out fix as a patch in
+  eco/timeout/ applied to a copy (fault TO-1 of release 1.2, doc/design_review.rst).
+- The time-out rule of the Interface chapter proved at the sequencer's ports for every `CH_TIMEOUT`
+  (`make proof`, in CI), and shown failing on rtl/ at the wrap. The FFFFFFh long run passes on the ECO's
+  copy and, outside CI, on the ECO's final partition netlist (1,655 s with the Verilator cell models).
 - Self-checking testbench with a Python reference model, twelve runs, coverage above 90% at both levels.
-- The partition's own bench at its ports (tb/channel/), ten runs in 13.1 s, which sign-off counts for the
-  partition's coverage and mutants; every survivor of release 1.1 traced at its level's ports first.
+- The partition's own bench at its ports (tb/channel/), ten runs in about 11 s, which sign-off counts for
+  the partition's coverage and mutants; it catches mutant 17 since release 1.3.
+- The partition signed off: `SIGNOFF PASS` of its ECO configuration in the recorded run of release 1.3,
+  with 26 of 30 and 19 of 20 mutants.
+- The ECO as a scripted stage on release 1.2's routed partition (flow/patch.mk), with every start cell
+  locked, its own sign-off configuration with a `[frozen]` table and targets, and the base's repeat of
+  release 1.2 byte for byte (scripts/compare_builds.py).
 - Scan at both levels, one clock a chain, at most 168 flops a chain, none ending on a synchronizer's
   first stage; the shift mode times the crossing captures' D pins as crossings, proved by a scan shift
   simulation with a random D at each of them.
-- The planned CLK_CORE trunk and the CLK_FL H; insertion (4.149 ns), skew (0.614 ns), trunk spread
+- The planned CLK_CORE trunk and the CLK_FL H; insertion (4.156 ns), skew (0.613 ns), trunk spread
   (47 ps) and every gate enable meet their targets over both levels. The map branch's tree runs through
   five buffers on every path, against 11 to 12 in release 1.0.
 - Flat timing of both levels linked together, both modes and both corners.
 - The flow extracts and times every routed stage as sign-off does, reads its misses at five digits, and
-  its ECO stage runs from make in rounds until no miss is left, failing with the list otherwise.
-- Both levels routed to GDS from an empty build folder (release 1.2's build; the layout of 16004c1), the
-  partition's views for each corner, and a whole recorded sign-off run of each level in which every check passes but those listed below: setup,
-  slew, capacitance, fanout, IR drop, DRC, LVS, routing, antenna, equivalence, crossings, gate-level
-  simulation and coverage among them.
+  its ECO stages run from make in rounds until no miss is left, failing with the list otherwise.
+- Both levels routed to GDS from an empty build folder (release 1.3's build, whose base is release 1.2's
+  layout), the partition's views for each corner, and a whole recorded sign-off run of each level in which
+  every check passes but those listed below.
 - Hand-off views from `make views` at the release commit, with a MANIFEST of a clean tree.
 - Release 1.1's partition outline (1,000 x 990 um, 51.7% after the tree), its top outline from the
   north region's contents (680 um), shared tie cells, and the review of the new floorplan
@@ -116,32 +137,37 @@ Closed:
 
 Open:
 
+- The top's mutants: 23 of 30 under the all-modules bar of 26 (signoff/pending, `bbm_top_timeout:mutants`);
+  the survivors and their trace are in doc/verification.rst, Mutants. Under the release bars, which count
+  the design bench alone, the partition's mutants (23 of 30) fail too.
+- The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
+  partitions' registers, and reports hold misses (-1.509 ns slow) that the flat timing does not (tool
+  row, `bbm_top_timeout:slack:hold/*`). Given the partitions' registers as reference, its `sdc` check fails
+  the same delays (runs/closure.rst).
 - Release 1.1's area goals: the top is 7,266,000 um2 against 6,650,000 (the 6.65 mm2 outline does not
-  route, and 660 um's ECO rounds do not close), and the cells come to 96,087 without diodes against
-  92,000 (signoff/pending, runs/area_recovery.rst).
-- Mutants under the all-modules bar at both levels (partition 24 of 30 with its own bench, top
-  23 of 30, bar 26); the survivors and the trace at the ports are in doc/verification.rst, Mutants. On
-  this RTL at most 25 of the partition's 30 can be caught within sign-off's bench budget. So the top's
-  levels check, which waits on a passing partition, is open too.
-- With `CH_TIMEOUT` at FFFFFFh the frozen RTL never marks a silent die dead (signoff/pending, `timeout_max`, `make -C tb
-  channel-long`); the integration notes keep it at FFFFFEh or below.
+  route, and 660 um's ECO rounds do not close), and the cells come to 96,483 without diodes in release
+  1.3 against 92,000 (signoff/pending, runs/area_recovery.rst). The census (`make measure-cells`) reads
+  release 1.2's stages and gives 96,087; the ECO adds 99 cells in each partition.
+- The ECO lowers the partition's setup slack from +0.338 to +0.106 ns (a CLK_CORE path beside the new
+  cells, whose nets gained coupling), and the static crossing from `CH_TIMEOUT` to the expired flags
+  from +5.950 to +1.724 ns of its 10 ns bound (runs/eco_timeout.rst). Both are positive.
+- The proof's progress is RDY or ARDY at the ports, wider than the bit the sequencer awaits, so three
+  cases of the rule are not proved, and the time between two polls of a die is not proved (doc/verification.rst,
+  Time-out proof).
 - The partition bench's review rows BR-2 to BR-4, BR-7 and BR-9 to BR-16 (doc/design_review.rst), among them
   status answers late in their 16-cycle limit, the dead bit's timing, and rules that the Interface chapter
-  would have to state first (when `busy` falls, the partition's crossing latencies). Mutant 17, which the
-  trace shows at the partition's ports, survives the bench's forced case.
-- Sign-off's bench check measured the top's twelve runs at 40 to 45 s at a load of 13 to 17, over its 40 s (three passes of `make -C tb run` took 34.7 to 36.8 s at a load of eight to ten).
-- The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
-  partitions' registers, and reports hold misses (-1.507 ns slow) that the flat timing does not (tool
-  row). Given the partitions' registers as reference, its `sdc` check fails the same delays
-  (runs/closure.rst).
+  would have to state first (when `busy` falls, the partition's crossing latencies). The bench's window
+  case passes its listed seeds only: on other seeds the small pool runs out of spares and no collection
+  window opens.
+- Sign-off's bench check measured the partition's runs and the top's at 41 s in the recorded partition run,
+  over its 40 s, and noted it.
 - Review findings left open (doc/design_review.rst): the views' clock pin slews are fixed figures and a
   few ps faster than some pins at the fast corner (FR-8); the shift mode's reset paths through the
   bypass are repaired by no stage (CR-11); two comments in the flow and constraints give old figures or
   reasons (CR-6, CR-10).
 - The ECO rounds' limit reading adds only the worst slew and capacitance pin of each kind, so several
   misses within the timer's 1 fF tolerance take several rounds. The nets that the rounds hold from
-  `repair_design` for their antenna diodes get no margin repair in that round; the next round buffers
-  any that miss (two in round 1 of the release build).
+  `repair_design` for their antenna diodes get no margin repair in that round.
 - The ECO rounds' rerouting can take a net round the keep-out (release 1.0: one net 715 um before a
   round and 2,323 um after it); release 1.1's final database has 25 nets with wire over twice their half
   perimeter plus 300 um, and the router's cause is not found (runs/release.rst, runs/area_recovery.rst).
@@ -153,6 +179,56 @@ Open:
   points of scripts/feed_points.tcl.
 - A capture cycle that pulses CLK_CORE and CLK_FL together is timed by no mode; the integration notes
   require separate capture cycles or masked crossing captures.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with the partition's time-out count fixed by an ECO on release 1.2's routed
+partition (runs/eco_timeout.rst). Its release commit is d767188.
+
+- The fault: each die's count stopped one above `CH_TIMEOUT`, so at FFFFFFh it wrapped to 0 and the
+  expired flag was high for one cycle in 2^24 (Design review, TO-1). The patch
+  (eco/timeout/sequencer.patch) holds the flag until the count restarts. `make -C tb channel-long
+  ECO=timeout` passes both long runs, and the FFFFFFh run still fails on rtl/.
+- `make proof` proves the Interface chapter's time-out rule at the sequencer's ports by k-induction, for
+  every `CH_TIMEOUT` (about 20 s), and shows it failing on rtl/ with a counterexample through the wrap
+  (Verification, Time-out proof). CI runs it.
+- The ECO stage (flow/patch.mk) copies the four changed flags' fan-in cones from the patched RTL's
+  synthesis into release 1.2's final partition: 427 gates added and 348 gates and 6 diodes of the old
+  cones swept, with every start cell locked, then routing and two repair rounds (13, 1 and 0 misses).
+  Release 1.2's final partition and views keep their names, and the top's stages read those views, so the
+  top is not rebuilt.
+- Sign-off's `frozen` check against release 1.2's partition: 447 cells added, 348 removed, none resized or
+  moved, 1,288 nets rerouted. Of the 496 nets whose wiring changed, 289 were not touched by the patch,
+  and each lies within 4.4 um of a new cell or wire. The top's `frozen` check against release 1.2's top
+  DEF keeps netlist, placement, clock tree, pins, outline and every layer.
+- The partition's bench now redirects a page in each die group's last free entry, which catches mutant 17.
+  With the patched RTL's draw the partition's recorded run catches 26 of 30 and 19 of 20 mutants.
+
+Its release build started from an empty build folder in a clean clone. `make -j2 views THREADS=8` at
+2a07b0a built release 1.2's layout (17:04 to 19:32 UTC), `make eco-abstract THREADS=8` at bf06f79 ran the
+ECO stage beside the top's stages (18:21 to 18:55), and one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record` at 290daab took every stage by its stamp, merged the top's GDS, wrote the views and
+ran the recorded sign-off of both ECO configurations and the own measurements (19:33 to 21:11 UTC: the
+partition's run 29 min, the top's 69 min). The commits between touch no stage's input. At 290daab the
+ECO top's open rows in signoff/pending were keyed `bbm_top:`, which sign-off does not match to
+signoff/bbm_top_timeout.toml, so that top run ended `SIGNOFF FAIL` on mutants and slack with every other
+check passing, and the make command failed. The rows are keyed `bbm_top_timeout:` since 4ac507a. At
+d767188, whose stage inputs, configurations and benches equal 290daab's, `make views` wrote the MANIFEST of
+d767188 with a clean tree and rebuilt nothing, and the top's recorded run was made again with the recipe's
+command line (21:14 to 22:27 UTC), which gave `SIGNOFF OPEN`. The base repeats release 1.2 byte for byte: `scripts/compare_builds.py` found
+the synthesized, placed and final netlists, the final DEF, the scan chains, the views and each ECO round's
+misses of both levels equal to release 1.2's build of ca03739, and the GDS and SPEF files equal with their
+time stamps aside. The release build leaves out release 1.2's own sign-off runs (`make signoff-base`),
+since its layout is release 1.2's. The ECO's partition view has release 1.2's pins and obstructions
+(`make eco-lef-compare`), and its LEF is byte for byte release 1.2's.
+
+| Level | Recorded run (`--record`) | Release bars (`--release`) |
+|---|---|---|
+| `bbm_channel` (ECO) | `SIGNOFF PASS`, 30 passed (at 290daab) | `SIGNOFF FAIL`, 30 passed, failed on mutants: 23 of 30 by the top's bench alone |
+| `bbm_top` (ECO) | `SIGNOFF OPEN`, 29 passed, open on mutants (24 of 30, 16 of 20) and slack (the PHY inputs' tool row), levels passes (at d767188; at 290daab `SIGNOFF FAIL` on the same two, whose pending rows were keyed for another name) | `SIGNOFF FAIL`, 29 passed, failed on mutants (23 of 30), slack (the PHY inputs' tool row) and record (at 4ac507a) |
+
+Release 1.0 is built by 513849e, release 1.1 by 16004c1 and release 1.2 by ca03739, each by `make -j2
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clean clone of its commit.
 
 ## Release 1.2
 
@@ -254,13 +330,13 @@ the release commit come from `make views` in the same run.
 ## Use
 
 The tools are those installed on the machine: Yosys with read_slang, OpenROAD, Verilator, KLayout's
-Python module, rumur (Debian's package, for `make model` only) and the `signoff` command, which is the
-project's sign-off and which the checks need.
+Python module, SymbiYosys with Yices (for `make proof`), `patch`, rumur (Debian's package, for `make model`
+only) and the `signoff` command, which is the project's sign-off and which the checks need.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, design, bench and coverage at both levels, the mutants of both levels, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
-| `make -j2 signoff` | both levels to GDS, the hand-off views, a whole `signoff run` of each level (the partition's beside the top's layout) and the own measurements (scripts/own_checks.py) beside the top's run; `SIGNOFF_FLAGS=--record` records both runs; about four hours on 8 threads |
+| `bash .ci/run` | the landing checks: lock, the ECO's patched copy, `make proof`, design, bench, coverage and mutants of both ECO configurations, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
+| `make -j2 signoff` | release 1.3: both levels of release 1.2 to GDS, the time-out ECO on the partition, the top's GDS merge, the hand-off views, a whole `signoff run` of each ECO configuration and the own measurements (scripts/own_checks.py) on the ECO's databases beside the top's run; `SIGNOFF_FLAGS=--record` records both runs; about five hours on 8 threads |
 | `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
 | `make measure-layout`, `make measure-tm2`, `make flat-timing`, `make clock-tree`, `make clock-plan` | the own layout and timing measurements on the final databases, and the clock trunk chapter's tables |
@@ -268,7 +344,11 @@ project's sign-off and which the checks need.
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
 | `make bench` | the testbench's runs in Verilator |
 | `make -C tb channel` | the partition's own bench, the runs that sign-off adds to the partition's coverage and mutants |
-| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget: the time-out near the top of `CH_TIMEOUT`, and at FFFFFFh, where the RTL fails (signoff/pending, `timeout_max`) |
+| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget: the time-out near the top of `CH_TIMEOUT`, and at FFFFFFh, where the frozen RTL fails (fault TO-1) and the ECO's copy passes |
+| `make -C tb run ECO=timeout`, `make -C tb channel ECO=timeout` | the benches on the ECO's patched copy of rtl/ (build/eco/timeout/rtl/) |
+| `make proof` | the time-out rule proved on the ECO's copy and shown failing on rtl/ (formal/timeout/, SymbiYosys) |
+| `make eco-final`, `make eco-abstract`, `make eco-gds`, `make eco-lef-compare` | the ECO stage on release 1.2's final partition, its views, the top's GDS with the ECO's partition, and the ECO's LEF against release 1.2's |
+| `make signoff-base` | release 1.2's own sign-off configurations on the base layout, which `make signoff` leaves out |
 | `make model` | the Murphi models |
 | `make channel-place`, `make top-place` | synthesis, floorplan and global placement of a level |
 | `make channel-check`, `make top-check` | the placed design against the floorplan targets |
