@@ -3,7 +3,7 @@ CHANNEL_FILES ?= rtl/files_channel.f
 TOP_FILES ?= rtl/files_top.f
 
 # outline of the partition and of the top, and the routing channel west of the staging halves, in um
-CHANNEL_HEIGHT ?= 990
+CHANNEL_HEIGHT ?= 1008.9
 WEST_CHANNEL ?= 19.2
 TOP_WIDTH ?= 4200
 
@@ -18,7 +18,6 @@ TOP_DENSITY ?= 0.60
 ABSTRACT_STAGE ?= final
 
 include flow/flow.mk
-include flow/patch.mk
 include flow/measure.mk
 include flow/timing.mk
 include flow/views.mk
@@ -67,31 +66,20 @@ proof:
 	$(PYTHON) scripts/eco_copy.py --eco timeout --out build/eco/timeout
 	$(PYTHON) formal/timeout/run_proof.py --out build/formal/timeout
 
-# Release 1.3 from an empty build folder: every level of release 1.2 to GDS, the time-out ECO on its partition
-# (flow/patch.mk), the hand-off views, a whole sign-off run of each ECO configuration, and the project's own
-# measurements on the ECO's databases beside the top's run (their log is printed at the end), which fail the
+# Release 2.0 from an empty build folder: both levels to GDS, the hand-off views, a whole sign-off run of each
+# level, and the project's own measurements beside the top's run (their log is printed at the end), which fail the
 # target with it. The top's run reads the partition's report for its levels check, so it starts once that run
 # has ended. SIGNOFF_JOBS is the cores of each sign-off run, and SIGNOFF_FLAGS adds flags such as --record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-channel signoff-base signoff-base-channel
+.PHONY: signoff signoff-channel
 signoff: views signoff-channel
 	status=0; \
 	$(PYTHON) scripts/own_checks.py > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/bbm_top_timeout.toml --out $(BUILD)/signoff/bbm_top_timeout -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bbm_top.toml --out $(BUILD)/signoff/bbm_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
-# the configuration's list of removed start cells must be the patch's own
-signoff-channel: $(ECO_CHANNEL)/final.odb $(ECO_VIEWS)/bbm_channel.lef
-	$(PYTHON) scripts/eco_frozen.py --check --cells $(ECO_CHANNEL)/patch.cells --start $(CHANNEL)/final.odb \
-		--out signoff/bbm_channel_timeout.frozen.toml
-	signoff run signoff/bbm_channel_timeout.toml --out $(BUILD)/signoff/bbm_channel_timeout -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# release 1.2's own configurations on the base layout, which make signoff leaves out
-signoff-base: $(TOP)/final.odb signoff-base-channel
-	signoff run signoff/bbm_top.toml --out $(BUILD)/signoff/bbm_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-base-channel: $(CHANNEL)/final.odb $(VIEWS)/bbm_channel.lef
+signoff-channel: $(CHANNEL)/final.odb $(VIEWS)/bbm_channel.lef
 	signoff run signoff/bbm_channel.toml --out $(BUILD)/signoff/bbm_channel -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

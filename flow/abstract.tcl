@@ -38,13 +38,35 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 
-# The clock pins are characterized at the slew that the top's pin drivers give them, the mean of the four
-# partitions on the build of bbbaff1, since a sharp edge read hold at the partitions' inputs about 30 ps better
-# than the flat run (doc/design_review.rst, CR-7).
-set pin_slew [dict create slow {0.080 0.060} typ {0.050 0.037} fast {0.033 0.025}]
-lassign [dict get $pin_slew $corner] core_slew flash_slew
-set_input_transition $core_slew [get_ports clk_core]
-set_input_transition $flash_slew [get_ports clk_fl]
+# The clock pins are characterized at the slew that the top's tree gives them, since a sharp edge read hold at
+# the partitions' inputs about 30 ps better than the flat run (Design review, CR-7). The plan's views,
+# which the top is synthesized and placed on, take the mean of the four partitions on the build of bbbaff1. The
+# final views take the slowest pin of each port from the top's first tree, which PIN_SLEWS names; the top's
+# tree and final stages then hold every pin to within 5 ps of them (flow/pin_slews.tcl).
+if {[info exists ::env(PIN_SLEWS)]} {
+    set slews {}
+    set handle [open $::env(PIN_SLEWS).$corner]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\S+/(clk_core|clk_fl) ([0-9.]+)$} $line -> port slew]} {
+            dict set slews $port [expr {max($slew, [dict exists $slews $port] ? [dict get $slews $port] : 0.0)}]
+        } elseif {[string trim $line] ne ""} {
+            fail "$::env(PIN_SLEWS).$corner: unparsed line '$line'"
+        }
+    }
+    close $handle
+    if {![dict exists $slews clk_core] || ![dict exists $slews clk_fl]} {
+        fail "$::env(PIN_SLEWS).$corner lacks a clock port"
+    }
+} else {
+    set slews [dict get {slow {clk_core 0.080 clk_fl 0.060} typ {clk_core 0.050 clk_fl 0.037} \
+        fast {clk_core 0.033 clk_fl 0.025}} $corner]
+}
+dict for {port slew} $slews {
+    set_input_transition $slew [get_ports $port]
+}
+set handle [open $views/${design}_$corner.slews w]
+puts $handle $slews
+close $handle
 
 # The top's own tree and port cells replace the partition's clock source latency and port drivers, so the
 # model must count neither.

@@ -89,7 +89,7 @@ report_clock_skew > $out/cts.skew.rpt
 
 # setup at the slow corner, then hold at both
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

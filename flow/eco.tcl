@@ -14,7 +14,8 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The parasitics are sign-off's own at each corner, so the margins cover only what a net that the repair changes
 # gains once it is routed; the stage's next round judges those nets on their extraction (runs/closure.rst,
 # parasitics). The same capacitance margin holds for the SRAM output buses below.
-set margins [dict create slew 5 cap 5 setup 0.1 hold 0.03]
+set margins [dict create slew 5 cap 5 setup [expr {[dict get $miss_bars setup] + 0.1}] \
+    hold [expr {[dict get $miss_bars hold] + 0.02}]]
 
 # A net that the router took round a detour can miss slew or capacitance on its extracted wires where the repair's
 # estimate of it does not. A net that misses at its driver gets a buffer beside the driver that takes over the
@@ -208,11 +209,7 @@ balance_macro_clocks
 level_before_repair
 
 puts "eco: margins $margins"
-# test_mode is held by case analysis, and the timer gives a constant net no slew, so its net would stay
-# unrepaired; the case analysis is lifted for the repair of slew and capacitance alone.
-unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins cap]
-set_case_analysis 0 [get_ports test_mode]
 buffer_clock_pins
 level_before_setup
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100

@@ -18,6 +18,12 @@ THREADS ?= 8
 
 CHANNEL := $(BUILD)/bbm_channel
 TOP := $(BUILD)/bbm_top
+
+# The top is synthesized and placed on the plan's views, whose clock pins are characterized at estimated slews. Its
+# first tree (PINTREE) gives each pin's slew, the final views are characterized at those, and the top is built
+# again from the tree onward on them.
+PLAN_VIEWS := $(CHANNEL)/abstract_plan
+PINTREE := $(TOP)/pintree
 VIEWS := $(CHANNEL)/abstract
 
 sources = $(shell grep -v '^[[:space:]]*$$' $(1))
@@ -34,20 +40,32 @@ $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) THREADS=$(THREADS))
 $(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_channel/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) THREADS=$(THREADS))
 $(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/parasitics.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common))
-$(call stamp,$(VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
-$(call stamp,$(TOP)/synth.stamp,$(VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
+$(call stamp,$(PLAN_VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(call stamp,$(TOP)/synth.stamp,$(PLAN_VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) PLACE_DENSITY=$(TOP_DENSITY))
-$(call stamp,$(TOP)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
+$(call stamp,$(PINTREE)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl flow/pin_slews.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
+$(call stamp,$(VIEWS)/abstract.stamp,$(PINTREE)/cts.stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(call stamp,$(TOP)/cts.stamp,$(VIEWS)/abstract.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl flow/pin_slews.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
 $(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_top/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
+$(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl flow/pin_slews.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
 run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1)))" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
 channel_env := DESIGN=bbm_channel OUT=$(CHANNEL)
 top_env := DESIGN=bbm_top OUT=$(TOP) PARTITION_VIEWS=$(VIEWS)
+plan_env := DESIGN=bbm_top OUT=$(TOP) PARTITION_VIEWS=$(PLAN_VIEWS)
+
+# the slews at the partitions' clock pins at every corner, each corner in a session of its own; with CHECK_VIEWS=1
+# a pin more than 5 ps from its view's slew fails
+pin_slew_env = DESIGN=bbm_top OUT=$(1) PARTITION_VIEWS=$(3) STAGE=$(2) CHECK_VIEWS=$(4)
+define pin_slews
+$(call run,$(1)/$(2).pin_slews_slow.log,$(pin_slew_env) CORNER=slow $(OPENROAD) -exit flow/pin_slews.tcl)
+$(call run,$(1)/$(2).pin_slews_typ.log,$(pin_slew_env) CORNER=typ $(OPENROAD) -exit flow/pin_slews.tcl)
+$(call run,$(1)/$(2).pin_slews_fast.log,$(pin_slew_env) CORNER=fast $(OPENROAD) -exit flow/pin_slews.tcl)
+endef
 
 .DELETE_ON_ERROR:
 
@@ -80,23 +98,39 @@ $(CHANNEL)/final.odb: $(CHANNEL)/final.stamp | $(CHANNEL)/eco.odb
 		--prefix bbm_channel_ --out $(CHANNEL)/final.gds)
 
 # each corner's view is written in a session of its own, so that no corner's delays leak into another's
-$(VIEWS)/bbm_channel.lef: $(VIEWS)/abstract.stamp | $(CHANNEL)/$(ABSTRACT_STAGE).odb
-	$(call run,$(VIEWS)/slow.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=slow $(OPENROAD) -exit flow/abstract.tcl)
-	$(call run,$(VIEWS)/typ.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=typ $(OPENROAD) -exit flow/abstract.tcl)
-	$(call run,$(VIEWS)/fast.log,$(channel_env) VIEWS=$(VIEWS) STAGE=$(ABSTRACT_STAGE) CORNER=fast $(OPENROAD) -exit flow/abstract.tcl)
+view_env = $(channel_env) VIEWS=$(1) STAGE=$(ABSTRACT_STAGE) $(2)
+define views_of
+$(call run,$(1)/slow.log,$(view_env) CORNER=slow $(OPENROAD) -exit flow/abstract.tcl)
+$(call run,$(1)/typ.log,$(view_env) CORNER=typ $(OPENROAD) -exit flow/abstract.tcl)
+$(call run,$(1)/fast.log,$(view_env) CORNER=fast $(OPENROAD) -exit flow/abstract.tcl)
+endef
 
-$(TOP)/synth.odb: $(TOP)/synth.stamp | $(VIEWS)/bbm_channel.lef
-	$(call run,$(TOP)/synth.log,$(top_env) FILELISTS="$(TOP_FILES) $(CHANNEL_FILES)" BLACKBOXES=bbm_channel $(YOSYS) -c flow/synth.tcl)
-	$(call run,$(TOP)/link.log,$(top_env) $(OPENROAD) -exit flow/link.tcl)
+$(PLAN_VIEWS)/bbm_channel.lef: $(PLAN_VIEWS)/abstract.stamp | $(CHANNEL)/$(ABSTRACT_STAGE).odb
+	$(call views_of,$(PLAN_VIEWS))
+
+$(TOP)/synth.odb: $(TOP)/synth.stamp | $(PLAN_VIEWS)/bbm_channel.lef
+	$(call run,$(TOP)/synth.log,$(plan_env) FILELISTS="$(TOP_FILES) $(CHANNEL_FILES)" BLACKBOXES=bbm_channel $(YOSYS) -c flow/synth.tcl)
+	$(call run,$(TOP)/link.log,$(plan_env) $(OPENROAD) -exit flow/link.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | $(TOP)/synth.odb
-	$(call run,$(TOP)/floorplan.log,$(top_env) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION) $(OPENROAD) -exit flow/bbm_top/floorplan.tcl)
+	$(call run,$(TOP)/floorplan.log,$(plan_env) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION) $(OPENROAD) -exit flow/bbm_top/floorplan.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.stamp | $(TOP)/floorplan.odb
-	$(call run,$(TOP)/place.log,$(top_env) PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) -exit flow/place.tcl)
+	$(call run,$(TOP)/place.log,$(plan_env) PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) -exit flow/place.tcl)
 
-$(TOP)/cts.odb: $(TOP)/cts.stamp | $(TOP)/place.odb
+# the first tree, on the plan's views, which gives the final views their pin slews
+$(PINTREE)/cts.odb: $(PINTREE)/cts.stamp | $(TOP)/place.odb
+	mkdir -p $(PINTREE)
+	cp $(TOP)/place.odb $(PINTREE)/place.odb
+	$(call run,$(PINTREE)/cts.log,DESIGN=bbm_top OUT=$(PINTREE) PARTITION_VIEWS=$(PLAN_VIEWS) $(OPENROAD) -exit flow/cts.tcl)
+	$(call pin_slews,$(PINTREE),cts,$(PLAN_VIEWS),0)
+
+$(VIEWS)/bbm_channel.lef: $(VIEWS)/abstract.stamp | $(CHANNEL)/$(ABSTRACT_STAGE).odb $(PINTREE)/cts.odb
+	$(call views_of,$(VIEWS),PIN_SLEWS=$(PINTREE)/cts.pin_slews)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp | $(TOP)/place.odb $(VIEWS)/bbm_channel.lef
 	$(call run,$(TOP)/cts.log,$(top_env) $(OPENROAD) -exit flow/cts.tcl)
+	$(call pin_slews,$(TOP),cts,$(VIEWS),1)
 
 $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/cts.odb
 	$(call run,$(TOP)/route.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
@@ -108,6 +142,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
 
 $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 	$(call run,$(TOP)/final.log,$(top_env) $(OPENROAD) -exit flow/final.tcl)
+	$(call pin_slews,$(TOP),final,$(VIEWS),1)
 	$(call run,$(TOP)/gds.log,$(PYTHON_EXE) scripts/def_to_gds.py --def $(TOP)/final.def --top bbm_top \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEWS)/bbm_channel.lef \
 		--gds $(CHANNEL)/final.gds $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) --out $(TOP)/final.gds)
@@ -115,8 +150,8 @@ $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 # each mode's constraints read without a warning and leave no endpoint open on the placed design
 $(BUILD)/%/place.modes: $(BUILD)/%/place.odb flow/check_modes.tcl constraints/%.func.sdc constraints/%.shift.sdc \
     $(wildcard flow/*/*.sdc.tcl)
-	$(call run,$(BUILD)/$*/func.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=func $(OPENROAD) -exit flow/check_modes.tcl)
-	$(call run,$(BUILD)/$*/shift.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(VIEWS)) MODE=shift $(OPENROAD) -exit flow/check_modes.tcl)
+	$(call run,$(BUILD)/$*/func.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(PLAN_VIEWS)) MODE=func $(OPENROAD) -exit flow/check_modes.tcl)
+	$(call run,$(BUILD)/$*/shift.log,DESIGN=$* OUT=$(BUILD)/$* PARTITION_VIEWS=$(if $(filter bbm_top,$*),$(PLAN_VIEWS)) MODE=shift $(OPENROAD) -exit flow/check_modes.tcl)
 	cat $(BUILD)/$*/place.func.rpt $(BUILD)/$*/place.shift.rpt > $@
 
 # the placed design, as the floorplan check reads it

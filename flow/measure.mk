@@ -9,7 +9,7 @@ CASES := $(MEASURE)/cases
 # the stage whose databases and GDS are measured; the utilization band applies to final only
 STAGE ?= final
 
-# the partition's level folder and the top's GDS that are measured: release 1.3 gives the ECO's
+# the partition's level folder and the top's GDS that are measured
 MEASURE_CHANNEL ?= $(CHANNEL)
 MEASURE_TOP_GDS ?= $(TOP)/$(STAGE).gds
 

@@ -118,17 +118,23 @@ proc strict_limit_misses {} {
     return $found
 }
 
-# Every miss at the flow's two corners on the extracted wires, one line each, into FILE: setup endpoints at the
-# slow corner, hold endpoints at the fast one, and pins over a slew, capacitance or fanout limit. Returns their
-# number.
+# Release bars: an endpoint with less slack is a miss. Rounds that stopped at the first positive slack left
+# the partition's hold at +0.001 ns in release 1.2.
+set miss_bars {setup 0.25 hold 0.020}
+
+# Every miss at the flow's two corners on the extracted wires, one line each, into FILE: setup endpoints under
+# their bar at the slow corner, hold endpoints under theirs at the fast one, and pins over a slew, capacitance
+# or fanout limit. Returns their number.
 proc report_misses {file} {
+    global miss_bars
     set misses {}
     foreach {side scene kind} {max slow setup min fast hold} {
-        tee -variable text [list report_checks -path_delay $side -scenes $scene -slack_max 0 -group_path_count 100000 \
+        set bar [dict get $miss_bars $kind]
+        tee -variable text [list report_checks -path_delay $side -scenes $scene -slack_max $bar -group_path_count 100000 \
             -endpoint_path_count 1 -format end -digits 5]
         foreach line [split $text "\n"] {
             if {[regexp {^\s*(\S+)\s+(?:\([^)]*\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s*(?:\((?:VIOLATED|MET)\))?\s*$} $line -> pin slack]} {
-                if {$slack < 0 || [string match "*(VIOLATED)*" $line]} {
+                if {$slack < $bar || [string match "*(VIOLATED)*" $line]} {
                     lappend misses [list $kind $pin $slack]
                 }
             } elseif {[string match "*(VIOLATED)*" $line]} {
@@ -166,11 +172,12 @@ proc report_misses {file} {
     foreach {side scene kind} {max slow setup min fast hold} {
         tee -variable text [list report_checks -path_delay $side -scenes $scene -group_path_count 1 \
             -endpoint_path_count 1 -format end -digits 5]
+        set bar [dict get $miss_bars $kind]
         set read 0
         foreach line [split $text "\n"] {
             if {[regexp {^\s*(\S+)\s+(?:\([^)]*\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s*\((?:VIOLATED|MET)\)\s*$} $line -> pin slack]} {
                 incr read
-                if {$slack < 0 && [lsearch -exact [lmap miss $misses { lrange $miss 0 1 }] [list $kind $pin]] < 0} {
+                if {$slack < $bar && [lsearch -exact [lmap miss $misses { lrange $miss 0 1 }] [list $kind $pin]] < 0} {
                     lappend misses [list $kind $pin $slack]
                 }
             } elseif {[string match "*(VIOLATED)*" $line] || [string match "*(MET)*" $line]} {

@@ -5,19 +5,20 @@ set chain_plan {
     bbm_top {clk_core 15 pclk 1}
 }
 
-# The flow leaves the scan enable free, so that repair sees the shift paths' hold as well. The enable itself is
-# held steady by the tester around every capture edge, so the flow times no path from it. The modes of sign-off
-# hold it by case analysis, and hold_scan_enable puts that back for the flow's own checks.
+# The flow leaves the scan enable and test_mode free, so that repair sees the shift paths' hold as well, and the
+# resets' paths through the synchronizer bypass to every flop. Both are held steady by the tester around every
+# capture edge, so the flow times no path from them. The modes of sign-off hold them by case analysis, and
+# hold_scan_enable puts that back for the flow's own checks.
 proc free_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # shift mode's hold on the crossings, which the flow repairs in the functional mode
 set ::flow_hold_crossings 1
 
 proc hold_scan_enable {} {
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 proc driver_of {net} {

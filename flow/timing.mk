@@ -3,10 +3,9 @@ STA ?= sta
 OPENROAD ?= openroad
 FLAT := $(BUILD)/flat
 
-# netlists and parasitics of the flat runs, from the final stage, or with place the placed netlists alone;
-# release 1.3's partition is the time-out ECO's level folder
+# netlists and parasitics of the flat runs, from the final stage, or with place the placed netlists alone
 FLAT_STAGE ?= final
-FLAT_CHANNEL_DIR ?= $(BUILD)/bbm_channel_timeout
+FLAT_CHANNEL_DIR ?= $(BUILD)/bbm_channel
 FLAT_TOP_DIR ?= $(BUILD)/bbm_top
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -18,6 +17,11 @@ override FL_INSERTION_NS := 4.5
 override FL_SKEW_NS := 0.6
 override TRUNK_SPREAD_NS := 0.150
 override GATED_SHARE_PCT := 75
+# release bars of the flat run: setup in the functional mode at the slow corner, hold at the fast corner
+override SETUP_BAR_NS := 0.25
+override HOLD_BAR_NS := 0.020
+slack_bars := SETUP_BAR_NS=$(SETUP_BAR_NS) HOLD_BAR_NS=$(HOLD_BAR_NS)
+
 clock_bars := CORE_INSERTION_NS=$(CORE_INSERTION_NS) CORE_SKEW_NS=$(CORE_SKEW_NS) FL_INSERTION_NS=$(FL_INSERTION_NS) \
     FL_SKEW_NS=$(FL_SKEW_NS) TRUNK_SPREAD_NS=$(TRUNK_SPREAD_NS) GATED_SHARE_PCT=$(GATED_SHARE_PCT)
 
@@ -47,7 +51,7 @@ flat-timing: $(flat_needs)
 	@mkdir -p $(FLAT)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
-	    $(flat_inputs) MODE=$$mode CORNER=$$corner REPORT=$(FLAT)/timing.$$mode.$$corner.rpt \
+	    $(flat_inputs) $(slack_bars) MODE=$$mode CORNER=$$corner REPORT=$(FLAT)/timing.$$mode.$$corner.rpt \
 	        $(flat_sta) scripts/flat_timing.tcl > $(FLAT)/timing.$$mode.$$corner.log 2>&1 || status=1; \
 	    cat $(FLAT)/timing.$$mode.$$corner.log; echo "($$(($$(date +%s) - start)) s)"; echo; \
 	done; done; exit $$status
@@ -89,7 +93,7 @@ endef
 
 # The shortened bars fail for that reason alone only on netlists with a built tree, so run this with the final
 # netlists once they exist. The tree check itself is fed the placed netlists.
-flat_session := MODE=func CORNER=slow REPORT=$(flat_selftest)/session.rpt TRUNK_REPORT=$(flat_selftest)/trunk.rpt \
+flat_session := $(slack_bars) MODE=func CORNER=slow REPORT=$(flat_selftest)/session.rpt TRUNK_REPORT=$(flat_selftest)/trunk.rpt \
     GATE_REPORT=$(flat_selftest)/gates.rpt
 timing-selftest: $(placed_netlists)
 	@mkdir -p $(flat_selftest)
@@ -103,6 +107,7 @@ timing-selftest: $(placed_netlists)
 	    $(flat_sta) scripts/flat_timing.tcl,FAIL: read_sdc)
 	$(call expect_failure,timing_negative_slack,$(flat_inputs) $(flat_session) SDC=tests/cases/flat_setup_squeeze.sdc \
 	    $(flat_sta) scripts/flat_timing.tcl,negative setup slack)
+	$(call expect_failure,timing_setup_bar,$(flat_inputs) $(flat_session) SETUP_BAR_NS=20.0 $(flat_sta) scripts/flat_timing.tcl,setup slack .* under the release bar of 20.0 ns)
 	$(call expect_failure,clock_missing_spef,$(flat_inputs) $(clock_bars) $(flat_session) CHANNEL_SPEF=$(flat_selftest)/absent.spef \
 	    PARASITICS=spef $(flat_sta) scripts/clock_tree.tcl,FAIL: missing input: .*absent.spef)
 	$(call expect_failure,clock_no_tree,$(placed_inputs) $(clock_bars) $(flat_session) $(flat_sta) scripts/clock_tree.tcl,no clock tree: .* CLK_CORE sinks)

@@ -175,6 +175,10 @@ puts $handle "parasitics $parasitics"
 puts $handle "constraints $sdc"
 puts $handle ""
 puts $handle [format "%-6s %10s %10s %10s" check wns_ns tns_ns failing]
+# release bars: setup in the functional mode at the slow corner, hold in either mode at the fast corner
+set bars [dict create \
+    setup [expr {$mode eq "func" && $corner eq "slow" ? $::env(SETUP_BAR_NS) : ""}] \
+    hold [expr {$corner eq "fast" ? $::env(HOLD_BAR_NS) : ""}]]
 set faults {}
 foreach {check side} {setup max hold min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -184,8 +188,11 @@ foreach {check side} {setup max hold min} {
     }
     set failing [sta::endpoint_violation_count $side]
     puts $handle [format "%-6s %10.3f %10.3f %10d" $check $worst $total $failing]
+    set bar [dict get $bars $check]
     if {$worst < 0} {
         lappend faults "negative $check slack, wns [format %.3f $worst] ns over $failing endpoints"
+    } elseif {$bar ne "" && $worst < $bar} {
+        lappend faults "$check slack [format %.3f $worst] ns under the release bar of $bar ns"
     }
 }
 close $handle

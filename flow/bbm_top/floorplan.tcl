@@ -146,8 +146,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.16 -spacing 21.8
 # strip at the technology LEF's 2 um spacing, below TM2.bR's 5 um. Where they fall follows the straps' offset. At
 # the 1,730 um outline an offset of 40 um put one 4.66 um from its neighbour and 60 um put two 2 um apart; 50 um
 # left the south strip's VSS strap 0.38 um over the TopMetal1 straps, too little for a via (PDN-0110). At 44 um,
-# with the keep-out's clearance on TopMetal2, every pair of TopMetal2 shapes and the keep-out keep over 5 um. The
-# check after pdngen fails the stage below 5 um.
+# with the keep-out's clearance on TopMetal2, every pair of TopMetal2 shapes and the keep-out keeps over 5 um, at
+# 1,730 um and at 1,748.9 um (7.00 um closest). The check after pdngen fails the stage below 5 um.
 set tm2_offset 44.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 80.0 -spacing 30.0 -offset $tm2_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -208,6 +208,7 @@ if {[lindex $closest 0] < 5.0} {
     fail "TopMetal2 straps [format %.2f [lindex $closest 0]] um apart, under TM2.bR's 5 um: $closest"
 }
 puts "floorplan: TopMetal2 straps at least [format %.2f [lindex $closest 0]] um from each other and the keep-out, [expr {[llength $tm2_boxes] - 1}] straps"
+puts "floorplan: closest TopMetal2 pair [lindex $closest 1] [lindex $closest 2] and [lindex $closest 3] [lindex $closest 4]"
 
 write_stage floorplan
 

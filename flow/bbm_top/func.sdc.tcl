@@ -51,7 +51,8 @@ if {$views_read} {
 # where the flow reads the partitions' timing views it counts these ports from those registers: the clock at the
 # partition's clk_fl pin plus the mean register latency inside it, which the view stage writes for each corner.
 # A session holds both corners, so the late bound takes the slow corner's latency and the early bound the fast
-# one's. The scan ports are driven by the tester from the clock at the port and keep the ideal edge.
+# one's. The CLK_FL scan ports keep the constraints' ideal edge, since the top has no CLK_FL register of its own
+# and the tester changes a scan input from its chain clock's mean arrival (Integration, Port budgets).
 if {$views_read} {
     source $::partition_views/bbm_channel_slow.latency.tcl
     set flash_late $block_latency(CLK_FL)
