@@ -257,17 +257,34 @@ low until the array has finished the previous page, the new page has moved into 
 holds the previous page's result. When the array finishes with no page waiting, ARDY rises and FAIL
 holds that page's result. After FFh the die is busy until RDY and ARDY are both high.
 
-A die that has not finished within ``CH_TIMEOUT`` CLK_FL cycles is dead. The count starts at each FFh
-and 15h to the die, and again at each answer of the die that shows the bit it awaits (the Partition
-flash chapter lists them). Only the die's answers on ``phyN_dq_in`` count as progress, and a poll that
-finds the die busy does not. The time-out is noticed by the first status poll of the die that starts
-``CH_TIMEOUT`` or more cycles after the count started and gets no answer with RDY or ARDY set. From the
-cycle in which ``phyN_ce_n`` of the die rises at the end of that poll, the die's dead flag is set on
-CLK_FL, and it reaches ``CH_STATUS`` through a two-stage synchronizer into CLK_CORE. The die stays dead
-until a reset. This holds for every ``CH_TIMEOUT`` up to FFFFFFh. A die that is not finished is polled
-again once ``CH_POLL`` cycles have passed and the bus is free, in the order of the Partition flash chapter
-(Polls and time-out), so with one silent die and no other die waited for, the poll comes within
-``CH_POLL`` cycles and one program.
+A die that has not finished within ``CH_TIMEOUT`` CLK_FL cycles is dead. While a die is busy it owes
+the bits below, and only an answer on ``phyN_dq_in`` that shows them counts as progress.
+
+.. list-table:: Awaited bits
+   :header-rows: 1
+
+   * - Die state
+     - Awaited
+   * - FFh sent, RDY and ARDY not yet seen together
+     - RDY and ARDY
+   * - 15h sent, RDY not yet seen
+     - RDY
+   * - RDY seen after 15h, a page still in the array
+     - ARDY
+
+The count starts at each FFh and 15h to the die, and again at each answer that shows the awaited bits.
+The answer of a poll is the first byte that its status read returns. The time-out is noticed by the
+first status poll of the die that starts ``CH_TIMEOUT`` or more cycles after the count started and whose
+answer does not show the awaited bits, or that gets no answer. One of the two bits alone after FFh, ARDY
+without RDY after 15h and RDY without ARDY for an array page are no progress. A die whose array hangs on
+its last page behind a free cache register, for example, answers RDY high and ARDY low for ever and is
+marked dead at its first poll after the time-out. From the cycle in which ``phyN_ce_n`` of the die rises
+at the end of that poll, the die's dead flag is set on CLK_FL, and it reaches ``CH_STATUS`` through a
+two-stage synchronizer into CLK_CORE. The die stays dead until a reset. This holds for every
+``CH_TIMEOUT`` up to FFFFFFh. A die that is not finished is polled again once ``CH_POLL`` cycles have
+passed and the bus is free, in the order and within the bound of the Partition flash chapter (Polls and
+time-out), so with one silent die and no other die waited for, the poll comes within ``CH_POLL`` cycles
+and one program.
 
 Test ports
 ----------

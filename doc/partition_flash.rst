@@ -232,14 +232,46 @@ never polled twice within ``poll_interval`` cycles. A due die that blocks a wait
 first, the others in turn.
 
 Polls go only between operations, and while a half can be programmed only one poll is sent between
-two programs. At full rate a page then takes about 2,075 cycles of program and one poll of about
-22 cycles, more when several dies are due at once.
+two programs. At full rate a page then takes one program and one poll of about 22 cycles, more when
+several dies are due at once.
+
+The wait of a due die is bounded by the lengths of the operations, counted from the decision in
+``S_PICK`` to the next decision.
+
+.. list-table:: Decision to decision
+   :header-rows: 1
+
+   * - Decision
+     - CLK_FL cycles, at most
+   * - Program
+     - 2,074
+   * - Poll
+     - 34
+   * - FFh
+     - 6
+   * - Drop, fail or flush without bus activity
+     - 2
+
+Once a die is due, the operation under way is finished, a program follows if the last operation was
+a poll and a half can go, and the due dies are then polled in turn from the die after the last one
+polled, with at most one program after each poll. The poll of the die is therefore decided at most
+8,431 cycles after it became due, which covers the rest of a poll, a program, and three other dies
+with a program each. Two polls of a die that needs polling all the time, or a poll and the die's
+previous 15h, FFh or reported progress, are decided at most ``poll_interval`` + 8,432 cycles apart.
+The 78h follows each decision by 2 or 3 cycles.
+
+Other decisions lengthen the wait. Each FFh adds 6 cycles, and each half dropped or failed and each
+page of a dead die failed adds 2. A due die that blocks a waiting half is polled ahead of a due die
+that blocks none, and each such poll adds up to 6,324 cycles, because a program follows it and the
+turn moves on to the blocking die, so that up to two more dies come first. A die that blocks no half
+can therefore wait for as long as blocking dies are due at each decision. With ``poll_interval``
+below the length of a program, a blocking die is due again at every decision after a program.
 
 Each die counts CLK_FL cycles while it has FFh outstanding, RDY not seen or an array page. The
-count restarts at each FFh and 15h to the die and at each poll that shows the awaited bit (RDY and
-ARDY after FFh, RDY after 15h, ARDY for an array page). A die whose poll finds it not finished when
-the count has reached ``timeout`` is dead. A die is therefore declared dead only by a poll, and a
-die that answers no read is dead at its first poll after the time-out.
+count restarts at each FFh and 15h to the die and at each poll that shows the awaited bits of the
+Interface chapter (Flash PHY ports). A die whose poll answer lacks them, or that gets no answer, when
+the count has reached ``timeout`` is dead. A die is therefore declared dead only by a poll, and a die
+that answers no read is dead at its first poll after the time-out.
 
 Dead die
 ~~~~~~~~

@@ -468,45 +468,121 @@ the run's clock offset the edges stay 1.3 ns apart.
 Time-out proof
 ~~~~~~~~~~~~~~
 
-``make proof`` proves the Interface chapter's time-out rule (Flash PHY ports) at the ports of the
-``sequencer`` with SymbiYosys, for every ``CH_TIMEOUT`` and every die. formal/timeout/timeout_proof.sv
-wraps the sequencer with a monitor that sees only its ports. A command to the watched die is FFh or 15h on
-``phy_dq_out`` with ``phy_cle``, ``phy_we`` and the die's ``phy_ce_n`` low, progress is an answer of the
-die (``phy_dq_valid`` while it is selected) with RDY or ARDY set, and a poll starts with 78h. A saturating
-25-bit count gives the cycles since the last command or progress. The rule is asserted in two parts:
+``make proof`` proves two properties of the ``sequencer`` with SymbiYosys: the time-out rule of the
+Interface chapter (Flash PHY ports), for every ``CH_TIMEOUT`` and every die, and the poll bound of the
+Partition flash chapter (Polls and time-out). formal/timeout/timeout_proof.sv wraps the sequencer with a
+monitor of one die, which is chosen freely and then held.
 
-- A poll that starts ``CH_TIMEOUT`` or more cycles after the last command or progress, while a command is
-  outstanding, and gets no progress, leaves ``die_dead`` of the die set in the first cycle in which the die
-  is deselected again.
+For the rule the monitor sees only the ports. A command to the die is FFh or 15h on ``phy_dq_out`` with
+``phy_cle``, ``phy_we`` and the die's ``phy_ce_n`` low, counted once in the first cycle of its bus clock,
+and a poll starts at the first cycle of its 78h. The answer of a status read is the first byte with
+``phy_dq_valid`` high from the last cycle of ``phy_re`` to the 16th cycle after ``phy_re`` falls, the
+window of the Partition flash chapter (Bus use). From the commands and the answers the monitor keeps what
+the die owes (FFh outstanding, RDY not seen, the number of pages held), and progress is an answer that
+shows the awaited bits of the Interface chapter's table. Each case (FFh, 15h and an array page) is
+therefore checked on its own against every answer byte and against a missing answer. A saturating 25-bit
+count gives the cycles since the last command or progress. The rule is asserted in two parts:
+
+- A poll that starts ``CH_TIMEOUT`` or more cycles after the last command or progress, while the die
+  owes an answer, and that gets no progress leaves ``die_dead`` of the die set in the first cycle in
+  which the die is deselected again.
 - Once ``die_dead`` is set it stays set while the reset is not asserted.
 
-The proof is unbounded. It starts from any state that meets eight invariants, each assumed in the first
-step and asserted in every cycle, so that k-induction (smtbmc with Yices, closed at k = 4) proves them
-together with the rule: the bus outputs follow the state machine, a restart shows on the bus as FFh or
-15h, an outstanding command keeps the die waiting, the die's count equals the monitor's count plus one
-until the time-out and holds after it, progress closes the command, and an armed poll keeps its margin.
-Removing any one of them leaves the induction failing or undecided. The assumptions are that
-``phy_phase`` alternates, that ``CH_TIMEOUT`` and ``CH_POLL`` stay fixed (Register map), and that the
-reset stays released. Every other input, the die's answers among them, is free in every cycle. A bounded
-run of 24 cycles from reset checks that the reset state meets the invariants, and a cover from reset
-reaches the rule's check.
+The proof is unbounded. It starts from any state that meets nine invariants, each assumed in the first
+step and asserted in every cycle, so that k-induction (smtbmc with Yices, closed at k = 3) proves them
+together with the rule: the bus outputs follow the state machine, a choice registered in ``S_IDLE`` still
+holds in ``S_PICK``, a restart shows on the bus as FFh or 15h, the sequencer's record of the die equals
+the monitor's, the sequencer takes the byte that the monitor takes, the die's count equals the monitor's
+count (one more after a command, one less after an answer) until the time-out and holds after it, and an
+armed poll is a poll of the die that keeps its margin. The first step also lies before the time-out and
+before an armed poll, with a wait for FFh or 15h counted from that command, so that a counterexample
+shows the count and the poll. The assumptions are that ``phy_phase`` alternates, that ``CH_TIMEOUT`` and
+``CH_POLL`` stay fixed (Register map), and that the reset stays released. Every other input, the die's
+answers and the staging halves among them, is free in every cycle.
 
-On the patched copy every assertion is proved (about 20 s). On rtl/ the rule fails (about 15 s), with a
-counterexample through the wrap: die 2 with ``CH_TIMEOUT`` at FFFFFFh, its count at FFFFFFh in the first
-78h cycle and 0 in the second, the expired flag clear again from the next cycle, the answer taken at step
-10 without progress, and ``die_dead`` low when the die is deselected at step 12. formal/timeout/run_proof.py
-passes only on that pair of outcomes. It reads the failing assertion and the trace, allows besides the rule
-only the invariant of the held flag, which the frozen RTL breaks in the same trace, and fails on an
-undecided result, a missing report or trace, or either RTL given in place of the other (seen once each).
-Both runs and the checks from reset take about a minute together, and CI runs them.
+For the bound the monitor reads the sequencer's own choices, since the bound is stated on them. The die
+is due while ``poll_candidate`` is set, and its poll is decided in the ``S_PICK`` cycle that starts it.
+Two counts are kept, the cycles for which the die has been due and the cycles since its last poll, FFh,
+15h or progress while it needs a poll, and the allowances of the chapter are added up from the decisions
+(6 for each FFh, 2 for each drop, fail or flush, 6,324 for each poll of another die when the due die is
+not in the pool). The assertions are that the die is decided within 8,431 cycles of becoming due and that
+two decisions are at most ``CH_POLL`` + 8,432 cycles apart, each plus the allowance. The induction
+(closed at k = 2) rests on a ranking of the wait: the cycles already waited, plus the cycles to the next
+decision from the present state, a program if a poll came since the last one, and 2,108 for each die
+between the last one polled and the due die, never exceed the bound and its allowance. Its other
+invariants are the first two above, that a program clears and a poll sets ``polled_since_program``, that
+data bytes go in pairs, that a poll choice from a pool that holds the due die comes no later than it in
+the round robin, and that ``poll_wait`` counts down with the gap and never exceeds ``CH_POLL``.
 
-The proof also passes when the poll starts 9 cycles before ``CH_TIMEOUT``, and fails on the copy at 10.
-It does not cover every case of the rule. Progress at the ports is RDY or ARDY, wider than the bit the
-sequencer waits for, so an answer with ARDY alone after 15h, RDY alone after FFh and the wait for ARDY
-after RDY are not proved, though the RTL times them out. The reset is checked only over 24 cycles, and the
-time between two polls of a die is not proved: with staged pages, urgent polls and one poll between
-programs it needs assumptions on the staging halves that the proof does not make. The bench's
-``silent_die`` and ``silent_wrap`` runs measure it.
+.. list-table:: ``python3 formal/timeout/run_proof.py --jobs 4`` on release 2.0's RTL (commit c8e6011)
+   :header-rows: 1
+
+   * - Task
+     - Checks
+     - Result
+     - Seconds
+   * - ``fixed``
+     - The rule on rtl/, k-induction
+     - 11 assertions proved
+     - 10
+   * - ``release_1_2``
+     - The rule on release 1.2's sequencer
+     - fails at the rule and at the held flag, as required
+     - 58
+   * - ``polls``
+     - The bound on rtl/, k-induction
+     - 9 assertions proved
+     - 17
+   * - ``reset``, ``reset_polls``
+     - Both sets of invariants over 24 cycles from reset
+     - pass
+     - 6, 33
+   * - ``cover``
+     - A die marked dead by a late poll, from reset
+     - reached at step 40
+     - 33
+   * - ``cases``
+     - A late poll marking the die dead after ARDY alone after 15h, RDY alone after FFh, RDY without
+       ARDY for an array page, and no answer after 15h, from states that meet the invariants
+     - reached at steps 12, 12, 12 and 30
+     - 33
+   * - ``turns``
+     - A decision for the due die after another die was polled first, and after 30 cycles of waiting,
+       from states that meet the invariants
+     - reached at steps 15 and 30
+     - 33
+
+The whole run took 59 s on 4 jobs and 79 s on 2, with the tasks running side by side. On release 1.2's
+sequencer the rule fails with a counterexample through the wrap: die 2 waits for ARDY after its RDY
+answer, ``CH_TIMEOUT`` is FFFFFFh, the die's count is FFFFFFh in the first 78h cycle (step 0) and 0 in
+the next, the expired flag is clear again from step 2, the answer 00h is taken at step 10 without
+progress, and ``die_dead`` is low when the die is deselected at step 12. formal/timeout/run_proof.py
+makes that sequencer from rtl/ with formal/timeout/release_1_2.patch (``patch -p1`` with no fuzz and no
+offset, in the output folder) and passes only on these outcomes. It reads the failing assertion and the
+trace, allows besides the rule only the invariant of the held flag, which release 1.2 breaks in the same
+trace, and fails on an undecided result, a missing report, trace, patch or sequencer, and a patch that
+does not apply exactly or changes nothing. It was seen to fail once on each of these inputs: release
+1.2's file given as rtl/ (the patch does not apply), the two files swapped with the fix as the patch
+(rtl/ fails, the copy passes), a missing patch, a missing sequencer, a patch that changes only a comment
+(the copy passes), a sequencer that takes ARDY alone after 15h as progress (the rule's invariants fail),
+and one whose round robin never moves on (the bound's ranking fails). On the ARDY sequencer a bounded run
+of 36 steps from the invariants also fails the rule itself: the die answers 20h to two polls after its
+15h and is deselected alive at step 18.
+
+The rule also holds when the poll starts 8 cycles before ``CH_TIMEOUT`` (``--margin 8``) and fails at 9:
+a bounded run of 14 steps from the invariants finds a die that waits for ARDY after an answer, polled 9
+cycles early, whose answer 00h is taken with the count at ``CH_TIMEOUT`` and the expired flag not yet
+set.
+
+The proof does not cover everything. The reset state is checked against the invariants only over 24
+cycles. The bound is proved, not shown to be reached, because a wait of thousands of cycles is beyond a
+bounded run; the covers reach only short waits. The bound is stated on the sequencer's decisions and its
+own notion of due, and the 78h that follows a decision is covered only by the invariant that the bus
+follows the state machine. A die that blocks no half has no bound while dies that block halves stay due,
+and the proof counts those polls without limiting them. An allowance that reaches FFFFFFh counts as no
+bound. The staging halves are free, so the allowances also count drops that the staging FIFO could not
+present. The bench's ``silent_die`` and ``silent_wrap`` runs measure the time to a dead die in
+simulation.
 
 Each kind of check above was seen to fail once, most of them on mutants of sign-off's draw of release
 1.1 built into the bench, the others on faults written by hand into copies of the RTL or the driver:

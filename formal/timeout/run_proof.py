@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Runs the time-out proof of the sequencer on the patched copy and on rtl/, and fails unless the copy passes and
-rtl/ fails at the rule with a trace through the wrap of the die's count."""
+"""Proves the sequencer's time-out rule and poll bound on rtl/, and shows release 1.2's sequencer failing the rule
+with a trace through the wrap of the die's count. Fails on any other outcome."""
 import argparse
 import json
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -14,16 +15,26 @@ import xml.etree.ElementTree as ElementTree
 here = pathlib.Path(__file__).resolve().parent
 root = here.parent.parent
 
-TASKS = ("fixed", "frozen", "reset", "cover")
+TASKS = ("fixed", "release_1_2", "polls", "reset", "reset_polls", "cover", "cases", "turns")
 RULE = "dead_after_late_poll"
-ASSERTS = {
+RULE_ASSERTS = {
     RULE, "dead_stays",
-    "bus_follows_state", "restart_shown_on_bus", "command_awaits_ready", "count_follows_wait",
-    "progress_closes_command", "armed_only_in_poll", "armed_keeps_margin", "expired_after_timeout",
+    "bus_follows_state", "choices_hold", "restart_shown_on_bus", "die_state_follows", "answer_window_follows",
+    "count_follows_wait", "armed_only_in_poll", "armed_keeps_margin", "expired_after_timeout",
 }
-# this one states the held flag, so it fails on rtl/ alongside the rule
+BOUND_ASSERTS = {
+    "poll_decided_in_time", "polls_in_time",
+    "bound_bus_follows_state", "bound_choices_hold", "flag_follows_op", "data_in_pairs", "poll_choice_in_turn",
+    "poll_wait_follows", "turns_cover_wait",
+}
+# this one states the held flag, so it fails on release 1.2 alongside the rule
 HELD = {"expired_after_timeout"}
-COVERS = {"dead_by_late_poll"}
+COVERS = {
+    "cover": {"dead_by_late_poll"},
+    "cases": {"ardy_alone_after_program", "rdy_alone_after_reset", "rdy_alone_on_array_page",
+              "no_answer_after_program"},
+    "turns": {"poll_after_skip", "poll_after_wait"},
+}
 COUNT_MAX = 0xFFFFFF
 TIME_LIMIT = 600
 
@@ -35,7 +46,33 @@ def fail(message):
     print(f"run_proof: FAIL: {message}")
 
 
-def write_config(out, fixed, frozen, margin):
+def release_copy(sequencer, patch, out):
+    """Writes release 1.2's sequencer under out/release_1_2/ from rtl/ and the patch, or fails."""
+    copy = out / "release_1_2"
+    shutil.rmtree(copy, ignore_errors=True)
+    target = copy / "rtl" / "channel" / "sequencer.sv"
+    target.parent.mkdir(parents=True)
+    shutil.copyfile(sequencer, target)
+    if not patch.is_file():
+        fail(f"{patch} does not exist")
+        return None
+    # --forward, no fuzz and no offset, so that a patch that applied before or only nearly applies fails
+    done = subprocess.run(["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(copy),
+                           "-i", str(patch)], capture_output=True, text=True)
+    if done.returncode or "offset" in done.stdout:
+        fail(f"{patch.name} does not apply exactly to {sequencer}:\n{done.stdout}{done.stderr}")
+        return None
+    left = list(copy.rglob("*.rej")) + list(copy.rglob("*.orig"))
+    if left:
+        fail(f"{patch.name} left {', '.join(str(path.relative_to(copy)) for path in left)}")
+        return None
+    if target.read_bytes() == sequencer.read_bytes():
+        fail(f"{patch.name} changes nothing in {sequencer}")
+        return None
+    return target
+
+
+def write_config(out, sequencer, release):
     lines = []
     section = None
     for line in (here / "timeout.sby").read_text().splitlines():
@@ -44,21 +81,24 @@ def write_config(out, fixed, frozen, margin):
         elif section == "[files]" and line.strip():
             tag, _, entry = line.rpartition(":") if ":" in line else ("", "", line)
             words = entry.split()
-            if words[0] == "sequencer.sv":
-                source = fixed if tag.strip() == "patched" else frozen
-                line = f"{tag}: sequencer.sv {source}"
+            if tag.strip() == "rtl":
+                source = sequencer
+            elif tag.strip() == "old":
+                source = release
             else:
                 source = (here / words[-1]).resolve()
-                line = f"{tag + ': ' if tag else ''}{words[0]} {source}"
-            path = pathlib.Path(line.split()[-1])
-            if not path.is_file():
-                fail(f"{path} does not exist")
-        elif section == "[script]" and "read_slang" in line and margin:
-            line = line.replace("read_slang", f"read_slang -G MARGIN={margin}", 1)
+            line = f"{tag + ': ' if tag else ''}{words[0]} {source}"
+            if not source.is_file():
+                fail(f"{source} does not exist")
         lines.append(line)
     config = out / "timeout.sby"
     config.write_text("\n".join(lines) + "\n")
     return config
+
+
+def add_margin(config, margin):
+    text = config.read_text().replace("read_slang --top", f"read_slang -G MARGIN={margin} --top")
+    config.write_text(text)
 
 
 def task_status(folder):
@@ -147,7 +187,7 @@ def check_wrap(trace):
         if len(steps) != failing[0] + 1:
             raise ValueError("the trace is shorter than its summary")
         wanted = ["watch", "timeout", "elapsed", "expired", "since", "outstanding", "armed", "selected",
-                  "poll_start", "command", "die_dead"]
+                  "poll_start", "command", "progress", "die_dead", "waits_reset", "waits_ready", "pages"]
         rows = [{name: number(step, name) for name in wanted} for step in steps]
         answered = [number(step, "dut.answered") for step in steps]
     except (OSError, KeyError, ValueError) as problem:
@@ -169,18 +209,27 @@ def check_wrap(trace):
         fail(f"{trace.name}: the expired flag of die {watch} stays set after the wrap")
         return None
     drop = drops[0]
-    if any(row["command"] for row in rows[wrap:]):
-        fail(f"{trace.name}: die {watch} gets a command after the wrap")
+    if any(row["command"] or row["progress"] for row in rows[wrap:]):
+        fail(f"{trace.name}: die {watch} gets a command or shows progress after the wrap")
     polls = [i for i, row in enumerate(rows) if row["poll_start"]]
     answers = [i for i, value in enumerate(answered) if value]
-    if not polls and not rows[0]["armed"]:
+    if not polls:
         fail(f"{trace.name}: no poll of die {watch}")
     if not (last["armed"] and not last["selected"] and not (last["die_dead"] >> watch) & 1):
         fail(f"{trace.name}: the last step is not die {watch} deselected after a late poll and still alive")
     if not answers or answers[-1] < drop:
         fail(f"{trace.name}: no answer taken after the expired flag drops")
+    if last["waits_reset"]:
+        owed = "RDY and ARDY"
+    elif last["waits_ready"]:
+        owed = "RDY"
+    elif last["pages"]:
+        owed = "ARDY"
+    else:
+        owed = "nothing"
     return {
         "die": watch,
+        "owed": owed,
         "wrap": (wrap, rows[wrap]["since"], rows[wrap + 1]["since"]),
         "drop": drop,
         "polls": polls,
@@ -189,96 +238,114 @@ def check_wrap(trace):
     }
 
 
+def check_proof(task, results, expected):
+    status, _, found = results[task]
+    if status != "PASS":
+        fail(f"{task} gives {status}, not PASS")
+    asserts = {name: value for name, value in found.items() if value[0] == "ASSERT"}
+    if status == "PASS" and set(asserts) != expected:
+        fail(f"{task}: assertions {sorted(set(asserts) ^ expected)} missing or unknown")
+    for name, (_, outcome, _) in asserts.items():
+        if outcome != "passed":
+            fail(f"{task}: {name} {outcome}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fixed", default="build/eco/timeout/rtl/channel/sequencer.sv",
-                        help="the patched sequencer, which must pass")
-    parser.add_argument("--frozen", default="rtl/channel/sequencer.sv", help="the unpatched sequencer, which must fail")
+    parser.add_argument("--sequencer", default="rtl/channel/sequencer.sv", help="the sequencer, which must pass")
+    parser.add_argument("--patch", default="formal/timeout/release_1_2.patch",
+                        help="the change from the sequencer to release 1.2's, which must fail")
     parser.add_argument("--out", default="build/formal/timeout")
     parser.add_argument("--margin", type=int, default=0, help="cycles below CH_TIMEOUT at which a poll counts as late")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     out = (root / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    fixed = (root / args.fixed).resolve()
-    frozen = (root / args.frozen).resolve()
-    config = write_config(out, fixed, frozen, args.margin)
+    sequencer = (root / args.sequencer).resolve()
+    if not sequencer.is_file():
+        fail(f"{sequencer} does not exist")
+        return 1
+    release = release_copy(sequencer, (root / args.patch).resolve(), out)
+    if release is None:
+        return 1
+    config = write_config(out, sequencer, release)
+    if args.margin:
+        add_margin(config, args.margin)
     if failures:
         return 1
 
-    # one task at a time on the given jobs, with no make jobserver so that -j holds
+    # every task in one run on the given jobs, with no make jobserver so that -j holds
     environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    wall = {}
+    command = ["sby", "-f", "-j", str(args.jobs), "--prefix", str(out / "timeout"), str(config), *TASKS]
+    start = time.monotonic()
+    try:
+        done = subprocess.run(command, cwd=out, env=environment, capture_output=True, text=True, timeout=TIME_LIMIT)
+    except FileNotFoundError:
+        fail("sby is not installed")
+        return 1
+    except subprocess.TimeoutExpired:
+        fail(f"the proof ran past {TIME_LIMIT} s")
+        return 1
+    wall = time.monotonic() - start
+    (out / "sby.log").write_text(done.stdout + done.stderr)
     for task in TASKS:
-        command = ["sby", "-f", "-j", str(args.jobs), "--prefix", str(out / "timeout"), str(config), task]
-        start = time.monotonic()
-        try:
-            done = subprocess.run(command, cwd=out, env=environment, capture_output=True, text=True,
-                                  timeout=TIME_LIMIT)
-        except FileNotFoundError:
-            fail("sby is not installed")
-            return 1
-        except subprocess.TimeoutExpired:
-            fail(f"{task} ran past {TIME_LIMIT} s")
-            return 1
-        wall[task] = time.monotonic() - start
-        (out / f"{task}.log").write_text(done.stdout + done.stderr)
-        if not re.search(r"DONE \((PASS|FAIL), rc=\d+\)", done.stdout):
-            fail(f"{task} ended without a result, see {out / f'{task}.log'}")
+        if not re.search(rf"\[\S*timeout_{task}\] DONE \((PASS|FAIL|UNKNOWN|ERROR), rc=\d+\)", done.stdout):
+            fail(f"{task} ended without a result, see {out / 'sby.log'}")
 
     results = {}
     for task in TASKS:
         folder = out / f"timeout_{task}"
         status = task_status(folder)
-        results[task] = (status, wall[task], properties(folder, task) if status in ("PASS", "FAIL") else {})
+        seconds = None
+        match = re.search(rf"\[\S*timeout_{task}\] summary: Elapsed clock time \[H:MM:SS \(secs\)\]: \S+ \((\d+)\)",
+                          done.stdout)
+        if match:
+            seconds = int(match.group(1))
+        results[task] = (status, seconds, properties(folder, task) if status in ("PASS", "FAIL") else {})
 
-    # the patched copy proves every assertion
-    status, _, found = results["fixed"]
-    if status != "PASS":
-        fail(f"the patched sequencer gives {status}, not PASS")
-    asserts = {name: value for name, value in found.items() if value[0] == "ASSERT"}
-    if status == "PASS" and set(asserts) != ASSERTS:
-        fail(f"fixed: assertions {sorted(set(asserts) ^ ASSERTS)} missing or unknown")
-    for name, (_, outcome, _) in asserts.items():
-        if outcome != "passed":
-            fail(f"fixed: {name} {outcome}")
+    # rtl/ proves the rule and the bound
+    check_proof("fixed", results, RULE_ASSERTS)
+    check_proof("polls", results, BOUND_ASSERTS)
 
-    # rtl/ fails at the rule, and otherwise only where the flag has to stay set
-    status, _, found = results["frozen"]
+    # release 1.2 fails at the rule, and otherwise only where the flag has to stay set
+    status, _, found = results["release_1_2"]
     key_cycles = None
     if status != "FAIL":
-        fail(f"the unpatched sequencer gives {status}, not FAIL")
+        fail(f"release 1.2's sequencer gives {status}, not FAIL")
     else:
         failed = {name for name, (kind, outcome, _) in found.items() if kind == "ASSERT" and outcome == "failed"}
         if RULE not in failed:
-            fail(f"frozen: the rule {RULE} does not fail, only {sorted(failed)}")
+            fail(f"release_1_2: the rule {RULE} does not fail, only {sorted(failed)}")
         if failed - HELD - {RULE}:
-            fail(f"frozen: {sorted(failed - HELD - {RULE})} fail as well")
+            fail(f"release_1_2: {sorted(failed - HELD - {RULE})} fail as well")
         trace = found.get(RULE, (None, None, None))[2]
         if RULE in failed:
             if not trace:
-                fail(f"frozen: {RULE} has no trace")
+                fail(f"release_1_2: {RULE} has no trace")
             else:
-                key_cycles = check_wrap(out / "timeout_frozen" / pathlib.Path(trace).with_suffix(".vcd"))
+                key_cycles = check_wrap(out / "timeout_release_1_2" / pathlib.Path(trace).with_suffix(".vcd"))
 
-    # every invariant holds from reset on, and a late poll marks a die dead there
-    if results["reset"][0] != "PASS":
-        fail(f"the run from reset gives {results['reset'][0]}, not PASS")
-    status, _, found = results["cover"]
-    reached = {name for name, (kind, outcome, _) in found.items() if kind == "COVER" and outcome == "passed"}
-    if status != "PASS" or reached != COVERS:
-        fail(f"the cover from reset gives {status}, reached {sorted(reached)}")
+    # every invariant holds from reset on, and each cover is reached
+    for task, expected in (("reset", RULE_ASSERTS), ("reset_polls", BOUND_ASSERTS)):
+        check_proof(task, results, expected)
+    for task, wanted in COVERS.items():
+        status, _, found = results[task]
+        reached = {name for name, (kind, outcome, _) in found.items() if kind == "COVER" and outcome == "passed"}
+        if status != "PASS" or reached != wanted:
+            fail(f"{task} gives {status}, reached {sorted(reached)} of {sorted(wanted)}")
 
-    print(f"{'task':<8} {'result':<8} {'seconds':>7}   on {args.jobs} jobs, margin {args.margin}")
+    print(f"{'task':<12} {'result':<8} {'seconds':>7}   on {args.jobs} jobs, margin {args.margin}")
     for task in TASKS:
-        print(f"{task:<8} {results[task][0]:<8} {results[task][1]:>7.1f}")
+        seconds = results[task][1]
+        print(f"{task:<12} {results[task][0]:<8} {'-' if seconds is None else seconds:>7}")
+    print(f"{'all':<12} {'':<8} {wall:>7.1f}")
     if key_cycles:
         wrap, since_before, since_after = key_cycles["wrap"]
-        print(f"rtl/ counterexample on die {key_cycles['die']}: elapsed FFFFFFh at step {wrap} and 0 at step {wrap + 1} "
-              f"(cycles since the command {since_before:X}h, {since_after:X}h), expired clear from step {key_cycles['drop']}, "
-              f"78h at steps {key_cycles['polls']}, answer taken at step {key_cycles['answer']}, "
-              f"die_dead low when the die is deselected at step {key_cycles['check']}")
+        print(f"release 1.2 counterexample on die {key_cycles['die']}, owing {key_cycles['owed']}: elapsed FFFFFFh at "
+              f"step {wrap} and 0 at step {wrap + 1} (cycles since the restart {since_before:X}h, {since_after:X}h), "
+              f"expired clear from step {key_cycles['drop']}, 78h at steps {key_cycles['polls']}, answer taken at "
+              f"step {key_cycles['answer']}, die_dead low when the die is deselected at step {key_cycles['check']}")
     if failures:
         print(f"run_proof: {len(failures)} failure(s)")
         return 1

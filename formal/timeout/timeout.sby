@@ -1,16 +1,27 @@
 [tasks]
-fixed proof patched
-frozen proof
-reset from_reset patched
-cover from_reset patched
+fixed prove rtl
+release_1_2 prove old
+polls prove rtl
+reset reset_bmc rtl
+reset_polls reset_bmc rtl
+cover rtl
+cases cover_cases rtl
+turns cover_cases rtl
 
 [options]
-proof:
+prove:
 mode prove
-# the counterexample on rtl/ takes 13 steps, and the induction closes at 4
-depth 16
+# the induction closes at k = 3 for the rule and k = 2 for the bound
+depth 3
 --
-reset:
+release_1_2:
+# the counterexample through the wrap takes 13 steps
+depth 13
+--
+polls:
+depth 2
+--
+reset_bmc:
 mode bmc
 depth 24
 --
@@ -18,19 +29,31 @@ cover:
 mode cover
 depth 48
 --
+cover_cases:
+mode cover
+depth 40
+--
 vcd_sim on
 
 [engines]
-proof: smtbmc --keep-going yices
-from_reset: smtbmc yices
+prove: smtbmc --keep-going yices
+reset_bmc: smtbmc yices
+cover: smtbmc yices
+cover_cases: smtbmc yices
 
 [script]
-proof: read_slang --top timeout_proof bbm_pkg.sv sequencer.sv timeout_proof.sv
-from_reset: read_slang --top timeout_proof -D FROM_RESET bbm_pkg.sv sequencer.sv timeout_proof.sv
+fixed: read_slang --top timeout_proof bbm_pkg.sv sequencer.sv timeout_proof.sv
+release_1_2: read_slang --top timeout_proof bbm_pkg.sv sequencer.sv timeout_proof.sv
+polls: read_slang --top timeout_proof -D POLL_BOUND bbm_pkg.sv sequencer.sv timeout_proof.sv
+reset: read_slang --top timeout_proof -D FROM_RESET bbm_pkg.sv sequencer.sv timeout_proof.sv
+reset_polls: read_slang --top timeout_proof -D FROM_RESET -D POLL_BOUND bbm_pkg.sv sequencer.sv timeout_proof.sv
+cover: read_slang --top timeout_proof -D FROM_RESET bbm_pkg.sv sequencer.sv timeout_proof.sv
+cases: read_slang --top timeout_proof -D CASES bbm_pkg.sv sequencer.sv timeout_proof.sv
+turns: read_slang --top timeout_proof -D POLL_BOUND -D CASES bbm_pkg.sv sequencer.sv timeout_proof.sv
 prep -top timeout_proof
 
 [files]
 bbm_pkg.sv ../../rtl/common/bbm_pkg.sv
-patched: sequencer.sv ../../build/eco/timeout/rtl/channel/sequencer.sv
-frozen: sequencer.sv ../../rtl/channel/sequencer.sv
+rtl: sequencer.sv ../../rtl/channel/sequencer.sv
+old: sequencer.sv release_1_2/rtl/channel/sequencer.sv
 timeout_proof.sv
