@@ -60,26 +60,29 @@ model:
 bench:
 	$(MAKE) -C tb run
 
-# the sequencer's time-out rule, proved on the ECO's copy and shown failing on rtl/
+# the sequencer's time-out rule and poll bound, proved on rtl/ and shown failing on release 1.2's sequencer
 .PHONY: proof
 proof:
-	$(PYTHON) scripts/eco_copy.py --eco timeout --out build/eco/timeout
 	$(PYTHON) formal/timeout/run_proof.py --out build/formal/timeout
 
 # Release 2.0 from an empty build folder: both levels to GDS, the hand-off views, a whole sign-off run of each
-# level, and the project's own measurements beside the top's run (their log is printed at the end), which fail the
-# target with it. The top's run reads the partition's report for its levels check, so it starts once that run
-# has ended. SIGNOFF_JOBS is the cores of each sign-off run, and SIGNOFF_FLAGS adds flags such as --record.
+# level, the project's own measurements beside the top's run (their log is printed at the end) and the Clock trunk
+# chapter's tables, each of which fails the target. The top's run reads the partition's report for its levels
+# check, so it starts once that run has ended. SIGNOFF_JOBS is the cores of each sign-off run, and SIGNOFF_FLAGS
+# adds flags such as --record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel
 signoff: views signoff-channel
+	@echo "top sign-off and own checks $$(date -u +%H:%M:%S)"
 	status=0; \
 	$(PYTHON) scripts/own_checks.py > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/bbm_top.toml --out $(BUILD)/signoff/bbm_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/own_checks.log; \
+	$(MAKE) --no-print-directory clock-plan > $(BUILD)/clock_plan.log 2>&1 || { tail -n 30 $(BUILD)/clock_plan.log; status=1; }; \
 	exit $$status
 
 signoff-channel: $(CHANNEL)/final.odb $(VIEWS)/bbm_channel.lef
+	@echo "partition sign-off $$(date -u +%H:%M:%S)"
 	signoff run signoff/bbm_channel.toml --out $(BUILD)/signoff/bbm_channel -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

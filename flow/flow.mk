@@ -52,7 +52,7 @@ $(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $
 $(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl flow/pin_slews.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
-run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1)))" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+run = @echo "$(patsubst $(BUILD)/%,%,$(basename $(1))) $$(date -u +%H:%M:%S)" && $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
 channel_env := DESIGN=bbm_channel OUT=$(CHANNEL)
 top_env := DESIGN=bbm_top OUT=$(TOP) PARTITION_VIEWS=$(VIEWS)

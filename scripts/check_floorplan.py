@@ -208,6 +208,9 @@ def utilization(layout):
 
 def chains(layout, checks, path):
     scan = {name.split(":")[0] for name, _ in layout.cells if ":sg13g2_sdf" in name}
+    # spare flops stay out of the chains, since their outputs drive nothing
+    spares = {name for name in scan if re.fullmatch(r"spare_cell_\d+_flop", name)}
+    scan -= spares
     if not scan:
         checks.skip("scan chains", "no scan flop is placed yet, so there is no chain to hold to the targets")
         return
@@ -238,12 +241,15 @@ def chains(layout, checks, path):
         faults.append(f"chain lengths add up to {sum(lengths.values())}, {len(members)} flops listed")
     names = {name.replace("\\", "") for name in members}
     placed = {name.replace("\\", "") for name in scan}
+    if names & spares:
+        faults.append(f"{len(names & spares)} spare flops in a chain")
     if names != placed or len(members) != len(names):
         faults.append(f"{len(placed - names)} placed scan flops in no chain, {len(names - placed)} listed flops not placed, "
                       f"{len(members) - len(names)} listed twice")
     checks.judge("scan chains", not faults,
                  f"{len(lengths)} chains of {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flops, "
-                 f"clocks {sorted(set(clocks.values()))}" if not faults else "; ".join(faults[:5]))
+                 f"clocks {sorted(set(clocks.values()))}, {len(spares)} spare flops outside them" if not faults
+                 else "; ".join(faults[:5]))
 
 
 def check_channel(layout, checks):

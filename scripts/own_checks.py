@@ -7,25 +7,16 @@ import time
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
-# Release 1.3 is release 1.2's layout with the time-out ECO in the partition, so the checks read the ECO's
-# partition (flow/patch.mk) and the top's GDS merged with it. The cell census reads the stages of release 1.2's
-# partition, which the ECO has no copy of.
-ECO_CHANNEL = "build/bbm_channel_timeout"
-ECO_TOP_GDS = "build/bbm_top_timeout/final.gds"
-
 # key in signoff/pending, then the command
 CHECKS = [
-    ("utilization", ["make", "measure-layout", f"MEASURE_CHANNEL={ECO_CHANNEL}"]),
-    ("tm2_spacing", ["make", "measure-tm2", f"MEASURE_CHANNEL={ECO_CHANNEL}", f"MEASURE_TOP_GDS={ECO_TOP_GDS}"]),
-    ("flat_timing", ["make", "flat-timing", f"FLAT_CHANNEL_DIR={ECO_CHANNEL}"]),
-    ("clock_tree", ["make", "clock-tree", f"FLAT_CHANNEL_DIR={ECO_CHANNEL}"]),
+    ("utilization", ["make", "measure-layout"]),
+    ("tm2_spacing", ["make", "measure-tm2"]),
+    ("flat_timing", ["make", "flat-timing"]),
+    ("clock_tree", ["make", "clock-tree"]),
     ("redirect_latency", ["make", "-C", "sim", "latency"]),
-    ("reset_x", ["make", "-C", "sim", "reset-x-gates", "STAGE=final", f"CHANNEL_DIR={ECO_CHANNEL}"]),
-    ("scan_shift_bbm_channel", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_channel", "STAGE=final",
-                                f"CHANNEL_DIR={ECO_CHANNEL}"]),
-    ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top", "STAGE=final",
-                            f"CHANNEL_DIR={ECO_CHANNEL}"]),
-    ("partition_lef", ["make", "eco-lef-compare"]),
+    ("reset_x", ["make", "-C", "sim", "reset-x-gates", "STAGE=final"]),
+    ("scan_shift_bbm_channel", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_channel", "STAGE=final"]),
+    ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top", "STAGE=final"]),
     ("die_area", ["make", "measure-die"]),
     ("placed_cells", ["make", "measure-cells"]),
 ]

@@ -1,5 +1,4 @@
-# the partition's settings that release 1.2 and its time-out ECO share
-
+# the partition's memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

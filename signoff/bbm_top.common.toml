@@ -1,5 +1,4 @@
-# the top's settings that release 1.2 and the partition's time-out ECO share
-
+# memories of both levels
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 

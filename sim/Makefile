@@ -5,10 +5,9 @@ JOBS ?= 3
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# the netlists that the gate-level targets read: final, or an earlier stage while the flow is under way, and the
-# partition's level folder, which for release 1.3 is the time-out ECO's (build/bbm_channel for release 1.2's)
+# the netlists that the gate-level targets read: final, or an earlier stage while the flow is under way
 STAGE ?= final
-CHANNEL_DIR ?= build/bbm_channel_timeout
+CHANNEL_DIR ?= build/bbm_channel
 
 SRAM_MODELS := \
 	$(SRAM)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \

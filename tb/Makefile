@@ -12,21 +12,8 @@ MODELS := \
 	$(CELLS)/sg13g2_udp.v \
 	$(CELLS)/sg13g2_stdcell.v
 
-# an ECO's benches read its patched copy of rtl/, which is brought up to date before anything is built,
-# and build in a folder of their own
-ECO ?=
-ifeq ($(ECO),)
-RTL := rtl
 BUILD := $(ROOT)/build/tb
-else
-RTL := build/eco/$(ECO)/rtl
-BUILD := $(ROOT)/build/tb/eco_$(ECO)
-ECO_COPY := $(shell cd $(ROOT) && python3 scripts/eco_copy.py --eco $(ECO) --out build/eco/$(ECO) >&2 && echo made)
-ifneq ($(ECO_COPY),made)
-$(error ECO=$(ECO): scripts/eco_copy.py made no copy in build/eco/$(ECO)/rtl)
-endif
-endif
-RTL_SOURCES := $(wildcard $(ROOT)/$(RTL)/*/*.sv) $(ROOT)/$(RTL)/files_channel.f
+RTL_SOURCES := $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/rtl/files_channel.f
 
 JOBS ?= 4
 VERILATOR := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
@@ -36,9 +23,9 @@ VERILATOR := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-st
 
 build: $(BUILD)/rtl/Vbbm_tb
 
-$(BUILD)/rtl/Vbbm_tb: $(RTL_SOURCES) $(ROOT)/$(RTL)/files_top.f $(wildcard *.sv) files.f
+$(BUILD)/rtl/Vbbm_tb: $(RTL_SOURCES) $(ROOT)/rtl/files_top.f $(wildcard *.sv) files.f
 	mkdir -p $(BUILD)
-	cd $(ROOT) && $(VERILATOR) -Mdir $(BUILD)/rtl -f $(RTL)/files_top.f -f $(RTL)/files_channel.f $(MODELS) -f tb/files.f
+	cd $(ROOT) && $(VERILATOR) -Mdir $(BUILD)/rtl -f rtl/files_top.f -f rtl/files_channel.f $(MODELS) -f tb/files.f
 
 # runs from the project root, so that the bench finds tests/cases, and skips the simulator's report lines
 run: build
@@ -74,7 +61,7 @@ NETLIST ?=
 ifeq ($(NETLIST),)
 CHANNEL_BUILD ?= $(BUILD)/channel
 CHANNEL_DESIGN := $(RTL_SOURCES)
-CHANNEL_SOURCES := -f $(RTL)/files_channel.f
+CHANNEL_SOURCES := -f rtl/files_channel.f
 else
 CELL_MODELS ?= delayed
 CHANNEL_BUILD ?= $(BUILD)/channel_$(subst /,_,$(basename $(NETLIST)))$(if $(filter verilator,$(CELL_MODELS)),_verilator)

@@ -1,1 +1,0 @@
-u_channel_flash.u_sequencer.expired[*]
