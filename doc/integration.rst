@@ -460,6 +460,134 @@ the withdrawal the block refuses the held page until the requested pages arrive,
 The DMA must also take refetch requests without waiting for the link and send requested pages in
 request order ahead of every new page that it has not started.
 
+Spare cells
+-----------
+
+Both levels contain clusters of spare cells, so that a fault found after the base masks can be mended by a
+change of the metal layers alone. A cluster can build any two-input function, a 2:1 mux, an inverter pair, a
+buffer or a register with reset and scan, and every master in it is one that the level's own netlist uses.
+Each cell is named ``spare_cell_K_KIND``, where K numbers the clusters of the level from south to north. A
+cluster takes 128.82 um2 of the kit's cell sizes.
+
+.. list-table:: Cluster contents and counts, from the trial below
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Area (um2)
+     - ``bbm_channel``, each copy
+     - ``bbm_top``
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 7.26
+     - 49
+     - 87
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 7.26
+     - 49
+     - 87
+   * - ``xnor2``
+     - ``sg13g2_xnor2_1``
+     - 14.52
+     - 49
+     - 87
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 18.14
+     - 49
+     - 87
+   * - ``inv_a``, ``inv_b``
+     - ``sg13g2_inv_1``
+     - 5.44 each
+     - 98
+     - 174
+   * - ``buf``
+     - ``sg13g2_buf_1``
+     - 7.26
+     - 49
+     - 87
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - 49
+     - 87
+
+The place stage inserts the clusters after global placement and scan stitching, and before the tie cells
+are shared. Their anchors start on a diamond lattice of Manhattan radius 100 um, whose points stand 200 um
+apart along each axis with alternate columns offset by 100 um, so that every point of the core lies within
+100 um of one. A lattice point with no flop within 100 um is dropped, and a kept point moves to the flop
+nearest the median of those flops, which takes it off macros, the keep-out and empty rows. A flop still
+farther than 120 um from every anchor then gets a cluster of its own, placed on the flop that takes in the
+most such flops. The gates of a cluster start in the row above its anchor and the flop in the row below,
+and the legalizer moves them to free sites there. The farthest cell of a cluster lies about 12 um from its
+anchor, so the 120 um leaves room for that and for legalization below 140 um at placement, and another
+10 um for the later stages' moves.
+
+Every flop of a level must lie within 150 um, Manhattan distance, of the farthest cell of a complete
+cluster on the final database. A complete cluster holds every kind on its own master, with each output
+unconnected and each input on a net. ``scripts/spare_distance.py`` measures this on a level's DEF, and it
+also gives the clusters' count and area and their share of the level's standard-cell area (fill and decap
+aside). The radius of 100 um sets the partition's clusters near 2% of its cell area. The top keeps the
+same radius, but its flops lie in narrow bands across a 4.2 mm die, so its count follows from the distance
+rule and its share is higher.
+
+.. list-table:: Trial of the place and tree stages on release 1.2's floorplans (partition 1,000 x 990 um, top 4,200 x 1,730 um)
+   :header-rows: 1
+
+   * - Level
+     - Clusters (lattice and added)
+     - Spare area (um2)
+     - Share of cell area after the tree stage
+     - Farthest flop, placed and after the tree stage (um)
+   * - ``bbm_channel``
+     - 49 (48 and 1)
+     - 6,312
+     - 1.98% of 319,046 um2
+     - 128.8 and 132.1
+   * - ``bbm_top``
+     - 87 (83 and 4)
+     - 11,208
+     - 2.55% of 438,800 um2
+     - 126.2 and 126.2
+
+Every input of a spare cell except the flop's clock is tied low through the level's shared tie cells,
+which serve up to eight pins each, and every output is left unconnected. The 16 inputs of a cluster take
+about two tie cells, so the partition's trial has 165 tie-low cells where release 1.2 has 63. The gates
+are set dont_touch once the tie cells are shared and their supplies are connected, so that no repair
+resizes or removes them. Note that ``global_connect`` passes over a dont_touch cell (ODB-0383), so a
+later change that adds or replaces a spare's supply connection must clear the flag first. The flops
+cannot be held in the same way, because the tree builder moves every register's clock pin onto its own
+nets, which the database refuses for a dont_touch cell. They have no timing path, since their inputs are
+constant and their output is open, so no timing repair touches them.
+
+A spare flop's clock pin joins the clock net of its anchor flop before the tree is built. It therefore sits
+in the local clock domain, behind the same regional or CLK_FL gate as its neighbours, and the tree builder
+balances it with them. Its D, scan input, scan enable and reset are tied low, so it is held in reset and
+reads a known 0 in a four-state simulation, and it belongs to no scan chain, because its output drives
+nothing. The clock figures of the Clock trunk chapter count the spare flops as registers of their clock
+in insertion, skew, latency and the gated share. In the trial, 36 of the partition's spare flops are on
+CLK_CORE behind the partition's regional gate and 13 behind its CLK_FL gate. At the top, 37 are on the
+ungated CLK_CORE branch, which the trunk takes with the other ungated registers, 48 are behind the map
+gate and 2 are on PCLK. After the tree stage the spare flops arrive within the spread of their clock's
+registers (partition CLK_CORE 1.692 to 1.820 ns against 1.577 to 1.823 ns, slow corner, placement
+parasitics).
+
+A metal-only change uses the spares as follows:
+
+#. It starts from the final database of the released build and keeps every cell where it is.
+#. For each new gate or register it takes the nearest free cell of the right kind, clears that cell's
+   dont_touch, disconnects the inputs that it needs from their tie net and connects them and the output to
+   the changed logic. The database refuses to reconnect a pin of a dont_touch cell.
+#. A spare flop that becomes a register gets its D input and its reset from the changed logic, and its
+   clock pin may move to another leaf net of the same clock. Its scan input and enable stay tied, so it
+   stays out of the chains.
+#. The changed nets are routed with ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+   touched net, ``global_route -end_incremental`` and ``detailed_route``, and the result is extracted and
+   signed off with the change's own configuration, whose ``[frozen]`` table keeps the base layers.
+
+The procedure has not been run on this design.
+
 Open items
 ----------
 

@@ -35,7 +35,7 @@ stamp = $(eval stamp_error := $(shell $(PYTHON) flow/stamp.py $(1) $(2)))$(if $(
 common := flow/kit.tcl flow/common.tcl
 $(call stamp,$(CHANNEL)/synth.stamp,$(CHANNEL_FILES) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(CHANNEL)/floorplan.stamp,$(CHANNEL)/synth.stamp flow/bbm_channel/floorplan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) WEST_CHANNEL=$(WEST_CHANNEL))
-$(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
+$(call stamp,$(CHANNEL)/place.stamp,$(CHANNEL)/floorplan.stamp flow/place.tcl flow/spares.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) PLACE_DENSITY=$(CHANNEL_DENSITY))
 $(call stamp,$(CHANNEL)/cts.stamp,$(CHANNEL)/place.stamp flow/cts.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common))
 $(call stamp,$(CHANNEL)/route.stamp,$(CHANNEL)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) THREADS=$(THREADS))
 $(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_channel/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common) THREADS=$(THREADS))
@@ -43,7 +43,7 @@ $(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/par
 $(call stamp,$(PLAN_VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(PLAN_VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
 $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
-$(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) PLACE_DENSITY=$(TOP_DENSITY))
+$(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/spares.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) PLACE_DENSITY=$(TOP_DENSITY))
 $(call stamp,$(PINTREE)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl flow/pin_slews.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(PINTREE)/cts.stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/cts.stamp,$(VIEWS)/abstract.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl flow/pin_slews.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))

@@ -16,7 +16,7 @@ MEASURE_TOP_GDS ?= $(TOP)/$(STAGE).gds
 measure_layout = $(1) $(OPENROAD) -exit -no_init scripts/measure_layout.tcl
 have_klayout = @test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL: no Python with the klayout module, set PYTHON_EXE"; exit 1; }
 
-.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells
+.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells measure-spares
 
 # release 1.1's goals: the top's die area and the placed cells of both levels without antenna diodes
 MAX_DIE_UM2 ?= 6650000
@@ -26,6 +26,14 @@ measure-die:
 
 measure-cells:
 	$(PYTHON) scripts/cell_census.py $(BUILD) --details --max $(MAX_CELLS)
+
+# every flop of each level within 150 um of a complete spare cluster, on the DEF that the final stage writes
+measure-spares:
+	@status=0; \
+	$(PYTHON) scripts/spare_distance.py --def $(CHANNEL)/final.def --lef $(CELL_LEF) $(SRAM_LEFS) || status=1; \
+	$(PYTHON) scripts/spare_distance.py --def $(TOP)/final.def --lef $(CELL_LEF) $(SRAM_LEFS) $(VIEWS)/bbm_channel.lef \
+	    || status=1; \
+	exit $$status
 
 measure-layout:
 	@mkdir -p $(MEASURE)

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage floorplan slow
 read_constraints func
 source $platform/setRC.tcl
@@ -91,10 +92,14 @@ repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 stitch_chains $out/scan.chains
 
+# spare clusters among the flops, their inputs tied low until the tie cells are shared
+insert_spares 100.0 120.0
+
 # repair_tie_fanout leaves one tie cell on every pin whatever its fanout limit, so once the pins are placed
 # their ties are shared (share_tie_cells)
 share_tie_cells sg13g2_tiehi L_HI
 share_tie_cells sg13g2_tielo L_LO
+hold_spares
 
 # every switching port gets its own buffer at the pin
 buffer_ports

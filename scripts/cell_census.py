@@ -37,6 +37,7 @@ STAGES = ["synth", "place", "cts", "groute", "route"]
 CATEGORIES = [
     "synthesis",
     "tie",
+    "spare cells",
     "placement repair",
     "tree stage repair",
     "routing repair",
@@ -50,6 +51,7 @@ CATEGORIES = [
 CLOCK_NAMES = re.compile(
     r"^(clkbuf_|clkload|delaybuf_|trunk_|gate_drive|delay_|clksplit|ecoclkbuf|ecosramclk|ecotrunktrim)")
 PORT_NAMES = re.compile(r"^(input|output)\d+$")
+SPARE_NAMES = re.compile(r"^spare_cell_\d+_(\w+)$")
 REGISTER = re.compile(r"^sg13g2_(sdf|df|dl[hl])")
 
 
@@ -108,6 +110,9 @@ def classify(name, master, kind, net_type, first):
         return "antenna", first
     if master in ("sg13g2_tiehi", "sg13g2_tielo"):
         return "tie", master
+    spare = SPARE_NAMES.match(short)
+    if spare:
+        return "spare cells", spare.group(1)
     if first == "synth" or REGISTER.match(master):
         return "synthesis", "netlist"
     clock = CLOCK_NAMES.match(short)

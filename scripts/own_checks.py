@@ -19,6 +19,7 @@ CHECKS = [
     ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top", "STAGE=final"]),
     ("die_area", ["make", "measure-die"]),
     ("placed_cells", ["make", "measure-cells"]),
+    ("spare_distance", ["make", "measure-spares"]),
 ]
 
 
