@@ -236,8 +236,8 @@ or requirement changed, and no path fails in a mode or corner that the project t
        change ``scan_in`` inside the first flop's hold window.
      - The Integration chapter now states the one reference and what the tester must do (change a scan
        input no earlier than the chain clock's mean arrival from the latency table). The CLK_FL comment
-       in the top's constraints still gives the old reason; it is left until the constraints change
-       next, since any edit remakes the top.
+       in the top's flow constraints (flow/bbm_top/func.sdc.tcl) gave the old reason until release 2.0,
+       which states the tester's reference there.
      - sign-off and flat hold in shift against that reference; nothing covers the tester's own timing
    * - CR-7
      - moderate
@@ -274,16 +274,17 @@ or requirement changed, and no path fails in a mode or corner that the project t
        1.4 ns by which CLK_CORE follows CLK_FL at the partitions (now about 1.8 ns). The comment in
        flow/abstract.tcl gives 0.09 ns for the driver's share, where the record gives 0.45 and 0.13 ns.
      - The figures in the Floorplan and Integration chapters and in the record are brought to the build
-       of bbbaff1. The comment is left until the view stage changes next, since an edit remakes the
-       views and the top.
+       of bbbaff1, and the comment in flow/abstract.tcl gives the record's 0.45 and 0.13 ns since
+       2487367.
      - none; documents
    * - CR-11
      - minor
      - The flow's reset hold check runs with ``test_mode`` low, so it reaches only the top's reset
        synchronizers. The shift mode's reset paths through the bypass to every flop are repaired by no
        stage.
-     - The Floorplan chapter now says which endpoints the flow covers. Freeing ``test_mode`` in the
-       flow's repair, as is done for ``scan_en``, is open.
+     - The Floorplan chapter now says which endpoints the flow covers. Since release 2.0 the flow leaves
+       ``test_mode`` free with ``scan_en`` in every session, and the partition's resets get the shift
+       mode's bounds there as the top's do, so the reset paths through the bypass are repaired.
      - sign-off and flat hold in shift at both levels
 
 Findings of the review of the area-recovery floorplan
@@ -421,8 +422,8 @@ are estimates.
        on ``clk_fl``. At the fast corner every pin is slower than its view, so the hold at the partitions'
        inputs again reads a few ps optimistic, where the flat margin was +0.002 ns (CR-7). A mean of four
        pins is also optimistic for the slowest.
-     - Open. Take each corner's slowest pin from the top's tree stage with a margin, and let the tree
-       stage fail when a pin's slew is more than 5 ps from its view's. Not done. On the routing stage of
+     - Fixed in release 2.0 (RS-2): the final views take each corner's slowest pin from the top's first
+       tree, and the tree and final stages fail on a pin more than 5 ps from its view. On the routing stage of
        release 1.1's build, which reads the partition's final views, the pins read 0.077 ns on
        ``clk_core`` and 0.062 ns on ``clk_fl`` at the slow corner, and 0.0305 to 0.0306 and 0.0253 to
        0.0255 ns at the fast one (rising edge, the slower), so they lie within 3 ps of the views' slews
@@ -722,12 +723,12 @@ the RTL freeze. Release 1.3 fixes it by an ECO on release 1.2's routed partition
        ``silent_wrap``, seed 12, ``+wrap_timeout=FFFFFF``, 168 ms). Each die's count stops one above
        ``CH_TIMEOUT``, which at the register's maximum is 0 after the wrap, so the expired flag is high
        for one cycle in 2^24 and a poll almost never meets it.
-     - The expired flag holds until the count restarts (eco/timeout/sequencer.patch), which release 1.3
-       applies to release 1.2's partition as a functional ECO. The noticing bound is stated in the
-       Interface chapter (Flash PHY ports).
-     - ``make proof``: passes on the patched RTL and fails on rtl/ with a counterexample through the
-       wrap; ``make -C tb channel-long ECO=timeout``, and the FFFFFFh run on the ECO's partition netlist;
-       the ECO's sign-off runs
+     - The expired flag holds until the count restarts, which release 1.3 applied to release 1.2's
+       partition as a functional ECO and release 2.0 takes into rtl/ (c8e6011). The noticing bound is
+       stated in the Interface chapter (Flash PHY ports).
+     - ``make proof``: passes on rtl/ and fails on release 1.2's sequencer with a counterexample through
+       the wrap; ``make -C tb channel-long``; in release 1.3 the FFFFFFh run on the ECO's partition
+       netlist and the ECO's sign-off runs
 
 Findings of the review of the time-out ECO
 ------------------------------------------
@@ -789,3 +790,75 @@ the project before the ECO was written. The reading stopped at the five findings
        answers as progress and the dead flag as the result. It is proved by k-induction from any state
        that meets its stated invariants, and it fails on rtl/ with a counterexample through the wrap.
      - ``make proof``, in CI, on both RTLs
+
+Findings of the review of the respin
+------------------------------------
+
+Release 2.0 rebuilds both levels from an RTL that takes the time-out fix (commit c8e6011, the RTL freeze),
+with spare clusters at both levels, release bars of +0.25 ns of setup and +0.020 ns of hold, and the open
+rows that only a rebuild can close. Its statement of work was read against the budgets, the locked limits
+and the builds of releases 1.0 to 1.3 before the layout was changed. The table keeps the findings and the
+wording of the Interface chapter that the reading found looser than the sequencer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RS-1
+     - serious
+     - No recorded build met setup +0.25 ns and hold +0.020 ns at both levels and in the flat timing
+       together (513849e flat hold -0.038 ns, bbbaff1 top setup +0.218 ns, 1cfaecc setup +0.102 ns,
+       ca03739 partition hold +0.001 ns, d767188 setup +0.106 ns). The flow listed only negative slack
+       as misses, and its ECO rounds stopped when that list was empty.
+     - The flow's misses are setup under +0.25 ns at the slow corner and hold under +0.020 ns at the fast
+       one (flow/parasitics.tcl), with the ECO round's repair margins 0.1 and 0.02 ns above them and the
+       tree stage's setup margin at 0.3 ns. ``test_mode`` and ``scan_en`` are free in the flow's
+       sessions, so the shift mode's paths are repaired with the functional ones. The top's misses take
+       the partitions' input pins on the views, and ``make flat-timing`` fails under the same bars.
+     - routed trials of both levels and ``make flat-timing`` on them; the release build's recorded runs
+   * - RS-2
+     - serious
+     - The views were written before the top's tree existed, and pin slews differ between builds by up to
+       8.5 ps at the fast corner, so a view from an older build cannot sit within 5 ps of the new tree's
+       pins.
+     - The top is synthesized and placed on the plan's views, whose clock pins are characterized at
+       estimated slews. Its first tree gives each pin's slew at each corner, the final views take the
+       slowest pin of each port, and the top is built again from the tree onward on them
+       (flow/flow.mk, flow/pin_slews.tcl). Its tree and final stages record every pin against its view
+       at each corner and fail on a gap over 5 ps.
+     - the top's tree and final stages (``*.pin_slews.*``); flat hold at the fast corner
+   * - RS-3
+     - moderate
+     - 316,127 um2 of cells plus 2% of spares over 602,336 um2 is 53.5% at 990 um, so the partition must
+       grow, and one row (3,707 um2) leaves little room for hold cells.
+     - The partition is 1,008.9 um tall, five rows more, set with the RTL freeze. The top follows at
+       4,200 x 1,748.9 um (7,345,380 um2), within the locked 7,392,000 um2.
+     - ``make measure-layout``; the ``die_area_um2`` goals
+   * - RS-4
+     - moderate
+     - Moving the keep-out's corridor by 20 um once put a TopMetal2 strap 4.66 um from its neighbour,
+       under TM2.bR's 5 um. Five rows move it about 19 um.
+     - The top's floorplan stage at 1,748.9 um keeps the offset of 44 um: its closest pair is a VDD strap
+       in the corridor and the keep-out, 7.00 um apart, and the stage now prints that pair.
+     - the floorplan stage's spacing check; ``make measure-tm2``
+   * - RS-5
+     - moderate
+     - CI took 2,393 s against an aim of 20 minutes, its steps one after another and the two mutant
+       checks alone 1,663 s.
+     - The landing checks run the two mutant checks, the proof, the function and coverage checks and the
+       flow side by side within ``CI_THREADS``, each step on its own cores (scripts/ci.py).
+     - CI log
+   * - RS-6
+     - moderate
+     - The Interface chapter said that a time-out is noticed by a poll that gets no answer with RDY or ARDY
+       set, while the sequencer marks a die dead at a poll without the bit that it awaits. A die whose
+       array hangs on the last page behind a free cache register answers RDY high and ARDY low for ever,
+       and the chapter said it is never marked dead.
+     - The chapter gives the awaited bits and the rule as the RTL applies it, and ``make proof`` takes
+       the awaited bits alone as progress, with a case for each bit alone.
+     - ``make proof``, in CI
