@@ -9,11 +9,13 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# Vertical tracks are scarce beside the staging halves, which block Metal2 to Metal4, so the vertical layers
-# keep most of their capacity
+# Vertical tracks are scarce beside the partition's staging halves, which block Metal2 to Metal4, so the
+# vertical layers keep most of their capacity. The top has no such halves, and its reserve on Metal3 filled the
+# band below the keep-out's west end in the global route, which took 25 nets of release 1.2 round the keep-out
+# (Detours round the keep-out, a run record).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 [expr {$design eq "bbm_top" ? 0.2 : 0.35}]
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $out/route.congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
