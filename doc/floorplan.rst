@@ -14,39 +14,39 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 1,000 um wide and 990 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top, which
-must hold four partitions and three 40 um channels in 4,200 um. The height is set so that the standard-cell
-utilization after the clock tree and timing repair, counted over the core less the macros, comes to about
-52%. The core lies 9.6 um inside the die on the east and west and on whole rows of 3.78 um at the south and
-north, which gives 980.64 x 967.68 um.
+The partition is 1,000 um wide and 1,008.9 um tall (``CHANNEL_HEIGHT``). The width is fixed by the top,
+which must hold four partitions and three 40 um channels in 4,200 um. The height is set so that the
+standard-cell utilization, counted over the core less the macros, comes to about 52% on the final database
+with the spare cells (Spare cells in the Integration chapter) counted. The core lies 9.6 um inside the die on
+the east and west and on whole rows of 3.78 um at the south and north, which gives 980.64 x 986.58 um.
 
-.. list-table:: Height of the partition, ``PAGES_PER_DIE`` = 4
+.. list-table:: Height of the partition, ``PAGES_PER_DIE`` = 4, release 2.0's partition trial
    :header-rows: 1
 
    * - Item
      - Value
      - Source
    * - Core area
-     - 948,946 um2
-     - 990 um outline
+     - 967,480 um2
+     - 1,008.9 um outline
    * - Core less macros
-     - 948,946 - 346,610 = 602,336 um2
+     - 967,480 - 346,610 = 620,870 um2
      - two staging halves and the spare pool
    * - Standard cells after synthesis
-     - 14,419 cells, the three SRAMs among them
+     - 14,357 cells, the three SRAMs among them
      - delay-oriented mapping
    * - Standard cells after the clock tree and repair
-     - 17,479 cells, 311,705 um2, 51.7%
-     - tree stage at 990 um (Area recovery, Partition outline)
-   * - The same cells at a height of 980 um
-     - 311,705 um2 over 591,215 um2, 52.7%
-     - 
+     - 18,033 cells, 319,525 um2, 51.5%, of which 6,441 um2 are spare cells
+     - tree stage (Respin record, Trials)
+   * - Standard cells of the final database
+     - 18,391 cells, 323,869 um2, 52.2%
+     - final stage (Respin record, Trials)
 
-The clock tree and timing repair add about 8% to the placed cell area, so the height is taken from the
-figure after the tree. 990 um comes nearest the target. Routing repair, antenna diodes and the ECO stage
-add under 1% more. The routing channel west of the staging halves (Macros) has no rows but stays in the
-core area of the measure. Release 1.0 was 1,020 um tall: its tie cells, one on every pin (13,956 um2), and
-its clock trees' 60 um clusters took the difference (Area recovery, Tie cells and Repair buffers).
+Release 1.1 to 1.3 were 990 um tall, where release 1.3's 316,127 um2 of cells with 2% of spares would have
+filled 53.5% and left one row for hold cells, so release 2.0 adds five rows. Release 1.0 was 1,020 um tall:
+its tie cells, one on every pin (13,956 um2), and its clock trees' 60 um clusters took the difference (Area
+recovery, Tie cells and Repair buffers). The routing channel west of the staging halves (Macros) has no rows
+but stays in the core area of the measure.
 
 Macros
 ~~~~~~
@@ -209,7 +209,7 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 990 + 680 = 1,730 um tall, 7.266 mm2. It holds a south
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,008.9 + 680 = 1,748.9 um tall, 7.345 mm2. It holds a south
 strip of 60 um, the partitions, and a north region of 680 um (``NORTH_REGION``). The height follows
 ``CHANNEL_HEIGHT``. The core lies 9.6 um inside the die on the sides and on whole rows at the south and
 north.
@@ -343,7 +343,8 @@ adds straps in the corridor above the keep-out and in the south strip, spaced by
 and where they fall follows the straps' offset from the core's south edge. On the 1,730 um outline an offset
 of 40 um put one 4.66 um from the VDD strap below it (the own TM2.bR measurement failed the build of 1cfaecc
 on it), 50 um left the south strip's VSS strap too little overlap with the TopMetal1 straps for a via, and
-60 um put two straps 2 um apart. The offset is 44 um. The keep-out also carries a TopMetal2 obstruction
+60 um put two straps 2 um apart. The offset is 44 um, which on the 1,748.9 um outline leaves 7.00 um between
+the closest pair, the VDD repair strap in the corridor and the keep-out. The keep-out also carries a TopMetal2 obstruction
 5 um wider than itself on every side, since the monitor's own TopMetal2 may reach the keep-out's edge: without
 it the straps that the keep-out cuts end 2 um from its sides, and at 44 um the repair strap above it lay
 3.08 um from it. With both, the repair strap above the keep-out is 5 um wide and 9.58 um above it, and the
@@ -403,10 +404,10 @@ views and take the mean of the top's own registers, so where the flow reads the 
 CLK_CORE check against whichever mean is worse for it: the later for input setup and output hold, the
 earlier for input hold and output setup. The partitions' figure is the arrival at each ``clk_core`` pin
 plus the mean register latency and the register count that the view stage writes. The flow repairs only
-the functional mode, so it also gives the resets the shift mode's early bound. With ``test_mode`` low
-that reaches only the top's reset synchronizers, and the views have no removal arcs on the reset pins,
-so the shift mode's reset paths through the bypass to every flop of both levels are checked by sign-off
-and the flat timing in shift mode alone, and repaired by no stage. The top's ``phyN_`` ports reach only
+the functional mode, so it also gives the resets of both levels the shift mode's bounds, and it leaves
+``test_mode`` free with ``scan_en``, so that the resets' paths through the synchronizer bypass to every flop
+are timed and repaired within each level. The views have no removal arcs on the reset pins, so the path
+from the top's reset ports into a partition's flops is checked by the flat timing in shift mode alone. The top's ``phyN_`` ports reach only
 CLK_FL registers inside the partitions, which the top's sessions see as timing views. In the flow, in both
 modes, they count from the partition's ``clk_fl`` pin plus the mean CLK_FL register latency inside the
 partition that the view stage writes for each corner. A flow session holds both corners, so the late bound

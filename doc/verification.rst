@@ -209,7 +209,7 @@ one case file per run into ``tests/cases``, which the bench reads with ``$readme
      - Builds the bench into ``build/tb`` and runs every run of ``tb/runs.txt``.
 
 The model marks the scenario's silent die dead at its first page, whatever ``CH_TIMEOUT`` holds, which
-is the behaviour of release 1.3's patched RTL up to FFFFFFh, and of the frozen RTL only up to FFFFFEh. It
+is the behaviour of the RTL up to FFFFFFh since release 2.0 (and of release 1.2's RTL only up to FFFFFEh). It
 fails a scenario in which an answering die could be busy for ``CH_TIMEOUT`` cycles, since it marks no
 such die dead. A case file carries each setting in 20 bits, so no case can hold ``CH_TIMEOUT`` at
 FFFFFEh or FFFFFFh, and the case writer fails on a wider setting; those values are run by the partition's
@@ -446,16 +446,14 @@ the bench of ca03739 at the same load). Each run has a watchdog of 4,000 us.
 
 ``make -C tb channel-long`` runs tb/channel/long_runs.txt with the same build: ``+test=silent_wrap``, a
 silent die 0 with ``CH_TIMEOUT`` at FFFFFEh, which must be marked dead after 168 ms, and the same with
-FFFFFFh. They take about 100 s each on the RTL, too long for sign-off's bench. The second fails on the
-frozen RTL (release 1.2, fault TO-1 of the Design review chapter) and passes on release 1.3's patched copy.
-With ``ECO=timeout`` every target of tb/Makefile builds from that copy (build/eco/timeout/rtl/). On the
-copy both long runs passed, and each marked die 0 dead 167,867.1 us after its page was queued (189 s for
-the two runs); on rtl/ the FFFFFEh run passed and the FFFFFFh run failed as listed (``BENCH FAIL
-176475546.0 ns: die 0 is not marked dead with CH_TIMEOUT ffffff``). The ten runs took 10.5 s and the top's
-twelve 29.8 s on the copy.
+FFFFFFh. They take about 100 s each on the RTL, too long for sign-off's bench. The second failed on
+release 1.2's RTL (fault TO-1 of the Design review chapter) with ``BENCH FAIL 176475546.0 ns: die 0 is not
+marked dead with CH_TIMEOUT ffffff``. On release 2.0's RTL both runs pass (``make -C tb channel-long
+JOBS=4`` on the tree of commit 175845d, 188.6 s for the two runs after a 260.7 s build, at a load of 15), and each
+marks die 0 dead 167,867.1 us after its page was queued.
 
-The FFFFFFh run also passed once on release 1.3's final partition netlist (``make -C tb channel
-NETLIST=build/bbm_channel_timeout/final.v CELL_MODELS=verilator`` with that run alone, outside CI): 1,655.5
+The FFFFFFh run also passed once on release 1.3's final partition netlist, the ECO's (``make -C tb channel
+NETLIST=<that netlist> CELL_MODELS=verilator`` with that run alone, outside CI): 1,655.5
 s of simulation for the 168 ms, with the same figures as on the RTL. The kit's cell models with 100 ps flop
 outputs (sim/cell_models.py, the default) run this netlist at about 4.8 us of simulated time a second,
 which would take about ten hours. ``--verilator`` writes a copy whose flops are nonblocking processes with
@@ -870,6 +868,10 @@ aside or redraws differs from run to run.
      - All modules (bar 26)
      - Control (bar 14)
      - Design bench alone
+   * - ``bbm_channel``, release 2.0's partition trial (a plain run, not recorded)
+     - 26 of 30 (86.7%), one more proved equivalent; survivors 6, 10, 12, 16
+     - 19 of 20 (95%); survivor 98
+     - 23 of 30 (76.7%) and 18 of 20 (90%)
    * - ``bbm_channel``, release 1.3 (ECO)
      - 26 of 30 (86.7%), one more proved equivalent; survivors 6, 10, 12, 16
      - 19 of 20 (95%); survivor 98

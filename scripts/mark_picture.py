@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Draws an ECO's routed DEF to a PNG with the cells that the start database does not hold marked in red, each
-mark at least MARK um wide so that it shows at the picture's scale. The start cells are the patch stage's list
-(start.cells, one name and master a line)."""
+"""Draws a routed DEF to a PNG with the cells whose names match PATTERN marked in red, each mark MARK um wide so
+that it shows at the picture's scale. Extra LEFs (a partition's abstract at the top) follow --lef."""
 import argparse
 import os
 import re
@@ -12,10 +11,11 @@ import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
-parser.add_argument("--start-cells", required=True)
+parser.add_argument("--pattern", required=True, help="regular expression that a marked cell's name matches")
+parser.add_argument("--lef", nargs="*", default=[])
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=900)
-parser.add_argument("--mark", type=float, default=5.0)
+parser.add_argument("--mark", type=float, default=12.0)
 args = parser.parse_args()
 
 pdk = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2"
@@ -24,37 +24,30 @@ lefs = [f"{flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
         f"{pdk}/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 sram_lef = f"{pdk}/libs.ref/sg13g2_sram/lef"
 lefs += [f"{sram_lef}/{name}" for name in sorted(os.listdir(sram_lef)) if name.endswith(".lef")]
-for path in lefs + [args.def_path, args.start_cells]:
+lefs += args.lef
+for path in lefs + [args.def_path]:
     if not os.path.exists(path):
-        sys.exit(f"eco_picture: {path} is missing")
+        sys.exit(f"mark_picture: {path} is missing")
+pattern = re.compile(args.pattern)
 
-start = set()
-# each line is a Tcl list, with a name that holds $ or brackets in braces
-for line in open(args.start_cells):
-    match = re.match(r"^(?:\{(.*)\}|(\S+))\s+(\S+)\s*$", line)
-    if match:
-        start.add((match.group(1) or match.group(2)).replace("\\", ""))
-if not start:
-    sys.exit(f"eco_picture: no start cells in {args.start_cells}")
-
-# new cells from the DEF's components: name, master and placed origin, in database units
+# marked cells from the DEF's components: name, master and placed origin, in database units
 text = open(args.def_path).read()
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
 components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
 if not units or not components:
-    sys.exit(f"eco_picture: {args.def_path} has no UNITS or COMPONENTS")
+    sys.exit(f"mark_picture: {args.def_path} has no UNITS or COMPONENTS")
 scale = int(units.group(1))
 new = []
 for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", components.group(1), re.M | re.S):
     name, master, rest = match.groups()
     name = name.replace("\\", "")
-    if name in start or re.match(r"sg13g2_(fill|decap)", master) or master == "sg13g2_antennanp":
+    if not pattern.search(name):
         continue
     place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
     if place:
         new.append((name, master, int(place.group(1)) / scale, int(place.group(2)) / scale))
 if not new:
-    sys.exit("eco_picture: the DEF holds no cell outside the start list")
+    sys.exit(f"mark_picture: the DEF holds no cell named like {args.pattern}")
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
@@ -68,7 +61,7 @@ view.set_config("text-visible", "false")
 index = view.load_layout(args.def_path, options, True)
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
-marks = layout.layer(db.LayerInfo(1000, 0, "eco_cells"))
+marks = layout.layer(db.LayerInfo(1000, 0, "marked_cells"))
 half = args.mark / 2
 for _, _, x, y in new:
     top.shapes(marks).insert(db.DBox(x - half, y - half, x + half, y + half))
@@ -85,12 +78,12 @@ while not iterator.at_end():
         view.set_layer_properties(iterator, node)
     iterator.next()
 if properties is None:
-    sys.exit("eco_picture: the mark layer did not load")
+    sys.exit("mark_picture: the mark layer did not load")
 view.max_hier()
 view.zoom_fit()
 box = top.dbbox()
 height = int(args.width * box.height() / box.width()) if box.width() > 0 else args.width
 view.save_image(args.png, args.width, height)
 if not os.path.exists(args.png) or os.path.getsize(args.png) == 0:
-    sys.exit(f"eco_picture: {args.png} was not written")
-print(f"eco_picture: {len(new)} cells outside the start list marked in {args.png}")
+    sys.exit(f"mark_picture: {args.png} was not written")
+print(f"mark_picture: {len(new)} cells marked in {args.png}")

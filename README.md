@@ -335,20 +335,17 @@ only) and the `signoff` command, which is the project's sign-off and which the c
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, the ECO's patched copy, `make proof`, design, bench, coverage and mutants of both ECO configurations, the flow of `bbm_channel` through global placement, the floorplan check and `signoff run --early` at both levels; it ends with a line of passed and failed checks |
-| `make -j2 signoff` | release 1.3: both levels of release 1.2 to GDS, the time-out ECO on the partition, the top's GDS merge, the hand-off views, a whole `signoff run` of each ECO configuration and the own measurements (scripts/own_checks.py) on the ECO's databases beside the top's run; `SIGNOFF_FLAGS=--record` records both runs; about five hours on 8 threads |
+| `bash .ci/run` | the landing checks: the lock, the design descriptions and the case files, then within `CI_THREADS` cores (8 by default) the mutant checks of both levels, each on half the cores, beside design, bench and coverage of both levels, `make proof`, the flow of `bbm_channel` through global placement with the floorplan check, and `signoff run --early` on the placed partition and on the top's netlist synthesized on the partition's floorplan views; each step is pinned to its own cores and writes its log to build/ci/, and the run ends with a line for each step and a count |
+| `make -j2 signoff` | release 2.0: both levels to GDS with the top's second view pass, the hand-off views, a whole `signoff run` of each level, the own measurements (scripts/own_checks.py) beside the top's run and `make clock-plan`; `SIGNOFF_FLAGS=--record` records both runs; each stage prints its start time |
 | `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
-| `make measure-layout`, `make measure-tm2`, `make flat-timing`, `make clock-tree`, `make clock-plan` | the own layout and timing measurements on the final databases, and the clock trunk chapter's tables |
+| `make measure-layout`, `make measure-tm2`, `make measure-spares`, `make flat-timing`, `make clock-tree`, `make clock-plan` | the own layout and timing measurements on the final databases, the spare clusters' reach, and the clock trunk chapter's tables |
 | `make correlate` | the flow's slacks, loads and slews of each level against sign-off's, after a sign-off run |
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
 | `make bench` | the testbench's runs in Verilator |
 | `make -C tb channel` | the partition's own bench, the runs that sign-off adds to the partition's coverage and mutants |
-| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget: the time-out near the top of `CH_TIMEOUT`, and at FFFFFFh, where the frozen RTL fails (fault TO-1) and the ECO's copy passes |
-| `make -C tb run ECO=timeout`, `make -C tb channel ECO=timeout` | the benches on the ECO's patched copy of rtl/ (build/eco/timeout/rtl/) |
-| `make proof` | the time-out rule proved on the ECO's copy and shown failing on rtl/ (formal/timeout/, SymbiYosys) |
-| `make eco-final`, `make eco-abstract`, `make eco-gds`, `make eco-lef-compare` | the ECO stage on release 1.2's final partition, its views, the top's GDS with the ECO's partition, and the ECO's LEF against release 1.2's |
-| `make signoff-base` | release 1.2's own sign-off configurations on the base layout, which `make signoff` leaves out |
+| `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget, with `CH_TIMEOUT` at FFFFFEh and FFFFFFh (fault TO-1); both pass on rtl/ |
+| `make proof` | the sequencer's time-out rule and poll bound proved on rtl/, and release 1.2's sequencer, made from a reverse patch, shown failing at the wrap (formal/timeout/, SymbiYosys) |
 | `make model` | the Murphi models |
 | `make channel-place`, `make top-place` | synthesis, floorplan and global placement of a level |
 | `make channel-check`, `make top-check` | the placed design against the floorplan targets |
