@@ -26,9 +26,17 @@ and held every target of the requirements outside signoff/pending; its two area 
 stand there as own measurements (Release 1.1 below). Release 1.2 (ca03739) keeps release 1.1's RTL,
 constraints, flow and outlines, and adds a testbench that checks the partition at its own ports (Release 1.2
 below). Release 1.2 has a fault: with `CH_TIMEOUT` at FFFFFFh a die that never answers is never marked dead.
-Release 1.3 (d767188) fixes it by a functional ECO on release 1.2's routed partition. rtl/ and the flow that
-builds release 1.2 stay as they were, the fix is a patch in eco/timeout/ that make applies to a copy of
-rtl/, and the top's layout is release 1.2's (Release 1.3 below).
+Release 1.3 (d767188) fixes it by a functional ECO on release 1.2's routed partition, with the fix as a patch
+applied to a copy of rtl/ and the top's layout kept (Release 1.3 below).
+
+Release 2.0 is being built. It rebuilds both levels from an RTL that takes the time-out fix, frozen at
+c8e6011, with spare cell clusters at both levels for metal-only changes, a partition five rows taller
+(1,000 x 1,008.9 um) and a top of 4,200 x 1,748.9 um, setup and hold bars of +0.25 ns and +0.020 ns in the
+flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
+round the keep-out removed (Release 2.0 below, runs/respin.rst). Its routed trials of both levels are
+recorded there; its release build from an empty build folder has not been run yet, so the figures of the
+table below are still those of release 1.3 and earlier. Each earlier release is built from its own commit
+(Releases and how they are built, below).
 
 ## Targets and results
 
