@@ -11,6 +11,13 @@ Release build of 16004c1), whose top layout releases 1.2 and 1.3 repeat, unless 
 run. The partition's figures of release 1.3 are the ECO's (runs/eco_timeout.rst). The partition is signed
 off in release 1.3, and the top is not (Open items).
 
+Release 2.0 (not yet released; its trials are in runs/respin.rst) changes for the chip: the block is
+18.9 um taller (4,200 x 1,748.9 um against 4,200 x 1,730 um), the partitions are five rows taller
+(1,000 x 1,008.9 um), and the keep-out, the west edge's pins and the north edge's pins move up by 18.9 um
+with the partitions' top edge, while the south edge's pins and every x position stay. The TopMetal2
+straps keep their 44 um offset. Both levels hold spare cells for metal-only changes (Spare cells), and the
+partition's views are characterized at the clock pin slews of the same build's top tree.
+
 Release 1.3 changes nothing of the block's outline, pins or top layout. Its partition is release 1.2's with
 the time-out ECO (runs/eco_timeout.rst), so the partition's netlist, GDS, parasitics and timing views are
 the ECO's, and its abstract has release 1.2's pins and obstructions (``make eco-lef-compare``). Firmware may
@@ -592,27 +599,26 @@ Open items
 ----------
 
 Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
-They are summarized here, with the figures of release 1.3's build of 290daab, whose top layout is that of
-release 1.2's build of ca03739 and release 1.1's build of 16004c1, and with the items that concern
-integration and stand elsewhere. The partition is signed off (``SIGNOFF PASS`` of its ECO configuration).
-Since the build of bbbaff1 the flat timing passes, which the release build of 513849e missed by 0.038 ns
-at the fast corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns at the fast
-corner.
+They are summarized here with the figures of those rows, and with the items that concern integration and
+stand elsewhere. Release 2.0's release build has not been run, so the rows still give the recorded runs of
+release 1.2's build of ca03739. Release 2.0's partition trial passes every sign-off check but the record,
+its mutants among them (26 of 30 and 19 of 20, runs/respin.rst), so the partition has no row. Since the
+build of bbbaff1 the flat timing passes, which the release build of 513849e missed by 0.038 ns at the fast
+corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``bbm_top_timeout:mutants``
-     - 23 of 30 and 16 of 20 caught in the top, against 85% and 70%, the same draw and survivors as release
-       1.2's top; the partition's ECO run caught 26 of 30 and 19 of 20 (the recorded runs of the build of
-       290daab)
-   * - ``bbm_top_timeout:slack:hold/*``
+   * - ``bbm_top:mutants``
+     - 23 of 30 and 16 of 20 caught in the top, against 85% and 70% (the recorded run of release 1.2's
+       build of ca03739); release 1.3's recorded top run caught 24 of 30 on its own draw
+   * - ``bbm_top:slack:hold/*``
      - sign-off counts the ``phyN_`` inputs from the ideal CLK_FL edge, since it cannot see the
-       partitions' registers, and reads their hold at -1.509 ns slow and -0.716 ns fast (recorded run of
-       the build of 290daab); the reference that this chapter states is the partitions' CLK_FL registers (Port
-       budgets), and the flat timing on that reference passes them
+       partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (the recorded run
+       of release 1.2's build of ca03739); the reference that this chapter states is the partitions' CLK_FL
+       registers (Port budgets), and the flat timing on that reference passes them
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply

@@ -41,7 +41,7 @@ table below are still those of release 1.3 and earlier. Each earlier release is 
 ## Targets and results
 
 Release 1.3's figures come from its release build (runs/eco_timeout.rst): the recorded sign-off
-runs of both ECO configurations (signoff/bbm_channel_timeout.toml and signoff/bbm_top_timeout.toml), the own
+runs of both ECO configurations (signoff/bbm_channel_timeout.toml and signoff/bbm_top_timeout.toml at d767188), the own
 measurements on the ECO's databases and `make clock-plan` on the same databases, all in one `make -j2
 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` after the clone had built release 1.2's layout and
 the ECO stage (Release 1.3). The top's layout figures are release 1.2's, since its layout is release 1.2's;
@@ -113,19 +113,25 @@ Closed:
   (doc/integration.rst) and the clock trunk chapter with its generated tables from release 1.3's build
   (doc/clock_trunk.rst).
 - Murphi models of the ordering and replay rules (`make model`, outside CI).
-- RTL of both levels at full size, frozen at e4b43dd, and release 1.3's time-out fix as a patch in
-  eco/timeout/ applied to a copy (fault TO-1 of release 1.2, doc/design_review.rst).
-- The time-out rule of the Interface chapter proved at the sequencer's ports for every `CH_TIMEOUT`
-  (`make proof`, in CI), and shown failing on rtl/ at the wrap. The FFFFFFh long run passes on the ECO's
-  copy and, outside CI, on the ECO's final partition netlist (1,655 s with the Verilator cell models).
+- RTL of both levels at full size, frozen at c8e6011 for release 2.0 with the time-out fix in rtl/
+  (releases 1.0 to 1.3: e4b43dd, with release 1.3's fix as an ECO patch; fault TO-1,
+  doc/design_review.rst).
+- The time-out rule of the Interface chapter proved at the sequencer's ports for every `CH_TIMEOUT`, with
+  the awaited bits alone as progress, and a bound on the poll arbiter's decisions (`make proof`, in CI);
+  release 1.2's sequencer fails it at the wrap. Both long runs pass on rtl/, and in release 1.3 the
+  FFFFFFh run passed on the ECO's final partition netlist (1,655 s with the Verilator cell models).
 - Self-checking testbench with a Python reference model, twelve runs, coverage above 90% at both levels.
 - The partition's own bench at its ports (tb/channel/), ten runs in about 11 s, which sign-off counts for
   the partition's coverage and mutants; it catches mutant 17 since release 1.3.
 - The partition signed off: `SIGNOFF PASS` of its ECO configuration in the recorded run of release 1.3,
   with 26 of 30 and 19 of 20 mutants.
-- The ECO as a scripted stage on release 1.2's routed partition (flow/patch.mk), with every start cell
-  locked, its own sign-off configuration with a `[frozen]` table and targets, and the base's repeat of
-  release 1.2 byte for byte (scripts/compare_builds.py).
+- In release 1.3 (d767188), the ECO as a scripted stage on release 1.2's routed partition, with every
+  start cell locked, its own sign-off configuration with a `[frozen]` table and targets, and the base's
+  repeat of release 1.2 byte for byte (scripts/compare_builds.py).
+- Release 2.0's flow: spare clusters at both levels with their reach check, the release bars as the
+  flow's misses, `test_mode` free in the flow's repair (CR-11), views from the same build's top tree with
+  a 5 ps check (FR-8), the CR-6 and CR-10 comments, and the top's Metal3 reserve that removes the long
+  nets round the keep-out, each shown on the routed trials of runs/respin.rst.
 - Scan at both levels, one clock a chain, at most 168 flops a chain, none ending on a synchronizer's
   first stage; the shift mode times the crossing captures' D pins as crossings, proved by a scan shift
   simulation with a random D at each of them.
@@ -145,12 +151,12 @@ Closed:
 
 Open:
 
-- The top's mutants: 23 of 30 under the all-modules bar of 26 (signoff/pending, `bbm_top_timeout:mutants`);
+- The top's mutants: 23 of 30 under the all-modules bar of 26 (signoff/pending, `bbm_top:mutants`);
   the survivors and their trace are in doc/verification.rst, Mutants. Under the release bars, which count
   the design bench alone, the partition's mutants (23 of 30) fail too.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
   partitions' registers, and reports hold misses (-1.509 ns slow) that the flat timing does not (tool
-  row, `bbm_top_timeout:slack:hold/*`). Given the partitions' registers as reference, its `sdc` check fails
+  row, `bbm_top:slack:hold/*`). Given the partitions' registers as reference, its `sdc` check fails
   the same delays (runs/closure.rst).
 - Release 1.1's area goals: the top is 7,266,000 um2 against 6,650,000 (the 6.65 mm2 outline does not
   route, and 660 um's ECO rounds do not close), and the cells come to 96,483 without diodes in release
@@ -159,9 +165,11 @@ Open:
 - The ECO lowers the partition's setup slack from +0.338 to +0.106 ns (a CLK_CORE path beside the new
   cells, whose nets gained coupling), and the static crossing from `CH_TIMEOUT` to the expired flags
   from +5.950 to +1.724 ns of its 10 ns bound (runs/eco_timeout.rst). Both are positive.
-- The proof's progress is RDY or ARDY at the ports, wider than the bit the sequencer awaits, so three
-  cases of the rule are not proved, and the time between two polls of a die is not proved (doc/verification.rst,
-  Time-out proof).
+- Release 2.0's release build, its recorded sign-off runs, views, pictures and figures, and a CI run
+  timed alone (runs/respin.rst).
+- The poll bound holds for a due die that blocks a waiting half, or with no such die due; a die that
+  blocks no half can wait as long as blocking dies stay due, which the proof does not bound (doc/verification.rst,
+  Time-out proof). Reset is checked by a 24-cycle run alone.
 - The partition bench's review rows BR-2 to BR-4, BR-7 and BR-9 to BR-16 (doc/design_review.rst), among them
   status answers late in their 16-cycle limit, the dead bit's timing, and rules that the Interface chapter
   would have to state first (when `busy` falls, the partition's crossing latencies). The bench's window
@@ -169,16 +177,12 @@ Open:
   window opens.
 - Sign-off's bench check measured the partition's runs and the top's at 41 s in the recorded partition run,
   over its 40 s, and noted it.
-- Review findings left open (doc/design_review.rst): the views' clock pin slews are fixed figures and a
-  few ps faster than some pins at the fast corner (FR-8); the shift mode's reset paths through the
-  bypass are repaired by no stage (CR-11); two comments in the flow and constraints give old figures or
-  reasons (CR-6, CR-10).
 - The ECO rounds' limit reading adds only the worst slew and capacitance pin of each kind, so several
   misses within the timer's 1 fF tolerance take several rounds. The nets that the rounds hold from
   `repair_design` for their antenna diodes get no margin repair in that round.
-- The ECO rounds' rerouting can take a net round the keep-out (release 1.0: one net 715 um before a
-  round and 2,323 um after it); release 1.1's final database has 25 nets with wire over twice their half
-  perimeter plus 300 um, and the router's cause is not found (runs/release.rst, runs/area_recovery.rst).
+- The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
+  nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
+  traced to the routing stage's Metal3 reserve (runs/detours.rst).
 - The top is 24% over its cell estimate, because a CLK_FL reset in mid-traffic needs sixteen refetch
   records at once (runs/bench_records.rst).
 - The Murphi models do not count refetch records, and do not model slot reuse or the admission's
@@ -188,6 +192,47 @@ Open:
 - A capture cycle that pulses CLK_CORE and CLK_FL together is timed by no mode; the integration notes
   require separate capture cycles or masked crossing captures.
 
+## Release 2.0
+
+Release 2.0 rebuilds both levels from the RTL frozen at c8e6011, which takes release 1.3's time-out fix
+into rtl/ (Design review, TO-1). Its trials and the changes behind them are in runs/respin.rst and the
+Design review chapter (RS-1 to RS-6). Its release build has not been run yet.
+
+- RTL and proof: `make proof` proves the sequencer's time-out rule on rtl/ with the awaited bits alone as
+  progress (both bits after FFh, RDY after 15h, ARDY for an array page), with a case for each bit alone,
+  and a bound on the time between two decisions of the poll arbiter, which the Partition flash chapter
+  now states (Polls and time-out). Release 1.2's sequencer is kept as a reverse patch
+  (formal/timeout/release_1_2.patch) that the runner applies to a copy and must fail at the wrap. The
+  whole target took 49 to 79 s. The Interface chapter gives the awaited bits (Flash PHY ports).
+- Spare clusters at both levels (flow/spares.tcl; Integration, Spare cells): each holds a nand2, nor2,
+  xnor2, mux2, two inverters, a buffer and a scan flop with reset, 128.82 um2. Inputs are tied low through
+  the shared tie cells, outputs open, gates dont_touch, and each spare flop is on its neighbour's clock net,
+  held in reset and out of the chains. `make measure-spares` fails a flop beyond 150 um of a complete
+  cluster. The partition's trial holds 50 clusters, 6,441 um2 (1.99% of its cells), with its farthest flop
+  at 126.8 um.
+- Outline: the partition is five rows taller (1,000 x 1,008.9 um), 52.2% on its trial's final database,
+  and the top 4,200 x 1,748.9 um (7,345,380 um2), whose TopMetal2 strap offset of 44 um leaves 7.00 um
+  between the closest pair.
+- Release bars: the flow counts setup under +0.25 ns (slow corner) and hold under +0.020 ns (fast corner)
+  as misses, with `test_mode` free in its sessions so that the shift mode's reset paths are repaired too
+  (CR-11); `make flat-timing` fails under the same bars.
+- Views: the top is placed on the plan's views, its first tree gives the partitions' clock pin slews, and
+  the final views are characterized at them; the tree and final stages fail a pin more than 5 ps from its
+  view (FR-8).
+- The top's routing stage reserves 0.2 of Metal3 in place of 0.35, which removes the long nets round the
+  keep-out of the routing stage (runs/detours.rst).
+- The partition's trial went through a plain `signoff run signoff/bbm_channel.toml`: every check passed but
+  the record, whose figures are release 1.3's, with setup +0.426 ns, hold +0.044 ns at the fast corner in
+  both modes, and mutants 26 of 30 and 19 of 20.
+
+## Releases and how they are built
+
+Each release is built in a clean clone of its release commit from an empty build folder. Release 1.0 is
+513849e, 1.1 is 16004c1, 1.2 is ca03739 and 1.3 is d767188, each by `make -j2 signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`; at d767188 that target builds release 1.2's layout and the time-out
+ECO on it, and `make signoff-base` there runs release 1.2's own configurations. The head builds release 2.0
+by the same command.
+
 ## Release 1.3
 
 Release 1.3 is release 1.2 with the partition's time-out count fixed by an ECO on release 1.2's routed
@@ -195,12 +240,12 @@ partition (runs/eco_timeout.rst). Its release commit is d767188.
 
 - The fault: each die's count stopped one above `CH_TIMEOUT`, so at FFFFFFh it wrapped to 0 and the
   expired flag was high for one cycle in 2^24 (Design review, TO-1). The patch
-  (eco/timeout/sequencer.patch) holds the flag until the count restarts. `make -C tb channel-long
+  (eco/timeout/sequencer.patch at d767188) holds the flag until the count restarts. `make -C tb channel-long
   ECO=timeout` passes both long runs, and the FFFFFFh run still fails on rtl/.
 - `make proof` proves the Interface chapter's time-out rule at the sequencer's ports by k-induction, for
   every `CH_TIMEOUT` (about 20 s), and shows it failing on rtl/ with a counterexample through the wrap
   (Verification, Time-out proof). CI runs it.
-- The ECO stage (flow/patch.mk) copies the four changed flags' fan-in cones from the patched RTL's
+- The ECO stage (flow/patch.mk at d767188) copies the four changed flags' fan-in cones from the patched RTL's
   synthesis into release 1.2's final partition: 427 gates added and 348 gates and 6 diodes of the old
   cones swept, with every start cell locked, then routing and two repair rounds (13, 1 and 0 misses).
   Release 1.2's final partition and views keep their names, and the top's stages read those views, so the
