@@ -1,4 +1,5 @@
-# Rounds go on until no miss is left, and stop after two rounds in a row without a new fewest. The round with
+# Rounds go on until no miss is left, and stop after two rounds in a row without a new fewest or after eight
+# (release 2.0's top trial reached none in its fifth round, under the release bars). The round with
 # the fewest becomes eco.odb, and the stage fails with its list unless ECO_ALLOW_MISSES=1 is given, which is for
 # diagnosis and is said in the log. A round whose inputs' content is unchanged is taken from its earlier run.
 import hashlib
@@ -7,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-ROUNDS = 5
+ROUNDS = 8
 PATIENCE = 2
 CORNERS = ("slow", "typ", "fast")
 SCRIPTS = ("flow/eco.tcl", "flow/extract.tcl", "flow/parasitics.tcl", "flow/common.tcl", "flow/kit.tcl",

@@ -62,3 +62,123 @@ every output open, sets the gates dont_touch and leaves the flops free for the t
 flop joins its anchor's clock net, so it is clocked and gated like its neighbours, and it is held in reset
 and out of the scan chains. The Integration chapter (Spare cells) gives the plan and how a metal-only
 change would use it. ``make measure-spares`` fails a flop beyond 150 um of a complete cluster.
+
+Trials
+------
+
+The trials ran in development build folders, each level from its RTL freeze through the final stage. The
+first partition trial had no spare cells (they were being written); the second had them, and its final
+database is the one that the top's second trial reads. The top's first trial ran on the first partition
+with the Metal3 reserve of 0.35 and was stopped in its second ECO round once the second partition was
+ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Routing stage misses
+     - ECO rounds
+     - Final setup, hold (flow)
+     - Notes
+   * - partition 1, no spares, 6 threads
+     - 90 (27 setup, 10 hold, 30 slew, 23 capacitance)
+     - 6, 0
+     - +0.36 ns, +0.04 ns
+     - 50.8% utilization
+   * - partition 2, spares, 6 threads
+     - 151 (54 setup, 41 hold, 32 slew, 24 capacitance)
+     - 9, 1, 0
+     - +0.43 ns, +0.04 ns
+     - 52.2%; 50 clusters, 1.99%, farthest flop 126.8 um
+   * - top 1, partition 1, Metal3 0.35, 6 threads
+     - 319 (132 setup, 11 hold, 95 slew, 81 capacitance)
+     - 10, then stopped
+     - 
+     - 4 nets guided down the channels, 34 long nets after routing
+   * - top 2, partition 2, Metal3 0.2, 8 threads
+     - 188 (61 setup, 22 hold, 26 slew, 77 capacitance, 2 fanout)
+     - 47, 24, 2, 3, 0
+     - +0.47 ns, +0.02 ns
+     - no net down the channels; 8, 19 and 14 long nets after routing, the first round and the final
+       stage; 91 clusters, 2.58%, farthest flop 131.9 um
+
+The routing stage of both partition trials leaves its worst setup on ``u_stage_write.word_addr`` (-1.64
+and -1.82 ns), behind drivers whose extracted slew misses by over 1 ns on the long wires to the staging
+halves. The first ECO round buffers them. The top's first trial took 4 nets down the channels between the
+partitions and 34 round the keep-out after its routing stage; with the top's Metal3 reserve at 0.2 the
+second took none down the channels and left 8 long nets, the longest ``net10280`` at 2,821 um over a half
+perimeter of 1,000 um. Its first ECO round took that to 19, so the rounds' incremental rerouting still
+finds the band below the keep-out full.
+
+The second partition went through a plain sign-off run (``signoff run signoff/bbm_channel.toml``, six
+cores)::
+
+    SIGNOFF FAIL bbm_channel (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed but the record, whose figures are release 1.3's (cell area 323,870 against 315,450 um2,
+wire 1.196 against 1.135 m). Setup is +0.426 ns (``u_tracker.entry_state[46]`` to ``spare_block[11]``),
+hold +0.044 ns at the fast corner in both modes, the shift mode's setup +5.785 ns, and the mutants 26 of
+30 (one more proved equivalent) and 19 of 20, the survivors 6, 10, 12, 16 and 98 of release 1.3. LVS,
+DRC, antennas, IR drop and the gate-level runs pass with the spares in.
+
+In the top's second trial the views were characterized at the first tree's slowest pins (``clk_core``
+0.0785, 0.0494 and 0.0324 ns, ``clk_fl`` 0.0622, 0.0400 and 0.0271 ns at the slow, typical and fast
+corners), and the tree stage's pins then lay within 1.8 ps of them::
+
+    pin slew: slow, largest gap to the view 0.0018 ns
+    pin slew: typ, largest gap to the view 0.0014 ns
+    pin slew: fast, largest gap to the view 0.0015 ns
+
+and the final stage's extracted pins within 2.7 ps (slow), 2.6 ps (typical) and 2.4 ps (fast).
+
+The top's rounds went 188, 47, 24, 2, 3 and 0. The second round's 24 misses were recovery checks at
++0.214 to +0.216 ns on registers of the top's reset tree, which the setup bar counts, and the fourth
+round's 3 were removal checks of the reset synchronizers and partition scan inputs at +0.016 to +0.018 ns
+against the hold bar. The fifth round was the last that the stage allowed, so the stage now allows eight
+(flow/eco_rounds.py); a round that meets no miss ends the stage as before. Its final database holds 91
+clusters, 11,723 um2 or 2.58% of its 453,990 um2 of standard cells, more than the partition's share,
+since its flops lie in a band along the partitions' north edges and round the map SRAMs and the distance
+rule sets the count (runs/bbm_top_spares_trial.png, clusters in red).
+
+``make flat-timing`` on the two trials' final databases passed every bar::
+
+    mode func,  corner slow: setup 0.426, hold 0.032
+    mode func,  corner fast: setup 3.826, hold 0.021
+    mode shift, corner slow: setup 5.590, hold 0.032
+    mode shift, corner fast: setup 8.208, hold 0.021
+
+The fast hold of +0.021 ns is 1 ps over its bar. The top's own sign-off run was not made on the trial.
+
+.. list-table:: Trials against release 1.3's build
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (d767188)
+     - Release 2.0 trials
+   * - Partition setup, hold (sign-off)
+     - +0.106 ns, +0.032 ns
+     - +0.426 ns, +0.044 ns
+   * - Flat setup, shift setup
+     - +0.106 ns, +1.724 ns
+     - +0.426 ns, +5.590 ns
+   * - Flat hold, slow and fast
+     - +0.096 ns, +0.028 ns
+     - +0.032 ns, +0.021 ns
+   * - Partition utilization
+     - 52.5%
+     - 52.2%
+   * - Partition mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - Spare clusters, partition and top
+     - none
+     - 50 (1.99%) and 91 (2.58%), farthest flops 126.8 and 131.9 um
+   * - Top long nets, final
+     - 25
+     - 14
+
+Release build
+-------------
+
+The release build from an empty build folder has not been run. It starts from the release commit in a
+clean clone with ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``.

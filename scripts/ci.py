@@ -211,7 +211,7 @@ def main():
         run_in_order(step)
 
     # The two mutant checks take most of the time, so each gets half the cores and the other steps share what
-    # is left. A step that reads another's output starts when that step ends, even when it failed, so that the
+    # is left. The proof gets as many as the flow, since on one core it takes over three minutes. A step that reads another's output starts when that step ends, even when it failed, so that the
     # flow's own checks hide no verdict of the early checks.
     long_share = max(1, threads // 2)
     flow_share = max(1, threads // 4)
@@ -222,6 +222,7 @@ def main():
         signoff("bbm_top", "mutants", "mutants", long_share, 7200),
         signoff("bbm_channel", "mutants", "mutants", long_share, 7200),
         flow,
+        Step("time-out proof", ["make", "proof"], 900, flow_share),
         early("bbm_channel", "build/bbm_channel/place.odb", flow, 1),
         top_synth,
         early("bbm_top", "build/bbm_top/synth.v", top_synth, 1, ["-D", "views=build/bbm_channel/abstract_plan"]),
@@ -229,7 +230,6 @@ def main():
         signoff("bbm_top", "lock,design,bench", "function", 1),
         signoff("bbm_channel", "lock,design,bench", "function", 1),
         signoff("bbm_top", "coverage", "coverage", 1),
-        Step("time-out proof", ["make", "proof"], 900),
     ]
     run_side_by_side(parallel, cpus[:threads])
 
