@@ -476,7 +476,7 @@ buffer or a register with reset and scan, and every master in it is one that the
 Each cell is named ``spare_cell_K_KIND``, where K numbers the clusters of the level from south to north. A
 cluster takes 128.82 um2 of the kit's cell sizes.
 
-.. list-table:: Cluster contents and counts, from the trial below
+.. list-table:: Cluster contents and counts, from release 2.0's routed trials (runs/respin.rst)
    :header-rows: 1
 
    * - Kind
@@ -487,38 +487,38 @@ cluster takes 128.82 um2 of the kit's cell sizes.
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 7.26
-     - 49
-     - 87
+     - 50
+     - 91
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 7.26
-     - 49
-     - 87
+     - 50
+     - 91
    * - ``xnor2``
      - ``sg13g2_xnor2_1``
      - 14.52
-     - 49
-     - 87
+     - 50
+     - 91
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 18.14
-     - 49
-     - 87
+     - 50
+     - 91
    * - ``inv_a``, ``inv_b``
      - ``sg13g2_inv_1``
      - 5.44 each
-     - 98
-     - 174
+     - 100
+     - 182
    * - ``buf``
      - ``sg13g2_buf_1``
      - 7.26
-     - 49
-     - 87
+     - 50
+     - 91
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - 63.50
-     - 49
-     - 87
+     - 50
+     - 91
 
 The place stage inserts the clusters after global placement and scan stitching, and before the tie cells
 are shared. Their anchors start on a diamond lattice of Manhattan radius 100 um, whose points stand 200 um
@@ -539,28 +539,28 @@ aside). The radius of 100 um sets the partition's clusters near 2% of its cell a
 same radius, but its flops lie in narrow bands across a 4.2 mm die, so its count follows from the distance
 rule and its share is higher.
 
-.. list-table:: Trial of the place and tree stages on release 1.2's floorplans (partition 1,000 x 990 um, top 4,200 x 1,730 um)
+.. list-table:: Final databases of release 2.0's routed trials (runs/respin.rst)
    :header-rows: 1
 
    * - Level
-     - Clusters (lattice and added)
+     - Clusters
      - Spare area (um2)
-     - Share of cell area after the tree stage
-     - Farthest flop, placed and after the tree stage (um)
+     - Share of standard-cell area
+     - Farthest flop (um)
    * - ``bbm_channel``
-     - 49 (48 and 1)
-     - 6,312
-     - 1.98% of 319,046 um2
-     - 128.8 and 132.1
+     - 50
+     - 6,441
+     - 1.99% of 323,869 um2
+     - 126.8
    * - ``bbm_top``
-     - 87 (83 and 4)
-     - 11,208
-     - 2.55% of 438,800 um2
-     - 126.2 and 126.2
+     - 91
+     - 11,723
+     - 2.58% of 453,990 um2
+     - 131.9
 
 Every input of a spare cell except the flop's clock is tied low through the level's shared tie cells,
 which serve up to eight pins each, and every output is left unconnected. The 16 inputs of a cluster take
-about two tie cells, so the partition's trial has 165 tie-low cells where release 1.2 has 63. The gates
+about two tie cells; in a trial on release 1.2's floorplan the partition had 165 tie-low cells where release 1.2 has 63. The gates
 are set dont_touch once the tie cells are shared and their supplies are connected, so that no repair
 resizes or removes them. Note that ``global_connect`` passes over a dont_touch cell (ODB-0383), so a
 later change that adds or replaces a spare's supply connection must clear the flag first. The flops
@@ -573,7 +573,7 @@ in the local clock domain, behind the same regional or CLK_FL gate as its neighb
 balances it with them. Its D, scan input, scan enable and reset are tied low, so it is held in reset and
 reads a known 0 in a four-state simulation, and it belongs to no scan chain, because its output drives
 nothing. The clock figures of the Clock trunk chapter count the spare flops as registers of their clock
-in insertion, skew, latency and the gated share. In the trial, 36 of the partition's spare flops are on
+in insertion, skew, latency and the gated share. In a trial on release 1.2's floorplans, 36 of the partition's spare flops are on
 CLK_CORE behind the partition's regional gate and 13 behind its CLK_FL gate. At the top, 37 are on the
 ungated CLK_CORE branch, which the trunk takes with the other ungated registers, 48 are behind the map
 gate and 2 are on PCLK. After the tree stage the spare flops arrive within the spread of their clock's
