@@ -778,3 +778,39 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - clean
      - 440,945
      - eco_timeout.rst
+   * - bbm_channel, release 2.0 trial 2 (RTL c8e6011, 1,008.9 um, spares, release bars; 6 threads)
+     - final; ECO rounds 151, 9, 1, 0
+     - +0.43
+     - 0
+     - +0.04
+     - 0
+     - 
+     - 323,869
+     - respin.rst
+   * - bbm_channel, release 2.0 trial 2, plain sign-off run (SIGNOFF FAIL on record alone; mutants 26 of 30, 19 of 20)
+     - final, sign-off
+     - +0.426
+     - 0
+     - +0.044
+     - 
+     - clean
+     - 323,869
+     - respin.rst
+   * - bbm_top, release 2.0 trial 2 (partition trial 2, Metal3 reserve 0.2; 8 threads)
+     - final; ECO rounds 188, 47, 24, 2, 3, 0
+     - +0.47
+     - 0
+     - +0.02
+     - 0
+     - 
+     - 453,990
+     - respin.rst
+   * - flat timing of the two release 2.0 trials, both modes
+     - final
+     - +0.426
+     - 0
+     - +0.021 (fast)
+     - 
+     - 
+     - 
+     - respin.rst
