@@ -851,7 +851,8 @@ wording of the Interface chapter that the reading found looser than the sequence
      - CI took 2,393 s against an aim of 20 minutes, its steps one after another and the two mutant
        checks alone 1,663 s.
      - The landing checks run the two mutant checks, the proof, the function and coverage checks and the
-       flow side by side within ``CI_THREADS``, each step on its own cores (scripts/ci.py).
+       flow side by side within ``CI_THREADS``, each step on its own cores (scripts/ci.py). A clean clone
+       run alone took 1,056 s at eight cores, the top's mutants 946 s of it (Respin record, Landing checks).
      - CI log
    * - RS-6
      - moderate

@@ -177,6 +177,60 @@ The fast hold of +0.021 ns is 1 ps over its bar. The top's own sign-off run was 
      - 25
      - 14
 
+Landing checks
+--------------
+
+scripts/ci.py runs the lock, the design descriptions and the case files first, then every other step side
+by side within ``CI_THREADS`` (8 by default), each pinned to its own cores with its own log under
+build/ci/: each level's mutants on half the cores, the proof and the flow on a quarter each, and the
+function, coverage and early checks on one core each as cores come free. A clean clone of 5679eb3, run
+alone on the machine (``env -i PATH HOME=<empty> bash .ci/run``)::
+
+    14 passed, 0 failed, 1056 s on 8 cores
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cores
+     - Wall (s)
+     - CPU (s)
+   * - mutants, ``bbm_top``
+     - 4
+     - 946
+     - 3,292
+   * - mutants, ``bbm_channel``
+     - 4
+     - 671
+     - 2,227
+   * - ``make proof``
+     - 2
+     - 89
+     - 167
+   * - flow through global placement
+     - 2
+     - 148
+     - 174
+   * - coverage, ``bbm_channel`` and ``bbm_top``
+     - 1 each
+     - 288 and 167
+     - 287 and 166
+   * - lock, design and bench, ``bbm_channel`` and ``bbm_top``
+     - 1 each
+     - 129 and 138
+     - 128 and 137
+   * - synthesis of the top on the floorplan views, then its early check
+     - 2, 1
+     - 37 and 71
+     - 41 and 70
+   * - early check of the placed partition
+     - 1
+     - 61
+     - 60
+
+The top's mutants set the length. An earlier run at six cores beside the top's trial took 1,364 s, with
+the proof at 202 s on one core, after which the proof was given the flow's share.
+
 Release build
 -------------
 
