@@ -61,7 +61,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fl_n}]
 
 # CLK_CORE and CLK_FL are asynchronous. Their crossings (staging half toggles, the Gray-coded descriptor and
-# status FIFOs, the reset of each crossing's far side) are each caught by a synchronizer, and the configuration
+# status FIFOs, the reset of each crossing's CLK_FL side) are each caught by a synchronizer, and the configuration
 # that CLK_FL reads is static while the channel is stopped. Each path is held to one period of either clock and
 # has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks CLK_FL]

@@ -16,7 +16,7 @@ MEASURE_TOP_GDS ?= $(TOP)/$(STAGE).gds
 measure_layout = $(1) $(OPENROAD) -exit -no_init scripts/measure_layout.tcl
 have_klayout = @test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL: no Python with the klayout module, set PYTHON_EXE"; exit 1; }
 
-.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells measure-spares
+.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells measure-spares measure-hold
 
 # release 1.1's goals: the top's die area and the placed cells of both levels without antenna diodes
 MAX_DIE_UM2 ?= 6650000
@@ -27,12 +27,35 @@ measure-die:
 measure-cells:
 	$(PYTHON) scripts/cell_census.py $(BUILD) --details --max $(MAX_CELLS)
 
+# Every hold miss of the top's sign-off run must start at a PHY input, read from the files that the run left. The
+# bad input must first fail on its one register miss and the good one pass, so that a reader that stopped finding
+# misses cannot pass.
+SIGNOFF_TOP ?= $(BUILD)/signoff/bbm_top
+measure-hold:
+	@mkdir -p $(CASES)
+	$(call expect_fail,hold_register_miss,$(PYTHON) scripts/hold_misses.py tests/cases/hold_register_miss,FAIL: hold/func/slow_1p08V_125C: _15_/Q to _11_/D misses hold)
+	$(call expect_fail,hold_missing_run,$(PYTHON) scripts/hold_misses.py $(CASES)/absent,FAIL: cannot read $(CASES)/absent/report.json)
+	$(PYTHON) scripts/hold_misses.py tests/cases/hold_phy_only > $(CASES)/hold_phy_only.log
+	$(PYTHON) scripts/hold_misses.py $(SIGNOFF_TOP)
+
 # every flop of each level within 150 um of a complete spare cluster, on the DEF that the final stage writes
 measure-spares:
 	@status=0; \
 	$(PYTHON) scripts/spare_distance.py --def $(CHANNEL)/final.def --lef $(CELL_LEF) $(SRAM_LEFS) || status=1; \
 	$(PYTHON) scripts/spare_distance.py --def $(TOP)/final.def --lef $(CELL_LEF) $(SRAM_LEFS) $(VIEWS)/bbm_channel.lef \
 	    || status=1; \
+	exit $$status
+
+# Reset-domain crossings of both levels' RTL, the top read flat with its partitions. The bad input must first fail
+# on its one crossing, so that a check which stopped finding crossings cannot pass.
+.PHONY: measure-resets
+reset_domains = $(PYTHON) scripts/reset_domains.py
+measure-resets:
+	@mkdir -p $(CASES)
+	$(call expect_fail,reset_crossing,$(reset_domains) reset_crossing --files rtl/common/reset_sync.sv tests/cases/reset_crossing.sv --out $(CASES)/resets,FAULT: q <- launch: source asserted alone by rst_b_n)
+	status=0; \
+	$(reset_domains) bbm_channel --filelist $(CHANNEL_FILES) --out $(MEASURE)/resets || status=1; \
+	$(reset_domains) bbm_top --filelist $(TOP_FILES) --filelist $(CHANNEL_FILES) --out $(MEASURE)/resets || status=1; \
 	exit $$status
 
 measure-layout:

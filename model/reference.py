@@ -45,6 +45,8 @@ CFG_RATE_CHECK = 11
 CFG_FAST_FAIL_TIME = 12
 CFG_GENERIC = 13
 CFG_EPOCHS = 14
+CFG_RESET_AFTER = 15
+CFG_OPEN_LEAST = 16
 
 RATE_NONE = 0
 RATE_SAVE = 1
@@ -540,8 +542,69 @@ def case_reset_mix():
     return scenario
 
 
+def case_status_busy():
+    # two pages on each die, so that every die still programs when the link has taken the last page
+    scenario = base("status_busy", 32)
+    standard_pools(scenario, 2)
+    return scenario
+
+
+def case_pool_len_save():
+    # the fails of double_fail, with a CH_POOL_LEN write after each one, which must not restart the pool
+    scenario = case_double_fail()
+    scenario.name = "pool_len_save"
+    return scenario
+
+
+def boundary_stream(scenario):
+    # pages 253 to 255 of stripe 0 and 0 to 3 of stripe 1 in LPN order, so that each die group holds
+    # pages of two blocks
+    scenario.identity_map([1])
+    scenario.sequential(253 * 16, 3 * 16, stripe=0)
+    scenario.sequential(0, 4 * 16, stripe=1)
+
+
+def case_record_reset():
+    # rst_fl_n once the first pages of stripe 1 are in flight and the last of stripe 0 are in their dies
+    scenario = case_reset("record_reset", 1, 10)
+    scenario.stream = []
+    boundary_stream(scenario)
+    scenario.config[CFG_RESET_AFTER] = 3 * 16 + 10
+    scenario.config[CFG_OPEN_LEAST] = 20
+    return scenario
+
+
+def case_record_fails():
+    # page 255 of every block of stripe 0 and page 0 of every block of stripe 1 fail once
+    scenario = base("record_fails", 0)
+    standard_pools(scenario, 10)
+    boundary_stream(scenario)
+    for die in range(DIES):
+        for channel in range(CHANNELS):
+            scenario.fail(lpn_of(0, 255, die, channel))
+            scenario.fail(lpn_of(1, 0, die, channel))
+    scenario.checks.add("fails")
+    return scenario
+
+
+def case_record_bound():
+    # Page 0 of stripes 0 to 3 goes to each die group in turn, each page of its own block, and a
+    # program takes 18,000 cycles, so that every die holds an array and a cache page and both staging
+    # halves of every channel are full when rst_fl_n is pulsed.
+    scenario = case_reset("record_bound", 1, 10)
+    scenario.identity_map(range(4))
+    scenario.config[CFG_PROGRAM_TIME] = 18000
+    scenario.stream = [(0, lpn_of(stripe, 0, die, channel)) for stripe in range(4) for die in range(DIES)
+                       for channel in range(CHANNELS)]
+    scenario.config[CFG_RESET_AFTER] = 40
+    scenario.config[CFG_OPEN_LEAST] = 40
+    return scenario
+
+
 CASES = [case_workload, case_nocache, case_cache_fail, case_refetch, case_stages, case_withdraw,
-         case_fail_burst, case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix]
+         case_fail_burst, case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix,
+         case_status_busy, case_pool_len_save,
+         case_record_reset, case_record_fails, case_record_bound]
 
 
 def main():

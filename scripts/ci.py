@@ -206,6 +206,7 @@ def main():
         Step("lock", ["signoff", "lock"], 120),
         Step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"], 60),
         Step("testbench case files", ["make", "-C", "tb", "check-cases"], 300),
+        Step("reset-domain crossings", ["make", "measure-resets"], 600),
     ]
     for step in serial:
         run_in_order(step)

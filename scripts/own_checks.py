@@ -20,6 +20,12 @@ CHECKS = [
     ("die_area", ["make", "measure-die"]),
     ("placed_cells", ["make", "measure-cells"]),
     ("spare_distance", ["make", "measure-spares"]),
+    ("reset_domains", ["make", "measure-resets"]),
+]
+
+# checks that read the top's sign-off run, which make signoff starts once that run has ended
+AFTER_SIGNOFF = [
+    ("top_hold", ["make", "measure-hold"]),
 ]
 
 
@@ -37,8 +43,14 @@ def pending_keys():
 
 def main():
     pending = pending_keys()
-    chosen = [(key, command) for key, command in CHECKS if len(sys.argv) == 1 or key in sys.argv[1:]]
-    unknown = set(sys.argv[1:]) - {key for key, _ in CHECKS}
+    names = sys.argv[1:]
+    if names == ["--after-signoff"]:
+        chosen = AFTER_SIGNOFF
+    elif names:
+        chosen = [(key, command) for key, command in CHECKS + AFTER_SIGNOFF if key in names]
+    else:
+        chosen = CHECKS
+    unknown = set(names) - {key for key, _ in CHECKS + AFTER_SIGNOFF} - {"--after-signoff"}
     if unknown:
         print(f"own checks: no check named {' '.join(sorted(unknown))}")
         return 1

@@ -145,7 +145,7 @@ reason = "CH_POLL and CH_TIMEOUT, which chan_cfg accepts only while the channel 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_fl_n"]
-reason = "each port is released through two-stage reset_sync chains in both clocks, and either port resets both sides of every crossing"
+reason = "each port is released through two-stage reset_sync chains in both clocks. Either port resets the CLK_FL side of every crossing at once, while rst_fl_n clears the CLK_CORE side only synchronously, through a two-stage sync_bit, so that it never reaches core logic of the rst_core_n domain asynchronously"
 
 [[crossing]]
 scheme = "other"

@@ -1260,6 +1260,9 @@ module bbm_tb;
         check_interrupt();
     endtask
 
+    `include "tb/test_status_busy.sv"
+    `include "tb/test_pool_len_save.sv"
+
     // register dump for a run that stopped
     task automatic dump_state();
         int value;
@@ -1345,6 +1348,9 @@ module bbm_tb;
             "reset_core": run_reset_core();
             "reset_fl": run_reset_fl();
             "reset_mix": run_reset_mix();
+            "record_reset", "record_bound": run_record_reset();
+            "status_busy": run_status_busy();
+            "pool_len_save": run_pool_len_save();
             default: run_model_case();
         endcase
         $display("%0d pages taken, %0d requested, %0d withdrawals, %0d programs, %0d records", dma_pages,
@@ -1356,4 +1362,5 @@ module bbm_tb;
         $finish;
     end
 
+    `include "tb/record_reset.sv"
 endmodule

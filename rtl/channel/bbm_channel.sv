@@ -143,7 +143,6 @@ module bbm_channel
     logic                   stage_busy;
 
     logic                   chan_ready;
-    logic                   fl_side_reset;
     logic                   fl_reset_seen;
     logic [1:0]             half_free;
     logic                   status_valid;
@@ -196,17 +195,6 @@ module bbm_channel
         cfg_addr_q <= cfg_addr;
         cfg_wdata_q <= cfg_wdata[23:0];
     end
-
-    // fl_side_reset asserts asynchronously with rst_fl_n, so it is synchronized
-    // before it steers entry and staging state
-    sync_bit #(
-        .RESET_VALUE (1'b1)
-    ) u_fl_reset_sync (
-        .clk   (clk_core),
-        .rst_n (core_rst_n),
-        .d     (fl_side_reset),
-        .q     (fl_reset_seen)
-    );
 
     assign first_valid = page_valid_q && page_sop_q;
     assign accept = enable && chan_ready && !fl_reset_seen;
@@ -339,6 +327,7 @@ module bbm_channel
         .clk_fl        (clk_fl),
         .rst_core_n    (rst_core_n),
         .rst_fl_n      (rst_fl_n),
+        .core_rst_n    (core_rst_n),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
         .wr_en         (wr_en),
@@ -358,7 +347,7 @@ module bbm_channel
         .timeout       (timeout),
         .core_work     (core_work),
         .chan_ready    (chan_ready),
-        .fl_side_reset (fl_side_reset),
+        .fl_side_reset (fl_reset_seen),
         .half_free     (half_free),
         .status_valid  (status_valid),
         .status_entry  (status_entry),

@@ -6,6 +6,7 @@ module channel_flash
     input  logic                  clk_fl,
     input  logic                  rst_core_n,
     input  logic                  rst_fl_n,
+    input  logic                  core_rst_n,
     input  logic                  scan_en,
     input  logic                  test_mode,
 
@@ -56,10 +57,9 @@ module channel_flash
     localparam int STATUS_DEPTH = 1 << $clog2(ENTRIES);
 
     logic                      either_rst_n;
-    logic                      core_either_sync_n;
     logic                      core_fl_sync_n;
+    logic                      fl_reset_now;
     logic                      fl_either_sync_n;
-    logic                      core_rst_n;
     logic                      fl_rst_n;
     logic                      clk_fl_gated;
     logic                      work_flag;
@@ -91,14 +91,10 @@ module channel_flash
     logic [DIES-1:0]           sequencer_dead;
 
     // resets
-    // either reset clears both sides of every crossing
+    // either reset clears the CLK_FL side at once. The CLK_CORE side is cleared by rst_fl_n only
+    // synchronously, through fl_side_reset, because its outputs feed core logic that rst_fl_n must not
+    // reach asynchronously.
     assign either_rst_n = rst_core_n & rst_fl_n;
-
-    reset_sync u_core_reset (
-        .clk       (clk_core),
-        .rst_in_n  (either_rst_n),
-        .rst_out_n (core_either_sync_n)
-    );
 
     reset_sync u_core_fl_reset (
         .clk       (clk_core),
@@ -112,13 +108,23 @@ module channel_flash
         .rst_out_n (fl_either_sync_n)
     );
 
-    assign core_rst_n = test_mode ? either_rst_n : core_either_sync_n;
     assign fl_rst_n = test_mode ? either_rst_n : fl_either_sync_n;
-    assign fl_side_reset = test_mode ? !rst_fl_n : !core_fl_sync_n;
+    assign fl_reset_now = test_mode ? !rst_fl_n : !core_fl_sync_n;
+
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_fl_reset_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (fl_reset_now),
+        .q     (fl_side_reset)
+    );
 
     // flash clock gate
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            work_flag <= 1'b0;
+        end else if (fl_side_reset) begin
             work_flag <= 1'b0;
         end else begin
             work_flag <= core_work || |half_out;
@@ -152,6 +158,7 @@ module channel_flash
     stage_fifo u_stage_fifo (
         .clk_core     (clk_core),
         .core_rst_n   (core_rst_n),
+        .core_clear   (fl_side_reset),
         .clk_fl       (clk_fl_gated),
         .fl_rst_n     (fl_rst_n),
         .wr_en        (wr_en),
@@ -242,6 +249,7 @@ module channel_flash
         .push_data  ({push_entry, push_code}),
         .clk_core   (clk_core),
         .core_rst_n (core_rst_n),
+        .core_clear (fl_side_reset),
         .pop_valid  (status_valid),
         .pop_data   ({status_entry, status_code}),
         .nonempty   (fifo_nonempty)
@@ -279,7 +287,7 @@ module channel_flash
         if (!core_rst_n) begin
             fl_busy <= 1'b1;
         end else begin
-            fl_busy <= busy_seen || |half_out || fifo_nonempty;
+            fl_busy <= fl_side_reset || busy_seen || |half_out || fifo_nonempty;
         end
     end
 

@@ -3,6 +3,7 @@ module stage_fifo
 (
     input  logic                       clk_core,
     input  logic                       core_rst_n,
+    input  logic                       core_clear,
     input  logic                       clk_fl,
     input  logic                       fl_rst_n,
 
@@ -67,6 +68,9 @@ module stage_fifo
             if (!core_rst_n) begin
                 hand_toggle[h] <= 1'b0;
                 half_free[h] <= 1'b0;
+            end else if (core_clear) begin
+                hand_toggle[h] <= 1'b0;
+                half_free[h] <= 1'b0;
             end else begin
                 hand_toggle[h] <= hand_toggle[h] ^ hand_now[h];
                 half_free[h] <= !hand_now[h] && !half_out[h];
@@ -85,7 +89,10 @@ module stage_fifo
             end
         end
 
-        sync_bit u_return_sync (
+        // one stage more than core_clear, so that a toggle cleared by rst_fl_n arrives only once the clear holds
+        sync_bit #(
+            .STAGES (3)
+        ) u_return_sync (
             .clk   (clk_core),
             .rst_n (core_rst_n),
             .d     (return_toggle[h]),

@@ -11,6 +11,7 @@ module status_fifo #(
     // read side
     input  logic             clk_core,
     input  logic             core_rst_n,
+    input  logic             core_clear,
     output logic             pop_valid,
     output logic [WIDTH-1:0] pop_data,
     output logic             nonempty
@@ -48,8 +49,10 @@ module status_fifo #(
     end
 
     // read side
+    // one stage more than core_clear, so that a pointer cleared by rst_fl_n arrives only once the clear holds
     sync_gray #(
-        .WIDTH (PTR_BITS)
+        .WIDTH  (PTR_BITS),
+        .STAGES (3)
     ) u_write_sync (
         .clk   (clk_core),
         .rst_n (core_rst_n),
@@ -62,6 +65,11 @@ module status_fifo #(
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            read_bin <= '0;
+            read_gray <= '0;
+            pop_valid <= 1'b0;
+            pop_data <= '0;
+        end else if (core_clear) begin
             read_bin <= '0;
             read_gray <= '0;
             pop_valid <= 1'b0;

@@ -8,7 +8,7 @@ package bbm_pkg;
     localparam int ENTRY_BITS = 4;
     localparam int SEQ_BITS = 8;
     localparam int WORDS_PER_PAGE = 512;
-    localparam int RECORDS = 16;
+    localparam int RECORDS = CHANNELS * ENTRIES;
 
     // scan chains
     localparam int CHANNEL_SCAN_CHAINS = 16;

@@ -37,10 +37,12 @@ module apb_regs (
     logic rst_core_sync_n;
     logic rst_pclk_in_core_sync_n;
     logic rst_pclk_n;
+    logic core_up_now;
     logic core_alive;
     logic rst_core_local_n;
     logic rst_pclk_in_core_n;
-    logic rst_crossing_core_n;
+    logic pclk_reset_now;
+    logic pclk_side_reset;
 
     reset_sync u_reset_pclk (
         .clk       (pclk),
@@ -67,12 +69,30 @@ module apb_regs (
     );
 
     assign rst_pclk_n = test_mode ? presetn : rst_pclk_sync_n;
-    assign core_alive = test_mode ? rst_core_n : rst_core_in_pclk_sync_n;
+    assign core_up_now = test_mode ? rst_core_n : rst_core_in_pclk_sync_n;
     assign rst_core_local_n = test_mode ? rst_core_n : rst_core_sync_n;
     assign rst_pclk_in_core_n = test_mode ? presetn : rst_pclk_in_core_sync_n;
+    assign pclk_reset_now = !rst_pclk_in_core_n;
 
-    // the core side of the crossing is cleared by either reset
-    assign rst_crossing_core_n = rst_core_local_n & rst_pclk_in_core_n;
+    // The core state is synchronized without a reset. A reset value would stand in for it for two
+    // cycles after presetn, and a wrong one could send out a request that the core takes once refused.
+    sync_bit u_core_alive_sync (
+        .clk   (pclk),
+        .rst_n (1'b1),
+        .d     (core_up_now),
+        .q     (core_alive)
+    );
+
+    // The CLK_CORE side is reset by rst_core_n only. presetn clears it synchronously, through
+    // pclk_side_reset, because its outputs feed top_regs, which presetn must not reach asynchronously.
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_pclk_reset_sync (
+        .clk   (clk_core),
+        .rst_n (rst_core_local_n),
+        .d     (pclk_reset_now),
+        .q     (pclk_side_reset)
+    );
 
     // pclk side synchronizers
     logic req_toggle;
@@ -125,8 +145,6 @@ module apb_regs (
     // follows presetn at once falls inside the reset synchronizer's delay.
     assign start = apb_psel && !busy && !apb_pready;
 
-    // The core_alive flag drops asynchronously with rst_core_n. It only ends an access that is already
-    // out, so a sample taken as it falls at worst repeats or delays that access's refusal.
     always_ff @(posedge pclk or negedge rst_pclk_n) begin
         if (!rst_pclk_n) begin
             busy <= 1'b0;
@@ -175,20 +193,28 @@ module apb_regs (
     logic req_seen;
     logic take;
 
-    sync_bit u_sync_req (
+    // one stage more than pclk_side_reset, so that a toggle cleared by presetn arrives only once the clear holds
+    sync_bit #(
+        .STAGES (3)
+    ) u_sync_req (
         .clk   (clk_core),
-        .rst_n (rst_crossing_core_n),
+        .rst_n (rst_core_local_n),
         .d     (req_toggle),
         .q     (req_seen)
     );
 
-    assign take = !reg_valid && req_seen != ack_toggle;
+    assign take = !reg_valid && req_seen != ack_toggle && !pclk_side_reset;
 
     assign reg_addr[1:0] = 2'b00;
 
     // core side: request and response
-    always_ff @(posedge clk_core or negedge rst_crossing_core_n) begin
-        if (!rst_crossing_core_n) begin
+    always_ff @(posedge clk_core or negedge rst_core_local_n) begin
+        if (!rst_core_local_n) begin
+            reg_valid <= 1'b0;
+            ack_toggle <= 1'b0;
+            response_ok_core <= 1'b0;
+            response_data_core <= '0;
+        end else if (pclk_side_reset) begin
             reg_valid <= 1'b0;
             ack_toggle <= 1'b0;
             response_ok_core <= 1'b0;
@@ -207,8 +233,8 @@ module apb_regs (
         end
     end
 
-    // Hold the captured request through an apb reset, so that an access that top_regs has
-    // already taken sees stable address and data until it completes.
+    // Hold the captured request through presetn, so that an access that top_regs has already
+    // taken sees stable address and data until it completes.
     always_ff @(posedge clk_core or negedge rst_core_local_n) begin
         if (!rst_core_local_n) begin
             reg_write <= 1'b0;

@@ -657,8 +657,24 @@ module bbm_top
             || mem_valid || map_busy || journal_busy;
     end
 
-    assign status_busy = (|busy_seen) || page_open || i1_valid || (|active_channels)
-        || (|page_valid) || report_pending || engine_busy || records_busy;
+    // pages issued to each partition and not yet released in its cmt_count
+    // The partitions' busy outputs stay out of BUSY, because they also cover pool scans, configuration
+    // accesses and die resets, and BUSY refuses the SRAM writes that load a pool.
+    logic [CHANNELS-1:0]        unreleased;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            unreleased <= '0;
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                unreleased[c] <= next_seq[c] != cmt_count[c];
+            end
+        end
+    end
+
+    // a page in flight or a record not committed
+    assign status_busy = page_open || i1_valid || (|active_channels) || (|page_valid) || (|unreleased)
+        || report_pending || engine_busy || records_busy;
 
     assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 

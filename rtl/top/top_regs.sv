@@ -62,6 +62,7 @@ module top_regs
     logic                        in_map;
     logic                        in_channel;
     logic                        in_pool;
+    logic                        in_pool_len;
     logic [1:0]                  channel;
     logic [2:0]                  offset;
 
@@ -70,6 +71,7 @@ module top_regs
     assign in_map = reg_addr[15:13] == 3'b001;
     assign in_pool = reg_addr[15:14] == 2'b01 && reg_addr[11];
     assign in_channel = reg_addr[15:14] == 2'b01 && (reg_addr[11] || reg_addr[10:8] == 3'b000);
+    assign in_pool_len = reg_addr[15:14] == 2'b01 && reg_addr[11:2] == 10'h003;
     assign channel = reg_addr[13:12];
     assign offset = reg_addr[4:2];
 
@@ -92,8 +94,10 @@ module top_regs
 
     assign take = reg_valid && !busy;
     assign locked = save_en || status_busy;
+    // a CH_POOL_LEN write restarts the pool pointers, so it is locked like a pool write, or a spare
+    // already given out would be offered again
     assign refused = !(in_top || in_journal || in_map || in_channel)
-                  || (reg_write && (in_journal || in_map || in_pool) && locked);
+                  || (reg_write && (in_journal || in_map || in_pool || in_pool_len) && locked);
     assign top_write = take && !refused && in_top && reg_write;
     assign cfg_done = |(cfg_valid & cfg_ready);
 
