@@ -68,18 +68,19 @@ proof:
 # Release 2.0 from an empty build folder: both levels to GDS, the hand-off views, a whole sign-off run of each
 # level, the project's own measurements beside the top's run (their log is printed at the end) and the Clock trunk
 # chapter's tables, each of which fails the target. The top's run reads the partition's report for its levels
-# check, so it starts once that run has ended. SIGNOFF_JOBS is the cores of each sign-off run, and SIGNOFF_FLAGS
-# adds flags such as --record.
+# check, so it starts once that run has ended, and the own checks that read the top's run start after it.
+# SIGNOFF_JOBS is the cores of each sign-off run, and SIGNOFF_FLAGS adds flags such as --record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel
-signoff: views signoff-channel
+signoff: views signoff-channel top-feed-check
 	@echo "top sign-off and own checks $$(date -u +%H:%M:%S)"
 	status=0; \
 	$(PYTHON) scripts/own_checks.py > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/bbm_top.toml --out $(BUILD)/signoff/bbm_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PYTHON) scripts/own_checks.py --after-signoff > $(BUILD)/own_checks_signoff.log 2>&1 || status=1; \
 	wait $$own || status=1; \
-	cat $(BUILD)/own_checks.log; \
+	cat $(BUILD)/own_checks.log $(BUILD)/own_checks_signoff.log; \
 	$(MAKE) --no-print-directory clock-plan > $(BUILD)/clock_plan.log 2>&1 || { tail -n 30 $(BUILD)/clock_plan.log; status=1; }; \
 	exit $$status
 

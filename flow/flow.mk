@@ -42,7 +42,7 @@ $(call stamp,$(CHANNEL)/eco.stamp,$(CHANNEL)/route.stamp flow/extract.tcl flow/e
 $(call stamp,$(CHANNEL)/final.stamp,$(CHANNEL)/eco.stamp flow/final.tcl flow/parasitics.tcl scripts/def_to_gds.py constraints/bbm_channel.func.sdc flow/bbm_channel/func.sdc.tcl $(common))
 $(call stamp,$(PLAN_VIEWS)/abstract.stamp,$(CHANNEL)/$(ABSTRACT_STAGE).stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/synth.stamp,$(PLAN_VIEWS)/abstract.stamp $(TOP_FILES) $(call sources,$(TOP_FILES)) $(call sources,$(CHANNEL_FILES)) flow/synth.tcl flow/link.tcl $(common))
-$(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
+$(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp flow/bbm_top/floorplan.tcl scripts/feed_points.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION))
 $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.stamp flow/place.tcl flow/spares.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) PLACE_DENSITY=$(TOP_DENSITY))
 $(call stamp,$(PINTREE)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl flow/pin_slews.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 $(call stamp,$(VIEWS)/abstract.stamp,$(PINTREE)/cts.stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
@@ -114,6 +114,16 @@ $(TOP)/synth.odb: $(TOP)/synth.stamp | $(PLAN_VIEWS)/bbm_channel.lef
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | $(TOP)/synth.odb
 	$(call run,$(TOP)/floorplan.log,$(plan_env) TOP_WIDTH=$(TOP_WIDTH) CHANNEL_HEIGHT=$(CHANNEL_HEIGHT) NORTH_REGION=$(NORTH_REGION) $(OPENROAD) -exit flow/bbm_top/floorplan.tcl)
+
+# The floorplan stage writes the feed points of its straps to feed_points.toml and fails when the [power] table of
+# signoff/bbm_top.common.toml differs. top-feed-points copies the stage's table into that file, and top-feed-check
+# compares them again, since an edit of the configuration alone starts no stage.
+.PHONY: top-feed-points top-feed-check
+top-feed-points:
+	TABLE=$(TOP)/feed_points.toml $(OPENROAD) -exit -no_init scripts/feed_points.tcl
+
+top-feed-check: | $(TOP)/floorplan.odb
+	TABLE=$(TOP)/feed_points.toml CHECK=1 $(OPENROAD) -exit -no_init scripts/feed_points.tcl
 
 $(TOP)/place.odb: $(TOP)/place.stamp | $(TOP)/floorplan.odb
 	$(call run,$(TOP)/place.log,$(plan_env) PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) -exit flow/place.tcl)

@@ -68,7 +68,7 @@ reason = "scan flops are swapped and chains stitched after placement"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req_toggle"]
-reason = "APB request toggle, inverted once per access on PCLK and caught by a two-stage sync_bit on CLK_CORE"
+reason = "APB request toggle, inverted once per access on PCLK and caught by a three-stage sync_bit on CLK_CORE, one stage more than the presetn clear of the CLK_CORE side"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,13 +109,13 @@ reason = "each partition releases both resets through its own reset_sync chains 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "presetn"]
-reason = "each port is released through two-stage reset_sync chains in PCLK and CLK_CORE, and either port resets the CLK_CORE side of the APB crossing"
+reason = "each port is released through two-stage reset_sync chains in PCLK and CLK_CORE. Each side of the APB crossing is reset by its own port only and sees the other port through a two-stage sync_bit. rst_core_n reaches the PCLK side as the unreset core_alive condition, and presetn clears the CLK_CORE side synchronously"
 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "presetn"]
-reason = "test_mode bypasses the reset synchronizers, so in scan shift the ports drive every flop directly, the PCLK ones included, and rst_core_n is also the slave's core-alive condition. Every clock then comes from the one 40 ns tester source in phase, and the shift constraints time these paths against CLK_CORE"
+reason = "test_mode bypasses the reset synchronizers, so in scan shift the ports drive every flop directly, the PCLK ones included. rst_core_n also drives the D input of the slave's core_alive synchronizer on PCLK, and presetn that of its clear synchronizer on CLK_CORE. Every clock then comes from the one 40 ns tester source in phase, and the shift constraints time these paths against CLK_CORE"
 
 # partition pins without a timing arc
 [[crossing]]
@@ -136,7 +136,7 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte lanes of the address are not decoded"
 
-# written by scripts/feed_points.tcl from the top's floorplan; each TopMetal2 strap fed at both ends
+# written by scripts/feed_points.tcl from the top's floorplan stage (make top-feed-points); each TopMetal2 strap fed at both ends
 [power]
-sources.VDD = [["TopMetal2", 11.60, 30.00], ["TopMetal2", 4158.80, 30.00], ["TopMetal2", 2694.12, 1615.34], ["TopMetal2", 4188.40, 1615.34], ["TopMetal2", 2694.12, 1535.34], ["TopMetal2", 4188.40, 1535.34], ["TopMetal2", 2694.12, 1455.34], ["TopMetal2", 4188.40, 1455.34], ["TopMetal2", 2694.12, 1375.34], ["TopMetal2", 4188.40, 1375.34], ["TopMetal2", 11.60, 1695.34], ["TopMetal2", 4188.40, 1695.34], ["TopMetal2", 11.60, 1615.34], ["TopMetal2", 1806.36, 1615.34], ["TopMetal2", 11.60, 1535.34], ["TopMetal2", 1806.36, 1535.34], ["TopMetal2", 11.60, 1455.34], ["TopMetal2", 1806.36, 1455.34], ["TopMetal2", 11.60, 1375.34], ["TopMetal2", 1806.36, 1375.34], ["TopMetal2", 11.60, 1295.34], ["TopMetal2", 4188.40, 1295.34], ["TopMetal2", 11.60, 1215.34], ["TopMetal2", 4188.40, 1215.34], ["TopMetal2", 11.60, 1135.34], ["TopMetal2", 4188.40, 1135.34], ["TopMetal2", 11.60, 1055.34], ["TopMetal2", 4188.40, 1055.34], ["TopMetal2", 11.60, 975.34], ["TopMetal2", 4188.40, 975.34], ["TopMetal2", 11.60, 895.34], ["TopMetal2", 4188.40, 895.34], ["TopMetal2", 11.60, 815.34], ["TopMetal2", 4188.40, 815.34], ["TopMetal2", 11.60, 735.34], ["TopMetal2", 4188.40, 735.34], ["TopMetal2", 11.60, 655.34], ["TopMetal2", 4188.40, 655.34], ["TopMetal2", 11.60, 575.34], ["TopMetal2", 4188.40, 575.34], ["TopMetal2", 11.60, 495.34], ["TopMetal2", 4188.40, 495.34], ["TopMetal2", 11.60, 415.34], ["TopMetal2", 4188.40, 415.34], ["TopMetal2", 11.60, 335.34], ["TopMetal2", 4188.40, 335.34], ["TopMetal2", 11.60, 255.34], ["TopMetal2", 4188.40, 255.34], ["TopMetal2", 11.60, 175.34], ["TopMetal2", 4188.40, 175.34], ["TopMetal2", 11.60, 95.34], ["TopMetal2", 4188.40, 95.34]]
-sources.VSS = [["TopMetal2", 1777.00, 1682.00], ["TopMetal2", 2729.24, 1682.00], ["TopMetal2", 2694.12, 1655.34], ["TopMetal2", 4188.40, 1655.34], ["TopMetal2", 2694.12, 1575.34], ["TopMetal2", 4188.40, 1575.34], ["TopMetal2", 2694.12, 1495.34], ["TopMetal2", 4188.40, 1495.34], ["TopMetal2", 2694.12, 1415.34], ["TopMetal2", 4188.40, 1415.34], ["TopMetal2", 2694.12, 1335.34], ["TopMetal2", 4188.40, 1335.34], ["TopMetal2", 11.60, 1655.34], ["TopMetal2", 1806.36, 1655.34], ["TopMetal2", 11.60, 1575.34], ["TopMetal2", 1806.36, 1575.34], ["TopMetal2", 11.60, 1495.34], ["TopMetal2", 1806.36, 1495.34], ["TopMetal2", 11.60, 1415.34], ["TopMetal2", 1806.36, 1415.34], ["TopMetal2", 11.60, 1335.34], ["TopMetal2", 1806.36, 1335.34], ["TopMetal2", 11.60, 1255.34], ["TopMetal2", 4188.40, 1255.34], ["TopMetal2", 11.60, 1175.34], ["TopMetal2", 4188.40, 1175.34], ["TopMetal2", 11.60, 1095.34], ["TopMetal2", 4188.40, 1095.34], ["TopMetal2", 11.60, 1015.34], ["TopMetal2", 4188.40, 1015.34], ["TopMetal2", 11.60, 935.34], ["TopMetal2", 4188.40, 935.34], ["TopMetal2", 11.60, 855.34], ["TopMetal2", 4188.40, 855.34], ["TopMetal2", 11.60, 775.34], ["TopMetal2", 4188.40, 775.34], ["TopMetal2", 11.60, 695.34], ["TopMetal2", 4188.40, 695.34], ["TopMetal2", 11.60, 615.34], ["TopMetal2", 4188.40, 615.34], ["TopMetal2", 11.60, 535.34], ["TopMetal2", 4188.40, 535.34], ["TopMetal2", 11.60, 455.34], ["TopMetal2", 4188.40, 455.34], ["TopMetal2", 11.60, 375.34], ["TopMetal2", 4188.40, 375.34], ["TopMetal2", 11.60, 295.34], ["TopMetal2", 4188.40, 295.34], ["TopMetal2", 11.60, 215.34], ["TopMetal2", 4188.40, 215.34], ["TopMetal2", 11.60, 135.34], ["TopMetal2", 4188.40, 135.34], ["TopMetal2", 11.60, 55.34], ["TopMetal2", 4188.40, 55.34]]
+sources.VDD = [["TopMetal2", 11.60, 30.00], ["TopMetal2", 4158.80, 30.00], ["TopMetal2", 1802.08, 1714.00], ["TopMetal2", 2704.16, 1714.00], ["TopMetal2", 2694.12, 1695.34], ["TopMetal2", 4188.40, 1695.34], ["TopMetal2", 2694.12, 1615.34], ["TopMetal2", 4188.40, 1615.34], ["TopMetal2", 2694.12, 1535.34], ["TopMetal2", 4188.40, 1535.34], ["TopMetal2", 2694.12, 1455.34], ["TopMetal2", 4188.40, 1455.34], ["TopMetal2", 2694.12, 1375.34], ["TopMetal2", 4188.40, 1375.34], ["TopMetal2", 11.60, 1695.34], ["TopMetal2", 1806.36, 1695.34], ["TopMetal2", 11.60, 1615.34], ["TopMetal2", 1806.36, 1615.34], ["TopMetal2", 11.60, 1535.34], ["TopMetal2", 1806.36, 1535.34], ["TopMetal2", 11.60, 1455.34], ["TopMetal2", 1806.36, 1455.34], ["TopMetal2", 11.60, 1375.34], ["TopMetal2", 1806.36, 1375.34], ["TopMetal2", 11.60, 1295.34], ["TopMetal2", 4188.40, 1295.34], ["TopMetal2", 11.60, 1215.34], ["TopMetal2", 4188.40, 1215.34], ["TopMetal2", 11.60, 1135.34], ["TopMetal2", 4188.40, 1135.34], ["TopMetal2", 11.60, 1055.34], ["TopMetal2", 4188.40, 1055.34], ["TopMetal2", 11.60, 975.34], ["TopMetal2", 4188.40, 975.34], ["TopMetal2", 11.60, 895.34], ["TopMetal2", 4188.40, 895.34], ["TopMetal2", 11.60, 815.34], ["TopMetal2", 4188.40, 815.34], ["TopMetal2", 11.60, 735.34], ["TopMetal2", 4188.40, 735.34], ["TopMetal2", 11.60, 655.34], ["TopMetal2", 4188.40, 655.34], ["TopMetal2", 11.60, 575.34], ["TopMetal2", 4188.40, 575.34], ["TopMetal2", 11.60, 495.34], ["TopMetal2", 4188.40, 495.34], ["TopMetal2", 11.60, 415.34], ["TopMetal2", 4188.40, 415.34], ["TopMetal2", 11.60, 335.34], ["TopMetal2", 4188.40, 335.34], ["TopMetal2", 11.60, 255.34], ["TopMetal2", 4188.40, 255.34], ["TopMetal2", 11.60, 175.34], ["TopMetal2", 4188.40, 175.34], ["TopMetal2", 11.60, 95.34], ["TopMetal2", 4188.40, 95.34]]
+sources.VSS = [["TopMetal2", 2694.12, 1655.34], ["TopMetal2", 4188.40, 1655.34], ["TopMetal2", 2694.12, 1575.34], ["TopMetal2", 4188.40, 1575.34], ["TopMetal2", 2694.12, 1495.34], ["TopMetal2", 4188.40, 1495.34], ["TopMetal2", 2694.12, 1415.34], ["TopMetal2", 4188.40, 1415.34], ["TopMetal2", 11.60, 1735.34], ["TopMetal2", 4188.40, 1735.34], ["TopMetal2", 11.60, 1655.34], ["TopMetal2", 1806.36, 1655.34], ["TopMetal2", 11.60, 1575.34], ["TopMetal2", 1806.36, 1575.34], ["TopMetal2", 11.60, 1495.34], ["TopMetal2", 1806.36, 1495.34], ["TopMetal2", 11.60, 1415.34], ["TopMetal2", 1806.36, 1415.34], ["TopMetal2", 11.60, 1335.34], ["TopMetal2", 4188.40, 1335.34], ["TopMetal2", 11.60, 1255.34], ["TopMetal2", 4188.40, 1255.34], ["TopMetal2", 11.60, 1175.34], ["TopMetal2", 4188.40, 1175.34], ["TopMetal2", 11.60, 1095.34], ["TopMetal2", 4188.40, 1095.34], ["TopMetal2", 11.60, 1015.34], ["TopMetal2", 4188.40, 1015.34], ["TopMetal2", 11.60, 935.34], ["TopMetal2", 4188.40, 935.34], ["TopMetal2", 11.60, 855.34], ["TopMetal2", 4188.40, 855.34], ["TopMetal2", 11.60, 775.34], ["TopMetal2", 4188.40, 775.34], ["TopMetal2", 11.60, 695.34], ["TopMetal2", 4188.40, 695.34], ["TopMetal2", 11.60, 615.34], ["TopMetal2", 4188.40, 615.34], ["TopMetal2", 11.60, 535.34], ["TopMetal2", 4188.40, 535.34], ["TopMetal2", 11.60, 455.34], ["TopMetal2", 4188.40, 455.34], ["TopMetal2", 11.60, 375.34], ["TopMetal2", 4188.40, 375.34], ["TopMetal2", 11.60, 295.34], ["TopMetal2", 4188.40, 295.34], ["TopMetal2", 11.60, 215.34], ["TopMetal2", 4188.40, 215.34], ["TopMetal2", 11.60, 135.34], ["TopMetal2", 4188.40, 135.34], ["TopMetal2", 11.60, 55.34], ["TopMetal2", 4188.40, 55.34]]

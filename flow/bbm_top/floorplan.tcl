@@ -210,6 +210,17 @@ if {[lindex $closest 0] < 5.0} {
 puts "floorplan: TopMetal2 straps at least [format %.2f [lindex $closest 0]] um from each other and the keep-out, [expr {[llength $tm2_boxes] - 1}] straps"
 puts "floorplan: closest TopMetal2 pair [lindex $closest 1] [lindex $closest 2] and [lindex $closest 3] [lindex $closest 4]"
 
+# Sign-off feeds the grid at the points that its configuration lists, and they move with every strap, so the
+# stage stops when the committed table is not this floorplan's.
+source scripts/feed_points.tcl
+set feed_table [list $feed_header {[power]} {*}[feed_point_lines $block]]
+set handle [open $out/feed_points.toml w]
+puts $handle [join $feed_table "\n"]
+close $handle
+if {![compare_feed_points $feed_table $feed_config]} {
+    exit 1
+}
+
 write_stage floorplan
 
 set report [open $out/floorplan.rpt w]
