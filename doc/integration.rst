@@ -231,7 +231,8 @@ held. No order of release is required. The Interface chapter specifies each rese
 testbench releases them alone and together at this length (``reset_mix``). The block takes no transfer
 while the logic behind a port is in reset. ``dma_ready`` and ``dma_rf_valid`` stay low while CLK_CORE is
 in reset and until every channel reports ready, and a channel is ready only once both of its sides are
-out of reset and its sequencer has reset every die. APB accesses complete with ``apb_pslverr`` while
+out of reset and its sequencer has reset every die. First words taken just after ``rst_fl_n`` falls are
+failed and refetched (Interface, Resets). APB accesses complete with ``apb_pslverr`` while
 CLK_CORE is in reset.
 
 In the functional mode only the wire from each reset port to its synchronizers and partition pins is
@@ -326,9 +327,11 @@ supply pins where they cross. The partition carries its grid on TopMetal1 and ro
 Metal5. The grid is derived in the Floorplan chapter (Power grid).
 
 The sign-off run of the top feeds its grid at both ends of every TopMetal2 strap, 2 um inside the end:
-52 points on VDD and 54 on VSS on the 1,730 um outline, written by scripts/feed_points.tcl from the top's
-floorplan into the top's sign-off configuration. Of these, 44 on VDD and 42 on VSS lie at the west and
-east ends of the straps, near the die edges, and 8 on VDD and 12 on VSS at the ends beside the keep-out. The chip must feed the straps
+56 points on VDD and 52 on VSS on the 1,748.9 um outline. The top's floorplan stage writes them from its
+straps (scripts/feed_points.tcl) and stops when the top's sign-off configuration holds another table, and
+``make top-feed-points`` copies the stage's table into it. Of these, 44 on each net lie at the west and east
+ends of the straps, near the die edges, 10 on VDD and 8 on VSS at the ends beside the keep-out, and 2 on
+VDD at the ends of the strap in the corridor above the keep-out. The chip must feed the straps
 where sign-off assumed, or the drop must be measured again for its own feed points. A partition is fed
 over its TopMetal1 pins.
 

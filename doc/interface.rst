@@ -107,7 +107,8 @@ requested page, it must withdraw that word within 16 cycles. This is an obligati
 option. A source that holds ``dma_valid`` until ready would wait for a page of a block that the block
 refuses until its requested pages arrive, and both sides would stop.
 
-Refetch requests are offered in the order in which the pages must come back. The DMA must take
+Refetch requests are offered in the order in which the pages must come back. ``dma_rf_valid`` and
+``dma_rf_lpn`` keep their values until ``dma_rf_ready`` takes the request. The DMA must take
 requests without waiting for the link, because the save can only finish once they are taken. The DMA sends requested
 pages in request order, ahead of every new page that it has not started, and each requested page comes
 back as an ordinary page with its own LPN.
@@ -272,14 +273,15 @@ the bits below, and only an answer on ``phyN_dq_in`` that shows them counts as p
    * - RDY seen after 15h, a page still in the array
      - ARDY
 
-The count starts at each FFh and 15h to the die, and again at each answer that shows the awaited bits.
-The answer of a poll is the first byte that its status read returns. The time-out is noticed by the
-first status poll of the die that starts ``CH_TIMEOUT`` or more cycles after the count started and whose
-answer does not show the awaited bits, or that gets no answer. One of the two bits alone after FFh, ARDY
-without RDY after 15h and RDY without ARDY for an array page are no progress. A die whose array hangs on
-its last page behind a free cache register, for example, answers RDY high and ARDY low for ever and is
-marked dead at its first poll after the time-out. From the cycle in which ``phyN_ce_n`` of the die rises
-at the end of that poll, the die's dead flag is set on CLK_FL, and it reaches ``CH_STATUS`` through a
+The count is zero in the first cycle of each FFh and 15h to the die, and again in the second cycle
+after an answer that shows the awaited bits. The answer of a poll is the first byte that its status read
+returns. A poll ends in the cycle of its answer (``phyN_dq_valid`` high), or in the 17th cycle after
+``phyN_re`` falls when no answer comes. The die is dead when a poll ends with the count at
+``CH_TIMEOUT`` or more and without the awaited bits. One of the two bits alone after FFh, ARDY without
+RDY after 15h and RDY without ARDY for an array page are no progress. A die whose array hangs on its
+last page behind a free cache register, for example, answers RDY high and ARDY low for ever and is
+marked dead by its first poll that ends after the time-out. From the cycle in which ``phyN_ce_n`` of the
+die rises after that poll, the die's dead flag is set on CLK_FL, and it reaches ``CH_STATUS`` through a
 two-stage synchronizer into CLK_CORE. The die stays dead until a reset. This holds for every
 ``CH_TIMEOUT`` up to FFFFFFh. A die that is not finished is polled again once ``CH_POLL`` cycles have
 passed and the bus is free, in the order and within the bound of the Partition flash chapter (Polls and
@@ -458,8 +460,14 @@ count. A journal record R is words 2R and 2R+1.
      - 31
      - ``V``: valid
 
-Writes to the map, the journal or a spare pool are refused while ``CTRL.SAVE_EN`` is set or
-``STATUS.BUSY`` is set. Reads are served at any time.
+The engine writes the other bits of both words as zero. Records at and above ``JOURNAL_COUNT`` bits 7:0
+hold what earlier saves left.
+
+Writes to the map, the journal, a spare pool or a channel's ``CH_POOL_LEN`` are refused while
+``CTRL.SAVE_EN`` is set or ``STATUS.BUSY`` is set. Reads are served at any time. ``BUSY`` is set from
+the take of a page's first word until its channel has released the page, and while a fail report, the
+redirect engine or a refetch record is active. Pool scans, configuration accesses and die resets do not
+set it.
 
 Requests that meet
 ------------------
@@ -472,16 +480,17 @@ Requests that meet
    * - Two or more channels report a fail in one cycle
      - The redirect engine serves one report at a time, round robin from the channel after the one
        served last. Each gets its own spare, record and redirect.
-   * - APB access to the map, journal or a pool during a save
+   * - APB access to the map, journal, a pool or ``CH_POOL_LEN`` during a save
      - Writes are refused with ``apb_pslverr``. A read of the map or the journal returns the word before
        or after an engine write of the same cycle; the order is free. Lookups and the engine take the
        SRAM first, so a read may wait.
    * - A journal read while a record is written
      - Word 2R is written before word 2R+1, and ``V`` is in word 2R+1. A record read as word 2R+1 and
-       then word 2R is whole once ``V`` is seen.
+       then word 2R is whole once ``V`` is seen, if the journal was cleared after the last
+       ``rst_core_n``.
    * - A pool load while a spare is taken
-     - Cannot happen: pool writes are refused while a page is in flight, and a spare is taken only for a
-       page in flight.
+     - Cannot happen: pool and ``CH_POOL_LEN`` writes are refused while a page is in flight, and a spare
+       is taken only for a page in flight.
    * - A requested page against a new page at the link
      - A new page of a block with no refetch outstanding is taken whenever its channel has room. A new
        page of a block with a refetch outstanding is refused until the block's last requested page has
@@ -506,15 +515,18 @@ Resets
        every crossing and each sequencer, which resets every die with FFh and waits for it before the
        channel is ready. Pages in flight are abandoned and the journal pointer restarts at record 0.
    * - ``rst_fl_n``
-     - Clears every CLK_FL register. Through synchronizers it also resets the CLK_CORE side of each
-       staging crossing and status return, and aborts a page being written to staging; the rest of its
-       words are taken and dropped. Every open tracker entry is then reported as failed, so its block is
-       remapped and refetched, and no block is lost while spares and journal space remain. Each
-       sequencer resets every die before it programs again.
+     - Clears every CLK_FL register. Through a synchronizer it also clears the CLK_CORE side of each
+       staging crossing and status return, on a CLK_CORE edge, and aborts a page being written to
+       staging; the rest of its words are taken and dropped. A first word for the channel can still be
+       taken at the first six CLK_CORE edges after ``rst_fl_n`` falls. Its page is failed and refetched. Every open tracker entry is then reported as failed, so its block is
+       remapped and refetched, and no block is lost while spares and journal space remain. A page
+       status that has not reached CLK_CORE when ``rst_fl_n`` falls is lost, so its page is failed and
+       refetched like any open page and is not counted in ``CH_PROGRAMS``. Each sequencer resets every
+       die before it programs again.
    * - ``presetn``
-     - Clears the APB slave and the PCLK side of its crossing. The CLK_CORE side of the crossing takes the
-       synchronized ``presetn``. An access in progress is abandoned. A write that had already reached
-       CLK_CORE takes effect.
+     - Clears the APB slave and the PCLK side of its crossing. The CLK_CORE side of the crossing is
+       cleared synchronously, on CLK_CORE, once the synchronized ``presetn`` reaches it. An access in
+       progress is abandoned. A write that had already reached CLK_CORE takes effect.
 
 No port takes a transfer while the logic behind it is in reset. ``dma_ready`` and ``dma_rf_valid``
 stay low while CLK_CORE is in reset and until every channel reports ready. Each ``phyN_ce_n`` stays

@@ -167,7 +167,7 @@ After a CLK_FL reset every Open entry becomes Failed while ``fl_side_reset`` is 
 are reported one by one. An entry that a redirect cancels while it waits is released without a
 report. ``cmt_count`` stays at the oldest of these entries until its report is answered, so the
 channel's refetch records commit only after the redirect engine has remapped every block that the
-reset failed. The top holds a record for every die of every channel for this reason (Top level,
+reset failed. The top holds a record for every tracker entry of every channel for this reason (Top level,
 Refetch records).
 
 Redirects
@@ -214,7 +214,8 @@ registers have followed every take, pool write and newly dead die, and a report 
 A configuration access to the pool takes the SRAM port ahead of the scan. A pool write or a write of
 ``CH_POOL_LEN`` restarts every pointer at entry 0 and drops the scan reads in flight. The pointers also
 restart at ``rst_core_n``, so after a core reset the pool offers again spares that an earlier save
-used unless firmware reloads it.
+used unless firmware reloads it. The top refuses both while ``CTRL.SAVE_EN`` or ``STATUS.BUSY`` is set,
+so a restart never meets a spare take.
 
 Channel registers
 -----------------
@@ -241,10 +242,15 @@ port drives the reset directly.
        pointers and the channel registers (``CH_POLL`` to 256, ``CH_TIMEOUT`` to 00FFFFh, the rest to
        zero). The pool SRAM keeps its contents.
    * - ``rst_fl_n``
-     - Seen as ``fl_side_reset``, which asserts asynchronously and is therefore passed through a
-       two-stage synchronizer before the core side acts on it. The page being written is abandoned
-       and its remaining words are dropped, a first word that arrives meanwhile takes an entry and is failed at once, every Open
-       entry becomes Failed, and the staging halves return to ``channel_flash``'s flags.
+     - Seen as ``fl_side_reset``, which ``channel_flash`` passes through a two-stage synchronizer on
+       CLK_CORE before any core-side register acts on it. The page being written is abandoned and its
+       remaining words are dropped, a first word that arrives meanwhile takes an entry and is failed at
+       once, every Open entry becomes Failed, and the staging halves return to ``channel_flash``'s flags.
+
+The assertion of ``rst_fl_n`` reaches CLK_CORE logic only through a synchronizer. No register on
+CLK_CORE is reset asynchronously by ``rst_fl_n``, so every register that the tracker, the staging
+writer, the pool and the channel registers read changes only on a CLK_CORE edge. The core side of each
+crossing is cleared synchronously by ``fl_side_reset`` (Partition flash, Resets and crossings).
 
 ``busy`` is high from the assertion of ``rst_core_n`` until the synchronizer has released. After that
 it is high while any entry is in use, a report, collection, range or configuration access is in

@@ -268,10 +268,9 @@ can therefore wait for as long as blocking dies are due at each decision. With `
 below the length of a program, a blocking die is due again at every decision after a program.
 
 Each die counts CLK_FL cycles while it has FFh outstanding, RDY not seen or an array page. The
-count restarts at each FFh and 15h to the die and at each poll that shows the awaited bits of the
-Interface chapter (Flash PHY ports). A die whose poll answer lacks them, or that gets no answer, when
-the count has reached ``timeout`` is dead. A die is therefore declared dead only by a poll, and a die
-that answers no read is dead at its first poll after the time-out.
+count and the time-out rule are those of the Interface chapter (Flash PHY ports), with ``timeout`` as
+``CH_TIMEOUT``. A die is therefore declared dead only by a poll, and a die that answers no read is marked
+dead by its first poll that ends after the time-out.
 
 Dead die
 ~~~~~~~~
@@ -324,11 +323,17 @@ on CLK_CORE before the flag falls.
 Resets and crossings
 --------------------
 
-Both reset ports are combined and synchronized in each clock, so that each side of every crossing
-is reset by either port (Specification, Ordering and replay rules, rule 10). A third
-synchronizer of ``rst_fl_n`` alone on CLK_CORE drives ``fl_side_reset``. Each synchronizer has two
-stages, asserts at once and releases on its clock. With ``test_mode`` high the synchronizers are
-bypassed and the ports drive the resets directly.
+Both reset ports are combined and synchronized on CLK_FL, so that the CLK_FL side of every crossing
+is reset by either port. The CLK_CORE side is reset asynchronously by ``rst_core_n`` alone, through the
+partition's core reset, and is cleared by ``rst_fl_n`` only synchronously: a synchronizer of ``rst_fl_n``
+on CLK_CORE feeds a ``sync_bit`` whose output is ``fl_side_reset``, and ``fl_side_reset`` clears the
+status FIFO read side, the hand and free flags of the staging halves, the core work flag and sets
+``fl_busy``. The assertion of ``rst_fl_n`` therefore reaches CLK_CORE logic only through a synchronizer,
+and never clears a register in the cycle in which the tracker or ``CH_PROGRAMS`` samples it. The write
+pointer and return flag synchronizers on CLK_CORE have three stages, one more than ``fl_side_reset``,
+so that a pointer or flag cleared by ``rst_fl_n`` is seen only while the synchronous clear holds. Each
+reset synchronizer has two stages, asserts at once and releases on its clock. With ``test_mode`` high
+the synchronizers are bypassed and the ports drive the resets directly.
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +341,16 @@ bypassed and the ports drive the resets directly.
    * - Reset
      - Clock
      - Registers
-   * - either port, synchronized on CLK_CORE
+   * - ``rst_core_n``, synchronized on CLK_CORE, and ``fl_side_reset`` as a synchronous clear
      - CLK_CORE
      - hand flags, ``half_free``, return flag synchronizers, status FIFO read side and ``status_``
-       outputs, ready, busy and dead synchronizers, core work flag, ``fl_busy``
+       outputs, core work flag, ``fl_busy``
+   * - ``rst_core_n``, synchronized on CLK_CORE
+     - CLK_CORE
+     - ready, busy and dead synchronizers, ``fl_side_reset`` synchronizer
    * - ``rst_fl_n``, synchronized on CLK_CORE
      - CLK_CORE
-     - ``fl_side_reset`` only
+     - the first synchronizer of ``fl_side_reset`` only
    * - either port, synchronized on CLK_FL
      - CLK_FL
      - the whole sequencer, hand flag synchronizers, return flags, status FIFO write pointer, cancel

@@ -18,7 +18,7 @@ are driven from PCLK registers, and ``apb_pready`` is high for exactly one cycle
 ``apb_prdata`` is valid only for a read that completes without ``apb_pslverr``.
 
 The figures below count PCLK cycles from the setup phase to the cycle with ``apb_pready`` high, both
-included, with PCLK at 40 ns and CLK_CORE at 10 ns.
+included, with PCLK at 40 ns and CLK_CORE at 10 ns. They hold at any phase between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,9 @@ included, with PCLK at 40 ns and CLK_CORE at 10 ns.
    * - Top register, or a refused write
      - 6
      - 4
-   * - Channel, with ``cfg_ready`` in the second cycle of ``cfg_valid``
-     - 6
-     - 4
+   * - Channel register, with ``cfg_ready`` in the fifth cycle of ``cfg_valid``
+     - 7
+     - 5
    * - Map or journal, with ``mem_ready`` in the fifth cycle of ``mem_valid``
      - 7
      - 5
@@ -53,15 +53,16 @@ after ``presetn`` has risen, and such an access completes normally.
 Crossing into CLK_CORE
 ----------------------
 
-An access crosses as a toggle each way, each through a two-stage ``sync_bit``. The PCLK side loads the
-address, write data and direction into hold registers and inverts the request toggle. The CLK_CORE
-side sees the toggle differ from its acknowledge toggle, copies the held request into ``reg_addr``,
-``reg_wdata`` and ``reg_write`` and raises ``reg_valid``. When ``top_regs`` answers with a one-cycle
-``reg_ready``, the CLK_CORE side lowers ``reg_valid``, stores ``reg_rdata`` and the inverse of
-``reg_error`` in response registers and inverts the acknowledge toggle. The PCLK side completes the
-access when the synchronized acknowledge equals its request toggle, and reads the response registers.
-The held registers do not change while a toggle is outstanding, so they need no synchronizer.
-``apb_irq`` is ``irq_core`` through a two-stage ``sync_bit`` on PCLK.
+An access crosses as a toggle each way. The request toggle passes a three-stage ``sync_bit`` and the
+acknowledge toggle a two-stage one. The PCLK side loads the address, write data and direction into hold
+registers and inverts the request toggle. The CLK_CORE side sees the toggle differ from its acknowledge
+toggle, copies the held request into ``reg_addr``, ``reg_wdata`` and ``reg_write`` and raises
+``reg_valid``. When ``top_regs`` answers with a one-cycle ``reg_ready``, the CLK_CORE side lowers
+``reg_valid``, stores ``reg_rdata`` and the inverse of ``reg_error`` in response registers and inverts
+the acknowledge toggle. The PCLK side completes the access when the synchronized acknowledge equals its
+request toggle, and reads the response registers. The held registers do not change while a toggle is
+outstanding, so they need no synchronizer. ``apb_irq`` is ``irq_core`` through a two-stage ``sync_bit``
+on PCLK.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -71,7 +72,7 @@ The held registers do not change while a toggle is outstanding, so they need no 
      - Scheme
    * - request toggle
      - PCLK to CLK_CORE
-     - two-stage synchronizer
+     - three-stage synchronizer
    * - address, data and direction held for the request
      - PCLK to CLK_CORE
      - qualified by the synchronized request toggle
@@ -87,17 +88,34 @@ The held registers do not change while a toggle is outstanding, so they need no 
    * - ``rst_core_n``, ``presetn``
      - port to PCLK and CLK_CORE
      - reset synchronizers, bypassed by ``test_mode``
+   * - synchronized ``rst_core_n`` (``core_alive``)
+     - CLK_CORE reset to PCLK
+     - two-stage synchronizer without reset
+   * - synchronized ``presetn`` (``pclk_side_reset``)
+     - PCLK reset to CLK_CORE
+     - two-stage synchronizer, used as a synchronous clear
 
 Resets of the crossing
 ----------------------
 
 ``apb_regs`` synchronizes ``presetn`` and ``rst_core_n`` in each of its two clocks with its own reset
-synchronizers. The CLK_CORE side of the crossing is reset by either synchronized reset, asynchronously.
-The PCLK side is reset by ``presetn`` and learns of a CLK_CORE reset from the synchronized
-``rst_core_n``, which it uses as a condition and not as a reset, because the slave must keep answering
-while CLK_CORE is in reset. While that condition is low, the request toggle is held at its reset
+synchronizers. Each side of the crossing is reset asynchronously by the reset of its own domain only,
+and sees the other reset through a two-stage ``sync_bit`` behind that reset's synchronizer in its own
+clock. No register therefore samples a register that the other reset can clear asynchronously.
+
+The PCLK side is reset by ``presetn``. It takes the synchronized ``rst_core_n`` through that
+``sync_bit`` as ``core_alive``, a condition and not a reset, because the slave must keep answering while
+CLK_CORE is in reset. That synchronizer has no reset, so that ``presetn`` never puts a guessed core
+state in place of the real one. While ``core_alive`` is low, the request toggle is held at its reset
 value, an access that is out completes with ``apb_pslverr``, and every new access is refused after one
 wait state.
+
+The CLK_CORE side is reset by ``rst_core_n``. The synchronized ``presetn`` passes a two-stage
+``sync_bit`` and clears the side synchronously as ``pclk_side_reset``: ``reg_valid`` falls, no new
+request is taken, and the acknowledge toggle and the response registers return to their reset values.
+The request toggle is returned by the same ``presetn`` at the same time, and its synchronizer has one
+stage more than the clear. The returned toggle therefore reaches the request logic no earlier than the
+first cycle of the clear, which takes priority, so it is never seen as a new request.
 
 .. list-table::
    :header-rows: 1
@@ -107,25 +125,29 @@ wait state.
    * - ``rst_core_n``
      - Clears ``top_regs`` and the CLK_CORE side of the crossing, whose response registers then read as
        refused. An access that is out completes with ``apb_pslverr``, and later accesses are refused
-       until two PCLK edges after ``rst_core_n`` has risen. An access started in that window is refused
+       until four PCLK edges after ``rst_core_n`` has risen. An access started in that window is refused
        even though the core may already be running.
    * - ``presetn``
-     - Clears the slave, the PCLK side and the CLK_CORE side of the crossing. ``reg_valid`` falls. An
-       access that ``top_regs`` has already taken runs to completion with the address and data that it
-       took, and its ``reg_ready`` is ignored. An access that had not yet been taken is dropped.
+     - Clears the slave and the PCLK side at once. The CLK_CORE side of the crossing is cleared on
+       every CLK_CORE edge from the third after ``presetn`` falls to the fourth after it rises, one or
+       two edges later when a synchronizer resolves late. An access that ``top_regs`` has already taken
+       runs to completion with the address and data that it took, and its ``reg_ready`` is ignored. An
+       access that had not yet been taken is dropped.
    * - both
-     - Every register of the configuration path is cleared.
+     - Every register of the configuration path is cleared, except the synchronizer of ``core_alive``,
+       which has no reset and follows ``rst_core_n``.
 
-The CLK_CORE copies of the request, ``reg_addr``, ``reg_wdata`` and ``reg_write``, are reset only by
-``rst_core_n``, so that an access that ``top_regs`` has taken keeps a stable request through a
-``presetn`` reset. A ``reset_sync`` output asserts asynchronously, so the CLK_CORE side may drop
-``reg_valid`` in the very cycle in which ``top_regs`` samples it. That cycle then decides, with a small
-risk of a metastable sample, whether the abandoned access is carried out. Sign-off does not judge
-reset-domain crossings, so this case rests on the reasoning given here.
+The CLK_CORE copies of the request, ``reg_addr``, ``reg_wdata`` and ``reg_write``, are loaded only when
+a request is taken and are reset only by ``rst_core_n``, so that an access that ``top_regs`` has taken
+keeps a stable request through a ``presetn`` reset. Because ``reg_valid`` falls only on a clock edge,
+an access that ``top_regs`` has sampled is carried out and one that it has not sampled is not, without
+a metastable sample between the two.
 
 The minimum reset length of the Interface chapter covers this path. The PCLK side needs ``rst_core_n``
-low for one PCLK cycle to return its request toggle before the CLK_CORE side leaves reset, and each
-side needs its two synchronizer stages. An access started while ``presetn`` is low is never taken.
+low for three PCLK cycles, two to see it through ``core_alive`` and one to return its request toggle,
+before the CLK_CORE side leaves reset. The clear of the CLK_CORE side outlasts ``presetn`` by four
+CLK_CORE cycles, which covers the three stages of the returned request toggle at any reset length. An
+access started while ``presetn`` is low is never taken.
 
 Top register decoding
 ---------------------
@@ -141,7 +163,8 @@ request. ``mem_addr`` is the word address within the map (0 to 2,047) or the jou
 An access is refused with ``reg_error`` in these cases:
 
 * Offsets 20h to FFh of the top region, which hold no register.
-* A write to the map, the journal or a spare pool while ``CTRL.SAVE_EN`` or ``STATUS.BUSY`` is set.
+* A write to the map, the journal, a spare pool or ``CH_POOL_LEN`` (offset 0Ch of a channel window)
+  while ``CTRL.SAVE_EN`` or ``STATUS.BUSY`` is set.
   Both are sampled in the cycle in which the request is taken.
 * A channel access that the partition answers with ``cfg_error``.
 

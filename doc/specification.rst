@@ -154,8 +154,9 @@ Murphi models described under Models.
    in flight (16 entries and 7 pipeline stages).
 9. An empty spare pool or a full journal (128 records) sets an error status and an interrupt. The block
    is then marked lost in the map, its pages in flight are cancelled without a request, and its later
-   pages are taken, dropped and counted. The top holds sixteen refetch records, one remap for every die
-   of every channel at once. A remap takes the slot of its block's older record once that record has
+   pages are taken, dropped and counted. The top holds 64 refetch records, one for each tracker entry
+   of every channel, because every record that waits on a channel count belongs to a block with a page
+   in that channel's tracker. A remap takes the slot of its block's older record once that record has
    taken all of its requested pages, and otherwise a free record. A remap that finds neither waits for
    a record to commit. When every record waits on a channel count that only an unanswered fail report
    can advance, no record can free, so the block is lost in the same way without the pool or journal
@@ -166,15 +167,18 @@ Murphi models described under Models.
    redirect of the block is not counted twice. A poll time-out marks the die dead, so the pool offers
    no spare on it, and later pages for the dead die are reported failed at once. The save goes on for
    other blocks.
-10. Each crossing is reset as a unit: its CLK_CORE side also takes the synchronized ``rst_fl_n``, and
-    its CLK_FL side the synchronized ``rst_core_n``. The sequencer is reset by either reset, and then
-    resets each die and waits for it before the channel reports ready. A channel accepts no page until
-    both of its sides are out of reset and its dies are ready. After a CLK_FL reset the tracker reports
+10. Each crossing is reset as a unit: its CLK_FL side takes the synchronized ``rst_core_n`` at once,
+    and its CLK_CORE side is cleared by ``rst_fl_n`` synchronously, on a CLK_CORE edge after a
+    two-stage synchronizer, so that ``rst_fl_n`` never reaches CLK_CORE logic of the ``rst_core_n``
+    domain asynchronously. The sequencer is reset by either reset, and then resets each die and waits
+    for it before the channel reports ready. Apart from first words taken just after ``rst_fl_n``
+    falls, which are failed and refetched (Interface, Resets), a channel accepts no page until both of
+    its sides are out of reset and its dies are ready. After a CLK_FL reset the tracker reports
     its open entries as failed. The channel's count then waits until every one of these reports is
-    answered, so a reset that finds one block in flight on each die needs a record for each of the
-    sixteen blocks at once. A block whose requested pages are still in flight at the next CLK_FL reset
-    is remapped again, and its new record takes the older record's slot, so repeated resets need no
-    more records. No block is lost while spares and journal space remain.
+    answered, so a reset needs a record for every block with a page in the channel's tracker at once,
+    up to one for each of its 16 entries. A block whose requested pages are still in flight at the next
+    CLK_FL reset is remapped again, and its new record takes the older record's slot, so repeated resets
+    need no more records. No block is lost while spares and journal space remain.
 
 Redirect latency
 ----------------
@@ -254,7 +258,8 @@ counts from an edge k at which the ports are sampled, and the CLK_FL rules count
        the 15h of its program to the status read that returns its FAIL or FAILC bit.
 
 A gate stops at the second edge after its last reason to pass ends. The block is idle while no first
-word is on the link, every channel reports ready and ``STATUS.BUSY`` is clear. In an idle block with
+word is on the link, every channel reports ready, ``STATUS.BUSY`` is clear and no spare pool is
+scanning after a pool write, a ``CH_POOL_LEN`` write or a spare take. In an idle block with
 ``GATE_FORCE`` clear, every CLK_FL gate and every channel gate is stopped, except a channel's gate
 during a configuration access to that channel, and the map gate is stopped unless ``SAVE_EN`` is set
 or a map or journal access is in progress.

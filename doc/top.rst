@@ -157,7 +157,10 @@ access a cycle in fixed priority.
 
 A configuration read is answered three cycles after it wins the port and a write one cycle after.
 Configuration writes are refused by ``top_regs`` while a save is enabled or the block is busy, so they
-never meet an engine write.
+never meet an engine write. The block is busy (``STATUS.BUSY``) while a page is between the link and S1,
+while a channel's ``next_seq`` differs from its registered ``cmt_count``, while a fail report is
+registered, while the engine is not idle and while a refetch record is in use. The partitions' ``busy``
+outputs only open the regional gates.
 
 Redirect engine
 ---------------
@@ -245,10 +248,19 @@ cycle each.
 Refetch records
 ---------------
 
-``commit_order`` holds sixteen records (``RECORDS`` in the package). A CLK_FL reset fails every open
-tracker entry, and the channel's count then waits until each of these fails is answered, so a record
-cannot commit before every block that the reset failed on its channel has a record. With a block in
-flight on each of the four dies of every channel, that is sixteen records at once. A record is created
+``commit_order`` holds 64 records (``RECORDS`` in the package, ``CHANNELS`` x ``ENTRIES``), one for
+each tracker entry of the four partitions. A record commits only once its channel's count reaches its
+stamp, and the count waits for every older page of the channel, failed pages whose reports are not yet
+answered included. A record that waits like this belongs to a block with a page in its channel's
+tracker, open, failed or released and not yet counted. The DMA may send LPNs in any order and requested
+pages interleave with new ones, so the entries of a die group can hold pages of as many blocks as the
+group has entries, and a channel holds pages of at most ``ENTRIES`` blocks. A page between the link and
+the tracker was taken on a free entry of its group and adds no block. A record in Request whose block
+has no page in the tracker waits for its requested pages, and while any request is outstanding the DMA
+sends only requested pages, so no new block enters a tracker until those records are served. When
+every entry of every channel holds a page of a different block and all of these blocks fail, no count
+moves until every fail of its channel is answered, and the engine serves the channels in turn, so all
+64 records are in use at once. A record is created
 by each remap and holds the logical block, the failed page, the last page of its range, the next page
 to request, the next page to take, the commit stamp, its journal record index and the journal record
 index of the first record of its chain.

@@ -296,6 +296,27 @@ Runs
        ``rst_core_n`` with ``rst_fl_n``, all three together, and each of ``rst_fl_n`` and
        ``rst_core_n`` alone, all at their minimum length from a random point of the save.
      - DR-7, rule 10
+   * - ``+test=status_busy +seed=13``
+     - ``STATUS`` must read 0 while the channels reset their dies, once they are ready, and after a
+       ``CH_POOL_LEN`` write of 200h, and every map, journal and pool word of the load is taken. During
+       a 32-page save with ``SAVE_EN`` cleared after the last page, ``BUSY`` must be set and pool,
+       ``CH_POOL_LEN`` and map writes refused, and ``BUSY`` may clear only once every taken page has its
+       status. After ``rst_core_n`` ``STATUS`` must read 0 again during the die reset.
+     - Register map, ``STATUS.BUSY``
+   * - ``+test=pool_len_save +seed=14 +fl_ps=10030``
+     - The fails of ``double_fail``, each followed by a write of the reporting channel's ``CH_POOL_LEN``
+       with its own value, which must be refused and read back unchanged. No spare may be given to two
+       blocks, and each spare's pages must be programmed in ascending order.
+     - Requests that meet, rule 4
+   * - ``+test=record_reset +seed=15 +fl_ps=9970``, ``+test=record_fails +seed=16``,
+       ``+test=record_bound +seed=17 +fl_ps=10030``
+     - A save in LPN order over a stripe boundary, from page 253 of one stripe to page 3 of the next,
+       with 40 spares a channel. ``record_reset`` holds ``rst_fl_n`` low for its minimum length with 26
+       blocks open, ``record_fails`` fails page 255 of each block of the first stripe and page 0 of each
+       block of the second (32 remaps), and ``record_bound`` opens 40 blocks with a long program time and
+       then holds ``rst_fl_n`` low. Every open block must have a record, ``LOST_COUNT`` must stay 0 and
+       ``STATUS`` bits 4:0 clear.
+     - rules 9 and 10, Top level, Refetch records
 
 After ``rst_core_n`` the bench reloads the registers and pools and starts a new save on the next
 stripe, because a programmed page cannot be programmed again without an erase. Each save has its own
@@ -466,9 +487,12 @@ the run's clock offset the edges stay 1.3 ns apart.
 Time-out proof
 ~~~~~~~~~~~~~~
 
-``make proof`` proves two properties of the ``sequencer`` with SymbiYosys: the time-out rule of the
-Interface chapter (Flash PHY ports), for every ``CH_TIMEOUT`` and every die, and the poll bound of the
-Partition flash chapter (Polls and time-out). formal/timeout/timeout_proof.sv wraps the sequencer with a
+``make proof`` proves two properties of the ``sequencer`` with SymbiYosys: that a poll which starts
+``CH_TIMEOUT`` or more cycles after the count started and gets no awaited bits marks the die dead, for
+every ``CH_TIMEOUT`` and every die, and the poll bound of the Partition flash chapter (Polls and
+time-out). The Interface chapter (Flash PHY ports) judges a poll when it ends, so the first property
+follows from its rule, but the threshold at the end of a poll, and that a die is never marked dead
+earlier, are not proved. formal/timeout/timeout_proof.sv wraps the sequencer with a
 monitor of one die, which is chosen freely and then held.
 
 For the rule the monitor sees only the ports. A command to the die is FFh or 15h on ``phy_dq_out`` with

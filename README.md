@@ -123,7 +123,8 @@ Closed:
 - RTL of both levels at full size, frozen at c8e6011 for release 2.0 with the time-out fix in rtl/
   (releases 1.0 to 1.3: e4b43dd, with release 1.3's fix as an ECO patch; fault TO-1,
   doc/design_review.rst).
-- The time-out rule of the Interface chapter proved at the sequencer's ports for every `CH_TIMEOUT`, with
+- The time-out rule of the Interface chapter proved at the sequencer's ports for every `CH_TIMEOUT` in the
+  form of a poll that starts after the time-out (not its threshold at the poll's end), with
   the awaited bits alone as progress, and a bound on the poll arbiter's decisions (`make proof`, in CI);
   release 1.2's sequencer fails it at the wrap. Both long runs pass on rtl/, and in release 1.3 the
   FFFFFFh run passed on the ECO's final partition netlist (1,655 s with the Verilator cell models).
