@@ -16,7 +16,13 @@ Release 2.0 (not yet released; its trials are in runs/respin.rst) changes for th
 (1,000 x 1,008.9 um), and the keep-out, the west edge's pins and the north edge's pins move up by 18.9 um
 with the partitions' top edge, while the south edge's pins and every x position stay. The TopMetal2
 straps keep their 44 um offset. Both levels hold spare cells for metal-only changes (Spare cells), and the
-partition's views are characterized at the clock pin slews of the same build's top tree.
+partition's views are characterized at the clock pin slews of the same build's top tree. The top holds 64
+refetch records instead of 16, which roughly triples its cells (Top level, Refetch records). Firmware sees
+``STATUS.BUSY`` only for pages in flight and uncommitted records, so pool and map loads are no longer
+refused after a pool write or during die resets, and a ``CH_POOL_LEN`` write is refused during a save like
+a pool write. ``rst_fl_n`` clears the partitions' CLK_CORE side and ``presetn`` the APB slave's CLK_CORE
+side only through synchronizers, and APB accesses are refused until the fourth PCLK edge after
+``rst_core_n`` rises (the second before).
 
 Release 1.3 changes nothing of the block's outline, pins or top layout. Its partition is release 1.2's with
 the time-out ECO (runs/eco_timeout.rst), so the partition's netlist, GDS, parasitics and timing views are
@@ -217,12 +223,12 @@ Resets
      - the CLK_CORE domain of both levels, and through synchronizers the CLK_FL side of every crossing
      - 16 cycles of each of CLK_CORE, CLK_FL and PCLK, 640 ns with PCLK at 25 MHz
    * - ``rst_fl_n``
-     - the CLK_FL domain, and through synchronizers the CLK_CORE side of every staging crossing and
-       status return
+     - the CLK_FL domain, and through a synchronizer, on a CLK_CORE edge, the CLK_CORE side of every
+       staging crossing and status return
      - the same
    * - ``presetn``
-     - the APB slave and the PCLK side of its crossing, and through a synchronizer the CLK_CORE side of
-       that crossing
+     - the APB slave and the PCLK side of its crossing, and through a synchronizer, on a CLK_CORE edge,
+       the CLK_CORE side of that crossing
      - the same
 
 Each reset is active low, asserted asynchronously and released through two-stage synchronizers in

@@ -1,5 +1,7 @@
 set scan_flop sg13g2_sdfrbpq_1
-set scan_limit 300
+# The top's 15 CLK_CORE chains hold about 7,300 flops with its 64 refetch records, and its scan ports are fixed
+# by the interface, so its chains may be longer. 512 flops shift in 20.5 us at the 40 ns shift period.
+set scan_limit {bbm_channel 300 bbm_top 512}
 set chain_plan {
     bbm_channel {clk_core 11 clk_fl 5}
     bbm_top {clk_core 15 pclk 1}
@@ -212,8 +214,8 @@ proc stitch_chains {report} {
     dict for {clock share} $shares {
         foreach order [order_domain [dict get $domains $clock] $share] {
             set index [lindex $indexes $count]
-            if {[llength $order] > $scan_limit} {
-                fail "chain $index has [llength $order] flops, over $scan_limit"
+            if {[llength $order] > [dict get $scan_limit $design]} {
+                fail "chain $index has [llength $order] flops, over [dict get $scan_limit $design]"
             }
             set net [inner_net scan_in\[$index\]]
             foreach inst $order {

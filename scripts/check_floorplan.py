@@ -32,7 +32,7 @@ TM2_SPACE_UM = 5.0
 SLACK_UM = 0.5
 
 # scan
-SCAN_CHAIN_MAX = 300
+SCAN_CHAIN_MAX = {"bbm_channel": 300, "bbm_top": 512}
 
 
 @dataclass
@@ -233,8 +233,8 @@ def chains(layout, checks, path):
         else:
             faults.append(f"unread line '{line}'")
     for index, length in lengths.items():
-        if length > SCAN_CHAIN_MAX:
-            faults.append(f"chain {index} has {length} flops, over {SCAN_CHAIN_MAX}")
+        if length > SCAN_CHAIN_MAX[layout.design]:
+            faults.append(f"chain {index} has {length} flops, over {SCAN_CHAIN_MAX[layout.design]}")
         if re.search(r"stage\\?\[0\\?\]|sync\.d\$|_sync_n\$", ends.get(index, "")):
             faults.append(f"chain {index} ends on the synchronizer stage {ends[index]}")
     if sum(lengths.values()) != len(members):
