@@ -82,12 +82,7 @@
       "+test=silent_die +seed=8 +fl_ps=10050",
       "+test=reset_core +seed=9",
       "+test=reset_fl +seed=10 +fl_ps=9950",
-      "+test=reset_mix +seed=11 +fl_ps=10070",
-      "+test=status_busy +seed=13",
-      "+test=pool_len_save +seed=14 +fl_ps=10030",
-      "+test=record_reset +seed=15 +fl_ps=9970",
-      "+test=record_fails +seed=16",
-      "+test=record_bound +seed=17 +fl_ps=10030"
+      "+test=reset_mix +seed=11 +fl_ps=10070"
     ],
     "timescale": "1ns/1ps"
   },

@@ -217,7 +217,10 @@ long runs alone.
 
 The reset runs have no expected results from the model, because the pages open at a reset depend on
 timing. They are judged by the journal, placement and commit checks on the pages of their last save,
-and ``reset_fl`` also by the order of its records.
+and ``reset_fl`` also by the order of its records. The one exception is the fourth save of
+``reset_fl``, which has no reset of its own and whose results the case file holds. A setting that one
+save of a reset run needs (the pages taken before ``rst_fl_n``, the least number of open blocks then,
+and the program time) is given for that save alone.
 
 Runs
 ----
@@ -230,8 +233,13 @@ Runs
      - Finding or rule
    * - ``+test=workload +seed=1``
      - A sustained stream of 96 pages with no fail. Prints ``FIGURE save_rate_pct`` over pages 48 to 88
-       and gives the activity for power.
-     - DR-5
+       and gives the activity for power. Before the save ``STATUS`` must read 0 while the channels
+       reset their dies, once they are ready, and after a ``CH_POOL_LEN`` write of 200h, and the map,
+       journal and pool words written then are taken. Once the link has taken the last page
+       ``SAVE_EN`` is cleared, ``BUSY`` must be set and pool, ``CH_POOL_LEN`` and map writes refused,
+       and ``BUSY`` may clear only once every taken page has its status. After a closing
+       ``rst_core_n`` ``STATUS`` must read 0 again during the die reset.
+     - DR-5, Register map, ``STATUS.BUSY``
    * - ``+test=nocache +seed=2 +fl_ps=10080``
      - The stream with the dies' cache registers disabled. The rate must fall below 95%.
      - program time of the die model
@@ -266,8 +274,10 @@ Runs
        that runs out and loses a block while another channel's record must commit, an unmapped block,
        and the register access rules with reads of the map, the pools and unlisted offsets. The spares
        of channel 0 are blocks 7E0h to 7E5h, so that its fail in a spare sets block bits 10:5, which no
-       data block sets.
-     - DR-8, rules 7 and 9
+       data block sets. Each fail is followed by a write of the reporting channel's ``CH_POOL_LEN`` with
+       its own value, which must be refused and read back unchanged, so that no spare is given to two
+       blocks.
+     - DR-8, rules 4, 7 and 9, requests that meet
    * - ``+test=silent_die +seed=8 +fl_ps=10050``
      - Die 3 of channel 3 answers no status read. Its own spares come first in the pool and must be
        skipped, and the next spares are on dies 1 and 2 ahead of die 0, so that the spare offered for the
@@ -289,34 +299,21 @@ Runs
        turn. After ``rst_core_n`` a second save on stripe 1 opens channel 0 with three pages of die 2
        and four of die 3, and ``rst_fl_n`` comes once page 1 of die 2 has passed, so that page 2 of die
        2 in the third entry of its group fails together with the younger page 3 of die 3 in the fourth
-       entry of its group. The stripe's map entries are loaded only for the second save.
-     - DR-7, rule 10
+       entry of its group. The stripe's map entries are loaded only for the second save. Three more
+       saves follow, each after ``rst_core_n`` on stripes of its own with 40 spares a channel, and need
+       more refetch records than the trackers have entries in a die group. The third and fourth run in
+       LPN order from page 253 of one stripe to page 3 of the next. The third holds ``rst_fl_n`` low
+       for its minimum length with at least 20 blocks open (26 in this run), and the fourth fails page 255 of each block of
+       stripe 4 and page 0 of each block of stripe 5 (32 remaps) and is checked against the model. The
+       fifth sends page 0 of stripes 6 to 9 to each die group in turn with a program time of 18,000
+       cycles, and holds ``rst_fl_n`` low with 40 blocks open. After the third and fifth every open
+       block must have a record, ``LOST_COUNT`` must stay 0 and ``STATUS`` bits 4:0 clear.
+     - DR-7, rules 9 and 10, Top level, Refetch records
    * - ``+test=reset_mix +seed=11 +fl_ps=10070``
      - ``presetn`` in each of 8 PCLK cycles of an APB write with an access in the first cycle after it,
        ``rst_core_n`` with ``rst_fl_n``, all three together, and each of ``rst_fl_n`` and
        ``rst_core_n`` alone, all at their minimum length from a random point of the save.
      - DR-7, rule 10
-   * - ``+test=status_busy +seed=13``
-     - ``STATUS`` must read 0 while the channels reset their dies, once they are ready, and after a
-       ``CH_POOL_LEN`` write of 200h, and every map, journal and pool word of the load is taken. During
-       a 32-page save with ``SAVE_EN`` cleared after the last page, ``BUSY`` must be set and pool,
-       ``CH_POOL_LEN`` and map writes refused, and ``BUSY`` may clear only once every taken page has its
-       status. After ``rst_core_n`` ``STATUS`` must read 0 again during the die reset.
-     - Register map, ``STATUS.BUSY``
-   * - ``+test=pool_len_save +seed=14 +fl_ps=10030``
-     - The fails of ``double_fail``, each followed by a write of the reporting channel's ``CH_POOL_LEN``
-       with its own value, which must be refused and read back unchanged. No spare may be given to two
-       blocks, and each spare's pages must be programmed in ascending order.
-     - Requests that meet, rule 4
-   * - ``+test=record_reset +seed=15 +fl_ps=9970``, ``+test=record_fails +seed=16``,
-       ``+test=record_bound +seed=17 +fl_ps=10030``
-     - A save in LPN order over a stripe boundary, from page 253 of one stripe to page 3 of the next,
-       with 40 spares a channel. ``record_reset`` holds ``rst_fl_n`` low for its minimum length with 26
-       blocks open, ``record_fails`` fails page 255 of each block of the first stripe and page 0 of each
-       block of the second (32 remaps), and ``record_bound`` opens 40 blocks with a long program time and
-       then holds ``rst_fl_n`` low. Every open block must have a record, ``LOST_COUNT`` must stay 0 and
-       ``STATUS`` bits 4:0 clear.
-     - rules 9 and 10, Top level, Refetch records
 
 After ``rst_core_n`` the bench reloads the registers and pools and starts a new save on the next
 stripe, because a programmed page cannot be programmed again without an erase. Each save has its own

@@ -455,15 +455,15 @@ module bbm_tb;
         end
     endtask
 
-    // the entries of one stripe, or of every stripe
-    task automatic load_map(int stripe = -1);
+    // the entries of a range of stripes, or of every stripe
+    task automatic load_map(int stripe = -1, int last_stripe = stripe);
         int done[int];
         foreach (map_logical[i]) begin
             int word;
             int low;
             int high;
             word = map_logical[i] >> 1;
-            if (done.exists(word) || (stripe >= 0 && map_logical[i] >> 4 != stripe))
+            if (done.exists(word) || (stripe >= 0 && (map_logical[i] >> 4 < stripe || map_logical[i] >> 4 > last_stripe)))
                 continue;
             done[word] = 1;
             low = initial_entry.exists(2 * word) ? initial_entry[2 * word] : 0;
@@ -502,6 +502,8 @@ module bbm_tb;
     endtask
 
     // resets
+    int pass_base[CHANNELS];
+
     task automatic assert_resets(bit core, bit fl, bit apb);
         stop_monitor();
         #(1.0);
@@ -519,6 +521,8 @@ module bbm_tb;
             dma_new = stream[epoch];
             dma_abort = 1;
             accepted_in_epoch.delete();
+            for (int c = 0; c < CHANNELS; c++)
+                pass_base[c] = pass_count[c];
             records.delete();
             record_checked.delete();
             commits_checked = 0;
@@ -565,7 +569,7 @@ module bbm_tb;
     endtask
 
     // an access in the first PCLK cycle after rst_core_n ends either takes effect or is refused
-    task automatic recover_core(bit first_access = 1, int map_stripe = -1);
+    task automatic recover_core(bit first_access = 1, int map_stripe = -1, int map_last = map_stripe);
         int rdata;
         int value;
         bit slverr;
@@ -581,7 +585,7 @@ module bbm_tb;
         if (value != 0)
             apb_write(IRQ_MASK, 0);
         if (map_stripe >= 0)
-            load_map(map_stripe);
+            load_map(map_stripe, map_last);
         configure(0);
         monitor_on = 1;
     endtask
@@ -917,9 +921,9 @@ module bbm_tb;
 
         for (int c = 0; c < CHANNELS; c++) begin
             apb_read(channel_address(c, CH_PROGRAMS), value);
-            if ((value & 24'hFFFFFF) != pass_count[c])
+            if ((value & 24'hFFFFFF) != pass_count[c] - pass_base[c])
                 error($sformatf("CH_PROGRAMS of channel %0d reads %0d, %0d passes were read from its dies", c,
-                                value & 24'hFFFFFF, pass_count[c]));
+                                value & 24'hFFFFFF, pass_count[c] - pass_base[c]));
         end
     endtask
 
@@ -1042,21 +1046,39 @@ module bbm_tb;
         monitor_on = 1;
     endtask
 
-    // a write to a read-only channel register after each fail leaves the pool's order as it was, so the
-    // journal checks see any spare offered twice
-    task automatic status_writes();
+    // After each fail, a write to the read-only CH_STATUS and, in double_fail, a CH_POOL_LEN write of its
+    // own value must leave the pool's order as it was, so the journal checks see any spare offered twice.
+    bit fail_writes_on;
+
+    task automatic fail_writes();
         forever begin
-            while (failed_channels.size() != 0)
-                apb_write(channel_address(failed_channels.pop_front(), CH_STATUS), 32'hFFFFFFFF);
+            while (fail_writes_on && failed_channels.size() != 0) begin
+                int channel;
+                int length;
+                int value;
+                channel = failed_channels.pop_front();
+                apb_write(channel_address(channel, CH_STATUS), 32'hFFFFFFFF);
+                if (test_name != "double_fail")
+                    continue;
+                apb_read(channel_address(channel, CH_POOL_LEN), length);
+                apb_write_refused(channel_address(channel, CH_POOL_LEN), length);
+                apb_read(channel_address(channel, CH_POOL_LEN), value);
+                if (value != length)
+                    error($sformatf("CH_POOL_LEN of channel %0d reads %0d after a refused write of %0d", channel,
+                                    value, length));
+            end
             @(channel_failed);
         end
     endtask
 
+    task automatic start_fail_writes();
+        failed_channels.delete();
+        fail_writes_on = 1;
+    endtask
+
     task automatic run_model_case();
         start_save();
-        fork
-            status_writes();
-        join_none
+        start_fail_writes();
         if (test_name == "double_fail")
             check_register_rules();
         dma_new = stream[0];
@@ -1198,6 +1220,9 @@ module bbm_tb;
         wait_done();
         check_generic(-1);
         check_reset_order();
+
+        for (int save = 2; save < config_value[CFG_EPOCHS]; save++)
+            run_record_save();
     endtask
 
     task automatic run_reset_mix();
@@ -1261,7 +1286,6 @@ module bbm_tb;
     endtask
 
     `include "tb/test_status_busy.sv"
-    `include "tb/test_pool_len_save.sv"
 
     // register dump for a run that stopped
     task automatic dump_state();
@@ -1327,6 +1351,8 @@ module bbm_tb;
         monitor_on = 0;
         monitor_active = 0;
         commits_checked = 0;
+        for (int c = 0; c < CHANNELS; c++)
+            pass_base[c] = 0;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         trace = $test$plusargs("trace");
@@ -1341,16 +1367,16 @@ module bbm_tb;
         config_value[CFG_WITHDRAW_MAX] = config_value[CFG_WITHDRAW_MAX] == 0 ? 15 : config_value[CFG_WITHDRAW_MAX];
         #(100.0);
         checks_on = 1;
+        fail_writes_on = 0;
         fork
             commit_monitor();
+            fail_writes();
         join_none
         case (test_name)
+            "workload": run_workload();
             "reset_core": run_reset_core();
             "reset_fl": run_reset_fl();
             "reset_mix": run_reset_mix();
-            "record_reset", "record_bound": run_record_reset();
-            "status_busy": run_status_busy();
-            "pool_len_save": run_pool_len_save();
             default: run_model_case();
         endcase
         $display("%0d pages taken, %0d requested, %0d withdrawals, %0d programs, %0d records", dma_pages,

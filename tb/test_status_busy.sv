@@ -34,7 +34,8 @@
         return count;
     endfunction
 
-    task automatic run_status_busy();
+    // the sustained save, with the STATUS.BUSY checks before it, after its last page and after rst_core_n
+    task automatic run_workload();
         int value;
         int pool_word;
         int tries;
@@ -44,6 +45,7 @@
         rst_fl_n = 1;
         presetn = 1;
         expect_not_busy_in_die_reset();
+        check_poll_refused();
         wait_ready();
         expect_not_busy("with every channel ready after reset");
 
@@ -60,6 +62,7 @@
         load_map();
         configure(0);
         monitor_on = 1;
+        start_fail_writes();
         dma_new = stream[0];
 
         // pages in the partitions: with SAVE_EN clear, BUSY alone locks the SRAMs and CH_POOL_LEN
@@ -90,8 +93,10 @@
         if (pages_without_status() != 0)
             error($sformatf("STATUS reads %08h with %0d pages still without status", value, pages_without_status()));
         wait_done();
-        check_generic(0);
+        check_generic(-1);
         check_expected();
+        check_interrupt();
+        report_rate();
 
         // the SRAMs and CH_POOL_LEN take writes again
         quiet = 0;
