@@ -435,7 +435,8 @@ Runs
        inside the collection window. Then, in each die group, a redirect sampled while a page that holds the
        group's last free entry is half written. The run fails if any of these cases did not happen.
    * - ``+test=workload +seed=2 +fl_ps=10070``
-     - As above, with spares on other dies and lost blocks.
+     - As above, with spares on other dies and lost blocks. The window case comes first, while the small
+       pool still has spares, and is repeated on new blocks until a cancelled page meets the window.
    * - ``+test=reset_core +seed=3 +fl_ps=9950``
      - ``rst_core_n`` alone in mid-traffic, three times, with the flash side up. The channel is enabled by
        the first access after the synchronizer releases, and the pool is read back after each reset.

@@ -191,8 +191,11 @@ module chan_check
 
     // the channel takes pages: 1, 0 or X while the flags may still follow a change
     function automatic int takes_pages();
-        if (!core_active || fl_in_reset)
+        if (!core_active)
             return 0;
+        // rst_fl_n reaches the flags through a two-stage synchronizer and the flag registers
+        if (fl_in_reset)
+            return $realtime - fl_reset_at > 50.0 ? 0 : X;
         if (cfg_pending && cfg_write_held && cfg_addr_held == CH_CTRL)
             return X;
         if (!enable)

@@ -951,7 +951,23 @@ module chan_tb;
     endtask
 
     // tests
-    task automatic test_workload(input int blocks, input int pages_per_block, input int per_die [4], input int order);
+    // A failing page whose later pages are held until the collection window opens. Whether the held page
+    // meets the window depends on the halves and entries free at the redirect, so the case is repeated on
+    // new blocks until one does.
+    task automatic window_case();
+        int logical;
+        for (int attempt = 0; attempt < 4 && window_arrivals == 0; attempt++) begin
+            window_next = 1;
+            logical = new_block(1, 0);
+            fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
+            for (int page = 0; page < 12; page++)
+                todo.push_back(lpn_of(logical, page));
+            drain(3000);
+        end
+    endtask
+
+    task automatic test_workload(input int blocks, input int pages_per_block, input int per_die [4], input int order,
+                                 input bit window_first);
         int seen;
         int logical;
         fail_pct = 12;
@@ -961,6 +977,13 @@ module chan_tb;
         markers = 1;
         setup(48, 20000, per_die, order);
         check_pool_readback();
+
+        // a small pool has no spare left for the window case after the random fails, so it comes first
+        if (window_first) begin
+            fail_pct = 0;
+            window_case();
+            fail_pct = 12;
+        end
         make_stream(blocks, pages_per_block, 20);
         repeat (20000) @(posedge clk_core);
         cfg_write_refused(CH_POLL, 100);
@@ -987,14 +1010,9 @@ module chan_tb;
             todo.push_back(lpn_of(logical, page));
         drain(3000);
 
-        // and again, with the later pages held until the window opens
-        window_next = 1;
-        logical = new_block(1, 0);
-        fail_mode[physical_key(0, map_die[logical], map_block[logical], 0)] = FAIL_PLAIN;
-        for (int page = 0; page < 12; page++)
-            todo.push_back(lpn_of(logical, page));
-        drain(3000);
-
+        // and again, unless the small pool's run has had it first
+        if (!window_first)
+            window_case();
         // In each die group, page 0 fails and its redirect is sampled while page 3, which holds the last free
         // entry of the group, is half written. Random traffic seldom fills a group, so without these cases the
         // highest entry of a group is rarely hit by a redirect while it is open.
@@ -1271,9 +1289,9 @@ module chan_tb;
         case (test_name)
             "workload": begin
                 if (seed == 1)
-                    test_workload(12, 4, per_die_full, 1);
+                    test_workload(12, 4, per_die_full, 1, 0);
                 else
-                    test_workload(10, 4, per_die_small, 1);
+                    test_workload(10, 4, per_die_small, 1, 1);
             end
             "reset_core": test_reset_core();
             "reset_fl": test_reset_fl();

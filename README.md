@@ -29,13 +29,15 @@ below). Release 1.2 has a fault: with `CH_TIMEOUT` at FFFFFFh a die that never a
 Release 1.3 (d767188) fixes it by a functional ECO on release 1.2's routed partition, with the fix as a patch
 applied to a copy of rtl/ and the top's layout kept (Release 1.3 below).
 
-Release 2.0 is being built. It rebuilds both levels from an RTL that takes the time-out fix, frozen at
-c8e6011, with spare cell clusters at both levels for metal-only changes, a partition five rows taller
+Release 2.0 is being built. It rebuilds both levels from an RTL that takes the time-out fix and the mend of
+four faults of c8e6011 (STATUS.BUSY, `CH_POOL_LEN` during a save, 64 refetch records, reset-domain
+crossings), frozen at 91b031f, with spare cell clusters at both levels for metal-only changes, a partition five rows taller
 (1,000 x 1,008.9 um) and a top of 4,200 x 1,748.9 um, setup and hold bars of +0.25 ns and +0.020 ns in the
 flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
-round the keep-out removed (Release 2.0 below, runs/respin.rst). Its routed trials of both levels are
-recorded there; its release build from an empty build folder has not been run yet, so the figures of the
-table below are still those of release 1.3 and earlier. Each earlier release is built from its own commit
+round the keep-out removed (Release 2.0 below, runs/respin.rst, runs/mend.rst). The routed trials of
+c8e6011 are recorded there; the build of the mended RTL from an empty build folder has routed the
+partition and was still laying out the top when these figures were written, so the figures of the table
+below are still those of release 1.3 and earlier unless a cell names release 2.0. Each earlier release is built from its own commit
 (Releases and how they are built, below).
 
 ## Targets and results
@@ -181,8 +183,8 @@ Open:
 - The partition bench's review rows BR-2 to BR-4, BR-7 and BR-9 to BR-16 (doc/design_review.rst), among them
   status answers late in their 16-cycle limit, the dead bit's timing, and rules that the Interface chapter
   would have to state first (when `busy` falls, the partition's crossing latencies). The bench's window
-  case passes its listed seeds only: on other seeds the small pool runs out of spares and no collection
-  window opens.
+  case is repeated until a cancelled page meets the window and, in the small pool's run, comes before the
+  random fails; on other seeds of the full pool's run it is not known to meet the window.
 - Sign-off's bench check measured the partition's runs and the top's at 41 s in the recorded partition run,
   over its 40 s, and noted it.
 - The ECO rounds' limit reading adds only the worst slew and capacitance pin of each kind, so several
