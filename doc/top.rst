@@ -119,6 +119,9 @@ Redirects in the pipeline
 A redirect cancels a page of block ``redir_block`` with a page index of at least ``redir_page``. The
 top compares the broadcast with the read register, L1 and L2 in the cycle in which it drives
 ``redir_valid``, and sets the page's cancel mark as it moves on. The other registers need no compare.
+The block and page compares are made one cycle earlier, against the report that the engine decides
+on, which is the one that the broadcast carries, and each result is registered with its stage. Only
+``redir_valid`` is read in the redirect cycle itself.
 
 * The map is written in the redirect cycle, and the engine chooses that cycle so that I1 is empty in
   it. It holds back whenever ``dma_ready`` is high for a first word, which covers every first word

@@ -210,6 +210,8 @@ module bbm_top
     logic                       l2_cancel;
     logic                       l2_requested;
     logic [RECORD_BITS-1:0]     l2_record;
+    logic [CHANNELS-1:0]        l2_channel;
+    logic                       l2_redirected;
     logic                       map_mem_ready;
     logic [31:0]                map_mem_rdata;
     logic                       map_busy;
@@ -400,8 +402,6 @@ module bbm_top
         .record_stopped     (record_stopped),
         .record_in_pipe     (record_in_pipe),
         .redir_valid        (redir_valid),
-        .redir_block        (redir_block),
-        .redir_page         (redir_page),
         .redir_lost         (redir_lost),
         .engine_request     (map_request),
         .engine_write       (map_write),
@@ -428,6 +428,8 @@ module bbm_top
         .l2_cancel          (l2_cancel),
         .l2_requested       (l2_requested),
         .l2_record          (l2_record),
+        .l2_channel         (l2_channel),
+        .l2_redirected      (l2_redirected),
         .unmapped_event     (unmapped_event),
         .lost_event         (lost_event),
         .lost_lpn           (lost_lpn),
@@ -437,32 +439,31 @@ module bbm_top
     stripe_issue #(
         .RECORDS (RECORDS)
     ) u_stripe_issue (
-        .clk          (clk_core),
-        .rst_n        (rst_n),
-        .l2_valid     (l2_valid),
-        .l2_sop       (l2_sop),
-        .l2_data      (l2_data),
-        .l2_lpn       (l2_lpn),
-        .l2_die       (l2_die),
-        .l2_block     (l2_block),
-        .l2_cancel    (l2_cancel),
-        .l2_requested (l2_requested),
-        .l2_record    (l2_record),
-        .redir_valid  (redir_valid),
-        .redir_block  (redir_block),
-        .redir_page   (redir_page),
-        .page_valid   (page_valid),
-        .page_sop     (page_sop),
-        .page_data    (page_data),
-        .page_lpn     (page_lpn),
-        .page_die     (page_die),
-        .page_block   (page_block),
-        .page_seq     (page_seq),
-        .page_cancel  (page_cancel),
-        .next_seq     (next_seq),
-        .stamp_valid  (stamp_valid),
-        .stamp_record (stamp_record),
-        .stamp_seq    (stamp_seq)
+        .clk           (clk_core),
+        .rst_n         (rst_n),
+        .l2_valid      (l2_valid),
+        .l2_sop        (l2_sop),
+        .l2_data       (l2_data),
+        .l2_lpn        (l2_lpn),
+        .l2_die        (l2_die),
+        .l2_block      (l2_block),
+        .l2_cancel     (l2_cancel),
+        .l2_requested  (l2_requested),
+        .l2_record     (l2_record),
+        .l2_channel    (l2_channel),
+        .l2_redirected (l2_redirected),
+        .page_valid    (page_valid),
+        .page_sop      (page_sop),
+        .page_data     (page_data),
+        .page_lpn      (page_lpn),
+        .page_die      (page_die),
+        .page_block    (page_block),
+        .page_seq      (page_seq),
+        .page_cancel   (page_cancel),
+        .next_seq      (next_seq),
+        .stamp_valid   (stamp_valid),
+        .stamp_record  (stamp_record),
+        .stamp_seq     (stamp_seq)
     );
 
     redirect_engine #(

@@ -166,12 +166,6 @@ module commit_order
     logic [RECORDS-1:0]       issuing;
     logic [RECORDS-1:0]       older_issuing;
 
-    always_comb begin
-        for (int r = 0; r < RECORDS; r++) begin
-            issuing[r] = state[r] == REQUEST && next_request[r] <= {1'b0, last_page[r]};
-        end
-    end
-
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
             older_issuing <= '0;
@@ -188,17 +182,43 @@ module commit_order
     logic [7:0]               older_seen_last;
     logic [RECORD_BITS-1:0]   older_seen_index;
     logic [7:0]               carry_last;
+    logic [RECORDS-1:0]       older_here;
     logic [RECORDS-1:0]       held;
 
     // Keep the served block's record from committing while the engine is busy, because the
     // engine may write its new record into that slot.
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
-            held[r] = engine_busy && older_seen && older_seen_index == RECORD_BITS'(r);
+            older_here[r] = older_seen && older_seen_index == RECORD_BITS'(r);
+            held[r] = engine_busy && older_here[r];
         end
     end
 
-    // free slot, older record of the remapped block, next request
+    // free slot, older record of the remapped block, next request, next commit
+    logic [RECORDS-1:0]                free_request;
+    logic [RECORDS-1:0]                older_request;
+    logic [RECORDS-1:0]                issue_request;
+    logic [RECORDS-1:0]                commit_ready;
+    logic [RECORDS-1:0]                record_done;
+    logic [RECORDS-1:0][SEQ_BITS-1:0]  distance;
+    logic [RECORDS-1:0]                reached;
+    logic [RECORDS-1:0][13:0]          journal_indices;
+
+    always_comb begin
+        for (int r = 0; r < RECORDS; r++) begin
+            // the count has reached the stamp while their difference modulo 256 is below 128
+            distance[r] = committed[record_block[r][1:0]] - stamp[r];
+            reached[r] = !distance[r][SEQ_BITS-1];
+            free_request[r] = state[r] == EMPTY;
+            older_request[r] = state[r] != EMPTY && !record_stopped[r] && record_block[r] == remap_block;
+            issue_request[r] = issuing[r] && !older_issuing[r];
+            record_done[r] = state[r] == DONE && !record_in_pipe[r];
+            commit_ready[r] = record_done[r] && !retired[r] && reached[r] && !held[r];
+            journal_indices[r] = {chain_first[r], journal_index[r]};
+        end
+    end
+
+    // lowest record first
     logic                     free_found;
     logic [RECORD_BITS-1:0]   free_slot;
     logic                     older_found;
@@ -208,42 +228,49 @@ module commit_order
     logic [RECORD_BITS-1:0]   issue_slot;
     logic                     commit_found;
     logic [RECORD_BITS-1:0]   commit_slot;
-    logic [RECORDS-1:0][SEQ_BITS-1:0]  distance;
-    logic [RECORDS-1:0]       reached;
+    logic [13:0]              commit_indices;
 
-    always_comb begin
-        free_found = 1'b0;
-        free_slot = '0;
-        older_found = 1'b0;
-        older_last = '0;
-        older_index = '0;
-        issue_found = 1'b0;
-        issue_slot = '0;
-        commit_found = 1'b0;
-        commit_slot = '0;
-        for (int r = RECORDS - 1; r >= 0; r--) begin
-            // the count has reached the stamp while their difference modulo 256 is below 128
-            distance[r] = committed[record_block[r][1:0]] - stamp[r];
-            reached[r] = !distance[r][SEQ_BITS-1];
-            if (state[r] == EMPTY) begin
-                free_found = 1'b1;
-                free_slot = RECORD_BITS'(r);
-            end
-            if (state[r] != EMPTY && !record_stopped[r] && record_block[r] == remap_block) begin
-                older_found = 1'b1;
-                older_last = last_page[r];
-                older_index = RECORD_BITS'(r);
-            end
-            if (state[r] == REQUEST && !older_issuing[r] && next_request[r] <= {1'b0, last_page[r]}) begin
-                issue_found = 1'b1;
-                issue_slot = RECORD_BITS'(r);
-            end
-            if (state[r] == DONE && !retired[r] && !record_in_pipe[r] && reached[r] && !held[r]) begin
-                commit_found = 1'b1;
-                commit_slot = RECORD_BITS'(r);
-            end
-        end
-    end
+    first_set #(
+        .WIDTH (RECORDS)
+    ) u_free_pick (
+        .request  (free_request),
+        .data     ('0),
+        .found    (free_found),
+        .index    (free_slot),
+        .selected ()
+    );
+
+    first_set #(
+        .WIDTH     (RECORDS),
+        .DATA_BITS (8)
+    ) u_older_pick (
+        .request  (older_request),
+        .data     (last_page),
+        .found    (older_found),
+        .index    (older_index),
+        .selected (older_last)
+    );
+
+    first_set #(
+        .WIDTH (RECORDS)
+    ) u_issue_pick (
+        .request  (issue_request),
+        .data     ('0),
+        .found    (issue_found),
+        .index    (issue_slot),
+        .selected ()
+    );
+
+    first_set #(
+        .WIDTH     (RECORDS),
+        .DATA_BITS (14)
+    ) u_commit_pick (
+        .request  (commit_ready),
+        .data     (journal_indices),
+        .found    (commit_found),
+        .index    (commit_slot),
+        .selected (commit_indices)
+    );
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,14 +295,17 @@ module commit_order
     // reset keeps one slot.
     logic                     commit_walk;
     logic [RECORD_BITS-1:0]   commit_slot_q;
+    logic [6:0]               commit_first;
     logic                     reuse;
     logic                     older_committing;
     logic                     older_live;
 
     // an older record whose own commit is already requested leaves the chain
     assign older_committing = commit_request && !commit_walk && commit_slot_q == older_seen_index;
-    assign older_live = older_seen && state[older_seen_index] != EMPTY && !older_committing;
-    assign reuse = older_live && state[older_seen_index] == DONE && !record_in_pipe[older_seen_index];
+
+    // the older record's state through its decoded slot
+    assign older_live = |(older_here & ~free_request) && !older_committing;
+    assign reuse = older_live && |(older_here & record_done);
 
     // The slot is chosen in the engine's decision cycle and registered for the record write in
     // the next one. A slot free then stays free, and a reused record takes no page meanwhile.
@@ -283,6 +313,7 @@ module commit_order
     logic                     create_reuse;
     logic [RECORD_BITS-1:0]   create_older;
     logic [RECORD_BITS-1:0]   create_slot;
+    logic [6:0]               create_first;
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
@@ -290,11 +321,13 @@ module commit_order
             create_reuse <= 1'b0;
             create_older <= '0;
             create_slot <= '0;
+            create_first <= '0;
         end else begin
             create_live <= older_live;
             create_reuse <= reuse;
             create_older <= older_seen_index;
             create_slot <= reuse ? older_seen_index : free_slot;
+            create_first <= chain_first[older_seen_index];
         end
     end
 
@@ -400,12 +433,45 @@ module commit_order
                     stamp[r] <= next_seq[remap_block[1:0]];
                     journal_index[r] <= remap_index;
                     if (create_live) begin
-                        chain_first[r] <= chain_first[create_older];
+                        chain_first[r] <= create_first;
                     end else begin
                         chain_first[r] <= remap_index;
                     end
                 end
             end
+        end
+    end
+
+    // Requests outstanding, registered from the records' next state so that the request pick
+    // and the wait for an older record start from a register.
+    logic [RECORDS-1:0]       request_step;
+    logic [RECORDS-1:0]       range_enter;
+    logic [RECORDS-1:0]       request_stay;
+    logic [RECORDS-1:0]       slot_written;
+    logic [RECORDS-1:0][8:0]  request_next;
+    logic [RECORDS-1:0][7:0]  range_next;
+    logic [RECORDS-1:0]       issuing_next;
+
+    always_comb begin
+        for (int r = 0; r < RECORDS; r++) begin
+            request_step[r] = request_load && issue_record == RECORD_BITS'(r);
+            request_next[r] = request_step[r] ? next_request[r] + 9'd1 : next_request[r];
+            range_enter[r] = range_taken && state[r] == RANGE && record_block[r] == range_taken_block;
+            range_next[r] = (range_taken_last > last_page[r]) ? range_taken_last : last_page[r];
+            request_stay[r] = state[r] == REQUEST && !(next_accept[r] > {1'b0, last_page[r]});
+            slot_written[r] = (record_create && create_slot == RECORD_BITS'(r))
+                || (commit_grant && !commit_walk && commit_slot_q == RECORD_BITS'(r));
+            issuing_next[r] = !slot_written[r]
+                && ((range_enter[r] && request_next[r] <= {1'b0, range_next[r]})
+                || (request_stay[r] && request_next[r] <= {1'b0, last_page[r]}));
+        end
+    end
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            issuing <= '0;
+        end else begin
+            issuing <= issuing_next;
         end
     end
 
@@ -466,10 +532,10 @@ module commit_order
         end else begin
             case (walk_state)
                 WALK_IDLE: begin
-                    if (commit_grant && !commit_walk && chain_first[commit_slot_q] != commit_index) begin
+                    if (commit_grant && !commit_walk && commit_first != commit_index) begin
                         walk_state <= WALK_READ;
                         walk_head <= 1'b1;
-                        walk_first <= chain_first[commit_slot_q];
+                        walk_first <= commit_first;
                         probe_index <= commit_index;
                     end
                 end
@@ -506,6 +572,7 @@ module commit_order
             commit_request <= 1'b0;
             commit_walk <= 1'b0;
             commit_slot_q <= '0;
+            commit_first <= '0;
             commit_index <= '0;
         end else if (commit_grant) begin
             commit_request <= 1'b0;
@@ -517,7 +584,8 @@ module commit_order
             commit_request <= 1'b1;
             commit_walk <= 1'b0;
             commit_slot_q <= commit_slot;
-            commit_index <= journal_index[commit_slot];
+            commit_first <= commit_indices[13:7];
+            commit_index <= commit_indices[6:0];
         end
     end
 

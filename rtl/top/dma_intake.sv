@@ -105,22 +105,21 @@ module dma_intake
 
     assign room = half_free_q[first_lpn[1:0]] && entry_free_q[first_lpn[1:0]][first_lpn[3:2]];
 
-    always_comb begin
-        block_taken = 1'b0;
-        requested = 1'b0;
-        requested_record = '0;
-        for (int r = RECORDS - 1; r >= 0; r--) begin
-            if (block_match[r]) begin
-                if (taking[r]) begin
-                    block_taken = 1'b1;
-                end
-                if (admitting[r] && page_match[r]) begin
-                    requested = 1'b1;
-                    requested_record = RECORD_BITS'(r);
-                end
-            end
-        end
-    end
+    // the lowest record that requested the page
+    logic [RECORDS-1:0]       request_match;
+
+    assign block_taken = |(block_match & taking);
+    assign request_match = block_match & admitting & page_match;
+
+    first_set #(
+        .WIDTH (RECORDS)
+    ) u_record_pick (
+        .request  (request_match),
+        .data     ('0),
+        .found    (requested),
+        .index    (requested_record),
+        .selected ()
+    );
 
     assign admit = save_en && (&channel_seen) && room && !record_written && (requested || !block_taken);
 

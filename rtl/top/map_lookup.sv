@@ -26,8 +26,6 @@ module map_lookup
 
     // redirect broadcast
     input  logic                           redir_valid,
-    input  logic [11:0]                    redir_block,
-    input  logic [7:0]                     redir_page,
     input  logic                           redir_lost,
 
     // redirect engine
@@ -62,6 +60,8 @@ module map_lookup
     output logic                           l2_cancel,
     output logic                           l2_requested,
     output logic [RECORD_BITS-1:0]         l2_record,
+    output logic [CHANNELS-1:0]            l2_channel,
+    output logic                           l2_redirected,
 
     // events
     output logic                           unmapped_event,
@@ -200,6 +200,10 @@ module map_lookup
 
     assign recheck = i1_requested ? record_stopped[i1_record] : taken_block;
 
+    logic         read_hit;
+    logic         l1_hit;
+    logic         l2_hit;
+
     // descriptor while the SRAM reads
     logic                     read_valid;
     logic                     read_sop;
@@ -236,8 +240,7 @@ module map_lookup
     end
 
     assign read_first = read_valid && read_sop;
-    assign read_redirected = redir_valid && redir_block == {read_lpn[19:12], read_lpn[3:0]}
-        && read_lpn[11:4] >= redir_page;
+    assign read_redirected = redir_valid && read_hit;
 
     // stage L1
     logic                     l1_valid;
@@ -274,16 +277,14 @@ module map_lookup
 
 
     // stage L2
-    logic [11:0]  l1_block;
     logic         entry_valid;
     logic         entry_remapped;
     logic         redirected;
     logic         first;
 
-    assign l1_block = {l1_lpn[19:12], l1_lpn[3:0]};
     assign entry_valid = read_entry[15];
     assign entry_remapped = read_entry[14];
-    assign redirected = redir_valid && redir_block == l1_block && l1_lpn[11:4] >= redir_page;
+    assign redirected = redir_valid && l1_hit;
     assign first = l1_valid && l1_sop;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -297,8 +298,12 @@ module map_lookup
             l2_cancel <= 1'b0;
             l2_requested <= 1'b0;
             l2_record <= '0;
+            l2_channel <= '0;
         end else begin
             l2_valid <= l1_valid;
+            for (int c = 0; c < CHANNELS; c++) begin
+                l2_channel[c] <= l1_valid && l1_lpn[1:0] == 2'(c);
+            end
             l2_sop <= first;
             if (l1_valid) begin
                 l2_data <= l1_data;
@@ -314,13 +319,38 @@ module map_lookup
         end
     end
 
+    // Redirect compares, made a cycle ahead with the engine's report. A redirect is broadcast
+    // in the cycle after its decision with the block and page of that report, so a stage whose
+    // hit is set holds a page that the redirect cancels.
+    logic [19:0]  read_next;
+    logic [19:0]  l1_next;
+    logic [19:0]  l2_next;
+
+    function automatic logic redirect_hit(input logic [19:0] lpn, input logic [19:0] report);
+        return {lpn[19:12], lpn[3:0]} == {report[19:12], report[3:0]} && lpn[11:4] >= report[11:4];
+    endfunction
+
+    assign read_next = lookup_access ? i1_lpn : read_lpn;
+    assign l1_next = read_first ? read_lpn : l1_lpn;
+    assign l2_next = first ? l1_lpn : l2_lpn;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_hit <= 1'b0;
+            l1_hit <= 1'b0;
+            l2_hit <= 1'b0;
+        end else begin
+            read_hit <= redirect_hit(read_next, engine_lost_lpn);
+            l1_hit <= redirect_hit(l1_next, engine_lost_lpn);
+            l2_hit <= redirect_hit(l2_next, engine_lost_lpn);
+        end
+    end
+
     // pages that a lost redirect cancels here, unless an earlier redirect had cancelled them
-    logic         l2_redirected;
     logic         stage_lost;
     logic [19:0]  stage_lost_lpn;
 
-    assign l2_redirected = redir_valid && redir_block == {l2_lpn[19:12], l2_lpn[3:0]}
-        && l2_lpn[11:4] >= redir_page;
+    assign l2_redirected = redir_valid && l2_hit;
 
     always_comb begin
         stage_lost = redir_lost;

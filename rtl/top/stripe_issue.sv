@@ -17,11 +17,8 @@ module stripe_issue
     input  logic                               l2_cancel,
     input  logic                               l2_requested,
     input  logic [RECORD_BITS-1:0]             l2_record,
-
-    // redirect broadcast
-    input  logic                               redir_valid,
-    input  logic [11:0]                        redir_block,
-    input  logic [7:0]                         redir_page,
+    input  logic [CHANNELS-1:0]                l2_channel,
+    input  logic                               l2_redirected,
 
     // stage S1, page ports of each channel
     output logic [CHANNELS-1:0]                page_valid,
@@ -42,12 +39,10 @@ module stripe_issue
 
     logic [1:0]   channel;
     logic         first;
-    logic         redirected;
 
+    // l2_channel decodes the channel of l2_lpn for each valid word
     assign channel = l2_lpn[1:0];
     assign first = l2_valid && l2_sop;
-    assign redirected = redir_valid && redir_block == {l2_lpn[19:12], l2_lpn[3:0]}
-        && l2_lpn[11:4] >= redir_page;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -62,17 +57,17 @@ module stripe_issue
             next_seq <= '0;
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
-                page_valid[c] <= l2_valid && channel == 2'(c);
-                page_sop[c] <= first && channel == 2'(c);
-                if (l2_valid && channel == 2'(c)) begin
+                page_valid[c] <= l2_channel[c];
+                page_sop[c] <= l2_sop && l2_channel[c];
+                if (l2_channel[c]) begin
                     page_data[c] <= l2_data;
                 end
-                if (first && channel == 2'(c)) begin
+                if (l2_sop && l2_channel[c]) begin
                     page_lpn[c] <= l2_lpn;
                     page_die[c] <= l2_die;
                     page_block[c] <= l2_block;
                     page_seq[c] <= next_seq[c];
-                    page_cancel[c] <= l2_cancel || redirected;
+                    page_cancel[c] <= l2_cancel || l2_redirected;
                     next_seq[c] <= next_seq[c] + 1'b1;
                 end
             end
