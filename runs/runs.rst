@@ -814,3 +814,39 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - respin.rst
+   * - bbm_channel, mended RTL of 8bcb2db, empty build folder, 8 threads
+     - final; ECO rounds 61, 3, 1, 0
+     - +0.39
+     - 0
+     - +0.05
+     - 
+     - 0
+     - 322,252
+     - mend.rst
+   * - bbm_channel, recorded sign-off run at 784b0da (SIGNOFF PASS, 29 passed; mutants 29 of 30, 19 of 20)
+     - final, sign-off
+     - +0.390
+     - 0
+     - +0.045
+     - 
+     - clean
+     - 322,252
+     - mend.rst
+   * - bbm_top, mended RTL of 8bcb2db (64 records), on the partition above
+     - placement; stopped in the first tree stage
+     - -12.12
+     - -989.9
+     - +0.038
+     - 
+     - 
+     - 1,186,901
+     - mend.rst
+   * - bbm_top, record picks as balanced trees (edd48c4), on the same partition
+     - placement
+     - -3.42
+     - -165.4
+     - -0.111
+     - 
+     - 
+     - 1,185,901
+     - mend.rst

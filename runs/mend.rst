@@ -1,0 +1,204 @@
+Release 2.0: the mend of four RTL faults and two sign-off items
+================================================================
+
+The RTL frozen at c8e6011 had four faults, each found by a case at the block's ports, and two sign-off
+items of the top were weaker than the project claimed. The RTL freeze 91b031f mends all four at their
+cause, adds a check for each that fails on c8e6011, and the top's feed points and hold row are brought
+to what sign-off reads. The partition has been laid out and signed off again from that freeze; the top's
+record logic did not time at 64 records and is being restructured (Top, below).
+
+Faults and their checks
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Check, and what it gives on c8e6011
+   * - ``STATUS.BUSY`` set with no page in flight, refusing SRAM writes after a pool write and during
+       die resets
+     - ``status_busy`` took in the partitions' ``busy``, the clock-wake flag, which also covers pool
+       scans, configuration accesses and die resets
+     - the top's pipeline, engine and records, and a register of each channel's ``next_seq`` against
+       its ``cmt_count``
+     - ``workload``: ``STATUS reads 00000010 while the channels reset their dies``
+   * - a ``CH_POOL_LEN`` write during a save restarts the pool and gives a used spare to a second block
+     - ``top_regs`` locked only the map, journal and pool regions
+     - ``CH_POOL_LEN`` writes locked like pool writes
+     - ``double_fail``: ``APB write of 00000001 to 700c was not refused``
+   * - blocks lost with spares and journal left when more than 16 blocks need a record at once
+     - 16 refetch records, one a die, while the DMA may interleave pages so that every tracker entry
+       holds a different block
+     - ``RECORDS`` = ``CHANNELS`` x ``ENTRIES`` = 64
+     - ``reset_fl``, saves 3 to 5 (26 blocks open at ``rst_fl_n``, 32 fails, 40 blocks open at
+       ``rst_fl_n``): a lost block in each, for example ``map entry of logical block 030 reads 4013``
+   * - ``rst_fl_n`` clears CLK_CORE registers that logic of the ``rst_core_n`` domain samples
+     - the CLK_CORE side of the status return and staging crossings was reset asynchronously by
+       either port
+     - that side reset by ``rst_core_n`` alone and cleared by ``rst_fl_n`` synchronously, with the
+       write pointer and return flag synchronizers one stage longer than the clear; the same in the APB
+       slave for ``presetn`` and ``rst_core_n``
+     - ``make measure-resets``: 55 faults in the partition, 244 at the top (24 of its own)
+
+The mend of the reset crossings adds a cycle to the status return and to the return of a staging half on
+CLK_CORE, because their synchronizers have three stages. The APB request synchronizer gains a stage in
+the same way, and the access lengths in PCLK cycles are unchanged at every phase between the two clocks.
+First words can now be taken at up to the sixth CLK_CORE edge after ``rst_fl_n`` falls (the third
+before), and are failed and refetched as before.
+
+``make measure-resets`` reads both levels' RTL with Yosys, traces every asynchronous reset to its ports
+through the reset synchronizers, and reports a flop whose source flop on the same clock can be reset
+while it is not. It fails on its bad input (tests/cases/reset_crossing.sv) and on c8e6011::
+
+    bbm_channel: 55 faults (status FIFO read side, fl_busy, ready, busy and dead synchronizers,
+    half_free, each reset by either port and read by logic of rst_core_n alone)
+    bbm_top: 244 faults, 4 x 55 of the partitions and 24 of the APB slave
+
+and passes on 91b031f at both levels.
+
+Feed points and the hold row
+----------------------------
+
+The top's floorplan stage now writes the feed points of its TopMetal2 straps and fails when the
+``[power]`` table of signoff/bbm_top.common.toml differs. On the table written for the 1,730 um outline
+it failed with 4 stale and 6 missing points (two VSS points between straps, the VDD strap at
+1,695.34 um fed only at the die edges, the VSS strap at 1,335.34 um no longer cut). The new table holds
+56 VDD and 52 VSS points. The hold pending row of the top now names the 24 PHY inputs, and
+``make measure-hold`` (scripts/hold_misses.py) fails the recorded run when any other hold endpoint
+misses. It has been seen to fail on tests/cases/hold_register_miss, and has not yet read a top run of
+this design.
+
+Stops on the way
+----------------
+
+The checks were first written as five new runs, which took the bench to 17, and sign-off's design check
+allows twelve::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/runs: 17 runs (at most 12)
+
+The runs were folded into their hosts (639f988): ``double_fail`` writes ``CH_POOL_LEN`` after each
+fail, ``workload`` checks ``STATUS.BUSY`` around its save, and ``reset_fl`` runs the three record cases
+as its third to fifth saves. Each host fails on c8e6011 at the folded check, and the twelve runs take
+about 48 s together, over sign-off's 40 s (a note, not a failure).
+
+The top's place stage stopped on its first run of 91b031f::
+
+    FAIL: chain 0 has 487 flops, over 300
+
+The 64 records put about 7,300 CLK_CORE flops on the top's 15 CLK_CORE chains, whose ports the
+interface fixes, so the top's chains may hold 512 flops (20.5 us a load at the 40 ns shift period) and
+the partition keeps 300 (8bcb2db). The partition was built again from its place stage because the chain
+limits share a file with it; its second build repeats the first (61 misses after routing, then 3, 1 and
+0 in its ECO rounds).
+
+The top's first placement of the mended RTL (8bcb2db, 62,437 cells after synthesis against 19,810, and
+82,877 placed with placement repair) showed that the record logic does not time at 64 records::
+
+    utilization_pct 41.5 (cells over core less macros)
+    setup_wns_ns -12.123
+    setup_tns_ns -989.891
+    hold_wns_ns 0.038
+
+351 endpoints were below -1 ns. The worst are the record picks of ``commit_order`` (free slot, older
+record, request and commit slot), written as loops in which a lower record overrides a higher one, which
+synthesis builds as one mux a record: at 16 records they were a quarter as deep. The run was stopped in
+the first tree stage, since no repair can take 12 ns out of such a chain.
+
+.. list-table:: Worst placement paths of the top on 8bcb2db
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst slack (ns)
+   * - ``engine_lost_lpn``
+     - ``u_commit_order.older_seen_last``
+     - 5
+     - -12.12
+   * - ``record_block``
+     - ``commit_index``
+     - 7
+     - -11.80
+   * - ``record_block``
+     - ``u_commit_order.older_seen_index``
+     - 2
+     - -10.25
+   * - ``record_block``
+     - ``u_commit_order.commit_slot_q``
+     - 1
+     - -7.61
+   * - ``u_commit_order.committed``
+     - ``u_commit_order.commit_slot_q``
+     - 2
+     - -5.44
+   * - ``u_commit_order.next_request``
+     - ``u_commit_order.older_issuing``
+     - 4
+     - -5.38
+   * - ``u_commit_order.state``
+     - ``u_commit_order.older_issuing``
+     - 38
+     - -3.89
+   * - ``redir_page``
+     - ``lost_lpn``
+     - 19
+     - -3.55
+   * - ``l2_lpn``
+     - ``page_data``
+     - 20
+     - -3.28
+   * - ``u_commit_order.create_older``
+     - ``u_commit_order.chain_first``
+     - 124
+     - -1.96
+
+Partition
+---------
+
+The partition was built from 8bcb2db in an empty build folder at eight threads (place 18:23, final 19:17
+UTC): 61 misses after routing (10 capacitance, 20 hold, 7 setup, 24 slew), then 3, 1 and 0 in the ECO
+rounds. Its final database holds 18,318 placed cells (18,191 without antenna diodes) against release
+1.3's 17,917, and 14,494 after synthesis against 14,357, the difference being the three-stage
+synchronizers and the synchronous clears. The spare clusters are 2.00% of its cell area and the farthest
+flop is 128.6 um from a cluster (``spare_distance``). The flow's final timing reads setup +0.39 ns and
+hold +0.05 ns.
+
+The partition's own bench needed two changes for the mended crossings (784b0da). Its checker took the
+free flags as falling in the cycle in which ``rst_fl_n`` falls, which only the asynchronous clear did,
+and now allows 50 ns for the synchronizer; seven of its ten runs had failed on it. The small pool's
+workload run no longer met its collection-window case, because its random fails had used every spare
+first; the case now comes first in that run and is repeated until a page meets the window.
+
+Top
+---
+
+The top's first placement of the mended RTL (8bcb2db, 62,437 cells after synthesis against 19,810, and
+82,877 placed with placement repair) showed that the record logic did not time at 64 records::
+
+    utilization_pct 41.5 (cells over core less macros)
+    setup_wns_ns -12.123
+    setup_tns_ns -989.891
+    hold_wns_ns 0.038
+
+351 endpoints were below -1 ns. The worst were the record picks of ``commit_order`` (free slot, older
+record, request and commit slot), written as loops in which a lower record overrides a higher one, which
+synthesis builds as one mux a record: at 16 records they were a quarter as deep. The run was stopped in
+the first tree stage, since no repair can take 12 ns out of such a chain.
+
+edd48c4 picks the lowest request by a balanced tree (``first_set``), registers the commit pick's journal
+index and chain start and the request flags, and makes the redirect compares of the lookup pipeline a
+cycle ahead against the report that the broadcast carries. No cycle is added at the ports. A placement
+of it on the same partition read::
+
+    cells 83453
+    setup_wns_ns -3.416
+    setup_tns_ns -165.401
+    hold_wns_ns -0.111
+
+with 57 endpoints below -1 ns, now set by the wires from the records, whose flops spread over 2.4 mm of
+the north region, to their picks (``create_slot`` to ``has_older`` -3.42 ns, ``range_taken_last`` to
+``issuing`` -3.16 ns, ``older_seen`` to ``commit_first`` and ``commit_index`` -3.06 ns). The top has not
+been routed on the mended RTL, and neither level's release build nor the top's sign-off has been run.

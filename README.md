@@ -109,12 +109,18 @@ not signed off. The own measurements give `own checks: 9 passed, 2 open, 0 faile
 1.1's area goals (`die_area`, `placed_cells`). Every miss stands in signoff/pending with its figure and
 cause. The landing checks of release 1.3 (`bash .ci/run`) passed at 4ac507a in a clean clone, 15 passed and 0 failed, in 2,393 s at four threads beside the release build.
 
-Release 2.0 is not built yet. Its routed trials of both levels (runs/respin.rst) met every bar: the
-partition's plain sign-off run passed every check but the record (setup +0.426 ns, hold +0.044 ns, mutants
-26 of 30 and 19 of 20), and `make flat-timing` on the two trials passed with setup +0.426 ns and hold
-+0.021 ns at the fast corner. The top's sign-off was not run on its trial. The landing checks passed at 5679eb3 in a clean clone run alone at eight cores
-(`env -i PATH HOME=<empty> bash .ci/run`): 14 passed and 0 failed in 1,056 s, of which the top's mutants
-took 946 s and the partition's 671 s, side by side (runs/respin.rst, Landing checks).
+Release 2.0 is being built from the mended RTL (runs/mend.rst). Four faults of c8e6011 are mended at
+their cause in the RTL freeze 91b031f, each with a check that fails on c8e6011: `STATUS.BUSY` counts only
+pages in flight and uncommitted records, `CH_POOL_LEN` is refused during a save, the top holds 64
+refetch records (one for each tracker entry of every channel), and `rst_fl_n` and `presetn` reach the
+other reset domain's logic only through synchronizers (`make measure-resets`). The partition was built
+again from an empty build folder at 8bcb2db and its recorded sign-off run at 784b0da gives `SIGNOFF PASS
+bbm_channel`, 29 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 and 19 of 20 (90% and
+85% by the design bench alone), 14,494 cells after synthesis and 20.92 mW. The top is not built: at 64
+records its record logic read setup -12.12 ns at placement on 91b031f, and edd48c4, which picks the
+records by balanced trees, reads -3.42 ns (57 endpoints below -1 ns, set by the records' wires). Its
+layout, its sign-off and both levels' release build in a clean clone are still to come. The figures of the
+table above are those of release 1.3 and earlier.
 
 Closed:
 
@@ -122,9 +128,12 @@ Closed:
   (doc/integration.rst) and the clock trunk chapter with its generated tables from release 1.3's build
   (doc/clock_trunk.rst).
 - Murphi models of the ordering and replay rules (`make model`, outside CI).
-- RTL of both levels at full size, frozen at c8e6011 for release 2.0 with the time-out fix in rtl/
-  (releases 1.0 to 1.3: e4b43dd, with release 1.3's fix as an ECO patch; fault TO-1,
-  doc/design_review.rst).
+- RTL of both levels at full size. Release 2.0's RTL takes the time-out fix (c8e6011) and the mend of
+  four faults (91b031f), and the top's record picks were restructured for timing at edd48c4, which is not
+  yet a freeze of the top (releases 1.0 to 1.3: e4b43dd, with release 1.3's fix as an ECO patch; fault
+  TO-1, doc/design_review.rst).
+- Reset-domain crossings of both levels' RTL checked by `make measure-resets` (in CI): no asynchronous
+  reset clears a flop whose output a flop of another reset domain samples on the same clock.
 - The time-out rule of the Interface chapter proved at the sequencer's ports for every `CH_TIMEOUT` in the
   form of a poll that starts after the time-out (not its threshold at the poll's end), with
   the awaited bits alone as progress, and a bound on the poll arbiter's decisions (`make proof`, in CI);
@@ -134,7 +143,8 @@ Closed:
 - The partition's own bench at its ports (tb/channel/), ten runs in about 11 s, which sign-off counts for
   the partition's coverage and mutants; it catches mutant 17 since release 1.3.
 - The partition signed off: `SIGNOFF PASS` of its ECO configuration in the recorded run of release 1.3,
-  with 26 of 30 and 19 of 20 mutants.
+  with 26 of 30 and 19 of 20 mutants, and `SIGNOFF PASS bbm_channel` of release 2.0's mended partition
+  in its recorded run at 784b0da (29 of 30 and 19 of 20).
 - In release 1.3 (d767188), the ECO as a scripted stage on release 1.2's routed partition, with every
   start cell locked, its own sign-off configuration with a `[frozen]` table and targets, and the base's
   repeat of release 1.2 byte for byte (scripts/compare_builds.py).
@@ -142,7 +152,8 @@ Closed:
   flow's misses, `test_mode` free in the flow's repair (CR-11), views from the same build's top tree with
   a 5 ps check (FR-8), the CR-6 and CR-10 comments, and the top's Metal3 reserve that removes the long
   nets round the keep-out, each shown on the routed trials of runs/respin.rst.
-- Scan at both levels, one clock a chain, at most 168 flops a chain, none ending on a synchronizer's
+- Scan at both levels, one clock a chain, at most 168 flops a chain up to release 1.3 (release 2.0 allows
+  300 in the partition and 512 at the top, whose 64 records put about 7,300 flops on 15 chains), none ending on a synchronizer's
   first stage; the shift mode times the crossing captures' D pins as crossings, proved by a scan shift
   simulation with a random D at each of them.
 - The planned CLK_CORE trunk and the CLK_FL H; insertion (4.156 ns), skew (0.613 ns), trunk spread
@@ -185,16 +196,23 @@ Open:
   would have to state first (when `busy` falls, the partition's crossing latencies). The bench's window
   case is repeated until a cancelled page meets the window and, in the small pool's run, comes before the
   random fails; on other seeds of the full pool's run it is not known to meet the window.
-- Sign-off's bench check measured the partition's runs and the top's at 41 s in the recorded partition run,
-  over its 40 s, and noted it.
 - The ECO rounds' limit reading adds only the worst slew and capacitance pin of each kind, so several
   misses within the timer's 1 fF tolerance take several rounds. The nets that the rounds hold from
   `repair_design` for their antenna diodes get no margin repair in that round.
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
-- The top is 24% over its cell estimate, because a CLK_FL reset in mid-traffic needs sixteen refetch
-  records at once (runs/bench_records.rst).
+- The top's timing at 64 refetch records: placement of edd48c4 reads setup -3.42 ns, TNS -165 ns, with
+  57 endpoints below -1 ns, set by the wires from the records, spread over 2.4 mm, to their picks
+  (runs/mend.rst). The top is not laid out on the mended RTL, its sign-off has not been run, and the
+  release build of release 2.0 in a clean clone has not been run.
+- The top is about four times its cell estimate of 16,000 (62,437 cells after synthesis at 91b031f,
+  65,013 at edd48c4), because the blocks that legal input can hold open at once need 64 refetch records.
+- The top's mutants at 784b0da: 20 of 30 over all modules (two more proved equivalent), redrawn on the
+  mended RTL (signoff/pending, `bbm_top:mutants`).
+- The bench's twelve runs take about 48 s on their own and 64 s in sign-off, over its 40 s.
+- `make measure-resets` does not check flops without a reset as destinations, nor release order, scan
+  mode or crossings between clocks; it finds reset synchronizers by module name.
 - The Murphi models do not count refetch records, and do not model slot reuse or the admission's
   extra cycle.
 - The chip's feed points are not given by the requirements, so the top's sign-off feeds its grid at the
@@ -204,9 +222,25 @@ Open:
 
 ## Release 2.0
 
-Release 2.0 rebuilds both levels from the RTL frozen at c8e6011, which takes release 1.3's time-out fix
-into rtl/ (Design review, TO-1). Its trials and the changes behind them are in runs/respin.rst and the
-Design review chapter (RS-1 to RS-6). Its release build has not been run yet.
+Release 2.0 rebuilds both levels from an RTL that takes release 1.3's time-out fix into rtl/ (c8e6011;
+Design review, TO-1) and mends four faults of it (91b031f; runs/mend.rst). Its trials of c8e6011 and the
+changes behind them are in runs/respin.rst and the Design review chapter (RS-1 to RS-6). Its release
+build has not been run yet.
+
+- The mend (91b031f): `STATUS.BUSY` is a page in flight or a record not committed, and no longer the
+  partitions' clock-wake flag, so pool and map loads are taken after a pool write and during die resets;
+  a `CH_POOL_LEN` write is refused while `SAVE_EN` or `BUSY` is set, like a pool write; the top holds
+  `CHANNELS` x `ENTRIES` = 64 refetch records, since the DMA may interleave pages so that every tracker
+  entry holds a different block; the CLK_CORE side of each crossing is cleared by `rst_fl_n` only through
+  a synchronizer, with one more stage on the data synchronizers, and the APB slave in the same way for
+  `presetn` and `rst_core_n`. The bench runs `workload`, `double_fail` and `reset_fl` (saves 3 to 5)
+  fail on c8e6011, and so does `make measure-resets` (55 faults in the partition, 24 more at the top).
+- The top's floorplan stage writes its feed points and fails when signoff/bbm_top.common.toml differs
+  (`make top-feed-points`, `make top-feed-check`); the table now holds 56 VDD and 52 VSS points at the
+  1,748.9 um outline. The hold pending row names the 24 PHY inputs, and `make measure-hold`, which
+  `make signoff` runs after the top's run, fails when another hold endpoint misses.
+- The partition of 8bcb2db: 61 misses after routing, ECO rounds 3, 1, 0; 18,318 placed cells, spare
+  share 2.00%, farthest flop 128.6 um; recorded `SIGNOFF PASS bbm_channel` at 784b0da, 29 passed.
 
 - RTL and proof: `make proof` proves the sequencer's time-out rule on rtl/ with the awaited bits alone as
   progress (both bits after FFh, RDY after 15h, ARDY for an array page), with a case for each bit alone,
@@ -403,6 +437,9 @@ only) and the `signoff` command, which is the project's sign-off and which the c
 | `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
 | `make measure-layout`, `make measure-tm2`, `make measure-spares`, `make flat-timing`, `make clock-tree`, `make clock-plan` | the own layout and timing measurements on the final databases, the spare clusters' reach, and the clock trunk chapter's tables |
+| `make measure-resets` | the reset-domain crossings of both levels' RTL (scripts/reset_domains.py), after its bad input is seen to fail |
+| `make measure-hold` | every failing hold endpoint of the top's recorded sign-off run must start at one of the 24 PHY inputs of the pending tool row (scripts/hold_misses.py) |
+| `make top-feed-points`, `make top-feed-check` | the top's feed points from its floorplan stage copied into, or compared with, signoff/bbm_top.common.toml |
 | `make correlate` | the flow's slacks, loads and slews of each level against sign-off's, after a sign-off run |
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
 | `make bench` | the testbench's runs in Verilator |
