@@ -164,7 +164,8 @@ rounds. Its final database holds 18,318 placed cells (18,191 without antenna dio
 1.3's 17,917, and 14,494 after synthesis against 14,357, the difference being the three-stage
 synchronizers and the synchronous clears. The spare clusters are 2.00% of its cell area and the farthest
 flop is 128.6 um from a cluster (``spare_distance``). The flow's final timing reads setup +0.39 ns and
-hold +0.05 ns.
+hold +0.05 ns. runs/bbm_channel_mend.png shows the routed partition with its spare cells in red
+(scripts/mark_picture.py on the final DEF).
 
 The partition's own bench needed two changes for the mended crossings (784b0da). Its checker took the
 free flags as falling in the cycle in which ``rst_fl_n`` falls, which only the asynchronous clear did,
