@@ -120,7 +120,9 @@ bbm_channel`, 29 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 
 records its record logic read setup -12.12 ns at placement on 91b031f, and edd48c4, which picks the
 records by balanced trees, reads -3.42 ns (57 endpoints below -1 ns, set by the records' wires). Its
 layout, its sign-off and both levels' release build in a clean clone are still to come. The figures of the
-table above are those of release 1.3 and earlier.
+table above are those of release 1.3 and earlier. The landing checks passed at 784b0da in a clean clone
+(`env -i PATH HOME=<empty> CI_THREADS=6 bash .ci/run`): 15 passed and 0 failed in 2,122 s at six cores,
+of which the top's mutants took 2,079 s.
 
 Closed:
 
