@@ -24,6 +24,7 @@
     "rtl/top/apb_regs.sv",
     "rtl/top/top_regs.sv",
     "rtl/top/clock_ctrl.sv",
+    "rtl/top/first_set.sv",
     "rtl/top/dma_intake.sv",
     "rtl/top/map_lookup.sv",
     "rtl/top/stripe_issue.sv",
