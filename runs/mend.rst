@@ -167,6 +167,17 @@ flop is 128.6 um from a cluster (``spare_distance``). The flow's final timing re
 hold +0.05 ns. runs/bbm_channel_mend.png shows the routed partition with its spare cells in red
 (scripts/mark_picture.py on the final DEF).
 
+The recorded run (``signoff run signoff/bbm_channel.toml --record`` at 784b0da, four cores) passed every
+check::
+
+    SIGNOFF PASS bbm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 (one more set aside, two proved equivalent) and
+19 of 20, 90% and 85% by the design bench alone, coverage 98.9% of lines and 96.8% of branches by the
+design bench alone, and 20.92 mW. Under the release bars (``--release``, same commit) it gave
+``SIGNOFF PASS bbm_channel: 30 passed``. A first recorded run at 639f988 had failed on coverage and
+mutants, since the partition's own bench failed a run with no mutant on (below).
+
 The partition's own bench needed two changes for the mended crossings (784b0da). Its checker took the
 free flags as falling in the cycle in which ``rst_fl_n`` falls, which only the asynchronous clear did,
 and now allows 50 ns for the synchronizer; seven of its ten runs had failed on it. The small pool's

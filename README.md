@@ -116,7 +116,8 @@ refetch records (one for each tracker entry of every channel), and `rst_fl_n` an
 other reset domain's logic only through synchronizers (`make measure-resets`). The partition was built
 again from an empty build folder at 8bcb2db and its recorded sign-off run at 784b0da gives `SIGNOFF PASS
 bbm_channel`, 29 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 and 19 of 20 (90% and
-85% by the design bench alone), 14,494 cells after synthesis and 20.92 mW. The top is not built: at 64
+85% by the design bench alone), 14,494 cells after synthesis and 20.92 mW; under the release bars
+(`signoff run --release`, same commit) it gives `SIGNOFF PASS bbm_channel`, 30 passed. The top is not built: at 64
 records its record logic read setup -12.12 ns at placement on 91b031f, and edd48c4, which picks the
 records by balanced trees, reads -3.42 ns (57 endpoints below -1 ns, set by the records' wires). Its
 layout, its sign-off and both levels' release build in a clean clone are still to come. The figures of the
