@@ -70,6 +70,15 @@ it failed with 4 stale and 6 missing points (two VSS points between straps, the 
 misses. It has been seen to fail on tests/cases/hold_register_miss, and has not yet read a top run of
 this design.
 
+Landing checks
+--------------
+
+``env -i PATH HOME=<empty> bash .ci/run`` in clean clones: 784b0da passed 15 of 15 in 2,122 s at six
+cores (the top's mutants 2,079 s, 20 of 30). edd48c4 failed on the design descriptions, which lacked
+``first_set.sv``; its top mutant run could not read the RTL, and the pending mutant row turned that
+error into OPEN. 9e64e9a, with the descriptions regenerated, passed 15 of 15 in 1,393 s at eight cores
+(the top's mutants 1,263 s, 21 of 30).
+
 Stops on the way
 ----------------
 

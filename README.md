@@ -123,7 +123,8 @@ records by balanced trees, reads -3.42 ns (57 endpoints below -1 ns, set by the 
 layout, its sign-off and both levels' release build in a clean clone are still to come. The figures of the
 table above are those of release 1.3 and earlier. The landing checks passed at 784b0da in a clean clone
 (`env -i PATH HOME=<empty> CI_THREADS=6 bash .ci/run`): 15 passed and 0 failed in 2,122 s at six cores,
-of which the top's mutants took 2,079 s.
+of which the top's mutants took 2,079 s, and at 9e64e9a, whose top RTL is edd48c4's: 15 passed and 0
+failed in 1,393 s at eight cores.
 
 Closed:
 
@@ -211,8 +212,8 @@ Open:
   release build of release 2.0 in a clean clone has not been run.
 - The top is about four times its cell estimate of 16,000 (62,437 cells after synthesis at 91b031f,
   65,013 at edd48c4), because the blocks that legal input can hold open at once need 64 refetch records.
-- The top's mutants at 784b0da: 20 of 30 over all modules (two more proved equivalent), redrawn on the
-  mended RTL (signoff/pending, `bbm_top:mutants`).
+- The top's mutants at 9e64e9a: 21 of 30 over all modules (two more proved equivalent), redrawn on the
+  mended RTL (20 of 30 at 784b0da; signoff/pending, `bbm_top:mutants`).
 - The bench's twelve runs take about 48 s on their own and 64 s in sign-off, over its 40 s.
 - `make measure-resets` does not check flops without a reset as destinations, nor release order, scan
   mode or crossings between clocks; it finds reset synchronizers by module name.
