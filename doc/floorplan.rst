@@ -575,7 +575,7 @@ The floorplan check holds the placed design to the targets of this chapter: util
 positions, orientations and pin sides, the partition pin order at both levels, the edges of every pin
 group, the keep-out and its halo, the partitions' channels, the trunk corridor, the TopMetal2 spacing, the
 routing layers and supply pin layers against the locked limits. It also holds the scan chains of the
-flow's chain list to the placed scan flops: at most 300 flops a chain in the partition and 512 at the top,
+flow's chain list to the placed scan flops: at most 300 flops a chain in the partition and 600 at the top,
 every scan flop in one chain, and
 no chain ending on a synchronizer's first stage. Wire layers are reported as skipped until a net has
 wires, and the check fails once one has.

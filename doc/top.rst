@@ -133,7 +133,8 @@ on, which is the one that the broadcast carries, and each result is registered w
 The record check in I1 cancels a page taken as a new page when a record of its block is still waiting
 for its range or taking requested pages, and the page index is not below the record's failed page. It
 also cancels a page taken for a record that a later remap or loss of the block has replaced, since the
-replacing record requests it again or the block is lost.
+replacing record requests it again or the block is lost. Each record's compare is registered with the page as it
+leaves I1, and the results are joined in the read stage.
 
 Map port
 --------
@@ -310,7 +311,10 @@ Commit
 Every record holds a stamp, first the next sequence number of its channel when it is created, and then
 one more than the sequence number of each of its pages as the page leaves L2. A record in Done commits
 once none of its pages is between I1 and L2 and its channel's ``cmt_count`` has reached the stamp, that
-is when ``cmt_count`` minus the stamp, modulo 256, is below 128. A replaced record commits only after
+is when ``cmt_count`` minus the stamp, modulo 256, is below 128. The compare is registered ahead of the commit pick,
+so a commit starts a cycle after the count reaches the stamp. The count only rises, so the registered
+compare can only be late, and a stamp written in the cycle before is not used until its own compare
+has been registered. A replaced record commits only after
 the record that replaced it, because its count can be reached while its failed page is still on the way
 to the second spare.
 

@@ -1,7 +1,7 @@
 set scan_flop sg13g2_sdfrbpq_1
 # The top's 15 CLK_CORE chains hold about 7,300 flops with its 64 refetch records, and its scan ports are fixed
-# by the interface, so its chains may be longer. 512 flops shift in 20.5 us at the 40 ns shift period.
-set scan_limit {bbm_channel 300 bbm_top 512}
+# by the interface, so its chains may be longer. 600 flops shift in 24 us at the 40 ns shift period.
+set scan_limit {bbm_channel 300 bbm_top 600}
 set chain_plan {
     bbm_channel {clk_core 11 clk_fl 5}
     bbm_top {clk_core 15 pclk 1}

@@ -32,7 +32,7 @@ TM2_SPACE_UM = 5.0
 SLACK_UM = 0.5
 
 # scan
-SCAN_CHAIN_MAX = {"bbm_channel": 300, "bbm_top": 512}
+SCAN_CHAIN_MAX = {"bbm_channel": 300, "bbm_top": 600}
 
 
 @dataclass

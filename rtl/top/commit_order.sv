@@ -186,13 +186,9 @@ module commit_order
     logic [RECORDS-1:0]       held;
 
     // Keep the served block's record from committing while the engine is busy, because the
-    // engine may write its new record into that slot.
-    always_comb begin
-        for (int r = 0; r < RECORDS; r++) begin
-            older_here[r] = older_seen && older_seen_index == RECORD_BITS'(r);
-            held[r] = engine_busy && older_here[r];
-        end
-    end
+    // engine may write its new record into that slot. The hold is registered with the older
+    // record's pick, so it starts at the check, where that pick first holds the served block, and
+    // ends a cycle after the engine.
 
     // free slot, older record of the remapped block, next request, next commit
     logic [RECORDS-1:0]                free_request;
@@ -203,6 +199,9 @@ module commit_order
     logic [RECORDS-1:0][SEQ_BITS-1:0]  distance;
     logic [RECORDS-1:0]                reached;
     logic [RECORDS-1:0][13:0]          journal_indices;
+    logic [RECORDS-1:0]                reached_seen;
+    logic [RECORDS-1:0]                stamp_fresh;
+    logic [RECORDS-1:0]                create_select;
 
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
@@ -213,21 +212,40 @@ module commit_order
             older_request[r] = state[r] != EMPTY && !record_stopped[r] && record_block[r] == remap_block;
             issue_request[r] = issuing[r] && !older_issuing[r];
             record_done[r] = state[r] == DONE && !record_in_pipe[r];
-            commit_ready[r] = record_done[r] && !retired[r] && reached[r] && !held[r];
+            commit_ready[r] = record_done[r] && !retired[r] && reached_seen[r] && !stamp_fresh[r] && !held[r];
             journal_indices[r] = {chain_first[r], journal_index[r]};
+        end
+    end
+
+    // The commit pick reads the stamp compare from a register. The count it saw is a cycle old and
+    // counts only rise, so it can only be late, and a stamp written in that cycle is not trusted
+    // until its own compare has been registered.
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            reached_seen <= '0;
+            stamp_fresh <= '0;
+        end else begin
+            for (int r = 0; r < RECORDS; r++) begin
+                reached_seen[r] <= reached[r];
+                stamp_fresh[r] <= (stamp_valid && stamp_record == RECORD_BITS'(r)) || (record_create && create_select[r]);
+            end
         end
     end
 
     // lowest record first
     logic                     free_found;
     logic [RECORD_BITS-1:0]   free_slot;
+    logic [RECORDS-1:0]       free_first;
     logic                     older_found;
     logic [7:0]               older_last;
     logic [RECORD_BITS-1:0]   older_index;
+    logic [RECORDS-1:0]       older_first;
     logic                     issue_found;
     logic [RECORD_BITS-1:0]   issue_slot;
+    logic [RECORDS-1:0]       issue_first;
     logic                     commit_found;
-    logic [RECORD_BITS-1:0]   commit_slot;
+    logic [RECORDS-1:0]       commit_first_slot;
     logic [13:0]              commit_indices;
 
     first_set #(
@@ -237,7 +255,8 @@ module commit_order
         .data     ('0),
         .found    (free_found),
         .index    (free_slot),
-        .selected ()
+        .selected (),
+        .first    (free_first)
     );
 
     first_set #(
@@ -248,7 +267,8 @@ module commit_order
         .data     (last_page),
         .found    (older_found),
         .index    (older_index),
-        .selected (older_last)
+        .selected (older_last),
+        .first    (older_first)
     );
 
     first_set #(
@@ -258,7 +278,8 @@ module commit_order
         .data     ('0),
         .found    (issue_found),
         .index    (issue_slot),
-        .selected ()
+        .selected (),
+        .first    (issue_first)
     );
 
     first_set #(
@@ -268,8 +289,9 @@ module commit_order
         .request  (commit_ready),
         .data     (journal_indices),
         .found    (commit_found),
-        .index    (commit_slot),
-        .selected (commit_indices)
+        .index    (),
+        .selected (commit_indices),
+        .first    (commit_first_slot)
     );
 
     always_ff @(posedge clk_map or negedge rst_n) begin
@@ -277,11 +299,15 @@ module commit_order
             older_seen <= 1'b0;
             older_seen_last <= '0;
             older_seen_index <= '0;
+            older_here <= '0;
+            held <= '0;
             carry_last <= '0;
         end else begin
             older_seen <= older_found;
             older_seen_last <= older_last;
             older_seen_index <= older_index;
+            older_here <= older_first;
+            held <= engine_busy ? older_first : '0;
             if (older_seen && older_seen_last > remap_page) begin
                 carry_last <= older_seen_last;
             end else begin
@@ -294,14 +320,14 @@ module commit_order
     // its pages and none is left in the pipeline, so a block that fails again at every CLK_FL
     // reset keeps one slot.
     logic                     commit_walk;
-    logic [RECORD_BITS-1:0]   commit_slot_q;
+    logic [RECORDS-1:0]       commit_select;
     logic [6:0]               commit_first;
     logic                     reuse;
     logic                     older_committing;
     logic                     older_live;
 
     // an older record whose own commit is already requested leaves the chain
-    assign older_committing = commit_request && !commit_walk && commit_slot_q == older_seen_index;
+    assign older_committing = commit_request && !commit_walk && |(commit_select & older_here);
 
     // the older record's state through its decoded slot
     assign older_live = |(older_here & ~free_request) && !older_committing;
@@ -321,12 +347,14 @@ module commit_order
             create_reuse <= 1'b0;
             create_older <= '0;
             create_slot <= '0;
+            create_select <= '0;
             create_first <= '0;
         end else begin
             create_live <= older_live;
             create_reuse <= reuse;
             create_older <= older_seen_index;
             create_slot <= reuse ? older_seen_index : free_slot;
+            create_select <= reuse ? older_here : free_first;
             create_first <= chain_first[older_seen_index];
         end
     end
@@ -342,14 +370,17 @@ module commit_order
     // count of a request loaded in the cycle before it.
     logic                     issue_ready;
     logic [RECORD_BITS-1:0]   issue_record;
+    logic [RECORDS-1:0]       issue_select;
 
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
             issue_ready <= 1'b0;
             issue_record <= '0;
+            issue_select <= '0;
         end else begin
             issue_ready <= issue_found;
             issue_record <= issue_slot;
+            issue_select <= issue_first;
         end
     end
 
@@ -392,7 +423,7 @@ module commit_order
                     end
                 end
 
-                if (request_load && issue_record == RECORD_BITS'(r)) begin
+                if (request_load && issue_select[r]) begin
                     next_request[r] <= next_request[r] + 9'd1;
                 end
 
@@ -409,7 +440,7 @@ module commit_order
                     state[r] <= DONE;
                 end
 
-                if (commit_grant && !commit_walk && commit_slot_q == RECORD_BITS'(r)) begin
+                if (commit_grant && !commit_walk && commit_select[r]) begin
                     state[r] <= EMPTY;
                 end
 
@@ -419,7 +450,7 @@ module commit_order
                 end
 
                 // new record; its range is at least the failed page and the older record's range
-                if (record_create && create_slot == RECORD_BITS'(r)) begin
+                if (record_create && create_select[r]) begin
                     state[r] <= RANGE;
                     record_block[r] <= remap_block;
                     record_failed_page[r] <= remap_page;
@@ -449,20 +480,20 @@ module commit_order
     logic [RECORDS-1:0]       request_stay;
     logic [RECORDS-1:0]       slot_written;
     logic [RECORDS-1:0][8:0]  request_next;
-    logic [RECORDS-1:0][7:0]  range_next;
     logic [RECORDS-1:0]       issuing_next;
 
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
-            request_step[r] = request_load && issue_record == RECORD_BITS'(r);
+            request_step[r] = request_load && issue_select[r];
             request_next[r] = request_step[r] ? next_request[r] + 9'd1 : next_request[r];
             range_enter[r] = range_taken && state[r] == RANGE && record_block[r] == range_taken_block;
-            range_next[r] = (range_taken_last > last_page[r]) ? range_taken_last : last_page[r];
             request_stay[r] = state[r] == REQUEST && !(next_accept[r] > {1'b0, last_page[r]});
-            slot_written[r] = (record_create && create_slot == RECORD_BITS'(r))
-                || (commit_grant && !commit_walk && commit_slot_q == RECORD_BITS'(r));
+            slot_written[r] = (record_create && create_select[r])
+                || (commit_grant && !commit_walk && commit_select[r]);
+            // the larger of the two ends compared as two compares
             issuing_next[r] = !slot_written[r]
-                && ((range_enter[r] && request_next[r] <= {1'b0, range_next[r]})
+                && ((range_enter[r] && (request_next[r] <= {1'b0, range_taken_last}
+                || request_next[r] <= {1'b0, last_page[r]}))
                 || (request_stay[r] && request_next[r] <= {1'b0, last_page[r]}));
         end
     end
@@ -571,7 +602,7 @@ module commit_order
         if (!rst_n) begin
             commit_request <= 1'b0;
             commit_walk <= 1'b0;
-            commit_slot_q <= '0;
+            commit_select <= '0;
             commit_first <= '0;
             commit_index <= '0;
         end else if (commit_grant) begin
@@ -583,7 +614,7 @@ module commit_order
         end else if (!commit_request && commit_found && walk_state == WALK_IDLE) begin
             commit_request <= 1'b1;
             commit_walk <= 1'b0;
-            commit_slot_q <= commit_slot;
+            commit_select <= commit_first_slot;
             commit_first <= commit_indices[13:7];
             commit_index <= commit_indices[6:0];
         end
@@ -623,13 +654,25 @@ module commit_order
         end
     end
 
+    // joined in groups of eight ahead of the register, and the groups after it
+    localparam int GROUPS = (RECORDS + 7) / 8;
+
+    logic [GROUPS-1:0]        live_group;
+
     always_ff @(posedge clk_map or negedge rst_n) begin
         if (!rst_n) begin
-            record_live <= 1'b0;
+            live_group <= '0;
         end else begin
-            record_live <= |(~waits_for_engine);
+            live_group <= '0;
+            for (int r = 0; r < RECORDS; r++) begin
+                if (!waits_for_engine[r]) begin
+                    live_group[r / 8] <= 1'b1;
+                end
+            end
         end
     end
+
+    assign record_live = |live_group;
 
     assign records_busy = any_record || request_valid || dma_rf_valid || (|range_valid) || range_taken
         || commit_request || walk_state != WALK_IDLE;

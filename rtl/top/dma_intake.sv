@@ -118,7 +118,8 @@ module dma_intake
         .data     ('0),
         .found    (requested),
         .index    (requested_record),
-        .selected ()
+        .selected (),
+        .first    ()
     );
 
     assign admit = save_en && (&channel_seen) && room && !record_written && (requested || !block_taken);
@@ -174,7 +175,8 @@ module dma_intake
             if (offer_load) begin
                 first_lpn <= dma_lpn;
             end
-            if (!in_page && !first_take) begin
+            // read only with first_take, which takes the value of the cycle before
+            if (!in_page) begin
                 first_requested <= requested;
                 first_record <= requested_record;
             end
@@ -205,7 +207,9 @@ module dma_intake
     end
 
     assign accept_valid = i1_valid && i1_sop && i1_requested;
-    assign load_requested = first_take && first_requested;
+    // A requested page's record is in Request and not Done, so the flag may stand a cycle early
+    // for a word that is withdrawn instead of taken. No dma_ input then reaches the records.
+    assign load_requested = dma_ready && !in_page && first_requested;
     assign load_record = first_record;
     assign accept_record = i1_record;
 

@@ -7,7 +7,8 @@ module first_set #(
     input  logic [WIDTH-1:0][DATA_BITS-1:0]  data,
     output logic                             found,
     output logic [INDEX_BITS-1:0]            index,
-    output logic [DATA_BITS-1:0]             selected
+    output logic [DATA_BITS-1:0]             selected,
+    output logic [WIDTH-1:0]                 first
 );
 
     localparam int LEVELS = $clog2(WIDTH);
@@ -41,6 +42,23 @@ module first_set #(
                     node_data[l][n] = node_data[l-1][2*n+1];
                 end
             end
+        end
+    end
+
+    // the lowest request alone, by a prefix OR of the requests up to each leaf
+    logic [WIDTH-1:0]   up_to [LEVELS+1];
+
+    always_comb begin
+        up_to[0] = request;
+        for (int l = 1; l <= LEVELS; l++) begin
+            up_to[l] = up_to[l-1];
+            for (int n = 1 << (l - 1); n < WIDTH; n++) begin
+                up_to[l][n] = up_to[l-1][n] || up_to[l-1][n - (1 << (l - 1))];
+            end
+        end
+        first[0] = request[0];
+        for (int n = 1; n < WIDTH; n++) begin
+            first[n] = request[n] && !up_to[LEVELS][n - 1];
         end
     end
 

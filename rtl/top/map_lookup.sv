@@ -183,22 +183,16 @@ module map_lookup
     // new pages of a block that is taking requested pages, and pages of a stopped record
     logic [11:0]  i1_block;
     logic [7:0]   i1_page;
-    logic         taken_block;
-    logic         recheck;
+    logic [RECORDS-1:0]  taken_hit;
 
     assign i1_block = lookup_block;
     assign i1_page = i1_lpn[11:4];
 
     always_comb begin
-        taken_block = 1'b0;
         for (int r = 0; r < RECORDS; r++) begin
-            if (record_taking[r] && record_block[r] == i1_block && i1_page >= record_failed_page[r]) begin
-                taken_block = 1'b1;
-            end
+            taken_hit[r] = record_taking[r] && record_block[r] == i1_block && i1_page >= record_failed_page[r];
         end
     end
-
-    assign recheck = i1_requested ? record_stopped[i1_record] : taken_block;
 
     logic         read_hit;
     logic         l1_hit;
@@ -210,6 +204,8 @@ module map_lookup
     logic [31:0]              read_data;
     logic [19:0]              read_lpn;
     logic                     read_cancel;
+    logic                     read_stopped;
+    logic [RECORDS-1:0]       read_taken;
     logic                     read_requested;
     logic [RECORD_BITS-1:0]   read_record;
     logic                     read_first;
@@ -221,7 +217,8 @@ module map_lookup
             read_sop <= 1'b0;
             read_data <= '0;
             read_lpn <= '0;
-            read_cancel <= 1'b0;
+            read_stopped <= 1'b0;
+            read_taken <= '0;
             read_requested <= 1'b0;
             read_record <= '0;
         end else begin
@@ -232,12 +229,16 @@ module map_lookup
             end
             if (lookup_access) begin
                 read_lpn <= i1_lpn;
-                read_cancel <= recheck;
+                read_stopped <= record_stopped[i1_record];
+                read_taken <= taken_hit;
                 read_requested <= i1_requested;
                 read_record <= i1_record;
             end
         end
     end
+
+    // the record check of I1, registered by record and joined here
+    assign read_cancel = read_requested ? read_stopped : |read_taken;
 
     assign read_first = read_valid && read_sop;
     assign read_redirected = redir_valid && read_hit;

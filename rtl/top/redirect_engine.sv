@@ -244,17 +244,19 @@ module redirect_engine
             lost_event <= 1'b0;
 
             case (state)
+                // The report is loaded in every idle cycle and read only from the check on, so
+                // its registers do not wait for the map grant.
                 IDLE: begin
+                    channel <= pick;
+                    lpn <= report_lpn[pick];
+                    old_die <= report_die[pick];
+                    old_block <= report_block[pick];
+                    spare_ok <= offer_valid[pick];
+                    new_die <= offer_die[pick];
+                    new_block <= offer_block[pick];
                     if (pick_valid && map_grant) begin
                         state <= WAIT;
                         last_served <= pick;
-                        channel <= pick;
-                        lpn <= report_lpn[pick];
-                        old_die <= report_die[pick];
-                        old_block <= report_block[pick];
-                        spare_ok <= offer_valid[pick];
-                        new_die <= offer_die[pick];
-                        new_block <= offer_block[pick];
                     end
                 end
 
