@@ -100,8 +100,8 @@ synchronized flag changes, it copies the descriptor into flash side registers, a
 as full from the next cycle. The copy is made only after the flag has crossed, so the descriptor
 needs no synchronizer. The same holds for the SRAM words, which were written before the hand-over.
 
-The flash side frees a half by toggling its return flag, which the core side synchronizes in two
-stages. ``half_free`` falls in the cycle after ``hand_valid`` and rises three or four CLK_CORE
+The flash side frees a half by toggling its return flag, which the core side synchronizes in three
+stages. ``half_free`` falls in the cycle after ``hand_valid`` and rises four or five CLK_CORE
 cycles after the return. Of two full halves, the one handed over first is the older.
 
 Port B output is registered at the macro without an enable, because the macro holds its output
@@ -294,9 +294,9 @@ Status return
 -------------
 
 Statuses are written by the sequencer's status register into ``status_fifo`` on CLK_FL. The write
-pointer crosses to CLK_CORE Gray-coded through a two-stage synchronizer per bit, and the read side
+pointer crosses to CLK_CORE Gray-coded through a three-stage synchronizer per bit, and the read side
 pops one status a cycle into the ``status_`` output registers. A status reaches ``status_valid``
-four cycles after the sequencer's status register, one CLK_FL cycle for the write and three
+five cycles after the sequencer's status register, one CLK_FL cycle for the write and four
 CLK_CORE cycles for the synchronizer and the compare.
 
 The FIFO holds the next power of two at or above ``ENTRIES`` (8 for two pages per die) and the
@@ -387,7 +387,7 @@ open entries itself, and stage_write aborts the page that it is writing.
    * - return flag, one per half
      - CLK_FL
      - CLK_CORE
-     - two-stage synchronizer
+     - three-stage synchronizer
    * - ``cancel_vec``, one per entry
      - CLK_CORE
      - CLK_FL
@@ -399,7 +399,7 @@ open entries itself, and stage_write aborts the page that it is writing.
    * - status FIFO write pointer
      - CLK_FL
      - CLK_CORE
-     - Gray code, two-stage synchronizer a bit
+     - Gray code, three-stage synchronizer a bit
    * - status FIFO slots
      - CLK_FL
      - CLK_CORE

@@ -194,7 +194,7 @@ most 14 core cycles without contention.
    * - Status FIFO write on CLK_FL
      - 1
    * - Synchronizer and pointer compare on CLK_CORE
-     - 3
+     - 4
    * - Tracker fail register and ``fail_`` output register
      - 1
    * - Engine input register
@@ -208,7 +208,10 @@ most 14 core cycles without contention.
    * - Tracker update
      - 1
    * - Total
-     - 11, with 3 spare
+     - 12, with 2 spare
+
+The total is one cycle more when the status write meets a CLK_CORE edge and the synchronizer resolves a
+cycle late.
 
 The map gate is already open while pages flow, so waking it costs no cycle in a save. A lookup that
 wants the map port in the same cycle as the engine delays the engine by one cycle, which counts as

@@ -231,23 +231,23 @@ and the map gate open, which it is throughout a save.
    * - Register loaded at the end of the cycle
      - Cycle
    * - Partition status FIFO write, synchronizer and compare, fail register and ``fail_`` outputs
-     - 1 to 5
+     - 1 to 6
    * - Top ``fail_`` port register
-     - 6
-   * - Map SRAM address, from the round robin pick
      - 7
-   * - Map output register
+   * - Map SRAM address, from the round robin pick
      - 8
-   * - ``redir_``, ``fail_done`` and ``spare_take`` registers
+   * - Map output register
      - 9
-   * - Partition input register, while the top writes the map and word 2R
+   * - ``redir_``, ``fail_done`` and ``spare_take`` registers
      - 10
-   * - Tracker update
+   * - Partition input register, while the top writes the map and word 2R
      - 11
+   * - Tracker update
+     - 12
 
-The loop takes 11 cycles of the 14 allowed. When no save is running the map gate opens one cycle after
-the report is registered, which makes 12. A lookup in the pick cycle or in the check cycle adds one
-cycle each.
+The loop takes 12 cycles of the 14 allowed, 13 when the synchronizer resolves a cycle late. When no
+save is running the map gate opens one cycle after the report is registered, which adds one. A lookup
+in the pick cycle or in the check cycle adds one cycle each.
 
 Refetch records
 ---------------

@@ -414,7 +414,7 @@ to the cycle within one clock. Where a value crosses between the clocks, the che
 
 The 300 ns window for a status to reach the tracker covers about five CLK_FL and five CLK_CORE cycles
 (status register, FIFO write, pointer synchronizer, compare and entry). The 25 to 80 ns window of a freed
-half covers the two CLK_FL cycles from the 15h to the return flag and its 3 to 4 CLK_CORE cycles. The
+half covers the two CLK_FL cycles from the 15h to the return flag and its 4 to 5 CLK_CORE cycles. The
 allowance for a redirected page covers one CLK_CORE cycle to apply the redirect to the entries, one CLK_FL
 cycle to the cancel mark's first capture, its two synchronizer stages, the sequencer's next decision and
 the command cycle. These windows come from the partition's stated synchronizers, not from the Interface
@@ -657,7 +657,7 @@ at which a sequencer registers the fail status and ends at the CLK_CORE edge at 
 four trackers takes the matching redirect from its partition input register. The latency is the
 number of CLK_CORE edges after the start up to and including the end, so the phase between the two
 clocks is counted. The limit is the 14 cycles of the Specification chapter, Redirect latency, and
-the Top level chapter, Redirect loop, counts 11.
+the Top level chapter, Redirect loop, counts 12, or 13 when the synchronizer resolves a cycle late.
 
 A fail is uncontended when all of the following hold:
 
@@ -672,18 +672,68 @@ fail of a cancelled entry, a stale fail and a fail in flight at a reset make no 
 measured. A monitor that loses the order of the statuses or finds another block in the engine stops
 the run with an error.
 
-``make -C sim latency`` on the RTL of commit 5847741 gives ``FIGURE redirect_latency_cycles 11``.
-Eight runs have fails with a status (``cache_fail``, ``refetch``, ``stages``, ``withdraw``,
-``fail_burst``, ``double_fail``, ``silent_die`` and ``reset_mix``), and every uncontended fail among
-them takes 11 cycles. The three contended fails take 12 cycles: two in ``stages``, held by the engine
-and waiting for the map port, and one in ``silent_die``, held by the engine. No run reports fails of
-two channels within a few cycles of each other, including the four-channel fail of ``stages``, whose
-statuses return 5 to 22 us apart, so a wait in the engine behind another channel's report is not
-measured.
+``make -C sim latency`` on the RTL of commit 5783642 gives ``FIGURE redirect_latency_cycles 13``. Ten
+of the twelve runs have fails with a status. ``workload`` and ``nocache`` have none.
 
-On the bench of commit d79442a the figure is still 11 cycles. The last save of ``reset_core`` adds one
-uncontended fail, and one contended fail that waits 465 cycles for the spare pool's scan, as that save
-intends.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Uncontended fails
+     - Cycles
+     - Contended fails
+   * - ``cache_fail``
+     - 4
+     - 12
+     - none
+   * - ``refetch``
+     - 5
+     - 12
+     - none
+   * - ``stages``
+     - 18
+     - 12
+     - 2 of 13 cycles, one waiting for the map port and one held by the engine
+   * - ``withdraw``
+     - 8
+     - 12
+     - none
+   * - ``fail_burst``
+     - 16
+     - 12
+     - none
+   * - ``double_fail``
+     - 7
+     - 12
+     - none
+   * - ``silent_die``
+     - 2
+     - 12 and 13
+     - 1 of 13 cycles, held by the engine
+   * - ``reset_core``
+     - 1
+     - 12
+     - 1 of 470 cycles, waiting for the spare pool's scan as the last save intends
+   * - ``reset_fl``
+     - 32
+     - 12, and 11 once
+     - none
+   * - ``reset_mix``
+     - 1
+     - 12
+     - none
+
+The monitor counts CLK_CORE edges from a CLK_FL edge, and several runs set the CLK_FL period slightly
+off 10 ns (``+fl_ps``), so the CLK_FL cycle of the status write can cover one CLK_CORE edge more or one
+less than usual. The 13-cycle fail of ``silent_die`` (LPN 0200f, CLK_FL at 10.05 ns) has its status
+registered just ahead of a CLK_CORE edge, at 781145.0 ns, so its write falls on the next CLK_CORE edge
+and the synchronizer takes it one edge later. The 11-cycle fail of ``reset_fl`` (LPN 05004, CLK_FL at
+9.95 ns) has its status registered on a CLK_CORE edge, at 4012575.0 ns, so its write comes just before
+the next edge, which takes it.
+
+No run reports fails of two channels within a few cycles of each other, including the four-channel
+fail of ``stages``, whose statuses return 5 to 22 us apart, so a wait in the engine behind another
+channel's report is not measured.
 
 Clock gates and partition busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -817,7 +867,7 @@ Bad inputs
      - Seen
    * - Redirect latency
      - A limit of 10 cycles on ``cache_fail``
-     - The monitor stops the run at the first fail, 11 cycles over 10
+     - The monitor stops the run at the first fail, 12 cycles over 10
    * - Reset in four states
      - ``tests/cases/reset_sync_without_reset.sv`` in place of the reset synchronizer
      - All 37 control outputs X after the first reset

@@ -100,7 +100,7 @@ reason = "hand flag of each staging half, a CLK_CORE toggle that changes once pe
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_channel_flash.u_stage_fifo.g_half[*].u_return_sync.d"]
-reason = "return flag of each staging half, a CLK_FL toggle that changes once per freed half and is caught by a two-stage sync_bit on CLK_CORE"
+reason = "return flag of each staging half, a CLK_FL toggle that changes once per freed half and is caught by a three-stage sync_bit on CLK_CORE"
 
 [[crossing]]
 scheme = "qualified"
@@ -121,7 +121,7 @@ reason = "core work flag, a level that asks for the CLK_FL gate, caught by a two
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_channel_flash.u_status_fifo.u_write_sync.g_bit[*].u_sync.d"]
-reason = "status FIFO write pointer, Gray-coded on CLK_FL so that one bit changes per status, each bit caught by a two-stage sync_bit on CLK_CORE"
+reason = "status FIFO write pointer, Gray-coded on CLK_FL so that one bit changes per status, each bit caught by a three-stage sync_bit on CLK_CORE"
 
 [[crossing]]
 scheme = "qualified"

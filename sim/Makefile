@@ -96,7 +96,7 @@ TINY := --top scan_tiny --hold rst_n=1
 
 selftest: $(BUILD)/latency/Vbbm_tb $(BUILD)/gates_open/Vbbm_tb
 	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/latency_runs.py --binary $< --runs tb/runs.txt \
-		--logs $(BUILD)/latency_bad --only "+test=cache_fail +seed=3" +latency_bar=10,11 cycles from status to redirect. over 10,a latency bar of 10 cycles)
+		--logs $(BUILD)/latency_bad --only "+test=cache_fail +seed=3" +latency_bar=10,12 cycles from status to redirect. over 10,a latency bar of 10 cycles)
 	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/gate_runs.py --binary $(BUILD)/gates_open/Vbbm_tb --runs tb/runs.txt \
 		--logs $(BUILD)/gates_open_logs --only "+test=workload +seed=1",open while the block is idle,every clock gate held open)
 	@cd $(ROOT) && $(call expect_fail,$(PYTHON) sim/reset_x.py --rtl \

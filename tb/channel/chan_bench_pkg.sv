@@ -26,7 +26,7 @@ package chan_bench_pkg;
     // to have arrived wait this long, and treat the time before as open.
     localparam realtime STATUS_SEEN_NS = 300.0;
 
-    // a freed half shows within 3 to 4 CLK_CORE cycles of the return, which is loaded with the 15h that
+    // a freed half shows within 4 to 5 CLK_CORE cycles of the return, which is loaded with the 15h that
     // the PHY sees two CLK_FL cycles later
     localparam realtime HALF_EARLY_NS = 25.0;
     localparam realtime HALF_LATE_NS = 80.0;
