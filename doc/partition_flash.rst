@@ -42,8 +42,8 @@ Every other port is on CLK_CORE.
    * - ``fl_side_reset``
      - out
      - 1
-     - The CLK_CORE side of the crossings is held in reset by ``rst_fl_n``. Asserts at once with
-       ``rst_fl_n`` and releases two CLK_CORE cycles after it.
+     - The CLK_CORE side of the crossings is held in reset by ``rst_fl_n``. Asserts at the second
+       CLK_CORE edge after ``rst_fl_n`` falls and releases at the fourth after it rises.
    * - ``half_free``
      - out
      - 2

@@ -418,7 +418,7 @@ half covers the two CLK_FL cycles from the 15h to the return flag and its 4 to 5
 allowance for a redirected page covers one CLK_CORE cycle to apply the redirect to the entries, one CLK_FL
 cycle to the cancel mark's first capture, its two synchronizer stages, the sequencer's next decision and
 the command cycle. These windows come from the partition's stated synchronizers, not from the Interface
-chapter, which gives no latency across the partition's crossings (doc/design_review.rst, BR-7).
+chapter, which gives no latency across the partition's crossings (Design review, BR-7).
 
 Runs
 ~~~~

@@ -1,6 +1,6 @@
 set scan_flop sg13g2_sdfrbpq_1
-# The top's 15 CLK_CORE chains hold about 7,300 flops with its 64 refetch records, and its scan ports are fixed
-# by the interface, so its chains may be longer. 600 flops shift in 24 us at the 40 ns shift period.
+# The top's 64 refetch records put most of its flops on its 15 CLK_CORE chains, and its scan ports are fixed by
+# the interface, so its chains may be longer. 600 flops shift in 24 us at the 40 ns shift period.
 set scan_limit {bbm_channel 300 bbm_top 600}
 set chain_plan {
     bbm_channel {clk_core 11 clk_fl 5}

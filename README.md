@@ -157,7 +157,7 @@ Closed:
   a 5 ps check (FR-8), the CR-6 and CR-10 comments, and the top's Metal3 reserve that removes the long
   nets round the keep-out, each shown on the routed trials of runs/respin.rst.
 - Scan at both levels, one clock a chain, at most 168 flops a chain up to release 1.3 (release 2.0 allows
-  300 in the partition and 512 at the top, whose 64 records put about 7,300 flops on 15 chains), none ending on a synchronizer's
+  300 in the partition and 600 at the top, whose 64 records put about 7,700 flops on 15 chains), none ending on a synchronizer's
   first stage; the shift mode times the crossing captures' D pins as crossings, proved by a scan shift
   simulation with a random D at each of them.
 - The planned CLK_CORE trunk and the CLK_FL H; insertion (4.156 ns), skew (0.613 ns), trunk spread
