@@ -86,7 +86,10 @@ and the tree builder reports five buffers on every path (``Path depth 5 - 5``). 
 ``sg13g2_buf_8`` go in front of each partition's pin driver, a few at a time, until the partitions' mean
 arrival at the slow corner comes within 60 ps of the map branch's registers. The ungated and the map
 branches are then delayed at their roots by ``sg13g2_buf_8`` cells in the same way until their registers
-come within 60 ps of the partitions'. The partitions' figure is the arrival at each partition's
+come within 60 ps of the partitions'. The tree builder hangs the map region's three SRAMs near the roots of the
+map branch, about 1.1 ns before its registers, which takes that time from every path into an SRAM, so each
+SRAM's clock pin then gets a chain of ``sg13g2_buf_8`` beside it until it too comes within 60 ps of the
+partitions'. The partitions' figure is the arrival at each partition's
 ``clk_core`` pin plus the mean late register latency inside the partition, which the view stage writes
 beside each timing view, characterized at the slew of the top's pin drivers and without the
 constraints' port drivers. In the tree stage of release 1.1's build (16004c1) the partitions took three

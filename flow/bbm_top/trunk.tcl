@@ -336,6 +336,58 @@ proc balance_branch {label net pins} {
     if {abs($late) >= 0.060} {
         fail [format "clock: the %s branch ends %.3f ns before the partitions' registers, outside 60 ps" $label $late]
     }
+    if {$label eq "map"} {
+        delay_macros
+    }
+}
+
+# The tree builder hangs the top's SRAMs near the roots of the map branch, about 1.1 ns ahead of its registers,
+# which takes that time from every path into an SRAM. Once the map branch is balanced, each SRAM's clock pin gets
+# a chain of buf_8 beside it until the pin comes within 60 ps of the partitions' registers, as the branches do.
+proc delay_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "bbm_channel"} {
+            continue
+        }
+        set name [$inst getName]
+        set input [$inst findITerm A_CLK]
+        lassign [box_microns [$input getBBox]] x0 y0 x1 y1
+        lassign [box_microns [$inst getBBox]] left bottom right top
+        set y [expr {$y0 - $bottom < $top - $y1 ? $bottom - 8.0 : $top + 8.0}]
+        set added 0
+        for {set round 0} {$round < 6} {incr round} {
+            estimate_parasitics -placement
+            set late [expr {[partition_target] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+            if {$late < 0.060} {
+                break
+            }
+            set net [$input getNet]
+            $input disconnect
+            for {set k [expr {max(1, int($late / 0.14))}]} {$k > 0} {incr k -1} {
+                set buffer [odb::dbInst_create $block $master delay_[string map {. _} $name]_$added]
+                $buffer setLocation [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round($y * $dbu)}]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $net
+                set net [odb::dbNet_create $block [$buffer getName]_clk]
+                $net setSigType CLOCK
+                [$buffer findITerm X] connect $net
+                incr added
+            }
+            $input connect $net
+            detailed_placement
+        }
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+        puts [format "clock: %s %d delay buffers, clock pin at %.3f ns against %.3f ns" $name $added $arrival \
+            [partition_target]]
+        if {abs([partition_target] - $arrival) >= 0.060} {
+            fail [format "clock: %s ends %.3f ns before the partitions' registers, outside 60 ps" $name \
+                [expr {[partition_target] - $arrival}]]
+        }
+    }
 }
 
 # A root that the tree builder leaves over Liberty's fanout limit of eight gets its loads split between new

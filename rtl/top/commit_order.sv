@@ -474,27 +474,37 @@ module commit_order
     end
 
     // Requests outstanding, registered from the records' next state so that the request pick
-    // and the wait for an older record start from a register.
+    // and the wait for an older record start from a register. Both outcomes of the request step
+    // are compared, and the step picks one of them last, so the request register's load reaches
+    // the records as a select alone.
     logic [RECORDS-1:0]       request_step;
     logic [RECORDS-1:0]       range_enter;
     logic [RECORDS-1:0]       request_stay;
     logic [RECORDS-1:0]       slot_written;
-    logic [RECORDS-1:0][8:0]  request_next;
+    logic [RECORDS-1:0]       wants_same;
+    logic [RECORDS-1:0]       wants_step;
     logic [RECORDS-1:0]       issuing_next;
+
+    // a page at or below the range's end is still to be requested; the larger of the two ends is
+    // compared as two compares
+    function automatic logic pages_left(input logic [8:0] request, input logic enter, input logic stay,
+            input logic [7:0] taken_last, input logic [7:0] own_last);
+        pages_left = (enter && (request <= {1'b0, taken_last} || request <= {1'b0, own_last}))
+            || (stay && request <= {1'b0, own_last});
+    endfunction
 
     always_comb begin
         for (int r = 0; r < RECORDS; r++) begin
             request_step[r] = request_load && issue_select[r];
-            request_next[r] = request_step[r] ? next_request[r] + 9'd1 : next_request[r];
             range_enter[r] = range_taken && state[r] == RANGE && record_block[r] == range_taken_block;
             request_stay[r] = state[r] == REQUEST && !(next_accept[r] > {1'b0, last_page[r]});
             slot_written[r] = (record_create && create_select[r])
                 || (commit_grant && !commit_walk && commit_select[r]);
-            // the larger of the two ends compared as two compares
-            issuing_next[r] = !slot_written[r]
-                && ((range_enter[r] && (request_next[r] <= {1'b0, range_taken_last}
-                || request_next[r] <= {1'b0, last_page[r]}))
-                || (request_stay[r] && request_next[r] <= {1'b0, last_page[r]}));
+            wants_same[r] = pages_left(next_request[r], range_enter[r], request_stay[r], range_taken_last,
+                last_page[r]);
+            wants_step[r] = pages_left(next_request[r] + 9'd1, range_enter[r], request_stay[r],
+                range_taken_last, last_page[r]);
+            issuing_next[r] = !slot_written[r] && (request_step[r] ? wants_step[r] : wants_same[r]);
         end
     end
 
