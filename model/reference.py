@@ -46,6 +46,8 @@ CFG_FAST_FAIL_TIME = 12
 CFG_GENERIC = 13
 CFG_EPOCHS = 14
 CFG_CHECKED_EPOCH = 15
+CFG_RF_HOLD_LPN = 32
+CFG_RF_HOLD_CYCLES = 33
 
 # Key CFG_SAVE + epoch holds the settings of one save of a reset case: the pages taken before rst_fl_n is
 # pulsed (bits 6:0), the least number of blocks open then (bits 13:7) and the program time in thousands of
@@ -456,9 +458,13 @@ def case_double_fail():
     scenario.pool(2, [0, 1, 2, 3, 0, 1, 2, 3])
     scenario.pool(3, [0])
 
-    # the requested page fails again in the spare
+    # The requested page fails again in the spare while the DMA holds off the block's next request, so
+    # that the second record is written while the first still requests pages. The first record of the
+    # save has committed by then, so the second takes the lowest slot, below the first.
     scenario.fail(lpn_of(0, 2, 0, 0))
     scenario.fail(lpn_of(0, 2, 0, 0), attempt=1)
+    scenario.config[CFG_RF_HOLD_LPN] = lpn_of(0, 2, 0, 0)
+    scenario.config[CFG_RF_HOLD_CYCLES] = 20000
 
     # a later page fails in the spare
     scenario.fail(lpn_of(0, 2, 1, 1))
@@ -581,10 +587,12 @@ def case_reset_fl():
 
     # The fifth sends page 0 of stripes 6 to 9 to each die group in turn, each page of its own block,
     # and a program takes 18,000 cycles until rst_fl_n, so that every die holds an array and a cache
-    # page and both staging halves of every channel are full when it is pulsed.
+    # page and both staging halves of every channel are full when it is pulsed. Stripe 8 goes to dies 2
+    # and 3 first, so that the halves hold their third pages and three entries of each of their groups
+    # fail at once.
     scenario.identity_map(range(6, 10))
-    scenario.stream += [(4, lpn_of(stripe, 0, die, channel)) for stripe in range(6, 10) for die in range(DIES)
-                        for channel in range(CHANNELS)]
+    scenario.stream += [(4, lpn_of(stripe, 0, die, channel)) for stripe in range(6, 10)
+                        for die in ((2, 3, 0, 1) if stripe == 8 else range(DIES)) for channel in range(CHANNELS)]
     scenario.config[CFG_SAVE + 4] = save_settings(reset_after=40, open_least=40, program_time=18000)
     return scenario
 

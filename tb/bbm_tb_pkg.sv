@@ -24,6 +24,8 @@ package bbm_tb_pkg;
     localparam int CFG_FAST_FAIL_TIME = 12;
     localparam int CFG_GENERIC = 13;
     localparam int CFG_EPOCHS = 14;
+    localparam int CFG_RF_HOLD_LPN = 32;
+    localparam int CFG_RF_HOLD_CYCLES = 33;
 
     localparam int RATE_SAVE = 1;
     localparam int RATE_BELOW = 2;
@@ -114,7 +116,7 @@ package bbm_tb_pkg;
     int errors;
     bit checks_on;
     bit trace;
-    int config_value[0:31];
+    int config_value[0:63];
 
     // scenario from the case file
     int map_logical[$];
@@ -145,9 +147,9 @@ package bbm_tb_pkg;
     realtime retired_at[int];
     int logical_fail_count[int];
     int last_request_page[int];
-    int fail_count_at_request[int];
+    int fail_count_at_range[int];
     int reset_count;
-    int reset_count_at_request[int];
+    int reset_count_at_range[int];
     bit die_ready[CHANNELS][DIES];
     bit die_needs_reset[CHANNELS][DIES];
     bit nocache;
@@ -213,7 +215,7 @@ package bbm_tb_pkg;
         checks_on = 0;
         trace = 0;
         deterministic = 1;
-        for (int i = 0; i < 32; i++)
+        for (int i = 0; i < 64; i++)
             config_value[i] = 0;
         epoch = 0;
         pool_slice = 0;

@@ -34,6 +34,8 @@ module dma_model
     longint window_words;
     int trigger_count;
     int idle_cycles;
+    longint hold_until;
+    bit hold_done;
 
     initial begin
         state = IDLE;
@@ -50,6 +52,8 @@ module dma_model
         window_words = 0;
         trigger_count = 0;
         idle_cycles = 0;
+        hold_until = 0;
+        hold_done = 0;
         valid = 0;
         sop = 0;
         lpn = '0;
@@ -61,12 +65,19 @@ module dma_model
         int logical;
         int page;
         bit fresh;
+        bit next;
         logical = logical_of(requested);
         page = page_of(requested);
         note($sformatf("request %05h", requested));
         requests.push_back('{lpn: requested, epoch: epoch, at: $realtime});
         if (dma_requested.size() == 0)
             request_cycle = cycle;
+
+        // a slow DMA takes no request for a while after the case's chosen one
+        if (config_value[CFG_RF_HOLD_CYCLES] != 0 && !hold_done && requested == config_value[CFG_RF_HOLD_LPN]) begin
+            hold_until = cycle + config_value[CFG_RF_HOLD_CYCLES];
+            hold_done = 1;
+        end
         dma_requested.push_back(requested);
         last_activity = $realtime;
         if (failed_block_of.exists(logical) && !retired_at.exists(failed_block_of[logical]))
@@ -74,17 +85,21 @@ module dma_model
         if (!accepted_in_epoch.exists(requested))
             error($sformatf("refetch request for LPN %05h, which was never taken", requested));
 
-        // pages of one range come in order, a new range needs a fail or a reset in between
+        // Pages of one range come in order. A new range needs a fail of the block or a reset since the
+        // range before it started, because the older record still sends its outstanding requests first.
         if (!logical_fail_count.exists(logical))
             logical_fail_count[logical] = 0;
-        fresh = !last_request_page.exists(logical) || logical_fail_count[logical] != fail_count_at_request[logical]
-            || reset_count != reset_count_at_request[logical];
-        if (!fresh && page != last_request_page[logical] + 1)
+        next = last_request_page.exists(logical) && page == last_request_page[logical] + 1;
+        fresh = !last_request_page.exists(logical) || logical_fail_count[logical] != fail_count_at_range[logical]
+            || reset_count != reset_count_at_range[logical];
+        if (!next && !fresh)
             error($sformatf("refetch request for LPN %05h follows page %0d of its block", requested,
                             last_request_page[logical]));
         last_request_page[logical] = page;
-        fail_count_at_request[logical] = logical_fail_count[logical];
-        reset_count_at_request[logical] = reset_count;
+        if (!next) begin
+            fail_count_at_range[logical] = logical_fail_count[logical];
+            reset_count_at_range[logical] = reset_count;
+        end
     endfunction
 
     function automatic void take_first();
@@ -247,7 +262,7 @@ module dma_model
         sop <= offer && state == FIRST;
         lpn <= current[19:0];
         data <= page_word(current, state == BODY ? word : 0);
-        rf_ready <= $urandom_range(99) < ready_pct;
+        rf_ready <= $urandom_range(99) < ready_pct && cycle >= hold_until;
     end
 
 endmodule

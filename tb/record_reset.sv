@@ -25,13 +25,17 @@
         $display("FIGURE open_blocks %0d", open.size());
         if (open.size() < least)
             error($sformatf("%0d blocks open at the reset, the save needs %0d", open.size(), least));
-        pulse_resets(0, 1, 0, 0);
+        journal_mark.delete();
+        fl_release.delete();
+        mark_journal();
+        pulse_fl_marked(0);
 
         // a long program time only fills the dies before the reset, and would make the refetch slow
         program_time = config_value[CFG_PROGRAM_TIME];
         recover_fl();
         wait_done();
         check_generic(-1);
+        check_reset_order();
 
         foreach (records[i])
             remapped[records[i].logical] = 1;
