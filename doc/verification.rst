@@ -43,6 +43,9 @@ queued and sent, in request order, ahead of every new page that has not been sta
 arrives while a new first word waits, the DMA withdraws that word within 16 cycles (a random delay of
 0 to 15 cycles) and then leaves ``dma_valid`` low for one to three cycles. Within a page, ``dma_valid``
 may drop for a cycle with the case's bubble rate, and ``dma_rf_ready`` is high with the case's rate.
+A case may also name one request after which ``dma_rf_ready`` stays low for a number of cycles, as a
+slow DMA would, so that a block's second record is written while the first still has a request at the
+port.
 
 A DMA that ignores the 16-cycle obligation and holds a new page of a block with a refetch outstanding
 is not tested. The block refuses that page until the block's requested pages have come, and the DMA
@@ -118,7 +121,9 @@ only when no check failed.
        word. A new page of a block with a request outstanding at the DMA is not taken.
    * - Requests
      - Each request is for a page taken before in the same save. Requests of one block follow in page
-       order, one page apart, unless a fail of the block was read or a reset came between them.
+       order, one page apart. A new range of the block may start only after a fail of the block was read
+       or a reset came since the range before it started, because the older record's outstanding
+       requests are sent first (Specification, rule 7).
    * - Bus
      - At most one ``ce_n`` is low, and none during a reset. Command, address and read cycles last one
        bus clock and start with ``phyN_phase`` low, data pairs start with it low. The operation
@@ -172,7 +177,8 @@ only when no check failed.
    * - Report order
      - In ``reset_fl``, the records that a channel writes after a ``rst_fl_n`` pulse follow the order
        in which the link took their failed pages, because the reset fails every open page at once and
-       waiting fails are reported oldest first.
+       waiting fails are reported oldest first. This holds for every pulse of the first two saves and
+       for the pulses of the third and fifth saves with 26 and 40 blocks open.
 
 Each check of the last two rows, the poll spacing of the bus row and the poll order was seen to fail
 once. The ``CH_POLL`` checks, the pool read-back, the pool markers, the ``CH_STATUS`` writes, the order
@@ -276,7 +282,10 @@ Runs
        of channel 0 are blocks 7E0h to 7E5h, so that its fail in a spare sets block bits 10:5, which no
        data block sets. Each fail is followed by a write of the reporting channel's ``CH_POOL_LEN`` with
        its own value, which must be refused and read back unchanged, so that no spare is given to two
-       blocks.
+       blocks. The DMA takes no request for 20,000 cycles after the first request of LPN 00020, so that
+       page 2 fails again in its spare while the first record's request for page 3 still waits at the
+       port. The second record then takes slot 0, freed by the first commit of the save, below the
+       first record, and its range must follow that request.
      - DR-8, rules 4, 7 and 9, requests that meet
    * - ``+test=silent_die +seed=8 +fl_ps=10050``
      - Die 3 of channel 3 answers no status read. Its own spares come first in the pool and must be
@@ -306,8 +315,10 @@ Runs
        for its minimum length with at least 20 blocks open (26 in this run), and the fourth fails page 255 of each block of
        stripe 4 and page 0 of each block of stripe 5 (32 remaps) and is checked against the model. The
        fifth sends page 0 of stripes 6 to 9 to each die group in turn with a program time of 18,000
-       cycles, and holds ``rst_fl_n`` low with 40 blocks open. After the third and fifth every open
-       block must have a record, ``LOST_COUNT`` must stay 0 and ``STATUS`` bits 4:0 clear.
+       cycles, stripe 8 to dies 2 and 3 first, and holds ``rst_fl_n`` low with 40 blocks open, when the
+       staging halves hold the third pages of dies 2 and 3 and three entries of each of their groups
+       fail together. After the third and fifth every open block must have a record, ``LOST_COUNT``
+       must stay 0, ``STATUS`` bits 4:0 clear, and the records follow the report order.
      - DR-7, rules 9 and 10, Top level, Refetch records
    * - ``+test=reset_mix +seed=11 +fl_ps=10070``
      - ``presetn`` in each of 8 PCLK cycles of an APB write with an access in the first cycle after it,
@@ -952,6 +963,11 @@ aside or redraws differs from run to run.
      - 24 of 30 (80.0%)
      - 19 of 20 (95%)
      - 23 of 30 (76.7%) and 18 of 20 (90%)
+   * - ``bbm_top``, release 2.0's RTL of fe1ee5c with the bench of commit fbc44d4 (a plain run, not
+       recorded)
+     - 19 of 30 (63.3%), two more proved equivalent; survivors 2, 9, 13, 15, 17, 19, 20, 26, 29, 30, 31
+     - 17 of 20 (85%); survivors 90, 99, 107
+     - the same
    * - ``bbm_top``, release 1.3
      - 24 of 30 (80.0%), two more proved equivalent; survivors 9, 13, 15, 17, 28, 31
      - 16 of 20 (80%); survivors 90, 95, 105, 108
@@ -989,6 +1005,94 @@ save of ``reset_fl`` catches the partition's mutant 15, tracker entry 15 taken a
 which then stops the channel's reports until the watchdog ends the run; the partition's bench does not
 catch it. The ``CH_POLL`` write in the last save of ``reset_core`` catches the top's mutant 99, a tracker
 whose ``open`` ignores some entries of ``u_chan2``.
+
+Top survivors on release 2.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bbm_top.toml --only mutants -j 4`` on the RTL of fe1ee5c caught 19 of 30 and 17 of
+20 with the bench of that commit (1,314 s) and the same with the bench of commit fbc44d4 (1,387 s).
+The draw is the same in both runs. Outside sign-off, the mutants were read in sign-off's mutated netlist,
+its mutated bench was rebuilt with the new bench to run single mutants, and the RTL bench was built with a
+probe, kept out of the project, that printed every record write and every report that a tracker started
+while its entries 9 and 10 both waited. A mutant that sign-off names by a slot or an entry acts on that
+one slot or entry, which the table gives. Over the twelve runs the probe saw 236 record writes, the
+highest in slot 39, and nine that chain to a live older record (one in ``double_fail``, eight in
+``reset_fl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Shown at a port
+     - Reason
+   * - 2: ``entry_before[9][10]`` of ``u_chan2`` takes its inverted next value, so it toggles at every
+       edge of the partition's ``clk_core`` between allocations
+     - Only when entries 9 and 10 of channel 2 both wait for a report, and then only when the bit is
+       wrong in the cycle in which the report starts
+     - By the RTL, a wrong pick reports the younger page first. For two pages of one block the older
+       page's report is then stale and the page is never placed, and for two blocks the report order check
+       fails. ``reset_fl`` meets the case twice, at its first ``rst_fl_n`` and, since the fifth save
+       sends stripe 8 to dies 2 and 3 first, at the pulse of the fifth save. Both picks fell in a
+       cycle in which the toggling bit was right, so the mutant survives. A sixth save of the same kind
+       took the run past its 6,000 us watchdog and was not kept.
+   * - 9: CLK_FL gate enable of ``u_chan3`` held high
+     - No
+     - The sequencer's clock also runs while the channel is idle. ``make -C sim gates`` failed on the
+       same mutant of release 1.3's draw (Remaining survivors) and was not run on this one.
+   * - 13: a bit of the prefix OR in the older-record pick (``up_to[344]``) held low
+     - No
+     - The pick can only differ with two requests, and at most one record of a block is not stopped,
+       since the engine stops every record of the block when it writes the new one.
+   * - 15: ``i1_valid`` not reset
+     - No
+     - As release 1.3's 13 (Survivors at the ports).
+   * - 17: first stage of channel 0's CLK_FL reset synchronizer held high
+     - Yes, in a cycle that the Interface chapter does not state
+     - As release 1.3's 15.
+   * - 19: ``test_mode`` taken as low in ``fl_reset_now`` of ``u_chan1``
+     - Only with ``test_mode`` high, which every run holds low
+     - Shows only in test mode.
+   * - 20: wake of a channel gate for a first word in I0 removed
+     - No
+     - As release 1.3's 17 (Remaining survivors).
+   * - 26: read enable of map SRAM 0 high in a write
+     - No
+     - The written word passes to the SRAM output and its register, which every reader samples only
+       two cycles after its own read, so it is replaced before it is read.
+   * - 29: own and chain commits swapped in ``older_committing``
+     - Not reached
+     - As release 1.3's 28 (Remaining survivors).
+   * - 30: a chain commit also frees slot 52 when the walk's own record was there
+     - Not reached
+     - It needs a record in slot 52 to commit with a chain, and a new record to take slot 52 during the
+       walk, so 53 records at once. No run writes a record above slot 39, which the fifth save of
+       ``reset_fl`` reaches with its 40 open blocks.
+   * - 31: the first range-end compare in ``wants_same`` held high
+     - No
+     - It is read only when the range enters, and then the next request is the failed page, which the
+       record's last page, set from the larger of the failed page and the older record's last page,
+       never falls below.
+   * - 90 (control): ``scan_valid`` of ``u_chan0``'s tracker not reset
+     - No
+     - As release 1.3's 90.
+   * - 99 (control): ``older_slot`` of slot 47 never written
+     - Not reached
+     - It needs a record in slot 47 whose block's older record still requests pages, so 48 records at
+       once, and no run writes a record above slot 39.
+   * - 107 (control): a die reset in ``u_chan0`` also starts the flush of a dead die's page
+     - No
+     - As release 1.3's 105.
+
+Since mutant 99 was first taken to act on every slot, ``double_fail`` now holds off the DMA's requests
+after the first request of LPN 00020 (Runs). Block 000's page 2 then fails again in its spare while the
+first record's request for page 3 waits at the port, and the second record takes slot 0 below the first.
+The case showed that the bench's request rule was stricter than the Specification's rule 7, since the
+older record's last request comes after the fail of its block was read, and the rule was mended (Checks,
+Requests). The mended rule and the order check after the third and fifth saves of ``reset_fl`` were not
+seen to fail. Neither change catches a mutant of this draw, and sign-off's run took 1,387 s against
+1,314 s with the earlier bench.
+
+The two subsections below cover the draws of releases 1.1 to 1.3, whose numbers differ from this one.
 
 Survivors at the ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1190,3 +1294,9 @@ about 13 to 17, and noted that this is over its 40 s. ``make -C tb run`` took 35
 bench at lower loads. Three passes of ``make -C tb run`` at commit ca03739 took 34.7 to 36.8 s at a load of eight to ten. The partition's ten runs took 13.1 s on the RTL, and sign-off's
 mutant run of the partition, which runs both benches for every mutant, took 1,399 s at six jobs in the
 recorded run and 703 s at four in the landing checks.
+
+The bench of commit fbc44d4 (held requests in ``double_fail``, the reordered fifth save and the order
+check in ``reset_fl``) leaves the simulated time of the runs as it was: 1.05 ms for ``double_fail`` and
+5.40 ms for ``reset_fl``, as before. Three passes of ``make -C tb run`` on it took 46.1, 52.2 and 37.3 s
+at a load of about one to four on a machine shared with other jobs, with ``reset_fl`` alone at 20.0 s in
+the slowest and at 12.9 s in a probe build of the same bench at a load of about two.
