@@ -683,7 +683,7 @@ fail of a cancelled entry, a stale fail and a fail in flight at a reset make no 
 measured. A monitor that loses the order of the statuses or finds another block in the engine stops
 the run with an error.
 
-``make -C sim latency`` on the RTL of commit 5783642 gives ``FIGURE redirect_latency_cycles 13``. Ten
+``make -C sim latency`` on the RTL of commit fe1ee5c gives ``FIGURE redirect_latency_cycles 13``. Ten
 of the twelve runs have fails with a status. ``workload`` and ``nocache`` have none.
 
 .. list-table::

@@ -4,8 +4,9 @@ Release 2.0: the mend of four RTL faults and two sign-off items
 The RTL frozen at c8e6011 had four faults, each found by a case at the block's ports, and two sign-off
 items of the top were weaker than the project claimed. The RTL freeze 91b031f mends all four at their
 cause, adds a check for each that fails on c8e6011, and the top's feed points and hold row are brought
-to what sign-off reads. The partition has been laid out and signed off again from that freeze; the top's
-record logic did not time at 64 records and is being restructured (Top, below).
+to what sign-off reads. The partition has been laid out and signed off again from that freeze. The top's
+record logic has been restructured until it times through the tree stage, but the top does not route in
+its outline at 64 records (Top, below).
 
 Faults and their checks
 -----------------------
@@ -221,5 +222,136 @@ of it on the same partition read::
 
 with 57 endpoints below -1 ns, now set by the wires from the records, whose flops spread over 2.4 mm of
 the north region, to their picks (``create_slot`` to ``has_older`` -3.42 ns, ``range_taken_last`` to
-``issuing`` -3.16 ns, ``older_seen`` to ``commit_first`` and ``commit_index`` -3.06 ns). The top has not
-been routed on the mended RTL, and neither level's release build nor the top's sign-off has been run.
+``issuing`` -3.16 ns, ``older_seen`` to ``commit_first`` and ``commit_index`` -3.06 ns).
+
+5783642 registers the picks' one-hot slot selects, the records' stamp compares and the joins of their
+flags, and loads the engine's report registers in every idle cycle. Its placement on the partition's final
+views read setup -5.32 ns and -236 ns in total at 85,665 cells, with the request pick to ``issuing`` the
+worst path. Its tree stage was lost with that build folder before it ended.
+
+Trials at fe1ee5c
+~~~~~~~~~~~~~~~~~
+
+The trials below ran in development build folders at four threads on the partition's place-stage views,
+which place the top differently from the final views. On 5783642 with the request step taken last
+(fe1ee5c's ``commit_order``) the first tree stage, after its repair, read::
+
+    worst slack max -1.25
+    worst slack min 0.05
+    tns max -531.24
+
+The worst endpoints were the map SRAMs' inputs from the engine's pick (82 endpoints, -1.25 ns), then
+``range_taken_last`` to ``issuing`` (-1.07 ns) and the request buffer's record mux (-0.92 ns). The map
+and journal SRAMs' clock pins arrived at 4.20 ns against 5.28 ns for the map branch's registers, since
+the tree builder hangs the SRAMs near its roots, and every path into an SRAM lost that time. With the
+tree stage putting ten ``sg13g2_buf_8`` in front of each SRAM's clock pin (``delay_macros``), the same
+placement read -0.63 ns and -4.11 ns in total, with 89 endpoints below zero. The SRAMs' outputs kept
++1.09 ns and more.
+
+A variant that registers each record's block compare a cycle ahead against the engine's next block, so
+that the older-record pick starts from a register, added 1,223 cells after synthesis (70,916 against
+69,693) and read -2.24 ns and -1,624 ns after its tree stage, with a hold miss of -1.08 ns on the APB
+request synchronizer that hold repair left. It was dropped.
+
+Build of fe1ee5c
+~~~~~~~~~~~~~~~~
+
+The development build of fe1ee5c on the final partition of 18004af (eight threads; place 17:44, tree
+stage 18:07 UTC) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - placement (43.2% of the core less macros)
+     - 87,089
+     - -1.947
+     - -67.65
+     - -0.031
+   * - first tree, plan views
+     - 90,130
+     - +0.06
+     - 0
+     - +0.05
+   * - tree stage, final views
+     - 90,131
+     - +0.06
+     - 0
+     - +0.05
+
+The three SRAMs took ten delay buffers each and reached 5.215 to 5.238 ns against 5.259 ns. The routing
+stage then ran its global router for 58 minutes in congestion rounds without clearing the overflow, and
+was stopped. On the tree stage's database, the global router with the routing stage's layer reserves
+gave::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          446743        326993           73.19%             1 /  8 / 53480
+    Metal3          667806        553347           82.86%            10 /  2 / 54700
+    Metal4          673129        225963           33.57%             1 /  6 / 14261
+    Metal5          700711        396401           56.57%             7 /  0 / 15225
+    Total          2488389       1502704           60.39%            19 / 16 / 137666
+
+after two congestion rounds, and 164,813 with none. The placed top holds 11.9 m of global route against
+3.27 m routed in release 1.3, because the records' blocks, pages and flags run to the intake, the lookup,
+the engine and the request and commit picks across the north region. runs/bbm_top_fe1ee5c_cts.png shows
+the tree stage's database, whose north region is full but for the SRAMs and the keep-out.
+
+Taller north regions
+~~~~~~~~~~~~~~~~~~~~
+
+The same RTL was placed with a north region of 850 and 1,000 um (the floorplan stage's feed points were
+written again for each in its trial folder), and global routing ran on the placed databases without
+congestion rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - North region (um)
+     - Placement setup WNS / TNS (ns)
+     - Utilization
+     - Global route overflow
+     - Metal3 overflow
+     - Wire (m)
+   * - 680
+     - -1.947 / -67.65
+     - 43.2%
+     - 158,466
+     - 44,595
+     - 11.9
+   * - 850
+     - -0.643 / -6.00
+     - 33.8%
+     - 39,356
+     - 26,137
+     - 10.2
+   * - 1,000
+     - -1.404 / -8.93
+     - 28.7%
+     - 20,675
+     - 17,051
+     - 9.8
+
+At 1,000 um about 14,000 of the overflow lies in a band from 900 to 1,100 um, along the partitions' north
+edges, and most of the rest beside the keep-out, so a taller north region alone does not remove it. The
+top has not been routed on the mended RTL, and neither level's release build nor the top's sign-off has
+been run.
+
+Partition again
+---------------
+
+The partition was built again from an empty build folder at 18004af, whose flow changes only a comment
+of its inputs, and repeated the build of 8bcb2db: 61 misses after routing, then 3, 1 and 0, setup
++0.39 ns and hold +0.05 ns. Its configuration's crossing reasons now give the three-stage synchronizers
+of the status return and the staging return flags. The recorded run at 18004af (four cores) gave::
+
+    SIGNOFF PASS bbm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.390 ns, hold +0.045 ns, mutants 30 of 30 (three more proved equivalent, one set aside)
+and 19 of 20, 93.3% and 85% by the design bench alone, coverage 98.9% of lines and 97.9% of branches
+(96.8% by the design bench alone), IR drop 0.039% and 20.92 mW; its figures in runs/signoff.csv are
+unchanged. Under the release bars (``--release``, same commit) it gave ``SIGNOFF PASS bbm_channel: 30
+passed``.

@@ -850,3 +850,84 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 1,185,901
      - mend.rst
+   * - bbm_top, one-hot slot registers and registered compares (5783642), on the partition of 8bcb2db
+     - placement; its tree stage lost with its build folder
+     - -5.32
+     - -236
+     - +0.018
+     - 
+     - 
+     - 
+     - mend.rst
+   * - bbm_top, request step taken last, trial on place-stage views, 4 threads
+     - first tree
+     - -1.25
+     - -531.2
+     - +0.05
+     - 
+     - 
+     - 
+     - mend.rst
+   * - the same placement with the SRAM clocks delayed to the registers (``delay_macros``)
+     - first tree
+     - -0.63
+     - -4.11
+     - +0.05
+     - 
+     - 
+     - 
+     - mend.rst
+   * - bbm_top, block compare registered a cycle ahead (dropped), trial on place-stage views
+     - first tree
+     - -2.24
+     - -1,623.8
+     - -1.06
+     - 
+     - 
+     - 
+     - mend.rst
+   * - bbm_channel, empty build folder at 18004af, 8 threads
+     - final; ECO rounds 61, 3, 1, 0
+     - +0.39
+     - 0
+     - +0.05
+     - 
+     - 0
+     - 322,252
+     - mend.rst
+   * - bbm_channel, recorded sign-off run at 18004af (SIGNOFF PASS, 29 passed; mutants 30 of 30, 19 of 20; --release SIGNOFF PASS, 30 passed)
+     - final, sign-off
+     - +0.390
+     - 0
+     - +0.045
+     - 
+     - clean
+     - 322,252
+     - mend.rst
+   * - bbm_top, fe1ee5c on the partition above, 8 threads
+     - tree stage; routing stopped in global routing
+     - +0.06
+     - 0
+     - +0.05
+     - 137,666 after two congestion rounds
+     - 
+     - 1,234,752 at placement
+     - mend.rst
+   * - bbm_top, fe1ee5c placed with a north region of 850 um, global routing without congestion rounds
+     - placement
+     - -0.643
+     - -6.00
+     - +0.034
+     - 39,356
+     - 
+     - 1,205,997
+     - mend.rst
+   * - bbm_top, fe1ee5c placed with a north region of 1,000 um, global routing without congestion rounds
+     - placement
+     - -1.404
+     - -8.93
+     - +0.173
+     - 20,675
+     - 
+     - 1,201,630
+     - mend.rst

@@ -35,12 +35,17 @@ crossings), frozen at 91b031f, with spare cell clusters at both levels for metal
 (1,000 x 1,008.9 um) and a top of 4,200 x 1,748.9 um, setup and hold bars of +0.25 ns and +0.020 ns in the
 flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
 round the keep-out removed (Release 2.0 below, runs/respin.rst, runs/mend.rst). The routed trials of
-c8e6011 are recorded there; the build of the mended RTL from an empty build folder has routed the
-partition and was still laying out the top when these figures were written, so the figures of the table
-below are still those of release 1.3 and earlier unless a cell names release 2.0. Each earlier release is built from its own commit
-(Releases and how they are built, below).
+c8e6011 are recorded there. The mended partition is built and signed off. The top's timing at 64 refetch
+records meets the flow's bars through its tree stage at fe1ee5c, but its global routing overflows in the
+1,748.9 um outline, so the top is not routed and release 2.0 is not built (State, below). Each earlier
+release is built from its own commit (Releases and how they are built, below).
 
 ## Targets and results
+
+The release 2.0 column gives the partition's recorded sign-off run at 18004af (`signoff run
+signoff/bbm_channel.toml --record`, on a development build from an empty build folder whose partition
+repeats that of 8bcb2db), `make -C sim latency` on the RTL of fe1ee5c, and the top's flow stages in the
+same development build. The top has not been routed, so its rows are open.
 
 Release 1.3's figures come from its release build (runs/eco_timeout.rst): the recorded sign-off
 runs of both ECO configurations (signoff/bbm_channel_timeout.toml and signoff/bbm_top_timeout.toml at d767188), the own
@@ -63,38 +68,38 @@ build's; `make correlate` there found the flow's worst slacks, loads and slews o
 sign-off's. Release 1.0's figures are those of its release build (runs/release.rst). Mutant figures come
 from the recorded runs: release 1.2's on the benches of ca03739, the others on the bench of a4002cc.
 
-| Target | Limit | Release 1.3 (d767188) | Release 1.2 (ca03739) | Release 1.0 (513849e) | Run |
-|---|---|---|---|---|---|
-| Save rate, accepted words over core cycles | 95% or more | 97.7% | 97.7% | 97.7% | bench run `workload` |
-| Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | 86.4% | bench run `nocache` |
-| Placed cells of both levels | about 72,000 | 97,959: 4 x 17,917 partition and 26,291 top, antenna diodes included; 96,483 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
-| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,357 (synthesis of the patched copy) | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
-| Top cells after synthesis | about 16,000 | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
-| Partition utilization, cells over core less macros | 52% | 52.5% | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
-| Channels between partitions | 40 um or less | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
-| CLK_CORE flops behind a regional gate | 75% or more | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
-| Partition setup and hold, both modes, three corners | not negative | setup +0.106 ns, hold +0.032 ns (runs/eco_timeout.rst) | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
-| Flat timing across both levels | not negative | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
-| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
-| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
-| Trunk arrivals at the five regional gates | within 150 ps | 47 ps slow, 33 ps fast | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
-| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
-| Status-to-redirect latency, uncontended | 14 core cycles | 11 cycles on every uncontended fail | 11 cycles on every uncontended fail | 11 cycles | `make -C sim latency` |
-| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | 0.075% (0.90 mV); 0.270% (3.24 mV) | `signoff run`, check `ir` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation; 7.340 um | `make measure-tm2` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | both levels pass | both levels pass | both levels pass | `signoff run`, check `electrical` |
-| Clock-pin slew at the typical corner | 150 ps | partition 72.8 ps, top 88.7 ps | partition 72.8 ps, top 88.7 ps | 42.3 ps, 56.0 ps | `signoff run`, check `clocks` |
-| DRC, LVS of the partition | clean | clean | clean | clean | `signoff run signoff/bbm_channel.toml` |
-| DRC, LVS of the top | clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
-| Scan shift through every chain, final netlists | each chain its length | 16 partition and 80 top chains pass | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
-| Control outputs after reset, four-state | none unknown | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
-| Coverage, lines and branches | 90% | partition and top pass (`coverage` check; partition 98.9% of lines and 96.5% of branches by the top's bench alone) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 86.7% and 95% (26 of 30, one more proved equivalent, and 19 of 20; 76.7% and 90% by the top's bench alone); top 80.0% and 80% (24 of 30, two more proved equivalent, and 16 of 20; signoff/pending) | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
-| Die area of the top (release 1.1 goal) | 6,650,000 um2 | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
-| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | 96,483: release 1.2's 96,087 and 99 more in each partition (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
-| Power, workload energy: partition | stated, before and after | 20.86 mW, 14,034 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
-| Power, workload energy: top with the four partitions | stated, before and after | 112.70 mW, 75,826 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
+| Target | Limit | Release 2.0, in progress (partition 18004af) | Release 1.3 (d767188) | Release 1.2 (ca03739) | Release 1.0 (513849e) | Run |
+|---|---|---|---|---|---|---|
+| Save rate, accepted words over core cycles | 95% or more | 97.7% | 97.7% | 97.7% | 97.7% | bench run `workload` |
+| Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | 86.4% | 86.4% | bench run `nocache` |
+| Placed cells of both levels | about 72,000 | partition 18,318; the top is not routed (87,089 placed at placement) | 97,959: 4 x 17,917 partition and 26,291 top, antenna diodes included; 96,483 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
+| Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,494 | 14,357 (synthesis of the patched copy) | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
+| Top cells after synthesis | about 16,000 | 69,693 at fe1ee5c, with 64 refetch records | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
+| Partition utilization, cells over core less macros | 52% | not measured on this build | 52.5% | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
+| Channels between partitions | 40 um or less | outline unchanged, not measured | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
+| CLK_CORE flops behind a regional gate | 75% or more | top not routed | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
+| Partition setup and hold, both modes, three corners | not negative | setup +0.390 ns, hold +0.045 ns | setup +0.106 ns, hold +0.032 ns (runs/eco_timeout.rst) | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
+| Top setup and hold, both modes, three corners | not negative | top not routed; the flow's tree stage reads setup +0.06 ns, hold +0.05 ns | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
+| Flat timing across both levels | not negative | top not routed | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
+| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | top not routed | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
+| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | top not routed | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
+| Trunk arrivals at the five regional gates | within 150 ps | top not routed | 47 ps slow, 33 ps fast | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
+| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | top not routed | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
+| Status-to-redirect latency, uncontended | 14 core cycles | 12 cycles on every uncontended fail, 13 when the status write meets a CLK_CORE edge (RTL of fe1ee5c) | 11 cycles on every uncontended fail | 11 cycles on every uncontended fail | 11 cycles | `make -C sim latency` |
+| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.039% (0.47 mV); top not routed | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | 0.075% (0.90 mV); 0.270% (3.24 mV) | `signoff run`, check `ir` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | top not routed | no violation on either GDS; closest space beside a wide part 5.840 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation; 7.340 um | `make measure-tm2` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | partition passes | both levels pass | both levels pass | both levels pass | `signoff run`, check `electrical` |
+| Clock-pin slew at the typical corner | 150 ps | partition 103.7 ps | partition 72.8 ps, top 88.7 ps | partition 72.8 ps, top 88.7 ps | 42.3 ps, 56.0 ps | `signoff run`, check `clocks` |
+| DRC, LVS of the partition | clean | clean | clean | clean | clean | `signoff run signoff/bbm_channel.toml` |
+| DRC, LVS of the top | clean | top not routed | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
+| Scan shift through every chain, final netlists | each chain its length | top not routed | 16 partition and 80 top chains pass | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
+| Control outputs after reset, four-state | none unknown | top not routed | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
+| Coverage, lines and branches | 90% | partition 98.9% and 97.9% (96.8% of branches by its own bench alone) | partition and top pass (`coverage` check; partition 98.9% of lines and 96.5% of branches by the top's bench alone) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 30 of 30 (three more proved equivalent) and 19 of 20, 93.3% and 85% by its own bench alone; top 19 of 30 and 17 of 20 in a plain run (signoff/pending) | partition 86.7% and 95% (26 of 30, one more proved equivalent, and 19 of 20; 76.7% and 90% by the top's bench alone); top 80.0% and 80% (24 of 30, two more proved equivalent, and 16 of 20; signoff/pending) | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
+| Die area of the top (release 1.1 goal) | 6,650,000 um2 | 7,345,380 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
+| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | top not routed | 96,483: release 1.2's 96,087 and 99 more in each partition (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
+| Power, workload energy: partition | stated, before and after | 20.92 mW, 14,348 nJ | 20.86 mW, 14,034 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
+| Power, workload energy: top with the four partitions | stated, before and after | top not routed | 112.70 mW, 75,826 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
 
 Sign-off's placed cells count antenna diodes. scripts/cell_census.py puts every placed cell of the final databases in one category by its master, its name or the first stage database that holds it. On release 1.1's build: synthesis 77,384, tie cells 1,063 (shared, one for up to eight pins), placement repair 12,576, tree stage repair 2, routing repair 54, the ECO rounds' repair 402, weak-driver buffering 133, clock tree and trunk 2,744, hold 1,729 and antenna diodes 1,484; 96,087 without diodes. Release 1.0 had 7,934 tie cells, 12,672 placement repair buffers and 3,421 clock cells, 103,549 without diodes. Macros, the partitions at the top, fillers and decaps are not counted (runs/area_recovery.rst, Cells by what made them).
 
@@ -114,17 +119,25 @@ their cause in the RTL freeze 91b031f, each with a check that fails on c8e6011: 
 pages in flight and uncommitted records, `CH_POOL_LEN` is refused during a save, the top holds 64
 refetch records (one for each tracker entry of every channel), and `rst_fl_n` and `presetn` reach the
 other reset domain's logic only through synchronizers (`make measure-resets`). The partition was built
-again from an empty build folder at 8bcb2db and its recorded sign-off run at 784b0da gives `SIGNOFF PASS
-bbm_channel`, 29 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 and 19 of 20 (90% and
-85% by the design bench alone), 14,494 cells after synthesis and 20.92 mW; under the release bars
-(`signoff run --release`, same commit) it gives `SIGNOFF PASS bbm_channel`, 30 passed. The top is not built: at 64
-records its record logic read setup -12.12 ns at placement on 91b031f, and edd48c4, which picks the
-records by balanced trees, reads -3.42 ns (57 endpoints below -1 ns, set by the records' wires). Its
-layout, its sign-off and both levels' release build in a clean clone are still to come. The figures of the
-table above are those of release 1.3 and earlier. The landing checks passed at 784b0da in a clean clone
-(`env -i PATH HOME=<empty> CI_THREADS=6 bash .ci/run`): 15 passed and 0 failed in 2,122 s at six cores,
-of which the top's mutants took 2,079 s, and at 9e64e9a, whose top RTL is edd48c4's: 15 passed and 0
-failed in 1,393 s at eight cores.
+again from an empty build folder at 18004af, and repeats the build of 8bcb2db (61 misses after routing,
+then 3, 1 and 0). Its recorded sign-off run at 18004af gives `SIGNOFF PASS bbm_channel`, 29 passed, with
+setup +0.390 ns, hold +0.045 ns, mutants 30 of 30 and 19 of 20 (93.3% and 85% by the design bench alone),
+14,494 cells after synthesis and 20.92 mW, and under the release bars (`signoff run --release`, same
+commit) `SIGNOFF PASS bbm_channel`, 30 passed. Its configuration's crossing reasons give the three-stage
+synchronizers of the status return and the staging return flags.
+
+The top's record logic was restructured for timing at edd48c4, 5783642 and fe1ee5c, and at fe1ee5c the tree
+stage clocks the top's three SRAMs with the map branch's registers instead of 1.1 ns before them. On the
+partition above, the top's development build of fe1ee5c reads setup -1.95 ns at placement (87,089 cells)
+and +0.06 ns with hold +0.05 ns after its tree stage. Its global routing did not converge: with the 64 records the global router
+finds 11.9 m of wire in the placed top, against 3.27 m routed in release 1.3, and its overflow was 137,666
+after two congestion rounds of the tree stage's database, so the routing stage was stopped. On placements with a north region of 850
+and 1,000 um in place of 680, global routing without congestion rounds ended with 39,356 and 20,675
+(158,466 at 680 um), most of the rest along the partitions' north edges (runs/mend.rst). The top's layout,
+its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
+at 784b0da in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=6 bash .ci/run`): 15 passed and 0
+failed in 2,122 s at six cores, and at 9e64e9a, whose top RTL is edd48c4's: 15 passed and 0 failed in
+1,393 s at eight cores.
 
 Closed:
 
@@ -206,15 +219,18 @@ Open:
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
-- The top's timing at 64 refetch records: placement of edd48c4 reads setup -3.42 ns, TNS -165 ns, with
-  57 endpoints below -1 ns, set by the wires from the records, spread over 2.4 mm, to their picks
-  (runs/mend.rst). The top is not laid out on the mended RTL, its sign-off has not been run, and the
-  release build of release 2.0 in a clean clone has not been run.
-- The top is about four times its cell estimate of 16,000 (62,437 cells after synthesis at 91b031f,
-  65,013 at edd48c4), because the blocks that legal input can hold open at once need 64 refetch records.
-- The top's mutants at 9e64e9a: 21 of 30 over all modules (two more proved equivalent), redrawn on the
-  mended RTL (20 of 30 at 784b0da; signoff/pending, `bbm_top:mutants`).
-- The bench's twelve runs take about 48 s on their own and 64 s in sign-off, over its 40 s.
+- The top's layout at 64 refetch records: at fe1ee5c the flow's bars are met through the tree stage
+  (setup +0.06 ns, hold +0.05 ns), but global routing overflows in the 680 um north region (158,466
+  without congestion rounds, 137,666 after two). A north region of 850 or 1,000 um leaves 39,356 or
+  20,675, most of it along the partitions' north edges, which a taller region does not relieve
+  (runs/mend.rst). The top is not routed, its sign-off has not been run, and the release build of
+  release 2.0 in a clean clone has not been run.
+- The top is about four times its cell estimate of 16,000 (69,693 cells after synthesis at fe1ee5c),
+  because the blocks that legal input can hold open at once need 64 refetch records.
+- The top's mutants on the RTL of fe1ee5c: 19 of 30 over all modules (two more proved equivalent) and 17
+  of 20 in control logic, in a plain run (signoff/pending, `bbm_top:mutants`; Verification, Top survivors
+  on release 2.0's RTL). No run opens more than 40 records, so slots 40 to 63 are not exercised.
+- The bench's twelve runs take 37 to 52 s on their own and 59 s in sign-off, over its 40 s.
 - `make measure-resets` does not check flops without a reset as destinations, nor release order, scan
   mode or crossings between clocks; it finds reset synchronizers by module name.
 - The Murphi models do not count refetch records, and do not model slot reuse or the admission's
@@ -245,6 +261,14 @@ build has not been run yet.
   `make signoff` runs after the top's run, fails when another hold endpoint misses.
 - The partition of 8bcb2db: 61 misses after routing, ECO rounds 3, 1, 0; 18,318 placed cells, spare
   share 2.00%, farthest flop 128.6 um; recorded `SIGNOFF PASS bbm_channel` at 784b0da, 29 passed.
+- The partition built again from an empty build folder at 18004af repeats it (the same misses and
+  rounds, setup +0.39 ns, hold +0.05 ns); its recorded run at 18004af gives `SIGNOFF PASS bbm_channel`,
+  29 passed, and `--release` gives `SIGNOFF PASS`, 30 passed.
+- The three-stage synchronizers of the mend add a CLK_CORE cycle to the status return and the redirect
+  loop: `make -C sim latency` on the RTL of fe1ee5c gives 12 cycles on every uncontended fail and 13 when
+  the status write meets a CLK_CORE edge (`FIGURE redirect_latency_cycles 13`, against 14 allowed).
+- The top's tree stage delays the clock pins of its three SRAMs by chains of `sg13g2_buf_8` to the map
+  branch's registers (ten buffers each, 5.215 to 5.238 ns against 5.259 ns in the build of fe1ee5c).
 
 - RTL and proof: `make proof` proves the sequencer's time-out rule on rtl/ with the awaited bits alone as
   progress (both bits after FFh, RDY after 15h, ARDY for an array page), with a case for each bit alone,
@@ -400,8 +424,8 @@ its early stages by their stamps, Targets and results).
 | Top setup; flat setup and hold | +0.278 ns; flat setup +0.278 ns, hold +0.094 ns slow and -0.038 ns fast | +0.350 ns; flat setup +0.338 ns, hold +0.096 ns slow and +0.019 ns fast | top sign-off; `make flat-timing` |
 | CLK_CORE insertion and skew over both levels | 4.774 ns, 0.530 ns | 4.149 ns, 0.614 ns | `make clock-tree`, slow corner |
 | CLK_FL insertion and skew; trunk spread | 3.141 ns, 0.414 ns; 49 ps | 2.843 ns, 0.474 ns; 47 ps | `make clock-tree` |
-| Power, workload energy: partition | 23.03 mW, 15,498 nJ | 20.85 mW, 14,026 nJ | sign-off `power` |
-| Power, workload energy: top with the four partitions | 124.41 mW, 83,704 nJ | 112.65 mW, 75,792 nJ | sign-off `power` |
+| Power, workload energy: partition | 23.03 mW, 15,498 nJ | 20.92 mW, 14,348 nJ | 20.85 mW, 14,026 nJ | sign-off `power` |
+| Power, workload energy: top with the four partitions | 124.41 mW, 83,704 nJ | top not routed | 112.65 mW, 75,792 nJ | sign-off `power` |
 | IR drop, partition and top | 0.075%, 0.270% | 0.054%, 0.258% | sign-off `ir` |
 | TopMetal2 spacing | no violation | no violation (closest 5.840 um) | `make measure-tm2` |
 | Mutants, partition and top | 22 of 30, 23 of 30 | 23 of 30 (76.7%), 23 of 30 (76.7%) | recorded runs, each run's own figure |
