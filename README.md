@@ -161,7 +161,7 @@ Closed:
   the partition's coverage and mutants; it catches mutant 17 since release 1.3.
 - The partition signed off: `SIGNOFF PASS` of its ECO configuration in the recorded run of release 1.3,
   with 26 of 30 and 19 of 20 mutants, and `SIGNOFF PASS bbm_channel` of release 2.0's mended partition
-  in its recorded run at 784b0da (29 of 30 and 19 of 20).
+  in its recorded runs at 784b0da (29 of 30 and 19 of 20) and 18004af (30 of 30 and 19 of 20).
 - In release 1.3 (d767188), the ECO as a scripted stage on release 1.2's routed partition, with every
   start cell locked, its own sign-off configuration with a `[frozen]` table and targets, and the base's
   repeat of release 1.2 byte for byte (scripts/compare_builds.py).
