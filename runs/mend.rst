@@ -336,7 +336,10 @@ congestion rounds:
      - 9.8
 
 At 1,000 um about 14,000 of the overflow lies in a band from 900 to 1,100 um, along the partitions' north
-edges, and most of the rest beside the keep-out, so a taller north region alone does not remove it. The
+edges, and most of the rest beside the keep-out, so a taller north region alone does not remove it. Each
+partition's 344 pins all lie on its north edge, and its abstract blocks Metal1 to TopMetal1 over its
+whole outline, so every top net to a partition ends in that band. At 680 um the top's cells fill 40 to 79%
+of the area in the 100 um above the partitions at the tree stage (150 x 50 um bins). The
 top has not been routed on the mended RTL, and neither level's release build nor the top's sign-off has
 been run.
 
