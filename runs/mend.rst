@@ -78,7 +78,8 @@ Landing checks
 cores (the top's mutants 2,079 s, 20 of 30). edd48c4 failed on the design descriptions, which lacked
 ``first_set.sv``; its top mutant run could not read the RTL, and the pending mutant row turned that
 error into OPEN. 9e64e9a, with the descriptions regenerated, passed 15 of 15 in 1,393 s at eight cores
-(the top's mutants 1,263 s, 21 of 30).
+(the top's mutants 1,263 s, 21 of 30). e3864c4, with the top's RTL of fe1ee5c and the bench of the new double_fail
+and reset_fl cases, passed 15 of 15 in 1,518 s at eight cores (the top's mutants 1,481 s, 19 of 30).
 
 Stops on the way
 ----------------
@@ -339,7 +340,12 @@ At 1,000 um about 14,000 of the overflow lies in a band from 900 to 1,100 um, al
 edges, and most of the rest beside the keep-out, so a taller north region alone does not remove it. Each
 partition's 344 pins all lie on its north edge, and its abstract blocks Metal1 to TopMetal1 over its
 whole outline, so every top net to a partition ends in that band. At 680 um the top's cells fill 40 to 79%
-of the area in the 100 um above the partitions at the tree stage (150 x 50 um bins). The
+of the area in the 100 um above the partitions at the tree stage (150 x 50 um bins). A placement at 850 um with
+a hard placement blockage 30 um deep along the partitions' north edges left 35,511 (Metal3 22,407)
+against 39,356. In its band from 900 to 1,100 um the nets named most often in the overflowed cells were
+the configuration write data that runs east to west along all four partitions (``chan_cfg_wdata``), the
+fail reports (``fail_lpn``, ``fail_block``) and the lookup's data, and most of the rest lay round the
+keep-out. The
 top has not been routed on the mended RTL, and neither level's release build nor the top's sign-off has
 been run.
 

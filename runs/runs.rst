@@ -931,3 +931,12 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 1,201,630
      - mend.rst
+   * - bbm_top, fe1ee5c at 850 um with a 30 um placement blockage along the partitions' north edges, global routing without congestion rounds
+     - placement
+     - -1.297
+     - -10.90
+     - +0.062
+     - 35,511
+     - 
+     - 1,209,261
+     - mend.rst

@@ -135,9 +135,9 @@ after two congestion rounds of the tree stage's database, so the routing stage w
 and 1,000 um in place of 680, global routing without congestion rounds ended with 39,356 and 20,675
 (158,466 at 680 um), most of the rest along the partitions' north edges (runs/mend.rst). The top's layout,
 its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
-at 784b0da in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=6 bash .ci/run`): 15 passed and 0
-failed in 2,122 s at six cores, and at 9e64e9a, whose top RTL is edd48c4's: 15 passed and 0 failed in
-1,393 s at eight cores.
+at e3864c4 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=8 bash .ci/run`): 15 passed and 0
+failed in 1,518 s at eight cores, of which the top's mutants took 1,481 s (19 of 30, open under its
+pending row). The commits after it change only run records.
 
 Closed:
 
