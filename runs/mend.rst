@@ -345,7 +345,11 @@ a hard placement blockage 30 um deep along the partitions' north edges left 35,5
 against 39,356. In its band from 900 to 1,100 um the nets named most often in the overflowed cells were
 the configuration write data that runs east to west along all four partitions (``chan_cfg_wdata``), the
 fail reports (``fail_lpn``, ``fail_block``) and the lookup's data, and most of the rest lay round the
-keep-out. The
+keep-out.
+
+With the routing stage's 30 congestion rounds, global routing of the placed databases ended with no
+overflow at 1,000 um after 12 rounds (2 min 28 s, 9.86 m of wire), and with 161 at 850 um after all 30
+(22 min 28 s, 12.2 m). Neither was taken through the tree stage or detailed routing. The
 top has not been routed on the mended RTL, and neither level's release build nor the top's sign-off has
 been run.
 

@@ -940,3 +940,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 1,209,261
      - mend.rst
+   * - bbm_top, fe1ee5c placed with a north region of 1,000 um, global routing with 30 congestion rounds
+     - placement
+     - -1.404
+     - -8.93
+     - +0.173
+     - 0 after 12 rounds
+     - 
+     - 1,201,630
+     - mend.rst
+   * - bbm_top, fe1ee5c placed with a north region of 850 um, global routing with 30 congestion rounds
+     - placement
+     - -0.643
+     - -6.00
+     - +0.034
+     - 161 after 30 rounds
+     - 
+     - 1,205,997
+     - mend.rst

@@ -132,8 +132,8 @@ partition above, the top's development build of fe1ee5c reads setup -1.95 ns at 
 and +0.06 ns with hold +0.05 ns after its tree stage. Its global routing did not converge: with the 64 records the global router
 finds 11.9 m of wire in the placed top, against 3.27 m routed in release 1.3, and its overflow was 137,666
 after two congestion rounds of the tree stage's database, so the routing stage was stopped. On placements with a north region of 850
-and 1,000 um in place of 680, global routing without congestion rounds ended with 39,356 and 20,675
-(158,466 at 680 um), most of the rest along the partitions' north edges (runs/mend.rst). The top's layout,
+and 1,000 um in place of 680, global routing with the routing stage's congestion rounds ended with 161
+and with no overflow (runs/mend.rst). The top's layout,
 its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
 at e3864c4 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=8 bash .ci/run`): 15 passed and 0
 failed in 1,518 s at eight cores, of which the top's mutants took 1,481 s (19 of 30, open under its
@@ -221,9 +221,9 @@ Open:
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
 - The top's layout at 64 refetch records: at fe1ee5c the flow's bars are met through the tree stage
   (setup +0.06 ns, hold +0.05 ns), but global routing overflows in the 680 um north region (158,466
-  without congestion rounds, 137,666 after two). A north region of 850 or 1,000 um leaves 39,356 or
-  20,675, most of it along the partitions' north edges, which a taller region does not relieve
-  (runs/mend.rst). The top is not routed, its sign-off has not been run, and the release build of
+  without congestion rounds, 137,666 after two). With a north region of 1,000 um the placed top's global
+  routing ends with no overflow after 12 congestion rounds, and at 850 um with 161 after 30
+  (runs/mend.rst); neither outline has been taken further. The top is not routed, its sign-off has not been run, and the release build of
   release 2.0 in a clean clone has not been run.
 - The top is about four times its cell estimate of 16,000 (69,693 cells after synthesis at fe1ee5c),
   because the blocks that legal input can hold open at once need 64 refetch records.
