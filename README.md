@@ -137,7 +137,7 @@ and with no overflow (runs/mend.rst). The top's layout,
 its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
 at e3864c4 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=8 bash .ci/run`): 15 passed and 0
 failed in 1,518 s at eight cores, of which the top's mutants took 1,481 s (19 of 30, open under its
-pending row). The commits after it change only run records.
+pending row). The commits after it change only the README and the run records.
 
 Closed:
 
