@@ -8,7 +8,7 @@ WEST_CHANNEL ?= 19.2
 TOP_WIDTH ?= 4200
 
 # height of the top's region north of the partitions, in um
-NORTH_REGION ?= 680
+NORTH_REGION ?= 1000
 
 # target density of global placement
 CHANNEL_DENSITY ?= 0.60

@@ -209,26 +209,20 @@ Top
 Outline
 ~~~~~~~
 
-The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,008.9 + 680 = 1,748.9 um tall, 7.345 mm2. It holds a south
-strip of 60 um, the partitions, and a north region of 680 um (``NORTH_REGION``). The height follows
-``CHANNEL_HEIGHT``. The core lies 9.6 um inside the die on the sides and on whole rows at the south and
-north.
+The top is 4,200 um wide (``TOP_WIDTH``) and 60 + 1,008.9 + 1,000 = 2,068.9 um tall, 8.689 mm2. It holds a
+south strip of 60 um, the partitions, and a north region of 1,000 um (``NORTH_REGION``). The width is set
+by the row of partitions and the height follows ``CHANNEL_HEIGHT``. The core lies 9.6 um inside the die on
+the sides and on whole rows at the south and north.
 
 The north region holds the keep-out with its halo and the trunk corridor above it, 340 + 2 x 20 + 40 =
-420 um, and the band below the halo through which the map region's traffic reaches the partitions east of
-it. About 700 to 1,000 nets cross the keep-out's width, in the band or in the corridor above the keep-out,
-since the routing stage routes signals on Metal2 to Metal5 only, and partition 1's top-facing pins lie
-under the keep-out's west end.
-The band's horizontal layers give about 3.7 tracks a micron. At 680 um the band is 260 um high.
-
-The north region is the smallest tried whose routing takes no net down the channels between the partitions
-(Area recovery, Detours and Release build). At 660 um (a band of 240 um) the global routing trials ended
-without overflow, but the release build's routing stage needed 22 congestion iterations, took 30 nets down
-the channels and left 1,138 misses, its first ECO round took 69 nets down them, and its ECO stage ended
-with two misses after five rounds. At 680 um the routing stage, on the same views, ended without overflow
-after 12 iterations, took no net down a channel and left 430 misses. At 533 um (the 6.65 mm2 outline) and
-600 um it overflowed or detoured, and at 640 um it needed all 30 iterations and took nets down the
-partitions' channels (Area recovery, Trials).
+420 um, and a band of 580 um below the halo that holds the map region's logic and through which its
+traffic reaches the partitions east of it. Most of the top's logic is the 64 refetch records with their
+request and commit picks, and their block, page and flag buses run to the intake, the lookup and the
+engine across the whole region. The placed top needs about 10 m of global route, against 3.27 m for the
+16 records of release 1.3, and the region is sized for that wire. With 680 um (the 1,748.9 um outline)
+global routing overflowed by 158,466 without congestion rounds and the routing stage did not converge,
+with 850 um 161 overflow remained after 30 congestion rounds, and with 1,000 um none remained after 12
+(runs/mend.rst). The outline is over the die area goal of 7,392,000 um2, which stands in signoff/pending.
 
 Partitions
 ~~~~~~~~~~
@@ -343,7 +337,7 @@ adds straps in the corridor above the keep-out and in the south strip, spaced by
 and where they fall follows the straps' offset from the core's south edge. On the 1,730 um outline an offset
 of 40 um put one 4.66 um from the VDD strap below it (the own TM2.bR measurement failed the build of 1cfaecc
 on it), 50 um left the south strip's VSS strap too little overlap with the TopMetal1 straps for a via, and
-60 um put two straps 2 um apart. The offset is 44 um, which on the 1,748.9 um outline leaves 7.00 um between
+60 um put two straps 2 um apart. The offset is 44 um, which on the 2,068.9 um outline leaves 7.00 um between
 the closest pair, the VDD repair strap in the corridor and the keep-out. The keep-out also carries a TopMetal2 obstruction
 5 um wider than itself on every side, since the monitor's own TopMetal2 may reach the keep-out's edge: without
 it the straps that the keep-out cuts end 2 um from its sides, and at 44 um the repair strap above it lay

@@ -11,10 +11,12 @@ Release build of 16004c1), whose top layout releases 1.2 and 1.3 repeat, unless 
 run. The partition's figures of release 1.3 are the ECO's (runs/eco_timeout.rst). The partition is signed
 off in release 1.3, and the top is not (Open items).
 
-Release 2.0 (not yet released; its trials are in runs/respin.rst) changes for the chip: the block is
-18.9 um taller (4,200 x 1,748.9 um against 4,200 x 1,730 um), the partitions are five rows taller
-(1,000 x 1,008.9 um), and the keep-out, the west edge's pins and the north edge's pins move up by 18.9 um
-with the partitions' top edge, while the south edge's pins and every x position stay. The TopMetal2
+Release 2.0 (not yet released; its trials are in runs/respin.rst and runs/mend.rst) changes for the chip:
+the block is 338.9 um taller (4,200 x 2,068.9 um against 4,200 x 1,730 um), because its north region grows
+from 680 to 1,000 um to route the 64 refetch records (Floorplan, Outline) and the partitions are five rows
+taller (1,000 x 1,008.9 um). The keep-out and the north edge's pins move up by 338.94 um with the north
+edge, the west edge's pins move up by 18.9 um with the partitions' top edge, and the south edge's pins and
+every x position stay. The TopMetal2
 straps keep their 44 um offset. Both levels hold spare cells for metal-only changes (Spare cells), and the
 partition's views are characterized at the clock pin slews of the same build's top tree. The top holds 64
 refetch records instead of 16, which roughly triples its cells (Top level, Refetch records). Firmware sees
@@ -333,9 +335,9 @@ supply pins where they cross. The partition carries its grid on TopMetal1 and ro
 Metal5. The grid is derived in the Floorplan chapter (Power grid).
 
 The sign-off run of the top feeds its grid at both ends of every TopMetal2 strap, 2 um inside the end:
-56 points on VDD and 52 on VSS on the 1,748.9 um outline. The top's floorplan stage writes them from its
+64 points on VDD and 60 on VSS on the 2,068.9 um outline. The top's floorplan stage writes them from its
 straps (scripts/feed_points.tcl) and stops when the top's sign-off configuration holds another table, and
-``make top-feed-points`` copies the stage's table into it. Of these, 44 on each net lie at the west and east
+``make top-feed-points`` copies the stage's table into it. Of these, 52 on each net lie at the west and east
 ends of the straps, near the die edges, 10 on VDD and 8 on VSS at the ends beside the keep-out, and 2 on
 VDD at the ends of the strap in the corridor above the keep-out. The chip must feed the straps
 where sign-off assumed, or the drop must be measured again for its own feed points. A partition is fed
@@ -632,5 +634,5 @@ corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns 
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply
    * - monitor connections
-     - the keep-out is closed on every layer and lies 60.08 um inside the north edge, and no route for the
+     - the keep-out is closed on every layer and lies 60.04 um inside the north edge (release 1.1: 60.08 um), and no route for the
        monitor's supply and signals across the block's north strip has been planned

@@ -138,5 +138,5 @@ reason = "registers are 32-bit words, so the byte lanes of the address are not d
 
 # written by scripts/feed_points.tcl from the top's floorplan stage (make top-feed-points); each TopMetal2 strap fed at both ends
 [power]
-sources.VDD = [["TopMetal2", 11.60, 30.00], ["TopMetal2", 4158.80, 30.00], ["TopMetal2", 1802.08, 1714.00], ["TopMetal2", 2704.16, 1714.00], ["TopMetal2", 2694.12, 1695.34], ["TopMetal2", 4188.40, 1695.34], ["TopMetal2", 2694.12, 1615.34], ["TopMetal2", 4188.40, 1615.34], ["TopMetal2", 2694.12, 1535.34], ["TopMetal2", 4188.40, 1535.34], ["TopMetal2", 2694.12, 1455.34], ["TopMetal2", 4188.40, 1455.34], ["TopMetal2", 2694.12, 1375.34], ["TopMetal2", 4188.40, 1375.34], ["TopMetal2", 11.60, 1695.34], ["TopMetal2", 1806.36, 1695.34], ["TopMetal2", 11.60, 1615.34], ["TopMetal2", 1806.36, 1615.34], ["TopMetal2", 11.60, 1535.34], ["TopMetal2", 1806.36, 1535.34], ["TopMetal2", 11.60, 1455.34], ["TopMetal2", 1806.36, 1455.34], ["TopMetal2", 11.60, 1375.34], ["TopMetal2", 1806.36, 1375.34], ["TopMetal2", 11.60, 1295.34], ["TopMetal2", 4188.40, 1295.34], ["TopMetal2", 11.60, 1215.34], ["TopMetal2", 4188.40, 1215.34], ["TopMetal2", 11.60, 1135.34], ["TopMetal2", 4188.40, 1135.34], ["TopMetal2", 11.60, 1055.34], ["TopMetal2", 4188.40, 1055.34], ["TopMetal2", 11.60, 975.34], ["TopMetal2", 4188.40, 975.34], ["TopMetal2", 11.60, 895.34], ["TopMetal2", 4188.40, 895.34], ["TopMetal2", 11.60, 815.34], ["TopMetal2", 4188.40, 815.34], ["TopMetal2", 11.60, 735.34], ["TopMetal2", 4188.40, 735.34], ["TopMetal2", 11.60, 655.34], ["TopMetal2", 4188.40, 655.34], ["TopMetal2", 11.60, 575.34], ["TopMetal2", 4188.40, 575.34], ["TopMetal2", 11.60, 495.34], ["TopMetal2", 4188.40, 495.34], ["TopMetal2", 11.60, 415.34], ["TopMetal2", 4188.40, 415.34], ["TopMetal2", 11.60, 335.34], ["TopMetal2", 4188.40, 335.34], ["TopMetal2", 11.60, 255.34], ["TopMetal2", 4188.40, 255.34], ["TopMetal2", 11.60, 175.34], ["TopMetal2", 4188.40, 175.34], ["TopMetal2", 11.60, 95.34], ["TopMetal2", 4188.40, 95.34]]
-sources.VSS = [["TopMetal2", 2694.12, 1655.34], ["TopMetal2", 4188.40, 1655.34], ["TopMetal2", 2694.12, 1575.34], ["TopMetal2", 4188.40, 1575.34], ["TopMetal2", 2694.12, 1495.34], ["TopMetal2", 4188.40, 1495.34], ["TopMetal2", 2694.12, 1415.34], ["TopMetal2", 4188.40, 1415.34], ["TopMetal2", 11.60, 1735.34], ["TopMetal2", 4188.40, 1735.34], ["TopMetal2", 11.60, 1655.34], ["TopMetal2", 1806.36, 1655.34], ["TopMetal2", 11.60, 1575.34], ["TopMetal2", 1806.36, 1575.34], ["TopMetal2", 11.60, 1495.34], ["TopMetal2", 1806.36, 1495.34], ["TopMetal2", 11.60, 1415.34], ["TopMetal2", 1806.36, 1415.34], ["TopMetal2", 11.60, 1335.34], ["TopMetal2", 4188.40, 1335.34], ["TopMetal2", 11.60, 1255.34], ["TopMetal2", 4188.40, 1255.34], ["TopMetal2", 11.60, 1175.34], ["TopMetal2", 4188.40, 1175.34], ["TopMetal2", 11.60, 1095.34], ["TopMetal2", 4188.40, 1095.34], ["TopMetal2", 11.60, 1015.34], ["TopMetal2", 4188.40, 1015.34], ["TopMetal2", 11.60, 935.34], ["TopMetal2", 4188.40, 935.34], ["TopMetal2", 11.60, 855.34], ["TopMetal2", 4188.40, 855.34], ["TopMetal2", 11.60, 775.34], ["TopMetal2", 4188.40, 775.34], ["TopMetal2", 11.60, 695.34], ["TopMetal2", 4188.40, 695.34], ["TopMetal2", 11.60, 615.34], ["TopMetal2", 4188.40, 615.34], ["TopMetal2", 11.60, 535.34], ["TopMetal2", 4188.40, 535.34], ["TopMetal2", 11.60, 455.34], ["TopMetal2", 4188.40, 455.34], ["TopMetal2", 11.60, 375.34], ["TopMetal2", 4188.40, 375.34], ["TopMetal2", 11.60, 295.34], ["TopMetal2", 4188.40, 295.34], ["TopMetal2", 11.60, 215.34], ["TopMetal2", 4188.40, 215.34], ["TopMetal2", 11.60, 135.34], ["TopMetal2", 4188.40, 135.34], ["TopMetal2", 11.60, 55.34], ["TopMetal2", 4188.40, 55.34]]
+sources.VDD = [["TopMetal2", 11.60, 30.00], ["TopMetal2", 4158.80, 30.00], ["TopMetal2", 1802.08, 2034.00], ["TopMetal2", 2704.16, 2034.00], ["TopMetal2", 2694.12, 2015.34], ["TopMetal2", 4188.40, 2015.34], ["TopMetal2", 2694.12, 1935.34], ["TopMetal2", 4188.40, 1935.34], ["TopMetal2", 2694.12, 1855.34], ["TopMetal2", 4188.40, 1855.34], ["TopMetal2", 2694.12, 1775.34], ["TopMetal2", 4188.40, 1775.34], ["TopMetal2", 2694.12, 1695.34], ["TopMetal2", 4188.40, 1695.34], ["TopMetal2", 11.60, 2015.34], ["TopMetal2", 1806.36, 2015.34], ["TopMetal2", 11.60, 1935.34], ["TopMetal2", 1806.36, 1935.34], ["TopMetal2", 11.60, 1855.34], ["TopMetal2", 1806.36, 1855.34], ["TopMetal2", 11.60, 1775.34], ["TopMetal2", 1806.36, 1775.34], ["TopMetal2", 11.60, 1695.34], ["TopMetal2", 1806.36, 1695.34], ["TopMetal2", 11.60, 1615.34], ["TopMetal2", 4188.40, 1615.34], ["TopMetal2", 11.60, 1535.34], ["TopMetal2", 4188.40, 1535.34], ["TopMetal2", 11.60, 1455.34], ["TopMetal2", 4188.40, 1455.34], ["TopMetal2", 11.60, 1375.34], ["TopMetal2", 4188.40, 1375.34], ["TopMetal2", 11.60, 1295.34], ["TopMetal2", 4188.40, 1295.34], ["TopMetal2", 11.60, 1215.34], ["TopMetal2", 4188.40, 1215.34], ["TopMetal2", 11.60, 1135.34], ["TopMetal2", 4188.40, 1135.34], ["TopMetal2", 11.60, 1055.34], ["TopMetal2", 4188.40, 1055.34], ["TopMetal2", 11.60, 975.34], ["TopMetal2", 4188.40, 975.34], ["TopMetal2", 11.60, 895.34], ["TopMetal2", 4188.40, 895.34], ["TopMetal2", 11.60, 815.34], ["TopMetal2", 4188.40, 815.34], ["TopMetal2", 11.60, 735.34], ["TopMetal2", 4188.40, 735.34], ["TopMetal2", 11.60, 655.34], ["TopMetal2", 4188.40, 655.34], ["TopMetal2", 11.60, 575.34], ["TopMetal2", 4188.40, 575.34], ["TopMetal2", 11.60, 495.34], ["TopMetal2", 4188.40, 495.34], ["TopMetal2", 11.60, 415.34], ["TopMetal2", 4188.40, 415.34], ["TopMetal2", 11.60, 335.34], ["TopMetal2", 4188.40, 335.34], ["TopMetal2", 11.60, 255.34], ["TopMetal2", 4188.40, 255.34], ["TopMetal2", 11.60, 175.34], ["TopMetal2", 4188.40, 175.34], ["TopMetal2", 11.60, 95.34], ["TopMetal2", 4188.40, 95.34]]
+sources.VSS = [["TopMetal2", 2694.12, 1975.34], ["TopMetal2", 4188.40, 1975.34], ["TopMetal2", 2694.12, 1895.34], ["TopMetal2", 4188.40, 1895.34], ["TopMetal2", 2694.12, 1815.34], ["TopMetal2", 4188.40, 1815.34], ["TopMetal2", 2694.12, 1735.34], ["TopMetal2", 4188.40, 1735.34], ["TopMetal2", 11.60, 2055.34], ["TopMetal2", 4188.40, 2055.34], ["TopMetal2", 11.60, 1975.34], ["TopMetal2", 1806.36, 1975.34], ["TopMetal2", 11.60, 1895.34], ["TopMetal2", 1806.36, 1895.34], ["TopMetal2", 11.60, 1815.34], ["TopMetal2", 1806.36, 1815.34], ["TopMetal2", 11.60, 1735.34], ["TopMetal2", 1806.36, 1735.34], ["TopMetal2", 11.60, 1655.34], ["TopMetal2", 4188.40, 1655.34], ["TopMetal2", 11.60, 1575.34], ["TopMetal2", 4188.40, 1575.34], ["TopMetal2", 11.60, 1495.34], ["TopMetal2", 4188.40, 1495.34], ["TopMetal2", 11.60, 1415.34], ["TopMetal2", 4188.40, 1415.34], ["TopMetal2", 11.60, 1335.34], ["TopMetal2", 4188.40, 1335.34], ["TopMetal2", 11.60, 1255.34], ["TopMetal2", 4188.40, 1255.34], ["TopMetal2", 11.60, 1175.34], ["TopMetal2", 4188.40, 1175.34], ["TopMetal2", 11.60, 1095.34], ["TopMetal2", 4188.40, 1095.34], ["TopMetal2", 11.60, 1015.34], ["TopMetal2", 4188.40, 1015.34], ["TopMetal2", 11.60, 935.34], ["TopMetal2", 4188.40, 935.34], ["TopMetal2", 11.60, 855.34], ["TopMetal2", 4188.40, 855.34], ["TopMetal2", 11.60, 775.34], ["TopMetal2", 4188.40, 775.34], ["TopMetal2", 11.60, 695.34], ["TopMetal2", 4188.40, 695.34], ["TopMetal2", 11.60, 615.34], ["TopMetal2", 4188.40, 615.34], ["TopMetal2", 11.60, 535.34], ["TopMetal2", 4188.40, 535.34], ["TopMetal2", 11.60, 455.34], ["TopMetal2", 4188.40, 455.34], ["TopMetal2", 11.60, 375.34], ["TopMetal2", 4188.40, 375.34], ["TopMetal2", 11.60, 295.34], ["TopMetal2", 4188.40, 295.34], ["TopMetal2", 11.60, 215.34], ["TopMetal2", 4188.40, 215.34], ["TopMetal2", 11.60, 135.34], ["TopMetal2", 4188.40, 135.34], ["TopMetal2", 11.60, 55.34], ["TopMetal2", 4188.40, 55.34]]
