@@ -289,13 +289,24 @@ def check_channel(layout, checks):
     checks.judge("top-facing pins east of the halves", not west, "all of them" if not west else f"over the halves: {west[:5]}")
 
 
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
 def check_top(layout, checks):
-    keepouts = {box for _, box in layout.obstructions}
-    covered = {layer for layer, _ in layout.obstructions}
-    if len(keepouts) != 1 or not covered >= set(ROUTING_LAYERS):
-        checks.judge("keep-out", False, f"expected one box obstructed on {ROUTING_LAYERS}, found {len(keepouts)} on {sorted(covered)}")
+    # the keep-out is the box obstructed on every layer; the TopMetal2 clearance round it is a box of its own
+    layers_of = {}
+    for layer, box in layout.obstructions:
+        layers_of.setdefault(box, set()).add(layer)
+    keepouts = [box for box, layers in layers_of.items() if layers >= set(ROUTING_LAYERS)]
+    if len(keepouts) != 1:
+        found = {box: sorted(layers) for box, layers in layers_of.items()}
+        checks.judge("keep-out", False, f"expected one box obstructed on {ROUTING_LAYERS}, found {found}")
         return
-    keepout = keepouts.pop()
+    keepout = keepouts[0]
+    others = [box for box in layers_of if box != keepout and not (layers_of[box] <= {"TopMetal2"} and contains(box, keepout))]
+    checks.judge("keep-out clearance", not others, "only a TopMetal2 box round the keep-out besides it" if not others
+                 else f"other obstructions: {others[:3]}")
     percent = 100.0 * area(keepout) / area(layout.die)
     centre_x = (keepout[0] + keepout[2]) / 2 - (layout.die[0] + layout.die[2]) / 2
     north = (keepout[1] + keepout[3]) / 2 > (layout.die[1] + layout.die[3]) / 2

@@ -302,9 +302,26 @@ proc delay_partitions {map_pins} {
     }
 }
 
+# The tree builder moves the map gate's drive to the root of the register tree, which at the 1,000 um north
+# region lies 800 um from the gate, and the gate cell then drives that wire itself (1.36 ns at the slow corner
+# after extraction). The drive goes back beside the gate before any branch is balanced.
+proc place_map_drive {} {
+    global gate
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set drive [$block findInst gate_drive4]
+    lassign [$gate(4) getLocation] x y
+    $drive setLocation $x [expr {$y - round(6.0 * $dbu)}]
+    $drive setPlacementStatus PLACED
+    detailed_placement
+    lassign [$drive getLocation] dx dy
+    puts [format "clock: gate_drive4 at %.2f %.2f beside the map gate" [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+}
+
 proc balance_branch {label net pins} {
     global map_pins
     if {$label eq "ungated"} {
+        place_map_drive
         delay_partitions $map_pins
     }
     set block [ord::get_db_block]
