@@ -253,9 +253,9 @@ Keep-out
 ~~~~~~~~
 
 The process monitor keep-out is the 869.76 x 340 um site given to the chip (295,718 um2), 4% of release
-1.0's outline and 4.1% of this one; it does not shrink with the block. Its centre is 150 um east of the
-die centre. It lies in the north region with a 40 um corridor between its halo and the die's north edge
-for the clock trunk, and a band of 260 um between its halo and the partitions.
+1.0's outline and 3.4% of this one, since it does not grow with the block. Its centre is 150 um east of
+the die centre. It lies in the north region with a 40 um corridor between its halo and the die's north
+edge for the clock trunk, and a band of 580 um between its halo and the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +265,10 @@ for the clock trunk, and a band of 260 um between its halo and the partitions.
      - y (um)
    * - keep-out
      - 1,815.36 to 2,685.12
-     - 1,329.92 to 1,669.92
+     - 1,668.86 to 2,008.86
    * - halo, 20 um
      - 1,795.36 to 2,705.12
-     - 1,309.92 to 1,689.92
+     - 1,648.86 to 2,028.86
 
 The halo and the keep-out are a hard placement blockage, and no row reaches into them. The keep-out
 itself is a routing obstruction on every metal and via layer from Metal1 to TopMetal2, so no signal wire
@@ -290,16 +290,16 @@ separates it from the keep-out's halo.
      - y (um)
    * - ``u_map_lookup.u_map0``
      - 384.48 to 801.12
-     - 1,383.44 to 1,719.90
+     - 1,719.86 to 2,056.32
    * - ``u_map_lookup.u_map1``
      - 841.44 to 1,258.08
-     - 1,383.44 to 1,719.90
+     - 1,719.86 to 2,056.32
    * - ``u_journal.u_journal``
      - 1,298.40 to 1,715.04
-     - 1,601.12 to 1,719.90
+     - 1,937.54 to 2,056.32
 
-The lookup and engine logic sits in the 333 um between the map SRAMs and the partitions' north edge at
-y = 1,050 um, next to the partitions' top-facing pins.
+The lookup, the engine and the refetch records sit in the 651 um between the map SRAMs and the
+partitions' north edge at y = 1,068.9 um, and east of them below the keep-out.
 
 Pins
 ~~~~
@@ -313,7 +313,7 @@ Pins
    * - west
      - ``dma_`` (valid, sop, lpn, data, ready, ``dma_rf_``), ``rst_core_n``, ``rst_fl_n``, ``presetn``,
        ``apb_``, then the top's own chains ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
-     - from y = 1,110.06 um north, 1.26 um apart, alternately on Metal3 and Metal5
+     - from y = 1,128.96 um north, 1.26 um apart, alternately on Metal3 and Metal5
    * - north
      - ``clk_core``, ``pclk``
      - at the middle, x = 2,100.0 and 2,109.6 um
@@ -341,8 +341,7 @@ on it), 50 um left the south strip's VSS strap too little overlap with the TopMe
 the closest pair, the VDD repair strap in the corridor and the keep-out. The keep-out also carries a TopMetal2 obstruction
 5 um wider than itself on every side, since the monitor's own TopMetal2 may reach the keep-out's edge: without
 it the straps that the keep-out cuts end 2 um from its sides, and at 44 um the repair strap above it lay
-3.08 um from it. With both, the repair strap above the keep-out is 5 um wide and 9.58 um above it, and the
-closest pair of TopMetal2 shapes is 5.84 um apart. The floorplan stage measures every pair of TopMetal2
+3.08 um from it. With both, every strap that the keep-out cuts ends 7.00 um from it on the 2,068.9 um outline. The floorplan stage measures every pair of TopMetal2
 shapes, with the keep-out as one, and fails below 5 um or on a crossing that ``pdngen`` leaves without a
 via (``PDN-0110``). The floorplan check (``make top-check``, run on demand and not by ``make signoff``)
 measures the placed database against the rule as well.

@@ -14,8 +14,8 @@ off in release 1.3, and the top is not (Open items).
 Release 2.0 (not yet released; its trials are in runs/respin.rst and runs/mend.rst) changes for the chip:
 the block is 338.9 um taller (4,200 x 2,068.9 um against 4,200 x 1,730 um), because its north region grows
 from 680 to 1,000 um to route the 64 refetch records (Floorplan, Outline) and the partitions are five rows
-taller (1,000 x 1,008.9 um). The keep-out and the north edge's pins move up by 338.94 um with the north
-edge, the west edge's pins move up by 18.9 um with the partitions' top edge, and the south edge's pins and
+taller (1,000 x 1,008.9 um). The north edge's pins move up by 338.9 um with the north edge and the keep-out
+by 338.94 um, the west edge's pins move up by 18.9 um with the partitions' top edge, and the south edge's pins and
 every x position stay. The TopMetal2
 straps keep their 44 um offset. Both levels hold spare cells for metal-only changes (Spare cells), and the
 partition's views are characterized at the clock pin slews of the same build's top tree. The top holds 64
@@ -630,6 +630,9 @@ corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns 
        partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (the recorded run
        of release 1.2's build of ca03739); the reference that this chapter states is the partitions' CLK_FL
        registers (Port budgets), and the flat timing on that reference passes them
+   * - ``bbm_top:goals:die_area_um2``
+     - release 2.0's outline of 4,200 x 2,068.9 um (8,689,380 um2) is over the goal of 7,392,000 um2, and
+       the monitor's site is 3.4% of it against about 4% (Floorplan, Outline and Keep-out)
    * - feed points
      - the requirements give none; sign-off fed both ends of every strap, and the ends beside the
        keep-out lie inside the block, where the chip must still bring its supply

@@ -368,3 +368,75 @@ and 19 of 20, 93.3% and 85% by the design bench alone, coverage 98.9% of lines a
 (96.8% by the design bench alone), IR drop 0.039% and 20.92 mW; its figures in runs/signoff.csv are
 unchanged. Under the release bars (``--release``, same commit) it gave ``SIGNOFF PASS bbm_channel: 30
 passed``.
+
+North region of 1,000 um
+------------------------
+
+The top's north region went to 1,000 um at 83f2064 (4,200 x 2,068.9 um), and the floorplan stage wrote
+its feed points again (64 on VDD, 60 on VSS; the closest TopMetal2 pair stays 7.00 um apart). The top was
+built on the partition above in the development folder at eight threads, from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Routing
+   * - placement (28.7% of the core less macros)
+     - 85,158
+     - -1.404 (TNS -8.93)
+     - +0.173
+     - 
+   * - first tree and tree stage
+     - 87,566
+     - +0.20
+     - +0.05
+     - 
+   * - global routing and repair
+     - 88,249
+     - +0.08
+     - +0.02
+     - no overflow after 11 congestion rounds (1 min 21 s), 10.10 m
+   * - detailed routing, extracted
+     - 
+     - -2.522
+     - -0.178
+     - 0 violations after five passes (49 min 42 s), 8.38 m; 2,519 misses
+   * - first ECO round, extracted
+     - 
+     - -7.125
+     - -1.523
+     - 0 violations; 18,426 misses (8,797 setup, 9,387 hold)
+
+The second ECO round was stopped in its detailed routing, with 31,038 violations at 70%. The worst path
+after routing runs from a record's state register, clocked by the map branch, to ``redir_page``, clocked
+by the ungated branch::
+
+     1    0.008    0.026    0.105    1.839 ^ trunk_gate4_1/X (sg13g2_buf_16)
+     1    0.290    1.820    1.364    3.203 ^ u_clock_ctrl.g_gate[4].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     2    0.221    0.162    0.676    3.879 ^ gate_drive4/X (sg13g2_buf_16)
+     ...
+                   0.065    0.011    5.534 ^ u_commit_order.state[116]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+     ...
+     1    0.145    2.680    2.101   13.724 v _061760_/Y (sg13g2_nand4_1)
+     ...
+                   0.038    0.001   14.400 ^ redir_page[2]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+                                    -2.522   slack (VIOLATED)
+
+The tree stage places the map gate's drive (``gate_drive4``) beside the gate, at 1,360 x 1,256 um, but
+the tree builder moved it to the root of the map branch's register tree at 2,154 x 1,561 um, so the gate
+cell itself drives about 1,100 um of wire. After extraction the map
+branch's registers arrive at up to 5.53 ns, while the ungated branch, which took 23 delay buffers to meet
+the map branch's estimated 5.06 ns, arrives at 4.40 ns. The same path also holds gates of the records'
+logic that drive long wires with slews up to 2.7 ns. The ECO round's repair buffered the worst of these
+drivers but did not restore the clock, and its misses grew.
+
+flow/bbm_top/trunk.tcl now puts ``gate_drive4`` back beside the gate before any branch is balanced
+(``place_map_drive``). The first tree of the build with it logs::
+
+    clock: gate_drive4 at 1363.68 1254.96 beside the map gate
+
+Global routing of the placed database at 691 um, the largest north region within the die area goal,
+was tried beside this build (below).
