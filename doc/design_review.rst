@@ -837,7 +837,8 @@ wording of the Interface chapter that the reading found looser than the sequence
      - 316,127 um2 of cells plus 2% of spares over 602,336 um2 is 53.5% at 990 um, so the partition must
        grow, and one row (3,707 um2) leaves little room for hold cells.
      - The partition is 1,008.9 um tall, five rows more, set with the RTL freeze. The top follows at
-       4,200 x 1,748.9 um (7,345,380 um2), within the locked 7,392,000 um2.
+       4,200 x 1,748.9 um (7,345,380 um2), within the locked 7,392,000 um2. The top later
+       went to 4,200 x 2,068.9 um, over it (OL-1).
      - ``make measure-layout``; the ``die_area_um2`` goals
    * - RS-4
      - moderate
@@ -863,3 +864,76 @@ wording of the Interface chapter that the reading found looser than the sequence
      - The chapter gives the awaited bits and the rule as the RTL applies it, and ``make proof`` takes
        the awaited bits alone as progress, with a case for each bit alone.
      - ``make proof``, in CI
+
+Findings of the review of the 1,000 um north region
+---------------------------------------------------
+
+The top's north region went from 680 to 1,000 um (4,200 x 2,068.9 um), because the top with 64 refetch
+records did not route in the 1,748.9 um outline. The change was reviewed against the requirements, the
+floorplan script, the Floorplan and Integration chapters, the feed points and the pending rows. Heights,
+areas, the keep-out's share and position, pin moves, TopMetal2 straps and feed points were worked out
+again from the script and compared with the floorplan database. The clock figures were read from the tree
+logs of the first build at 1,000 um and of the build of fe1ee5c at 680 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - OL-1
+     - serious
+     - 4,200 x 2,068.9 um is 8,689,380 um2, over the die area goal of 7,392,000 um2, so the top's best
+       verdict is SIGNOFF OPEN. Within the goal the north region can be at most 691.1 um, and at 64
+       records only 680 um had been tried there, with the stock flow.
+     - Three attempts within the goal were made on the placed top at 691 um, aimed at the layers that
+       the band along the partitions' north edges lacks: Metal2 to Metal5 (161,783 overflow without
+       congestion rounds), TopMetal1 open to signals (135,037) and TopMetal2 as well (125,927), against
+       20,675 at 1,000 um. None comes near, so the goal row stands with its figure and the top cannot
+       sign off at this outline (signoff/pending, ``bbm_top:goals:die_area_um2``).
+     - the top's sign-off goals check; runs/mend.rst, Area goal trials
+   * - OL-2
+     - moderate
+     - The monitor's site is 3.40% of the new outline against about 4%. scripts/check_floorplan.py took
+       the TopMetal2 clearance box round the keep-out for a second keep-out and failed every top since it
+       was added, so the share was never judged.
+     - The check takes the keep-out as the box obstructed on every layer and fails any other
+       obstruction but a TopMetal2 box round it (c581294). It now fails the share at 1,000 um, which
+       stands in signoff/pending as ``keepout_share``. The chapters give 3.4%.
+     - ``make top-check``
+   * - OL-3
+     - serious
+     - CLK_CORE insertion goes over 5.1 ns: every branch is delayed to the map branch's registers at
+       5.04 ns mean in the first tree at 1,000 um.
+     - The tree builder had moved the map gate's drive 1,100 um from the gate, so the gate cell drove
+       that wire. The drive goes back beside the gate (c581294), and the map branch's registers then
+       arrive at 4.33 ns mean in the first tree.
+     - ``make clock-plan`` on the routed top
+   * - OL-4
+     - moderate
+     - The Outline section claimed the region to be sized for its wire from global routing of the placed
+       database alone.
+     - The section gives what was run at each height and that the height follows the routing, with the
+       tree stage's global and detailed routing at 1,000 um.
+     - the routing stage
+   * - OL-5
+     - moderate
+     - The Keep-out, Map region, Pins and Power grid sections gave the positions of earlier outlines.
+     - They give the positions of the 2,068.9 um floorplan. The floorplan script's comment on the strap
+       offset still names the earlier outlines, where its statement holds, and is left until the script
+       changes, since it is an input of the floorplan stage.
+     - ``make top-check``
+   * - OL-6
+     - minor
+     - The Integration chapter moved the north pins with the keep-out by 338.94 um, its open items lacked
+       the die area row, and the README and RS-3 gave the earlier outline.
+     - Corrected; the north pins move by 338.9 um.
+     - none
+
+Checked with no fault: the height and area, the keep-out's position (centre 150.24 um east of the die
+centre, 60.04 um inside the north edge), the partitions at y = 60 um with 40 um channels, the pin sides,
+clock entries and PHY pin order, the west pins 18.9 um higher, the 62 TopMetal2 straps (closest pair
+7.00 um), the 64 and 60 feed points, and the trunk's arrivals at the five gates within 59 ps.

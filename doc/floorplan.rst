@@ -218,11 +218,16 @@ The north region holds the keep-out with its halo and the trunk corridor above i
 420 um, and a band of 580 um below the halo that holds the map region's logic and through which its
 traffic reaches the partitions east of it. Most of the top's logic is the 64 refetch records with their
 request and commit picks, and their block, page and flag buses run to the intake, the lookup and the
-engine across the whole region. The placed top needs about 10 m of global route, against 3.27 m for the
-16 records of release 1.3, and the region is sized for that wire. With 680 um (the 1,748.9 um outline)
-global routing overflowed by 158,466 without congestion rounds and the routing stage did not converge,
-with 850 um 161 overflow remained after 30 congestion rounds, and with 1,000 um none remained after 12
-(runs/mend.rst). The outline is over the die area goal of 7,392,000 um2, which stands in signoff/pending.
+engine across the whole region.
+
+The height is set by the routing of those buses, not by the cells, which fill 28.7% of the core less
+macros at placement. Global routing of the placed top on Metal2 to Metal5 without congestion rounds
+overflows by 158,466 at 680 um, 39,356 at 850 um and 20,675 at 1,000 um, most of it in the band along the
+partitions' north edges, where every top net to a partition ends, and round the keep-out. At 691 um, the
+largest north region within the die area goal, it overflows by 161,783, by 135,037 with TopMetal1 open to
+signals and by 125,927 with TopMetal2 as well. At 1,000 um the tree stage's database routes globally
+without overflow after 11 congestion rounds and detailed routing ends without a violation (runs/mend.rst).
+The outline is over the die area goal of 7,392,000 um2, which stands in signoff/pending.
 
 Partitions
 ~~~~~~~~~~

@@ -18,6 +18,7 @@ CHECKS = [
     ("scan_shift_bbm_channel", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_channel", "STAGE=final"]),
     ("scan_shift_bbm_top", ["make", "-C", "sim", "scan-shift", "DESIGN=bbm_top", "STAGE=final"]),
     ("die_area", ["make", "measure-die"]),
+    ("keepout_share", ["make", "top-check"]),
     ("placed_cells", ["make", "measure-cells"]),
     ("spare_distance", ["make", "measure-spares"]),
     ("reset_domains", ["make", "measure-resets"]),
