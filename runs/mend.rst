@@ -438,5 +438,42 @@ flow/bbm_top/trunk.tcl now puts ``gate_drive4`` back beside the gate before any 
 
     clock: gate_drive4 at 1363.68 1254.96 beside the map gate
 
-Global routing of the placed database at 691 um, the largest north region within the die area goal,
-was tried beside this build (below).
+Area goal trials
+----------------
+
+At the die area goal of 7,392,000 um2 the north region can be at most 691.1 um. The top of fe1ee5c was
+floorplanned at 691 um in a trial folder (feed points written again there only, 108 points, TopMetal2
+straps 7.00 um apart at the closest pair) and placed at four threads: 87,162 cells, 42.5% of the core
+less macros, setup -3.009 ns (TNS -221.9 ns), hold -0.105 ns. Global routing of the placed database
+without congestion rounds, with the routing stage's reserves, was tried on three layer stacks, aimed at
+the band along the partitions' north edges where most of the overflow lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - North region, signal layers
+     - Overflow
+     - Metal3 overflow
+     - Wire (m)
+   * - 691 um, Metal2 to Metal5
+     - 161,783
+     - 47,604
+     - 12.29
+   * - 691 um, Metal2 to TopMetal1
+     - 135,037
+     - 39,488
+     - 12.29
+   * - 691 um, Metal2 to TopMetal2
+     - 125,927
+     - 
+     - 12.29
+   * - 1,000 um, Metal2 to Metal5 (above)
+     - 20,675
+     - 17,051
+     - 9.8
+
+TopMetal1 took 11,365 of its 145,541 tracks and TopMetal2 26,550 of 68,311, since their pitches of 2.28
+and 4 um give few tracks and their vias block the layers below. The overflow within the goal stays six
+to eight times that at 1,000 um, so the outline stays at 1,000 um and the die area goal stands in
+signoff/pending. TopMetal2 is kept free of signals in any case, because the technology LEF lacks the
+kit's wide-wire spacing (Floorplan, Signal layers).

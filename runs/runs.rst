@@ -958,3 +958,30 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 1,205,997
      - mend.rst
+   * - bbm_top, fe1ee5c at a north region of 1,000 um (83f2064), 8 threads
+     - placement
+     - -1.404
+     - -8.93
+     - +0.173
+     - 
+     - 
+     - 1,201,630
+     - mend.rst
+   * - bbm_top, the same, routing stage and first ECO round
+     - first ECO round; second stopped in its detailed routing
+     - -7.125
+     - 
+     - -1.523
+     - 0 after 11 rounds
+     - 0
+     - 
+     - mend.rst
+   * - bbm_top, fe1ee5c at 691 um (trial folder), 4 threads
+     - placement; global routing without congestion rounds on Metal2 to Metal5, TopMetal1 and TopMetal2
+     - -3.009
+     - -221.9
+     - -0.105
+     - 161,783; 135,037; 125,927
+     - 
+     - 1,234,835
+     - mend.rst
