@@ -472,6 +472,14 @@ the band along the partitions' north edges where most of the overflow lies:
      - 17,051
      - 9.8
 
+With the routing stage's 30 congestion rounds, the runs on Metal2 to Metal5 and on Metal2 to TopMetal1
+(two threads each) both stopped in their third round, after about 15 minutes, with::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (580, 98) usage=65535 limit=3400
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (478, 6) usage=65534 limit=3100
+
+so the rip-up rounds piled the demand onto single edges until the router's count overflowed.
+
 TopMetal1 took 11,365 of its 145,541 tracks and TopMetal2 26,550 of 68,311, since their pitches of 2.28
 and 4 um give few tracks and their vias block the layers below. The overflow within the goal stays six
 to eight times that at 1,000 um, so the outline stays at 1,000 um and the die area goal stands in
