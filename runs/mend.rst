@@ -485,3 +485,48 @@ and 4 um give few tracks and their vias block the layers below. The overflow wit
 to eight times that at 1,000 um, so the outline stays at 1,000 um and the die area goal stands in
 signoff/pending. TopMetal2 is kept free of signals in any case, because the technology LEF lacks the
 kit's wide-wire spacing (Floorplan, Signal layers).
+
+Build of c581294 at 1,000 um
+----------------------------
+
+With the map gate's drive beside the gate, the build was run again from the first tree on the same
+placement (eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Routing
+   * - first tree and tree stage
+     - 87,525
+     - +0.03
+     - +0.05
+     - 
+   * - global routing and repair
+     - 88,923
+     - +0.09
+     - -0.03
+     - no overflow after 10 congestion rounds (1 min 35 s), 10.10 m
+   * - detailed routing, extracted
+     - 
+     - -1.988
+     - -0.104
+     - 0 violations (42 min 54 s), 8.37 m; 1,023 misses (796 setup, 88 hold, 108 capacitance, 31 slew)
+
+The map branch's registers now arrive at 4.33 ns mean in the tree stage, against 5.04 ns before, so the
+partitions take 8 delay buffers each instead of 15 and the ungated branch 16 instead of 23. The worst
+path after routing still runs from a record's state register to ``redir_page``, but its clocks now differ
+by 0.37 ns (4.10 ns launch, 3.73 ns capture). Its data take 10.1 ns through drivers that the global
+routing estimate had judged strong enough, among them two ``sg13g2_buf_1`` placement buffers on 0.20 and
+0.21 pF (1.03 and 1.06 ns) and a ``sg13g2_nand4_1`` on 0.16 pF (2.26 ns, 2.9 ns slew)::
+
+     1    0.201    1.268    1.033    7.602 ^ place31243/X (sg13g2_buf_1)
+     1    0.214    1.348    1.055    9.306 ^ place30866/X (sg13g2_buf_1)
+     1    0.158    2.913    2.262   12.402 v _061760_/Y (sg13g2_nand4_1)
+                                    -1.988   slack (VIOLATED)
+
+The ECO stage's rounds repair such drivers on the extracted parasitics. runs/bbm_top_c581294_route.png
+shows the routed database.

@@ -985,3 +985,12 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 1,234,835
      - mend.rst
+   * - bbm_top, c581294 at 1,000 um (map gate's drive beside the gate), 8 threads
+     - routing stage, extracted
+     - -1.988
+     - 
+     - -0.104
+     - 0 after 10 rounds
+     - 0
+     - 
+     - mend.rst

@@ -32,7 +32,7 @@ applied to a copy of rtl/ and the top's layout kept (Release 1.3 below).
 Release 2.0 is being built. It rebuilds both levels from an RTL that takes the time-out fix and the mend of
 four faults of c8e6011 (STATUS.BUSY, `CH_POOL_LEN` during a save, 64 refetch records, reset-domain
 crossings), frozen at 91b031f, with spare cell clusters at both levels for metal-only changes, a partition five rows taller
-(1,000 x 1,008.9 um) and a top of 4,200 x 1,748.9 um, setup and hold bars of +0.25 ns and +0.020 ns in the
+(1,000 x 1,008.9 um) and a top of 4,200 x 2,068.9 um, over the die area goal, setup and hold bars of +0.25 ns and +0.020 ns in the
 flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
 round the keep-out removed (Release 2.0 below, runs/respin.rst, runs/mend.rst). The routed trials of
 c8e6011 are recorded there. The mended partition is built and signed off. The top's timing at 64 refetch
@@ -96,7 +96,9 @@ from the recorded runs: release 1.2's on the benches of ca03739, the others on t
 | Control outputs after reset, four-state | none unknown | top not routed | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
 | Coverage, lines and branches | 90% | partition 98.9% and 97.9% (96.8% of branches by its own bench alone) | partition and top pass (`coverage` check; partition 98.9% of lines and 96.5% of branches by the top's bench alone) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
 | Mutants caught, all modules and control logic | 85% and 70% | partition 30 of 30 (three more proved equivalent) and 19 of 20, 93.3% and 85% by its own bench alone; top 19 of 30 and 17 of 20 in a plain run (signoff/pending) | partition 86.7% and 95% (26 of 30, one more proved equivalent, and 19 of 20; 76.7% and 90% by the top's bench alone); top 80.0% and 80% (24 of 30, two more proved equivalent, and 16 of 20; signoff/pending) | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
-| Die area of the top (release 1.1 goal) | 6,650,000 um2 | 7,345,380 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
+| Die area of the top (specification goal) | 7,392,000 um2 | 8,689,380 um2, 4,200 x 2,068.9 um (signoff/pending, `bbm_top:goals:die_area_um2`) | 7,266,000 um2 | 7,266,000 um2 | 7,392,000 um2 | `signoff run`, check `goals` |
+| Keep-out share of the outline | about 4% | 3.40% (signoff/pending, `keepout_share`) | 4.07% | 4.07% | 4.00% | `make top-check` |
+| Die area of the top (release 1.1 goal) | 6,650,000 um2 | 8,689,380 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
 | Placed cells without antenna diodes (release 1.1 goal) | 92,000 | top not routed | 96,483: release 1.2's 96,087 and 99 more in each partition (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
 | Power, workload energy: partition | stated, before and after | 20.92 mW, 14,348 nJ | 20.86 mW, 14,034 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
 | Power, workload energy: top with the four partitions | stated, before and after | top not routed | 112.70 mW, 75,826 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
@@ -256,8 +258,8 @@ build has not been run yet.
   `presetn` and `rst_core_n`. The bench runs `workload`, `double_fail` and `reset_fl` (saves 3 to 5)
   fail on c8e6011, and so does `make measure-resets` (55 faults in the partition, 24 more at the top).
 - The top's floorplan stage writes its feed points and fails when signoff/bbm_top.common.toml differs
-  (`make top-feed-points`, `make top-feed-check`); the table now holds 56 VDD and 52 VSS points at the
-  1,748.9 um outline. The hold pending row names the 24 PHY inputs, and `make measure-hold`, which
+  (`make top-feed-points`, `make top-feed-check`); the table now holds 64 VDD and 60 VSS points at the
+  2,068.9 um outline. The hold pending row names the 24 PHY inputs, and `make measure-hold`, which
   `make signoff` runs after the top's run, fails when another hold endpoint misses.
 - The partition of 8bcb2db: 61 misses after routing, ECO rounds 3, 1, 0; 18,318 placed cells, spare
   share 2.00%, farthest flop 128.6 um; recorded `SIGNOFF PASS bbm_channel` at 784b0da, 29 passed.
@@ -283,7 +285,7 @@ build has not been run yet.
   cluster. The partition's trial holds 50 clusters, 6,441 um2 (1.99% of its cells), with its farthest flop
   at 126.8 um.
 - Outline: the partition is five rows taller (1,000 x 1,008.9 um), 52.2% on its trial's final database,
-  and the top 4,200 x 1,748.9 um (7,345,380 um2), whose TopMetal2 strap offset of 44 um leaves 7.00 um
+  and the top 4,200 x 2,068.9 um (8,689,380 um2, a north region of 1,000 um), whose TopMetal2 strap offset of 44 um leaves 7.00 um
   between the closest pair.
 - Release bars: the flow counts setup under +0.25 ns (slow corner) and hold under +0.020 ns (fast corner)
   as misses, with `test_mode` free in its sessions so that the shift mode's reset paths are repaired too
