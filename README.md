@@ -35,9 +35,10 @@ crossings), frozen at 91b031f, with spare cell clusters at both levels for metal
 (1,000 x 1,008.9 um) and a top of 4,200 x 2,068.9 um, over the die area goal, setup and hold bars of +0.25 ns and +0.020 ns in the
 flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
 round the keep-out removed (Release 2.0 below, runs/respin.rst, runs/mend.rst). The routed trials of
-c8e6011 are recorded there. The mended partition is built and signed off. The top's timing at 64 refetch
-records meets the flow's bars through its tree stage at fe1ee5c, but its global routing overflows in the
-1,748.9 um outline, so the top is not routed and release 2.0 is not built (State, below). Each earlier
+c8e6011 are recorded there. The mended partition is built and signed off. At 64 refetch records the top routes neither in the 1,748.9 um outline nor
+in any outline within the die area goal, so its north region is 1,000 um (4,200 x 2,068.9 um, over the
+goal, signoff/pending). There the top of c581294 routes without a violation, but its ECO rounds have not
+closed timing, so the top is not signed off and release 2.0 is not built (State, below). Each earlier
 release is built from its own commit (Releases and how they are built, below).
 
 ## Targets and results
@@ -45,7 +46,8 @@ release is built from its own commit (Releases and how they are built, below).
 The release 2.0 column gives the partition's recorded sign-off run at 18004af (`signoff run
 signoff/bbm_channel.toml --record`, on a development build from an empty build folder whose partition
 repeats that of 8bcb2db), `make -C sim latency` on the RTL of fe1ee5c, and the top's flow stages in the
-same development build. The top has not been routed, so its rows are open.
+development build of c581294 at a north region of 1,000 um. The top has not passed its ECO stage, so its
+rows are open.
 
 Release 1.3's figures come from its release build (runs/eco_timeout.rst): the recorded sign-off
 runs of both ECO configurations (signoff/bbm_channel_timeout.toml and signoff/bbm_top_timeout.toml at d767188), the own
@@ -128,18 +130,21 @@ setup +0.390 ns, hold +0.045 ns, mutants 30 of 30 and 19 of 20 (93.3% and 85% by
 commit) `SIGNOFF PASS bbm_channel`, 30 passed. Its configuration's crossing reasons give the three-stage
 synchronizers of the status return and the staging return flags.
 
-The top's record logic was restructured for timing at edd48c4, 5783642 and fe1ee5c, and at fe1ee5c the tree
-stage clocks the top's three SRAMs with the map branch's registers instead of 1.1 ns before them. On the
-partition above, the top's development build of fe1ee5c reads setup -1.95 ns at placement (87,089 cells)
-and +0.06 ns with hold +0.05 ns after its tree stage. Its global routing did not converge: with the 64 records the global router
-finds 11.9 m of wire in the placed top, against 3.27 m routed in release 1.3, and its overflow was 137,666
-after two congestion rounds of the tree stage's database, so the routing stage was stopped. On placements with a north region of 850
-and 1,000 um in place of 680, global routing with the routing stage's congestion rounds ended with 161
-and with no overflow (runs/mend.rst). The top's layout,
-its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
-at e3864c4 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=8 bash .ci/run`): 15 passed and 0
-failed in 1,518 s at eight cores, of which the top's mutants took 1,481 s (19 of 30, open under its
-pending row). The commits after it change only the README and the run records.
+The top's record logic was restructured for timing at edd48c4, 5783642 and fe1ee5c. With the 64 records
+the placed top needs about 10 m of global route against 3.27 m in release 1.3, and at the 1,748.9 um
+outline (north region 680 um) its routing stage did not converge. Within the die area goal (north region
+at most 691 um) global routing of the placed top overflows by 125,927 to 161,783 on every layer stack
+tried, against 20,675 at 1,000 um (runs/mend.rst, Area goal trials), so the north region is 1,000 um and
+the die area goal and the keep-out's share (3.40% against about 4%) stand in signoff/pending. At
+c581294 the tree stage keeps the map gate's drive beside the gate, which the tree builder had moved
+1,100 um away, and the top's tree stage reads setup +0.03 ns and hold +0.05 ns; global routing ends
+without overflow after 10 rounds and detailed routing without a violation, with 1,023 misses after
+extraction (setup -1.988 ns, weak drivers on long wires of the records' logic). Its ECO rounds, its
+sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
+at 9cb2abb in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=4 bash .ci/run`, beside the top's
+build): 15 passed and 0 failed in 2,406 s at four cores, of which the top's mutants took 2,373 s (19 of
+30, open under its pending row). The commits after it change only documents, run records, signoff/pending
+and the own checks' list, which CI does not run.
 
 Closed:
 
@@ -221,12 +226,12 @@ Open:
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
-- The top's layout at 64 refetch records: at fe1ee5c the flow's bars are met through the tree stage
-  (setup +0.06 ns, hold +0.05 ns), but global routing overflows in the 680 um north region (158,466
-  without congestion rounds, 137,666 after two). With a north region of 1,000 um the placed top's global
-  routing ends with no overflow after 12 congestion rounds, and at 850 um with 161 after 30
-  (runs/mend.rst); neither outline has been taken further. The top is not routed, its sign-off has not been run, and the release build of
-  release 2.0 in a clean clone has not been run.
+- The top's layout at 64 refetch records: routed at 1,000 um (c581294) with no violation and 1,023
+  misses after extraction (setup -1.988 ns); the ECO rounds have not closed them, and the top's sign-off,
+  flat timing, clock plan, views and the release build of release 2.0 in a clean clone have not been run.
+- The die area goal (8,689,380 um2 against 7,392,000) and the keep-out's share (3.40% against about 4%):
+  the top does not route within the goal at 64 records (signoff/pending, `bbm_top:goals:die_area_um2`,
+  `keepout_share`; Design review, OL-1).
 - The top is about four times its cell estimate of 16,000 (69,693 cells after synthesis at fe1ee5c),
   because the blocks that legal input can hold open at once need 64 refetch records.
 - The top's mutants on the RTL of fe1ee5c: 19 of 30 over all modules (two more proved equivalent) and 17
