@@ -53,7 +53,9 @@ an ``sg13g2_buf_16`` 6 um north of each partition's pin, between the gate and th
 build's tree stage this took the slew at the pins from 0.96 to 0.08 ns and their arrival at the slow
 corner from 2.68 to 2.26 ns. The map gate drives an ``sg13g2_buf_16`` 6 um from it in the same way, and
 the buffer drives the gate's net ``gclk_map``, whose two roots the tree builder places about 450 um away
-on either side.
+on either side. The tree builder also moves that buffer to the root of the register tree, 1,100 um from
+the gate at the 1,000 um north region, so the tree stage puts it back beside the gate before the branches
+are balanced.
 
 The script finds every object by query. The regional gates are the ``sg13g2_slgcp_1`` cells on the
 ``clk_core`` net, and each gate's index is read from its instance name (``g_gate[N]``), gate 4 being the
