@@ -530,3 +530,17 @@ routing estimate had judged strong enough, among them two ``sg13g2_buf_1`` place
 
 The ECO stage's rounds repair such drivers on the extracted parasitics. runs/bbm_top_c581294_route.png
 shows the routed database.
+
+Its first ECO round (45 minutes) buffered 510 weak drivers on paths within 1 ns of their required time,
+added 98 hold buffers and rerouted to no violation. After extraction it left 468 misses (267 setup, 150
+slew, 50 capacitance, 1 hold), against 1,023, with 250 negative setup endpoints and the worst at
+-2.295 ns. Two faults stand out in the round's database::
+
+    hold43862/X (sg13g2_dlygate4sd3_1) drives 0.84 pF of wire to wire42829/A, 560 um away (slew 3.2 ns over)
+     3    1.085    3.321    1.718   11.074 ^ place30496/X (sg13g2_buf_2)
+     1    0.010    0.639    2.533   13.607 v _065094_/Y (sg13g2_nor2_1)
+                                    -2.295   slack (VIOLATED)
+
+A hold delay cell was placed beside its driver and drives the whole wire to its load, and a placement
+buffer of the records' logic drives 1.09 pF. The second round was running when the session's work was
+recorded; its figures are not in this record.

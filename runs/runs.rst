@@ -994,3 +994,12 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - mend.rst
+   * - bbm_top, c581294 at 1,000 um, first ECO round
+     - ECO round 1, extracted; 468 misses (267 setup, 150 slew, 50 capacitance, 1 hold)
+     - -2.295
+     - 
+     - +0.010
+     - 
+     - 0
+     - 
+     - mend.rst
