@@ -542,5 +542,7 @@ slew, 50 capacitance, 1 hold), against 1,023, with 250 negative setup endpoints 
                                     -2.295   slack (VIOLATED)
 
 A hold delay cell was placed beside its driver and drives the whole wire to its load, and a placement
-buffer of the records' logic drives 1.09 pF. The second round was running when the session's work was
-recorded; its figures are not in this record.
+buffer of the records' logic drives 1.09 pF. The second round (36 minutes) left 29 misses (6 setup, 13
+slew, 10 capacitance, no hold), the worst setup -1.512 ns at ``u_map_lookup.u_map0.u_macro/A_ADDR[1]``
+and the worst slew 1.652 ns over its limit at ``ecofarbuf44637/A``. The third round was running when
+this record was written; its figures are not in it.

@@ -1003,3 +1003,12 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - mend.rst
+   * - bbm_top, c581294 at 1,000 um, second ECO round
+     - ECO round 2, extracted; 29 misses (6 setup, 13 slew, 10 capacitance)
+     - -1.512
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - mend.rst

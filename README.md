@@ -139,9 +139,10 @@ the die area goal and the keep-out's share (3.40% against about 4%) stand in sig
 c581294 the tree stage keeps the map gate's drive beside the gate, which the tree builder had moved
 1,100 um away, and the top's tree stage reads setup +0.03 ns and hold +0.05 ns; global routing ends
 without overflow after 10 rounds and detailed routing without a violation, with 1,023 misses after
-extraction (setup -1.988 ns, weak drivers on long wires of the records' logic), and its first ECO round
+extraction (setup -1.988 ns, weak drivers on long wires of the records' logic), its first ECO round
 left 468 (setup -2.295 ns, 150 slew misses, among them a hold delay cell and a buf_2 each driving a long
-wire; runs/mend.rst). Its later ECO rounds, its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
+wire) and its second 29 (6 setup, worst -1.512 ns at a map SRAM's address, 13 slew, 10 capacitance, no
+hold; runs/mend.rst). Its later ECO rounds, its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
 at 9cb2abb in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=4 bash .ci/run`, beside the top's
 build): 15 passed and 0 failed in 2,406 s at four cores, of which the top's mutants took 2,373 s (19 of
 30, open under its pending row). The commits after it change only documents, run records, signoff/pending
@@ -229,7 +230,7 @@ Open:
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
 - The top's layout at 64 refetch records: routed at 1,000 um (c581294) with no violation and 1,023
   misses after extraction (setup -1.988 ns), 468 after the first ECO round (setup -2.295 ns, 150 slew
-  misses); the ECO rounds have not closed them, and the top's sign-off,
+  misses) and 29 after the second (setup -1.512 ns); the ECO rounds have not closed them, and the top's sign-off,
   flat timing, clock plan, views and the release build of release 2.0 in a clean clone have not been run.
 - The die area goal (8,689,380 um2 against 7,392,000) and the keep-out's share (3.40% against about 4%):
   the top does not route within the goal at 64 records (signoff/pending, `bbm_top:goals:die_area_um2`,
