@@ -630,6 +630,11 @@ corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns 
        partitions' registers, and reads their hold at -1.507 ns slow and -0.714 ns fast (the recorded run
        of release 1.2's build of ca03739); the reference that this chapter states is the partitions' CLK_FL
        registers (Port budgets), and the flat timing on that reference passes them
+   * - ``bbm_top:size``
+     - release 2.0's top has 69,668 cells after synthesis, buffers and ties aside, against the 48,000
+       that sign-off's ``size`` check allows for the 32,000 planned, since it holds 64 refetch records
+       (Top level, Refetch records); the chip's placement and power estimates should take the top's
+       figures, not the plan's
    * - ``bbm_top:goals:die_area_um2``
      - release 2.0's outline of 4,200 x 2,068.9 um (8,689,380 um2) is over the goal of 7,392,000 um2, and
        the monitor's site is 3.4% of it against about 4% (Floorplan, Outline and Keep-out)

@@ -76,7 +76,7 @@ from the recorded runs: release 1.2's on the benches of ca03739, the others on t
 | Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | 86.4% | 86.4% | bench run `nocache` |
 | Placed cells of both levels | about 72,000 | partition 18,318; the top is not routed (87,089 placed at placement) | 97,959: 4 x 17,917 partition and 26,291 top, antenna diodes included; 96,483 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
 | Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,494 | 14,357 (synthesis of the patched copy) | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
-| Top cells after synthesis | about 16,000 | 69,693 at fe1ee5c, with 64 refetch records | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
+| Top cells after synthesis | about 16,000; sign-off's `size` check allows 48,000 (1.5 times the 32,000 planned), buffers and ties aside | 69,693 at fe1ee5c, with 64 refetch records; `size` fails: 69,668 buffers and ties aside on the synthesized top of c581294's build (signoff/pending, `bbm_top:size`) | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
 | Partition utilization, cells over core less macros | 52% | not measured on this build | 52.5% | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
 | Channels between partitions | 40 um or less | outline unchanged, not measured | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
 | CLK_CORE flops behind a regional gate | 75% or more | top not routed | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
@@ -135,7 +135,9 @@ the placed top needs about 10 m of global route against 3.27 m in release 1.3, a
 outline (north region 680 um) its routing stage did not converge. Within the die area goal (north region
 at most 691 um) global routing of the placed top overflows by 125,927 to 161,783 on every layer stack
 tried, against 20,675 at 1,000 um (runs/mend.rst, Area goal trials), so the north region is 1,000 um and
-the die area goal and the keep-out's share (3.40% against about 4%) stand in signoff/pending. At
+the die area goal and the keep-out's share (3.40% against about 4%) stand in signoff/pending. The 64 records
+also take the top over sign-off's `size` check (69,668 cells after synthesis, buffers and ties aside,
+against at most 48,000), which stands in signoff/pending as `bbm_top:size`. At
 c581294 the tree stage keeps the map gate's drive beside the gate, which the tree builder had moved
 1,100 um away, and the top's tree stage reads setup +0.03 ns and hold +0.05 ns; global routing ends
 without overflow after 10 rounds and detailed routing without a violation, with 1,023 misses after
@@ -236,7 +238,11 @@ Open:
   the top does not route within the goal at 64 records (signoff/pending, `bbm_top:goals:die_area_um2`,
   `keepout_share`; Design review, OL-1).
 - The top is about four times its cell estimate of 16,000 (69,693 cells after synthesis at fe1ee5c),
-  because the blocks that legal input can hold open at once need 64 refetch records.
+  because the blocks that legal input can hold open at once need 64 refetch records, and it fails
+  sign-off's `size` check: 69,668 cells, buffers and ties aside, against at most 48,000 (`signoff run
+  signoff/bbm_top.toml --only size` on the synthesized top of c581294's build; signoff/pending,
+  `bbm_top:size`). Each record keeps its fields in flops, about 1,040 cells a record; holding them in an
+  SRAM would be new RTL and a new top layout, which release 2.0 does not take.
 - The top's mutants on the RTL of fe1ee5c: 19 of 30 over all modules (two more proved equivalent) and 17
   of 20 in control logic, in a plain run (signoff/pending, `bbm_top:mutants`; Verification, Top survivors
   on release 2.0's RTL). No run opens more than 40 records, so slots 40 to 63 are not exercised.
