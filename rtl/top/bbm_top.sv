@@ -255,6 +255,7 @@ module bbm_top
     logic [RECORDS-1:0][7:0]                record_next_page;
     logic [RECORDS-1:0]                     record_stopped;
     logic                                   records_busy;
+    logic                                   refetch_pending;
 
     // journal
     logic                       journal_write;
@@ -367,6 +368,7 @@ module bbm_top
         .record_admitting (record_admitting),
         .record_next_page (record_next_page),
         .record_create    (record_create),
+        .refetch_pending  (refetch_pending),
         .accept_valid     (accept_valid),
         .accept_record    (accept_record),
         .i1_valid         (i1_valid),
@@ -559,6 +561,7 @@ module bbm_top
         .record_admitting   (record_admitting),
         .record_next_page   (record_next_page),
         .record_stopped     (record_stopped),
+        .refetch_pending    (refetch_pending),
         .records_busy       (records_busy)
     );
 

@@ -57,6 +57,7 @@ module commit_order
     output logic [RECORDS-1:0]                 record_admitting,
     output logic [RECORDS-1:0][7:0]            record_next_page,
     output logic [RECORDS-1:0]                 record_stopped,
+    output logic                               refetch_pending,
 
     output logic                               records_busy
 );
@@ -683,6 +684,30 @@ module commit_order
     end
 
     assign record_live = |live_group;
+
+    // A fail answer frees the failed page's entry before the DMA has taken the record's first
+    // request, and a new page taken meanwhile would hold the entry that the refetch needs. The
+    // intake therefore takes no new page from a record's write until the DMA has taken its last
+    // request. The flag is joined like record_live and registered again at the intake.
+    logic [GROUPS-1:0]        pending_group;
+    logic                     request_pending;
+
+    always_ff @(posedge clk_map or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_group <= '0;
+            request_pending <= 1'b0;
+        end else begin
+            pending_group <= '0;
+            for (int r = 0; r < RECORDS; r++) begin
+                if (state[r] == RANGE || issuing_next[r]) begin
+                    pending_group[r / 8] <= 1'b1;
+                end
+            end
+            request_pending <= record_create || request_load || request_valid || dma_rf_valid;
+        end
+    end
+
+    assign refetch_pending = |pending_group || request_pending;
 
     assign records_busy = any_record || request_valid || dma_rf_valid || (|range_valid) || range_taken
         || commit_request || walk_state != WALK_IDLE;

@@ -26,6 +26,7 @@ module dma_intake
     input  logic [RECORDS-1:0]                 record_admitting,
     input  logic [RECORDS-1:0][7:0]            record_next_page,
     input  logic                               record_create,
+    input  logic                               refetch_pending,
     output logic                               accept_valid,
     output logic [RECORD_BITS-1:0]             accept_record,
 
@@ -79,6 +80,7 @@ module dma_intake
     logic [RECORDS-1:0]       taking;
     logic [RECORDS-1:0]       admitting;
     logic                     record_written;
+    logic                     refetch_wait;
     logic                     room;
     logic                     block_taken;
     logic                     requested;
@@ -92,8 +94,10 @@ module dma_intake
             taking <= '0;
             admitting <= '0;
             record_written <= 1'b0;
+            refetch_wait <= 1'b0;
         end else begin
             taking <= record_taking;
+            refetch_wait <= refetch_pending;
             admitting <= record_admitting;
             record_written <= record_create;
             for (int r = 0; r < RECORDS; r++) begin
@@ -122,7 +126,7 @@ module dma_intake
         .first    ()
     );
 
-    assign admit = save_en && (&channel_seen) && room && !record_written && (requested || !block_taken);
+    assign admit = save_en && (&channel_seen) && room && !record_written && (requested || (!block_taken && !refetch_wait));
 
     // link state
     logic         in_page;
