@@ -544,5 +544,53 @@ slew, 50 capacitance, 1 hold), against 1,023, with 250 negative setup endpoints 
 A hold delay cell was placed beside its driver and drives the whole wire to its load, and a placement
 buffer of the records' logic drives 1.09 pF. The second round (36 minutes) left 29 misses (6 setup, 13
 slew, 10 capacitance, no hold), the worst setup -1.512 ns at ``u_map_lookup.u_map0.u_macro/A_ADDR[1]``
-and the worst slew 1.652 ns over its limit at ``ecofarbuf44637/A``. The third round was running when
-this record was written; its figures are not in it.
+and the worst slew 1.652 ns over its limit at ``ecofarbuf44637/A``. The third round was stopped with the
+machine and run again from the same inputs with the stage's own command (``make -j2
+build/bbm_top/final.odb THREADS=8``), which took the first two rounds from their earlier run by their
+stamps.
+
+The third round (20 minutes) buffered 14 drivers or far loads of the extracted misses and 40 weak drivers,
+trimmed three regional gates and left 3 misses, none of them negative in setup (``u_dma_intake.block_match[33]``
+at +0.226 ns under the +0.25 ns bar, a slew 0.163 ns over at ``ecofarbuf44794/A`` and a capacitance
+4 fF over at ``place38675/X``). The fourth (11 minutes) left none, and became ``eco.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Misses after extraction
+     - Cells added, resized or moved
+   * - routing stage
+     - 1,023 (796 setup, 88 hold, 108 capacitance, 31 slew)
+     - 
+   * - 1
+     - 468 (267 setup, 150 slew, 50 capacitance, 1 hold)
+     - 
+   * - 2
+     - 29 (6 setup, 13 slew, 10 capacitance)
+     - 
+   * - 3
+     - 3 (1 setup, 1 slew, 1 capacitance)
+     - 229
+   * - 4
+     - 0
+     - 58
+
+The final stage reads setup +0.39 ns and hold +0.04 ns on its own extraction::
+
+    u_commit_order.commit_first[6]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   13.56110   13.16851    0.39259 (MET)
+    u_journal.u_journal.u_macro/A_DIN[20] (RM_IHPSG13_1P_256x32_c2_bm_bist)    2.26630    2.30356    0.03726 (MET)
+
+runs/bbm_top_c581294_final.png shows the final database.
+
+The rounds' incremental global routing ends with congestion (GRT-0115) and takes some of the nets that a
+round routes again round the keep-out or down the channels to the south strip. ``scripts/net_detours.py``
+counted 8 nets with over twice their half perimeter plus 300 um of wire after the routing stage, 103 after
+the first round, 69 after the second and 64 in the final database (136,643 um over their half
+perimeters, 25 of them through the south strip). The worst path of the second round ran through one of them,
+``net29904``, whose one load stood 1,012 um from its ``sg13g2_buf_8`` driver and which had 4,984 um of wire
+and 1.0 pF (2.2 ns of wire delay). A trial step that puts ``sg13g2_buf_8`` repeaters every 400 um on the
+straight line of such a net was written and read on the second round's database, where it gave 22 nets 45
+repeaters and took the estimated slack of that path from -1.512 to +1.017 ns; since the third and fourth
+rounds closed without it, it was not taken into the flow, and the detours stay in the layout.
+

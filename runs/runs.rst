@@ -1012,3 +1012,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - mend.rst
+   * - bbm_top, c581294 at 1,000 um, third ECO round
+     - ECO round 3, extracted; 3 misses (1 setup, 1 slew, 1 capacitance)
+     - +0.226
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - mend.rst
+   * - bbm_top, c581294 at 1,000 um, fourth ECO round and final stage
+     - final stage, extracted; no miss
+     - +0.393
+     - 0
+     - +0.037
+     - 
+     - 0
+     - 
+     - mend.rst
