@@ -1,0 +1,1 @@
+u_channel_flash.u_sequencer.expired[*]
