@@ -69,6 +69,8 @@ finished before the 15h.
      - 7,000
    * - Program of a page whose fail is timed against the stream
      - 300, then held until the next page of its block is offered
+   * - Program of a page in ``single_entry``
+     - 3,000 to 7,000, drawn for each program
    * - Die reset after FFh
      - 200
 
@@ -212,7 +214,8 @@ one case file per run into ``tests/cases``, which the bench reads with ``$readme
    * - ``make -C tb check-cases``
      - Fails when a committed case file differs from what the model writes.
    * - ``make -C tb run``
-     - Builds the bench into ``build/tb`` and runs every run of ``tb/runs.txt``.
+     - Builds the bench into ``build/tb`` and runs every run of ``tb/runs.txt``, then builds it with one
+       tracker entry a die into ``build/tb/pages_1`` and runs every run of ``tb/runs_pages_1.txt``.
 
 The model marks the scenario's silent die dead at its first page, whatever ``CH_TIMEOUT`` holds, which
 is the behaviour of the RTL up to FFFFFFh since release 2.0 (and of release 1.2's RTL only up to FFFFFEh). It
@@ -329,6 +332,33 @@ Runs
 After ``rst_core_n`` the bench reloads the registers and pools and starts a new save on the next
 stripe, because a programmed page cannot be programmed again without an erase. Each save has its own
 slice of spares. After ``rst_fl_n`` the save goes on, and every page taken must still reach its block.
+
+One tracker entry a die
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs of ``tb/runs_pages_1.txt`` use a second build of the same bench and RTL with ``PAGES_PER_DIE``
+at 1, so that each die group has one tracker entry, each channel 4 and the top 16 refetch records. The
+build reads a copy of ``bbm_pkg`` and of both file lists in its own folder, so rtl/ keeps the default
+size. Sign-off's bench check builds the default size alone and does not run these runs. No file of the
+bench reads ``bbm_pkg``, and none of its checks counts entries or records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Finding or rule
+   * - ``+test=single_entry +seed=13``
+     - Pages B5FD0h to B602Fh in LPN order at full rate, which are pages 253 to 255 of stripe B5h and 0
+       to 2 of stripe B6h. Page 255 of every block of stripe B5h and page 0 of every block of stripe B6h
+       fail once. ``CH_POLL`` is 64, ``CH_TIMEOUT`` FFFFh, and each channel has 40 spares spread over its
+       dies. The answer to a fail frees the die's one entry before the record's first request reaches
+       ``dma_rf_``, and the new page 0 of stripe B6h waits at the link for that entry. The save must end
+       within 3,000 us of ``CTRL.SAVE_EN``, and the run then prints ``FIGURE remaps`` (records written)
+       and ``FIGURE lost_blocks`` (map entries with valid clear and remapped set) and is checked against
+       the model: 32 remaps and no block lost. A save that has not ended by then fails the run with the
+       same two figures, in place of the watchdog's 400 us without progress.
+     - rules 9 and 10, Top level, Refetch records
 
 Partition testbench
 -------------------

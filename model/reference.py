@@ -48,6 +48,8 @@ CFG_EPOCHS = 14
 CFG_CHECKED_EPOCH = 15
 CFG_RF_HOLD_LPN = 32
 CFG_RF_HOLD_CYCLES = 33
+CFG_SHORTEST_PROGRAM = 34
+CFG_SAVE_LIMIT_US = 35
 
 # Key CFG_SAVE + epoch holds the settings of one save of a reset case: the pages taken before rst_fl_n is
 # pulsed (bits 6:0), the least number of blocks open then (bits 13:7) and the program time in thousands of
@@ -538,12 +540,12 @@ def case_reset_core():
     return scenario
 
 
-def boundary_stream(scenario, stripe, epoch):
-    # pages 253 to 255 of one stripe and 0 to 3 of the next in LPN order, so that each die group holds
-    # pages of two blocks
+def boundary_stream(scenario, stripe, epoch, following=4):
+    # pages 253 to 255 of one stripe and the first pages of the next in LPN order, so that each die group
+    # holds pages of two blocks
     scenario.identity_map([stripe, stripe + 1])
     scenario.sequential(253 * 16, 3 * 16, stripe=stripe, epoch=epoch)
-    scenario.sequential(0, 4 * 16, stripe=stripe + 1, epoch=epoch)
+    scenario.sequential(0, following * 16, stripe=stripe + 1, epoch=epoch)
 
 
 def save_settings(reset_after=0, open_least=0, program_time=0):
@@ -603,8 +605,27 @@ def case_reset_mix():
     return scenario
 
 
+def case_single_entry():
+    # Run with one tracker entry a die. Pages B5FD0h to B602Fh fail page 255 of every block of stripe B5h
+    # and page 0 of every block of stripe B6h once, so that a die's one entry can be taken by the new
+    # page 0 of stripe B6h while page 255 of its block waits to be refetched.
+    scenario = base("single_entry", 0, poll=64, timeout=0xFFFF)
+    scenario.map.clear()
+    boundary_stream(scenario, 0xB5, 0, following=3)
+    standard_pools(scenario, 10)
+    for die in range(DIES):
+        for channel in range(CHANNELS):
+            scenario.fail(lpn_of(0xB5, 255, die, channel))
+            scenario.fail(lpn_of(0xB6, 0, die, channel))
+    scenario.config[CFG_SHORTEST_PROGRAM] = 3000
+    scenario.config[CFG_SAVE_LIMIT_US] = 3000
+    scenario.checks.add("fails")
+    return scenario
+
+
 CASES = [case_workload, case_nocache, case_cache_fail, case_refetch, case_stages, case_withdraw,
-         case_fail_burst, case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix]
+         case_fail_burst, case_double_fail, case_silent_die, case_reset_core, case_reset_fl, case_reset_mix,
+         case_single_entry]
 
 
 def main():

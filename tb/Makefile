@@ -19,7 +19,7 @@ JOBS ?= 4
 VERILATOR := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	--top-module bbm_tb
 
-.PHONY: build run channel channel-long cases check-cases
+.PHONY: build build-pages-1 run channel channel-long cases check-cases
 
 build: $(BUILD)/rtl/Vbbm_tb
 
@@ -27,17 +27,41 @@ $(BUILD)/rtl/Vbbm_tb: $(RTL_SOURCES) $(ROOT)/rtl/files_top.f $(wildcard *.sv) fi
 	mkdir -p $(BUILD)
 	cd $(ROOT) && $(VERILATOR) -Mdir $(BUILD)/rtl -f rtl/files_top.f -f rtl/files_channel.f $(MODELS) -f tb/files.f
 
-# runs from the project root, so that the bench finds tests/cases, and skips the simulator's report lines
-run: build
+# A second build with one tracker entry a die (PAGES_PER_DIE = 1), for the runs of tb/runs_pages_1.txt. It
+# reads a copy of the package and of the file lists in its own folder, so rtl/ keeps the default size.
+PAGES_1 := $(BUILD)/pages_1
+
+build-pages-1: $(PAGES_1)/rtl/Vbbm_tb
+
+$(PAGES_1)/rtl/Vbbm_tb: $(RTL_SOURCES) $(ROOT)/rtl/files_top.f $(wildcard *.sv) files.f
+	mkdir -p $(PAGES_1)
+	sed 's/PAGES_PER_DIE = [0-9]*;/PAGES_PER_DIE = 1;/' $(ROOT)/rtl/common/bbm_pkg.sv > $(PAGES_1)/bbm_pkg.sv
+	grep -q 'PAGES_PER_DIE = 1;' $(PAGES_1)/bbm_pkg.sv
+	sed 's|rtl/common/bbm_pkg.sv|$(PAGES_1)/bbm_pkg.sv|' $(ROOT)/rtl/files_top.f > $(PAGES_1)/files_top.f
+	sed 's|rtl/common/bbm_pkg.sv|$(PAGES_1)/bbm_pkg.sv|' $(ROOT)/rtl/files_channel.f > $(PAGES_1)/files_channel.f
+	grep -q '$(PAGES_1)/bbm_pkg.sv' $(PAGES_1)/files_top.f
+	grep -q '$(PAGES_1)/bbm_pkg.sv' $(PAGES_1)/files_channel.f
+	cd $(ROOT) && $(VERILATOR) -Mdir $(PAGES_1)/rtl -f $(PAGES_1)/files_top.f -f $(PAGES_1)/files_channel.f $(MODELS) \
+		-f tb/files.f
+
+# Each list runs with its own build, whose folder also takes the logs. The runs start from the project
+# root, so that the bench finds tests/cases, and the simulator's report lines are skipped.
+RUN_LISTS := tb/runs.txt:$(BUILD) tb/runs_pages_1.txt:$(PAGES_1)
+
+run: build build-pages-1
 	@cd $(ROOT) && fails=0; start=$$(date +%s.%N); \
-	while read -r args; do \
-		name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
-		$(BUILD)/rtl/Vbbm_tb $$args +period_ns=10 > $(BUILD)/$$name.log 2>&1 < /dev/null; \
-		last=$$(grep -v '^- ' $(BUILD)/$$name.log | tail -n 1); \
-		grep -h '^FIGURE' $(BUILD)/$$name.log; \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BUILD)/$$name.log; then echo "pass  $$name"; \
-		else echo "FAIL  $$name: $$(grep -m 1 'BENCH FAIL\|Error' $(BUILD)/$$name.log)"; fails=$$((fails + 1)); fi; \
-	done < tb/runs.txt; \
+	for pair in $(RUN_LISTS); do \
+		list=$${pair%%:*}; \
+		folder=$${pair#*:}; \
+		while read -r args; do \
+			name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+			$$folder/rtl/Vbbm_tb $$args +period_ns=10 > $$folder/$$name.log 2>&1 < /dev/null; \
+			last=$$(grep -v '^- ' $$folder/$$name.log | tail -n 1); \
+			grep -h '^FIGURE' $$folder/$$name.log; \
+			if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$folder/$$name.log; then echo "pass  $$name"; \
+			else echo "FAIL  $$name: $$(grep -m 1 'BENCH FAIL\|Error' $$folder/$$name.log)"; fails=$$((fails + 1)); fi; \
+		done < $$list; \
+	done; \
 	echo "$$fails failing runs, $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	test $$fails -eq 0
 

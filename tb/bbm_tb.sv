@@ -1076,17 +1076,66 @@ module bbm_tb;
         fail_writes_on = 1;
     endtask
 
+    // blocks remapped and lost by the save, from the journal and the map
+    task automatic report_remaps();
+        int value;
+        int lost;
+        int map_words[int];
+        apb_read(JOURNAL_COUNT, value);
+        $display("FIGURE remaps %0d", value & 8'hFF);
+        lost = 0;
+        foreach (initial_entry[logical]) begin
+            int entry;
+            if (!map_words.exists(logical >> 1)) begin
+                apb_read(MAP + 4 * (logical >> 1), value);
+                map_words[logical >> 1] = value;
+            end
+            entry = logical[0] ? (map_words[logical >> 1] >> 16) & 16'hFFFF : map_words[logical >> 1] & 16'hFFFF;
+            if (!entry[15] && entry[14])
+                lost++;
+        end
+        $display("FIGURE lost_blocks %0d", lost);
+    endtask
+
+    // A case with a save limit fails a save that has not ended by then. The limit replaces the
+    // watchdog's 400 us without progress, so that a hung save is judged by the case's own bound.
+    bit save_ended;
+
+    task automatic limit_save();
+        int limit_us;
+        limit_us = config_value[CFG_SAVE_LIMIT_US];
+        save_ended = 0;
+        if (limit_us == 0)
+            return;
+        fork
+            begin
+                #(limit_us * 1000.0);
+                if (!save_ended) begin
+                    error($sformatf("the save did not end within %0d us of CTRL.SAVE_EN", limit_us));
+                    stop_monitor();
+                    report_remaps();
+                    dump_state();
+                    $finish;
+                end
+            end
+        join_none
+    endtask
+
     task automatic run_model_case();
         start_save();
+        limit_save();
         start_fail_writes();
         if (test_name == "double_fail")
             check_register_rules();
         dma_new = stream[0];
         wait_done();
+        save_ended = 1;
         check_generic(-1);
         check_expected();
         check_interrupt();
         report_rate();
+        if (config_value[CFG_SAVE_LIMIT_US] != 0)
+            report_remaps();
     endtask
 
     task automatic run_reset_core();
@@ -1327,7 +1376,7 @@ module bbm_tb;
             end
             forever begin
                 #(50000.0);
-                if (checks_on && $realtime - last_activity > 400000.0) begin
+                if (checks_on && config_value[CFG_SAVE_LIMIT_US] == 0 && $realtime - last_activity > 400000.0) begin
                     error("watchdog: no page taken, requested or programmed for 400 us");
                     dump_state();
                     $finish;

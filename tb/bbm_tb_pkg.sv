@@ -26,6 +26,8 @@ package bbm_tb_pkg;
     localparam int CFG_EPOCHS = 14;
     localparam int CFG_RF_HOLD_LPN = 32;
     localparam int CFG_RF_HOLD_CYCLES = 33;
+    localparam int CFG_SHORTEST_PROGRAM = 34;
+    localparam int CFG_SAVE_LIMIT_US = 35;
 
     localparam int RATE_SAVE = 1;
     localparam int RATE_BELOW = 2;

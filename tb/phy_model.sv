@@ -157,7 +157,12 @@ module phy_model
         case (programs[index].mode)
             FAIL_TRIGGER: return fast_fail_time;
             FAIL_SLOW: return program_time + programs[index].argument;
-            default: return program_time;
+            default: begin
+                // a failing program runs all of its loops, so it takes the longest time
+                if (config_value[CFG_SHORTEST_PROGRAM] == 0 || programs[index].mode != -1)
+                    return program_time;
+                return $urandom_range(program_time, config_value[CFG_SHORTEST_PROGRAM]);
+            end
         endcase
     endfunction
 

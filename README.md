@@ -486,7 +486,7 @@ only) and the `signoff` command, which is the project's sign-off and which the c
 | `make top-feed-points`, `make top-feed-check` | the top's feed points from its floorplan stage copied into, or compared with, signoff/bbm_top.common.toml |
 | `make correlate` | the flow's slacks, loads and slews of each level against sign-off's, after a sign-off run |
 | `make -C sim latency`, `make -C sim reset-x-gates`, `make -C sim scan-shift DESIGN=...` | the own simulations |
-| `make bench` | the testbench's runs in Verilator |
+| `make bench` | the testbench's runs in Verilator, and those of tb/runs_pages_1.txt in a second build with `PAGES_PER_DIE` = 1 |
 | `make -C tb channel` | the partition's own bench, the runs that sign-off adds to the partition's coverage and mutants |
 | `make -C tb channel-long` | two runs of 168 ms outside sign-off's budget, with `CH_TIMEOUT` at FFFFFEh and FFFFFFh (fault TO-1); both pass on rtl/ |
 | `make proof` | the sequencer's time-out rule and poll bound proved on rtl/, and release 1.2's sequencer, made from a reverse patch, shown failing at the wrap (formal/timeout/, SymbiYosys) |
