@@ -98,9 +98,8 @@ carries two idle cycles per page at full rate (512 of 514 cycles, 99.6%).
 A first word is taken when all of the following hold: ``CTRL.SAVE_EN`` is set, the page's channel
 (LPN bits 1:0) has a free staging half and a free tracker entry in the group of the page's die (LPN
 bits 3:2), and either the page's logical block has no refetch outstanding or the page is the next one
-requested for that block. A page that is not requested is also refused from a remap until the DMA has
-taken the last refetch request of that remap, because the entry that the remap frees
-is kept for the requested pages. A first word that is refused keeps ``dma_ready`` low.
+requested for that block. A page that is not requested is also refused from a remap until every
+requested page has been taken, because the entry that the remap frees is kept for the requested pages. A first word that is refused keeps ``dma_ready`` low.
 
 The DMA may withdraw a first word that has not been taken only to send a requested page in its place.
 It must then leave ``dma_valid`` low for at least one cycle before it offers another first word.

@@ -157,7 +157,7 @@ Murphi models described under Models.
    pages are taken, dropped and counted. The top holds 64 refetch records, one for each tracker entry
    of every channel, because every record that waits on a channel count belongs to a block with a page
    in that channel's tracker or to a block whose requested pages will take the entry that its fail
-   freed. From a record's write until the DMA has taken the record's last request, the top takes only
+   freed. From a record's write until every record has taken its requested pages, the top takes only
    requested pages, so no new block takes that entry. The bound is ``CHANNELS`` x ``ENTRIES`` for every
    ``PAGES_PER_DIE`` from 1 to 4. A remap takes the slot of its block's older record once that record has
    taken all of its requested pages, and otherwise a free record. A remap that finds neither waits for

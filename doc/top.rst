@@ -97,8 +97,8 @@ page when all of the following hold:
   registered from ``page_half_free`` and ``page_entry_free``,
 * the page's logical block has no refetch record that is still taking pages, or the page is the next
   page that a record of the block has requested and not yet received,
-* the page is a requested page, or ``refetch_pending`` is low, that is no record has been written
-  whose last request the DMA has not yet taken,
+* the page is a requested page, or ``refetch_pending`` is low, that is no record is in Range or
+  Request,
 * no record was written in the cycle before, since the matches were formed before that write.
 
 A refused first word keeps ``dma_ready`` low, and the decision is made again every cycle while it is
@@ -115,13 +115,14 @@ flag falls only when it is written or takes a page. A copy that lags therefore o
 that the current flags would admit, and the refusal after a write covers the rest. A refusal delays
 an admission by one cycle.
 
-``refetch_pending`` is set by ``commit_order`` while any record is in Range, any record has pages left
-to request, or a request is in the buffer or in the ``dma_rf_`` register, and for the cycle after a
-record write. It is joined in groups of eight, registered beside the records and registered again in
-the intake, so it is set in the intake from the third cycle after the engine's decision. The freed
-tracker entry is first seen in the intake's copy of ``page_entry_free`` in the fifth, after the
-``fail_done`` register, the partition's input register, the tracker update and the two flag
-registers.
+``refetch_pending`` is set by ``commit_order`` while any record is in Range or Request, and for the
+cycle after a record write. It is joined in groups of eight, registered beside the records and
+registered again in the intake, so it is set in the intake from the third cycle after the engine's
+decision. It stays set until the last requested page has been taken, because the DMA may go on
+offering a new first word for 16 cycles after it has taken a request. The freed
+tracker entry is first seen in the intake's copy of ``page_entry_free`` in the seventh, after the
+``fail_done`` register, the partition's input register, the tracker's step from Reported to Done, the
+scan that clears the entry's collection mark, the step to Free and the two flag registers.
 
 Redirects in the pipeline
 -------------------------
@@ -271,10 +272,9 @@ pages interleave with new ones, so the entries of a die group can hold pages of 
 group has entries, and a channel holds pages of at most ``ENTRIES`` blocks. A page between the link and
 the tracker was taken on a free entry of its group and adds no block. The answer to a fail frees the
 failed page's entry before the record's first request reaches the DMA. From the record's write until
-the DMA has taken the record's last request the intake admits only requested pages
-(``refetch_pending``, Admission), and from then on the DMA sends only requested pages until those
-requests are served. A page that the DMA had started goes on, but it was taken on an entry that was
-free before the fail was answered. The freed entry therefore goes to a requested page, and no new block
+every record has taken its requested pages the intake admits only requested pages
+(``refetch_pending``, Admission). A page that the DMA had started goes on, but it was taken on an entry
+that was free before the fail was answered. The freed entry therefore goes to a requested page, and no new block
 enters a tracker while a record's block waits for its requested pages. This holds for each
 ``PAGES_PER_DIE`` from 1 to 4, so the records never number more than ``CHANNELS`` x ``ENTRIES``. When
 every entry of every channel holds a page of a different block and all of these blocks fail, no count

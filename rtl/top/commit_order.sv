@@ -686,9 +686,10 @@ module commit_order
     assign record_live = |live_group;
 
     // A fail answer frees the failed page's entry before the DMA has taken the record's first
-    // request, and a new page taken meanwhile would hold the entry that the refetch needs. The
-    // intake therefore takes no new page from a record's write until the DMA has taken its last
-    // request. The flag is joined like record_live and registered again at the intake.
+    // request, and the DMA may still offer a new first word for 16 cycles after it takes a request.
+    // A new page taken meanwhile would hold the entry that the refetch needs, so the intake takes
+    // only requested pages from a record's write until every record has taken its pages. The flag
+    // is joined like record_live and registered again at the intake.
     logic [GROUPS-1:0]        pending_group;
     logic                     request_pending;
 
@@ -699,11 +700,11 @@ module commit_order
         end else begin
             pending_group <= '0;
             for (int r = 0; r < RECORDS; r++) begin
-                if (state[r] == RANGE || issuing_next[r]) begin
+                if (record_taking[r]) begin
                     pending_group[r / 8] <= 1'b1;
                 end
             end
-            request_pending <= record_create || request_load || request_valid || dma_rf_valid;
+            request_pending <= record_create;
         end
     end
 
