@@ -937,3 +937,46 @@ Checked with no fault: the height and area, the keep-out's position (centre 150.
 centre, 60.04 um inside the north edge), the partitions at y = 60 um with 40 um channels, the pin sides,
 clock entries and PHY pin order, the west pins 18.9 um higher, the 62 TopMetal2 straps (closest pair
 7.00 um), the 64 and 60 feed points, and the trunk's arrivals at the five gates within 59 ps.
+
+Findings of the review of the refetch window mend
+-------------------------------------------------
+
+The mend of 0a6a580 refused new pages at the link from a remap until the DMA had taken the record's last
+request, so that the entry freed by the fail answer would go to the refetch. A reader of the requirements
+who had no part in the change reviewed it against the Interface chapter's Save DMA link, the
+Specification's rules 5 to 10 and the Top level chapter, with directed runs of the bench at
+``PAGES_PER_DIE`` 1 and 4 in its own build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RW-1
+     - serious
+     - The DMA may go on offering a held new first word for 16 cycles after it takes a request, and the
+       flag fell two cycles after the last request was taken. At ``PAGES_PER_DIE`` = 1, 16 page-0 fails
+       with a held page of the next stripe hung 5 of 8 seeds, and at 4 a requested page waited about 2,670
+       cycles behind a new page.
+     - Fixed in 62af4f9: new pages are refused while any record is in Range or Request.
+     - run ``single_entry`` (fails on 6067e02 and 0a6a580, passes on 62af4f9)
+   * - RW-2
+     - minor
+     - The Admission section gave the freed entry's arrival in the intake as the fifth cycle after the
+       decision. It is the seventh, since the tracker clears the entry's collection mark before it frees it.
+     - Corrected in 62af4f9.
+     - none
+   * - RW-3
+     - moderate
+     - The record bound rests on an argument alone. The Murphi models have no record count or admission
+       flag, and no bench run covers ``PAGES_PER_DIE`` 2 or 3.
+     - None in this release; listed as open in the README.
+     - run ``single_entry`` at ``PAGES_PER_DIE`` = 1 only
+
+Checked with no fault: the flag has no gap from the record write on, the map clock gate stays open while
+it can be set, no new deadlock (requested pages pass the flag and neither the range nor the request waits
+on the link), the flag cannot stay set, a requested page that fails again at one page a die reuses its
+record's slot, and stale reports.

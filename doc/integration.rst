@@ -24,7 +24,9 @@ refetch records instead of 16, which roughly triples its cells (Top level, Refet
 refused after a pool write or during die resets, and a ``CH_POOL_LEN`` write is refused during a save like
 a pool write. ``rst_fl_n`` clears the partitions' CLK_CORE side and ``presetn`` the APB slave's CLK_CORE
 side only through synchronizers, and APB accesses are refused until the fourth PCLK edge after
-``rst_core_n`` rises (the second before).
+``rst_core_n`` rises (the second before). The save DMA sees ``dma_ready`` low for new pages from a remap until
+every requested page of the open refetch records has been taken, so the entry that a remap frees goes to
+its requested pages (Interface, Save DMA link).
 
 Release 1.3 changes nothing of the block's outline, pins or top layout. Its partition is release 1.2's with
 the time-out ECO (runs/eco_timeout.rst), so the partition's netlist, GDS, parasitics and timing views are

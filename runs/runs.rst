@@ -1030,3 +1030,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - mend.rst
+   * - bbm_channel, clean clone at 0a6a580 (partition RTL of 8bcb2db), 8 threads
+     - final stage; recorded sign-off at b90d70e, SIGNOFF PASS, 28 passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - refetch_window.rst
+   * - bbm_top, clean clone at 0a6a580, 8 threads
+     - detailed routing, stopped in its second pass (59,522 violations after the first)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - refetch_window.rst

@@ -14,7 +14,7 @@ and register, the units of each level, the floorplan, the clock trunk with its m
 integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the layout are in
 runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst,
 runs/clock_reference.rst and runs/area_recovery.rst, release 1.2's bench and build in runs/partition_bench.rst,
-and release 1.3's ECO in runs/eco_timeout.rst, with its routed partition and the new cells marked in
+release 2.0's refetch window mend in runs/refetch_window.rst, and release 1.3's ECO in runs/eco_timeout.rst, with its routed partition and the new cells marked in
 runs/bbm_channel_eco.png.
 
 The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
@@ -31,14 +31,16 @@ applied to a copy of rtl/ and the top's layout kept (Release 1.3 below).
 
 Release 2.0 is being built. It rebuilds both levels from an RTL that takes the time-out fix and the mend of
 four faults of c8e6011 (STATUS.BUSY, `CH_POOL_LEN` during a save, 64 refetch records, reset-domain
-crossings), frozen at 91b031f, with spare cell clusters at both levels for metal-only changes, a partition five rows taller
+crossings, 91b031f) and the mend of the refetch window at one page a die (62af4f9), with spare cell clusters at both levels for metal-only changes, a partition five rows taller
 (1,000 x 1,008.9 um) and a top of 4,200 x 2,068.9 um, over the die area goal, setup and hold bars of +0.25 ns and +0.020 ns in the
 flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
 round the keep-out removed (Release 2.0 below, runs/respin.rst, runs/mend.rst). The routed trials of
 c8e6011 are recorded there. The mended partition is built and signed off. At 64 refetch records the top routes neither in the 1,748.9 um outline nor
 in any outline within the die area goal, so its north region is 1,000 um (4,200 x 2,068.9 um, over the
-goal, signoff/pending). There the top of c581294 routes without a violation, but its ECO rounds have not
-closed timing, so the top is not signed off and release 2.0 is not built (State, below). Each earlier
+goal, signoff/pending). There the top of c581294 routes without a violation and its fourth ECO round
+left no miss in a development build, which is the last finished layout of the top. The RTL freeze
+62af4f9 changes the top's admission logic, so the top is not yet laid out on it, is not signed off, and
+release 2.0 is not built (State, below). Each earlier
 release is built from its own commit (Releases and how they are built, below).
 
 ## Targets and results
@@ -144,11 +146,27 @@ without overflow after 10 rounds and detailed routing without a violation, with 
 extraction (setup -1.988 ns, weak drivers on long wires of the records' logic), its first ECO round
 left 468 (setup -2.295 ns, 150 slew misses, among them a hold delay cell and a buf_2 each driving a long
 wire) and its second 29 (6 setup, worst -1.512 ns at a map SRAM's address, 13 slew, 10 capacitance, no
-hold; runs/mend.rst). Its later ECO rounds, its sign-off and both levels' release build in a clean clone are still to come. The landing checks passed
-at 9cb2abb in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=4 bash .ci/run`, beside the top's
-build): 15 passed and 0 failed in 2,406 s at four cores, of which the top's mutants took 2,373 s (19 of
-30, open under its pending row). The commits after it change only documents, run records, signoff/pending
-and the own checks' list, which CI does not run.
+hold; runs/mend.rst). In that development build the third round left 3 misses and the fourth none, and
+the final stage read setup +0.39 ns and hold +0.04 ns (runs/mend.rst, runs/bbm_top_c581294_final.png).
+That layout is of c581294 and was not signed off.
+
+With `PAGES_PER_DIE` at 1 a save hung at a stripe-boundary mass fail, because the answer to a fail
+freed the failed page's tracker entry before the record's requests reached the DMA, and a new page could
+take it (runs/refetch_window.rst). The RTL freeze 62af4f9 mends it: the intake takes only requested pages
+while any record is in Range or Request, so the refetch records never number more than `CHANNELS` x
+`ENTRIES` in any `PAGES_PER_DIE` (Specification, rule 9; Top level, Refetch records). The bench run
+`single_entry`, in a second build with `PAGES_PER_DIE` = 1, fails on 6067e02 with 16 remaps and passes
+on 62af4f9 with 32 remaps and no block lost; `make -C tb run` passes 13 of 13 runs at 62af4f9 with the
+default runs' figures unchanged. An earlier form of the mend (0a6a580), which let new pages in once the
+DMA had taken the last request, did not close the case. The partition's RTL is unchanged: a clean clone
+built it again from an empty build folder, repeating 8bcb2db, and its recorded run at b90d70e gives
+`SIGNOFF PASS bbm_channel`, 28 passed. The top of 62af4f9 has not been laid out; the top of 0a6a580 was
+stopped in detailed routing. The top's sign-off, the flat timing, the clock plan, the views and the
+release build in a clean clone are still to come. Release 1.3's time-out ECO machinery is kept in
+eco/timeout/, outside the build and CI; it runs at d767188.
+
+The landing checks passed at 62af4f9 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=8 bash
+.ci/run`): 15 passed and 0 failed in 2,454 s at eight cores. The commits after it change only documents, run records and signoff/pending.
 
 Closed:
 
@@ -167,7 +185,8 @@ Closed:
   the awaited bits alone as progress, and a bound on the poll arbiter's decisions (`make proof`, in CI);
   release 1.2's sequencer fails it at the wrap. Both long runs pass on rtl/, and in release 1.3 the
   FFFFFFh run passed on the ECO's final partition netlist (1,655 s with the Verilator cell models).
-- Self-checking testbench with a Python reference model, twelve runs, coverage above 90% at both levels.
+- Self-checking testbench with a Python reference model, twelve runs at the default size and one
+  (`single_entry`) in a second build with `PAGES_PER_DIE` = 1, coverage above 90% at both levels.
 - The partition's own bench at its ports (tb/channel/), ten runs in about 11 s, which sign-off counts for
   the partition's coverage and mutants; it catches mutant 17 since release 1.3.
 - The partition signed off: `SIGNOFF PASS` of its ECO configuration in the recorded run of release 1.3,
@@ -230,10 +249,14 @@ Open:
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
-- The top's layout at 64 refetch records: routed at 1,000 um (c581294) with no violation and 1,023
-  misses after extraction (setup -1.988 ns), 468 after the first ECO round (setup -2.295 ns, 150 slew
-  misses) and 29 after the second (setup -1.512 ns); the ECO rounds have not closed them, and the top's sign-off,
-  flat timing, clock plan, views and the release build of release 2.0 in a clean clone have not been run.
+- The top's layout on the RTL freeze 62af4f9: not laid out. The last finished layout of the top is the
+  development build of c581294 at 1,000 um, whose fourth ECO round left no miss (setup +0.39 ns, hold
+  +0.04 ns at its final stage) and which was not signed off. The top's sign-off, flat timing, clock plan,
+  views and the release build of release 2.0 in a clean clone have not been run on 62af4f9.
+- `single_entry` is the only run at `PAGES_PER_DIE` = 1, sign-off's bench check and CI do not run it, and
+  `PAGES_PER_DIE` 2 and 3 have no run. At 1, `refetch`, `reset_fl` and `fail_burst` fail for reasons of
+  their own cases (runs/refetch_window.rst). The Murphi models have no refetch records and no admission
+  flag, so the record bound is argued in the Specification and not model-checked.
 - The die area goal (8,689,380 um2 against 7,392,000) and the keep-out's share (3.40% against about 4%):
   the top does not route within the goal at 64 records (signoff/pending, `bbm_top:goals:die_area_um2`,
   `keepout_share`; Design review, OL-1).
