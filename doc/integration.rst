@@ -11,7 +11,8 @@ Release build of 16004c1), whose top layout releases 1.2 and 1.3 repeat, unless 
 run. The partition's figures of release 1.3 are the ECO's (runs/eco_timeout.rst). The partition is signed
 off in release 1.3, and the top is not (Open items).
 
-Release 2.0 (not yet released; its trials are in runs/respin.rst and runs/mend.rst) changes for the chip:
+Release 2.0 (not yet released; its trials are in runs/respin.rst and runs/mend.rst, and its release build,
+which signs off the partition and has not yet signed off the top, in runs/release_2_0.rst) changes for the chip:
 the block is 338.9 um taller (4,200 x 2,068.9 um against 4,200 x 1,730 um), because its north region grows
 from 680 to 1,000 um to route the 64 refetch records (Floorplan, Outline) and the partitions are five rows
 taller (1,000 x 1,008.9 um). The north edge's pins move up by 338.9 um with the north edge and the keep-out
@@ -613,9 +614,10 @@ Open items
 
 Every open item of both levels, the testbench's among them, stands in signoff/pending with its figure.
 They are summarized here with the figures of those rows, and with the items that concern integration and
-stand elsewhere. Release 2.0's release build has not been run, so the rows still give the recorded runs of
-release 1.2's build of ca03739. Release 2.0's partition trial passes every sign-off check but the record,
-its mutants among them (26 of 30 and 19 of 20, runs/respin.rst), so the partition has no row. Since the
+stand elsewhere. Release 2.0's release build of 7b95d2a signs off the partition (``SIGNOFF PASS
+bbm_channel``, mutants 29 of 30 and 19 of 20; runs/release_2_0.rst), so the partition has no row. The top
+has not been through sign-off in that build, so the top's sign-off figures below still give the recorded
+runs of release 1.2's build of ca03739. Since the
 build of bbbaff1 the flat timing passes, which the release build of 513849e missed by 0.038 ns at the fast
 corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns at the fast corner.
 
@@ -633,7 +635,7 @@ corner (runs/clock_reference.rst); on release 1.3's build its hold is +0.028 ns 
        of release 1.2's build of ca03739); the reference that this chapter states is the partitions' CLK_FL
        registers (Port budgets), and the flat timing on that reference passes them
    * - ``bbm_top:size``
-     - release 2.0's top has 69,668 cells after synthesis, buffers and ties aside, against the 48,000
+     - release 2.0's top has 70,951 cells after synthesis, buffers and ties aside (release build of 7b95d2a), against the 48,000
        that sign-off's ``size`` check allows for the 32,000 planned, since it holds 64 refetch records
        (Top level, Refetch records); the chip's placement and power estimates should take the top's
        figures, not the plan's

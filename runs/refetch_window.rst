@@ -78,4 +78,4 @@ RTL of 0a6a580, since the partition is checked through the top.
 The top of 0a6a580 was placed, given its tree and started detailed routing in the same clone. Its
 first detailed routing pass ended with 59,522 violations after 29.5 minutes, and the run was stopped
 in the second pass when the first mend was found not to close the case, since its netlist is not that of
-62af4f9. The top of 62af4f9 has not been laid out.
+62af4f9. The top of 62af4f9 is laid out in release 2.0's release build of 7b95d2a (runs/release_2_0.rst).
