@@ -1048,3 +1048,32 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 
      - 
      - refetch_window.rst
+   * - bbm_channel, release build of 7b95d2a (clean clone, 14 threads)
+     - final stage (61 misses after routing, then 3, 1 and 0 in the ECO rounds); recorded sign-off,
+       SIGNOFF PASS, 28 passed
+     - +0.390
+     - 
+     - +0.045
+     - 
+     - 0
+     - 322,252
+     - release_2_0.rst
+   * - bbm_top, release build of 7b95d2a (RTL of 62af4f9), routing stage
+     - detailed routing, 8 passes to no violation; extracted, 645 misses (434 setup, 64 hold, 40 slew,
+       107 capacitance)
+     - -1.767
+     - 
+     - -0.089
+     - 0
+     - 0
+     - 
+     - release_2_0.rst
+   * - bbm_top, release build of 7b95d2a, first ECO round
+     - ECO round 1, extracted; 106 misses (20 setup, 2 hold, 33 slew, 51 capacitance)
+     - -1.293
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_2_0.rst

@@ -1,0 +1,109 @@
+Release 2.0: release build of 7b95d2a
+======================================
+
+The release build of release 2.0 runs in a clean clone of 7b95d2a (RTL freeze 62af4f9; the commits after
+it change only documents and run records), from an empty build folder, by one command::
+
+    make -j2 signoff THREADS=14 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record
+
+It builds both levels to GDS, writes the views, runs and records each level's whole sign-off run, and then
+runs the own measurements and the clock plan. Times are UTC of 2026-12-31; the build started at 11:36:03.
+The landing checks ran beside it in a second clean clone of 7b95d2a (``env -i PATH=$PATH HOME=<empty>
+CI_THREADS=6 bash .ci/run``, 12:02 to 12:52): 15 passed, 0 failed, 3,020 s on 6 cores.
+
+An earlier try of the same command at ``THREADS=8 SIGNOFF_JOBS=6`` started at 06:30:55 on a machine that
+was shut down at about 10:35, in the top's first ECO round; its logs went with the machine. Its figures
+that it reached equal this build's, stage by stage: the partition's 61, 3, 1 and 0 misses, final setup
++0.39 ns and hold +0.05 ns and ``SIGNOFF PASS bbm_channel`` with the same 17 recorded figures, and at the
+top 70,969 cells after synthesis, 86,676 placed, 89,133 after the tree stage, the same routing passes and
+645 misses after extraction.
+
+Partition
+---------
+
+The partition's RTL is that of 91b031f, and its layout repeats the builds of 8bcb2db, 18004af and 0a6a580:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - Result
+   * - synthesis to placement
+     - 11:36:03
+     - 14,494 cells after synthesis
+   * - routing
+     - 11:38:30
+     - no violation; 61 misses after extraction (7 setup, 20 hold, 24 slew, 10 capacitance)
+   * - ECO rounds
+     - 11:51:00
+     - 3 misses (capacitance), then 1 (hold), then none
+   * - final stage
+     - 12:12:56
+     - setup +0.39 ns, hold +0.05 ns on the flow's extraction
+
+The recorded sign-off run (``signoff run signoff/bbm_channel.toml --record -j 7``, 12:49:06 to 13:43:26)
+gives::
+
+    SIGNOFF PASS bbm_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: bench_save_rate_pct=97.7 bench_nocache_rate_pct=86.4 bench_remap_rate_pct=93.8
+      bench_open_blocks=40 synth_cells=14494 die_area_um2=1.0089e+06 core_area_um2=9.6748e+05
+      cell_area_um2=3.2225e+05 wire_length_um=1.1578e+06 power_mw=20.918 period_ns=10
+      setup_slack_ns=0.38957 hold_slack_ns=0.045009 timed_endpoints=13637 exceptions=14
+      excepted_endpoints=1010 max_delays_ns=10
+
+Setup +0.390 ns and hold +0.045 ns over both modes and three corners, mutants 29 of 30 (two more proved
+equivalent, one set aside) and 19 of 20, coverage 98.9% of lines and 97.9% of branches, static drop
+0.039% (0.473 mV), clock-pin slew 103.7 ps at the typical corner, 18,318 placed cells, 20.918 mW and
+14,348 nJ over the workload. The 17 recorded figures equal those of runs/signoff.csv, so the record left
+the file unchanged.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - Result
+   * - synthesis
+     - 12:14:22
+     - 70,969 cells (7,996 registers; 70,951 buffers and ties aside, ``signoff run --only size``)
+   * - placement
+     - 12:16:24
+     - 86,676 cells, setup -0.273 ns with ideal clocks
+   * - first tree, pin slews and final views
+     - 12:31:26
+     - the partition's views at the clock pin slews of this tree
+   * - tree stage
+     - 12:49:06
+     - 89,133 cells, setup +0.33 ns, hold +0.05 ns
+   * - routing
+     - 13:06:02
+     - global routing without overflow; detailed routing in 8 passes, 62,627, 29,366, 27,061, 731, 65,
+       11, 11 and 0 violations, 8.50 m of wire and 742,250 vias
+   * - extraction
+     - 14:16:22
+     - 645 misses: 434 setup (worst -1.767 ns at ``u_map_lookup.access_bank``, then -1.685 ns at the map
+       SRAM's ``A_MEN``), 64 hold (worst -0.089 ns at ``u_chan0/scan_in[9]``), 40 slew and 107 capacitance
+   * - ECO rounds
+     - 14:19:57
+     - round 1 (to 15:27): 496 weak drivers and 107 slew and capacitance drivers buffered; 106 misses (20
+       setup, worst -1.293 ns at ``u_commit_order.create_slot[1]``; 2 hold; 33 slew; 51 capacitance).
+       Round 2 (to 16:13): 10 misses, 4 slew and 6 capacitance (worst -0.323 pF at
+       ``cfg_rdata[59]``), none of timing. Round 3 started at 16:13
+
+runs/bbm_top_62af4f9_route.png is this build's routed top (scripts/layout_picture.py at 1,200 pixels on
+the DEF that OpenROAD's ``write_def`` wrote from the routing stage's database, with the partition's abstract
+LEF); the same picture drawn from the earlier try's routing stage is byte for byte the same.
+
+The build was stopped at about 17:20 in the top's third ECO round, so that its results could be written
+down; the top's final stage, GDS, views, sign-off run, flat timing, clock plan and own measurements did not
+run. The partition's run and the landing checks are complete.
+
+Duration: the partition took 38 minutes from synthesis to its views at 14 threads (the earlier try at
+eight: 61 minutes), the top 2 h 2 min from synthesis to the end of its routing stage (eight threads:
+2 h 34 min), and the top's first two ECO rounds 1 h 53 min. From an empty build folder the whole build
+needs about seven hours, an estimate that takes the third round and the top's sign-off run from
+the development build of c581294 and release 1.3's build, since neither has run on this layout.

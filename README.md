@@ -7,17 +7,17 @@ replaces a block whose program fails with the least-worn spare of its die, so th
 the later pages of the block are fetched again from DRAM into the spare. It is built in IHP SG13G2 at
 100 MHz as one top level, `bbm_top`, and one hardened partition, `bbm_channel`, placed four times.
 
-![bbm_top after routing](runs/bbm_top_final.png)
+![bbm_top after routing, release 1.2](runs/bbm_top_final.png)
 
 The design is described in doc/ (reStructuredText): the specification, the interface with every port
 and register, the units of each level, the floorplan, the clock trunk with its measured arrivals, the
 integration notes for the chip, the Murphi models, the verification plan and the design review. The routed partition is in runs/bbm_channel_final.png, and the runs that decided the layout are in
 runs/layout_pass.rst, runs/second_pass.rst, runs/closure.rst, runs/release.rst,
 runs/clock_reference.rst and runs/area_recovery.rst, release 1.2's bench and build in runs/partition_bench.rst,
-release 2.0's refetch window mend in runs/refetch_window.rst, and release 1.3's ECO in runs/eco_timeout.rst, with its routed partition and the new cells marked in
+release 2.0's refetch window mend in runs/refetch_window.rst, release 2.0's release build in runs/release_2_0.rst with its routed top in runs/bbm_top_62af4f9_route.png, and release 1.3's ECO in runs/eco_timeout.rst, with its routed partition and the new cells marked in
 runs/bbm_channel_eco.png.
 
-The RTL is frozen at commit e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
+Releases 1.0 to 1.3 are built from the RTL of e4b43dd. Release 1.0 (513849e) fixed both outlines from it: the partition at
 1,000 x 1,020 um (1.020 mm2), for 52% utilization after the tree and repair, and the top at 4,200 x 1,760 um
 (7.392 mm2). Release 1.1 (16004c1) is a derivative of the same RTL with a smaller outline: the partition
 at 1,000 x 990 um and the top at 4,200 x 1,730 um (7.266 mm2), with shared tie cells, shallower clock trees
@@ -29,27 +29,22 @@ below). Release 1.2 has a fault: with `CH_TIMEOUT` at FFFFFFh a die that never a
 Release 1.3 (d767188) fixes it by a functional ECO on release 1.2's routed partition, with the fix as a patch
 applied to a copy of rtl/ and the top's layout kept (Release 1.3 below).
 
-Release 2.0 is being built. It rebuilds both levels from an RTL that takes the time-out fix and the mend of
-four faults of c8e6011 (STATUS.BUSY, `CH_POOL_LEN` during a save, 64 refetch records, reset-domain
-crossings, 91b031f) and the mend of the refetch window at one page a die (62af4f9), with spare cell clusters at both levels for metal-only changes, a partition five rows taller
-(1,000 x 1,008.9 um) and a top of 4,200 x 2,068.9 um, over the die area goal, setup and hold bars of +0.25 ns and +0.020 ns in the
-flow, views characterized at the clock pin slews of the same build's top tree, and the top's long nets
-round the keep-out removed (Release 2.0 below, runs/respin.rst, runs/mend.rst). The routed trials of
-c8e6011 are recorded there. The mended partition is built and signed off. At 64 refetch records the top routes neither in the 1,748.9 um outline nor
-in any outline within the die area goal, so its north region is 1,000 um (4,200 x 2,068.9 um, over the
-goal, signoff/pending). There the top of c581294 routes without a violation and its fourth ECO round
-left no miss in a development build, which is the last finished layout of the top. The RTL freeze
-62af4f9 changes the top's admission logic, so the top is not yet laid out on it, is not signed off, and
-release 2.0 is not built (State, below). Each earlier
-release is built from its own commit (Releases and how they are built, below).
+Release 2.0 is being built from the RTL freeze 62af4f9, which takes release 1.3's time-out fix into rtl/
+and mends five faults of the earlier RTL (Release 2.0 below). Its top holds 64 refetch records, both
+levels hold spare cell clusters for metal-only changes, the partition is 1,000 x 1,008.9 um and the top
+4,200 x 2,068.9 um, over the die area goal, the flow's setup and hold bars are +0.25 ns and +0.020 ns, the
+views are characterized at the clock pin slews of the same build's top tree, and the top's routing
+reserve keeps its long nets off the keep-out. In its release build the partition is signed off; the top
+is routed and not signed off, so release 2.0 is not built (State, below). Each earlier release is built
+from its own commit (Releases and how they are built, below).
 
 ## Targets and results
 
-The release 2.0 column gives the partition's recorded sign-off run at 18004af (`signoff run
-signoff/bbm_channel.toml --record`, on a development build from an empty build folder whose partition
-repeats that of 8bcb2db), `make -C sim latency` on the RTL of fe1ee5c, and the top's flow stages in the
-development build of c581294 at a north region of 1,000 um. The top has not passed its ECO stage, so its
-rows are open.
+The release 2.0 column gives release 2.0's release build in a clean clone of 7b95d2a (runs/release_2_0.rst):
+the partition's recorded sign-off run (`signoff run signoff/bbm_channel.toml --record`), the top's
+flow stages and `signoff run signoff/bbm_top.toml --only size` on its synthesized netlist, the top's
+mutants in the landing checks at 7b95d2a, and `make -C sim latency` at 7b95d2a. The top has not finished
+its ECO stage and has not been through sign-off, so its rows are open.
 
 Release 1.3's figures come from its release build (runs/eco_timeout.rst): the recorded sign-off
 runs of both ECO configurations (signoff/bbm_channel_timeout.toml and signoff/bbm_top_timeout.toml at d767188), the own
@@ -72,40 +67,40 @@ build's; `make correlate` there found the flow's worst slacks, loads and slews o
 sign-off's. Release 1.0's figures are those of its release build (runs/release.rst). Mutant figures come
 from the recorded runs: release 1.2's on the benches of ca03739, the others on the bench of a4002cc.
 
-| Target | Limit | Release 2.0, in progress (partition 18004af) | Release 1.3 (d767188) | Release 1.2 (ca03739) | Release 1.0 (513849e) | Run |
+| Target | Limit | Release 2.0, in progress (release build of 7b95d2a) | Release 1.3 (d767188) | Release 1.2 (ca03739) | Release 1.0 (513849e) | Run |
 |---|---|---|---|---|---|---|
 | Save rate, accepted words over core cycles | 95% or more | 97.7% | 97.7% | 97.7% | 97.7% | bench run `workload` |
 | Rate with one page a die in flight | shows that full rate needs two | 86.4% | 86.4% | 86.4% | 86.4% | bench run `nocache` |
-| Placed cells of both levels | about 72,000 | partition 18,318; the top is not routed (87,089 placed at placement) | 97,959: 4 x 17,917 partition and 26,291 top, antenna diodes included; 96,483 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
+| Placed cells of both levels | about 72,000 | partition 18,318; the top is not finished (89,133 placed after its tree stage) | 97,959: 4 x 17,917 partition and 26,291 top, antenna diodes included; 96,483 without (below) | 97,571: 4 x 17,820 partition and 26,291 top, antenna diodes included; 96,087 without (below) | 105,121: 4 x 19,591 and 26,757; 103,549 without | `signoff run`, check `placement`; `scripts/cell_census.py` |
 | Partition cells after synthesis, `PAGES_PER_DIE` = 4 | about 14,000 | 14,494 | 14,357 (synthesis of the patched copy) | 14,416 | 14,416 | `signoff run signoff/bbm_channel.toml` |
-| Top cells after synthesis | about 16,000; sign-off's `size` check allows 48,000 (1.5 times the 32,000 planned), buffers and ties aside | 69,693 at fe1ee5c, with 64 refetch records; `size` fails: 69,668 buffers and ties aside on the synthesized top of c581294's build (signoff/pending, `bbm_top:size`) | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
+| Top cells after synthesis | about 16,000; sign-off's `size` check allows 48,000 (1.5 times the 32,000 planned), buffers and ties aside | 70,969 at 62af4f9, with 64 refetch records; `size` fails: 70,951 buffers and ties aside (signoff/pending, `bbm_top:size`) | 19,810, release 1.2's netlist | 19,810, 24% over, all in the 16 refetch records | 19,810 | `signoff run signoff/bbm_top.toml`; runs/bench_records.rst |
 | Partition utilization, cells over core less macros | 52% | not measured on this build | 52.5% | 52.4% (51.7% after the tree) | 52.6% | `make measure-layout` |
 | Channels between partitions | 40 um or less | outline unchanged, not measured | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
-| CLK_CORE flops behind a regional gate | 75% or more | top not routed | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
+| CLK_CORE flops behind a regional gate | 75% or more | top not finished | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
 | Partition setup and hold, both modes, three corners | not negative | setup +0.390 ns, hold +0.045 ns | setup +0.106 ns, hold +0.032 ns (runs/eco_timeout.rst) | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | top not routed; the flow's tree stage reads setup +0.06 ns, hold +0.05 ns | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
-| Flat timing across both levels | not negative | top not routed | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
-| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | top not routed | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
-| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | top not routed | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
-| Trunk arrivals at the five regional gates | within 150 ps | top not routed | 47 ps slow, 33 ps fast | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
-| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | top not routed | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
-| Status-to-redirect latency, uncontended | 14 core cycles | 12 cycles on every uncontended fail, 13 when the status write meets a CLK_CORE edge (RTL of fe1ee5c) | 11 cycles on every uncontended fail | 11 cycles on every uncontended fail | 11 cycles | `make -C sim latency` |
-| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.039% (0.47 mV); top not routed | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | 0.075% (0.90 mV); 0.270% (3.24 mV) | `signoff run`, check `ir` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | top not routed | no violation on either GDS; closest space beside a wide part 5.840 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation; 7.340 um | `make measure-tm2` |
+| Top setup and hold, both modes, three corners | not negative | top not signed off; tree stage setup +0.33 ns, hold +0.05 ns; after routing 645 misses (setup -1.767 ns); its ECO rounds left 106 (setup -1.293 ns) and then 10 (slew and capacitance alone), and the third round was under way when this build was stopped | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
+| Flat timing across both levels | not negative | top not finished | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
+| CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | top not finished | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
+| CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | top not finished | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
+| Trunk arrivals at the five regional gates | within 150 ps | top not finished | 47 ps slow, 33 ps fast | 47 ps slow, 33 ps fast | 49 ps slow, 13 ps fast | `make clock-plan`; doc/clock_trunk.rst |
+| Gate enables, five CLK_CORE and four CLK_FL gates, both modes | not negative | top not finished | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes at both corners, the least setup 6.196 ns and hold 0.862 ns (functional) | every enable passes, the least setup 5.427 ns and hold 0.962 ns | `make clock-plan`; doc/clock_plan.inc |
+| Status-to-redirect latency, uncontended | 14 core cycles | 12 cycles on every uncontended fail, 13 when the status write meets a CLK_CORE edge (RTL of 62af4f9) | 11 cycles on every uncontended fail | 11 cycles on every uncontended fail | 11 cycles | `make -C sim latency` |
+| Static IR drop | 1.5% in the partition, 1.5% from the top's feed points | partition 0.039% (0.47 mV); top not finished | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | partition 0.054% (0.65 mV); top 0.258% (3.09 mV) | 0.075% (0.90 mV); 0.270% (3.24 mV) | `signoff run`, check `ir` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | top not finished | no violation on either GDS; closest space beside a wide part 5.840 um | no violation on either GDS; closest space beside a wide part 5.840 um | no violation; 7.340 um | `make measure-tm2` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | partition passes | both levels pass | both levels pass | both levels pass | `signoff run`, check `electrical` |
 | Clock-pin slew at the typical corner | 150 ps | partition 103.7 ps | partition 72.8 ps, top 88.7 ps | partition 72.8 ps, top 88.7 ps | 42.3 ps, 56.0 ps | `signoff run`, check `clocks` |
 | DRC, LVS of the partition | clean | clean | clean | clean | clean | `signoff run signoff/bbm_channel.toml` |
-| DRC, LVS of the top | clean | top not routed | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
-| Scan shift through every chain, final netlists | each chain its length | top not routed | 16 partition and 80 top chains pass | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
-| Control outputs after reset, four-state | none unknown | top not routed | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
+| DRC, LVS of the top | clean | top not finished | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | DRC clean (kit deck, partitions as black boxes, checked in their own run); LVS clean | clean | `signoff run signoff/bbm_top.toml` |
+| Scan shift through every chain, final netlists | each chain its length | top not finished | 16 partition and 80 top chains pass | 16 partition and 80 top chains pass, with a random D at every crossing capture | pass | `make -C sim scan-shift` |
+| Control outputs after reset, four-state | none unknown | top not finished | none unknown on the final netlists | none unknown on the final netlists | none unknown | `make -C sim reset-x-gates` |
 | Coverage, lines and branches | 90% | partition 98.9% and 97.9% (96.8% of branches by its own bench alone) | partition and top pass (`coverage` check; partition 98.9% of lines and 96.5% of branches by the top's bench alone) | partition and top pass (`coverage` check) | pass | `signoff run`, check `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 30 of 30 (three more proved equivalent) and 19 of 20, 93.3% and 85% by its own bench alone; top 19 of 30 and 17 of 20 in a plain run (signoff/pending) | partition 86.7% and 95% (26 of 30, one more proved equivalent, and 19 of 20; 76.7% and 90% by the top's bench alone); top 80.0% and 80% (24 of 30, two more proved equivalent, and 16 of 20; signoff/pending) | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 29 of 30 (two more proved equivalent) and 19 of 20, 90.0% and 85.0% by its own bench alone; top 19 of 30 and 17 of 20 in the landing checks at 7b95d2a (signoff/pending) | partition 86.7% and 95% (26 of 30, one more proved equivalent, and 19 of 20; 76.7% and 90% by the top's bench alone); top 80.0% and 80% (24 of 30, two more proved equivalent, and 16 of 20; signoff/pending) | top 76.7% and 80%; partition 80.0% and 95% with its own bench (76.7% and 90% by the top's bench alone; signoff/pending) | top 76.7% and 80%; partition 73.3% and 90% | `signoff run --only mutants`, recorded runs |
 | Die area of the top (specification goal) | 7,392,000 um2 | 8,689,380 um2, 4,200 x 2,068.9 um (signoff/pending, `bbm_top:goals:die_area_um2`) | 7,266,000 um2 | 7,266,000 um2 | 7,392,000 um2 | `signoff run`, check `goals` |
 | Keep-out share of the outline | about 4% | 3.40% (signoff/pending, `keepout_share`) | 4.07% | 4.07% | 4.00% | `make top-check` |
 | Die area of the top (release 1.1 goal) | 6,650,000 um2 | 8,689,380 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,266,000 um2 (signoff/pending, `die_area`) | 7,392,000 um2 | `make measure-die` |
-| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | top not routed | 96,483: release 1.2's 96,087 and 99 more in each partition (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
+| Placed cells without antenna diodes (release 1.1 goal) | 92,000 | top not finished | 96,483: release 1.2's 96,087 and 99 more in each partition (signoff/pending, `placed_cells`) | 96,087 (signoff/pending, `placed_cells`) | 103,549 | `make measure-cells` |
 | Power, workload energy: partition | stated, before and after | 20.92 mW, 14,348 nJ | 20.86 mW, 14,034 nJ | 20.85 mW, 14,026 nJ | 23.03 mW, 15,498 nJ | sign-off `power` |
-| Power, workload energy: top with the four partitions | stated, before and after | top not routed | 112.70 mW, 75,826 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
+| Power, workload energy: top with the four partitions | stated, before and after | top not finished | 112.70 mW, 75,826 nJ | 112.65 mW, 75,792 nJ | 124.41 mW, 83,704 nJ | sign-off `power` |
 
 Sign-off's placed cells count antenna diodes. scripts/cell_census.py puts every placed cell of the final databases in one category by its master, its name or the first stage database that holds it. On release 1.1's build: synthesis 77,384, tie cells 1,063 (shared, one for up to eight pins), placement repair 12,576, tree stage repair 2, routing repair 54, the ECO rounds' repair 402, weak-driver buffering 133, clock tree and trunk 2,744, hold 1,729 and antenna diodes 1,484; 96,087 without diodes. Release 1.0 had 7,934 tie cells, 12,672 placement repair buffers and 3,421 clock cells, 103,549 without diodes. Macros, the partitions at the top, fillers and decaps are not counted (runs/area_recovery.rst, Cells by what made them).
 
@@ -120,53 +115,39 @@ not signed off. The own measurements give `own checks: 9 passed, 2 open, 0 faile
 1.1's area goals (`die_area`, `placed_cells`). Every miss stands in signoff/pending with its figure and
 cause. The landing checks of release 1.3 (`bash .ci/run`) passed at 4ac507a in a clean clone, 15 passed and 0 failed, in 2,393 s at four threads beside the release build.
 
-Release 2.0 is being built from the mended RTL (runs/mend.rst). Four faults of c8e6011 are mended at
-their cause in the RTL freeze 91b031f, each with a check that fails on c8e6011: `STATUS.BUSY` counts only
-pages in flight and uncommitted records, `CH_POOL_LEN` is refused during a save, the top holds 64
-refetch records (one for each tracker entry of every channel), and `rst_fl_n` and `presetn` reach the
-other reset domain's logic only through synchronizers (`make measure-resets`). The partition was built
-again from an empty build folder at 18004af, and repeats the build of 8bcb2db (61 misses after routing,
-then 3, 1 and 0). Its recorded sign-off run at 18004af gives `SIGNOFF PASS bbm_channel`, 29 passed, with
-setup +0.390 ns, hold +0.045 ns, mutants 30 of 30 and 19 of 20 (93.3% and 85% by the design bench alone),
-14,494 cells after synthesis and 20.92 mW, and under the release bars (`signoff run --release`, same
-commit) `SIGNOFF PASS bbm_channel`, 30 passed. Its configuration's crossing reasons give the three-stage
-synchronizers of the status return and the staging return flags.
+Release 2.0 is built from the RTL freeze 62af4f9, which mends five faults of the earlier RTL, each with a
+check that fails before its mend (Release 2.0, below; runs/mend.rst, runs/refetch_window.rst). Its release
+build ran in a clean clone of 7b95d2a from an empty build folder (`make -j2 signoff THREADS=14
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`; runs/release_2_0.rst). An earlier try of the same command at
+eight threads reached the same figures at every stage that it finished before its machine was shut down
+in the top's first ECO round.
 
-The top's record logic was restructured for timing at edd48c4, 5783642 and fe1ee5c. With the 64 records
-the placed top needs about 10 m of global route against 3.27 m in release 1.3, and at the 1,748.9 um
-outline (north region 680 um) its routing stage did not converge. Within the die area goal (north region
-at most 691 um) global routing of the placed top overflows by 125,927 to 161,783 on every layer stack
-tried, against 20,675 at 1,000 um (runs/mend.rst, Area goal trials), so the north region is 1,000 um and
-the die area goal and the keep-out's share (3.40% against about 4%) stand in signoff/pending. The 64 records
-also take the top over sign-off's `size` check (69,668 cells after synthesis, buffers and ties aside,
-against at most 48,000), which stands in signoff/pending as `bbm_top:size`. At
-c581294 the tree stage keeps the map gate's drive beside the gate, which the tree builder had moved
-1,100 um away, and the top's tree stage reads setup +0.03 ns and hold +0.05 ns; global routing ends
-without overflow after 10 rounds and detailed routing without a violation, with 1,023 misses after
-extraction (setup -1.988 ns, weak drivers on long wires of the records' logic), its first ECO round
-left 468 (setup -2.295 ns, 150 slew misses, among them a hold delay cell and a buf_2 each driving a long
-wire) and its second 29 (6 setup, worst -1.512 ns at a map SRAM's address, 13 slew, 10 capacitance, no
-hold; runs/mend.rst). In that development build the third round left 3 misses and the fourth none, and
-the final stage read setup +0.39 ns and hold +0.04 ns (runs/mend.rst, runs/bbm_top_c581294_final.png).
-That layout is of c581294 and was not signed off.
+- The partition is signed off. Its layout repeats the builds of 8bcb2db and 18004af (61 misses after
+  routing, then 3, 1 and 0 in the ECO rounds), and its recorded sign-off run gives `SIGNOFF PASS
+  bbm_channel`, 28 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 and 19 of 20 (90.0% and
+  85.0% by the design bench alone), coverage 98.9% of lines and 97.9% of branches, 14,494 cells after
+  synthesis and 20.92 mW.
+- The top is not signed off. It routes without a violation in eight detailed routing passes (8.50 m of
+  wire, 742,250 vias) and leaves 645 misses after extraction (434 setup, worst -1.767 ns at the map
+  lookup's bank register and the map SRAM's `A_MEN`). Its first ECO round left 106 misses (20 setup, worst
+  -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing).
+  The build was stopped in the third round at about 17:20 UTC, 5 h 45 min after it started; from an
+  empty build folder it needs about seven hours to the end of the
+  top's sign-off run (an estimate, since the top's run has not been timed on this layout).
+- The top's sign-off run, the flat timing, the clock plan, the hand-off views and the own measurements
+  have not run on a layout of 62af4f9, so release 2.0 is not built. The last finished layout of the top
+  is the development build of c581294 (runs/mend.rst), which lacks the mend of 62af4f9 and was not signed
+  off.
+- The top's outline is 4,200 x 2,068.9 um, over the die area goal, since at 64 refetch records it routes
+  in no outline within the goal (runs/mend.rst, Area goal trials; signoff/pending). The records also take
+  it over sign-off's `size` check: 70,951 cells after synthesis, buffers and ties aside, against at most
+  48,000 (`bbm_top:size`). Its mutants are 19 of 30 and 17 of 20 (`bbm_top:mutants`).
+- Release 1.3's time-out ECO machinery is kept in eco/timeout/, outside the build and CI; it runs at
+  d767188.
 
-With `PAGES_PER_DIE` at 1 a save hung at a stripe-boundary mass fail, because the answer to a fail
-freed the failed page's tracker entry before the record's requests reached the DMA, and a new page could
-take it (runs/refetch_window.rst). The RTL freeze 62af4f9 mends it: the intake takes only requested pages
-while any record is in Range or Request, so the refetch records never number more than `CHANNELS` x
-`ENTRIES` in any `PAGES_PER_DIE` (Specification, rule 9; Top level, Refetch records). The bench run
-`single_entry`, in a second build with `PAGES_PER_DIE` = 1, fails on 6067e02 with 16 remaps and passes
-on 62af4f9 with 32 remaps and no block lost; `make -C tb run` passes 13 of 13 runs at 62af4f9 with the
-default runs' figures unchanged. An earlier form of the mend (0a6a580), which let new pages in once the
-DMA had taken the last request, did not close the case. The partition's RTL is unchanged: a clean clone
-built it again from an empty build folder, repeating 8bcb2db, and its recorded run at b90d70e gives
-`SIGNOFF PASS bbm_channel`, 28 passed. The top of 62af4f9 has not been laid out; the top of 0a6a580 was
-stopped in detailed routing. The top's sign-off, the flat timing, the clock plan, the views and the
-release build in a clean clone are still to come. Release 1.3's time-out ECO machinery is kept in
-eco/timeout/, outside the build and CI; it runs at d767188.
-
-The landing checks passed at 62af4f9 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=8 bash
-.ci/run`): 15 passed and 0 failed in 2,454 s at eight cores. The commits after it change only documents, run records and signoff/pending.
+The landing checks passed at 7b95d2a in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=6 bash
+.ci/run`, beside the release build): 15 passed and 0 failed in 3,020 s on six cores. The commits after it
+change only documents, run records, signoff/pending and a picture.
 
 Closed:
 
@@ -219,7 +200,7 @@ Closed:
 
 Open:
 
-- The top's mutants: 23 of 30 under the all-modules bar of 26 (signoff/pending, `bbm_top:mutants`);
+- Release 1.3's top mutants: 23 of 30 under the all-modules bar of 26 (signoff/pending, `bbm_top:mutants`);
   the survivors and their trace are in doc/verification.rst, Mutants. Under the release bars, which count
   the design bench alone, the partition's mutants (23 of 30) fail too.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
@@ -233,8 +214,8 @@ Open:
 - The ECO lowers the partition's setup slack from +0.338 to +0.106 ns (a CLK_CORE path beside the new
   cells, whose nets gained coupling), and the static crossing from `CH_TIMEOUT` to the expired flags
   from +5.950 to +1.724 ns of its 10 ns bound (runs/eco_timeout.rst). Both are positive.
-- Release 2.0's release build, its recorded sign-off runs, views, pictures and figures, and a CI run
-  timed alone (runs/respin.rst).
+- Release 2.0's release build: the top's ECO stage, its recorded sign-off run, the flat timing, the clock
+  plan, the views, the own measurements and the pictures of the final top (runs/release_2_0.rst).
 - The poll bound holds for a due die that blocks a waiting half, or with no such die due; a die that
   blocks no half can wait as long as blocking dies stay due, which the proof does not bound (doc/verification.rst,
   Time-out proof). Reset is checked by a 24-cycle run alone.
@@ -249,31 +230,33 @@ Open:
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
-- The top's layout on the RTL freeze 62af4f9: not laid out. The last finished layout of the top is the
-  development build of c581294 at 1,000 um, whose fourth ECO round left no miss (setup +0.39 ns, hold
-  +0.04 ns at its final stage) and which was not signed off. The top's sign-off, flat timing, clock plan,
-  views and the release build of release 2.0 in a clean clone have not been run on 62af4f9.
+- The top of 62af4f9 is routed without a violation in the release build, with 645 misses after
+  extraction (setup -1.767 ns); its first two ECO rounds left 106 and 10 misses, and the build was stopped in
+  the third (runs/release_2_0.rst). The last finished layout of the top is the development build
+  of c581294, whose fourth ECO round left no miss (setup +0.39 ns, hold +0.04 ns at its final stage) and
+  which lacks the mend of 62af4f9 and was not signed off.
 - `single_entry` is the only run at `PAGES_PER_DIE` = 1, sign-off's bench check and CI do not run it, and
   `PAGES_PER_DIE` 2 and 3 have no run. At 1, `refetch`, `reset_fl` and `fail_burst` fail for reasons of
-  their own cases (runs/refetch_window.rst). The Murphi models have no refetch records and no admission
-  flag, so the record bound is argued in the Specification and not model-checked.
+  their own cases (runs/refetch_window.rst). The record bound is argued in the Specification and not
+  model-checked.
 - The die area goal (8,689,380 um2 against 7,392,000) and the keep-out's share (3.40% against about 4%):
   the top does not route within the goal at 64 records (signoff/pending, `bbm_top:goals:die_area_um2`,
   `keepout_share`; Design review, OL-1).
-- The top is about four times its cell estimate of 16,000 (69,693 cells after synthesis at fe1ee5c),
+- The top is about four times its cell estimate of 16,000 (70,969 cells after synthesis at 62af4f9),
   because the blocks that legal input can hold open at once need 64 refetch records, and it fails
-  sign-off's `size` check: 69,668 cells, buffers and ties aside, against at most 48,000 (`signoff run
-  signoff/bbm_top.toml --only size` on the synthesized top of c581294's build; signoff/pending,
-  `bbm_top:size`). Each record keeps its fields in flops, about 1,040 cells a record; holding them in an
-  SRAM would be new RTL and a new top layout, which release 2.0 does not take.
-- The top's mutants on the RTL of fe1ee5c: 19 of 30 over all modules (two more proved equivalent) and 17
-  of 20 in control logic, in a plain run (signoff/pending, `bbm_top:mutants`; Verification, Top survivors
-  on release 2.0's RTL). No run opens more than 40 records, so slots 40 to 63 are not exercised.
+  sign-off's `size` check: 70,951 cells, buffers and ties aside, against at most 48,000 (`signoff run
+  signoff/bbm_top.toml --only size` on the synthesized top of the release build of 7b95d2a;
+  signoff/pending, `bbm_top:size`). Each record keeps its fields in flops, about 1,070 cells a record;
+  holding them in an SRAM would be new RTL and a new top layout, which release 2.0 does not take.
+- The top's mutants at 7b95d2a (RTL of 62af4f9): 19 of 30 over all modules (two more proved equivalent)
+  and 17 of 20 in control logic, in the landing checks' run (signoff/pending, `bbm_top:mutants`;
+  Verification, Top survivors on release 2.0's RTL). No run opens more than 40 records, so slots 40 to 63
+  are not exercised.
 - The bench's twelve runs take 37 to 52 s on their own and 59 s in sign-off, over its 40 s.
 - `make measure-resets` does not check flops without a reset as destinations, nor release order, scan
   mode or crossings between clocks; it finds reset synchronizers by module name.
-- The Murphi models do not count refetch records, and do not model slot reuse or the admission's
-  extra cycle.
+- The Murphi models do not count refetch records, and do not model slot reuse, the admission's extra
+  cycle or its flag.
 - The chip's feed points are not given by the requirements, so the top's sign-off feeds its grid at the
   points of scripts/feed_points.tcl.
 - A capture cycle that pulses CLK_CORE and CLK_FL together is timed by no mode; the integration notes
@@ -281,60 +264,60 @@ Open:
 
 ## Release 2.0
 
-Release 2.0 rebuilds both levels from an RTL that takes release 1.3's time-out fix into rtl/ (c8e6011;
-Design review, TO-1) and mends four faults of it (91b031f; runs/mend.rst). Its trials of c8e6011 and the
-changes behind them are in runs/respin.rst and the Design review chapter (RS-1 to RS-6). Its release
-build has not been run yet.
+Release 2.0 rebuilds both levels from the RTL freeze 62af4f9. It takes release 1.3's time-out fix into
+rtl/ (Design review, TO-1) and mends five faults of the earlier RTL, each at its cause and each with a test
+that fails before its mend (runs/mend.rst, runs/refetch_window.rst):
 
-- The mend (91b031f): `STATUS.BUSY` is a page in flight or a record not committed, and no longer the
-  partitions' clock-wake flag, so pool and map loads are taken after a pool write and during die resets;
-  a `CH_POOL_LEN` write is refused while `SAVE_EN` or `BUSY` is set, like a pool write; the top holds
-  `CHANNELS` x `ENTRIES` = 64 refetch records, since the DMA may interleave pages so that every tracker
-  entry holds a different block; the CLK_CORE side of each crossing is cleared by `rst_fl_n` only through
-  a synchronizer, with one more stage on the data synchronizers, and the APB slave in the same way for
-  `presetn` and `rst_core_n`. The bench runs `workload`, `double_fail` and `reset_fl` (saves 3 to 5)
-  fail on c8e6011, and so does `make measure-resets` (55 faults in the partition, 24 more at the top).
-- The top's floorplan stage writes its feed points and fails when signoff/bbm_top.common.toml differs
-  (`make top-feed-points`, `make top-feed-check`); the table now holds 64 VDD and 60 VSS points at the
-  2,068.9 um outline. The hold pending row names the 24 PHY inputs, and `make measure-hold`, which
-  `make signoff` runs after the top's run, fails when another hold endpoint misses.
-- The partition of 8bcb2db: 61 misses after routing, ECO rounds 3, 1, 0; 18,318 placed cells, spare
-  share 2.00%, farthest flop 128.6 um; recorded `SIGNOFF PASS bbm_channel` at 784b0da, 29 passed.
-- The partition built again from an empty build folder at 18004af repeats it (the same misses and
-  rounds, setup +0.39 ns, hold +0.05 ns); its recorded run at 18004af gives `SIGNOFF PASS bbm_channel`,
-  29 passed, and `--release` gives `SIGNOFF PASS`, 30 passed.
-- The three-stage synchronizers of the mend add a CLK_CORE cycle to the status return and the redirect
-  loop: `make -C sim latency` on the RTL of fe1ee5c gives 12 cycles on every uncontended fail and 13 when
-  the status write meets a CLK_CORE edge (`FIGURE redirect_latency_cycles 13`, against 14 allowed).
-- The top's tree stage delays the clock pins of its three SRAMs by chains of `sg13g2_buf_8` to the map
-  branch's registers (ten buffers each, 5.215 to 5.238 ns against 5.259 ns in the build of fe1ee5c).
+- More than sixteen blocks open at once lost blocks while spares and journal space remained: the top
+  holds `CHANNELS` x `ENTRIES` = 64 refetch records (Specification, rule 9; Top level, Refetch records). The bench runs `workload`,
+  `double_fail` and `reset_fl` fail without it.
+- With `PAGES_PER_DIE` = 1 a save hung at a stripe-boundary mass fail: the intake takes only requested
+  pages while any record is in Range or Request, so the entry that a fail answer frees goes to the
+  refetch (Specification, rule 9; Top level, Admission). The run `single_entry` in the second bench build
+  fails without it.
+- A `CH_POOL_LEN` write during a save restarted the pool pointers: it is refused while `SAVE_EN` or
+  `BUSY` is set, like a pool write.
+- `rst_fl_n` reached CLK_CORE logic of the `rst_core_n` domain without a synchronizer: `rst_fl_n` and
+  `presetn` reach the other reset domain's logic only through synchronizers, with one more stage on the
+  data synchronizers (Specification, rule 10; `make measure-resets`, in CI).
+- `STATUS.BUSY` was set with no page in flight and no record: it counts only pages in flight and records
+  not committed, so map, journal and pool writes are taken after a pool write and during die resets.
 
-- RTL and proof: `make proof` proves the sequencer's time-out rule on rtl/ with the awaited bits alone as
-  progress (both bits after FFh, RDY after 15h, ARDY for an array page), with a case for each bit alone,
-  and a bound on the time between two decisions of the poll arbiter, which the Partition flash chapter
-  now states (Polls and time-out). Release 1.2's sequencer is kept as a reverse patch
-  (formal/timeout/release_1_2.patch) that the runner applies to a copy and must fail at the wrap. The
-  whole target took 49 to 79 s. The Interface chapter gives the awaited bits (Flash PHY ports).
+Its layout and flow:
+
+- Outline: the partition is 1,000 x 1,008.9 um and the top 4,200 x 2,068.9 um (8,689,380 um2, a north
+  region of 1,000 um), whose TopMetal2 strap offset of 44 um leaves 7.00 um between the closest pair.
 - Spare clusters at both levels (flow/spares.tcl; Integration, Spare cells): each holds a nand2, nor2,
   xnor2, mux2, two inverters, a buffer and a scan flop with reset, 128.82 um2. Inputs are tied low through
   the shared tie cells, outputs open, gates dont_touch, and each spare flop is on its neighbour's clock net,
   held in reset and out of the chains. `make measure-spares` fails a flop beyond 150 um of a complete
-  cluster. The partition's trial holds 50 clusters, 6,441 um2 (1.99% of its cells), with its farthest flop
-  at 126.8 um.
-- Outline: the partition is five rows taller (1,000 x 1,008.9 um), 52.2% on its trial's final database,
-  and the top 4,200 x 2,068.9 um (8,689,380 um2, a north region of 1,000 um), whose TopMetal2 strap offset of 44 um leaves 7.00 um
-  between the closest pair.
+  cluster.
 - Release bars: the flow counts setup under +0.25 ns (slow corner) and hold under +0.020 ns (fast corner)
   as misses, with `test_mode` free in its sessions so that the shift mode's reset paths are repaired too
   (CR-11); `make flat-timing` fails under the same bars.
 - Views: the top is placed on the plan's views, its first tree gives the partitions' clock pin slews, and
-  the final views are characterized at them; the tree and final stages fail a pin more than 5 ps from its
-  view (FR-8).
-- The top's routing stage reserves 0.2 of Metal3 in place of 0.35, which removes the long nets round the
-  keep-out of the routing stage (runs/detours.rst).
-- The partition's trial went through a plain `signoff run signoff/bbm_channel.toml`: every check passed but
-  the record, whose figures are release 1.3's, with setup +0.426 ns, hold +0.044 ns at the fast corner in
-  both modes, and mutants 26 of 30 and 19 of 20.
+  the final views are characterized at them, one corner a session; the tree and final stages fail a pin
+  more than 5 ps from its view (FR-8).
+- The top's tree stage delays the clock pins of its three SRAMs by chains of `sg13g2_buf_8` to the map
+  branch's registers, and keeps the map gate's drive beside the gate.
+- The top's routing stage reserves 0.2 of Metal3, which keeps its long nets off the keep-out
+  (runs/detours.rst).
+- The top's floorplan stage writes its feed points and fails when signoff/bbm_top.common.toml differs
+  (`make top-feed-points`, `make top-feed-check`); the table holds 64 VDD and 60 VSS points. The hold
+  pending row names the 24 PHY inputs, and `make measure-hold`, which `make signoff` runs after the top's
+  run, fails when another hold endpoint misses.
+- The three-stage synchronizers add a CLK_CORE cycle to the status return and the redirect loop: `make -C
+  sim latency` at 7b95d2a gives 12 cycles on every uncontended fail and 13 when the status write meets a
+  CLK_CORE edge (`FIGURE redirect_latency_cycles 13`, against 14 allowed).
+- `make proof` proves the sequencer's time-out rule on rtl/ with the awaited bits alone as progress (both
+  bits after FFh, RDY after 15h, ARDY for an array page), with a case for each bit alone, and a bound on
+  the time between two decisions of the poll arbiter (Partition flash, Polls and time-out). Release 1.2's
+  sequencer is kept as a reverse patch (formal/timeout/release_1_2.patch) that the runner applies to a
+  copy and must fail at the wrap.
+
+Its release build is described in State, above, and runs/release_2_0.rst; its routed trials and the
+changes behind them are in runs/respin.rst, runs/mend.rst and the Design review chapter (RS-1 to RS-6, RW-1
+to RW-3).
 
 ## Releases and how they are built
 
@@ -342,7 +325,11 @@ Each release is built in a clean clone of its release commit from an empty build
 513849e, 1.1 is 16004c1, 1.2 is ca03739 and 1.3 is d767188, each by `make -j2 signoff THREADS=8
 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`; at d767188 that target builds release 1.2's layout and the time-out
 ECO on it, and `make signoff-base` there runs release 1.2's own configurations. The head builds release 2.0
-by the same command.
+by the same command; its release build runs it at `THREADS=14 SIGNOFF_JOBS=7` (runs/release_2_0.rst).
+From an empty build folder that build takes about seven hours on the machine's 15 cores: the
+partition about 40 minutes to its views, the top about two hours to its routing stage's end and
+more than two and a half hours in its ECO rounds, and the top's sign-off run after it (an estimate: the
+build was stopped in the top's third ECO round).
 
 ## Release 1.3
 
@@ -464,7 +451,7 @@ its early stages by their stamps, Targets and results).
 | CLK_CORE insertion and skew over both levels | 4.774 ns, 0.530 ns | 4.149 ns, 0.614 ns | `make clock-tree`, slow corner |
 | CLK_FL insertion and skew; trunk spread | 3.141 ns, 0.414 ns; 49 ps | 2.843 ns, 0.474 ns; 47 ps | `make clock-tree` |
 | Power, workload energy: partition | 23.03 mW, 15,498 nJ | 20.92 mW, 14,348 nJ | 20.85 mW, 14,026 nJ | sign-off `power` |
-| Power, workload energy: top with the four partitions | 124.41 mW, 83,704 nJ | top not routed | 112.65 mW, 75,792 nJ | sign-off `power` |
+| Power, workload energy: top with the four partitions | 124.41 mW, 83,704 nJ | top not finished | 112.65 mW, 75,792 nJ | sign-off `power` |
 | IR drop, partition and top | 0.075%, 0.270% | 0.054%, 0.258% | sign-off `ir` |
 | TopMetal2 spacing | no violation | no violation (closest 5.840 um) | `make measure-tm2` |
 | Mutants, partition and top | 22 of 30, 23 of 30 | 23 of 30 (76.7%), 23 of 30 (76.7%) | recorded runs, each run's own figure |
