@@ -92,18 +92,19 @@ Top
      - round 1 (to 15:27): 496 weak drivers and 107 slew and capacitance drivers buffered; 106 misses (20
        setup, worst -1.293 ns at ``u_commit_order.create_slot[1]``; 2 hold; 33 slew; 51 capacitance).
        Round 2 (to 16:13): 10 misses, 4 slew and 6 capacitance (worst -0.323 pF at
-       ``cfg_rdata[59]``), none of timing. Round 3 started at 16:13
+       ``cfg_rdata[59]``), none of timing. Round 3 (to 16:55): 1 miss, capacitance -0.007 pF at
+       ``place40917/X``. Round 4 started at 16:55
 
 runs/bbm_top_62af4f9_route.png is this build's routed top (scripts/layout_picture.py at 1,200 pixels on
 the DEF that OpenROAD's ``write_def`` wrote from the routing stage's database, with the partition's abstract
 LEF); the same picture drawn from the earlier try's routing stage is byte for byte the same.
 
-The build was stopped at about 17:20 in the top's third ECO round, so that its results could be written
+The build was stopped at about 17:20 in the top's fourth ECO round, so that its results could be written
 down; the top's final stage, GDS, views, sign-off run, flat timing, clock plan and own measurements did not
 run. The partition's run and the landing checks are complete.
 
 Duration: the partition took 38 minutes from synthesis to its views at 14 threads (the earlier try at
 eight: 61 minutes), the top 2 h 2 min from synthesis to the end of its routing stage (eight threads:
-2 h 34 min), and the top's first two ECO rounds 1 h 53 min. From an empty build folder the whole build
-needs about seven hours, an estimate that takes the third round and the top's sign-off run from
+2 h 34 min), and the top's first three ECO rounds 2 h 35 min. From an empty build folder the whole build
+needs about seven hours, an estimate that takes the fourth round and the top's sign-off run from
 the development build of c581294 and release 1.3's build, since neither has run on this layout.

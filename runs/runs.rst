@@ -1077,3 +1077,13 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - release_2_0.rst
+   * - bbm_top, release build of 7b95d2a, second and third ECO rounds
+     - ECO round 3, extracted; 1 miss (capacitance, -0.007 pF); round 2 left 10 (4 slew, 6 capacitance);
+       the build was stopped in round 4
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_2_0.rst

@@ -78,7 +78,7 @@ from the recorded runs: release 1.2's on the benches of ca03739, the others on t
 | Channels between partitions | 40 um or less | outline unchanged, not measured | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
 | CLK_CORE flops behind a regional gate | 75% or more | top not finished | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
 | Partition setup and hold, both modes, three corners | not negative | setup +0.390 ns, hold +0.045 ns | setup +0.106 ns, hold +0.032 ns (runs/eco_timeout.rst) | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | top not signed off; tree stage setup +0.33 ns, hold +0.05 ns; after routing 645 misses (setup -1.767 ns); its ECO rounds left 106 (setup -1.293 ns) and then 10 (slew and capacitance alone), and the third round was under way when this build was stopped | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
+| Top setup and hold, both modes, three corners | not negative | top not signed off; tree stage setup +0.33 ns, hold +0.05 ns; after routing 645 misses (setup -1.767 ns); its ECO rounds left 106 (setup -1.293 ns) and then 10 (slew and capacitance alone) and 1 (capacitance, -0.007 pF), and the fourth round was under way when this build was stopped | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
 | Flat timing across both levels | not negative | top not finished | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
 | CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | top not finished | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | top not finished | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
@@ -130,8 +130,8 @@ in the top's first ECO round.
 - The top is not signed off. It routes without a violation in eight detailed routing passes (8.50 m of
   wire, 742,250 vias) and leaves 645 misses after extraction (434 setup, worst -1.767 ns at the map
   lookup's bank register and the map SRAM's `A_MEN`). Its first ECO round left 106 misses (20 setup, worst
-  -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing).
-  The build was stopped in the third round at about 17:20 UTC, 5 h 45 min after it started; from an
+  -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing), its third 1
+  (capacitance, -0.007 pF at `place40917/X`). The build was stopped in the fourth round at about 17:20 UTC, 5 h 45 min after it started; from an
   empty build folder it needs about seven hours to the end of the
   top's sign-off run (an estimate, since the top's run has not been timed on this layout).
 - The top's sign-off run, the flat timing, the clock plan, the hand-off views and the own measurements
@@ -231,8 +231,8 @@ Open:
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
 - The top of 62af4f9 is routed without a violation in the release build, with 645 misses after
-  extraction (setup -1.767 ns); its first two ECO rounds left 106 and 10 misses, and the build was stopped in
-  the third (runs/release_2_0.rst). The last finished layout of the top is the development build
+  extraction (setup -1.767 ns); its first three ECO rounds left 106, 10 and 1 misses, and the build was stopped in
+  the fourth (runs/release_2_0.rst). The last finished layout of the top is the development build
   of c581294, whose fourth ECO round left no miss (setup +0.39 ns, hold +0.04 ns at its final stage) and
   which lacks the mend of 62af4f9 and was not signed off.
 - `single_entry` is the only run at `PAGES_PER_DIE` = 1, sign-off's bench check and CI do not run it, and
@@ -329,7 +329,7 @@ by the same command; its release build runs it at `THREADS=14 SIGNOFF_JOBS=7` (r
 From an empty build folder that build takes about seven hours on the machine's 15 cores: the
 partition about 40 minutes to its views, the top about two hours to its routing stage's end and
 more than two and a half hours in its ECO rounds, and the top's sign-off run after it (an estimate: the
-build was stopped in the top's third ECO round).
+build was stopped in the top's fourth ECO round).
 
 ## Release 1.3
 
