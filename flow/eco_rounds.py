@@ -1,7 +1,9 @@
 # Rounds go on until no miss is left, and stop after two rounds in a row without a new fewest or after eight
 # (release 2.0's top trial reached none in its fifth round, under the release bars). The round with
-# the fewest becomes eco.odb, and the stage fails with its list unless ECO_ALLOW_MISSES=1 is given, which is for
-# diagnosis and is said in the log. A round whose inputs' content is unchanged is taken from its earlier run.
+# the fewest becomes eco.odb with its list of misses, eco.misses, which the stage prints. Misses left after the
+# rounds do not stop the build: the final stage, the views and sign-off go on, and the own check eco_misses
+# (make measure-eco), which make signoff runs, fails on each unless signoff/pending lists it. A round that cannot
+# run fails the stage. A round whose inputs' content is unchanged is taken from its earlier run.
 import hashlib
 import os
 import shutil
@@ -126,11 +128,8 @@ def main():
     if left:
         for line in left[:50]:
             print(f"  {line}")
-        if os.environ.get("ECO_ALLOW_MISSES") == "1":
-            print(f"eco: {len(left)} misses left, passed on only because ECO_ALLOW_MISSES=1 was given")
-        else:
-            os.remove(os.path.join(out, "eco.odb.part"))
-            sys.exit(f"eco: {len(left)} misses left after the rounds, listed in {out}/eco.misses")
+        print(f"eco: {len(left)} misses left after the rounds, listed in {out}/eco.misses and passed on to the final "
+              "stage; make measure-eco fails on them")
     os.replace(os.path.join(out, "eco.odb.part"), os.path.join(out, "eco.odb"))
 
 
