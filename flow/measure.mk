@@ -16,7 +16,8 @@ MEASURE_TOP_GDS ?= $(TOP)/$(STAGE).gds
 measure_layout = $(1) $(OPENROAD) -exit -no_init scripts/measure_layout.tcl
 have_klayout = @test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL: no Python with the klayout module, set PYTHON_EXE"; exit 1; }
 
-.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells measure-spares measure-hold
+.PHONY: measure-layout measure-tm2 measure-selftest measure-die measure-cells measure-spares measure-hold measure-eco \
+	measure-eco-cases
 
 # release 1.1's goals: the top's die area and the placed cells of both levels without antenna diodes
 MAX_DIE_UM2 ?= 6650000
@@ -37,6 +38,19 @@ measure-hold:
 	$(call expect_fail,hold_missing_run,$(PYTHON) scripts/hold_misses.py $(CASES)/absent,FAIL: cannot read $(CASES)/absent/report.json)
 	$(PYTHON) scripts/hold_misses.py tests/cases/hold_phy_only > $(CASES)/hold_phy_only.log
 	$(PYTHON) scripts/hold_misses.py $(SIGNOFF_TOP)
+
+# The misses that each level's ECO stage left after its rounds, which the stage passes on to the final stage, from
+# eco.misses of each level. The cases come first: one miss, an unparsed line and a missing list must fail, and a
+# build with none must pass.
+measure-eco-cases:
+	@mkdir -p $(CASES)
+	$(call expect_fail,eco_misses_one,$(PYTHON) scripts/eco_misses.py tests/cases/eco_misses_one,FAIL: bbm_top: capacitance at place40917/X)
+	$(call expect_fail,eco_misses_unparsed,$(PYTHON) scripts/eco_misses.py tests/cases/eco_misses_unparsed,eco_misses_unparsed/bbm_top/eco.misses:1: unparsed line)
+	$(call expect_fail,eco_misses_absent,$(PYTHON) scripts/eco_misses.py $(CASES)/absent,FAIL: cannot read $(CASES)/absent/bbm_channel/eco.misses)
+	$(PYTHON) scripts/eco_misses.py tests/cases/eco_misses_none > $(CASES)/eco_misses_none.log
+
+measure-eco: measure-eco-cases
+	$(PYTHON) scripts/eco_misses.py $(BUILD)
 
 # every flop of each level within 150 um of a complete spare cluster, on the DEF that the final stage writes
 measure-spares:

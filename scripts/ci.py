@@ -207,6 +207,7 @@ def main():
         Step("design descriptions", [sys.executable, "scripts/gen_designs.py", "--check"], 60),
         Step("testbench case files", ["make", "-C", "tb", "check-cases"], 300),
         Step("reset-domain crossings", ["make", "measure-resets"], 600),
+        Step("ECO misses check on its cases", ["make", "measure-eco-cases"], 60),
     ]
     for step in serial:
         run_in_order(step)

@@ -9,6 +9,7 @@ root = pathlib.Path(__file__).resolve().parent.parent
 
 # key in signoff/pending, then the command
 CHECKS = [
+    ("eco_misses", ["make", "measure-eco"]),
     ("utilization", ["make", "measure-layout"]),
     ("tm2_spacing", ["make", "measure-tm2"]),
     ("flat_timing", ["make", "flat-timing"]),

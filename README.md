@@ -189,7 +189,9 @@ Closed:
   five buffers on every path, against 11 to 12 in release 1.0.
 - Flat timing of both levels linked together, both modes and both corners.
 - The flow extracts and times every routed stage as sign-off does, reads its misses at five digits, and
-  its ECO stages run from make in rounds until no miss is left, failing with the list otherwise.
+  its ECO stages run from make in rounds until no miss is left or the misses stop falling; the misses
+  left pass on to the final stage and sign-off, and the own check `eco_misses` (`make measure-eco`) fails on
+  each. The top's rounds whose input misses are all of slew or capacitance mend those alone.
 - Both levels routed to GDS from an empty build folder (release 1.3's build, whose base is release 1.2's
   layout), the partition's views for each corner, and a whole recorded sign-off run of each level in which
   every check passes but those listed below.
@@ -486,12 +488,13 @@ only) and the `signoff` command, which is the project's sign-off and which the c
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: the lock, the design descriptions and the case files, then within `CI_THREADS` cores (8 by default) the mutant checks of both levels, each on half the cores, beside design, bench and coverage of both levels, `make proof`, the flow of `bbm_channel` through global placement with the floorplan check, and `signoff run --early` on the placed partition and on the top's netlist synthesized on the partition's floorplan views; each step is pinned to its own cores and writes its log to build/ci/, and the run ends with a line for each step and a count |
+| `bash .ci/run` | the landing checks: the lock, the design descriptions, the case files, the reset-domain crossings and the ECO misses check's cases, then within `CI_THREADS` cores (8 by default) the mutant checks of both levels, each on half the cores, beside design, bench and coverage of both levels, `make proof`, the flow of `bbm_channel` through global placement with the floorplan check, and `signoff run --early` on the placed partition and on the top's netlist synthesized on the partition's floorplan views; each step is pinned to its own cores and writes its log to build/ci/, and the run ends with a line for each step and a count |
 | `make -j2 signoff` | release 2.0: both levels to GDS with the top's second view pass, the hand-off views, a whole `signoff run` of each level, the own measurements (scripts/own_checks.py) beside the top's run and `make clock-plan`; `SIGNOFF_FLAGS=--record` records both runs; each stage prints its start time |
 | `make views` | the hand-off views in build/handoff/: GDS of both levels, the partition's LEF and Liberty, netlists, parasitics at each corner and the constraints of both modes, with a MANIFEST of sizes, checksums, commit and stage stamps |
 | `make channel-final`, `make top-final` | a level through synthesis, floorplan, placement with scan, tree, routing, ECO, extraction and GDS |
 | `make measure-layout`, `make measure-tm2`, `make measure-spares`, `make flat-timing`, `make clock-tree`, `make clock-plan` | the own layout and timing measurements on the final databases, the spare clusters' reach, and the clock trunk chapter's tables |
 | `make measure-resets` | the reset-domain crossings of both levels' RTL (scripts/reset_domains.py), after its bad input is seen to fail |
+| `make measure-eco` | the misses that each level's ECO stage left after its rounds and passed on to the final stage, one line each with its figure, from eco.misses (scripts/eco_misses.py); fails on any, after its cases (`make measure-eco-cases`, in the landing checks) are seen to fail on one miss, an unparsed line and a missing list; own check `eco_misses` |
 | `make measure-hold` | every failing hold endpoint of the top's recorded sign-off run must start at one of the 24 PHY inputs of the pending tool row (scripts/hold_misses.py) |
 | `make top-feed-points`, `make top-feed-check` | the top's feed points from its floorplan stage copied into, or compared with, signoff/bbm_top.common.toml |
 | `make correlate` | the flow's slacks, loads and slews of each level against sign-off's, after a sign-off run |
