@@ -549,15 +549,23 @@ and the journal were clocked 1.18 ns early. The round repairs slew, capacitance 
 case analysis on ``test_mode`` lifted for that repair alone, since the timer gives a constant net no
 slew and the top's ``test_mode`` net, which reaches all four partitions, read 6.2 ns in sign-off. It
 then gives a register whose clock pin reads over 150 ps at the slow corner a clock buffer of its own,
-repairs setup and hold, and buffers the misses that are left once more. The margins (0.1 ns of setup,
-0.03 ns of hold, 5% of slew and capacitance) are for the nets that the round itself makes or moves,
+repairs setup and hold, and buffers the misses that are left once more. The margins (0.1 ns of setup
+and 0.02 ns of hold over the release bars of +0.25 ns and +0.020 ns, 5% of slew and capacitance) are for
+the nets that the round itself makes or moves,
 which it can judge only by placement estimates. Only the nets of cells that the round adds, resizes or
 moves are routed again, and up to three rounds of diodes on the routed wires then mend the antenna
 violations that detailed routing leaves.
 
-Each round's result is extracted and its misses listed. Rounds go on while the misses fall, up to four.
-The round with the fewest misses becomes the stage's database, and the stage fails with their list
-unless it is empty.
+At the top, a round whose input misses are all of slew or capacitance mends those alone: it buffers
+their drivers or far loads and keeps the clock steps, and leaves out ``repair_design``, the weak-driver
+buffering and the setup and hold repair, whose changed cells have their nets routed again, some of them
+nearer a limit than their estimate.
+
+Each round's result is extracted and its misses listed. Rounds go on until no miss is left, and stop
+after two rounds in a row without a new fewest or after eight. The round with the fewest misses becomes
+the stage's database with its list. Misses left on that list do not stop the build: the final stage,
+the views and sign-off go on, and the own check ``eco_misses`` (``make measure-eco``), which ``make
+signoff`` runs, fails on each one unless signoff/pending lists it.
 
 The flow stops on any of these:
 
