@@ -169,49 +169,6 @@ proc free_diode_fanout_nets {} {
     set ::diode_held_nets {}
 }
 
-# A round whose input misses are all of slew or capacitance mends those alone: it buffers their drivers or far
-# loads (buffer_violators) and keeps the clock steps, and leaves out repair_design, the weak-driver buffering and
-# the setup and hold repair. The whole repair works to margins past the misses, and every cell that it adds,
-# resizes or moves has its nets routed again, some of them nearer a limit than their placement estimate: in the
-# release build of 7b95d2a round 2 left 10 misses, 4 slew and 6 capacitance and none of timing, and round 3, which
-# ran the whole repair on them, mended all ten and left a new one, capacitance -0.007 pF at place40917/X, and the
-# stage ended on it; in the build of 633092b a round's own fanout repair made the next miss (runs/area_recovery.rst).
-# A timing miss in the input, or a fanout miss, which buffer_violators does not mend, gives the whole round.
-proc electrical_input {} {
-    global out from
-    set path $out/$from.misses
-    if {![file exists $path]} {
-        fail "eco: no list of misses $path"
-    }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set kinds {}
-    foreach line [split $text "\n"] {
-        if {[string trim $line] eq ""} {
-            continue
-        }
-        set kind [lindex $line 0]
-        if {$kind ni {setup hold slew capacitance fanout}} {
-            fail "eco: unparsed line '$line' in $path"
-        }
-        lappend kinds $kind
-    }
-    if {![llength $kinds]} {
-        return 0
-    }
-    foreach kind $kinds {
-        if {$kind ni {slew capacitance}} {
-            return 0
-        }
-    }
-    return 1
-}
-set ::electrical_round [electrical_input]
-if {$::electrical_round} {
-    puts "eco: the input's misses are all of slew or capacitance; this round mends those alone"
-}
-
 proc level_before_repair {} {
     balance_regional_gates
     hold_diode_fanout_nets
@@ -219,20 +176,7 @@ proc level_before_repair {} {
 
 proc level_before_setup {} {
     free_diode_fanout_nets
-    if {$::electrical_round} {
-        puts "eco: weak-driver buffering left out"
-        return
-    }
     buffer_weak_drivers
-}
-
-rename repair_design stock_repair_design
-proc repair_design {args} {
-    if {$::electrical_round} {
-        puts "eco: repair_design left out"
-        return
-    }
-    stock_repair_design {*}$args
 }
 
 # The top's setup repair in the ECO rounds removes no buffer. On the routed database of the first release build
@@ -243,10 +187,6 @@ proc repair_design {args} {
 # unchanged.
 rename repair_timing stock_repair_timing
 proc repair_timing {args} {
-    if {$::electrical_round} {
-        puts "eco: repair_timing $args left out"
-        return
-    }
     stock_repair_timing -skip_buffer_removal {*}$args
 }
 
