@@ -556,11 +556,6 @@ which it can judge only by placement estimates. Only the nets of cells that the 
 moves are routed again, and up to three rounds of diodes on the routed wires then mend the antenna
 violations that detailed routing leaves.
 
-At the top, a round whose input misses are all of slew or capacitance mends those alone: it buffers
-their drivers or far loads and keeps the clock steps, and leaves out ``repair_design``, the weak-driver
-buffering and the setup and hold repair, whose changed cells have their nets routed again, some of them
-nearer a limit than their estimate.
-
 Each round's result is extracted and its misses listed. Rounds go on until no miss is left, and stop
 after two rounds in a row without a new fewest or after eight. The round with the fewest misses becomes
 the stage's database with its list. Misses left on that list do not stop the build: the final stage,

@@ -108,3 +108,105 @@ eight: 61 minutes), the top 2 h 2 min from synthesis to the end of its routing s
 2 h 34 min), and the top's first three ECO rounds 2 h 35 min. From an empty build folder the whole build
 needs about seven hours, an estimate that takes the fourth round and the top's sign-off run from
 the development build of c581294 and release 1.3's build, since neither has run on this layout.
+
+Build of 17ae8f2
+----------------
+
+17ae8f2 changes the ECO stage of both levels and the top's ECO rounds, and nothing before them:
+
+- Misses left after the rounds no longer stop the build. The round with the fewest becomes ``eco.odb``
+  with its list, ``eco.misses``, and the final stage, the views and sign-off go on; the own check
+  ``eco_misses`` (``make measure-eco``, 5715798), which ``make signoff`` runs, fails on each miss that
+  signoff/pending does not list. Until then the stage stopped the build on any miss left after its
+  rounds (``make`` exit 2), and neither the final stage nor the sign-off run came after it.
+- A top round whose input misses are all of slew or capacitance mends those alone: it buffers their
+  drivers or far loads, keeps the clock steps, and leaves out ``repair_design``, the weak-driver
+  buffering and the setup and hold repair. In the build of 7b95d2a round 2 left 10 such misses and no
+  miss of timing, and round 3, which ran the whole repair, mended all ten and left a new one
+  (``place40917/X``, -0.007 pF).
+
+A clean clone of 17ae8f2 ran ``make -j2 signoff THREADS=14 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` from an
+empty build folder, started at 06:06 UTC on 2027-01-01 at 1a74af2 and started again on 17ae8f2 at
+06:11:59, in the partition's routing stage, whose earlier stages it took by their stamps. The landing
+checks ran beside it in a second clean clone, of 9f3d732 (``env -i PATH=$PATH HOME=<empty> CI_THREADS=4
+bash .ci/run``, 06:59 to 08:04): 16 passed, 0 failed, 3,862 s on 4 cores; the top's mutant step is open
+on its pending row, as before.
+
+The partition repeats the build of 7b95d2a: 61 misses after routing, then 3, 1 and 0 in the ECO rounds,
+and its recorded sign-off run (07:18:56 to 08:17) gives ``SIGNOFF PASS bbm_channel: 28 passed`` with setup
++0.390 ns, hold +0.045 ns, 29 of 30 and 19 of 20 mutants and 20.918 mW; the record left runs/signoff.csv
+unchanged.
+
+The top repeats it up to its ECO stage: 86,676 cells placed (setup -0.273 ns with ideal clocks), 89,133
+after the tree stage (setup +0.33 ns, hold +0.05 ns), detailed routing in 8 passes to no violation (8.50 m,
+742,250 vias; started 07:38:52, 75 minutes beside the partition's sign-off run and the landing checks),
+and 645 misses after extraction (08:53:49), the same 434 setup, 64 hold, 40 slew and 107 capacitance.
+Its ECO stage started at 08:57:51:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - End
+     - Misses after extraction
+   * - 1
+     - 10:12
+     - 106: 20 setup, 2 hold, 33 slew, 51 capacitance, as in the build of 7b95d2a
+   * - 2
+     - 11:02
+     - 10: 4 slew and 6 capacitance (worst -0.323 pF at ``cfg_rdata[59]``), none of timing, as in the
+       build of 7b95d2a
+   * - 3, the first with slew and capacitance alone in its input
+     - 11:35
+     - 3: capacitance -0.013 pF at ``place40917/X``, the net that round 3 of the build of 7b95d2a
+       left at -0.007 pF, and hold +0.016 ns and +0.018 ns at ``u_chan1/page_data[28]`` and ``[27]``, under
+       the +0.020 ns bar
+
+Round 3 buffered the drivers of the six nets of its input (``eco: 6 drivers or far loads ... buffered``),
+put one ``sg13g2_buf_16`` in front of a regional gate that arrived 0.088 ns before the latest (the kept
+clock steps), left out ``repair_design``, the weak-driver buffering and the setup and hold repair, and
+added, resized or moved 113 cells, whose nets were routed again; its antenna repair took one more pass
+(2 violations, then none).
+
+Round 4, a whole round since its input holds hold misses, started at 11:35 and was running when the build
+was stopped so that its results could be written down; the top's final stage, views, sign-off run and
+own checks did not run. The round that mends slew and capacitance alone did not keep ``place40917/X``
+under its limit, and it left two hold endpoints under the bar that the whole round's hold repair had
+kept above it (3 misses against 1), so d0f8275 takes it back: the head's rounds are those of 1a74af2,
+whose misses left after the rounds now pass on to the final stage.
+
+Trial on the partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before the build reached the top's ECO stage, one round of the same steps ran on the partition's routed
+database of this build, outside make (a scratch clone whose partition file sourced the top's ECO file
+with the regional-gate step left empty, four threads), with the routed stage's 24 slew and 10
+capacitance misses as its input list. It buffered 19 drivers or far loads, added, resized or moved 53
+cells, and its extraction had none of the 34 misses left and 3 new ones, all capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Load before the round (pF)
+     - After (pF)
+     - Limit (pF)
+   * - ``_17169_/Y`` (``sg13g2_inv_1``)
+     - 0.290
+     - 0.308
+     - 0.300
+   * - ``place6338/X`` (``sg13g2_buf_1``)
+     - 0.180
+     - 0.308
+     - 0.300
+   * - ``page_valid_q`` flop, ``Q``
+     - 0.296
+     - 0.305
+     - 0.300
+
+Two were within 5% of their limit before the round, and their wire capacitance grew from 0.270 to 0.288 pF
+and from 0.286 to 0.295 pF; the third's wire nearly doubled (0.165 to 0.293 pF) with the same loads. Which
+of these nets the round routed again and which gained only coupling was not read. The same
+round with ``repair_design`` kept gave the same three misses: the repair found 2 slew and 2 capacitance
+violations and changed no cell. So a round that mends slew and capacitance alone can still leave a new
+miss (Open items in the README).

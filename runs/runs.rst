@@ -1087,3 +1087,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - release_2_0.rst
+   * - ECO round of slew and capacitance alone, trial on the partition's routed database of the build of 17ae8f2 (outside make, four threads)
+     - ECO round, extracted; the 34 slew and capacitance misses of its input mended, 3 new capacitance misses (-0.005 to -0.008 pF)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_2_0.rst
+   * - bbm_top, build of 17ae8f2 (clean clone, 14 threads), ECO rounds 1 to 3
+     - ECO round 3, of slew and capacitance alone, extracted; 3 misses (capacitance -0.013 pF at place40917/X, hold +0.016 and +0.018 ns); rounds 1 and 2 as in the build of 7b95d2a; stopped in round 4
+     - 
+     - 
+     - +0.016
+     - 
+     - 0
+     - 
+     - release_2_0.rst

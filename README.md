@@ -78,7 +78,7 @@ from the recorded runs: release 1.2's on the benches of ca03739, the others on t
 | Channels between partitions | 40 um or less | outline unchanged, not measured | 40.00 um | 40.00 um | 40.00 um | `make measure-layout` |
 | CLK_CORE flops behind a regional gate | 75% or more | top not finished | 87.6% (9,251 of 10,566) | 87.6% (9,251 of 10,566) | 87.6% | `make clock-plan` |
 | Partition setup and hold, both modes, three corners | not negative | setup +0.390 ns, hold +0.045 ns | setup +0.106 ns, hold +0.032 ns (runs/eco_timeout.rst) | setup +0.338 ns, hold +0.001 ns | setup +0.301 ns, hold +0.040 ns | `signoff run signoff/bbm_channel.toml` |
-| Top setup and hold, both modes, three corners | not negative | top not signed off; tree stage setup +0.33 ns, hold +0.05 ns; after routing 645 misses (setup -1.767 ns); its ECO rounds left 106 (setup -1.293 ns) and then 10 (slew and capacitance alone) and 1 (capacitance, -0.007 pF), and the fourth round was under way when this build was stopped | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
+| Top setup and hold, both modes, three corners | not negative | top not signed off; tree stage setup +0.33 ns, hold +0.05 ns; after routing 645 misses (setup -1.767 ns); its ECO rounds left 106 (setup -1.293 ns) and then 10 (slew and capacitance alone); the third left `place40917/X` over its capacitance limit (-0.007 pF; -0.013 pF in the build of 17ae8f2), and neither build finished the fourth | setup +0.350 ns; hold passes except the same 24 PHY inputs (-1.509 ns slow, -0.716 ns fast; signoff/pending, tool row) | setup +0.350 ns; hold passes except 24 PHY inputs that sign-off counts from the ideal edge (-1.507 ns slow, -0.714 ns fast; signoff/pending, tool row) | setup +0.278 ns; the same 24 inputs at -1.492 and -0.672 ns | `signoff run signoff/bbm_top.toml` |
 | Flat timing across both levels | not negative | top not finished | setup +0.106 ns, shift +1.724 ns; hold +0.096 ns slow and +0.028 ns fast in both modes | setup +0.338 ns, shift +5.577 ns; hold +0.096 ns slow and +0.019 ns fast in both modes | setup +0.278 ns; hold +0.094 ns slow and -0.038 ns fast (passes since bbbaff1, runs/clock_reference.rst) | `make flat-timing` |
 | CLK_CORE insertion, skew over both levels | 5.1 ns, 0.8 ns | top not finished | 4.156 ns, 0.613 ns at the slow corner | 4.149 ns, 0.614 ns at the slow corner | 4.774 ns, 0.530 ns (bbbaff1: 4.908 ns, 0.737 ns) | `make clock-plan` |
 | CLK_FL insertion, skew within a partition | 4.5 ns, 0.6 ns | top not finished | 2.843 ns, 0.474 ns at the slow corner | 2.843 ns, 0.474 ns at the slow corner | 3.141 ns, 0.414 ns | `make clock-plan` |
@@ -118,26 +118,40 @@ cause. The landing checks of release 1.3 (`bash .ci/run`) passed at 4ac507a in a
 Release 2.0 is built from the RTL freeze 62af4f9, which mends five faults of the earlier RTL, each with a
 check that fails before its mend (Release 2.0, below; runs/mend.rst, runs/refetch_window.rst). Its release
 build ran in a clean clone of 7b95d2a from an empty build folder (`make -j2 signoff THREADS=14
-SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`; runs/release_2_0.rst). An earlier try of the same command at
-eight threads reached the same figures at every stage that it finished before its machine was shut down
-in the top's first ECO round.
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`; runs/release_2_0.rst), and the same command ran again in a clean
+clone of 17ae8f2, whose ECO stage passes the misses left after its rounds on to the final stage and
+sign-off, and whose top rounds with only slew and capacitance misses in their input mended those alone, a
+change that its third round did not bear out and that d0f8275 takes back (runs/release_2_0.rst, Build of
+17ae8f2). An earlier try at eight threads reached the same figures at
+every stage that it finished.
 
 - The partition is signed off. Its layout repeats the builds of 8bcb2db and 18004af (61 misses after
   routing, then 3, 1 and 0 in the ECO rounds), and its recorded sign-off run gives `SIGNOFF PASS
   bbm_channel`, 28 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 and 19 of 20 (90.0% and
   85.0% by the design bench alone), coverage 98.9% of lines and 97.9% of branches, 14,494 cells after
-  synthesis and 20.92 mW.
+  synthesis and 20.92 mW, in both builds.
 - The top is not signed off. It routes without a violation in eight detailed routing passes (8.50 m of
   wire, 742,250 vias) and leaves 645 misses after extraction (434 setup, worst -1.767 ns at the map
   lookup's bank register and the map SRAM's `A_MEN`). Its first ECO round left 106 misses (20 setup, worst
-  -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing), its third 1
-  (capacitance, -0.007 pF at `place40917/X`). The build was stopped in the fourth round at about 17:20 UTC, 5 h 45 min after it started; from an
-  empty build folder it needs about seven hours to the end of the
-  top's sign-off run (an estimate, since the top's run has not been timed on this layout).
+  -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing), in
+  both builds. In the build of 7b95d2a the third round, which ran the whole repair, left 1 (capacitance,
+  -0.007 pF at `place40917/X`); that build was stopped in the fourth round. The stage of 1a74af2 stopped the build on
+  any miss left after its rounds (`make` exit 2, no final stage); since 17ae8f2 the misses pass on to the
+  final stage and the own check `eco_misses` lists them. In the build of 17ae8f2 the third round mended
+  slew and capacitance alone and left 3 misses: `place40917/X` again, at -0.013 pF, and two hold
+  endpoints under the +0.020 ns bar (`u_chan1/page_data[28]` +0.016 ns, `[27]` +0.018 ns). That build
+  was stopped in its fourth round, and d0f8275 takes the third round's change back, so the head's rounds
+  are those of 1a74af2; neither build ran the top's rounds to their end.
 - The top's sign-off run, the flat timing, the clock plan, the hand-off views and the own measurements
-  have not run on a layout of 62af4f9, so release 2.0 is not built. The last finished layout of the top
-  is the development build of c581294 (runs/mend.rst), which lacks the mend of 62af4f9 and was not signed
-  off.
+  have not run on a layout of 62af4f9, so release 2.0 is not built. From an empty build folder the build
+  needs about seven hours to the end of the top's sign-off run (an estimate, since the top's run has not
+  been timed on this layout), more than a working session leaves once its results are written down. The
+  last finished layout of the top is the development build of c581294 (runs/mend.rst), which lacks the
+  mend of 62af4f9 and was not signed off.
+- runs/signoff.csv holds the recorded figures of the partition alone, from its recorded runs of
+  release 2.0. The top has no recorded run of release 2.0; the rows of release 1.3's configurations
+  (`bbm_top`, `bbm_top-timeout`, `bbm_channel-timeout`), which the head does not build, stand in the file
+  at d767188 and in runs/eco_timeout.rst.
 - The top's outline is 4,200 x 2,068.9 um, over the die area goal, since at 64 refetch records it routes
   in no outline within the goal (runs/mend.rst, Area goal trials; signoff/pending). The records also take
   it over sign-off's `size` check: 70,951 cells after synthesis, buffers and ties aside, against at most
@@ -145,9 +159,10 @@ in the top's first ECO round.
 - Release 1.3's time-out ECO machinery is kept in eco/timeout/, outside the build and CI; it runs at
   d767188.
 
-The landing checks passed at 7b95d2a in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=6 bash
-.ci/run`, beside the release build): 15 passed and 0 failed in 3,020 s on six cores. The commits after it
-change only documents, run records, signoff/pending and a picture.
+The landing checks passed at 9f3d732 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=4 bash
+.ci/run`, beside the build of 17ae8f2): 16 passed and 0 failed in 3,862 s on four cores. The commits after
+it change only documents, run records, signoff/pending and the top's ECO file (d0f8275), which no landing
+check reads.
 
 Closed:
 
@@ -191,7 +206,7 @@ Closed:
 - The flow extracts and times every routed stage as sign-off does, reads its misses at five digits, and
   its ECO stages run from make in rounds until no miss is left or the misses stop falling; the misses
   left pass on to the final stage and sign-off, and the own check `eco_misses` (`make measure-eco`) fails on
-  each. The top's rounds whose input misses are all of slew or capacitance mend those alone.
+  each.
 - Both levels routed to GDS from an empty build folder (release 1.3's build, whose base is release 1.2's
   layout), the partition's views for each corner, and a whole recorded sign-off run of each level in which
   every check passes but those listed below.
@@ -216,7 +231,7 @@ Open:
 - The ECO lowers the partition's setup slack from +0.338 to +0.106 ns (a CLK_CORE path beside the new
   cells, whose nets gained coupling), and the static crossing from `CH_TIMEOUT` to the expired flags
   from +5.950 to +1.724 ns of its 10 ns bound (runs/eco_timeout.rst). Both are positive.
-- Release 2.0's release build: the top's ECO stage, its recorded sign-off run, the flat timing, the clock
+- Release 2.0's release build: the end of the top's ECO stage, its final stage, its recorded sign-off run, the flat timing, the clock
   plan, the views, the own measurements and the pictures of the final top (runs/release_2_0.rst).
 - The poll bound holds for a due die that blocks a waiting half, or with no such die due; a die that
   blocks no half can wait as long as blocking dies stay due, which the proof does not bound (doc/verification.rst,
@@ -229,12 +244,19 @@ Open:
 - The ECO rounds' limit reading adds only the worst slew and capacitance pin of each kind, so several
   misses within the timer's 1 fF tolerance take several rounds. The nets that the rounds hold from
   `repair_design` for their antenna diodes get no margin repair in that round.
+- The top's ECO rounds do not keep `place40917/X` under its capacitance limit: each third round so far
+  leaves it over, and each round's rerouting can put a net that lay within a few percent of its limit over
+  it. A round that mends slew and capacitance alone did no better, on the top (3 misses against the whole
+  round's 1) or on the partition's routed database in a trial (34 mended, 3 new), and was taken back
+  (runs/release_2_0.rst, Build of 17ae8f2).
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
 - The top of 62af4f9 is routed without a violation in the release build, with 645 misses after
-  extraction (setup -1.767 ns); its first three ECO rounds left 106, 10 and 1 misses, and the build was stopped in
-  the fourth (runs/release_2_0.rst). The last finished layout of the top is the development build
+  extraction (setup -1.767 ns); its first two ECO rounds leave 106 and 10 misses, and the third leaves
+  `place40917/X` over its capacitance limit in both builds (-0.007 pF in the whole round of 7b95d2a,
+  -0.013 pF in the slew and capacitance round of 17ae8f2); the later rounds have not run to their end
+  (runs/release_2_0.rst; signoff/pending, `eco_misses`). The last finished layout of the top is the development build
   of c581294, whose fourth ECO round left no miss (setup +0.39 ns, hold +0.04 ns at its final stage) and
   which lacks the mend of 62af4f9 and was not signed off.
 - `single_entry` is the only run at `PAGES_PER_DIE` = 1, sign-off's bench check and CI do not run it, and
