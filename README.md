@@ -119,11 +119,10 @@ Release 2.0 is built from the RTL freeze 62af4f9, which mends five faults of the
 check that fails before its mend (Release 2.0, below; runs/mend.rst, runs/refetch_window.rst). Its release
 build ran in a clean clone of 7b95d2a from an empty build folder (`make -j2 signoff THREADS=14
 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`; runs/release_2_0.rst), and the same command ran again in a clean
-clone of 17ae8f2, whose ECO stage passes the misses left after its rounds on to the final stage and
-sign-off, and whose top rounds with only slew and capacitance misses in their input mended those alone, a
-change that its third round did not bear out and that d0f8275 takes back (runs/release_2_0.rst, Build of
-17ae8f2). An earlier try at eight threads reached the same figures at
-every stage that it finished.
+clone of 17ae8f2, whose top ECO rounds differ from the head's in one step (runs/release_2_0.rst, Build of
+17ae8f2). An earlier try at eight threads reached the same figures at every stage that it finished. The
+ECO stage passes the misses left after its rounds on to the final stage and sign-off, and the own check
+`eco_misses` (`make measure-eco`) fails on each one that signoff/pending does not list.
 
 - The partition is signed off. Its layout repeats the builds of 8bcb2db and 18004af (61 misses after
   routing, then 3, 1 and 0 in the ECO rounds), and its recorded sign-off run gives `SIGNOFF PASS
@@ -135,13 +134,11 @@ every stage that it finished.
   lookup's bank register and the map SRAM's `A_MEN`). Its first ECO round left 106 misses (20 setup, worst
   -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing), in
   both builds. In the build of 7b95d2a the third round, which ran the whole repair, left 1 (capacitance,
-  -0.007 pF at `place40917/X`); that build was stopped in the fourth round. The stage of 1a74af2 stopped the build on
-  any miss left after its rounds (`make` exit 2, no final stage); since 17ae8f2 the misses pass on to the
-  final stage and the own check `eco_misses` lists them. In the build of 17ae8f2 the third round mended
-  slew and capacitance alone and left 3 misses: `place40917/X` again, at -0.013 pF, and two hold
-  endpoints under the +0.020 ns bar (`u_chan1/page_data[28]` +0.016 ns, `[27]` +0.018 ns). That build
-  was stopped in its fourth round, and d0f8275 takes the third round's change back, so the head's rounds
-  are those of 1a74af2; neither build ran the top's rounds to their end.
+  -0.007 pF at `place40917/X`); its rounds are the head's. In the build of 17ae8f2 the third round
+  mended slew and capacitance alone and left 3 misses: `place40917/X` again, at -0.013 pF, and two hold
+  endpoints under the +0.020 ns bar (`u_chan1/page_data[28]` +0.016 ns, `[27]` +0.018 ns). Both builds
+  were stopped in their fourth round, so the list that the head's stage passes on is not yet known
+  (signoff/pending, `eco_misses`).
 - The top's sign-off run, the flat timing, the clock plan, the hand-off views and the own measurements
   have not run on a layout of 62af4f9, so release 2.0 is not built. From an empty build folder the build
   needs about seven hours to the end of the top's sign-off run (an estimate, since the top's run has not
@@ -247,8 +244,8 @@ Open:
 - The top's ECO rounds do not keep `place40917/X` under its capacitance limit: each third round so far
   leaves it over, and each round's rerouting can put a net that lay within a few percent of its limit over
   it. A round that mends slew and capacitance alone did no better, on the top (3 misses against the whole
-  round's 1) or on the partition's routed database in a trial (34 mended, 3 new), and was taken back
-  (runs/release_2_0.rst, Build of 17ae8f2).
+  round's 1) or on the partition's routed database in a trial (34 mended, 3 new), and the head does not
+  use it (runs/release_2_0.rst, Build of 17ae8f2).
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
