@@ -558,7 +558,15 @@ violations that detailed routing leaves.
 
 Each round's result is extracted and its misses listed. Rounds go on until no miss is left, and stop
 after two rounds in a row without a new fewest or after eight. The round with the fewest misses becomes
-the stage's database with its list. Misses left on that list do not stop the build: the final stage,
+the stage's database with its list. At the top a mend follows the rounds where that list holds slew or
+capacitance misses (``flow/eco_mend.tcl``): each such net is mended at its driver alone, a buffer
+replaced by the smallest buffer whose capacitance limit at the slow corner is at least 1.5 times the
+net's load there, any other driver given a buffer beside it that takes over the routed wire. Nothing else
+is repaired, so that only the mended cells' nets and those of the cells that legalization moves are
+routed again; a whole round also repairs setup and hold to its margins and routes every changed cell's
+nets again, and an untouched net beside those can gain enough coupling to miss in turn. The mend's result
+is extracted and judged like a round's, and becomes the stage's database where it has fewer misses. The
+partition's rounds leave none, and its stage is without the mend. Misses left on that list do not stop the build: the final stage,
 the views and sign-off go on, and the own check ``eco_misses`` (``make measure-eco``), which ``make
 signoff`` runs, fails on each one unless signoff/pending lists it.
 

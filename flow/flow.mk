@@ -48,7 +48,7 @@ $(call stamp,$(PINTREE)/cts.stamp,$(TOP)/place.stamp flow/cts.tcl flow/bbm_top/t
 $(call stamp,$(VIEWS)/abstract.stamp,$(PINTREE)/cts.stamp flow/abstract.tcl flow/parasitics.tcl constraints/bbm_channel.func.sdc $(common) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(call stamp,$(TOP)/cts.stamp,$(VIEWS)/abstract.stamp flow/cts.tcl flow/bbm_top/trunk.tcl flow/scan.tcl flow/pin_slews.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.stamp flow/route.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
-$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_top/eco.tcl) flow/eco_rounds.py flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
+$(call stamp,$(TOP)/eco.stamp,$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl $(wildcard flow/bbm_top/eco.tcl) flow/eco_rounds.py flow/eco_mend.py flow/eco_mend.tcl flow/parasitics.tcl flow/scan.tcl constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common) THREADS=$(THREADS))
 $(call stamp,$(TOP)/final.stamp,$(TOP)/eco.stamp $(CHANNEL)/final.stamp flow/final.tcl flow/parasitics.tcl flow/scan.tcl flow/pin_slews.tcl scripts/def_to_gds.py constraints/bbm_top.func.sdc flow/bbm_top/func.sdc.tcl $(common))
 
 # a tool's output goes to the stage log, and its end to the terminal when it fails
@@ -145,11 +145,14 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp | $(TOP)/place.odb $(VIEWS)/bbm_channel.lef
 $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/cts.odb
 	$(call run,$(TOP)/route.log,$(top_env) THREADS=$(THREADS) $(OPENROAD) -exit flow/route.tcl)
 
-# the partition's own layout replaces its abstract in the top's GDS
+# The top's slew and capacitance misses left after the rounds are mended at their drivers alone
+# (flow/eco_mend.py). The partition's rounds leave none, and its stage is without the mend.
 $(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
 	$(call run,$(TOP)/extract.log,$(top_env) STAGE=route $(OPENROAD) -exit flow/extract.tcl)
 	$(call run,$(TOP)/eco.log,$(top_env) THREADS=$(THREADS) OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_rounds.py)
+	$(call run,$(TOP)/eco_mend.log,$(top_env) THREADS=$(THREADS) OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_mend.py)
 
+# the partition's own layout replaces its abstract in the top's GDS
 $(TOP)/final.odb: $(TOP)/final.stamp | $(TOP)/eco.odb $(CHANNEL)/final.odb
 	$(call run,$(TOP)/final.log,$(top_env) $(OPENROAD) -exit flow/final.tcl)
 	$(call pin_slews,$(TOP),final,$(VIEWS),1)
