@@ -210,3 +210,68 @@ of these nets the round routed again and which gained only coupling was not read
 round with ``repair_design`` kept gave the same three misses: the repair found 2 slew and 2 capacitance
 violations and changed no cell. So a round that mends slew and capacitance alone can still leave a new
 miss (Open items in the README).
+
+Mend of the top's last misses
+-----------------------------
+
+e83a72e adds a mend after the top's ECO rounds (``flow/eco_mend.py``, ``flow/eco_mend.tcl``; Floorplan
+chapter, ECO stage). Where the chosen round leaves slew or capacitance misses, each such net is mended at
+its driver alone, only the changed cells' nets are routed again, and the result is extracted and taken
+where it has fewer misses. The rounds' own stamps do not cover the mend, so the rounds already run are
+taken again; the partition's stage is without it and unchanged.
+
+``place40917`` is a ``sg13g2_buf_2`` from the placement repair, at (1,956, 1,081) um, that drives
+``cfg_addr[3]`` to ``u_chan1``, ``u_chan2`` and ``u_chan3`` over 2.1 mm. On the third round's input (round
+2 of the build of 17ae8f2) its net read 0.5579 pF (0.5441 pF of wire) against the cell's 0.6 pF, within
+7% and outside the rounds' 5% margin, with the same cell and place; after round 3 it read 0.6131 pF
+(0.5993 pF of wire). Which of round 3's changes added the 55 fF of wire capacitance was not read.
+
+The mend ran by hand on round 3 of the build of 17ae8f2 (3 misses), outside make, in a scratch folder with
+a copy of the head's scripts, at eight threads beside the build below and a trial sign-off run (14:27 to
+14:52, extraction to 14:58 UTC of 2027-01-01). It replaced ``place40917`` by a ``sg13g2_buf_4``, which
+legalization moved 1.44 um west, moved three antenna diodes, and routed their nets again (detailed routing
+in 4 iterations to no violation, no antenna violation). Its extraction lists 2 misses, the two hold
+endpoints of its input (``u_chan1/page_data[28]`` +0.01639 ns, ``[27]`` +0.01809 ns, under the +0.020 ns
+bar); ``place40917/X`` reads 0.6095 pF against 1.2 pF and 0.852 ns of slew. A first try at four threads
+was lost when its script was edited while it ran, since the tool reads its script as it goes.
+
+Trial sign-off run of the top
+-----------------------------
+
+No sign-off run has judged a layout of release 2.0's top. To learn which of its checks fail before a
+build reaches them, round 3 of the build of 17ae8f2 (3 misses) was taken through the top's final stage,
+its pin slews and GDS by hand in a scratch clone of 36a0fa3 whose build folder held copies of that build's
+partition and of the round, and ``signoff run signoff/bbm_top.toml -j 4`` ran on it (signoff 1.6d, 13:35
+UTC of 2027-01-01). It was stopped at 15:20 in its DRC jobs, since it shared the machine with the build
+below and, with the top's round 2 and three DRC jobs of 7 to 11 GB running together, the kernel killed
+that round for want of memory at 15:11. The checks that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it read
+   * - design, structure, placement, grid, crossings, antenna, equiv, coverage, parasitics, corners
+     - PASS
+     - every item
+   * - size
+     - OPEN
+     - 70,951 cells, buffers and ties aside, against 48,000 (``bbm_top:size``)
+   * - electrical
+     - OPEN, 17 of 19
+     - ``capacitance/func/slow_1p08V_125C`` and ``capacitance/shift/slow_1p08V_125C``: ``place40917/X``
+       613.1 fF against 600 fF, as the flow's extraction read it (``bbm_top:electrical:capacitance/*``)
+   * - slack
+     - OPEN, 36 of 42
+     - the hold items of both modes at all three corners, 24 PHY input endpoints each, worst
+       ``phy2_dq_in[1]`` to ``u_chan2/phy_dq_in[1]`` at -1.4959, -0.9978 and -0.7055 ns, the tool row
+       ``bbm_top:slack:hold/*``; no setup item failed, and the two hold endpoints under the flow's
+       +0.020 ns bar are not misses of sign-off
+   * - lvs
+     - ERROR, 12 of 13
+     - ``inside/bbm_channel``: nothing showed the partition clean, since the scratch folder held no
+       sign-off run of it; ``make signoff`` runs the partition's first
+
+The checks not listed here, DRC among them, did not end. The flow's two hold misses and the capacitance
+miss are that round's own; the head's rounds left only the capacitance miss in the build of 7b95d2a.

@@ -218,7 +218,8 @@ Open:
   the survivors and their trace are in doc/verification.rst, Mutants. Under the release bars, which count
   the design bench alone, the partition's mutants (23 of 30) fail too.
 - The top's PHY inputs: sign-off counts them from the ideal CLK_FL edge, since it cannot see the
-  partitions' registers, and reports hold misses (-1.509 ns slow) that the flat timing does not (tool
+  partitions' registers, and reports hold misses (-1.509 ns slow; -1.496 ns in a trial run of signoff
+  1.6d on release 2.0's top after the third ECO round of 17ae8f2) that the flat timing does not (tool
   row, `bbm_top:slack:hold/*`). Given the partitions' registers as reference, its `sdc` check fails
   the same delays (runs/closure.rst).
 - Release 1.1's area goals: the top is 7,266,000 um2 against 6,650,000 (the 6.65 mm2 outline does not
@@ -245,7 +246,11 @@ Open:
   leaves it over, and each round's rerouting can put a net that lay within a few percent of its limit over
   it. A round that mends slew and capacitance alone did no better, on the top (3 misses against the whole
   round's 1) or on the partition's routed database in a trial (34 mended, 3 new), and the head does not
-  use it (runs/release_2_0.rst, Build of 17ae8f2).
+  use it (runs/release_2_0.rst, Build of 17ae8f2). The mend that follows the top's rounds since e83a72e
+  took `place40917` from `sg13g2_buf_2` to `sg13g2_buf_4` with no new miss in a trial on the third round
+  of 17ae8f2, but no build has yet run it on the head's rounds (runs/release_2_0.rst, Mend of the top's
+  last misses). Its steps that route the changed nets again and mend antennas repeat those of
+  `flow/eco.tcl`, since moving them into a shared file would change an input of both levels' rounds.
 - The ECO rounds' rerouting can still take a net round the keep-out: release 2.0's top trial had 8 long
   nets after its routing stage and 19 after its first ECO round (runs/respin.rst); release 1.1's 25 were
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
