@@ -275,3 +275,37 @@ that round for want of memory at 15:11. The checks that ended:
 
 The checks not listed here, DRC among them, did not end. The flow's two hold misses and the capacitance
 miss are that round's own; the head's rounds left only the capacitance miss in the build of 7b95d2a.
+
+Build of e83a72e
+----------------
+
+The clone of the build of 17ae8f2, with its build folder, was moved to 36a0fa3 at 12:42 UTC of
+2027-01-01 and ran ``make build/bbm_top/eco.odb THREADS=14`` from 13:12, which took every stage before
+the top's ECO stage by its stamps. The round stamps of 17ae8f2's top rounds differ from the head's, since
+its top ECO file did, so the rounds ran again. The clone was moved to e83a72e at 15:00, while round 2 ran;
+that commit changes no input of a running step. Round 2 was killed by the kernel for want of memory at
+15:11, beside the trial sign-off run above, and ``make -j2 signoff THREADS=14 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record`` then ran in the same clone from 15:11, beside the landing checks of 47bfbbe.
+
+- The partition's stages were taken by their stamps, and its recorded sign-off run (15:11 to 16:25) gave
+  ``SIGNOFF PASS bbm_channel: 28 passed`` again, leaving runs/signoff.csv unchanged.
+- The top's rounds, beside the partition's sign-off run, the landing checks and the trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Ran
+     - Misses after extraction
+   * - 1
+     - 13:18 to 14:46
+     - 106, as in both earlier builds
+   * - 2
+     - 15:16 to 16:29 (the first try killed at 15:11)
+     - 10: the same 4 slew and 6 capacitance misses as in both earlier builds
+   * - 3
+     - 16:29 to 17:18
+     - 1: capacitance -0.007 pF at ``place40917/X``, as in the build of 7b95d2a
+
+- The landing checks of 47bfbbe ran in a clean clone (``env -i PATH=$PATH HOME=<empty> CI_THREADS=4 bash
+  .ci/run``, 15:18 to 16:33): 16 passed, 0 failed, 4,512 s on 4 cores.

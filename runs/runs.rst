@@ -1105,3 +1105,30 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - release_2_0.rst
+   * - bbm_top, mend trial on round 3 of the build of 17ae8f2 (outside make, eight threads)
+     - mend, extracted; place40917 to sg13g2_buf_4 (0.6095 pF against 1.2 pF), 2 misses left (hold +0.01639 and +0.01809 ns, the round's own)
+     - 
+     - 
+     - +0.016
+     - 
+     - 0
+     - 
+     - release_2_0.rst
+   * - bbm_top, trial sign-off run on round 3 of the build of 17ae8f2 (final stage by hand, signoff -j 4)
+     - sign-off, stopped before DRC ended; electrical open (place40917/X 613.1 fF), slack open on the PHY inputs' tool row (hold -1.4959 ns slow), no setup item failed
+     - 
+     - 
+     - -1.496
+     - 
+     - 
+     - 
+     - release_2_0.rst
+   * - bbm_top, build of e83a72e (clone of the build of 17ae8f2, 14 threads), ECO rounds 1 to 3
+     - ECO round 3, extracted; 1 miss (capacitance -0.007 pF at place40917/X), as in the build of 7b95d2a; rounds 1 and 2 with 106 and 10
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_2_0.rst

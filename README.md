@@ -120,25 +120,34 @@ check that fails before its mend (Release 2.0, below; runs/mend.rst, runs/refetc
 build ran in a clean clone of 7b95d2a from an empty build folder (`make -j2 signoff THREADS=14
 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`; runs/release_2_0.rst), and the same command ran again in a clean
 clone of 17ae8f2, whose top ECO rounds differ from the head's in one step (runs/release_2_0.rst, Build of
-17ae8f2). An earlier try at eight threads reached the same figures at every stage that it finished. The
-ECO stage passes the misses left after its rounds on to the final stage and sign-off, and the own check
-`eco_misses` (`make measure-eco`) fails on each one that signoff/pending does not list.
+17ae8f2), and again in that clone moved to e83a72e, which adds the top's mend (Build of e83a72e). An
+earlier try at eight threads reached the same figures at every stage that it finished. The ECO stage
+passes the misses left after its rounds, and at the top after its mend, on to the final stage and
+sign-off, and the own check `eco_misses` (`make measure-eco`) fails on each one that signoff/pending does
+not list.
 
 - The partition is signed off. Its layout repeats the builds of 8bcb2db and 18004af (61 misses after
   routing, then 3, 1 and 0 in the ECO rounds), and its recorded sign-off run gives `SIGNOFF PASS
   bbm_channel`, 28 passed, with setup +0.390 ns, hold +0.045 ns, mutants 29 of 30 and 19 of 20 (90.0% and
   85.0% by the design bench alone), coverage 98.9% of lines and 97.9% of branches, 14,494 cells after
-  synthesis and 20.92 mW, in both builds.
+  synthesis and 20.92 mW, in all three builds.
 - The top is not signed off. It routes without a violation in eight detailed routing passes (8.50 m of
   wire, 742,250 vias) and leaves 645 misses after extraction (434 setup, worst -1.767 ns at the map
   lookup's bank register and the map SRAM's `A_MEN`). Its first ECO round left 106 misses (20 setup, worst
   -1.293 ns at `u_commit_order.create_slot[1]`), its second 10 (4 slew, 6 capacitance, none of timing), in
-  both builds. In the build of 7b95d2a the third round, which ran the whole repair, left 1 (capacitance,
-  -0.007 pF at `place40917/X`); its rounds are the head's. In the build of 17ae8f2 the third round
-  mended slew and capacitance alone and left 3 misses: `place40917/X` again, at -0.013 pF, and two hold
-  endpoints under the +0.020 ns bar (`u_chan1/page_data[28]` +0.016 ns, `[27]` +0.018 ns). Both builds
-  were stopped in their fourth round, so the list that the head's stage passes on is not yet known
-  (signoff/pending, `eco_misses`).
+  all three builds. The head's third round left 1 (capacitance, -0.007 pF at `place40917/X`, a
+  `sg13g2_buf_2` that drives `cfg_addr[3]` to three partitions) in the builds of 7b95d2a and e83a72e. In
+  the build of 17ae8f2 the third round mended slew and capacitance alone and left 3 misses:
+  `place40917/X` again, at -0.013 pF, and two hold endpoints under the +0.020 ns bar
+  (`u_chan1/page_data[28]` +0.016 ns, `[27]` +0.018 ns). A trial of the mend on that round took
+  `place40917` to `sg13g2_buf_4` with no new miss (Mend of the top's last misses). No build has yet run
+  the head's rounds to their end or its mend, so the list that the head's stage passes on is not yet
+  known (signoff/pending, `eco_misses`).
+- A trial sign-off run on round 3 of 17ae8f2, taken through the final stage by hand, passed design,
+  structure, placement, grid, crossings, antenna, equiv, coverage, parasitics and corners, and left size,
+  electrical (`place40917/X` at 613.1 fF against 600 fF) and slack (the PHY inputs' tool row) open on
+  their pending rows; it was stopped before DRC and the other checks ended (runs/release_2_0.rst, Trial
+  sign-off run of the top). It is no sign-off of the head's layout.
 - The top's sign-off run, the flat timing, the clock plan, the hand-off views and the own measurements
   have not run on a layout of 62af4f9, so release 2.0 is not built. From an empty build folder the build
   needs about seven hours to the end of the top's sign-off run (an estimate, since the top's run has not
@@ -156,10 +165,9 @@ ECO stage passes the misses left after its rounds on to the final stage and sign
 - Release 1.3's time-out ECO machinery is kept in eco/timeout/, outside the build and CI; it runs at
   d767188.
 
-The landing checks passed at 9f3d732 in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=4 bash
-.ci/run`, beside the build of 17ae8f2): 16 passed and 0 failed in 3,862 s on four cores. The commits after
-it change only documents, run records, signoff/pending and the top's ECO file (d0f8275), which no landing
-check reads.
+The landing checks passed at 47bfbbe in a clean clone (`env -i PATH HOME=<empty> CI_THREADS=4 bash
+.ci/run`, beside the build of e83a72e): 16 passed and 0 failed in 4,512 s on four cores. The commits after
+it change only documents and run records.
 
 Closed:
 
@@ -256,9 +264,9 @@ Open:
   traced to the routing stage's Metal3 reserve (runs/detours.rst).
 - The top of 62af4f9 is routed without a violation in the release build, with 645 misses after
   extraction (setup -1.767 ns); its first two ECO rounds leave 106 and 10 misses, and the third leaves
-  `place40917/X` over its capacitance limit in both builds (-0.007 pF in the whole round of 7b95d2a,
-  -0.013 pF in the slew and capacitance round of 17ae8f2); the later rounds have not run to their end
-  (runs/release_2_0.rst; signoff/pending, `eco_misses`). The last finished layout of the top is the development build
+  `place40917/X` over its capacitance limit in all three builds (-0.007 pF in the whole rounds of 7b95d2a
+  and e83a72e, -0.013 pF in the slew and capacitance round of 17ae8f2); the later rounds and the mend
+  have not run to their end in a build (runs/release_2_0.rst; signoff/pending, `eco_misses`). The last finished layout of the top is the development build
   of c581294, whose fourth ECO round left no miss (setup +0.39 ns, hold +0.04 ns at its final stage) and
   which lacks the mend of 62af4f9 and was not signed off.
 - `single_entry` is the only run at `PAGES_PER_DIE` = 1, sign-off's bench check and CI do not run it, and
