@@ -307,5 +307,15 @@ SIGNOFF_FLAGS=--record`` then ran in the same clone from 15:11, beside the landi
      - 16:29 to 17:18
      - 1: capacitance -0.007 pF at ``place40917/X``, as in the build of 7b95d2a
 
+- Round 4 (17:18 to 17:55) left 1 miss, hold +0.00335 ns at ``u_journal.u_journal.u_macro/A_DIN[28]``,
+  no fewer than round 3's, and round 5 was running when the session's results were written down and the
+  build was stopped; the stage's mend, final stage, views and the top's sign-off run did not run. The round
+  stamps of rounds 1 to 4 stand in the build folder.
+- The mend ran by hand on this build's round 3 as soon as it was extracted, outside make and at four
+  threads (the stage runs it at 14, so its routing may differ), in the scratch folder's copy of the head's
+  scripts (17:18 to 17:58, extraction to 18:02). It replaced ``place40917`` (0.6065 pF) by a
+  ``sg13g2_buf_4``, moved three antenna diodes, routed their nets to no violation and no antenna
+  violation, and its extraction lists no miss. Should round 5 leave no fewer than 1 miss, round 3 is the
+  one that the stage mends.
 - The landing checks of 47bfbbe ran in a clean clone (``env -i PATH=$PATH HOME=<empty> CI_THREADS=4 bash
   .ci/run``, 15:18 to 16:33): 16 passed, 0 failed, 4,512 s on 4 cores.

@@ -1132,3 +1132,21 @@ signoff_pass.rst, and those of the second layout pass in second_pass.rst.
      - 0
      - 
      - release_2_0.rst
+   * - bbm_top, mend trial on round 3 of the build of e83a72e (outside make, four threads)
+     - mend, extracted; place40917 to sg13g2_buf_4, no miss left
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_2_0.rst
+   * - bbm_top, build of e83a72e, ECO round 4
+     - ECO round 4, extracted; 1 miss (hold +0.00335 ns at u_journal A_DIN[28]); stopped in round 5
+     - 
+     - 
+     - +0.003
+     - 
+     - 0
+     - 
+     - release_2_0.rst

@@ -140,8 +140,10 @@ not list.
   the build of 17ae8f2 the third round mended slew and capacitance alone and left 3 misses:
   `place40917/X` again, at -0.013 pF, and two hold endpoints under the +0.020 ns bar
   (`u_chan1/page_data[28]` +0.016 ns, `[27]` +0.018 ns). A trial of the mend on that round took
-  `place40917` to `sg13g2_buf_4` with no new miss (Mend of the top's last misses). No build has yet run
-  the head's rounds to their end or its mend, so the list that the head's stage passes on is not yet
+  `place40917` to `sg13g2_buf_4` with no new miss (Mend of the top's last misses), and a trial of it on
+  round 3 of e83a72e, by hand at four threads, left no miss at all. Round 4 of e83a72e left 1 (hold
+  +0.00335 ns at the journal SRAM's `A_DIN[28]`), and the build was stopped in round 5. No build has yet
+  run the head's rounds to their end and its mend, so the list that the head's stage passes on is not yet
   known (signoff/pending, `eco_misses`).
 - A trial sign-off run on round 3 of 17ae8f2, taken through the final stage by hand, passed design,
   structure, placement, grid, crossings, antenna, equiv, coverage, parasitics and corners, and left size,
@@ -237,7 +239,7 @@ Open:
 - The ECO lowers the partition's setup slack from +0.338 to +0.106 ns (a CLK_CORE path beside the new
   cells, whose nets gained coupling), and the static crossing from `CH_TIMEOUT` to the expired flags
   from +5.950 to +1.724 ns of its 10 ns bound (runs/eco_timeout.rst). Both are positive.
-- Release 2.0's release build: the end of the top's ECO stage, its final stage, its recorded sign-off run, the flat timing, the clock
+- Release 2.0's release build: the end of the top's ECO stage (its fifth round and its mend), its final stage, its recorded sign-off run, the flat timing, the clock
   plan, the views, the own measurements and the pictures of the final top (runs/release_2_0.rst).
 - The poll bound holds for a due die that blocks a waiting half, or with no such die due; a die that
   blocks no half can wait as long as blocking dies stay due, which the proof does not bound (doc/verification.rst,
